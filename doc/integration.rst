@@ -1,0 +1,246 @@
+Integration notes
+=================
+
+``isl_link`` is delivered as one flat hard block with an L-shaped outline. It
+sits with its south edge against the PHY's 16 lanes, its west edge against the
+die fabric, and its notch around the PHY common block. Ports, registers and the
+link protocol are given in the *Interface specification*, and the structure in
+the *Design plan*. This note gives what the surrounding chip must provide.
+
+Outline
+-------
+
+The bounding box is W x H with W = 2H. The notch is the east third of the north
+half, and the outline runs through these corners, counterclockwise from the
+origin at the south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Coordinates
+     - At 400 x 200 um
+   * - south-west
+     - (0, 0)
+     - (0, 0)
+   * - south-east
+     - (W, 0)
+     - (400, 0)
+   * - leg, north-east
+     - (W, H/2)
+     - (400, 100)
+   * - notch corner
+     - (2W/3, H/2)
+     - (266.67, 100)
+   * - arm, north-east
+     - (2W/3, H)
+     - (266.67, 200)
+   * - north-west
+     - (0, H)
+     - (0, 200)
+
+400 x 200 um is the first estimate. The final W is set after the first
+synthesis (*Design plan*, Floorplan) and is a multiple of 12.96 um. The block
+puts no rows, cells, pins, wires or straps in the notch, which is free for the
+PHY common block.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Position
+     - Pins
+   * - South
+     - lane i's slice, x from i W/16 to (i + 1) W/16, lane 0 at the west end
+     - ``rx_clk[i]``, ``rx_rst_n[i]``, ``rx_valid[i]``,
+       ``rx_data[32i+31:32i]``, ``tx_data[32i+31:32i]``, ``tx_active[i]``
+   * - South
+     - x = W/2, between lanes 7 and 8
+     - ``tx_clk``, ``tx_rst_n``
+   * - West
+     - y from H/2 to H
+     - ``fab_tx_valid``, ``fab_tx_ready``, ``fab_tx_data``,
+       ``fab_tx_credit_*``
+   * - West
+     - y = H/2
+     - ``core_clk``, ``core_rst_n``
+   * - West
+     - y from 0 to H/2
+     - ``fab_rx_valid``, ``fab_rx_ready``, ``fab_rx_data``,
+       ``fab_rx_credit_*``
+   * - North
+     - x from 0 to 2W/3
+     - ``reg_*``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - East and notch edges
+     -
+     - none
+
+The lane slices follow the PHY's lane order, so each lane's wires run straight
+north from the PHY. The exact pin positions are in the LEF view.
+
+Port timing
+-----------
+
+External delays are measured at the pins, at the slow and fast corners, with a
+``BUFx2`` driver and a 5 fF load on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``rx_*``
+     - ``rx_clk_i`` at its pin
+     - 40 ps, 350 ps
+     -
+   * - ``tx_*``
+     - ``tx_clk`` at its pin
+     -
+     - -20 ps, 350 ps
+   * - ``fab_*``
+     - ``core_clk``
+     - 0, 340 ps
+     - 0, 340 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 0, 2.5 ns
+     - 0, 2.5 ns
+   * - every port in shift mode
+     - the chain's clock (10 ns)
+     - 0, 25% of the period
+     - 0, 25% of the period
+
+The PHY therefore presents each lane's word at most 350 ps after its
+``rx_clk`` edge and holds it at least 40 ps, and it takes ``tx_data`` with
+350 ps of setup and 20 ps of hold. Reset ports carry no port delay. They are
+synchronized inside the block (*Interface specification*, Clocks and resets).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry point
+   * - ``core_clk``
+     - west edge at y = H/2
+   * - ``rx_clk[i]``
+     - south edge, inside lane i's slice
+   * - ``tx_clk``
+     - south edge at x = W/2
+   * - ``reg_clk``
+     - north edge of the west arm
+
+Each tree is built to at most 380 ps of insertion at SS. The Liberty view
+carries the measured insertion of each clock, for balancing against the fabric
+and the PHY.
+
+Power
+-----
+
+The supply enters through micro-bumps at a 40 um pitch for each rail, over
+10 um squares of the block's M9 straps. In block coordinates VDD bumps are at
+(20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j) um, wherever the
+square lies inside the L (41 VDD and 30 VSS sites at 400 x 200). The chip must
+place the block so that these sites fall on its own micro-bump array. M8 and M9
+inside the outline belong to the block's grid.
+
+The block's static drop limit of 3% on each rail is counted from the bump
+squares down. The chip's drop above the bumps is its own and adds to it.
+
+What the fabric must do
+-----------------------
+
+- Keep the credit counts of both channel directions as the *Interface
+  specification* (Fabric channels) gives, and send a slot on ``fab_tx`` only
+  while it holds a credit of that class.
+- Keep bits ``[2:0]`` of the first slot of every message zero on ``fab_tx``.
+  The link writes the type code there, and on ``fab_rx`` it delivers the code
+  unchanged. Messages therefore have 109 free bits in their first slot, and the
+  class travels in the channel word's bits ``[113:112]``.
+- Send the five slots of a data message in order.
+- Share ``core_rst_n`` with the link, so that both sides' credit counts start
+  together. The fabric's own protocol recovers messages lost in a restart.
+
+What the PHY must do
+--------------------
+
+- Raise ``rx_valid[i]`` with every word it delivers on lane i, in the order
+  the words were sent. The far end's lanes must come from one transmit PLL, so
+  the recovered clocks share one mean frequency, and their skew must stay
+  within what the *Interface specification* (Training, width and restart)
+  allows.
+- Stop the ``rx_clk`` of a lane above the receive width if it wishes. Such a
+  lane is held in reset and starts clean when its clock returns.
+- Take a ``tx_data`` word every ``tx_clk`` cycle on every lane whose
+  ``tx_active`` is high, and ignore lanes whose ``tx_active`` is low.
+- Keep ``tx_clk`` running while the link is in use. ``tx_active`` is low while
+  the transmit side is in reset.
+
+Round trips
+-----------
+
+**Credits.** A class holds 256 slots of credit, which is 64 frames, so one
+class alone runs at full rate only while its credit round trip stays under 64
+frame times. At x16 a frame takes 1 ns, so the bound is 64 ns. The block's own
+share is at most 40 core cycles, 40 x 0.6779 = 27.1 ns. The far end's share
+must therefore stay under 64 - 27.1 = 36.9 ns at x16. That share covers the
+far end's own block, its fabric taking the slots, both PHYs and the channel.
+At x8 and x4 the frame time, and with it the bound, is two and four times
+longer, so x16 is the case to design for. Traffic spread over several classes
+needs less.
+
+**Acks.** The replay buffer keeps up to 255 sequenced frames outstanding, which
+is 255 ns of traffic at x16. When the ack round trip exceeds that, the
+transmitter stops granting until acks arrive and the rate drops. The block's
+own share of the ack round trip is below its credit share, because acks do not
+pass through the queues, so the far end's share must stay under
+255 - 27.1 = 227.9 ns. ``REPLAY_TIMEOUT`` must be set above the whole ack round
+trip in core cycles. Its reset value of 1024 cycles is 694.2 ns.
+
+Estimates
+---------
+
+The kit's SRAM models are abstract, with a single typical corner. Every figure
+that rests on them is an estimate. That is every SRAM timing figure (access
+time, setup and hold, the 30 ps clock advance at the SRAM pins and the hold
+cells at their inputs), every SRAM power figure (3 mW a macro and the static
+drop computed with it), and the macro sizes and pin positions used in the
+floorplan. The Liberty view's arcs through the SRAMs inherit this.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final routed database and places
+them in ``build/isl_link/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``isl_link.gds``
+     - merged layout with cell and SRAM views
+   * - LEF
+     - ``isl_link.lef``
+     - outline with the notch, pins, obstructions on M1 to M9
+   * - Liberty
+     - ``isl_link_slow.lib``, ``isl_link_fast.lib``
+     - timing model at the slow and fast corners
+   * - Netlist
+     - ``isl_link.v``
+     - final routed netlist
+   * - SPEF
+     - ``isl_link.spef``
+     - extracted parasitics
+   * - SDC
+     - ``isl_link.func.sdc``, ``isl_link.shift.sdc``
+     - constraints for the ``func`` and ``shift`` modes

@@ -1,0 +1,570 @@
+Interface specification
+=======================
+
+``isl_link`` is the link layer of one x16 inter-socket coherent link. On the
+PHY side it receives 32-bit words on 16 lanes, each on its own recovered clock,
+and transmits 32-bit words on 16 lanes on one transmit clock. On the fabric side
+it exchanges 112-bit message slots with the die fabric over three 128-bit
+channels in each direction, synchronous to ``core_clk``. A register port on its
+own clock carries width control, training status and error counters.
+
+This document gives everything that can be seen at the ports and registers.
+The internal structure is in the *Design plan*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source and use
+   * - ``core_clk``
+     - 1.475 GHz (677.9 ps)
+     - fabric PLL; the fabric ports and all frame processing
+   * - ``rx_clk[i]``, i = 0..15 (clocks ``rx_clk_0`` .. ``rx_clk_15``)
+     - 1.0 GHz within 300 ppm
+     - recovered by PHY lane i; asynchronous to every other clock
+   * - ``tx_clk``
+     - 1.0 GHz
+     - PHY transmit PLL; asynchronous to the core
+   * - ``reg_clk``
+     - 200 MHz
+     - management clock; asynchronous
+
+Each clock domain has its own active-low reset (``core_rst_n``,
+``rx_rst_n[i]``, ``tx_rst_n``, ``reg_rst_n``). A reset may be asserted and
+released at any time. Both edges are synchronized inside the block, so a reset
+takes effect on the second rising edge of its own clock and ends on the second
+or third edge after release.
+
+**Minimum reset length.** Every reset must stay low for at least 64 ns while
+its clock runs. That is twelve ``reg_clk`` cycles, so a register access in
+flight is always answered or abandoned before the reset ends, and 64 or more
+cycles of every other clock, so every synchronizer and pipeline in the domain
+is cleared. A lane whose clock is stopped is cleared when its clock starts
+again, before it shows any word.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears all core state: every queue, the replay buffer, sequence numbers
+       and credit counts. Holds the receive side of every lane and the transmit
+       side in reset as well, so all crossings restart empty. The fabric
+       resets its own credit counts with the same signal. After release the
+       link trains with the restart flag set (see *Restart*), which also clears
+       the sequence and credit state of the far end. Messages in flight are
+       lost, never duplicated or reordered.
+   * - ``rx_rst_n[i]``
+     - Clears lane i's receive side (input registers, marker detection and
+       elastic buffer write side) and holds the core side of that lane in
+       reset until the lane side has left reset. If lane i is active, the link
+       retrains without restart. Frames lost on the way are replayed.
+   * - ``tx_rst_n``
+     - Clears the transmit side (lane FIFO read side and ``tx_data``
+       registers) and empties the lane FIFOs. ``tx_active`` is low during the
+       reset. The link retrains without restart after release. Frames lost in
+       the FIFOs are replayed.
+   * - ``reg_rst_n``
+     - Clears the register port only. An access in flight is dropped without
+       ``reg_ack``. Register contents, which live in the core domain, are kept.
+
+No port accepts a transfer while the logic behind it is in reset:
+``fab_tx_ready`` and ``fab_rx_valid`` are low, every ``fab_tx_credit_*`` is 0,
+and ``reg_ack`` stays low during ``reg_rst_n``. While the core alone is in reset,
+every register access is answered with ``reg_error`` high and ``reg_rdata`` 0.
+
+Ports
+-----
+
+Parameter ``LANES`` is 16 and ``SCAN_CHAINS`` (K) sets the scan ports.
+Directions are seen from the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rx_clk``
+     - in
+     - 16
+     - (clock)
+     - recovered lane clocks
+   * - ``rx_rst_n``
+     - in
+     - 16
+     - async
+     - lane resets, active low
+   * - ``rx_valid``
+     - in
+     - 16
+     - ``rx_clk[i]``
+     - lane i's word is valid in this cycle
+   * - ``rx_data``
+     - in
+     - 512
+     - ``rx_clk[i]``
+     - lane i on bits ``[32i+31:32i]``
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1, 1
+     - (clock), async
+     - transmit clock and reset
+   * - ``tx_data``
+     - out
+     - 512
+     - ``tx_clk``
+     - lane i on bits ``[32i+31:32i]``, a new word every cycle
+   * - ``tx_active``
+     - out
+     - 16
+     - ``tx_clk``
+     - lane i is in use at the current transmit width
+   * - ``fab_tx_valid``, ``fab_tx_ready``
+     - in, out
+     - 3, 3
+     - ``core_clk``
+     - fabric-to-link channel handshakes
+   * - ``fab_tx_data``
+     - in
+     - 384
+     - ``core_clk``
+     - channel c on ``[128c+127:128c]``
+   * - ``fab_tx_credit_req``, ``_prb``, ``_rsp``, ``_dat``
+     - out
+     - 3 each
+     - ``core_clk``
+     - slots of transmit queue space freed this cycle, per class (0 to 4)
+   * - ``fab_rx_valid``, ``fab_rx_ready``
+     - out, in
+     - 3, 3
+     - ``core_clk``
+     - link-to-fabric channel handshakes
+   * - ``fab_rx_data``
+     - out
+     - 384
+     - ``core_clk``
+     - channel c on ``[128c+127:128c]``
+   * - ``fab_rx_credit_req``, ``_prb``, ``_rsp``, ``_dat``
+     - in
+     - 2 each
+     - ``core_clk``
+     - slots of fabric space freed this cycle, per class (0 to 3)
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - (clock), async
+     - core clock and reset
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1, 1
+     - (clock), async
+     - register port clock and reset
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1, 1
+     - ``reg_clk``
+     - access request and direction
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 16, 32
+     - ``reg_clk``
+     - byte address and write data
+   * - ``reg_ack``, ``reg_error``
+     - out
+     - 1, 1
+     - ``reg_clk``
+     - access done, and done with an error
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - every clock
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - K, K
+     - chain's clock
+     - scan chains; chain i < 16 is lane i's, 16 and 17 are ``tx_clk``'s,
+       18 is ``reg_clk``'s, the rest are ``core_clk``'s
+
+Fabric channels
+---------------
+
+A channel word is 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[111:0]``
+     - slot
+   * - ``[113:112]``
+     - class: 0 request, 1 probe, 2 response, 3 data
+   * - ``[114]``
+     - first slot of a message
+   * - ``[115]``
+     - last slot of a message
+   * - ``[127:116]``
+     - zero
+
+Request, probe and response messages are one slot long, so each of their slots
+has both ``first`` and ``last`` set. A data message is five slots: a header slot
+(48 bits of message header followed by the first 64 bits of the line) and four
+continuation slots carrying the rest of the 64-byte line. Bits ``[2:0]`` of the
+first slot of every message are the type field on the link. The fabric leaves
+them zero on ``fab_tx``; the link writes the type code there (1 request, 2 probe,
+3 response, 4 data) and delivers them unchanged on ``fab_rx``.
+Continuation slots are carried as they are.
+
+**Fabric to link (fab_tx).** A slot moves on channel c in a cycle with
+``fab_tx_valid[c]`` and ``fab_tx_ready[c]`` high. The three ready bits are always
+equal: high whenever the core is out of reset. Within one cycle the slots are
+taken in channel order, channel 0 first. The fabric may send a slot of a class
+only while it holds a credit for that class. It starts with 256 credits a class
+after ``core_rst_n`` and regains one for each slot that ``fab_tx_credit_*``
+reports freed. The slots of one data message are sent in order, but may be
+spread over several cycles and interleaved with slots of other classes on
+other channels. The link takes the class from ``[113:112]`` and counts data
+slots in fives. ``first`` and ``last`` are not checked on this side.
+
+**Link to fabric (fab_rx).** The link keeps one credit count a class for the
+fabric, which is 0 after ``core_rst_n``. After reset the fabric returns its
+free space through ``fab_rx_credit_*``, up to three slots a class a cycle, and
+returns a credit for each slot it frees later. The link sends a slot only while
+it holds a credit of that class. In each cycle it offers up to three slots, on
+channels 0, 1 and 2 in order, channel 0 holding the oldest. The cycle's slots
+move together: the transfer takes place in a cycle in which ``fab_rx_ready`` is
+high on every channel whose ``fab_rx_valid`` is high, and until then valid and
+data are held. Slots of one class leave in the order in which the far end sent
+them. Slots of different classes are not ordered against each other.
+
+Register port
+-------------
+
+A transfer starts on a rising ``reg_clk`` edge at which ``reg_req`` is high and
+the port is idle. The requester keeps ``reg_req``, ``reg_write``, ``reg_addr``
+and ``reg_wdata`` stable until the cycle in which ``reg_ack`` is high, which
+lasts exactly one cycle, and then takes ``reg_req`` low for at least one cycle
+before the next transfer. ``reg_rdata`` is valid with ``reg_ack`` and is 0 on a
+write. ``reg_error`` is high with ``reg_ack`` when the address is not in the
+table below, when ``reg_addr[1:0]`` is not 0, when a read-only register is
+written, when a reserved ``WIDTH`` value is written (the write is then ignored)
+or while the core is in reset. An access takes at most 16 ``reg_clk`` cycles
+from request to acknowledge.
+
+Registers are 32 bits; unused bits read 0 and ignore writes. Counters are
+32 bits, stop at all ones and are cleared by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x1511_0010
+     - ``[7:0]`` lane count, ``[31:8]`` block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``[1:0]`` WIDTH: transmit width, 0 x16, 1 x8, 2 x4 (3 reserved).
+       ``[4]`` RETRAIN: write 1 to retrain at the current width; reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[1:0]`` transmit width in use, ``[3:2]`` receive width in use,
+       ``[4]`` link up, ``[5]`` training, ``[6]`` restart pending,
+       ``[7]`` receiver in the nak state
+   * - 0x00C
+     - ``LANE_STATUS``
+     - RO
+     - 0
+     - ``[15:0]`` lane aligned, ``[31:16]`` lane receive side out of reset
+   * - 0x010
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 1024
+     - ``[15:0]`` core cycles without ack progress before a replay; values
+       below 64 act as 64
+   * - 0x014
+     - ``CRC_ERRORS``
+     - counter
+     - 0
+     - received frames discarded for a bad CRC
+   * - 0x018
+     - ``SEQ_ERRORS``
+     - counter
+     - 0
+     - received sequenced frames discarded for an unexpected sequence number
+   * - 0x01C
+     - ``NAKS_SENT``
+     - counter
+     - 0
+     - entries into the receiver's nak state
+   * - 0x020
+     - ``NAKS_RECEIVED``
+     - counter
+     - 0
+     - naks that started a replay
+   * - 0x024
+     - ``NAKS_IGNORED``
+     - counter
+     - 0
+     - naks ignored because they repeat a replay already under way
+   * - 0x028
+     - ``REPLAYED_FRAMES``
+     - counter
+     - 0
+     - frames sent again from the replay buffer
+   * - 0x02C
+     - ``TIMEOUTS``
+     - counter
+     - 0
+     - replays started by the replay timeout
+   * - 0x030
+     - ``EB_OVERFLOW``
+     - W1C
+     - 0
+     - ``[15:0]`` sticky: lane i's elastic buffer overflowed
+   * - 0x034
+     - ``FIFO_ERROR``
+     - W1C
+     - 0
+     - ``[15:0]`` sticky: lane i's transmit FIFO underflowed or overflowed
+   * - 0x038
+     - ``PROTOCOL_ERRORS``
+     - counter
+     - 0
+     - accepted frames with a reserved type code or a message that does not
+       fit its class
+   * - 0x03C
+     - ``TX_FRAMES``
+     - counter
+     - 0
+     - sequenced frames sent for the first time
+   * - 0x040
+     - ``RX_FRAMES``
+     - counter
+     - 0
+     - sequenced frames accepted
+
+A register read and a hardware update of the same counter in one cycle: the
+read returns the value before the update. A counter write and a hardware
+increment in one cycle: the write wins and the counter reads 0. A W1C write and
+a new error on the same lane in one cycle: the bit stays set.
+
+The link frame
+--------------
+
+A frame is 512 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - seq: sequence number
+   * - ``[15:8]``
+     - ack_seq: last sequence number accepted by the sender's receiver
+   * - ``[17:16]``
+     - ack_kind: 0 none, 1 ack, 2 nak
+   * - ``[29:18]``
+     - credit return in slots, 3 bits a class: request ``[20:18]``, probe
+       ``[23:21]``, response ``[26:24]``, data ``[29:27]``
+   * - ``[31:30]``
+     - kind: 0 idle, 1 sequenced, 2 training
+   * - ``[143:32]``, ``[255:144]``, ``[367:256]``, ``[479:368]``
+     - slots 0 to 3
+   * - ``[511:480]``
+     - CRC-32
+
+The CRC uses the polynomial 0x04C11DB7 with an initial value of 0xFFFFFFFF. Bits
+``[479:0]`` are fed most significant bit first, with no reflection and no final
+inversion. Because the CRC is linear, changing header bits by ``d`` changes
+the CRC by the CRC of ``d`` (in place, rest zero) computed with a zero initial
+value. The transmitter uses this to update the ack fields of a stored frame.
+
+Only sequenced frames carry slots or credits, take a sequence number and enter
+the replay buffer. Idle frames carry only the ack fields and a CRC; their seq,
+credit and slot fields are zero. At most 255 sequenced frames are outstanding,
+so 8-bit sequence numbers never alias.
+
+**Lane striping.** At x16, lane i carries frame bits ``[32i+31:32i]``, one
+frame a lane clock. At x8, lanes 0 to 7 carry ``[32i+31:32i]`` and then
+``[256+32i+31:256+32i]``. At x4, lanes 0 to 3 carry ``[128k+32i+31:128k+32i]``
+in cycle k = 0..3. Lanes above the width are idle: ``tx_active`` is low and their
+``tx_data`` holds its last value.
+
+Payload rate: four 112-bit slots per frame, so 448 Gb/s at x16, 224 Gb/s at x8
+and 112 Gb/s at x4, in each direction.
+
+Messages in frames
+------------------
+
+Slots are filled in order, slot 0 first. The first slot of a message carries its
+type in bits ``[2:0]``: 0 empty, 1 request, 2 probe, 3 response, 4 data.
+Codes 5 to 7 are reserved; the receiver counts them in ``PROTOCOL_ERRORS`` and
+drops the slot. A data message takes five consecutive slot positions and may
+cross into the next sequenced frame. Nothing stands between its five slots: the
+transmitter starts a data message only when all five slots are in its transmit
+queue and it holds five credits of the data class, and the next sequenced frame
+begins with the rest. An empty slot can appear only between messages.
+
+Credits
+-------
+
+Each class has 256 slots of receive queue space at the receiver. The
+transmitter keeps a remote credit count for each class (0 to 256). It is
+decreased by the slots granted to that class and increased by the credit return
+fields of each sequenced frame accepted from the far end. The receiver returns
+one credit for each slot of a class that leaves its receive queue to the
+fabric, up to 7 a class in each frame; the rest wait for the next frame.
+Because credits ride only on sequenced frames, and are applied only when the
+frame is accepted in sequence, each credit is returned exactly once, replays
+included. When credits are waiting and no payload is ready, the transmitter
+sends a sequenced frame with four empty slots, so credits never wait for
+traffic in the other direction. With nothing at all to send it sends idle
+frames.
+
+One class runs at the full link rate only while its credit round trip stays
+under 64 frame times (256 slots at four a frame). The block's own share of that
+round trip, from a frame's last word arriving on the lanes to a frame carrying
+the credit for its slots being written to the lane FIFOs, with the fabric
+taking slots at once, is at most 40 core cycles.
+
+Acknowledgement and replay
+--------------------------
+
+The receiver accepts a sequenced frame whose CRC is good and whose seq is the
+expected one, and an idle frame whose CRC is good. It discards a frame with a
+bad CRC and a sequenced frame with any other seq, and enters the nak state.
+Every frame it sends then carries ack_kind = nak and ack_seq = the last
+accepted seq, until a good in-sequence frame arrives. From then on it sends
+ack_kind = ack with the last accepted seq. Before it has accepted any sequenced
+frame after a restart it sends ack_kind = none.
+
+The transmitter handles the ack fields of every accepted frame (idle frames
+included):
+
+- ack or nak with ack_seq = A frees every outstanding frame up to and
+  including A;
+- a nak with ack_seq = A then replays every outstanding frame from A+1 in
+  order, unless a replay from A+1 has already started and no ack has advanced
+  since. That nak is ignored and counted in ``NAKS_IGNORED``. The far end
+  repeats the nak in every frame until the lost frame arrives, so acting on
+  each one would drop every replay before it left;
+- when frames are outstanding and no ack has advanced for ``REPLAY_TIMEOUT``
+  core cycles, every outstanding frame is replayed from the oldest, and the
+  timer starts again. The timeout therefore also covers a second loss of the
+  same frame.
+
+A replayed frame is sent as it was stored (seq, slots, credit return) but with
+the current ack_seq and ack_kind, and its CRC corrected for that change. A stale
+ack or nak is therefore never sent. Frames that were waiting to go out behind
+the replay follow it in sequence order. At x8 and x4 a frame that has started
+on the lanes is always completed before a replayed frame, so frame boundaries
+on the lanes never move.
+
+From the edge that reads a nak frame's last word out of the elastic buffers to
+the edge that writes the first replayed frame into the lane FIFOs, at most 12
+core cycles pass at x16 when no other replay is under way.
+
+Training, width and restart
+---------------------------
+
+Training frames contain a marker word on every active lane in every word
+position. Their seq, ack and CRC fields do not exist: every word is a marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker bits
+     - Field
+   * - ``[31:30]``
+     - 2 (training)
+   * - ``[29:16]``
+     - 0x2D4B
+   * - ``[15]``
+     - restart: the sender has been reset and clears the link state
+   * - ``[14]``
+     - aligned: the sender's receiver has aligned every active lane
+   * - ``[13:12]``
+     - width of this direction: 0 x16, 1 x8, 2 x4
+   * - ``[11:8]``
+     - training frame count, modulo 16
+   * - ``[7:6]``
+     - word position within the frame (0 at x16, 0 to 1 at x8, 0 to 3 at x4)
+   * - ``[5:4]``
+     - zero
+   * - ``[3:0]``
+     - lane number
+
+The receiver aligns its lanes on the markers: words with the same frame count
+and word position leave the deskew stage together. It tolerates up to 5 words
+of skew between lanes. It takes the width of its direction from the markers of
+lane 0. Each direction runs at the width its transmitter chose.
+
+An end enters training:
+
+- after its own core reset, with restart = 1;
+- when ``CONTROL.WIDTH`` is written with a new value, or RETRAIN is written,
+  with restart = 0;
+- when its receiver sees a complete training frame while the link is up;
+- after ``tx_rst_n`` or the ``rx_rst_n`` of an active lane, with restart = 0.
+
+It sends training frames at its transmit width until its receiver is aligned,
+it has received a training frame with aligned = 1, and it has sent at least 8
+training frames with aligned = 1. It then sends ordinary frames and reports
+link up. Lanes above the receive width are held in reset while the link is up
+and released when training starts, so a lane that wakes at an upshift starts
+from an empty elastic buffer. The transmit lane FIFOs of all 16 lanes advance
+together at every width, so a lane that rejoins is aligned with the others.
+
+**Restart.** An end that receives a training frame with restart = 1, and the
+end that sends it, clear their link state: the next seq to send and the
+expected seq become 0, the replay buffer is emptied, a partly received data
+message is dropped, every remote credit count becomes 0, and the credits
+waiting to be returned become the receive queue's actual free slots (256 minus
+the slots still held). The far end thus learns the real free space and no queue
+is overrun. Width training keeps all of this state.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Action
+   * - bad CRC on a received frame
+     - discard, nak state, ``CRC_ERRORS`` + 1
+   * - sequenced frame with an unexpected seq
+     - discard, nak state, ``SEQ_ERRORS`` + 1
+   * - reserved type code in an accepted frame
+     - drop the slot, ``PROTOCOL_ERRORS`` + 1
+   * - elastic buffer overflow on lane i
+     - ``EB_OVERFLOW[i]`` set; the frames affected fail their CRC
+   * - transmit FIFO underflow or overflow on lane i
+     - ``FIFO_ERROR[i]`` set; the far end sees bad frames and naks them

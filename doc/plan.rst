@@ -1,0 +1,728 @@
+Design plan
+===========
+
+``isl_link`` is the link layer of one x16 inter-socket coherent link, both
+directions, built flat in ASAP7 as one level. The SerDes PHY's 16 lanes meet it
+on the south edge and the die fabric on the west edge. On the receive side it
+collects 32-bit lane words into 512-bit frames, checks their CRC and sequence
+number, and hands the slots to the fabric through four per-class queues. On the
+transmit side it queues fabric slots by class, packs them into frames under
+credit control, adds the header and CRC, keeps each frame in a replay buffer
+until the far end acknowledges it, and stripes the frames over the lanes. At x16
+each direction carries one frame per lane-clock cycle.
+
+The ports, registers, frame and message formats, and the credit, replay,
+training and restart rules are those of the *Interface specification*. This
+plan says how the block is built to meet them.
+
+The SRAM sizes, pins, timing and power used below come from the kit's abstract
+SRAM models (``fakeram7_64x256`` and ``fakeram_256x128``), so every figure that
+rests on them is an estimate and is marked (est.).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock domain
+     - Copies
+     - Region
+     - Cells (est.)
+   * - Input registers, marker detection, elastic buffer write side
+     - ``rx_lane``, ``rx_eb``
+     - ``rx_clk_i``
+     - 16
+     - lane band
+     - 12,000
+   * - Elastic buffer read side, deskew (6-word delay per lane)
+     - ``rx_eb``, ``rx_deskew``
+     - ``core_clk``
+     - 16
+     - lane band
+     - 10,000
+   * - Frame assembly by width, CRC check in four partial remainders,
+       header and sequence check
+     - ``rx_frame``
+     - ``core_clk``
+     - 1
+     - frame band
+     - 8,000
+   * - Slots to the class queues
+     - ``rx_unpack``
+     - ``core_clk``
+     - 1
+     - centre
+     - 5,000
+   * - RX queues (two ``sram_64x256`` each) and the drain to ``fab_rx``
+     - ``rx_queue``, ``rx_drain``
+     - ``core_clk``
+     - 4 + 1
+     - south row, fabric channel
+     - 7,000
+   * - ``fab_tx`` into per-class staging, queue credits to the fabric
+     - ``tx_ingress``
+     - ``core_clk``
+     - 1
+     - fabric channel, north half
+     - 5,000
+   * - TX queues (two ``sram_64x256`` each, head entry registers)
+     - ``tx_queue``
+     - ``core_clk``
+     - 4
+     - TX bank
+     - 5,000
+   * - Credit-checked slot grant, payload select, header fields
+     - ``tx_pack``
+     - ``core_clk``
+     - 1
+     - centre, arbiter at its north end
+     - 5,000
+   * - CRC and TX frame select (new, replayed or idle)
+     - ``tx_crc``
+     - ``core_clk``
+     - 1
+     - centre
+     - 5,000
+   * - Replay buffer (four ``sram_256x128``), ack, nak and timeout
+     - ``replay``
+     - ``core_clk``
+     - 1
+     - replay group, control in the centre
+     - 3,000
+   * - Stripe and lane FIFO write side
+     - ``tx_stripe``, ``tx_lane_fifo``
+     - ``core_clk``
+     - 1 + 16
+     - frame band, lane band
+     - 6,000
+   * - Lane FIFO read side and ``tx_data`` registers
+     - ``tx_lane_fifo``
+     - ``tx_clk``
+     - 16
+     - lane band
+     - 2,000
+   * - Training, width and restart control, register port, registers
+     - ``link_ctrl``, ``reg_port``, ``csr``
+     - ``core_clk``, ``reg_clk``
+     - 1
+     - centre, register strip
+     - 3,000
+
+The table sums to 76,000 synthesized cells. SRAMs, clock gates, synchronizers
+and reset synchronizers are used only through their wrappers (``sram_64x256``,
+``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``). ``rx_path``
+holds the receive units and ``tx_path`` the transmit units. ``link_ctrl``,
+``reg_port``, ``csr`` and the two top-level reset synchronizers sit beside them
+in ``isl_link``.
+
+Receive path
+------------
+
+Each lane registers ``rx_data`` and ``rx_valid`` at its pins on ``rx_clk_i``,
+looks for marker words, and writes every valid word with its marker flag into
+an 8-entry elastic buffer. The entry and the Gray-coded write pointer change on
+the same edge. The core reads a lane as soon as its synchronized write pointer
+shows data, so a buffer holds about three entries in normal running. Lane skew
+is removed in the deskew stage rather than in the elastic buffer, because 8
+entries would not cover 5 words of skew on top of both synchronizers.
+
+Counted in core cycles from the edge that reads a frame's last word out of the
+elastic buffers, at x16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Region
+   * - 0
+     - elastic buffer read data
+     - lane band
+   * - 1
+     - deskew output
+     - lane band
+   * - 2
+     - transport to the frame band
+     - frame band
+   * - 3
+     - frame register
+     - frame band
+   * - 4
+     - header decode, four CRC partial remainders (one a quarter, beside its
+       lanes)
+     - frame band
+   * - 5
+     - CRC and sequence check, frame accepted, ack fields and credit return
+       decoded
+     - centre
+
+At x8 and x4 the frame register collects two or four words first. After edge 5
+the accepted frame goes three ways. The slots go to ``rx_unpack``, which steers
+them by type code and count into the class queues, and ``rx_drain`` offers them
+to the fabric. The ack fields go to the replay control and the credit return to
+``tx_pack``.
+
+Transmit path
+-------------
+
+``tx_ingress`` takes up to three slots a cycle from ``fab_tx``, sorts them by
+class into each queue's write staging and reports freed queue space on
+``fab_tx_credit_*``. A frame is then built in seven stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - T0
+     - slot grant: credit check, grant of up to four slots, credit decrement,
+       seq assigned
+   * - T1
+     - payload select from the head entries
+   * - T2
+     - header fields and CRC partial remainders
+   * - T3
+     - CRC complete, replay SRAM write at address seq
+   * - T4
+     - TX frame select (new, replayed or idle), current ack fields inserted with
+       the CRC correction
+   * - T5
+     - stripe transport to the lane band
+   * - T6
+     - lane FIFO write
+
+We insert the ack fields at T4 rather than T2 so that every frame, new or
+replayed, leaves with the receiver's ack state of that cycle. The CRC is fixed
+up by XOR with the CRC of the header change, as described in the *Interface
+specification* (The link frame). The four replay SRAMs hold one frame an address
+(four 128-bit quarters), and each takes one access a cycle.
+
+Each lane FIFO has four entries. On the ``tx_clk`` side all 16 lane FIFOs
+start reading on one strobe and then read every cycle, at every width. Only the
+storage and ``tx_data`` registers of idle lanes are gated, so a lane that
+rejoins at an upshift is already in step with the others.
+
+Nak to replay
+-------------
+
+A nak is decoded at edge 5 of the receive path. At x16, with no other replay
+under way, the replayed frame reaches the lanes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 6
+     - replay address at the SRAMs
+   * - 7
+     - replay read data
+   * - 8
+     - TX frame select, current ack fields and CRC correction
+   * - 9
+     - stripe transport
+   * - 10
+     - lane FIFO written
+   * - 11
+     - lane FIFO written after one cycle of FIFO wait
+
+The tx side takes one word a lane per ``tx_clk`` cycle (1.0 GHz against
+1.475 GHz), so the core finds room in a lane FIFO on about two cycles in three
+and may wait one cycle. Edge 11 is inside the 12 cycles of the *Interface
+specification*, and we keep the spare cycle for a transport register that
+placement may need.
+
+Three rules keep the path this short:
+
+- On an accepted nak the select and stripe stages drop what they hold (idle
+  frames, and sequenced frames that the replay sends again), so nothing sits
+  ahead of the replayed frame. At x8 and x4 a frame of which a word is already
+  in the lane FIFOs is completed first, so frame boundaries on the lanes never
+  move.
+- T0 to T3 freeze on the nak, and the replay read takes the SRAM port at edge 6
+  ahead of any write. Frozen stages keep their contents, so nothing granted is
+  lost.
+- The replay reads only entries that have been written. A frame frozen in T3
+  before its write has a higher seq than every written entry, so the replay
+  stops before it. After the last written entry is read, T0 to T3 resume and
+  their frames follow the replay in sequence order.
+
+A nak that repeats the ack_seq of a replay already under way is ignored (see
+*Interface specification*, Acknowledgement and replay). The far end naks in
+every frame until the lost frame arrives, about once every 1.5 core cycles at
+x16, and acting on each nak would drop every replayed frame at edge 8 or 9.
+
+Credit loop
+-----------
+
+The remote credit counts (9 bits a class, in slots), the message boundaries in
+each TX queue's head entry and the slots left of a data message in progress
+form a loop, because every grant depends on the counts that the last grant
+left. We close it in one register stage, T0. In one cycle ``tx_pack`` adds the
+credit return of the last accepted frame, checks each class's count against the
+slots it would grant that class, grants up to four slots and stores the new
+counts. With two stages each grant would see counts one cycle old, and
+``tx_pack`` would either grant beyond its credit or grant only every other
+cycle.
+
+To keep T0 short, the arbiter, the counts and the head descriptors sit together
+at the north end of the centre, beside the TX bank. The 448-bit payload follows
+a cycle later through the payload select (T1), outside the loop. A data message
+is granted only when all five of its slots are in the queue and five data
+credits are held, so it never stops halfway and nothing comes between its
+slots.
+
+The block's own share of the credit round trip is budgeted as follows, from a
+frame's last word at the lane pins to the frame carrying its credit being
+written to the lane FIFOs, with the fabric taking slots at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Core cycles
+   * - Input register and elastic buffer write (2 ``rx_clk`` cycles), write
+       pointer synchronizer with its phase
+     - 6
+   * - Edges 0 to 5
+     - 5
+   * - ``rx_unpack``, queue staging, bypass to the head registers
+     - 3
+   * - ``rx_drain``, transport, ``fab_rx`` output register
+     - 3
+   * - Slot freed to credit waiting in ``tx_pack``
+     - 2
+   * - Wait for the next grant at x16
+     - 2
+   * - T0 to T6
+     - 6
+   * - Total
+     - 27
+
+The *Interface specification* (Credits) bounds this share at 40 cycles, which
+leaves 13 cycles for transport registers and arbitration. The far end's share
+is given in the *Integration notes*.
+
+Queues
+------
+
+Every class has an RX queue and a TX queue. A queue holds 64 entries of four
+slots, the 256 slots of one class's credit. An entry is 512 bits, split over
+two 64x256 SRAMs that share one address, so a queue makes one entry access per
+core cycle, a read or a write. A class streamed through its SRAMs needs a write
+and a read per entry and so sustains 1.475 / 2 = 0.74 entries/ns each way, or
+2.95 slots/ns (330 Gb/s of payload). One class alone at full rate needs
+4 slots/ns, which the SRAMs cannot give.
+
+Each queue therefore passes an entry straight from its write staging to its
+head registers while the queue is empty. A class that is drained as fast as it
+arrives then makes no SRAM access at all, and the SRAMs fill only while the
+drain side stalls. Traffic in which no class exceeds 2.95 slots/ns runs at full
+rate through the SRAMs alone.
+
+A TX queue shows ``tx_pack`` its whole head entry and the rest of a message in
+progress, so one cycle can grant four slots of a single class (four requests,
+for example). The SRAMs are never read in a write cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Enters at
+     - Tree
+   * - ``core_clk``
+     - west edge, y = H/2
+     - trunk on M6 and M7 at double width and double spacing to a root buffer
+       in the centre, then four branches: north arm west, north arm east,
+       south-west, and (turning the L's corner) the east half of the south
+       strip with the leg
+   * - ``rx_clk_i``
+     - lane i's slice, south edge
+     - small tree inside the slice
+   * - ``tx_clk``
+     - south edge between lanes 7 and 8
+     - balanced spine along the lane band to the 16 lane FIFO read sides and
+       ``tx_data`` registers
+   * - ``reg_clk``
+     - north edge of the west arm
+     - small tree in the register strip
+
+The specification's limits at SS are 380 ps insertion and 60 ps skew for every
+clock. For ``core_clk`` we plan 340 ps and 45 ps. The trunk runs about 230 um
+from the pin to the root and the longest branch about 250 um to the far end of
+the leg, which at 45 ps per 100 um is about 215 ps. The root, the clock gates
+and two leaf levels add about 125 ps.
+
+The SRAM clock pins are tapped about 30 ps (est.) ahead of the flops that drive
+them. That moves setup time from the short input paths to the read paths, whose
+access time is 218 ps (est.). It also helps hold at the SRAM inputs. The flop
+sinks are balanced to about 15 ps, so with the advance the skew over every
+``core_clk`` sink is 45 ps. At FF the advance alone does not cover the models'
+50 ps hold time (est.), so the RTL puts one logic level (the write select)
+between each SRAM input register and its pin, and the rest is left to hold cells
+(see Budgets).
+
+Clock gates (``clock_gate``, an ICGx1 with ``scan_en`` as test enable) stop the
+core side and the ``tx_clk`` storage of idle lanes, and idle queue staging.
+Their enable is forced on while the logic behind them is in reset.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+     - Count
+   * - ``rx_clk_i``
+     - ``core_clk``
+     - elastic buffer write pointer
+     - Gray pointer through ``sync_2ff``
+     - 16 buses
+   * - ``core_clk``
+     - ``rx_clk_i``
+     - elastic buffer read pointer
+     - Gray pointer through ``sync_2ff``
+     - 16 buses
+   * - ``core_clk``
+     - ``tx_clk``
+     - lane FIFO write pointer
+     - Gray pointer through ``sync_2ff``
+     - 16 buses
+   * - ``tx_clk``
+     - ``core_clk``
+     - lane FIFO read pointer
+     - Gray pointer through ``sync_2ff``
+     - 16 buses
+   * - ``rx_clk_i``
+     - ``core_clk``
+     - elastic buffer entries
+     - held in storage, read behind the synchronized write pointer
+     - 16
+   * - ``core_clk``
+     - ``tx_clk``
+     - lane FIFO entries
+     - held in storage, read behind the synchronized write pointer
+     - 16
+   * - pin
+     - ``core_clk``, ``reg_clk``
+     - ``core_rst_n``, ``reg_rst_n``
+     - ``reset_sync``
+     - 2
+   * - pin, ``core_clk``
+     - ``rx_clk_i``
+     - lane receive reset (``rx_rst_n[i]``, or the core holding the lane)
+     - ``reset_sync``
+     - 16
+   * - ``rx_clk_i``
+     - ``core_clk``
+     - lane receive side out of reset (``lane_rx_ready``)
+     - ``reset_sync``
+     - 16
+   * - pin, ``core_clk``
+     - ``tx_clk``
+     - transmit reset (``tx_rst_n``, or the core in reset)
+     - ``reset_sync``
+     - 1
+   * - ``tx_clk``
+     - ``core_clk``
+     - transmit side out of reset and reading (``tx_ready``)
+     - ``reset_sync``
+     - 1
+   * - ``reg_clk``
+     - ``core_clk``
+     - register request, with address, direction and write data held stable
+     - request/acknowledge level through ``sync_2ff``
+     - 1
+   * - ``core_clk``
+     - ``reg_clk``
+     - register acknowledge, with read data and error held stable
+     - request/acknowledge level through ``sync_2ff``
+     - 1
+   * - ``core_clk``
+     - ``reg_clk``
+     - core in reset
+     - level through ``sync_2ff``
+     - 1
+   * - ``core_clk``
+     - ``tx_clk``
+     - lane in use (drives ``tx_active``)
+     - static, ``sync_2ff`` on each bit, changed only during training
+     - 16
+   * - port
+     - every domain
+     - ``scan_en``
+     - static (0 in functional mode)
+     - 1
+
+Elastic buffer overflow and lane FIFO underflow or overflow are detected on the
+core side from the synchronized pointers, so the error flags need no crossing
+of their own.
+
+Each Gray pointer is registered in its launch domain with no logic before the
+first synchronizer stage. Each of the 64 Gray buses must show at most 100 ps of
+bit-to-bit skew and at most 500 ps of delay, reported bus by bus. The delay
+bound keeps a pointer change well inside one period of the fastest sampling
+clock (677.9 ps). The skew bound, far below the fastest launch period, keeps
+the bits of successive pointer values from overlapping, so the synchronizer
+always sees a value that the pointer really held. The launch register and
+its synchronizer sit in the same lane slice, so no bus spans more than a slice.
+Lanes 12 to 15, in the leg under the notch, are no worse off than the others,
+because the long way to the centre is covered after the crossing (edge 2).
+
+Every crossing is constrained with ``set_max_delay`` 0.5 ns without clock
+latency, and its hold check is cut. The synchronizer samples asynchronously, so
+a hold check between unrelated clocks means nothing.
+
+Resets
+------
+
+Each domain has its own reset, and what a reset of one domain alone does is
+given in the *Interface specification* (Clocks and resets). The registers reset
+synchronously because the ASAP7 scan flops have no asynchronous reset. Every
+reset therefore passes through a ``reset_sync`` in its own domain for assertion
+and release alike, takes effect two edges after the pin and needs its clock
+running. The port handshakes (``fab_tx_ready``, ``fab_rx_valid``, ``reg_ack``,
+``tx_active``) are gated by the synchronized reset, so no port accepts a
+transfer while the logic behind it is in reset.
+
+A clock-crossing FIFO is reset as a unit. Each side is held in reset while its
+own reset or the synchronized reset of the other side is asserted. A lane whose
+``rx_clk`` is stopped holds both sides of its crossings in reset for as long as
+it is idle. When it wakes, the receive side leaves reset first on its own clock
+and the core side follows only after it has seen that release, so words written
+before the receive side was cleared are never read.
+
+The minimum reset length is set by the slowest handshake that a reset can cut.
+That is a register access in flight when ``core_rst_n`` is asserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - The core reset takes effect (2 ``core_clk`` edges)
+     - 1.4 ns
+   * - The register side sees the core in reset (3 ``reg_clk`` edges)
+     - 15 ns
+   * - It answers with ``reg_error`` and drops its request (1 ``reg_clk``
+       cycle)
+     - 5 ns
+   * - The request low reaches the core side (3 ``core_clk`` edges), which must
+       happen before the core leaves reset
+     - 2 ns
+   * - Total
+     - 23.4 ns
+
+A ``reg_rst_n`` alone needs less (2 ``reg_clk`` edges for the reset, then the
+request low to the core and its acknowledge low, about 13 ns). We set the
+minimum at 64 ns, more than twice the worst chain. That is 12 whole ``reg_clk``
+cycles, 64 cycles of ``rx_clk`` or ``tx_clk`` and 94 of ``core_clk``, each well
+beyond the 2 edges of a reset synchronizer plus 3 for the other side of each
+crossing to follow. Reset ports carry no port delay and are bounded by
+``set_max_delay`` like the other crossings.
+
+Modes
+-----
+
+``func`` runs at x16, x8 or x4 with the clocks of the *Interface specification*
+(Clocks and resets). ``shift`` sets ``scan_en`` = 1 by case analysis, runs every
+clock at 100 MHz and holds every reset inactive. No scan chain crosses a clock,
+so no lockup latches are needed.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is W x H with W = 2H. The notch, which
+the PHY common block fills, is x >= 2W/3, y >= H/2 and holds no rows, cells,
+pins, wires or straps. The first estimate is W = 400 um, H = 200 um, and the
+regions below are given at that size. The core is inset 1.08 um (four rows)
+from every edge of the outline, the notch edges included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Lane band
+     - 0 to 400
+     - 0 to 20
+     - 16 lane slices of W/16 = 25 um in lane order: lane receiver, elastic
+       buffer, deskew, lane FIFO, ``tx_data`` registers
+   * - Frame band
+     - 0 to 400
+     - 20 to 48
+     - RX frame register and CRC quarters above their lanes, TX stripe. The
+       middle third also takes centre logic
+   * - Fabric channel
+     - 0 to 13
+     - 48 to 196
+     - fabric port registers, ``tx_ingress`` (north half), ``rx_drain`` (south
+       half)
+   * - RX queues, west
+     - 13 to 174
+     - 50 to 97
+     - request and probe queue units
+   * - Centre
+     - 174 to 238
+     - 48 to 100
+     - ``tx_pack`` (arbiter at the north end), ``rx_unpack``, ``tx_crc``, replay
+       control, ``link_ctrl``, ``csr``
+   * - RX queues, east
+     - 238 to 399
+     - 50 to 97
+     - response and data queue units, flush with the core's east edge
+   * - TX bank
+     - 13 to 174
+     - 101 to 196
+     - four TX queue units, 2 x 2
+   * - Replay group
+     - 174 to 266
+     - 106 to 190
+     - four replay SRAMs, flush with the notch
+   * - Register strip
+     - 0 to 266
+     - 196 to 200
+     - ``reg_port``, scan ports
+
+A queue unit is two ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one long edge
+on M4) facing each other across a 14 um channel that holds the unit's write
+staging, read register and pointers. The replay group is two facing pairs of
+``fakeram_256x128`` (16.72 x 84 um) set back to back. Its two channels are
+narrower than 14 um, so they carry routing only under a placement blockage, and
+the replay SRAM registers sit in the strips north and south of the group and in
+the centre. Macros keep their pins on a vertical edge (R0 or MY only), because
+the pins are on horizontal M4. Macros side by side are flush or at least 14 um
+apart, or the gap is covered by a placement blockage, so that no short row is
+left without taps. Each lane's capture flops sit at its pins.
+
+The groups fit at 400 x 200 um (est.):
+
+- A queue unit is 2 x 33.25 + 14 = 80.5 um wide and 46.8 um tall.
+- The replay group is 4 x 16.72 + 2 x 12.06 = 91 um wide and 84 um tall.
+- The south row is 52 um tall and 400 - 1.08 = 398.92 um wide inside the core
+  margin. The fabric channel and four units take 13 + 4 x 80.5 = 335 um, which
+  leaves 63.9 um for the centre. The units are 46.8 um tall.
+- The north arm is 96 um tall under the register strip and
+  2W/3 - 1.08 = 265.59 um wide. The fabric channel, TX bank and replay group
+  take 13 + 2 x 80.5 + 91 = 265 um. The TX bank is 2 x 46.8 = 93.6 um tall.
+
+The north arm is the binding row. It needs 2W/3 >= 265 + 1.08 um, so
+W >= 399.1 um.
+
+The L's area is A = W H - (W/3)(H/2) = 5 W H / 6 = 5 W^2 / 12, which is
+66,667 um^2 at 400 x 200. The macros take 16 x 33.25 x 46.8 + 4 x 16.72 x 84 =
+30,516 um^2 (est.), 45.8% of it. The final W and H are set after the first
+synthesis so that cells and macros fill 62% of the L:
+
+    W = sqrt(12 (A_cells + A_macros) / (5 x 0.62)), H = W / 2
+
+with W rounded up to a multiple of 12.96 um (so that W/16 and 2W/3 fall on the
+0.054 um site grid and H/2 on the 0.27 um row grid) and never below 399.1 um.
+At 400 x 200, 62% is reached when the placed cells take
+0.62 x 66,667 - 30,516 = 10,818 um^2, about 0.127 um^2 a cell at 85,000 cells.
+The final W, H and utilization have not been set yet. They will be entered here
+from the run record of the first synthesis.
+
+The fabric channel is the densest region. Inside the core margin its north
+half is about 12 x 96 um (1,150 um^2) and holds ``tx_ingress`` and the
+``fab_tx`` registers, about 700 um^2 of cells at the average above. The first
+placement must confirm that density.
+
+Power grid
+----------
+
+M1 and M2 carry the rails along the rows. Straps run on M5 and M6 over the cells
+and the SRAMs, whose pins are on M4. Sparse M7 straps join them to wide M8 and
+M9 straps, and M8 and M9 carry nothing else. Signal routing uses M1 to M7.
+
+The supply comes from micro-bumps at a 40 um pitch for each rail. VDD bumps are
+at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j) um, offset by
+20 um in x and y. Each bump feeds a 10 um square of the M9 straps, and only
+sites whose square lies inside the L are used (41 VDD and 30 VSS at
+400 x 200). These squares are the power sources at sign-off. The static drop
+must stay within 3% on VDD and on VSS, with each SRAM at 3 mW (est.), 60 mW for
+the 20 of them.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. Chains stay inside one clock: one chain a lane in its
+slice (chains 0 to 15), two ``tx_clk`` chains along the lane band (16 and 17),
+one ``reg_clk`` chain (18) and ``core_clk`` chains of at most 600 flops. With F
+core flops, K = 19 + ceil(F / 600). The first estimate, K = 64, allows 45 core
+chains and so up to 27,000 core flops. K is fixed from the flop count of the
+first synthesis.
+
+Synchronizer and reset synchronizer flops stay out of the chains, and no chain
+ends on a synchronizer's first stage. ``scan_en`` is driven from its pin on the
+north edge through a buffer tree.
+
+Budgets
+-------
+
+**Stage.** A ``core_clk`` stage at SS with LVT scan flops (clock-to-output about
+60 ps, setup about 25 ps in the kit's SS library) leaves 677.9 - 20 - 25 =
+632.9 ps after the uncertainty and setup. With the 5% derate on the data path,
+632.9 / 1.05 - 60 = 543 ps, so about 540 ps are left for logic and wire.
+
+**Wire.** A buffered wire costs about 45 ps per 100 um at SS. 300 um then takes
+135 ps, a quarter of the stage, and leaves about 400 ps for logic, so any
+single-cycle path longer than about 300 um gets a register. Edge 2 of the
+receive path and T5 are such registers, and so is the path from the east RX
+queues to ``rx_drain`` (about 350 um).
+
+**Hold at the lane inputs.** ``rx_data`` and ``rx_valid`` are timed at the
+``rx_clk`` pin with at least 40 ps of hold, while the slice tree puts the
+capture flops 60 to 80 ps behind the pin. With the 10 ps hold uncertainty and
+the flop's own hold time, each of the 528 capture flops needs about 60 ps of
+delay ahead of it, about three
+delay cells, so about 1,500 cells in all.
+
+**Hold at the SRAM inputs.** The 20 SRAMs have 16 x 264 + 4 x 138 = 4,776 data,
+address and control pins. Each may need one hold cell at FF (est.).
+
+**Cells.** With 76,000 synthesized cells, about 1,500 and at most 4,776 hold
+cells, and the clock trees and repair, we expect about 85,000 placed cells. The
+specification's ceiling is twice the 80,000 estimate, because synthesis
+settings alone move the count by half.
+
+**Threshold voltage.** SLVT stays at 25% of cells or less. LVT is free.
+
+**Trial target.** Placed slow-corner timing within 5% of the period (worst
+slack no worse than -34 ps), with scan, clock gates, OCV and uncertainty in.
+
+Verification
+------------
+
+The *Interface specification* and a reference model come before the RTL. The
+self-checking testbench is written from the specification alone and checks the
+block against the reference model. Its runs are listed in the *Test plan*.
+The sustained workload runs x16 in both directions with the four classes mixed,
+prints the payload rates (``rx_payload_gbps``, ``tx_payload_gbps``) and gives
+the activity for power. The replay runs print ``nak_replay_cycles``.
+
+The replay, ack, nak, credit and restart rules are model-checked before
+``tx_pack`` and ``replay`` are written (see *Model check*). There is a message
+model of two link ends over a channel that drops and corrupts frames, and a
+cycle model of the TX pipeline that reads and writes the credit counts and
+replay pointers. Each counterexample becomes a bench test.
+
+The project's own scripts cover what sign-off does not measure: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, the per-bus Gray skew report, insertion and skew
+of every clock, the SLVT share, utilization over the L, and the CI checks that
+hold the placed design to this plan (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
