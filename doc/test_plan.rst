@@ -1,0 +1,268 @@
+Test plan
+=========
+
+The top-level testbench ``isl_link_tb`` checks ``isl_link`` at its ports against
+the *Interface specification*. It plays the far end of the link, the fabric on
+both channel directions and the management master on the register port, and a
+reference model in ``isl_ref_pkg`` decides what every port must show. The
+bench instantiates the block once, as ``dut``, with its default parameters, and
+never looks inside it. The file list is ``tb/tb_files.f``, which follows
+``rtl/files.f``.
+
+Each run is selected with ``+test=NAME``. A run prints ``BENCH PASS`` as its
+last line, or ``BENCH FAIL`` after one ``ERROR`` line for each failed check. A
+failed run stops 1 us after its first error (``+keep_going`` runs every step
+all the same), and a watchdog ends any run after 30 us of simulated time.
+
+The bench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``core_clk``
+     - from ``+period_ns`` (0.6779 ns)
+     -
+   * - ``rx_clk[i]``
+     - 1.0 ns, less ``+ppm`` parts per million
+     - every lane has a phase of its own, and clocks of lanes above the far
+       end's width stop
+   * - ``tx_clk``
+     - 1.0 ns
+     - 0.5 ns for 40 ns in the lane FIFO error case
+   * - ``reg_clk``
+     - 5.0 ns
+     -
+
+Every bench process starts 1 ps after time 0, so a run may start from random
+values, and the block's outputs are judged only after its resets have acted.
+
+**Far end.** The far end is a complete link end built from the reference
+model. It transmits one frame per frame time at its own width, stripes it over
+its lanes and puts a skew of 0 to 5 words on each lane. It trains, restarts on
+a training frame with the restart flag, keeps its own replay buffer, naks,
+times out and returns credits from a 256-slot receive queue per class. It
+receives ``tx_data`` on ``tx_clk``, finds frame boundaries from the markers,
+de-stripes by width and runs the same receiver. On command it corrupts or
+drops a frame on the way to the block, takes a frame from the block as lost,
+holds its ack fields, stops taking slots into its fabric, ignores naks, sends
+reserved type codes, changes width or retrains.
+
+**Fabric.** On ``fab_tx`` the bench keeps the block's credits (256 a class
+after ``core_rst_n``), offers up to three slots a cycle in channel order, mixes
+classes across channels and spreads data messages over several cycles. On
+``fab_rx`` it returns the free space of a 48-slot buffer per class, three
+credits a class a cycle, drives ``fab_rx_ready`` high, low or at random per
+channel, and returns a credit for each slot it takes.
+
+**Scoreboard.** Every message is expected once, in order within its class and
+with all its bits, in each direction. Only a restart may lose messages: those
+in flight when a core reset starts or when the far end restarts may go missing,
+but none may come twice or out of order.
+
+Checks in every run
+-------------------
+
+- Messages in both directions as above, with the type code of each class on
+  the link and unchanged bits elsewhere.
+- Frames from the block: good CRC, sequence numbers in order except for
+  replays, replayed frames equal to their first copy apart from the ack fields,
+  idle frames with zero seq, credit and slots, no reserved kind or type code.
+- Ack fields from the block: never outside the window of frames sent, never
+  acknowledging a frame that never arrived intact, never an ack of the seq of
+  the nak before it, never ``none`` after an ack.
+- Credits: the block never sends more slots of a class than the far end has
+  returned, never overruns the far end's queue, never returns more credit than
+  a queue holds, and never sends a slot to the fabric without a credit.
+  ``fab_tx_credit_*`` stays at 4 or below and never frees more than was sent.
+- Lanes: every training frame from the block has a marker on each active lane
+  with the lane number, word position and one frame count, counts step by one,
+  ``tx_active`` matches the width of every frame, no marker appears inside an
+  ordinary frame, and idle lanes hold ``tx_data``.
+- ``fab_rx``: valid fills channels from channel 0, and valid and data are held
+  until every valid channel is ready.
+- Register port: an ack lasts one cycle, comes within 16 ``reg_clk`` cycles,
+  never comes unasked, and ``reg_rdata`` is 0 on a write.
+- Resets: from the third edge of a domain's clock after its reset is asserted,
+  ``fab_tx_ready`` and ``fab_rx_valid`` are low and ``fab_tx_credit_*`` is 0
+  (core), ``reg_ack`` is low (register port) and ``tx_active`` is low
+  (transmit side, or from the seventh ``tx_clk`` edge of a core reset). From
+  the fifth edge after ``core_rst_n`` is released, ``fab_tx_ready`` is high on
+  all channels.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - Four single frames on a quiet link first. Then x16 both ways for 3 us,
+       each class a quarter of the slots, with the fabric offering up to
+       4.4 slots/ns.
+     - 448 Gb/s each way. The block's credit round trip is at most 40 cycles.
+     - Credits, *Design review* 1 and 2
+   * - ``+test=widths``
+     - Downshift to x8 and x4 and upshift to x16 in mid-traffic, each
+       direction on its own. A core reset at x8 with far-end lanes 8 to 15
+       stopped, then an upshift.
+     - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
+       reset). Lanes in step after the upshift. No frame discarded in a steady
+       stream after each change. No elastic buffer or lane FIFO error.
+     - Training, width and restart, *Design review* 8 and 9
+   * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
+     - Lane skew of 0 to 5 words at random (at least one lane at 0 and one at
+       5), random lane phases, the far end 300 ppm fast or slow, and a far-end
+       retrain in mid-traffic.
+     - No frame discarded and no elastic buffer overflow.
+     - Clocks and resets, Training
+   * - ``+test=replay``
+     - Naks on a busy link at every phase of the core clock. Bad CRC and lost
+       frames to the block. A second nak during a replay, and naks both ways
+       at once. Acks held with ``REPLAY_TIMEOUT`` at 40, and the replayed copy
+       of a frame lost again. A nak, advancing acks and a second nak. Naks at
+       every word position at x8 and x4.
+     - The nak to replay estimate (``nak_replay_cycles``) is at most 12. The
+       block's receiver counters match the far end's copy, and
+       ``NAKS_RECEIVED`` plus ``NAKS_IGNORED`` equals the frames carrying a
+       nak. Replay timeouts come only when acks stop.
+     - Acknowledgement and replay, *Design review* 5, 6, 15, 18 and 20
+   * - ``+test=credits``
+     - Traffic one way only, each way in turn. Requests alone at full rate,
+       each way. The far end's fabric stalled, then the bench's.
+       ``fab_rx_ready`` low for 200 ns, then random. Data messages with an
+       80-cycle gap after two slots, and holes in the channel pattern.
+     - Credits come back in frames of their own. Every frame carries four
+       request slots and the far end never waits for credit. No slot beyond
+       credit, order kept, nothing lost, no data message split.
+     - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
+   * - ``+test=resets``
+     - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
+       ``tx_rst_n``, ``reg_rst_n`` during an access, and ``core_rst_n`` while the
+       far end holds queued slots and frames in flight.
+     - Nothing lost except at the core reset. An access in the first cycle
+       after each reset. Registers kept over ``reg_rst_n``. An error response
+       during the core reset.
+     - Clocks and resets, *Design review* 7 and 17
+   * - ``+test=reset_cycles +verilator+rand+reset+2``
+     - A start from random values. Every reset together at 64 ns in
+       mid-traffic. ``core_rst_n``, then ``reg_rst_n``, asserted in each cycle
+       of a register write.
+     - No transfer in reset, and the first access after the release.
+       ``REPLAY_TIMEOUT`` holds its reset value after a core reset, and the old
+       or the new value after a register port reset.
+     - Clocks and resets, *Design review* 7
+   * - ``+test=registers``
+     - Every register through the register port, corrupted and lost frames,
+       one lane's clock at 0.5 ns for 60 ns, and ``tx_clk`` at 0.5 ns for
+       40 ns.
+     - Reset values and read-write fields. ``reg_error`` on read-only writes,
+       bad and unaligned addresses and a reserved ``WIDTH``. Counters against
+       the far end, clear by write, W1C, the nak state in ``STATUS``,
+       ``EB_OVERFLOW``, ``FIFO_ERROR`` and ``RETRAIN``.
+     - Register port and Errors
+   * - ``+test=classes``
+     - A request and a response with equal bodies each way. All classes mixed,
+       with ``first`` and ``last`` at random on ``fab_tx``. Type codes 5, 6
+       and 7, one a frame.
+     - Each message arrives in its own class. ``PROTOCOL_ERRORS`` is 3 and the
+       slots are dropped.
+     - Messages in frames, *Design review* 19
+
+Counters are not run to all ones, and the same-cycle cases of a read, write or
+W1C against a hardware update are not hit on purpose.
+
+Measurements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Method
+   * - ``tx_payload_gbps``
+     - payload slots in the frames the far end accepts for the first time,
+       over a window of whole ``tx_clk`` cycles
+   * - ``rx_payload_gbps``
+     - least-squares slope of payload bits delivered on ``fab_rx`` against
+       time, over the same window
+   * - ``credit_round_trip_cycles``
+     - from the latest lane's last word of a far-end frame on ``rx_data`` to
+       the ``tx_clk`` edge that launches the frame completing its credit
+       return, less one ``tx_clk`` cycle for the ``tx_data`` register. The
+       worst of four frames counts.
+   * - ``nak_replay_cycles``
+     - from the latest lane's word of the first nak frame on ``rx_data`` to the
+       edge that launches the replayed frame, less the longest path into the
+       elastic buffer read (2 ``rx_clk`` and 3 ``core_clk`` cycles) and one
+       ``tx_clk`` cycle. The worst of four naks counts, rounded up.
+   * - ``nak_replay_pin_cycles``
+     - the same interval from pin to pin, with nothing taken off
+
+The two cycle figures rest on the port paths named, which the bench cannot see.
+The nak figure takes the longest elastic buffer path and the shortest lane FIFO
+path, so it errs high by the time a replayed frame waits in the lane FIFO.
+
+Readings of the specification
+-----------------------------
+
+Where the *Interface specification* leaves a choice, the bench takes the
+reading below and accepts nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading tested
+   * - Training frames still in flight when an end leaves training
+     - the far end ignores them until it receives an ordinary frame, or for
+       200 ns. The block may use any rule that lets the link come up.
+   * - Frames around a training episode
+     - may be lost and come again by replay. A gap in the block's sequence at
+       any other time is an error.
+   * - A reset acts on the second edge
+     - ports are judged from the third edge after assertion
+   * - Fabric credits after ``core_rst_n``
+     - the fabric returns its free space once ``fab_tx_ready`` is high. On
+       assertion it drops a data message of which only part was sent.
+   * - Register access in the first cycle after a core reset
+     - answered with data, or with ``reg_error`` and ``reg_rdata`` 0
+   * - ``TX_FRAMES`` and ``REPLAYED_FRAMES``
+     - every sequenced frame on the lanes counts once in one of them. A frame
+       that the replay sends before its first sending may count in either.
+   * - ``PROTOCOL_ERRORS``
+     - one a slot with a reserved code, and the bench sends one such slot a
+       frame
+   * - Nak before any frame is accepted after a restart
+     - carries ack_seq 255
+   * - Skew of 0 to 5 words
+     - whole words of offset on top of random lane phases
+   * - A lane that wakes for an upshift
+     - runs its clock for 16 cycles with ``rx_valid`` low before training
+   * - Lanes above the receive width held in reset
+     - ``LANE_STATUS`` shows them out of alignment and in reset while their
+       clocks run. It is not judged while their clocks are stopped.
+   * - Held acks
+     - the far end repeats its last ack fields, which stay inside the window
+       because the block stops at 255 outstanding frames
+   * - Repeated frames
+     - a frame whose seq lies up to 64 behind the expected one must equal the
+       first copy
+
+Reference model
+---------------
+
+``isl_ref_pkg`` holds the CRC, the header and marker fields, the striping, the
+messages, the scoreboard and ``isl_link_end``, one end of the link at frame
+level. ``tb/isl_ref_selftest.sv`` runs two ends back to back over a channel
+that delays, drops and corrupts frames, with held acks, a stalled receiver and
+a restart of one end, and prints ``SELFTEST PASS``. With ``+fault`` one end
+alters the slots of some replayed frames, and the self-test must fail.

@@ -1,0 +1,2337 @@
+// Self-checking top-level testbench of isl_link
+`timescale 1ns/1ps
+
+module isl_link_tb;
+  import isl_ref_pkg::*;
+
+  localparam int LANES  = 16;
+  localparam int CHAINS = 64;
+
+  // Ports of the block
+  logic [LANES-1:0]    rx_clk;
+  logic [LANES-1:0]    rx_rst_n;
+  logic [LANES-1:0]    rx_valid;
+  logic [32*LANES-1:0] rx_data;
+  logic                tx_clk;
+  logic                tx_rst_n;
+  wire  [32*LANES-1:0] tx_data;
+  wire  [LANES-1:0]    tx_active;
+  logic [2:0]          fab_tx_valid;
+  wire  [2:0]          fab_tx_ready;
+  logic [383:0]        fab_tx_data;
+  wire  [2:0]          fab_tx_credit_req;
+  wire  [2:0]          fab_tx_credit_prb;
+  wire  [2:0]          fab_tx_credit_rsp;
+  wire  [2:0]          fab_tx_credit_dat;
+  wire  [2:0]          fab_rx_valid;
+  logic [2:0]          fab_rx_ready;
+  wire  [383:0]        fab_rx_data;
+  logic [1:0]          fab_rx_credit_req;
+  logic [1:0]          fab_rx_credit_prb;
+  logic [1:0]          fab_rx_credit_rsp;
+  logic [1:0]          fab_rx_credit_dat;
+  logic                core_clk;
+  logic                core_rst_n;
+  logic                reg_clk;
+  logic                reg_rst_n;
+  logic                reg_req;
+  logic                reg_write;
+  logic [15:0]         reg_addr;
+  logic [31:0]         reg_wdata;
+  wire                 reg_ack;
+  wire                 reg_error;
+  wire  [31:0]         reg_rdata;
+  logic                scan_en;
+  logic [CHAINS-1:0]   scan_in;
+  wire  [CHAINS-1:0]   scan_out;
+
+  isl_link dut (
+    .rx_clk            (rx_clk),
+    .rx_rst_n          (rx_rst_n),
+    .rx_valid          (rx_valid),
+    .rx_data           (rx_data),
+    .tx_clk            (tx_clk),
+    .tx_rst_n          (tx_rst_n),
+    .tx_data           (tx_data),
+    .tx_active         (tx_active),
+    .fab_tx_valid      (fab_tx_valid),
+    .fab_tx_ready      (fab_tx_ready),
+    .fab_tx_data       (fab_tx_data),
+    .fab_tx_credit_req (fab_tx_credit_req),
+    .fab_tx_credit_prb (fab_tx_credit_prb),
+    .fab_tx_credit_rsp (fab_tx_credit_rsp),
+    .fab_tx_credit_dat (fab_tx_credit_dat),
+    .fab_rx_valid      (fab_rx_valid),
+    .fab_rx_ready      (fab_rx_ready),
+    .fab_rx_data       (fab_rx_data),
+    .fab_rx_credit_req (fab_rx_credit_req),
+    .fab_rx_credit_prb (fab_rx_credit_prb),
+    .fab_rx_credit_rsp (fab_rx_credit_rsp),
+    .fab_rx_credit_dat (fab_rx_credit_dat),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_error         (reg_error),
+    .reg_rdata         (reg_rdata),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Register map
+  localparam logic [15:0] ADDR_ID              = 16'h000;
+  localparam logic [15:0] ADDR_CONTROL         = 16'h004;
+  localparam logic [15:0] ADDR_STATUS          = 16'h008;
+  localparam logic [15:0] ADDR_LANE_STATUS     = 16'h00C;
+  localparam logic [15:0] ADDR_REPLAY_TIMEOUT  = 16'h010;
+  localparam logic [15:0] ADDR_CRC_ERRORS      = 16'h014;
+  localparam logic [15:0] ADDR_SEQ_ERRORS      = 16'h018;
+  localparam logic [15:0] ADDR_NAKS_SENT       = 16'h01C;
+  localparam logic [15:0] ADDR_NAKS_RECEIVED   = 16'h020;
+  localparam logic [15:0] ADDR_NAKS_IGNORED    = 16'h024;
+  localparam logic [15:0] ADDR_REPLAYED_FRAMES = 16'h028;
+  localparam logic [15:0] ADDR_TIMEOUTS        = 16'h02C;
+  localparam logic [15:0] ADDR_EB_OVERFLOW     = 16'h030;
+  localparam logic [15:0] ADDR_FIFO_ERROR      = 16'h034;
+  localparam logic [15:0] ADDR_PROTOCOL_ERRORS = 16'h038;
+  localparam logic [15:0] ADDR_TX_FRAMES       = 16'h03C;
+  localparam logic [15:0] ADDR_RX_FRAMES       = 16'h040;
+  localparam logic [31:0] ID_VALUE             = 32'h1511_0010;
+
+  // Run set-up
+  string   test_name;
+  int      seed;
+  realtime core_period;
+  realtime tx_period;
+  realtime reg_period;
+  realtime far_period;
+  realtime far_origin;
+  int      ppm;
+  int      errors;
+  bit      finished;
+
+  isl_link_end   far;
+  isl_scoreboard to_far;
+  isl_scoreboard to_dut;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("%t ERROR %s", $realtime, text);
+  endfunction
+
+  // Clocks. Every bench process starts 1 ps after time 0, when the run
+  // set-up has given its variables their values, because a run may start from
+  // random values.
+
+  initial begin
+    core_clk = 1'b0;
+    #0.001;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    tx_clk = 1'b0;
+    #0.001;
+    forever begin
+      #(tx_period / 2.0);
+      tx_clk = ~tx_clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #0.001;
+    forever begin
+      #(reg_period / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Far-end lanes. Every lane runs on the far end's transmit period with a
+  // phase of its own, and its words trail the far end's frame clock by its skew.
+
+  realtime     lane_phase [LANES];
+  int          lane_skew [LANES];
+  bit          lane_run [LANES];
+  bit          lane_fast [LANES];
+  bit          lane_fast_toggle [LANES];
+  logic [33:0] lane_queue [LANES][$];
+  logic [31:0] lane_last [LANES];
+  int          lane_idle_ticks [LANES];
+  realtime     lane_tag_time [LANES];
+  bit          lane_auto_stop;
+
+  task automatic lane_edge(int lane, bit fast);
+    logic [33:0] entry;
+    if (fast) begin
+      if (lane_fast_toggle[lane] && lane_queue[lane].size() > 0) begin
+        entry = lane_queue[lane].pop_front();
+      end else begin
+        entry = {1'b0, 1'b1, lane_last[lane]};
+      end
+      lane_fast_toggle[lane] = ~lane_fast_toggle[lane];
+    end else if (lane_queue[lane].size() > 0) begin
+      entry = lane_queue[lane].pop_front();
+    end else begin
+      entry = {1'b0, 1'b0, lane_last[lane]};
+    end
+    if (entry[32]) begin
+      lane_last[lane] = entry[31:0];
+    end
+    if (entry[33]) begin
+      lane_tag_time[lane] = $realtime;
+    end
+    rx_valid[lane] = entry[32];
+    rx_data[32 * lane +: 32] = entry[31:0];
+  endtask
+
+  // The word changes 50 ps after its rising edge, as the PHY launches it
+  for (genvar i = 0; i < LANES; i++) begin : lane
+    initial begin : clock
+      realtime next;
+      longint  count;
+      #0.001;
+      forever begin
+        if (!lane_run[i]) begin
+          rx_clk[i] = 1'b0;
+          wait (lane_run[i]);
+        end
+        if (lane_fast[i]) begin
+          #(far_period / 4.0);
+          rx_clk[i] = 1'b1;
+          #0.05;
+          lane_edge(i, 1'b1);
+          #(far_period / 4.0 - 0.05);
+          rx_clk[i] = 1'b0;
+        end else begin
+          count = longint'($floor(($realtime - far_origin - lane_phase[i]) / far_period)) + 1;
+          next = far_origin + real'(count) * far_period + lane_phase[i];
+          #(next - $realtime);
+          rx_clk[i] = 1'b1;
+          #0.05;
+          lane_edge(i, 1'b0);
+          #(far_period / 2.0 - 0.05);
+          rx_clk[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // A lane that wakes starts with invalid words for a few cycles and its skew
+  task automatic lane_wake(int lane);
+    lane_queue[lane].delete();
+    for (int k = 0; k < lane_skew[lane] + 1; k++) begin
+      lane_queue[lane].push_back({1'b0, 1'b0, lane_last[lane]});
+    end
+    lane_idle_ticks[lane] = 0;
+    lane_run[lane] = 1'b1;
+  endtask
+
+  // Far-end transmitter: one word a lane each frame clock tick
+
+  longint   far_tick_count;
+  int       far_tx_phase;
+  int       far_tx_width;
+  tx_item_t far_tx_item;
+  bit       far_tx_enable;
+  int       inject_corrupt;
+  int       inject_drop;
+  bit       tag_next_frame;
+  bit       tag_next_nak;
+  realtime  tagged_sent_at;
+
+  initial begin : far_tick
+    realtime next;
+    #0.001;
+    forever begin
+      next = far_origin + real'(far_tick_count) * far_period;
+      if (next > $realtime) begin
+        #(next - $realtime);
+      end
+      far_tick_count++;
+      if (far_tx_enable) begin
+        far_tick_work();
+      end
+    end
+  end
+
+  task automatic far_tick_work();
+    tx_item_t item;
+    bit tag;
+    int lanes;
+    word_t word;
+    isl_message message;
+
+    if (far_tx_phase == 0) begin
+      item = far.next_frame($realtime);
+      if (inject_drop > 0 && item.sequenced && !item.replay) begin
+        inject_drop--;
+        far.commit(item, 1'b0, 1'b1);
+        far.note($sformatf("frame %0d dropped on the way", item.seq));
+        item = far.next_frame($realtime);
+      end
+      if (inject_corrupt > 0 && item.sequenced && !item.replay) begin
+        inject_corrupt--;
+        far.commit(item, 1'b1, 1'b0);
+        far.note($sformatf("frame %0d corrupted on the way", item.seq));
+        item.frame[300] = ~item.frame[300];
+      end else begin
+        far.commit(item, 1'b0, 1'b0);
+      end
+      while (far.sent_log.size() > 0) begin
+        message = far.sent_log.pop_front();
+        to_dut.add(message);
+      end
+      far_tx_item = item;
+      far_tx_width = item.width;
+      tag = 1'b0;
+      if (tag_next_frame && item.sequenced && !item.replay) begin
+        tag_next_frame = 1'b0;
+        tag = 1'b1;
+      end
+      if (tag_next_nak && !item.training && frame_ack_kind(item.frame) == ACK_NAK) begin
+        tag_next_nak = 1'b0;
+        tag = 1'b1;
+      end
+      if (tag) begin
+        tagged_sent_at = $realtime;
+        for (int i = 0; i < LANES; i++) begin
+          lane_tag_time[i] = 0;
+        end
+      end
+      far_tx_tag = tag;
+    end
+
+    lanes = lanes_of(far_tx_width);
+    for (int i = 0; i < LANES; i++) begin
+      if (i < lanes) begin
+        if (!lane_run[i]) begin
+          lane_wake(i);
+        end
+        if (far_tx_item.training) begin
+          word = marker_word(far_tx_item.restart, far_tx_item.aligned, far_tx_width, far_tx_item.count,
+                             far_tx_phase, i);
+        end else begin
+          word = stripe_word(far_tx_item.frame, far_tx_width, i, far_tx_phase);
+        end
+        lane_queue[i].push_back({far_tx_tag && far_tx_phase == words_of(far_tx_width) - 1, 1'b1, word});
+        lane_idle_ticks[i] = 0;
+      end else if (lane_run[i]) begin
+        lane_idle_ticks[i]++;
+        if (lane_auto_stop && lane_idle_ticks[i] > 8 && !lane_fast[i]) begin
+          lane_run[i] = 1'b0;
+          lane_queue[i].delete();
+        end else begin
+          lane_queue[i].push_back({1'b0, 1'b0, lane_last[i]});
+        end
+      end
+    end
+    far_tx_phase = (far_tx_phase + 1) % words_of(far_tx_width);
+  endtask
+
+  bit far_tx_tag;
+
+  // Latest time at which a word of the tagged frame was put on its lane
+  function automatic realtime tagged_pin_time();
+    realtime latest;
+    latest = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_tag_time[i] > latest) begin
+        latest = lane_tag_time[i];
+      end
+    end
+    return latest;
+  endfunction
+
+  // Far-end receiver on tx_clk
+
+  longint      wire_sequenced;
+  bit          far_rx_enable;
+  bit          far_rx_sync;
+  int          far_rx_phase;
+  int          far_rx_width;
+  int          far_rx_frame_width;
+  bit          far_rx_training;
+  word_t       far_rx_words [4][LANES];
+  logic [32*LANES-1:0] tx_data_last;
+  logic [LANES-1:0]    tx_active_last;
+  int          far_rx_last_count;
+  bit          far_rx_counting;
+  int          far_rx_corrupt;
+  int          far_rx_corrupt_seq;
+  longint      tx_edges;
+  bit          tx_hold_check;
+  bit          tx_rx_started;
+
+  // Measurements on frames from the block
+  bit          probe_armed;
+  int          probe_class;
+  int          probe_slots;
+  int          probe_credit;
+  realtime     probe_result;
+  bit          nak_armed;
+  logic [7:0]  nak_seq;
+  realtime     nak_result;
+
+  task automatic far_rx_edge();
+    word_t lane0;
+    logic [LANES-1:0] mask;
+
+    tx_edges++;
+    if (tx_hold_check && tx_rx_started && tx_reset_edges == 0 && tx_core_reset_edges == 0 && tx_release_edges > 16) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!tx_active[i] && !tx_active_last[i] && tx_data[32 * i +: 32] !== tx_data_last[32 * i +: 32]) begin
+          fail($sformatf("tx_data of idle lane %0d changed", i));
+        end
+      end
+    end
+    tx_data_last = tx_data;
+    tx_active_last = tx_active;
+    if (!far_rx_enable) begin
+      return;
+    end
+    tx_rx_started = 1'b1;
+    if ($isunknown(tx_active) || !tx_active[0]) begin
+      far_rx_sync = 1'b0;
+      far_rx_phase = 0;
+      return;
+    end
+    lane0 = tx_data[31:0];
+    if (far_rx_phase == 0) begin
+      if (is_marker(lane0)) begin
+        if (!far_rx_sync && lane0[7:6] != 2'd0) begin
+          return;
+        end
+        far_rx_training = 1'b1;
+        far_rx_frame_width = int'(lane0[13:12]);
+        if (far_rx_frame_width > 2) begin
+          fail($sformatf("training marker with reserved width %0d", far_rx_frame_width));
+          far_rx_sync = 1'b0;
+          return;
+        end
+        far_rx_sync = 1'b1;
+      end else begin
+        if (!far_rx_sync) begin
+          return;
+        end
+        far_rx_training = 1'b0;
+        far_rx_frame_width = far_rx_width;
+      end
+      mask = lane_mask(far_rx_frame_width);
+      if (tx_active !== mask) begin
+        fail($sformatf("tx_active %h does not match the width of the frame (%0d lanes)", tx_active,
+                       lanes_of(far_rx_frame_width)));
+      end
+    end else if (is_marker(lane0) && !far_rx_training) begin
+      fail($sformatf("marker in word %0d of an ordinary frame: frame boundary moved", far_rx_phase));
+    end
+    for (int i = 0; i < lanes_of(far_rx_frame_width); i++) begin
+      far_rx_words[far_rx_phase][i] = tx_data[32 * i +: 32];
+    end
+    far_rx_phase++;
+    if (far_rx_phase == words_of(far_rx_frame_width)) begin
+      far_rx_phase = 0;
+      if (far_rx_training) begin
+        far_rx_training_frame();
+      end else begin
+        far_rx_ordinary_frame();
+      end
+    end
+  endtask
+
+  task automatic far_rx_training_frame();
+    word_t first;
+    word_t word;
+    bit    consistent;
+    int    lanes;
+    int    restarts_before;
+    first = far_rx_words[0][0];
+    lanes = lanes_of(far_rx_frame_width);
+    consistent = 1'b1;
+    for (int k = 0; k < words_of(far_rx_frame_width); k++) begin
+      for (int i = 0; i < lanes; i++) begin
+        word = far_rx_words[k][i];
+        if (!is_marker(word) || word[3:0] != 4'(i) || word[7:6] != 2'(k) || word[11:8] != first[11:8] ||
+            word[15:12] != first[15:12]) begin
+          if (consistent) begin
+            fail($sformatf("training frame not aligned: lane %0d word %0d is %h, lane 0 word 0 is %h", i, k,
+                           word, first));
+          end
+          consistent = 1'b0;
+        end
+      end
+    end
+    if (consistent && far_rx_counting && first[11:8] != 4'(far_rx_last_count + 1)) begin
+      fail($sformatf("training frame count %0d after %0d", first[11:8], far_rx_last_count));
+    end
+    far_rx_last_count = int'(first[11:8]);
+    far_rx_counting = consistent;
+    far_rx_width = far_rx_frame_width;
+    restarts_before = far.restart_events;
+    far.receive_training(first[15], first[14], far_rx_frame_width, consistent, $realtime);
+    if (far.restart_events != restarts_before) begin
+      to_far.allow_loss();
+      to_dut.allow_loss();
+    end
+  endtask
+
+  task automatic far_rx_ordinary_frame();
+    frame_t frame;
+    bit injected;
+    int accepted_before;
+    isl_message message;
+    int lanes;
+    far_rx_counting = 1'b0;
+    lanes = lanes_of(far_rx_frame_width);
+    frame = '0;
+    for (int k = 0; k < words_of(far_rx_frame_width); k++) begin
+      for (int i = 0; i < lanes; i++) begin
+        frame[32 * (k * lanes + i) +: 32] = far_rx_words[k][i];
+      end
+    end
+    injected = 1'b0;
+    if (frame_kind(frame) == KIND_SEQ && crc_good(frame) && frame_seq(frame) == far.expected_seq) begin
+      if (far_rx_corrupt > 0 && (far_rx_corrupt_seq < 0 || far_rx_corrupt_seq == int'(frame_seq(frame)))) begin
+        far_rx_corrupt--;
+        far_rx_corrupt_seq = -1;
+        injected = 1'b1;
+        far.note($sformatf("frame %0d from the block taken as lost", frame_seq(frame)));
+        frame[200] = ~frame[200];
+        if (nak_armed) begin
+          nak_seq = frame_seq(frame);
+          tag_next_nak = 1'b1;
+        end
+      end
+    end
+    if (nak_armed && !tag_next_nak && tagged_sent_at > 0 && frame_kind(frame) == KIND_SEQ &&
+        frame_seq(frame) == nak_seq && crc_good(frame)) begin
+      nak_armed = 1'b0;
+      nak_result = $realtime - tx_period;
+    end
+    accepted_before = far.frames_accepted;
+    if (frame_kind(frame) == KIND_SEQ && crc_good(frame) && !injected) begin
+      wire_sequenced++;
+    end else if (injected) begin
+      wire_sequenced++;
+    end
+    if (tx_window_open && frame_kind(frame) == KIND_IDLE) begin
+      tx_window_idle++;
+    end
+    far.receive_frame(frame, injected, $realtime);
+    if (far.frames_accepted != accepted_before) begin
+      if (probe_armed && tagged_sent_at > 0 && !tag_next_frame) begin
+        probe_credit += frame_credit(frame, probe_class);
+        if (probe_credit >= probe_slots) begin
+          probe_armed = 1'b0;
+          probe_result = $realtime - tx_period;
+        end
+      end
+      payload_window_count(far.last_frame_payload);
+    end
+    while (far.delivered.size() > 0) begin
+      message = far.delivered.pop_front();
+      to_far.check(message.cls, message.slots);
+    end
+  endtask
+
+  always @(posedge tx_clk) begin
+    far_rx_edge();
+  end
+
+  // Transmit payload over a window of tx_clk cycles
+  bit     tx_window_open;
+  longint tx_window_slots;
+  longint tx_window_frames_full;
+  longint tx_window_frames;
+  longint tx_window_edges_start;
+
+  int tx_window_idle;
+  int tx_window_low_credit [CLASSES];
+  int fab_window_no_credit [CLASSES];
+
+  function automatic void payload_window_count(int slots);
+    if (tx_window_open) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (far.credit_given[c] - far.slots_received[c] < 8) begin
+          tx_window_low_credit[c]++;
+        end
+      end
+      tx_window_slots += longint'(slots);
+      tx_window_frames++;
+      if (slots == 4) begin
+        tx_window_frames_full++;
+      end
+    end
+  endfunction
+
+  // Reset state seen from each clock. A reset acts on the second edge of its
+  // clock, so ports are judged from the third edge on.
+
+  int core_reset_edges;
+  int tx_reset_edges;
+  int tx_core_reset_edges;
+  int tx_release_edges;
+  int reg_reset_edges;
+  int core_release_edges;
+  int reg_release_edges;
+
+  always @(posedge core_clk) begin
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+    core_release_edges <= core_rst_n ? core_release_edges + 1 : 0;
+  end
+
+  // A core reset reaches the transmit side through the core's own synchronizer
+  always @(posedge tx_clk) begin
+    tx_reset_edges <= tx_rst_n ? 0 : tx_reset_edges + 1;
+    tx_core_reset_edges <= core_rst_n ? 0 : tx_core_reset_edges + 1;
+    tx_release_edges <= (tx_rst_n && core_rst_n) ? tx_release_edges + 1 : 0;
+    if ((tx_reset_edges >= 2 || tx_core_reset_edges >= 6) && tx_active !== '0) begin
+      fail($sformatf("tx_active %h while the transmit side is in reset", tx_active));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_reset_edges <= reg_rst_n ? 0 : reg_reset_edges + 1;
+    reg_release_edges <= reg_rst_n ? reg_release_edges + 1 : 0;
+    if (reg_reset_edges >= 2 && reg_ack !== 1'b0) begin
+      fail("reg_ack while the register port is in reset");
+    end
+  end
+
+  // Fabric to link (fab_tx)
+
+  isl_message fab_pending [CLASSES][$];
+  isl_message fab_current [CLASSES];
+  int         fab_current_next [CLASSES];
+  int         fab_credit [CLASSES];
+  bit         fab_holes;
+  bit         fab_flags_wrong;
+  int         fab_block_class;
+  int         fab_block_cycles;
+  int         fab_block_after;
+  int         fab_gap_armed;
+  longint     fab_tx_slots;
+  isl_message fab_offer_message [3];
+  int         fab_offer_slot [3];
+
+  function automatic int fab_pending_slots();
+    int count;
+    count = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      foreach (fab_pending[c][i]) begin
+        count += fab_pending[c][i].slots.size();
+      end
+      if (fab_current[c] != null) begin
+        count += fab_current[c].slots.size() - fab_current_next[c];
+      end
+    end
+    return count;
+  endfunction
+
+  // The link form of a fabric message carries its type code in the first slot
+  function automatic isl_message link_form(isl_message message);
+    isl_message copy;
+    copy = new(message.cls, message.id);
+    foreach (message.slots[k]) begin
+      copy.slots.push_back(message.slots[k]);
+    end
+    copy.slots[0][2:0] = type_of_class(message.cls);
+    return copy;
+  endfunction
+
+  function automatic void fab_tx_reset();
+    for (int c = 0; c < CLASSES; c++) begin
+      fab_current[c] = null;
+      fab_credit[c] = QUEUE_SLOTS;
+    end
+    for (int k = 0; k < 3; k++) begin
+      fab_offer_message[k] = null;
+    end
+  endfunction
+
+  function automatic int fab_credit_returned(int cls);
+    case (cls)
+      CLASS_REQ: return int'(fab_tx_credit_req);
+      CLASS_PRB: return int'(fab_tx_credit_prb);
+      CLASS_RSP: return int'(fab_tx_credit_rsp);
+      default:   return int'(fab_tx_credit_dat);
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    fab_tx_edge();
+  end
+
+  task automatic fab_tx_edge();
+    bit taken;
+    bit in_reset;
+    int returned;
+    int offered;
+    int cls;
+    int choices [$];
+    logic [127:0] word;
+    logic [2:0] valid_next;
+    logic [383:0] data_next;
+
+    in_reset = core_reset_edges >= 2;
+    if (in_reset) begin
+      if (fab_tx_ready !== 3'b000) begin
+        fail($sformatf("fab_tx_ready %b while the core is in reset", fab_tx_ready));
+      end
+      if ({fab_tx_credit_req, fab_tx_credit_prb, fab_tx_credit_rsp, fab_tx_credit_dat} !== '0) begin
+        fail("fab_tx_credit_* not 0 while the core is in reset");
+      end
+    end else if (core_release_edges >= 4 && fab_tx_ready !== 3'b111) begin
+      fail($sformatf("fab_tx_ready %b with the core out of reset", fab_tx_ready));
+    end
+
+    // Transfers of the cycle that ends here
+    taken = (fab_tx_valid != 3'b000) && ((fab_tx_valid & fab_tx_ready) == fab_tx_valid);
+    if ((fab_tx_valid & fab_tx_ready) != 3'b000 && !taken) begin
+      fail($sformatf("fab_tx takes part of a cycle: valid %b ready %b", fab_tx_valid, fab_tx_ready));
+    end
+    if (taken) begin
+      for (int k = 0; k < 3; k++) begin
+        if (fab_tx_valid[k]) begin
+          fab_tx_slots++;
+          if (core_rst_n && fab_offer_slot[k] == fab_offer_message[k].slots.size() - 1) begin
+            to_far.add(link_form(fab_offer_message[k]));
+          end
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        fab_offer_message[k] = null;
+      end
+    end
+
+    // Credits freed by the block
+    if (core_release_edges >= 1 && core_reset_edges == 0) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        returned = fab_credit_returned(c);
+        if (returned > 4) begin
+          fail($sformatf("fab_tx_credit for %s is %0d, above 4", class_name(c), returned));
+        end
+        fab_credit[c] += returned;
+        if (fab_credit[c] > QUEUE_SLOTS) begin
+          fail($sformatf("fabric %s credit %0d above 256: freed more than it was sent", class_name(c),
+                         fab_credit[c]));
+        end
+      end
+    end
+
+    // Core reset: the fabric starts again with 256 credits a class and drops a
+    // message of which only a part was sent. It offers nothing until the reset
+    // has acted, so that every slot offered later is judged.
+    if (!core_rst_n && core_reset_edges < 2) begin
+      if (core_reset_edges == 0) begin
+        fab_tx_reset();
+      end
+      fab_tx_valid <= #0.05 3'b000;
+      return;
+    end
+
+    // Offer for the next cycle, held until taken. Fabric inputs change 50 ps
+    // after the edge, as they would leave the fabric's own registers.
+    if (fab_offer_message[0] != null || fab_offer_message[1] != null || fab_offer_message[2] != null) begin
+      return;
+    end
+    if (fab_block_cycles > 0) begin
+      fab_block_cycles--;
+    end
+    if (tx_window_open) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (fab_credit[c] == 0 && (fab_pending[c].size() > 0 || fab_current[c] != null)) begin
+          fab_window_no_credit[c]++;
+        end
+      end
+    end
+    offered = 0;
+    valid_next = 3'b000;
+    data_next = fab_tx_data;
+    for (int k = 0; k < 3; k++) begin
+      if (offered >= 3 || (fab_holes && $urandom_range(0, 3) == 0)) begin
+        continue;
+      end
+      choices.delete();
+      for (int c = 0; c < CLASSES; c++) begin
+        if (fab_credit[c] == 0 || (fab_block_cycles > 0 && c == fab_block_class)) begin
+          continue;
+        end
+        if (fab_current[c] == null && fab_pending[c].size() > 0) begin
+          fab_current[c] = fab_pending[c].pop_front();
+          fab_current_next[c] = 0;
+        end
+        if (fab_current[c] != null) begin
+          choices.push_back(c);
+        end
+      end
+      if (choices.size() == 0) begin
+        break;
+      end
+      cls = choices[$urandom_range(0, choices.size() - 1)];
+      fab_offer_message[k] = fab_current[cls];
+      fab_offer_slot[k] = fab_current_next[cls];
+      word = '0;
+      word[111:0] = fab_current[cls].slots[fab_current_next[cls]];
+      word[113:112] = 2'(cls);
+      word[114] = fab_current_next[cls] == 0;
+      word[115] = fab_current_next[cls] == fab_current[cls].slots.size() - 1;
+      if (fab_flags_wrong) begin
+        word[115:114] = 2'($urandom());
+      end
+      data_next[128 * k +: 128] = word;
+      valid_next[k] = 1'b1;
+      fab_credit[cls]--;
+      offered++;
+      fab_current_next[cls]++;
+      if (fab_gap_armed > 0 && cls == CLASS_DAT && fab_current_next[cls] == fab_block_after) begin
+        fab_gap_armed--;
+        fab_block_class = CLASS_DAT;
+        fab_block_cycles = 80;
+      end
+      if (fab_current_next[cls] == fab_current[cls].slots.size()) begin
+        fab_current[cls] = null;
+      end
+    end
+    fab_tx_valid <= #0.05 valid_next;
+    fab_tx_data <= #0.05 data_next;
+  endtask
+
+  // Link to fabric (fab_rx)
+
+  int         fab_rx_space;
+  int         dut_credit [CLASSES];
+  int         credit_to_give [CLASSES];
+  int         credit_given_last [CLASSES];
+  bit         fab_rx_credit_enable;
+  bit         fab_rx_hold;
+  int         fab_rx_held [CLASSES];
+  int         fab_rx_ready_mode;
+  logic [2:0] fab_rx_valid_last;
+  logic [383:0] fab_rx_data_last;
+  bit         fab_rx_pending_last;
+  slot_t      fab_rx_assembly [CLASSES][$];
+  longint     fab_rx_slots;
+
+  localparam int READY_ALL    = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // Receive payload over a window, from a least-squares fit of bits against time
+  bit    rx_window_open;
+  real   rx_window_start;
+  real   fit_count;
+  real   fit_sum_t;
+  real   fit_sum_y;
+  real   fit_sum_tt;
+  real   fit_sum_ty;
+  real   fit_bits;
+
+  function automatic void fab_rx_reset();
+    for (int c = 0; c < CLASSES; c++) begin
+      dut_credit[c] = 0;
+      credit_to_give[c] = fab_rx_space;
+      credit_given_last[c] = 0;
+      fab_rx_held[c] = 0;
+      fab_rx_assembly[c].delete();
+    end
+    fab_rx_credit_enable = 1'b0;
+    fab_rx_pending_last = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    fab_rx_edge();
+  end
+
+  task automatic fab_rx_edge();
+    logic [2:0] valid;
+    bit moved;
+    logic [127:0] word;
+    int cls;
+    int give [CLASSES];
+    real t;
+
+    valid = fab_rx_valid;
+    if (core_reset_edges >= 2) begin
+      if (valid !== 3'b000) begin
+        fail($sformatf("fab_rx_valid %b while the core is in reset", valid));
+      end
+    end
+    if (!core_rst_n) begin
+      fab_rx_reset();
+      fab_rx_credit_req <= #0.05 2'd0;
+      fab_rx_credit_prb <= #0.05 2'd0;
+      fab_rx_credit_rsp <= #0.05 2'd0;
+      fab_rx_credit_dat <= #0.05 2'd0;
+      fab_rx_ready <= #0.05 3'b111;
+      return;
+    end
+    if (core_release_edges < 2) begin
+      return;
+    end
+    if ($isunknown(valid)) begin
+      fail($sformatf("fab_rx_valid unknown: %b", valid));
+      return;
+    end
+
+    // Offer rules: channel 0 first, and held until it moves
+    if (valid != 3'b000 && valid != 3'b001 && valid != 3'b011 && valid != 3'b111) begin
+      fail($sformatf("fab_rx_valid %b does not fill the channels from channel 0", valid));
+    end
+    if (fab_rx_pending_last) begin
+      if (valid != fab_rx_valid_last) begin
+        fail($sformatf("fab_rx_valid changed from %b to %b before the slots moved", fab_rx_valid_last, valid));
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (fab_rx_valid_last[k] && fab_rx_data[128 * k +: 128] !== fab_rx_data_last[128 * k +: 128]) begin
+          fail($sformatf("fab_rx_data of channel %0d changed before it moved", k));
+        end
+      end
+    end
+    moved = (valid != 3'b000) && ((valid & fab_rx_ready) == valid);
+    fab_rx_pending_last = (valid != 3'b000) && !moved;
+    fab_rx_valid_last = valid;
+    fab_rx_data_last = fab_rx_data;
+
+    if (moved) begin
+      for (int k = 0; k < 3; k++) begin
+        if (!valid[k]) begin
+          continue;
+        end
+        word = fab_rx_data[128 * k +: 128];
+        cls = int'(word[113:112]);
+        fab_rx_slots++;
+        if (word[127:116] != 0) begin
+          fail($sformatf("fab_rx channel %0d bits [127:116] not zero: %h", k, word));
+        end
+        if (dut_credit[cls] <= 0) begin
+          fail($sformatf("%s slot sent to the fabric without a credit", class_name(cls)));
+        end
+        dut_credit[cls]--;
+        if (word[114] != (fab_rx_assembly[cls].size() == 0)) begin
+          fail($sformatf("%s slot with first = %0d after %0d slots of its message", class_name(cls), word[114],
+                         fab_rx_assembly[cls].size()));
+          fab_rx_assembly[cls].delete();
+        end
+        fab_rx_assembly[cls].push_back(word[111:0]);
+        if (word[115] != (fab_rx_assembly[cls].size() == slots_of_class(cls))) begin
+          fail($sformatf("%s slot with last = %0d as slot %0d of its message", class_name(cls), word[115],
+                         fab_rx_assembly[cls].size()));
+        end
+        if (fab_rx_assembly[cls].size() == slots_of_class(cls)) begin
+          to_dut.check(cls, fab_rx_assembly[cls]);
+          fab_rx_assembly[cls].delete();
+        end
+        if (fab_rx_hold) begin
+          fab_rx_held[cls]++;
+        end else begin
+          credit_to_give[cls]++;
+        end
+        if (rx_window_open) begin
+          t = real'($realtime) - rx_window_start;
+          fit_bits += 112.0;
+          fit_count += 1.0;
+          fit_sum_t += t;
+          fit_sum_y += fit_bits;
+          fit_sum_tt += t * t;
+          fit_sum_ty += t * fit_bits;
+        end
+      end
+    end
+
+    // Credits for the block: those driven last cycle become usable now
+    if (!fab_rx_credit_enable && fab_tx_ready === 3'b111) begin
+      fab_rx_credit_enable = 1'b1;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      dut_credit[c] += credit_given_last[c];
+      give[c] = 0;
+      if (fab_rx_credit_enable) begin
+        give[c] = credit_to_give[c] > 3 ? 3 : credit_to_give[c];
+      end
+      credit_to_give[c] -= give[c];
+      credit_given_last[c] = give[c];
+    end
+    fab_rx_credit_req <= #0.05 2'(give[CLASS_REQ]);
+    fab_rx_credit_prb <= #0.05 2'(give[CLASS_PRB]);
+    fab_rx_credit_rsp <= #0.05 2'(give[CLASS_RSP]);
+    fab_rx_credit_dat <= #0.05 2'(give[CLASS_DAT]);
+
+    case (fab_rx_ready_mode)
+      READY_RANDOM: fab_rx_ready <= #0.05 3'($urandom());
+      READY_LOW:    fab_rx_ready <= #0.05 3'b000;
+      default:      fab_rx_ready <= #0.05 3'b111;
+    endcase
+  endtask
+
+  function automatic void fab_rx_release();
+    fab_rx_hold = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      credit_to_give[c] += fab_rx_held[c];
+      fab_rx_held[c] = 0;
+    end
+  endfunction
+
+  // Register port
+
+  bit      reg_busy;
+  int      reg_limit;
+  logic    reg_ack_last;
+
+  always @(posedge reg_clk) begin
+    if (reg_reset_edges == 0 && reg_release_edges >= 2) begin
+      if (reg_ack === 1'b1 && reg_ack_last === 1'b1) begin
+        fail("reg_ack high for more than one cycle");
+      end
+      if (reg_ack === 1'b1 && !reg_busy) begin
+        fail("reg_ack without a request");
+      end
+    end
+    reg_ack_last = reg_ack;
+  end
+
+  // One access; acked is 0 when it was dropped by a register port reset
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, output bit acked);
+    int cycles;
+    // Inputs change a little after the edge, because the bench drives them from
+    // an initial block in which the simulator makes every assignment blocking
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_busy = 1'b1;
+    acked = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    cycles = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        break;
+      end
+      if (reg_release_edges >= 1) begin
+        cycles++;
+      end
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+        error = reg_error;
+        break;
+      end
+      if (cycles > reg_limit) begin
+        fail($sformatf("register access to %h not acknowledged within %0d reg_clk cycles", address, reg_limit));
+        break;
+      end
+    end
+    #0.2;
+    reg_req = 1'b0;
+    reg_busy = 1'b0;
+    if (acked && write && rdata !== 32'd0) begin
+      fail($sformatf("reg_rdata %h on a write to %h", rdata, address));
+    end
+    if (acked && $isunknown({error, rdata})) begin
+      fail($sformatf("unknown reg_error or reg_rdata on an access to %h", address));
+    end
+    @(posedge reg_clk);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit acked;
+    reg_access(1'b0, address, 32'd0, data, error, acked);
+    if (acked && error) begin
+      fail($sformatf("read of %h answered with reg_error", address));
+    end
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit acked;
+    reg_access(1'b1, address, data, rdata, error, acked);
+    if (acked && error) begin
+      fail($sformatf("write of %h to %h answered with reg_error", data, address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                  input string what);
+    logic [31:0] rdata;
+    bit error;
+    bit acked;
+    reg_access(write, address, data, rdata, error, acked);
+    if (!acked || !error) begin
+      fail($sformatf("%s: access to %h not answered with reg_error", what, address));
+    end
+  endtask
+
+  // Traffic sources
+
+  int  gen_dut_left;
+  int  gen_far_left;
+  int  mix [CLASSES];
+  int  gen_level;
+
+  function automatic int pick_class();
+    int total;
+    int draw;
+    total = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      total += mix[c];
+    end
+    draw = $urandom_range(0, total - 1);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (draw < mix[c]) begin
+        return c;
+      end
+      draw -= mix[c];
+    end
+    return CLASS_REQ;
+  endfunction
+
+  always @(posedge core_clk) begin
+    isl_message message;
+    while (gen_dut_left > 0 && fab_pending_slots() < gen_level) begin
+      message = far.new_message(pick_class(), 1'b1);
+      fab_pending[message.cls].push_back(message);
+      gen_dut_left--;
+    end
+    while (gen_far_left > 0 && far.pending_slots() < gen_level) begin
+      far.queue_message(far.new_message(pick_class(), 1'b0));
+      gen_far_left--;
+    end
+  end
+
+  // Steps shared by the runs
+
+  task automatic set_mix(int request, int probe, int response, int data);
+    mix[CLASS_REQ] = request;
+    mix[CLASS_PRB] = probe;
+    mix[CLASS_RSP] = response;
+    mix[CLASS_DAT] = data;
+  endtask
+
+  task automatic phase(string title);
+    $display("%t phase: %s", $realtime, title);
+  endtask
+
+  task automatic wait_ns(realtime delay);
+    #(delay);
+  endtask
+
+  task automatic wait_link_up(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (!(far.active && far.seen_ordinary)) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("link not up within %0t ns", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every message has arrived and no frame is outstanding
+  task automatic drain(realtime limit);
+    realtime start;
+    start = $realtime;
+    forever begin
+      @(posedge core_clk);
+      if (gen_dut_left == 0 && gen_far_left == 0 && fab_pending_slots() == 0 && far.pending_slots() == 0 &&
+          to_far.pending() == 0 && to_dut.pending() == 0 && far.outstanding_count() == 0 &&
+          fab_tx_valid == 3'b000 && far.active) begin
+        break;
+      end
+      if ($realtime - start > limit) begin
+        fail($sformatf("traffic not drained within %0t ns: %0d and %0d messages pending, %0d frames outstanding",
+                       limit, to_far.pending(), to_dut.pending(), far.outstanding_count()));
+        break;
+      end
+    end
+    wait_ns(60);
+  endtask
+
+  // Errors on the way to the block: frames corrupted or lost by the far end
+  task automatic corrupt_to_dut(int count);
+    inject_corrupt = count;
+    wait_injected();
+  endtask
+
+  task automatic drop_to_dut(int count);
+    inject_drop = count;
+    wait_injected();
+  endtask
+
+  // Frames from the block that the far end takes as lost, the next one or the
+  // one with a given seq
+  task automatic lose_from_dut(int seq);
+    far_rx_corrupt = 1;
+    far_rx_corrupt_seq = seq;
+    wait_injected();
+  endtask
+
+  task automatic wait_injected();
+    realtime start;
+    start = $realtime;
+    while (inject_corrupt > 0 || inject_drop > 0 || far_rx_corrupt > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > 1000.0) begin
+        fail("an injected error found no frame to act on");
+        inject_corrupt = 0;
+        inject_drop = 0;
+        far_rx_corrupt = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic traffic(int to_far_count, int to_dut_count);
+    gen_dut_left += to_far_count;
+    gen_far_left += to_dut_count;
+  endtask
+
+  // Resets at time 0 with the clocks running, then bring the link up
+  task automatic start_link();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    wait_ns(80);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    rx_rst_n = '1;
+    wait_link_up(3000);
+  endtask
+
+  // An upshift starts the clocks of the lanes that join 16 cycles ahead
+  task automatic far_set_width(int width);
+    bit auto_stop;
+    auto_stop = lane_auto_stop;
+    if (width < far.tx_width) begin
+      lane_auto_stop = 1'b0;
+      for (int i = lanes_of(far.tx_width); i < lanes_of(width); i++) begin
+        lane_wake(i);
+      end
+      wait_ns(16 * far_period);
+    end
+    far.request_width(width);
+    wait_ns(8 * far_period);
+    lane_auto_stop = auto_stop;
+  endtask
+
+  task automatic dut_set_width(int width);
+    reg_write_word(ADDR_CONTROL, 32'(width));
+  endtask
+
+  task automatic expect_status(int tx_width, int rx_width, string what);
+    reg_expect(ADDR_STATUS, {24'd0, 1'b0, 1'b0, 1'b0, 1'b1, 2'(rx_width), 2'(tx_width)}, 32'h7F, what);
+  endtask
+
+  task automatic clear_counters();
+    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_RX_FRAMES; address += 4) begin
+      if (address == ADDR_EB_OVERFLOW || address == ADDR_FIFO_ERROR) begin
+        reg_write_word(address, 32'hFFFF);
+      end else begin
+        reg_write_word(address, 32'hFFFF_FFFF);
+      end
+    end
+    far.clear_counters();
+    wire_sequenced = 0;
+  endtask
+
+  // The block's receiver against the copy of it built from what the far end sent
+  task automatic check_receiver_counters(string what);
+    reg_expect(ADDR_CRC_ERRORS, 32'(far.mirror_crc_errors), '1, {what, ": CRC_ERRORS"});
+    reg_expect(ADDR_SEQ_ERRORS, 32'(far.mirror_seq_errors), '1, {what, ": SEQ_ERRORS"});
+    reg_expect(ADDR_NAKS_SENT, 32'(far.mirror_naks_sent), '1, {what, ": NAKS_SENT"});
+    reg_expect(ADDR_RX_FRAMES, 32'(far.mirror_rx_frames), '1, {what, ": RX_FRAMES"});
+  endtask
+
+  // Every sequenced frame on the wire is counted once, as sent for the first
+  // time or as replayed. A frame that the replay sends before its first
+  // sending may count either way.
+  task automatic check_transmit_counters(string what);
+    int sent;
+    int replayed;
+    read_counter(ADDR_TX_FRAMES, sent);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed);
+    if (longint'(sent) + longint'(replayed) != wire_sequenced || sent > far.rx_frames || sent + replayed < far.rx_frames) begin
+      fail($sformatf("%s: TX_FRAMES %0d and REPLAYED_FRAMES %0d against %0d sequenced frames on the wire, %0d of them new",
+                     what, sent, replayed, wire_sequenced, far.rx_frames));
+    end
+  endtask
+
+  task automatic read_counter(input logic [15:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data);
+  endtask
+
+  // Core cycles of the block's own credit round trip, measured with one frame
+  // from the far end on a quiet link, less 1 tx_clk cycle for the tx_data
+  // register after the lane FIFO.
+  realtime credit_round_trip_worst;
+
+  task automatic credit_probe(int cls, int count);
+    realtime pins;
+    real cycles;
+    probe_class = cls;
+    probe_slots = count * slots_of_class(cls);
+    probe_credit = 0;
+    probe_result = 0;
+    tagged_sent_at = 0;
+    @(posedge core_clk);
+    for (int n = 0; n < count; n++) begin
+      far.queue_message(far.new_message(cls, 1'b0));
+    end
+    probe_armed = 1'b1;
+    tag_next_frame = 1'b1;
+    wait_ns(120);
+    if (probe_armed) begin
+      fail($sformatf("credit for the %s probe frame not returned", class_name(cls)));
+      probe_armed = 1'b0;
+      return;
+    end
+    pins = tagged_pin_time();
+    cycles = (probe_result - tx_period - pins) / core_period;
+    $display("%t credit round trip, %0d %s slot(s): %0.2f ns pin to pin, %0.1f core cycles to the lane FIFO write",
+             $realtime, probe_slots, class_name(cls), probe_result - pins, cycles);
+    if (cycles > credit_round_trip_worst) begin
+      credit_round_trip_worst = cycles;
+    end
+    if (cycles > 40.0) begin
+      fail($sformatf("credit round trip of %0.1f core cycles, above 40", cycles));
+    end
+  endtask
+
+  // Nak to replay, at x16: from the edge that reads the nak frame's last word
+  // out of the elastic buffers to the write of the replayed frame into the
+  // lane FIFOs. Taken from the pins, less the longest path into the elastic
+  // buffer read (2 rx_clk and 3 core cycles) and the shortest path out of the
+  // lane FIFO (the tx_data register, 1 tx_clk cycle).
+  real nak_cycles_worst;
+  real nak_pin_cycles_worst;
+
+  task automatic nak_measure();
+    realtime pins;
+    real pin_cycles;
+    real cycles;
+    tagged_sent_at = 0;
+    nak_result = 0;
+    nak_armed = 1'b1;
+    far_rx_corrupt = 1;
+    far_rx_corrupt_seq = -1;
+    wait_ns(150);
+    if (nak_armed || nak_result == 0) begin
+      fail("no replay seen after a nak");
+      nak_armed = 1'b0;
+      tag_next_nak = 1'b0;
+      return;
+    end
+    pins = tagged_pin_time();
+    pin_cycles = (nak_result - pins) / core_period;
+    cycles = (nak_result - pins - 2.0 * far_period - 3.0 * core_period - tx_period) / core_period;
+    $display("%t nak to replay: %0.2f ns pin to pin (%0.1f core cycles), %0.1f core cycles estimated",
+             $realtime, nak_result - pins, pin_cycles, cycles);
+    if (cycles > nak_cycles_worst) begin
+      nak_cycles_worst = cycles;
+    end
+    if (pin_cycles > nak_pin_cycles_worst) begin
+      nak_pin_cycles_worst = pin_cycles;
+    end
+  endtask
+
+  longint fab_tx_slots_start;
+  longint fab_rx_slots_start;
+  realtime window_start;
+
+  task automatic open_windows();
+    fab_tx_slots_start = fab_tx_slots;
+    tx_window_idle = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      tx_window_low_credit[c] = 0;
+      fab_window_no_credit[c] = 0;
+    end
+    fab_rx_slots_start = fab_rx_slots;
+    window_start = $realtime;
+    tx_window_open = 1'b1;
+    tx_window_slots = 0;
+    tx_window_frames = 0;
+    tx_window_frames_full = 0;
+    tx_window_edges_start = tx_edges;
+    rx_window_open = 1'b1;
+    rx_window_start = $realtime;
+    fit_count = 0;
+    fit_sum_t = 0;
+    fit_sum_y = 0;
+    fit_sum_tt = 0;
+    fit_sum_ty = 0;
+    fit_bits = 0;
+  endtask
+
+  task automatic close_windows(output real tx_gbps, output real rx_gbps);
+    longint edges;
+    real denominator;
+    tx_window_open = 1'b0;
+    rx_window_open = 1'b0;
+    edges = tx_edges - tx_window_edges_start;
+    tx_gbps = real'(tx_window_slots) * 112.0 / (real'(edges) * tx_period);
+    denominator = fit_count * fit_sum_tt - fit_sum_t * fit_sum_t;
+    rx_gbps = (denominator > 0) ? (fit_count * fit_sum_ty - fit_sum_t * fit_sum_y) / denominator : 0.0;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real tx_gbps;
+    real rx_gbps;
+    string mix_text;
+    int mix_request;
+    int mix_probe;
+    int mix_response;
+    int mix_data;
+    start_link();
+    wait_ns(200);
+    credit_probe(CLASS_REQ, 1);
+    credit_probe(CLASS_RSP, 3);
+    credit_probe(CLASS_PRB, 4);
+    credit_probe(CLASS_DAT, 1);
+    $display("FIGURE credit_round_trip_cycles %0.1f", credit_round_trip_worst);
+
+    // Each class carries a quarter of the slots (a data message is five)
+    set_mix(5, 5, 5, 1);
+    if ($value$plusargs("mix=%s", mix_text)) begin
+      void'($sscanf(mix_text, "%d,%d,%d,%d", mix_request, mix_probe, mix_response, mix_data));
+      set_mix(mix_request, mix_probe, mix_response, mix_data);
+    end
+    gen_level = 96;
+    traffic(100000, 100000);
+    wait_ns(250);
+    open_windows();
+    wait_ns(3000);
+    close_windows(tx_gbps, rx_gbps);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    $display("%t payload window: %0d frames to the far end, %0d full; fab_tx %0.2f and fab_rx %0.2f slots/ns",
+             $realtime, tx_window_frames, tx_window_frames_full,
+             real'(fab_tx_slots - fab_tx_slots_start) / ($realtime - window_start),
+             real'(fab_rx_slots - fab_rx_slots_start) / ($realtime - window_start));
+    $display("%t idle frames %0d; frames with under 8 far-end credits: %0d %0d %0d %0d; fabric cycles without credit: %0d %0d %0d %0d",
+             $realtime, tx_window_idle, tx_window_low_credit[0], tx_window_low_credit[1], tx_window_low_credit[2],
+             tx_window_low_credit[3], fab_window_no_credit[0], fab_window_no_credit[1], fab_window_no_credit[2],
+             fab_window_no_credit[3]);
+    $display("FIGURE rx_payload_gbps %0.1f", rx_gbps);
+    $display("FIGURE tx_payload_gbps %0.1f", tx_gbps);
+    if (rx_gbps < 447.95 || tx_gbps < 447.95) begin
+      fail($sformatf("payload below 448 Gb/s: receive %0.2f, transmit %0.2f", rx_gbps, tx_gbps));
+    end
+    drain(3000);
+  endtask
+
+  // After a change the block's receiver must take every frame of a steady stream
+  task automatic expect_clean_receiver(string what);
+    int crc_errors;
+    int seq_errors;
+    wait_ns(100);
+    reg_write_word(ADDR_CRC_ERRORS, 32'd0);
+    reg_write_word(ADDR_SEQ_ERRORS, 32'd0);
+    wait_ns(200);
+    read_counter(ADDR_CRC_ERRORS, crc_errors);
+    read_counter(ADDR_SEQ_ERRORS, seq_errors);
+    if (crc_errors != 0 || seq_errors != 0) begin
+      fail($sformatf("%s: the block discarded frames of a steady stream (CRC_ERRORS %0d, SEQ_ERRORS %0d in 200 ns)",
+                     what, crc_errors, seq_errors));
+    end
+  endtask
+
+  task automatic run_widths();
+    start_link();
+    set_mix(30, 15, 25, 30);
+    gen_level = 48;
+    traffic(100000, 100000);
+    wait_ns(150);
+
+    // Downshift in mid-traffic, each direction on its own. The far end keeps
+    // its idle lane clocks running here, so that they can be seen held in reset.
+    phase("downshift to x8");
+    lane_auto_stop = 1'b0;
+    dut_set_width(1);
+    wait_ns(100);
+    far_set_width(1);
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(1, 1, "x8 both ways");
+    reg_expect(ADDR_LANE_STATUS, 32'h00FF_00FF, 32'hFFFF_FFFF, "lanes at x8");
+    expect_clean_receiver("steady x8");
+
+    phase("downshift to x4");
+    dut_set_width(2);
+    far_set_width(2);
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(2, 2, "x4 both ways");
+    reg_expect(ADDR_LANE_STATUS, 32'h000F_000F, 32'hFFFF_FFFF, "lanes at x4");
+    expect_clean_receiver("steady x4");
+    lane_auto_stop = 1'b1;
+
+    // Upshift: the far end checks that lanes 4 to 15 rejoin in step
+    phase("upshift to x16");
+    dut_set_width(0);
+    wait_ns(120);
+    far_set_width(0);
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(0, 0, "back at x16");
+    expect_clean_receiver("steady x16 after the upshift");
+
+    // Core reset at x8 with lanes 8 to 15 stopped, then upshift
+    phase("core reset at x8 with lanes 8 to 15 stopped");
+    far_set_width(1);
+    wait_ns(100);
+    wait_link_up(2000);
+    if (lane_run[8] || lane_run[15]) begin
+      fail("lanes 8 to 15 still running at x8");
+    end
+    core_reset_pulse(64.0);
+    wait_link_up(3000);
+    expect_clean_receiver("steady x8 after the core reset");
+    phase("upshift after the core reset");
+    far_set_width(0);
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(0, 0, "x16 after the upshift");
+    expect_clean_receiver("steady x16 after the core reset and upshift");
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+    reg_expect(ADDR_EB_OVERFLOW, 32'd0, 32'hFFFF, "no elastic buffer overflow after the upshift");
+    reg_expect(ADDR_FIFO_ERROR, 32'd0, 32'hFFFF, "no lane FIFO error");
+  endtask
+
+  task automatic run_skew();
+    for (int i = 0; i < LANES; i++) begin
+      lane_skew[i] = $urandom_range(0, 5);
+      lane_phase[i] = far_period * real'($urandom_range(63, 999)) / 1000.0;
+    end
+    lane_skew[$urandom_range(0, 15)] = 0;
+    lane_skew[$urandom_range(0, 15)] = 5;
+    for (int i = 0; i < LANES; i++) begin
+      $display("lane %0d: skew %0d words, phase %0.3f ns", i, lane_skew[i], lane_phase[i]);
+    end
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 96;
+    traffic(100000, 100000);
+    wait_ns(100);
+    expect_clean_receiver("steady x16 with lane skew and a ppm offset");
+    far.retrain_request = 1'b1;
+    wait_ns(60);
+    wait_link_up(2000);
+    expect_clean_receiver("after a retrain with lane skew");
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+    reg_expect(ADDR_EB_OVERFLOW, 32'd0, 32'hFFFF, "no elastic buffer overflow with skew and ppm offset");
+  endtask
+
+  task automatic run_replay();
+    int naks_received;
+    int naks_ignored;
+    int timeouts;
+    int replayed;
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    wait_ns(150);
+    drain(1000);
+    clear_counters();
+
+    // Nak to replay on a busy link, no other replay under way
+    traffic(100000, 100000);
+    wait_ns(150);
+    for (int n = 0; n < 4; n++) begin
+      nak_measure();
+      wait_ns(120 + 7 * n);
+    end
+    // Naks at every phase of the core clock while new frames are granted
+    for (int n = 0; n < 8; n++) begin
+      lose_from_dut(-1);
+      wait_ns(29.0 + real'(n) * 0.37);
+    end
+    $display("FIGURE nak_replay_cycles %0d", int'($ceil(nak_cycles_worst)));
+    $display("FIGURE nak_replay_pin_cycles %0.1f", nak_pin_cycles_worst);
+    if (nak_cycles_worst > 12.0) begin
+      fail($sformatf("nak to replay estimated at %0.1f core cycles, above 12", nak_cycles_worst));
+    end
+
+    // Bad CRC and a lost frame on the way to the block
+    phase("errors on the way to the block");
+    corrupt_to_dut(1);
+    wait_ns(60);
+    drop_to_dut(1);
+    wait_ns(60);
+    corrupt_to_dut(2);
+    wait_ns(80);
+
+    // A second nak during a replay: the replayed copy of the frame after next is lost too
+    lose_from_dut(-1);
+    lose_from_dut(int'(8'(far.expected_seq + 8'd2)));
+    wait_ns(80);
+
+    // Naks in both directions at once
+    inject_corrupt = 1;
+    far_rx_corrupt = 1;
+    far_rx_corrupt_seq = -1;
+    wait_injected();
+    wait_ns(100);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+    check_receiver_counters("after naks");
+    check_transmit_counters("after naks");
+    read_counter(ADDR_NAKS_RECEIVED, naks_received);
+    read_counter(ADDR_NAKS_IGNORED, naks_ignored);
+    read_counter(ADDR_TIMEOUTS, timeouts);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed);
+    $display("%t block: naks received %0d, ignored %0d, timeouts %0d, replayed frames %0d; far end sent %0d nak frames",
+             $realtime, naks_received, naks_ignored, timeouts, replayed, far.mirror_nak_frames);
+    if (naks_received + naks_ignored != far.mirror_nak_frames) begin
+      fail($sformatf("NAKS_RECEIVED + NAKS_IGNORED = %0d, but the block accepted %0d frames carrying a nak",
+                     naks_received + naks_ignored, far.mirror_nak_frames));
+    end
+    if (naks_received < 6 || naks_ignored == 0 || replayed == 0) begin
+      fail("naks from the far end did not start replays, or repeated naks were not ignored");
+    end
+    if (timeouts != 0) begin
+      fail($sformatf("%0d replay timeouts while acks flowed", timeouts));
+    end
+
+    // Lost acks: the far end holds its ack fields, the block must time out.
+    // Then the replayed copy of a lost frame is lost too, which only the
+    // timeout recovers.
+    phase("lost acks and a second loss of one frame");
+    clear_counters();
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'd40);
+    far.allow_gaps = 1'b1;
+    traffic(800, 800);
+    wait_ns(100);
+    far.held_ack_kind = far.ack_state;
+    far.held_ack_seq = far.last_accepted;
+    far.hold_acks = 1'b1;
+    wait_ns(160);
+    far.hold_acks = 1'b0;
+    wait_ns(100);
+    lose_from_dut(-1);
+    lose_from_dut(int'(far.expected_seq));
+    drain(3000);
+    far.allow_gaps = 1'b0;
+    read_counter(ADDR_TIMEOUTS, timeouts);
+    if (timeouts < 3) begin
+      fail($sformatf("%0d replay timeouts after acks held for 160 ns and a frame lost twice, with REPLAY_TIMEOUT 40",
+                     timeouts));
+    end
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'd1024);
+
+    // Nak followed by advancing acks and a second nak, with many frames out
+    phase("nak, advancing acks, second nak");
+    traffic(1500, 1500);
+    wait_ns(120);
+    lose_from_dut(-1);
+    wait_ns(40);
+    lose_from_dut(-1);
+    wait_ns(30);
+    lose_from_dut(-1);
+    wait_ns(150);
+
+    // Naks at x8 and x4 at every phase of a frame on the lanes
+    phase("naks at x8 and x4");
+    dut_set_width(1);
+    wait_ns(120);
+    wait_link_up(2000);
+    for (int n = 0; n < 6; n++) begin
+      lose_from_dut(-1);
+      wait_ns(37.0 + real'(n) * 0.7);
+    end
+    dut_set_width(2);
+    wait_ns(150);
+    wait_link_up(2000);
+    for (int n = 0; n < 6; n++) begin
+      lose_from_dut(-1);
+      wait_ns(45.0 + real'(n) * 1.3);
+    end
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+    dut_set_width(0);
+    wait_ns(100);
+    wait_link_up(2000);
+  endtask
+
+  task automatic run_credits();
+    int blocked;
+    longint start_slots;
+    start_link();
+    gen_level = 64;
+
+    // One direction only: credits must come back in frames of their own
+    set_mix(100, 0, 0, 0);
+    traffic(0, 700);
+    drain(3000);
+    set_mix(0, 0, 100, 0);
+    traffic(700, 0);
+    drain(3000);
+
+    // One class alone at full rate in each direction
+    set_mix(100, 0, 0, 0);
+    gen_level = 96;
+    traffic(1600, 1600);
+    wait_ns(120);
+    open_windows();
+    blocked = far.credit_blocked_frames;
+    wait_ns(250);
+    tx_window_open = 1'b0;
+    rx_window_open = 1'b0;
+    blocked = far.credit_blocked_frames - blocked;
+    $display("%t requests alone: %0d of %0d frames to the far end full, far end short of credit in %0d frames",
+             $realtime, tx_window_frames_full, tx_window_frames, blocked);
+    if (tx_window_frames_full != tx_window_frames || tx_window_frames < 200) begin
+      fail("a stream of requests alone does not fill four slots a frame");
+    end
+    if (blocked != 0) begin
+      fail("requests alone to the block ran out of credit at the bench's round trip");
+    end
+    drain(3000);
+
+    // Starvation: the far end's fabric stops taking slots, then the bench's
+    set_mix(30, 20, 25, 25);
+    gen_level = 64;
+    far.hold_fabric = 1'b1;
+    traffic(1200, 300);
+    wait_ns(600);
+    start_slots = far.payload_slots_received;
+    wait_ns(100);
+    if (far.payload_slots_received != start_slots) begin
+      fail("the block kept sending with no credit left");
+    end
+    far.release_fabric();
+    drain(4000);
+    fab_rx_hold = 1'b1;
+    traffic(300, 1200);
+    wait_ns(700);
+    fab_rx_release();
+    drain(4000);
+
+    // fab_rx_ready low for a while, then random per channel
+    set_mix(25, 25, 25, 25);
+    traffic(400, 400);
+    fab_rx_ready_mode = READY_LOW;
+    wait_ns(200);
+    fab_rx_ready_mode = READY_RANDOM;
+    wait_ns(200);
+    drain(3000);
+    fab_rx_ready_mode = READY_ALL;
+
+    // A data message whose slots reach the block with a long gap
+    fab_gap_armed = 3;
+    fab_block_after = 2;
+    fab_holes = 1'b1;
+    traffic(300, 100);
+    drain(3000);
+    fab_holes = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(realtime length);
+    realtime start;
+    logic [31:0] data;
+    bit error;
+    bit acked;
+    to_far.allow_loss();
+    to_dut.allow_loss();
+    allow_gaps_until_restart();
+    start = $realtime;
+    core_rst_n = 1'b0;
+
+    // An access while the core alone is in reset is answered with an error
+    wait_ns(20);
+    reg_access(1'b0, ADDR_ID, 32'd0, data, error, acked);
+    if (!acked || !error || data !== 32'd0) begin
+      fail($sformatf("read during a core reset: acked %0d, reg_error %0d, reg_rdata %h", acked, error, data));
+    end
+    if ($realtime - start < length) begin
+      wait_ns(length - ($realtime - start));
+    end
+    core_rst_n = 1'b1;
+
+    // Access in the first reg_clk cycle after the release
+    reg_access(1'b0, ADDR_ID, 32'd0, data, error, acked);
+    if (acked && !error && data !== ID_VALUE) begin
+      fail($sformatf("ID reads %h just after the core reset", data));
+    end
+    if (acked && error && data !== 32'd0) begin
+      fail($sformatf("reg_rdata %h with reg_error while the core is in reset", data));
+    end
+  endtask
+
+  // Frames from the block stop short at a core reset, until the far end restarts
+  bit gaps_until_restart;
+  int gaps_restart_mark;
+
+  task automatic allow_gaps_until_restart();
+    gaps_restart_mark = far.restart_events;
+    gaps_until_restart = 1'b1;
+    far.allow_gaps = 1'b1;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (gaps_until_restart && far.restart_events != gaps_restart_mark) begin
+      gaps_until_restart = 1'b0;
+      far.allow_gaps = 1'b0;
+    end
+  end
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    bit acked;
+    int lane_id;
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'h300);
+    traffic(100000, 100000);
+    wait_ns(150);
+
+    // Lane receive reset of an active lane: retrain without restart, nothing lost
+    lane_id = $urandom_range(0, 15);
+    rx_rst_n[lane_id] = 1'b0;
+    wait_ns(64);
+    rx_rst_n[lane_id] = 1'b1;
+    wait_ns(150);
+    wait_link_up(2000);
+    wait_ns(150);
+
+    // Transmit reset: tx_active low, retrain without restart, nothing lost
+    far.allow_gaps = 1'b1;
+    tx_rst_n = 1'b0;
+    wait_ns(64);
+    tx_rst_n = 1'b1;
+    wait_ns(150);
+    wait_link_up(2000);
+    wait_ns(300);
+    far.allow_gaps = 1'b0;
+
+    // Register port reset in the middle of an access
+    fork
+      begin
+        reg_access(1'b0, ADDR_REPLAY_TIMEOUT, 32'd0, data, error, acked);
+        if (acked) begin
+          fail("access acknowledged although the register port was reset during it");
+        end
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        reg_rst_n = 1'b0;
+        wait_ns(64);
+        reg_rst_n = 1'b1;
+      end
+    join
+    reg_expect(ADDR_REPLAY_TIMEOUT, 32'h300, '1, "register kept through a register port reset");
+
+    // Core reset while the far end holds data in its queues and frames in flight
+    far.hold_fabric = 1'b1;
+    wait_ns(100);
+    core_reset_pulse(64.0);
+    wait_link_up(3000);
+    wait_ns(200);
+    far.release_fabric();
+    wait_ns(200);
+    reg_expect(ADDR_REPLAY_TIMEOUT, 32'd1024, '1, "REPLAY_TIMEOUT back at its reset value");
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+  endtask
+
+  task automatic run_reset_cycles();
+    logic [31:0] data;
+    bit error;
+    bit acked;
+    int length;
+    realtime start;
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    traffic(100000, 100000);
+    wait_ns(200);
+
+    // Every reset at once, at the minimum length
+    to_far.allow_loss();
+    to_dut.allow_loss();
+    allow_gaps_until_restart();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    wait_ns(64);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    rx_rst_n = '1;
+    reg_access(1'b0, ADDR_ID, 32'd0, data, error, acked);
+    if (!acked || (!error && data !== ID_VALUE)) begin
+      fail($sformatf("first access after every reset: acked %0d error %0d data %h", acked, error, data));
+    end
+    wait_link_up(3000);
+    wait_ns(200);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+
+    // Length of one register transfer, in reg_clk cycles
+    start = $realtime;
+    reg_access(1'b0, ADDR_ID, 32'd0, data, error, acked);
+    length = int'(($realtime - start) / reg_period);
+    $display("%t register read takes %0d reg_clk cycles with the bench's handshake", $realtime, length);
+
+    // Core reset and register port reset in each cycle of a transfer
+    far.allow_gaps = 1'b1;
+    for (int which = 0; which < 2; which++) begin
+      for (int cycle = 0; cycle < length; cycle++) begin
+        fork
+          begin
+            reg_access(1'b1, ADDR_REPLAY_TIMEOUT, 32'(100 + cycle), data, error, acked);
+            if (which == 1 && acked && cycle >= 1) begin
+              // The acknowledge may already have been on its way
+              if (error) begin
+                fail("write answered with reg_error around a register port reset");
+              end
+            end
+          end
+          begin
+            repeat (cycle + 1) @(posedge reg_clk);
+            if (which == 0) begin
+              core_rst_n = 1'b0;
+            end else begin
+              reg_rst_n = 1'b0;
+            end
+            wait_ns(64);
+            core_rst_n = 1'b1;
+            reg_rst_n = 1'b1;
+          end
+        join
+        reg_access(1'b0, ADDR_ID, 32'd0, data, error, acked);
+        if (!acked || (!error && data !== ID_VALUE) || (error && data !== 0)) begin
+          fail($sformatf("access after a reset in cycle %0d of a transfer: acked %0d error %0d data %h", cycle,
+                         acked, error, data));
+        end
+        wait_ns(30);
+        reg_access(1'b0, ADDR_REPLAY_TIMEOUT, 32'd0, data, error, acked);
+        // A core reset leaves the reset value, whatever became of the write. A
+        // register port reset leaves the old or the new value.
+        if (which == 0 && (!acked || error || data !== 32'd1024)) begin
+          fail($sformatf("REPLAY_TIMEOUT %h after a core reset in cycle %0d of a write", data, cycle));
+        end
+        if (which == 1 && (!acked || error || (data !== 32'(100 + cycle) && data !== 32'd1024 &&
+                                                data !== 32'(99 + cycle)))) begin
+          fail($sformatf("REPLAY_TIMEOUT %h after a register port reset in cycle %0d of a write", data, cycle));
+        end
+      end
+    end
+    to_far.allow_loss();
+    to_dut.allow_loss();
+    wait_link_up(3000);
+    far.allow_gaps = 1'b0;
+    traffic(400, 400);
+    drain(4000);
+  endtask
+
+  task automatic run_registers();
+    int value;
+    start_link();
+
+    // Values after reset
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    reg_expect(ADDR_CONTROL, 32'd0, '1, "CONTROL after reset");
+    reg_expect(ADDR_REPLAY_TIMEOUT, 32'd1024, '1, "REPLAY_TIMEOUT after reset");
+    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_PROTOCOL_ERRORS; address += 4) begin
+      reg_expect(address, 32'd0, '1, "error counter after reset");
+    end
+    expect_status(0, 0, "STATUS with the link up");
+    reg_expect(ADDR_LANE_STATUS, 32'hFFFF_FFFF, '1, "LANE_STATUS at x16");
+
+    // Read-only registers and bad addresses
+    reg_expect_error(1'b1, ADDR_ID, 32'h0, "write to ID");
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    reg_expect_error(1'b1, ADDR_STATUS, 32'hFF, "write to STATUS");
+    reg_expect_error(1'b1, ADDR_LANE_STATUS, 32'h0, "write to LANE_STATUS");
+    reg_expect_error(1'b0, 16'h044, 32'h0, "read of 0x044");
+    reg_expect_error(1'b1, 16'h048, 32'h0, "write to 0x048");
+    reg_expect_error(1'b0, 16'h100, 32'h0, "read of 0x100");
+    reg_expect_error(1'b0, 16'hFFFC, 32'h0, "read of 0xFFFC");
+    reg_expect_error(1'b0, 16'h005, 32'h0, "read of 0x005");
+    reg_expect_error(1'b1, 16'h012, 32'h40, "write to 0x012");
+    reg_expect_error(1'b0, 16'h003, 32'h0, "read of 0x003");
+
+    // Read-write registers
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'hABCD_1234);
+    reg_expect(ADDR_REPLAY_TIMEOUT, 32'h0000_1234, '1, "REPLAY_TIMEOUT upper bits ignored");
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'd20);
+    reg_expect(ADDR_REPLAY_TIMEOUT, 32'd20, '1, "REPLAY_TIMEOUT below 64");
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'd1024);
+    reg_expect_error(1'b1, ADDR_CONTROL, 32'd3, "reserved WIDTH");
+    reg_expect(ADDR_CONTROL, 32'd0, '1, "CONTROL after a reserved WIDTH");
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFE0);
+    reg_expect(ADDR_CONTROL, 32'd0, '1, "CONTROL unused bits");
+
+    // Counters against the far end's copy of the receiver
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    traffic(400, 400);
+    wait_ns(100);
+    corrupt_to_dut(2);
+    wait_ns(50);
+    drop_to_dut(1);
+    wait_ns(50);
+    lose_from_dut(-1);
+    drain(3000);
+    check_receiver_counters("counters after traffic");
+    check_transmit_counters("counters after traffic");
+    reg_expect(ADDR_PROTOCOL_ERRORS, 32'd0, '1, "PROTOCOL_ERRORS");
+    read_counter(ADDR_NAKS_RECEIVED, value);
+    if (value != 1) begin
+      fail($sformatf("NAKS_RECEIVED %0d after one nak", value));
+    end
+    read_counter(ADDR_REPLAYED_FRAMES, value);
+    if (value == 0) begin
+      fail("REPLAYED_FRAMES still 0 after a nak");
+    end
+    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_RX_FRAMES; address += 4) begin
+      if (address == ADDR_EB_OVERFLOW || address == ADDR_FIFO_ERROR) begin
+        continue;
+      end
+      reg_write_word(address, 32'h5A5A_0001);
+      reg_expect(address, 32'd0, '1, "counter cleared by a write");
+    end
+
+    // Receiver nak state in STATUS: the far end ignores naks until its timeout
+    far.deaf_to_naks = 1'b1;
+    traffic(300, 300);
+    wait_ns(60);
+    drop_to_dut(1);
+    wait_ns(10);
+    reg_expect(ADDR_STATUS, 32'h90, 32'hF0, "STATUS in the nak state");
+    far.deaf_to_naks = 1'b0;
+    drain(3000);
+    reg_expect(ADDR_STATUS, 32'h10, 32'hF0, "STATUS after the nak state");
+
+    // Elastic buffer overflow on one lane: its clock runs fast for a while
+    clear_counters();
+    traffic(300, 300);
+    wait_ns(40);
+    far.allow_bad_rx = 1'b1;
+    lane_fast[6] = 1'b1;
+    wait_ns(60);
+    lane_fast[6] = 1'b0;
+    wait_ns(100);
+    reg_expect(ADDR_EB_OVERFLOW, 32'h0040, 32'hFFFF, "EB_OVERFLOW after lane 6 ran fast");
+    reg_write_word(ADDR_EB_OVERFLOW, 32'h0000);
+    reg_expect(ADDR_EB_OVERFLOW, 32'h0040, 32'hFFFF, "EB_OVERFLOW after writing 0");
+    reg_write_word(ADDR_CONTROL, 32'h10);
+    reg_expect(ADDR_CONTROL, 32'd0, '1, "RETRAIN reads 0");
+    wait_ns(200);
+    wait_link_up(2000);
+    reg_write_word(ADDR_EB_OVERFLOW, 32'h0040);
+    reg_expect(ADDR_EB_OVERFLOW, 32'h0000, 32'hFFFF, "EB_OVERFLOW cleared");
+    read_counter(ADDR_CRC_ERRORS, value);
+    if (value == 0) begin
+      fail("no CRC error counted for frames hit by the overflow");
+    end
+
+    // Lane FIFO underflow: tx_clk runs fast for a while
+    traffic(300, 300);
+    wait_ns(40);
+    far.allow_gaps = 1'b1;
+    tx_period = 0.5;
+    wait_ns(40);
+    tx_period = 1.0;
+    wait_ns(100);
+    reg_expect(ADDR_FIFO_ERROR, 32'hFFFF, 32'hFFFF, "FIFO_ERROR after tx_clk ran fast");
+    reg_write_word(ADDR_FIFO_ERROR, 32'h00FF);
+    reg_expect(ADDR_FIFO_ERROR, 32'hFF00, 32'hFFFF, "FIFO_ERROR after clearing lanes 0 to 7");
+    reg_write_word(ADDR_FIFO_ERROR, 32'hFFFF);
+    traffic(200, 200);
+    drain(3000);
+    far.allow_bad_rx = 1'b0;
+    far.allow_gaps = 1'b0;
+    reg_expect(ADDR_FIFO_ERROR, 32'h0000, 32'hFFFF, "FIFO_ERROR cleared");
+  endtask
+
+  task automatic run_classes();
+    isl_message request;
+    isl_message response;
+    slot_t body;
+    int value;
+    start_link();
+    body = {$urandom(), $urandom(), $urandom(), 16'($urandom())};
+
+    // Equal bodies, different classes, far end to block
+    request = new(CLASS_REQ, 9000);
+    response = new(CLASS_RSP, 9001);
+    request.slots.push_back({body[111:3], 3'd1});
+    response.slots.push_back({body[111:3], 3'd3});
+    far.queue_message(request);
+    far.queue_message(response);
+
+    // And block to far end, with first and last flags that the block must not read
+    request = new(CLASS_REQ, 9002);
+    response = new(CLASS_RSP, 9003);
+    request.slots.push_back({body[111:3], 3'd0});
+    response.slots.push_back({body[111:3], 3'd0});
+    fab_pending[CLASS_REQ].push_back(request);
+    fab_pending[CLASS_RSP].push_back(response);
+    wait_ns(100);
+    if (to_dut.delivered[CLASS_REQ] != 1 || to_dut.delivered[CLASS_RSP] != 1 ||
+        to_far.delivered[CLASS_REQ] != 1 || to_far.delivered[CLASS_RSP] != 1) begin
+      fail("request and response with equal bodies did not reach their own classes");
+    end
+
+    set_mix(25, 25, 25, 25);
+    gen_level = 48;
+    fab_flags_wrong = 1'b1;
+    traffic(600, 600);
+    wait_ns(100);
+
+    // Reserved type codes, one a frame
+    for (int code = 5; code <= 7; code++) begin
+      far.raw_slots.push_back({body[111:3], 3'(code)});
+      wait_ns(20);
+    end
+    drain(3000);
+    fab_flags_wrong = 1'b0;
+    read_counter(ADDR_PROTOCOL_ERRORS, value);
+    if (value != 3) begin
+      fail($sformatf("PROTOCOL_ERRORS %0d after three slots with reserved type codes", value));
+    end
+  endtask
+
+  // Watchdog and end of run. A run that has failed stops 1 us after its first
+  // error, so that a broken block does not run every step to its time-out.
+  // +keep_going runs every step all the same.
+
+  realtime time_limit;
+  realtime first_error_at;
+  bit      keep_going;
+
+  function automatic int error_count();
+    return errors + far.violations + to_far.errors + to_dut.errors;
+  endfunction
+
+  always @(posedge reg_clk) begin
+    if (error_count() > 0 && first_error_at == 0) begin
+      first_error_at = $realtime;
+    end
+    if (first_error_at > 0 && !keep_going && ($realtime - first_error_at > 1000.0 || error_count() > 50)) begin
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(time_limit);
+    fail($sformatf("watchdog: run %s still going after %0t ns", test_name, time_limit));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    // Messages still in flight when a failed run is cut short are not reported
+    if (first_error_at == 0 || keep_going) begin
+      to_far.final_check();
+      to_dut.final_check();
+    end
+    total = error_count();
+    $display("%t run %s: %0d slots to the far end, %0d slots to the fabric, %0d replays by the far end",
+             $realtime, test_name, to_far.delivered_slots, to_dut.delivered_slots, far.replayed_frames);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total);
+    end
+    $finish;
+  endfunction
+
+  // Run selection
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.6779;
+    end
+    if (!$value$plusargs("ppm=%d", ppm)) begin
+      ppm = (test_name == "skew") ? 300 : 0;
+    end
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 14);
+    errors = 0;
+    finished = 1'b0;
+    core_period = period_ns;
+    tx_period = 1.0;
+    reg_period = 5.0;
+    far_period = 1.0 / (1.0 + real'(ppm) * 1.0e-6);
+    far_origin = 0.0;
+    time_limit = 30000.0;
+    first_error_at = 0;
+    keep_going = $test$plusargs("keep_going");
+
+    // Signals and bench state
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    rx_valid = '0;
+    rx_data = '0;
+    rx_clk = '0;
+    fab_tx_valid = 3'b000;
+    fab_tx_data = '0;
+    fab_rx_ready = 3'b111;
+    fab_rx_credit_req = 2'd0;
+    fab_rx_credit_prb = 2'd0;
+    fab_rx_credit_rsp = 2'd0;
+    fab_rx_credit_dat = 2'd0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    far = new("far end");
+    to_far = new("to far end");
+    to_dut = new("to fabric");
+    for (int i = 0; i < LANES; i++) begin
+      lane_skew[i] = 0;
+      lane_phase[i] = far_period * real'(1 + (i * 5) % 8) / 9.0;
+      lane_fast[i] = 1'b0;
+      lane_fast_toggle[i] = 1'b0;
+      lane_last[i] = '0;
+      lane_idle_ticks[i] = 0;
+      lane_tag_time[i] = 0;
+      lane_run[i] = 1'b0;
+    end
+    lane_auto_stop = 1'b1;
+    far_tick_count = 0;
+    far_tx_phase = 0;
+    far_tx_width = 0;
+    far_tx_enable = 1'b1;
+    far_tx_tag = 1'b0;
+    inject_corrupt = 0;
+    inject_drop = 0;
+    tag_next_frame = 1'b0;
+    tag_next_nak = 1'b0;
+    tagged_sent_at = 0;
+    far_rx_enable = 1'b0;
+    far_rx_sync = 1'b0;
+    far_rx_phase = 0;
+    far_rx_width = 0;
+    far_rx_counting = 1'b0;
+    far_rx_last_count = 0;
+    far_rx_corrupt = 0;
+    far_rx_corrupt_seq = -1;
+    tx_edges = 0;
+    wire_sequenced = 0;
+    tx_hold_check = 1'b1;
+    tx_rx_started = 1'b0;
+    tx_data_last = '0;
+    tx_active_last = '0;
+    probe_armed = 1'b0;
+    nak_armed = 1'b0;
+    nak_seq = 8'd0;
+    nak_result = 0;
+    credit_round_trip_worst = 0;
+    nak_cycles_worst = 0;
+    nak_pin_cycles_worst = 0;
+    tx_window_open = 1'b0;
+    rx_window_open = 1'b0;
+    core_reset_edges = 0;
+    tx_reset_edges = 0;
+    tx_core_reset_edges = 0;
+    tx_release_edges = 0;
+    reg_reset_edges = 0;
+    core_release_edges = 0;
+    reg_release_edges = 0;
+    gaps_until_restart = 1'b0;
+    gaps_restart_mark = 0;
+    fab_holes = 1'b0;
+    fab_flags_wrong = 1'b0;
+    fab_block_class = 0;
+    fab_block_cycles = 0;
+    fab_block_after = 0;
+    fab_gap_armed = 0;
+    fab_tx_slots = 0;
+    fab_rx_slots = 0;
+    fab_rx_space = 48;
+    fab_rx_hold = 1'b0;
+    fab_rx_ready_mode = READY_ALL;
+    fab_rx_valid_last = 3'b000;
+    fab_rx_data_last = '0;
+    fab_tx_reset();
+    fab_rx_reset();
+    reg_busy = 1'b0;
+    reg_limit = 16;
+    reg_ack_last = 1'b0;
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    gen_level = 64;
+    set_mix(25, 25, 25, 25);
+    far.replay_timeout = 300.0;
+
+    // The block's outputs are judged only after its resets have acted
+    #10;
+    far_rx_enable = 1'b1;
+
+    case (test_name)
+      "workload":    run_workload();
+      "widths":      run_widths();
+      "skew":        run_skew();
+      "replay":      run_replay();
+      "credits":     run_credits();
+      "resets":      run_resets();
+      "reset_cycles": run_reset_cycles();
+      "registers":   run_registers();
+      "classes":     run_classes();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
