@@ -1,0 +1,281 @@
+// Registers, core_clk side of the register port
+//
+// A synchronized request level starts an access: the held address, direction
+// and write data are copied into core registers, decoded in the next cycle and
+// executed in the one after, which also captures the read data. The acknowledge
+// level then stays up, with the answer held, until the request level falls, and
+// a request that falls early still finishes the access first. Counters and the
+// sticky error views take registered copies of the event pulses and levels.
+module csr #(
+    parameter LANES = 16
+) (
+    input  wire             core_clk,
+    input  wire             core_rst_n_sync,
+
+    // register port
+    input  wire             request_level,
+    input  wire             request_write,
+    input  wire [15:0]      request_address,
+    input  wire [15:0]      request_data,
+    output reg              acknowledge_level,
+    output reg  [31:0]      response_data,
+    output reg              response_error,
+
+    // link control
+    output reg  [1:0]       control_width,
+    output reg              train_request,
+    input  wire [1:0]       tx_width,
+    input  wire [1:0]       rx_width,
+    input  wire             link_up,
+    input  wire             training,
+    input  wire             restart_pending,
+    input  wire [15:0]      lane_aligned,
+    input  wire [15:0]      lane_rx_ready,
+
+    // replay
+    output reg  [15:0]      replay_timeout,
+
+    // events
+    input  wire             crc_error,
+    input  wire             seq_error,
+    input  wire             nak_entered,
+    input  wire             nak_accepted,
+    input  wire             nak_ignored,
+    input  wire             frame_replayed,
+    input  wire             replay_timeout_event,
+    input  wire             protocol_error,
+    input  wire             tx_frame_sent,
+    input  wire             rx_frame_accepted,
+    input  wire             nak_state,
+    input  wire [LANES-1:0] eb_overflow,
+    output reg  [LANES-1:0] eb_overflow_clear,
+    input  wire [LANES-1:0] fifo_error,
+    output reg  [LANES-1:0] fifo_error_clear
+);
+
+    localparam COUNTERS = 10;
+
+    // register index = address[6:2]
+    localparam INDEX_ID             = 0;
+    localparam INDEX_CONTROL        = 1;
+    localparam INDEX_STATUS         = 2;
+    localparam INDEX_LANE_STATUS    = 3;
+    localparam INDEX_REPLAY_TIMEOUT = 4;
+    localparam INDEX_EB_OVERFLOW    = 12;
+    localparam INDEX_FIFO_ERROR     = 13;
+    localparam REGISTERS            = 17;
+
+    localparam [7:0]  LANE_COUNT = LANES;
+    localparam [31:0] ID_VALUE   = {24'h151100, LANE_COUNT};
+
+    localparam [1:0] IDLE    = 2'd0;
+    localparam [1:0] DECODE  = 2'd1;
+    localparam [1:0] EXECUTE = 2'd2;
+    localparam [1:0] ANSWER  = 2'd3;
+
+    wire request_sync;
+
+    reg  [1:0]  state;
+    reg         access_write;
+    reg  [15:0] access_address;
+    reg  [15:0] access_data;
+
+    reg  [REGISTERS-1:0] select;
+    reg                  access_error;
+    reg  [REGISTERS-1:0] write_enable;
+
+    reg  [COUNTERS-1:0] event_q;
+    reg  [LANES-1:0]    eb_overflow_q;
+    reg  [LANES-1:0]    fifo_error_q;
+    reg  [7:0]          status_q;
+    reg  [31:0]         lane_status_q;
+    reg  [15:0]         replay_timeout_value;
+
+    wire [COUNTERS-1:0]    counter_clear;
+    wire [32*COUNTERS-1:0] counter_values;
+    wire [32*REGISTERS-1:0] read_values;
+    reg  [31:0]             read_data;
+
+    wire [4:0] index;
+    wire       address_valid;
+    wire       read_only;
+    wire       reserved_width;
+    wire       decode_error;
+
+    integer register_index;
+
+    // request from reg_clk
+    sync_2ff u_request_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n_sync),
+        .d     (request_level),
+        .q     (request_sync)
+    );
+
+    // access sequence
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            state             <= IDLE;
+            acknowledge_level <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (request_sync) begin
+                        state <= DECODE;
+                    end
+                end
+                DECODE: begin
+                    state <= EXECUTE;
+                end
+                EXECUTE: begin
+                    state             <= ANSWER;
+                    acknowledge_level <= 1'b1;
+                end
+                default: begin
+                    if (!request_sync) begin
+                        state             <= IDLE;
+                        acknowledge_level <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // The held access is stable while the request level is up, so it is
+    // copied once, in the cycle the synchronized request is first seen.
+    always @(posedge core_clk) begin
+        if (state == IDLE && request_sync) begin
+            access_write   <= request_write;
+            access_address <= request_address;
+            access_data    <= request_data;
+        end
+    end
+
+    // decode
+    assign index          = access_address[6:2];
+    assign address_valid  = (access_address[15:7] == 9'd0) && (access_address[1:0] == 2'd0) && (index < REGISTERS);
+    assign read_only      = (index == INDEX_ID) || (index == INDEX_STATUS) || (index == INDEX_LANE_STATUS);
+    assign reserved_width = (index == INDEX_CONTROL) && (access_data[1:0] == 2'd3);
+    assign decode_error   = !address_valid || (access_write && (read_only || reserved_width));
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            write_enable <= {REGISTERS{1'b0}};
+        end else begin
+            for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1) begin
+                write_enable[register_index] <= (state == DECODE) && access_write && !decode_error && (index == register_index[4:0]);
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (state == DECODE) begin
+            for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1) begin
+                select[register_index] <= address_valid && !access_write && (index == register_index[4:0]);
+            end
+            access_error <= decode_error;
+        end
+    end
+
+    // read data and answer, held while the acknowledge level is up
+    always @(*) begin
+        read_data = 32'd0;
+        for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1) begin
+            read_data = read_data | ({32{select[register_index]}} & read_values[32*register_index +: 32]);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (state == EXECUTE) begin
+            response_data  <= read_data;
+            response_error <= access_error;
+        end
+    end
+
+    // CONTROL
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            control_width <= 2'd0;
+            train_request <= 1'b0;
+        end else begin
+            train_request <= write_enable[INDEX_CONTROL] && ((access_data[1:0] != control_width) || access_data[4]);
+            if (write_enable[INDEX_CONTROL]) begin
+                control_width <= access_data[1:0];
+            end
+        end
+    end
+
+    // REPLAY_TIMEOUT, read back as written and applied no shorter than 64
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            replay_timeout_value <= 16'd1024;
+            replay_timeout       <= 16'd1024;
+        end else begin
+            if (write_enable[INDEX_REPLAY_TIMEOUT]) begin
+                replay_timeout_value <= access_data[15:0];
+            end
+            replay_timeout <= (replay_timeout_value < 16'd64) ? 16'd64 : replay_timeout_value;
+        end
+    end
+
+    // event and status inputs
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            event_q       <= {COUNTERS{1'b0}};
+            eb_overflow_q <= {LANES{1'b0}};
+            fifo_error_q  <= {LANES{1'b0}};
+            status_q      <= 8'd0;
+            lane_status_q <= 32'd0;
+        end else begin
+            event_q       <= {rx_frame_accepted, tx_frame_sent, protocol_error, replay_timeout_event, frame_replayed, nak_ignored, nak_accepted, nak_entered, seq_error, crc_error};
+            eb_overflow_q <= eb_overflow;
+            fifo_error_q  <= fifo_error;
+            status_q      <= {nak_state, restart_pending, training, link_up, rx_width, tx_width};
+            lane_status_q <= {lane_rx_ready, lane_aligned};
+        end
+    end
+
+    // W1C clears
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            eb_overflow_clear <= {LANES{1'b0}};
+            fifo_error_clear  <= {LANES{1'b0}};
+        end else begin
+            eb_overflow_clear <= write_enable[INDEX_EB_OVERFLOW] ? access_data[LANES-1:0] : {LANES{1'b0}};
+            fifo_error_clear  <= write_enable[INDEX_FIFO_ERROR] ? access_data[LANES-1:0] : {LANES{1'b0}};
+        end
+    end
+
+    // counters: CRC_ERRORS to TIMEOUTS at indices 5..11, the rest at 14..16
+    assign counter_clear = {write_enable[16:14], write_enable[11:5]};
+
+    genvar counter_index;
+    generate
+        for (counter_index = 0; counter_index < COUNTERS; counter_index = counter_index + 1) begin : counter
+            reg [31:0] value;
+
+            // a write clears and wins over an increment in the same cycle
+            always @(posedge core_clk) begin
+                if (!core_rst_n_sync || counter_clear[counter_index]) begin
+                    value <= 32'd0;
+                end else if (event_q[counter_index] && (value != 32'hFFFF_FFFF)) begin
+                    value <= value + 32'd1;
+                end
+            end
+
+            assign counter_values[32*counter_index +: 32] = value;
+        end
+    endgenerate
+
+    // read view
+    assign read_values[32*INDEX_ID +: 32]             = ID_VALUE;
+    assign read_values[32*INDEX_CONTROL +: 32]        = {30'd0, control_width};
+    assign read_values[32*INDEX_STATUS +: 32]         = {24'd0, status_q};
+    assign read_values[32*INDEX_LANE_STATUS +: 32]    = lane_status_q;
+    assign read_values[32*INDEX_REPLAY_TIMEOUT +: 32] = {16'd0, replay_timeout_value};
+    assign read_values[32*5 +: 32*7]                  = counter_values[0 +: 32*7];
+    assign read_values[32*INDEX_EB_OVERFLOW +: 32]    = {{(32-LANES){1'b0}}, eb_overflow_q};
+    assign read_values[32*INDEX_FIFO_ERROR +: 32]     = {{(32-LANES){1'b0}}, fifo_error_q};
+    assign read_values[32*14 +: 32*3]                 = counter_values[32*7 +: 32*3];
+
+endmodule

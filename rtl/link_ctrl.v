@@ -1,0 +1,192 @@
+// Link training control
+//
+// The link is either training (both paths send and look for training frames)
+// or up. Training starts after the core reset with the restart flag set, and
+// later on a width write or RETRAIN, on a training frame received while up,
+// when the transmit side or an active lane has been reset, or when the
+// receiver has lost its alignment. It ends once the receiver is aligned, a
+// training frame with aligned = 1 has been received and enough training frames
+// with aligned = 1 have been sent. A received restart flag clears the link
+// state once, and training frames that the far end sent before it came up are
+// not taken as a new training request.
+module link_ctrl #(
+    parameter LANES = 16
+) (
+    input  wire             core_clk,
+    input  wire             core_rst_n_sync,
+
+    // receive side
+    input  wire [LANES-1:0] lane_rx_ready,
+    input  wire             rx_aligned,
+    input  wire [1:0]       rx_width,
+    input  wire             train_frame_valid,
+    input  wire             train_frame_restart,
+    input  wire             train_frame_aligned,
+    input  wire             rx_ack_valid,
+    input  wire             rx_credit_valid,
+    output reg  [LANES-1:0] lane_enable,
+    output wire             rx_align_enable,
+
+    // transmit side
+    input  wire             tx_ready,
+    input  wire             train_frame_sent,
+    output reg  [1:0]       tx_width,
+    output wire             send_training,
+    output reg              train_restart,
+    output reg              train_aligned,
+
+    // both sides
+    output wire             link_up,
+    output reg              link_restart,
+
+    // registers
+    input  wire [1:0]       control_width,
+    input  wire             train_request
+);
+
+    // Four frames above the eight that the protocol asks for cover training
+    // frames already in the transmit pipeline when train_aligned rose.
+    localparam [3:0] EXIT_FRAMES = 4'd12;
+
+    // Trailing training frames of the far end arrive within a round trip and
+    // eight frames of our own exit. After this many cycles up without an
+    // ordinary frame from the far end, a training frame is taken as real.
+    localparam SETTLE_BITS = 10;
+
+    localparam [LANES-1:0] ALL_LANES     = {LANES{1'b1}};
+    localparam [LANES-1:0] HALF_LANES    = ALL_LANES >> (LANES/2);
+    localparam [LANES-1:0] QUARTER_LANES = ALL_LANES >> (3*LANES/4);
+
+    reg                   training;
+    reg                   received_aligned;
+    reg  [3:0]            sent_count;
+    reg                   restart_taken;
+    reg                   far_end_heard;
+    reg  [SETTLE_BITS-1:0] settle_count;
+
+    reg  [LANES-1:0]      width_lanes;
+    wire                  settled;
+    wire                  lane_dropped;
+    wire                  frame_request;
+    wire                  enter;
+    wire                  leave;
+    wire                  training_next;
+    wire                  restart_frame;
+    wire                  take_restart;
+
+    // lanes of the receive width
+    always @(*) begin
+        case (rx_width)
+            2'd1:    width_lanes = HALF_LANES;
+            2'd2:    width_lanes = QUARTER_LANES;
+            default: width_lanes = ALL_LANES;
+        endcase
+    end
+
+    // triggers while up
+    assign settled       = far_end_heard || (settle_count == {SETTLE_BITS{1'b1}});
+    assign lane_dropped  = |(lane_enable & ~lane_rx_ready);
+    assign frame_request = train_frame_valid && settled;
+
+    // A receiver that has lost alignment cannot find it again without markers.
+    // This also catches an upshift by the far end: our lanes above the receive
+    // width are held in reset, so no training frame is assembled, but lane 0
+    // reports the new width and alignment falls.
+    assign enter = !training && (train_request || !tx_ready || lane_dropped || !rx_aligned || frame_request);
+
+    // exit from training
+    assign leave = training && rx_aligned && received_aligned && (sent_count == EXIT_FRAMES) && tx_ready && (tx_width == control_width);
+
+    assign training_next = training ? !leave : enter;
+
+    // restart from the far end, taken once until the far end has been heard
+    assign restart_frame = train_frame_valid && train_frame_restart && (training || frame_request);
+    assign take_restart  = restart_frame && !restart_taken;
+
+    // state
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            training      <= 1'b1;
+            train_restart <= 1'b1;
+            link_restart  <= 1'b1;
+            restart_taken <= 1'b1;
+        end else begin
+            training     <= training_next;
+            link_restart <= take_restart;
+            if (leave) begin
+                train_restart <= 1'b0;
+            end
+            if (take_restart) begin
+                restart_taken <= 1'b1;
+            end else if (!training && settled) begin
+                restart_taken <= 1'b0;
+            end
+        end
+    end
+
+    // far end heard since the link came up
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync || training) begin
+            far_end_heard <= 1'b0;
+            settle_count  <= {SETTLE_BITS{1'b0}};
+        end else begin
+            if (rx_ack_valid || rx_credit_valid) begin
+                far_end_heard <= 1'b1;
+            end
+            if (!settled) begin
+                settle_count <= settle_count + 1'b1;
+            end
+        end
+    end
+
+    // The width changes only in cycles in which send_training is already up.
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            tx_width <= 2'd0;
+        end else if (training) begin
+            tx_width <= control_width;
+        end
+    end
+
+    // aligned frames sent at the current width
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            train_aligned <= 1'b0;
+        end else begin
+            train_aligned <= rx_aligned;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync || !training || !train_aligned || !tx_ready || (tx_width != control_width)) begin
+            sent_count <= 4'd0;
+        end else if (train_frame_sent && (sent_count != EXIT_FRAMES)) begin
+            sent_count <= sent_count + 4'd1;
+        end
+    end
+
+    // The far end's aligned flag describes its view of our transmit width, so
+    // it is taken again after our width changes.
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync || !training_next || (training && (tx_width != control_width))) begin
+            received_aligned <= 1'b0;
+        end else if (train_frame_valid && train_frame_aligned && (training || frame_request)) begin
+            received_aligned <= 1'b1;
+        end
+    end
+
+    // Every lane is enabled while training, so that lanes joining at an
+    // upshift leave reset; the receive width's lanes stay enabled while up.
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync || training_next) begin
+            lane_enable <= ALL_LANES;
+        end else if (training) begin
+            lane_enable <= width_lanes;
+        end
+    end
+
+    assign send_training   = training;
+    assign rx_align_enable = training;
+    assign link_up         = !training;
+
+endmodule

@@ -1,0 +1,330 @@
+// Receive queue of one class: write staging, two SRAM halves and head entries
+//
+// Incoming slots are packed in order into two staging halves of four slots.
+// A half leaves staging the cycle after it fills: while the SRAM part is
+// empty it goes straight to the three head entries that the drain reads,
+// otherwise into the SRAM, and the head is then refilled from there. A partial
+// half goes to the head only when the head runs empty. The SRAM pair makes one
+// entry access a cycle and a write always wins, so staging never waits.
+module rx_queue #(
+    parameter SLOT_BITS = 112
+) (
+    input  wire                     core_clk,
+    input  wire                     core_rst_n_sync,
+    input  wire                     scan_en,
+    input  wire [4*SLOT_BITS-1:0]   in_slots,
+    input  wire [3:0]               in_mask,
+    input  wire [1:0]               take,
+    output wire [1:0]               available,
+    output wire [3*SLOT_BITS-1:0]   head_slots
+);
+
+    localparam ENTRY_BITS = 4 * SLOT_BITS;
+    localparam HALF_PAD = 256 - 2 * SLOT_BITS;
+
+    function [2:0] count_ones;
+        input [3:0] mask;
+        begin
+            count_ones = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
+        end
+    endfunction
+
+    // Position of the set bit of mask that has rank set bits below it
+    function [1:0] position_of;
+        input [3:0] mask;
+        input [1:0] rank;
+        integer position;
+        reg [2:0] seen;
+        begin
+            position_of = 2'd0;
+            seen = 3'd0;
+            for (position = 0; position < 4; position = position + 1) begin
+                if (mask[position]) begin
+                    if (seen == {1'b0, rank}) begin
+                        position_of = position[1:0];
+                    end
+                    seen = seen + 3'd1;
+                end
+            end
+        end
+    endfunction
+
+    // State
+    reg        fill_half;
+    reg [1:0]  fill_count;
+    reg        out_valid;
+    reg        out_half;
+    reg        out_to_sram;
+    reg [2:0]  out_count;
+    reg [6:0]  sram_count;
+    reg [5:0]  write_address;
+    reg [5:0]  read_address;
+    reg        read_command;
+    reg        read_data_valid;
+    reg [1:0]  head_front;
+    reg [1:0]  head_used;
+    reg [1:0]  head_offset;
+    reg [2:0]  count_0;
+    reg [2:0]  count_1;
+    reg [2:0]  count_2;
+
+    wire [3*ENTRY_BITS-1:0] head_entries;
+
+    // Staging write
+    wire [2:0] in_count = count_ones(in_mask);
+    wire [2:0] fill_start = {fill_half, fill_count};
+    wire [2:0] total = {1'b0, fill_count} + in_count;
+    wire       becomes_full = total[2];
+
+    // Each staging slot is clocked only when it is written
+    wire [8*SLOT_BITS-1:0] staging;
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin : staging_slot
+            localparam [2:0] SLOT = slot_index;
+
+            wire [2:0]           rank = SLOT - fill_start;
+            wire [1:0]           source = position_of(in_mask, rank[1:0]);
+            wire                 written = rank < in_count;
+            wire [SLOT_BITS-1:0] incoming = in_slots[SLOT_BITS * source +: SLOT_BITS];
+            wire                 slot_clk;
+            reg  [SLOT_BITS-1:0] slot_word;
+
+            clock_gate u_slot_gate (
+                .clk         (core_clk),
+                .enable      (written),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot_word <= incoming;
+            end
+
+            assign staging[SLOT_BITS * slot_index +: SLOT_BITS] = slot_word;
+        end
+    endgenerate
+
+    wire [ENTRY_BITS-1:0] out_entry = out_half ? staging[ENTRY_BITS +: ENTRY_BITS] : staging[0 +: ENTRY_BITS];
+
+    // Head entries form a ring of three: logical entry k is physical entry
+    // front + k, so a take moves pointers and never entry contents. The
+    // entry counts are kept in logical order, 0 for an empty entry.
+    function [1:0] ring;
+        input [1:0] front;
+        input [1:0] step;
+        reg   [2:0] sum;
+        begin
+            sum = {1'b0, front} + {1'b0, step};
+            ring = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+        end
+    endfunction
+
+    // Head occupancy before and after this cycle's take
+    wire [2:0] remaining_0 = count_0 - {1'b0, head_offset};
+    wire [3:0] sum_1 = {1'b0, remaining_0};
+    wire [3:0] sum_2 = sum_1 + {1'b0, count_1};
+    wire [3:0] sum_3 = sum_2 + {1'b0, count_2};
+    wire [3:0] take_wide = {2'd0, take};
+    wire [1:0] shift = {1'b0, take_wide >= sum_1} + {1'b0, take_wide >= sum_2} + {1'b0, take_wide >= sum_3};
+    wire [1:0] consumed = (shift > head_used) ? head_used : shift;
+    wire [1:0] entries_after = head_used - consumed;
+    wire [1:0] past_1 = take - sum_1[1:0];
+    wire [1:0] past_2 = take - sum_2[1:0];
+
+    reg [1:0] offset_after;
+
+    always @(*) begin
+        case (consumed)
+            2'd0: offset_after = head_offset + take;
+            2'd1: offset_after = past_1;
+            2'd2: offset_after = past_2;
+            default: offset_after = 2'd0;
+        endcase
+    end
+
+    // Route of the half that leaves staging next cycle
+    // A half may pass the SRAM only when nothing is stored or being read, so
+    // that entries keep their order. Head room counts the entries that this
+    // cycle's take empties, so a class drained at full rate never spills.
+    wire       bypass_pending = out_valid && !out_to_sram;
+    wire       reads_in_flight = read_command || read_data_valid;
+    wire [2:0] reserved = {1'b0, entries_after} + {2'd0, bypass_pending} + {2'd0, read_command} +
+                          {2'd0, read_data_valid};
+    wire       head_room = reserved < 3'd3;
+    wire       bypass_ok = (sram_count == 7'd0) && !reads_in_flight && head_room;
+    wire       flush = !becomes_full && bypass_ok && (reserved == 3'd0) && (total != 3'd0);
+    wire       write_now = becomes_full && !bypass_ok;
+    wire       read_now = !write_now && (sram_count != 7'd0) && head_room;
+    wire       write_command = out_valid && out_to_sram;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            fill_half <= 1'b0;
+            fill_count <= 2'd0;
+            out_valid <= 1'b0;
+            out_half <= 1'b0;
+            out_to_sram <= 1'b0;
+            out_count <= 3'd0;
+        end else begin
+            out_valid <= becomes_full || flush;
+            out_half <= fill_half;
+            out_to_sram <= write_now;
+            out_count <= becomes_full ? 3'd4 : total;
+            if (becomes_full || flush) begin
+                fill_half <= !fill_half;
+            end
+            fill_count <= flush ? 2'd0 : total[1:0];
+        end
+    end
+
+    // SRAM pair
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            sram_count <= 7'd0;
+            write_address <= 6'd0;
+            read_address <= 6'd0;
+            read_command <= 1'b0;
+            read_data_valid <= 1'b0;
+        end else begin
+            sram_count <= sram_count + {6'd0, write_now} - {6'd0, read_now};
+            read_command <= read_now;
+            read_data_valid <= read_command;
+            if (write_command) begin
+                write_address <= write_address + 6'd1;
+            end
+            if (read_command) begin
+                read_address <= read_address + 6'd1;
+            end
+        end
+    end
+
+    wire [2*SLOT_BITS-1:0] write_low = out_entry[0 +: 2*SLOT_BITS];
+    wire [2*SLOT_BITS-1:0] write_high = out_entry[2*SLOT_BITS +: 2*SLOT_BITS];
+
+    // The SRAM bits above the two slots are written as zero and never used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [255:0] read_low;
+    wire [255:0] read_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire       sram_enable = write_command || read_command;
+    wire       sram_write = write_command && !read_command;
+    wire [5:0] sram_address = write_command ? write_address : read_address;
+
+    sram_64x256 u_ram_low (
+        .clk        (core_clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .address    (sram_address),
+        .write_data ({{HALF_PAD{1'b0}}, write_low}),
+        .read_data  (read_low)
+    );
+
+    sram_64x256 u_ram_high (
+        .clk        (core_clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .address    (sram_address),
+        .write_data ({{HALF_PAD{1'b0}}, write_high}),
+        .read_data  (read_high)
+    );
+
+    // Head entries
+    wire                  load_valid = read_data_valid || bypass_pending;
+    wire [2:0]            load_count = read_data_valid ? 3'd4 : out_count;
+    wire [ENTRY_BITS-1:0] load_entry = read_data_valid ? {read_high[2*SLOT_BITS-1:0], read_low[2*SLOT_BITS-1:0]} :
+                                       out_entry;
+
+    // A new entry always lands behind the last one, whatever this cycle takes
+    wire [1:0] load_target = ring(head_front, head_used);
+
+    assign available = (sum_3 > 4'd3) ? 2'd3 : sum_3[1:0];
+
+    genvar output_index;
+    generate
+        for (output_index = 0; output_index < 3; output_index = output_index + 1) begin : head_output
+            localparam [3:0] POSITION = output_index;
+
+            wire [1:0] logical = (POSITION < sum_1) ? 2'd0 : (POSITION < sum_2) ? 2'd1 : 2'd2;
+            wire [1:0] physical = ring(head_front, logical);
+            wire [1:0] slot = (logical == 2'd0) ? head_offset + POSITION[1:0] :
+                              (logical == 2'd1) ? POSITION[1:0] - sum_1[1:0] : POSITION[1:0] - sum_2[1:0];
+            wire [ENTRY_BITS-1:0] entry = head_entries[ENTRY_BITS * physical +: ENTRY_BITS];
+
+            assign head_slots[SLOT_BITS * output_index +: SLOT_BITS] = entry[SLOT_BITS * slot +: SLOT_BITS];
+        end
+    endgenerate
+
+    reg [2:0] kept_0;
+    reg [2:0] kept_1;
+    reg [2:0] kept_2;
+
+    always @(*) begin
+        case (consumed)
+            2'd0: begin
+                kept_0 = count_0;
+                kept_1 = count_1;
+                kept_2 = count_2;
+            end
+            2'd1: begin
+                kept_0 = count_1;
+                kept_1 = count_2;
+                kept_2 = 3'd0;
+            end
+            2'd2: begin
+                kept_0 = count_2;
+                kept_1 = 3'd0;
+                kept_2 = 3'd0;
+            end
+            default: begin
+                kept_0 = 3'd0;
+                kept_1 = 3'd0;
+                kept_2 = 3'd0;
+            end
+        endcase
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            head_front <= 2'd0;
+            head_used <= 2'd0;
+            head_offset <= 2'd0;
+            count_0 <= 3'd0;
+            count_1 <= 3'd0;
+            count_2 <= 3'd0;
+        end else begin
+            head_front <= ring(head_front, consumed);
+            head_used <= entries_after + {1'b0, load_valid};
+            head_offset <= (entries_after == 2'd0) ? 2'd0 : offset_after;
+            count_0 <= (load_valid && (entries_after == 2'd0)) ? load_count : kept_0;
+            count_1 <= (load_valid && (entries_after == 2'd1)) ? load_count : kept_1;
+            count_2 <= (load_valid && (entries_after == 2'd2)) ? load_count : kept_2;
+        end
+    end
+
+    // Head entries are clocked only when loaded
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < 3; entry_index = entry_index + 1) begin : head_entry
+            wire                  load_here = load_valid && (load_target == entry_index);
+            wire                  entry_clk;
+            reg  [ENTRY_BITS-1:0] entry_slots;
+
+            clock_gate u_entry_gate (
+                .clk         (core_clk),
+                .enable      (load_here),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_slots <= load_entry;
+            end
+
+            assign head_entries[ENTRY_BITS * entry_index +: ENTRY_BITS] = entry_slots;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,303 @@
+// Slots of accepted sequenced frames into the class queues
+//
+// Slot positions are classified while the frame is still being checked: a
+// data message continues for four slots after its header, across frames, and
+// every other slot is read by its type code. Request, probe and response slots
+// go to their queues from the register after the check. Data slots wait in an
+// eight-slot buffer until their message is complete, so a message cut off by
+// a restart or an overrun never reaches the fabric.
+module rx_unpack (
+    input  wire         core_clk,
+    input  wire         core_rst_n_sync,
+    input  wire         scan_en,
+    input  wire         link_restart,
+    input  wire [447:0] frame_slots,
+    input  wire         frame_sequenced,
+    input  wire         frame_accept,
+    input  wire [7:0]   slots_freed,
+    output reg  [447:0] held_slots,
+    output wire [3:0]   request_mask,
+    output wire [3:0]   probe_mask,
+    output wire [3:0]   response_mask,
+    output wire [455:0] data_slots,
+    output wire [3:0]   data_mask,
+    output reg  [35:0]  rx_free_slots,
+    output reg          protocol_error
+);
+
+    localparam [2:0] TYPE_REQUEST = 3'd1;
+    localparam [2:0] TYPE_PROBE = 3'd2;
+    localparam [2:0] TYPE_RESPONSE = 3'd3;
+    localparam [2:0] TYPE_DATA = 3'd4;
+
+    function [2:0] count_ones;
+        input [3:0] mask;
+        begin
+            count_ones = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
+        end
+    endfunction
+
+    // Position of the set bit of mask that has rank set bits below it
+    function [1:0] position_of;
+        input [3:0] mask;
+        input [1:0] rank;
+        integer position;
+        reg [2:0] seen;
+        begin
+            position_of = 2'd0;
+            seen = 3'd0;
+            for (position = 0; position < 4; position = position + 1) begin
+                if (mask[position]) begin
+                    if (seen == {1'b0, rank}) begin
+                        position_of = position[1:0];
+                    end
+                    seen = seen + 3'd1;
+                end
+            end
+        end
+    endfunction
+
+    // Classification, during the CRC check
+    reg  [2:0] remaining;
+    reg  [2:0] remaining_after;
+    reg  [3:0] request_position;
+    reg  [3:0] probe_position;
+    reg  [3:0] response_position;
+    reg  [3:0] data_position;
+    reg  [3:0] header_position;
+    reg  [3:0] last_position;
+    reg  [3:0] reserved_position;
+
+    integer slot_index;
+    reg [2:0] slot_type;
+    reg       continuation;
+
+    always @(*) begin
+        remaining_after = remaining;
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            slot_type = frame_slots[112 * slot_index +: 3];
+            continuation = remaining_after != 3'd0;
+            request_position[slot_index] = !continuation && (slot_type == TYPE_REQUEST);
+            probe_position[slot_index] = !continuation && (slot_type == TYPE_PROBE);
+            response_position[slot_index] = !continuation && (slot_type == TYPE_RESPONSE);
+            header_position[slot_index] = !continuation && (slot_type == TYPE_DATA);
+            reserved_position[slot_index] = !continuation && (slot_type > TYPE_DATA);
+            data_position[slot_index] = continuation || header_position[slot_index];
+            last_position[slot_index] = continuation && (remaining_after == 3'd1);
+            if (continuation) begin
+                remaining_after = remaining_after - 3'd1;
+            end else if (header_position[slot_index]) begin
+                remaining_after = 3'd4;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync || link_restart) begin
+            remaining <= 3'd0;
+        end else if (frame_accept) begin
+            remaining <= remaining_after;
+        end
+    end
+
+    // Unpack register
+    reg       unpack_valid;
+    reg       restart_seen;
+    reg [3:0] request_held;
+    reg [3:0] probe_held;
+    reg [3:0] response_held;
+    reg [3:0] data_held;
+    reg [3:0] header_held;
+    reg [3:0] last_held;
+    reg       reserved_seen;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            unpack_valid <= 1'b0;
+            restart_seen <= 1'b0;
+        end else begin
+            unpack_valid <= frame_accept;
+            restart_seen <= link_restart;
+        end
+    end
+
+    wire slots_clk;
+
+    clock_gate u_slots_gate (
+        .clk         (core_clk),
+        .enable      (frame_sequenced),
+        .test_enable (scan_en),
+        .gated_clk   (slots_clk)
+    );
+
+    always @(posedge slots_clk) begin
+        held_slots <= frame_slots;
+    end
+
+    always @(posedge core_clk) begin
+        if (frame_sequenced) begin
+            request_held <= request_position;
+            probe_held <= probe_position;
+            response_held <= response_position;
+            data_held <= data_position;
+            header_held <= header_position;
+            last_held <= last_position;
+            reserved_seen <= |reserved_position;
+        end
+    end
+
+    // Free slots of each class
+    // They cover the queue and the complete messages in the data buffer. A
+    // partial message is left out because a restart drops it.
+    wire [8:0] free_request = rx_free_slots[8:0];
+    wire [8:0] free_probe = rx_free_slots[17:9];
+    wire [8:0] free_response = rx_free_slots[26:18];
+    wire [8:0] free_data = rx_free_slots[35:27];
+
+    // Single-slot classes
+    // A class that gets more slots than it has free space loses all of them.
+    wire [3:0] request_in = request_held & {4{unpack_valid}};
+    wire [3:0] probe_in = probe_held & {4{unpack_valid}};
+    wire [3:0] response_in = response_held & {4{unpack_valid}};
+
+    wire request_overrun = {6'd0, count_ones(request_in)} > free_request;
+    wire probe_overrun = {6'd0, count_ones(probe_in)} > free_probe;
+    wire response_overrun = {6'd0, count_ones(response_in)} > free_response;
+
+    assign request_mask = request_overrun ? 4'd0 : request_in;
+    assign probe_mask = probe_overrun ? 4'd0 : probe_in;
+    assign response_mask = response_overrun ? 4'd0 : response_in;
+
+    // Data slots
+    // After an overrun the rest of that message is dropped, up to the next
+    // data header.
+    reg       discard;
+    reg       discard_after;
+    reg [3:0] data_keep;
+    reg [2:0] commit_rank;
+    reg       commit_seen;
+    reg [2:0] kept;
+
+    always @(*) begin
+        discard_after = discard;
+        commit_rank = 3'd0;
+        commit_seen = 1'b0;
+        kept = 3'd0;
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            data_keep[slot_index] = 1'b0;
+            if (unpack_valid && data_held[slot_index]) begin
+                if (header_held[slot_index]) begin
+                    discard_after = 1'b0;
+                end
+                data_keep[slot_index] = !discard_after;
+            end
+            if (data_keep[slot_index]) begin
+                kept = kept + 3'd1;
+                if (last_held[slot_index]) begin
+                    commit_rank = kept;
+                    commit_seen = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Buffer pointers count slots modulo 16 over eight entries
+    reg [3:0] write_pointer;
+    reg [3:0] commit_pointer;
+    reg [3:0] read_pointer;
+
+    wire [3:0] uncommitted = write_pointer - commit_pointer;
+    wire [3:0] committed = commit_pointer - read_pointer;
+    wire [3:0] occupied = write_pointer - read_pointer;
+    wire [2:0] data_out = (committed > 4'd4) ? 3'd4 : committed[2:0];
+
+    wire data_overrun = (kept != 3'd0) &&
+                        (({5'd0, uncommitted} + {6'd0, kept} > free_data) ||
+                         (occupied - {1'b0, data_out} + {1'b0, kept} > 4'd8));
+
+    wire       data_write = (kept != 3'd0) && !data_overrun;
+    wire [3:0] commit_next = (commit_seen && !data_overrun) ? write_pointer + {1'b0, commit_rank} : commit_pointer;
+    wire [3:0] write_next = (restart_seen || data_overrun) ? commit_next : write_pointer + {1'b0, kept};
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            write_pointer <= 4'd0;
+            commit_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            discard <= 1'b0;
+        end else begin
+            write_pointer <= write_next;
+            commit_pointer <= commit_next;
+            read_pointer <= read_pointer + {1'b0, data_out};
+            if (restart_seen) begin
+                discard <= 1'b0;
+            end else if (data_overrun) begin
+                discard <= 1'b1;
+            end else begin
+                discard <= discard_after;
+            end
+        end
+    end
+
+    // Data buffer storage: slot, first at bit 112, last at bit 113
+    // Each entry is clocked only when it is written.
+    wire [8*114-1:0] buffer;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : data_buffer
+            localparam [2:0] ENTRY = entry;
+
+            wire [2:0]   rank = ENTRY - write_pointer[2:0];
+            wire [1:0]   source = position_of(data_keep, rank[1:0]);
+            wire         entry_clk;
+            reg  [113:0] entry_slot;
+
+            clock_gate u_entry_gate (
+                .clk         (core_clk),
+                .enable      (data_write && (rank < kept)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_slot <= {last_held[source], header_held[source], held_slots[112 * source +: 112]};
+            end
+
+            assign buffer[114 * entry +: 114] = entry_slot;
+        end
+    endgenerate
+
+    genvar output_index;
+    generate
+        for (output_index = 0; output_index < 4; output_index = output_index + 1) begin : data_output
+            localparam [2:0] OFFSET = output_index;
+
+            wire [2:0] index = read_pointer[2:0] + OFFSET;
+
+            assign data_slots[114 * output_index +: 114] = buffer[114 * index +: 114];
+            assign data_mask[output_index] = OFFSET < data_out;
+        end
+    endgenerate
+
+    // Free slot counts and errors
+    wire [8:0] request_added = request_overrun ? 9'd0 : {6'd0, count_ones(request_in)};
+    wire [8:0] probe_added = probe_overrun ? 9'd0 : {6'd0, count_ones(probe_in)};
+    wire [8:0] response_added = response_overrun ? 9'd0 : {6'd0, count_ones(response_in)};
+    wire [8:0] data_added = {5'd0, commit_next - commit_pointer};
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            rx_free_slots <= {4{9'd256}};
+            protocol_error <= 1'b0;
+        end else begin
+            rx_free_slots[8:0] <= free_request - request_added + {7'd0, slots_freed[1:0]};
+            rx_free_slots[17:9] <= free_probe - probe_added + {7'd0, slots_freed[3:2]};
+            rx_free_slots[26:18] <= free_response - response_added + {7'd0, slots_freed[5:4]};
+            rx_free_slots[35:27] <= free_data - data_added + {7'd0, slots_freed[7:6]};
+            protocol_error <= (unpack_valid && reserved_seen) || request_overrun || probe_overrun ||
+                              response_overrun || data_overrun;
+        end
+    end
+
+endmodule

@@ -1,0 +1,416 @@
+// New-frame stages T1 to T3 and the TX frame select T4
+//
+// The grant moves through three stages in lockstep: T1 selects the granted
+// slots from the head windows, T2 adds the header and reduces each slot to a
+// CRC partial remainder, and T3 completes the CRC and holds the frame until it
+// is in the replay buffer. Frames are built and stored with zero ack fields;
+// the frame select inserts the current ones into every sequenced and idle
+// frame and corrects the CRC by the zero-initial CRC of those ten bits. It
+// takes a training frame while training, else a replayed, a new or an idle
+// frame, in that order.
+module tx_crc (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         link_restart,
+    input  wire         send_training,
+    input  wire [1:0]   tx_width,
+    input  wire         train_restart,
+    input  wire         train_aligned,
+
+    // grant from tx_pack
+    input  wire         grant_valid,
+    input  wire [7:0]   grant_seq,
+    input  wire [19:0]  grant_claim,
+    input  wire [14:0]  grant_offset,
+    output wire         pipeline_advance,
+    output wire         payload_valid,
+
+    // head windows, eight slots each
+    input  wire [895:0] window_request,
+    input  wire [895:0] window_probe,
+    input  wire [895:0] window_response,
+    input  wire [895:0] window_data,
+
+    // credit return
+    input  wire [7:0]   rx_slots_freed,
+    input  wire [35:0]  rx_free_slots,
+    output reg          credits_waiting,
+
+    // our receiver's ack state
+    input  wire [1:0]   local_ack_kind,
+    input  wire [7:0]   local_ack_seq,
+
+    // replay buffer
+    output wire         write_request,
+    output wire [7:0]   write_seq,
+    output wire [511:0] write_frame,
+    input  wire         write_now,
+    output wire         issue_new,
+    input  wire         read_valid,
+    input  wire [511:0] read_frame,
+    output wire         read_taken,
+    input  wire         replay_mode,
+    input  wire         replay_restart,
+    input  wire         lanes_ready,
+
+    // frame to the stripe stage
+    output wire         frame_valid,
+    output reg  [511:0] frame,
+    output reg  [1:0]   frame_kind,
+    output reg  [1:0]   frame_width,
+    output reg  [1:0]   frame_column,
+    output reg          frame_restart,
+    output reg          frame_aligned,
+    output reg  [3:0]   frame_count,
+    output wire [31:0]  idle_header,
+    output wire [31:0]  idle_crc,
+    input  wire         column_taken,
+    input  wire         accept_sure
+);
+
+    localparam [1:0] KIND_IDLE     = 2'd0;
+    localparam [1:0] KIND_NEW      = 2'd1;
+    localparam [1:0] KIND_REPLAY   = 2'd2;
+    localparam [1:0] KIND_TRAINING = 2'd3;
+
+    localparam [1:0] HEADER_SEQUENCED = 2'd1;
+
+    // CRC-32: frame bit b contributes x^(b+32) mod G, so every CRC bit is a
+    // fixed parity of frame bits.
+    localparam [31:0] POLYNOMIAL = 32'h04C11DB7;
+
+    function [31:0] times_x;
+        input [31:0] value;
+        begin
+            times_x = {value[30:0], 1'b0} ^ (value[31] ? POLYNOMIAL : 32'd0);
+        end
+    endfunction
+
+    // Frame bits first .. first+111 that feed CRC bit crc_bit
+    function [111:0] crc_mask;
+        input [4:0]   crc_bit;
+        input integer first;
+        integer step;
+        reg [31:0] power;
+        begin
+            power = 32'd1;
+            for (step = 0; step < first + 32; step = step + 1) begin
+                power = times_x(power);
+            end
+            for (step = 0; step < 112; step = step + 1) begin
+                crc_mask[step] = power[crc_bit];
+                power = times_x(power);
+            end
+        end
+    endfunction
+
+    function [31:0] init_share;
+        input integer bits;
+        integer step;
+        begin
+            init_share = 32'hFFFFFFFF;
+            for (step = 0; step < bits; step = step + 1) begin
+                init_share = times_x(init_share);
+            end
+        end
+    endfunction
+
+    localparam [31:0] CRC_INIT = init_share(480);
+
+    // ----------------------------------------------------------------
+    // T1: payload select
+
+    reg          p1_valid;
+    reg  [7:0]   p1_seq;
+    reg  [447:0] p1_payload;
+
+    // Position p of a run takes window slot p + offset, offset -3..3; runs
+    // are request, probe, response, data continuation and new data message.
+    reg  [447:0] selected;
+    reg  [111:0] source;
+    reg  [3:0]   hit;
+    reg  [2:0]   offset;
+    integer      position;
+    integer      index;
+    integer      run;
+
+    always @(*) begin
+        selected = 448'd0;
+        for (position = 0; position < 4; position = position + 1) begin
+            source = 112'd0;
+            for (index = 0; index <= position + 3; index = index + 1) begin
+                offset = index[2:0] - position[2:0];
+                hit = 4'd0;
+                for (run = 0; run < 5; run = run + 1) begin
+                    if (grant_claim[4*run + position] && (grant_offset[3*run +: 3] == offset)) begin
+                        hit[(run > 3) ? 3 : run] = 1'b1;
+                    end
+                end
+                source = source | ({112{hit[0]}} & window_request[112*index +: 112]);
+                source = source | ({112{hit[1]}} & window_probe[112*index +: 112]);
+                source = source | ({112{hit[2]}} & window_response[112*index +: 112]);
+                source = source | ({112{hit[3]}} & window_data[112*index +: 112]);
+            end
+            selected[112*position +: 112] = source;
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // T2: header and CRC partial remainders
+
+    reg          p2_valid;
+    reg  [31:0]  p2_header;
+    reg  [447:0] p2_payload;
+    reg  [127:0] p2_partial;
+
+    // credits waiting to be returned, up to 7 a class in each frame
+    reg  [8:0]   waiting [0:3];
+    reg  [11:0]  credit_return;
+    integer      class_index;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            if (waiting[class_index] > 9'd7) begin
+                credit_return[3*class_index +: 3] = 3'd7;
+            end else begin
+                credit_return[3*class_index +: 3] = waiting[class_index][2:0];
+            end
+        end
+    end
+
+    wire         header_taken = pipeline_advance && p1_valid;
+    wire [31:0]  header = {HEADER_SEQUENCED, credit_return, 10'd0, p1_seq};
+
+    wire [127:0] partial;
+
+    genvar slot;
+    genvar crc_bit;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : slot_crc
+            for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : crc_bit_parity
+                localparam [111:0] MASK = crc_mask(crc_bit, 32 + 112 * slot);
+                assign partial[32*slot + crc_bit] = ^(p1_payload[112*slot +: 112] & MASK);
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n || link_restart) begin
+            for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+                waiting[class_index] <= rx_free_slots[9*class_index +: 9];
+            end
+        end else begin
+            for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+                waiting[class_index] <= waiting[class_index] + {7'd0, rx_slots_freed[2*class_index +: 2]} - ({9{header_taken}} & {6'd0, credit_return[3*class_index +: 3]});
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credits_waiting <= 1'b0;
+        end else begin
+            credits_waiting <= (waiting[0] != 9'd0) || (waiting[1] != 9'd0) || (waiting[2] != 9'd0) || (waiting[3] != 9'd0);
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // T3: CRC complete; the frame waits here for the replay write
+
+    reg          p3_valid;
+    reg          p3_written;
+    reg  [7:0]   p3_seq;
+    reg  [511:0] p3_frame;
+
+    wire [31:0]  crc;
+
+    generate
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_crc
+            localparam [111:0] MASK = crc_mask(crc_bit, 0);
+            assign crc[crc_bit] = ^(p2_header & MASK[31:0]) ^ p2_partial[crc_bit] ^ p2_partial[32 + crc_bit] ^ p2_partial[64 + crc_bit] ^ p2_partial[96 + crc_bit] ^ CRC_INIT[crc_bit];
+        end
+    endgenerate
+
+    assign write_request = p3_valid && !p3_written;
+    assign write_seq = p3_seq;
+    assign write_frame = p3_frame;
+
+    // ----------------------------------------------------------------
+    // lockstep advance of T0 to T3
+
+    assign pipeline_advance = !p3_valid || issue_new;
+    assign payload_valid = p1_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n || link_restart) begin
+            p1_valid <= 1'b0;
+            p2_valid <= 1'b0;
+            p3_valid <= 1'b0;
+        end else if (pipeline_advance) begin
+            p1_valid <= grant_valid;
+            p2_valid <= p1_valid;
+            p3_valid <= p2_valid;
+        end
+    end
+
+    // The wide stage registers take their enable as a clock gate, so that
+    // the advance decision drives three gates instead of their data inputs.
+    wire stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (pipeline_advance || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        p1_seq <= grant_seq;
+        p1_payload <= selected;
+        p2_header <= header;
+        p2_payload <= p1_payload;
+        p2_partial <= partial;
+        p3_seq <= p2_header[7:0];
+        p3_frame <= {crc, p2_payload, p2_header};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || pipeline_advance) begin
+            p3_written <= 1'b0;
+        end else if (write_now) begin
+            p3_written <= 1'b1;
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // current ack fields and their CRC share
+
+    reg  [9:0]   ack_fields;
+    reg  [31:0]  ack_correction;
+    wire [9:0]   ack_fields_next = {local_ack_kind, local_ack_seq};
+    wire [31:0]  ack_correction_next;
+
+    generate
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : ack_crc
+            localparam [111:0] MASK = crc_mask(crc_bit, 0);
+            assign ack_correction_next[crc_bit] = ^(ack_fields_next & MASK[17:8]);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        ack_fields <= ack_fields_next;
+        ack_correction <= ack_correction_next;
+    end
+
+    // an idle frame as it would be selected now
+    assign idle_header = {14'd0, ack_fields, 8'd0};
+    assign idle_crc = CRC_INIT ^ ack_correction;
+
+    // ----------------------------------------------------------------
+    // T4: frame select
+
+    reg          t4_valid;
+
+    reg  [1:0]   last_column;
+
+    always @(*) begin
+        case (frame_width)
+            2'd1:    last_column = 2'd1;
+            2'd2:    last_column = 2'd3;
+            default: last_column = 2'd0;
+        endcase
+    end
+
+    // A nak drops a sequenced frame here unless one of its columns has moved
+    // on, so frame boundaries on the lanes stay where they are.
+    wire sequenced_held = (frame_kind == KIND_NEW) || (frame_kind == KIND_REPLAY);
+    wire drop = replay_restart && t4_valid && sequenced_held && (frame_column == 2'd0);
+
+    // Free for a new frame only when the frame held will surely have left;
+    // at x16 an idle frame not yet moved may also be replaced.
+    wire loadable = !t4_valid || ((frame_column == last_column) && accept_sure) || drop;
+    wire replaceable = t4_valid && (frame_kind == KIND_IDLE) && (frame_width == 2'd0);
+
+    // Sequenced frames wait while the lane FIFOs are held in reset.
+    wire pick_training = send_training;
+    wire pick_replay = !send_training && lanes_ready && read_valid;
+    wire pick_new = !send_training && lanes_ready && !read_valid && !replay_mode && p3_valid;
+
+    wire load = loadable || ((pick_replay || pick_new) && replaceable);
+
+    assign read_taken = pick_replay && (loadable || replaceable);
+    assign issue_new = pick_new && (loadable || replaceable);
+
+    assign frame_valid = t4_valid && !drop;
+
+    // Stored frames carry zero ack fields, so bits [17:8] are not taken.
+    reg  [511:18] chosen_high;
+    reg  [7:0]    chosen_seq;
+
+    always @(*) begin
+        if (pick_replay) begin
+            chosen_high = read_frame[511:18];
+            chosen_seq = read_frame[7:0];
+        end else if (pick_new) begin
+            chosen_high = p3_frame[511:18];
+            chosen_seq = p3_frame[7:0];
+        end else begin
+            chosen_high = {CRC_INIT, 462'd0};
+            chosen_seq = 8'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            t4_valid <= 1'b0;
+            frame_column <= 2'd0;
+            frame_count <= 4'd0;
+        end else if (load) begin
+            t4_valid <= 1'b1;
+            frame_column <= 2'd0;
+            if (pick_training) begin
+                frame_count <= frame_count + 4'd1;
+            end
+        end else if (drop) begin
+            t4_valid <= 1'b0;
+        end else if (column_taken) begin
+            frame_column <= frame_column + 2'd1;
+            if (frame_column == last_column) begin
+                t4_valid <= 1'b0;
+            end
+        end
+    end
+
+    wire select_clk;
+
+    clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk) begin
+        frame <= {chosen_high[511:480] ^ ack_correction, chosen_high[479:18], ack_fields, chosen_seq};
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            frame_width <= tx_width;
+            frame_restart <= train_restart;
+            frame_aligned <= train_aligned;
+            if (pick_training) begin
+                frame_kind <= KIND_TRAINING;
+            end else if (pick_replay) begin
+                frame_kind <= KIND_REPLAY;
+            end else if (pick_new) begin
+                frame_kind <= KIND_NEW;
+            end else begin
+                frame_kind <= KIND_IDLE;
+            end
+        end
+    end
+
+endmodule

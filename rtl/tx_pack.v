@@ -1,0 +1,311 @@
+// Credit-checked slot grant for the next sequenced frame (T0)
+//
+// One register stage holds the credit loop: for each class the remote credit
+// count, the queued slot count and the read position in the head window, and
+// the slots left of a data message in progress. Each cycle that message's
+// continuation takes the first frame positions and the classes take the rest
+// in rotating order, each limited by its queued slots and credits, a data
+// message starting only with five of each. Limits and frame occupancy are
+// thermometer codes, so a class's step is two gate levels and the counts are
+// decremented only at the end.
+module tx_pack (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        link_up,
+    input  wire        send_training,
+    input  wire        link_restart,
+    input  wire        replay_freeze,
+    input  wire        pipeline_advance,
+    input  wire        payload_valid,
+    input  wire        credits_waiting,
+    input  wire [7:0]  oldest_seq,
+
+    input  wire        rx_credit_valid,
+    input  wire [11:0] rx_credit_return,
+
+    // queues, 2 or 1 bits a class
+    input  wire [7:0]  arrival_count,
+    input  wire [3:0]  next_entry_ready,
+    output wire [3:0]  window_advance,
+
+    // grant for the payload select: positions and window offset of each run
+    // (request, probe, response, data continuation, new data message)
+    output reg         grant_valid,
+    output reg  [7:0]  grant_seq,
+    output reg  [19:0] grant_claim,
+    output reg  [14:0] grant_offset,
+
+    // slots that left each queue, 3 bits a class
+    output reg  [11:0] slots_freed
+);
+
+    localparam DATA = 3;
+
+    // loop state
+    reg  [8:0] credit [0:3];
+    reg  [8:0] queued [0:3];
+    reg  [2:0] position [0:3];
+    reg  [2:0] data_left;
+    reg  [2:0] discard_left;
+    reg  [1:0] order;
+    reg  [7:0] next_seq;
+
+    wire       grant_free = !grant_valid || pipeline_advance;
+
+    integer    class_index;
+    integer    step;
+
+    // ----------------------------------------------------------------
+    // limits as thermometer codes: bit k set when more than k slots may go
+
+    // Beyond the first window entry a class needs the next entry at hand,
+    // and then the window moves on as the grant is committed.
+    reg  [3:0] window_ok;
+    reg  [3:0] limit [0:3];
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            window_ok[class_index] = !position[class_index][2] || next_entry_ready[class_index];
+            for (step = 0; step < 4; step = step + 1) begin
+                limit[class_index][step] = window_ok[class_index] && (queued[class_index] > step[8:0]) && (credit[class_index] > step[8:0]);
+            end
+        end
+    end
+
+    genvar advance_index;
+    generate
+        for (advance_index = 0; advance_index < 4; advance_index = advance_index + 1) begin : window
+            assign window_advance[advance_index] = grant_free && position[advance_index][2] && next_entry_ready[advance_index];
+        end
+    endgenerate
+
+    // A new data message needs its five slots and credits on top of the
+    // continuation placed in this frame.
+    wire [8:0] data_needed = {6'd0, data_left} + 9'd5;
+    wire       data_start_ok = window_ok[DATA] && (data_left != 3'd4) && (queued[DATA] >= data_needed) && (credit[DATA] >= data_needed);
+    wire       continuation_ok = (data_left == 3'd0) || window_ok[DATA];
+
+    // At most 255 frames may be numbered and not acknowledged.
+    wire [7:0] numbered = next_seq - oldest_seq;
+    wire       enable = link_up && !send_training && !replay_freeze && (numbered != 8'd255) && continuation_ok && (discard_left == 3'd0);
+
+    // ----------------------------------------------------------------
+    // allocation, one chain for each rotation of the class order
+
+    reg  [3:0] continuation;
+    reg  [3:0] claim_of [0:3][0:3];
+    reg        filled_of [0:3];
+    reg  [3:0] occupied;
+    reg  [3:0] reach;
+    reg  [3:0] want;
+    reg  [1:0] current;
+    integer    rotation;
+    integer    rank;
+    integer    slot;
+
+    always @(*) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            continuation[slot] = enable && (data_left > slot[2:0]);
+        end
+        for (rotation = 0; rotation < 4; rotation = rotation + 1) begin
+            occupied = continuation;
+            for (rank = 0; rank < 4; rank = rank + 1) begin
+                current = rotation[1:0] + rank[1:0];
+                if (current == DATA[1:0]) begin
+                    want = {4{enable && data_start_ok}};
+                end else begin
+                    want = limit[current] & {4{enable}};
+                end
+
+                // The limit thermometer shifted to the first free position
+                reach[0] = occupied[0] | (!occupied[0] & want[0]);
+                reach[1] = occupied[1] | (!occupied[0] & want[1]) | (occupied[0] & !occupied[1] & want[0]);
+                reach[2] = occupied[2] | (!occupied[0] & want[2]) | (occupied[0] & !occupied[1] & want[1]) | (occupied[1] & !occupied[2] & want[0]);
+                reach[3] = occupied[3] | (!occupied[0] & want[3]) | (occupied[0] & !occupied[1] & want[2]) | (occupied[1] & !occupied[2] & want[1]) | (occupied[2] & !occupied[3] & want[0]);
+
+                claim_of[rotation][current] = reach & ~occupied;
+                occupied = reach;
+            end
+            filled_of[rotation] = occupied[0];
+        end
+    end
+
+    reg  [3:0] claim [0:3];
+    reg        filled;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            claim[class_index] = claim_of[order][class_index];
+        end
+        filled = filled_of[order];
+    end
+
+    function [2:0] count_of;
+        input [3:0] run;
+        begin
+            count_of = {2'd0, run[0]} + {2'd0, run[1]} + {2'd0, run[2]} + {2'd0, run[3]};
+        end
+    endfunction
+
+    // Slots of a data message cut off by a restart are dropped from the queue.
+    wire       discard = (discard_left != 3'd0) && (!position[DATA][2] || window_advance[DATA]);
+
+    reg  [2:0] taken [0:3];
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            taken[class_index] = count_of(claim[class_index]);
+        end
+        taken[DATA] = count_of(claim[DATA] | continuation);
+        if (discard) begin
+            taken[DATA] = discard_left;
+        end
+    end
+
+    // Credits waiting at the far end's header stage go out in an otherwise
+    // empty frame, but only when no frame ahead of it can carry them first.
+    wire       credit_frame = credits_waiting && !grant_valid && !payload_valid;
+    wire       commit = grant_free && enable && (filled || credit_frame);
+    wire       pop = (grant_free && enable) || discard;
+
+    // ----------------------------------------------------------------
+    // loop update; the sums without the grant are formed in parallel
+
+    reg  [8:0] credit_base [0:3];
+    reg  [8:0] queued_base [0:3];
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            credit_base[class_index] = credit[class_index] + ({9{rx_credit_valid}} & {6'd0, rx_credit_return[3*class_index +: 3]});
+            queued_base[class_index] = queued[class_index] + {7'd0, arrival_count[2*class_index +: 2]};
+        end
+    end
+
+    reg  [2:0] data_left_next;
+
+    always @(*) begin
+        data_left_next = data_left;
+        if (commit) begin
+            data_left_next = claim[DATA][3] ? 3'd5 - count_of(claim[DATA]) : 3'd0;
+        end
+    end
+
+    integer update_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                credit[update_index] <= 9'd0;
+                queued[update_index] <= 9'd0;
+                position[update_index] <= 3'd0;
+            end
+            data_left <= 3'd0;
+            discard_left <= 3'd0;
+            order <= 2'd0;
+            next_seq <= 8'd0;
+        end else begin
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                if (link_restart) begin
+                    credit[update_index] <= 9'd0;
+                end else if (pop) begin
+                    credit[update_index] <= credit_base[update_index] - {6'd0, taken[update_index]};
+                end else begin
+                    credit[update_index] <= credit_base[update_index];
+                end
+                if (pop) begin
+                    queued[update_index] <= queued_base[update_index] - {6'd0, taken[update_index]};
+                end else begin
+                    queued[update_index] <= queued_base[update_index];
+                end
+                if (window_advance[update_index] && pop) begin
+                    position[update_index] <= {1'b0, position[update_index][1:0]} + taken[update_index];
+                end else if (window_advance[update_index]) begin
+                    position[update_index] <= {1'b0, position[update_index][1:0]};
+                end else if (pop) begin
+                    position[update_index] <= position[update_index] + taken[update_index];
+                end
+            end
+
+            // A restart drops the grant of its own cycle, so the rest of a data
+            // message in progress, one started in that grant included, is
+            // discarded from the queue.
+            if (link_restart) begin
+                data_left <= 3'd0;
+                discard_left <= discard ? data_left_next : discard_left + data_left_next;
+            end else begin
+                data_left <= data_left_next;
+                if (discard) begin
+                    discard_left <= 3'd0;
+                end
+            end
+
+            if (link_restart) begin
+                next_seq <= 8'd0;
+            end else if (commit) begin
+                next_seq <= next_seq + 8'd1;
+                order <= order + 2'd1;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // grant register: positions of each run and its window offset, the
+    // window slot of position p being p + offset
+
+    function [2:0] first_of;
+        input [2:0] run;
+        begin
+            if (run[0]) begin
+                first_of = 3'd0;
+            end else if (run[1]) begin
+                first_of = 3'd1;
+            end else if (run[2]) begin
+                first_of = 3'd2;
+            end else begin
+                first_of = 3'd3;
+            end
+        end
+    endfunction
+
+    reg  [19:0] claim_word;
+    reg  [14:0] offset_word;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 3; class_index = class_index + 1) begin
+            claim_word[4*class_index +: 4] = claim[class_index];
+            offset_word[3*class_index +: 3] = {1'b0, position[class_index][1:0]} - first_of(claim[class_index][2:0]);
+        end
+        claim_word[15:12] = continuation;
+        offset_word[11:9] = {1'b0, position[DATA][1:0]};
+        claim_word[19:16] = claim[DATA];
+        offset_word[14:12] = {1'b0, position[DATA][1:0]} + data_left - first_of(claim[DATA][2:0]);
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || link_restart) begin
+            grant_valid <= 1'b0;
+        end else if (grant_free) begin
+            grant_valid <= commit;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (commit) begin
+            grant_seq <= next_seq;
+            grant_claim <= claim_word;
+            grant_offset <= offset_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slots_freed <= 12'd0;
+        end else begin
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                slots_freed[3*update_index +: 3] <= pop ? taken[update_index] : 3'd0;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,164 @@
+// Stripe stage T5: frame columns to the lane FIFOs
+//
+// A frame leaves the frame select as one column at x16, two at x8 and four at
+// x4, and each column is written to all 16 lane FIFOs at once when every lane
+// shows space, so their pointers stay together; training frames become marker
+// words here. The frame select refills this stage from registered state only,
+// using the FIFO space one synchronizer sample old. On a nak a sequenced x16
+// frame held here goes out as an idle frame or is dropped, and an idle frame
+// ahead of a replayed one is written only while the FIFOs have room for both.
+module tx_stripe (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         replay_restart,
+
+    // frame select
+    input  wire         frame_valid,
+    input  wire [511:0] frame,
+    input  wire [1:0]   frame_kind,
+    input  wire [1:0]   frame_width,
+    input  wire [1:0]   frame_column,
+    input  wire         frame_restart,
+    input  wire         frame_aligned,
+    input  wire [3:0]   frame_count,
+    input  wire [31:0]  idle_header,
+    input  wire [31:0]  idle_crc,
+    output wire         column_taken,
+    output wire         accept_sure,
+
+    // lane FIFOs
+    input  wire [15:0]  space_one,
+    input  wire [15:0]  space_two,
+    input  wire [15:0]  space_sure,
+    output wire         fifo_write,
+    output wire [511:0] fifo_data,
+    output wire [15:0]  fifo_lane_active,
+
+    output reg          tx_frame_sent,
+    output reg          frame_replayed,
+    output reg          train_frame_sent
+);
+
+    localparam [1:0] KIND_IDLE     = 2'd0;
+    localparam [1:0] KIND_NEW      = 2'd1;
+    localparam [1:0] KIND_REPLAY   = 2'd2;
+    localparam [1:0] KIND_TRAINING = 2'd3;
+
+    localparam [13:0] MARKER_PATTERN = 14'h2D4B;
+
+    reg          column_valid;
+    reg  [511:0] column_words;
+    reg  [1:0]   column_kind;
+    reg  [1:0]   column_width;
+    reg          column_first;
+    reg          column_last;
+
+    wire column_single = column_first && column_last;
+    wire column_sequenced = (column_kind == KIND_NEW) || (column_kind == KIND_REPLAY);
+
+    // A sequenced frame that the replay will send again becomes an idle frame
+    // if it can be written now, else it is dropped. Writing it keeps the lane
+    // FIFOs fed while the replay read is on its way.
+    wire drop = replay_restart && column_valid && column_sequenced && column_single;
+    wire replay_behind = frame_valid && (frame_kind == KIND_REPLAY) && (frame_column == 2'd0);
+    wire yield = column_valid && (column_kind == KIND_IDLE) && column_single && replay_behind;
+
+    wire space_all_one = &space_one;
+    wire space_all_two = &space_two;
+
+    assign fifo_write = column_valid && space_all_one && (!yield || space_all_two);
+
+    wire accept = !column_valid || fifo_write || drop || yield;
+
+    assign column_taken = frame_valid && accept;
+
+    // Whether a column moves on in this cycle, from registers only
+    assign accept_sure = !column_valid || drop || yield || (&space_sure);
+
+    // next column from the frame select
+    reg  [1:0]   last_column;
+
+    always @(*) begin
+        case (frame_width)
+            2'd1:    last_column = 2'd1;
+            2'd2:    last_column = 2'd3;
+            default: last_column = 2'd0;
+        endcase
+    end
+
+    reg  [511:0] striped;
+    reg  [3:0]   word;
+    integer      lane;
+
+    always @(*) begin
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            word = lane[3:0];
+            if ((frame_width == 2'd1) && (lane < 8)) begin
+                word = lane[3:0] + {frame_column[0], 3'd0};
+            end
+            if ((frame_width == 2'd2) && (lane < 4)) begin
+                word = lane[3:0] + {frame_column, 2'd0};
+            end
+            if (frame_kind == KIND_TRAINING) begin
+                striped[32*lane +: 32] = {2'b10, MARKER_PATTERN, frame_restart, frame_aligned, frame_width, frame_count, frame_column, 2'b00, lane[3:0]};
+            end else begin
+                striped[32*lane +: 32] = frame[32*word +: 32];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            column_valid <= 1'b0;
+        end else if (column_taken) begin
+            column_valid <= 1'b1;
+        end else if (accept) begin
+            column_valid <= 1'b0;
+        end
+    end
+
+    wire column_clk;
+
+    clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (column_taken || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+    );
+
+    always @(posedge column_clk) begin
+        column_words <= striped;
+    end
+
+    always @(posedge clk) begin
+        if (column_taken) begin
+            column_kind <= frame_kind;
+            column_width <= frame_width;
+            column_first <= (frame_column == 2'd0);
+            column_last <= (frame_column == last_column);
+        end
+    end
+
+    assign fifo_data = drop ? {idle_crc, 448'd0, idle_header} : column_words;
+    assign fifo_lane_active[15:8] = {8{(column_width != 2'd1) && (column_width != 2'd2)}};
+    assign fifo_lane_active[7:4] = {4{column_width != 2'd2}};
+    assign fifo_lane_active[3:0] = 4'hF;
+
+    // frames completed on the lanes
+    wire frame_done = fifo_write && column_last && !drop;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tx_frame_sent <= 1'b0;
+            frame_replayed <= 1'b0;
+            train_frame_sent <= 1'b0;
+        end else begin
+            tx_frame_sent <= frame_done && (column_kind == KIND_NEW);
+            frame_replayed <= frame_done && (column_kind == KIND_REPLAY);
+            train_frame_sent <= frame_done && (column_kind == KIND_TRAINING);
+        end
+    end
+
+endmodule
