@@ -83,7 +83,7 @@ every register access is answered with ``reg_error`` high and ``reg_rdata`` 0.
 Ports
 -----
 
-Parameter ``LANES`` is 16 and ``SCAN_CHAINS`` (K) sets the scan ports.
+Parameter ``LANES`` is 16 and ``SCAN_CHAINS`` (K, 80) sets the scan ports.
 Directions are seen from the block.
 
 .. list-table::
@@ -143,7 +143,7 @@ Directions are seen from the block.
      - out
      - 3 each
      - ``core_clk``
-     - slots of transmit queue space freed this cycle, per class (0 to 4)
+     - transmit credits granted to the fabric this cycle, per class (0 to 4)
    * - ``fab_rx_valid``, ``fab_rx_ready``
      - out, in
      - 3, 3
@@ -235,9 +235,16 @@ Continuation slots are carried as they are.
 ``fab_tx_valid[c]`` and ``fab_tx_ready[c]`` high. The three ready bits are always
 equal: high whenever the core is out of reset. Within one cycle the slots are
 taken in channel order, channel 0 first. The fabric may send a slot of a class
-only while it holds a credit for that class. It starts with 256 credits a class
-after ``core_rst_n`` and regains one for each slot that ``fab_tx_credit_*``
-reports freed. The slots of one data message are sent in order, but may be
+only while it holds a credit for that class. It holds no credits after
+``core_rst_n``. The link grants them through ``fab_tx_credit_*``, up to four a
+class a cycle, and never more than the free space of that class's transmit
+queue (256 slots). It paces them. While a class is being sent, the link keeps
+the credits the fabric holds plus the slots in the queue near the few needed to
+keep the link busy, so the class stays in the queue's register stages and
+never waits for its SRAMs. While a class cannot be sent (no credit from the far
+end, or the link in training), the link grants up to the whole queue, so that a
+burst is absorbed. A fabric that offers one class faster than the link sends
+it is therefore held to the link's rate by its credits. The slots of one data message are sent in order, but may be
 spread over several cycles and interleaved with slots of other classes on
 other channels. The link takes the class from ``[113:112]`` and counts data
 slots in fives. ``first`` and ``last`` are not checked on this side.
@@ -531,7 +538,13 @@ An end enters training:
 - after its own core reset, with restart = 1;
 - when ``CONTROL.WIDTH`` is written with a new value, or RETRAIN is written,
   with restart = 0;
-- when its receiver sees a complete training frame while the link is up;
+- when its receiver sees a complete training frame while the link is up,
+  once it has received an ordinary frame since coming up or has been up for
+  1024 core cycles. The far end's last training frames are still on the wire
+  when an end comes up, and acting on them would send both ends back into
+  training for ever;
+- when its receiver loses the alignment of an active lane (an upshift by the
+  far end changes the width that lane 0's markers give);
 - after ``tx_rst_n`` or the ``rx_rst_n`` of an active lane, with restart = 0.
 
 It sends training frames at its transmit width until its receiver is aligned,
@@ -543,7 +556,9 @@ from an empty elastic buffer. The transmit lane FIFOs of all 16 lanes advance
 together at every width, so a lane that rejoins is aligned with the others.
 
 **Restart.** An end that receives a training frame with restart = 1, and the
-end that sends it, clear their link state: the next seq to send and the
+end that sends it, clear their link state once per restart (further restart
+frames are ignored until the far end has been heard with an ordinary frame or
+1024 core cycles have passed): the next seq to send and the
 expected seq become 0, the replay buffer is emptied, a partly received data
 message is dropped, every remote credit count becomes 0, and the credits
 waiting to be returned become the receive queue's actual free slots (256 minus
