@@ -1,0 +1,109 @@
+# isl_link, RTL to GDS
+
+DESIGN := isl_link
+BUILD := build/$(DESIGN)
+THREADS ?= 8
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(filter-out +% -%,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) 2>/dev/null))
+SDC_FUNC = constraints/$(DESIGN).func.sdc
+SDC_SHIFT = constraints/$(DESIGN).shift.sdc
+
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
+ROUTED_NETLIST ?= $(BUILD)/4_route.v
+PLACED_DEF ?= $(BUILD)/2_place.def
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff
+BENCH_CHECKS ?= lock,design,bench
+
+# Project checks that other parts of the build add to CI and to sign-off
+CI_STEPS = bench synth
+SIGNOFF_CHECKS =
+
+.PHONY: all synth equiv equiv-route bench early ci signoff clean FORCE
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/layout.mk
+-include models/model.mk
+
+HAS_LAYOUT := $(if $(wildcard flow/layout.mk),yes)
+CI_FLOW_STEPS ?= $(if $(HAS_LAYOUT),route)
+EARLY_INPUT ?= $(if $(HAS_LAYOUT),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+all: $(if $(HAS_LAYOUT),final,synth)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/synth.key: FORCE
+	@scripts/stage_key.sh $@ VERSIONS="$(SYNTH_VERSION)" LIBS="$(LIBS_SLOW)" DONT_USE="$(SYNTH_DONT_USE)" \
+		-- $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_NETLIST): $(BUILD)/synth.key
+	rm -rf $(BUILD)/synth
+	$(call run_synth,$(BUILD)/synth,$(BUILD)/logs/synth.log)
+	@cat $(BUILD)/synth/report.txt
+
+# Equivalence of a netlist with the RTL
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(BUILD)/synth/hints
+EQUIV_SCAN ?= 0
+EQUIV_WORK ?= $(BUILD)/equiv
+
+equiv: $(EQUIV_WORK)/passed
+
+$(EQUIV_WORK).key: $(EQUIV_NETLIST) FORCE
+	@scripts/stage_key.sh $@ VERSIONS="$(EQUIV_VERSION)" SCAN=$(EQUIV_SCAN) BUDGET=$(EQUIV_BUDGET_S) \
+		-- $(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQUIV_TEMPLATE) $(EQUIV_SCRIPT) tools/tools.mk
+
+$(EQUIV_WORK)/passed: $(EQUIV_WORK).key
+	rm -f $@
+	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV_WORK),$(EQUIV_SCAN),$(BUILD)/logs/$(notdir $(EQUIV_WORK)).log)
+	touch $@
+
+equiv-route: $(ROUTED_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1 EQUIV_WORK=$(BUILD)/equiv_route
+
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench -j $(THREADS)
+
+# Constraints and taps on the placed design, or on the netlist before there is a layout
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(THREADS)
+
+# What CI runs, each step a make target with its own log
+CI_ALL_STEPS = $(CI_STEPS) $(CI_FLOW_STEPS) early $(if $(HAS_LAYOUT),equiv-route,equiv)
+
+ci:
+	@mkdir -p $(BUILD)/ci; \
+	passed=0; \
+	failed=0; \
+	for step in $(CI_ALL_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+			result=PASS; \
+			passed=$$((passed + 1)); \
+		else \
+			result=FAIL; \
+			failed=$$((failed + 1)); \
+			tail -n 25 $(BUILD)/ci/$$step.log; \
+		fi; \
+		echo "$$result $$step ($$(( $$(date +%s) - start )) s, $(BUILD)/ci/$$step.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off, then the project's own checks
+signoff: $(if $(HAS_LAYOUT),final,synth)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD) $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_OUT)/$(DESIGN).bench $(SIGNOFF_OUT)/$(DESIGN).early
+
+FORCE:

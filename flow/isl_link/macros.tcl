@@ -1,0 +1,145 @@
+# Macro placement: queue units, replay buffer and the gaps between them
+
+set queue_master_db [[ord::get_db] findMaster $queue_master]
+set ram_width [microns [$queue_master_db getWidth]]
+set ram_height [microns [$queue_master_db getHeight]]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# Queue units
+# A unit is two SRAMs facing each other across the channel that holds the
+# unit's staging and read registers: the low half on the west with its pins
+# turned east (MY), the high half on the east with its pins west (R0).
+# Units of a row stand flush, and the east row is flush with the core's edge
+# so that no short row is left there.
+proc place_queue_unit {direction class x y} {
+  set low [find_one_macro $::queue_master [format $::queue_name_pattern $direction $class low]]
+  set high [find_one_macro $::queue_master [format $::queue_name_pattern $direction $class high]]
+  set low_x [snap_site_x $x]
+  set high_x [snap_site_x [expr {$low_x + $::ram_width + $::queue_channel}]]
+  set y [macro_row_y [$low getMaster] $y]
+  place_macro_at $low $low_x $y MY
+  place_macro_at $high $high_x $y R0
+  return [expr {$high_x + $::ram_width}]
+}
+
+set unit_width [expr {2 * $ram_width + $queue_channel}]
+foreach {region units} $queue_units {
+  lassign [region_box $region] region_x0 region_y0 region_x1 region_y1
+  set columns 2
+  if {$region eq "south_row_east"} {
+    set start_x [snap_down [expr {$core_x1 - $columns * $unit_width - 0.2}] $site_width $core_margin]
+  } else {
+    set start_x $region_x0
+  }
+  set index 0
+  set next_x $start_x
+  foreach {direction class} $units {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    if {$column == 0} {
+      set next_x $start_x
+    }
+    set y [expr {[macro_row_y $queue_master_db $region_y0] + $row * $ram_height}]
+    set next_x [place_queue_unit $direction $class $next_x $y]
+    incr index
+  }
+}
+
+# Replay buffer
+# Four SRAMs standing, in two facing pairs set back to back, flush with the
+# notch on the east. The pairs face each other across channels too narrow
+# for rows with taps, so those channels get placement blockages below.
+set replay_macros [find_macros $replay_master $replay_name_pattern]
+if {[llength $replay_macros] != 4} {
+  error "[llength $replay_macros] replay SRAMs found, 4 expected"
+}
+set replay_master_db [[ord::get_db] findMaster $replay_master]
+set replay_width [microns [$replay_master_db getWidth]]
+lassign [region_box north_arm_east] region_x0 region_y0 region_x1 region_y1
+lassign [notch_row_corner] notch_x0 notch_y0
+
+# The channels narrow where the TX bank and the notch leave less than the
+# planned group width, as snapping to the site grid can at the reference
+# outline. They hold no rows either way.
+set bank_east 0.0
+foreach inst [find_macros $queue_master {*tx_queue*}] {
+  set bank_east [expr {max($bank_east, [lindex [inst_box $inst] 2])}]
+}
+set room [expr {$notch_x0 - $bank_east - 2 * $site_width}]
+set replay_channel [expr {min($replay_group_width, $room) / 2.0 - 2 * $replay_width}]
+if {$replay_channel < $replay_least_channel} {
+  error "the replay group needs [expr {4 * $replay_width + 2 * $replay_least_channel}] um and has $room um"
+}
+set replay_y [macro_row_y $replay_master_db $region_y0]
+set x_east [snap_down [expr {$notch_x0 - $replay_width}] $site_width $core_margin]
+set replay_places {}
+foreach {orient next} {R0 channel MY flush R0 channel MY none} {
+  lappend replay_places [list $x_east $orient]
+  set step [expr {$next eq "channel" ? $replay_width + $replay_channel : $replay_width}]
+  set x_east [snap_down [expr {$x_east - $step}] $site_width $core_margin]
+}
+foreach inst $replay_macros place [lreverse $replay_places] {
+  lassign $place x orient
+  place_macro_at $inst $x $replay_y $orient
+}
+
+# Fit
+# Every macro lies inside the core and outside the notch, and none overlaps
+# another; a miss means the outline is too small for the macro groups.
+set all_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend all_macros $inst
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      error "macro [$inst getName] was not placed by this script"
+    }
+  }
+}
+set notch [notch_box]
+foreach inst $all_macros {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  if {[boxes_overlap [inst_box $inst] $notch]} {
+    error "macro [$inst getName] reaches into the notch"
+  }
+}
+for {set i 0} {$i < [llength $all_macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $all_macros]} {incr j} {
+    set a [lindex $all_macros $i]
+    set b [lindex $all_macros $j]
+    if {[boxes_overlap [inst_box $a] [inst_box $b]]} {
+      error "macros [$a getName] and [$b getName] overlap"
+    }
+  }
+}
+
+# Narrow gaps
+# Rows between macros standing closer than the least gap would hold no tap,
+# so such gaps lose their rows and get a placement blockage.
+set narrow_gaps 0
+foreach a $all_macros {
+  lassign [inst_box $a] ax0 ay0 ax1 ay1
+  set nearest {}
+  foreach b $all_macros {
+    lassign [inst_box $b] bx0 by0 bx1 by1
+    if {$bx0 < $ax1 || $by0 >= $ay1 || $ay0 >= $by1} {
+      continue
+    }
+    if {$nearest eq "" || $bx0 < [lindex $nearest 0]} {
+      set nearest [list $bx0 [expr {max($ay0, $by0)}] [expr {min($ay1, $by1)}]]
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+  lassign $nearest bx0 gap_y0 gap_y1
+  set gap [expr {$bx0 - $ax1}]
+  if {$gap > 0 && $gap < $macro_min_gap} {
+    add_placement_blockage [list $ax1 $gap_y0 $bx0 $gap_y1]
+    cut_rows_in_box [list $ax1 $gap_y0 $bx0 $gap_y1]
+    incr narrow_gaps
+  }
+}
+puts "macros: [llength $all_macros] placed, $narrow_gaps narrow gaps blocked"

@@ -1,0 +1,161 @@
+# isl_link layout settings, by stage
+
+proc setting_from_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $default
+}
+
+set design isl_link
+set out_dir [setting_from_env ISL_OUT]
+set report_dir [file join $out_dir reports]
+set platform_dir [setting_from_env ISL_PLATFORM_DIR]
+
+# Outline
+# The bounding box is W x H with W = 2H. The notch for the PHY common block
+# takes x >= 2W/3, y >= H/2. Regions are given at the 400 x 200 um reference
+# and scale with the outline.
+set die_width [expr {double([setting_from_env ISL_DIE_WIDTH])}]
+set die_height [expr {$die_width / 2.0}]
+set reference_width 400.0
+set reference_height 200.0
+set core_margin 1.08
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set notch_x [expr {2.0 * $die_width / 3.0}]
+set notch_y [expr {$die_height / 2.0}]
+set target_utilization 0.62
+
+# Utilization over the L that the floorplan check accepts, in percent: the
+# start at 62% and the growth through repair, clock tree and hold cells.
+set utilization_band {60.0 77.0}
+
+# Regions at the reference outline: name {x0 y0 x1 y1}
+set regions {
+  lane_band        {0   0   400 20}
+  frame_band       {0   20  400 48}
+  fabric_channel   {0   48  15  196}
+  south_row_west   {15  50  176 97}
+  centre           {176 48  240 100}
+  south_row_east   {240 50  400 97}
+  north_arm_west   {15  102 176 196}
+  north_arm_east   {176 106 267 190}
+  register_strip   {0   196 267 200}
+}
+
+# Macros
+# Queue units are found by master and by instance name. The name pattern takes
+# the direction (rx, tx), the class and the half (low, high) in that order.
+set queue_master fakeram7_64x256
+set queue_name_pattern {*%s_queue_%s[./]*_%s*}
+set queue_halves {low high}
+set queue_channel 14.0
+set replay_master fakeram_256x128
+set replay_name_pattern {*replay[./]*}
+set replay_group_width 91.0
+set replay_least_channel 8.0
+set macro_min_gap 14.0
+set macro_row_halo 2.0
+set macro_pdn_halo 1.0
+
+# Queue units in each region, west to east, then south to north
+set queue_units {
+  south_row_west {rx request  rx probe}
+  south_row_east {rx response rx data}
+  north_arm_west {tx request  tx probe  tx response tx data}
+}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set lane_count 16
+set pin_edge_margin 0.5
+
+# Routing layers
+# Signal routing ends on M7, and M8 and M9 carry only the power grid. Clock
+# nets that reach no register, the trunks and upper levels of the trees,
+# run on M6 and M7.
+set signal_layers M2-M7
+set clock_layers M6-M7
+set power_only_layers {M8 M9}
+set routing_layers_all {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# Taps
+set tap_distance 25
+set tap_master_pattern TAPCELL_ASAP7_75t_*
+
+# Power grid
+set supply_voltage 0.7
+set bump_pitch 40.0
+set bump_origin {20.0 20.0}
+set bump_ground_offset 20.0
+set bump_size 10.0
+set bump_strap_offset 2.5
+set bump_point_offsets {-4.0 0.0 4.0}
+set sram_power_mw 3.0
+# Strap pitches: M5 close enough that the thin M1 and M2 rails carry little
+# current, and M8 wide enough apart for the spacing of 1.6 um straps.
+set pdn_m5_pitch 2.7
+set pdn_m6_pitch 5.4
+set pdn_m7_pitch 5.4
+set pdn_m8_pitch 5.4
+
+# Cells left to synthesis or never used by the repair steps
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# Scan
+# Reset synchronizers are never swapped or stitched, and a chain must not end
+# on the first stage of a synchronizer.
+set scan_reset_sync_pattern {*reset_sync[./]* *rst_sync[./]*}
+set scan_first_stage_pattern {*sync*[./]stage_0*}
+set scan_max_chain_length 600
+set scan_tx_chains {16 17}
+set scan_reg_chain 18
+set scan_core_first_chain 19
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4f_ASAP7_75t_*
+set scan_output_buffer BUFx2_ASAP7_75t_*
+
+# Placement
+set place_density 0.60
+set lane_region_density 0.5
+set lane_region_least_height 4.0
+set timing_derate_early 0.95
+set timing_derate_late 1.05
+
+# Clock tree
+# core_clk runs on a trunk from its pin to a root buffer in the centre, which
+# drives one buffer for each branch. Branches are given at the reference
+# outline. tx_clk runs from its pin to two spine buffers at W/4 and 3W/4,
+# which drive one tap buffer in the middle of each lane slice.
+set clock_root_point {208 74}
+set clock_branches {
+  north_west {0   100 176 200}
+  north_east {176 100 400 200}
+  south_west {0   0   208 100}
+  south_east {208 0   400 100}
+}
+set clock_branch_reach 40.0
+set clock_trunk_repeat 80.0
+set clock_tap_height 10.0
+# Every clock cell is LVT, for the shorter insertion delay.
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_balance_step 8.0
+set clock_balance_limit 12
+set clock_wire_layer M5
+set clock_max_skew 45.0
+set hold_margin 10.0
+
+# Routing
+set global_route_adjustment 0.25
