@@ -49,14 +49,16 @@ receives ``tx_data`` on ``tx_clk``, finds frame boundaries from the markers,
 de-stripes by width and runs the same receiver. On command it corrupts or
 drops a frame on the way to the block, takes a frame from the block as lost,
 holds its ack fields, stops taking slots into its fabric, ignores naks, sends
-reserved type codes, changes width or retrains.
+reserved type codes, changes width, retrains or keeps the block in training by
+never reporting its lanes aligned.
 
-**Fabric.** On ``fab_tx`` the bench keeps the block's credits (256 a class
-after ``core_rst_n``), offers up to three slots a cycle in channel order, mixes
-classes across channels and spreads data messages over several cycles. On
-``fab_rx`` it returns the free space of a 48-slot buffer per class, three
-credits a class a cycle, drives ``fab_rx_ready`` high, low or at random per
-channel, and returns a credit for each slot it takes.
+**Fabric.** On ``fab_tx`` the bench holds no credits after ``core_rst_n``. It
+adds every grant on ``fab_tx_credit_*`` to its count and sends a slot only
+against a credit of its class. It offers up to three slots a cycle in channel
+order, mixes classes across channels and spreads data messages over several
+cycles. On ``fab_rx`` it returns the free space of a 48-slot buffer per class,
+three credits a class a cycle, drives ``fab_rx_ready`` high, low or at random
+per channel, and returns a credit for each slot it takes.
 
 **Scoreboard.** Every message is expected once, in order within its class and
 with all its bits, in each direction. Only a restart may lose messages: those
@@ -77,7 +79,9 @@ Checks in every run
 - Credits: the block never sends more slots of a class than the far end has
   returned, never overruns the far end's queue, never returns more credit than
   a queue holds, and never sends a slot to the fabric without a credit.
-  ``fab_tx_credit_*`` stays at 4 or below and never frees more than was sent.
+  ``fab_tx_credit_*`` stays at 4 or below, the fabric never holds more than
+  256 credits of a class, and every slot on ``fab_tx`` was granted since the
+  last core reset.
 - Lanes: every training frame from the block has a marker on each active lane
   with the lane number, word position and one frame count, counts step by one,
   ``tx_active`` matches the width of every frame, no marker appears inside an
@@ -136,13 +140,15 @@ Runs
        nak. Replay timeouts come only when acks stop.
      - Acknowledgement and replay, *Design review* 5, 6, 15, 18 and 20
    * - ``+test=credits``
-     - Traffic one way only, each way in turn. Requests alone at full rate,
+     - A burst of 300 requests while the far end keeps the block in training.
+       Traffic one way only, each way in turn. Requests alone at full rate,
        each way. The far end's fabric stalled, then the bench's.
        ``fab_rx_ready`` low for 200 ns, then random. Data messages with an
        80-cycle gap after two slots, and holes in the channel pattern.
-     - Credits come back in frames of their own. Every frame carries four
-       request slots and the far end never waits for credit. No slot beyond
-       credit, order kept, nothing lost, no data message split.
+     - Exactly 256 credits of every class granted in training, and 256
+       requests taken. Credits come back in frames of their own. Every frame
+       carries four request slots and the far end never waits for credit. No
+       slot beyond credit, order kept, nothing lost, no data message split.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
@@ -231,8 +237,12 @@ reading below and accepts nothing else.
    * - A reset acts on the second edge
      - ports are judged from the third edge after assertion
    * - Fabric credits after ``core_rst_n``
-     - the fabric returns its free space once ``fab_tx_ready`` is high. On
-       assertion it drops a data message of which only part was sent.
+     - on ``fab_rx`` the fabric returns its free space once ``fab_tx_ready``
+       is high. On assertion it drops its ``fab_tx`` credits and a data
+       message of which only part was sent.
+   * - A class that cannot be sent is granted up to the whole queue
+     - while the block trains, it grants exactly 256 credits a class in all.
+       Pacing while a class is sent is judged only by the payload rate.
    * - Register access in the first cycle after a core reset
      - answered with data, or with ``reg_error`` and ``reg_rdata`` 0
    * - ``TX_FRAMES`` and ``REPLAYED_FRAMES``

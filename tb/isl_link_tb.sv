@@ -613,6 +613,8 @@ module isl_link_tb;
   isl_message fab_current [CLASSES];
   int         fab_current_next [CLASSES];
   int         fab_credit [CLASSES];
+  int         fab_granted [CLASSES];
+  int         fab_sent [CLASSES];
   bit         fab_holes;
   bit         fab_flags_wrong;
   int         fab_block_class;
@@ -651,7 +653,9 @@ module isl_link_tb;
   function automatic void fab_tx_reset();
     for (int c = 0; c < CLASSES; c++) begin
       fab_current[c] = null;
-      fab_credit[c] = QUEUE_SLOTS;
+      fab_credit[c] = 0;
+      fab_granted[c] = 0;
+      fab_sent[c] = 0;
     end
     for (int k = 0; k < 3; k++) begin
       fab_offer_message[k] = null;
@@ -703,6 +707,12 @@ module isl_link_tb;
       for (int k = 0; k < 3; k++) begin
         if (fab_tx_valid[k]) begin
           fab_tx_slots++;
+          cls = fab_offer_message[k].cls;
+          fab_sent[cls]++;
+          if (fab_sent[cls] > fab_granted[cls]) begin
+            fail($sformatf("%s slot sent on fab_tx without a credit: %0d sent, %0d granted since the core reset",
+                           class_name(cls), fab_sent[cls], fab_granted[cls]));
+          end
           if (core_rst_n && fab_offer_slot[k] == fab_offer_message[k].slots.size() - 1) begin
             to_far.add(link_form(fab_offer_message[k]));
           end
@@ -713,7 +723,7 @@ module isl_link_tb;
       end
     end
 
-    // Credits freed by the block
+    // Credits granted by the block
     if (core_release_edges >= 1 && core_reset_edges == 0) begin
       for (int c = 0; c < CLASSES; c++) begin
         returned = fab_credit_returned(c);
@@ -721,16 +731,17 @@ module isl_link_tb;
           fail($sformatf("fab_tx_credit for %s is %0d, above 4", class_name(c), returned));
         end
         fab_credit[c] += returned;
+        fab_granted[c] += returned;
         if (fab_credit[c] > QUEUE_SLOTS) begin
-          fail($sformatf("fabric %s credit %0d above 256: freed more than it was sent", class_name(c),
-                         fab_credit[c]));
+          fail($sformatf("fabric holds %0d %s credits, more than the 256-slot queue", fab_credit[c],
+                         class_name(c)));
         end
       end
     end
 
-    // Core reset: the fabric starts again with 256 credits a class and drops a
-    // message of which only a part was sent. It offers nothing until the reset
-    // has acted, so that every slot offered later is judged.
+    // Core reset: the fabric drops its credits and a message of which only a
+    // part was sent. It offers nothing until the reset has acted, so that
+    // every slot offered later is judged.
     if (!core_rst_n && core_reset_edges < 2) begin
       if (core_reset_edges == 0) begin
         fab_tx_reset();
@@ -1213,6 +1224,11 @@ module isl_link_tb;
 
   // Resets at time 0 with the clocks running, then bring the link up
   task automatic start_link();
+    release_resets();
+    wait_link_up(3000);
+  endtask
+
+  task automatic release_resets();
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1222,7 +1238,16 @@ module isl_link_tb;
     tx_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     rx_rst_n = '1;
-    wait_link_up(3000);
+  endtask
+
+  // While no class can be sent, the block grants each class its whole queue
+  task automatic expect_whole_queue_granted(string what);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (fab_granted[c] != QUEUE_SLOTS) begin
+        fail($sformatf("%s: %0d %s credits granted since the core reset, not the whole 256-slot queue", what,
+                       fab_granted[c], class_name(c)));
+      end
+    end
   endtask
 
   // An upshift starts the clocks of the lanes that join 16 cycles ahead
@@ -1692,7 +1717,22 @@ module isl_link_tb;
   task automatic run_credits();
     int blocked;
     longint start_slots;
-    start_link();
+
+    // A burst of requests while the far end keeps the block in training
+    far.hold_training = 1'b1;
+    set_mix(100, 0, 0, 0);
+    gen_level = 320;
+    traffic(300, 0);
+    release_resets();
+    wait_ns(400);
+    reg_expect(ADDR_STATUS, 32'h20, 32'h30, "STATUS with the far end holding training");
+    expect_whole_queue_granted("in training");
+    if (fab_sent[CLASS_REQ] != QUEUE_SLOTS) begin
+      fail($sformatf("%0d request slots taken in training, not a whole queue", fab_sent[CLASS_REQ]));
+    end
+    far.hold_training = 1'b0;
+    wait_link_up(3000);
+    drain(3000);
     gen_level = 64;
 
     // One direction only: credits must come back in frames of their own

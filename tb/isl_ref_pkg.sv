@@ -302,6 +302,7 @@ package isl_ref_pkg;
     bit      allow_bad_rx;
     bit      allow_reserved;
     bit      allow_gaps;
+    bit      hold_training;
     realtime training_guard;
 
     // Training
@@ -399,6 +400,7 @@ package isl_ref_pkg;
       allow_bad_rx = 1'b0;
       allow_reserved = 1'b0;
       allow_gaps = 1'b0;
+      hold_training = 1'b0;
       training_guard = 200.0;
       tx_width = 0;
       width_request = 0;
@@ -694,7 +696,7 @@ package isl_ref_pkg;
       end
 
       item.width = tx_width;
-      if (!active && rx_aligned && got_aligned && aligned_sent >= ALIGNED_FRAMES) begin
+      if (!active && !hold_training && rx_aligned && got_aligned && aligned_sent >= ALIGNED_FRAMES) begin
         active = 1'b1;
         restart_tx = 1'b0;
         seen_ordinary = 1'b0;
@@ -706,11 +708,12 @@ package isl_ref_pkg;
       if (!active) begin
         item.training = 1'b1;
         item.restart = restart_tx;
-        item.aligned = rx_aligned;
+        // While held, the end never reports aligned, so the partner stays in training
+        item.aligned = rx_aligned && !hold_training;
         item.width = tx_width;
         item.count = train_count;
         train_count = (train_count + 1) % 16;
-        if (rx_aligned) begin
+        if (item.aligned) begin
           aligned_sent++;
         end
         return item;
