@@ -17,9 +17,8 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench
 
-# Project checks that other parts of the build add to CI and to sign-off
-CI_STEPS = bench synth
-SIGNOFF_CHECKS =
+# Project checks run after the sign-off command
+SIGNOFF_CHECKS = floorplan-check
 
 .PHONY: all synth equiv equiv-route bench early ci signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -28,11 +27,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include models/model.mk
 
-HAS_LAYOUT := $(if $(wildcard flow/layout.mk),yes)
-CI_FLOW_STEPS ?= $(if $(HAS_LAYOUT),route)
-EARLY_INPUT ?= $(if $(HAS_LAYOUT),$(PLACED_DEF),$(SYNTH_NETLIST))
-
-all: $(if $(HAS_LAYOUT),final,synth)
+all: final
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -71,11 +66,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench -j $(THREADS)
 
 # Constraints and taps on the placed design, or on the netlist before there is a layout
-early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(THREADS)
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(THREADS)
 
 # What CI runs, each step a make target with its own log
-CI_ALL_STEPS = $(CI_STEPS) $(CI_FLOW_STEPS) early $(if $(HAS_LAYOUT),equiv-route,equiv)
+CI_LAYOUT_STEPS ?= route
+CI_ALL_STEPS = bench synth place early floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -97,7 +93,7 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off, then the project's own checks
-signoff: $(if $(HAS_LAYOUT),final,synth)
+signoff: final gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) \

@@ -1,0 +1,56 @@
+Run records
+===========
+
+Each row is one run of the flow on a committed state, named by the stage it
+reached and the commit of its inputs. Times are setup at SS (slow corner, 5%
+OCV, uncertainty in) and hold at FF, in ps, before clock trees with ideal
+clocks. Area is standard-cell area without fill, in um^2, and utilization is
+taken over the L. Figures rest on the abstract SRAM views (typical corner
+only), so every timing figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - synth-d894600
+     - synthesis
+     - -333 (est.)
+     - 
+     - 
+     - 
+     - 
+     - 111,429
+     - 
+     - `first_synthesis.rst`_
+   * - place-400-d971eca
+     - placement, 400 x 200
+     - -335.7
+     - -380,900
+     - -8.3
+     - 
+     - 
+     - 141,747
+     - 
+     - `first_placement.rst`_
+   * - place-450-0f6cdd2
+     - placement, 450 x 225
+     - -331.2
+     - -543,166
+     - -8.5
+     - 
+     - 
+     - 149,555
+     - 54,804 (65.0%)
+     - `first_placement.rst`_
+
+.. _first_synthesis.rst: first_synthesis.rst
+.. _first_placement.rst: first_placement.rst
