@@ -73,6 +73,8 @@ Checks in every run
 - Frames from the block: good CRC, sequence numbers in order except for
   replays, replayed frames equal to their first copy apart from the ack fields,
   idle frames with zero seq, credit and slots, no reserved kind or type code.
+  The frame that replaces one taken as lost equals the copy that was lost,
+  and the first sequenced frame after every restart has seq 0.
 - Ack fields from the block: never outside the window of frames sent, never
   acknowledging a frame that never arrived intact, never an ack of the seq of
   the nak before it, never ``none`` after an ack.
@@ -129,34 +131,49 @@ Runs
      - No frame discarded and no elastic buffer overflow.
      - Clocks and resets, Training
    * - ``+test=replay``
-     - Naks on a busy link at every phase of the core clock. Bad CRC and lost
-       frames to the block. A second nak during a replay, and naks both ways
-       at once. Acks held with ``REPLAY_TIMEOUT`` at 40, and the replayed copy
-       of a frame lost again. A nak, advancing acks and a second nak. Naks at
-       every word position at x8 and x4.
+     - Naks on a busy link: sixteen of them after more than 300 frames, so
+       with the replay buffer wrapped, spread over the four quarters of the
+       core cycle. One lost frame naked in every frame for 300 ns. Bad CRC and
+       lost frames to the block. A second nak during a replay, and naks both
+       ways at once. Acks held with ``REPLAY_TIMEOUT`` at 40, and the replayed
+       copy of a frame lost again. A nak, advancing acks and a second nak. At
+       x8 and x4 the far end holds its nak back by 0 to 3 frames, so that naks
+       meet every word position of the block's frame.
      - The nak to replay estimate (``nak_replay_cycles``) is at most 12. The
        block's receiver counters match the far end's copy, and
        ``NAKS_RECEIVED`` plus ``NAKS_IGNORED`` equals the frames carrying a
-       nak. Replay timeouts come only when acks stop.
+       nak. The repeated nak starts exactly one replay, and the lost frame
+       arrives while the nak lasts. Every quarter of the core cycle and every
+       word position is hit. Replay timeouts come only when acks stop.
      - Acknowledgement and replay, *Design review* 5, 6, 15, 18 and 20
    * - ``+test=credits``
      - A burst of 300 requests while the far end keeps the block in training.
        Traffic one way only, each way in turn. Requests alone at full rate,
        each way. The far end's fabric stalled, then the bench's.
        ``fab_rx_ready`` low for 200 ns, then random. Data messages with an
-       80-cycle gap after two slots, and holes in the channel pattern.
+       80-cycle gap after two slots, and holes in the channel pattern. One
+       data message stalled for 20 cycles after two slots while the other
+       three classes stream past, then the whole fabric stalled for 20 cycles
+       inside a data message.
      - Exactly 256 credits of every class granted in training, and 256
        requests taken. Credits come back in frames of their own. Every frame
        carries four request slots and the far end never waits for credit. No
        slot beyond credit, order kept, nothing lost, no data message split.
+       During a stall, at most two frames in a row without payload (other
+       classes waiting) and credits still returned.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
        ``tx_rst_n``, ``reg_rst_n`` during an access, and ``core_rst_n`` while the
-       far end holds queued slots and frames in flight.
-     - Nothing lost except at the core reset. An access in the first cycle
+       far end holds queued slots and frames in flight. Then a core reset of
+       the far end alone, while the bench's fabric holds back slots in the
+       block's receive queues and the far end is inside a data message.
+     - Nothing lost except at the restarts. An access in the first cycle
        after each reset. Registers kept over ``reg_rst_n``. An error response
-       during the core reset.
+       during the core reset. After the far end's restart the block numbers
+       from 0, drops the part of the data message and returns only its free
+       space, so the far end's new messages all arrive once the fabric takes
+       slots again.
      - Clocks and resets, *Design review* 7 and 17
    * - ``+test=reset_cycles +verilator+rand+reset+2``
      - A start from random values. Every reset together at 64 ns in
@@ -176,15 +193,66 @@ Runs
        ``EB_OVERFLOW``, ``FIFO_ERROR`` and ``RETRAIN``.
      - Register port and Errors
    * - ``+test=classes``
-     - A request and a response with equal bodies each way. All classes mixed,
-       with ``first`` and ``last`` at random on ``fab_tx``. Type codes 5, 6
-       and 7, one a frame.
-     - Each message arrives in its own class. ``PROTOCOL_ERRORS`` is 3 and the
-       slots are dropped.
+     - A request and a response with equal bodies each way. Empty slots with
+       nonzero bodies between messages, and a data message whose continuation
+       slots end in the codes 0, 1, 3 and 5. All classes mixed, with ``first``
+       and ``last`` at random on ``fab_tx``. Type codes 5, 6 and 7, one a
+       frame.
+     - Each message arrives in its own class and the data message arrives
+       whole, with ``PROTOCOL_ERRORS`` still 0. After the reserved codes
+       ``PROTOCOL_ERRORS`` is 3 and the slots are dropped.
      - Messages in frames, *Design review* 19
 
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
+
+Design review cases 15 to 20
+----------------------------
+
+The second round of the *Design review* found six faults in the plan. Each has
+a directed step in one run, and that step fails when the fault is put back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - #
+     - Run
+     - Step and the check that catches the fault
+   * - 15
+     - ``replay``
+     - At x16 one lost frame is naked in every frame for 300 ns. The frame
+       must arrive while the nak lasts, and exactly one replay may start.
+   * - 16
+     - ``credits``
+     - A data message stalls for 20 cycles after two slots, first alone and
+       then with the whole fabric. The scoreboard takes the four slots after
+       a header as the line, so an empty or foreign slot inside the message
+       fails it. While the message stalls, at most two frames in a row may
+       go without payload, and credits must still be returned.
+   * - 17
+     - ``resets``
+     - A core reset of the block while the far end holds queued slots, and a
+       core reset of the far end alone while the block holds slots and part
+       of a data message. The first frame after each restart has seq 0, no
+       queue at either end is overrun, and every message sent after the
+       restart arrives.
+   * - 18
+     - ``replay``
+     - Naks at x8 and x4 meet every word position of the block's frame. Every
+       frame after a nak must pass its CRC at the far end, and no marker may
+       appear inside an ordinary frame.
+   * - 19
+     - ``classes``
+     - A request and a response with equal bodies each way, empty slots with
+       nonzero bodies between messages, and continuation slots that end in
+       type codes. Each message must reach its own class whole, and
+       ``PROTOCOL_ERRORS`` must stay 0.
+   * - 20
+     - ``replay``
+     - Sixteen naks spread over the quarters of the core cycle after more than
+       300 frames. The frame that replaces each lost one must equal the copy
+       that was lost, so a frame stored 256 frames earlier fails.
 
 Measurements
 ------------
@@ -253,6 +321,11 @@ reading below and accepts nothing else.
        frame
    * - Nak before any frame is accepted after a restart
      - carries ack_seq 255
+   * - A nak repeated with no ack progress
+     - starts no replay until the timeout, so a nak repeated for 300 ns with
+       ``REPLAY_TIMEOUT`` at 1024 starts exactly one
+   * - Empty slot
+     - known by type code 0 alone. Its other bits may be anything.
    * - Skew of 0 to 5 words
      - whole words of offset on top of random lane phases
    * - A lane that wakes for an upshift

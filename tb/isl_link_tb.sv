@@ -272,6 +272,10 @@ module isl_link_tb;
     isl_message message;
 
     if (far_tx_phase == 0) begin
+      if (nak_delay_left > 0) begin
+        nak_delay_left--;
+        far.hold_acks = nak_delay_left > 0;
+      end
       item = far.next_frame($realtime);
       if (inject_drop > 0 && item.sequenced && !item.replay) begin
         inject_drop--;
@@ -309,6 +313,7 @@ module isl_link_tb;
         end
       end
       far_tx_tag = tag;
+      note_nak_start(item);
     end
 
     lanes = lanes_of(far_tx_width);
@@ -339,6 +344,35 @@ module isl_link_tb;
   endtask
 
   bit far_tx_tag;
+
+  // Where the first nak frame after a loss meets the block: the core clock
+  // phase of its first far-end tick, in quarters, and the word position of the
+  // block's frame on tx_data at that moment.
+  int  nak_delay_frames;
+  int  nak_delay_left;
+  bit  far_tx_nak_last;
+  bit  nak_bins_open;
+  int  nak_core_quarter [4];
+  int  nak_word_position [4];
+
+  function automatic void note_nak_start(tx_item_t item);
+    bit nak;
+    real cycles;
+    nak = !item.training && frame_ack_kind(item.frame) == ACK_NAK;
+    if (nak && !far_tx_nak_last && nak_bins_open) begin
+      cycles = ($realtime - 0.001) / core_period;
+      nak_core_quarter[int'($floor((cycles - $floor(cycles)) * 4.0)) % 4]++;
+      nak_word_position[far_rx_phase % 4]++;
+    end
+    far_tx_nak_last = nak;
+  endfunction
+
+  function automatic void clear_nak_bins();
+    for (int k = 0; k < 4; k++) begin
+      nak_core_quarter[k] = 0;
+      nak_word_position[k] = 0;
+    end
+  endfunction
 
   // Latest time at which a word of the tagged frame was put on its lane
   function automatic realtime tagged_pin_time();
@@ -371,6 +405,10 @@ module isl_link_tb;
   longint      tx_edges;
   bit          tx_hold_check;
   bit          tx_rx_started;
+
+  frame_t      lost_first_copy;
+  bit          lost_copy_valid;
+  int          seq_zero_mark;
 
   // Measurements on frames from the block
   bit          probe_armed;
@@ -481,6 +519,7 @@ module isl_link_tb;
     if (far.restart_events != restarts_before) begin
       to_far.allow_loss();
       to_dut.allow_loss();
+      lost_copy_valid = 1'b0;
     end
   endtask
 
@@ -505,6 +544,14 @@ module isl_link_tb;
         far_rx_corrupt_seq = -1;
         injected = 1'b1;
         far.note($sformatf("frame %0d from the block taken as lost", frame_seq(frame)));
+        lost_first_copy = frame;
+        lost_copy_valid = 1'b1;
+        if (nak_delay_frames > 0) begin
+          far.held_ack_kind = far.ack_state;
+          far.held_ack_seq = far.last_accepted;
+          far.hold_acks = 1'b1;
+          nak_delay_left = nak_delay_frames + 1;
+        end
         frame[200] = ~frame[200];
         if (nak_armed) begin
           nak_seq = frame_seq(frame);
@@ -517,6 +564,25 @@ module isl_link_tb;
       nak_armed = 1'b0;
       nak_result = $realtime - tx_period;
     end
+    // After a restart the block numbers its frames from 0 again
+    if (far.restart_events != seq_zero_mark && !far.discard_ordinary && frame_kind(frame) == KIND_SEQ &&
+        crc_good(frame) && !injected) begin
+      seq_zero_mark = far.restart_events;
+      if (frame_seq(frame) != 8'd0) begin
+        fail($sformatf("first frame from the block after a restart has seq %0d", frame_seq(frame)));
+      end
+    end
+
+    // The copy that replaces a lost frame must be the frame first sent under
+    // that seq, not one stored 256 frames earlier or rewritten
+    if (lost_copy_valid && !injected && frame_kind(frame) == KIND_SEQ && crc_good(frame) &&
+        frame_seq(frame) == far.expected_seq && frame_seq(frame) == frame_seq(lost_first_copy)) begin
+      lost_copy_valid = 1'b0;
+      if ({frame[479:18], frame[7:0]} !== {lost_first_copy[479:18], lost_first_copy[7:0]}) begin
+        fail($sformatf("frame %0d sent again after its loss differs from its first copy (slot 0 %h, first %h)",
+                       frame_seq(frame), frame_slot(frame, 0), frame_slot(lost_first_copy, 0)));
+      end
+    end
     accepted_before = far.frames_accepted;
     if (frame_kind(frame) == KIND_SEQ && crc_good(frame) && !injected) begin
       wire_sequenced++;
@@ -527,6 +593,9 @@ module isl_link_tb;
       tx_window_idle++;
     end
     far.receive_frame(frame, injected, $realtime);
+    if (stall_watch && crc_good(frame) && !injected) begin
+      stall_watch_frame(frame, far.frames_accepted != accepted_before);
+    end
     if (far.frames_accepted != accepted_before) begin
       if (probe_armed && tagged_sent_at > 0 && !tag_next_frame) begin
         probe_credit += frame_credit(frame, probe_class);
@@ -546,6 +615,65 @@ module isl_link_tb;
   always @(posedge tx_clk) begin
     far_rx_edge();
   end
+
+  // Frames that reach the far end while the fabric stalls inside a data message
+  bit stall_watch;
+  int stall_empty_run;
+  int stall_empty_run_worst;
+  int stall_credit_slots;
+  int stall_frames;
+
+  function automatic void stall_watch_frame(frame_t frame, bit accepted);
+    stall_frames++;
+    if (accepted && far.last_frame_payload > 0) begin
+      stall_empty_run = 0;
+    end else begin
+      stall_empty_run++;
+      if (stall_empty_run > stall_empty_run_worst) begin
+        stall_empty_run_worst = stall_empty_run;
+      end
+    end
+    if (accepted) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        stall_credit_slots += frame_credit(frame, c);
+      end
+    end
+  endfunction
+
+  // A data message that stalls for some cycles after two slots. The frames
+  // that follow on the lanes are watched for 60 ns.
+  task automatic stalled_data_message(int cycles, bit whole_fabric);
+    realtime start;
+    string how;
+    fab_gap_cycles = cycles;
+    fab_gap_all = whole_fabric;
+    fab_block_after = 2;
+    fab_gap_armed = 1;
+    fab_pending[CLASS_DAT].push_back(far.new_message(CLASS_DAT, 1'b1));
+    start = $realtime;
+    while (fab_gap_armed > 0 && $realtime - start < 500.0) begin
+      @(posedge core_clk);
+    end
+    if (fab_gap_armed > 0) begin
+      fail("the stalled data message never left the fabric");
+      fab_gap_armed = 0;
+    end
+    stall_empty_run = 0;
+    stall_empty_run_worst = 0;
+    stall_credit_slots = 0;
+    stall_frames = 0;
+    stall_watch = 1'b1;
+    wait_ns(60);
+    stall_watch = 1'b0;
+    fab_gap_cycles = 80;
+    fab_gap_all = 1'b0;
+    how = whole_fabric ? "with the whole fabric" : "alone";
+    $display("%t data message stalled %0d cycles %s: %0d frames, longest run without payload %0d, %0d credits returned",
+             $realtime, cycles, how, stall_frames, stall_empty_run_worst, stall_credit_slots);
+    if (stall_credit_slots == 0) begin
+      fail("no credit returned while a data message stalled on fab_tx");
+    end
+  endtask
 
   // Transmit payload over a window of tx_clk cycles
   bit     tx_window_open;
@@ -620,6 +748,8 @@ module isl_link_tb;
   int         fab_block_class;
   int         fab_block_cycles;
   int         fab_block_after;
+  int         fab_gap_cycles;
+  bit         fab_gap_all;
   int         fab_gap_armed;
   longint     fab_tx_slots;
   isl_message fab_offer_message [3];
@@ -774,7 +904,7 @@ module isl_link_tb;
       end
       choices.delete();
       for (int c = 0; c < CLASSES; c++) begin
-        if (fab_credit[c] == 0 || (fab_block_cycles > 0 && c == fab_block_class)) begin
+        if (fab_credit[c] == 0 || (fab_block_cycles > 0 && (c == fab_block_class || fab_block_class == CLASSES))) begin
           continue;
         end
         if (fab_current[c] == null && fab_pending[c].size() > 0) begin
@@ -806,8 +936,8 @@ module isl_link_tb;
       fab_current_next[cls]++;
       if (fab_gap_armed > 0 && cls == CLASS_DAT && fab_current_next[cls] == fab_block_after) begin
         fab_gap_armed--;
-        fab_block_class = CLASS_DAT;
-        fab_block_cycles = 80;
+        fab_block_class = fab_gap_all ? CLASSES : CLASS_DAT;
+        fab_block_cycles = fab_gap_cycles;
       end
       if (fab_current_next[cls] == fab_current[cls].slots.size()) begin
         fab_current[cls] = null;
@@ -1581,11 +1711,29 @@ module isl_link_tb;
     reg_expect(ADDR_EB_OVERFLOW, 32'd0, 32'hFFFF, "no elastic buffer overflow with skew and ppm offset");
   endtask
 
+  // Every bin of a nak coverage histogram must be hit
+  task automatic expect_nak_bins(string what, int counts [4], int used);
+    string text;
+    text = "";
+    for (int k = 0; k < used; k++) begin
+      text = {text, $sformatf(" %0d", counts[k])};
+    end
+    $display("%t %s:%s", $realtime, what, text);
+    for (int k = 0; k < used; k++) begin
+      if (counts[k] == 0) begin
+        fail($sformatf("%s: bin %0d never hit", what, k));
+      end
+    end
+  endtask
+
   task automatic run_replay();
     int naks_received;
     int naks_ignored;
     int timeouts;
     int replayed;
+    int received_before;
+    int ignored_before;
+    logic [7:0] lost_seq;
     start_link();
     set_mix(25, 25, 25, 25);
     gen_level = 64;
@@ -1600,15 +1748,46 @@ module isl_link_tb;
       nak_measure();
       wait_ns(120 + 7 * n);
     end
-    // Naks at every phase of the core clock while new frames are granted
-    for (int n = 0; n < 8; n++) begin
+    // Naks at every phase of the core clock while new frames are granted, with
+    // the replay buffer wrapped, so that a lost write or a stale read shows
+    if (far.frames_accepted < 300) begin
+      fail($sformatf("only %0d frames sent before the naks against grants", far.frames_accepted));
+    end
+    clear_nak_bins();
+    nak_bins_open = 1'b1;
+    for (int n = 0; n < 16; n++) begin
       lose_from_dut(-1);
       wait_ns(29.0 + real'(n) * 0.37);
     end
+    nak_bins_open = 1'b0;
+    expect_nak_bins("naks against grants, by quarter of the core cycle", nak_core_quarter, 4);
     $display("FIGURE nak_replay_cycles %0d", int'($ceil(nak_cycles_worst)));
     $display("FIGURE nak_replay_pin_cycles %0.1f", nak_pin_cycles_worst);
     if (nak_cycles_worst > 12.0) begin
       fail($sformatf("nak to replay estimated at %0.1f core cycles, above 12", nak_cycles_worst));
+    end
+
+    // The far end naks the lost frame in every frame for 300 ns. One replay
+    // starts and the rest are ignored, so the lost frame must get through.
+    phase("nak repeated in every frame");
+    read_counter(ADDR_NAKS_RECEIVED, received_before);
+    read_counter(ADDR_NAKS_IGNORED, ignored_before);
+    lose_from_dut(-1);
+    lost_seq = far.expected_seq;
+    far.held_ack_kind = ACK_NAK;
+    far.held_ack_seq = 8'(lost_seq - 8'd1);
+    far.hold_acks = 1'b1;
+    wait_ns(300);
+    far.hold_acks = 1'b0;
+    if (far.expected_seq == lost_seq) begin
+      fail($sformatf("frame %0d never arrived while the far end repeated its nak for 300 ns", lost_seq));
+    end
+    read_counter(ADDR_NAKS_RECEIVED, naks_received);
+    read_counter(ADDR_NAKS_IGNORED, naks_ignored);
+    $display("%t repeated nak of %0d: %0d replays started, %0d naks ignored", $realtime, 8'(lost_seq - 8'd1),
+             naks_received - received_before, naks_ignored - ignored_before);
+    if (naks_received - received_before != 1 || naks_ignored - ignored_before < 200) begin
+      fail("a nak repeated for 300 ns did not start exactly one replay");
     end
 
     // Bad CRC and a lost frame on the way to the block
@@ -1690,22 +1869,51 @@ module isl_link_tb;
     lose_from_dut(-1);
     wait_ns(150);
 
-    // Naks at x8 and x4 at every phase of a frame on the lanes
+    // Naks while the block has no payload and sends only credit frames, whose
+    // replays must still carry the current ack fields
+    phase("naks with traffic to the block only");
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+    traffic(0, 100000);
+    wait_ns(100);
+    for (int n = 0; n < 4; n++) begin
+      lose_from_dut(-1);
+      wait_ns(31.0 + real'(n) * 0.9);
+    end
+    gen_far_left = 0;
+    drain(3000);
+    traffic(100000, 100000);
+
+    // Naks at x8 and x4 at every word position of a frame on the lanes. The
+    // far end's frames are locked to tx_clk, so its nak is held back by 0 to 3
+    // frames to move it across the block's frame.
     phase("naks at x8 and x4");
     dut_set_width(1);
     wait_ns(120);
     wait_link_up(2000);
+    clear_nak_bins();
+    nak_bins_open = 1'b1;
     for (int n = 0; n < 6; n++) begin
+      nak_delay_frames = n % 4;
       lose_from_dut(-1);
       wait_ns(37.0 + real'(n) * 0.7);
     end
+    nak_bins_open = 1'b0;
+    expect_nak_bins("naks at x8, by word position on tx_data", nak_word_position, 2);
     dut_set_width(2);
     wait_ns(150);
     wait_link_up(2000);
-    for (int n = 0; n < 6; n++) begin
+    clear_nak_bins();
+    nak_bins_open = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      nak_delay_frames = n % 4;
       lose_from_dut(-1);
       wait_ns(45.0 + real'(n) * 1.3);
     end
+    nak_bins_open = 1'b0;
+    nak_delay_frames = 0;
+    expect_nak_bins("naks at x4, by word position on tx_data", nak_word_position, 4);
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(4000);
@@ -1800,6 +2008,23 @@ module isl_link_tb;
     traffic(300, 100);
     drain(3000);
     fab_holes = 1'b0;
+
+    // One data message stalls for 20 cycles after two slots while the other
+    // classes stream past it, then the whole fabric stalls inside one
+    phase("data message stalled for 20 cycles");
+    set_mix(1, 1, 1, 0);
+    gen_level = 96;
+    traffic(100000, 100000);
+    wait_ns(100);
+    stalled_data_message(20, 1'b0);
+    if (stall_empty_run_worst > 2) begin
+      fail($sformatf("%0d frames in a row without payload while one data message stalled and other classes waited",
+                     stall_empty_run_worst));
+    end
+    stalled_data_message(20, 1'b1);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
   endtask
 
   task automatic core_reset_pulse(realtime length);
@@ -1856,6 +2081,7 @@ module isl_link_tb;
     bit error;
     bit acked;
     int lane_id;
+    realtime start;
     start_link();
     set_mix(25, 25, 25, 25);
     gen_level = 64;
@@ -1908,6 +2134,30 @@ module isl_link_tb;
     far.release_fabric();
     wait_ns(200);
     reg_expect(ADDR_REPLAY_TIMEOUT, 32'd1024, '1, "REPLAY_TIMEOUT back at its reset value");
+
+    // Core reset of the far end alone, while the block holds slots that the
+    // bench's fabric does not take and part of a data message from the far end.
+    // The block must drop the part, number from 0 and return only its free
+    // space, or the far end's new messages overrun its queue.
+    phase("far-end core reset");
+    set_mix(10, 10, 10, 70);
+    fab_rx_hold = 1'b1;
+    wait_ns(40);
+    start = $realtime;
+    while (!(far.sending != null && far.sending.cls == CLASS_DAT) && $realtime - start < 200.0) begin
+      @(posedge core_clk);
+    end
+    if (far.sending == null) begin
+      fail("the far end was never inside a data message");
+    end
+    to_far.allow_loss();
+    to_dut.allow_loss();
+    far.core_reset($realtime);
+    wait_link_up(3000);
+    wait_ns(300);
+    fab_rx_release();
+    set_mix(25, 25, 25, 25);
+    wait_ns(200);
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(4000);
@@ -2130,6 +2380,9 @@ module isl_link_tb;
   task automatic run_classes();
     isl_message request;
     isl_message response;
+    isl_message probe;
+    isl_message line;
+    isl_raw_frame raw;
     slot_t body;
     int value;
     start_link();
@@ -2154,6 +2407,52 @@ module isl_link_tb;
     if (to_dut.delivered[CLASS_REQ] != 1 || to_dut.delivered[CLASS_RSP] != 1 ||
         to_far.delivered[CLASS_REQ] != 1 || to_far.delivered[CLASS_RSP] != 1) begin
       fail("request and response with equal bodies did not reach their own classes");
+    end
+
+    // Empty slots with nonzero bodies between messages, and a data message
+    // whose continuation slots carry the codes of empty, request, response and
+    // a reserved type in their low bits
+    raw = new();
+    request = new(CLASS_REQ, 9004);
+    response = new(CLASS_RSP, 9005);
+    request.slots.push_back({body[111:3], 3'd1});
+    response.slots.push_back({body[111:3], 3'd3});
+    raw.slots[0] = request.slots[0];
+    raw.slots[1] = {~body[111:3], 3'd0};
+    raw.slots[2] = response.slots[0];
+    raw.slots[3] = {body[111:3], 3'd0};
+    raw.messages.push_back(request);
+    raw.messages.push_back(response);
+    far.raw_frames.push_back(raw);
+    line = new(CLASS_DAT, 9006);
+    line.slots.push_back({body[111:3], 3'd4});
+    line.slots.push_back({~body[111:3], 3'd0});
+    line.slots.push_back({body[111:3], 3'd1});
+    line.slots.push_back({~body[111:3], 3'd3});
+    line.slots.push_back({body[111:3], 3'd5});
+    raw = new();
+    for (int k = 0; k < 4; k++) begin
+      raw.slots[k] = line.slots[k];
+    end
+    raw.messages.push_back(line);
+    far.raw_frames.push_back(raw);
+    probe = new(CLASS_PRB, 9007);
+    probe.slots.push_back({~body[111:3], 3'd2});
+    raw = new();
+    raw.slots[0] = line.slots[4];
+    raw.slots[1] = probe.slots[0];
+    raw.slots[2] = {body[111:3], 3'd0};
+    raw.slots[3] = '0;
+    raw.messages.push_back(probe);
+    far.raw_frames.push_back(raw);
+    wait_ns(100);
+    if (to_dut.delivered[CLASS_REQ] != 2 || to_dut.delivered[CLASS_RSP] != 2 || to_dut.delivered[CLASS_DAT] != 1 ||
+        to_dut.delivered[CLASS_PRB] != 1) begin
+      fail("messages around empty slots, or a data message with type codes in its continuation, went astray");
+    end
+    read_counter(ADDR_PROTOCOL_ERRORS, value);
+    if (value != 0) begin
+      fail($sformatf("PROTOCOL_ERRORS %0d after a continuation slot that ends in a reserved code", value));
     end
 
     set_mix(25, 25, 25, 25);
@@ -2307,6 +2606,13 @@ module isl_link_tb;
     far_rx_last_count = 0;
     far_rx_corrupt = 0;
     far_rx_corrupt_seq = -1;
+    lost_copy_valid = 1'b0;
+    seq_zero_mark = 0;
+    nak_delay_frames = 0;
+    nak_delay_left = 0;
+    far_tx_nak_last = 1'b0;
+    nak_bins_open = 1'b0;
+    clear_nak_bins();
     tx_edges = 0;
     wire_sequenced = 0;
     tx_hold_check = 1'b1;
@@ -2336,6 +2642,9 @@ module isl_link_tb;
     fab_block_class = 0;
     fab_block_cycles = 0;
     fab_block_after = 0;
+    fab_gap_cycles = 80;
+    fab_gap_all = 1'b0;
+    stall_watch = 1'b0;
     fab_gap_armed = 0;
     fab_tx_slots = 0;
     fab_rx_slots = 0;

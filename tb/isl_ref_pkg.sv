@@ -270,6 +270,12 @@ package isl_ref_pkg;
     endfunction
   endclass
 
+  // A frame laid out slot by slot, with the messages that it starts
+  class isl_raw_frame;
+    slot_t      slots[4];
+    isl_message messages[$];
+  endclass
+
   // One frame handed to the lanes
   typedef struct {
     bit      training;
@@ -366,6 +372,7 @@ package isl_ref_pkg;
     int         restart_events;
     bit         deaf_to_naks;
     slot_t      raw_slots[$];
+    isl_raw_frame raw_frames[$];
     int         credit_blocked_frames;
 
     // Counters in the sense of the registers
@@ -522,6 +529,15 @@ package isl_ref_pkg;
       enter_training(1'b1, now);
     endfunction
 
+    // Core reset of this end: its receive queues empty as well
+    function void core_reset(realtime now);
+      for (int c = 0; c < CLASSES; c++) begin
+        held[c] = 0;
+      end
+      note("core reset");
+      reset_end(now);
+    endfunction
+
     function void enter_training(bit restart, realtime now);
       if (active) begin
         note($sformatf("enters training (restart %0d)", restart));
@@ -588,6 +604,22 @@ package isl_ref_pkg;
       return 1'b0;
     endfunction
 
+    function bit raw_credit_held(isl_raw_frame frame);
+      int need[CLASSES];
+      for (int c = 0; c < CLASSES; c++) begin
+        need[c] = 0;
+      end
+      foreach (frame.messages[i]) begin
+        need[frame.messages[i].cls] += slots_of_class(frame.messages[i].cls);
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        if (remote_credit[c] < need[c]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // Slot grant for one new frame
     function void pack_slots(ref slot_t slots[4], output int used);
       int position;
@@ -598,6 +630,17 @@ package isl_ref_pkg;
       position = 0;
       for (int k = 0; k < 4; k++) begin
         slots[k] = '0;
+      end
+      if (sending == null && raw_frames.size() > 0 && raw_credit_held(raw_frames[0])) begin
+        foreach (raw_frames[0].messages[i]) begin
+          message = raw_frames[0].messages[i];
+          remote_credit[message.cls] -= slots_of_class(message.cls);
+          sent_log.push_back(message);
+        end
+        slots = raw_frames[0].slots;
+        void'(raw_frames.pop_front());
+        used = 4;
+        return;
       end
       while (sending != null && position < 4) begin
         slots[position] = sending.slots[sending_next];
