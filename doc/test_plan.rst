@@ -156,11 +156,14 @@ Runs
        three classes stream past, then the whole fabric stalled for 20 cycles
        inside a data message.
      - Exactly 256 credits of every class granted in training, and 256
-       requests taken. Credits come back in frames of their own. Every frame
-       carries four request slots and the far end never waits for credit. No
-       slot beyond credit, order kept, nothing lost, no data message split.
-       During a stall, at most two frames in a row without payload (other
-       classes waiting) and credits still returned.
+       requests taken. While the far end's fabric is stalled, each class that
+       its credits have stopped has been granted exactly 256 credits beyond
+       the slots sent on the link. Credits come back in frames of their own.
+       Every frame carries four request slots and the far end never waits for
+       credit. No slot beyond credit, order kept, nothing lost, no data
+       message split. During a data message stall, at most two frames in a
+       row without payload (other classes waiting) and credits still
+       returned.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
@@ -310,7 +313,9 @@ reading below and accepts nothing else.
        message of which only part was sent.
    * - A class that cannot be sent is granted up to the whole queue
      - while the block trains, it grants exactly 256 credits a class in all.
-       Pacing while a class is sent is judged only by the payload rate.
+       While the far end's credits stop a class, its grants less its slots
+       sent on the link come to exactly 256. Pacing while a class is sent is
+       judged only by the payload rate.
    * - Register access in the first cycle after a core reset
      - answered with data, or with ``reg_error`` and ``reg_rdata`` 0
    * - ``TX_FRAMES`` and ``REPLAYED_FRAMES``

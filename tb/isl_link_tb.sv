@@ -1380,6 +1380,27 @@ module isl_link_tb;
     end
   endtask
 
+  // A class that the far end has stopped, with no restart since the core
+  // reset: every grant not yet sent on the link is a free slot of its queue
+  task automatic expect_whole_queue_stalled();
+    int stopped;
+    stopped = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (far.credit_given[c] - far.slots_received[c] >= slots_of_class(c)) begin
+        continue;
+      end
+      stopped++;
+      if (fab_granted[c] - far.slots_received[c] != QUEUE_SLOTS) begin
+        fail($sformatf("%s stopped by the far end: %0d credits granted and %0d slots sent, not the whole 256-slot queue",
+                       class_name(c), fab_granted[c], far.slots_received[c]));
+      end
+    end
+    $display("%t %0d classes stopped by the far end's credits", $realtime, stopped);
+    if (stopped == 0) begin
+      fail("no class stopped by the far end's credits");
+    end
+  endtask
+
   // An upshift starts the clocks of the lanes that join 16 cycles ahead
   task automatic far_set_width(int width);
     bit auto_stop;
@@ -1983,6 +2004,7 @@ module isl_link_tb;
     if (far.payload_slots_received != start_slots) begin
       fail("the block kept sending with no credit left");
     end
+    expect_whole_queue_stalled();
     far.release_fabric();
     drain(4000);
     fab_rx_hold = 1'b1;
