@@ -63,7 +63,10 @@ per channel, and returns a credit for each slot it takes.
 **Scoreboard.** Every message is expected once, in order within its class and
 with all its bits, in each direction. Only a restart may lose messages: those
 in flight when a core reset starts or when the far end restarts may go missing,
-but none may come twice or out of order.
+but none may come twice or out of order. After a core reset of the far end,
+messages that the block takes before it has seen the restart may also go
+missing, because the far end discards the frames that carry them and the
+block then empties its replay buffer.
 
 Checks in every run
 -------------------

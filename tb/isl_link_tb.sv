@@ -2175,6 +2175,14 @@ module isl_link_tb;
     to_far.allow_loss();
     to_dut.allow_loss();
     far.core_reset($realtime);
+
+    // Until the block has seen the restart, what it sends is discarded and
+    // then dropped from its replay buffer
+    start = $realtime;
+    while (far.discard_ordinary && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    to_far.allow_loss();
     wait_link_up(3000);
     wait_ns(300);
     fab_rx_release();
