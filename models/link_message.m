@@ -1,0 +1,700 @@
+-- Two link ends at frame level over lanes that drop and corrupt frames.
+-- Each end sends one frame per frame time through its select and stripe
+-- stages (pipe) and the lanes (wire), and takes the far end's frame off the
+-- lanes in the same step. The fabric, the faults, the replay timeout and a
+-- core reset act between frame times. Once faults stop (calm), every state
+-- must still reach a quiet link with every message delivered.
+
+const
+  SEQ_SPACE : 4;
+  WINDOW : 3;
+  CLASSES : 2;
+  CREDITS : 2;
+  RETURN_MAX : 1;
+  MESSAGES : 2;
+  FAULTS : 2;
+  RESETS : 1;
+  ALIGNED_FRAMES : 1;
+
+  -- rules switched off one at a time to show that the checks catch them
+  STALE_ACK : false;
+  NO_NAK_IGNORE : false;
+  NO_CREDIT_ONLY : false;
+  NO_RESTART : false;
+  NO_TRAINING_TAIL : false;
+
+type
+  end_t : scalarset(2);
+  class_t : 0..CLASSES-1;
+  seq_t : 0..SEQ_SPACE-1;
+  count_t : 0..WINDOW;
+  credit_t : 0..CREDITS;
+  return_t : 0..RETURN_MAX;
+  message_t : 0..MESSAGES-1;
+  total_t : 0..MESSAGES;
+  last_t : -1..MESSAGES-1;
+
+  frame_kind_t : enum { NO_FRAME, IDLE, SEQUENCED, TRAINING, CORRUPT };
+  ack_kind_t : enum { ACK_NONE, ACK, NAK };
+
+  -- WAIT is up but not yet heard from the far end, so its training tail is ignored
+  link_t : enum { UP, TRAIN, WAIT };
+
+  slot_t : record
+    full : boolean;
+    class : class_t;
+    id : message_t;
+  end;
+
+  frame_t : record
+    kind : frame_kind_t;
+    seq : seq_t;
+    ack_kind : ack_kind_t;
+    ack_seq : seq_t;
+    credit : array [class_t] of return_t;
+    slot : slot_t;
+    restart : boolean;
+    aligned : boolean;
+  end;
+
+  stored_t : record
+    credit : array [class_t] of return_t;
+    slot : slot_t;
+    ack_kind : ack_kind_t;
+    ack_seq : seq_t;
+  end;
+
+  end_state_t : record
+    -- training
+    link : link_t;
+    restart : boolean;
+    rx_aligned : boolean;
+    got_aligned : boolean;
+    sent_aligned : 0..ALIGNED_FRAMES;
+
+    -- transmitter
+    next_seq : seq_t;
+    oldest : seq_t;
+    replaying : boolean;
+    replay_ptr : seq_t;
+    replay_armed : boolean;
+    replay_from : seq_t;
+    heard_ack : boolean;
+    buffer : array [seq_t] of stored_t;
+    remote : array [class_t] of credit_t;
+    returns : array [class_t] of credit_t;
+    pipe : frame_t;
+    wire : frame_t;
+
+    -- receiver
+    expected : seq_t;
+    rx_ack : ack_kind_t;
+    queue : array [class_t] of credit_t;
+
+    -- fabric and scoreboard
+    offered : array [class_t] of total_t;
+    granted : array [class_t] of total_t;
+    lost_below : array [class_t] of total_t;
+    delivered : array [class_t] of last_t;
+    epoch : 0..RESETS;
+  end;
+
+var
+  ends : array [end_t] of end_state_t;
+  faults : 0..FAULTS;
+  resets : 0..RESETS;
+  calm : boolean;
+
+function far(e : end_t) : end_t;
+begin
+  for x : end_t do
+    if x != e then
+      return x;
+    end;
+  end;
+  error "an end without a far end";
+end;
+
+function outstanding(e : end_t) : count_t;
+begin
+  return (ends[e].next_seq + SEQ_SPACE - ends[e].oldest) % SEQ_SPACE;
+end;
+
+function offered_total(e : end_t) : total_t;
+var n : total_t;
+begin
+  n := 0;
+  for c : class_t do
+    n := n + ends[e].offered[c];
+  end;
+  return n;
+end;
+
+function no_frame() : frame_t;
+var f : frame_t;
+begin
+  undefine f;
+  f.kind := NO_FRAME;
+  return f;
+end;
+
+function idle_frame(e : end_t) : frame_t;
+var f : frame_t;
+begin
+  undefine f;
+  f.kind := IDLE;
+  f.ack_kind := ends[e].rx_ack;
+  if f.ack_kind != ACK_NONE then
+    f.ack_seq := (ends[e].expected + SEQ_SPACE - 1) % SEQ_SPACE;
+  end;
+  for c : class_t do
+    f.credit[c] := 0;
+  end;
+  return f;
+end;
+
+-- Link state cleared by a restart
+
+procedure clear_link(e : end_t);
+begin
+  alias s : ends[e] do
+    s.next_seq := 0;
+    s.oldest := 0;
+    s.replaying := false;
+    undefine s.replay_ptr;
+    s.replay_armed := false;
+    undefine s.replay_from;
+    s.heard_ack := false;
+    undefine s.buffer;
+    s.expected := 0;
+    s.rx_ack := ACK_NONE;
+    for c : class_t do
+      s.remote[c] := 0;
+      s.returns[c] := CREDITS - s.queue[c];
+      s.lost_below[c] := s.granted[c];
+    end;
+  end;
+end;
+
+procedure start_replay(e : end_t);
+begin
+  alias s : ends[e] do
+    s.replaying := true;
+    s.replay_ptr := s.oldest;
+    s.replay_armed := true;
+    s.replay_from := s.oldest;
+    if s.pipe.kind != NO_FRAME then
+      s.pipe := no_frame();
+    end;
+  end;
+end;
+
+-- Ack fields of an accepted frame
+
+procedure take_ack(e : end_t; f : frame_t);
+var
+  freed : seq_t;
+  behind : seq_t;
+begin
+  alias s : ends[e] do
+    if f.ack_kind = ACK_NONE then
+      assert !s.heard_ack "ack_kind none after an ack";
+      return;
+    end;
+    s.heard_ack := true;
+
+    freed := (f.ack_seq + 1 + SEQ_SPACE - s.oldest) % SEQ_SPACE;
+    assert freed <= outstanding(e) "ack outside the transmit window";
+
+    if freed > 0 then
+      assert ends[far(e)].epoch != s.epoch
+             | (ends[far(e)].expected + SEQ_SPACE - s.oldest) % SEQ_SPACE >= freed
+        "frame freed before the far end accepted it";
+      for i : seq_t do
+        if i < freed then
+          undefine s.buffer[(s.oldest + i) % SEQ_SPACE];
+        end;
+      end;
+      if s.replaying then
+        behind := (s.replay_ptr + SEQ_SPACE - s.oldest) % SEQ_SPACE;
+      end;
+      s.oldest := (s.oldest + freed) % SEQ_SPACE;
+      s.replay_armed := false;
+      undefine s.replay_from;
+      if s.replaying then
+        if behind < freed then
+          s.replay_ptr := s.oldest;
+        end;
+        if s.replay_ptr = s.next_seq then
+          s.replaying := false;
+          undefine s.replay_ptr;
+        end;
+      end;
+    end;
+
+    if f.ack_kind = NAK & outstanding(e) > 0 then
+      if NO_NAK_IGNORE | !s.replay_armed then
+        start_replay(e);
+      else
+        cover "repeated nak ignored" s.replaying;
+      end;
+    end;
+  end;
+end;
+
+-- Receiver
+
+procedure deliver(e : end_t; slot : slot_t);
+begin
+  alias s : ends[e] do
+    assert s.queue[slot.class] < CREDITS "RX queue overrun";
+    assert slot.id > s.delivered[slot.class] "message duplicated or out of order";
+    assert slot.id = s.delivered[slot.class] + 1
+           | slot.id <= ends[far(e)].lost_below[slot.class]
+      "message lost without a restart";
+    s.delivered[slot.class] := slot.id;
+    s.queue[slot.class] := s.queue[slot.class] + 1;
+  end;
+end;
+
+procedure receive_ordinary(e : end_t; f : frame_t);
+begin
+  alias s : ends[e] do
+    switch f.kind
+    case CORRUPT:
+      s.rx_ack := NAK;
+
+    case IDLE:
+      take_ack(e, f);
+
+    case SEQUENCED:
+      if f.seq = s.expected then
+        if f.slot.full then
+          deliver(e, f.slot);
+        end;
+        for c : class_t do
+          assert s.remote[c] + f.credit[c] <= CREDITS "credit return beyond the queue size";
+          s.remote[c] := s.remote[c] + f.credit[c];
+        end;
+        s.expected := (s.expected + 1) % SEQ_SPACE;
+        s.rx_ack := ACK;
+        take_ack(e, f);
+      else
+        cover "replayed frame behind the expected seq" (s.expected + SEQ_SPACE - f.seq) % SEQ_SPACE <= WINDOW - 1 & s.rx_ack = ACK;
+        s.rx_ack := NAK;
+      end;
+
+    else
+      error "unexpected frame for the receiver";
+    end;
+  end;
+end;
+
+procedure enter_training(e : end_t);
+begin
+  alias s : ends[e] do
+    s.link := TRAIN;
+    s.rx_aligned := false;
+    s.got_aligned := false;
+    s.sent_aligned := 0;
+    s.pipe := no_frame();
+  end;
+end;
+
+procedure take_training(e : end_t; f : frame_t);
+begin
+  alias s : ends[e] do
+    s.rx_aligned := true;
+    if f.aligned then
+      s.got_aligned := true;
+    end;
+    if f.restart & !NO_RESTART then
+      clear_link(e);
+      s.epoch := ends[far(e)].epoch;
+    end;
+  end;
+end;
+
+procedure receive(e : end_t; f : frame_t);
+begin
+  alias s : ends[e] do
+    switch s.link
+    case TRAIN:
+      switch f.kind
+      case TRAINING:
+        take_training(e, f);
+      case IDLE, SEQUENCED, CORRUPT:
+        cover "sequenced frame lost to training" f.kind = SEQUENCED;
+      case NO_FRAME:
+      else
+        error "unexpected frame in training";
+      end;
+
+    case WAIT:
+      switch f.kind
+      case TRAINING:
+        cover "training tail ignored" true;
+      case IDLE, SEQUENCED:
+        s.link := UP;
+        receive_ordinary(e, f);
+      case CORRUPT:
+        receive_ordinary(e, f);
+      case NO_FRAME:
+      else
+        error "unexpected frame before the far end is heard";
+      end;
+
+    case UP:
+      switch f.kind
+      case TRAINING:
+        enter_training(e);
+        take_training(e, f);
+      case IDLE, SEQUENCED, CORRUPT:
+        receive_ordinary(e, f);
+      case NO_FRAME:
+      else
+        error "unexpected frame while up";
+      end;
+
+    else
+      error "unknown link state";
+    end;
+  end;
+end;
+
+-- Transmitter
+
+function eligible(e : end_t; c : class_t) : boolean;
+begin
+  return ends[e].granted[c] < ends[e].offered[c] & ends[e].remote[c] > 0;
+end;
+
+function returns_waiting(e : end_t) : boolean;
+begin
+  for c : class_t do
+    if ends[e].returns[c] > 0 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function transmit(e : end_t) : frame_t;
+var
+  f : frame_t;
+  chosen : class_t;
+  payload : boolean;
+begin
+  alias s : ends[e] do
+    if s.link = TRAIN & s.rx_aligned & s.got_aligned & s.sent_aligned = ALIGNED_FRAMES then
+      s.restart := false;
+      if NO_TRAINING_TAIL then
+        s.link := UP;
+      else
+        s.link := WAIT;
+      end;
+    end;
+
+    if s.link = TRAIN then
+      undefine f;
+      f.kind := TRAINING;
+      f.restart := s.restart;
+      f.aligned := s.rx_aligned;
+      if s.rx_aligned & s.sent_aligned < ALIGNED_FRAMES then
+        s.sent_aligned := s.sent_aligned + 1;
+      end;
+      return f;
+    end;
+
+    -- replayed frame with the current ack fields
+    if s.replaying then
+      f := idle_frame(e);
+      f.kind := SEQUENCED;
+      f.seq := s.replay_ptr;
+      f.credit := s.buffer[f.seq].credit;
+      f.slot := s.buffer[f.seq].slot;
+      if STALE_ACK then
+        f.ack_kind := s.buffer[f.seq].ack_kind;
+        undefine f.ack_seq;
+        if f.ack_kind != ACK_NONE then
+          f.ack_seq := s.buffer[f.seq].ack_seq;
+        end;
+      end;
+      s.replay_ptr := (s.replay_ptr + 1) % SEQ_SPACE;
+      if s.replay_ptr = s.next_seq then
+        s.replaying := false;
+        undefine s.replay_ptr;
+      end;
+      return f;
+    end;
+
+    if outstanding(e) = WINDOW then
+      return idle_frame(e);
+    end;
+
+    -- new frame: one slot of the lowest class with a message and a credit
+    payload := false;
+    for c : class_t do
+      if !payload & eligible(e, c) then
+        chosen := c;
+        payload := true;
+      end;
+    end;
+    if !payload & (NO_CREDIT_ONLY | !returns_waiting(e)) then
+      return idle_frame(e);
+    end;
+    cover "credit-only frame" !payload;
+
+    f := idle_frame(e);
+    f.kind := SEQUENCED;
+    f.seq := s.next_seq;
+    f.slot.full := payload;
+    if payload then
+      f.slot.class := chosen;
+      f.slot.id := s.granted[chosen];
+      s.granted[chosen] := s.granted[chosen] + 1;
+      s.remote[chosen] := s.remote[chosen] - 1;
+    end;
+    for c : class_t do
+      if s.returns[c] > RETURN_MAX then
+        cover "credit return left for the next frame" true;
+        f.credit[c] := RETURN_MAX;
+      else
+        f.credit[c] := s.returns[c];
+      end;
+      s.returns[c] := s.returns[c] - f.credit[c];
+    end;
+
+    s.buffer[f.seq].credit := f.credit;
+    s.buffer[f.seq].slot := f.slot;
+    if STALE_ACK then
+      s.buffer[f.seq].ack_kind := f.ack_kind;
+      if f.ack_kind != ACK_NONE then
+        s.buffer[f.seq].ack_seq := f.ack_seq;
+      end;
+    end;
+    s.next_seq := (s.next_seq + 1) % SEQ_SPACE;
+    return f;
+  end;
+end;
+
+-- Replay timeout in calm running: only once nothing in flight could still
+-- free a frame, which stands for a timeout longer than the round trip
+
+function frees(e : end_t; f : frame_t) : boolean;
+begin
+  return (f.kind = IDLE | f.kind = SEQUENCED) & f.ack_kind != ACK_NONE
+         & (f.ack_seq + 1) % SEQ_SPACE != ends[e].oldest;
+end;
+
+function settled(e : end_t) : boolean;
+begin
+  for x : end_t do
+    if ends[x].pipe.kind = SEQUENCED | ends[x].wire.kind = SEQUENCED then
+      return false;
+    end;
+  end;
+  alias r : ends[far(e)] do
+    if r.rx_ack != ACK_NONE & r.expected != ends[e].oldest then
+      return false;
+    end;
+    return !frees(e, r.pipe) & !frees(e, r.wire);
+  end;
+end;
+
+-- The link-up timer outlasts the far end's training tail, unless the far
+-- end waits for aligned frames that we no longer send
+
+function tail_in_flight(e : end_t) : boolean;
+begin
+  alias r : ends[far(e)] do
+    if r.link = TRAIN then
+      return r.got_aligned | ends[e].pipe.kind = TRAINING | ends[e].wire.kind = TRAINING;
+    end;
+    return r.pipe.kind = TRAINING | r.wire.kind = TRAINING;
+  end;
+end;
+
+-- Scoreboard
+
+function quiet() : boolean;
+begin
+  for e : end_t do
+    alias s : ends[e] do
+      if s.link != UP | s.replaying | outstanding(e) > 0 then
+        return false;
+      end;
+      for c : class_t do
+        if s.granted[c] != s.offered[c] | s.queue[c] > 0 | s.returns[c] > 0
+           | s.remote[c] != CREDITS then
+          return false;
+        end;
+        if ends[far(e)].delivered[c] != s.offered[c] - 1 & s.offered[c] > s.lost_below[c] then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+ruleset first : total_t do
+startstate "link up"
+begin
+  undefine ends;
+  for e : end_t do
+    alias s : ends[e] do
+      s.link := UP;
+      s.restart := false;
+      s.rx_aligned := true;
+      s.got_aligned := true;
+      s.sent_aligned := ALIGNED_FRAMES;
+      for c : class_t do
+        s.queue[c] := 0;
+        s.granted[c] := 0;
+        s.delivered[c] := -1;
+      end;
+      s.offered[0] := first;
+      s.offered[1] := MESSAGES - first;
+      clear_link(e);
+      for c : class_t do
+        s.remote[c] := CREDITS;
+        s.returns[c] := 0;
+      end;
+      s.pipe := no_frame();
+      s.wire := no_frame();
+      s.epoch := 0;
+    end;
+  end;
+  faults := 0;
+  resets := 0;
+  calm := false;
+end;
+end;
+
+rule "frame time"
+  true
+==>
+var
+  incoming : array [end_t] of frame_t;
+begin
+  if calm then
+    for e : end_t do
+      for c : class_t do
+        ends[e].returns[c] := ends[e].returns[c] + ends[e].queue[c];
+        ends[e].queue[c] := 0;
+      end;
+      if ends[e].link != TRAIN & outstanding(e) > 0 & !ends[e].replaying & settled(e) then
+        start_replay(e);
+      end;
+    end;
+  end;
+
+  for e : end_t do
+    incoming[e] := ends[far(e)].wire;
+  end;
+  for e : end_t do
+    receive(e, incoming[e]);
+  end;
+  for e : end_t do
+    ends[e].wire := ends[e].pipe;
+    ends[e].pipe := transmit(e);
+  end;
+end;
+
+-- Fabric, which takes every slot at once in calm running
+
+ruleset e : end_t; c : class_t do
+  rule "fabric takes a slot"
+    !calm & ends[e].queue[c] > 0
+  ==>
+  begin
+    ends[e].queue[c] := ends[e].queue[c] - 1;
+    assert ends[e].returns[c] < CREDITS "more credits waiting than queue slots";
+    ends[e].returns[c] := ends[e].returns[c] + 1;
+  end;
+end;
+
+-- Timers. A timeout before the link has settled counts as a fault.
+
+ruleset e : end_t do
+  rule "replay timeout"
+    !calm & ends[e].link != TRAIN & outstanding(e) > 0
+    & (!ends[e].replaying & settled(e) | faults < FAULTS)
+  ==>
+  begin
+    if ends[e].replaying | !settled(e) then
+      faults := faults + 1;
+    end;
+    cover "timeout with the replay armed" ends[e].replay_armed;
+    start_replay(e);
+  end;
+
+  -- 1024 core cycles up without an ordinary frame from the far end
+  rule "link-up timer"
+    ends[e].link = WAIT & !tail_in_flight(e)
+  ==>
+  begin
+    ends[e].link := UP;
+  end;
+end;
+
+-- Faults
+
+ruleset e : end_t do
+  rule "frame dropped"
+    !calm & faults < FAULTS & ends[e].wire.kind != NO_FRAME & ends[e].wire.kind != CORRUPT
+  ==>
+  begin
+    faults := faults + 1;
+    ends[e].wire := no_frame();
+  end;
+
+  rule "frame corrupted"
+    !calm & faults < FAULTS & (ends[e].wire.kind = IDLE | ends[e].wire.kind = SEQUENCED)
+  ==>
+  begin
+    faults := faults + 1;
+    undefine ends[e].wire;
+    ends[e].wire.kind := CORRUPT;
+  end;
+
+  rule "core reset"
+    !calm & faults < FAULTS & resets < RESETS
+  ==>
+  begin
+    faults := faults + 1;
+    resets := resets + 1;
+    alias s : ends[e] do
+      enter_training(e);
+      s.restart := true;
+      for c : class_t do
+        s.queue[c] := 0;
+        s.lost_below[c] := s.offered[c];
+        s.granted[c] := s.offered[c];
+      end;
+      clear_link(e);
+      s.epoch := resets;
+    end;
+  end;
+end;
+
+rule "faults stop"
+  !calm
+==>
+begin
+  calm := true;
+  faults := 0;
+end;
+
+-- Properties
+
+invariant "remote credits within the far end's free slots"
+  forall e : end_t do
+    forall c : class_t do
+      ends[e].remote[c] + ends[far(e)].queue[c] <= CREDITS
+    end
+  end;
+
+liveness "every message delivered and the link quiet"
+  calm -> quiet();
