@@ -443,7 +443,7 @@ begin
     if !payload & (NO_CREDIT_ONLY | !returns_waiting(e)) then
       return idle_frame(e);
     end;
-    cover "credit-only frame" !payload;
+    cover "credit-only frame" !payload | NO_CREDIT_ONLY;
 
     f := idle_frame(e);
     f.kind := SEQUENCED;
@@ -456,8 +456,8 @@ begin
       s.remote[chosen] := s.remote[chosen] - 1;
     end;
     for c : class_t do
+      cover "credit return left for the next frame" s.returns[c] > RETURN_MAX | NO_CREDIT_ONLY;
       if s.returns[c] > RETURN_MAX then
-        cover "credit return left for the next frame" true;
         f.credit[c] := RETURN_MAX;
       else
         f.credit[c] := s.returns[c];

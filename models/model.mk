@@ -23,7 +23,7 @@ MODEL_VARIANTS = \
 	tx_pipeline:READ_WAITING_T3 \
 	tx_pipeline:DROP_STARTED_FRAME
 
-model_switches = $(shell sed -n 's/^  \([A-Z_]*\) : false;.*/\1/p' models/$(1).m)
+model_switches = $(shell sed -n 's/^  \([A-Z0-9_]*\) : false;.*/\1/p' models/$(1).m)
 model_breaks = $(filter $(call model_switches,$(1)),$(MODEL_BREAK))
 model_log = $(MODEL_DIR)/$(1)$(foreach b,$(call model_breaks,$(1)),.$(b)).log
 
