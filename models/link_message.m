@@ -233,10 +233,9 @@ begin
     end;
 
     if f.ack_kind = NAK & outstanding(e) > 0 then
+      cover "nak repeated during its replay" s.replay_armed & s.replaying;
       if NO_NAK_IGNORE | !s.replay_armed then
         start_replay(e);
-      else
-        cover "repeated nak ignored" s.replaying;
       end;
     end;
   end;
@@ -333,7 +332,11 @@ begin
     case WAIT:
       switch f.kind
       case TRAINING:
-        cover "training tail ignored" true;
+        cover "training frame before the far end is heard" true;
+        if NO_TRAINING_TAIL then
+          enter_training(e);
+          take_training(e, f);
+        end;
       case IDLE, SEQUENCED:
         s.link := UP;
         receive_ordinary(e, f);
@@ -388,11 +391,7 @@ begin
   alias s : ends[e] do
     if s.link = TRAIN & s.rx_aligned & s.got_aligned & s.sent_aligned = ALIGNED_FRAMES then
       s.restart := false;
-      if NO_TRAINING_TAIL then
-        s.link := UP;
-      else
-        s.link := WAIT;
-      end;
+      s.link := WAIT;
     end;
 
     if s.link = TRAIN then

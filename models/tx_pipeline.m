@@ -193,12 +193,9 @@ begin
   read_addr := no_read();
   read_data := no_read();
   select := empty_frame();
-  if stripe.source != EMPTY then
-    if width = X8 & stripe.half = 1 & !DROP_STARTED_FRAME then
-      cover "nak with half a frame in the lane FIFO" true;
-    else
-      stripe := empty_frame();
-    end;
+  cover "nak with half a frame in the lane FIFO" stripe.source != EMPTY & stripe.half = 1;
+  if stripe.source != EMPTY & (width = X16 | stripe.half = 0 | DROP_STARTED_FRAME) then
+    stripe := empty_frame();
   end;
   issue_read();
 end;
@@ -228,9 +225,8 @@ begin
   end;
 
   if kind = NAK & outstanding() > 0 then
-    if replay_armed & replay_from = oldest then
-      cover "repeated nak ignored" true;
-    else
+    cover "nak repeated during its replay" replay_armed & replay_from = oldest;
+    if !replay_armed | replay_from != oldest then
       cover "nak with a frame in T0" stage[0].valid;
       cover "nak with a frame in T1" stage[1].valid;
       cover "nak with a frame in T2" stage[2].valid;
