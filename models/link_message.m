@@ -1,9 +1,7 @@
--- Two link ends at frame level over lanes that drop and corrupt frames.
--- Each end sends one frame per frame time through its select and stripe
--- stages (pipe) and the lanes (wire), and takes the far end's frame off the
--- lanes in the same step. The fabric, the faults, the replay timeout and a
--- core reset act between frame times. Once faults stop (calm), every state
--- must still reach a quiet link with every message delivered.
+-- Two link ends at frame level over lanes that drop and corrupt frames. In
+-- each frame time both ends take a frame off the lanes and send one, and the
+-- fabric, faults, timers and a core reset act in between. Once faults stop,
+-- every state must still reach a quiet link with every message delivered.
 
 const
   SEQ_SPACE : 4;
@@ -118,16 +116,6 @@ end;
 function outstanding(e : end_t) : count_t;
 begin
   return (ends[e].next_seq + SEQ_SPACE - ends[e].oldest) % SEQ_SPACE;
-end;
-
-function offered_total(e : end_t) : total_t;
-var n : total_t;
-begin
-  n := 0;
-  for c : class_t do
-    n := n + ends[e].offered[c];
-  end;
-  return n;
 end;
 
 function no_frame() : frame_t;

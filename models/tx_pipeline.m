@@ -1,7 +1,7 @@
--- TX pipeline, one core cycle per step: grant (T0) to lane FIFO write (T6),
--- the replay SRAM port, the nak-to-replay path and one lane FIFO standing for
--- all 16, which advance together. Acks, naks, timeouts, credit returns and
--- the tx_clk reads of the lane FIFO are inputs that may come in any cycle.
+-- TX pipeline of one end, one core cycle a step, from the grant (T0) to the
+-- lane FIFO write, with the replay SRAM port and the nak-to-replay path. One
+-- lane FIFO stands for all 16, which advance together. Acks, naks, timeouts,
+-- credit returns and lane FIFO reads are inputs that may come in any cycle.
 
 const
   SEQ_SPACE : 4;
