@@ -1,0 +1,373 @@
+Model check
+===========
+
+The ordering, replay and credit rules of the link are checked with two small
+Murphi models before and beside the testbench. The message model runs two
+link ends at frame level over lanes that lose and corrupt frames. The TX
+pipeline model runs one end's transmit stages cycle by cycle, with the replay
+SRAM port and the nak-to-replay path of the *Design plan*. Both are checked
+by rumur (Debian package ``rumur``), whose generated C is compiled with
+``-O2 -mcx16``. Fields that hold no value (an empty stage, a freed replay
+entry, a frame slot that is not in use) are undefined in the models, so that
+states differing only in dead data are counted once.
+
+The models are small on purpose. Every size is the smallest at which two
+requests collide: two ends that both send, a sequence space in which the ack
+window wraps, queues that fill, and a nak that can meet a frame in every
+stage. Each model must finish within five minutes on two cores. A model that
+does not is cut down, and this page says what it leaves out.
+
+Running the models
+------------------
+
+The top Makefile includes ``models/model.mk``. The check is run by hand and
+is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make model``
+     - builds and runs both models in ``build/model/``. It fails on any
+       property, on a run past 300 s and when rumur is missing.
+   * - ``make model MODELS=tx_pipeline``
+     - runs one model
+   * - ``make model MODEL_BREAK=NO_NAK_IGNORE``
+     - runs the models with one rule taken out (see *Rules taken out*)
+   * - ``make model-variants``
+     - runs every rule taken out in turn and fails unless each one ends in a
+       counterexample
+
+A rule is taken out by setting one of the boolean constants at the top of a
+model to true. The make include does that on a copy in ``build/model/``, so
+no variant of a model is kept as a file of its own.
+
+Message model
+-------------
+
+``models/link_message.m`` holds two link ends, which are symmetric (a
+scalarset), so each state is counted once for both ways round. In every frame
+time each end takes the far end's frame off the lanes and sends one frame
+into its select and stripe stages, from which it reaches the lanes one frame
+time later. A frame is thus two frame times on the way, and a nak drops the
+one in the select and stripe stages as the *Design plan* states.
+
+Each end holds the transmit state (next seq, oldest outstanding frame, replay
+pointer, the nak-ignore state, the replay buffer with the slot and credit
+return of each frame, remote credit counts and credits waiting to be
+returned), the receive state (expected seq, ack state, RX queue fill) and the
+training state (link state, restart flag and alignment). A frame carries
+seq, ack_seq, ack_kind, one slot with its class and message number, the
+credit return of both classes, and the restart and aligned flags of training
+frames.
+
+Between frame times the fabric takes slots out of the RX queues, a frame on
+the lanes may be dropped or corrupted, a replay timeout may expire, one end
+may take a core reset and an end that is up may see its link-up timer
+expire. Up to two faults (a drop, a corruption, a core reset or a timeout
+that expires while an ack is still on its way) happen before the faults stop.
+After that the fabric takes every slot at once and the timeout expires only
+when nothing on the lanes can still free a frame, which stands for a
+``REPLAY_TIMEOUT`` longer than the round trip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Model
+     - Design
+   * - sequence space, frames outstanding
+     - 4, 3
+     - 256, 255
+   * - classes
+     - 2
+     - 4
+   * - RX queue a class, credit return a class a frame
+     - 2 slots, 1
+     - 256 slots, 7
+   * - slots a frame
+     - 1
+     - 4
+   * - messages offered by each end
+     - 2, split over the classes in every way
+     - any
+   * - faults before the link settles, of which core resets
+     - 2, 1
+     - any
+   * - aligned training frames sent before leaving training
+     - 1
+     - 8
+
+The checks are these:
+
+- Every message arrives exactly once and in order within its class. A message
+  may be missing only when a restart dropped it at the far end.
+- No frame is freed before the far end has accepted it.
+- No RX queue holds more slots than its size, no credit count leaves its
+  range, credit returns never lift a remote count above the queue size, and
+  the remote count plus the far end's queue fill never exceed the queue size.
+- A message that the receiving state does not expect is an error: an ack
+  outside the transmit window, ack_kind none after an ack, and any frame kind
+  that a link state has no case for.
+- Once faults stop, every state can reach a quiet link, with every message
+  delivered, nothing outstanding, every credit back and both ends up. This
+  liveness check is the deadlock check. rumur also reports any state with no
+  rule that can fire.
+
+The model leaves out data messages of five slots and the rule that keeps
+them whole, the four slot positions of a frame, widths other than one and
+width changes, retraining without restart (lane or ``tx_rst_n`` resets),
+training frames with corrupted markers, the CRC itself (a corrupted frame is
+always recognised), reserved type codes, the registers and the exact timer
+values. The 1024-cycle link-up timer expires only once the far end's
+training tail has passed, unless the far end waits for aligned frames that
+will never come.
+
+TX pipeline model
+-----------------
+
+``models/tx_pipeline.m`` steps one core cycle at a time through the stages of
+the *Design plan* (Transmit path, Nak to replay). T0 grants a frame when a
+credit and a free seq are there, T1 and T2 carry it, and T3 writes it to the
+replay SRAM at its seq when the port is free. T4 selects a replayed frame
+first, then a new one from T3, and an idle frame otherwise. T5 carries the
+frame to the lane FIFO, one word a lane a cycle, so a frame takes one cycle
+at x16 and two at x8. The replay path has its read address (edge 6) and read
+data (edge 7) registers, and the SRAM port takes one access a cycle, the read
+first.
+
+The stalls are only those of the plan. The lane FIFO wait holds T5, T4 and
+the replay read registers, and a full T4 holds T3. From the nak until the
+replay's last read address has been used, T0 to T3 freeze. On an accepted
+nak T4 and T5 drop what they hold, except at x8 a frame whose first word is
+already in the lane FIFO. A nak that repeats the ack_seq of a replay already
+started, with no ack since, is ignored.
+
+Every cycle may bring an ack or a nak with any ack_seq of a frame that has
+been on the lanes, a replay timeout, a credit return and a lane FIFO read
+(about two cycles in three in the design). Both x16 and x8 are start states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Model
+     - Design
+   * - sequence space, frames outstanding
+     - 4, 3
+     - 256, 255
+   * - classes, credits
+     - 1, 2
+     - 4, 256 a class
+   * - lane FIFO
+     - 4 words, one lane for all
+     - 4 words, 16 lanes in step
+   * - widths
+     - x16, x8
+     - x16, x8, x4
+
+The checks are these:
+
+- Every granted frame is written to the replay SRAM before it can be
+  replayed, and no entry is written while it holds an unacked frame.
+- The replay never reads an entry that has not been written, unless an ack
+  freed that entry while its read was on the way.
+- No frame reaches the lane FIFO twice, or out of order, other than as a
+  replay.
+- At x8 the two words of a frame follow each other in the lane FIFO, so
+  frame boundaries are never cut.
+- No grant is made without a credit, the credit count stays in range, and
+  the lane FIFO never overflows.
+- Every state can reach one in which every granted frame has been on the
+  lanes.
+
+Covers confirm that a nak meets a frame in each of T0, T1, T2 and T3 (there
+both unwritten and written), a new frame in T4 and T5, a replay under way and
+half a frame in the lane FIFO, and that repeated naks are ignored.
+
+The model leaves out x4, the frame contents (slots, CRC and the ack fields
+inserted at T4), the four SRAM quarters, the TX queues and payload select,
+grants of more than one slot, the tx_clk crossing of the lane FIFO pointers
+and the receive side. With a 2-bit seq, a read of a freed entry could see a
+later frame with the same seq. That cannot happen with 8 bits and 255
+frames outstanding, so the check accepts any read of a freed entry.
+
+Results
+-------
+
+One run of ``make model`` on this machine, with two verifier threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``link_message``
+     - 700,874
+     - 1,649,404
+     - 26 s
+     - no error
+   * - ``tx_pipeline``
+     - 280,428
+     - 7,520,488
+     - 79 s
+     - no error
+
+The times are wall times of the verifier, the liveness proof included.
+
+Rules taken out
+---------------
+
+``make model-variants`` takes out one rule at a time. Each run below ended in
+the counterexample shown, in the run of ``make model-variants`` that goes
+with the results above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Rule taken out
+     - Check that fails
+   * - ``STALE_ACK``
+     - replayed frames carry the current ack fields
+     - ack_kind none after an ack
+   * - ``NO_NAK_IGNORE``
+     - a repeated nak is ignored during its replay
+     - liveness
+   * - ``NO_CREDIT_ONLY``
+     - credit-only frames
+     - liveness
+   * - ``NO_RESTART``
+     - a restart clears the link state of the far end
+     - credit return beyond the queue size
+   * - ``NO_TRAINING_TAIL``
+     - training frames are ignored until the far end is heard
+     - liveness
+   * - ``NO_FREEZE``
+     - T0 to T3 freeze during the replay
+     - frame sent out of order other than as a replay
+   * - ``READ_UNWRITTEN``
+     - the replay reads only entries that hold their frame
+     - replay read of an unwritten entry
+   * - ``READ_WAITING_T3``
+     - the replay stops at the oldest frame held in T0 to T3 (see below)
+     - frame sent twice other than as a replay
+   * - ``DROP_STARTED_FRAME``
+     - at x8 a frame with a word in the lane FIFO is completed
+     - frame boundary cut in the lane FIFO
+
+The traces, in short:
+
+``STALE_ACK``
+  B's frame 0 to A is corrupted. B accepts A's frames 0 and 1 and acks them,
+  and A naks. B replays its frame 0 as stored, with ack_kind none from before
+  B had accepted anything, and A sees none after an ack. With a full window
+  a stale ack_seq would instead free frames that the far end never received.
+
+``NO_NAK_IGNORE``
+  A frame from A to B is corrupted. B naks in every frame until the replayed
+  frame arrives, and every nak restarts A's replay and drops the replayed
+  frame from A's select and stripe stages, so the replay never leaves.
+
+``NO_CREDIT_ONLY``
+  After a core reset at B, both ends restart and B owes A the free space of
+  its queues. B has nothing else to send, so the credits never leave and A
+  can never send again.
+
+``NO_RESTART``
+  A core reset at B leaves A's sequence and credit state as it was. B comes
+  up, returns its whole free space as credit, and A's remote count would
+  pass the queue size.
+
+``NO_TRAINING_TAIL``
+  After a core reset the ends leave training one frame time apart. Each end
+  takes the other's last training frames for a new training and goes back
+  into training, so the link bounces between up and training for ever.
+
+``NO_FREEZE``
+  A nak arrives with frame 0 written in T3 and frame 1 behind it. The replay
+  read of 0 takes the port, so frame 1 is not written, but it moves on to T4
+  and reaches the lane FIFO before the replayed 0.
+
+``READ_UNWRITTEN``
+  A nak arrives in the cycle in which frame 0 is granted. The replay runs up
+  to the next seq to grant and reads entry 0 before T3 has written it.
+
+``READ_WAITING_T3``
+  See *Findings*. The first trace is the one shown there.
+
+``DROP_STARTED_FRAME``
+  At x8 a nak arrives with the first word of an idle frame in the lane FIFO.
+  The stripe stage drops the second word, and the next frame's first word
+  follows the first word of the idle frame.
+
+Findings and decisions
+----------------------
+
+**A written frame held in T3 was sent twice (fault in the plan).** At x16
+frame 0 is granted while the lane FIFO is full of idle words, so T5 and T4
+wait and frame 0 waits in T3. In the cycle of a nak T3 writes frame 0, which
+the port allows, because the replay read takes the port only from edge 6.
+The plan's rule reads every written entry, so the replay reads and sends
+frame 0. When T0 to T3 resume, frame 0 leaves T3 as a new frame and goes out
+a second time, behind its own replay. The trace is: grant 0, three cycles to
+T3 with the FIFO full, nak with ack_seq 3 (nothing accepted), replay reads 0,
+T4 selects replayed 0, then T4 selects new 0. The far end discards the second
+copy and enters the nak state, so no data is lost, but every such nak costs
+a further replay. We decided that **the replay ends at the oldest frame still
+held in T0 to T3, written or not, and that frame and those behind it follow
+the replay as new frames.** The end is the next seq to grant less the number
+of frames in T0 to T3, because they hold consecutive seqs. The *Design plan*
+(Nak to replay) should say so in place of "the replay reads only entries that
+have been written", and the *Interface specification* is not affected. The
+bench case is a nak at x16 and x8 while a frame waits in T3 behind a full
+lane FIFO, with the check that no frame is sent twice except as a replay.
+
+**Acks during a replay.** An ack that frees frames ahead of the replay read
+pointer moves the pointer to the oldest outstanding frame, so the replay
+skips frames that the far end already holds. A read already on the way to a
+freed entry goes out, and the far end discards it as a duplicate. The
+message model checks the same rule at frame level.
+
+**Acks only from accepted frames.** The ack fields of a discarded sequenced
+frame are not used, as the *Interface specification* states. The models
+deliver every message exactly once with that rule, and the frames that the
+far end discards while it is in the nak state carry nothing that is lost.
+
+**A lost last training frame.** If the last aligned training frame of one
+end is lost, that end is up while the far end waits in training for ever for
+an aligned frame. Only the link-up timer of the first end (1024 core cycles)
+ends this, by letting it take the far end's training frames as a new
+training. The message model needs that timer to reach a quiet link after
+such a loss, so the timer is a requirement and not only a guard.
+
+No other fault of the specification was found at these sizes.
+
+Bench cases
+-----------
+
+Each counterexample is a case for the testbench of the *Test plan*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - nak while a frame waits in T3 behind a full lane FIFO, x16 and x8
+     - ``replay``
+   * - nak in every frame until the lost frame arrives
+     - ``replay``
+   * - replayed frame after the receiver has acked, ack fields current
+     - ``replay``
+   * - core reset at one end with no traffic after it, credits returned
+     - ``resets``, ``credits``
+   * - last aligned training frame lost after a restart
+     - ``resets``
+   * - training tail seen after leaving training
+     - ``resets``
+   * - nak with half an x8 frame in the lane FIFO
+     - ``replay``
