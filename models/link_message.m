@@ -20,6 +20,7 @@ const
   NO_CREDIT_ONLY : false;
   NO_RESTART : false;
   NO_TRAINING_TAIL : false;
+  NO_RESTART_ECHO : false;
 
 type
   end_t : scalarset(2);
@@ -66,6 +67,7 @@ type
     -- training
     link : link_t;
     restart : boolean;
+    cleared : boolean;
     rx_aligned : boolean;
     got_aligned : boolean;
     sent_aligned : 0..ALIGNED_FRAMES;
@@ -156,6 +158,7 @@ begin
     undefine s.buffer;
     s.expected := 0;
     s.rx_ack := ACK_NONE;
+    s.cleared := true;
     for c : class_t do
       s.remote[c] := 0;
       s.returns[c] := CREDITS - s.queue[c];
@@ -288,16 +291,26 @@ begin
   end;
 end;
 
+-- An end clears once per restart, until it hears the far end with an
+-- ordinary frame or its link-up timer expires. When it clears for the far
+-- end's restart it sends restart = 1 itself until it leaves training, and an
+-- end that sends restart = 1 leaves training only on aligned frames that
+-- carry it. Aligned frames sent before the far end cleared would otherwise
+-- let the restarting end come up too early.
+
 procedure take_training(e : end_t; f : frame_t);
 begin
   alias s : ends[e] do
     s.rx_aligned := true;
-    if f.aligned then
+    if f.aligned & (f.restart | !s.restart | NO_RESTART_ECHO) then
       s.got_aligned := true;
     end;
-    if f.restart & !NO_RESTART then
+    if f.restart & !s.cleared & !NO_RESTART then
       clear_link(e);
       s.epoch := ends[far(e)].epoch;
+      if !NO_RESTART_ECHO then
+        s.restart := true;
+      end;
     end;
   end;
 end;
@@ -327,6 +340,7 @@ begin
         end;
       case IDLE, SEQUENCED:
         s.link := UP;
+        s.cleared := false;
         receive_ordinary(e, f);
       case CORRUPT:
         receive_ordinary(e, f);
@@ -489,16 +503,15 @@ begin
   end;
 end;
 
--- The link-up timer outlasts the far end's training tail, unless the far
--- end waits for aligned frames that we no longer send
+-- The link-up timer matters only when the far end waits in training for
+-- aligned frames that we no longer send. Otherwise the far end's ordinary
+-- frames, which follow its training tail, take us up well before it expires.
 
-function tail_in_flight(e : end_t) : boolean;
+function far_waits(e : end_t) : boolean;
 begin
   alias r : ends[far(e)] do
-    if r.link = TRAIN then
-      return r.got_aligned | ends[e].pipe.kind = TRAINING | ends[e].wire.kind = TRAINING;
-    end;
-    return r.pipe.kind = TRAINING | r.wire.kind = TRAINING;
+    return r.link = TRAIN & !r.got_aligned
+           & ends[e].pipe.kind != TRAINING & ends[e].wire.kind != TRAINING;
   end;
 end;
 
@@ -544,6 +557,7 @@ begin
       s.offered[0] := first;
       s.offered[1] := MESSAGES - first;
       clear_link(e);
+      s.cleared := false;
       for c : class_t do
         s.remote[c] := CREDITS;
         s.returns[c] := 0;
@@ -619,10 +633,11 @@ ruleset e : end_t do
 
   -- 1024 core cycles up without an ordinary frame from the far end
   rule "link-up timer"
-    ends[e].link = WAIT & !tail_in_flight(e)
+    ends[e].link = WAIT & far_waits(e)
   ==>
   begin
     ends[e].link := UP;
+    ends[e].cleared := false;
   end;
 end;
 
@@ -663,6 +678,17 @@ ruleset e : end_t do
       clear_link(e);
       s.epoch := resets;
     end;
+  end;
+
+  -- lane or tx_clk reset, which retrains without restart and empties the lane
+  -- FIFOs. The tail variant leaves it out so that it ends within the time limit.
+  rule "retrain"
+    !calm & faults < FAULTS & ends[e].link != TRAIN & !NO_TRAINING_TAIL
+  ==>
+  begin
+    faults := faults + 1;
+    enter_training(e);
+    ends[e].wire := no_frame();
   end;
 end;
 

@@ -18,6 +18,7 @@ MODEL_VARIANTS = \
 	link_message:NO_CREDIT_ONLY \
 	link_message:NO_RESTART \
 	link_message:NO_TRAINING_TAIL \
+	link_message:NO_RESTART_ECHO \
 	tx_pipeline:NO_FREEZE \
 	tx_pipeline:READ_UNWRITTEN \
 	tx_pipeline:READ_WAITING_T3 \
