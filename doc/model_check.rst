@@ -57,16 +57,19 @@ Each end holds the transmit state (next seq, oldest outstanding frame, replay
 pointer, the nak-ignore state, the replay buffer with the slot and credit
 return of each frame, remote credit counts and credits waiting to be
 returned), the receive state (expected seq, ack state, RX queue fill) and the
-training state (link state, restart flag and alignment). A frame carries
+training state (link state, restart flag, alignment, and whether it has
+cleared for a restart since it last heard the far end). A frame carries
 seq, ack_seq, ack_kind, one slot with its class and message number, the
 credit return of both classes, and the restart and aligned flags of training
 frames.
 
 Between frame times the fabric takes slots out of the RX queues, a frame on
 the lanes may be dropped or corrupted, a replay timeout may expire, one end
-may take a core reset and an end that is up may see its link-up timer
-expire. Up to two faults (a drop, a corruption, a core reset or a timeout
-that expires while an ack is still on its way) happen before the faults stop.
+may take a core reset or retrain without restart (a lane or ``tx_rst_n``
+reset, which also empties its lane FIFOs), and an end that is up may see its
+link-up timer expire. Up to two faults (a drop, a corruption, a core reset, a
+retrain or a timeout that expires while an ack is still on its way) happen
+before the faults stop.
 After that the fabric takes every slot at once and the timeout expires only
 when nothing on the lanes can still free a frame, which stands for a
 ``REPLAY_TIMEOUT`` longer than the round trip.
@@ -117,12 +120,12 @@ The checks are these:
 
 The model leaves out data messages of five slots and the rule that keeps
 them whole, the four slot positions of a frame, widths other than one and
-width changes, retraining without restart (lane or ``tx_rst_n`` resets),
-training frames with corrupted markers, the CRC itself (a corrupted frame is
-always recognised), reserved type codes, the registers and the exact timer
-values. The 1024-cycle link-up timer expires only once the far end's
-training tail has passed, unless the far end waits for aligned frames that
-will never come.
+width changes, training frames with corrupted markers, the CRC itself (a
+corrupted frame is always recognised), reserved type codes, the registers
+and the exact timer values. The 1024-cycle link-up timer expires only while
+the far end waits in training for aligned frames that this end no longer
+sends. In every other case the far end's ordinary frames arrive long before
+the timer would expire, and they end the wait.
 
 TX pipeline model
 -----------------
@@ -207,14 +210,14 @@ One run of ``make model`` on this machine, with two verifier threads:
      - Time
      - Result
    * - ``link_message``
-     - 700,874
-     - 1,649,404
-     - 26 s
+     - 2,272,493
+     - 5,181,680
+     - 82 s
      - no error
    * - ``tx_pipeline``
      - 280,428
      - 7,520,488
-     - 79 s
+     - 69 s
      - no error
 
 The times are wall times of the verifier, the liveness proof included.
@@ -223,8 +226,9 @@ Rules taken out
 ---------------
 
 ``make model-variants`` takes out one rule at a time. Each run below ended in
-the counterexample shown, in the run of ``make model-variants`` that goes
-with the results above.
+a counterexample, in the run of ``make model-variants`` that goes with the
+results above. With two verifier threads the first error found can differ
+from run to run. Where two runs stopped on different checks, both are named.
 
 .. list-table::
    :header-rows: 1
@@ -243,10 +247,15 @@ with the results above.
      - liveness
    * - ``NO_RESTART``
      - a restart clears the link state of the far end
-     - credit return beyond the queue size
-   * - ``NO_TRAINING_TAIL``
-     - training frames are ignored until the far end is heard
      - liveness
+   * - ``NO_TRAINING_TAIL``
+     - training frames are ignored until the far end is heard (run without
+       retraining faults, to stay within the time limit)
+     - liveness
+   * - ``NO_RESTART_ECHO``
+     - the restart echo (see *Findings*)
+     - remote credits within the far end's free slots, or credit return
+       beyond the queue size
    * - ``NO_FREEZE``
      - T0 to T3 freeze during the replay
      - frame sent out of order other than as a replay
@@ -269,24 +278,27 @@ The traces, in short:
   a stale ack_seq would instead free frames that the far end never received.
 
 ``NO_NAK_IGNORE``
-  A frame from A to B is corrupted. B naks in every frame until the replayed
+  A frame from A to B is lost. B naks in every frame until the replayed
   frame arrives, and every nak restarts A's replay and drops the replayed
   frame from A's select and stripe stages, so the replay never leaves.
 
 ``NO_CREDIT_ONLY``
-  After a core reset at B, both ends restart and B owes A the free space of
-  its queues. B has nothing else to send, so the credits never leave and A
-  can never send again.
+  Both ends send their messages, and the fabric frees the slots only after
+  the last of them. Neither end has payload left, so the credits for those
+  slots never leave and the remote counts never come back to the queue size.
 
 ``NO_RESTART``
-  A core reset at B leaves A's sequence and credit state as it was. B comes
-  up, returns its whole free space as credit, and A's remote count would
-  pass the queue size.
+  A takes a core reset and B keeps its link state. A sends restart = 1 and
+  waits for aligned frames that carry it, which B never sends because it
+  never clears, so the link stays in training.
 
 ``NO_TRAINING_TAIL``
   After a core reset the ends leave training one frame time apart. Each end
   takes the other's last training frames for a new training and goes back
   into training, so the link bounces between up and training for ever.
+
+``NO_RESTART_ECHO``
+  See *Findings*.
 
 ``NO_FREEZE``
   A nak arrives with frame 0 written in T3 and frame 1 behind it. The replay
@@ -342,8 +354,41 @@ far end discards while it is in the nak state carry nothing that is lost.
 end is lost, that end is up while the far end waits in training for ever for
 an aligned frame. Only the link-up timer of the first end (1024 core cycles)
 ends this, by letting it take the far end's training frames as a new
-training. The message model needs that timer to reach a quiet link after
-such a loss, so the timer is a requirement and not only a guard.
+training. An earlier version of the message model, in which the timer could
+not expire while the far end was still in training, failed its liveness
+check on exactly this case. The timer is therefore a requirement and not
+only a guard.
+
+**A core reset during training went unnoticed by the far end (fault in the
+specification).** Both ends train without restart, here because B's lane
+was reset, and B has already received A's aligned training frames. A then
+takes a core reset and sends training frames with restart = 1. B meets its
+exit conditions on A's aligned frames from before the reset, leaves training
+and takes A's restart frames for A's training tail, so it never clears. A
+leaves training on B's last aligned frame and returns its whole free space
+as credit, so B's remote count rises above A's free slots. B's stale
+sequence numbers and acks would follow. The trace is: B retrains, A follows,
+B receives an aligned frame from A, A takes a core reset, B leaves training,
+A leaves training, B accepts A's frame 0 with a credit return while A's
+queue still holds B's slot, and B's remote count reaches 2 with one slot
+taken (another run stopped on the credit return that lifts it to 3). We
+decided on three rules, which the model holds:
+
+- An end that clears its link state for the far end's restart sends
+  restart = 1 in its own training frames until it leaves training.
+- An end that sends restart = 1 counts only aligned frames that carry
+  restart = 1 towards leaving training. It therefore comes up only after
+  the far end has cleared.
+- An end clears once per restart, and then ignores restart frames until it
+  has heard the far end with an ordinary frame or its link-up timer has
+  expired, as the *Interface specification* already says. Without this the
+  echoed restart frames of one end would clear the other again.
+
+The *Interface specification* (Training, width and restart) should add the
+first two and define the restart bit of the marker as "the sender has been
+reset or has cleared for the far end's restart". The bench case is a core
+reset of the block while both ends train after a lane reset, at the moment
+when the far end has received the block's aligned frames.
 
 No other fault of the specification was found at these sizes.
 
@@ -365,6 +410,8 @@ Each counterexample is a case for the testbench of the *Test plan*:
      - ``replay``
    * - core reset at one end with no traffic after it, credits returned
      - ``resets``, ``credits``
+   * - core reset of the block while both ends train after a lane reset
+     - ``resets``
    * - last aligned training frame lost after a restart
      - ``resets``
    * - training tail seen after leaving training

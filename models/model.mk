@@ -73,7 +73,7 @@ model-variants:
 			echo "NO COUNTEREXAMPLE: $$m with $$b"; \
 			failed=1; \
 		elif grep -q "error(s) found" $$log 2>/dev/null; then \
-			echo "counterexample: $$m with $$b: $$(grep -m1 'Assertion failed\|Invariant\|violated\|deadlock' $$log | sed -e 's/^[[:space:]]*//' -e 's/:[0-9.-]*: / /')"; \
+			echo "counterexample: $$m with $$b: $$(grep -m1 -i 'assertion failed\|invariant .* failed\|violated\|deadlock' $$log | sed -e 's/^[[:space:]]*//' -e 's/:[0-9.-]*: / /')"; \
 		else \
 			echo "NO COUNTEREXAMPLE: $$m with $$b did not finish, $$log"; \
 			failed=1; \
