@@ -219,11 +219,47 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 
+# Clock gates
+# The placer puts a gate near the logic of its enable, which can be far from
+# the registers it clocks (up to 200 um here), and the gated tree then spans
+# that distance below the gate. Each gate is moved to the centre of its loads,
+# so that the enable path takes the long wire instead. Inner gates move first,
+# so that a gate ahead of them follows them.
+set gates [insts_of_masters ICG*]
+foreach pass {inner outer} {
+  set moved 0
+  foreach inst $gates {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [iterm_centroid $loads] x y
+    lassign [inst_centre $inst] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $clock_gate_reach} {
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "clock: $moved clock gates moved to their loads ($pass pass)"
+}
+
 detailed_placement
 
 # Trees
 # The trees below the clock gates come first, so that the trees above them
-# count the time behind each gate when they are balanced.
+# count the time behind each gate when they are balanced. A gate that drives
+# a wide spread of registers may be copied, so that no gated tree runs deeper
+# than those beside it.
 set gated_nets {}
 foreach inst [insts_of_masters ICG*] {
   set gated [[$inst findITerm GCLK] getNet]
@@ -233,10 +269,11 @@ foreach inst [insts_of_masters ICG*] {
 }
 set tree_buffers [lmap pattern $clock_tree_buffers {lib_cell_name $pattern}]
 if {[llength $gated_nets] > 0} {
-  clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -sink_clustering_size $clock_cluster_size
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -clone_clock_gates
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -clone_clock_gates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -304,15 +341,43 @@ balance_clock_nets $branch_nets core_clk
 balance_clock_nets $lane_nets tx_clk
 
 # SRAM clocks
-# Each SRAM clock pin joins the input net of the nearest leaf buffer of the
-# core_clk tree that no clock gate stands before, one buffer ahead of the
-# flops.
+# Each SRAM clock pin gets a buffer of its own, so that its 25 fF stay off the
+# tree. The buffer is fed from one of the nets above the nearest leaf buffer
+# of the core_clk tree, outside any clock gate, chosen so that the pin is
+# clocked about the planned advance ahead of the registers.
 set leaf_drivers {}
 dict for {name net} $branch_nets {
   foreach driver [clock_leaf_drivers $net 0] {
     lappend leaf_drivers $driver
   }
 }
+
+# Nets from a leaf buffer's input up to the root net, nearest first
+proc tree_nets_above {leaf} {
+  set nets {}
+  set inst $leaf
+  while {1} {
+    set net [[buffer_iterm $inst INPUT] getNet]
+    lappend nets $net
+    if {[$net getName] eq "core_clk_root_out"} {
+      return $nets
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [clock_stage_output $driver] eq ""} {
+      return $nets
+    }
+    set inst $driver
+  }
+}
+
+set sram_master [find_master $clock_sram_buffer]
+set sram_taps {}
+set sram_count 0
 foreach item $srams {
   lassign $item inst net_name
   if {$net_name ne "core_clk"} {
@@ -320,8 +385,8 @@ foreach item $srams {
   }
   set clock_pin [$inst findITerm clk]
   set pin_box [$clock_pin getBBox]
-  set pin_x [microns [$pin_box xMin]]
-  set pin_y [microns [$pin_box yMin]]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set nearest ""
   set best 1e9
   foreach driver $leaf_drivers {
@@ -335,25 +400,43 @@ foreach item $srams {
   if {$nearest eq ""} {
     error "no leaf buffer of core_clk for SRAM [$inst getName]"
   }
-  $clock_pin connect [[buffer_iterm $nearest INPUT] getNet]
+  set name core_clk_sram_[incr sram_count]
+  set buffer [new_clock_buffer $sram_master $name $pin_x $pin_y]
+  set net [odb::dbNet_create $block ${name}_out]
+  drive_net $buffer $net
+  $clock_pin connect $net
+  set above [tree_nets_above $nearest]
+  feed_from $buffer [lindex $above 0]
+  lappend sram_taps [list $inst $buffer $above]
 }
 detailed_placement
 estimate_parasitics -placement
-set handle [open [file join [stage_report_dir 3_cts] sram_clocks.txt] w]
-puts $handle "sram clock_ps branch_middle_ps advance_ps"
-foreach item $srams {
-  set inst [lindex $item 0]
-  lassign [inst_centre $inst] x y
-  set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  foreach {name box} $clock_branches {
-    lassign [scaled_box $box] x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      lassign [branch_latency [dict get $branch_nets $name]] low high middle
+
+# A level of the tree is worth about 40 ps, more than the window, so each tap
+# tries the lowest few levels and keeps the one closest to the advance.
+set register_mean [mean_register_arrival [clock_sink_arrivals core_clk]]
+foreach tap $sram_taps {
+  lassign $tap inst buffer above
+  set pin [get_pins [$inst getName]/clk]
+  set input [buffer_iterm $buffer INPUT]
+  set best_level 0
+  set best_miss 1e9
+  for {set level 0} {$level < min($clock_sram_levels, [llength $above])} {incr level} {
+    $input disconnect
+    $input connect [lindex $above $level]
+    estimate_parasitics -placement
+    set miss [expr {abs($register_mean - [get_property $pin arrival_max_rise] - $clock_sram_advance)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best_level $level
     }
   }
-  puts $handle [format "%s %.1f %.1f %.1f" [$inst getName] $arrival $middle [expr {$middle - $arrival}]]
+  $input disconnect
+  $input connect [lindex $above $best_level]
+  estimate_parasitics -placement
+  set advance [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+  puts "clock: SRAM [$inst getName] [format %.1f $advance] ps ahead, [expr {$best_level + 1}] levels above the leaf"
 }
-close $handle
 
 # The hand-built parts of the trees stay as they are through repair.
 foreach inst [$block getInsts] {
@@ -374,6 +457,7 @@ check_placement -verbose
 
 set dir [stage_report_dir 3_cts]
 report_cts -out_file [file join $dir cts.rpt]
+report_clock_arrivals 3_cts
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > [file join $dir clock_skew_$corner.rpt]
   report_clock_latency -corner $corner -digits 1 > [file join $dir clock_latency_$corner.rpt]

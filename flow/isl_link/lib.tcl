@@ -676,3 +676,92 @@ proc report_units {endpoints_file units_file} {
   }
   close $out
 }
+
+# Clock arrivals at the sinks: register clock pins and SRAM clock pins, found
+# from each clock's port through buffers, inverters and clock gates.
+
+proc clock_port_net {clock} {
+  set sources [get_property [get_clocks $clock] sources]
+  if {[llength $sources] != 1} {
+    error "clock $clock has [llength $sources] sources, 1 expected"
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_full_name [lindex $sources 0]]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock $clock has no port net"
+  }
+  return [$bterm getNet]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Late arrival at SS of every sink of a clock, as {pin arrival macro} items.
+proc clock_sink_arrivals {clock} {
+  set items {}
+  foreach iterm [clock_sinks_below [clock_port_net $clock]] {
+    set pin [iterm_pin $iterm]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      error "sink [get_full_name $pin] of $clock has no arrival"
+    }
+    lappend items [list [get_full_name $pin] $arrival [[[$iterm getInst] getMaster] isBlock]]
+  }
+  if {[llength $items] == 0} {
+    error "clock $clock reaches no sink"
+  }
+  return $items
+}
+
+proc mean_register_arrival {items} {
+  set sum 0.0
+  set count 0
+  foreach item $items {
+    lassign $item name arrival macro
+    if {!$macro} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register sinks"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Insertion and skew of each clock at its sinks, and the advance of each SRAM
+# clock pin on the mean of its clock's registers. Lines of the form
+# "figure STAGE clock_NAME_insertion_ps" and "..._skew_ps" go to the log.
+proc report_clock_arrivals {stage} {
+  set dir [stage_report_dir $stage]
+  set out [open [file join $dir clock_arrivals.txt] w]
+  puts $out [format "%-12s %7s %9s %9s %9s %9s %9s" clock sinks min_ps max_ps skew_ps mean_ps srams]
+  set advances {}
+  foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
+    set items [clock_sink_arrivals $clock]
+    set arrivals [lmap item $items {lindex $item 1}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [mean_register_arrival $items]
+    set srams 0
+    foreach item $items {
+      lassign $item name arrival macro
+      if {$macro} {
+        incr srams
+        lappend advances [list $name $clock $arrival [expr {$mean - $arrival}]]
+      }
+    }
+    puts $out [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f %9d" $clock [llength $items] $low $high \
+                 [expr {$high - $low}] $mean $srams]
+    puts "figure $stage clock_${clock}_insertion_ps [format %.1f $high]"
+    puts "figure $stage clock_${clock}_skew_ps [format %.1f [expr {$high - $low}]]"
+  }
+  if {[llength $advances] > 0} {
+    puts $out ""
+    puts $out [format "%-56s %-10s %9s %10s" sram_pin clock arrival_ps advance_ps]
+    foreach row [lsort -index 0 $advances] {
+      puts $out [format "%-56s %-10s %9.1f %10.1f" {*}$row]
+    }
+  }
+  close $out
+}

@@ -142,7 +142,7 @@ set clock_branches {
   south_east {208 0   400 100}
 }
 set clock_branch_reach 40.0
-set clock_trunk_repeat 80.0
+set clock_trunk_repeat 140.0
 set clock_tap_height 10.0
 # Every clock cell is LVT, for the shorter insertion delay.
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
@@ -151,10 +151,17 @@ set clock_tap_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
+# A clock gate further than this from the centre of its loads is moved there.
+set clock_gate_reach 10.0
 set clock_balance_step 8.0
 set clock_balance_limit 12
 set clock_wire_layer M5
 set clock_max_skew 45.0
+# SRAM clock pins run ahead of the registers by the advance, each behind a
+# buffer of its own that is fed from one of the lowest levels above a leaf.
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_sram_advance 30.0
+set clock_sram_levels 4
 set hold_margin 10.0
 
 # Routing
