@@ -4,34 +4,79 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir lib.tcl]
 
+# Global routing stops with an error where it ends with overflow. The count of
+# overflowing gcells is taken from its congestion report before the error is
+# passed on, so that the stage's summary still shows it.
+proc global_route_or_stop {stage report_file args} {
+  file delete $report_file
+  if {[catch {global_route -congestion_report_file $report_file {*}$args} message]} {
+    set overflow [drc_report_count $report_file]
+    add_to_summary $stage [dict create global_route_overflow $overflow]
+    error "global routing overflows at $overflow places: $message"
+  }
+  return 0
+}
+
+# Violations in a report of the router's, one "violation type:" line each. A
+# missing report counts as a failure, not as a clean route.
+proc drc_report_count {report_file} {
+  if {![file exists $report_file]} {
+    error "no report at $report_file"
+  }
+  set count 0
+  set handle [open $report_file r]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Signal and clock nets with two or more pins and no wire at all
+proc unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Appends NAME VALUE lines to a stage's summary.txt and to the log.
+proc add_to_summary {stage figures} {
+  set handle [open [file join [stage_report_dir $stage] summary.txt] a]
+  dict for {name value} $figures {
+    puts $handle "$name $value"
+    puts "figure $stage $name $value"
+  }
+  close $handle
+}
+
 load_stage 3_cts
 read_constraints_behind_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set dir [stage_report_dir 4_route]
+file delete [file join $dir summary.txt]
 
 # Global routing
+# An overflow stops the stage here, with its count in the summary.
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 set congestion_report [file join $dir congestion.rpt]
-global_route -congestion_report_file $congestion_report
+global_route_or_stop 4_route $congestion_report
 estimate_parasitics -global_routing
 report_stage 4_global_route
 
-# Congested gcells are those over the adjusted capacity, not overflow on the
-# tracks themselves, which makes global_route stop with an error.
-set congested 0
-if {[file exists $congestion_report]} {
-  set handle [open $congestion_report r]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr congested
-    }
-  }
-  close $handle
-}
-set handle [open [file join [stage_report_dir 4_global_route] summary.txt] a]
-puts $handle "congested_gcells $congested"
-close $handle
-puts "figure 4_global_route congested_gcells $congested"
+# Congested gcells are those over the adjusted capacity, short of overflow.
+add_to_summary 4_global_route [dict create congested_gcells [drc_report_count $congestion_report]]
 
 # Repair on global routes
 repair_design
@@ -45,7 +90,26 @@ estimate_parasitics -global_routing
 report_stage 4_global_route_repaired
 
 # Detailed routing
-detailed_route -output_drc [file join $dir drc.rpt] -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
+set drc_report [file join $dir drc.rpt]
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set drc_count [drc_report_count $drc_report]
+set unrouted [unrouted_nets]
+foreach name [lrange $unrouted 0 19] {
+  puts "unrouted: $name"
+}
+set wiring_faults [check_wiring]
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 report_stage 4_route
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner -digits 1 > [file join $dir clock_skew_$corner.rpt]
+}
+report_clock_arrivals 4_route
+add_to_summary 4_route [dict create \
+  global_route_overflow 0 \
+  drc_count $drc_count \
+  unrouted_nets [llength $unrouted] \
+  wiring_faults $wiring_faults]
 write_stage 4_route
