@@ -17,11 +17,20 @@ if {[info exists ::env(ISL_PICTURE_WIDTH)]} {
   set width $::env(ISL_PICTURE_WIDTH)
 }
 
-# Supply straps hide the cells at this size, so they are left out.
+# At a width of about 800 pixels a row is under a pixel tall, and the cells'
+# outlines merge into a dark field. The cells are shown as a placement density
+# map on a 2 um grid instead, over which the macros, the pins and the empty
+# notch stand out. Wires, supply straps, taps and fill are left out.
+gui::set_heatmap Placement GridX 2
+gui::set_heatmap Placement GridY 2
+gui::set_heatmap Placement ShowLegend 1
 save_image -width $width \
+  -display_option {{Heat Maps/Placement Density} true} \
+  -display_option {Instances/StdCells/* false} \
+  -display_option {Instances/Physical/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/*  false} \
+  -display_option {{Shape Types/Routing/*} false} \
   $::env(ISL_PICTURE)
 if {![file exists $::env(ISL_PICTURE)]} {
   error "no picture was written"
