@@ -6,8 +6,9 @@
 // continuation takes the first frame positions and the classes take the rest
 // in rotating order, each limited by its queued slots and credits, a data
 // message starting only with five of each. Limits and frame occupancy are
-// thermometer codes, so a class's step is two gate levels and the counts are
-// decremented only at the end.
+// thermometer codes, so a class's step is two gate levels. The new counts for
+// every possible slot count are formed beside the allocation, which then only
+// selects among them.
 module tx_pack (
     input  wire        clk,
     input  wire        rst_n,
@@ -37,7 +38,10 @@ module tx_pack (
     output reg  [14:0] grant_offset,
 
     // slots that left each queue, 3 bits a class
-    output reg  [11:0] slots_freed
+    output reg  [11:0] slots_freed,
+
+    // classes that can be sent: link up and credit for a message
+    output reg  [3:0]  class_sending
 );
 
     localparam DATA = 3;
@@ -68,7 +72,7 @@ module tx_pack (
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             window_ok[class_index] = !position[class_index][2] || next_entry_ready[class_index];
             for (step = 0; step < 4; step = step + 1) begin
-                limit[class_index][step] = window_ok[class_index] && (queued[class_index] > step[8:0]) && (credit[class_index] > step[8:0]);
+                limit[class_index][step] = window_ok[class_index] && (queued[class_index] > step) && (credit[class_index] > step);
             end
         end
     end
@@ -81,12 +85,15 @@ module tx_pack (
     endgenerate
 
     // A new data message needs its five slots and credits on top of the
-    // continuation placed in this frame.
+    // continuation placed in this frame. It also waits until the data queue
+    // has the entry after the window at hand: its rest may need the window
+    // to move, and a frame cannot go out without the rest of a message.
     wire [8:0] data_needed = {6'd0, data_left} + 9'd5;
-    wire       data_start_ok = window_ok[DATA] && (data_left != 3'd4) && (queued[DATA] >= data_needed) && (credit[DATA] >= data_needed);
+    wire       data_start_ok = next_entry_ready[DATA] && (data_left != 3'd4) && (queued[DATA] >= data_needed) && (credit[DATA] >= data_needed);
     wire       continuation_ok = (data_left == 3'd0) || window_ok[DATA];
 
-    // At most 255 frames may be numbered and not acknowledged.
+    // At most 255 frames may be numbered and not acknowledged. The
+    // allocation runs without this enable, which only gates the commit.
     wire [7:0] numbered = next_seq - oldest_seq;
     wire       enable = link_up && !send_training && !replay_freeze && (numbered != 8'd255) && continuation_ok && (discard_left == 3'd0);
 
@@ -106,16 +113,16 @@ module tx_pack (
 
     always @(*) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
-            continuation[slot] = enable && (data_left > slot[2:0]);
+            continuation[slot] = (data_left > slot[2:0]);
         end
         for (rotation = 0; rotation < 4; rotation = rotation + 1) begin
             occupied = continuation;
             for (rank = 0; rank < 4; rank = rank + 1) begin
                 current = rotation[1:0] + rank[1:0];
                 if (current == DATA[1:0]) begin
-                    want = {4{enable && data_start_ok}};
+                    want = {4{data_start_ok}};
                 end else begin
-                    want = limit[current] & {4{enable}};
+                    want = limit[current];
                 end
 
                 // The limit thermometer shifted to the first free position
@@ -170,15 +177,24 @@ module tx_pack (
     wire       pop = (grant_free && enable) || discard;
 
     // ----------------------------------------------------------------
-    // loop update; the sums without the grant are formed in parallel
+    // loop update: the counts after 0 to 4 slots are formed in parallel
 
     reg  [8:0] credit_base [0:3];
     reg  [8:0] queued_base [0:3];
+    reg  [8:0] credit_after [0:3][0:4];
+    reg  [8:0] queued_after [0:3][0:4];
+    reg  [2:0] position_after [0:3][0:4];
+    integer    count;
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             credit_base[class_index] = credit[class_index] + ({9{rx_credit_valid}} & {6'd0, rx_credit_return[3*class_index +: 3]});
             queued_base[class_index] = queued[class_index] + {7'd0, arrival_count[2*class_index +: 2]};
+            for (count = 0; count < 5; count = count + 1) begin
+                credit_after[class_index][count] = credit_base[class_index] - count;
+                queued_after[class_index][count] = queued_base[class_index] - count;
+                position_after[class_index][count] = {window_advance[class_index] ? 1'b0 : position[class_index][2], position[class_index][1:0]} + count;
+            end
         end
     end
 
@@ -208,22 +224,17 @@ module tx_pack (
             for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
                 if (link_restart) begin
                     credit[update_index] <= 9'd0;
-                end else if (pop) begin
-                    credit[update_index] <= credit_base[update_index] - {6'd0, taken[update_index]};
+                end else if (pop && !discard) begin
+                    credit[update_index] <= credit_after[update_index][taken[update_index]];
                 end else begin
                     credit[update_index] <= credit_base[update_index];
                 end
                 if (pop) begin
-                    queued[update_index] <= queued_base[update_index] - {6'd0, taken[update_index]};
+                    queued[update_index] <= queued_after[update_index][taken[update_index]];
+                    position[update_index] <= position_after[update_index][taken[update_index]];
                 end else begin
                     queued[update_index] <= queued_base[update_index];
-                end
-                if (window_advance[update_index] && pop) begin
-                    position[update_index] <= {1'b0, position[update_index][1:0]} + taken[update_index];
-                end else if (window_advance[update_index]) begin
-                    position[update_index] <= {1'b0, position[update_index][1:0]};
-                end else if (pop) begin
-                    position[update_index] <= position[update_index] + taken[update_index];
+                    position[update_index] <= position_after[update_index][0];
                 end
             end
 
@@ -295,6 +306,17 @@ module tx_pack (
             grant_seq <= next_seq;
             grant_claim <= claim_word;
             grant_offset <= offset_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            class_sending <= 4'd0;
+        end else begin
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                class_sending[update_index] <= link_up && !send_training && (credit[update_index] != 9'd0);
+            end
+            class_sending[DATA] <= link_up && !send_training && (credit[DATA] > 9'd4);
         end
     end
 

@@ -84,6 +84,9 @@ module tx_path (
     wire [895:0]  window_probe;
     wire [895:0]  window_response;
     wire [895:0]  window_data;
+    wire [11:0]   slots_freed;
+    wire [3:0]    class_sending;
+    wire [11:0]   fabric_credit;
 
     tx_queue u_tx_queue_request (
         .clk              (core_clk),
@@ -94,7 +97,10 @@ module tx_path (
         .in_data          (queue_data[447:0]),
         .window_advance   (window_advance[0]),
         .next_entry_ready (next_entry_ready[0]),
-        .window           (window_request)
+        .window           (window_request),
+        .slots_freed      (slots_freed[2:0]),
+        .class_sending    (class_sending[0]),
+        .fabric_credit    (fabric_credit[2:0])
     );
 
     tx_queue u_tx_queue_probe (
@@ -106,7 +112,10 @@ module tx_path (
         .in_data          (queue_data[895:448]),
         .window_advance   (window_advance[1]),
         .next_entry_ready (next_entry_ready[1]),
-        .window           (window_probe)
+        .window           (window_probe),
+        .slots_freed      (slots_freed[5:3]),
+        .class_sending    (class_sending[1]),
+        .fabric_credit    (fabric_credit[5:3])
     );
 
     tx_queue u_tx_queue_response (
@@ -118,7 +127,10 @@ module tx_path (
         .in_data          (queue_data[1343:896]),
         .window_advance   (window_advance[2]),
         .next_entry_ready (next_entry_ready[2]),
-        .window           (window_response)
+        .window           (window_response),
+        .slots_freed      (slots_freed[8:6]),
+        .class_sending    (class_sending[2]),
+        .fabric_credit    (fabric_credit[8:6])
     );
 
     tx_queue u_tx_queue_data (
@@ -130,7 +142,10 @@ module tx_path (
         .in_data          (queue_data[1791:1344]),
         .window_advance   (window_advance[3]),
         .next_entry_ready (next_entry_ready[3]),
-        .window           (window_data)
+        .window           (window_data),
+        .slots_freed      (slots_freed[11:9]),
+        .class_sending    (class_sending[3]),
+        .fabric_credit    (fabric_credit[11:9])
     );
 
     // ----------------------------------------------------------------
@@ -196,7 +211,6 @@ module tx_path (
     wire [7:0]    grant_seq;
     wire [19:0]   grant_claim;
     wire [14:0]   grant_offset;
-    wire [11:0]   slots_freed;
 
     tx_pack u_tx_pack (
         .clk              (core_clk),
@@ -218,14 +232,15 @@ module tx_path (
         .grant_seq        (grant_seq),
         .grant_claim      (grant_claim),
         .grant_offset     (grant_offset),
-        .slots_freed      (slots_freed)
+        .slots_freed      (slots_freed),
+        .class_sending    (class_sending)
     );
 
     // No credit is shown to the fabric in a cycle of reset.
-    assign fab_tx_credit_req = slots_freed[2:0] & {3{core_rst_n_sync}};
-    assign fab_tx_credit_prb = slots_freed[5:3] & {3{core_rst_n_sync}};
-    assign fab_tx_credit_rsp = slots_freed[8:6] & {3{core_rst_n_sync}};
-    assign fab_tx_credit_dat = slots_freed[11:9] & {3{core_rst_n_sync}};
+    assign fab_tx_credit_req = fabric_credit[2:0] & {3{core_rst_n_sync}};
+    assign fab_tx_credit_prb = fabric_credit[5:3] & {3{core_rst_n_sync}};
+    assign fab_tx_credit_rsp = fabric_credit[8:6] & {3{core_rst_n_sync}};
+    assign fab_tx_credit_dat = fabric_credit[11:9] & {3{core_rst_n_sync}};
 
     wire          write_request;
     wire [7:0]    write_seq;
@@ -366,6 +381,7 @@ module tx_path (
 
     wire [63:0]   tx_used;
     wire [15:0]   core_error;
+    reg  [15:0]   core_error_seen;
     reg  [15:0]   tx_error;
     wire [15:0]   tx_error_core;
     wire [15:0]   active_register;
@@ -417,6 +433,17 @@ module tx_path (
                 .tx_active    (active_register[lane_index])
             );
 
+            // The error is registered beside its lane, because the lane band
+            // is too far from the register for the pointer compare and the
+            // wire in one cycle.
+            always @(posedge core_clk) begin
+                if (!fifo_rst_n) begin
+                    core_error_seen[lane_index] <= 1'b0;
+                end else begin
+                    core_error_seen[lane_index] <= core_error[lane_index];
+                end
+            end
+
             sync_2ff u_error_sync (
                 .clk   (core_clk),
                 .rst_n (fifo_rst_n),
@@ -431,7 +458,7 @@ module tx_path (
         if (!core_rst_n_sync) begin
             fifo_error <= 16'd0;
         end else begin
-            fifo_error <= (fifo_error & ~fifo_error_clear) | core_error | tx_error_core;
+            fifo_error <= (fifo_error & ~fifo_error_clear) | core_error_seen | tx_error_core;
         end
     end
 

@@ -1,12 +1,12 @@
 // Transmit queue of one class: 256 slots in entries of four
 //
 // The head window is two entry registers, the entry holding the read position
-// and the next one; behind it a staging register collects the fill entry, and
-// complete entries further back go to the SRAM pair, which shares one
-// single-port address. While the fill entry is inside the window, slots go
-// straight into the head registers, so a class sent as fast as it arrives
-// never touches the SRAM. When tx_pack moves the window on, the next entry
-// comes from staging or from the SRAM read data, which runs one entry ahead.
+// and the next one. Behind it a staging register collects the fill entry, and
+// a completed entry behind the window is copied to one of two spare registers,
+// from which it is written to the SRAM pair in the next cycle. While the fill
+// entry is near the window, the window refills from staging or a spare, so a
+// class sent as fast as it arrives never waits for an SRAM read. Further back
+// the window refills from the SRAM read data, which runs one entry ahead.
 module tx_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -20,33 +20,49 @@ module tx_queue (
     // head window
     input  wire         window_advance,
     output reg          next_entry_ready,
-    output wire [895:0] window
+    output wire [895:0] window,
+
+    // fabric credits
+    input  wire [2:0]   slots_freed,
+    input  wire         class_sending,
+    output reg  [2:0]   fabric_credit
 );
+
+    parameter PACING_BASE = 8;
+    parameter PACING_CYCLES = 6;
 
     reg  [6:0]   fill_entry;
     reg  [6:0]   base_entry;
     wire [447:0] head_first;
     wire [447:0] head_second;
     wire [447:0] staging;
+    wire [447:0] spare_0;
+    wire [447:0] spare_1;
 
-    // Fill entry distance from the window base, kept as flags so that the
-    // window advance only steers a multiplexer.
+    // Fill entry distance from the window base, with flags for the near
+    // places so that the window advance only steers multiplexers.
     reg  [6:0]   fill_distance;
-    reg          fill_at_0;
-    reg          fill_at_1;
-    reg          fill_at_2;
+    reg  [4:0]   fill_at;
 
+    // spares holding the entry at distance 2 or 3
+    reg  [1:0]   spare_at_2;
+    reg  [1:0]   spare_at_3;
+
+    reg          write_pending;
+    reg          write_spare;
+    reg  [5:0]   write_entry;
     reg          read_request;
     reg          read_far;
     reg  [5:0]   read_entry;
     reg  [1:0]   read_out_place;
     wire [447:0] read_out;
 
+    wire         advance = window_advance;
     wire         complete = in_write[3] && !in_next[3];
 
-    // fill entry place after this cycle's advance: 0, 1, 2 or beyond
-    wire         place_0 = window_advance ? fill_at_1 : fill_at_0;
-    wire         place_1 = window_advance ? fill_at_2 : fill_at_1;
+    // fill entry place after this cycle's advance
+    wire         place_0 = advance ? fill_at[1] : fill_at[0];
+    wire         place_1 = advance ? fill_at[2] : fill_at[1];
     wire         place_beyond_1 = !place_0 && !place_1;
     wire         place_beyond_0 = !place_0;
 
@@ -67,20 +83,21 @@ module tx_queue (
             to_first[slot] = to_fill[slot] && place_0;
             to_second[slot] = in_write[slot] && (in_next[slot] ? place_0 : place_1);
             to_staging[slot] = in_write[slot] && (in_next[slot] ? place_beyond_0 : place_beyond_1);
-            first_takes_slot[slot] = to_fill[slot] && (fill_at_0 || fill_at_1);
-            second_takes_slot[slot] = in_write[slot] && (in_next[slot] ? (fill_at_0 || fill_at_1) : (fill_at_1 || fill_at_2));
+            first_takes_slot[slot] = to_fill[slot] && (fill_at[0] || fill_at[1]);
+            second_takes_slot[slot] = in_write[slot] && (in_next[slot] ? (fill_at[0] || fill_at[1]) : (fill_at[1] || fill_at[2]));
         end
     end
 
-    // A completed fill entry behind the window goes to the SRAM, merged with
-    // the slots that complete it. The entry that joins the window comes from
-    // staging when it is the fill entry, else from the SRAM read data.
-    wire         ram_write = complete && place_beyond_1;
-    wire         from_staging = fill_at_2;
-
-    // A read of the entry after next waits for the window to move, because
-    // the read data still holds the next entry until then.
-    wire         read_fire = read_request && !ram_write && (!read_far || window_advance);
+    // An entry that completes at distance 2 or more is copied to a spare
+    // with the slots that complete it. The copy does not wait for the window:
+    // at distance 2 with an advance the entry also goes into the head, and
+    // the spare copy and its SRAM write are simply not used. The copy goes to
+    // the spare that holds neither the next entry nor the one after, else to
+    // the one with the entry after.
+    wire         capture = complete && !fill_at[0] && !fill_at[1];
+    wire         capture_spare = spare_at_2[0] || (spare_at_3[0] && !spare_at_2[1]);
+    wire [1:0]   capture_to = {capture && capture_spare, capture && !capture_spare};
+    wire         from_staging = fill_at[2];
 
     reg  [447:0] merged;
 
@@ -97,20 +114,24 @@ module tx_queue (
             wire        first_clk;
             wire        second_clk;
             wire        staging_clk;
+            wire        spare_0_clk;
+            wire        spare_1_clk;
             reg [111:0] first;
             reg [111:0] second;
             reg [111:0] fill;
+            reg [111:0] copy_0;
+            reg [111:0] copy_1;
 
             clock_gate u_first_gate (
                 .clk         (clk),
-                .enable      (window_advance || to_first[position] || !rst_n),
+                .enable      (advance || to_first[position] || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (first_clk)
             );
 
             clock_gate u_second_gate (
                 .clk         (clk),
-                .enable      (window_advance || to_second[position] || !rst_n),
+                .enable      (advance || to_second[position] || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (second_clk)
             );
@@ -120,6 +141,20 @@ module tx_queue (
                 .enable      (to_staging[position] || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (staging_clk)
+            );
+
+            clock_gate u_spare_0_gate (
+                .clk         (clk),
+                .enable      (capture_to[0] || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (spare_0_clk)
+            );
+
+            clock_gate u_spare_1_gate (
+                .clk         (clk),
+                .enable      (capture_to[1] || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (spare_1_clk)
             );
 
             always @(posedge first_clk) begin
@@ -135,6 +170,10 @@ module tx_queue (
                     second <= in_data[112*position +: 112];
                 end else if (from_staging) begin
                     second <= fill;
+                end else if (spare_at_2[0]) begin
+                    second <= copy_0;
+                end else if (spare_at_2[1]) begin
+                    second <= copy_1;
                 end else begin
                     second <= read_out[112*position +: 112];
                 end
@@ -144,97 +183,209 @@ module tx_queue (
                 fill <= in_data[112*position +: 112];
             end
 
+            always @(posedge spare_0_clk) begin
+                copy_0 <= merged[112*position +: 112];
+            end
+
+            always @(posedge spare_1_clk) begin
+                copy_1 <= merged[112*position +: 112];
+            end
+
             assign head_first[112*position +: 112] = first;
             assign head_second[112*position +: 112] = second;
             assign staging[112*position +: 112] = fill;
+            assign spare_0[112*position +: 112] = copy_0;
+            assign spare_1[112*position +: 112] = copy_1;
         end
     endgenerate
 
-    // Reads run one entry ahead of the window: once the read data holds the
-    // next entry, the one after it is requested for the cycle in which the
-    // window moves, so the window can move every cycle while the port is
-    // free. The read data place is 2 for the next entry, 3 for the one after,
-    // and 0 when it holds neither.
-    wire [6:0]   distance_filled = fill_distance + {6'd0, complete};
-    wire [6:0]   distance_next = distance_filled - {6'd0, window_advance};
-    wire         next_in_ram = window_advance ? (distance_filled > 7'd3) : (distance_filled > 7'd2);
-    wire         after_in_ram = window_advance ? (distance_filled > 7'd4) : (distance_filled > 7'd3);
+    // ----------------------------------------------------------------
+    // Read ahead. Once the next entry is at hand, the one after it is
+    // requested, so the window can move every cycle while the port is free.
+    // The read data place is 2 for the next entry, 3 for the one after, and
+    // 0 when it holds neither. A read that would replace the next entry in
+    // the read data waits for the window to move. Everything is formed once
+    // for a cycle without and once with an advance, which selects at the end.
 
-    reg  [1:0]   out_place;
+    wire         read_wait = (read_out_place == 2'd2);
+    wire         read_ready = read_request && !write_pending;
+    wire         read_fire = read_ready && (!read_wait || advance);
+    wire [1:0]   request_place = read_far ? 2'd3 : 2'd2;
+
+    wire [1:0]   hold_place = (read_ready && !read_wait) ? request_place : read_out_place;
+    wire [1:0]   move_place = ((read_ready ? request_place : read_out_place) == 2'd3) ? 2'd2 : 2'd0;
+
+    wire [6:0]   hold_distance = fill_distance + {6'd0, complete};
+    wire [6:0]   move_distance = hold_distance - 7'd1;
+
+    reg  [1:0]   hold_spare_2;
+    reg  [1:0]   hold_spare_3;
+    reg  [1:0]   move_spare_2;
+    reg  [1:0]   move_spare_3;
+    integer      copy;
 
     always @(*) begin
-        if (read_fire) begin
-            out_place = read_far ? 2'd3 : 2'd2;
-        end else begin
-            out_place = read_out_place;
-        end
-        if (window_advance) begin
-            out_place = (out_place == 2'd3) ? 2'd2 : 2'd0;
+        for (copy = 0; copy < 2; copy = copy + 1) begin
+            hold_spare_2[copy] = capture_to[copy] ? fill_at[2] : spare_at_2[copy];
+            hold_spare_3[copy] = capture_to[copy] ? fill_at[3] : spare_at_3[copy];
+            move_spare_2[copy] = capture_to[copy] ? fill_at[3] : spare_at_3[copy];
+            move_spare_3[copy] = capture_to[copy] && fill_at[4];
         end
     end
 
-    wire         next_held = (out_place == 2'd2);
+    wire         hold_next_ram = (hold_distance > 7'd2) && (hold_spare_2 == 2'd0);
+    wire         hold_after_ram = (hold_distance > 7'd3) && (hold_spare_3 == 2'd0);
+    wire         move_next_ram = (move_distance > 7'd2) && (move_spare_2 == 2'd0);
+    wire         move_after_ram = (move_distance > 7'd3) && (move_spare_3 == 2'd0);
+
+    wire         hold_next_ready = !hold_next_ram || (hold_place == 2'd2);
+    wire         hold_after_ready = !hold_after_ram || (hold_place == 2'd3);
+    wire         move_next_ready = !move_next_ram || (move_place == 2'd2);
+    wire         move_after_ready = !move_after_ram || (move_place == 2'd3);
+
+    wire         hold_request = !hold_next_ready || !hold_after_ready;
+    wire         move_request = !move_next_ready || !move_after_ready;
+
+    wire [5:0]   entry_2 = base_entry[5:0] + 6'd2;
+    wire [5:0]   entry_3 = base_entry[5:0] + 6'd3;
+    wire [5:0]   entry_4 = base_entry[5:0] + 6'd4;
+
+    reg  [4:0]   fill_at_hold;
+    reg  [4:0]   fill_at_move;
+    integer      place;
+
+    always @(*) begin
+        for (place = 0; place < 5; place = place + 1) begin
+            fill_at_hold[place] = (hold_distance == place);
+            fill_at_move[place] = (move_distance == place);
+        end
+    end
+
+    reg          fill_near;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_entry <= 7'd0;
             base_entry <= 7'd0;
             fill_distance <= 7'd0;
-            fill_at_0 <= 1'b1;
-            fill_at_1 <= 1'b0;
-            fill_at_2 <= 1'b0;
+            fill_at <= 5'b00001;
+            spare_at_2 <= 2'd0;
+            spare_at_3 <= 2'd0;
+            write_pending <= 1'b0;
             read_request <= 1'b0;
             read_far <= 1'b0;
             read_out_place <= 2'd0;
             next_entry_ready <= 1'b1;
+            fill_near <= 1'b1;
         end else begin
             fill_entry <= fill_entry + {6'd0, complete};
-            base_entry <= base_entry + {6'd0, window_advance};
-            fill_distance <= distance_next;
-            fill_at_0 <= (distance_next == 7'd0);
-            fill_at_1 <= (distance_next == 7'd1);
-            fill_at_2 <= (distance_next == 7'd2);
-            read_request <= next_held ? after_in_ram : next_in_ram;
-            read_far <= next_held;
-            read_out_place <= out_place;
-            next_entry_ready <= !next_in_ram || next_held;
+            base_entry <= base_entry + {6'd0, advance};
+            write_pending <= capture;
+            if (advance) begin
+                fill_distance <= move_distance;
+                fill_at <= fill_at_move;
+                spare_at_2 <= move_spare_2;
+                spare_at_3 <= move_spare_3;
+                read_request <= move_request;
+                read_far <= move_next_ready;
+                read_out_place <= move_place;
+                next_entry_ready <= move_next_ready;
+                fill_near <= (move_distance < 7'd3) || ((move_distance == 7'd3) && (move_spare_2 != 2'd0));
+            end else begin
+                fill_distance <= hold_distance;
+                fill_at <= fill_at_hold;
+                spare_at_2 <= hold_spare_2;
+                spare_at_3 <= hold_spare_3;
+                read_request <= hold_request;
+                read_far <= hold_next_ready;
+                read_out_place <= hold_place;
+                next_entry_ready <= hold_next_ready;
+                fill_near <= (hold_distance < 7'd3) || ((hold_distance == 7'd3) && (hold_spare_2 != 2'd0));
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (window_advance && next_held) begin
-            read_entry <= base_entry[5:0] + 6'd4;
-        end else if (window_advance || next_held) begin
-            read_entry <= base_entry[5:0] + 6'd3;
+        if (capture) begin
+            write_entry <= fill_entry[5:0];
+            write_spare <= capture_spare;
+        end
+        if (advance) begin
+            read_entry <= move_next_ready ? entry_4 : entry_3;
         end else begin
-            read_entry <= base_entry[5:0] + 6'd2;
+            read_entry <= hold_next_ready ? entry_3 : entry_2;
         end
     end
 
-    // SRAM pair, one address for both halves
-    wire [5:0]   ram_address = ram_write ? fill_entry[5:0] : read_entry;
+    // SRAM pair, one address for both halves; the write comes from a spare
+    wire [5:0]   ram_address = write_pending ? write_entry : read_entry;
+    wire [447:0] ram_write_data = write_spare ? spare_1 : spare_0;
+    wire         ram_enable = write_pending || read_fire;
     wire [255:0] low_read;
     wire [255:0] high_read;
 
     sram_64x256 u_ram_low (
         .clk        (clk),
-        .enable     (ram_write || read_fire),
-        .write      (ram_write),
+        .enable     (ram_enable),
+        .write      (write_pending),
         .address    (ram_address),
-        .write_data ({32'd0, merged[223:0]}),
+        .write_data ({32'd0, ram_write_data[223:0]}),
         .read_data  (low_read)
     );
 
     sram_64x256 u_ram_high (
         .clk        (clk),
-        .enable     (ram_write || read_fire),
-        .write      (ram_write),
+        .enable     (ram_enable),
+        .write      (write_pending),
         .address    (ram_address),
-        .write_data ({32'd0, merged[447:224]}),
+        .write_data ({32'd0, ram_write_data[447:224]}),
         .read_data  (high_read)
     );
 
     assign read_out = {high_read[223:0], low_read[223:0]};
     assign window = {head_second, head_first};
+
+    // ----------------------------------------------------------------
+    // Fabric credits. Granted credits count until their slots leave the
+    // queue. While the class is being sent they are held to a few slots more
+    // than the queue gave up over the last cycles, which is what the credit
+    // loop holds at the class's present rate, and none are granted while
+    // entries wait in the SRAMs. The class so stays in the registers whether
+    // it has the whole link or a share of it. Otherwise the whole queue may
+    // be granted.
+
+    reg  [8:0]   outstanding;
+    reg  [2:0]   freed_history [0:PACING_CYCLES-1];
+    reg  [5:0]   freed_recent;
+    integer      age;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (age = 0; age < PACING_CYCLES; age = age + 1) begin
+                freed_history[age] <= 3'd0;
+            end
+            freed_recent <= 6'd0;
+        end else begin
+            freed_history[0] <= slots_freed;
+            for (age = 1; age < PACING_CYCLES; age = age + 1) begin
+                freed_history[age] <= freed_history[age-1];
+            end
+            freed_recent <= freed_recent + {3'd0, slots_freed} - {3'd0, freed_history[PACING_CYCLES-1]};
+        end
+    end
+
+    wire [8:0]   limit = class_sending ? (fill_near ? PACING_BASE + {3'd0, freed_recent} : 9'd0) : 9'd256;
+    wire [8:0]   room = (limit > outstanding) ? limit - outstanding : 9'd0;
+    wire [2:0]   grant = (room > 9'd4) ? 3'd4 : room[2:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            outstanding <= 9'd0;
+            fabric_credit <= 3'd0;
+        end else begin
+            outstanding <= outstanding + {6'd0, grant} - {6'd0, slots_freed};
+            fabric_credit <= grant;
+        end
+    end
 
 endmodule
