@@ -168,9 +168,9 @@ to the fabric. The ack fields go to the replay control and the credit return to
 Transmit path
 -------------
 
-``tx_ingress`` takes up to three slots a cycle from ``fab_tx``, sorts them by
-class into each queue's write staging and reports freed queue space on
-``fab_tx_credit_*``. A frame is then built in seven stages:
+``tx_ingress`` takes up to three slots a cycle from ``fab_tx`` and sorts them by
+class into each queue's write staging. Each TX queue grants the fabric its
+credits on ``fab_tx_credit_*`` (see Queues). A frame is then built in seven stages:
 
 .. list-table::
    :header-rows: 1
@@ -261,19 +261,25 @@ Credit loop
 The remote credit counts (9 bits a class, in slots), the message boundaries in
 each TX queue's head entry and the slots left of a data message in progress
 form a loop, because every grant depends on the counts that the last grant
-left. We close it in one register stage, T0. In one cycle ``tx_pack`` adds the
-credit return of the last accepted frame, checks each class's count against the
-slots it would grant that class, grants up to four slots and stores the new
-counts. With two stages each grant would see counts one cycle old, and
+left. We close it in one register stage, T0. ``tx_pack`` registers the credit
+return of each accepted frame beside the counts, and in one cycle adds it,
+checks each class's count against the slots it would grant that class, grants
+up to four slots and stores the new counts. With two stages each grant would see counts one cycle old, and
 ``tx_pack`` would either grant beyond its credit or grant only every other
 cycle.
 
 To keep T0 short, the arbiter, the counts and the head descriptors sit together
-at the north end of the centre, beside the TX bank. The 448-bit payload follows
+at the north end of the centre, beside the TX bank. Beside each count
+``tx_pack`` also keeps the results of the compares that the grant needs (more
+than 0 to 3 slots, and for data at least five more than the rest of a message
+in progress). They are formed from the new count for every number of slots the
+grant may take, and the grant only picks one, so the check starts from
+registers. The 448-bit payload follows
 a cycle later through the payload select (T1), outside the loop. A data message
-is granted only when all five of its slots are in the queue and five data
-credits are held, so it never stops halfway and nothing comes between its
-slots.
+is granted only when all five of its slots are in the queue, five data
+credits are held and the entry after the head is at hand, so it never stops
+halfway, nothing comes between its slots, and its rest never holds up a
+frame while the head waits for an SRAM read.
 
 The block's own share of the credit round trip is budgeted as follows, from a
 frame's last word at the lane pins to the frame carrying its credit being
@@ -326,6 +332,26 @@ rate through the SRAMs alone.
 A TX queue shows ``tx_pack`` its whole head entry and the rest of a message in
 progress, so one cycle can grant four slots of a single class (four requests,
 for example). The SRAMs are never read in a write cycle.
+
+Behind its two head registers a TX queue has a staging register for the entry
+being filled and two spare registers. An entry that completes behind the head
+is copied to a spare and written to the SRAMs from there a cycle later, so the
+SRAM inputs come from registers. The head refills from staging or a spare
+when the entry is there, and from the SRAM read data otherwise. A read that
+would replace the next entry in the read data waits until the head has moved,
+which keeps the late head advance out of the SRAM enable. A class drained
+from its SRAMs alone so moves its head every other cycle, 2.95 slots/ns.
+
+Each TX queue grants the fabric its credits and counts them until their slots
+leave the queue. While its class cannot be sent it grants up to the queue's
+free space, so a burst is absorbed. While the class is sent it holds the
+outstanding credits to 10 slots more than the queue gave up over the last 6
+cycles, and grants none while the entry being filled is beyond staging.
+Credits go out four at a time, so the grant is a single compare against a
+registered ceiling. A slot stays counted for about 6 cycles from its grant, so
+at the full rate of one class (2.7 slots a cycle) the limit settles near 26
+slots, and for a class with a quarter of the link near 14. Either way the
+class keeps to its registers.
 
 Clocks
 ------

@@ -4,11 +4,14 @@
 // is given its class queue and its position in that queue's fill entry,
 // channel 0 first, and the first slot of every message gets its type code in
 // bits [2:0]; this routing is registered, and each queue position then picks
-// its slot from the three channels by a one-hot select. Data slots are
-// counted in fives, so only every fifth one is a message header.
+// its slot from the three channels by a one-hot select. Fill positions and the
+// place in a data message are kept one-hot, so a slot's position is a rotation
+// picked by its rank among the slots of its class. Data slots are counted in
+// fives, so only every fifth one is a message header.
 module tx_ingress (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          port_rst_n,
 
     input  wire [2:0]    fab_tx_valid,
     input  wire [383:0]  fab_tx_data,
@@ -23,7 +26,9 @@ module tx_ingress (
 
     localparam [2:0] TYPE_DATA = 3'd4;
 
-    assign fab_tx_ready = {3{rst_n}};
+    // The port follows the synchronized reset itself, and the rest of the
+    // unit a registered copy one cycle later.
+    assign fab_tx_ready = {3{port_rst_n}};
 
     // port registers
     reg  [2:0]   port_valid;
@@ -31,7 +36,7 @@ module tx_ingress (
     integer      channel;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             port_valid <= 3'd0;
         end else begin
             port_valid <= fab_tx_valid;
@@ -45,74 +50,108 @@ module tx_ingress (
     end
 
     // fill position of each class and place in the current data message
-    reg  [1:0]   fill_position [0:3];
-    reg  [2:0]   data_place;
+    reg  [3:0]   fill_at [0:3];
+    reg  [4:0]   data_at;
+
+    // fill position after 0, 1 or 2 earlier slots of the class, and whether
+    // it lies in the next entry
+    reg  [3:0]   rotated [0:3][0:2];
+    reg          wrapped [0:3][0:2];
+    integer      class_index;
+    integer      rank_index;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            for (rank_index = 0; rank_index < 3; rank_index = rank_index + 1) begin
+                rotated[class_index][rank_index] = (fill_at[class_index] << rank_index) | (fill_at[class_index] >> (4 - rank_index));
+                wrapped[class_index][rank_index] = |(fill_at[class_index] >> (4 - rank_index));
+            end
+        end
+    end
 
     // routing
-    reg  [1:0]   class_of [0:2];
-    reg  [1:0]   rank [0:2];
+    reg  [3:0]   class_is [0:2];
+    reg  [2:0]   rank_is [0:2];
     reg  [111:0] slot_word [0:2];
     reg  [15:0]  hit [0:2];
     reg  [2:0]   next_of;
-    reg  [7:0]   count;
-    reg  [2:0]   place;
-    reg  [2:0]   target;
-    reg  [2:0]   data_place_next;
+    reg  [3:0]   position;
+    reg          header;
     integer      earlier;
-    integer      class_index;
 
     always @(*) begin
-        count = 8'd0;
-        place = 3'd0;
-        target = 3'd0;
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            class_of[channel] = port_word[channel][113:112];
-            rank[channel] = 2'd0;
-            for (earlier = 0; earlier < channel; earlier = earlier + 1) begin
-                if (port_valid[earlier] && (class_of[earlier] == class_of[channel])) begin
-                    rank[channel] = rank[channel] + 2'd1;
+            for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+                class_is[channel][class_index] = port_valid[channel] && (port_word[channel][113:112] == class_index);
+            end
+        end
+
+        // rank one-hot: number of earlier slots of the same class
+        rank_is[0] = 3'b001;
+        rank_is[1] = ((port_word[0][113:112] == port_word[1][113:112]) && port_valid[0]) ? 3'b010 : 3'b001;
+        earlier = 0;
+        if ((port_word[0][113:112] == port_word[2][113:112]) && port_valid[0]) begin
+            earlier = earlier + 1;
+        end
+        if ((port_word[1][113:112] == port_word[2][113:112]) && port_valid[1]) begin
+            earlier = earlier + 1;
+        end
+        rank_is[2] = 3'b001 << earlier;
+
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            hit[channel] = 16'd0;
+            next_of[channel] = 1'b0;
+            header = 1'b0;
+            for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+                position = 4'd0;
+                for (rank_index = 0; rank_index < 3; rank_index = rank_index + 1) begin
+                    if (rank_is[channel][rank_index]) begin
+                        position = rotated[class_index][rank_index];
+                        if (class_is[channel][class_index]) begin
+                            next_of[channel] = wrapped[class_index][rank_index];
+                        end
+                    end
                 end
+                hit[channel][4*class_index +: 4] = position & {4{class_is[channel][class_index]}};
             end
 
             // type code on the first slot of a message
-            slot_word[channel] = port_word[channel][111:0];
-            if (class_of[channel] == 2'd3) begin
-                place = data_place + {1'b0, rank[channel]};
-                if (place >= 3'd5) begin
-                    place = place - 3'd5;
+            for (rank_index = 0; rank_index < 3; rank_index = rank_index + 1) begin
+                if (rank_is[channel][rank_index] && data_at[(5 - rank_index) % 5]) begin
+                    header = 1'b1;
                 end
-                if (place == 3'd0) begin
+            end
+            slot_word[channel] = port_word[channel][111:0];
+            if (port_word[channel][113:112] == 2'd3) begin
+                if (header) begin
                     slot_word[channel][2:0] = TYPE_DATA;
                 end
             end else begin
-                slot_word[channel][2:0] = {1'b0, class_of[channel]} + 3'd1;
-            end
-
-            target = {1'b0, fill_position[class_of[channel]]} + {1'b0, rank[channel]};
-            hit[channel] = 16'd0;
-            hit[channel][{class_of[channel], target[1:0]}] = port_valid[channel];
-            next_of[channel] = target[2];
-            if (port_valid[channel]) begin
-                count[2*class_of[channel] +: 2] = count[2*class_of[channel] +: 2] + 2'd1;
+                slot_word[channel][2:0] = {1'b0, port_word[channel][113:112]} + 3'd1;
             end
         end
-        data_place_next = data_place + {1'b0, count[7:6]};
-        if (data_place_next >= 3'd5) begin
-            data_place_next = data_place_next - 3'd5;
+    end
+
+    // slots of each class in this cycle
+    reg  [1:0]   count [0:3];
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            count[class_index] = {1'b0, class_is[0][class_index]} + {1'b0, class_is[1][class_index]} + {1'b0, class_is[2][class_index]};
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-                fill_position[class_index] <= 2'd0;
+                fill_at[class_index] <= 4'b0001;
             end
-            data_place <= 3'd0;
+            data_at <= 5'b00001;
         end else begin
             for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-                fill_position[class_index] <= fill_position[class_index] + count[2*class_index +: 2];
+                fill_at[class_index] <= (fill_at[class_index] << count[class_index]) | (fill_at[class_index] >> (4 - count[class_index]));
             end
-            data_place <= data_place_next;
+            data_at <= (data_at << count[3]) | (data_at >> (5 - count[3]));
         end
     end
 
@@ -134,7 +173,7 @@ module tx_ingress (
         if (!rst_n) begin
             arrival_count <= 8'd0;
         end else begin
-            arrival_count <= count;
+            arrival_count <= {count[3], count[2], count[1], count[0]};
         end
     end
 

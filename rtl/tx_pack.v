@@ -51,9 +51,21 @@ module tx_pack (
     reg  [8:0] queued [0:3];
     reg  [2:0] position [0:3];
     reg  [2:0] data_left;
+    reg  [3:0] continuation;
     reg  [2:0] discard_left;
     reg  [1:0] order;
     reg  [7:0] next_seq;
+
+    // Count flags kept beside the counts: queued and credit above k slots,
+    // and, for data, both at least data_left + 5.
+    reg  [3:0] queued_above [0:3];
+    reg  [3:0] credit_above [0:3];
+    reg  [3:0] data_queued_ok;
+    reg  [3:0] data_credit_ok;
+
+    // The credit return is registered here, beside the counts.
+    reg        return_valid;
+    reg  [11:0] return_slots;
 
     wire       grant_free = !grant_valid || pipeline_advance;
 
@@ -72,7 +84,7 @@ module tx_pack (
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             window_ok[class_index] = !position[class_index][2] || next_entry_ready[class_index];
             for (step = 0; step < 4; step = step + 1) begin
-                limit[class_index][step] = window_ok[class_index] && (queued[class_index] > step) && (credit[class_index] > step);
+                limit[class_index][step] = window_ok[class_index] && queued_above[class_index][step] && credit_above[class_index][step];
             end
         end
     end
@@ -88,8 +100,7 @@ module tx_pack (
     // continuation placed in this frame. It also waits until the data queue
     // has the entry after the window at hand: its rest may need the window
     // to move, and a frame cannot go out without the rest of a message.
-    wire [8:0] data_needed = {6'd0, data_left} + 9'd5;
-    wire       data_start_ok = next_entry_ready[DATA] && (data_left != 3'd4) && (queued[DATA] >= data_needed) && (credit[DATA] >= data_needed);
+    wire       data_start_ok = next_entry_ready[DATA] && (data_left != 3'd4) && data_queued_ok[data_left[1:0]] && data_credit_ok[data_left[1:0]];
     wire       continuation_ok = (data_left == 3'd0) || window_ok[DATA];
 
     // At most 255 frames may be numbered and not acknowledged. The
@@ -100,8 +111,8 @@ module tx_pack (
     // ----------------------------------------------------------------
     // allocation, one chain for each rotation of the class order
 
-    reg  [3:0] continuation;
     reg  [3:0] claim_of [0:3][0:3];
+    reg  [3:0] taken_of [0:3][0:3];
     reg        filled_of [0:3];
     reg  [3:0] occupied;
     reg  [3:0] reach;
@@ -112,9 +123,6 @@ module tx_pack (
     integer    slot;
 
     always @(*) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            continuation[slot] = (data_left > slot[2:0]);
-        end
         for (rotation = 0; rotation < 4; rotation = rotation + 1) begin
             occupied = continuation;
             for (rank = 0; rank < 4; rank = rank + 1) begin
@@ -131,7 +139,11 @@ module tx_pack (
                 reach[2] = occupied[2] | (!occupied[0] & want[2]) | (occupied[0] & !occupied[1] & want[1]) | (occupied[1] & !occupied[2] & want[0]);
                 reach[3] = occupied[3] | (!occupied[0] & want[3]) | (occupied[0] & !occupied[1] & want[2]) | (occupied[1] & !occupied[2] & want[1]) | (occupied[2] & !occupied[3] & want[0]);
 
+                // slots taken, as a thermometer, from the free positions
                 claim_of[rotation][current] = reach & ~occupied;
+                for (slot = 0; slot < 4; slot = slot + 1) begin
+                    taken_of[rotation][current][slot] = want[slot] && !occupied[3 - slot];
+                end
                 occupied = reach;
             end
             filled_of[rotation] = occupied[0];
@@ -139,11 +151,13 @@ module tx_pack (
     end
 
     reg  [3:0] claim [0:3];
+    reg  [3:0] taken_level [0:3];
     reg        filled;
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             claim[class_index] = claim_of[order][class_index];
+            taken_level[class_index] = taken_of[order][class_index];
         end
         filled = filled_of[order];
     end
@@ -170,6 +184,54 @@ module tx_pack (
         end
     end
 
+    // The same counts one-hot, straight from the thermometers, for the
+    // selects of the loop update. Data adds the continuation to its own.
+    reg  [4:0] taken_is [0:3];
+    reg  [3:0] data_level;
+    integer    part;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            taken_is[class_index] = {taken_level[class_index][3], taken_level[class_index][2:0] & ~taken_level[class_index][3:1], !taken_level[class_index][0]};
+        end
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            data_level[slot] = continuation[slot] || taken_level[DATA][slot];
+            for (part = 1; part <= slot; part = part + 1) begin
+                if (continuation[part - 1] && taken_level[DATA][slot - part]) begin
+                    data_level[slot] = 1'b1;
+                end
+            end
+        end
+        taken_is[DATA] = {data_level[3], data_level[2:0] & ~data_level[3:1], !data_level[0]};
+        if (discard) begin
+            taken_is[DATA] = 5'b00001 << discard_left;
+        end
+    end
+
+    function [8:0] pick_count;
+        input [4:0] is;
+        input [8:0] value_0;
+        input [8:0] value_1;
+        input [8:0] value_2;
+        input [8:0] value_3;
+        input [8:0] value_4;
+        begin
+            pick_count = ({9{is[0]}} & value_0) | ({9{is[1]}} & value_1) | ({9{is[2]}} & value_2) | ({9{is[3]}} & value_3) | ({9{is[4]}} & value_4);
+        end
+    endfunction
+
+    function [2:0] pick_place;
+        input [4:0] is;
+        input [2:0] value_0;
+        input [2:0] value_1;
+        input [2:0] value_2;
+        input [2:0] value_3;
+        input [2:0] value_4;
+        begin
+            pick_place = ({3{is[0]}} & value_0) | ({3{is[1]}} & value_1) | ({3{is[2]}} & value_2) | ({3{is[3]}} & value_3) | ({3{is[4]}} & value_4);
+        end
+    endfunction
+
     // Credits waiting at the far end's header stage go out in an otherwise
     // empty frame, but only when no frame ahead of it can carry them first.
     wire       credit_frame = credits_waiting && !grant_valid && !payload_valid;
@@ -188,12 +250,59 @@ module tx_pack (
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-            credit_base[class_index] = credit[class_index] + ({9{rx_credit_valid}} & {6'd0, rx_credit_return[3*class_index +: 3]});
+            credit_base[class_index] = credit[class_index] + ({9{return_valid}} & {6'd0, return_slots[3*class_index +: 3]});
             queued_base[class_index] = queued[class_index] + {7'd0, arrival_count[2*class_index +: 2]};
             for (count = 0; count < 5; count = count + 1) begin
                 credit_after[class_index][count] = credit_base[class_index] - count;
                 queued_after[class_index][count] = queued_base[class_index] - count;
                 position_after[class_index][count] = {window_advance[class_index] ? 1'b0 : position[class_index][2], position[class_index][1:0]} + count;
+            end
+        end
+    end
+
+    // flags of the new counts: the base counts against every threshold, then
+    // the threshold shifted by the slots taken
+    reg  [12:1] queued_base_at_least [0:3];
+    reg  [12:1] credit_base_at_least [0:3];
+    reg  [3:0]  queued_above_next [0:3];
+    reg  [3:0]  credit_above_next [0:3];
+    reg  [3:0]  data_queued_ok_next;
+    reg  [3:0]  data_credit_ok_next;
+    reg  [4:0]  queued_taken [0:3];
+    reg  [4:0]  credit_taken [0:3];
+    integer     level;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            for (level = 1; level < 13; level = level + 1) begin
+                queued_base_at_least[class_index][level] = (queued_base[class_index] >= level);
+                credit_base_at_least[class_index][level] = (credit_base[class_index] >= level);
+            end
+            queued_taken[class_index] = pop ? taken_is[class_index] : 5'b00001;
+            credit_taken[class_index] = (pop && !discard) ? taken_is[class_index] : 5'b00001;
+            for (step = 0; step < 4; step = step + 1) begin
+                queued_above_next[class_index][step] = 1'b0;
+                credit_above_next[class_index][step] = 1'b0;
+                for (count = 0; count < 5; count = count + 1) begin
+                    if (queued_taken[class_index][count] && queued_base_at_least[class_index][step + 1 + count]) begin
+                        queued_above_next[class_index][step] = 1'b1;
+                    end
+                    if (credit_taken[class_index][count] && credit_base_at_least[class_index][step + 1 + count] && !link_restart) begin
+                        credit_above_next[class_index][step] = 1'b1;
+                    end
+                end
+            end
+        end
+        for (step = 0; step < 4; step = step + 1) begin
+            data_queued_ok_next[step] = 1'b0;
+            data_credit_ok_next[step] = 1'b0;
+            for (count = 0; count < 5; count = count + 1) begin
+                if (queued_taken[DATA][count] && queued_base_at_least[DATA][step + 5 + count]) begin
+                    data_queued_ok_next[step] = 1'b1;
+                end
+                if (credit_taken[DATA][count] && credit_base_at_least[DATA][step + 5 + count] && !link_restart) begin
+                    data_credit_ok_next[step] = 1'b1;
+                end
             end
         end
     end
@@ -217,21 +326,41 @@ module tx_pack (
                 position[update_index] <= 3'd0;
             end
             data_left <= 3'd0;
+            continuation <= 4'd0;
             discard_left <= 3'd0;
             order <= 2'd0;
             next_seq <= 8'd0;
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                queued_above[update_index] <= 4'd0;
+                credit_above[update_index] <= 4'd0;
+            end
+            data_queued_ok <= 4'd0;
+            data_credit_ok <= 4'd0;
+            return_valid <= 1'b0;
+            return_slots <= 12'd0;
         end else begin
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                queued_above[update_index] <= queued_above_next[update_index];
+                credit_above[update_index] <= credit_above_next[update_index];
+            end
+            data_queued_ok <= data_queued_ok_next;
+            data_credit_ok <= data_credit_ok_next;
+            return_valid <= rx_credit_valid && !link_restart;
+            return_slots <= rx_credit_return;
             for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
                 if (link_restart) begin
                     credit[update_index] <= 9'd0;
                 end else if (pop && !discard) begin
-                    credit[update_index] <= credit_after[update_index][taken[update_index]];
+                    credit[update_index] <= pick_count(taken_is[update_index], credit_after[update_index][0], credit_after[update_index][1],
+                                                       credit_after[update_index][2], credit_after[update_index][3], credit_after[update_index][4]);
                 end else begin
                     credit[update_index] <= credit_base[update_index];
                 end
                 if (pop) begin
-                    queued[update_index] <= queued_after[update_index][taken[update_index]];
-                    position[update_index] <= position_after[update_index][taken[update_index]];
+                    queued[update_index] <= pick_count(taken_is[update_index], queued_after[update_index][0], queued_after[update_index][1],
+                                                       queued_after[update_index][2], queued_after[update_index][3], queued_after[update_index][4]);
+                    position[update_index] <= pick_place(taken_is[update_index], position_after[update_index][0], position_after[update_index][1],
+                                                         position_after[update_index][2], position_after[update_index][3], position_after[update_index][4]);
                 end else begin
                     queued[update_index] <= queued_base[update_index];
                     position[update_index] <= position_after[update_index][0];
@@ -243,9 +372,13 @@ module tx_pack (
             // discarded from the queue.
             if (link_restart) begin
                 data_left <= 3'd0;
+                continuation <= 4'd0;
                 discard_left <= discard ? data_left_next : discard_left + data_left_next;
             end else begin
                 data_left <= data_left_next;
+                for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
+                    continuation[update_index] <= (data_left_next > update_index);
+                end
                 if (discard) begin
                     discard_left <= 3'd0;
                 end

@@ -59,6 +59,23 @@ module tx_path (
 );
 
     // ----------------------------------------------------------------
+    // Unit resets, one register stage from the synchronized reset each, so
+    // that the core reset tree does not reach every flop of these units.
+    // The fabric ports still follow the synchronized reset directly.
+
+    reg           ingress_rst_n;
+    reg  [3:0]    queue_rst_n;
+    reg           pack_rst_n;
+    reg           error_rst_n;
+
+    always @(posedge core_clk) begin
+        ingress_rst_n <= core_rst_n_sync;
+        queue_rst_n <= {4{core_rst_n_sync}};
+        pack_rst_n <= core_rst_n_sync;
+        error_rst_n <= core_rst_n_sync;
+    end
+
+    // ----------------------------------------------------------------
     // fabric to queues
 
     wire [15:0]   queue_write;
@@ -68,7 +85,8 @@ module tx_path (
 
     tx_ingress u_tx_ingress (
         .clk           (core_clk),
-        .rst_n         (core_rst_n_sync),
+        .rst_n         (ingress_rst_n),
+        .port_rst_n    (core_rst_n_sync),
         .fab_tx_valid  (fab_tx_valid),
         .fab_tx_data   (fab_tx_data),
         .fab_tx_ready  (fab_tx_ready),
@@ -90,7 +108,7 @@ module tx_path (
 
     tx_queue u_tx_queue_request (
         .clk              (core_clk),
-        .rst_n            (core_rst_n_sync),
+        .rst_n            (queue_rst_n[0]),
         .scan_en          (scan_en),
         .in_write         (queue_write[3:0]),
         .in_next          (queue_next[3:0]),
@@ -105,7 +123,7 @@ module tx_path (
 
     tx_queue u_tx_queue_probe (
         .clk              (core_clk),
-        .rst_n            (core_rst_n_sync),
+        .rst_n            (queue_rst_n[1]),
         .scan_en          (scan_en),
         .in_write         (queue_write[7:4]),
         .in_next          (queue_next[7:4]),
@@ -120,7 +138,7 @@ module tx_path (
 
     tx_queue u_tx_queue_response (
         .clk              (core_clk),
-        .rst_n            (core_rst_n_sync),
+        .rst_n            (queue_rst_n[2]),
         .scan_en          (scan_en),
         .in_write         (queue_write[11:8]),
         .in_next          (queue_next[11:8]),
@@ -135,7 +153,7 @@ module tx_path (
 
     tx_queue u_tx_queue_data (
         .clk              (core_clk),
-        .rst_n            (core_rst_n_sync),
+        .rst_n            (queue_rst_n[3]),
         .scan_en          (scan_en),
         .in_write         (queue_write[15:12]),
         .in_next          (queue_next[15:12]),
@@ -214,7 +232,7 @@ module tx_path (
 
     tx_pack u_tx_pack (
         .clk              (core_clk),
-        .rst_n            (core_rst_n_sync),
+        .rst_n            (pack_rst_n),
         .link_up          (link_up),
         .send_training    (send_training),
         .link_restart     (link_restart),
@@ -455,7 +473,7 @@ module tx_path (
 
     // sticky FIFO errors; a new error wins over a clear in the same cycle
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!error_rst_n) begin
             fifo_error <= 16'd0;
         end else begin
             fifo_error <= (fifo_error & ~fifo_error_clear) | core_error_seen | tx_error_core;

@@ -28,7 +28,7 @@ module tx_queue (
     output reg  [2:0]   fabric_credit
 );
 
-    parameter PACING_BASE = 8;
+    parameter PACING_BASE = 10;
     parameter PACING_CYCLES = 6;
 
     reg  [6:0]   fill_entry;
@@ -200,20 +200,18 @@ module tx_queue (
     endgenerate
 
     // ----------------------------------------------------------------
-    // Read ahead. Once the next entry is at hand, the one after it is
-    // requested, so the window can move every cycle while the port is free.
-    // The read data place is 2 for the next entry, 3 for the one after, and
-    // 0 when it holds neither. A read that would replace the next entry in
-    // the read data waits for the window to move. Everything is formed once
-    // for a cycle without and once with an advance, which selects at the end.
+    // Read ahead. Once the next entry is at hand in a spare, the one after it
+    // is requested. The read data place is 2 for the next entry, 3 for the
+    // one after, and 0 when it holds neither. A read that would replace the
+    // next entry in the read data waits until the window has moved, so the
+    // SRAM enable comes from registers alone and the window advance, which
+    // arrives late in the cycle, only selects between the values formed for
+    // a cycle with and without it.
 
-    wire         read_wait = (read_out_place == 2'd2);
-    wire         read_ready = read_request && !write_pending;
-    wire         read_fire = read_ready && (!read_wait || advance);
+    wire         read_fire = read_request && !write_pending && (read_out_place != 2'd2);
     wire [1:0]   request_place = read_far ? 2'd3 : 2'd2;
-
-    wire [1:0]   hold_place = (read_ready && !read_wait) ? request_place : read_out_place;
-    wire [1:0]   move_place = ((read_ready ? request_place : read_out_place) == 2'd3) ? 2'd2 : 2'd0;
+    wire [1:0]   hold_place = read_fire ? request_place : read_out_place;
+    wire [1:0]   move_place = (hold_place == 2'd3) ? 2'd2 : 2'd0;
 
     wire [6:0]   hold_distance = fill_distance + {6'd0, complete};
     wire [6:0]   move_distance = hold_distance - 7'd1;
@@ -261,7 +259,8 @@ module tx_queue (
         end
     end
 
-    reg          fill_near;
+    // entries all in registers, the fill entry in staging at the latest
+    wire         fill_near = fill_at[0] || fill_at[1] || fill_at[2] || (fill_at[3] && (spare_at_2 != 2'd0));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -276,7 +275,6 @@ module tx_queue (
             read_far <= 1'b0;
             read_out_place <= 2'd0;
             next_entry_ready <= 1'b1;
-            fill_near <= 1'b1;
         end else begin
             fill_entry <= fill_entry + {6'd0, complete};
             base_entry <= base_entry + {6'd0, advance};
@@ -290,7 +288,6 @@ module tx_queue (
                 read_far <= move_next_ready;
                 read_out_place <= move_place;
                 next_entry_ready <= move_next_ready;
-                fill_near <= (move_distance < 7'd3) || ((move_distance == 7'd3) && (move_spare_2 != 2'd0));
             end else begin
                 fill_distance <= hold_distance;
                 fill_at <= fill_at_hold;
@@ -300,7 +297,6 @@ module tx_queue (
                 read_far <= hold_next_ready;
                 read_out_place <= hold_place;
                 next_entry_ready <= hold_next_ready;
-                fill_near <= (hold_distance < 7'd3) || ((hold_distance == 7'd3) && (hold_spare_2 != 2'd0));
             end
         end
     end
@@ -374,17 +370,34 @@ module tx_queue (
         end
     end
 
-    wire [8:0]   limit = class_sending ? (fill_near ? PACING_BASE + {3'd0, freed_recent} : 9'd0) : 9'd256;
-    wire [8:0]   room = (limit > outstanding) ? limit - outstanding : 9'd0;
-    wire [2:0]   grant = (room > 9'd4) ? 3'd4 : room[2:0];
+    // Credits go out four at a time, whenever four more stay within the
+    // limit, so the grant is one compare against a registered ceiling.
+    reg  [8:0]   ceiling;
+    reg          granting;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ceiling <= 9'd0;
+            granting <= 1'b0;
+        end else if (!class_sending) begin
+            ceiling <= 9'd252;
+            granting <= 1'b1;
+        end else begin
+            ceiling <= PACING_BASE - 4 + {3'd0, freed_recent};
+            granting <= fill_near;
+        end
+    end
+
+    wire         grant = granting && (outstanding <= ceiling);
+    wire [8:0]   kept = outstanding - {6'd0, slots_freed};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             outstanding <= 9'd0;
             fabric_credit <= 3'd0;
         end else begin
-            outstanding <= outstanding + {6'd0, grant} - {6'd0, slots_freed};
-            fabric_credit <= grant;
+            outstanding <= grant ? kept + 9'd4 : kept;
+            fabric_credit <= {grant, 2'd0};
         end
     end
 
