@@ -246,6 +246,7 @@ module tx_pack (
     reg  [8:0] credit_after [0:3][0:4];
     reg  [8:0] queued_after [0:3][0:4];
     reg  [2:0] position_after [0:3][0:4];
+    reg  [2:0] position_moved [0:3][0:4];
     integer    count;
 
     always @(*) begin
@@ -255,7 +256,8 @@ module tx_pack (
             for (count = 0; count < 5; count = count + 1) begin
                 credit_after[class_index][count] = credit_base[class_index] - count;
                 queued_after[class_index][count] = queued_base[class_index] - count;
-                position_after[class_index][count] = {window_advance[class_index] ? 1'b0 : position[class_index][2], position[class_index][1:0]} + count;
+                position_after[class_index][count] = position[class_index] + count;
+                position_moved[class_index][count] = {1'b0, position[class_index][1:0]} + count;
             end
         end
     end
@@ -307,12 +309,21 @@ module tx_pack (
         end
     end
 
+    // A data message started in this frame always runs to its end, so the
+    // rest left is 5 less the slots it took.
+    wire [4:0] new_message_is = {taken_level[DATA][3], taken_level[DATA][2:0] & ~taken_level[DATA][3:1], !taken_level[DATA][0]};
     reg  [2:0] data_left_next;
+    integer    started;
 
     always @(*) begin
         data_left_next = data_left;
         if (commit) begin
-            data_left_next = claim[DATA][3] ? 3'd5 - count_of(claim[DATA]) : 3'd0;
+            data_left_next = 3'd0;
+            for (started = 1; started < 5; started = started + 1) begin
+                if (new_message_is[started]) begin
+                    data_left_next = 5 - started;
+                end
+            end
         end
     end
 
@@ -359,11 +370,19 @@ module tx_pack (
                 if (pop) begin
                     queued[update_index] <= pick_count(taken_is[update_index], queued_after[update_index][0], queued_after[update_index][1],
                                                        queued_after[update_index][2], queued_after[update_index][3], queued_after[update_index][4]);
-                    position[update_index] <= pick_place(taken_is[update_index], position_after[update_index][0], position_after[update_index][1],
-                                                         position_after[update_index][2], position_after[update_index][3], position_after[update_index][4]);
                 end else begin
                     queued[update_index] <= queued_base[update_index];
-                    position[update_index] <= position_after[update_index][0];
+                end
+
+                // The window advance comes late, so it selects last.
+                if (window_advance[update_index]) begin
+                    position[update_index] <= pop ? pick_place(taken_is[update_index], position_moved[update_index][0], position_moved[update_index][1],
+                                                               position_moved[update_index][2], position_moved[update_index][3],
+                                                               position_moved[update_index][4]) : position_moved[update_index][0];
+                end else begin
+                    position[update_index] <= pop ? pick_place(taken_is[update_index], position_after[update_index][0], position_after[update_index][1],
+                                                               position_after[update_index][2], position_after[update_index][3],
+                                                               position_after[update_index][4]) : position[update_index];
                 end
             end
 

@@ -49,7 +49,7 @@ module tx_queue (
     reg  [1:0]   spare_at_3;
 
     reg          write_pending;
-    reg          write_spare;
+    reg  [3:0]   write_spare;
     reg  [5:0]   write_entry;
     reg          read_request;
     reg          read_far;
@@ -304,7 +304,7 @@ module tx_queue (
     always @(posedge clk) begin
         if (capture) begin
             write_entry <= fill_entry[5:0];
-            write_spare <= capture_spare;
+            write_spare <= {4{capture_spare}};
         end
         if (advance) begin
             read_entry <= move_next_ready ? entry_4 : entry_3;
@@ -315,7 +315,14 @@ module tx_queue (
 
     // SRAM pair, one address for both halves; the write comes from a spare
     wire [5:0]   ram_address = write_pending ? write_entry : read_entry;
-    wire [447:0] ram_write_data = write_spare ? spare_1 : spare_0;
+    // one select copy a slot, for the fanout
+    reg  [447:0] ram_write_data;
+
+    always @(*) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            ram_write_data[112*slot +: 112] = write_spare[slot] ? spare_1[112*slot +: 112] : spare_0[112*slot +: 112];
+        end
+    end
     wire         ram_enable = write_pending || read_fire;
     wire [255:0] low_read;
     wire [255:0] high_read;
