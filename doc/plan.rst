@@ -183,9 +183,10 @@ class into each queue's write staging and reports freed queue space on
    * - T1
      - payload select from the head entries
    * - T2
-     - header fields and CRC partial remainders
+     - header fields, the header's CRC share and eight CRC partial remainders
+       (one for each 56-bit half slot)
    * - T3
-     - CRC complete, replay SRAM write at address seq
+     - CRC complete from the nine shares, replay SRAM write at address seq
    * - T4
      - TX frame select (new, replayed or idle), current ack fields inserted with
        the CRC correction
@@ -200,10 +201,25 @@ up by XOR with the CRC of the header change, as described in the *Interface
 specification* (The link frame). The four replay SRAMs hold one frame an address
 (four 128-bit quarters), and each takes one access a cycle.
 
+A CRC-32 over 480 bits takes about eight XOR levels, more than one stage
+holds beside the wires of a 448-bit bus. We therefore split it at the T2
+register. Each half slot reduces to its own 32-bit remainder, the header's share
+is formed from the header fields in the same cycle, and T3 adds the nine shares
+and the initial value's share.
+
 Each lane FIFO has four entries. On the ``tx_clk`` side all 16 lane FIFOs
 start reading on one strobe and then read every cycle, at every width. Only the
 storage and ``tx_data`` registers of idle lanes are gated, so a lane that
 rejoins at an upshift is already in step with the others.
+
+The stripe stage writes a column when every lane shows room by its registered
+space flags, which see the read pointer one synchronizer sample late. The AND
+over the lanes and the write enable back to them then start from registers,
+because together they cross the lane band twice in one cycle. A slot that the
+tx side frees is written again at most four core edges later (2.7 ns), and the
+word reaches the tx side within the 0.5 ns crossing bound, so it is there
+before the tx side comes back to that slot four ``tx_clk`` cycles (4 ns) after
+it freed it.
 
 Nak to replay
 -------------

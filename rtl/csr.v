@@ -104,6 +104,14 @@ module csr #(
 
     integer register_index;
 
+    // The core reset is registered once here, so the block's reset tree
+    // ends at this flop instead of at every register below.
+    reg unit_rst_n;
+
+    always @(posedge core_clk) begin
+        unit_rst_n <= core_rst_n_sync;
+    end
+
     // request from reg_clk
     sync_2ff u_request_sync (
         .clk   (core_clk),
@@ -114,7 +122,7 @@ module csr #(
 
     // access sequence
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!unit_rst_n) begin
             state             <= IDLE;
             acknowledge_level <= 1'b0;
         end else begin
@@ -159,7 +167,7 @@ module csr #(
     assign decode_error   = !address_valid || (access_write && (read_only || reserved_width));
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!unit_rst_n) begin
             write_enable <= {REGISTERS{1'b0}};
         end else begin
             for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1) begin
@@ -194,7 +202,7 @@ module csr #(
 
     // CONTROL
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!unit_rst_n) begin
             control_width <= 2'd0;
             train_request <= 1'b0;
         end else begin
@@ -207,7 +215,7 @@ module csr #(
 
     // REPLAY_TIMEOUT, read back as written and applied no shorter than 64
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!unit_rst_n) begin
             replay_timeout_value <= 16'd1024;
             replay_timeout       <= 16'd1024;
         end else begin
@@ -218,9 +226,17 @@ module csr #(
         end
     end
 
+    // Lane status is sampled beside the lanes and again beside the read
+    // mux, because the lane band is too far from the mux for one cycle.
+    reg  [31:0] lane_status_sample;
+
+    always @(posedge core_clk) begin
+        lane_status_sample <= {lane_rx_ready, lane_aligned};
+    end
+
     // event and status inputs
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!unit_rst_n) begin
             event_q       <= {COUNTERS{1'b0}};
             eb_overflow_q <= {LANES{1'b0}};
             fifo_error_q  <= {LANES{1'b0}};
@@ -231,13 +247,13 @@ module csr #(
             eb_overflow_q <= eb_overflow;
             fifo_error_q  <= fifo_error;
             status_q      <= {nak_state, restart_pending, training, link_up, rx_width, tx_width};
-            lane_status_q <= {lane_rx_ready, lane_aligned};
+            lane_status_q <= lane_status_sample;
         end
     end
 
     // W1C clears
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!unit_rst_n) begin
             eb_overflow_clear <= {LANES{1'b0}};
             fifo_error_clear  <= {LANES{1'b0}};
         end else begin
@@ -252,14 +268,17 @@ module csr #(
     genvar counter_index;
     generate
         for (counter_index = 0; counter_index < COUNTERS; counter_index = counter_index + 1) begin : counter
-            reg [31:0] value;
+            reg  [31:0] value;
+            wire [32:0] incremented = {1'b0, value} + 33'd1;
 
-            // a write clears and wins over an increment in the same cycle
+            // A write clears and wins over an increment in the same cycle. The
+            // carry out of the increment marks a counter that stays at its
+            // maximum.
             always @(posedge core_clk) begin
-                if (!core_rst_n_sync || counter_clear[counter_index]) begin
+                if (!unit_rst_n || counter_clear[counter_index]) begin
                     value <= 32'd0;
-                end else if (event_q[counter_index] && (value != 32'hFFFF_FFFF)) begin
-                    value <= value + 32'd1;
+                end else if (event_q[counter_index] && !incremented[32]) begin
+                    value <= incremented[31:0];
                 end
             end
 

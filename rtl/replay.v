@@ -43,86 +43,99 @@ module replay (
     localparam [1:0] KIND_ACK = 2'd1;
     localparam [1:0] KIND_NAK = 2'd2;
 
+    // core reset, registered once for this unit
+    reg         unit_rst_n;
+
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
+
     reg  [7:0]  issue_seq;
+    reg  [7:0]  issue_last;
+    reg  [7:0]  oldest_last;
     reg  [7:0]  read_seq;
     reg         armed;
-    reg  [15:0] timer;
 
-    // acknowledgement window: ack_seq = oldest - 1 repeats the last one,
-    // ack_seq below the issue pointer acknowledges more
-    reg  [7:0]  outstanding;
+    // The acknowledgement window is the circular range oldest_seq to
+    // issue_seq - 1, tested with two compares against the registers instead
+    // of a subtraction and a compare in series. ack_seq = oldest_seq - 1
+    // repeats the last acknowledgement.
     wire        ack_fields = rx_ack_valid && ((rx_ack_kind == KIND_ACK) || (rx_ack_kind == KIND_NAK));
-    wire [7:0]  ack_distance = rx_ack_seq - oldest_seq;
-    wire        progress = ack_fields && (ack_distance < outstanding);
-    wire        ack_in_window = progress || (ack_fields && (ack_distance == 8'hFF));
+    wire        window_wraps = (issue_seq < oldest_seq);
+    wire        waiting_ack = (issue_seq != oldest_seq);
+    wire        above_oldest = (rx_ack_seq >= oldest_seq);
+    wire        below_issue = (rx_ack_seq < issue_seq);
+    wire        in_window = window_wraps ? (above_oldest || below_issue) : (above_oldest && below_issue);
+    wire        progress = ack_fields && in_window;
+    wire        ack_in_window = progress || (ack_fields && (rx_ack_seq == oldest_last));
     wire [7:0]  after_ack = rx_ack_seq + 8'd1;
     wire [7:0]  oldest_next = progress ? after_ack : oldest_seq;
-
-    // frames issued and not acknowledged after this cycle, from candidates
-    // formed beside the window test
-    wire [7:0]  left_after_ack = issue_seq - after_ack;
-    wire [7:0]  left_after_ack_new = issue_seq - rx_ack_seq;
-    reg  [7:0]  outstanding_next;
-
-    always @(*) begin
-        if (progress) begin
-            outstanding_next = issue_new ? left_after_ack_new : left_after_ack;
-        end else begin
-            outstanding_next = outstanding + {7'd0, issue_new};
-        end
-    end
 
     wire        nak = ack_in_window && (rx_ack_kind == KIND_NAK);
     wire        nak_start = nak && (progress || !armed);
     wire        nak_repeat = nak && !progress && armed;
 
-    // timeout, compared one cycle ahead
-    reg  [15:0] timeout_limit;
-    reg         timer_due;
-    wire        waiting_ack = (outstanding != 8'd0);
+    // Timeout, compared one cycle ahead against the limit less two. An
+    // acknowledgement clears the timer late in the cycle, so the clear is
+    // registered and applied to the count on its way out in the next cycle.
+    reg  [15:0] timeout_due_at;
+    reg  [15:0] timer_count;
+    reg         timer_count_due;
+    reg         timer_cleared;
+    wire [15:0] timer = timer_cleared ? 16'd0 : timer_count;
+    wire        timer_due = timer_count_due && !timer_cleared;
     wire        timeout_start = waiting_ack && timer_due && !progress;
 
     always @(posedge clk) begin
-        timeout_limit <= (replay_timeout < 16'd64) ? 16'd64 : replay_timeout;
+        timeout_due_at <= ((replay_timeout < 16'd64) ? 16'd64 : replay_timeout) - 16'd2;
     end
 
     wire        start = !link_restart && (nak_start || timeout_start);
 
+    // frames left to replay after this cycle's acknowledgement
+    wire        replay_left = progress ? (rx_ack_seq != issue_last) : waiting_ack;
+
     // replay_mode is up exactly while frames are left to read
     wire        read_fire = replay_mode && (!read_valid || read_taken);
-    wire [7:0]  issue_next = issue_seq + {7'd0, issue_new};
 
     assign write_now = write_request && !read_fire;
 
     always @(posedge clk) begin
-        if (!rst_n || link_restart) begin
+        if (!unit_rst_n || link_restart) begin
             oldest_seq <= 8'd0;
+            oldest_last <= 8'hFF;
             issue_seq <= 8'd0;
-            outstanding <= 8'd0;
+            issue_last <= 8'hFF;
             read_seq <= 8'd0;
             replay_mode <= 1'b0;
             replay_restart <= 1'b0;
             read_valid <= 1'b0;
             armed <= 1'b0;
-            timer <= 16'd0;
-            timer_due <= 1'b0;
+            timer_count <= 16'd0;
+            timer_count_due <= 1'b0;
+            timer_cleared <= 1'b1;
         end else begin
             oldest_seq <= oldest_next;
-            issue_seq <= issue_next;
-            outstanding <= outstanding_next;
+            if (progress) begin
+                oldest_last <= rx_ack_seq;
+            end
+            if (issue_new) begin
+                issue_seq <= issue_seq + 8'd1;
+                issue_last <= issue_last + 8'd1;
+            end
             replay_restart <= 1'b0;
 
             // A replay of nothing still marks the replay point as done.
             if (start) begin
                 read_seq <= oldest_next;
-                replay_mode <= issue_new || (oldest_next != issue_seq);
-                replay_restart <= issue_new || (oldest_next != issue_seq);
+                replay_mode <= issue_new || replay_left;
+                replay_restart <= issue_new || replay_left;
                 read_valid <= 1'b0;
             end else begin
                 if (read_fire) begin
                     read_seq <= read_seq + 8'd1;
                 end
-                if (read_fire && (read_seq + 8'd1 == issue_seq)) begin
+                if (read_fire && (read_seq == issue_last)) begin
                     replay_mode <= 1'b0;
                 end
                 if (read_fire) begin
@@ -138,25 +151,40 @@ module replay (
                 armed <= 1'b0;
             end
 
-            if (start || progress || !waiting_ack) begin
-                timer <= 16'd0;
-                timer_due <= 1'b0;
-            end else if (link_up) begin
-                timer <= timer + 16'd1;
-                timer_due <= (timer + 16'd2 >= timeout_limit);
+            timer_cleared <= start || progress || !waiting_ack;
+            // A cleared timer reads 0, which is below every limit, so the
+            // compare can take the count register as it is.
+            if (link_up) begin
+                timer_count <= timer + 16'd1;
+                timer_count_due <= !timer_cleared && (timer_count >= timeout_due_at);
+            end else begin
+                timer_count <= timer;
+                timer_count_due <= timer_due;
             end
         end
     end
 
+    // The event pulses only feed the counters, so they take a second
+    // register on the way, which lets the first sit beside the compares.
+    reg         nak_accepted_early;
+    reg         nak_ignored_early;
+    reg         timeout_event_early;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
+            nak_accepted_early <= 1'b0;
+            nak_ignored_early <= 1'b0;
+            timeout_event_early <= 1'b0;
             nak_accepted <= 1'b0;
             nak_ignored <= 1'b0;
             replay_timeout_event <= 1'b0;
         end else begin
-            nak_accepted <= nak_start && !link_restart;
-            nak_ignored <= nak_repeat && !link_restart;
-            replay_timeout_event <= timeout_start && !nak_start && !link_restart;
+            nak_accepted_early <= nak_start && !link_restart;
+            nak_ignored_early <= nak_repeat && !link_restart;
+            timeout_event_early <= timeout_start && !nak_start && !link_restart;
+            nak_accepted <= nak_accepted_early;
+            nak_ignored <= nak_ignored_early;
+            replay_timeout_event <= timeout_event_early;
         end
     end
 

@@ -1,9 +1,9 @@
 // New-frame stages T1 to T3 and the TX frame select T4
 //
 // The grant moves through three stages in lockstep: T1 selects the granted
-// slots from the head windows, T2 adds the header and reduces each slot to a
-// CRC partial remainder, and T3 completes the CRC and holds the frame until it
-// is in the replay buffer. Frames are built and stored with zero ack fields;
+// slots from the head windows, T2 adds the header and reduces the header and
+// each half slot to a CRC partial remainder, and T3 completes the CRC and
+// holds the frame until it is in the replay buffer. Frames are built and stored with zero ack fields;
 // the frame select inserts the current ones into every sequenced and idle
 // frame and corrects the CRC by the zero-initial CRC of those ten bits. It
 // takes a training frame while training, else a replayed, a new or an idle
@@ -119,6 +119,14 @@ module tx_crc (
 
     localparam [31:0] CRC_INIT = init_share(480);
 
+    // The core reset is registered here once, so the reset tree of the
+    // block ends at this flop instead of at every flop below.
+    reg          unit_rst_n;
+
+    always @(posedge clk) begin
+        unit_rst_n <= rst_n;
+    end
+
     // ----------------------------------------------------------------
     // T1: payload select
 
@@ -160,15 +168,43 @@ module tx_crc (
     // ----------------------------------------------------------------
     // T2: header and CRC partial remainders
 
+    localparam SLICES = 8;
+
     reg          p2_valid;
     reg  [31:0]  p2_header;
+    reg  [31:0]  p2_header_crc;
     reg  [447:0] p2_payload;
-    reg  [127:0] p2_partial;
+    reg  [32*SLICES-1:0] p2_partial;
 
-    // credits waiting to be returned, up to 7 a class in each frame
+    // Credits waiting to be returned, up to 7 a class in each frame. Whether
+    // the header is taken is known only late in the cycle, so the count is
+    // kept as two registers, without and with this frame's return, and the
+    // choice between them is registered and made in the next cycle.
+    reg  [8:0]   waiting_kept [0:3];
+    reg  [8:0]   waiting_sent [0:3];
+    reg          returned;
     reg  [8:0]   waiting [0:3];
     reg  [11:0]  credit_return;
     integer      class_index;
+
+    // Both registers are brought up to date from each other's sums, so the
+    // choice comes after the adders.
+    reg  [8:0]   kept_freed [0:3];
+    reg  [8:0]   sent_freed [0:3];
+    reg  [8:0]   kept_over [0:3];
+    reg  [8:0]   sent_over [0:3];
+    reg  [8:0]   freed;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            waiting[class_index] = returned ? waiting_sent[class_index] : waiting_kept[class_index];
+            freed = {7'd0, rx_slots_freed[2*class_index +: 2]};
+            kept_freed[class_index] = waiting_kept[class_index] + freed;
+            sent_freed[class_index] = waiting_sent[class_index] + freed;
+            kept_over[class_index] = (waiting_kept[class_index] > 9'd7) ? waiting_kept[class_index] - 9'd7 + freed : freed;
+            sent_over[class_index] = (waiting_sent[class_index] > 9'd7) ? waiting_sent[class_index] - 9'd7 + freed : freed;
+        end
+    end
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
@@ -183,33 +219,43 @@ module tx_crc (
     wire         header_taken = pipeline_advance && p1_valid;
     wire [31:0]  header = {HEADER_SEQUENCED, credit_return, 10'd0, p1_seq};
 
-    wire [127:0] partial;
+    wire [32*SLICES-1:0] partial;
+    wire [31:0]          header_crc;
 
-    genvar slot;
+    genvar slice;
     genvar crc_bit;
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : slot_crc
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : slice_crc
             for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : crc_bit_parity
-                localparam [111:0] MASK = crc_mask(crc_bit, 32 + 112 * slot);
-                assign partial[32*slot + crc_bit] = ^(p1_payload[112*slot +: 112] & MASK);
+                localparam [111:0] MASK = crc_mask(crc_bit, 32 + 56 * slice);
+                assign partial[32*slice + crc_bit] = ^(p1_payload[56*slice +: 56] & MASK[55:0]);
             end
+        end
+
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_crc_parity
+            localparam [111:0] MASK = crc_mask(crc_bit, 0);
+            assign header_crc[crc_bit] = ^(header & MASK[31:0]);
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (!rst_n || link_restart) begin
+        if (!unit_rst_n || link_restart) begin
+            returned <= 1'b0;
             for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-                waiting[class_index] <= rx_free_slots[9*class_index +: 9];
+                waiting_kept[class_index] <= rx_free_slots[9*class_index +: 9];
+                waiting_sent[class_index] <= rx_free_slots[9*class_index +: 9];
             end
         end else begin
+            returned <= header_taken;
             for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-                waiting[class_index] <= waiting[class_index] + {7'd0, rx_slots_freed[2*class_index +: 2]} - ({9{header_taken}} & {6'd0, credit_return[3*class_index +: 3]});
+                waiting_kept[class_index] <= returned ? sent_freed[class_index] : kept_freed[class_index];
+                waiting_sent[class_index] <= returned ? sent_over[class_index] : kept_over[class_index];
             end
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             credits_waiting <= 1'b0;
         end else begin
             credits_waiting <= (waiting[0] != 9'd0) || (waiting[1] != 9'd0) || (waiting[2] != 9'd0) || (waiting[3] != 9'd0);
@@ -226,12 +272,17 @@ module tx_crc (
 
     wire [31:0]  crc;
 
-    generate
-        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_crc
-            localparam [111:0] MASK = crc_mask(crc_bit, 0);
-            assign crc[crc_bit] = ^(p2_header & MASK[31:0]) ^ p2_partial[crc_bit] ^ p2_partial[32 + crc_bit] ^ p2_partial[64 + crc_bit] ^ p2_partial[96 + crc_bit] ^ CRC_INIT[crc_bit];
+    reg  [31:0]  crc_sum;
+    integer      sum_slice;
+
+    always @(*) begin
+        crc_sum = p2_header_crc ^ CRC_INIT;
+        for (sum_slice = 0; sum_slice < SLICES; sum_slice = sum_slice + 1) begin
+            crc_sum = crc_sum ^ p2_partial[32*sum_slice +: 32];
         end
-    endgenerate
+    end
+
+    assign crc = crc_sum;
 
     assign write_request = p3_valid && !p3_written;
     assign write_seq = p3_seq;
@@ -244,7 +295,7 @@ module tx_crc (
     assign payload_valid = p1_valid;
 
     always @(posedge clk) begin
-        if (!rst_n || link_restart) begin
+        if (!unit_rst_n || link_restart) begin
             p1_valid <= 1'b0;
             p2_valid <= 1'b0;
             p3_valid <= 1'b0;
@@ -261,7 +312,7 @@ module tx_crc (
 
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (pipeline_advance || !rst_n),
+        .enable      (pipeline_advance || !unit_rst_n),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
@@ -270,6 +321,7 @@ module tx_crc (
         p1_seq <= grant_seq;
         p1_payload <= selected;
         p2_header <= header;
+        p2_header_crc <= header_crc;
         p2_payload <= p1_payload;
         p2_partial <= partial;
         p3_seq <= p2_header[7:0];
@@ -277,7 +329,7 @@ module tx_crc (
     end
 
     always @(posedge clk) begin
-        if (!rst_n || pipeline_advance) begin
+        if (!unit_rst_n || pipeline_advance) begin
             p3_written <= 1'b0;
         end else if (write_now) begin
             p3_written <= 1'b1;
@@ -345,15 +397,21 @@ module tx_crc (
 
     assign frame_valid = t4_valid && !drop;
 
-    // Stored frames carry zero ack fields, so bits [17:8] are not taken.
+    // Stored frames carry zero ack fields, so bits [17:8] are not taken. The
+    // stripe stage replaces a training frame by marker words, so the data
+    // select leaves send_training out and drives its wide fanout from
+    // registers alone.
+    wire data_replay = lanes_ready && read_valid;
+    wire data_new = lanes_ready && !read_valid && !replay_mode && p3_valid;
+
     reg  [511:18] chosen_high;
     reg  [7:0]    chosen_seq;
 
     always @(*) begin
-        if (pick_replay) begin
+        if (data_replay) begin
             chosen_high = read_frame[511:18];
             chosen_seq = read_frame[7:0];
-        end else if (pick_new) begin
+        end else if (data_new) begin
             chosen_high = p3_frame[511:18];
             chosen_seq = p3_frame[7:0];
         end else begin
@@ -363,7 +421,7 @@ module tx_crc (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
             t4_valid <= 1'b0;
             frame_column <= 2'd0;
             frame_count <= 4'd0;
@@ -387,7 +445,7 @@ module tx_crc (
 
     clock_gate u_select_gate (
         .clk         (clk),
-        .enable      (load || !rst_n),
+        .enable      (load || !unit_rst_n),
         .test_enable (scan_en),
         .gated_clk   (select_clk)
     );

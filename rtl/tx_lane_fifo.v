@@ -15,9 +15,8 @@ module tx_lane_fifo (
     input  wire        write,
     input  wire        write_active,
     input  wire [31:0] write_data,
-    output wire        space_one,
-    output wire        space_two,
     output reg         space_sure,
+    output reg         space_sure_two,
     output wire        core_error,
 
     // tx side
@@ -53,24 +52,28 @@ module tx_lane_fifo (
     reg  [3:0] write_gray;
     reg  [3:0] full_gray;
     reg  [3:0] nearly_full_gray;
+    reg  [3:0] half_full_gray;
     wire [3:0] read_gray_core;
     reg  [3:0] read_pointer;
     reg  [3:0] read_gray;
     wire [3:0] write_gray_tx;
 
-    // The read pointers at which the FIFO holds four and three words, kept in
-    // Gray code so that space is one comparison with the synchronized pointer.
+    // The read pointers at which the FIFO holds four, three and two words,
+    // kept in Gray code so that space is one comparison with the
+    // synchronized pointer.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             write_pointer <= 4'd0;
             write_gray <= 4'd0;
             full_gray <= to_gray(4'd12);
             nearly_full_gray <= to_gray(4'd13);
+            half_full_gray <= to_gray(4'd14);
         end else if (write) begin
             write_pointer <= write_pointer + 4'd1;
             write_gray <= to_gray(write_pointer + 4'd1);
             full_gray <= to_gray(write_pointer - 4'd3);
             nearly_full_gray <= to_gray(write_pointer - 4'd2);
+            half_full_gray <= to_gray(write_pointer - 4'd1);
         end
     end
 
@@ -93,19 +96,25 @@ module tx_lane_fifo (
     // Both pointers are zero while the core side is held in reset, so it
     // shows space and the columns written then are lost. A distance of 5 to 7
     // cannot arise from the pointers' own steps and is only reported.
-    assign space_one = (read_gray_core != full_gray);
-    assign space_two = space_one && (read_gray_core != nearly_full_gray);
+    wire space_one = (read_gray_core != full_gray);
+    wire space_two = space_one && (read_gray_core != nearly_full_gray);
+    wire space_three = space_two && (read_gray_core != half_full_gray);
     assign core_error = core_rst_n && (core_used > 4'd4);
 
-    // Space in the next cycle known from this cycle's read pointer, which
-    // can only have moved on since; the frame select plans with it.
+    // Space for one and for two words in the next cycle, known from this
+    // cycle's read pointer, which can only have moved on since. The stripe
+    // stage writes on these registered flags alone, because the AND over
+    // all lanes and the write enable back to them span the lane band twice.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             space_sure <= 1'b1;
+            space_sure_two <= 1'b1;
         end else if (write) begin
             space_sure <= space_two;
+            space_sure_two <= space_three;
         end else begin
             space_sure <= space_one;
+            space_sure_two <= space_two;
         end
     end
 

@@ -3,8 +3,8 @@
 // A frame leaves the frame select as one column at x16, two at x8 and four at
 // x4, and each column is written to all 16 lane FIFOs at once when every lane
 // shows space, so their pointers stay together; training frames become marker
-// words here. The frame select refills this stage from registered state only,
-// using the FIFO space one synchronizer sample old. On a nak a sequenced x16
+// words here. The write and the refill from the frame select both go by the
+// FIFO space one synchronizer sample old, which is held in registers. On a nak a sequenced x16
 // frame held here goes out as an idle frame or is dropped, and an idle frame
 // ahead of a replayed one is written only while the FIFOs have room for both.
 module tx_stripe (
@@ -29,9 +29,8 @@ module tx_stripe (
     output wire         accept_sure,
 
     // lane FIFOs
-    input  wire [15:0]  space_one,
-    input  wire [15:0]  space_two,
     input  wire [15:0]  space_sure,
+    input  wire [15:0]  space_sure_two,
     output wire         fifo_write,
     output wire [511:0] fifo_data,
     output wire [15:0]  fifo_lane_active,
@@ -52,30 +51,31 @@ module tx_stripe (
     reg  [511:0] column_words;
     reg  [1:0]   column_kind;
     reg  [1:0]   column_width;
-    reg          column_first;
     reg          column_last;
-
-    wire column_single = column_first && column_last;
-    wire column_sequenced = (column_kind == KIND_NEW) || (column_kind == KIND_REPLAY);
+    reg          column_idle_single;
+    reg          column_sequenced_single;
 
     // A sequenced frame that the replay will send again becomes an idle frame
     // if it can be written now, else it is dropped. Writing it keeps the lane
     // FIFOs fed while the replay read is on its way.
-    wire drop = replay_restart && column_valid && column_sequenced && column_single;
+    wire drop = replay_restart && column_valid && column_sequenced_single;
     wire replay_behind = frame_valid && (frame_kind == KIND_REPLAY) && (frame_column == 2'd0);
-    wire yield = column_valid && (column_kind == KIND_IDLE) && column_single && replay_behind;
+    wire yield = column_valid && column_idle_single && replay_behind;
 
-    wire space_all_one = &space_one;
-    wire space_all_two = &space_two;
+    // Space for two implies space for one in every lane, so the write needs
+    // only one of them in each case. The write enable crosses the lane band
+    // twice, so it is kept to these few terms.
+    wire space_all_one = &space_sure;
+    wire space_all_two = &space_sure_two;
 
-    assign fifo_write = column_valid && space_all_one && (!yield || space_all_two);
+    assign fifo_write = column_valid && (space_all_two || (space_all_one && !yield));
 
     wire accept = !column_valid || fifo_write || drop || yield;
 
     assign column_taken = frame_valid && accept;
 
-    // Whether a column moves on in this cycle, from registers only
-    assign accept_sure = !column_valid || drop || yield || (&space_sure);
+    // whether a column moves on in this cycle, from registers only
+    assign accept_sure = !column_valid || drop || yield || space_all_one;
 
     // next column from the frame select
     reg  [1:0]   last_column;
@@ -132,12 +132,15 @@ module tx_stripe (
         column_words <= striped;
     end
 
+    wire frame_single = (frame_column == 2'd0) && (last_column == 2'd0);
+
     always @(posedge clk) begin
         if (column_taken) begin
             column_kind <= frame_kind;
             column_width <= frame_width;
-            column_first <= (frame_column == 2'd0);
             column_last <= (frame_column == last_column);
+            column_idle_single <= frame_single && (frame_kind == KIND_IDLE);
+            column_sequenced_single <= frame_single && ((frame_kind == KIND_NEW) || (frame_kind == KIND_REPLAY));
         end
     end
 
