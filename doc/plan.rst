@@ -183,10 +183,11 @@ class into each queue's write staging and reports freed queue space on
    * - T1
      - payload select from the head entries
    * - T2
-     - header fields, the header's CRC share and eight CRC partial remainders
-       (one for each 56-bit half slot)
+     - header fields, CRC partial remainders of the seq field and of each
+       56-bit half slot
    * - T3
-     - CRC complete from the nine shares, replay SRAM write at address seq
+     - CRC complete with the rest of the header, replay SRAM write at address
+       seq
    * - T4
      - TX frame select (new, replayed or idle), current ack fields inserted with
        the CRC correction
@@ -203,9 +204,10 @@ specification* (The link frame). The four replay SRAMs hold one frame an address
 
 A CRC-32 over 480 bits takes about eight XOR levels, more than one stage
 holds beside the wires of a 448-bit bus. We therefore split it at the T2
-register. Each half slot reduces to its own 32-bit remainder, the header's share
-is formed from the header fields in the same cycle, and T3 adds the nine shares
-and the initial value's share.
+register. Each half slot and the seq field reduce to their own 32-bit
+remainders, and T3 adds these nine, the share of the credit return and the
+initial value's share. The credit return is added in T3 because its count is
+chosen late in T2.
 
 Each lane FIFO has four entries. On the ``tx_clk`` side all 16 lane FIFOs
 start reading on one strobe and then read every cycle, at every width. Only the

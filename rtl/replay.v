@@ -67,13 +67,8 @@ module replay (
     wire        below_issue = (rx_ack_seq < issue_seq);
     wire        in_window = window_wraps ? (above_oldest || below_issue) : (above_oldest && below_issue);
     wire        progress = ack_fields && in_window;
-    wire        ack_in_window = progress || (ack_fields && (rx_ack_seq == oldest_last));
+    wire        repeat_nak = ack_fields && (rx_ack_kind == KIND_NAK) && (rx_ack_seq == oldest_last);
     wire [7:0]  after_ack = rx_ack_seq + 8'd1;
-    wire [7:0]  oldest_next = progress ? after_ack : oldest_seq;
-
-    wire        nak = ack_in_window && (rx_ack_kind == KIND_NAK);
-    wire        nak_start = nak && (progress || !armed);
-    wire        nak_repeat = nak && !progress && armed;
 
     // Timeout, compared one cycle ahead against the limit less two. An
     // acknowledgement clears the timer late in the cycle, so the clear is
@@ -84,21 +79,34 @@ module replay (
     reg         timer_cleared;
     wire [15:0] timer = timer_cleared ? 16'd0 : timer_count;
     wire        timer_due = timer_count_due && !timer_cleared;
-    wire        timeout_start = waiting_ack && timer_due && !progress;
 
     always @(posedge clk) begin
         timeout_due_at <= ((replay_timeout < 16'd64) ? 16'd64 : replay_timeout) - 16'd2;
     end
 
-    wire        start = !link_restart && (nak_start || timeout_start);
-
-    // frames left to replay after this cycle's acknowledgement
-    wire        replay_left = progress ? (rx_ack_seq != issue_last) : waiting_ack;
+    // A replay starts on a nak that advances the acknowledgement, or without
+    // progress on a repeated nak while not armed, or on the timeout.
+    wire        start_on_progress = rx_ack_valid && (rx_ack_kind == KIND_NAK);
+    wire        timeout_now = waiting_ack && timer_due;
+    wire        start_on_hold = (repeat_nak && !armed) || timeout_now;
 
     // replay_mode is up exactly while frames are left to read
     wire        read_fire = replay_mode && (!read_valid || read_taken);
+    wire [7:0]  read_seq_on = read_fire ? read_seq + 8'd1 : read_seq;
+    wire        replay_mode_on = replay_mode && !(read_fire && (read_seq == issue_last));
+    wire        read_valid_on = read_fire || (read_valid && !read_taken);
+
+    // A replay of nothing still marks the replay point as done.
+    wire        left_on_progress = issue_new || (rx_ack_seq != issue_last);
+    wire        left_on_hold = issue_new || waiting_ack;
 
     assign write_now = write_request && !read_fire;
+
+    // Progress comes out of the compares last, so every register below has
+    // its next value formed for both cases and progress picks one at the end.
+    reg         nak_accepted_early;
+    reg         nak_ignored_early;
+    reg         timeout_event_early;
 
     always @(posedge clk) begin
         if (!unit_rst_n || link_restart) begin
@@ -111,77 +119,64 @@ module replay (
             replay_restart <= 1'b0;
             read_valid <= 1'b0;
             armed <= 1'b0;
-            timer_count <= 16'd0;
-            timer_count_due <= 1'b0;
             timer_cleared <= 1'b1;
+            nak_accepted_early <= 1'b0;
+            nak_ignored_early <= 1'b0;
+            timeout_event_early <= 1'b0;
         end else begin
-            oldest_seq <= oldest_next;
-            if (progress) begin
-                oldest_last <= rx_ack_seq;
-            end
             if (issue_new) begin
                 issue_seq <= issue_seq + 8'd1;
                 issue_last <= issue_last + 8'd1;
             end
-            replay_restart <= 1'b0;
 
-            // A replay of nothing still marks the replay point as done.
-            if (start) begin
-                read_seq <= oldest_next;
-                replay_mode <= issue_new || replay_left;
-                replay_restart <= issue_new || replay_left;
-                read_valid <= 1'b0;
+            if (progress) begin
+                oldest_seq <= after_ack;
+                oldest_last <= rx_ack_seq;
+                read_seq <= start_on_progress ? after_ack : read_seq_on;
+                replay_mode <= start_on_progress ? left_on_progress : replay_mode_on;
+                replay_restart <= start_on_progress && left_on_progress;
+                read_valid <= !start_on_progress && read_valid_on;
+                armed <= start_on_progress;
+                timer_cleared <= 1'b1;
+                nak_accepted_early <= start_on_progress;
+                nak_ignored_early <= 1'b0;
+                timeout_event_early <= 1'b0;
             end else begin
-                if (read_fire) begin
-                    read_seq <= read_seq + 8'd1;
-                end
-                if (read_fire && (read_seq == issue_last)) begin
-                    replay_mode <= 1'b0;
-                end
-                if (read_fire) begin
-                    read_valid <= 1'b1;
-                end else if (read_taken) begin
-                    read_valid <= 1'b0;
-                end
+                read_seq <= start_on_hold ? oldest_seq : read_seq_on;
+                replay_mode <= start_on_hold ? left_on_hold : replay_mode_on;
+                replay_restart <= start_on_hold && left_on_hold;
+                read_valid <= !start_on_hold && read_valid_on;
+                armed <= armed || start_on_hold;
+                timer_cleared <= start_on_hold || !waiting_ack;
+                nak_accepted_early <= repeat_nak && !armed;
+                nak_ignored_early <= repeat_nak && armed;
+                timeout_event_early <= timeout_now && !(repeat_nak && !armed);
             end
+        end
+    end
 
-            if (start) begin
-                armed <= 1'b1;
-            end else if (progress) begin
-                armed <= 1'b0;
-            end
-
-            timer_cleared <= start || progress || !waiting_ack;
-            // A cleared timer reads 0, which is below every limit, so the
-            // compare can take the count register as it is.
-            if (link_up) begin
-                timer_count <= timer + 16'd1;
-                timer_count_due <= !timer_cleared && (timer_count >= timeout_due_at);
-            end else begin
-                timer_count <= timer;
-                timer_count_due <= timer_due;
-            end
+    // The count takes an enable, so link_up stays out of its carry chain.
+    always @(posedge clk) begin
+        if (!unit_rst_n || link_restart) begin
+            timer_count <= 16'd0;
+            timer_count_due <= 1'b0;
+        end else if (link_up) begin
+            timer_count <= timer + 16'd1;
+            timer_count_due <= !timer_cleared && (timer_count >= timeout_due_at);
+        end else if (timer_cleared) begin
+            timer_count <= 16'd0;
+            timer_count_due <= 1'b0;
         end
     end
 
     // The event pulses only feed the counters, so they take a second
     // register on the way, which lets the first sit beside the compares.
-    reg         nak_accepted_early;
-    reg         nak_ignored_early;
-    reg         timeout_event_early;
-
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            nak_accepted_early <= 1'b0;
-            nak_ignored_early <= 1'b0;
-            timeout_event_early <= 1'b0;
             nak_accepted <= 1'b0;
             nak_ignored <= 1'b0;
             replay_timeout_event <= 1'b0;
         end else begin
-            nak_accepted_early <= nak_start && !link_restart;
-            nak_ignored_early <= nak_repeat && !link_restart;
-            timeout_event_early <= timeout_start && !nak_start && !link_restart;
             nak_accepted <= nak_accepted_early;
             nak_ignored <= nak_ignored_early;
             replay_timeout_event <= timeout_event_early;

@@ -1,9 +1,10 @@
 // New-frame stages T1 to T3 and the TX frame select T4
 //
 // The grant moves through three stages in lockstep: T1 selects the granted
-// slots from the head windows, T2 adds the header and reduces the header and
-// each half slot to a CRC partial remainder, and T3 completes the CRC and
-// holds the frame until it is in the replay buffer. Frames are built and stored with zero ack fields;
+// slots from the head windows, T2 adds the header and reduces the seq field
+// and each half slot to a CRC partial remainder, and T3 adds the rest of the
+// header to complete the CRC and holds the frame until it is in the replay
+// buffer. Frames are built and stored with zero ack fields;
 // the frame select inserts the current ones into every sequenced and idle
 // frame and corrects the CRC by the zero-initial CRC of those ten bits. It
 // takes a training frame while training, else a replayed, a new or an idle
@@ -172,7 +173,7 @@ module tx_crc (
 
     reg          p2_valid;
     reg  [31:0]  p2_header;
-    reg  [31:0]  p2_header_crc;
+    reg  [31:0]  p2_seq_crc;
     reg  [447:0] p2_payload;
     reg  [32*SLICES-1:0] p2_partial;
 
@@ -220,7 +221,7 @@ module tx_crc (
     wire [31:0]  header = {HEADER_SEQUENCED, credit_return, 10'd0, p1_seq};
 
     wire [32*SLICES-1:0] partial;
-    wire [31:0]          header_crc;
+    wire [31:0]          seq_crc;
 
     genvar slice;
     genvar crc_bit;
@@ -232,9 +233,9 @@ module tx_crc (
             end
         end
 
-        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_crc_parity
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : seq_crc_parity
             localparam [111:0] MASK = crc_mask(crc_bit, 0);
-            assign header_crc[crc_bit] = ^(header & MASK[31:0]);
+            assign seq_crc[crc_bit] = ^(p1_seq & MASK[7:0]);
         end
     endgenerate
 
@@ -272,11 +273,23 @@ module tx_crc (
 
     wire [31:0]  crc;
 
+    // The credit return comes from a late register choice in T2, so its
+    // share of the CRC is added here.
+    wire [31:0]  header_high = {HEADER_SEQUENCED, p2_header[29:18], 18'd0};
+    wire [31:0]  header_high_crc;
+
+    generate
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_high_parity
+            localparam [111:0] MASK = crc_mask(crc_bit, 0);
+            assign header_high_crc[crc_bit] = ^(header_high & MASK[31:0]);
+        end
+    endgenerate
+
     reg  [31:0]  crc_sum;
     integer      sum_slice;
 
     always @(*) begin
-        crc_sum = p2_header_crc ^ CRC_INIT;
+        crc_sum = p2_seq_crc ^ header_high_crc ^ CRC_INIT;
         for (sum_slice = 0; sum_slice < SLICES; sum_slice = sum_slice + 1) begin
             crc_sum = crc_sum ^ p2_partial[32*sum_slice +: 32];
         end
@@ -321,7 +334,7 @@ module tx_crc (
         p1_seq <= grant_seq;
         p1_payload <= selected;
         p2_header <= header;
-        p2_header_crc <= header_crc;
+        p2_seq_crc <= seq_crc;
         p2_payload <= p1_payload;
         p2_partial <= partial;
         p3_seq <= p2_header[7:0];

@@ -15,8 +15,9 @@ module tx_lane_fifo (
     input  wire        write,
     input  wire        write_active,
     input  wire [31:0] write_data,
-    output reg         space_sure,
-    output reg         space_sure_two,
+    output wire        space_one,
+    output wire        space_two,
+    output wire        space_three,
     output wire        core_error,
 
     // tx side
@@ -96,27 +97,10 @@ module tx_lane_fifo (
     // Both pointers are zero while the core side is held in reset, so it
     // shows space and the columns written then are lost. A distance of 5 to 7
     // cannot arise from the pointers' own steps and is only reported.
-    wire space_one = (read_gray_core != full_gray);
-    wire space_two = space_one && (read_gray_core != nearly_full_gray);
-    wire space_three = space_two && (read_gray_core != half_full_gray);
+    assign space_one = (read_gray_core != full_gray);
+    assign space_two = space_one && (read_gray_core != nearly_full_gray);
+    assign space_three = space_two && (read_gray_core != half_full_gray);
     assign core_error = core_rst_n && (core_used > 4'd4);
-
-    // Space for one and for two words in the next cycle, known from this
-    // cycle's read pointer, which can only have moved on since. The stripe
-    // stage writes on these registered flags alone, because the AND over
-    // all lanes and the write enable back to them span the lane band twice.
-    always @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            space_sure <= 1'b1;
-            space_sure_two <= 1'b1;
-        end else if (write) begin
-            space_sure <= space_two;
-            space_sure_two <= space_three;
-        end else begin
-            space_sure <= space_one;
-            space_sure_two <= space_two;
-        end
-    end
 
     // Words of idle lanes are not written; the active flags always are.
     wire [127:0] storage;

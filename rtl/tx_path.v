@@ -326,8 +326,9 @@ module tx_path (
     // ----------------------------------------------------------------
     // stripe
 
-    wire [15:0]   space_sure;
-    wire [15:0]   space_sure_two;
+    wire [15:0]   space_one;
+    wire [15:0]   space_two;
+    wire [15:0]   space_three;
     wire          fifo_write;
     wire [511:0]  fifo_data;
     wire [15:0]   fifo_lane_active;
@@ -349,8 +350,10 @@ module tx_path (
         .idle_crc         (idle_crc),
         .column_taken     (column_taken),
         .accept_sure      (accept_sure),
-        .space_sure       (space_sure),
-        .space_sure_two   (space_sure_two),
+        .fifo_rst_n       (fifo_rst_n),
+        .space_one        (space_one),
+        .space_two        (space_two),
+        .space_three      (space_three),
         .fifo_write       (fifo_write),
         .fifo_data        (fifo_data),
         .fifo_lane_active (fifo_lane_active),
@@ -397,21 +400,22 @@ module tx_path (
     generate
         for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin : lane
             tx_lane_fifo u_tx_lane_fifo (
-                .core_clk       (core_clk),
-                .core_rst_n     (fifo_rst_n),
-                .scan_en        (scan_en),
-                .write          (fifo_write),
-                .write_active   (fifo_lane_active[lane_index]),
-                .write_data     (fifo_data[32*lane_index +: 32]),
-                .space_sure     (space_sure[lane_index]),
-                .space_sure_two (space_sure_two[lane_index]),
-                .core_error     (core_error[lane_index]),
-                .tx_clk         (tx_clk),
-                .tx_rst_n       (tx_alive),
-                .reading        (reading),
-                .tx_used        (tx_used[4*lane_index +: 4]),
-                .tx_data        (tx_data[32*lane_index +: 32]),
-                .tx_active      (active_register[lane_index])
+                .core_clk     (core_clk),
+                .core_rst_n   (fifo_rst_n),
+                .scan_en      (scan_en),
+                .write        (fifo_write),
+                .write_active (fifo_lane_active[lane_index]),
+                .write_data   (fifo_data[32*lane_index +: 32]),
+                .space_one    (space_one[lane_index]),
+                .space_two    (space_two[lane_index]),
+                .space_three  (space_three[lane_index]),
+                .core_error   (core_error[lane_index]),
+                .tx_clk       (tx_clk),
+                .tx_rst_n     (tx_alive),
+                .reading      (reading),
+                .tx_used      (tx_used[4*lane_index +: 4]),
+                .tx_data      (tx_data[32*lane_index +: 32]),
+                .tx_active    (active_register[lane_index])
             );
 
             sync_2ff u_error_sync (

@@ -29,8 +29,10 @@ module tx_stripe (
     output wire         accept_sure,
 
     // lane FIFOs
-    input  wire [15:0]  space_sure,
-    input  wire [15:0]  space_sure_two,
+    input  wire         fifo_rst_n,
+    input  wire [15:0]  space_one,
+    input  wire [15:0]  space_two,
+    input  wire [15:0]  space_three,
     output wire         fifo_write,
     output wire [511:0] fifo_data,
     output wire [15:0]  fifo_lane_active,
@@ -62,13 +64,28 @@ module tx_stripe (
     wire replay_behind = frame_valid && (frame_kind == KIND_REPLAY) && (frame_column == 2'd0);
     wire yield = column_valid && column_idle_single && replay_behind;
 
-    // Space for two implies space for one in every lane, so the write needs
-    // only one of them in each case. The write enable crosses the lane band
-    // twice, so it is kept to these few terms.
-    wire space_all_one = &space_sure;
-    wire space_all_two = &space_sure_two;
+    // Space in every lane for one and for two words in the next cycle, known
+    // from this cycle's read pointers, which can only have moved on since.
+    // The write goes by these registers alone, because the AND over the lanes
+    // and the write enable back to them would cross the lane band twice in
+    // one cycle. Space for two implies space for one.
+    reg  space_all_one;
+    reg  space_all_two;
 
     assign fifo_write = column_valid && (space_all_two || (space_all_one && !yield));
+
+    always @(posedge clk) begin
+        if (!fifo_rst_n) begin
+            space_all_one <= 1'b1;
+            space_all_two <= 1'b1;
+        end else if (fifo_write) begin
+            space_all_one <= &space_two;
+            space_all_two <= &space_three;
+        end else begin
+            space_all_one <= &space_one;
+            space_all_two <= &space_two;
+        end
+    end
 
     wire accept = !column_valid || fifo_write || drop || yield;
 
