@@ -4,9 +4,10 @@
 // x4, and each column is written to all 16 lane FIFOs at once when every lane
 // shows space, so their pointers stay together; training frames become marker
 // words here. The write and the refill from the frame select both go by the
-// FIFO space one synchronizer sample old, which is held in registers. On a nak a sequenced x16
-// frame held here goes out as an idle frame or is dropped, and an idle frame
-// ahead of a replayed one is written only while the FIFOs have room for both.
+// FIFO space one synchronizer sample old, which is held in registers. On a
+// nak a sequenced x16 frame held here goes out as an idle frame or is
+// dropped, and an idle frame ahead of a replayed one is written only while
+// the FIFOs have room for both.
 module tx_stripe (
     input  wire         clk,
     input  wire         rst_n,
