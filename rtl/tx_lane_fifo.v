@@ -17,7 +17,7 @@ module tx_lane_fifo (
     input  wire [31:0] write_data,
     output wire        space_one,
     output wire        space_two,
-    output reg         space_sure,
+    output wire        space_three,
     output wire        core_error,
 
     // tx side
@@ -53,24 +53,28 @@ module tx_lane_fifo (
     reg  [3:0] write_gray;
     reg  [3:0] full_gray;
     reg  [3:0] nearly_full_gray;
+    reg  [3:0] half_full_gray;
     wire [3:0] read_gray_core;
     reg  [3:0] read_pointer;
     reg  [3:0] read_gray;
     wire [3:0] write_gray_tx;
 
-    // The read pointers at which the FIFO holds four and three words, kept in
-    // Gray code so that space is one comparison with the synchronized pointer.
+    // The read pointers at which the FIFO holds four, three and two words,
+    // kept in Gray code so that space is one comparison with the
+    // synchronized pointer.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             write_pointer <= 4'd0;
             write_gray <= 4'd0;
             full_gray <= to_gray(4'd12);
             nearly_full_gray <= to_gray(4'd13);
+            half_full_gray <= to_gray(4'd14);
         end else if (write) begin
             write_pointer <= write_pointer + 4'd1;
             write_gray <= to_gray(write_pointer + 4'd1);
             full_gray <= to_gray(write_pointer - 4'd3);
             nearly_full_gray <= to_gray(write_pointer - 4'd2);
+            half_full_gray <= to_gray(write_pointer - 4'd1);
         end
     end
 
@@ -95,19 +99,8 @@ module tx_lane_fifo (
     // cannot arise from the pointers' own steps and is only reported.
     assign space_one = (read_gray_core != full_gray);
     assign space_two = space_one && (read_gray_core != nearly_full_gray);
+    assign space_three = space_two && (read_gray_core != half_full_gray);
     assign core_error = core_rst_n && (core_used > 4'd4);
-
-    // Space in the next cycle known from this cycle's read pointer, which
-    // can only have moved on since; the frame select plans with it.
-    always @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            space_sure <= 1'b1;
-        end else if (write) begin
-            space_sure <= space_two;
-        end else begin
-            space_sure <= space_one;
-        end
-    end
 
     // Words of idle lanes are not written; the active flags always are.
     wire [127:0] storage;

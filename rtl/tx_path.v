@@ -361,7 +361,7 @@ module tx_path (
 
     wire [15:0]   space_one;
     wire [15:0]   space_two;
-    wire [15:0]   space_sure;
+    wire [15:0]   space_three;
     wire          fifo_write;
     wire [511:0]  fifo_data;
     wire [15:0]   fifo_lane_active;
@@ -383,9 +383,10 @@ module tx_path (
         .idle_crc         (idle_crc),
         .column_taken     (column_taken),
         .accept_sure      (accept_sure),
+        .fifo_rst_n       (fifo_rst_n),
         .space_one        (space_one),
         .space_two        (space_two),
-        .space_sure       (space_sure),
+        .space_three      (space_three),
         .fifo_write       (fifo_write),
         .fifo_data        (fifo_data),
         .fifo_lane_active (fifo_lane_active),
@@ -441,7 +442,7 @@ module tx_path (
                 .write_data   (fifo_data[32*lane_index +: 32]),
                 .space_one    (space_one[lane_index]),
                 .space_two    (space_two[lane_index]),
-                .space_sure   (space_sure[lane_index]),
+                .space_three  (space_three[lane_index]),
                 .core_error   (core_error[lane_index]),
                 .tx_clk       (tx_clk),
                 .tx_rst_n     (tx_alive),
