@@ -19,28 +19,28 @@ origin at the south-west corner:
 
    * - Corner
      - Coordinates
-     - At 400 x 200 um
+     - At 453.6 x 226.8 um
    * - south-west
      - (0, 0)
      - (0, 0)
    * - south-east
      - (W, 0)
-     - (400, 0)
+     - (453.6, 0)
    * - leg, north-east
      - (W, H/2)
-     - (400, 100)
+     - (453.6, 113.4)
    * - notch corner
      - (2W/3, H/2)
-     - (266.67, 100)
+     - (302.4, 113.4)
    * - arm, north-east
      - (2W/3, H)
-     - (266.67, 200)
+     - (302.4, 226.8)
    * - north-west
      - (0, H)
-     - (0, 200)
+     - (0, 226.8)
 
-400 x 200 um is the first estimate. The final W is set after the first
-synthesis (*Design plan*, Floorplan) and is a multiple of 12.96 um. The block
+The first estimate was 400 x 200 um. W was set after the first synthesis
+(*Design plan*, Floorplan). The block
 puts no rows, cells, pins, wires or straps in the notch, which is free for the
 PHY common block.
 

@@ -676,8 +676,10 @@ with W rounded up to a multiple of 12.96 um (so that W/16 and 2W/3 fall on the
 0.054 um site grid and H/2 on the 0.27 um row grid) and never below 399.1 um.
 At 400 x 200, 62% is reached when the placed cells take
 0.62 x 66,667 - 30,516 = 10,818 um^2, about 0.127 um^2 a cell at 85,000 cells.
-The final W, H and utilization have not been set yet. They will be entered here
-from the run record of the first synthesis.
+The first synthesis gave 109,553 cells, and cells and macros take
+52,352 um^2 at the floorplan, which needs W = 450.2 um for 62%. W is therefore
+453.6 um (35 x 12.96 um) and H = 226.8 um, and the regions of the table scale
+with W and H. The run records give the utilization at each stage.
 
 The fabric channel is the densest region. Inside the core margin its north
 half is about 12 x 96 um (1,150 um^2) and holds ``tx_ingress`` and the
