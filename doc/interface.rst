@@ -514,7 +514,8 @@ position. Their seq, ack and CRC fields do not exist: every word is a marker.
    * - ``[29:16]``
      - 0x2D4B
    * - ``[15]``
-     - restart: the sender has been reset and clears the link state
+     - restart: the sender has been reset, or has cleared for the far end's
+       restart (see *Restart*)
    * - ``[14]``
      - aligned: the sender's receiver has aligned every active lane
    * - ``[13:12]``
@@ -564,6 +565,19 @@ message is dropped, every remote credit count becomes 0, and the credits
 waiting to be returned become the receive queue's actual free slots (256 minus
 the slots still held). The far end thus learns the real free space and no queue
 is overrun. Width training keeps all of this state.
+
+An end that clears its link state for the far end's restart sends restart = 1
+in its own training frames until it leaves training. An end that sends
+restart = 1 counts only aligned training frames that also carry restart = 1
+towards leaving training, so it comes up only after the far end has cleared.
+Without these two rules a core reset during a training without restart can
+go unseen by the far end, which leaves training on aligned frames sent before
+the reset. The restart bit of the marker therefore means that the sender has
+been reset or has cleared for the far end's restart.
+
+A restart may lose every message that an end took from its fabric before it
+cleared its link state, and every message that the far end had sent before
+it cleared. Messages taken after the clear are delivered exactly once.
 
 Errors
 ------

@@ -263,10 +263,15 @@ Three rules keep the path this short:
 - T0 to T3 freeze on the nak, and the replay read takes the SRAM port at edge 6
   ahead of any write. Frozen stages keep their contents, so nothing granted is
   lost.
-- The replay reads only entries that have been written. A frame frozen in T3
-  before its write has a higher seq than every written entry, so the replay
-  stops before it. After the last written entry is read, T0 to T3 resume and
-  their frames follow the replay in sequence order.
+- The replay ends at the oldest frame still held in T0 to T3, written or not.
+  That end is the next seq to grant less the number of frames in T0 to T3,
+  since they hold consecutive seqs. A frame that T3 wrote in the cycle of the
+  nak would otherwise be read by the replay and then leave T3 a second time as
+  a new frame. After the replay, T0 to T3 resume and their frames follow it in
+  sequence order.
+- An ack that frees frames ahead of the replay read pointer moves the pointer
+  to the oldest outstanding frame. A read already on its way goes out, and the
+  far end discards it as a duplicate.
 
 A nak that repeats the ack_seq of a replay already under way is ignored (see
 *Interface specification*, Acknowledgement and replay). The far end naks in
