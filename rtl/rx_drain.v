@@ -3,56 +3,84 @@
 // Each cycle up to three slots are chosen from the queue heads, class by class
 // in round-robin order, and a class gives only slots for which it holds a
 // fabric credit. The chosen slots fill channels 0 upwards, oldest first. The
-// channel registers hold their slots until the fabric is ready on every valid
-// channel; a skid register catches the set chosen in that cycle, so the choice
-// never waits on fab_rx_ready.
+// choice is registered as a one-hot select per channel over the head entry
+// slots, and the slots themselves are read through it in the next cycle,
+// which the queues allow because a taken entry is refilled one cycle later at
+// the earliest. The channel registers hold their slots until the fabric is
+// ready on every valid channel, and two skid registers take the sets read in
+// the meantime, so the choice runs from registers and never waits on
+// fab_rx_ready.
 module rx_drain (
-    input  wire         core_clk,
-    input  wire         core_rst_n_sync,
-    input  wire         scan_en,
-    input  wire [1:0]   request_available,
-    input  wire [1:0]   probe_available,
-    input  wire [1:0]   response_available,
-    input  wire [1:0]   data_available,
-    input  wire [335:0] request_slots,
-    input  wire [335:0] probe_slots,
-    input  wire [335:0] response_slots,
-    input  wire [341:0] data_slots,
-    input  wire [1:0]   fab_rx_credit_req,
-    input  wire [1:0]   fab_rx_credit_prb,
-    input  wire [1:0]   fab_rx_credit_rsp,
-    input  wire [1:0]   fab_rx_credit_dat,
-    input  wire [2:0]   fab_rx_ready,
-    output wire [1:0]   request_take,
-    output wire [1:0]   probe_take,
-    output wire [1:0]   response_take,
-    output wire [1:0]   data_take,
-    output wire [2:0]   fab_rx_valid,
-    output wire [383:0] fab_rx_data,
-    output reg  [7:0]   rx_slots_freed
+    input  wire          core_clk,
+    input  wire          core_rst_n_sync,
+    input  wire          scan_en,
+    input  wire [1:0]    request_available,
+    input  wire [1:0]    probe_available,
+    input  wire [1:0]    response_available,
+    input  wire [1:0]    data_available,
+    input  wire [35:0]   request_select,
+    input  wire [35:0]   probe_select,
+    input  wire [35:0]   response_select,
+    input  wire [35:0]   data_select,
+    input  wire [1343:0] request_entries,
+    input  wire [1343:0] probe_entries,
+    input  wire [1343:0] response_entries,
+    input  wire [1367:0] data_entries,
+    input  wire [1:0]    fab_rx_credit_req,
+    input  wire [1:0]    fab_rx_credit_prb,
+    input  wire [1:0]    fab_rx_credit_rsp,
+    input  wire [1:0]    fab_rx_credit_dat,
+    input  wire [2:0]    fab_rx_ready,
+    output wire [1:0]    request_take,
+    output wire [1:0]    probe_take,
+    output wire [1:0]    response_take,
+    output wire [1:0]    data_take,
+    output wire [2:0]    fab_rx_valid,
+    output wire [383:0]  fab_rx_data,
+    output reg  [7:0]    rx_slots_freed
 );
 
-    // Channel words of every head slot: slot, class, first, last
-    wire [115:0] candidate [0:3][0:2];
+    // Local copy of the core reset, one stage behind the synchronizer
+    reg reset_n;
 
-    genvar position;
+    always @(posedge core_clk) begin
+        reset_n <= core_rst_n_sync;
+    end
+
+    // Channel words of every head entry slot: slot, class, first, last
+    wire [115:0] candidate [0:3][0:11];
+
+    genvar entry_slot;
     generate
-        for (position = 0; position < 3; position = position + 1) begin : candidates
-            assign candidate[0][position] = {1'b1, 1'b1, 2'd0, request_slots[112 * position +: 112]};
-            assign candidate[1][position] = {1'b1, 1'b1, 2'd1, probe_slots[112 * position +: 112]};
-            assign candidate[2][position] = {1'b1, 1'b1, 2'd2, response_slots[112 * position +: 112]};
-            assign candidate[3][position] = {data_slots[114 * position + 113], data_slots[114 * position + 112], 2'd3,
-                                             data_slots[114 * position +: 112]};
+        for (entry_slot = 0; entry_slot < 12; entry_slot = entry_slot + 1) begin : candidates
+            assign candidate[0][entry_slot] = {1'b1, 1'b1, 2'd0, request_entries[112 * entry_slot +: 112]};
+            assign candidate[1][entry_slot] = {1'b1, 1'b1, 2'd1, probe_entries[112 * entry_slot +: 112]};
+            assign candidate[2][entry_slot] = {1'b1, 1'b1, 2'd2, response_entries[112 * entry_slot +: 112]};
+            assign candidate[3][entry_slot] = {data_entries[114 * entry_slot + 113], data_entries[114 * entry_slot + 112],
+                                               2'd3, data_entries[114 * entry_slot +: 112]};
         end
     endgenerate
 
+    wire [1:0]  queue_available [0:3];
+    wire [35:0] queue_select [0:3];
+
+    assign queue_available[0] = request_available;
+    assign queue_available[1] = probe_available;
+    assign queue_available[2] = response_available;
+    assign queue_available[3] = data_available;
+    assign queue_select[0] = request_select;
+    assign queue_select[1] = probe_select;
+    assign queue_select[2] = response_select;
+    assign queue_select[3] = data_select;
+
     // Fabric credits, returned through a port register
-    reg  [9:0] credit [0:3];
-    reg  [1:0] credit_return [0:3];
-    wire [1:0] queue_available [0:3];
+    // credit_limit holds min(credit, 3) so that the choice starts from a register.
+    reg [9:0] credit [0:3];
+    reg [1:0] credit_limit [0:3];
+    reg [1:0] credit_return [0:3];
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             credit_return[0] <= 2'd0;
             credit_return[1] <= 2'd0;
             credit_return[2] <= 2'd0;
@@ -65,18 +93,12 @@ module rx_drain (
         end
     end
 
-    assign queue_available[0] = request_available;
-    assign queue_available[1] = probe_available;
-    assign queue_available[2] = response_available;
-    assign queue_available[3] = data_available;
-
     // Choice of this cycle's slots
     // Every class works out in parallel which classes come before it in this
     // cycle's round-robin order and takes what those leave of the three
     // channels, so the choice does not run through the classes one by one.
-    reg  [1:0] round_robin;
-    reg  [2:0] skid_valid;
-    reg        choose;
+    reg [1:0] round_robin;
+    reg       choose;
 
     reg [1:0] limit [0:3];
     reg [1:0] class_take [0:3];
@@ -90,10 +112,8 @@ module rx_drain (
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            limit[class_number] = (credit[class_number] < 10'd3) ? credit[class_number][1:0] : 2'd3;
-            if (queue_available[class_number] < limit[class_number]) begin
-                limit[class_number] = queue_available[class_number];
-            end
+            limit[class_number] = (queue_available[class_number] < credit_limit[class_number]) ?
+                                  queue_available[class_number] : credit_limit[class_number];
             if (!choose) begin
                 limit[class_number] = 2'd0;
             end
@@ -126,76 +146,156 @@ module rx_drain (
     assign response_take = class_take[2];
     assign data_take = class_take[3];
 
-    // Channel k gets slot k - start of the class whose range covers k
-    reg [2:0]   new_valid;
-    reg [115:0] new_word [0:2];
+    // Channel k gets position k - start of the class whose range covers k,
+    // and the queue names the entry slot that holds that position.
+    reg [2:0]  choice_valid;
+    reg [11:0] choice [0:2][0:3];
 
     integer channel;
-    integer slot;
+    integer position;
 
     always @(*) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            new_valid[channel] = 1'b0;
-            new_word[channel] = 116'd0;
+            choice_valid[channel] = 1'b0;
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                for (slot = 0; slot <= channel; slot = slot + 1) begin
-                    if ((class_start[class_number] == channel[1:0] - slot[1:0]) && (slot[1:0] < class_take[class_number])) begin
-                        new_valid[channel] = 1'b1;
-                        new_word[channel] = new_word[channel] | candidate[class_number][slot];
+                choice[channel][class_number] = 12'd0;
+                for (position = 0; position <= channel; position = position + 1) begin
+                    if ((class_start[class_number] == channel[1:0] - position[1:0]) &&
+                        (position[1:0] < class_take[class_number])) begin
+                        choice_valid[channel] = 1'b1;
+                        choice[channel][class_number] = choice[channel][class_number] |
+                                                        queue_select[class_number][12 * position +: 12];
                     end
                 end
             end
         end
     end
 
+    // Credits and round robin
+    reg [9:0] credit_sum [0:3];
+    reg [9:0] credit_next [0:3];
+
+    always @(*) begin
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            credit_sum[class_number] = credit[class_number] + {8'd0, credit_return[class_number]};
+            credit_next[class_number] = credit_sum[class_number] - {8'd0, class_take[class_number]};
+        end
+    end
+
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             round_robin <= 2'd0;
             rx_slots_freed <= 8'd0;
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 credit[class_number] <= 10'd0;
+                credit_limit[class_number] <= 2'd0;
             end
         end else begin
-            if (new_valid[0]) begin
+            if (choice_valid[0]) begin
                 round_robin <= first_class + 2'd1;
             end
             rx_slots_freed <= {class_take[3], class_take[2], class_take[1], class_take[0]};
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                credit[class_number] <= credit[class_number] + {8'd0, credit_return[class_number]} -
-                                        {8'd0, class_take[class_number]};
+                credit[class_number] <= credit_next[class_number];
+                credit_limit[class_number] <= (credit_next[class_number] > 10'd3) ? 2'd3 : credit_next[class_number][1:0];
             end
         end
     end
 
-    // Channel and skid registers
+    // Select register
+    reg [2:0]  select_valid;
+    reg [11:0] select [0:2][0:3];
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            select_valid <= 3'd0;
+        end else begin
+            select_valid <= choice_valid;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+                select[channel][class_number] <= choice[channel][class_number];
+            end
+        end
+    end
+
+    // Slots read through the select register
+    reg [115:0] read_word [0:2];
+
+    integer index;
+
+    always @(*) begin
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            read_word[channel] = 116'd0;
+            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+                for (index = 0; index < 12; index = index + 1) begin
+                    if (select[channel][class_number][index]) begin
+                        read_word[channel] = read_word[channel] | candidate[class_number][index];
+                    end
+                end
+            end
+        end
+    end
+
+    // Channel register and two skid registers, oldest first
     reg [2:0]   out_valid;
+    reg [2:0]   skid_valid;
+    reg [2:0]   spare_valid;
     reg [115:0] out_word [0:2];
     reg [115:0] skid_word [0:2];
+    reg [115:0] spare_word [0:2];
 
     assign fab_rx_valid = out_valid & {3{core_rst_n_sync}};
 
     wire transfer = (fab_rx_valid != 3'd0) && ((fab_rx_ready | ~fab_rx_valid) == 3'b111);
     wire out_free = (out_valid == 3'd0) || transfer;
 
-    // choose is high while the skid register is empty, kept as its own flop
-    // because it gates the whole choice.
+    wire read_held = select_valid[0];
+    wire skid_held = skid_valid[0];
+    wire spare_held = spare_valid[0];
+
+    reg [2:0] skid_valid_next;
+    reg [2:0] spare_valid_next;
+
+    always @(*) begin
+        skid_valid_next = skid_valid;
+        spare_valid_next = spare_valid;
+        if (out_free) begin
+            skid_valid_next = spare_held ? spare_valid : skid_held ? select_valid : 3'd0;
+            spare_valid_next = (spare_held && read_held) ? select_valid : 3'd0;
+        end else if (read_held) begin
+            if (!skid_held) begin
+                skid_valid_next = select_valid;
+            end else begin
+                spare_valid_next = select_valid;
+            end
+        end
+    end
+
+    // A new choice is made only where the skid registers can take it even if
+    // the fabric stalls, so choose looks at registers and this cycle's choice.
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             out_valid <= 3'd0;
             skid_valid <= 3'd0;
+            spare_valid <= 3'd0;
             choose <= 1'b1;
-        end else if (out_free) begin
-            out_valid <= choose ? new_valid : skid_valid;
-            skid_valid <= 3'd0;
-            choose <= 1'b1;
-        end else if (choose) begin
-            skid_valid <= new_valid;
-            choose <= new_valid == 3'd0;
+        end else begin
+            if (out_free) begin
+                out_valid <= skid_held ? skid_valid : select_valid;
+            end
+            skid_valid <= skid_valid_next;
+            spare_valid <= spare_valid_next;
+            choose <= !spare_valid_next[0] && !(skid_valid_next[0] && choice_valid[0]);
         end
     end
 
     wire out_clk;
     wire skid_clk;
+    wire spare_clk;
 
     clock_gate u_out_gate (
         .clk         (core_clk),
@@ -206,26 +306,40 @@ module rx_drain (
 
     clock_gate u_skid_gate (
         .clk         (core_clk),
-        .enable      (!out_free && choose),
+        .enable      (out_free ? skid_held : (read_held && !skid_held)),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
 
+    clock_gate u_spare_gate (
+        .clk         (core_clk),
+        .enable      (out_free ? (spare_held && read_held) : (read_held && skid_held)),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
     always @(posedge out_clk) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            out_word[channel] <= choose ? new_word[channel] : skid_word[channel];
+            out_word[channel] <= skid_held ? skid_word[channel] : read_word[channel];
         end
     end
 
     always @(posedge skid_clk) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            skid_word[channel] <= new_word[channel];
+            skid_word[channel] <= spare_held ? spare_word[channel] : read_word[channel];
         end
     end
 
+    always @(posedge spare_clk) begin
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            spare_word[channel] <= read_word[channel];
+        end
+    end
+
+    genvar channel_index;
     generate
-        for (position = 0; position < 3; position = position + 1) begin : channel_data
-            assign fab_rx_data[128 * position +: 128] = {12'd0, out_word[position]};
+        for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_data
+            assign fab_rx_data[128 * channel_index +: 128] = {12'd0, out_word[channel_index]};
         end
     endgenerate
 

@@ -207,11 +207,14 @@ module rx_path (
 
     // Unpack
     wire [447:0] held_slots;
-    wire [3:0]   request_mask;
-    wire [3:0]   probe_mask;
-    wire [3:0]   response_mask;
+    wire [2:0]   request_count;
+    wire [7:0]   request_source;
+    wire [2:0]   probe_count;
+    wire [7:0]   probe_source;
+    wire [2:0]   response_count;
+    wire [7:0]   response_source;
     wire [455:0] data_slots;
-    wire [3:0]   data_mask;
+    wire [2:0]   data_count;
 
     rx_unpack u_rx_unpack (
         .core_clk        (core_clk),
@@ -222,39 +225,49 @@ module rx_path (
         .frame_sequenced (frame_sequenced),
         .frame_accept    (frame_accept),
         .slots_freed     (rx_slots_freed),
-        .held_slots    (held_slots),
-        .request_mask    (request_mask),
-        .probe_mask      (probe_mask),
-        .response_mask   (response_mask),
+        .held_slots      (held_slots),
+        .request_count   (request_count),
+        .request_source  (request_source),
+        .probe_count     (probe_count),
+        .probe_source    (probe_source),
+        .response_count  (response_count),
+        .response_source (response_source),
         .data_slots      (data_slots),
-        .data_mask       (data_mask),
+        .data_count      (data_count),
         .rx_free_slots   (rx_free_slots),
         .protocol_error  (protocol_error)
     );
 
     // Class queues
-    wire [1:0]   request_take;
-    wire [1:0]   probe_take;
-    wire [1:0]   response_take;
-    wire [1:0]   data_take;
-    wire [1:0]   request_available;
-    wire [1:0]   probe_available;
-    wire [1:0]   response_available;
-    wire [1:0]   data_available;
-    wire [335:0] request_head;
-    wire [335:0] probe_head;
-    wire [335:0] response_head;
-    wire [341:0] data_head;
+    // Data slots leave the unpack buffer in order, so their sources are fixed.
+    wire [1:0]    request_take;
+    wire [1:0]    probe_take;
+    wire [1:0]    response_take;
+    wire [1:0]    data_take;
+    wire [1:0]    request_available;
+    wire [1:0]    probe_available;
+    wire [1:0]    response_available;
+    wire [1:0]    data_available;
+    wire [35:0]   request_select;
+    wire [35:0]   probe_select;
+    wire [35:0]   response_select;
+    wire [35:0]   data_select;
+    wire [1343:0] request_entries;
+    wire [1343:0] probe_entries;
+    wire [1343:0] response_entries;
+    wire [1367:0] data_entries;
 
     rx_queue #(.SLOT_BITS(112)) u_rx_queue_request (
         .core_clk        (core_clk),
         .core_rst_n_sync (core_rst_n_sync),
         .scan_en         (scan_en),
         .in_slots        (held_slots),
-        .in_mask         (request_mask),
+        .in_count        (request_count),
+        .in_source       (request_source),
         .take            (request_take),
         .available       (request_available),
-        .head_slots      (request_head)
+        .head_select     (request_select),
+        .head_entries    (request_entries)
     );
 
     rx_queue #(.SLOT_BITS(112)) u_rx_queue_probe (
@@ -262,10 +275,12 @@ module rx_path (
         .core_rst_n_sync (core_rst_n_sync),
         .scan_en         (scan_en),
         .in_slots        (held_slots),
-        .in_mask         (probe_mask),
+        .in_count        (probe_count),
+        .in_source       (probe_source),
         .take            (probe_take),
         .available       (probe_available),
-        .head_slots      (probe_head)
+        .head_select     (probe_select),
+        .head_entries    (probe_entries)
     );
 
     rx_queue #(.SLOT_BITS(112)) u_rx_queue_response (
@@ -273,10 +288,12 @@ module rx_path (
         .core_rst_n_sync (core_rst_n_sync),
         .scan_en         (scan_en),
         .in_slots        (held_slots),
-        .in_mask         (response_mask),
+        .in_count        (response_count),
+        .in_source       (response_source),
         .take            (response_take),
         .available       (response_available),
-        .head_slots      (response_head)
+        .head_select     (response_select),
+        .head_entries    (response_entries)
     );
 
     rx_queue #(.SLOT_BITS(114)) u_rx_queue_data (
@@ -284,10 +301,12 @@ module rx_path (
         .core_rst_n_sync (core_rst_n_sync),
         .scan_en         (scan_en),
         .in_slots        (data_slots),
-        .in_mask         (data_mask),
+        .in_count        (data_count),
+        .in_source       (8'b11_10_01_00),
         .take            (data_take),
         .available       (data_available),
-        .head_slots      (data_head)
+        .head_select     (data_select),
+        .head_entries    (data_entries)
     );
 
     // Drain
@@ -299,10 +318,14 @@ module rx_path (
         .probe_available    (probe_available),
         .response_available (response_available),
         .data_available     (data_available),
-        .request_slots      (request_head),
-        .probe_slots        (probe_head),
-        .response_slots     (response_head),
-        .data_slots         (data_head),
+        .request_select     (request_select),
+        .probe_select       (probe_select),
+        .response_select    (response_select),
+        .data_select        (data_select),
+        .request_entries    (request_entries),
+        .probe_entries      (probe_entries),
+        .response_entries   (response_entries),
+        .data_entries       (data_entries),
         .fab_rx_credit_req  (fab_rx_credit_req),
         .fab_rx_credit_prb  (fab_rx_credit_prb),
         .fab_rx_credit_rsp  (fab_rx_credit_rsp),

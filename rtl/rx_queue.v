@@ -4,8 +4,10 @@
 // A half leaves staging the cycle after it fills: while the SRAM part is
 // empty it goes straight to the three head entries that the drain reads,
 // otherwise into the SRAM, and the head is then refilled from there. A partial
-// half goes to the head only when the head runs empty. The SRAM pair makes one
-// entry access a cycle and a write always wins, so staging never waits.
+// half goes to the head only when the head runs empty. The drain sees the head
+// as its entries and, for each of the three oldest slots, a one-hot select of
+// the entry slot that holds it; its take arrives late in the cycle, so every
+// state update is worked out for each take value first and picked at the end.
 module rx_queue #(
     parameter SLOT_BITS = 112
 ) (
@@ -13,41 +15,23 @@ module rx_queue #(
     input  wire                     core_rst_n_sync,
     input  wire                     scan_en,
     input  wire [4*SLOT_BITS-1:0]   in_slots,
-    input  wire [3:0]               in_mask,
+    input  wire [2:0]               in_count,
+    input  wire [7:0]               in_source,
     input  wire [1:0]               take,
-    output wire [1:0]               available,
-    output wire [3*SLOT_BITS-1:0]   head_slots
+    output reg  [1:0]               available,
+    output wire [35:0]              head_select,
+    output wire [12*SLOT_BITS-1:0]  head_entries
 );
 
     localparam ENTRY_BITS = 4 * SLOT_BITS;
     localparam HALF_PAD = 256 - 2 * SLOT_BITS;
 
-    function [2:0] count_ones;
-        input [3:0] mask;
-        begin
-            count_ones = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
-        end
-    endfunction
+    // Local copy of the core reset, one stage behind the synchronizer
+    reg reset_n;
 
-    // Position of the set bit of mask that has rank set bits below it
-    function [1:0] position_of;
-        input [3:0] mask;
-        input [1:0] rank;
-        integer position;
-        reg [2:0] seen;
-        begin
-            position_of = 2'd0;
-            seen = 3'd0;
-            for (position = 0; position < 4; position = position + 1) begin
-                if (mask[position]) begin
-                    if (seen == {1'b0, rank}) begin
-                        position_of = position[1:0];
-                    end
-                    seen = seen + 3'd1;
-                end
-            end
-        end
-    endfunction
+    always @(posedge core_clk) begin
+        reset_n <= core_rst_n_sync;
+    end
 
     // State
     reg        fill_half;
@@ -57,6 +41,7 @@ module rx_queue #(
     reg        out_to_sram;
     reg [2:0]  out_count;
     reg [6:0]  sram_count;
+    reg        sram_empty;
     reg [5:0]  write_address;
     reg [5:0]  read_address;
     reg        read_command;
@@ -64,14 +49,12 @@ module rx_queue #(
     reg [1:0]  head_front;
     reg [1:0]  head_used;
     reg [1:0]  head_offset;
+    reg [3:0]  head_total;
     reg [2:0]  count_0;
     reg [2:0]  count_1;
     reg [2:0]  count_2;
 
-    wire [3*ENTRY_BITS-1:0] head_entries;
-
     // Staging write
-    wire [2:0] in_count = count_ones(in_mask);
     wire [2:0] fill_start = {fill_half, fill_count};
     wire [2:0] total = {1'b0, fill_count} + in_count;
     wire       becomes_full = total[2];
@@ -85,7 +68,7 @@ module rx_queue #(
             localparam [2:0] SLOT = slot_index;
 
             wire [2:0]           rank = SLOT - fill_start;
-            wire [1:0]           source = position_of(in_mask, rank[1:0]);
+            wire [1:0]           source = in_source[2 * rank[1:0] +: 2];
             wire                 written = rank < in_count;
             wire [SLOT_BITS-1:0] incoming = in_slots[SLOT_BITS * source +: SLOT_BITS];
             wire                 slot_clk;
@@ -121,46 +104,107 @@ module rx_queue #(
         end
     endfunction
 
-    // Head occupancy before and after this cycle's take
+    // Slots before the end of each logical entry
     wire [2:0] remaining_0 = count_0 - {1'b0, head_offset};
     wire [3:0] sum_1 = {1'b0, remaining_0};
     wire [3:0] sum_2 = sum_1 + {1'b0, count_1};
-    wire [3:0] sum_3 = sum_2 + {1'b0, count_2};
-    wire [3:0] take_wide = {2'd0, take};
-    wire [1:0] shift = {1'b0, take_wide >= sum_1} + {1'b0, take_wide >= sum_2} + {1'b0, take_wide >= sum_3};
-    wire [1:0] consumed = (shift > head_used) ? head_used : shift;
-    wire [1:0] entries_after = head_used - consumed;
-    wire [1:0] past_1 = take - sum_1[1:0];
-    wire [1:0] past_2 = take - sum_2[1:0];
 
-    reg [1:0] offset_after;
+    // Loads and reads already on their way to the head
+    wire       bypass_pending = out_valid && !out_to_sram;
+    wire       reads_in_flight = read_command || read_data_valid;
+    wire [1:0] pending = {1'b0, bypass_pending} + {1'b0, read_command} + {1'b0, read_data_valid};
+
+    wire                  load_valid = read_data_valid || bypass_pending;
+    wire [2:0]            load_count = read_data_valid ? 3'd4 : out_count;
+    wire [3:0]            load_slots = load_valid ? {1'b0, load_count} : 4'd0;
+
+    // Head update for each take value
+    reg [1:0] consumed_by [0:3];
+    reg [1:0] used_by [0:3];
+    reg [1:0] offset_by [0:3];
+    reg [1:0] front_by [0:3];
+    reg [2:0] count_0_by [0:3];
+    reg [2:0] count_1_by [0:3];
+    reg [2:0] count_2_by [0:3];
+    reg [3:0] total_by [0:3];
+    reg [1:0] available_by [0:3];
+    reg       room_by [0:3];
+    reg       settled_by [0:3];
+
+    integer   option;
+    reg [3:0] option_wide;
+    reg [1:0] shift;
+    reg [1:0] entries_after;
+    reg [2:0] reserved;
+    reg [2:0] kept_0;
+    reg [2:0] kept_1;
+    reg [2:0] kept_2;
 
     always @(*) begin
-        case (consumed)
-            2'd0: offset_after = head_offset + take;
-            2'd1: offset_after = past_1;
-            2'd2: offset_after = past_2;
-            default: offset_after = 2'd0;
-        endcase
+        for (option = 0; option < 4; option = option + 1) begin
+            option_wide = option[3:0];
+            shift = {1'b0, option_wide >= sum_1} + {1'b0, option_wide >= sum_2} + {1'b0, option_wide >= head_total};
+            consumed_by[option] = (shift > head_used) ? head_used : shift;
+            entries_after = head_used - consumed_by[option];
+
+            case (consumed_by[option])
+                2'd0: begin
+                    offset_by[option] = head_offset + option_wide[1:0];
+                    kept_0 = count_0;
+                    kept_1 = count_1;
+                    kept_2 = count_2;
+                end
+                2'd1: begin
+                    offset_by[option] = option_wide[1:0] - sum_1[1:0];
+                    kept_0 = count_1;
+                    kept_1 = count_2;
+                    kept_2 = 3'd0;
+                end
+                2'd2: begin
+                    offset_by[option] = option_wide[1:0] - sum_2[1:0];
+                    kept_0 = count_2;
+                    kept_1 = 3'd0;
+                    kept_2 = 3'd0;
+                end
+                default: begin
+                    offset_by[option] = 2'd0;
+                    kept_0 = 3'd0;
+                    kept_1 = 3'd0;
+                    kept_2 = 3'd0;
+                end
+            endcase
+
+            if (entries_after == 2'd0) begin
+                offset_by[option] = 2'd0;
+            end
+            front_by[option] = ring(head_front, consumed_by[option]);
+            used_by[option] = entries_after + {1'b0, load_valid};
+            count_0_by[option] = (load_valid && (entries_after == 2'd0)) ? load_count : kept_0;
+            count_1_by[option] = (load_valid && (entries_after == 2'd1)) ? load_count : kept_1;
+            count_2_by[option] = (load_valid && (entries_after == 2'd2)) ? load_count : kept_2;
+            total_by[option] = head_total - option_wide + load_slots;
+            available_by[option] = (total_by[option] > 4'd3) ? 2'd3 : total_by[option][1:0];
+
+            // Head room counts the entries that this take empties, so a class
+            // drained at full rate never spills into the SRAM.
+            reserved = {1'b0, entries_after} + {1'b0, pending};
+            room_by[option] = reserved < 3'd3;
+            settled_by[option] = reserved == 3'd0;
+        end
     end
 
     // Route of the half that leaves staging next cycle
     // A half may pass the SRAM only when nothing is stored or being read, so
-    // that entries keep their order. Head room counts the entries that this
-    // cycle's take empties, so a class drained at full rate never spills.
-    wire       bypass_pending = out_valid && !out_to_sram;
-    wire       reads_in_flight = read_command || read_data_valid;
-    wire [2:0] reserved = {1'b0, entries_after} + {2'd0, bypass_pending} + {2'd0, read_command} +
-                          {2'd0, read_data_valid};
-    wire       head_room = reserved < 3'd3;
-    wire       bypass_ok = (sram_count == 7'd0) && !reads_in_flight && head_room;
-    wire       flush = !becomes_full && bypass_ok && (reserved == 3'd0) && (total != 3'd0);
-    wire       write_now = becomes_full && !bypass_ok;
-    wire       read_now = !write_now && (sram_count != 7'd0) && head_room;
-    wire       write_command = out_valid && out_to_sram;
+    // that entries keep their order.
+    wire head_room = room_by[take];
+    wire bypass_ok = sram_empty && !reads_in_flight && head_room;
+    wire flush = !becomes_full && bypass_ok && settled_by[take] && (total != 3'd0);
+    wire write_now = becomes_full && !bypass_ok;
+    wire read_now = !write_now && !sram_empty && head_room;
+    wire write_command = out_valid && out_to_sram;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             fill_half <= 1'b0;
             fill_count <= 2'd0;
             out_valid <= 1'b0;
@@ -180,15 +224,24 @@ module rx_queue #(
     end
 
     // SRAM pair
+    wire sram_one = sram_count == 7'd1;
+
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             sram_count <= 7'd0;
+            sram_empty <= 1'b1;
             write_address <= 6'd0;
             read_address <= 6'd0;
             read_command <= 1'b0;
             read_data_valid <= 1'b0;
         end else begin
-            sram_count <= sram_count + {6'd0, write_now} - {6'd0, read_now};
+            if (write_now) begin
+                sram_count <= sram_count + 7'd1;
+                sram_empty <= 1'b0;
+            end else if (read_now) begin
+                sram_count <= sram_count - 7'd1;
+                sram_empty <= sram_one;
+            end
             read_command <= read_now;
             read_data_valid <= read_command;
             if (write_command) begin
@@ -231,80 +284,51 @@ module rx_queue #(
         .read_data  (read_high)
     );
 
-    // Head entries
-    wire                  load_valid = read_data_valid || bypass_pending;
-    wire [2:0]            load_count = read_data_valid ? 3'd4 : out_count;
-    wire [ENTRY_BITS-1:0] load_entry = read_data_valid ? {read_high[2*SLOT_BITS-1:0], read_low[2*SLOT_BITS-1:0]} :
-                                       out_entry;
+    // Head state
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            head_front <= 2'd0;
+            head_used <= 2'd0;
+            head_offset <= 2'd0;
+            head_total <= 4'd0;
+            available <= 2'd0;
+            count_0 <= 3'd0;
+            count_1 <= 3'd0;
+            count_2 <= 3'd0;
+        end else begin
+            head_front <= front_by[take];
+            head_used <= used_by[take];
+            head_offset <= offset_by[take];
+            head_total <= total_by[take];
+            available <= available_by[take];
+            count_0 <= count_0_by[take];
+            count_1 <= count_1_by[take];
+            count_2 <= count_2_by[take];
+        end
+    end
 
-    // A new entry always lands behind the last one, whatever this cycle takes
-    wire [1:0] load_target = ring(head_front, head_used);
-
-    assign available = (sum_3 > 4'd3) ? 2'd3 : sum_3[1:0];
-
-    genvar output_index;
+    // Entry slot of each of the three oldest slots, one-hot over entry * 4 + slot
+    genvar position_index;
     generate
-        for (output_index = 0; output_index < 3; output_index = output_index + 1) begin : head_output
-            localparam [3:0] POSITION = output_index;
+        for (position_index = 0; position_index < 3; position_index = position_index + 1) begin : head_position
+            localparam [3:0] POSITION = position_index;
 
             wire [1:0] logical = (POSITION < sum_1) ? 2'd0 : (POSITION < sum_2) ? 2'd1 : 2'd2;
             wire [1:0] physical = ring(head_front, logical);
             wire [1:0] slot = (logical == 2'd0) ? head_offset + POSITION[1:0] :
                               (logical == 2'd1) ? POSITION[1:0] - sum_1[1:0] : POSITION[1:0] - sum_2[1:0];
-            wire [ENTRY_BITS-1:0] entry = head_entries[ENTRY_BITS * physical +: ENTRY_BITS];
+            wire [3:0] index = {physical, slot};
 
-            assign head_slots[SLOT_BITS * output_index +: SLOT_BITS] = entry[SLOT_BITS * slot +: SLOT_BITS];
+            assign head_select[12 * position_index +: 12] = 12'd1 << index;
         end
     endgenerate
 
-    reg [2:0] kept_0;
-    reg [2:0] kept_1;
-    reg [2:0] kept_2;
-
-    always @(*) begin
-        case (consumed)
-            2'd0: begin
-                kept_0 = count_0;
-                kept_1 = count_1;
-                kept_2 = count_2;
-            end
-            2'd1: begin
-                kept_0 = count_1;
-                kept_1 = count_2;
-                kept_2 = 3'd0;
-            end
-            2'd2: begin
-                kept_0 = count_2;
-                kept_1 = 3'd0;
-                kept_2 = 3'd0;
-            end
-            default: begin
-                kept_0 = 3'd0;
-                kept_1 = 3'd0;
-                kept_2 = 3'd0;
-            end
-        endcase
-    end
-
-    always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            head_front <= 2'd0;
-            head_used <= 2'd0;
-            head_offset <= 2'd0;
-            count_0 <= 3'd0;
-            count_1 <= 3'd0;
-            count_2 <= 3'd0;
-        end else begin
-            head_front <= ring(head_front, consumed);
-            head_used <= entries_after + {1'b0, load_valid};
-            head_offset <= (entries_after == 2'd0) ? 2'd0 : offset_after;
-            count_0 <= (load_valid && (entries_after == 2'd0)) ? load_count : kept_0;
-            count_1 <= (load_valid && (entries_after == 2'd1)) ? load_count : kept_1;
-            count_2 <= (load_valid && (entries_after == 2'd2)) ? load_count : kept_2;
-        end
-    end
-
     // Head entries are clocked only when loaded
+    // A new entry always lands behind the last one, whatever this cycle takes.
+    wire [ENTRY_BITS-1:0] load_entry = read_data_valid ? {read_high[2*SLOT_BITS-1:0], read_low[2*SLOT_BITS-1:0]} :
+                                       out_entry;
+    wire [1:0]            load_target = ring(head_front, head_used);
+
     genvar entry_index;
     generate
         for (entry_index = 0; entry_index < 3; entry_index = entry_index + 1) begin : head_entry

@@ -3,9 +3,10 @@
 // Slot positions are classified while the frame is still being checked: a
 // data message continues for four slots after its header, across frames, and
 // every other slot is read by its type code. Request, probe and response slots
-// go to their queues from the register after the check. Data slots wait in an
-// eight-slot buffer until their message is complete, so a message cut off by
-// a restart or an overrun never reaches the fabric.
+// go to their queues from the register after the check, as a count and the
+// frame position of each slot in order. Data slots wait in an eight-slot
+// buffer until their message is complete, so a message cut off by a restart
+// or an overrun never reaches the fabric.
 module rx_unpack (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
@@ -16,11 +17,14 @@ module rx_unpack (
     input  wire         frame_accept,
     input  wire [7:0]   slots_freed,
     output reg  [447:0] held_slots,
-    output wire [3:0]   request_mask,
-    output wire [3:0]   probe_mask,
-    output wire [3:0]   response_mask,
+    output wire [2:0]   request_count,
+    output wire [7:0]   request_source,
+    output wire [2:0]   probe_count,
+    output wire [7:0]   probe_source,
+    output wire [2:0]   response_count,
+    output wire [7:0]   response_source,
     output wire [455:0] data_slots,
-    output wire [3:0]   data_mask,
+    output wire [2:0]   data_count,
     output reg  [35:0]  rx_free_slots,
     output reg          protocol_error
 );
@@ -57,8 +61,54 @@ module rx_unpack (
         end
     endfunction
 
+    // Frame positions of the set bits of mask, first one lowest
+    function [7:0] sources_of;
+        input [3:0] mask;
+        begin
+            sources_of = {position_of(mask, 2'd3), position_of(mask, 2'd2), position_of(mask, 2'd1),
+                          position_of(mask, 2'd0)};
+        end
+    endfunction
+
+    // More than free slots, for a count of at most four
+    function exceeds;
+        input [2:0] count;
+        input [8:0] free;
+        begin
+            exceeds = (free[8:3] == 6'd0) && (count > free[2:0]);
+        end
+    endfunction
+
+    // Local copy of the core reset, one stage behind the synchronizer
+    reg reset_n;
+
+    always @(posedge core_clk) begin
+        reset_n <= core_rst_n_sync;
+    end
+
+    // Unpack register
+    reg       unpack_valid;
+    reg       restart_seen;
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            unpack_valid <= 1'b0;
+            restart_seen <= 1'b0;
+        end else begin
+            unpack_valid <= frame_accept;
+            restart_seen <= link_restart;
+        end
+    end
+
+    // Data message state
+    // The count of continuation slots still to come is kept both without and
+    // with the last held frame, and the accept of that frame picks one a
+    // cycle later, so the late accept only reaches a register.
+    reg  [2:0] remaining_before;
+    reg  [2:0] remaining_accepted;
+    wire [2:0] remaining = unpack_valid ? remaining_accepted : remaining_before;
+
     // Classification, during the CRC check
-    reg  [2:0] remaining;
     reg  [2:0] remaining_after;
     reg  [3:0] request_position;
     reg  [3:0] probe_position;
@@ -93,33 +143,28 @@ module rx_unpack (
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || link_restart) begin
-            remaining <= 3'd0;
-        end else if (frame_accept) begin
-            remaining <= remaining_after;
+        if (!reset_n || link_restart) begin
+            remaining_before <= 3'd0;
+            remaining_accepted <= 3'd0;
+        end else begin
+            remaining_before <= remaining;
+            if (frame_sequenced) begin
+                remaining_accepted <= remaining_after;
+            end
         end
     end
 
-    // Unpack register
-    reg       unpack_valid;
-    reg       restart_seen;
-    reg [3:0] request_held;
-    reg [3:0] probe_held;
-    reg [3:0] response_held;
+    // Held classification
+    reg [2:0] request_held;
+    reg [2:0] probe_held;
+    reg [2:0] response_held;
+    reg [7:0] request_source_held;
+    reg [7:0] probe_source_held;
+    reg [7:0] response_source_held;
     reg [3:0] data_held;
     reg [3:0] header_held;
     reg [3:0] last_held;
     reg       reserved_seen;
-
-    always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            unpack_valid <= 1'b0;
-            restart_seen <= 1'b0;
-        end else begin
-            unpack_valid <= frame_accept;
-            restart_seen <= link_restart;
-        end
-    end
 
     wire slots_clk;
 
@@ -136,9 +181,12 @@ module rx_unpack (
 
     always @(posedge core_clk) begin
         if (frame_sequenced) begin
-            request_held <= request_position;
-            probe_held <= probe_position;
-            response_held <= response_position;
+            request_held <= count_ones(request_position);
+            probe_held <= count_ones(probe_position);
+            response_held <= count_ones(response_position);
+            request_source_held <= sources_of(request_position);
+            probe_source_held <= sources_of(probe_position);
+            response_source_held <= sources_of(response_position);
             data_held <= data_position;
             header_held <= header_position;
             last_held <= last_position;
@@ -156,17 +204,20 @@ module rx_unpack (
 
     // Single-slot classes
     // A class that gets more slots than it has free space loses all of them.
-    wire [3:0] request_in = request_held & {4{unpack_valid}};
-    wire [3:0] probe_in = probe_held & {4{unpack_valid}};
-    wire [3:0] response_in = response_held & {4{unpack_valid}};
+    wire [2:0] request_in = unpack_valid ? request_held : 3'd0;
+    wire [2:0] probe_in = unpack_valid ? probe_held : 3'd0;
+    wire [2:0] response_in = unpack_valid ? response_held : 3'd0;
 
-    wire request_overrun = {6'd0, count_ones(request_in)} > free_request;
-    wire probe_overrun = {6'd0, count_ones(probe_in)} > free_probe;
-    wire response_overrun = {6'd0, count_ones(response_in)} > free_response;
+    wire request_overrun = exceeds(request_in, free_request);
+    wire probe_overrun = exceeds(probe_in, free_probe);
+    wire response_overrun = exceeds(response_in, free_response);
 
-    assign request_mask = request_overrun ? 4'd0 : request_in;
-    assign probe_mask = probe_overrun ? 4'd0 : probe_in;
-    assign response_mask = response_overrun ? 4'd0 : response_in;
+    assign request_count = request_overrun ? 3'd0 : request_in;
+    assign probe_count = probe_overrun ? 3'd0 : probe_in;
+    assign response_count = response_overrun ? 3'd0 : response_in;
+    assign request_source = request_source_held;
+    assign probe_source = probe_source_held;
+    assign response_source = response_source_held;
 
     // Data slots
     // After an overrun the rest of that message is dropped, up to the next
@@ -202,29 +253,50 @@ module rx_unpack (
     end
 
     // Buffer pointers count slots modulo 16 over eight entries
+    // data_room is the data free count less the uncommitted slots, kept as
+    // its own register so that the overrun check needs no subtraction.
     reg [3:0] write_pointer;
     reg [3:0] commit_pointer;
     reg [3:0] read_pointer;
+    reg [8:0] data_room;
 
-    wire [3:0] uncommitted = write_pointer - commit_pointer;
     wire [3:0] committed = commit_pointer - read_pointer;
     wire [3:0] occupied = write_pointer - read_pointer;
     wire [2:0] data_out = (committed > 4'd4) ? 3'd4 : committed[2:0];
+    wire [3:0] buffer_room = 4'd8 - occupied + {1'b0, data_out};
 
-    wire data_overrun = (kept != 3'd0) &&
-                        (({5'd0, uncommitted} + {6'd0, kept} > free_data) ||
-                         (occupied - {1'b0, data_out} + {1'b0, kept} > 4'd8));
+    wire data_overrun = (kept != 3'd0) && (exceeds(kept, data_room) || ({1'b0, kept} > buffer_room));
 
     wire       data_write = (kept != 3'd0) && !data_overrun;
-    wire [3:0] commit_next = (commit_seen && !data_overrun) ? write_pointer + {1'b0, commit_rank} : commit_pointer;
-    wire [3:0] write_next = (restart_seen || data_overrun) ? commit_next : write_pointer + {1'b0, kept};
+    wire       commit_taken = commit_seen && !data_overrun;
+    wire       drop = restart_seen || data_overrun;
+    wire [3:0] commit_next = commit_taken ? write_pointer + {1'b0, commit_rank} : commit_pointer;
+    wire [3:0] write_next = drop ? commit_next : write_pointer + {1'b0, kept};
+
+    // Free slot counts
+    wire [1:0] freed_request = slots_freed[1:0];
+    wire [1:0] freed_probe = slots_freed[3:2];
+    wire [1:0] freed_response = slots_freed[5:4];
+    wire [1:0] freed_data = slots_freed[7:6];
+
+    wire [8:0] request_free_next = free_request + {7'd0, freed_request} - {6'd0, request_count};
+    wire [8:0] probe_free_next = free_probe + {7'd0, freed_probe} - {6'd0, probe_count};
+    wire [8:0] response_free_next = free_response + {7'd0, freed_response} - {6'd0, response_count};
+
+    wire [8:0] data_freed_sum = free_data + {7'd0, freed_data};
+    wire [8:0] data_free_next = commit_taken ? data_freed_sum - {6'd0, commit_rank} : data_freed_sum;
+    wire [8:0] room_freed_sum = data_room + {7'd0, freed_data};
+    wire [8:0] room_next = drop ? data_free_next : room_freed_sum - {6'd0, kept};
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             write_pointer <= 4'd0;
             commit_pointer <= 4'd0;
             read_pointer <= 4'd0;
             discard <= 1'b0;
+            data_room <= 9'd256;
+            rx_free_slots <= {4{9'd256}};
+            protocol_error <= 1'b0;
         end else begin
             write_pointer <= write_next;
             commit_pointer <= commit_next;
@@ -236,6 +308,10 @@ module rx_unpack (
             end else begin
                 discard <= discard_after;
             end
+            data_room <= room_next;
+            rx_free_slots <= {data_free_next, response_free_next, probe_free_next, request_free_next};
+            protocol_error <= (unpack_valid && reserved_seen) || request_overrun || probe_overrun ||
+                              response_overrun || data_overrun;
         end
     end
 
@@ -276,28 +352,9 @@ module rx_unpack (
             wire [2:0] index = read_pointer[2:0] + OFFSET;
 
             assign data_slots[114 * output_index +: 114] = buffer[114 * index +: 114];
-            assign data_mask[output_index] = OFFSET < data_out;
         end
     endgenerate
 
-    // Free slot counts and errors
-    wire [8:0] request_added = request_overrun ? 9'd0 : {6'd0, count_ones(request_in)};
-    wire [8:0] probe_added = probe_overrun ? 9'd0 : {6'd0, count_ones(probe_in)};
-    wire [8:0] response_added = response_overrun ? 9'd0 : {6'd0, count_ones(response_in)};
-    wire [8:0] data_added = {5'd0, commit_next - commit_pointer};
-
-    always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            rx_free_slots <= {4{9'd256}};
-            protocol_error <= 1'b0;
-        end else begin
-            rx_free_slots[8:0] <= free_request - request_added + {7'd0, slots_freed[1:0]};
-            rx_free_slots[17:9] <= free_probe - probe_added + {7'd0, slots_freed[3:2]};
-            rx_free_slots[26:18] <= free_response - response_added + {7'd0, slots_freed[5:4]};
-            rx_free_slots[35:27] <= free_data - data_added + {7'd0, slots_freed[7:6]};
-            protocol_error <= (unpack_valid && reserved_seen) || request_overrun || probe_overrun ||
-                              response_overrun || data_overrun;
-        end
-    end
+    assign data_count = data_out;
 
 endmodule
