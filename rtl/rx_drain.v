@@ -4,12 +4,11 @@
 // in round-robin order, and a class gives only slots for which it holds a
 // fabric credit. The chosen slots fill channels 0 upwards, oldest first. The
 // choice is registered as a one-hot select per channel over the head entry
-// slots, and the slots themselves are read through it in the next cycle,
-// which the queues allow because a taken entry is refilled one cycle later at
-// the earliest. The channel registers hold their slots until the fabric is
-// ready on every valid channel, and two skid registers take the sets read in
-// the meantime, so the choice runs from registers and never waits on
-// fab_rx_ready.
+// slots, each class reads its slots through it into a word register beside
+// its queue in the next cycle, and the class words meet at the channel
+// registers a cycle after that. The channel registers hold their slots until
+// the fabric is ready on every valid channel, and two skid registers take
+// what is read in the meantime, so the choice never waits on fab_rx_ready.
 module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
@@ -74,10 +73,20 @@ module rx_drain (
     assign queue_select[3] = data_select;
 
     // Fabric credits, returned through a port register
-    // credit_limit holds min(credit, 3) so that the choice starts from a register.
+    // A second register carries the returns to the counts, so that the port
+    // register can stay at the pins. credit_limit holds min(credit, 3), so
+    // that the choice starts from a register.
     reg [9:0] credit [0:3];
     reg [1:0] credit_limit [0:3];
+    reg [1:0] credit_port [0:3];
     reg [1:0] credit_return [0:3];
+
+    always @(posedge core_clk) begin
+        credit_port[0] <= fab_rx_credit_req;
+        credit_port[1] <= fab_rx_credit_prb;
+        credit_port[2] <= fab_rx_credit_rsp;
+        credit_port[3] <= fab_rx_credit_dat;
+    end
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -86,10 +95,10 @@ module rx_drain (
             credit_return[2] <= 2'd0;
             credit_return[3] <= 2'd0;
         end else begin
-            credit_return[0] <= fab_rx_credit_req;
-            credit_return[1] <= fab_rx_credit_prb;
-            credit_return[2] <= fab_rx_credit_rsp;
-            credit_return[3] <= fab_rx_credit_dat;
+            credit_return[0] <= credit_port[0];
+            credit_return[1] <= credit_port[1];
+            credit_return[2] <= credit_port[2];
+            credit_return[3] <= credit_port[3];
         end
     end
 
@@ -97,8 +106,10 @@ module rx_drain (
     // Every class works out in parallel which classes come before it in this
     // cycle's round-robin order and takes what those leave of the three
     // channels, so the choice does not run through the classes one by one.
+    // choose comes from the skid registers at the channel end and is applied
+    // to the takes last, to keep that wire off the start of the choice.
     reg [1:0] round_robin;
-    reg       choose;
+    wire      choose;
 
     reg [1:0] limit [0:3];
     reg [1:0] class_take [0:3];
@@ -114,9 +125,6 @@ module rx_drain (
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
             limit[class_number] = (queue_available[class_number] < credit_limit[class_number]) ?
                                   queue_available[class_number] : credit_limit[class_number];
-            if (!choose) begin
-                limit[class_number] = 2'd0;
-            end
         end
         first_class = round_robin;
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
@@ -141,10 +149,16 @@ module rx_drain (
         end
     end
 
-    assign request_take = class_take[0];
-    assign probe_take = class_take[1];
-    assign response_take = class_take[2];
-    assign data_take = class_take[3];
+    wire [1:0] chosen_take [0:3];
+
+    assign chosen_take[0] = choose ? class_take[0] : 2'd0;
+    assign chosen_take[1] = choose ? class_take[1] : 2'd0;
+    assign chosen_take[2] = choose ? class_take[2] : 2'd0;
+    assign chosen_take[3] = choose ? class_take[3] : 2'd0;
+    assign request_take = chosen_take[0];
+    assign probe_take = chosen_take[1];
+    assign response_take = chosen_take[2];
+    assign data_take = chosen_take[3];
 
     // Channel k gets position k - start of the class whose range covers k,
     // and the queue names the entry slot that holds that position.
@@ -172,13 +186,23 @@ module rx_drain (
     end
 
     // Credits and round robin
+    // The new credit limit is worked out for every take first, because the
+    // take comes last.
     reg [9:0] credit_sum [0:3];
     reg [9:0] credit_next [0:3];
+    reg [1:0] limit_by [0:3][0:3];
+    reg [9:0] credit_option;
+
+    integer option;
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
             credit_sum[class_number] = credit[class_number] + {8'd0, credit_return[class_number]};
-            credit_next[class_number] = credit_sum[class_number] - {8'd0, class_take[class_number]};
+            credit_next[class_number] = credit_sum[class_number] - {8'd0, chosen_take[class_number]};
+            for (option = 0; option < 4; option = option + 1) begin
+                credit_option = credit_sum[class_number] - option[9:0];
+                limit_by[class_number][option] = (credit_option > 10'd3) ? 2'd3 : credit_option[1:0];
+            end
         end
     end
 
@@ -191,13 +215,13 @@ module rx_drain (
                 credit_limit[class_number] <= 2'd0;
             end
         end else begin
-            if (choice_valid[0]) begin
+            if (choose && choice_valid[0]) begin
                 round_robin <= first_class + 2'd1;
             end
-            rx_slots_freed <= {class_take[3], class_take[2], class_take[1], class_take[0]};
+            rx_slots_freed <= {chosen_take[3], chosen_take[2], chosen_take[1], chosen_take[0]};
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 credit[class_number] <= credit_next[class_number];
-                credit_limit[class_number] <= (credit_next[class_number] > 10'd3) ? 2'd3 : credit_next[class_number][1:0];
+                credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
             end
         end
     end
@@ -210,7 +234,7 @@ module rx_drain (
         if (!reset_n) begin
             select_valid <= 3'd0;
         end else begin
-            select_valid <= choice_valid;
+            select_valid <= choose ? choice_valid : 3'd0;
         end
     end
 
@@ -222,28 +246,69 @@ module rx_drain (
         end
     end
 
-    // Slots read through the select register
-    reg [115:0] read_word [0:2];
+    // Class words
+    // Each class reads its selected entry slots into a word register of its
+    // own, all zero on a channel that it does not serve, so the channel words
+    // are the OR of the four class words.
+    wire read_held = select_valid[0];
 
-    integer index;
+    wire [3*116-1:0] class_words [0:3];
 
-    always @(*) begin
-        for (channel = 0; channel < 3; channel = channel + 1) begin
-            read_word[channel] = 116'd0;
-            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                for (index = 0; index < 12; index = index + 1) begin
-                    if (select[channel][class_number][index]) begin
-                        read_word[channel] = read_word[channel] | candidate[class_number][index];
+    genvar class_index;
+    genvar channel_index;
+    generate
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_read
+            wire        word_clk;
+            reg [115:0] word [0:2];
+
+            clock_gate u_word_gate (
+                .clk         (core_clk),
+                .enable      (read_held),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_read
+                reg [115:0] slot_word;
+
+                integer slot;
+
+                always @(*) begin
+                    slot_word = 116'd0;
+                    for (slot = 0; slot < 12; slot = slot + 1) begin
+                        if (select[channel_index][class_index][slot]) begin
+                            slot_word = slot_word | candidate[class_index][slot];
+                        end
                     end
                 end
+
+                always @(posedge word_clk) begin
+                    word[channel_index] <= slot_word;
+                end
+
+                assign class_words[class_index][116 * channel_index +: 116] = word[channel_index];
             end
         end
-    end
+    endgenerate
 
-    // Channel register and two skid registers, oldest first
+    wire [115:0] read_word [0:2];
+
+    generate
+        for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_merge
+            assign read_word[channel_index] = class_words[0][116 * channel_index +: 116] |
+                                              class_words[1][116 * channel_index +: 116] |
+                                              class_words[2][116 * channel_index +: 116] |
+                                              class_words[3][116 * channel_index +: 116];
+        end
+    endgenerate
+
+    // Channel register, two skid registers and the class words, oldest first
+    // The class words move on whenever a skid register is free, and they hold
+    // only while both skid registers are full, when no select is on its way.
     reg [2:0]   out_valid;
     reg [2:0]   skid_valid;
     reg [2:0]   spare_valid;
+    reg [2:0]   read_valid;
     reg [115:0] out_word [0:2];
     reg [115:0] skid_word [0:2];
     reg [115:0] spare_word [0:2];
@@ -253,43 +318,36 @@ module rx_drain (
     wire transfer = (fab_rx_valid != 3'd0) && ((fab_rx_ready | ~fab_rx_valid) == 3'b111);
     wire out_free = (out_valid == 3'd0) || transfer;
 
-    wire read_held = select_valid[0];
     wire skid_held = skid_valid[0];
     wire spare_held = spare_valid[0];
+    wire word_held = read_valid[0];
 
-    reg [2:0] skid_valid_next;
-    reg [2:0] spare_valid_next;
+    // A new choice is made only where the registers behind the channel
+    // register can take it even if the fabric stalls from now on.
+    wire [2:0] sets_held = {2'd0, skid_held} + {2'd0, spare_held} + {2'd0, word_held} + {2'd0, read_held};
 
-    always @(*) begin
-        skid_valid_next = skid_valid;
-        spare_valid_next = spare_valid;
-        if (out_free) begin
-            skid_valid_next = spare_held ? spare_valid : skid_held ? select_valid : 3'd0;
-            spare_valid_next = (spare_held && read_held) ? select_valid : 3'd0;
-        end else if (read_held) begin
-            if (!skid_held) begin
-                skid_valid_next = select_valid;
-            end else begin
-                spare_valid_next = select_valid;
-            end
-        end
-    end
+    assign choose = sets_held < 3'd3;
 
-    // A new choice is made only where the skid registers can take it even if
-    // the fabric stalls, so choose looks at registers and this cycle's choice.
     always @(posedge core_clk) begin
         if (!reset_n) begin
             out_valid <= 3'd0;
             skid_valid <= 3'd0;
             spare_valid <= 3'd0;
-            choose <= 1'b1;
+            read_valid <= 3'd0;
+        end else if (out_free) begin
+            out_valid <= skid_held ? skid_valid : read_valid;
+            skid_valid <= spare_held ? spare_valid : skid_held ? read_valid : 3'd0;
+            spare_valid <= spare_held ? read_valid : 3'd0;
+            read_valid <= select_valid;
         end else begin
-            if (out_free) begin
-                out_valid <= skid_held ? skid_valid : select_valid;
+            if (!skid_held) begin
+                skid_valid <= read_valid;
+            end else if (!spare_held) begin
+                spare_valid <= read_valid;
             end
-            skid_valid <= skid_valid_next;
-            spare_valid <= spare_valid_next;
-            choose <= !spare_valid_next[0] && !(skid_valid_next[0] && choice_valid[0]);
+            if (!spare_held || !word_held) begin
+                read_valid <= select_valid;
+            end
         end
     end
 
@@ -306,14 +364,14 @@ module rx_drain (
 
     clock_gate u_skid_gate (
         .clk         (core_clk),
-        .enable      (out_free ? skid_held : (read_held && !skid_held)),
+        .enable      (out_free ? skid_held : (!skid_held && word_held)),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
 
     clock_gate u_spare_gate (
         .clk         (core_clk),
-        .enable      (out_free ? (spare_held && read_held) : (read_held && skid_held)),
+        .enable      (word_held && (out_free ? spare_held : (skid_held && !spare_held))),
         .test_enable (scan_en),
         .gated_clk   (spare_clk)
     );
@@ -336,7 +394,6 @@ module rx_drain (
         end
     end
 
-    genvar channel_index;
     generate
         for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_data
             assign fab_rx_data[128 * channel_index +: 128] = {12'd0, out_word[channel_index]};

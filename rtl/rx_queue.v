@@ -49,8 +49,9 @@ module rx_queue #(
     reg [1:0]  head_front;
     reg [1:0]  head_used;
     reg [1:0]  head_offset;
+    reg [2:0]  head_left;
+    reg [3:0]  head_sum_2;
     reg [3:0]  head_total;
-    reg [2:0]  count_0;
     reg [2:0]  count_1;
     reg [2:0]  count_2;
 
@@ -104,26 +105,24 @@ module rx_queue #(
         end
     endfunction
 
-    // Slots before the end of each logical entry
-    wire [2:0] remaining_0 = count_0 - {1'b0, head_offset};
-    wire [3:0] sum_1 = {1'b0, remaining_0};
-    wire [3:0] sum_2 = sum_1 + {1'b0, count_1};
-
     // Loads and reads already on their way to the head
     wire       bypass_pending = out_valid && !out_to_sram;
     wire       reads_in_flight = read_command || read_data_valid;
     wire [1:0] pending = {1'b0, bypass_pending} + {1'b0, read_command} + {1'b0, read_data_valid};
 
-    wire                  load_valid = read_data_valid || bypass_pending;
-    wire [2:0]            load_count = read_data_valid ? 3'd4 : out_count;
-    wire [3:0]            load_slots = load_valid ? {1'b0, load_count} : 4'd0;
+    wire       load_valid = read_data_valid || bypass_pending;
+    wire [2:0] load_count = read_data_valid ? 3'd4 : out_count;
+    wire [3:0] load_slots = load_valid ? {1'b0, load_count} : 4'd0;
 
     // Head update for each take value
-    reg [1:0] consumed_by [0:3];
+    // The head is kept as the slots left in logical entry 0, the slots up to
+    // the end of entry 1 and up to the end of entry 2 (head_total), so a take
+    // only compares and subtracts small registers.
     reg [1:0] used_by [0:3];
     reg [1:0] offset_by [0:3];
     reg [1:0] front_by [0:3];
-    reg [2:0] count_0_by [0:3];
+    reg [2:0] left_0_by [0:3];
+    reg [3:0] sum_2_by [0:3];
     reg [2:0] count_1_by [0:3];
     reg [2:0] count_2_by [0:3];
     reg [3:0] total_by [0:3];
@@ -134,55 +133,80 @@ module rx_queue #(
     integer   option;
     reg [3:0] option_wide;
     reg [1:0] shift;
+    reg [1:0] consumed;
     reg [1:0] entries_after;
     reg [2:0] reserved;
-    reg [2:0] kept_0;
-    reg [2:0] kept_1;
-    reg [2:0] kept_2;
+    reg [3:0] left_0;
+    reg [2:0] left_1;
+    reg [2:0] left_2;
+    reg [3:0] left_sum_2;
+    reg [3:0] left_total;
 
     always @(*) begin
         for (option = 0; option < 4; option = option + 1) begin
             option_wide = option[3:0];
-            shift = {1'b0, option_wide >= sum_1} + {1'b0, option_wide >= sum_2} + {1'b0, option_wide >= head_total};
-            consumed_by[option] = (shift > head_used) ? head_used : shift;
-            entries_after = head_used - consumed_by[option];
+            shift = {1'b0, option_wide >= {1'b0, head_left}} + {1'b0, option_wide >= head_sum_2} +
+                    {1'b0, option_wide >= head_total};
+            consumed = (shift > head_used) ? head_used : shift;
+            entries_after = head_used - consumed;
+            left_total = head_total - option_wide;
 
-            case (consumed_by[option])
+            case (consumed)
                 2'd0: begin
                     offset_by[option] = head_offset + option_wide[1:0];
-                    kept_0 = count_0;
-                    kept_1 = count_1;
-                    kept_2 = count_2;
+                    left_0 = {1'b0, head_left} - option_wide;
+                    left_1 = count_1;
+                    left_2 = count_2;
+                    left_sum_2 = head_sum_2 - option_wide;
                 end
                 2'd1: begin
-                    offset_by[option] = option_wide[1:0] - sum_1[1:0];
-                    kept_0 = count_1;
-                    kept_1 = count_2;
-                    kept_2 = 3'd0;
+                    offset_by[option] = option_wide[1:0] - head_left[1:0];
+                    left_0 = head_sum_2 - option_wide;
+                    left_1 = count_2;
+                    left_2 = 3'd0;
+                    left_sum_2 = left_total;
                 end
                 2'd2: begin
-                    offset_by[option] = option_wide[1:0] - sum_2[1:0];
-                    kept_0 = count_2;
-                    kept_1 = 3'd0;
-                    kept_2 = 3'd0;
+                    offset_by[option] = option_wide[1:0] - head_sum_2[1:0];
+                    left_0 = left_total;
+                    left_1 = 3'd0;
+                    left_2 = 3'd0;
+                    left_sum_2 = left_total;
                 end
                 default: begin
                     offset_by[option] = 2'd0;
-                    kept_0 = 3'd0;
-                    kept_1 = 3'd0;
-                    kept_2 = 3'd0;
+                    left_0 = 4'd0;
+                    left_1 = 3'd0;
+                    left_2 = 3'd0;
+                    left_sum_2 = 4'd0;
                 end
             endcase
 
             if (entries_after == 2'd0) begin
                 offset_by[option] = 2'd0;
             end
-            front_by[option] = ring(head_front, consumed_by[option]);
+            front_by[option] = ring(head_front, consumed);
             used_by[option] = entries_after + {1'b0, load_valid};
-            count_0_by[option] = (load_valid && (entries_after == 2'd0)) ? load_count : kept_0;
-            count_1_by[option] = (load_valid && (entries_after == 2'd1)) ? load_count : kept_1;
-            count_2_by[option] = (load_valid && (entries_after == 2'd2)) ? load_count : kept_2;
-            total_by[option] = head_total - option_wide + load_slots;
+            left_0_by[option] = left_0[2:0];
+            sum_2_by[option] = left_sum_2;
+            count_1_by[option] = left_1;
+            count_2_by[option] = left_2;
+            if (load_valid) begin
+                case (entries_after)
+                    2'd0: begin
+                        left_0_by[option] = load_count;
+                        sum_2_by[option] = {1'b0, load_count};
+                    end
+                    2'd1: begin
+                        sum_2_by[option] = left_0 + {1'b0, load_count};
+                        count_1_by[option] = load_count;
+                    end
+                    default: begin
+                        count_2_by[option] = load_count;
+                    end
+                endcase
+            end
+            total_by[option] = left_total + load_slots;
             available_by[option] = (total_by[option] > 4'd3) ? 2'd3 : total_by[option][1:0];
 
             // Head room counts the entries that this take empties, so a class
@@ -290,18 +314,20 @@ module rx_queue #(
             head_front <= 2'd0;
             head_used <= 2'd0;
             head_offset <= 2'd0;
+            head_left <= 3'd0;
+            head_sum_2 <= 4'd0;
             head_total <= 4'd0;
             available <= 2'd0;
-            count_0 <= 3'd0;
             count_1 <= 3'd0;
             count_2 <= 3'd0;
         end else begin
             head_front <= front_by[take];
             head_used <= used_by[take];
             head_offset <= offset_by[take];
+            head_left <= left_0_by[take];
+            head_sum_2 <= sum_2_by[take];
             head_total <= total_by[take];
             available <= available_by[take];
-            count_0 <= count_0_by[take];
             count_1 <= count_1_by[take];
             count_2 <= count_2_by[take];
         end
@@ -313,10 +339,10 @@ module rx_queue #(
         for (position_index = 0; position_index < 3; position_index = position_index + 1) begin : head_position
             localparam [3:0] POSITION = position_index;
 
-            wire [1:0] logical = (POSITION < sum_1) ? 2'd0 : (POSITION < sum_2) ? 2'd1 : 2'd2;
+            wire [1:0] logical = (POSITION < {1'b0, head_left}) ? 2'd0 : (POSITION < head_sum_2) ? 2'd1 : 2'd2;
             wire [1:0] physical = ring(head_front, logical);
             wire [1:0] slot = (logical == 2'd0) ? head_offset + POSITION[1:0] :
-                              (logical == 2'd1) ? POSITION[1:0] - sum_1[1:0] : POSITION[1:0] - sum_2[1:0];
+                              (logical == 2'd1) ? POSITION[1:0] - head_left[1:0] : POSITION[1:0] - head_sum_2[1:0];
             wire [3:0] index = {physical, slot};
 
             assign head_select[12 * position_index +: 12] = 12'd1 << index;

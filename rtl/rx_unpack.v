@@ -142,6 +142,43 @@ module rx_unpack (
         end
     end
 
+    // Data slots kept with the discard flag clear and set at the frame start
+    // Both are worked out here, and the flag picks one after the check.
+    reg [3:0] keep_clear;
+    reg [3:0] keep_set;
+    reg       header_found;
+
+    always @(*) begin
+        header_found = 1'b0;
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            if (header_position[slot_index]) begin
+                header_found = 1'b1;
+            end
+            keep_clear[slot_index] = data_position[slot_index];
+            keep_set[slot_index] = data_position[slot_index] && header_found;
+        end
+    end
+
+    // Slots kept up to the last one that completes a message
+    function [3:0] commit_of;
+        input [3:0] keep;
+        input [3:0] last;
+        integer position;
+        reg [2:0] count;
+        begin
+            commit_of = 4'd0;
+            count = 3'd0;
+            for (position = 0; position < 4; position = position + 1) begin
+                if (keep[position]) begin
+                    count = count + 3'd1;
+                    if (last[position]) begin
+                        commit_of = {1'b1, count};
+                    end
+                end
+            end
+        end
+    endfunction
+
     always @(posedge core_clk) begin
         if (!reset_n || link_restart) begin
             remaining_before <= 3'd0;
@@ -161,9 +198,15 @@ module rx_unpack (
     reg [7:0] request_source_held;
     reg [7:0] probe_source_held;
     reg [7:0] response_source_held;
-    reg [3:0] data_held;
     reg [3:0] header_held;
     reg [3:0] last_held;
+    reg       header_seen;
+    reg [2:0] kept_clear;
+    reg [2:0] kept_set;
+    reg [3:0] commit_clear;
+    reg [3:0] commit_set;
+    reg [7:0] source_clear;
+    reg [7:0] source_set;
     reg       reserved_seen;
 
     wire slots_clk;
@@ -187,9 +230,15 @@ module rx_unpack (
             request_source_held <= sources_of(request_position);
             probe_source_held <= sources_of(probe_position);
             response_source_held <= sources_of(response_position);
-            data_held <= data_position;
             header_held <= header_position;
             last_held <= last_position;
+            header_seen <= header_found;
+            kept_clear <= count_ones(keep_clear);
+            kept_set <= count_ones(keep_set);
+            commit_clear <= commit_of(keep_clear, last_position);
+            commit_set <= commit_of(keep_set, last_position);
+            source_clear <= sources_of(keep_clear);
+            source_set <= sources_of(keep_set);
             reserved_seen <= |reserved_position;
         end
     end
@@ -222,35 +271,13 @@ module rx_unpack (
     // Data slots
     // After an overrun the rest of that message is dropped, up to the next
     // data header.
-    reg       discard;
-    reg       discard_after;
-    reg [3:0] data_keep;
-    reg [2:0] commit_rank;
-    reg       commit_seen;
-    reg [2:0] kept;
-
-    always @(*) begin
-        discard_after = discard;
-        commit_rank = 3'd0;
-        commit_seen = 1'b0;
-        kept = 3'd0;
-        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-            data_keep[slot_index] = 1'b0;
-            if (unpack_valid && data_held[slot_index]) begin
-                if (header_held[slot_index]) begin
-                    discard_after = 1'b0;
-                end
-                data_keep[slot_index] = !discard_after;
-            end
-            if (data_keep[slot_index]) begin
-                kept = kept + 3'd1;
-                if (last_held[slot_index]) begin
-                    commit_rank = kept;
-                    commit_seen = 1'b1;
-                end
-            end
-        end
-    end
+    reg        discard;
+    wire       discard_after = discard && !(unpack_valid && header_seen);
+    wire [2:0] kept = !unpack_valid ? 3'd0 : discard ? kept_set : kept_clear;
+    wire [3:0] commit = discard ? commit_set : commit_clear;
+    wire       commit_seen = unpack_valid && commit[3];
+    wire [2:0] commit_rank = commit[2:0];
+    wire [7:0] data_sources = discard ? source_set : source_clear;
 
     // Buffer pointers count slots modulo 16 over eight entries
     // data_room is the data free count less the uncommitted slots, kept as
@@ -274,10 +301,22 @@ module rx_unpack (
     wire [3:0] write_next = drop ? commit_next : write_pointer + {1'b0, kept};
 
     // Free slot counts
-    wire [1:0] freed_request = slots_freed[1:0];
-    wire [1:0] freed_probe = slots_freed[3:2];
-    wire [1:0] freed_response = slots_freed[5:4];
-    wire [1:0] freed_data = slots_freed[7:6];
+    // Slots freed by the drain are taken a cycle late through a register
+    // here, because the drain sits at the far side of the queues.
+    reg [7:0] freed;
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            freed <= 8'd0;
+        end else begin
+            freed <= slots_freed;
+        end
+    end
+
+    wire [1:0] freed_request = freed[1:0];
+    wire [1:0] freed_probe = freed[3:2];
+    wire [1:0] freed_response = freed[5:4];
+    wire [1:0] freed_data = freed[7:6];
 
     wire [8:0] request_free_next = free_request + {7'd0, freed_request} - {6'd0, request_count};
     wire [8:0] probe_free_next = free_probe + {7'd0, freed_probe} - {6'd0, probe_count};
@@ -325,7 +364,7 @@ module rx_unpack (
             localparam [2:0] ENTRY = entry;
 
             wire [2:0]   rank = ENTRY - write_pointer[2:0];
-            wire [1:0]   source = position_of(data_keep, rank[1:0]);
+            wire [1:0]   source = data_sources[2 * rank[1:0] +: 2];
             wire         entry_clk;
             reg  [113:0] entry_slot;
 
