@@ -13,10 +13,10 @@ module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
     input  wire          scan_en,
-    input  wire [1:0]    request_available,
-    input  wire [1:0]    probe_available,
-    input  wire [1:0]    response_available,
-    input  wire [1:0]    data_available,
+    input  wire [3:0]    request_added,
+    input  wire [3:0]    probe_added,
+    input  wire [3:0]    response_added,
+    input  wire [3:0]    data_added,
     input  wire [35:0]   request_select,
     input  wire [35:0]   probe_select,
     input  wire [35:0]   response_select,
@@ -60,13 +60,13 @@ module rx_drain (
         end
     endgenerate
 
-    wire [1:0]  queue_available [0:3];
+    wire [3:0]  queue_added [0:3];
     wire [35:0] queue_select [0:3];
 
-    assign queue_available[0] = request_available;
-    assign queue_available[1] = probe_available;
-    assign queue_available[2] = response_available;
-    assign queue_available[3] = data_available;
+    assign queue_added[0] = request_added;
+    assign queue_added[1] = probe_added;
+    assign queue_added[2] = response_added;
+    assign queue_added[3] = data_added;
     assign queue_select[0] = request_select;
     assign queue_select[1] = probe_select;
     assign queue_select[2] = response_select;
@@ -109,6 +109,7 @@ module rx_drain (
     // choose comes from the skid registers at the channel end and is applied
     // to the takes last, to keep that wire off the start of the choice.
     reg [1:0] round_robin;
+    reg [1:0] queue_available [0:3];
     wire      choose;
 
     reg [1:0] limit [0:3];
@@ -187,21 +188,43 @@ module rx_drain (
 
     // Credits and round robin
     // The new credit limit is worked out for every take first, because the
-    // take comes last.
-    reg [9:0] credit_sum [0:3];
-    reg [9:0] credit_next [0:3];
+    // take comes last. A count of six or more leaves three after any take,
+    // so only the low bits are added there.
+    function [9:0] credit_add;
+        input [9:0] value;
+        input [3:0] delta;
+        reg   [4:0] low;
+        begin
+            low = {2'd0, value[2:0]} + {delta[3], delta};
+            case (low[4:3])
+                2'b00: credit_add = {value[9:3], low[2:0]};
+                2'b01: credit_add = {value[9:3] + 7'd1, low[2:0]};
+                default: credit_add = {value[9:3] - 7'd1, low[2:0]};
+            endcase
+        end
+    endfunction
+
     reg [1:0] limit_by [0:3][0:3];
-    reg [9:0] credit_option;
+    reg       credit_high;
+    reg [3:0] credit_low;
+
+    // Head slots of each queue, counted here as in the queue so that the
+    // choice and its count stay together
+    reg [3:0] head_total [0:3];
+    reg [3:0] total_by [0:3][0:3];
+    reg [1:0] available_by [0:3][0:3];
 
     integer option;
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            credit_sum[class_number] = credit[class_number] + {8'd0, credit_return[class_number]};
-            credit_next[class_number] = credit_sum[class_number] - {8'd0, chosen_take[class_number]};
+            credit_high = (credit[class_number][9:3] != 7'd0) || (credit[class_number][2:1] == 2'b11);
             for (option = 0; option < 4; option = option + 1) begin
-                credit_option = credit_sum[class_number] - option[9:0];
-                limit_by[class_number][option] = (credit_option > 10'd3) ? 2'd3 : credit_option[1:0];
+                credit_low = {1'b0, credit[class_number][2:0]} + {2'd0, credit_return[class_number]} - option[3:0];
+                limit_by[class_number][option] = (credit_high || (credit_low > 4'd3)) ? 2'd3 : credit_low[1:0];
+                total_by[class_number][option] = head_total[class_number] - option[3:0] + queue_added[class_number];
+                available_by[class_number][option] = (total_by[class_number][option] > 4'd3) ? 2'd3 :
+                                                     total_by[class_number][option][1:0];
             end
         end
     end
@@ -213,6 +236,8 @@ module rx_drain (
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 credit[class_number] <= 10'd0;
                 credit_limit[class_number] <= 2'd0;
+                head_total[class_number] <= 4'd0;
+                queue_available[class_number] <= 2'd0;
             end
         end else begin
             if (choose && choice_valid[0]) begin
@@ -220,15 +245,21 @@ module rx_drain (
             end
             rx_slots_freed <= {chosen_take[3], chosen_take[2], chosen_take[1], chosen_take[0]};
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                credit[class_number] <= credit_next[class_number];
+                credit[class_number] <= credit_add(credit[class_number],
+                                                   {2'd0, credit_return[class_number]} - {2'd0, chosen_take[class_number]});
                 credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
+                head_total[class_number] <= total_by[class_number][chosen_take[class_number]];
+                queue_available[class_number] <= available_by[class_number][chosen_take[class_number]];
             end
         end
     end
 
     // Select register
+    // Each select drives a slot's worth of AND gates, so it is kept twice,
+    // one copy for each half of the slot.
     reg [2:0]  select_valid;
     reg [11:0] select [0:2][0:3];
+    reg [11:0] select_copy [0:2][0:3];
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -242,6 +273,7 @@ module rx_drain (
         for (channel = 0; channel < 3; channel = channel + 1) begin
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 select[channel][class_number] <= choice[channel][class_number];
+                select_copy[channel][class_number] <= choice[channel][class_number];
             end
         end
     end
@@ -277,7 +309,10 @@ module rx_drain (
                     slot_word = 116'd0;
                     for (slot = 0; slot < 12; slot = slot + 1) begin
                         if (select[channel_index][class_index][slot]) begin
-                            slot_word = slot_word | candidate[class_index][slot];
+                            slot_word[57:0] = slot_word[57:0] | candidate[class_index][slot][57:0];
+                        end
+                        if (select_copy[channel_index][class_index][slot]) begin
+                            slot_word[115:58] = slot_word[115:58] | candidate[class_index][slot][115:58];
                         end
                     end
                 end
@@ -315,8 +350,8 @@ module rx_drain (
 
     assign fab_rx_valid = out_valid & {3{core_rst_n_sync}};
 
-    wire transfer = (fab_rx_valid != 3'd0) && ((fab_rx_ready | ~fab_rx_valid) == 3'b111);
-    wire out_free = (out_valid == 3'd0) || transfer;
+    // Channels fill from channel 0, so out_valid[0] tells whether a set is held
+    wire out_free = !out_valid[0] || (core_rst_n_sync && ((fab_rx_ready | ~out_valid) == 3'b111));
 
     wire skid_held = skid_valid[0];
     wire spare_held = spare_valid[0];
@@ -328,26 +363,25 @@ module rx_drain (
 
     assign choose = sets_held < 3'd3;
 
+    // Next valid bits with the channel register freed and held, picked last
+    wire [2:0] out_valid_freed = skid_held ? skid_valid : read_valid;
+    wire [2:0] skid_valid_freed = spare_held ? spare_valid : skid_held ? read_valid : 3'd0;
+    wire [2:0] spare_valid_freed = spare_held ? read_valid : 3'd0;
+    wire [2:0] skid_valid_held = skid_held ? skid_valid : read_valid;
+    wire [2:0] spare_valid_held = (skid_held && !spare_held) ? read_valid : spare_valid;
+    wire [2:0] read_valid_held = (spare_held && word_held) ? read_valid : select_valid;
+
     always @(posedge core_clk) begin
         if (!reset_n) begin
             out_valid <= 3'd0;
             skid_valid <= 3'd0;
             spare_valid <= 3'd0;
             read_valid <= 3'd0;
-        end else if (out_free) begin
-            out_valid <= skid_held ? skid_valid : read_valid;
-            skid_valid <= spare_held ? spare_valid : skid_held ? read_valid : 3'd0;
-            spare_valid <= spare_held ? read_valid : 3'd0;
-            read_valid <= select_valid;
         end else begin
-            if (!skid_held) begin
-                skid_valid <= read_valid;
-            end else if (!spare_held) begin
-                spare_valid <= read_valid;
-            end
-            if (!spare_held || !word_held) begin
-                read_valid <= select_valid;
-            end
+            out_valid <= out_free ? out_valid_freed : out_valid;
+            skid_valid <= out_free ? skid_valid_freed : skid_valid_held;
+            spare_valid <= out_free ? spare_valid_freed : spare_valid_held;
+            read_valid <= out_free ? select_valid : read_valid_held;
         end
     end
 

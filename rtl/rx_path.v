@@ -244,10 +244,10 @@ module rx_path (
     wire [1:0]    probe_take;
     wire [1:0]    response_take;
     wire [1:0]    data_take;
-    wire [1:0]    request_available;
-    wire [1:0]    probe_available;
-    wire [1:0]    response_available;
-    wire [1:0]    data_available;
+    wire [3:0]    request_added;
+    wire [3:0]    probe_added;
+    wire [3:0]    response_added;
+    wire [3:0]    data_added;
     wire [35:0]   request_select;
     wire [35:0]   probe_select;
     wire [35:0]   response_select;
@@ -265,7 +265,7 @@ module rx_path (
         .in_count        (request_count),
         .in_source       (request_source),
         .take            (request_take),
-        .available       (request_available),
+        .head_added      (request_added),
         .head_select     (request_select),
         .head_entries    (request_entries)
     );
@@ -278,7 +278,7 @@ module rx_path (
         .in_count        (probe_count),
         .in_source       (probe_source),
         .take            (probe_take),
-        .available       (probe_available),
+        .head_added      (probe_added),
         .head_select     (probe_select),
         .head_entries    (probe_entries)
     );
@@ -291,7 +291,7 @@ module rx_path (
         .in_count        (response_count),
         .in_source       (response_source),
         .take            (response_take),
-        .available       (response_available),
+        .head_added      (response_added),
         .head_select     (response_select),
         .head_entries    (response_entries)
     );
@@ -304,7 +304,7 @@ module rx_path (
         .in_count        (data_count),
         .in_source       (8'b11_10_01_00),
         .take            (data_take),
-        .available       (data_available),
+        .head_added      (data_added),
         .head_select     (data_select),
         .head_entries    (data_entries)
     );
@@ -314,10 +314,10 @@ module rx_path (
         .core_clk           (core_clk),
         .core_rst_n_sync    (core_rst_n_sync),
         .scan_en            (scan_en),
-        .request_available  (request_available),
-        .probe_available    (probe_available),
-        .response_available (response_available),
-        .data_available     (data_available),
+        .request_added      (request_added),
+        .probe_added        (probe_added),
+        .response_added     (response_added),
+        .data_added         (data_added),
         .request_select     (request_select),
         .probe_select       (probe_select),
         .response_select    (response_select),

@@ -18,7 +18,7 @@ module rx_queue #(
     input  wire [2:0]               in_count,
     input  wire [7:0]               in_source,
     input  wire [1:0]               take,
-    output reg  [1:0]               available,
+    output wire [3:0]               head_added,
     output wire [35:0]              head_select,
     output wire [12*SLOT_BITS-1:0]  head_entries
 );
@@ -36,6 +36,7 @@ module rx_queue #(
     // State
     reg        fill_half;
     reg [1:0]  fill_count;
+    reg [2:0]  staging_start;
     reg        out_valid;
     reg        out_half;
     reg        out_to_sram;
@@ -46,6 +47,7 @@ module rx_queue #(
     reg [5:0]  read_address;
     reg        read_command;
     reg        read_data_valid;
+    reg        load_from_sram;
     reg [1:0]  head_front;
     reg [1:0]  head_used;
     reg [1:0]  head_offset;
@@ -56,9 +58,8 @@ module rx_queue #(
     reg [2:0]  count_2;
 
     // Staging write
-    wire [2:0] fill_start = {fill_half, fill_count};
-    wire [2:0] total = {1'b0, fill_count} + in_count;
-    wire       becomes_full = total[2];
+    // staging_start copies the fill position for the wide slot selects, so
+    // that their fan-out stays off the route decision.
 
     // Each staging slot is clocked only when it is written
     wire [8*SLOT_BITS-1:0] staging;
@@ -68,7 +69,7 @@ module rx_queue #(
         for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin : staging_slot
             localparam [2:0] SLOT = slot_index;
 
-            wire [2:0]           rank = SLOT - fill_start;
+            wire [2:0]           rank = SLOT - staging_start;
             wire [1:0]           source = in_source[2 * rank[1:0] +: 2];
             wire                 written = rank < in_count;
             wire [SLOT_BITS-1:0] incoming = in_slots[SLOT_BITS * source +: SLOT_BITS];
@@ -114,10 +115,14 @@ module rx_queue #(
     wire [2:0] load_count = read_data_valid ? 3'd4 : out_count;
     wire [3:0] load_slots = load_valid ? {1'b0, load_count} : 4'd0;
 
-    // Head update for each take value
+    assign head_added = load_slots;
+
+    // Head update and staging route for each take value
     // The head is kept as the slots left in logical entry 0, the slots up to
     // the end of entry 1 and up to the end of entry 2 (head_total), so a take
-    // only compares and subtracts small registers.
+    // only compares and subtracts small registers. Everything that depends on
+    // the take is worked out here for each of its four values, and the take
+    // picks one at the registers.
     reg [1:0] used_by [0:3];
     reg [1:0] offset_by [0:3];
     reg [1:0] front_by [0:3];
@@ -126,9 +131,18 @@ module rx_queue #(
     reg [2:0] count_1_by [0:3];
     reg [2:0] count_2_by [0:3];
     reg [3:0] total_by [0:3];
-    reg [1:0] available_by [0:3];
-    reg       room_by [0:3];
-    reg       settled_by [0:3];
+    reg       flush_by [0:3];
+    reg       write_by [0:3];
+    reg       read_by [0:3];
+    reg [6:0] sram_count_by [0:3];
+    reg       sram_empty_by [0:3];
+
+    wire [2:0] total = {1'b0, fill_count} + in_count;
+    wire       becomes_full = total[2];
+    wire       has_slots = total != 3'd0;
+    wire [6:0] sram_count_up = sram_count + 7'd1;
+    wire [6:0] sram_count_down = sram_count - 7'd1;
+    wire       sram_one = sram_count == 7'd1;
 
     integer   option;
     reg [3:0] option_wide;
@@ -136,11 +150,11 @@ module rx_queue #(
     reg [1:0] consumed;
     reg [1:0] entries_after;
     reg [2:0] reserved;
-    reg [3:0] left_0;
-    reg [2:0] left_1;
-    reg [2:0] left_2;
-    reg [3:0] left_sum_2;
+    reg [2:0] left_0;
+    reg [3:0] left_2;
     reg [3:0] left_total;
+    reg       head_room;
+    reg       bypass_ok;
 
     always @(*) begin
         for (option = 0; option < 4; option = option + 1) begin
@@ -149,88 +163,72 @@ module rx_queue #(
                     {1'b0, option_wide >= head_total};
             consumed = (shift > head_used) ? head_used : shift;
             entries_after = head_used - consumed;
+            left_0 = head_left - option_wide[2:0];
+            left_2 = head_sum_2 - option_wide;
             left_total = head_total - option_wide;
 
-            case (consumed)
-                2'd0: begin
-                    offset_by[option] = head_offset + option_wide[1:0];
-                    left_0 = {1'b0, head_left} - option_wide;
-                    left_1 = count_1;
-                    left_2 = count_2;
-                    left_sum_2 = head_sum_2 - option_wide;
-                end
-                2'd1: begin
-                    offset_by[option] = option_wide[1:0] - head_left[1:0];
-                    left_0 = head_sum_2 - option_wide;
-                    left_1 = count_2;
-                    left_2 = 3'd0;
-                    left_sum_2 = left_total;
-                end
-                2'd2: begin
-                    offset_by[option] = option_wide[1:0] - head_sum_2[1:0];
-                    left_0 = left_total;
-                    left_1 = 3'd0;
-                    left_2 = 3'd0;
-                    left_sum_2 = left_total;
-                end
-                default: begin
-                    offset_by[option] = 2'd0;
-                    left_0 = 4'd0;
-                    left_1 = 3'd0;
-                    left_2 = 3'd0;
-                    left_sum_2 = 4'd0;
-                end
-            endcase
-
-            if (entries_after == 2'd0) begin
-                offset_by[option] = 2'd0;
-            end
+            // Head state
+            // With one entry left all slots are in it, and with none the
+            // loaded entry is the whole head.
             front_by[option] = ring(head_front, consumed);
             used_by[option] = entries_after + {1'b0, load_valid};
-            left_0_by[option] = left_0[2:0];
-            sum_2_by[option] = left_sum_2;
-            count_1_by[option] = left_1;
-            count_2_by[option] = left_2;
-            if (load_valid) begin
-                case (entries_after)
-                    2'd0: begin
-                        left_0_by[option] = load_count;
-                        sum_2_by[option] = {1'b0, load_count};
-                    end
-                    2'd1: begin
-                        sum_2_by[option] = left_0 + {1'b0, load_count};
-                        count_1_by[option] = load_count;
-                    end
-                    default: begin
-                        count_2_by[option] = load_count;
-                    end
-                endcase
-            end
             total_by[option] = left_total + load_slots;
-            available_by[option] = (total_by[option] > 4'd3) ? 2'd3 : total_by[option][1:0];
+            case (consumed)
+                2'd0: offset_by[option] = head_offset + option_wide[1:0];
+                2'd1: offset_by[option] = option_wide[1:0] - head_left[1:0];
+                2'd2: offset_by[option] = option_wide[1:0] - head_sum_2[1:0];
+                default: offset_by[option] = 2'd0;
+            endcase
+            case (entries_after)
+                2'd0: begin
+                    offset_by[option] = 2'd0;
+                    left_0_by[option] = load_slots[2:0];
+                    sum_2_by[option] = load_slots;
+                end
+                2'd1: begin
+                    left_0_by[option] = left_total[2:0];
+                    sum_2_by[option] = total_by[option];
+                end
+                default: begin
+                    left_0_by[option] = (consumed == 2'd0) ? left_0 : left_2[2:0];
+                    sum_2_by[option] = (consumed == 2'd0) ? left_2 : left_total;
+                end
+            endcase
+            count_1_by[option] = (consumed == 2'd0) ? count_1 : (consumed == 2'd1) ? count_2 : 3'd0;
+            count_2_by[option] = (consumed == 2'd0) ? count_2 : 3'd0;
+            if (load_valid && (entries_after == 2'd1)) begin
+                count_1_by[option] = load_count;
+            end
+            if (load_valid && (entries_after == 2'd2)) begin
+                count_2_by[option] = load_count;
+            end
 
+            // Route of the half that leaves staging next cycle
             // Head room counts the entries that this take empties, so a class
-            // drained at full rate never spills into the SRAM.
+            // drained at full rate never spills into the SRAM. A half may pass
+            // the SRAM only when nothing is stored or being read, so that
+            // entries keep their order.
             reserved = {1'b0, entries_after} + {1'b0, pending};
-            room_by[option] = reserved < 3'd3;
-            settled_by[option] = reserved == 3'd0;
+            head_room = reserved < 3'd3;
+            bypass_ok = sram_empty && !reads_in_flight && head_room;
+            flush_by[option] = !becomes_full && bypass_ok && (reserved == 3'd0) && has_slots;
+            write_by[option] = becomes_full && !bypass_ok;
+            read_by[option] = !write_by[option] && !sram_empty && head_room;
+            sram_count_by[option] = write_by[option] ? sram_count_up : read_by[option] ? sram_count_down : sram_count;
+            sram_empty_by[option] = write_by[option] ? 1'b0 : read_by[option] ? sram_one : sram_empty;
         end
     end
 
-    // Route of the half that leaves staging next cycle
-    // A half may pass the SRAM only when nothing is stored or being read, so
-    // that entries keep their order.
-    wire head_room = room_by[take];
-    wire bypass_ok = sram_empty && !reads_in_flight && head_room;
-    wire flush = !becomes_full && bypass_ok && settled_by[take] && (total != 3'd0);
-    wire write_now = becomes_full && !bypass_ok;
-    wire read_now = !write_now && !sram_empty && head_room;
+    wire flush = flush_by[take];
+    wire write_now = write_by[take];
+    wire read_now = read_by[take];
     wire write_command = out_valid && out_to_sram;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
             fill_half <= 1'b0;
             fill_count <= 2'd0;
+            staging_start <= 3'd0;
             out_valid <= 1'b0;
             out_half <= 1'b0;
             out_to_sram <= 1'b0;
@@ -244,12 +242,11 @@ module rx_queue #(
                 fill_half <= !fill_half;
             end
             fill_count <= flush ? 2'd0 : total[1:0];
+            staging_start <= {fill_half ^ (becomes_full || flush), flush ? 2'd0 : total[1:0]};
         end
     end
 
     // SRAM pair
-    wire sram_one = sram_count == 7'd1;
-
     always @(posedge core_clk) begin
         if (!reset_n) begin
             sram_count <= 7'd0;
@@ -258,16 +255,13 @@ module rx_queue #(
             read_address <= 6'd0;
             read_command <= 1'b0;
             read_data_valid <= 1'b0;
+            load_from_sram <= 1'b0;
         end else begin
-            if (write_now) begin
-                sram_count <= sram_count + 7'd1;
-                sram_empty <= 1'b0;
-            end else if (read_now) begin
-                sram_count <= sram_count - 7'd1;
-                sram_empty <= sram_one;
-            end
+            sram_count <= sram_count_by[take];
+            sram_empty <= sram_empty_by[take];
             read_command <= read_now;
             read_data_valid <= read_command;
+            load_from_sram <= read_command;
             if (write_command) begin
                 write_address <= write_address + 6'd1;
             end
@@ -317,7 +311,6 @@ module rx_queue #(
             head_left <= 3'd0;
             head_sum_2 <= 4'd0;
             head_total <= 4'd0;
-            available <= 2'd0;
             count_1 <= 3'd0;
             count_2 <= 3'd0;
         end else begin
@@ -327,7 +320,6 @@ module rx_queue #(
             head_left <= left_0_by[take];
             head_sum_2 <= sum_2_by[take];
             head_total <= total_by[take];
-            available <= available_by[take];
             count_1 <= count_1_by[take];
             count_2 <= count_2_by[take];
         end
@@ -351,7 +343,8 @@ module rx_queue #(
 
     // Head entries are clocked only when loaded
     // A new entry always lands behind the last one, whatever this cycle takes.
-    wire [ENTRY_BITS-1:0] load_entry = read_data_valid ? {read_high[2*SLOT_BITS-1:0], read_low[2*SLOT_BITS-1:0]} :
+    // load_from_sram copies read_data_valid for the wide load select.
+    wire [ENTRY_BITS-1:0] load_entry = load_from_sram ? {read_high[2*SLOT_BITS-1:0], read_low[2*SLOT_BITS-1:0]} :
                                        out_entry;
     wire [1:0]            load_target = ring(head_front, head_used);
 

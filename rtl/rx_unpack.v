@@ -79,6 +79,22 @@ module rx_unpack (
         end
     endfunction
 
+    // Count plus a small signed change, with the carry into the high bits
+    // picked from precomputed neighbours instead of rippled through them
+    function [8:0] add_small;
+        input [8:0] value;
+        input [3:0] delta;
+        reg   [4:0] low;
+        begin
+            low = {2'd0, value[2:0]} + {delta[3], delta};
+            case (low[4:3])
+                2'b00: add_small = {value[8:3], low[2:0]};
+                2'b01: add_small = {value[8:3] + 6'd1, low[2:0]};
+                default: add_small = {value[8:3] - 6'd1, low[2:0]};
+            endcase
+        end
+    endfunction
+
     // Local copy of the core reset, one stage behind the synchronizer
     reg reset_n;
 
@@ -109,6 +125,9 @@ module rx_unpack (
     wire [2:0] remaining = unpack_valid ? remaining_accepted : remaining_before;
 
     // Classification, during the CRC check
+    // A frame opens with the continuation slots still due, at most four.
+    // The first data-typed slot after them is a header, and the rest of the
+    // frame then continues its message, so every slot is classified at once.
     reg  [2:0] remaining_after;
     reg  [3:0] request_position;
     reg  [3:0] probe_position;
@@ -121,24 +140,26 @@ module rx_unpack (
     integer slot_index;
     reg [2:0] slot_type;
     reg       continuation;
+    reg       header_before;
 
     always @(*) begin
-        remaining_after = remaining;
+        remaining_after = 3'd0;
+        header_before = 1'b0;
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
             slot_type = frame_slots[112 * slot_index +: 3];
-            continuation = remaining_after != 3'd0;
+            continuation = ({1'b0, slot_index[1:0]} < remaining) || header_before;
             request_position[slot_index] = !continuation && (slot_type == TYPE_REQUEST);
             probe_position[slot_index] = !continuation && (slot_type == TYPE_PROBE);
             response_position[slot_index] = !continuation && (slot_type == TYPE_RESPONSE);
             header_position[slot_index] = !continuation && (slot_type == TYPE_DATA);
             reserved_position[slot_index] = !continuation && (slot_type > TYPE_DATA);
             data_position[slot_index] = continuation || header_position[slot_index];
-            last_position[slot_index] = continuation && (remaining_after == 3'd1);
-            if (continuation) begin
-                remaining_after = remaining_after - 3'd1;
-            end else if (header_position[slot_index]) begin
-                remaining_after = 3'd4;
+            last_position[slot_index] = remaining == {1'b0, slot_index[1:0]} + 3'd1;
+            if (header_position[slot_index]) begin
+                remaining_after = {1'b0, slot_index[1:0]} + 3'd1;
             end
+            header_before = header_before ||
+                            (({1'b0, slot_index[1:0]} >= remaining) && (slot_type == TYPE_DATA));
         end
     end
 
@@ -318,14 +339,13 @@ module rx_unpack (
     wire [1:0] freed_response = freed[5:4];
     wire [1:0] freed_data = freed[7:6];
 
-    wire [8:0] request_free_next = free_request + {7'd0, freed_request} - {6'd0, request_count};
-    wire [8:0] probe_free_next = free_probe + {7'd0, freed_probe} - {6'd0, probe_count};
-    wire [8:0] response_free_next = free_response + {7'd0, freed_response} - {6'd0, response_count};
+    wire [3:0] commit_slots = commit_taken ? {1'b0, commit_rank} : 4'd0;
 
-    wire [8:0] data_freed_sum = free_data + {7'd0, freed_data};
-    wire [8:0] data_free_next = commit_taken ? data_freed_sum - {6'd0, commit_rank} : data_freed_sum;
-    wire [8:0] room_freed_sum = data_room + {7'd0, freed_data};
-    wire [8:0] room_next = drop ? data_free_next : room_freed_sum - {6'd0, kept};
+    wire [8:0] request_free_next = add_small(free_request, {2'd0, freed_request} - {1'b0, request_count});
+    wire [8:0] probe_free_next = add_small(free_probe, {2'd0, freed_probe} - {1'b0, probe_count});
+    wire [8:0] response_free_next = add_small(free_response, {2'd0, freed_response} - {1'b0, response_count});
+    wire [8:0] data_free_next = add_small(free_data, {2'd0, freed_data} - commit_slots);
+    wire [8:0] room_next = drop ? data_free_next : add_small(data_room, {2'd0, freed_data} - {1'b0, kept});
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
