@@ -208,10 +208,13 @@ module rx_path (
     // Unpack
     wire [447:0] held_slots;
     wire [2:0]   request_count;
+    wire         request_drop;
     wire [7:0]   request_source;
     wire [2:0]   probe_count;
+    wire         probe_drop;
     wire [7:0]   probe_source;
     wire [2:0]   response_count;
+    wire         response_drop;
     wire [7:0]   response_source;
     wire [455:0] data_slots;
     wire [2:0]   data_count;
@@ -227,10 +230,13 @@ module rx_path (
         .slots_freed     (rx_slots_freed),
         .held_slots      (held_slots),
         .request_count   (request_count),
+        .request_drop    (request_drop),
         .request_source  (request_source),
         .probe_count     (probe_count),
+        .probe_drop      (probe_drop),
         .probe_source    (probe_source),
         .response_count  (response_count),
+        .response_drop   (response_drop),
         .response_source (response_source),
         .data_slots      (data_slots),
         .data_count      (data_count),
@@ -263,6 +269,7 @@ module rx_path (
         .scan_en         (scan_en),
         .in_slots        (held_slots),
         .in_count        (request_count),
+        .in_drop         (request_drop),
         .in_source       (request_source),
         .take            (request_take),
         .head_added      (request_added),
@@ -276,6 +283,7 @@ module rx_path (
         .scan_en         (scan_en),
         .in_slots        (held_slots),
         .in_count        (probe_count),
+        .in_drop         (probe_drop),
         .in_source       (probe_source),
         .take            (probe_take),
         .head_added      (probe_added),
@@ -289,6 +297,7 @@ module rx_path (
         .scan_en         (scan_en),
         .in_slots        (held_slots),
         .in_count        (response_count),
+        .in_drop         (response_drop),
         .in_source       (response_source),
         .take            (response_take),
         .head_added      (response_added),
@@ -302,6 +311,7 @@ module rx_path (
         .scan_en         (scan_en),
         .in_slots        (data_slots),
         .in_count        (data_count),
+        .in_drop         (1'b0),
         .in_source       (8'b11_10_01_00),
         .take            (data_take),
         .head_added      (data_added),

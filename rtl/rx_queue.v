@@ -16,6 +16,7 @@ module rx_queue #(
     input  wire                     scan_en,
     input  wire [4*SLOT_BITS-1:0]   in_slots,
     input  wire [2:0]               in_count,
+    input  wire                     in_drop,
     input  wire [7:0]               in_source,
     input  wire [1:0]               take,
     output wire [3:0]               head_added,
@@ -71,7 +72,7 @@ module rx_queue #(
 
             wire [2:0]           rank = SLOT - staging_start;
             wire [1:0]           source = in_source[2 * rank[1:0] +: 2];
-            wire                 written = rank < in_count;
+            wire                 written = !in_drop && (rank < in_count);
             wire [SLOT_BITS-1:0] incoming = in_slots[SLOT_BITS * source +: SLOT_BITS];
             wire                 slot_clk;
             reg  [SLOT_BITS-1:0] slot_word;
@@ -137,9 +138,10 @@ module rx_queue #(
     reg [6:0] sram_count_by [0:3];
     reg       sram_empty_by [0:3];
 
-    wire [2:0] total = {1'b0, fill_count} + in_count;
-    wire       becomes_full = total[2];
-    wire       has_slots = total != 3'd0;
+    wire [2:0] total_kept = {1'b0, fill_count} + in_count;
+    wire [2:0] total = in_drop ? {1'b0, fill_count} : total_kept;
+    wire       becomes_full = !in_drop && total_kept[2];
+    wire       has_slots = in_drop ? (fill_count != 2'd0) : (total_kept != 3'd0);
     wire [6:0] sram_count_up = sram_count + 7'd1;
     wire [6:0] sram_count_down = sram_count - 7'd1;
     wire       sram_one = sram_count == 7'd1;

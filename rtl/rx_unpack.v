@@ -18,10 +18,13 @@ module rx_unpack (
     input  wire [7:0]   slots_freed,
     output reg  [447:0] held_slots,
     output wire [2:0]   request_count,
+    output wire         request_drop,
     output wire [7:0]   request_source,
     output wire [2:0]   probe_count,
+    output wire         probe_drop,
     output wire [7:0]   probe_source,
     output wire [2:0]   response_count,
+    output wire         response_drop,
     output wire [7:0]   response_source,
     output wire [455:0] data_slots,
     output wire [2:0]   data_count,
@@ -34,10 +37,17 @@ module rx_unpack (
     localparam [2:0] TYPE_RESPONSE = 3'd3;
     localparam [2:0] TYPE_DATA = 3'd4;
 
+    // Set bits of a four-bit mask, as a table rather than an adder
     function [2:0] count_ones;
         input [3:0] mask;
         begin
-            count_ones = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
+            case (mask)
+                4'b0000: count_ones = 3'd0;
+                4'b0001, 4'b0010, 4'b0100, 4'b1000: count_ones = 3'd1;
+                4'b0111, 4'b1011, 4'b1101, 4'b1110: count_ones = 3'd3;
+                4'b1111: count_ones = 3'd4;
+                default: count_ones = 3'd2;
+            endcase
         end
     endfunction
 
@@ -274,6 +284,8 @@ module rx_unpack (
 
     // Single-slot classes
     // A class that gets more slots than it has free space loses all of them.
+    // The queue takes the count and the drop flag apart, because the count
+    // comes from registers and the drop flag later.
     wire [2:0] request_in = unpack_valid ? request_held : 3'd0;
     wire [2:0] probe_in = unpack_valid ? probe_held : 3'd0;
     wire [2:0] response_in = unpack_valid ? response_held : 3'd0;
@@ -282,9 +294,12 @@ module rx_unpack (
     wire probe_overrun = exceeds(probe_in, free_probe);
     wire response_overrun = exceeds(response_in, free_response);
 
-    assign request_count = request_overrun ? 3'd0 : request_in;
-    assign probe_count = probe_overrun ? 3'd0 : probe_in;
-    assign response_count = response_overrun ? 3'd0 : response_in;
+    assign request_count = request_in;
+    assign probe_count = probe_in;
+    assign response_count = response_in;
+    assign request_drop = request_overrun;
+    assign probe_drop = probe_overrun;
+    assign response_drop = response_overrun;
     assign request_source = request_source_held;
     assign probe_source = probe_source_held;
     assign response_source = response_source_held;
@@ -339,13 +354,26 @@ module rx_unpack (
     wire [1:0] freed_response = freed[5:4];
     wire [1:0] freed_data = freed[7:6];
 
-    wire [3:0] commit_slots = commit_taken ? {1'b0, commit_rank} : 4'd0;
+    // Every count is worked out from registers for each outcome of this
+    // cycle's checks, and the checks pick one.
+    wire [8:0] request_free_kept = add_small(free_request, {2'd0, freed_request});
+    wire [8:0] request_free_taken = add_small(free_request, {2'd0, freed_request} - {1'b0, request_held});
+    wire [8:0] request_free_next = (unpack_valid && !request_overrun) ? request_free_taken : request_free_kept;
+    wire [8:0] probe_free_kept = add_small(free_probe, {2'd0, freed_probe});
+    wire [8:0] probe_free_taken = add_small(free_probe, {2'd0, freed_probe} - {1'b0, probe_held});
+    wire [8:0] probe_free_next = (unpack_valid && !probe_overrun) ? probe_free_taken : probe_free_kept;
+    wire [8:0] response_free_kept = add_small(free_response, {2'd0, freed_response});
+    wire [8:0] response_free_taken = add_small(free_response, {2'd0, freed_response} - {1'b0, response_held});
+    wire [8:0] response_free_next = (unpack_valid && !response_overrun) ? response_free_taken : response_free_kept;
 
-    wire [8:0] request_free_next = add_small(free_request, {2'd0, freed_request} - {1'b0, request_count});
-    wire [8:0] probe_free_next = add_small(free_probe, {2'd0, freed_probe} - {1'b0, probe_count});
-    wire [8:0] response_free_next = add_small(free_response, {2'd0, freed_response} - {1'b0, response_count});
-    wire [8:0] data_free_next = add_small(free_data, {2'd0, freed_data} - commit_slots);
-    wire [8:0] room_next = drop ? data_free_next : add_small(data_room, {2'd0, freed_data} - {1'b0, kept});
+    wire [8:0] data_free_kept = add_small(free_data, {2'd0, freed_data});
+    wire [8:0] data_free_clear = add_small(free_data, {2'd0, freed_data} - {1'b0, commit_clear[2:0]});
+    wire [8:0] data_free_set = add_small(free_data, {2'd0, freed_data} - {1'b0, commit_set[2:0]});
+    wire [8:0] data_free_next = !commit_taken ? data_free_kept : discard ? data_free_set : data_free_clear;
+    wire [8:0] room_kept = add_small(data_room, {2'd0, freed_data});
+    wire [8:0] room_clear = add_small(data_room, {2'd0, freed_data} - {1'b0, kept_clear});
+    wire [8:0] room_set = add_small(data_room, {2'd0, freed_data} - {1'b0, kept_set});
+    wire [8:0] room_next = drop ? data_free_next : !unpack_valid ? room_kept : discard ? room_set : room_clear;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
