@@ -165,6 +165,20 @@ them by type code and count into the class queues, and ``rx_drain`` offers them
 to the fabric. The ack fields go to the replay control and the credit return to
 ``tx_pack``.
 
+``rx_drain`` takes up to three slots a cycle from the queue heads, and a slot's
+queue space is freed in the cycle of its take. The choice, the takes and the
+class limits (for each class the lower of its head slots and its fabric
+credit) form a loop of one cycle, so the drain keeps its own count of each
+queue's head slots beside the choice. The choice is registered as a select of
+head entry slots. In the next cycle each class reads its slots into a word
+register beside its queue, and in the cycle after that the class words meet
+in the ``fab_rx`` channel registers, so a slot is offered on ``fab_rx`` three
+edges after its take. The late read always finds the slot, because an entry
+emptied by a take is refilled one cycle later at the earliest. Two skid
+registers take what is read while the fabric stalls, and a new choice is made
+only while the skid registers, the class words and the select register have
+room for it.
+
 Transmit path
 -------------
 
@@ -293,17 +307,18 @@ written to the lane FIFOs, with the fabric taking slots at once:
      - 3
    * - ``rx_drain``, transport, ``fab_rx`` output register
      - 3
-   * - Slot freed to credit waiting in ``tx_pack``
-     - 2
+   * - Slot freed to credit waiting in ``tx_pack``, through a register in
+       ``rx_unpack``
+     - 3
    * - Wait for the next grant at x16
      - 2
    * - T0 to T6
      - 6
    * - Total
-     - 27
+     - 28
 
 The *Interface specification* (Credits) bounds this share at 40 cycles, which
-leaves 13 cycles for transport registers and arbitration. The far end's share
+leaves 12 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
 
 Queues
