@@ -3,80 +3,114 @@
 // Each cycle up to three slots are chosen from the queue heads, class by class
 // in round-robin order, and a class gives only slots for which it holds a
 // fabric credit. The chosen slots fill channels 0 upwards, oldest first. The
-// channel registers hold their slots until the fabric is ready on every valid
-// channel; a skid register catches the set chosen in that cycle, so the choice
-// never waits on fab_rx_ready.
+// choice is registered as a one-hot select per channel over the head entry
+// slots, each class reads its slots through it into a word register beside
+// its queue in the next cycle, and the class words meet at the channel
+// registers a cycle after that. The channel registers hold their slots until
+// the fabric is ready on every valid channel, and two skid registers take
+// what is read in the meantime, so the choice never waits on fab_rx_ready.
 module rx_drain (
-    input  wire         core_clk,
-    input  wire         core_rst_n_sync,
-    input  wire         scan_en,
-    input  wire [1:0]   request_available,
-    input  wire [1:0]   probe_available,
-    input  wire [1:0]   response_available,
-    input  wire [1:0]   data_available,
-    input  wire [335:0] request_slots,
-    input  wire [335:0] probe_slots,
-    input  wire [335:0] response_slots,
-    input  wire [341:0] data_slots,
-    input  wire [1:0]   fab_rx_credit_req,
-    input  wire [1:0]   fab_rx_credit_prb,
-    input  wire [1:0]   fab_rx_credit_rsp,
-    input  wire [1:0]   fab_rx_credit_dat,
-    input  wire [2:0]   fab_rx_ready,
-    output wire [1:0]   request_take,
-    output wire [1:0]   probe_take,
-    output wire [1:0]   response_take,
-    output wire [1:0]   data_take,
-    output wire [2:0]   fab_rx_valid,
-    output wire [383:0] fab_rx_data,
-    output reg  [7:0]   rx_slots_freed
+    input  wire          core_clk,
+    input  wire          core_rst_n_sync,
+    input  wire          scan_en,
+    input  wire [3:0]    request_added,
+    input  wire [3:0]    probe_added,
+    input  wire [3:0]    response_added,
+    input  wire [3:0]    data_added,
+    input  wire [35:0]   request_select,
+    input  wire [35:0]   probe_select,
+    input  wire [35:0]   response_select,
+    input  wire [35:0]   data_select,
+    input  wire [1343:0] request_entries,
+    input  wire [1343:0] probe_entries,
+    input  wire [1343:0] response_entries,
+    input  wire [1367:0] data_entries,
+    input  wire [1:0]    fab_rx_credit_req,
+    input  wire [1:0]    fab_rx_credit_prb,
+    input  wire [1:0]    fab_rx_credit_rsp,
+    input  wire [1:0]    fab_rx_credit_dat,
+    input  wire [2:0]    fab_rx_ready,
+    output wire [1:0]    request_take,
+    output wire [1:0]    probe_take,
+    output wire [1:0]    response_take,
+    output wire [1:0]    data_take,
+    output wire [2:0]    fab_rx_valid,
+    output wire [383:0]  fab_rx_data,
+    output reg  [7:0]    rx_slots_freed
 );
 
-    // Channel words of every head slot: slot, class, first, last
-    wire [115:0] candidate [0:3][0:2];
+    // Local copy of the core reset, one stage behind the synchronizer
+    reg reset_n;
 
-    genvar position;
+    always @(posedge core_clk) begin
+        reset_n <= core_rst_n_sync;
+    end
+
+    // Channel words of every head entry slot: slot, class, first, last
+    wire [115:0] candidate [0:3][0:11];
+
+    genvar entry_slot;
     generate
-        for (position = 0; position < 3; position = position + 1) begin : candidates
-            assign candidate[0][position] = {1'b1, 1'b1, 2'd0, request_slots[112 * position +: 112]};
-            assign candidate[1][position] = {1'b1, 1'b1, 2'd1, probe_slots[112 * position +: 112]};
-            assign candidate[2][position] = {1'b1, 1'b1, 2'd2, response_slots[112 * position +: 112]};
-            assign candidate[3][position] = {data_slots[114 * position + 113], data_slots[114 * position + 112], 2'd3,
-                                             data_slots[114 * position +: 112]};
+        for (entry_slot = 0; entry_slot < 12; entry_slot = entry_slot + 1) begin : candidates
+            assign candidate[0][entry_slot] = {1'b1, 1'b1, 2'd0, request_entries[112 * entry_slot +: 112]};
+            assign candidate[1][entry_slot] = {1'b1, 1'b1, 2'd1, probe_entries[112 * entry_slot +: 112]};
+            assign candidate[2][entry_slot] = {1'b1, 1'b1, 2'd2, response_entries[112 * entry_slot +: 112]};
+            assign candidate[3][entry_slot] = {data_entries[114 * entry_slot + 113], data_entries[114 * entry_slot + 112],
+                                               2'd3, data_entries[114 * entry_slot +: 112]};
         end
     endgenerate
 
+    wire [3:0]  queue_added [0:3];
+    wire [35:0] queue_select [0:3];
+
+    assign queue_added[0] = request_added;
+    assign queue_added[1] = probe_added;
+    assign queue_added[2] = response_added;
+    assign queue_added[3] = data_added;
+    assign queue_select[0] = request_select;
+    assign queue_select[1] = probe_select;
+    assign queue_select[2] = response_select;
+    assign queue_select[3] = data_select;
+
     // Fabric credits, returned through a port register
-    reg  [9:0] credit [0:3];
-    reg  [1:0] credit_return [0:3];
-    wire [1:0] queue_available [0:3];
+    // A second register carries the returns to the counts, so that the port
+    // register can stay at the pins. credit_limit holds min(credit, 3), so
+    // that the choice starts from a register.
+    reg [9:0] credit [0:3];
+    reg [1:0] credit_limit [0:3];
+    reg [1:0] credit_port [0:3];
+    reg [1:0] credit_return [0:3];
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        credit_port[0] <= fab_rx_credit_req;
+        credit_port[1] <= fab_rx_credit_prb;
+        credit_port[2] <= fab_rx_credit_rsp;
+        credit_port[3] <= fab_rx_credit_dat;
+    end
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
             credit_return[0] <= 2'd0;
             credit_return[1] <= 2'd0;
             credit_return[2] <= 2'd0;
             credit_return[3] <= 2'd0;
         end else begin
-            credit_return[0] <= fab_rx_credit_req;
-            credit_return[1] <= fab_rx_credit_prb;
-            credit_return[2] <= fab_rx_credit_rsp;
-            credit_return[3] <= fab_rx_credit_dat;
+            credit_return[0] <= credit_port[0];
+            credit_return[1] <= credit_port[1];
+            credit_return[2] <= credit_port[2];
+            credit_return[3] <= credit_port[3];
         end
     end
-
-    assign queue_available[0] = request_available;
-    assign queue_available[1] = probe_available;
-    assign queue_available[2] = response_available;
-    assign queue_available[3] = data_available;
 
     // Choice of this cycle's slots
     // Every class works out in parallel which classes come before it in this
     // cycle's round-robin order and takes what those leave of the three
     // channels, so the choice does not run through the classes one by one.
-    reg  [1:0] round_robin;
-    reg  [2:0] skid_valid;
-    reg        choose;
+    // choose comes from the skid registers at the channel end and is applied
+    // to the takes last, to keep that wire off the start of the choice.
+    reg [1:0] round_robin;
+    reg [1:0] queue_available [0:3];
+    wire      choose;
 
     reg [1:0] limit [0:3];
     reg [1:0] class_take [0:3];
@@ -90,13 +124,8 @@ module rx_drain (
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            limit[class_number] = (credit[class_number] < 10'd3) ? credit[class_number][1:0] : 2'd3;
-            if (queue_available[class_number] < limit[class_number]) begin
-                limit[class_number] = queue_available[class_number];
-            end
-            if (!choose) begin
-                limit[class_number] = 2'd0;
-            end
+            limit[class_number] = (queue_available[class_number] < credit_limit[class_number]) ?
+                                  queue_available[class_number] : credit_limit[class_number];
         end
         first_class = round_robin;
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
@@ -121,81 +150,244 @@ module rx_drain (
         end
     end
 
-    assign request_take = class_take[0];
-    assign probe_take = class_take[1];
-    assign response_take = class_take[2];
-    assign data_take = class_take[3];
+    wire [1:0] chosen_take [0:3];
 
-    // Channel k gets slot k - start of the class whose range covers k
-    reg [2:0]   new_valid;
-    reg [115:0] new_word [0:2];
+    assign chosen_take[0] = choose ? class_take[0] : 2'd0;
+    assign chosen_take[1] = choose ? class_take[1] : 2'd0;
+    assign chosen_take[2] = choose ? class_take[2] : 2'd0;
+    assign chosen_take[3] = choose ? class_take[3] : 2'd0;
+    assign request_take = chosen_take[0];
+    assign probe_take = chosen_take[1];
+    assign response_take = chosen_take[2];
+    assign data_take = chosen_take[3];
+
+    // Channel k gets position k - start of the class whose range covers k,
+    // and the queue names the entry slot that holds that position.
+    reg [2:0]  choice_valid;
+    reg [11:0] choice [0:2][0:3];
 
     integer channel;
-    integer slot;
+    integer position;
 
     always @(*) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            new_valid[channel] = 1'b0;
-            new_word[channel] = 116'd0;
+            choice_valid[channel] = 1'b0;
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                for (slot = 0; slot <= channel; slot = slot + 1) begin
-                    if ((class_start[class_number] == channel[1:0] - slot[1:0]) && (slot[1:0] < class_take[class_number])) begin
-                        new_valid[channel] = 1'b1;
-                        new_word[channel] = new_word[channel] | candidate[class_number][slot];
+                choice[channel][class_number] = 12'd0;
+                for (position = 0; position <= channel; position = position + 1) begin
+                    if ((class_start[class_number] == channel[1:0] - position[1:0]) &&
+                        (position[1:0] < class_take[class_number])) begin
+                        choice_valid[channel] = 1'b1;
+                        choice[channel][class_number] = choice[channel][class_number] |
+                                                        queue_select[class_number][12 * position +: 12];
                     end
                 end
             end
         end
     end
 
-    always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            round_robin <= 2'd0;
-            rx_slots_freed <= 8'd0;
-            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                credit[class_number] <= 10'd0;
-            end
-        end else begin
-            if (new_valid[0]) begin
-                round_robin <= first_class + 2'd1;
-            end
-            rx_slots_freed <= {class_take[3], class_take[2], class_take[1], class_take[0]};
-            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                credit[class_number] <= credit[class_number] + {8'd0, credit_return[class_number]} -
-                                        {8'd0, class_take[class_number]};
+    // Credits and round robin
+    // The new credit limit is worked out for every take first, because the
+    // take comes last. A count of six or more leaves three after any take,
+    // so only the low bits are added there.
+    function [9:0] credit_add;
+        input [9:0] value;
+        input [3:0] delta;
+        reg   [4:0] low;
+        begin
+            low = {2'd0, value[2:0]} + {delta[3], delta};
+            case (low[4:3])
+                2'b00: credit_add = {value[9:3], low[2:0]};
+                2'b01: credit_add = {value[9:3] + 7'd1, low[2:0]};
+                default: credit_add = {value[9:3] - 7'd1, low[2:0]};
+            endcase
+        end
+    endfunction
+
+    reg [1:0] limit_by [0:3][0:3];
+    reg       credit_high;
+    reg [3:0] credit_low;
+
+    // Head slots of each queue, counted here as in the queue so that the
+    // choice and its count stay together
+    reg [3:0] head_total [0:3];
+    reg [3:0] total_by [0:3][0:3];
+    reg [1:0] available_by [0:3][0:3];
+
+    integer option;
+
+    always @(*) begin
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            credit_high = (credit[class_number][9:3] != 7'd0) || (credit[class_number][2:1] == 2'b11);
+            for (option = 0; option < 4; option = option + 1) begin
+                credit_low = {1'b0, credit[class_number][2:0]} + {2'd0, credit_return[class_number]} - option[3:0];
+                limit_by[class_number][option] = (credit_high || (credit_low > 4'd3)) ? 2'd3 : credit_low[1:0];
+                total_by[class_number][option] = head_total[class_number] - option[3:0] + queue_added[class_number];
+                available_by[class_number][option] = (total_by[class_number][option] > 4'd3) ? 2'd3 :
+                                                     total_by[class_number][option][1:0];
             end
         end
     end
 
-    // Channel and skid registers
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            round_robin <= 2'd0;
+            rx_slots_freed <= 8'd0;
+            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+                credit[class_number] <= 10'd0;
+                credit_limit[class_number] <= 2'd0;
+                head_total[class_number] <= 4'd0;
+                queue_available[class_number] <= 2'd0;
+            end
+        end else begin
+            if (choose && choice_valid[0]) begin
+                round_robin <= first_class + 2'd1;
+            end
+            rx_slots_freed <= {chosen_take[3], chosen_take[2], chosen_take[1], chosen_take[0]};
+            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+                credit[class_number] <= credit_add(credit[class_number],
+                                                   {2'd0, credit_return[class_number]} - {2'd0, chosen_take[class_number]});
+                credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
+                head_total[class_number] <= total_by[class_number][chosen_take[class_number]];
+                queue_available[class_number] <= available_by[class_number][chosen_take[class_number]];
+            end
+        end
+    end
+
+    // Select register
+    // Each select drives a slot's worth of AND gates, so it is kept twice,
+    // one copy for each half of the slot.
+    reg [2:0]  select_valid;
+    reg [11:0] select [0:2][0:3];
+    reg [11:0] select_copy [0:2][0:3];
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            select_valid <= 3'd0;
+        end else begin
+            select_valid <= choose ? choice_valid : 3'd0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+                select[channel][class_number] <= choice[channel][class_number];
+                select_copy[channel][class_number] <= choice[channel][class_number];
+            end
+        end
+    end
+
+    // Class words
+    // Each class reads its selected entry slots into a word register of its
+    // own, all zero on a channel that it does not serve, so the channel words
+    // are the OR of the four class words.
+    wire read_held = select_valid[0];
+
+    wire [3*116-1:0] class_words [0:3];
+
+    genvar class_index;
+    genvar channel_index;
+    generate
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_read
+            wire        word_clk;
+            reg [115:0] word [0:2];
+
+            clock_gate u_word_gate (
+                .clk         (core_clk),
+                .enable      (read_held),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_read
+                reg [115:0] slot_word;
+
+                integer slot;
+
+                always @(*) begin
+                    slot_word = 116'd0;
+                    for (slot = 0; slot < 12; slot = slot + 1) begin
+                        if (select[channel_index][class_index][slot]) begin
+                            slot_word[57:0] = slot_word[57:0] | candidate[class_index][slot][57:0];
+                        end
+                        if (select_copy[channel_index][class_index][slot]) begin
+                            slot_word[115:58] = slot_word[115:58] | candidate[class_index][slot][115:58];
+                        end
+                    end
+                end
+
+                always @(posedge word_clk) begin
+                    word[channel_index] <= slot_word;
+                end
+
+                assign class_words[class_index][116 * channel_index +: 116] = word[channel_index];
+            end
+        end
+    endgenerate
+
+    wire [115:0] read_word [0:2];
+
+    generate
+        for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_merge
+            assign read_word[channel_index] = class_words[0][116 * channel_index +: 116] |
+                                              class_words[1][116 * channel_index +: 116] |
+                                              class_words[2][116 * channel_index +: 116] |
+                                              class_words[3][116 * channel_index +: 116];
+        end
+    endgenerate
+
+    // Channel register, two skid registers and the class words, oldest first
+    // The class words move on whenever a skid register is free, and they hold
+    // only while both skid registers are full, when no select is on its way.
     reg [2:0]   out_valid;
+    reg [2:0]   skid_valid;
+    reg [2:0]   spare_valid;
+    reg [2:0]   read_valid;
     reg [115:0] out_word [0:2];
     reg [115:0] skid_word [0:2];
+    reg [115:0] spare_word [0:2];
 
     assign fab_rx_valid = out_valid & {3{core_rst_n_sync}};
 
-    wire transfer = (fab_rx_valid != 3'd0) && ((fab_rx_ready | ~fab_rx_valid) == 3'b111);
-    wire out_free = (out_valid == 3'd0) || transfer;
+    // Channels fill from channel 0, so out_valid[0] tells whether a set is held
+    wire out_free = !out_valid[0] || (core_rst_n_sync && ((fab_rx_ready | ~out_valid) == 3'b111));
 
-    // choose is high while the skid register is empty, kept as its own flop
-    // because it gates the whole choice.
+    wire skid_held = skid_valid[0];
+    wire spare_held = spare_valid[0];
+    wire word_held = read_valid[0];
+
+    // A new choice is made only where the registers behind the channel
+    // register can take it even if the fabric stalls from now on.
+    wire [2:0] sets_held = {2'd0, skid_held} + {2'd0, spare_held} + {2'd0, word_held} + {2'd0, read_held};
+
+    assign choose = sets_held < 3'd3;
+
+    // Next valid bits with the channel register freed and held, picked last
+    wire [2:0] out_valid_freed = skid_held ? skid_valid : read_valid;
+    wire [2:0] skid_valid_freed = spare_held ? spare_valid : skid_held ? read_valid : 3'd0;
+    wire [2:0] spare_valid_freed = spare_held ? read_valid : 3'd0;
+    wire [2:0] skid_valid_held = skid_held ? skid_valid : read_valid;
+    wire [2:0] spare_valid_held = (skid_held && !spare_held) ? read_valid : spare_valid;
+    wire [2:0] read_valid_held = (spare_held && word_held) ? read_valid : select_valid;
+
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!reset_n) begin
             out_valid <= 3'd0;
             skid_valid <= 3'd0;
-            choose <= 1'b1;
-        end else if (out_free) begin
-            out_valid <= choose ? new_valid : skid_valid;
-            skid_valid <= 3'd0;
-            choose <= 1'b1;
-        end else if (choose) begin
-            skid_valid <= new_valid;
-            choose <= new_valid == 3'd0;
+            spare_valid <= 3'd0;
+            read_valid <= 3'd0;
+        end else begin
+            out_valid <= out_free ? out_valid_freed : out_valid;
+            skid_valid <= out_free ? skid_valid_freed : skid_valid_held;
+            spare_valid <= out_free ? spare_valid_freed : spare_valid_held;
+            read_valid <= out_free ? select_valid : read_valid_held;
         end
     end
 
     wire out_clk;
     wire skid_clk;
+    wire spare_clk;
 
     clock_gate u_out_gate (
         .clk         (core_clk),
@@ -206,26 +398,39 @@ module rx_drain (
 
     clock_gate u_skid_gate (
         .clk         (core_clk),
-        .enable      (!out_free && choose),
+        .enable      (out_free ? skid_held : (!skid_held && word_held)),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
 
+    clock_gate u_spare_gate (
+        .clk         (core_clk),
+        .enable      (word_held && (out_free ? spare_held : (skid_held && !spare_held))),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
     always @(posedge out_clk) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            out_word[channel] <= choose ? new_word[channel] : skid_word[channel];
+            out_word[channel] <= skid_held ? skid_word[channel] : read_word[channel];
         end
     end
 
     always @(posedge skid_clk) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
-            skid_word[channel] <= new_word[channel];
+            skid_word[channel] <= spare_held ? spare_word[channel] : read_word[channel];
+        end
+    end
+
+    always @(posedge spare_clk) begin
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            spare_word[channel] <= read_word[channel];
         end
     end
 
     generate
-        for (position = 0; position < 3; position = position + 1) begin : channel_data
-            assign fab_rx_data[128 * position +: 128] = {12'd0, out_word[position]};
+        for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_data
+            assign fab_rx_data[128 * channel_index +: 128] = {12'd0, out_word[channel_index]};
         end
     endgenerate
 
