@@ -4,13 +4,12 @@
 // head is the marker of training frame count 0 at word position 0, and the
 // column of those markers is released once every lane has one. From then on a
 // column leaves whenever every such lane has a word. Alignment is lost on a
-// lane reset or overflow, a new width, and during training on a column of
-// markers whose count or word position disagree. The width is taken from
-// eight consecutive markers on lane 0.
+// lane reset or overflow, a new width, and on a column of a training frame
+// whose markers disagree in count or word position, training or not. The
+// width is taken from eight consecutive markers on lane 0.
 module rx_align (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
-    input  wire         rx_align_enable,
     input  wire [15:0]  lane_ready,
     input  wire [15:0]  has_word,
     input  wire [15:0]  head_target,
@@ -79,27 +78,66 @@ module rx_align (
         end
     end
 
-    // Column check during training
-    wire [5:0] lane0_tag = column_tag[5:0];
+    // Column check
+    // A frame whose first column has a marker on lane 0 is a training frame,
+    // and every column of it must carry markers of one frame count and of the
+    // expected word position on all active lanes. Anything else means the far
+    // end sends at another width, so alignment is dropped at once, also while
+    // the link is up. Lane 0 of a later column of an ordinary frame carries
+    // payload, which may look like a marker, so only the first column decides.
+    reg        check_valid;
+    reg [1:0]  check_position;
+    reg [15:0] check_markers;
+    reg [95:0] check_tags;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+            check_valid <= 1'b0;
+        end else begin
+            check_valid <= column_valid;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        check_position <= column_position;
+        check_markers <= column_marker;
+        check_tags <= column_tag;
+    end
+
+    wire [5:0] lane0_tag = check_tags[5:0];
     reg [15:0] tag_differs;
 
     integer lane_index;
 
     always @(*) begin
         for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin
-            tag_differs[lane_index] = column_tag[6 * lane_index +: 6] != lane0_tag;
+            tag_differs[lane_index] = check_tags[6 * lane_index +: 6] != lane0_tag;
         end
     end
 
-    wire all_markers = &(column_marker | ~lane_active);
-    wire column_wrong = |(tag_differs & lane_active) || (lane0_tag[1:0] != column_position);
+    reg       marker_frame;
+    reg [3:0] marker_count;
+
+    wire first_column = check_position == 2'd0;
+
+    always @(posedge core_clk) begin
+        if (check_valid && first_column) begin
+            marker_frame <= check_markers[0];
+            marker_count <= lane0_tag[5:2];
+        end
+    end
+
+    wire marker_column = first_column ? check_markers[0] : marker_frame;
+    wire all_markers = &(check_markers | ~lane_active);
+    wire count_wrong = !first_column && (lane0_tag[5:2] != marker_count);
+    wire column_wrong = !all_markers || |(tag_differs & lane_active) || (lane0_tag[1:0] != check_position) || count_wrong;
     reg  mismatch;
 
     always @(posedge core_clk) begin
         if (!core_rst_n_sync) begin
             mismatch <= 1'b0;
         end else begin
-            mismatch <= rx_align_enable && column_valid && all_markers && column_wrong;
+            mismatch <= check_valid && marker_column && column_wrong;
         end
     end
 

@@ -175,6 +175,7 @@ module rx_frame (
 
     reg        decode_valid;
     reg        decode_training;
+    reg        decode_marker;
     reg [31:0] header;
     reg [31:0] crc_partial_0;
     reg [31:0] crc_partial_1;
@@ -202,6 +203,7 @@ module rx_frame (
 
     always @(posedge decode_clk) begin
         decode_training <= (&frame_markers) && (&count_equal);
+        decode_marker <= frame_markers[0];
         header <= frame_words[31:0];
         frame_slots <= frame_words[479:32];
         crc_partial_0 <= partial_0 ^ frame_words[511:480];
@@ -217,7 +219,11 @@ module rx_frame (
 
     reg  [7:0]  expected_seq;
 
-    wire ordinary = decode_valid && !decode_training && link_up;
+    // A header word that is a marker belongs to a training frame, even when
+    // the frame is not a consistent one (the far end has just changed its
+    // width). Such a frame is dropped without a CRC error or a nak, because
+    // no ordinary frame was lost in it.
+    wire ordinary = decode_valid && !decode_marker && link_up;
     wire sequenced = ordinary && (kind == KIND_SEQUENCED);
     wire idle = ordinary && (kind == KIND_IDLE);
     wire accept_sequenced = sequenced && crc_good && (seq == expected_seq);

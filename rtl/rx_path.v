@@ -148,7 +148,6 @@ module rx_path (
     rx_align u_rx_align (
         .core_clk          (core_clk),
         .core_rst_n_sync   (core_rst_n_sync),
-        .rx_align_enable   (rx_align_enable),
         .lane_ready        (lane_rx_ready),
         .has_word          (has_word),
         .head_target       (head_target),
