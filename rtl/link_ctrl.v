@@ -65,14 +65,24 @@ module link_ctrl #(
     reg  [SETTLE_BITS-1:0] settle_count;
 
     reg  [LANES-1:0]      width_lanes;
+    reg  [LANES-1:0]      lane_down;
+    reg                   lane_dropped;
+    reg                   training_last;
     wire                  settled;
-    wire                  lane_dropped;
     wire                  frame_request;
     wire                  enter;
     wire                  leave;
     wire                  training_next;
     wire                  restart_frame;
     wire                  take_restart;
+
+    // Local copy of the core reset, so that the reset tree ends at one flop
+    // for this unit
+    reg local_rst_n;
+
+    always @(posedge core_clk) begin
+        local_rst_n <= core_rst_n_sync;
+    end
 
     // lanes of the receive width
     always @(*) begin
@@ -83,15 +93,27 @@ module link_ctrl #(
         endcase
     end
 
+    // A lane reset is registered at the lane and again after it is gathered
+    // from the lane band, so it counts two cycles late. The receive width's
+    // lanes are the lanes kept enabled while up.
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            lane_down <= {LANES{1'b0}};
+            lane_dropped <= 1'b0;
+        end else begin
+            lane_down <= ~lane_rx_ready;
+            lane_dropped <= |(width_lanes & lane_down);
+        end
+    end
+
     // triggers while up
     assign settled       = far_end_heard || (settle_count == {SETTLE_BITS{1'b1}});
-    assign lane_dropped  = |(lane_enable & ~lane_rx_ready);
     assign frame_request = train_frame_valid && settled;
 
     // A receiver that has lost alignment cannot find it again without markers.
-    // This also catches an upshift by the far end: our lanes above the receive
-    // width are held in reset, so no training frame is assembled, but lane 0
-    // reports the new width and alignment falls.
+    // This also catches a width change by the far end: our lanes above the
+    // receive width are held in reset, so no complete training frame is
+    // assembled, but its first column of markers fails the alignment check.
     assign enter = !training && (train_request || !tx_ready || lane_dropped || !rx_aligned || frame_request);
 
     // exit from training
@@ -105,7 +127,7 @@ module link_ctrl #(
 
     // state
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             training      <= 1'b1;
             train_restart <= 1'b1;
             link_restart  <= 1'b1;
@@ -126,7 +148,7 @@ module link_ctrl #(
 
     // far end heard since the link came up
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || training) begin
+        if (!local_rst_n || training) begin
             far_end_heard <= 1'b0;
             settle_count  <= {SETTLE_BITS{1'b0}};
         end else begin
@@ -141,7 +163,7 @@ module link_ctrl #(
 
     // The width changes only in cycles in which send_training is already up.
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             tx_width <= 2'd0;
         end else if (training) begin
             tx_width <= control_width;
@@ -150,7 +172,7 @@ module link_ctrl #(
 
     // aligned frames sent at the current width
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             train_aligned <= 1'b0;
         end else begin
             train_aligned <= rx_aligned;
@@ -158,7 +180,7 @@ module link_ctrl #(
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || !training || !train_aligned || !tx_ready || (tx_width != control_width)) begin
+        if (!local_rst_n || !training || !train_aligned || !tx_ready || (tx_width != control_width)) begin
             sent_count <= 4'd0;
         end else if (train_frame_sent && (sent_count != EXIT_FRAMES)) begin
             sent_count <= sent_count + 4'd1;
@@ -168,7 +190,7 @@ module link_ctrl #(
     // The far end's aligned flag describes its view of our transmit width, so
     // it is taken again after our width changes.
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || !training_next || (training && (tx_width != control_width))) begin
+        if (!local_rst_n || !training_next || (training && (tx_width != control_width))) begin
             received_aligned <= 1'b0;
         end else if (train_frame_valid && train_frame_aligned && (training || frame_request)) begin
             received_aligned <= 1'b1;
@@ -176,11 +198,21 @@ module link_ctrl #(
     end
 
     // Every lane is enabled while training, so that lanes joining at an
-    // upshift leave reset; the receive width's lanes stay enabled while up.
+    // upshift leave reset, and the receive width's lanes stay enabled while
+    // up. The enables follow the training state a cycle late, because their
+    // flops sit in the lane band.
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || training_next) begin
+        if (!local_rst_n) begin
+            training_last <= 1'b1;
+        end else begin
+            training_last <= training;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n || training) begin
             lane_enable <= ALL_LANES;
-        end else if (training) begin
+        end else if (training_last) begin
             lane_enable <= width_lanes;
         end
     end

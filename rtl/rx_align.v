@@ -11,8 +11,7 @@ module rx_align (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
     input  wire [15:0]  lane_ready,
-    input  wire [15:0]  has_word,
-    input  wire [15:0]  head_target,
+    input  wire [15:0]  column_ready,
     input  wire [15:0]  deskew_overflow,
     input  wire [15:0]  eb_overflow_event,
     input  wire         lane0_valid,
@@ -20,9 +19,9 @@ module rx_align (
     input  wire [1:0]   lane0_width,
     input  wire [15:0]  column_marker,
     input  wire [95:0]  column_tag,
-    output wire         column_release,
+    output reg          column_release,
     output wire         searching,
-    output wire [15:0]  lane_active,
+    output reg  [15:0]  lane_active,
     output reg          column_valid,
     output reg  [1:0]   column_position,
     output reg  [15:0]  lane_aligned,
@@ -33,10 +32,13 @@ module rx_align (
     localparam WIDTH_X16 = 2'd0;
     localparam WIDTH_X8 = 2'd1;
 
-    // Lanes in use and words a frame
-    assign lane_active = (rx_width == WIDTH_X16) ? 16'hFFFF : (rx_width == WIDTH_X8) ? 16'h00FF : 16'h000F;
+    // Local copy of the core reset, so that the reset tree ends at one flop
+    // for this unit
+    reg local_rst_n;
 
-    wire [1:0] position_mask = (rx_width == WIDTH_X16) ? 2'd0 : (rx_width == WIDTH_X8) ? 2'd1 : 2'd3;
+    always @(posedge core_clk) begin
+        local_rst_n <= core_rst_n_sync;
+    end
 
     // Width from lane 0
     reg [1:0] width_candidate;
@@ -47,7 +49,7 @@ module rx_align (
     wire width_update = (width_votes == 4'd8) && (width_candidate != rx_width);
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || !lane_ready[0]) begin
+        if (!local_rst_n || !lane_ready[0]) begin
             width_votes <= 4'd0;
         end else if (lane0_valid) begin
             if (!width_marker) begin
@@ -66,13 +68,33 @@ module rx_align (
         end
     end
 
+    // The lanes in use and the words a frame are registered with the width,
+    // because every lane and most checks below fan out from them.
+    reg [1:0] position_mask;
+
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             rx_width <= WIDTH_X16;
+            lane_active <= 16'hFFFF;
+            position_mask <= 2'd0;
             width_changed <= 1'b0;
         end else begin
             if (width_update) begin
                 rx_width <= width_candidate;
+                case (width_candidate)
+                    WIDTH_X16: begin
+                        lane_active <= 16'hFFFF;
+                        position_mask <= 2'd0;
+                    end
+                    WIDTH_X8: begin
+                        lane_active <= 16'h00FF;
+                        position_mask <= 2'd1;
+                    end
+                    default: begin
+                        lane_active <= 16'h000F;
+                        position_mask <= 2'd3;
+                    end
+                endcase
             end
             width_changed <= width_update;
         end
@@ -91,7 +113,7 @@ module rx_align (
     reg [95:0] check_tags;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             check_valid <= 1'b0;
         end else begin
             check_valid <= column_valid;
@@ -109,9 +131,12 @@ module rx_align (
 
     integer lane_index;
 
+    // Each lane is compared with its neighbour, which keeps the compares
+    // short, and the active lanes are always the lowest ones.
     always @(*) begin
-        for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin
-            tag_differs[lane_index] = check_tags[6 * lane_index +: 6] != lane0_tag;
+        tag_differs[0] = 1'b0;
+        for (lane_index = 1; lane_index < 16; lane_index = lane_index + 1) begin
+            tag_differs[lane_index] = check_tags[6 * lane_index +: 6] != check_tags[6 * lane_index - 6 +: 6];
         end
     end
 
@@ -134,7 +159,7 @@ module rx_align (
     reg  mismatch;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             mismatch <= 1'b0;
         end else begin
             mismatch <= check_valid && marker_column && column_wrong;
@@ -142,29 +167,59 @@ module rx_align (
     end
 
     // Alignment state
-    wire lane_fault = |(lane_active & (~lane_ready | deskew_overflow | eb_overflow_event));
-    wire lose = lane_fault || width_changed || mismatch;
-    wire all_have = &(has_word | ~lane_active);
-    wire all_target = &(head_target | ~lane_active);
+    // A lane fault is registered in the lane's own flop and again after it
+    // is gathered from the whole lane band, before it drops alignment. A
+    // column released in the two cycles between carries a bad word at worst,
+    // and fails its CRC.
+    reg [15:0] lane_faults;
+    reg        lane_fault;
 
-    assign column_release = !lose && (rx_aligned ? all_have : all_target);
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            lane_faults <= 16'd0;
+            lane_fault <= 1'b0;
+        end else begin
+            lane_faults <= lane_active & (~lane_ready | deskew_overflow | eb_overflow_event);
+            lane_fault <= |lane_faults;
+        end
+    end
+
+    wire lose = lane_fault || width_changed || mismatch;
+
+    // The release is registered, so it is decided a cycle ahead from what
+    // each lane will hold after this cycle. A column can leave in every cycle
+    // while the slowest lane delivers a word in every cycle. The lanes get
+    // their own copy of the release flop, placed among them.
+    reg  released;
+    wire release_next = &column_ready;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            column_release <= 1'b0;
+            released <= 1'b0;
+        end else begin
+            column_release <= release_next && !lose;
+            released <= release_next && !lose;
+        end
+    end
+
     assign searching = !rx_aligned;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || lose) begin
+        if (!local_rst_n || lose) begin
             rx_aligned <= 1'b0;
-        end else if (all_target) begin
+        end else if (released) begin
             rx_aligned <= 1'b1;
         end
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             lane_aligned <= 16'd0;
         end else if (rx_aligned && !lose) begin
             lane_aligned <= lane_active;
         end else begin
-            lane_aligned <= lane_active & head_target;
+            lane_aligned <= lane_active & column_ready;
         end
     end
 
@@ -173,19 +228,19 @@ module rx_align (
     wire [1:0] position_now = rx_aligned ? next_position : 2'd0;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             next_position <= 2'd0;
-        end else if (column_release) begin
+        end else if (released) begin
             next_position <= (position_now + 2'd1) & position_mask;
         end
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             column_valid <= 1'b0;
             column_position <= 2'd0;
         end else begin
-            column_valid <= column_release;
+            column_valid <= released && !lose;
             column_position <= position_now;
         end
     end

@@ -1,15 +1,16 @@
-// CRC-32 partial remainder of one 120-bit quarter of frame bits [479:0]
+// CRC-32 partial remainder of one slice of frame bits [479:0]
 //
-// Frame bit b contributes x^(b+32) mod G to the CRC, so each quarter reduces
-// to a fixed XOR network of its own bits, and the four partial remainders XOR
-// to the CRC of the whole frame. INCLUDE_INIT adds the share of the initial
-// value 0xFFFFFFFF.
+// Frame bit b contributes x^(b+32) mod G to the CRC, so each slice reduces to
+// a fixed XOR network of its own bits, and the partial remainders of all
+// slices XOR to the CRC of the whole frame. INCLUDE_INIT adds the share of
+// the initial value 0xFFFFFFFF.
 module rx_crc #(
-    parameter QUARTER = 0,
+    parameter FIRST_BIT = 0,
+    parameter BITS = 60,
     parameter INCLUDE_INIT = 0
 ) (
-    input  wire [119:0] data,
-    output wire [31:0]  remainder
+    input  wire [BITS-1:0] data,
+    output wire [31:0]     remainder
 );
 
     localparam [31:0] POLYNOMIAL = 32'h04C11DB7;
@@ -21,19 +22,19 @@ module rx_crc #(
         end
     endfunction
 
-    // Bits of this quarter that feed remainder bit bit_index
-    function [119:0] quarter_mask;
-        input integer quarter;
+    // Bits of this slice that feed remainder bit bit_index
+    function [BITS-1:0] slice_mask;
+        input integer first_bit;
         input [4:0] bit_index;
         integer step;
         reg [31:0] power;
         begin
             power = 32'd1;
-            for (step = 0; step < 120 * quarter + 32; step = step + 1) begin
+            for (step = 0; step < first_bit + 32; step = step + 1) begin
                 power = times_x(power);
             end
-            for (step = 0; step < 120; step = step + 1) begin
-                quarter_mask[step] = power[bit_index];
+            for (step = 0; step < BITS; step = step + 1) begin
+                slice_mask[step] = power[bit_index];
                 power = times_x(power);
             end
         end
@@ -56,7 +57,7 @@ module rx_crc #(
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : remainder_bit
-            localparam [119:0] MASK = quarter_mask(QUARTER, bit_index);
+            localparam [BITS-1:0] MASK = slice_mask(FIRST_BIT, bit_index);
             assign remainder[bit_index] = ^(data & MASK) ^ INIT[bit_index];
         end
     endgenerate

@@ -20,12 +20,21 @@ module rx_elastic_buffer (
     output reg          overflow_ack,
     output reg          lane_ready,
     output reg          word_valid,
+    output wire         word_coming,
     output reg  [31:0]  word,
     output reg          word_marker,
     output reg          word_target,
     output reg          overflow_event,
     output reg          overflow_sticky
 );
+
+    // Local copy of the core reset, so that the reset tree ends at one flop
+    // a lane
+    reg local_rst_n;
+
+    always @(posedge core_clk) begin
+        local_rst_n <= core_rst_n_sync;
+    end
 
     // Lane reset state seen from the core
     // This synchronizer has no reset: after a core reset it must show the lane
@@ -40,7 +49,7 @@ module rx_elastic_buffer (
     );
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || !lane_enable) begin
+        if (!local_rst_n || !lane_enable) begin
             rx_release <= 1'b0;
         end else if (!lane_running) begin
             rx_release <= 1'b1;
@@ -48,7 +57,7 @@ module rx_elastic_buffer (
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             lane_ready <= 1'b0;
         end else if (!lane_running) begin
             lane_ready <= 1'b0;
@@ -77,6 +86,11 @@ module rx_elastic_buffer (
     wire [3:0] read_pointer_next = read_pointer + 4'd1;
     wire       available = write_gray_sync != read_pointer_gray;
 
+    // The deskew control decides a cycle ahead and needs to know whether a
+    // word arrives in the next cycle. The lane reset is left out of this, as
+    // the pointers are cleared with it and a lane reset drops alignment.
+    assign word_coming = available;
+
     always @(posedge core_clk) begin
         if (!lane_ready) begin
             read_pointer <= 4'd0;
@@ -95,6 +109,20 @@ module rx_elastic_buffer (
     // directly on the core clock.
     wire [32:0] entry = storage_flat[33 * read_pointer[2:0] +: 33];
 
+    // The alignment marker (frame count 0, word position 0) is flagged here
+    // so that the deskew control works from a stored bit. The flag is decoded
+    // in every entry ahead of the read select, to keep the compare off the
+    // path through the select.
+    reg [7:0] entry_target;
+
+    integer entry_index;
+
+    always @(*) begin
+        for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin
+            entry_target[entry_index] = storage_flat[33 * entry_index + 32] && (storage_flat[33 * entry_index + 6 +: 6] == 6'd0);
+        end
+    end
+
     wire word_clk;
 
     clock_gate u_word_gate (
@@ -104,11 +132,9 @@ module rx_elastic_buffer (
         .gated_clk   (word_clk)
     );
 
-    // The alignment marker (frame count 0, word position 0) is flagged here
-    // so that the deskew control works from a stored bit.
     always @(posedge word_clk) begin
         word_marker <= entry[32];
-        word_target <= entry[32] && (entry[11:6] == 6'd0);
+        word_target <= entry_target[read_pointer[2:0]];
         word <= entry[31:0];
     end
 
@@ -117,13 +143,13 @@ module rx_elastic_buffer (
 
     sync_2ff u_sync_overflow (
         .clk   (core_clk),
-        .rst_n (core_rst_n_sync),
+        .rst_n (local_rst_n),
         .d     (overflow_request),
         .q     (overflow_request_sync)
     );
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             overflow_ack <= 1'b0;
             overflow_event <= 1'b0;
         end else begin
@@ -133,7 +159,7 @@ module rx_elastic_buffer (
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             overflow_sticky <= 1'b0;
         end else if (overflow_event) begin
             overflow_sticky <= 1'b1;

@@ -1,12 +1,12 @@
 // Frame assembly, CRC and sequence check, and the receiver's ack state
 //
-// Deskewed columns are carried to the frame band and written into the frame
-// register by width, one column a frame at x16, two at x8 and four at x4.
-// The next stage decodes the header and reduces each quarter of the frame to
-// a CRC-32 partial remainder, and the stage after that completes the check and
-// decides. Training frames go to link control; while the link is up a good
-// idle frame or a good sequenced frame with the expected seq is accepted, and
-// any other frame is discarded and puts the receiver into the nak state.
+// Deskewed columns are written into the frame register by width, one column
+// a frame at x16, two at x8 and four at x4. The CRC takes two stages: fifteen
+// partial remainders are formed beside their lanes, then XORed and tested for
+// zero while the header moves along, and the stage after that decides. Training frames go to link control; while the
+// link is up a good idle frame or a good sequenced frame with the expected seq
+// is accepted, and any other frame is discarded and puts the receiver into
+// the nak state.
 module rx_frame (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
@@ -49,54 +49,31 @@ module rx_frame (
     localparam ACK_ACK = 2'd1;
     localparam ACK_NAK = 2'd2;
 
-    // Transport to the frame band
-    reg         transport_valid;
-    reg [1:0]   transport_position;
-    reg [511:0] transport_words;
-    reg [15:0]  transport_markers;
-    reg [1:0]   frame_width;
+    // Local copy of the core reset, so that the reset tree ends at one flop
+    // for this unit
+    reg local_rst_n;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            transport_valid <= 1'b0;
-        end else begin
-            transport_valid <= column_valid;
-        end
-    end
-
-    wire transport_clk;
-
-    clock_gate u_transport_gate (
-        .clk         (core_clk),
-        .enable      (column_valid),
-        .test_enable (scan_en),
-        .gated_clk   (transport_clk)
-    );
-
-    always @(posedge core_clk) begin
-        frame_width <= rx_width;
-    end
-
-    always @(posedge transport_clk) begin
-        transport_position <= column_position;
-        transport_words <= column_words;
-        transport_markers <= column_markers;
+        local_rst_n <= core_rst_n_sync;
     end
 
     // Frame register
-    reg         frame_valid;
+    // The deskew outputs are written here without a transport register, so
+    // that the CRC can take two stages at the same latency. At x16 every word
+    // comes from the lane below it, and only x8 and x4 reach across the band.
+    reg          frame_valid;
     wire [511:0] frame_words;
     wire [15:0]  frame_markers;
 
-    wire frame_complete = (frame_width == WIDTH_X16) ||
-                          ((frame_width == WIDTH_X8) && (transport_position[0] == 1'b1)) ||
-                          ((frame_width == WIDTH_X4) && (transport_position == 2'd3));
+    wire frame_complete = (rx_width == WIDTH_X16) ||
+                          ((rx_width == WIDTH_X8) && (column_position[0] == 1'b1)) ||
+                          ((rx_width == WIDTH_X4) && (column_position == 2'd3));
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             frame_valid <= 1'b0;
         end else begin
-            frame_valid <= transport_valid && frame_complete;
+            frame_valid <= column_valid && frame_complete;
         end
     end
 
@@ -105,16 +82,16 @@ module rx_frame (
         for (word_index = 0; word_index < 16; word_index = word_index + 1) begin : frame_word
             localparam [3:0] WORD = word_index;
 
-            wire write_x16 = frame_width == WIDTH_X16;
-            wire write_x8 = (frame_width == WIDTH_X8) && (transport_position[0] == WORD[3]);
-            wire write_x4 = (frame_width == WIDTH_X4) && (transport_position == WORD[3:2]);
+            wire write_x16 = rx_width == WIDTH_X16;
+            wire write_x8 = (rx_width == WIDTH_X8) && (column_position[0] == WORD[3]);
+            wire write_x4 = (rx_width == WIDTH_X4) && (column_position == WORD[3:2]);
 
-            wire [31:0] source = write_x16 ? transport_words[32 * word_index +: 32] :
-                                 (frame_width == WIDTH_X8) ? transport_words[32 * (word_index % 8) +: 32] :
-                                 transport_words[32 * (word_index % 4) +: 32];
-            wire source_marker = write_x16 ? transport_markers[word_index] :
-                                 (frame_width == WIDTH_X8) ? transport_markers[word_index % 8] :
-                                 transport_markers[word_index % 4];
+            wire [31:0] source = write_x16 ? column_words[32 * word_index +: 32] :
+                                 (rx_width == WIDTH_X8) ? column_words[32 * (word_index % 8) +: 32] :
+                                 column_words[32 * (word_index % 4) +: 32];
+            wire source_marker = write_x16 ? column_markers[word_index] :
+                                 (rx_width == WIDTH_X8) ? column_markers[word_index % 8] :
+                                 column_markers[word_index % 4];
 
             wire word_clk;
             reg  [31:0] word;
@@ -122,7 +99,7 @@ module rx_frame (
 
             clock_gate u_word_gate (
                 .clk         (core_clk),
-                .enable      (transport_valid && (write_x16 || write_x8 || write_x4)),
+                .enable      (column_valid && (write_x16 || write_x8 || write_x4)),
                 .test_enable (scan_en),
                 .gated_clk   (word_clk)
             );
@@ -137,85 +114,116 @@ module rx_frame (
         end
     endgenerate
 
-    // Header decode and CRC partial remainders
-    wire [31:0] partial_0;
-    wire [31:0] partial_1;
-    wire [31:0] partial_2;
-    wire [31:0] partial_3;
+    // CRC partial remainders, one a frame word
+    // The slices are kept to one word because synthesis builds the XOR trees
+    // from slow full adders. The received CRC is word 15 and is folded into
+    // the partial remainder of word 14 beside it, so a good frame XORs to
+    // zero.
+    wire [479:0] partial;
 
-    rx_crc #(.QUARTER(0), .INCLUDE_INIT(1)) u_crc_0 (
-        .data      (frame_words[119:0]),
-        .remainder (partial_0)
-    );
-
-    rx_crc #(.QUARTER(1), .INCLUDE_INIT(0)) u_crc_1 (
-        .data      (frame_words[239:120]),
-        .remainder (partial_1)
-    );
-
-    rx_crc #(.QUARTER(2), .INCLUDE_INIT(0)) u_crc_2 (
-        .data      (frame_words[359:240]),
-        .remainder (partial_2)
-    );
-
-    rx_crc #(.QUARTER(3), .INCLUDE_INIT(0)) u_crc_3 (
-        .data      (frame_words[479:360]),
-        .remainder (partial_3)
-    );
+    genvar slice;
+    generate
+        for (slice = 0; slice < 15; slice = slice + 1) begin : crc_slice
+            rx_crc #(.FIRST_BIT(32 * slice), .BITS(32), .INCLUDE_INIT(slice == 0)) u_crc (
+                .data      (frame_words[32 * slice +: 32]),
+                .remainder (partial[32 * slice +: 32])
+            );
+        end
+    endgenerate
 
     reg [15:0] count_equal;
 
     integer word_number;
 
+    // Each word is compared with its neighbour to keep the compares short.
     always @(*) begin
-        for (word_number = 0; word_number < 16; word_number = word_number + 1) begin
-            count_equal[word_number] = frame_words[32 * word_number + 8 +: 4] == frame_words[11:8];
+        count_equal[0] = 1'b1;
+        for (word_number = 1; word_number < 16; word_number = word_number + 1) begin
+            count_equal[word_number] = frame_words[32 * word_number + 8 +: 4] == frame_words[32 * word_number - 24 +: 4];
         end
     end
 
+    reg         partial_valid;
+    reg         partial_training;
+    reg         partial_marker;
+    reg [31:0]  partial_header;
+    reg [447:0] partial_slots;
+    reg [479:0] crc_partial;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            partial_valid <= 1'b0;
+        end else begin
+            partial_valid <= frame_valid;
+        end
+    end
+
+    wire partial_clk;
+
+    clock_gate u_partial_gate (
+        .clk         (core_clk),
+        .enable      (frame_valid),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    always @(posedge partial_clk) begin
+        partial_training <= (&frame_markers) && (&count_equal);
+        partial_marker <= frame_markers[0];
+        partial_header <= frame_words[31:0];
+        partial_slots <= frame_words[479:32];
+        crc_partial <= partial ^ {frame_words[511:480], 448'd0};
+    end
+
+    // CRC test and header
     reg        decode_valid;
     reg        decode_training;
     reg        decode_marker;
     reg [31:0] header;
-    reg [31:0] crc_partial_0;
-    reg [31:0] crc_partial_1;
-    reg [31:0] crc_partial_2;
-    reg [31:0] crc_partial_3;
+    reg [3:0]  crc_zero;
+    reg [31:0] syndrome;
 
-    always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            decode_valid <= 1'b0;
-        end else begin
-            decode_valid <= frame_valid;
+    integer slice_number;
+
+    always @(*) begin
+        syndrome = 32'd0;
+        for (slice_number = 0; slice_number < 15; slice_number = slice_number + 1) begin
+            syndrome = syndrome ^ crc_partial[32 * slice_number +: 32];
         end
     end
 
-    // The received CRC is folded into the first partial remainder, so a good
-    // frame XORs to zero in the next stage.
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            decode_valid <= 1'b0;
+        end else begin
+            decode_valid <= partial_valid;
+        end
+    end
+
     wire decode_clk;
 
     clock_gate u_decode_gate (
         .clk         (core_clk),
-        .enable      (frame_valid),
+        .enable      (partial_valid),
         .test_enable (scan_en),
         .gated_clk   (decode_clk)
     );
 
     always @(posedge decode_clk) begin
-        decode_training <= (&frame_markers) && (&count_equal);
-        decode_marker <= frame_markers[0];
-        header <= frame_words[31:0];
-        frame_slots <= frame_words[479:32];
-        crc_partial_0 <= partial_0 ^ frame_words[511:480];
-        crc_partial_1 <= partial_1;
-        crc_partial_2 <= partial_2;
-        crc_partial_3 <= partial_3;
+        decode_training <= partial_training;
+        decode_marker <= partial_marker;
+        header <= partial_header;
+        frame_slots <= partial_slots;
+        crc_zero[0] <= syndrome[7:0] == 8'd0;
+        crc_zero[1] <= syndrome[15:8] == 8'd0;
+        crc_zero[2] <= syndrome[23:16] == 8'd0;
+        crc_zero[3] <= syndrome[31:24] == 8'd0;
     end
 
     // Check and decision
     wire [7:0]  seq = header[7:0];
     wire [1:0]  kind = header[31:30];
-    wire        crc_good = (crc_partial_0 ^ crc_partial_1 ^ crc_partial_2 ^ crc_partial_3) == 32'd0;
+    wire        crc_good = &crc_zero;
 
     reg  [7:0]  expected_seq;
 
@@ -237,7 +245,7 @@ module rx_frame (
 
     // Receiver ack state
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || link_restart) begin
+        if (!local_rst_n || link_restart) begin
             expected_seq <= 8'd0;
             local_ack_seq <= 8'hFF;
             local_ack_kind <= ACK_NONE;
@@ -252,7 +260,7 @@ module rx_frame (
 
     // Results
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             rx_ack_valid <= 1'b0;
             rx_credit_valid <= 1'b0;
             train_frame_valid <= 1'b0;
