@@ -66,6 +66,7 @@ module link_ctrl #(
 
     reg  [LANES-1:0]      width_lanes;
     reg  [LANES-1:0]      lane_down;
+    reg  [LANES/4-1:0]    group_down;
     reg                   lane_dropped;
     reg                   training_last;
     wire                  settled;
@@ -93,16 +94,23 @@ module link_ctrl #(
         endcase
     end
 
-    // A lane reset is registered at the lane and again after it is gathered
-    // from the lane band, so it counts two cycles late. The receive width's
-    // lanes are the lanes kept enabled while up.
+    // A lane reset is registered at its lane, again for each group of four
+    // neighbouring lanes and once more for the band, so it counts three
+    // cycles late. The receive width's lanes are the lanes kept enabled while
+    // up.
+    integer group_index;
+
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
             lane_down <= {LANES{1'b0}};
+            group_down <= {(LANES/4){1'b0}};
             lane_dropped <= 1'b0;
         end else begin
-            lane_down <= ~lane_rx_ready;
-            lane_dropped <= |(width_lanes & lane_down);
+            lane_down <= width_lanes & ~lane_rx_ready;
+            for (group_index = 0; group_index < LANES/4; group_index = group_index + 1) begin
+                group_down[group_index] <= |lane_down[4 * group_index +: 4];
+            end
+            lane_dropped <= |group_down;
         end
     end
 

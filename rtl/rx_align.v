@@ -11,7 +11,9 @@ module rx_align (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
     input  wire [15:0]  lane_ready,
-    input  wire [15:0]  column_ready,
+    input  wire [15:0]  ready_one,
+    input  wire [15:0]  ready_two,
+    input  wire [15:0]  ready_target,
     input  wire [15:0]  deskew_overflow,
     input  wire [15:0]  eb_overflow_event,
     input  wire         lane0_valid,
@@ -167,31 +169,54 @@ module rx_align (
     end
 
     // Alignment state
-    // A lane fault is registered in the lane's own flop and again after it
-    // is gathered from the whole lane band, before it drops alignment. A
-    // column released in the two cycles between carries a bad word at worst,
-    // and fails its CRC.
+    // A lane fault is registered at its lane, again for each group of four
+    // neighbouring lanes and once more for the whole band, before it drops
+    // alignment. A column released in the three cycles between carries a bad
+    // word at worst, and fails its CRC.
     reg [15:0] lane_faults;
+    reg [3:0]  group_faults;
     reg        lane_fault;
+
+    integer group_index;
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
             lane_faults <= 16'd0;
+            group_faults <= 4'd0;
             lane_fault <= 1'b0;
         end else begin
             lane_faults <= lane_active & (~lane_ready | deskew_overflow | eb_overflow_event);
-            lane_fault <= |lane_faults;
+            for (group_index = 0; group_index < 4; group_index = group_index + 1) begin
+                group_faults[group_index] <= |lane_faults[4 * group_index +: 4];
+            end
+            lane_fault <= |group_faults;
         end
     end
 
     wire lose = lane_fault || width_changed || mismatch;
 
-    // The release is registered, so it is decided a cycle ahead from what
-    // each lane will hold after this cycle. A column can leave in every cycle
-    // while the slowest lane delivers a word in every cycle. The lanes get
+    // The release is registered and decided from flags that the lanes
+    // registered a cycle before, so that the gather across the lane band
+    // starts at flops. A column that leaves now takes one of the words
+    // counted, so the next one needs two. The flags are gathered in groups of
+    // four neighbouring lanes, and the group nets are kept, so that synthesis
+    // cannot mix lanes from both ends of the band in one gate. The lanes get
     // their own copy of the release flop, placed among them.
+    (* keep *) wire [3:0] group_two;
+    (* keep *) wire [3:0] group_one;
+    (* keep *) wire [3:0] group_target;
+
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : ready_group
+            assign group_two[group] = &ready_two[4 * group +: 4];
+            assign group_one[group] = &ready_one[4 * group +: 4];
+            assign group_target[group] = &ready_target[4 * group +: 4];
+        end
+    endgenerate
+
     reg  released;
-    wire release_next = &column_ready;
+    wire release_next = released ? &group_two : (rx_aligned ? &group_one : &group_target);
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
@@ -219,7 +244,7 @@ module rx_align (
         end else if (rx_aligned && !lose) begin
             lane_aligned <= lane_active;
         end else begin
-            lane_aligned <= lane_active & column_ready;
+            lane_aligned <= lane_active & ready_target;
         end
     end
 

@@ -1,86 +1,116 @@
-// Lane deskew delay: up to six words of one lane ahead of the slowest lane
+// Lane deskew delay: up to seven words of one lane ahead of the slowest lane
 //
 // Words from the elastic buffer queue here until the column they belong to
 // is released. The head is the oldest stored word, or the arriving word when
-// nothing is stored, so the slowest lane's word leaves in the cycle it arrives.
-// The release comes from a register in the deskew control, so every lane
-// reports a cycle ahead whether it can take part in the next column. While
+// nothing is stored. The release comes from a register in the deskew
+// control, which gathers three flags that every lane registers a cycle ahead:
+// one and two words held, and the alignment marker held at the head. While
 // the lanes search for alignment, a lane drops every head word that is not
-// the alignment marker and holds the marker until all lanes have theirs.
-// An idle lane always reports ready.
+// the marker and holds the marker until all lanes have theirs. An idle lane
+// always reports ready.
 module rx_deskew (
     input  wire        core_clk,
     input  wire        lane_ready,
     input  wire        scan_en,
     input  wire        in_valid,
     input  wire        in_coming,
+    input  wire        in_coming_target,
     input  wire [31:0] in_word,
     input  wire        in_marker,
     input  wire        in_target,
     input  wire        column_release,
     input  wire        searching,
     input  wire        lane_active,
-    output wire        column_ready,
+    output reg         ready_one,
+    output reg         ready_two,
+    output reg         ready_target,
     output reg  [31:0] out_word,
     output reg         out_marker,
     output reg         overflow
 );
 
-    localparam DEPTH = 6;
+    // Seven entries cover five words of skew, the cycle that the registered
+    // release adds, and a word of synchronizer jitter.
+    localparam DEPTH = 7;
 
     // fill[k] is set while more than k words are stored. head_stored is a
     // copy of fill[0] that drives only the head select, which fans out to
     // every bit of the word.
     reg  [DEPTH-1:0] fill;
     reg              head_stored;
-    reg  [2:0] read_index;
-    reg  [2:0] write_index;
+    reg  [2:0]       read_index;
+    reg  [2:0]       write_index;
     wire [34 * DEPTH - 1:0] storage;
 
+    wire [2:0] read_index_next = (read_index == DEPTH - 1) ? 3'd0 : read_index + 3'd1;
+    wire [2:0] write_index_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+
     // Head word
+    reg  [33:0] stored_head;
+    reg         second_target;
+
+    integer entry_index;
+
+    always @(*) begin
+        stored_head = storage[33:0];
+        second_target = storage[33];
+        for (entry_index = 1; entry_index < DEPTH; entry_index = entry_index + 1) begin
+            if (read_index == entry_index) begin
+                stored_head = storage[34 * entry_index +: 34];
+            end
+            if (read_index_next == entry_index) begin
+                second_target = storage[34 * entry_index + 33];
+            end
+        end
+    end
+
     wire        stored = fill[0];
     wire        full = fill[DEPTH - 1];
-    wire [33:0] low_head = storage[34 * read_index[1:0] +: 34];
-    wire [33:0] high_head = read_index[0] ? storage[5 * 34 +: 34] : storage[4 * 34 +: 34];
-    wire [33:0] stored_head = read_index[2] ? high_head : low_head;
     wire [33:0] head = head_stored ? stored_head : {in_target, in_marker, in_word};
-
-    wire has_word = stored || in_valid;
-    wire head_target = has_word && head[33];
-
-    // Word for the next column
-    // A lane that releases now needs a second word, one that holds needs any
-    // word, and a lane that searches must keep its marker at the head.
-    wire two_words = fill[1] || (stored && in_valid);
-    wire ready_after_release = two_words || (has_word && in_coming);
-    wire ready_after_hold = has_word || in_coming;
-    wire target_held = head_target && !(full && in_valid);
-
-    assign column_ready = !lane_active || (column_release ? ready_after_release : (searching ? target_held : ready_after_hold));
+    wire        has_word = stored || in_valid;
+    wire        head_target = has_word && head[33];
 
     // Pop and push
     wire drop = !lane_active || (searching && (!head_target || (full && in_valid)));
     wire pop = has_word && (column_release || drop);
     wire push = in_valid && lane_active && !(pop && !stored) && !(full && !pop);
+    wire grow = push && !(pop && stored);
+    wire shrink = !push && pop && stored;
 
-    wire [2:0] read_index_next = (read_index == DEPTH - 1) ? 3'd0 : read_index + 3'd1;
-    wire [2:0] write_index_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+    reg [DEPTH-1:0] fill_next;
+
+    always @(*) begin
+        fill_next = fill;
+        if (grow) begin
+            fill_next = {fill[DEPTH - 2:0], 1'b1};
+        end else if (shrink) begin
+            fill_next = {1'b0, fill[DEPTH - 1:1]};
+        end
+    end
+
+    // Words held when alignment is lost may have gaps from an overflow, so
+    // the queue is emptied as the search starts.
+    reg  searching_last;
+    wire flush = searching && !searching_last;
 
     always @(posedge core_clk) begin
         if (!lane_ready) begin
+            searching_last <= 1'b1;
+        end else begin
+            searching_last <= searching;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!lane_ready || flush) begin
             fill <= {DEPTH{1'b0}};
             head_stored <= 1'b0;
             read_index <= 3'd0;
             write_index <= 3'd0;
             overflow <= 1'b0;
         end else begin
-            if (push && !(pop && stored)) begin
-                fill <= {fill[DEPTH - 2:0], 1'b1};
-                head_stored <= 1'b1;
-            end else if (!push && pop && stored) begin
-                fill <= {1'b0, fill[DEPTH - 1:1]};
-                head_stored <= fill[1];
-            end
+            fill <= fill_next;
+            head_stored <= fill_next[0];
             if (pop && stored) begin
                 read_index <= read_index_next;
             end
@@ -88,6 +118,24 @@ module rx_deskew (
                 write_index <= write_index_next;
             end
             overflow <= in_valid && full && !pop;
+        end
+    end
+
+    // Flags for the next cycle
+    // The word that the elastic buffer delivers next counts already. A marker
+    // at the next head is held only if a full buffer cannot drop it then.
+    wire next_head_target = fill_next[0] ? (!pop ? head[33] : (fill[1] ? second_target : in_target)) : (in_coming && in_coming_target);
+    wire next_drop_risk = fill_next[DEPTH - 1] && in_coming;
+
+    always @(posedge core_clk) begin
+        if (!lane_ready || flush) begin
+            ready_one <= !lane_active;
+            ready_two <= !lane_active;
+            ready_target <= !lane_active;
+        end else begin
+            ready_one <= !lane_active || fill_next[0] || in_coming;
+            ready_two <= !lane_active || fill_next[1] || (fill_next[0] && in_coming);
+            ready_target <= !lane_active || (next_head_target && !next_drop_risk);
         end
     end
 

@@ -21,6 +21,7 @@ module rx_elastic_buffer (
     output reg          lane_ready,
     output reg          word_valid,
     output wire         word_coming,
+    output wire         word_coming_target,
     output reg  [31:0]  word,
     output reg          word_marker,
     output reg          word_target,
@@ -115,6 +116,8 @@ module rx_elastic_buffer (
     // path through the select.
     reg [7:0] entry_target;
 
+    assign word_coming_target = entry_target[read_pointer[2:0]];
+
     integer entry_index;
 
     always @(*) begin
@@ -134,7 +137,7 @@ module rx_elastic_buffer (
 
     always @(posedge word_clk) begin
         word_marker <= entry[32];
-        word_target <= entry_target[read_pointer[2:0]];
+        word_target <= word_coming_target;
         word <= entry[31:0];
     end
 

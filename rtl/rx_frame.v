@@ -180,10 +180,11 @@ module rx_frame (
     reg        decode_training;
     reg        decode_marker;
     reg [31:0] header;
-    reg [3:0]  crc_zero;
+    reg [7:0]  crc_zero;
     reg [31:0] syndrome;
 
     integer slice_number;
+    integer nibble;
 
     always @(*) begin
         syndrome = 32'd0;
@@ -214,10 +215,9 @@ module rx_frame (
         decode_marker <= partial_marker;
         header <= partial_header;
         frame_slots <= partial_slots;
-        crc_zero[0] <= syndrome[7:0] == 8'd0;
-        crc_zero[1] <= syndrome[15:8] == 8'd0;
-        crc_zero[2] <= syndrome[23:16] == 8'd0;
-        crc_zero[3] <= syndrome[31:24] == 8'd0;
+        for (nibble = 0; nibble < 8; nibble = nibble + 1) begin
+            crc_zero[nibble] <= syndrome[4 * nibble +: 4] == 4'd0;
+        end
     end
 
     // Check and decision

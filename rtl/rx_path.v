@@ -57,11 +57,14 @@ module rx_path (
     // Lanes
     wire [15:0]  lane_eb_valid;
     wire [15:0]  lane_eb_coming;
+    wire [15:0]  lane_eb_coming_target;
     wire [511:0] lane_eb_word;
     wire [15:0]  lane_eb_marker;
     wire [15:0]  lane_eb_target;
     wire [15:0]  eb_overflow_event;
-    wire [15:0]  column_ready;
+    wire [15:0]  ready_one;
+    wire [15:0]  ready_two;
+    wire [15:0]  ready_target;
     wire [15:0]  deskew_overflow;
     wire [15:0]  lane_active;
     wire [511:0] column_words;
@@ -112,6 +115,7 @@ module rx_path (
                 .lane_ready         (lane_rx_ready[lane_index]),
                 .word_valid         (lane_eb_valid[lane_index]),
                 .word_coming        (lane_eb_coming[lane_index]),
+                .word_coming_target (lane_eb_coming_target[lane_index]),
                 .word               (lane_eb_word[32 * lane_index +: 32]),
                 .word_marker        (lane_eb_marker[lane_index]),
                 .word_target        (lane_eb_target[lane_index]),
@@ -125,13 +129,16 @@ module rx_path (
                 .scan_en        (scan_en),
                 .in_valid       (lane_eb_valid[lane_index]),
                 .in_coming      (lane_eb_coming[lane_index]),
+                .in_coming_target (lane_eb_coming_target[lane_index]),
                 .in_word        (lane_eb_word[32 * lane_index +: 32]),
                 .in_marker      (lane_eb_marker[lane_index]),
                 .in_target      (lane_eb_target[lane_index]),
                 .column_release (column_release),
                 .searching      (searching),
                 .lane_active    (lane_active[lane_index]),
-                .column_ready   (column_ready[lane_index]),
+                .ready_one      (ready_one[lane_index]),
+                .ready_two      (ready_two[lane_index]),
+                .ready_target   (ready_target[lane_index]),
                 .out_word       (column_words[32 * lane_index +: 32]),
                 .out_marker     (column_markers[lane_index]),
                 .overflow       (deskew_overflow[lane_index])
@@ -150,7 +157,9 @@ module rx_path (
         .core_clk          (core_clk),
         .core_rst_n_sync   (core_rst_n_sync),
         .lane_ready        (lane_rx_ready),
-        .column_ready      (column_ready),
+        .ready_one         (ready_one),
+        .ready_two         (ready_two),
+        .ready_target      (ready_target),
         .deskew_overflow   (deskew_overflow),
         .eb_overflow_event (eb_overflow_event),
         .lane0_valid       (lane_eb_valid[0]),
