@@ -241,7 +241,7 @@ module rx_align (
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
             lane_aligned <= 16'd0;
-        end else if (rx_aligned && !lose) begin
+        end else if (rx_aligned) begin
             lane_aligned <= lane_active;
         end else begin
             lane_aligned <= lane_active & ready_target;

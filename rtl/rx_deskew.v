@@ -35,14 +35,18 @@ module rx_deskew (
 
     // fill[k] is set while more than k words are stored. head_stored is a
     // copy of fill[0] that drives only the head select, which fans out to
-    // every bit of the word.
+    // every bit of the word. The index of the second word and the marker flag
+    // of the oldest word are kept in registers of their own, to keep the
+    // entry selects off the paths to the flags.
     reg  [DEPTH-1:0] fill;
     reg              head_stored;
+    reg              head_stored_target;
     reg  [2:0]       read_index;
+    reg  [2:0]       second_index;
     reg  [2:0]       write_index;
     wire [34 * DEPTH - 1:0] storage;
 
-    wire [2:0] read_index_next = (read_index == DEPTH - 1) ? 3'd0 : read_index + 3'd1;
+    wire [2:0] second_index_next = (second_index == DEPTH - 1) ? 3'd0 : second_index + 3'd1;
     wire [2:0] write_index_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
 
     // Head word
@@ -58,7 +62,7 @@ module rx_deskew (
             if (read_index == entry_index) begin
                 stored_head = storage[34 * entry_index +: 34];
             end
-            if (read_index_next == entry_index) begin
+            if (second_index == entry_index) begin
                 second_target = storage[34 * entry_index + 33];
             end
         end
@@ -68,7 +72,8 @@ module rx_deskew (
     wire        full = fill[DEPTH - 1];
     wire [33:0] head = head_stored ? stored_head : {in_target, in_marker, in_word};
     wire        has_word = stored || in_valid;
-    wire        head_target = has_word && head[33];
+    wire        head_is_target = stored ? head_stored_target : in_target;
+    wire        head_target = has_word && head_is_target;
 
     // Pop and push
     wire drop = !lane_active || (searching && (!head_target || (full && in_valid)));
@@ -88,6 +93,9 @@ module rx_deskew (
         end
     end
 
+    // Marker flag of the oldest word stored in the next cycle
+    wire next_stored_target = (pop && stored) ? (fill[1] ? second_target : in_target) : head_is_target;
+
     // Words held when alignment is lost may have gaps from an overflow, so
     // the queue is emptied as the search starts.
     reg  searching_last;
@@ -105,14 +113,18 @@ module rx_deskew (
         if (!lane_ready || flush) begin
             fill <= {DEPTH{1'b0}};
             head_stored <= 1'b0;
+            head_stored_target <= 1'b0;
             read_index <= 3'd0;
+            second_index <= 3'd1;
             write_index <= 3'd0;
             overflow <= 1'b0;
         end else begin
             fill <= fill_next;
             head_stored <= fill_next[0];
+            head_stored_target <= next_stored_target;
             if (pop && stored) begin
-                read_index <= read_index_next;
+                read_index <= second_index;
+                second_index <= second_index_next;
             end
             if (push) begin
                 write_index <= write_index_next;
@@ -124,7 +136,7 @@ module rx_deskew (
     // Flags for the next cycle
     // The word that the elastic buffer delivers next counts already. A marker
     // at the next head is held only if a full buffer cannot drop it then.
-    wire next_head_target = fill_next[0] ? (!pop ? head[33] : (fill[1] ? second_target : in_target)) : (in_coming && in_coming_target);
+    wire next_head_target = fill_next[0] ? next_stored_target : (in_coming && in_coming_target);
     wire next_drop_risk = fill_next[DEPTH - 1] && in_coming;
 
     always @(posedge core_clk) begin

@@ -3,10 +3,10 @@
 // Deskewed columns are written into the frame register by width, one column
 // a frame at x16, two at x8 and four at x4. The CRC takes two stages: fifteen
 // partial remainders are formed beside their lanes, then XORed and tested for
-// zero while the header moves along, and the stage after that decides. Training frames go to link control; while the
-// link is up a good idle frame or a good sequenced frame with the expected seq
-// is accepted, and any other frame is discarded and puts the receiver into
-// the nak state.
+// zero while the header moves along, and the stage after that decides.
+// Training frames go to link control; while the link is up a good idle frame
+// or a good sequenced frame with the expected seq is accepted, and any other
+// frame is discarded and puts the receiver into the nak state.
 module rx_frame (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
@@ -59,8 +59,8 @@ module rx_frame (
 
     // Frame register
     // The deskew outputs are written here without a transport register, so
-    // that the CRC can take two stages at the same latency. At x16 every word
-    // comes from the lane below it, and only x8 and x4 reach across the band.
+    // that the CRC can take two stages. At x16 every word comes from the lane
+    // below it, and only x8 and x4 reach across the band.
     reg          frame_valid;
     wire [511:0] frame_words;
     wire [15:0]  frame_markers;
@@ -115,16 +115,14 @@ module rx_frame (
     endgenerate
 
     // CRC partial remainders, one a frame word
-    // The slices are kept to one word because synthesis builds the XOR trees
-    // from slow full adders. The received CRC is word 15 and is folded into
-    // the partial remainder of word 14 beside it, so a good frame XORs to
-    // zero.
+    // The received CRC is word 15 and is folded into the partial remainder
+    // of word 14 beside it, so a good frame XORs to zero.
     wire [479:0] partial;
 
     genvar slice;
     generate
         for (slice = 0; slice < 15; slice = slice + 1) begin : crc_slice
-            rx_crc #(.FIRST_BIT(32 * slice), .BITS(32), .INCLUDE_INIT(slice == 0)) u_crc (
+            rx_crc #(.FIRST_BIT(32 * slice), .INCLUDE_INIT(slice == 0)) u_crc (
                 .data      (frame_words[32 * slice +: 32]),
                 .remainder (partial[32 * slice +: 32])
             );
@@ -181,17 +179,33 @@ module rx_frame (
     reg        decode_marker;
     reg [31:0] header;
     reg [7:0]  crc_zero;
-    reg [31:0] syndrome;
 
-    integer slice_number;
-    integer nibble;
+    // The fifteen partial remainders are XORed in a kept tree of two-input
+    // XORs, for the same reason as in the partial remainders.
+    wire [511:0] syndrome_terms = {32'd0, crc_partial};
+    wire [31:0]  syndrome;
 
-    always @(*) begin
-        syndrome = 32'd0;
-        for (slice_number = 0; slice_number < 15; slice_number = slice_number + 1) begin
-            syndrome = syndrome ^ crc_partial[32 * slice_number +: 32];
+    genvar syndrome_bit;
+    genvar pair;
+    generate
+        for (syndrome_bit = 0; syndrome_bit < 32; syndrome_bit = syndrome_bit + 1) begin : syndrome_tree
+            (* keep *) wire [7:0] level_1;
+            (* keep *) wire [3:0] level_2;
+            (* keep *) wire [1:0] level_3;
+
+            for (pair = 0; pair < 8; pair = pair + 1) begin : xor_1
+                assign level_1[pair] = syndrome_terms[64 * pair + syndrome_bit] ^ syndrome_terms[64 * pair + 32 + syndrome_bit];
+            end
+            for (pair = 0; pair < 4; pair = pair + 1) begin : xor_2
+                assign level_2[pair] = level_1[2 * pair] ^ level_1[2 * pair + 1];
+            end
+            for (pair = 0; pair < 2; pair = pair + 1) begin : xor_3
+                assign level_3[pair] = level_2[2 * pair] ^ level_2[2 * pair + 1];
+            end
+
+            assign syndrome[syndrome_bit] = level_3[0] ^ level_3[1];
         end
-    end
+    endgenerate
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
@@ -202,6 +216,8 @@ module rx_frame (
     end
 
     wire decode_clk;
+
+    integer nibble;
 
     clock_gate u_decode_gate (
         .clk         (core_clk),
@@ -259,6 +275,18 @@ module rx_frame (
     end
 
     // Results
+    // An entry into the nak state is counted a cycle after it, from the
+    // state register, because the counter sits far from this logic.
+    reg nak_state_last;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            nak_state_last <= 1'b0;
+        end else begin
+            nak_state_last <= nak_state;
+        end
+    end
+
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
             rx_ack_valid <= 1'b0;
@@ -274,7 +302,7 @@ module rx_frame (
             train_frame_valid <= decode_valid && decode_training;
             crc_error <= bad_crc;
             seq_error <= bad_seq;
-            nak_entered <= (bad_crc || bad_seq) && !nak_state && !link_restart;
+            nak_entered <= nak_state && !nak_state_last;
             rx_frame_accepted <= accept_sequenced;
         end
     end
