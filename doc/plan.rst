@@ -37,13 +37,13 @@ Units
      - 16
      - lane band
      - 12,000
-   * - Elastic buffer read side, deskew (6-word delay per lane)
+   * - Elastic buffer read side, deskew (7-word delay per lane)
      - ``rx_eb``, ``rx_deskew``
      - ``core_clk``
      - 16
      - lane band
      - 10,000
-   * - Frame assembly by width, CRC check in four partial remainders,
+   * - Frame assembly by width, CRC check in fifteen partial remainders,
        header and sequence check
      - ``rx_frame``
      - ``core_clk``
@@ -142,24 +142,36 @@ elastic buffers, at x16:
      - elastic buffer read data
      - lane band
    * - 1
+     - column release
+     - centre of the lane band
+   * - 2
      - deskew output
      - lane band
-   * - 2
-     - transport to the frame band
-     - frame band
    * - 3
      - frame register
      - frame band
    * - 4
-     - header decode, four CRC partial remainders (one a quarter, beside its
-       lanes)
+     - fifteen CRC partial remainders (one a frame word, beside its lane),
+       header, marker and frame count compares
      - frame band
    * - 5
-     - CRC and sequence check, frame accepted, ack fields and credit return
-       decoded
+     - CRC remainders XORed and tested for zero, training frame decoded
+     - centre
+   * - 6
+     - sequence check, frame accepted, ack fields and credit return decoded
      - centre
 
-At x8 and x4 the frame register collects two or four words first. After edge 5
+The release of a column is a register. It is decided in the cycle after
+edge 0 from three flags that every lane registers a cycle ahead (one word
+held, two words held, the alignment marker held at the head), using the
+elastic buffer's flag for the word it delivers next. The gather of these
+flags spans the lane band, so it starts at flops and runs in groups of four
+neighbouring lanes. This costs one cycle, and the deskew holds seven words
+rather than six, so that 5 words of skew are still covered. The frame
+register takes the deskew outputs without a transport register, because at
+x16 each word comes from the lane below it.
+
+At x8 and x4 the frame register collects two or four words first. After edge 6
 the accepted frame goes three ways. The slots go to ``rx_unpack``, which steers
 them by type code and count into the class queues, and ``rx_drain`` offers them
 to the fabric. The ack fields go to the replay control and the credit return to
@@ -208,7 +220,7 @@ rejoins at an upshift is already in step with the others.
 Nak to replay
 -------------
 
-A nak is decoded at edge 5 of the receive path. At x16, with no other replay
+A nak is decoded at edge 6 of the receive path. At x16, with no other replay
 under way, the replayed frame reaches the lanes as follows:
 
 .. list-table::
@@ -216,24 +228,24 @@ under way, the replayed frame reaches the lanes as follows:
 
    * - Edge
      - Register
-   * - 6
-     - replay address at the SRAMs
    * - 7
-     - replay read data
+     - replay address at the SRAMs
    * - 8
-     - TX frame select, current ack fields and CRC correction
+     - replay read data
    * - 9
-     - stripe transport
+     - TX frame select, current ack fields and CRC correction
    * - 10
-     - lane FIFO written
+     - stripe transport
    * - 11
+     - lane FIFO written
+   * - 12
      - lane FIFO written after one cycle of FIFO wait
 
 The tx side takes one word a lane per ``tx_clk`` cycle (1.0 GHz against
 1.475 GHz), so the core finds room in a lane FIFO on about two cycles in three
-and may wait one cycle. Edge 11 is inside the 12 cycles of the *Interface
-specification*, and we keep the spare cycle for a transport register that
-placement may need.
+and may wait one cycle. Edge 12 is at the limit of the 12 cycles of the
+*Interface specification*. The spare cycle that the plan kept for placement
+went to the registered column release (Receive path).
 
 Three rules keep the path this short:
 
@@ -242,7 +254,7 @@ Three rules keep the path this short:
   ahead of the replayed frame. At x8 and x4 a frame of which a word is already
   in the lane FIFOs is completed first, so frame boundaries on the lanes never
   move.
-- T0 to T3 freeze on the nak, and the replay read takes the SRAM port at edge 6
+- T0 to T3 freeze on the nak, and the replay read takes the SRAM port at edge 7
   ahead of any write. Frozen stages keep their contents, so nothing granted is
   lost.
 - The replay reads only entries that have been written. A frame frozen in T3
@@ -253,7 +265,7 @@ Three rules keep the path this short:
 A nak that repeats the ack_seq of a replay already under way is ignored (see
 *Interface specification*, Acknowledgement and replay). The far end naks in
 every frame until the lost frame arrives, about once every 1.5 core cycles at
-x16, and acting on each nak would drop every replayed frame at edge 8 or 9.
+x16, and acting on each nak would drop every replayed frame at edge 9 or 10.
 
 Credit loop
 -----------
@@ -287,8 +299,8 @@ written to the lane FIFOs, with the fabric taking slots at once:
    * - Input register and elastic buffer write (2 ``rx_clk`` cycles), write
        pointer synchronizer with its phase
      - 6
-   * - Edges 0 to 5
-     - 5
+   * - Edges 0 to 6
+     - 6
    * - ``rx_unpack``, queue staging, bypass to the head registers
      - 3
    * - ``rx_drain``, transport, ``fab_rx`` output register
@@ -300,10 +312,10 @@ written to the lane FIFOs, with the fabric taking slots at once:
    * - T0 to T6
      - 6
    * - Total
-     - 27
+     - 28
 
 The *Interface specification* (Credits) bounds this share at 40 cycles, which
-leaves 13 cycles for transport registers and arbitration. The far end's share
+leaves 12 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
 
 Queues
@@ -477,7 +489,7 @@ the bits of successive pointer values from overlapping, so the synchronizer
 always sees a value that the pointer really held. The launch register and
 its synchronizer sit in the same lane slice, so no bus spans more than a slice.
 Lanes 12 to 15, in the leg under the notch, are no worse off than the others,
-because the long way to the centre is covered after the crossing (edge 2).
+because the long way to the centre is covered after the crossing (edge 3).
 
 Every crossing is constrained with ``set_max_delay`` 0.5 ns without clock
 latency, and its hold check is cut. The synchronizer samples asynchronously, so

@@ -69,6 +69,7 @@ module link_ctrl #(
     reg  [LANES/4-1:0]    group_down;
     reg                   lane_dropped;
     reg                   training_last;
+    reg                   width_settled;
     wire                  settled;
     wire                  frame_request;
     wire                  enter;
@@ -83,6 +84,12 @@ module link_ctrl #(
 
     always @(posedge core_clk) begin
         local_rst_n <= core_rst_n_sync;
+    end
+
+    // The transmit width is compared with the register a cycle late, because
+    // their flops sit at opposite ends of the block.
+    always @(posedge core_clk) begin
+        width_settled <= tx_width == control_width;
     end
 
     // lanes of the receive width
@@ -125,7 +132,7 @@ module link_ctrl #(
     assign enter = !training && (train_request || !tx_ready || lane_dropped || !rx_aligned || frame_request);
 
     // exit from training
-    assign leave = training && rx_aligned && received_aligned && (sent_count == EXIT_FRAMES) && tx_ready && (tx_width == control_width);
+    assign leave = training && rx_aligned && received_aligned && (sent_count == EXIT_FRAMES) && tx_ready && width_settled;
 
     assign training_next = training ? !leave : enter;
 
@@ -188,7 +195,7 @@ module link_ctrl #(
     end
 
     always @(posedge core_clk) begin
-        if (!local_rst_n || !training || !train_aligned || !tx_ready || (tx_width != control_width)) begin
+        if (!local_rst_n || !training || !train_aligned || !tx_ready || !width_settled) begin
             sent_count <= 4'd0;
         end else if (train_frame_sent && (sent_count != EXIT_FRAMES)) begin
             sent_count <= sent_count + 4'd1;
@@ -198,7 +205,7 @@ module link_ctrl #(
     // The far end's aligned flag describes its view of our transmit width, so
     // it is taken again after our width changes.
     always @(posedge core_clk) begin
-        if (!local_rst_n || !training_next || (training && (tx_width != control_width))) begin
+        if (!local_rst_n || !training_next || (training && !width_settled)) begin
             received_aligned <= 1'b0;
         end else if (train_frame_valid && train_frame_aligned && (training || frame_request)) begin
             received_aligned <= 1'b1;

@@ -21,8 +21,8 @@ module rx_align (
     input  wire [1:0]   lane0_width,
     input  wire [15:0]  column_marker,
     input  wire [95:0]  column_tag,
-    output reg          column_release,
-    output wire         searching,
+    output wire [15:0]  column_release,
+    output wire [15:0]  searching,
     output reg  [15:0]  lane_active,
     output reg          column_valid,
     output reg  [1:0]   column_position,
@@ -46,9 +46,11 @@ module rx_align (
     reg [1:0] width_candidate;
     reg [3:0] width_votes;
     reg       width_changed;
+    reg       width_pending;
+    reg [1:0] width_new;
 
     wire width_marker = lane0_marker && (lane0_width != 2'd3);
-    wire width_update = (width_votes == 4'd8) && (width_candidate != rx_width);
+    wire width_update = (width_votes == 4'd8) && (width_candidate != rx_width) && !width_pending;
 
     always @(posedge core_clk) begin
         if (!local_rst_n || !lane_ready[0]) begin
@@ -71,34 +73,51 @@ module rx_align (
     end
 
     // The lanes in use and the words a frame are registered with the width,
-    // because every lane and most checks below fan out from them.
-    reg [1:0] position_mask;
+    // because every lane and most checks below fan out from them. The vote
+    // is registered first, because lane 0 sits at the end of the band, and
+    // the column check has its own copy of the lanes in use.
+    reg [1:0]  position_mask;
+    reg [15:0] check_active;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            width_pending <= 1'b0;
+            width_new <= WIDTH_X16;
+        end else begin
+            width_pending <= width_update;
+            width_new <= width_candidate;
+        end
+    end
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
             rx_width <= WIDTH_X16;
             lane_active <= 16'hFFFF;
+            check_active <= 16'hFFFF;
             position_mask <= 2'd0;
             width_changed <= 1'b0;
         end else begin
-            if (width_update) begin
-                rx_width <= width_candidate;
-                case (width_candidate)
+            if (width_pending) begin
+                rx_width <= width_new;
+                case (width_new)
                     WIDTH_X16: begin
                         lane_active <= 16'hFFFF;
+                        check_active <= 16'hFFFF;
                         position_mask <= 2'd0;
                     end
                     WIDTH_X8: begin
                         lane_active <= 16'h00FF;
+                        check_active <= 16'h00FF;
                         position_mask <= 2'd1;
                     end
                     default: begin
                         lane_active <= 16'h000F;
+                        check_active <= 16'h000F;
                         position_mask <= 2'd3;
                     end
                 endcase
             end
-            width_changed <= width_update;
+            width_changed <= width_pending;
         end
     end
 
@@ -155,9 +174,9 @@ module rx_align (
     end
 
     wire marker_column = first_column ? check_markers[0] : marker_frame;
-    wire all_markers = &(check_markers | ~lane_active);
+    wire all_markers = &(check_markers | ~check_active);
     wire count_wrong = !first_column && (lane0_tag[5:2] != marker_count);
-    wire column_wrong = !all_markers || |(tag_differs & lane_active) || (lane0_tag[1:0] != check_position) || count_wrong;
+    wire column_wrong = !all_markers || |(tag_differs & check_active) || (lane0_tag[1:0] != check_position) || count_wrong;
     reg  mismatch;
 
     always @(posedge core_clk) begin
@@ -201,7 +220,7 @@ module rx_align (
     // counted, so the next one needs two. The flags are gathered in groups of
     // four neighbouring lanes, and the group nets are kept, so that synthesis
     // cannot mix lanes from both ends of the band in one gate. The lanes get
-    // their own copy of the release flop, placed among them.
+    // their own copies of the release flop, one for each group of four.
     (* keep *) wire [3:0] group_two;
     (* keep *) wire [3:0] group_one;
     (* keep *) wire [3:0] group_target;
@@ -215,26 +234,34 @@ module rx_align (
         end
     endgenerate
 
-    reg  released;
+    reg  [3:0] group_release;
+    reg  [3:0] group_searching;
+    reg        released;
+
+    assign column_release = {{4{group_release[3]}}, {4{group_release[2]}}, {4{group_release[1]}}, {4{group_release[0]}}};
+    assign searching = {{4{group_searching[3]}}, {4{group_searching[2]}}, {4{group_searching[1]}}, {4{group_searching[0]}}};
     wire release_next = released ? &group_two : (rx_aligned ? &group_one : &group_target);
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
-            column_release <= 1'b0;
+            group_release <= 4'd0;
             released <= 1'b0;
         end else begin
-            column_release <= release_next && !lose;
+            group_release <= {4{release_next && !lose}};
             released <= release_next && !lose;
         end
     end
 
-    assign searching = !rx_aligned;
+    // Every group of four lanes has its own copy of the search state as well.
+    wire aligned_next = (rx_aligned || released) && !lose;
 
     always @(posedge core_clk) begin
-        if (!local_rst_n || lose) begin
+        if (!local_rst_n) begin
             rx_aligned <= 1'b0;
-        end else if (released) begin
-            rx_aligned <= 1'b1;
+            group_searching <= 4'hF;
+        end else begin
+            rx_aligned <= aligned_next;
+            group_searching <= {4{!aligned_next}};
         end
     end
 

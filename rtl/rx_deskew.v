@@ -93,6 +93,22 @@ module rx_deskew (
         end
     end
 
+    // The word counts for the flags matter only in cycles without drops, so
+    // they leave the drop logic out.
+    wire pop_release = has_word && column_release;
+    wire push_release = in_valid && lane_active && !(pop_release && !stored) && !(full && !pop_release);
+
+    reg [DEPTH-1:0] count_next;
+
+    always @(*) begin
+        count_next = fill;
+        if (push_release && !(pop_release && stored)) begin
+            count_next = {fill[DEPTH - 2:0], 1'b1};
+        end else if (!push_release && pop_release && stored) begin
+            count_next = {1'b0, fill[DEPTH - 1:1]};
+        end
+    end
+
     // Marker flag of the oldest word stored in the next cycle
     wire next_stored_target = (pop && stored) ? (fill[1] ? second_target : in_target) : head_is_target;
 
@@ -145,8 +161,8 @@ module rx_deskew (
             ready_two <= !lane_active;
             ready_target <= !lane_active;
         end else begin
-            ready_one <= !lane_active || fill_next[0] || in_coming;
-            ready_two <= !lane_active || fill_next[1] || (fill_next[0] && in_coming);
+            ready_one <= !lane_active || count_next[0] || in_coming;
+            ready_two <= !lane_active || count_next[1] || (count_next[0] && in_coming);
             ready_target <= !lane_active || (next_head_target && !next_drop_risk);
         end
     end

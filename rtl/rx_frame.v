@@ -142,7 +142,7 @@ module rx_frame (
     end
 
     reg         partial_valid;
-    reg         partial_training;
+    reg  [15:0] partial_training;
     reg         partial_marker;
     reg [31:0]  partial_header;
     reg [447:0] partial_slots;
@@ -166,7 +166,7 @@ module rx_frame (
     );
 
     always @(posedge partial_clk) begin
-        partial_training <= (&frame_markers) && (&count_equal);
+        partial_training <= frame_markers & count_equal;
         partial_marker <= frame_markers[0];
         partial_header <= frame_words[31:0];
         partial_slots <= frame_words[479:32];
@@ -227,7 +227,7 @@ module rx_frame (
     );
 
     always @(posedge decode_clk) begin
-        decode_training <= partial_training;
+        decode_training <= &partial_training;
         decode_marker <= partial_marker;
         header <= partial_header;
         frame_slots <= partial_slots;

@@ -70,8 +70,8 @@ module rx_path (
     wire [511:0] column_words;
     wire [15:0]  column_markers;
     wire [95:0]  column_tags;
-    wire         column_release;
-    wire         searching;
+    wire [15:0]  column_release;
+    wire [15:0]  searching;
 
     genvar lane_index;
     generate
@@ -133,8 +133,8 @@ module rx_path (
                 .in_word        (lane_eb_word[32 * lane_index +: 32]),
                 .in_marker      (lane_eb_marker[lane_index]),
                 .in_target      (lane_eb_target[lane_index]),
-                .column_release (column_release),
-                .searching      (searching),
+                .column_release (column_release[lane_index]),
+                .searching      (searching[lane_index]),
                 .lane_active    (lane_active[lane_index]),
                 .ready_one      (ready_one[lane_index]),
                 .ready_two      (ready_two[lane_index]),
