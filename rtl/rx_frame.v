@@ -275,8 +275,8 @@ module rx_frame (
     end
 
     // Results
-    // An entry into the nak state is counted a cycle after it, from the
-    // state register, because the counter sits far from this logic.
+    // An entry into the nak state and an accepted frame are counted a cycle
+    // late, from registers, because the counters sit far from this logic.
     reg nak_state_last;
 
     always @(posedge core_clk) begin
@@ -303,7 +303,7 @@ module rx_frame (
             crc_error <= bad_crc;
             seq_error <= bad_seq;
             nak_entered <= nak_state && !nak_state_last;
-            rx_frame_accepted <= accept_sequenced;
+            rx_frame_accepted <= rx_credit_valid;
         end
     end
 
