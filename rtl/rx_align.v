@@ -4,16 +4,16 @@
 // head is the marker of training frame count 0 at word position 0, and the
 // column of those markers is released once every lane has one. From then on a
 // column leaves whenever every such lane has a word. Alignment is lost on a
-// lane reset or overflow, a new width, and during training on a column of
-// markers whose count or word position disagree. The width is taken from
-// eight consecutive markers on lane 0.
+// lane reset or overflow, a new width, and on a column of a training frame
+// whose markers disagree in count or word position, training or not. The
+// width is taken from eight consecutive markers on lane 0.
 module rx_align (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
-    input  wire         rx_align_enable,
     input  wire [15:0]  lane_ready,
-    input  wire [15:0]  has_word,
-    input  wire [15:0]  head_target,
+    input  wire [15:0]  ready_one,
+    input  wire [15:0]  ready_two,
+    input  wire [15:0]  ready_target,
     input  wire [15:0]  deskew_overflow,
     input  wire [15:0]  eb_overflow_event,
     input  wire         lane0_valid,
@@ -21,9 +21,9 @@ module rx_align (
     input  wire [1:0]   lane0_width,
     input  wire [15:0]  column_marker,
     input  wire [95:0]  column_tag,
-    output wire         column_release,
-    output wire         searching,
-    output wire [15:0]  lane_active,
+    output wire [15:0]  column_release,
+    output wire [15:0]  searching,
+    output reg  [15:0]  lane_active,
     output reg          column_valid,
     output reg  [1:0]   column_position,
     output reg  [15:0]  lane_aligned,
@@ -34,21 +34,26 @@ module rx_align (
     localparam WIDTH_X16 = 2'd0;
     localparam WIDTH_X8 = 2'd1;
 
-    // Lanes in use and words a frame
-    assign lane_active = (rx_width == WIDTH_X16) ? 16'hFFFF : (rx_width == WIDTH_X8) ? 16'h00FF : 16'h000F;
+    // Local copy of the core reset, so that the reset tree ends at one flop
+    // for this unit
+    reg local_rst_n;
 
-    wire [1:0] position_mask = (rx_width == WIDTH_X16) ? 2'd0 : (rx_width == WIDTH_X8) ? 2'd1 : 2'd3;
+    always @(posedge core_clk) begin
+        local_rst_n <= core_rst_n_sync;
+    end
 
     // Width from lane 0
     reg [1:0] width_candidate;
     reg [3:0] width_votes;
     reg       width_changed;
+    reg       width_pending;
+    reg [1:0] width_new;
 
     wire width_marker = lane0_marker && (lane0_width != 2'd3);
-    wire width_update = (width_votes == 4'd8) && (width_candidate != rx_width);
+    wire width_update = (width_votes == 4'd8) && (width_candidate != rx_width) && !width_pending;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || !lane_ready[0]) begin
+        if (!local_rst_n || !lane_ready[0]) begin
             width_votes <= 4'd0;
         end else if (lane0_valid) begin
             if (!width_marker) begin
@@ -67,66 +72,206 @@ module rx_align (
         end
     end
 
+    // The lanes in use and the words a frame are registered with the width,
+    // because every lane and most checks below fan out from them. The vote
+    // is registered first, because lane 0 sits at the end of the band, and
+    // the column check has its own copy of the lanes in use.
+    reg [1:0]  position_mask;
+    reg [15:0] check_active;
+
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-            rx_width <= WIDTH_X16;
-            width_changed <= 1'b0;
+        if (!local_rst_n) begin
+            width_pending <= 1'b0;
+            width_new <= WIDTH_X16;
         end else begin
-            if (width_update) begin
-                rx_width <= width_candidate;
-            end
-            width_changed <= width_update;
+            width_pending <= width_update;
+            width_new <= width_candidate;
         end
     end
 
-    // Column check during training
-    wire [5:0] lane0_tag = column_tag[5:0];
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            rx_width <= WIDTH_X16;
+            lane_active <= 16'hFFFF;
+            check_active <= 16'hFFFF;
+            position_mask <= 2'd0;
+            width_changed <= 1'b0;
+        end else begin
+            if (width_pending) begin
+                rx_width <= width_new;
+                case (width_new)
+                    WIDTH_X16: begin
+                        lane_active <= 16'hFFFF;
+                        check_active <= 16'hFFFF;
+                        position_mask <= 2'd0;
+                    end
+                    WIDTH_X8: begin
+                        lane_active <= 16'h00FF;
+                        check_active <= 16'h00FF;
+                        position_mask <= 2'd1;
+                    end
+                    default: begin
+                        lane_active <= 16'h000F;
+                        check_active <= 16'h000F;
+                        position_mask <= 2'd3;
+                    end
+                endcase
+            end
+            width_changed <= width_pending;
+        end
+    end
+
+    // Column check
+    // A frame whose first column has a marker on lane 0 is a training frame,
+    // and every column of it must carry markers of one frame count and of the
+    // expected word position on all active lanes. Anything else means the far
+    // end sends at another width, so alignment is dropped at once, also while
+    // the link is up. Lane 0 of a later column of an ordinary frame carries
+    // payload, which may look like a marker, so only the first column decides.
+    reg        check_valid;
+    reg [1:0]  check_position;
+    reg [15:0] check_markers;
+    reg [95:0] check_tags;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            check_valid <= 1'b0;
+        end else begin
+            check_valid <= column_valid;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        check_position <= column_position;
+        check_markers <= column_marker;
+        check_tags <= column_tag;
+    end
+
+    wire [5:0] lane0_tag = check_tags[5:0];
     reg [15:0] tag_differs;
 
     integer lane_index;
 
+    // Each lane is compared with its neighbour, which keeps the compares
+    // short, and the active lanes are always the lowest ones.
     always @(*) begin
-        for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin
-            tag_differs[lane_index] = column_tag[6 * lane_index +: 6] != lane0_tag;
+        tag_differs[0] = 1'b0;
+        for (lane_index = 1; lane_index < 16; lane_index = lane_index + 1) begin
+            tag_differs[lane_index] = check_tags[6 * lane_index +: 6] != check_tags[6 * lane_index - 6 +: 6];
         end
     end
 
-    wire all_markers = &(column_marker | ~lane_active);
-    wire column_wrong = |(tag_differs & lane_active) || (lane0_tag[1:0] != column_position);
+    reg       marker_frame;
+    reg [3:0] marker_count;
+
+    wire first_column = check_position == 2'd0;
+
+    always @(posedge core_clk) begin
+        if (check_valid && first_column) begin
+            marker_frame <= check_markers[0];
+            marker_count <= lane0_tag[5:2];
+        end
+    end
+
+    wire marker_column = first_column ? check_markers[0] : marker_frame;
+    wire all_markers = &(check_markers | ~check_active);
+    wire count_wrong = !first_column && (lane0_tag[5:2] != marker_count);
+    wire column_wrong = !all_markers || |(tag_differs & check_active) || (lane0_tag[1:0] != check_position) || count_wrong;
     reg  mismatch;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             mismatch <= 1'b0;
         end else begin
-            mismatch <= rx_align_enable && column_valid && all_markers && column_wrong;
+            mismatch <= check_valid && marker_column && column_wrong;
         end
     end
 
     // Alignment state
-    wire lane_fault = |(lane_active & (~lane_ready | deskew_overflow | eb_overflow_event));
-    wire lose = lane_fault || width_changed || mismatch;
-    wire all_have = &(has_word | ~lane_active);
-    wire all_target = &(head_target | ~lane_active);
+    // A lane fault is registered at its lane, again for each group of four
+    // neighbouring lanes and once more for the whole band, before it drops
+    // alignment. A column released in the three cycles between carries a bad
+    // word at worst, and fails its CRC.
+    reg [15:0] lane_faults;
+    reg [3:0]  group_faults;
+    reg        lane_fault;
 
-    assign column_release = !lose && (rx_aligned ? all_have : all_target);
-    assign searching = !rx_aligned;
+    integer group_index;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync || lose) begin
+        if (!local_rst_n) begin
+            lane_faults <= 16'd0;
+            group_faults <= 4'd0;
+            lane_fault <= 1'b0;
+        end else begin
+            lane_faults <= lane_active & (~lane_ready | deskew_overflow | eb_overflow_event);
+            for (group_index = 0; group_index < 4; group_index = group_index + 1) begin
+                group_faults[group_index] <= |lane_faults[4 * group_index +: 4];
+            end
+            lane_fault <= |group_faults;
+        end
+    end
+
+    wire lose = lane_fault || width_changed || mismatch;
+
+    // The release is registered and decided from flags that the lanes
+    // registered a cycle before, so that the gather across the lane band
+    // starts at flops. A column that leaves now takes one of the words
+    // counted, so the next one needs two. The flags are gathered in groups of
+    // four neighbouring lanes, and the group nets are kept, so that synthesis
+    // cannot mix lanes from both ends of the band in one gate. The lanes get
+    // their own copies of the release flop, one for each group of four.
+    (* keep *) wire [3:0] group_two;
+    (* keep *) wire [3:0] group_one;
+    (* keep *) wire [3:0] group_target;
+
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : ready_group
+            assign group_two[group] = &ready_two[4 * group +: 4];
+            assign group_one[group] = &ready_one[4 * group +: 4];
+            assign group_target[group] = &ready_target[4 * group +: 4];
+        end
+    endgenerate
+
+    reg  [3:0] group_release;
+    reg  [3:0] group_searching;
+    reg        released;
+
+    assign column_release = {{4{group_release[3]}}, {4{group_release[2]}}, {4{group_release[1]}}, {4{group_release[0]}}};
+    assign searching = {{4{group_searching[3]}}, {4{group_searching[2]}}, {4{group_searching[1]}}, {4{group_searching[0]}}};
+    wire release_next = released ? &group_two : (rx_aligned ? &group_one : &group_target);
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            group_release <= 4'd0;
+            released <= 1'b0;
+        end else begin
+            group_release <= {4{release_next && !lose}};
+            released <= release_next && !lose;
+        end
+    end
+
+    // Every group of four lanes has its own copy of the search state as well.
+    wire aligned_next = (rx_aligned || released) && !lose;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
             rx_aligned <= 1'b0;
-        end else if (all_target) begin
-            rx_aligned <= 1'b1;
+            group_searching <= 4'hF;
+        end else begin
+            rx_aligned <= aligned_next;
+            group_searching <= {4{!aligned_next}};
         end
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             lane_aligned <= 16'd0;
-        end else if (rx_aligned && !lose) begin
+        end else if (rx_aligned) begin
             lane_aligned <= lane_active;
         end else begin
-            lane_aligned <= lane_active & head_target;
+            lane_aligned <= lane_active & ready_target;
         end
     end
 
@@ -135,19 +280,19 @@ module rx_align (
     wire [1:0] position_now = rx_aligned ? next_position : 2'd0;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             next_position <= 2'd0;
-        end else if (column_release) begin
+        end else if (released) begin
             next_position <= (position_now + 2'd1) & position_mask;
         end
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
+        if (!local_rst_n) begin
             column_valid <= 1'b0;
             column_position <= 2'd0;
         end else begin
-            column_valid <= column_release;
+            column_valid <= released && !lose;
             column_position <= position_now;
         end
     end

@@ -1,69 +1,169 @@
-// Lane deskew delay: up to six words of one lane ahead of the slowest lane
+// Lane deskew delay: up to seven words of one lane ahead of the slowest lane
 //
 // Words from the elastic buffer queue here until the column they belong to
 // is released. The head is the oldest stored word, or the arriving word when
-// nothing is stored, so the slowest lane's word leaves in the cycle it arrives.
-// While the lanes search for alignment, a lane drops every head word that is
-// not the alignment marker and holds the marker until all lanes have theirs.
+// nothing is stored. The release comes from a register in the deskew
+// control, which gathers three flags that every lane registers a cycle ahead:
+// one and two words held, and the alignment marker held at the head. While
+// the lanes search for alignment, a lane drops every head word that is not
+// the marker and holds the marker until all lanes have theirs. An idle lane
+// always reports ready.
 module rx_deskew (
     input  wire        core_clk,
     input  wire        lane_ready,
     input  wire        scan_en,
     input  wire        in_valid,
+    input  wire        in_coming,
+    input  wire        in_coming_target,
     input  wire [31:0] in_word,
     input  wire        in_marker,
     input  wire        in_target,
     input  wire        column_release,
     input  wire        searching,
     input  wire        lane_active,
-    output wire        has_word,
-    output wire        head_target,
+    output reg         ready_one,
+    output reg         ready_two,
+    output reg         ready_target,
     output reg  [31:0] out_word,
     output reg         out_marker,
     output reg         overflow
 );
 
-    localparam DEPTH = 6;
+    // Seven entries cover five words of skew, the cycle that the registered
+    // release adds, and a word of synchronizer jitter.
+    localparam DEPTH = 7;
 
-    reg  [2:0] count;
-    reg  [2:0] read_index;
-    reg  [2:0] write_index;
+    // fill[k] is set while more than k words are stored. head_stored is a
+    // copy of fill[0] that drives only the head select, which fans out to
+    // every bit of the word. The index of the second word and the marker flag
+    // of the oldest word are kept in registers of their own, to keep the
+    // entry selects off the paths to the flags.
+    reg  [DEPTH-1:0] fill;
+    reg              head_stored;
+    reg              head_stored_target;
+    reg  [2:0]       read_index;
+    reg  [2:0]       second_index;
+    reg  [2:0]       write_index;
     wire [34 * DEPTH - 1:0] storage;
 
-    // Head word
-    wire        stored = count != 3'd0;
-    wire        full = count == DEPTH;
-    wire [33:0] low_head = storage[34 * read_index[1:0] +: 34];
-    wire [33:0] high_head = read_index[0] ? storage[5 * 34 +: 34] : storage[4 * 34 +: 34];
-    wire [33:0] stored_head = read_index[2] ? high_head : low_head;
-    wire [33:0] head = stored ? stored_head : {in_target, in_marker, in_word};
+    wire [2:0] second_index_next = (second_index == DEPTH - 1) ? 3'd0 : second_index + 3'd1;
+    wire [2:0] write_index_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
 
-    assign has_word = stored || in_valid;
-    assign head_target = has_word && head[33];
+    // Head word
+    reg  [33:0] stored_head;
+    reg         second_target;
+
+    integer entry_index;
+
+    always @(*) begin
+        stored_head = storage[33:0];
+        second_target = storage[33];
+        for (entry_index = 1; entry_index < DEPTH; entry_index = entry_index + 1) begin
+            if (read_index == entry_index) begin
+                stored_head = storage[34 * entry_index +: 34];
+            end
+            if (second_index == entry_index) begin
+                second_target = storage[34 * entry_index + 33];
+            end
+        end
+    end
+
+    wire        stored = fill[0];
+    wire        full = fill[DEPTH - 1];
+    wire [33:0] head = head_stored ? stored_head : {in_target, in_marker, in_word};
+    wire        has_word = stored || in_valid;
+    wire        head_is_target = stored ? head_stored_target : in_target;
+    wire        head_target = has_word && head_is_target;
 
     // Pop and push
     wire drop = !lane_active || (searching && (!head_target || (full && in_valid)));
-    wire pop = has_word && (lane_active ? (column_release || drop) : 1'b1);
+    wire pop = has_word && (column_release || drop);
     wire push = in_valid && lane_active && !(pop && !stored) && !(full && !pop);
+    wire grow = push && !(pop && stored);
+    wire shrink = !push && pop && stored;
 
-    wire [2:0] read_index_next = (read_index == DEPTH - 1) ? 3'd0 : read_index + 3'd1;
-    wire [2:0] write_index_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+    reg [DEPTH-1:0] fill_next;
+
+    always @(*) begin
+        fill_next = fill;
+        if (grow) begin
+            fill_next = {fill[DEPTH - 2:0], 1'b1};
+        end else if (shrink) begin
+            fill_next = {1'b0, fill[DEPTH - 1:1]};
+        end
+    end
+
+    // The word counts for the flags matter only in cycles without drops, so
+    // they leave the drop logic out.
+    wire pop_release = has_word && column_release;
+    wire push_release = in_valid && lane_active && !(pop_release && !stored) && !(full && !pop_release);
+
+    reg [DEPTH-1:0] count_next;
+
+    always @(*) begin
+        count_next = fill;
+        if (push_release && !(pop_release && stored)) begin
+            count_next = {fill[DEPTH - 2:0], 1'b1};
+        end else if (!push_release && pop_release && stored) begin
+            count_next = {1'b0, fill[DEPTH - 1:1]};
+        end
+    end
+
+    // Marker flag of the oldest word stored in the next cycle
+    wire next_stored_target = (pop && stored) ? (fill[1] ? second_target : in_target) : head_is_target;
+
+    // Words held when alignment is lost may have gaps from an overflow, so
+    // the queue is emptied as the search starts.
+    reg  searching_last;
+    wire flush = searching && !searching_last;
 
     always @(posedge core_clk) begin
         if (!lane_ready) begin
-            count <= 3'd0;
+            searching_last <= 1'b1;
+        end else begin
+            searching_last <= searching;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!lane_ready || flush) begin
+            fill <= {DEPTH{1'b0}};
+            head_stored <= 1'b0;
+            head_stored_target <= 1'b0;
             read_index <= 3'd0;
+            second_index <= 3'd1;
             write_index <= 3'd0;
             overflow <= 1'b0;
         end else begin
-            count <= count + {2'd0, push} - {2'd0, pop && stored};
+            fill <= fill_next;
+            head_stored <= fill_next[0];
+            head_stored_target <= next_stored_target;
             if (pop && stored) begin
-                read_index <= read_index_next;
+                read_index <= second_index;
+                second_index <= second_index_next;
             end
             if (push) begin
                 write_index <= write_index_next;
             end
             overflow <= in_valid && full && !pop;
+        end
+    end
+
+    // Flags for the next cycle
+    // The word that the elastic buffer delivers next counts already. A marker
+    // at the next head is held only if a full buffer cannot drop it then.
+    wire next_head_target = fill_next[0] ? next_stored_target : (in_coming && in_coming_target);
+    wire next_drop_risk = fill_next[DEPTH - 1] && in_coming;
+
+    always @(posedge core_clk) begin
+        if (!lane_ready || flush) begin
+            ready_one <= !lane_active;
+            ready_two <= !lane_active;
+            ready_target <= !lane_active;
+        end else begin
+            ready_one <= !lane_active || count_next[0] || in_coming;
+            ready_two <= !lane_active || count_next[1] || (count_next[0] && in_coming);
+            ready_target <= !lane_active || (next_head_target && !next_drop_risk);
         end
     end
 
