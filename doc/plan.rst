@@ -356,10 +356,10 @@ written to the lane FIFOs, with the fabric taking slots at once:
    * - T0 to T6
      - 6
    * - Total
-     - 28
+     - 29
 
 The *Interface specification* (Credits) bounds this share at 40 cycles, which
-leaves 12 cycles for transport registers and arbitration. The far end's share
+leaves 11 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
 
 Queues
