@@ -83,7 +83,7 @@ every register access is answered with ``reg_error`` high and ``reg_rdata`` 0.
 Ports
 -----
 
-Parameter ``LANES`` is 16 and ``SCAN_CHAINS`` (K, 80) sets the scan ports.
+Parameter ``LANES`` is 16 and ``SCAN_CHAINS`` (K, 96) sets the scan ports.
 Directions are seen from the block.
 
 .. list-table::

@@ -740,9 +740,10 @@ Flops are swapped to scan flops after the floorplan and stitched by location
 after global placement. Chains stay inside one clock: one chain a lane in its
 slice (chains 0 to 15), two ``tx_clk`` chains along the lane band (16 and 17),
 one ``reg_clk`` chain (18) and ``core_clk`` chains of at most 600 flops. With F
-core flops, K = 19 + ceil(F / 600). The first estimate, K = 64, allows 45 core
-chains and so up to 27,000 core flops. K is fixed from the flop count of the
-first synthesis.
+core flops, K = 19 + ceil(F / 600) at the least. The chains are cut by
+bisection of the placed flops, so their lengths differ by up to a few percent,
+and pipelining adds flops. K is 96, which gives 77 core chains and room for
+about 44,000 core flops (the pipelined RTL has about 38,000).
 
 Synchronizer and reset synchronizer flops stay out of the chains, and no chain
 ends on a synchronizer's first stage. ``scan_en`` is driven from its pin on the

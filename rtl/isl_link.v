@@ -1,7 +1,7 @@
 // Link layer of one x16 inter-socket coherent link
 module isl_link #(
     parameter LANES       = 16,
-    parameter SCAN_CHAINS = 80
+    parameter SCAN_CHAINS = 96
 ) (
     // PHY receive
     input  wire [LANES-1:0]       rx_clk,

@@ -5,7 +5,7 @@ module isl_link_tb;
   import isl_ref_pkg::*;
 
   localparam int LANES  = 16;
-  localparam int CHAINS = 80;
+  localparam int CHAINS = 96;
 
   // Ports of the block
   logic [LANES-1:0]    rx_clk;
