@@ -1,8 +1,9 @@
 // Registers, core_clk side of the register port
 //
 // A synchronized request level starts an access: the held address, direction
-// and write data are copied into core registers, decoded in the next cycle and
-// executed in the one after, which also captures the read data. The acknowledge
+// and write data are copied into core registers, decoded in the next cycle,
+// gathered from the register groups in the one after and executed in the
+// cycle that follows, which also captures the read data. The acknowledge
 // level then stays up, with the answer held, until the request level falls, and
 // a request that falls early still finishes the access first. Counters and the
 // sticky error views take registered copies of the event pulses and levels.
@@ -68,14 +69,15 @@ module csr #(
     localparam [7:0]  LANE_COUNT = LANES;
     localparam [31:0] ID_VALUE   = {24'h151100, LANE_COUNT};
 
-    localparam [1:0] IDLE    = 2'd0;
-    localparam [1:0] DECODE  = 2'd1;
-    localparam [1:0] EXECUTE = 2'd2;
-    localparam [1:0] ANSWER  = 2'd3;
+    localparam [2:0] IDLE    = 3'd0;
+    localparam [2:0] DECODE  = 3'd1;
+    localparam [2:0] GATHER  = 3'd2;
+    localparam [2:0] EXECUTE = 3'd3;
+    localparam [2:0] ANSWER  = 3'd4;
 
     wire request_sync;
 
-    reg  [1:0]  state;
+    reg  [2:0]  state;
     reg         access_write;
     reg  [15:0] access_address;
     reg  [15:0] access_data;
@@ -133,6 +135,9 @@ module csr #(
                     end
                 end
                 DECODE: begin
+                    state <= GATHER;
+                end
+                GATHER: begin
                     state <= EXECUTE;
                 end
                 EXECUTE: begin
@@ -185,11 +190,39 @@ module csr #(
         end
     end
 
+    // Read mux in two stages
+    // The registers are spread over the die, so each group of four is muxed
+    // into a register of its own a cycle before the answer.
+    localparam GROUPS = (REGISTERS + 3) / 4;
+
+    reg [31:0] group_next [0:GROUPS-1];
+    reg [31:0] group_data [0:GROUPS-1];
+
+    integer group_index;
+
+    always @(*) begin
+        for (group_index = 0; group_index < GROUPS; group_index = group_index + 1) begin
+            group_next[group_index] = 32'd0;
+        end
+        for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1) begin
+            group_next[register_index / 4] = group_next[register_index / 4] |
+                                             ({32{select[register_index]}} & read_values[32*register_index +: 32]);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (state == GATHER) begin
+            for (group_index = 0; group_index < GROUPS; group_index = group_index + 1) begin
+                group_data[group_index] <= group_next[group_index];
+            end
+        end
+    end
+
     // read data and answer, held while the acknowledge level is up
     always @(*) begin
         read_data = 32'd0;
-        for (register_index = 0; register_index < REGISTERS; register_index = register_index + 1) begin
-            read_data = read_data | ({32{select[register_index]}} & read_values[32*register_index +: 32]);
+        for (group_index = 0; group_index < GROUPS; group_index = group_index + 1) begin
+            read_data = read_data | group_data[group_index];
         end
     end
 
