@@ -178,11 +178,15 @@ to the fabric. The ack fields go to the replay control and the credit return to
 ``tx_pack``.
 
 ``rx_drain`` takes up to three slots a cycle from the queue heads, and a slot's
-queue space is freed in the cycle of its take. The choice, the takes and the
+credit is freed in the cycle of its take. The choice, the takes and the
 class limits (for each class the lower of its head slots and its fabric
 credit) form a loop of one cycle, so the drain keeps its own count of each
-queue's head slots beside the choice. The choice is registered as a select of
-head entry slots. In the next cycle each class reads its slots into a word
+queue's head slots beside the choice. The queues sit across the die from the
+drain, so each queue registers the take beside it and consumes it a cycle
+later. A queue therefore shows the drain a select for each of its six oldest
+slots, and the drain skips the slots of its last take. For example, after a
+take of two the drain reads positions 2 to 4. The choice is registered as a
+select of head entry slots. In the next cycle each class reads its slots into a word
 register beside its queue, and in the cycle after that the class words meet
 in the ``fab_rx`` channel registers, so a slot is offered on ``fab_rx`` three
 edges after its take. The late read always finds the slot, because an entry
@@ -378,6 +382,11 @@ head registers while the queue is empty. A class that is drained as fast as it
 arrives then makes no SRAM access at all, and the SRAMs fill only while the
 drain side stalls. Traffic in which no class exceeds 2.95 slots/ns runs at full
 rate through the SRAMs alone.
+
+An RX queue moves a partly filled entry to its head only when the head is
+about to run dry, that is once it holds a single entry of at most three slots
+and no load is on its way. The test counts the last take but not the current
+one, which the queue has not yet registered.
 
 A TX queue shows ``tx_pack`` its whole head entry and the rest of a message in
 progress, so one cycle can grant four slots of a single class (four requests,

@@ -1,14 +1,14 @@
 // Drain of the four receive queues onto the three fabric channels
 //
 // Each cycle up to three slots are chosen from the queue heads, class by class
-// in round-robin order, and a class gives only slots for which it holds a
-// fabric credit. The chosen slots fill channels 0 upwards, oldest first. The
+// in round-robin order, filling channels 0 upwards, and a class gives only
+// slots for which it holds a fabric credit. The queues consume a take a cycle
+// after it is made, so the choice reads each head past the last take. The
 // choice is registered as a one-hot select per channel over the head entry
-// slots, each class reads its slots through it into a word register beside
-// its queue in the next cycle, and the class words meet at the channel
-// registers a cycle after that. The channel registers hold their slots until
-// the fabric is ready on every valid channel, and two skid registers take
-// what is read in the meantime, so the choice never waits on fab_rx_ready.
+// slots, each class reads its slots through it into a word register beside its
+// queue, and the class words meet at the channel registers a cycle later. Two
+// skid registers take what is read while the fabric stalls, so the choice
+// never waits on fab_rx_ready.
 module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
@@ -17,10 +17,10 @@ module rx_drain (
     input  wire [3:0]    probe_added,
     input  wire [3:0]    response_added,
     input  wire [3:0]    data_added,
-    input  wire [35:0]   request_select,
-    input  wire [35:0]   probe_select,
-    input  wire [35:0]   response_select,
-    input  wire [35:0]   data_select,
+    input  wire [71:0]   request_select,
+    input  wire [71:0]   probe_select,
+    input  wire [71:0]   response_select,
+    input  wire [71:0]   data_select,
     input  wire [1343:0] request_entries,
     input  wire [1343:0] probe_entries,
     input  wire [1343:0] response_entries,
@@ -61,7 +61,7 @@ module rx_drain (
     endgenerate
 
     wire [3:0]  queue_added [0:3];
-    wire [35:0] queue_select [0:3];
+    wire [71:0] queue_select [0:3];
 
     assign queue_added[0] = request_added;
     assign queue_added[1] = probe_added;
@@ -161,13 +161,46 @@ module rx_drain (
     assign response_take = chosen_take[2];
     assign data_take = chosen_take[3];
 
+    // Take of the last cycle, not yet consumed by the queues
+    reg [1:0] last_take [0:3];
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            last_take[0] <= 2'd0;
+            last_take[1] <= 2'd0;
+            last_take[2] <= 2'd0;
+            last_take[3] <= 2'd0;
+        end else begin
+            last_take[0] <= chosen_take[0];
+            last_take[1] <= chosen_take[1];
+            last_take[2] <= chosen_take[2];
+            last_take[3] <= chosen_take[3];
+        end
+    end
+
+    reg [11:0] head_select [0:3][0:2];
+
+    integer position;
+
+    always @(*) begin
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            for (position = 0; position < 3; position = position + 1) begin
+                case (last_take[class_number])
+                    2'd0: head_select[class_number][position] = queue_select[class_number][12 * position +: 12];
+                    2'd1: head_select[class_number][position] = queue_select[class_number][12 * (position + 1) +: 12];
+                    2'd2: head_select[class_number][position] = queue_select[class_number][12 * (position + 2) +: 12];
+                    default: head_select[class_number][position] = queue_select[class_number][12 * (position + 3) +: 12];
+                endcase
+            end
+        end
+    end
+
     // Channel k gets position k - start of the class whose range covers k,
     // and the queue names the entry slot that holds that position.
     reg [2:0]  choice_valid;
     reg [11:0] choice [0:2][0:3];
 
     integer channel;
-    integer position;
 
     always @(*) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
@@ -179,7 +212,7 @@ module rx_drain (
                         (position[1:0] < class_take[class_number])) begin
                         choice_valid[channel] = 1'b1;
                         choice[channel][class_number] = choice[channel][class_number] |
-                                                        queue_select[class_number][12 * position +: 12];
+                                                        head_select[class_number][position];
                     end
                 end
             end
@@ -210,11 +243,15 @@ module rx_drain (
 
     // Head slots of each queue, counted here as in the queue so that the
     // choice and its count stay together
+    // The added count comes from across the die, so the new count is formed
+    // for each amount that a queue can add and the amount picks one.
     reg [3:0] head_total [0:3];
+    reg [3:0] total_after;
     reg [3:0] total_by [0:3][0:3];
     reg [1:0] available_by [0:3][0:3];
 
     integer option;
+    integer amount;
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
@@ -222,9 +259,15 @@ module rx_drain (
             for (option = 0; option < 4; option = option + 1) begin
                 credit_low = {1'b0, credit[class_number][2:0]} + {2'd0, credit_return[class_number]} - option[3:0];
                 limit_by[class_number][option] = (credit_high || (credit_low > 4'd3)) ? 2'd3 : credit_low[1:0];
-                total_by[class_number][option] = head_total[class_number] - option[3:0] + queue_added[class_number];
-                available_by[class_number][option] = (total_by[class_number][option] > 4'd3) ? 2'd3 :
-                                                     total_by[class_number][option][1:0];
+                total_by[class_number][option] = 4'd0;
+                available_by[class_number][option] = 2'd0;
+                for (amount = 0; amount < 5; amount = amount + 1) begin
+                    total_after = head_total[class_number] - option[3:0] + amount[3:0];
+                    if (queue_added[class_number] == amount[3:0]) begin
+                        total_by[class_number][option] = total_after;
+                        available_by[class_number][option] = (total_after > 4'd3) ? 2'd3 : total_after[1:0];
+                    end
+                end
             end
         end
     end

@@ -262,10 +262,10 @@ module rx_path (
     wire [3:0]    probe_added;
     wire [3:0]    response_added;
     wire [3:0]    data_added;
-    wire [35:0]   request_select;
-    wire [35:0]   probe_select;
-    wire [35:0]   response_select;
-    wire [35:0]   data_select;
+    wire [71:0]   request_select;
+    wire [71:0]   probe_select;
+    wire [71:0]   response_select;
+    wire [71:0]   data_select;
     wire [1343:0] request_entries;
     wire [1343:0] probe_entries;
     wire [1343:0] response_entries;

@@ -4,10 +4,10 @@
 // A half leaves staging the cycle after it fills: while the SRAM part is
 // empty it goes straight to the three head entries that the drain reads,
 // otherwise into the SRAM, and the head is then refilled from there. A partial
-// half goes to the head only when the head runs empty. The drain sees the head
-// as its entries and, for each of the three oldest slots, a one-hot select of
-// the entry slot that holds it; its take arrives late in the cycle, so every
-// state update is worked out for each take value first and picked at the end.
+// half goes to the head only when the head runs empty. The drain's take is
+// registered here and consumed a cycle after it was made, so the drain sees
+// the head one take behind and gets a one-hot entry slot select for each of
+// the six oldest slots, from which it skips the take still on its way.
 module rx_queue #(
     parameter SLOT_BITS = 112
 ) (
@@ -20,7 +20,7 @@ module rx_queue #(
     input  wire [7:0]               in_source,
     input  wire [1:0]               take,
     output wire [3:0]               head_added,
-    output wire [35:0]              head_select,
+    output wire [71:0]              head_select,
     output wire [12*SLOT_BITS-1:0]  head_entries
 );
 
@@ -32,6 +32,19 @@ module rx_queue #(
 
     always @(posedge core_clk) begin
         reset_n <= core_rst_n_sync;
+    end
+
+    // Take of the last cycle
+    // The drain sits across the die, so its take is registered beside the
+    // queue before any state here depends on it.
+    reg [1:0] take_held;
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            take_held <= 2'd0;
+        end else begin
+            take_held <= take;
+        end
     end
 
     // State
@@ -156,6 +169,7 @@ module rx_queue #(
     reg [3:0] left_2;
     reg [3:0] left_total;
     reg       head_room;
+    reg       head_draining;
     reg       bypass_ok;
 
     always @(*) begin
@@ -209,11 +223,14 @@ module rx_queue #(
             // Head room counts the entries that this take empties, so a class
             // drained at full rate never spills into the SRAM. A half may pass
             // the SRAM only when nothing is stored or being read, so that
-            // entries keep their order.
+            // entries keep their order. A partial half is flushed while the
+            // last head entry still holds up to three slots, because the
+            // take that may empty it is not seen here until a cycle later.
             reserved = {1'b0, entries_after} + {1'b0, pending};
             head_room = reserved < 3'd3;
             bypass_ok = sram_empty && !reads_in_flight && head_room;
-            flush_by[option] = !becomes_full && bypass_ok && (reserved == 3'd0) && has_slots;
+            head_draining = (reserved == 3'd0) || ((pending == 2'd0) && (entries_after == 2'd1) && (left_total < 4'd4));
+            flush_by[option] = !becomes_full && bypass_ok && head_draining && has_slots;
             write_by[option] = becomes_full && !bypass_ok;
             read_by[option] = !write_by[option] && !sram_empty && head_room;
             sram_count_by[option] = write_by[option] ? sram_count_up : read_by[option] ? sram_count_down : sram_count;
@@ -221,9 +238,9 @@ module rx_queue #(
         end
     end
 
-    wire flush = flush_by[take];
-    wire write_now = write_by[take];
-    wire read_now = read_by[take];
+    wire flush = flush_by[take_held];
+    wire write_now = write_by[take_held];
+    wire read_now = read_by[take_held];
     wire write_command = out_valid && out_to_sram;
 
     always @(posedge core_clk) begin
@@ -259,8 +276,8 @@ module rx_queue #(
             read_data_valid <= 1'b0;
             load_from_sram <= 1'b0;
         end else begin
-            sram_count <= sram_count_by[take];
-            sram_empty <= sram_empty_by[take];
+            sram_count <= sram_count_by[take_held];
+            sram_empty <= sram_empty_by[take_held];
             read_command <= read_now;
             read_data_valid <= read_command;
             load_from_sram <= read_command;
@@ -316,21 +333,21 @@ module rx_queue #(
             count_1 <= 3'd0;
             count_2 <= 3'd0;
         end else begin
-            head_front <= front_by[take];
-            head_used <= used_by[take];
-            head_offset <= offset_by[take];
-            head_left <= left_0_by[take];
-            head_sum_2 <= sum_2_by[take];
-            head_total <= total_by[take];
-            count_1 <= count_1_by[take];
-            count_2 <= count_2_by[take];
+            head_front <= front_by[take_held];
+            head_used <= used_by[take_held];
+            head_offset <= offset_by[take_held];
+            head_left <= left_0_by[take_held];
+            head_sum_2 <= sum_2_by[take_held];
+            head_total <= total_by[take_held];
+            count_1 <= count_1_by[take_held];
+            count_2 <= count_2_by[take_held];
         end
     end
 
-    // Entry slot of each of the three oldest slots, one-hot over entry * 4 + slot
+    // Entry slot of each of the six oldest slots, one-hot over entry * 4 + slot
     genvar position_index;
     generate
-        for (position_index = 0; position_index < 3; position_index = position_index + 1) begin : head_position
+        for (position_index = 0; position_index < 6; position_index = position_index + 1) begin : head_position
             localparam [3:0] POSITION = position_index;
 
             wire [1:0] logical = (POSITION < {1'b0, head_left}) ? 2'd0 : (POSITION < head_sum_2) ? 2'd1 : 2'd2;
