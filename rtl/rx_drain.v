@@ -108,8 +108,14 @@ module rx_drain (
     // channels, so the choice does not run through the classes one by one.
     // choose comes from the skid registers at the channel end and is applied
     // to the takes last, to keep that wire off the start of the choice.
+    // The takes that close the loop to the counts are worked out from their
+    // own copy of the class limits and round robin, and the slot selects from
+    // another, so the wide select logic does not load the loop.
     reg [1:0] round_robin;
+    reg [1:0] round_robin_copy;
     reg [1:0] queue_available [0:3];
+    reg [1:0] available_copy [0:3];
+    reg [1:0] credit_limit_copy [0:3];
     wire      choose;
 
     reg [1:0] limit [0:3];
@@ -124,15 +130,15 @@ module rx_drain (
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            limit[class_number] = (queue_available[class_number] < credit_limit[class_number]) ?
-                                  queue_available[class_number] : credit_limit[class_number];
+            limit[class_number] = (available_copy[class_number] < credit_limit_copy[class_number]) ?
+                                  available_copy[class_number] : credit_limit_copy[class_number];
         end
-        first_class = round_robin;
+        first_class = round_robin_copy;
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
             ahead = 3'd0;
             first[class_number] = limit[class_number] != 2'd0;
             for (other = 0; other < 4; other = other + 1) begin
-                if ((other[1:0] - round_robin) < (class_number[1:0] - round_robin)) begin
+                if ((other[1:0] - round_robin_copy) < (class_number[1:0] - round_robin_copy)) begin
                     ahead = ahead + {1'b0, limit[other]};
                     if (ahead > 3'd3) begin
                         ahead = 3'd3;
@@ -150,16 +156,48 @@ module rx_drain (
         end
     end
 
-    wire [1:0] chosen_take [0:3];
+    // Takes for the loop
+    reg [1:0] loop_limit [0:3];
+    reg [1:0] loop_take [0:3];
+    reg [2:0] loop_ahead;
 
-    assign chosen_take[0] = choose ? class_take[0] : 2'd0;
-    assign chosen_take[1] = choose ? class_take[1] : 2'd0;
-    assign chosen_take[2] = choose ? class_take[2] : 2'd0;
-    assign chosen_take[3] = choose ? class_take[3] : 2'd0;
-    assign request_take = chosen_take[0];
-    assign probe_take = chosen_take[1];
-    assign response_take = chosen_take[2];
-    assign data_take = chosen_take[3];
+    always @(*) begin
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            loop_limit[class_number] = (queue_available[class_number] < credit_limit[class_number]) ?
+                                       queue_available[class_number] : credit_limit[class_number];
+        end
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            loop_ahead = 3'd0;
+            for (other = 0; other < 4; other = other + 1) begin
+                if ((other[1:0] - round_robin) < (class_number[1:0] - round_robin)) begin
+                    loop_ahead = loop_ahead + {1'b0, loop_limit[other]};
+                    if (loop_ahead > 3'd3) begin
+                        loop_ahead = 3'd3;
+                    end
+                end
+            end
+            loop_take[class_number] = (loop_limit[class_number] > 2'd3 - loop_ahead[1:0]) ? 2'd3 - loop_ahead[1:0] :
+                                      loop_limit[class_number];
+        end
+    end
+
+    // The queues and the freed slots get the same takes from the select side,
+    // so that the long wires to the queues stay off the loop.
+    wire [1:0] chosen_take [0:3];
+    wire [1:0] sent_take [0:3];
+
+    assign chosen_take[0] = choose ? loop_take[0] : 2'd0;
+    assign chosen_take[1] = choose ? loop_take[1] : 2'd0;
+    assign chosen_take[2] = choose ? loop_take[2] : 2'd0;
+    assign chosen_take[3] = choose ? loop_take[3] : 2'd0;
+    assign sent_take[0] = choose ? class_take[0] : 2'd0;
+    assign sent_take[1] = choose ? class_take[1] : 2'd0;
+    assign sent_take[2] = choose ? class_take[2] : 2'd0;
+    assign sent_take[3] = choose ? class_take[3] : 2'd0;
+    assign request_take = sent_take[0];
+    assign probe_take = sent_take[1];
+    assign response_take = sent_take[2];
+    assign data_take = sent_take[3];
 
     // Take of the last cycle, not yet consumed by the queues
     reg [1:0] last_take [0:3];
@@ -171,10 +209,10 @@ module rx_drain (
             last_take[2] <= 2'd0;
             last_take[3] <= 2'd0;
         end else begin
-            last_take[0] <= chosen_take[0];
-            last_take[1] <= chosen_take[1];
-            last_take[2] <= chosen_take[2];
-            last_take[3] <= chosen_take[3];
+            last_take[0] <= sent_take[0];
+            last_take[1] <= sent_take[1];
+            last_take[2] <= sent_take[2];
+            last_take[3] <= sent_take[3];
         end
     end
 
@@ -238,6 +276,7 @@ module rx_drain (
     endfunction
 
     reg [1:0] limit_by [0:3][0:3];
+    reg [9:0] credit_by [0:3][0:3];
     reg       credit_high;
     reg [3:0] credit_low;
 
@@ -259,6 +298,8 @@ module rx_drain (
             for (option = 0; option < 4; option = option + 1) begin
                 credit_low = {1'b0, credit[class_number][2:0]} + {2'd0, credit_return[class_number]} - option[3:0];
                 limit_by[class_number][option] = (credit_high || (credit_low > 4'd3)) ? 2'd3 : credit_low[1:0];
+                credit_by[class_number][option] = credit_add(credit[class_number],
+                                                              {2'd0, credit_return[class_number]} - option[3:0]);
                 total_by[class_number][option] = 4'd0;
                 available_by[class_number][option] = 2'd0;
                 for (amount = 0; amount < 5; amount = amount + 1) begin
@@ -275,24 +316,29 @@ module rx_drain (
     always @(posedge core_clk) begin
         if (!reset_n) begin
             round_robin <= 2'd0;
+            round_robin_copy <= 2'd0;
             rx_slots_freed <= 8'd0;
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 credit[class_number] <= 10'd0;
                 credit_limit[class_number] <= 2'd0;
+                credit_limit_copy[class_number] <= 2'd0;
+                available_copy[class_number] <= 2'd0;
                 head_total[class_number] <= 4'd0;
                 queue_available[class_number] <= 2'd0;
             end
         end else begin
             if (choose && choice_valid[0]) begin
                 round_robin <= first_class + 2'd1;
+                round_robin_copy <= first_class + 2'd1;
             end
-            rx_slots_freed <= {chosen_take[3], chosen_take[2], chosen_take[1], chosen_take[0]};
+            rx_slots_freed <= {sent_take[3], sent_take[2], sent_take[1], sent_take[0]};
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                credit[class_number] <= credit_add(credit[class_number],
-                                                   {2'd0, credit_return[class_number]} - {2'd0, chosen_take[class_number]});
+                credit[class_number] <= credit_by[class_number][chosen_take[class_number]];
                 credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
+                credit_limit_copy[class_number] <= limit_by[class_number][chosen_take[class_number]];
                 head_total[class_number] <= total_by[class_number][chosen_take[class_number]];
                 queue_available[class_number] <= available_by[class_number][chosen_take[class_number]];
+                available_copy[class_number] <= available_by[class_number][chosen_take[class_number]];
             end
         end
     end
