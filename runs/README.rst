@@ -52,5 +52,17 @@ only), so every timing figure here is an estimate.
      - 54,804 (65.0%)
      - `first_placement.rst`_
 
+   * - place-453-7aa97c8
+     - placement, 453.6 x 226.8
+     - -171.5
+     - -33,775
+     - -8.3
+     - 
+     - 
+     - 170,267
+     - 58,920 (68.7%)
+     - `pipelining.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
+.. _pipelining.rst: pipelining.rst
 .. _first_placement.rst: first_placement.rst
