@@ -3,8 +3,8 @@ Run records
 
 Each row is one run of the flow on a committed state, named by the stage it
 reached and the commit of its inputs. Times are setup at SS (slow corner, 5%
-OCV, uncertainty in) and hold at FF, in ps, before clock trees with ideal
-clocks. Area is standard-cell area without fill, in um^2, and utilization is
+OCV, uncertainty in) and hold at FF, in ps, with ideal clocks before the
+clock tree stage and propagated clocks after it. Area is standard-cell area without fill, in um^2, and utilization is
 taken over the L. Figures rest on the abstract SRAM views (typical corner
 only), so every timing figure here is an estimate.
 
@@ -63,6 +63,18 @@ only), so every timing figure here is an estimate.
      - 58,920 (68.7%)
      - `pipelining.rst`_
 
+   * - cts-453-7aa97c8
+     - clock trees
+     - -383.0
+     - -108,139
+     - +1.2
+     - 
+     - 
+     - 207,476
+     - 63,019 (73.5%)
+     - `clock_trees.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
+.. _clock_trees.rst: clock_trees.rst
 .. _pipelining.rst: pipelining.rst
 .. _first_placement.rst: first_placement.rst

@@ -1,0 +1,60 @@
+Clock trees
+===========
+
+Run ``cts-450-0f6cdd2`` was the first clock tree stage. It reached core_clk
+insertion of 770 ps and a skew of 245 ps (SRAM pins included), against the
+limits of 380 ps and 60 ps. The causes found in the tree were:
+
+- Trunk repeaters every 80 um, so the clock reached the root buffer 218 ps
+  after the pin.
+- Each SRAM clock pin (25 fF) hung on a net two or more levels up the tree,
+  which slowed every leaf below it by up to 100 ps.
+- The placer had left 402 of the 460 clock gates up to 200 um from their
+  registers, so the trees below the gates spanned that distance, and the rest
+  was padded to match.
+- Gated trees were built without a skew limit.
+
+The trunk repeaters are now 140 um apart, each gate is moved to the centre of
+its loads before the trees are built, gated trees are built first with the
+skew limit, and each SRAM clock pin has its own buffer, fed at the level that
+gives an advance nearest to 30 ps. The stage writes ``clock_arrivals.txt``
+with the late arrival of every register and SRAM clock pin at SS.
+
+Run ``cts-453-7aa97c8`` (the pipelined RTL, 4 threads, 11 min 54 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion (ps)
+     - Skew (ps)
+     - Limit
+   * - core_clk
+     - 644.3
+     - 94.8
+     - 380 / 60
+   * - rx_clk_0 to rx_clk_15
+     - 167.1 to 213.7
+     - 3.8 to 10.9
+     - 380 / 60
+   * - tx_clk
+     - 407.4
+     - 14.1
+     - 380 / 60
+   * - reg_clk
+     - 160.5
+     - 1.7
+     - 380 / 60
+
+The SRAM clock pins are 17.5 to 51.5 ps ahead of their flops. After repair,
+setup WNS is -383.0 ps, TNS -108.1 ns, and hold WNS at FF is +1.2 ps, with
+207,476 cells at 73.5% of the L.
+
+The worst setup endpoints are now clock gate enables in the receive drain
+(-383 ps). Their paths were not read in detail yet. A gate high in a deep tree
+is clocked hundreds of picoseconds before the registers that drive its enable,
+which would explain a loss of this size. core_clk's
+trees below each branch are 8 to 10 levels deep, padded to match the largest
+gated groups, whose registers are spread widely (the transmit CRC stage gate
+alone clocks 1,584 registers over 238 x 170 um). Meeting 380 ps needs those
+groups kept together, or a hand-built spine for each branch. Both stand open.
