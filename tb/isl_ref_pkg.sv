@@ -309,7 +309,9 @@ package isl_ref_pkg;
     bit      allow_reserved;
     bit      allow_gaps;
     bit      hold_training;
+    bit      hold_exit;
     realtime training_guard;
+    realtime restart_guard;
 
     // Training
     bit      active;
@@ -325,6 +327,8 @@ package isl_ref_pkg;
     int      train_count;
     int      trainings;
     int      restarts;
+    bit      restart_done;
+    realtime restart_done_at;
 
     // Transmitter
     logic [7:0] next_seq;
@@ -408,7 +412,9 @@ package isl_ref_pkg;
       allow_reserved = 1'b0;
       allow_gaps = 1'b0;
       hold_training = 1'b0;
+      hold_exit = 1'b0;
       training_guard = 200.0;
+      restart_guard = 1024.0 * 0.6779;
       tx_width = 0;
       width_request = 0;
       retrain_request = 1'b0;
@@ -445,6 +451,8 @@ package isl_ref_pkg;
       clear_link_state(0);
       active = 1'b0;
       restart_tx = 1'b1;
+      restart_done = 1'b1;
+      restart_done_at = 0;
       rx_aligned = 1'b0;
       got_aligned = 1'b0;
       aligned_sent = 0;
@@ -525,6 +533,8 @@ package isl_ref_pkg;
     function void reset_end(realtime now);
       restarts++;
       clear_link_state(now);
+      restart_done = 1'b1;
+      restart_done_at = now;
       discard_ordinary = 1'b1;
       enter_training(1'b1, now);
     endfunction
@@ -704,6 +714,21 @@ package isl_ref_pkg;
       ack_moved = 1'b0;
     endfunction
 
+    // More than the 8 aligned frames may be sent, so hold_exit can keep this
+    // end in training after its exit conditions are met
+    function bit try_leave_training(realtime now);
+      if (active || hold_training || !rx_aligned || !got_aligned || aligned_sent < ALIGNED_FRAMES) begin
+        return 1'b0;
+      end
+      active = 1'b1;
+      restart_tx = 1'b0;
+      seen_ordinary = 1'b0;
+      active_since = now;
+      timer_start = now;
+      note($sformatf("link up, transmit width %0d", tx_width));
+      return 1'b1;
+    endfunction
+
     function void request_width(int width);
       width_request = width;
     endfunction
@@ -739,13 +764,8 @@ package isl_ref_pkg;
       end
 
       item.width = tx_width;
-      if (!active && !hold_training && rx_aligned && got_aligned && aligned_sent >= ALIGNED_FRAMES) begin
-        active = 1'b1;
-        restart_tx = 1'b0;
-        seen_ordinary = 1'b0;
-        active_since = now;
-        timer_start = now;
-        note($sformatf("link up, transmit width %0d", tx_width));
+      if (!hold_exit) begin
+        try_leave_training(now);
       end
 
       if (!active) begin
@@ -901,10 +921,18 @@ package isl_ref_pkg;
       end
       rx_aligned = 1'b1;
       discard_ordinary = 1'b0;
-      if (restart) begin
+
+      // Clear once per restart, then echo it. Aligned frames from before the
+      // partner's reset no longer count, and while this end sends restart = 1
+      // only aligned frames that carry it do.
+      if (restart && !(restart_done && now - restart_done_at < restart_guard)) begin
         clear_link_state(now);
+        restart_done = 1'b1;
+        restart_done_at = now;
+        restart_tx = 1'b1;
+        got_aligned = 1'b0;
       end
-      if (aligned) begin
+      if (aligned && (restart || !restart_tx)) begin
         got_aligned = 1'b1;
       end
     endfunction
@@ -928,6 +956,7 @@ package isl_ref_pkg;
       if (active) begin
         seen_ordinary = 1'b1;
       end
+      restart_done = 1'b0;
       kind = frame_kind(frame);
       if (kind == KIND_IDLE) begin
         if (strict && (frame[7:0] != 0 || frame[29:18] != 0 || frame[479:32] != 0)) begin
