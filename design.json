@@ -169,6 +169,8 @@
       "+test=replay",
       "+test=credits",
       "+test=resets",
+      "+test=restart_in_training",
+      "+test=replay_wait",
       "+test=reset_cycles +verilator+rand+reset+2",
       "+test=registers",
       "+test=classes"

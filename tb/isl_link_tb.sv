@@ -440,6 +440,7 @@ module isl_link_tb;
     tx_rx_started = 1'b1;
     if ($isunknown(tx_active) || !tx_active[0]) begin
       far_rx_sync = 1'b0;
+      far_rx_counting = 1'b0;
       far_rx_phase = 0;
       return;
     end
@@ -514,14 +515,49 @@ module isl_link_tb;
     far_rx_last_count = int'(first[11:8]);
     far_rx_counting = consistent;
     far_rx_width = far_rx_frame_width;
+    if (consistent && first[15]) begin
+      far_rx_restart_frames++;
+      echo_seen = echo_watch;
+    end else if (consistent && echo_seen) begin
+      fail("training frame with restart = 0 after the block had echoed the far end's restart");
+      echo_seen = 1'b0;
+    end
+
+    // The far end leaves training just before the block's first restart
+    // frame reaches it, so that it takes that frame for the block's tail
+    if (leave_before_restart && consistent && first[15]) begin
+      leave_before_restart = 1'b0;
+      far.hold_exit = 1'b0;
+      if (!far.try_leave_training($realtime)) begin
+        fail("the far end could not leave training before the block's restart frames");
+      end
+    end
+
+    // Messages that the far end sent before it cleared may be lost
     restarts_before = far.restart_events;
     far.receive_training(first[15], first[14], far_rx_frame_width, consistent, $realtime);
     if (far.restart_events != restarts_before) begin
-      to_far.allow_loss();
       to_dut.allow_loss();
       lost_copy_valid = 1'b0;
     end
   endtask
+
+  // Restart watches: training frames from the block with restart = 1, the
+  // echo held until the block leaves training, and the far end's clear
+  // before the block's first ordinary frame after its core reset
+  int  far_rx_restart_frames;
+  bit  echo_watch;
+  bit  echo_seen;
+  bit  leave_before_restart;
+  bit  clear_watch;
+  int  clear_mark;
+
+  // Sequence of the block's frames on the wire. Every step back is the
+  // start of a replay, which needs a nak or a timeout of its own.
+  bit          jump_watch;
+  int          seq_jumps;
+  bit          wire_seq_valid;
+  logic [7:0]  wire_seq_last;
 
   task automatic far_rx_ordinary_frame();
     frame_t frame;
@@ -530,6 +566,17 @@ module isl_link_tb;
     isl_message message;
     int lanes;
     far_rx_counting = 1'b0;
+    if (echo_seen) begin
+      echo_seen = 1'b0;
+      echo_watch = 1'b0;
+    end
+    if (clear_watch) begin
+      clear_watch = 1'b0;
+      $display("%t first ordinary frame from the block after its core reset", $realtime);
+      if (far.restart_events == clear_mark) begin
+        fail("the block left training before the far end had cleared for its restart");
+      end
+    end
     lanes = lanes_of(far_rx_frame_width);
     frame = '0;
     for (int k = 0; k < words_of(far_rx_frame_width); k++) begin
@@ -588,6 +635,13 @@ module isl_link_tb;
       wire_sequenced++;
     end else if (injected) begin
       wire_sequenced++;
+    end
+    if (frame_kind(frame) == KIND_SEQ && (crc_good(frame) || injected)) begin
+      if (jump_watch && wire_seq_valid && frame_seq(frame) != 8'(wire_seq_last + 8'd1)) begin
+        seq_jumps++;
+      end
+      wire_seq_last = frame_seq(frame);
+      wire_seq_valid = 1'b1;
     end
     if (tx_window_open && frame_kind(frame) == KIND_IDLE) begin
       tx_window_idle++;
@@ -2055,7 +2109,6 @@ module isl_link_tb;
     bit error;
     bit acked;
     to_far.allow_loss();
-    to_dut.allow_loss();
     allow_gaps_until_restart();
     start = $realtime;
     core_rst_n = 1'b0;
@@ -2103,6 +2156,7 @@ module isl_link_tb;
     bit error;
     bit acked;
     int lane_id;
+    int echoes_before;
     realtime start;
     start_link();
     set_mix(25, 25, 25, 25);
@@ -2172,15 +2226,20 @@ module isl_link_tb;
     if (far.sending == null) begin
       fail("the far end was never inside a data message");
     end
-    to_far.allow_loss();
     to_dut.allow_loss();
+    echoes_before = far_rx_restart_frames;
+    echo_watch = 1'b1;
     far.core_reset($realtime);
 
-    // Until the block has seen the restart, what it sends is discarded and
-    // then dropped from its replay buffer
+    // The block clears when it takes the far end's restart, which the bench
+    // sees only by the echo in its training frames. What it took from the
+    // fabric up to the first echo may be lost, and nothing after it.
     start = $realtime;
-    while (far.discard_ordinary && $realtime - start < 1000.0) begin
+    while (far_rx_restart_frames == echoes_before && $realtime - start < 1000.0) begin
       @(posedge core_clk);
+    end
+    if (far_rx_restart_frames == echoes_before) begin
+      fail("no training frame with restart = 1 from the block within 1000 ns of the far end's core reset");
     end
     to_far.allow_loss();
     wait_link_up(3000);
@@ -2188,6 +2247,132 @@ module isl_link_tb;
     fab_rx_release();
     set_mix(25, 25, 25, 25);
     wait_ns(200);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+  endtask
+
+  // A core reset of the block while both ends train after a lane reset, once
+  // the far end holds the block's aligned frames. The far end stays in
+  // training until the block's first restart frame reaches it and then leaves,
+  // so the block sees aligned frames without restart after its reset and the
+  // far end takes the restart frames for the block's training tail.
+  task automatic run_restart_in_training();
+    int lane_id;
+    realtime start;
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    traffic(100000, 100000);
+    wait_ns(150);
+
+    phase("core reset while both ends train after a lane reset");
+    far.hold_exit = 1'b1;
+    lane_id = $urandom_range(0, 15);
+    rx_rst_n[lane_id] = 1'b0;
+    wait_ns(64);
+    rx_rst_n[lane_id] = 1'b1;
+    start = $realtime;
+    while (!(!far.active && far.rx_aligned && far.got_aligned && far.aligned_sent >= ALIGNED_FRAMES) &&
+           $realtime - start < 2000.0) begin
+      @(posedge core_clk);
+    end
+    if (far.active || !far.got_aligned) begin
+      fail("the far end never received aligned frames after the lane reset");
+      far.hold_exit = 1'b0;
+      return;
+    end
+    clear_mark = far.restart_events;
+    clear_watch = 1'b1;
+    leave_before_restart = 1'b1;
+
+    // The transmit side stays in reset after the core, so that the block
+    // receives the far end's aligned frames before its restart frames reach
+    // the far end. The reset starts off the clock edge, where the fabric
+    // model samples it.
+    wait_ns(0.2);
+    phase("core reset of the block");
+    to_far.allow_loss();
+    allow_gaps_until_restart();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    wait_ns(64);
+    core_rst_n = 1'b1;
+    wait_ns(200);
+    tx_rst_n = 1'b1;
+
+    // Both ends must clear before the link comes up again
+    wait_link_up(3000);
+    if (leave_before_restart) begin
+      fail("no training frame with restart = 1 from the block after its core reset");
+    end
+    leave_before_restart = 1'b0;
+    far.hold_exit = 1'b0;
+    wait_ns(300);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+
+    // With no traffic after the restart, the block must still return every
+    // credit, in frames without payload
+    wait_ns(200);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (far.remote_credit[c] != QUEUE_SLOTS) begin
+        fail($sformatf("%s: the far end holds %0d credits on a quiet link after the restart, not %0d",
+                       class_name(c), far.remote_credit[c], QUEUE_SLOTS));
+      end
+    end
+  endtask
+
+  // Naks while a frame waits in T3 behind full lane FIFOs, at x16 and x8. A
+  // tx_clk of 3 ns drains the lane FIFOs at a third of the core's rate, so
+  // they stay full, the stages ahead of them wait and T3 holds a granted
+  // frame whenever the fabric offers slots. The bench cannot see T3 itself.
+  task automatic run_replay_wait();
+    int received;
+    int timeouts;
+    int received_before;
+    int timeouts_before;
+    int replays;
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'hFFFF);
+    traffic(100000, 100000);
+    wait_ns(150);
+
+    for (int width = 0; width < 2; width++) begin
+      if (width == 1) begin
+        dut_set_width(1);
+        wait_link_up(2000);
+        wait_ns(150);
+      end
+      phase($sformatf("naks behind full lane FIFOs, transmit width %0d", width));
+      read_counter(ADDR_NAKS_RECEIVED, received_before);
+      read_counter(ADDR_TIMEOUTS, timeouts_before);
+      seq_jumps = 0;
+      wire_seq_valid = 1'b0;
+      jump_watch = 1'b1;
+      tx_period = 3.0;
+      wait_ns(60);
+      for (int n = 0; n < 6; n++) begin
+        lose_from_dut(-1);
+        wait_ns(40.0 + 7.0 * real'(n));
+      end
+      tx_period = 1.0;
+      wait_ns(200);
+      jump_watch = 1'b0;
+      read_counter(ADDR_NAKS_RECEIVED, received);
+      read_counter(ADDR_TIMEOUTS, timeouts);
+      replays = (received - received_before) + (timeouts - timeouts_before);
+      if (seq_jumps == 0) begin
+        fail($sformatf("no replay seen at transmit width %0d", width));
+      end
+      if (seq_jumps > replays) begin
+        fail($sformatf("frame sent twice other than as a replay: %0d steps back in the sequence, %0d naks and timeouts taken (width %0d)",
+                       seq_jumps, replays, width));
+      end
+    end
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(4000);
@@ -2638,6 +2823,16 @@ module isl_link_tb;
     far_rx_corrupt_seq = -1;
     lost_copy_valid = 1'b0;
     seq_zero_mark = 0;
+    far_rx_restart_frames = 0;
+    echo_watch = 1'b0;
+    echo_seen = 1'b0;
+    leave_before_restart = 1'b0;
+    clear_watch = 1'b0;
+    clear_mark = 0;
+    jump_watch = 1'b0;
+    seq_jumps = 0;
+    wire_seq_valid = 1'b0;
+    wire_seq_last = 8'd0;
     nak_delay_frames = 0;
     nak_delay_left = 0;
     far_tx_nak_last = 1'b0;
@@ -2693,6 +2888,7 @@ module isl_link_tb;
     gen_level = 64;
     set_mix(25, 25, 25, 25);
     far.replay_timeout = 300.0;
+    far.restart_guard = 1024.0 * core_period;
 
     // The block's outputs are judged only after its resets have acted
     #10;
@@ -2705,6 +2901,8 @@ module isl_link_tb;
       "replay":      run_replay();
       "credits":     run_credits();
       "resets":      run_resets();
+      "restart_in_training": run_restart_in_training();
+      "replay_wait": run_replay_wait();
       "reset_cycles": run_reset_cycles();
       "registers":   run_registers();
       "classes":     run_classes();
