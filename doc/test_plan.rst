@@ -50,7 +50,17 @@ de-stripes by width and runs the same receiver. On command it corrupts or
 drops a frame on the way to the block, takes a frame from the block as lost,
 holds its ack fields, stops taking slots into its fabric, ignores naks, sends
 reserved type codes, changes width, retrains or keeps the block in training by
-never reporting its lanes aligned.
+never reporting its lanes aligned. It can also stay in training after its exit
+conditions are met, which the specification allows because it asks for at least
+8 aligned frames, and leave at a moment the run picks.
+
+The far end keeps the restart rules of the *Interface specification*. It
+clears its link state once per restart and ignores further restart frames until
+it has received an ordinary frame or 1024 core cycles have passed. When it
+clears for the block's restart, it sends restart = 1 in its own training frames
+until it leaves training. While it sends restart = 1, it counts only aligned
+frames that also carry restart = 1 towards leaving training. A block that does
+not echo a restart of the far end therefore never sees the link come up.
 
 **Fabric.** On ``fab_tx`` the bench holds no credits after ``core_rst_n``. It
 adds every grant on ``fab_tx_credit_*`` to its count and sends a slot only
@@ -61,12 +71,28 @@ three credits a class a cycle, drives ``fab_rx_ready`` high, low or at random
 per channel, and returns a credit for each slot it takes.
 
 **Scoreboard.** Every message is expected once, in order within its class and
-with all its bits, in each direction. Only a restart may lose messages: those
-in flight when a core reset starts or when the far end restarts may go missing,
-but none may come twice or out of order. After a core reset of the far end,
-messages that the block takes before it has seen the restart may also go
-missing, because the far end discards the frames that carry them and the
-block then empties its replay buffer.
+with all its bits, in each direction. Only a restart may lose messages, and no
+message may ever come twice or out of order. A restart may lose every message
+that an end took from its fabric before it cleared its link state, and every
+message that the far end had sent before it cleared. The bench marks messages
+as lossable at the moment each end clears, as far as it can see that moment at
+the ports:
+
+- At a core reset of the block, every message that the block took from
+  ``fab_tx`` before ``core_rst_n`` fell may be lost. The far end's messages may
+  be lost up to the moment it clears, which is when it takes the block's first
+  training frame with restart = 1.
+- At a core reset of the far end, every message it sent before the reset may be
+  lost. The block clears when it takes the far end's restart, and the bench
+  sees that only by the restart = 1 that the block echoes on ``tx_data``. So
+  the messages that the block took from ``fab_tx`` up to its first echoed
+  training frame may be lost, and every message taken after that frame must
+  arrive. A few messages taken between the clear and the echo are thus allowed
+  to go missing, because the bench cannot tell them apart.
+
+No message is ever lossable for any other reason. For example, a message that
+the block takes while it trains after its own core reset must arrive, even
+though the far end has not cleared yet.
 
 Checks in every run
 -------------------
@@ -176,11 +202,35 @@ Runs
        block's receive queues and the far end is inside a data message.
      - Nothing lost except at the restarts. An access in the first cycle
        after each reset. Registers kept over ``reg_rst_n``. An error response
-       during the core reset. After the far end's restart the block numbers
-       from 0, drops the part of the data message and returns only its free
-       space, so the far end's new messages all arrive once the fabric takes
-       slots again.
+       during the core reset. After the far end's restart the block echoes
+       it within 1000 ns and keeps restart = 1 in every training frame until
+       it leaves training. It numbers from 0, drops the part of the data
+       message and returns only its free space, so the far end's new messages
+       all arrive once the fabric takes slots again.
      - Clocks and resets, *Design review* 7 and 17
+   * - ``+test=restart_in_training``
+     - A lane reset in mid-traffic, so both ends train without restart. Once
+       the far end has the block's aligned frames, it stays in training and
+       the block takes a core reset of 64 ns, with ``tx_rst_n`` held 200 ns
+       longer. The block thus receives the far end's aligned frames without
+       restart before its own restart frames reach the far end. The far end
+       leaves training just before the first of them arrives and takes them
+       for the block's training tail, as in the model's trace.
+     - Both ends clear: the far end must have cleared when the first ordinary
+       frame from the block arrives. The link comes up, no queue is overrun,
+       and nothing is delivered twice or wrongly. Every message taken after
+       the clear arrives.
+     - Training, width and restart
+   * - ``+test=replay_wait``
+     - ``tx_clk`` at 3 ns, so the lane FIFOs drain at a third of the core's
+       rate and stay full while the fabric offers slots at full rate. Six
+       frames from the block taken as lost at x16, then six at x8.
+       ``REPLAY_TIMEOUT`` at its largest value.
+     - Every sequenced frame follows the one before it, except the first frame
+       of a replay. The steps back in the sequence are at most the naks
+       taken (``NAKS_RECEIVED``) and the timeouts, so no frame is sent twice
+       except as a replay.
+     - Acknowledgement and replay
    * - ``+test=reset_cycles +verilator+rand+reset+2``
      - A start from random values. Every reset together at 64 ns in
        mid-traffic. ``core_rst_n``, then ``reg_rst_n``, asserted in each cycle
@@ -259,6 +309,96 @@ a directed step in one run, and that step fails when the fault is put back.
      - Sixteen naks spread over the quarters of the core cycle after more than
        300 frames. The frame that replaces each lost one must equal the copy
        that was lost, so a frame stored 256 frames earlier fails.
+
+Model check cases
+-----------------
+
+Each counterexample of the *Model check* (Bench cases) is driven by one or
+more runs, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - Run
+     - How the bench drives and judges it
+   * - Nak while a frame waits in T3 behind a full lane FIFO, x16 and x8
+     - ``replay_wait``
+     - The slow ``tx_clk`` fills the lane FIFOs, which the ports allow. The
+       bench cannot see T3, so it relies on the fabric offering slots at full
+       rate while the FIFOs are full. A frame that leaves T3 again after the
+       replay has sent it shows as a step back without a nak.
+   * - Nak in every frame until the lost frame arrives
+     - ``replay``
+     - *Design review* 15 above.
+   * - Replayed frame after the receiver has acked, ack fields current
+     - ``replay``
+     - A second nak during a replay and naks both ways at once. The ack
+       checks of every run fail a replayed frame that carries ``none`` after
+       an ack, an ack_seq outside the window or a stale ack of a naked seq.
+   * - Core reset at one end with no traffic after it, credits returned
+     - ``restart_in_training``, ``credits``
+     - After the restart and the drain, the far end must hold 256 credits of
+       every class on a quiet link. In ``credits``, traffic one way only needs
+       credit-only frames, or the far end runs out of credit.
+   * - Core reset of the block while both ends train after a lane reset
+     - ``restart_in_training``
+     - The run row above.
+   * - Last aligned training frame lost after a restart
+     - none
+     - Not driven. The block sends 12 aligned frames and the far end needs
+       one, so the case needs every aligned frame lost. The far end cannot
+       drop training frames, so the block's 1024-cycle link-up timer is not
+       exercised.
+   * - Training tail seen after leaving training
+     - every run
+     - Both ends receive the other's last training frames after they leave
+       training. A block that took them for a new training would retrain
+       after every training, and the link-up wait or the drain of the run
+       would fail.
+   * - Nak with half an x8 frame in the lane FIFO
+     - ``replay``, ``replay_wait``
+     - *Design review* 18 above, and the x8 step of ``replay_wait``.
+
+Checks of the restart rules and the replay end
+----------------------------------------------
+
+Each check below was seen to fail once, on the block or on a copy of its RTL
+with the fault put in by hand. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Check
+     - Fault
+     - Failing line
+   * - The far end has cleared when the first ordinary frame from the block
+       arrives after its core reset (``restart_in_training``)
+     - block without the restart echo and without the restart = 1 rule for
+       aligned frames
+     - ``the block left training before the far end had cleared for its
+       restart``
+   * - The block echoes a far-end restart within 1000 ns (``resets``)
+     - same
+     - ``no training frame with restart = 1 from the block within 1000 ns of
+       the far end's core reset``
+   * - The echo lasts until the block leaves training (``resets``)
+     - echo dropped after the first aligned training frame
+     - ``training frame with restart = 0 after the block had echoed the far
+       end's restart``
+   * - Every credit back on a quiet link after the restart
+       (``restart_in_training``)
+     - no credit-only frames
+     - ``data: the far end holds 233 credits on a quiet link after the
+       restart, not 256``
+   * - Steps back in the frame sequence at most the naks and timeouts taken
+       (``replay_wait``)
+     - replay runs to the last frame written to the replay buffer, so it
+       also sends the frame held in T3
+     - ``frame sent twice other than as a replay: 38 steps back in the
+       sequence, 30 naks and timeouts taken (width 0)``, and the same at x8
 
 Measurements
 ------------
