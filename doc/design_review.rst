@@ -5,8 +5,8 @@ The plan was worked through concrete cases chosen to break it: ordinary
 traffic, limits, errors and mode changes, and the budgets. Every case below
 failed on the plan as it then stood. Rows 1 to 14 come from the first round,
 before any design work, and rows 15 to 20 from a second round. Each fix is now part of the
-*Design plan* or the *Interface specification*. A test or run marked planned is
-not written or not run yet. Bench runs are those of the *Test plan*, and model
+*Design plan* or the *Interface specification*. A check marked planned has not
+run yet. Bench runs are those of the *Test plan*, and model
 runs those of *Model check*.
 
 .. list-table::
@@ -25,7 +25,7 @@ runs those of *Model check*.
      - A TX queue shows its whole head entry and the rest of a message in
        progress, and ``tx_pack`` grants up to four slots of one class a cycle.
      - bench ``classes`` (one class of single-slot messages at x16, full frames)
-       and ``workload`` (``tx_payload_gbps``), planned
+       and ``workload`` (``tx_payload_gbps``)
    * - 2
      - One class's 256 slots of credit last 64 frames. With a credit round trip
        near the 255-frame ack window, one class alone ran at a quarter of the
@@ -35,16 +35,14 @@ runs those of *Model check*.
        frame times), the block's own share is budgeted at 40 core cycles and
        the far end's share is given in the *Integration notes*. The per-class
        queue size is a requirement and stays.
-     - bench ``credits`` (block's own round trip, one class at full rate),
-       planned
+     - bench ``credits`` (block's own round trip, one class at full rate)
    * - 3
      - Credits rode only on frames with payload. With no payload in the other
        direction the sender spent its 256 credits and waited for ever.
      - serious
      - ``tx_pack`` sends a sequenced frame with empty slots whenever credits are
        waiting and no payload is ready.
-     - bench ``credits`` (traffic one way only), message model (no deadlock),
-       planned
+     - bench ``credits`` (traffic one way only), message model (no deadlock)
    * - 4
      - Queue SRAMs are single-port and one entry spans both, so one class
        streamed through them got 0.74 entries/ns each way (330 Gb/s).
@@ -52,7 +50,7 @@ runs those of *Model check*.
      - One entry access a cycle is stated, and a queue passes entries from its
        write staging to its head registers while it is empty.
      - bench ``classes`` (one class at full rate, ``fab_rx_ready`` held low then
-       released), planned
+       released)
    * - 5
      - Frames stalled in the select and stripe stages sat ahead of the replayed
        frame, so nak to replay took 13 cycles.
@@ -60,7 +58,7 @@ runs those of *Model check*.
      - On a nak those stages drop idle frames and frames that the replay sends
        again. One cycle of FIFO wait is counted (edge 11 of 12).
      - bench ``replay`` (``nak_replay_cycles``, worst run at most 12 in
-       sign-off), TX pipeline cycle model, planned
+       sign-off), TX pipeline cycle model
    * - 6
      - A replayed frame kept its stored ack fields. With 255 frames outstanding
        every 8-bit ack lies in the window, so a stale ack freed frames never
@@ -69,7 +67,7 @@ runs those of *Model check*.
      - Replayed frames carry the current ack_seq and ack_kind, with the CRC
        corrected by XOR with the CRC of the header change.
      - message model, bench ``replay`` (nak, advancing acks, second nak,
-       delivery exactly once), planned
+       delivery exactly once)
    * - 7
      - A reset asserted at the pin reached synchronously reset flops and port
        handshakes unsynchronized, so the first edge could accept a transfer and
@@ -87,7 +85,7 @@ runs those of *Model check*.
      - An idle lane holds both sides of its crossings in reset. On wake the
        receive side leaves reset first and the core side after it, and clock
        gates are forced on during any reset.
-     - bench ``resets`` (that sequence) and ``widths``, planned
+     - bench ``resets`` (that sequence) and ``widths``
    * - 9
      - A TX lane woken at an upshift started reading on its own synchronizer
        edge and sent up to four words out of step.
@@ -95,7 +93,7 @@ runs those of *Model check*.
      - The pointers of all 16 lane FIFOs advance together at every width. Only
        storage and ``tx_data`` of idle lanes are gated.
      - bench ``widths`` (downshift and upshift in mid-traffic, lane alignment
-       at x16), planned
+       at x16)
    * - 10
      - The macro groups did not fit their regions (replay pair 47.4 um in
        44 um, RX units 80.5 um in 80 um, no room for ``tx_ingress``, fabric pins
@@ -105,7 +103,8 @@ runs those of *Model check*.
        of the centre and the replay group in the north arm beside the notch.
        With a 13 um fabric channel and routing-only replay channels both rows
        fit at 400 um, as the *Design plan* (Floorplan) shows.
-     - floorplan run and CI floorplan check, planned
+     - floorplan run and CI floorplan check (the outline is now
+       453.6 x 226.8 um)
    * - 11
      - ``rx_data`` is timed at the ``rx_clk`` pin. 40 ps of input hold against
        a 60 to 80 ps slice tree failed by 30 to 55 ps on all 528 inputs.
@@ -128,14 +127,16 @@ runs those of *Model check*.
      - minor
      - None. Synthesis settings alone move the count by half, so the ceiling is
        twice the estimate. About 85,000 placed cells are expected.
-     - cell count of every synthesis in the run table, planned
+     - cell count of every synthesis in the run table. The pipelined RTL
+       gave 134,096 cells at synthesis and about 170,000 after placement,
+       over this estimate
    * - 14
      - ``tx_rst_n`` carries the ``tx_`` prefix, whose budget gives only output
        delays.
      - minor
      - None. Reset ports carry no port delay and are bounded by
        ``set_max_delay``, so no port budget applies.
-     - early sign-off check on the placed design, planned
+     - early sign-off check on the placed design
    * - 15
      - x16, frame N lost. The far end naks in every frame, so naks arrive 1 or
        2 cycles apart, and each one dropped the replayed N in the select or
@@ -145,7 +146,7 @@ runs those of *Model check*.
        an ack advances. The replay timeout covers a second loss of the same
        frame.
      - bench ``replay`` (nak in every frame, second loss of one frame),
-       message model, planned
+       message model
    * - 16
      - The fabric sent two slots of a data message and stalled for 20 cycles.
        ``tx_pack`` sent the two slots and then a credit-only frame, whose empty
@@ -154,8 +155,7 @@ runs those of *Model check*.
      - A data message starts only when all five slots are queued and five data
        credits are held. Its remaining slots go in the next frame's first
        positions.
-     - bench ``classes`` (fabric stall inside a data message), message model,
-       planned
+     - bench ``credits`` (fabric stall inside a data message), message model
    * - 17
      - Only one end's ``core_rst_n`` pulsed while the far end expected seq 57
        and held 100 request slots. New frames 0 to 56 were discarded and then
@@ -164,8 +164,7 @@ runs those of *Model check*.
      - Training after a core reset carries the restart flag. Both ends clear
        sequence numbers, replay buffer and partial message, set remote credits
        to 0 and return their actual free slots as credits.
-     - bench ``resets`` (core reset at one end in mid-traffic), message model,
-       planned
+     - bench ``resets`` (core reset at one end in mid-traffic), message model
    * - 18
      - At x8 a nak arrived with the first half of frame N in the lane FIFOs.
        The stripe stage dropped the second half, the far end paired halves of
@@ -173,7 +172,8 @@ runs those of *Model check*.
      - serious
      - A frame of which a word has entered the lane FIFOs is completed before
        the replayed frame.
-     - bench ``replay`` at x8 and x4 (nak at every word position), planned
+     - bench ``replay`` at x8 and x4 (nak at every word position), TX pipeline
+       cycle model
    * - 19
      - The frame carried neither the class of a slot nor a mark for an empty
        one. A request and a response with the same 112 bits gave identical
@@ -183,7 +183,7 @@ runs those of *Model check*.
        one of the four classes). The class rides in the channel word, and
        continuation slots are counted.
      - bench ``classes`` (every class, empty slots, reserved codes) and
-       ``registers`` (``PROTOCOL_ERRORS``), planned
+       ``registers`` (``PROTOCOL_ERRORS``)
    * - 20
      - Frame 40 was in T3 when a nak took the single SRAM port for the replay
        read. Its write was lost, and the replay later sent the frame stored
@@ -193,4 +193,4 @@ runs those of *Model check*.
        replay never reads an entry that has not been written. The frozen
        frames follow the replay in order.
      - TX pipeline cycle model (nak in each cycle of T0 to T3), bench
-       ``replay``, planned
+       ``replay``

@@ -7,8 +7,9 @@
 // receiver has lost its alignment. It ends once the receiver is aligned, a
 // training frame with aligned = 1 has been received and enough training frames
 // with aligned = 1 have been sent. A received restart flag clears the link
-// state once, and training frames that the far end sent before it came up are
-// not taken as a new training request.
+// state once and is echoed until training ends, and while the restart flag is
+// sent only aligned frames that carry it count. Training frames that the far
+// end sent before it came up are not taken as a new training request.
 module link_ctrl #(
     parameter LANES = 16
 ) (
@@ -153,6 +154,11 @@ module link_ctrl #(
             if (leave) begin
                 train_restart <= 1'b0;
             end
+            // An end that clears for the far end's restart echoes the flag
+            // until it leaves training, so that the far end sees the clear.
+            if (take_restart) begin
+                train_restart <= 1'b1;
+            end
             if (take_restart) begin
                 restart_taken <= 1'b1;
             end else if (!training && settled) begin
@@ -207,7 +213,7 @@ module link_ctrl #(
     always @(posedge core_clk) begin
         if (!local_rst_n || !training_next || (training && !width_settled)) begin
             received_aligned <= 1'b0;
-        end else if (train_frame_valid && train_frame_aligned && (training || frame_request)) begin
+        end else if (train_frame_valid && train_frame_aligned && (!train_restart || train_frame_restart) && (training || frame_request)) begin
             received_aligned <= 1'b1;
         end
     end
