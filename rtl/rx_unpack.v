@@ -290,9 +290,15 @@ module rx_unpack (
     wire [2:0] probe_in = unpack_valid ? probe_held : 3'd0;
     wire [2:0] response_in = unpack_valid ? response_held : 3'd0;
 
-    wire request_overrun = exceeds(request_in, free_request);
-    wire probe_overrun = exceeds(probe_in, free_probe);
-    wire response_overrun = exceeds(response_in, free_response);
+    // Whether a class has fewer than eight free slots is kept in a register
+    // of its own, so that the overrun check compares three bits only.
+    reg request_few;
+    reg probe_few;
+    reg response_few;
+
+    wire request_overrun = request_few && (request_in > free_request[2:0]);
+    wire probe_overrun = probe_few && (probe_in > free_probe[2:0]);
+    wire response_overrun = response_few && (response_in > free_response[2:0]);
 
     assign request_count = request_in;
     assign probe_count = probe_in;
@@ -383,6 +389,9 @@ module rx_unpack (
             discard <= 1'b0;
             data_room <= 9'd256;
             rx_free_slots <= {4{9'd256}};
+            request_few <= 1'b0;
+            probe_few <= 1'b0;
+            response_few <= 1'b0;
             protocol_error <= 1'b0;
         end else begin
             write_pointer <= write_next;
@@ -397,6 +406,12 @@ module rx_unpack (
             end
             data_room <= room_next;
             rx_free_slots <= {data_free_next, response_free_next, probe_free_next, request_free_next};
+            request_few <= (unpack_valid && !request_overrun) ? (request_free_taken[8:3] == 6'd0) :
+                                                                (request_free_kept[8:3] == 6'd0);
+            probe_few <= (unpack_valid && !probe_overrun) ? (probe_free_taken[8:3] == 6'd0) :
+                                                            (probe_free_kept[8:3] == 6'd0);
+            response_few <= (unpack_valid && !response_overrun) ? (response_free_taken[8:3] == 6'd0) :
+                                                                  (response_free_kept[8:3] == 6'd0);
             protocol_error <= (unpack_valid && reserved_seen) || request_overrun || probe_overrun ||
                               response_overrun || data_overrun;
         end
