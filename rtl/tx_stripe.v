@@ -162,7 +162,19 @@ module tx_stripe (
         end
     end
 
-    assign fifo_data = drop ? {idle_crc, 448'd0, idle_header} : column_words;
+    // The idle frame that stands in for a dropped one takes the ack fields of
+    // the cycle the column was taken. The frame select may already hold the
+    // next frame with those fields, and a newer ack written ahead of it would
+    // make the far end see the ack go backwards.
+    reg  [31:0]  column_idle_header;
+    reg  [31:0]  column_idle_crc;
+
+    always @(posedge column_clk) begin
+        column_idle_header <= idle_header;
+        column_idle_crc <= idle_crc;
+    end
+
+    assign fifo_data = drop ? {column_idle_crc, 448'd0, column_idle_header} : column_words;
     assign fifo_lane_active[15:8] = {8{(column_width != 2'd1) && (column_width != 2'd2)}};
     assign fifo_lane_active[7:4] = {4{column_width != 2'd2}};
     assign fifo_lane_active[3:0] = 4'hF;
