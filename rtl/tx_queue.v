@@ -381,21 +381,31 @@ module tx_queue (
     // limit, so the grant is one compare against a registered ceiling.
     reg  [8:0]   ceiling;
     reg          granting;
+    reg          whole_queue;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             ceiling <= 9'd0;
             granting <= 1'b0;
+            whole_queue <= 1'b0;
         end else if (!class_sending) begin
             ceiling <= 9'd252;
             granting <= 1'b1;
+            whole_queue <= 1'b1;
         end else begin
             ceiling <= PACING_BASE - 4 + {3'd0, freed_recent};
             granting <= fill_near;
+            whole_queue <= 1'b0;
         end
     end
 
+    // While the whole queue may be granted, the last one to three free slots
+    // go out as they are, because four of them may never come free while the
+    // class is stopped.
     wire         grant = granting && (outstanding <= ceiling);
+    wire         top_up = whole_queue && (outstanding > 9'd252) && !outstanding[8];
+    wire [2:0]   top_up_count = {1'b0, 2'd0 - outstanding[1:0]};
+    wire [2:0]   grant_count = grant ? 3'd4 : (top_up ? top_up_count : 3'd0);
     wire [8:0]   kept = outstanding - {6'd0, slots_freed};
 
     always @(posedge clk) begin
@@ -403,8 +413,8 @@ module tx_queue (
             outstanding <= 9'd0;
             fabric_credit <= 3'd0;
         end else begin
-            outstanding <= grant ? kept + 9'd4 : kept;
-            fabric_credit <= {grant, 2'd0};
+            outstanding <= kept + {6'd0, grant_count};
+            fabric_credit <= grant_count;
         end
     end
 
