@@ -255,11 +255,37 @@ module tx_crc (
         end
     end
 
+    // The flag shows the count of the next cycle, after this cycle's return.
+    // Taken from the count itself it would lag the return by two cycles, and
+    // the grant would send a credit frame for credits already on their way.
+    reg          kept_next_any;
+    reg          sent_next_any;
+    reg          reset_any;
+
+    always @(*) begin
+        kept_next_any = 1'b0;
+        sent_next_any = 1'b0;
+        reset_any = 1'b0;
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            if ((returned ? sent_freed[class_index] : kept_freed[class_index]) != 9'd0) begin
+                kept_next_any = 1'b1;
+            end
+            if ((returned ? sent_over[class_index] : kept_over[class_index]) != 9'd0) begin
+                sent_next_any = 1'b1;
+            end
+            if (rx_free_slots[9*class_index +: 9] != 9'd0) begin
+                reset_any = 1'b1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             credits_waiting <= 1'b0;
+        end else if (link_restart) begin
+            credits_waiting <= reset_any;
         end else begin
-            credits_waiting <= (waiting[0] != 9'd0) || (waiting[1] != 9'd0) || (waiting[2] != 9'd0) || (waiting[3] != 9'd0);
+            credits_waiting <= header_taken ? sent_next_any : kept_next_any;
         end
     end
 
