@@ -26,7 +26,7 @@ module tx_crc (
     input  wire [19:0]  grant_claim,
     input  wire [14:0]  grant_offset,
     output wire         pipeline_advance,
-    output wire         payload_valid,
+    output wire         frames_ahead,
 
     // head windows, eight slots each
     input  wire [895:0] window_request,
@@ -331,7 +331,7 @@ module tx_crc (
     // lockstep advance of T0 to T3
 
     assign pipeline_advance = !p3_valid || issue_new;
-    assign payload_valid = p1_valid;
+    assign frames_ahead = p1_valid || p2_valid || p3_valid;
 
     always @(posedge clk) begin
         if (!unit_rst_n || link_restart) begin

@@ -18,7 +18,7 @@ module tx_pack (
     input  wire        link_restart,
     input  wire        replay_freeze,
     input  wire        pipeline_advance,
-    input  wire        payload_valid,
+    input  wire        frames_ahead,
     input  wire        credits_waiting,
     input  wire [7:0]  oldest_seq,
 
@@ -114,6 +114,7 @@ module tx_pack (
     reg  [3:0] claim_of [0:3][0:3];
     reg  [3:0] taken_of [0:3][0:3];
     reg        filled_of [0:3];
+    reg        full_of [0:3];
     reg  [3:0] occupied;
     reg  [3:0] reach;
     reg  [3:0] want;
@@ -147,12 +148,14 @@ module tx_pack (
                 occupied = reach;
             end
             filled_of[rotation] = occupied[0];
+            full_of[rotation] = occupied[3];
         end
     end
 
     reg  [3:0] claim [0:3];
     reg  [3:0] taken_level [0:3];
     reg        filled;
+    reg        full;
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
@@ -160,6 +163,7 @@ module tx_pack (
             taken_level[class_index] = taken_of[order][class_index];
         end
         filled = filled_of[order];
+        full = full_of[order];
     end
 
     function [2:0] count_of;
@@ -232,11 +236,15 @@ module tx_pack (
         end
     endfunction
 
-    // Credits waiting at the far end's header stage go out in an otherwise
-    // empty frame, but only when no frame ahead of it can carry them first.
-    wire       credit_frame = credits_waiting && !grant_valid && !payload_valid;
-    wire       commit = grant_free && enable && (filled || credit_frame);
-    wire       pop = (grant_free && enable) || discard;
+    // Waiting credits go out in a frame of their own only when T1 to T3 are
+    // empty. While frames are still ahead the link is busy, and a partial
+    // frame would only take the place of a full one.
+    wire       credit_frame = credits_waiting && !grant_valid && !frames_ahead;
+    // While frames are ahead in T1 to T3 the link stays busy, so a grant
+    // waits for four slots instead of sending a part frame in their place.
+    wire       part_frame = filled && !frames_ahead;
+    wire       commit = grant_free && enable && (full || part_frame || credit_frame);
+    wire       pop = (grant_free && enable && (full || !frames_ahead)) || discard;
 
     // ----------------------------------------------------------------
     // loop update: the counts after 0 to 4 slots are formed in parallel

@@ -219,7 +219,7 @@ module tx_path (
     // grant, frame build, replay
 
     wire          pipeline_advance;
-    wire          payload_valid;
+    wire          frames_ahead;
     wire          credits_waiting;
     wire [7:0]    oldest_seq;
     wire          replay_mode;
@@ -238,7 +238,7 @@ module tx_path (
         .link_restart     (link_restart),
         .replay_freeze    (replay_mode),
         .pipeline_advance (pipeline_advance),
-        .payload_valid    (payload_valid),
+        .frames_ahead     (frames_ahead),
         .credits_waiting  (credits_waiting),
         .oldest_seq       (oldest_seq),
         .rx_credit_valid  (rx_credit_valid),
@@ -296,7 +296,7 @@ module tx_path (
         .grant_claim      (grant_claim),
         .grant_offset     (grant_offset),
         .pipeline_advance (pipeline_advance),
-        .payload_valid    (payload_valid),
+        .frames_ahead     (frames_ahead),
         .window_request   (window_request),
         .window_probe     (window_probe),
         .window_response  (window_response),
