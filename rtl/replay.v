@@ -102,6 +102,15 @@ module replay (
 
     assign write_now = write_request && !read_fire;
 
+    // An ack that frees the frame at the read pointer or beyond moves the
+    // pointer to the oldest outstanding frame, and ends the replay when it
+    // frees every issued frame. A read already fired still goes out.
+    wire [7:0]  ack_offset = rx_ack_seq - oldest_seq;
+    wire [7:0]  read_offset = read_seq_on - oldest_seq;
+    wire        ack_passes_read = replay_mode && (ack_offset >= read_offset);
+    wire [7:0]  read_seq_ack = ack_passes_read ? after_ack : read_seq_on;
+    wire        replay_mode_ack = ack_passes_read ? (replay_mode_on && (rx_ack_seq != issue_last)) : replay_mode_on;
+
     // Progress comes out of the compares last, so every register below has
     // its next value formed for both cases and progress picks one at the end.
     reg         nak_accepted_early;
@@ -132,8 +141,8 @@ module replay (
             if (progress) begin
                 oldest_seq <= after_ack;
                 oldest_last <= rx_ack_seq;
-                read_seq <= start_on_progress ? after_ack : read_seq_on;
-                replay_mode <= start_on_progress ? left_on_progress : replay_mode_on;
+                read_seq <= start_on_progress ? after_ack : read_seq_ack;
+                replay_mode <= start_on_progress ? left_on_progress : replay_mode_ack;
                 replay_restart <= start_on_progress && left_on_progress;
                 read_valid <= !start_on_progress && read_valid_on;
                 armed <= start_on_progress;
