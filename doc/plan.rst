@@ -317,6 +317,12 @@ up to four slots and stores the new counts. With two stages each grant would see
 ``tx_pack`` would either grant beyond its credit or grant only every other
 cycle.
 
+While T1 to T3 hold frames the link stays busy, so the grant waits for four
+slots rather than send a part frame in the place of a full one. Waiting
+credits likewise go out in a frame of their own only once T1 to T3 are empty.
+A frame that is not full therefore leaves only when the link would otherwise
+run out of frames.
+
 To keep T0 short, the arbiter, the counts and the head descriptors sit together
 at the north end of the centre, beside the TX bank. Beside each count
 ``tx_pack`` also keeps the results of the compares that the grant needs (more
@@ -351,15 +357,15 @@ written to the lane FIFOs, with the fabric taking slots at once:
    * - Slot freed to credit waiting in ``tx_pack``, through a register in
        ``rx_unpack``
      - 3
-   * - Wait for the next grant at x16
-     - 2
+   * - Wait for the next grant at x16, behind the frames in T1 to T3
+     - 5
    * - T0 to T6
      - 6
    * - Total
-     - 29
+     - 32
 
 The *Interface specification* (Credits) bounds this share at 40 cycles, which
-leaves 11 cycles for transport registers and arbitration. The far end's share
+leaves 8 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
 
 Queues
@@ -395,13 +401,16 @@ from its SRAMs alone so moves its head every other cycle, 2.95 slots/ns.
 Each TX queue grants the fabric its credits and counts them until their slots
 leave the queue. While its class cannot be sent it grants up to the queue's
 free space, so a burst is absorbed. While the class is sent it holds the
-outstanding credits to 10 slots more than the queue gave up over the last 6
+outstanding credits to 14 slots more than the queue gave up over the last 6
 cycles, and grants none while the entry being filled is beyond staging.
 Credits go out four at a time, so the grant is a single compare against a
-registered ceiling. A slot stays counted for about 6 cycles from its grant, so
-at the full rate of one class (2.7 slots a cycle) the limit settles near 26
-slots, and for a class with a quarter of the link near 14. Either way the
-class keeps to its registers.
+registered ceiling. While the class is stopped, the last one to three free
+slots are granted as they are, so the fabric can always hold the whole queue.
+A slot stays counted for about 6 cycles from its grant, and longer while the
+grant waits for a whole frame, so at the full rate of one class (2.7 slots a
+cycle) the limit settles near 30 slots, and for a class with a quarter of the
+link near 18. With 10 slots the bench still saw a class alone run dry between
+frames. Either way the class keeps to its registers.
 
 Clocks
 ------

@@ -28,7 +28,7 @@ module tx_queue (
     output reg  [2:0]   fabric_credit
 );
 
-    parameter PACING_BASE = 10;
+    parameter PACING_BASE = 14;
     parameter PACING_CYCLES = 6;
 
     reg  [6:0]   fill_entry;
