@@ -23,8 +23,7 @@ module tx_crc (
     // grant from tx_pack
     input  wire         grant_valid,
     input  wire [7:0]   grant_seq,
-    input  wire [19:0]  grant_claim,
-    input  wire [14:0]  grant_offset,
+    input  wire [111:0] grant_select,
     output wire         pipeline_advance,
     output wire         frames_ahead,
 
@@ -135,28 +134,18 @@ module tx_crc (
     reg  [7:0]   p1_seq;
     reg  [447:0] p1_payload;
 
-    // Position p of a run takes window slot p + offset, offset -3..3; runs
-    // are request, probe, response, data continuation and new data message.
     reg  [447:0] selected;
     reg  [111:0] source;
     reg  [3:0]   hit;
-    reg  [2:0]   offset;
     integer      position;
     integer      index;
-    integer      run;
 
     always @(*) begin
         selected = 448'd0;
         for (position = 0; position < 4; position = position + 1) begin
             source = 112'd0;
             for (index = 0; index <= position + 3; index = index + 1) begin
-                offset = index[2:0] - position[2:0];
-                hit = 4'd0;
-                for (run = 0; run < 5; run = run + 1) begin
-                    if (grant_claim[4*run + position] && (grant_offset[3*run +: 3] == offset)) begin
-                        hit[(run > 3) ? 3 : run] = 1'b1;
-                    end
-                end
+                hit = grant_select[4*(7*position + index) +: 4];
                 source = source | ({112{hit[0]}} & window_request[112*index +: 112]);
                 source = source | ({112{hit[1]}} & window_probe[112*index +: 112]);
                 source = source | ({112{hit[2]}} & window_response[112*index +: 112]);

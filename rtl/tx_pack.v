@@ -30,12 +30,11 @@ module tx_pack (
     input  wire [3:0]  next_entry_ready,
     output wire [3:0]  window_advance,
 
-    // grant for the payload select: positions and window offset of each run
-    // (request, probe, response, data continuation, new data message)
+    // grant for the payload select: one bit for each frame position, window
+    // slot and queue, bit 4 * (7 * position + slot) + class
     output reg         grant_valid,
     output reg  [7:0]  grant_seq,
-    output reg  [19:0] grant_claim,
-    output reg  [14:0] grant_offset,
+    output reg  [111:0] grant_select,
 
     // slots that left each queue, 3 bits a class
     output reg  [11:0] slots_freed,
@@ -461,11 +460,34 @@ module tx_pack (
         end
     end
 
+    // The selects are decoded here so that the wide payload select in T1
+    // starts from one register a source instead of the compares of every run.
+    // Position p takes window slot p + offset, offset -3 to 3, and the two
+    // data runs both select the data queue.
+    reg  [111:0] select_word;
+    reg  [2:0]   slot_offset;
+    integer      frame_position;
+    integer      window_slot;
+    integer      run;
+
+    always @(*) begin
+        select_word = 112'd0;
+        for (frame_position = 0; frame_position < 4; frame_position = frame_position + 1) begin
+            for (window_slot = 0; window_slot <= frame_position + 3; window_slot = window_slot + 1) begin
+                slot_offset = window_slot[2:0] - frame_position[2:0];
+                for (run = 0; run < 5; run = run + 1) begin
+                    if (claim_word[4*run + frame_position] && (offset_word[3*run +: 3] == slot_offset)) begin
+                        select_word[4*(7*frame_position + window_slot) + ((run > 3) ? 3 : run)] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (commit) begin
             grant_seq <= next_seq;
-            grant_claim <= claim_word;
-            grant_offset <= offset_word;
+            grant_select <= select_word;
         end
     end
 

@@ -227,8 +227,7 @@ module tx_path (
 
     wire          grant_valid;
     wire [7:0]    grant_seq;
-    wire [19:0]   grant_claim;
-    wire [14:0]   grant_offset;
+    wire [111:0]  grant_select;
 
     tx_pack u_tx_pack (
         .clk              (core_clk),
@@ -248,8 +247,7 @@ module tx_path (
         .window_advance   (window_advance),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
-        .grant_claim      (grant_claim),
-        .grant_offset     (grant_offset),
+        .grant_select     (grant_select),
         .slots_freed      (slots_freed),
         .class_sending    (class_sending)
     );
@@ -293,8 +291,7 @@ module tx_path (
         .train_aligned    (train_aligned),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
-        .grant_claim      (grant_claim),
-        .grant_offset     (grant_offset),
+        .grant_select     (grant_select),
         .pipeline_advance (pipeline_advance),
         .frames_ahead     (frames_ahead),
         .window_request   (window_request),
