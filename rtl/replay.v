@@ -4,8 +4,10 @@
 // stage and stays until the far end acknowledges it. A nak that advances the
 // acknowledgement, or the first nak after one, sets the read pointer to the
 // frame after ack_seq, a repeated nak without progress is ignored, and a
-// timeout restarts from the oldest frame. While frames are read back the
-// single port belongs to the reads and the new-frame stages wait.
+// timeout restarts from the oldest frame. An ack that frees frames at or
+// past the read pointer moves it to the oldest outstanding frame. While
+// frames are read back the single port belongs to the reads and the
+// new-frame stages wait.
 module replay (
     input  wire         clk,
     input  wire         rst_n,
