@@ -23,10 +23,9 @@ module tx_crc (
     // grant from tx_pack
     input  wire         grant_valid,
     input  wire [7:0]   grant_seq,
-    input  wire [19:0]  grant_claim,
-    input  wire [14:0]  grant_offset,
+    input  wire [111:0] grant_select,
     output wire         pipeline_advance,
-    output wire         payload_valid,
+    output wire         frames_ahead,
 
     // head windows, eight slots each
     input  wire [895:0] window_request,
@@ -135,28 +134,18 @@ module tx_crc (
     reg  [7:0]   p1_seq;
     reg  [447:0] p1_payload;
 
-    // Position p of a run takes window slot p + offset, offset -3..3; runs
-    // are request, probe, response, data continuation and new data message.
     reg  [447:0] selected;
     reg  [111:0] source;
     reg  [3:0]   hit;
-    reg  [2:0]   offset;
     integer      position;
     integer      index;
-    integer      run;
 
     always @(*) begin
         selected = 448'd0;
         for (position = 0; position < 4; position = position + 1) begin
             source = 112'd0;
             for (index = 0; index <= position + 3; index = index + 1) begin
-                offset = index[2:0] - position[2:0];
-                hit = 4'd0;
-                for (run = 0; run < 5; run = run + 1) begin
-                    if (grant_claim[4*run + position] && (grant_offset[3*run +: 3] == offset)) begin
-                        hit[(run > 3) ? 3 : run] = 1'b1;
-                    end
-                end
+                hit = grant_select[4*(7*position + index) +: 4];
                 source = source | ({112{hit[0]}} & window_request[112*index +: 112]);
                 source = source | ({112{hit[1]}} & window_probe[112*index +: 112]);
                 source = source | ({112{hit[2]}} & window_response[112*index +: 112]);
@@ -255,11 +244,37 @@ module tx_crc (
         end
     end
 
+    // The flag shows the count of the next cycle, after this cycle's return.
+    // Taken from the count itself it would lag the return by two cycles, and
+    // the grant would send a credit frame for credits already on their way.
+    reg          kept_next_any;
+    reg          sent_next_any;
+    reg          reset_any;
+
+    always @(*) begin
+        kept_next_any = 1'b0;
+        sent_next_any = 1'b0;
+        reset_any = 1'b0;
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            if ((returned ? sent_freed[class_index] : kept_freed[class_index]) != 9'd0) begin
+                kept_next_any = 1'b1;
+            end
+            if ((returned ? sent_over[class_index] : kept_over[class_index]) != 9'd0) begin
+                sent_next_any = 1'b1;
+            end
+            if (rx_free_slots[9*class_index +: 9] != 9'd0) begin
+                reset_any = 1'b1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             credits_waiting <= 1'b0;
+        end else if (link_restart) begin
+            credits_waiting <= reset_any;
         end else begin
-            credits_waiting <= (waiting[0] != 9'd0) || (waiting[1] != 9'd0) || (waiting[2] != 9'd0) || (waiting[3] != 9'd0);
+            credits_waiting <= header_taken ? sent_next_any : kept_next_any;
         end
     end
 
@@ -305,7 +320,7 @@ module tx_crc (
     // lockstep advance of T0 to T3
 
     assign pipeline_advance = !p3_valid || issue_new;
-    assign payload_valid = p1_valid;
+    assign frames_ahead = p1_valid || p2_valid || p3_valid;
 
     always @(posedge clk) begin
         if (!unit_rst_n || link_restart) begin

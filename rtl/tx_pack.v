@@ -18,7 +18,7 @@ module tx_pack (
     input  wire        link_restart,
     input  wire        replay_freeze,
     input  wire        pipeline_advance,
-    input  wire        payload_valid,
+    input  wire        frames_ahead,
     input  wire        credits_waiting,
     input  wire [7:0]  oldest_seq,
 
@@ -30,12 +30,11 @@ module tx_pack (
     input  wire [3:0]  next_entry_ready,
     output wire [3:0]  window_advance,
 
-    // grant for the payload select: positions and window offset of each run
-    // (request, probe, response, data continuation, new data message)
+    // grant for the payload select: one bit for each frame position, window
+    // slot and queue, bit 4 * (7 * position + slot) + class
     output reg         grant_valid,
     output reg  [7:0]  grant_seq,
-    output reg  [19:0] grant_claim,
-    output reg  [14:0] grant_offset,
+    output reg  [111:0] grant_select,
 
     // slots that left each queue, 3 bits a class
     output reg  [11:0] slots_freed,
@@ -114,6 +113,7 @@ module tx_pack (
     reg  [3:0] claim_of [0:3][0:3];
     reg  [3:0] taken_of [0:3][0:3];
     reg        filled_of [0:3];
+    reg        full_of [0:3];
     reg  [3:0] occupied;
     reg  [3:0] reach;
     reg  [3:0] want;
@@ -147,12 +147,14 @@ module tx_pack (
                 occupied = reach;
             end
             filled_of[rotation] = occupied[0];
+            full_of[rotation] = occupied[3];
         end
     end
 
     reg  [3:0] claim [0:3];
     reg  [3:0] taken_level [0:3];
     reg        filled;
+    reg        full;
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
@@ -160,6 +162,7 @@ module tx_pack (
             taken_level[class_index] = taken_of[order][class_index];
         end
         filled = filled_of[order];
+        full = full_of[order];
     end
 
     function [2:0] count_of;
@@ -232,11 +235,15 @@ module tx_pack (
         end
     endfunction
 
-    // Credits waiting at the far end's header stage go out in an otherwise
-    // empty frame, but only when no frame ahead of it can carry them first.
-    wire       credit_frame = credits_waiting && !grant_valid && !payload_valid;
-    wire       commit = grant_free && enable && (filled || credit_frame);
-    wire       pop = (grant_free && enable) || discard;
+    // Waiting credits go out in a frame of their own only when T1 to T3 are
+    // empty. While frames are still ahead the link is busy, and a partial
+    // frame would only take the place of a full one.
+    wire       credit_frame = credits_waiting && !grant_valid && !frames_ahead;
+    // While frames are ahead in T1 to T3 the link stays busy, so a grant
+    // waits for four slots instead of sending a part frame in their place.
+    wire       part_frame = filled && !frames_ahead;
+    wire       commit = grant_free && enable && (full || part_frame || credit_frame);
+    wire       pop = (grant_free && enable && (full || !frames_ahead)) || discard;
 
     // ----------------------------------------------------------------
     // loop update: the counts after 0 to 4 slots are formed in parallel
@@ -453,11 +460,34 @@ module tx_pack (
         end
     end
 
+    // The selects are decoded here so that the wide payload select in T1
+    // starts from one register a source instead of the compares of every run.
+    // Position p takes window slot p + offset, offset -3 to 3, and the two
+    // data runs both select the data queue.
+    reg  [111:0] select_word;
+    reg  [2:0]   slot_offset;
+    integer      frame_position;
+    integer      window_slot;
+    integer      run;
+
+    always @(*) begin
+        select_word = 112'd0;
+        for (frame_position = 0; frame_position < 4; frame_position = frame_position + 1) begin
+            for (window_slot = 0; window_slot <= frame_position + 3; window_slot = window_slot + 1) begin
+                slot_offset = window_slot[2:0] - frame_position[2:0];
+                for (run = 0; run < 5; run = run + 1) begin
+                    if (claim_word[4*run + frame_position] && (offset_word[3*run +: 3] == slot_offset)) begin
+                        select_word[4*(7*frame_position + window_slot) + ((run > 3) ? 3 : run)] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (commit) begin
             grant_seq <= next_seq;
-            grant_claim <= claim_word;
-            grant_offset <= offset_word;
+            grant_select <= select_word;
         end
     end
 

@@ -219,7 +219,7 @@ module tx_path (
     // grant, frame build, replay
 
     wire          pipeline_advance;
-    wire          payload_valid;
+    wire          frames_ahead;
     wire          credits_waiting;
     wire [7:0]    oldest_seq;
     wire          replay_mode;
@@ -227,8 +227,7 @@ module tx_path (
 
     wire          grant_valid;
     wire [7:0]    grant_seq;
-    wire [19:0]   grant_claim;
-    wire [14:0]   grant_offset;
+    wire [111:0]  grant_select;
 
     tx_pack u_tx_pack (
         .clk              (core_clk),
@@ -238,7 +237,7 @@ module tx_path (
         .link_restart     (link_restart),
         .replay_freeze    (replay_mode),
         .pipeline_advance (pipeline_advance),
-        .payload_valid    (payload_valid),
+        .frames_ahead     (frames_ahead),
         .credits_waiting  (credits_waiting),
         .oldest_seq       (oldest_seq),
         .rx_credit_valid  (rx_credit_valid),
@@ -248,8 +247,7 @@ module tx_path (
         .window_advance   (window_advance),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
-        .grant_claim      (grant_claim),
-        .grant_offset     (grant_offset),
+        .grant_select     (grant_select),
         .slots_freed      (slots_freed),
         .class_sending    (class_sending)
     );
@@ -293,10 +291,9 @@ module tx_path (
         .train_aligned    (train_aligned),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
-        .grant_claim      (grant_claim),
-        .grant_offset     (grant_offset),
+        .grant_select     (grant_select),
         .pipeline_advance (pipeline_advance),
-        .payload_valid    (payload_valid),
+        .frames_ahead     (frames_ahead),
         .window_request   (window_request),
         .window_probe     (window_probe),
         .window_response  (window_response),
