@@ -372,15 +372,14 @@ module rx_unpack (
     wire [8:0] response_free_taken = add_small(free_response, {2'd0, freed_response} - {1'b0, response_held});
     wire [8:0] response_free_next = (unpack_valid && !response_overrun) ? response_free_taken : response_free_kept;
 
-    // A commit takes the slots of its message held from earlier frames as
-    // well as those of this frame, or the free count creeps up by them and a
-    // restart hands the far end credits the queue does not have.
-    wire [3:0] pending = write_pointer - commit_pointer;
-    wire [3:0] freed_less_pending = {2'd0, freed_data} - pending;
+    // A commit takes the whole message from the free count, header and four
+    // slots, including those held from earlier frames. A message reaches its
+    // last slot only if every slot of it was kept, because an overrun or a
+    // restart empties the buffer back to the last commit and the slots up to
+    // the next header are then not kept.
     wire [8:0] data_free_kept = add_small(free_data, {2'd0, freed_data});
-    wire [8:0] data_free_clear = add_small(free_data, freed_less_pending - {1'b0, commit_clear[2:0]});
-    wire [8:0] data_free_set = add_small(free_data, freed_less_pending - {1'b0, commit_set[2:0]});
-    wire [8:0] data_free_next = !commit_taken ? data_free_kept : discard ? data_free_set : data_free_clear;
+    wire [8:0] data_free_taken = add_small(free_data, {2'd0, freed_data} - 4'd5);
+    wire [8:0] data_free_next = commit_taken ? data_free_taken : data_free_kept;
     wire [8:0] room_kept = add_small(data_room, {2'd0, freed_data});
     wire [8:0] room_clear = add_small(data_room, {2'd0, freed_data} - {1'b0, kept_clear});
     wire [8:0] room_set = add_small(data_room, {2'd0, freed_data} - {1'b0, kept_set});
