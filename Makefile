@@ -15,7 +15,7 @@ PLACED_DEF ?= $(BUILD)/2_place.def
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 # Project checks run after the sign-off command
 SIGNOFF_CHECKS = floorplan-check
