@@ -11,6 +11,7 @@ SYNTH_VERSION = $(shell gatesyn --version)
 EQUIV_VERSION = $(shell eqcheck --version) $(SYNTH_VERSION)
 
 # Platform
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS ?= LVT RVT
