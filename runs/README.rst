@@ -74,7 +74,30 @@ only), so every timing figure here is an estimate.
      - 63,019 (73.5%)
      - `clock_trees.rst`_
 
+   * - route-450-0f6cdd2
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 35% of the die
+     - 
+     - 187,171
+     - 
+     - `routing.rst`_
+   * - place-453-1baf226
+     - placement, 453.6 x 226.8
+     - -176.1
+     - -56,869
+     - -8.3
+     - 
+     - 
+     - 170,337
+     - 59,031 (68.9%)
+     - `mutants.rst`_ (bench of the same commit)
+
 .. _first_synthesis.rst: first_synthesis.rst
+.. _routing.rst: routing.rst
+.. _mutants.rst: mutants.rst
 .. _clock_trees.rst: clock_trees.rst
 .. _pipelining.rst: pipelining.rst
 .. _first_placement.rst: first_placement.rst
