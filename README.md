@@ -14,6 +14,10 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
+Placement density of run place-453-1baf226: the queue SRAMs in the west arm
+and the south row, the replay group beside the notch (north-east, empty), the
+lane pins on the south edge and the fabric pins on the west edge.
+
 ## Status
 
 Not signed off. The RTL, testbench, constraints and flow are at full size;
