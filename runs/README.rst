@@ -95,6 +95,17 @@ only), so every timing figure here is an estimate.
      - 59,031 (68.9%)
      - `mutants.rst`_ (bench of the same commit)
 
+   * - cts-453-1baf226
+     - clock trees
+     - -274.8
+     - -130,605
+     - +1.1
+     - 
+     - 
+     - 205,013
+     - 62920 (73.4%)
+     - `clock_trees.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _mutants.rst: mutants.rst

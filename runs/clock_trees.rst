@@ -58,3 +58,10 @@ trees below each branch are 8 to 10 levels deep, padded to match the largest
 gated groups, whose registers are spread widely (the transmit CRC stage gate
 alone clocks 1,584 registers over 238 x 170 um). Meeting 380 ps needs those
 groups kept together, or a hand-built spine for each branch. Both stand open.
+
+Run ``cts-453-1baf226`` (the latest build inputs, 8 threads, 657 s in the CI
+sequence) gave core_clk insertion 620.2 ps and skew 73.1 ps, tx_clk 368.7 ps
+and 17.7 ps, the receive lane clocks 155.1 to 189.1 ps with at most 9.5 ps of
+skew, and reg_clk 169.9 ps and 0.6 ps. Setup WNS is -274.8 ps, worst in the
+transmit queues, and hold WNS at FF is +1.1 ps, with 205,013 cells at 73.4%
+of the L.

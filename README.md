@@ -14,8 +14,8 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
-Placement density of run place-453-1baf226: the queue SRAMs in the west arm
-and the south row, the replay group beside the notch (north-east, empty), the
+Placement density of run place-453-1baf226 (`make layout-picture`): the queue SRAMs in the west arm
+and the south row, the replay group beside the empty notch in the north-east, the
 lane pins on the south edge and the fabric pins on the west edge.
 
 ## Status
@@ -44,9 +44,9 @@ Open (each stands in `signoff/pending` where sign-off judges it):
   against the 5% of the period (-34 ps) that placement must reach. The worst
   paths are the receive drain's one-cycle take loop, the transmit packer's
   grant and the transmit CRC's payload select (`runs/pipelining.rst`).
-- Clock trees. core_clk insertion is 644 ps and skew 95 ps (limits 380 ps and
-  60 ps), and tx_clk insertion 407 ps; the receive lane clocks and reg_clk meet
-  theirs (`runs/clock_trees.rst`).
+- Clock trees. core_clk insertion is 620 ps and skew 73 ps (limits 380 ps and
+  60 ps); tx_clk, the receive lane clocks and reg_clk meet theirs
+  (`runs/clock_trees.rst`). Setup after the tree is -275 ps.
 - Routing. Global routing overflows in the band from x = 100 to 200 um, so
   CI stops after the clock tree stage, and detailed routing, GDS and the whole
   sign-off run have not run. For the same reason the Gray pointer report, the
@@ -72,12 +72,12 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | core_clk setup WNS at placement | at least -34 ps (5%) | -176.1 ps | place-453-1baf226 |
 | Hold WNS at FF at placement | | -8.3 ps | place-453-1baf226 |
-| Setup WNS after the clock tree | at least 0 | -383.0 ps | cts-453-7aa97c8 |
-| Hold WNS at FF after the clock tree | at least 0 | +1.2 ps | cts-453-7aa97c8 |
-| core_clk insertion / skew | 380 / 60 ps | 644.3 / 94.8 ps | cts-453-7aa97c8 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 213.7 / 10.9 ps | cts-453-7aa97c8 |
-| tx_clk insertion / skew | 380 / 60 ps | 407.4 / 14.1 ps | cts-453-7aa97c8 |
-| reg_clk insertion / skew | 380 / 60 ps | 160.5 / 1.7 ps | cts-453-7aa97c8 |
+| Setup WNS after the clock tree | at least 0 | -274.8 ps | cts-453-1baf226 |
+| Hold WNS at FF after the clock tree | at least 0 | +1.1 ps | cts-453-1baf226 |
+| core_clk insertion / skew | 380 / 60 ps | 620.2 / 73.1 ps | cts-453-1baf226 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 189.1 / 9.5 ps | cts-453-1baf226 |
+| tx_clk insertion / skew | 380 / 60 ps | 368.7 / 17.7 ps | cts-453-1baf226 |
+| reg_clk insertion / skew | 380 / 60 ps | 169.9 / 0.6 ps | cts-453-1baf226 |
 | SLVT share of cells | at most 25% | 0% (LVT 7.0%, RVT 93.0% at synthesis) | place-453-1baf226 |
 | Utilization over the L at the floorplan | 62% | 66.6% | place-453-1baf226 |
 | Cells at synthesis / after placement | about 80,000 placed | 136,022 / 170,337 | place-453-1baf226 |
