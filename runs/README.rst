@@ -103,7 +103,7 @@ only), so every timing figure here is an estimate.
      - 
      - 
      - 205,013
-     - 62920 (73.4%)
+     - 62,920 (73.4%)
      - `clock_trees.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst

@@ -54,6 +54,16 @@ Open (each stands in `signoff/pending` where sign-off judges it):
 - Size. Synthesis gives 136,022 cells, above the 110,000 that one sign-off
   run of this kit fits on this machine, and cells and macros fill 66.6% of the
   L at the floorplan against the 62% start.
+- Known weaknesses of the verification: seven mutant survivors
+  (`runs/mutants.rst`); the bench cannot lose a training frame, so the
+  1024-cycle link-up timer that recovers a lost last training frame is not
+  driven; the bench cannot see a frame waiting in T3 and relies on a slow
+  `tx_clk` to cause it; the rule that nothing taken after a restart's clear is
+  lost has not been seen to fail on a bad design. In the protocol, a duplicate
+  frame after a timeout replay is answered with a nak rather than dropped,
+  which costs one more replay.
+- Placed slack of a single unit moves by 20 to 100 ps between placements of
+  nearly the same RTL, so unit figures were judged over two runs.
 - Not built yet: the scan shift simulation through every chain, the
   four-state reset simulation, the clock insertion and skew check of the
   project's own and the SLVT share check (the flow uses LVT and RVT only).
