@@ -67,3 +67,19 @@ ISL_TOP=$(DESIGN) ISL_RTL_LIST=$(RTL_LIST) ISL_LIBS_SLOW="$(LIBS_SLOW)" EQUIV_TE
 EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
 $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 30 $(5); exit 1; }
 endef
+
+# Simulation
+# $(call run_sim,SOURCES,TOP,LOG,SECONDS[,PLUSARGS]) compiles and runs in four
+# states, on one thread and with a fixed seed so that runs repeat. A SOURCES
+# item ending in .f is read as a file list. run_gate_sim does the same for a
+# netlist, with the cells' timing paths and checks off, so that it runs from X
+# at zero delay. Both leave the simulator's exit status in $$?.
+SIM_SEED ?= 1
+SIM_THREADS = 1
+
+sim_sources = $(foreach item,$(1),$(if $(filter %.f,$(item)),-f $(item),$(item)))
+
+run_sim = timeout $(4) $(SIM) sim $(call sim_sources,$(1)) --top $(2) --seed $(SIM_SEED) \
+	--threads $(SIM_THREADS) $(5) > $(3) 2>&1
+run_gate_sim = timeout $(4) $(SIM) sim -nospecify $(call sim_sources,$(1)) --top $(2) --seed $(SIM_SEED) \
+	--threads $(SIM_THREADS) $(5) > $(3) 2>&1
