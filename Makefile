@@ -18,9 +18,9 @@ SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench,mutants
 
 # Project checks run after the sign-off command
-SIGNOFF_CHECKS = floorplan-check
+SIGNOFF_CHECKS = floorplan-check reset-sim
 
-.PHONY: all synth equiv equiv-route bench early ci signoff clean FORCE
+.PHONY: all synth equiv equiv-route bench reset-sim reset-sim-cases early ci signoff clean FORCE
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -65,6 +65,39 @@ equiv-route: $(ROUTED_NETLIST)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench -j $(THREADS)
 
+# Four-state reset simulation of the RTL
+PENDING ?= signoff/pending
+RESET_SIM_OUT = $(BUILD)/reset_sim
+RESET_SIM_SOURCES = tb/reset_x/files.f
+RESET_SIM_SECONDS = 300
+
+reset-sim:
+	@mkdir -p $(RESET_SIM_OUT)
+	@$(call run_sim,$(RTL_LIST) $(RESET_SIM_SOURCES),reset_x_tb,$(RESET_SIM_OUT)/sim.log,$(RESET_SIM_SECONDS)); \
+	  python3 scripts/check_reset_sim.py --log $(RESET_SIM_OUT)/sim.log --status $$? --pending $(PENDING)
+
+# Each patch in tests/cases takes a reset off a copy of the RTL, and the check
+# must fail with the lines of its .expect file.
+reset-sim-cases:
+	@for case in tests/cases/reset_sim_*.patch; do \
+	  dir=$(RESET_SIM_OUT)/$$(basename $$case .patch); \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  cp -r rtl $$dir/; \
+	  patch -s -d $$dir -p1 < $$case || { echo "$$case: the patch does not apply"; exit 1; }; \
+	  sed 's,^rtl/,'$$dir'/rtl/,' $(RTL_LIST) > $$dir/files.f; \
+	  : > $$dir/pending; \
+	  $(call run_sim,$$dir/files.f $(RESET_SIM_SOURCES),reset_x_tb,$$dir/sim.log,$(RESET_SIM_SECONDS)); \
+	  if python3 scripts/check_reset_sim.py --log $$dir/sim.log --status $$? --pending $$dir/pending \
+	      > $$dir/check.log 2>&1; then \
+	    echo "$$case: the check passed a bad design"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$dir/check.log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < $${case%.patch}.expect; \
+	  echo "$$case: failed as expected"; \
+	done
+
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(THREADS)
@@ -72,7 +105,7 @@ early: $(PLACED_DEF)
 # What CI runs, each step a make target with its own log
 # Routing joins CI once global routing ends without overflow
 CI_LAYOUT_STEPS ?= cts
-CI_ALL_STEPS = bench synth place early floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
+CI_ALL_STEPS = bench reset-sim reset-sim-cases synth place early floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
