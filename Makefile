@@ -18,7 +18,7 @@ SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench,mutants
 
 # Project checks run after the sign-off command
-SIGNOFF_CHECKS = floorplan-check reset-sim
+SIGNOFF_CHECKS = floorplan-check reset-sim scan-sim
 
 .PHONY: all synth equiv equiv-route bench reset-sim reset-sim-cases early ci signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -105,7 +105,7 @@ early: $(PLACED_DEF)
 # What CI runs, each step a make target with its own log
 # Routing joins CI once global routing ends without overflow
 CI_LAYOUT_STEPS ?= cts
-CI_ALL_STEPS = bench reset-sim reset-sim-cases synth place early floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
+CI_ALL_STEPS = bench reset-sim reset-sim-cases synth place early floorplan-check floorplan-check-cases scan-sim scan-sim-cases $(CI_LAYOUT_STEPS) equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; \

@@ -30,7 +30,7 @@ LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/lib.tcl
 LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
-  bump-map layout-picture layout-inputs layout-script FORCE
+  scan-sim scan-sim-cases bump-map layout-picture layout-inputs layout-script FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 place: $(LAYOUT_BUILD)/2_place.odb
@@ -138,6 +138,69 @@ floorplan-check-cases:
 	  while IFS= read -r line; do \
 	    grep -qxF "$$line" $$log || { echo "$$case: missing '$$line'"; exit 1; }; \
 	  done < $${case%.def}.expect; \
+	  echo "$$case: failed as expected"; \
+	done
+
+# Netlist of a stage, for simulation and equivalence
+$(LAYOUT_BUILD)/%.v: $(LAYOUT_BUILD)/%.odb | layout-inputs
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	ISL_NETLIST_STAGE=$* $(PNR) $(LAYOUT_FLOW)/write_netlist.tcl > $(LAYOUT_BUILD)/logs/$*_netlist.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT_BUILD)/logs/$*_netlist.log; exit 1; }
+
+# Cell models for netlist simulation
+# The kit has models of its RVT cells only. The LVT copies are the same
+# modules under the LVT names. Every model file repeats the same primitives,
+# so they are taken out and read once, ahead of the cells.
+CELL_MODEL_DIR ?= $(ISL_PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(LAYOUT_BUILD)/cell_models
+
+$(CELL_MODELS)/cells.f: $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+	@test -n "$^" || { echo "no cell models in $(CELL_MODEL_DIR)" >&2; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed -n '/^primitive/,/^endprimitive/p' $^ | \
+	  awk '/^primitive/ { repeated = seen[$$2]++ } !repeated { print }' > $(@D)/primitives.v
+	for model in $^; do \
+	  name=$$(basename $$model); \
+	  sed '/^primitive/,/^endprimitive/d' $$model > $(@D)/$$name; \
+	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model \
+	    > $(@D)/$$(echo $$name | sed 's/_RVT_/_LVT_/'); \
+	done
+	ls $(@D)/primitives.v > $@.tmp
+	ls $(@D)/asap7sc7p5t_*.v >> $@.tmp
+	mv $@.tmp $@
+
+# Scan shift simulation of the placed netlist, every chain at the length that
+# placement reports
+SCAN_SIM_NETLIST ?= $(LAYOUT_BUILD)/2_place.v
+SCAN_SIM_CHAINS ?= $(LAYOUT_BUILD)/reports/2_place/scan_chains.txt
+SCAN_SIM_OUT = $(LAYOUT_BUILD)/scan_sim
+SCAN_SIM_SOURCES = $(CELL_MODELS)/cells.f tb/scan_shift/files.f
+SCAN_SIM_SECONDS = 900
+PENDING ?= signoff/pending
+
+scan-sim: $(SCAN_SIM_NETLIST) $(CELL_MODELS)/cells.f
+	@mkdir -p $(SCAN_SIM_OUT)
+	@$(call run_gate_sim,$(SCAN_SIM_SOURCES) $(SCAN_SIM_NETLIST),scan_shift_tb,$(SCAN_SIM_OUT)/sim.log,$(SCAN_SIM_SECONDS),+chains=$(SCAN_SIM_CHAINS)); \
+	  python3 scripts/check_scan_sim.py --log $(SCAN_SIM_OUT)/sim.log --status $$? --chains $(SCAN_SIM_CHAINS) \
+	    --netlist $(SCAN_SIM_NETLIST) --pending $(PENDING)
+
+# Each netlist in tests/cases, with its chain list, must fail the check with
+# the lines of its .expect file.
+scan-sim-cases: $(CELL_MODELS)/cells.f
+	@for case in tests/cases/scan_sim_*.v; do \
+	  dir=$(SCAN_SIM_OUT)/$$(basename $$case .v); \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  : > $$dir/pending; \
+	  $(call run_gate_sim,$(SCAN_SIM_SOURCES) $$case,scan_shift_tb,$$dir/sim.log,$(SCAN_SIM_SECONDS),+chains=$${case%.v}.chains); \
+	  if python3 scripts/check_scan_sim.py --log $$dir/sim.log --status $$? --chains $${case%.v}.chains \
+	      --netlist $$case --pending $$dir/pending > $$dir/check.log 2>&1; then \
+	    echo "$$case: the check passed a bad netlist"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$dir/check.log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < $${case%.v}.expect; \
 	  echo "$$case: failed as expected"; \
 	done
 
