@@ -497,3 +497,119 @@ level. ``tb/isl_ref_selftest.sv`` runs two ends back to back over a channel
 that delays, drops and corrupts frames, with held acks, a stalled receiver and
 a restart of one end, and prints ``SELFTEST PASS``. With ``+fault`` one end
 alters the slots of some replayed frames, and the self-test must fail.
+
+Four-state reset simulation
+---------------------------
+
+``make reset-sim`` runs the harness ``reset_x_tb`` (``tb/reset_x/``) on the RTL
+with the SRAM and clock gate models of the bench. The simulation runs in four
+states and starts from X. Every input is driven to a known value from time 0,
+and the clocks run at their rates: ``core_clk`` at 677.9 ps, ``tx_clk`` at
+1 ns, ``reg_clk`` at 5 ns, and each ``rx_clk[i]`` at the ``tx_clk`` rate with a
+phase of its own. The transmit lanes are looped back to the receive lanes, so
+the block trains with itself and the slots that the fabric side sends come
+back on ``fab_rx``. The harness plays a fabric that sends requests and
+responses on the credits it is granted and returns its whole free space, and
+a register master that goes round reads and writes of the registers, an
+unaligned address and an unmapped one.
+
+The run goes through the resets below. Each is held for 100 ns, above the
+specification's 64 ns, and is followed by 1.5 us of traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Reset
+   * - ``power_on``
+     - all resets together, from time 0
+   * - ``core_reset``
+     - ``core_rst_n`` alone
+   * - ``tx_reset``
+     - ``tx_rst_n`` alone
+   * - ``reg_reset``
+     - ``reg_rst_n`` alone, with an access in flight
+   * - ``rx_reset_lane``
+     - ``rx_rst_n[5]`` alone
+   * - ``rx_reset_all``
+     - every ``rx_rst_n`` together
+
+From the third edge of its clock after the power-on reset is asserted to the
+end of the run, through every later reset, each output is sampled on the
+falling edge of its clock and must hold no X or Z bit. Data outputs are judged
+only under their valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Judged
+   * - ``fab_tx_ready``, ``fab_tx_credit_*``, ``fab_rx_valid``, ``scan_out``
+     - ``core_clk``
+     - every cycle
+   * - ``fab_rx_data``
+     - ``core_clk``
+     - channel c while ``fab_rx_valid[c]`` is high
+   * - ``tx_active``
+     - ``tx_clk``
+     - every cycle
+   * - ``tx_data``
+     - ``tx_clk``
+     - lane i while ``tx_active[i]`` is high
+   * - ``reg_ack``, ``reg_error``
+     - ``reg_clk``
+     - every cycle
+   * - ``reg_rdata``
+     - ``reg_clk``
+     - while ``reg_ack`` is high
+
+The check script (``scripts/check_reset_sim.py``) prints the samples and
+unknown samples of each output and the first unknown one. It fails if an output
+of ``isl_link`` is not judged, if an output is never sampled, or if the run
+does not reach its end. An output with an unknown sample is a miss under the
+key ``reset_sim_<output>``. The bad case in ``tests/cases`` takes the reset off
+the transmit queue's credit count, and ``make reset-sim-cases`` must see all
+four ``fab_tx_credit_*`` outputs fail.
+
+The RTL simulation is optimistic about X: an ``if`` or ``case`` on an unknown
+takes one branch, so a register without reset that only steers such choices
+can read as known here and still be unknown in gates. The values themselves
+are not judged (the bench does that), nor state that reaches no output within
+the run. The lane clocks run at 0 ppm, and the resets come at fixed times with
+one traffic pattern.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` writes the netlist of the placed design
+(``build/isl_link/2_place.v``, where placement has stitched the chains) and runs
+the harness ``scan_shift_tb`` (``tb/scan_shift/``) on it with the kit's cell
+models and the SRAM models. The cells run at zero delay with their timing
+checks off. The kit models its RVT cells only, so a run-time copy under
+``build/isl_link/cell_models/`` also gives them the LVT names.
+
+The harness sets up shift mode as the shift-mode constraints do: ``scan_en`` is
+1, every reset is held inactive, and all clocks are the same 10 ns wave.
+Inputs change on the falling edge. Every ``scan_in`` gets the same pattern,
+zeros with a single 1 in cycle 8, then from cycle 16 on ``0011`` repeated.
+After n rising edges, a chain of L flops shows at its ``scan_out`` the bit of
+cycle n - L, inverted when L is odd because each scan flop passes its scan
+input on through ``QN``. This is compared in the 80 cycles from n = L, read
+0.1 ns before the falling edge. A chain one flop longer or shorter than its
+length fails on the single 1 and on the phase of ``0011``. The run takes the
+longest chain plus 80 cycles (580 cycles today).
+
+The lengths come from the chain report of placement
+(``reports/2_place/scan_chains.txt``). The check script
+(``scripts/check_scan_sim.py``) prints the chain count, flops, the shortest
+and longest chain, the cycles and the bits compared. A ``scan_out`` port
+without a chain in the report and a chain with a mismatch or an X are misses
+under the key ``scan_sim_chain_<n>``. A chain that ran at another length than
+the report gives, or any chain without a result, fails the check. The bad case
+is a netlist of two flops a chain in which chain 7 skips its first flop, and
+``make scan-sim-cases`` must see chain 7 fail alone.
+
+The run is at zero delay, so hold along the chains is left to the shift-mode
+timing runs. Capture, the clock trees of later stages and the flops that stay
+out of the chains (the reset synchronizers) are not covered.
