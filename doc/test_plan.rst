@@ -610,6 +610,8 @@ the report gives, or any chain without a result, fails the check. The bad case
 is a netlist of two flops a chain in which chain 7 skips its first flop, and
 ``make scan-sim-cases`` must see chain 7 fail alone.
 
-The run is at zero delay, so hold along the chains is left to the shift-mode
-timing runs. Capture, the clock trees of later stages and the flops that stay
-out of the chains (the reset synchronizers) are not covered.
+Only placement stitches the chains, so the netlist of a later stage can be
+given with ``SCAN_SIM_NETLIST`` (``build/isl_link/3_cts.v``, say) against the
+same chain report. The run is at zero delay, so hold along the chains is left
+to the shift-mode timing runs. Capture and the flops that stay out of the
+chains (the reset synchronizers) are not covered.
