@@ -69,29 +69,51 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(THREADS)
 
-# What CI runs, each step a make target with its own log
-# Routing joins CI once global routing ends without overflow
+# What CI runs
+# Each step is a make target with its own log and thread count. The bench runs
+# beside the flow, and the early sign-off run beside the clock tree stage,
+# since each of them needs only the placed design. Routing joins CI once
+# global routing ends without overflow.
+CI_BENCH_STEPS = bench
+CI_FLOW_STEPS = synth place
+CI_EARLY_STEPS = early
 CI_LAYOUT_STEPS ?= cts
-CI_ALL_STEPS = bench synth place early floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
+CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
+CI_THREADS_BENCH = 4
+CI_THREADS_FLOW = 8
+CI_THREADS_EARLY = 6
+CI_THREADS_TREE = 5
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
-	passed=0; \
-	failed=0; \
-	for step in $(CI_ALL_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-			result=PASS; \
-			passed=$$((passed + 1)); \
-		else \
-			result=FAIL; \
-			failed=$$((failed + 1)); \
-			tail -n 25 $(BUILD)/ci/$$step.log; \
-		fi; \
-		echo "$$result $$step ($$(( $$(date +%s) - start )) s, $(BUILD)/ci/$$step.log)"; \
+	results=$(BUILD)/ci/results.txt; \
+	rm -f $$results; \
+	run_steps() { \
+		threads=$$1; \
+		shift; \
+		for step in "$$@"; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$step THREADS=$$threads > $(BUILD)/ci/$$step.log 2>&1; then \
+				result=PASS; \
+			else \
+				result=FAIL; \
+			fi; \
+			echo "$$result $$step ($$(( $$(date +%s) - start )) s, $(BUILD)/ci/$$step.log)" | tee -a $$results; \
+		done; \
+	}; \
+	run_steps $(CI_THREADS_BENCH) $(CI_BENCH_STEPS) & \
+	run_steps $(CI_THREADS_FLOW) $(CI_FLOW_STEPS); \
+	run_steps $(CI_THREADS_EARLY) $(CI_EARLY_STEPS) & \
+	run_steps $(CI_THREADS_TREE) $(CI_TREE_STEPS); \
+	wait; \
+	for step in $$(sed -n 's/^FAIL \([^ ]*\) .*/\1/p' $$results); do \
+		echo "== $$step"; \
+		tail -n 25 $(BUILD)/ci/$$step.log; \
 	done; \
+	passed=$$(grep -c '^PASS' $$results); \
+	failed=$$(grep -c '^FAIL' $$results); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_BENCH_STEPS) $(CI_FLOW_STEPS) $(CI_EARLY_STEPS) $(CI_TREE_STEPS))
 
 # Whole sign-off, then the project's own checks
 signoff: final gds
