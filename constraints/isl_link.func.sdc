@@ -98,7 +98,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Resets
 set resets [get_ports {core_rst_n rx_rst_n[*] tx_rst_n reg_rst_n}]
 # The resets are asynchronous at the pin and each enters only its own two-flop synchronizer, so they carry no port delay.
-# The path from the pin to the synchronizer is bounded at 500 ps instead.
+# Each gets a zero input delay on its own clock only so that the path from the pin has a start, and that path to the synchronizer is bounded at 500 ps instead of a synchronous check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock tx_clk [get_ports tx_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 500 -ignore_clock_latency -from $resets
 # Hold is cut on the same paths because the synchronizer samples an edge that has no relation to its clock.
 set_false_path -hold -from $resets
