@@ -18,7 +18,7 @@ SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench,mutants
 
 # Project checks run after the sign-off command
-SIGNOFF_CHECKS = floorplan-check
+SIGNOFF_CHECKS = floorplan-check route-check
 
 .PHONY: all synth equiv equiv-route bench early ci signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -76,8 +76,8 @@ early: $(PLACED_DEF)
 # global routing ends without overflow.
 CI_BENCH_STEPS = bench
 CI_FLOW_STEPS = synth place
-CI_EARLY_STEPS = early
-CI_LAYOUT_STEPS ?= cts
+CI_EARLY_STEPS = early place-check stage-check-cases
+CI_LAYOUT_STEPS ?= cts cts-check
 CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 CI_THREADS_BENCH = 4
 CI_THREADS_FLOW = 8

@@ -497,3 +497,31 @@ level. ``tb/isl_ref_selftest.sv`` runs two ends back to back over a channel
 that delays, drops and corrupts frames, with held acks, a stalled receiver and
 a restart of one end, and prints ``SELFTEST PASS``. With ``+fault`` one end
 alters the slots of some replayed frames, and the self-test must fail.
+
+Stage gate
+----------
+
+Every layout stage that CI runs is gated by ``scripts/check_stage.tcl``
+(``make place-check``, ``make cts-check``, ``make route-check``). It loads the
+stage's database with the constraints of each mode (functional and scan shift)
+and fails on:
+
+- an object query of the constraints that matches nothing, so a constraint
+  that has no effect is found even where the timer only warns;
+- an unconstrained endpoint;
+- a supply pin of any cell or macro that is not on a supply net of its type;
+- a signal net without wire, from the routing stage on;
+- negative setup slack at SS, or hold slack at FF from the clock tree stage
+  on, unless the open-item list names it (``place_setup_wns``,
+  ``cts_setup_wns``, ``cts_hold_wns`` and so on, with ``_shift`` after the
+  stage for the scan shift mode).
+
+Hold at placement is reported and not judged, because clocks are ideal there
+and hold is repaired after the clock tree. Router DRC violations are not
+judged by this gate yet, since the routing stage has not run in CI.
+
+``make stage-check-cases`` runs the gate on the placed design with the bad
+inputs in ``tests/cases/stage_*``: a multicycle path to a unit that does not
+exist, the core reset pin without its input delay, and a setup uncertainty of
+a whole period against a list without the slack rows. Each must fail with the
+line that its ``.expect`` file holds.

@@ -30,7 +30,7 @@ LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/lib.tcl
 LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
-  bump-map layout-picture layout-inputs layout-script FORCE
+  bump-map layout-picture layout-inputs layout-script place-check cts-check route-check stage-check-cases FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 place: $(LAYOUT_BUILD)/2_place.odb
@@ -163,3 +163,48 @@ FORCE:
 layout-script: | layout-inputs
 	@test -n "$(SCRIPT)" || { echo "SCRIPT is not set" >&2; exit 1; }
 	$(PNR) $(SCRIPT)
+
+# Stage gate
+# Each mode's constraints on a stage's database: a query that matches nothing,
+# an unconstrained endpoint, an unconnected supply pin, an unrouted net after
+# routing, or negative slack that the open-item list does not name fails it.
+CHECK_PENDING ?= signoff/pending
+CHECK_MODES ?= func shift
+
+define stage_check
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  log=$(LAYOUT_BUILD)/logs/$(1)_check_$$mode.log; \
+	  ISL_SDC=constraints/$(DESIGN).$$mode.sdc ISL_CHECK_STAGE=$(1) ISL_CHECK_MODE=$$mode ISL_PENDING=$(CHECK_PENDING) \
+	    $(PNR) scripts/check_stage.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|MISS|constraints:|endpoints:|supplies:|routing:|slack:|stage check)' $$log || status=1; \
+	done; \
+	exit $$status
+endef
+
+place-check: $(LAYOUT_BUILD)/2_place.odb
+	$(call stage_check,2_place)
+
+cts-check: $(LAYOUT_BUILD)/3_cts.odb
+	$(call stage_check,3_cts)
+
+route-check: $(LAYOUT_BUILD)/4_route.odb
+	$(call stage_check,4_route)
+
+# Each bad case in tests/cases (constraints and an open-item list) must fail
+# the gate on the placed design with the lines that its .expect file holds.
+stage-check-cases: $(LAYOUT_BUILD)/2_place.odb
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	@for case in tests/cases/stage_*.sdc; do \
+	  name=$$(basename $$case .sdc); \
+	  log=$(LAYOUT_BUILD)/logs/$$name.log; \
+	  if ISL_SDC=$$case ISL_CHECK_STAGE=2_place ISL_CHECK_MODE=func ISL_PENDING=tests/cases/$$name.pending \
+	    $(PNR) scripts/check_stage.tcl > $$log 2>&1; then \
+	    echo "$$case: the gate passed a bad case"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < tests/cases/$$name.expect; \
+	  echo "$$case: failed as expected"; \
+	done

@@ -1,0 +1,166 @@
+# Stage gate: constraints, supplies, routing and slack of one stage's database
+
+set flow_dir [file join [file dirname [info script]] .. flow isl_link]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir lib.tcl]
+
+set stage [setting_from_env ISL_CHECK_STAGE]
+set mode [setting_from_env ISL_CHECK_MODE]
+set pending_file [setting_from_env ISL_PENDING]
+set stage_name [dict get {2_place place 3_cts cts 4_route route 5_final final} $stage]
+set key_prefix $stage_name
+if {$mode ne "func"} {
+  set key_prefix ${stage_name}_$mode
+}
+
+set failures 0
+set listed 0
+
+proc fail {message} {
+  incr ::failures
+  puts "FAIL: $message"
+}
+
+# Open items
+# A row of the open-item list is a key without spaces, then its reason.
+if {![file readable $pending_file]} {
+  error "cannot read $pending_file"
+}
+set pending {}
+set handle [open $pending_file]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S} $line -> key]} {
+    close $handle
+    error "unparsed line in $pending_file: $line"
+  }
+  lappend pending $key
+}
+close $handle
+
+proc miss {key message} {
+  if {[lsearch -exact $::pending $key] >= 0} {
+    incr ::listed
+    puts "MISS $key: $message (listed in signoff/pending)"
+  } else {
+    puts "MISS $key: $message"
+    fail "$key is not listed in signoff/pending"
+  }
+}
+
+load_stage $stage
+
+# Constraints that match nothing
+# Each object query of the constraints is counted, and one that finds
+# nothing is a constraint without effect.
+set empty_queries {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::stage_check_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set result [::stage_check_COMMAND {*}$args]
+    if {[llength $result] == 0} {
+      lappend ::empty_queries "COMMAND $args"
+    }
+    return $result
+  }]
+}
+if {$stage eq "2_place"} {
+  read_constraints
+} else {
+  read_constraints_behind_tree
+}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command {}
+  rename ::stage_check_$command ::$command
+}
+foreach query $empty_queries {
+  fail "constraint query matches nothing: $query"
+}
+puts "constraints: [llength $empty_queries] queries that match nothing"
+
+# Unconstrained endpoints
+# Timing is brought up to date first, so that only the check's own lines are
+# captured.
+worst_slack -max
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained_report [sta::redirect_string_end]
+set unconstrained 0
+foreach line [split $unconstrained_report "\n"] {
+  if {[regexp {^\s*$} $line]} {
+    continue
+  }
+  if {[regexp {^Warning: There (is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> verb count]} {
+    set unconstrained $count
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    fail "unconstrained endpoint $pin"
+  } else {
+    fail "unparsed line of the unconstrained endpoint report: $line"
+  }
+}
+puts "endpoints: $unconstrained unconstrained"
+
+# Supplies
+set block [ord::get_db_block]
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unpowered
+      if {$unpowered <= 20} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unpowered > 20} {
+  fail "[expr {$unpowered - 20}] more supply pins are not connected"
+}
+puts "supplies: $unpowered pins unconnected"
+
+# Routing
+if {$stage in {4_route 5_final}} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 20} {
+        fail "net [$net getName] has no wire"
+      }
+    }
+  }
+  puts "routing: $unrouted nets without wire"
+}
+
+# Slack
+estimate_parasitics -placement
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, mode %s" $setup $hold $mode]
+if {$setup < 0} {
+  miss ${key_prefix}_setup_wns [format "setup WNS %.1f ps" $setup]
+}
+# Hold is repaired after the clock tree, so with ideal clocks at placement it
+# is reported but not judged.
+if {$hold < 0 && $stage ne "2_place"} {
+  miss ${key_prefix}_hold_wns [format "hold WNS %.1f ps" $hold]
+}
+
+if {$failures > 0} {
+  puts "stage check of $stage ($mode): $failures failures, $listed open items listed"
+  exit 1
+}
+puts "stage check of $stage ($mode): passed, $listed open items listed"
