@@ -108,7 +108,7 @@ early: $(PLACED_DEF)
 # global routing ends without overflow.
 CI_BENCH_STEPS = bench reset-sim reset-sim-cases
 CI_FLOW_STEPS = synth place
-CI_EARLY_STEPS = early place-check stage-check-cases scan-sim scan-sim-cases
+CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases early
 CI_LAYOUT_STEPS ?= cts cts-check
 CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 CI_THREADS_BENCH = 4
