@@ -25,6 +25,7 @@ foreach name {ISL_FLOW_DIR ISL_TECH_LEF ISL_LEFS ISL_CHECK_DEF} {
   }
 }
 source [file join $::env(ISL_FLOW_DIR) setup.tcl]
+source [file join [file dirname [info script]] check_lib.tcl]
 
 read_lef $::env(ISL_TECH_LEF)
 foreach lef $::env(ISL_LEFS) {
@@ -83,20 +84,10 @@ if {abs($width - $die_width) > 0.01 || abs($height - $die_height) > 0.01} {
   pass "die $width x $height um, 2:1"
 }
 set notch [list [expr {2.0 * $width / 3.0}] [expr {$height / 2.0}] $width $height]
-set l_area [expr {$width * $height - ($width / 3.0) * ($height / 2.0)}]
 
 # Utilization over the L
-set area 0.0
 set insts [$block getInsts]
-foreach inst $insts {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* $name] || [string match DECAP* $name]} {
-    continue
-  }
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $per_micron / $per_micron}]
-}
-set utilization [expr {100.0 * $area / $l_area}]
+lassign [utilization_over_l $block] area l_area utilization
 figure cell_area_um2 [format %.1f $area]
 figure l_area_um2 [format %.1f $l_area]
 figure utilization_pct [format %.2f $utilization]
