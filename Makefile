@@ -17,8 +17,9 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-# Project checks run after the sign-off command
-SIGNOFF_CHECKS = floorplan-check
+# Project checks run after the sign-off command, on the final layout
+SIGNOFF_CHECKS = floorplan-check clock-check gray-report slvt-check
+SIGNOFF_CHECK_DBS = TIMING_CHECK_DB=$(BUILD)/5_final.odb PLACED_CHECK_DB=$(BUILD)/5_final.odb
 
 .PHONY: all synth equiv equiv-route bench early ci signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -72,7 +73,8 @@ early: $(PLACED_DEF)
 # What CI runs, each step a make target with its own log
 # Routing joins CI once global routing ends without overflow
 CI_LAYOUT_STEPS ?= cts
-CI_ALL_STEPS = bench synth place early floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
+CI_ALL_STEPS = bench synth place early floorplan-check floorplan-check-cases slvt-check slvt-check-cases \
+	clock-check-cases gray-report-cases $(CI_LAYOUT_STEPS) clock-check gray-report equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -97,7 +99,7 @@ ci:
 signoff: final gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_DBS) || status=1;) \
 	exit $$status
 
 clean:

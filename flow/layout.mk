@@ -30,6 +30,7 @@ LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/lib.tcl
 LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
+  clock-check clock-check-cases gray-report gray-report-cases slvt-check slvt-check-cases \
   bump-map layout-picture layout-inputs layout-script FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
@@ -140,6 +141,64 @@ floorplan-check-cases:
 	  done < $${case%.def}.expect; \
 	  echo "$$case: failed as expected"; \
 	done
+
+# Checks on a stage database
+# Clock insertion and skew, the Gray pointer buses and the timing they need
+# run on the clock tree stage, the threshold voltage share and utilization on
+# the placement. A miss listed in the pending file is reported and passes.
+TIMING_CHECK_DB ?= $(LAYOUT_BUILD)/3_cts.odb
+PLACED_CHECK_DB ?= $(LAYOUT_BUILD)/2_place.odb
+PENDING ?= signoff/pending
+CHECK_REPORTS := $(LAYOUT_BUILD)/reports/checks
+
+define run_check
+	@mkdir -p $(LAYOUT_BUILD)/logs $(CHECK_REPORTS)
+	@rm -f $(CHECK_REPORTS)/$(1).txt
+	@ISL_CHECK_DB=$(2) ISL_PENDING=$(PENDING) ISL_CHECK_REPORT=$(CHECK_REPORTS)/$(1).txt \
+	  $(PNR) scripts/$(1).tcl > $(LAYOUT_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  cat $(CHECK_REPORTS)/$(1).txt 2>/dev/null; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(LAYOUT_BUILD)/logs/$(1).log; fi; exit $$status
+endef
+
+clock-check: $(TIMING_CHECK_DB) | layout-inputs
+	$(call run_check,check_clocks,$<)
+
+gray-report: $(TIMING_CHECK_DB) | layout-inputs
+	$(call run_check,gray_report,$<)
+
+slvt-check: $(PLACED_CHECK_DB) | layout-inputs
+	$(call run_check,check_slvt,$<)
+
+# Each bad input tests/cases/<prefix>_*.def, with the constraints of its own
+# .sdc where it has one and an empty pending file, must fail the check with
+# every line of its .expect file.
+SLVT_LEF = $(ISL_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+define run_check_cases
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	@ls tests/cases/$(2)_*.def > /dev/null || { echo "no cases tests/cases/$(2)_*.def"; exit 1; }
+	@for case in tests/cases/$(2)_*.def; do \
+	  log=$(LAYOUT_BUILD)/logs/$$(basename $$case .def).log; \
+	  sdc=$${case%.def}.sdc; test -f $$sdc || sdc=$(ISL_SDC); \
+	  if ISL_CHECK_DB=$$case ISL_SDC=$$sdc ISL_PENDING=/dev/null ISL_LEFS="$(ISL_LEFS) $(SLVT_LEF)" \
+	    $(PNR) scripts/$(1).tcl > $$log 2>&1; then \
+	    echo "$$case: the check passed a bad input"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < $${case%.def}.expect; \
+	  echo "$$case: failed as expected"; \
+	done
+endef
+
+clock-check-cases: | layout-inputs
+	$(call run_check_cases,check_clocks,clock)
+
+gray-report-cases: | layout-inputs
+	$(call run_check_cases,gray_report,gray)
+
+slvt-check-cases: | layout-inputs
+	$(call run_check_cases,check_slvt,slvt)
 
 # Bump map for sign-off, from the grid of the floorplan
 bump-map: $(LAYOUT_BUILD)/1_floorplan.def
