@@ -497,3 +497,68 @@ level. ``tb/isl_ref_selftest.sv`` runs two ends back to back over a channel
 that delays, drops and corrupts frames, with held acks, a stalled receiver and
 a restart of one end, and prints ``SELFTEST PASS``. With ``+fault`` one end
 alters the slots of some replayed frames, and the self-test must fail.
+
+Checks of the layout
+--------------------
+
+Three checks of our own measure what the sign-off run does not: the clock
+trees, the Gray pointer crossings and the threshold voltage share. Each reads
+a stage database, prints a table, and fails on a miss unless the miss's key
+stands in the pending list of open items. It also fails when it cannot read
+its input or finds less of the design than it expects, and no pending row
+excuses that. Each has a bad input in ``tests/cases`` that must make it fail
+with the lines of the matching ``.expect`` file (``make clock-check-cases``,
+``gray-report-cases`` and ``slvt-check-cases``). CI runs the checks on the
+clock tree and placement databases, and ``make signoff`` runs them on the
+final layout.
+
+The timing figures are late arrivals at SS with the 5% derate and propagated
+clocks. The parasitics are estimated from the placement unless a SPEF is given
+in ``ISL_CHECK_SPEF``. Note that the database is read back as a later stage
+reads it, so the figures can differ from those that the clock tree stage
+reports before it writes the database (620.2 ps there against 687.1 ps here
+for ``core_clk`` insertion in the same run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Key of a miss
+   * - ``clock-check``
+     - insertion (latest arrival at a sink from the clock port) and skew
+       (latest less earliest arrival) of every clock. The sinks are all
+       register and SRAM clock pins that the clock reaches, so the clock gates
+       are passed through. ``core_clk``, ``tx_clk`` and ``rx_clk_0`` to
+       ``rx_clk_15`` must be present.
+     - 380 ps insertion, 60 ps skew
+     - ``clock_<clock>_insertion``, ``clock_<clock>_skew``
+   * - ``gray-report``
+     - for each of the 64 Gray pointer buses (elastic buffer write and read
+       pointers, lane FIFO write and read pointers, 16 lanes each), the
+       bit-to-bit skew and the delay. The skew is the latest less the earliest
+       data arrival at the synchronizer first stages, rising and falling,
+       with the launch clock latency included. The delay runs from the launch
+       register's clock pin to the first stage's D, as the crossing's max
+       delay constraint counts it. The buses are found by register name, and
+       the launch and capture clocks of every bit are checked.
+     - 100 ps skew, 500 ps delay
+     - ``gray_<bus>_skew``, ``gray_<bus>_delay`` (bus ``rx_write``,
+       ``rx_read``, ``tx_write`` or ``tx_read``)
+   * - ``slvt-check``
+     - standard cells by threshold voltage, from the suffix of the cell name
+       (``_SL``, ``_L``, ``_R``), with taps, fill and decaps counted apart,
+       and the utilization over the L counted as the floorplan check counts
+       it
+     - SLVT at most 25% of cells, utilization inside the flow's band of 60 to
+       77%
+     - ``slvt_share``, ``utilization``
+
+The checks do not cover the following. The clock check takes the rising edge
+at SS only, with no FF figures and no skew between clocks. The Gray report
+does not prove that the pointers are Gray coded or that no logic sits before a
+synchronizer. It only measures the paths from the pointer registers, and the
+synchronous reset of the first stage (an AND gate in front of D) is on those
+paths. The utilization band is the flow's own setting, because the
+specification gives only the 62% start.
