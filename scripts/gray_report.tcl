@@ -1,10 +1,4 @@
-# Gray pointer buses between clocks: bit-to-bit skew and delay at SS, bus by bus
-#
-# Each bus runs from a Gray pointer register to the first stages of its
-# synchronizers. The skew is the spread of the data arrivals at those first
-# stages with the launch clock's latency included, because the synchronizer
-# sees the bits as they arrive. The delay runs from the launch register's
-# clock pin to the synchronizer's D, as the constraints bound it.
+# Skew and delay of the Gray pointer buses between clocks, bus by bus
 
 source [file join [file dirname [info script]] check_lib.tcl]
 set flow_dir [required_env ISL_FLOW_DIR]
