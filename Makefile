@@ -17,8 +17,9 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-# Project checks run after the sign-off command
-SIGNOFF_CHECKS = floorplan-check route-check reset-sim scan-sim
+# Project checks run after the sign-off command, on the final layout
+SIGNOFF_CHECKS = floorplan-check route-check reset-sim scan-sim clock-check gray-report slvt-check
+SIGNOFF_CHECK_DBS = TIMING_CHECK_DB=$(BUILD)/5_final.odb PLACED_CHECK_DB=$(BUILD)/5_final.odb
 
 .PHONY: all synth equiv equiv-route bench reset-sim reset-sim-cases early ci signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -108,8 +109,9 @@ early: $(PLACED_DEF)
 # global routing ends without overflow.
 CI_BENCH_STEPS = bench reset-sim reset-sim-cases
 CI_FLOW_STEPS = synth place
-CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases early
-CI_LAYOUT_STEPS ?= cts cts-check
+CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases slvt-check slvt-check-cases \
+	clock-check-cases gray-report-cases early
+CI_LAYOUT_STEPS ?= cts cts-check clock-check gray-report
 CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 CI_THREADS_BENCH = 4
 CI_THREADS_FLOW = 8
@@ -151,7 +153,7 @@ ci:
 signoff: final gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_DBS) || status=1;) \
 	exit $$status
 
 clean:
