@@ -245,13 +245,21 @@ storage and ``tx_data`` registers of idle lanes are gated, so a lane that
 rejoins at an upshift is already in step with the others.
 
 The stripe stage writes a column when every lane shows room by its registered
-space flags, which see the read pointer one synchronizer sample late. The AND
-over the lanes and the write enable back to them then start from registers,
-because together they cross the lane band twice in one cycle. A slot that the
-tx side frees is written again at most four core edges later (2.7 ns), and the
-word reaches the tx side within the 0.5 ns crossing bound, so it is there
-before the tx side comes back to that slot four ``tx_clk`` cycles (4 ns) after
-it freed it.
+space flags, which see the read pointer one synchronizer sample late. All 16
+lane FIFOs are written on one enable and read on one strobe from one reset, so
+their pointers are the same in every cycle, and the flags are taken from the
+synchronizer of lane 8 alone, near the tx_clk entry. The flags and the write
+enable back to the lanes then start from registers, because together they
+cross the lane band twice in one cycle. A slot that the tx side frees is
+written again at most four core edges later (2.7 ns), and the word reaches the
+tx side within the 0.5 ns crossing bound, so it is there before the tx side
+comes back to that slot four ``tx_clk`` cycles (4 ns) after it freed it. This
+loop must not grow. A cycle more would leave the FIFO a word emptier in normal
+running, and at x16 it would then run dry in a replay turnaround.
+
+Every lane still checks its own synchronized read pointer against the five
+pointers that are legal for its write pointer, and registers the result
+beside the synchronizer before the errors of the lanes are combined.
 
 Nak to replay
 -------------

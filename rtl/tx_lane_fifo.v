@@ -6,6 +6,8 @@
 // back. Each entry also keeps whether the lane is in use for that column, so
 // the tx side needs no width crossing. A read pointer passing the write
 // pointer, or a write pointer more than four ahead, is reported as an error.
+// The error is registered here, beside the synchronizer, because the lane band
+// is far from the error register.
 module tx_lane_fifo (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -18,7 +20,7 @@ module tx_lane_fifo (
     output wire        space_one,
     output wire        space_two,
     output wire        space_three,
-    output wire        core_error,
+    output reg         core_error,
 
     // tx side
     input  wire        tx_clk,
@@ -90,17 +92,25 @@ module tx_lane_fifo (
         end
     endgenerate
 
-    // Words in use as seen from the core: 8..15 when the read pointer has
-    // passed the write pointer, 5..7 when the writer ran more than four ahead
-    wire [3:0] core_used = write_pointer - from_gray(read_gray_core);
-
     // Both pointers are zero while the core side is held in reset, so it
-    // shows space and the columns written then are lost. A distance of 5 to 7
-    // cannot arise from the pointers' own steps and is only reported.
+    // shows space and the columns written then are lost.
     assign space_one = (read_gray_core != full_gray);
     assign space_two = space_one && (read_gray_core != nearly_full_gray);
     assign space_three = space_two && (read_gray_core != half_full_gray);
-    assign core_error = core_rst_n && (core_used > 4'd4);
+
+    // The core may see 0 to 4 words in use, at these five read pointers
+    // alone. A distance of 5 to 7 cannot arise from the pointers' own steps
+    // and is only reported.
+    wire [3:0] one_held_gray = to_gray(write_pointer - 4'd1);
+    wire pointer_legal = !space_three || (read_gray_core == one_held_gray) || (read_gray_core == write_gray);
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            core_error <= 1'b0;
+        end else begin
+            core_error <= !pointer_legal;
+        end
+    end
 
     // Words of idle lanes are not written; the active flags always are.
     wire [127:0] storage;

@@ -208,6 +208,15 @@ module tx_path (
         lanes_ready <= fifo_rst_n;
     end
 
+    // The error synchronizers take their reset a cycle late from a copy of
+    // their own, which keeps them off the FIFO reset net across the lane band.
+    // The tx side clears its errors before the core sees it in reset.
+    reg           error_sync_rst_n;
+
+    always @(posedge core_clk) begin
+        error_sync_rst_n <= fifo_rst_n;
+    end
+
     sync_2ff u_tx_ready_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n_sync),
@@ -359,6 +368,11 @@ module tx_path (
     wire [15:0]   space_one;
     wire [15:0]   space_two;
     wire [15:0]   space_three;
+
+    // The read pointers of all lanes move on one strobe from one reset, so
+    // the stripe stage takes its space from lane 8 alone, beside the tx_clk
+    // entry. Each lane still checks its own synchronized pointer for errors.
+    localparam SPACE_LANE = 8;
     wire          fifo_write;
     wire [511:0]  fifo_data;
     wire [15:0]   fifo_lane_active;
@@ -381,9 +395,9 @@ module tx_path (
         .column_taken     (column_taken),
         .accept_sure      (accept_sure),
         .fifo_rst_n       (fifo_rst_n),
-        .space_one        (space_one),
-        .space_two        (space_two),
-        .space_three      (space_three),
+        .space_one        (space_one[SPACE_LANE]),
+        .space_two        (space_two[SPACE_LANE]),
+        .space_three      (space_three[SPACE_LANE]),
         .fifo_write       (fifo_write),
         .fifo_data        (fifo_data),
         .fifo_lane_active (fifo_lane_active),
@@ -397,7 +411,6 @@ module tx_path (
 
     wire [63:0]   tx_used;
     wire [15:0]   core_error;
-    reg  [15:0]   core_error_seen;
     reg  [15:0]   tx_error;
     wire [15:0]   tx_error_core;
     wire [15:0]   active_register;
@@ -449,20 +462,9 @@ module tx_path (
                 .tx_active    (active_register[lane_index])
             );
 
-            // The error is registered beside its lane, because the lane band
-            // is too far from the register for the pointer compare and the
-            // wire in one cycle.
-            always @(posedge core_clk) begin
-                if (!fifo_rst_n) begin
-                    core_error_seen[lane_index] <= 1'b0;
-                end else begin
-                    core_error_seen[lane_index] <= core_error[lane_index];
-                end
-            end
-
             sync_2ff u_error_sync (
                 .clk   (core_clk),
-                .rst_n (fifo_rst_n),
+                .rst_n (error_sync_rst_n),
                 .d     (tx_error[lane_index]),
                 .q     (tx_error_core[lane_index])
             );
@@ -474,7 +476,7 @@ module tx_path (
         if (!error_rst_n) begin
             fifo_error <= 16'd0;
         end else begin
-            fifo_error <= (fifo_error & ~fifo_error_clear) | core_error_seen | tx_error_core;
+            fifo_error <= (fifo_error & ~fifo_error_clear) | core_error | tx_error_core;
         end
     end
 

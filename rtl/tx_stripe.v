@@ -31,9 +31,9 @@ module tx_stripe (
 
     // lane FIFOs
     input  wire         fifo_rst_n,
-    input  wire [15:0]  space_one,
-    input  wire [15:0]  space_two,
-    input  wire [15:0]  space_three,
+    input  wire         space_one,
+    input  wire         space_two,
+    input  wire         space_three,
     output wire         fifo_write,
     output wire [511:0] fifo_data,
     output wire [15:0]  fifo_lane_active,
@@ -66,10 +66,11 @@ module tx_stripe (
     wire yield = column_valid && column_idle_single && replay_behind;
 
     // Space in every lane for one and for two words in the next cycle, known
-    // from this cycle's read pointers, which can only have moved on since.
-    // The write goes by these registers alone, because the AND over the lanes
-    // and the write enable back to them would cross the lane band twice in
-    // one cycle. Space for two implies space for one.
+    // from this cycle's read pointer, which can only have moved on since.
+    // Every lane FIFO has the same pointers, so the space of one lane stands
+    // for all of them. The write goes by these registers alone, because the
+    // write enable fans out over the lane band. Space for two implies space
+    // for one.
     reg  space_all_one;
     reg  space_all_two;
 
@@ -80,11 +81,11 @@ module tx_stripe (
             space_all_one <= 1'b1;
             space_all_two <= 1'b1;
         end else if (fifo_write) begin
-            space_all_one <= &space_two;
-            space_all_two <= &space_three;
+            space_all_one <= space_two;
+            space_all_two <= space_three;
         end else begin
-            space_all_one <= &space_one;
-            space_all_two <= &space_two;
+            space_all_one <= space_one;
+            space_all_two <= space_two;
         end
     end
 
