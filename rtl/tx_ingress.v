@@ -7,7 +7,9 @@
 // its slot from the three channels by a one-hot select. Fill positions and the
 // place in a data message are kept one-hot, so a slot's position is a rotation
 // picked by its rank among the slots of its class. Data slots are counted in
-// fives, so only every fifth one is a message header.
+// fives, so only every fifth one is a message header. The write and next-entry
+// flags of each queue position are combined over the channels before the
+// routing register, so a queue's control starts from flops of its own.
 module tx_ingress (
     input  wire          clk,
     input  wire          rst_n,
@@ -155,9 +157,20 @@ module tx_ingress (
         end
     end
 
+    // Each queue position is hit by one channel at most.
+    reg  [15:0]  write_of;
+    reg  [15:0]  next_entry_of;
+    integer      slot_index;
+
+    always @(*) begin
+        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin
+            write_of[slot_index] = hit[0][slot_index] || hit[1][slot_index] || hit[2][slot_index];
+            next_entry_of[slot_index] = (hit[0][slot_index] && next_of[0]) || (hit[1][slot_index] && next_of[1]) || (hit[2][slot_index] && next_of[2]);
+        end
+    end
+
     // routing registers
     reg  [15:0]  route_hit [0:2];
-    reg  [2:0]   route_next;
     reg  [111:0] route_slot [0:2];
 
     always @(posedge clk) begin
@@ -167,23 +180,22 @@ module tx_ingress (
             end else begin
                 route_hit[channel] <= hit[channel];
             end
-            route_next[channel] <= next_of[channel];
             route_slot[channel] <= slot_word[channel];
         end
         if (!rst_n) begin
+            queue_write <= 16'd0;
+            queue_next <= 16'd0;
             arrival_count <= 8'd0;
         end else begin
+            queue_write <= write_of;
+            queue_next <= next_entry_of;
             arrival_count <= {count[3], count[2], count[1], count[0]};
         end
     end
 
-    // Each queue position is hit by one channel at most.
-    integer slot_index;
-
+    // slot data by position
     always @(*) begin
         for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin
-            queue_write[slot_index] = route_hit[0][slot_index] || route_hit[1][slot_index] || route_hit[2][slot_index];
-            queue_next[slot_index] = (route_hit[0][slot_index] && route_next[0]) || (route_hit[1][slot_index] && route_next[1]) || (route_hit[2][slot_index] && route_next[2]);
             queue_data[112*slot_index +: 112] = ({112{route_hit[0][slot_index]}} & route_slot[0]) | ({112{route_hit[1][slot_index]}} & route_slot[1]) | ({112{route_hit[2][slot_index]}} & route_slot[2]);
         end
     end
