@@ -183,17 +183,21 @@ class limits (for each class the lower of its head slots and its fabric
 credit) form a loop of one cycle, so the drain keeps its own count of each
 queue's head slots beside the choice. The queues sit across the die from the
 drain, so each queue registers the take beside it and consumes it a cycle
-later. A queue therefore shows the drain a select for each of its six oldest
-slots, and the drain skips the slots of its last take. For example, after a
-take of two the drain reads positions 2 to 4. The choice is registered as a
-select of head entry slots. In the next cycle each class reads its slots into a word
-register beside its queue, and in the cycle after that the class words meet
-in the ``fab_rx`` channel registers, so a slot is offered on ``fab_rx`` three
-edges after its take. The late read always finds the slot, because an entry
-emptied by a take is refilled one cycle later at the earliest. Two skid
-registers take what is read while the fabric stalls, and a new choice is made
-only while the skid registers, the class words and the select register have
-room for it.
+later. The count therefore runs one take ahead of the queue. Each queue also
+reports the slots that it loads into its head from a register, one-hot over
+one to four, so the wire across the die starts at a flop.
+
+With each take the drain sends the channel of the class's first slot. In the
+next cycle the queue has consumed the take before, so the slots of this take
+are its oldest head positions, and channel k reads position k minus that first
+channel into a word register beside the queue. For example, a take of two
+starting at channel 1 puts positions 0 and 1 on channels 1 and 2. In the cycle
+after that the class words meet in the ``fab_rx`` channel registers, so a slot
+is offered on ``fab_rx`` three edges after its take. The late read always
+finds the slot, because an entry emptied by a take is refilled one cycle later
+at the earliest. Two skid registers take what is read while the fabric stalls,
+and a new choice is made only while the skid registers, the class words and
+the choice on its way to the queues have room for it.
 
 Transmit path
 -------------

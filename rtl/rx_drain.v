@@ -3,12 +3,11 @@
 // Each cycle up to three slots are chosen from the queue heads, class by class
 // in round-robin order, filling channels 0 upwards, and a class gives only
 // slots for which it holds a fabric credit. The queues consume a take a cycle
-// after it is made, so the choice reads each head past the last take. The
-// choice is registered as a one-hot select per channel over the head entry
-// slots, each class reads its slots through it into a word register beside its
-// queue, and the class words meet at the channel registers a cycle later. Two
-// skid registers take what is read while the fabric stalls, so the choice
-// never waits on fab_rx_ready.
+// after it is made, so the choice counts each head past the last take. Each
+// queue gets its take and first channel, reads those slots a cycle later into
+// word registers of its own, and the class words meet at the channel registers
+// a cycle after that. Two skid registers take what is read while the fabric
+// stalls, so the choice never waits on fab_rx_ready.
 module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
@@ -17,14 +16,14 @@ module rx_drain (
     input  wire [3:0]    probe_added,
     input  wire [3:0]    response_added,
     input  wire [3:0]    data_added,
-    input  wire [71:0]   request_select,
-    input  wire [71:0]   probe_select,
-    input  wire [71:0]   response_select,
-    input  wire [71:0]   data_select,
-    input  wire [1343:0] request_entries,
-    input  wire [1343:0] probe_entries,
-    input  wire [1343:0] response_entries,
-    input  wire [1367:0] data_entries,
+    input  wire [335:0]  request_words,
+    input  wire [335:0]  probe_words,
+    input  wire [335:0]  response_words,
+    input  wire [341:0]  data_words,
+    input  wire [2:0]    request_valid,
+    input  wire [2:0]    probe_valid,
+    input  wire [2:0]    response_valid,
+    input  wire [2:0]    data_valid,
     input  wire [1:0]    fab_rx_credit_req,
     input  wire [1:0]    fab_rx_credit_prb,
     input  wire [1:0]    fab_rx_credit_rsp,
@@ -34,6 +33,11 @@ module rx_drain (
     output wire [1:0]    probe_take,
     output wire [1:0]    response_take,
     output wire [1:0]    data_take,
+    output wire [1:0]    request_start,
+    output wire [1:0]    probe_start,
+    output wire [1:0]    response_start,
+    output wire [1:0]    data_start,
+    output wire          read_enable,
     output wire [2:0]    fab_rx_valid,
     output wire [383:0]  fab_rx_data,
     output reg  [7:0]    rx_slots_freed
@@ -46,31 +50,13 @@ module rx_drain (
         reset_n <= core_rst_n_sync;
     end
 
-    // Channel words of every head entry slot: slot, class, first, last
-    wire [115:0] candidate [0:3][0:11];
-
-    genvar entry_slot;
-    generate
-        for (entry_slot = 0; entry_slot < 12; entry_slot = entry_slot + 1) begin : candidates
-            assign candidate[0][entry_slot] = {1'b1, 1'b1, 2'd0, request_entries[112 * entry_slot +: 112]};
-            assign candidate[1][entry_slot] = {1'b1, 1'b1, 2'd1, probe_entries[112 * entry_slot +: 112]};
-            assign candidate[2][entry_slot] = {1'b1, 1'b1, 2'd2, response_entries[112 * entry_slot +: 112]};
-            assign candidate[3][entry_slot] = {data_entries[114 * entry_slot + 113], data_entries[114 * entry_slot + 112],
-                                               2'd3, data_entries[114 * entry_slot +: 112]};
-        end
-    endgenerate
-
-    wire [3:0]  queue_added [0:3];
-    wire [71:0] queue_select [0:3];
+    // Slots added to each head, one-hot over one to four
+    wire [3:0] queue_added [0:3];
 
     assign queue_added[0] = request_added;
     assign queue_added[1] = probe_added;
     assign queue_added[2] = response_added;
     assign queue_added[3] = data_added;
-    assign queue_select[0] = request_select;
-    assign queue_select[1] = probe_select;
-    assign queue_select[2] = response_select;
-    assign queue_select[3] = data_select;
 
     // Fabric credits, returned through a port register
     // A second register carries the returns to the counts, so that the port
@@ -109,8 +95,9 @@ module rx_drain (
     // choose comes from the skid registers at the channel end and is applied
     // to the takes last, to keep that wire off the start of the choice.
     // The takes that close the loop to the counts are worked out from their
-    // own copy of the class limits and round robin, and the slot selects from
-    // another, so the wide select logic does not load the loop.
+    // own copy of the class limits and round robin, and the takes sent to the
+    // queues from another, so the long wires to the queues do not load the
+    // loop.
     reg [1:0] round_robin;
     reg [1:0] round_robin_copy;
     reg [1:0] queue_available [0:3];
@@ -181,10 +168,11 @@ module rx_drain (
         end
     end
 
-    // The queues and the freed slots get the same takes from the select side,
+    // The queues and the freed slots get the same takes from the second copy,
     // so that the long wires to the queues stay off the loop.
     wire [1:0] chosen_take [0:3];
     wire [1:0] sent_take [0:3];
+    wire [2:0] choice_valid;
 
     assign chosen_take[0] = choose ? loop_take[0] : 2'd0;
     assign chosen_take[1] = choose ? loop_take[1] : 2'd0;
@@ -198,64 +186,17 @@ module rx_drain (
     assign probe_take = sent_take[1];
     assign response_take = sent_take[2];
     assign data_take = sent_take[3];
+    assign request_start = class_start[0];
+    assign probe_start = class_start[1];
+    assign response_start = class_start[2];
+    assign data_start = class_start[3];
 
-    // Take of the last cycle, not yet consumed by the queues
-    reg [1:0] last_take [0:3];
+    // Channels fill from channel 0 and end where the takes end
+    wire [2:0] taken_total = {1'b0, class_take[0]} + {1'b0, class_take[1]} + {1'b0, class_take[2]} +
+                             {1'b0, class_take[3]};
 
-    always @(posedge core_clk) begin
-        if (!reset_n) begin
-            last_take[0] <= 2'd0;
-            last_take[1] <= 2'd0;
-            last_take[2] <= 2'd0;
-            last_take[3] <= 2'd0;
-        end else begin
-            last_take[0] <= sent_take[0];
-            last_take[1] <= sent_take[1];
-            last_take[2] <= sent_take[2];
-            last_take[3] <= sent_take[3];
-        end
-    end
-
-    reg [11:0] head_select [0:3][0:2];
-
-    integer position;
-
-    always @(*) begin
-        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            for (position = 0; position < 3; position = position + 1) begin
-                case (last_take[class_number])
-                    2'd0: head_select[class_number][position] = queue_select[class_number][12 * position +: 12];
-                    2'd1: head_select[class_number][position] = queue_select[class_number][12 * (position + 1) +: 12];
-                    2'd2: head_select[class_number][position] = queue_select[class_number][12 * (position + 2) +: 12];
-                    default: head_select[class_number][position] = queue_select[class_number][12 * (position + 3) +: 12];
-                endcase
-            end
-        end
-    end
-
-    // Channel k gets position k - start of the class whose range covers k,
-    // and the queue names the entry slot that holds that position.
-    reg [2:0]  choice_valid;
-    reg [11:0] choice [0:2][0:3];
-
-    integer channel;
-
-    always @(*) begin
-        for (channel = 0; channel < 3; channel = channel + 1) begin
-            choice_valid[channel] = 1'b0;
-            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                choice[channel][class_number] = 12'd0;
-                for (position = 0; position <= channel; position = position + 1) begin
-                    if ((class_start[class_number] == channel[1:0] - position[1:0]) &&
-                        (position[1:0] < class_take[class_number])) begin
-                        choice_valid[channel] = 1'b1;
-                        choice[channel][class_number] = choice[channel][class_number] |
-                                                        head_select[class_number][position];
-                    end
-                end
-            end
-        end
-    end
+    assign choice_valid = {taken_total > 3'd2, taken_total > 3'd1, taken_total > 3'd0};
+    assign read_enable = choose && choice_valid[0];
 
     // Credits and round robin
     // The new credit limit is worked out for every take first, because the
@@ -283,7 +224,7 @@ module rx_drain (
     // Head slots of each queue, counted here as in the queue so that the
     // choice and its count stay together
     // The added count comes from across the die, so the new count is formed
-    // for each amount that a queue can add and the amount picks one.
+    // for each amount that a queue can add and the one-hot amount picks one.
     reg [3:0] head_total [0:3];
     reg [3:0] total_after;
     reg [3:0] total_by [0:3][0:3];
@@ -304,9 +245,10 @@ module rx_drain (
                 available_by[class_number][option] = 2'd0;
                 for (amount = 0; amount < 5; amount = amount + 1) begin
                     total_after = head_total[class_number] - option[3:0] + amount[3:0];
-                    if (queue_added[class_number] == amount[3:0]) begin
-                        total_by[class_number][option] = total_after;
-                        available_by[class_number][option] = (total_after > 4'd3) ? 2'd3 : total_after[1:0];
+                    if ((amount == 0) ? (queue_added[class_number] == 4'd0) : queue_added[class_number][amount - 1]) begin
+                        total_by[class_number][option] = total_by[class_number][option] | total_after;
+                        available_by[class_number][option] = available_by[class_number][option] |
+                                                             ((total_after > 4'd3) ? 2'd3 : total_after[1:0]);
                     end
                 end
             end
@@ -343,12 +285,8 @@ module rx_drain (
         end
     end
 
-    // Select register
-    // Each select drives a slot's worth of AND gates, so it is kept twice,
-    // one copy for each half of the slot.
-    reg [2:0]  select_valid;
-    reg [11:0] select [0:2][0:3];
-    reg [11:0] select_copy [0:2][0:3];
+    // Read register, valid for the queues' read of this choice
+    reg [2:0] select_valid;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -358,71 +296,31 @@ module rx_drain (
         end
     end
 
-    always @(posedge core_clk) begin
-        for (channel = 0; channel < 3; channel = channel + 1) begin
-            for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-                select[channel][class_number] <= choice[channel][class_number];
-                select_copy[channel][class_number] <= choice[channel][class_number];
-            end
-        end
-    end
-
-    // Class words
-    // Each class reads its selected entry slots into a word register of its
-    // own, all zero on a channel that it does not serve, so the channel words
-    // are the OR of the four class words.
     wire read_held = select_valid[0];
 
-    wire [3*116-1:0] class_words [0:3];
-
-    genvar class_index;
-    genvar channel_index;
-    generate
-        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_read
-            wire        word_clk;
-            reg [115:0] word [0:2];
-
-            clock_gate u_word_gate (
-                .clk         (core_clk),
-                .enable      (read_held),
-                .test_enable (scan_en),
-                .gated_clk   (word_clk)
-            );
-
-            for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_read
-                reg [115:0] slot_word;
-
-                integer slot;
-
-                always @(*) begin
-                    slot_word = 116'd0;
-                    for (slot = 0; slot < 12; slot = slot + 1) begin
-                        if (select[channel_index][class_index][slot]) begin
-                            slot_word[57:0] = slot_word[57:0] | candidate[class_index][slot][57:0];
-                        end
-                        if (select_copy[channel_index][class_index][slot]) begin
-                            slot_word[115:58] = slot_word[115:58] | candidate[class_index][slot][115:58];
-                        end
-                    end
-                end
-
-                always @(posedge word_clk) begin
-                    word[channel_index] <= slot_word;
-                end
-
-                assign class_words[class_index][116 * channel_index +: 116] = word[channel_index];
-            end
-        end
-    endgenerate
-
+    // Channel words, the OR of the four class words
+    // A class word is zero on a channel that its class does not serve. The
+    // class field and the first and last flags of the single-slot classes
+    // are formed here from the word valid bits.
     wire [115:0] read_word [0:2];
 
+    genvar channel_index;
     generate
         for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_merge
-            assign read_word[channel_index] = class_words[0][116 * channel_index +: 116] |
-                                              class_words[1][116 * channel_index +: 116] |
-                                              class_words[2][116 * channel_index +: 116] |
-                                              class_words[3][116 * channel_index +: 116];
+            wire request_here = request_valid[channel_index];
+            wire probe_here = probe_valid[channel_index];
+            wire response_here = response_valid[channel_index];
+            wire data_here = data_valid[channel_index];
+            wire single_here = request_here || probe_here || response_here;
+
+            wire [111:0] request_slot = request_words[112 * channel_index +: 112];
+            wire [111:0] probe_slot = probe_words[112 * channel_index +: 112];
+            wire [111:0] response_slot = response_words[112 * channel_index +: 112];
+            wire [113:0] data_slot = data_words[114 * channel_index +: 114];
+
+            assign read_word[channel_index] = {single_here | data_slot[113], single_here | data_slot[112],
+                                               response_here | data_here, probe_here | data_here,
+                                               request_slot | probe_slot | response_slot | data_slot[111:0]};
         end
     endgenerate
 
@@ -436,6 +334,8 @@ module rx_drain (
     reg [115:0] out_word [0:2];
     reg [115:0] skid_word [0:2];
     reg [115:0] spare_word [0:2];
+
+    integer channel;
 
     assign fab_rx_valid = out_valid & {3{core_rst_n_sync}};
 

@@ -262,14 +262,19 @@ module rx_path (
     wire [3:0]    probe_added;
     wire [3:0]    response_added;
     wire [3:0]    data_added;
-    wire [71:0]   request_select;
-    wire [71:0]   probe_select;
-    wire [71:0]   response_select;
-    wire [71:0]   data_select;
-    wire [1343:0] request_entries;
-    wire [1343:0] probe_entries;
-    wire [1343:0] response_entries;
-    wire [1367:0] data_entries;
+    wire [1:0]    request_start;
+    wire [1:0]    probe_start;
+    wire [1:0]    response_start;
+    wire [1:0]    data_start;
+    wire          read_enable;
+    wire [335:0]  request_words;
+    wire [335:0]  probe_words;
+    wire [335:0]  response_words;
+    wire [341:0]  data_words;
+    wire [2:0]    request_valid;
+    wire [2:0]    probe_valid;
+    wire [2:0]    response_valid;
+    wire [2:0]    data_valid;
 
     rx_queue #(.SLOT_BITS(112)) u_rx_queue_request (
         .core_clk        (core_clk),
@@ -280,9 +285,11 @@ module rx_path (
         .in_drop         (request_drop),
         .in_source       (request_source),
         .take            (request_take),
+        .take_start      (request_start),
+        .read_enable     (read_enable),
         .head_added      (request_added),
-        .head_select     (request_select),
-        .head_entries    (request_entries)
+        .read_words      (request_words),
+        .read_valid      (request_valid)
     );
 
     rx_queue #(.SLOT_BITS(112)) u_rx_queue_probe (
@@ -294,9 +301,11 @@ module rx_path (
         .in_drop         (probe_drop),
         .in_source       (probe_source),
         .take            (probe_take),
+        .take_start      (probe_start),
+        .read_enable     (read_enable),
         .head_added      (probe_added),
-        .head_select     (probe_select),
-        .head_entries    (probe_entries)
+        .read_words      (probe_words),
+        .read_valid      (probe_valid)
     );
 
     rx_queue #(.SLOT_BITS(112)) u_rx_queue_response (
@@ -308,9 +317,11 @@ module rx_path (
         .in_drop         (response_drop),
         .in_source       (response_source),
         .take            (response_take),
+        .take_start      (response_start),
+        .read_enable     (read_enable),
         .head_added      (response_added),
-        .head_select     (response_select),
-        .head_entries    (response_entries)
+        .read_words      (response_words),
+        .read_valid      (response_valid)
     );
 
     rx_queue #(.SLOT_BITS(114)) u_rx_queue_data (
@@ -322,9 +333,11 @@ module rx_path (
         .in_drop         (1'b0),
         .in_source       (8'b11_10_01_00),
         .take            (data_take),
+        .take_start      (data_start),
+        .read_enable     (read_enable),
         .head_added      (data_added),
-        .head_select     (data_select),
-        .head_entries    (data_entries)
+        .read_words      (data_words),
+        .read_valid      (data_valid)
     );
 
     // Drain
@@ -336,14 +349,14 @@ module rx_path (
         .probe_added        (probe_added),
         .response_added     (response_added),
         .data_added         (data_added),
-        .request_select     (request_select),
-        .probe_select       (probe_select),
-        .response_select    (response_select),
-        .data_select        (data_select),
-        .request_entries    (request_entries),
-        .probe_entries      (probe_entries),
-        .response_entries   (response_entries),
-        .data_entries       (data_entries),
+        .request_words      (request_words),
+        .probe_words        (probe_words),
+        .response_words     (response_words),
+        .data_words         (data_words),
+        .request_valid      (request_valid),
+        .probe_valid        (probe_valid),
+        .response_valid     (response_valid),
+        .data_valid         (data_valid),
         .fab_rx_credit_req  (fab_rx_credit_req),
         .fab_rx_credit_prb  (fab_rx_credit_prb),
         .fab_rx_credit_rsp  (fab_rx_credit_rsp),
@@ -353,6 +366,11 @@ module rx_path (
         .probe_take         (probe_take),
         .response_take      (response_take),
         .data_take          (data_take),
+        .request_start      (request_start),
+        .probe_start        (probe_start),
+        .response_start     (response_start),
+        .data_start         (data_start),
+        .read_enable        (read_enable),
         .fab_rx_valid       (fab_rx_valid),
         .fab_rx_data        (fab_rx_data),
         .rx_slots_freed     (rx_slots_freed)

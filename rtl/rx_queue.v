@@ -2,12 +2,11 @@
 //
 // Incoming slots are packed in order into two staging halves of four slots.
 // A half leaves staging the cycle after it fills: while the SRAM part is
-// empty it goes straight to the three head entries that the drain reads,
-// otherwise into the SRAM, and the head is then refilled from there. A partial
-// half goes to the head only when the head runs empty. The drain's take is
-// registered here and consumed a cycle after it was made, so the drain sees
-// the head one take behind and gets a one-hot entry slot select for each of
-// the six oldest slots, from which it skips the take still on its way.
+// empty it goes straight to the three head entries, otherwise into the SRAM,
+// and the head is then refilled from there. A partial half goes to the head
+// only when the head runs empty. The drain's take is registered here and
+// consumed a cycle later, and in that cycle the queue reads the taken slots
+// from its oldest head positions into one word register per fabric channel.
 module rx_queue #(
     parameter SLOT_BITS = 112
 ) (
@@ -19,9 +18,11 @@ module rx_queue #(
     input  wire                     in_drop,
     input  wire [7:0]               in_source,
     input  wire [1:0]               take,
-    output wire [3:0]               head_added,
-    output wire [71:0]              head_select,
-    output wire [12*SLOT_BITS-1:0]  head_entries
+    input  wire [1:0]               take_start,
+    input  wire                     read_enable,
+    output reg  [3:0]               head_added,
+    output wire [3*SLOT_BITS-1:0]   read_words,
+    output wire [2:0]               read_valid
 );
 
     localparam ENTRY_BITS = 4 * SLOT_BITS;
@@ -34,16 +35,22 @@ module rx_queue #(
         reset_n <= core_rst_n_sync;
     end
 
-    // Take of the last cycle
+    // Take of the last cycle, its first channel and the read enable
     // The drain sits across the die, so its take is registered beside the
     // queue before any state here depends on it.
     reg [1:0] take_held;
+    reg [1:0] start_held;
+    reg       read_held;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
             take_held <= 2'd0;
+            start_held <= 2'd0;
+            read_held <= 1'b0;
         end else begin
             take_held <= take;
+            start_held <= take_start;
+            read_held <= read_enable;
         end
     end
 
@@ -128,8 +135,6 @@ module rx_queue #(
     wire       load_valid = read_data_valid || bypass_pending;
     wire [2:0] load_count = read_data_valid ? 3'd4 : out_count;
     wire [3:0] load_slots = load_valid ? {1'b0, load_count} : 4'd0;
-
-    assign head_added = load_slots;
 
     // Head update and staging route for each take value
     // The head is kept as the slots left in logical entry 0, the slots up to
@@ -265,6 +270,21 @@ module rx_queue #(
         end
     end
 
+    // Slots loaded into the head next cycle, one-hot over one to four
+    // The drain counts the head slots in its one-cycle loop from across the
+    // die, so the count is formed here from the next state and leaves from a
+    // register.
+    wire       bypass_next = (becomes_full || flush) && !write_now;
+    wire [2:0] count_next = (read_command || becomes_full) ? 3'd4 : total;
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            head_added <= 4'd0;
+        end else begin
+            head_added <= (read_command || bypass_next) ? 4'd1 << (count_next - 3'd1) : 4'd0;
+        end
+    end
+
     // SRAM pair
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -344,10 +364,12 @@ module rx_queue #(
         end
     end
 
-    // Entry slot of each of the six oldest slots, one-hot over entry * 4 + slot
+    // Entry slot of each of the three oldest slots, one-hot over entry * 4 + slot
+    wire [11:0] position_select [0:2];
+
     genvar position_index;
     generate
-        for (position_index = 0; position_index < 6; position_index = position_index + 1) begin : head_position
+        for (position_index = 0; position_index < 3; position_index = position_index + 1) begin : head_position
             localparam [3:0] POSITION = position_index;
 
             wire [1:0] logical = (POSITION < {1'b0, head_left}) ? 2'd0 : (POSITION < head_sum_2) ? 2'd1 : 2'd2;
@@ -356,7 +378,7 @@ module rx_queue #(
                               (logical == 2'd1) ? POSITION[1:0] - head_left[1:0] : POSITION[1:0] - head_sum_2[1:0];
             wire [3:0] index = {physical, slot};
 
-            assign head_select[12 * position_index +: 12] = 12'd1 << index;
+            assign position_select[position_index] = 12'd1 << index;
         end
     endgenerate
 
@@ -366,6 +388,7 @@ module rx_queue #(
     wire [ENTRY_BITS-1:0] load_entry = load_from_sram ? {read_high[2*SLOT_BITS-1:0], read_low[2*SLOT_BITS-1:0]} :
                                        out_entry;
     wire [1:0]            load_target = ring(head_front, head_used);
+    wire [12*SLOT_BITS-1:0] head_slots;
 
     genvar entry_index;
     generate
@@ -385,7 +408,53 @@ module rx_queue #(
                 entry_slots <= load_entry;
             end
 
-            assign head_entries[ENTRY_BITS * entry_index +: ENTRY_BITS] = entry_slots;
+            assign head_slots[ENTRY_BITS * entry_index +: ENTRY_BITS] = entry_slots;
+        end
+    endgenerate
+
+    // Read of the last take
+    // The head has consumed the take before this one, so the slots of the
+    // last take are its oldest positions, and channel k gets position
+    // k - start_held. A channel that this class does not serve reads zero.
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (core_clk),
+        .enable      (read_held),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    genvar channel_index;
+    generate
+        for (channel_index = 0; channel_index < 3; channel_index = channel_index + 1) begin : channel_read
+            localparam [1:0] CHANNEL = channel_index;
+
+            wire [1:0]           position = CHANNEL - start_held;
+            wire                 served = (CHANNEL >= start_held) && (position < take_held);
+            wire [11:0]          slot_select = served ? position_select[position] : 12'd0;
+            reg  [SLOT_BITS-1:0] slot_word;
+            reg  [SLOT_BITS-1:0] word;
+            reg                  word_valid;
+
+            integer slot;
+
+            always @(*) begin
+                slot_word = {SLOT_BITS{1'b0}};
+                for (slot = 0; slot < 12; slot = slot + 1) begin
+                    if (slot_select[slot]) begin
+                        slot_word = slot_word | head_slots[SLOT_BITS * slot +: SLOT_BITS];
+                    end
+                end
+            end
+
+            always @(posedge read_clk) begin
+                word <= slot_word;
+                word_valid <= served;
+            end
+
+            assign read_words[SLOT_BITS * channel_index +: SLOT_BITS] = word;
+            assign read_valid[channel_index] = word_valid;
         end
     endgenerate
 
