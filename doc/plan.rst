@@ -183,9 +183,10 @@ class limits (for each class the lower of its head slots and its fabric
 credit) form a loop of one cycle, so the drain keeps its own count of each
 queue's head slots beside the choice. The queues sit across the die from the
 drain, so each queue registers the take beside it and consumes it a cycle
-later. The count therefore runs one take ahead of the queue. Each queue also
-reports the slots that it loads into its head from a register, one-hot over
-one to four, so the wire across the die starts at a flop.
+later. The count therefore runs one take ahead of the queue. The slots that a
+queue loads into its head are registered beside the choice as they arrive and
+join the count in the next cycle, where the choice adds them to the count
+kept without them, so the wire across the die ends at a flop.
 
 With each take the drain sends the channel of the class's first slot. In the
 next cycle the queue has consumed the take before, so the slots of this take

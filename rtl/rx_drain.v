@@ -12,10 +12,10 @@ module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
     input  wire          scan_en,
-    input  wire [3:0]    request_added,
-    input  wire [3:0]    probe_added,
-    input  wire [3:0]    response_added,
-    input  wire [3:0]    data_added,
+    input  wire [2:0]    request_added,
+    input  wire [2:0]    probe_added,
+    input  wire [2:0]    response_added,
+    input  wire [2:0]    data_added,
     input  wire [335:0]  request_words,
     input  wire [335:0]  probe_words,
     input  wire [335:0]  response_words,
@@ -50,8 +50,8 @@ module rx_drain (
         reset_n <= core_rst_n_sync;
     end
 
-    // Slots added to each head, one-hot over one to four
-    wire [3:0] queue_added [0:3];
+    // Slots added to each head
+    wire [2:0] queue_added [0:3];
 
     assign queue_added[0] = request_added;
     assign queue_added[1] = probe_added;
@@ -100,8 +100,8 @@ module rx_drain (
     // loop.
     reg [1:0] round_robin;
     reg [1:0] round_robin_copy;
-    reg [1:0] queue_available [0:3];
-    reg [1:0] available_copy [0:3];
+    wire [1:0] queue_available [0:3];
+    wire [1:0] available_copy [0:3];
     reg [1:0] credit_limit_copy [0:3];
     wire      choose;
 
@@ -223,15 +223,41 @@ module rx_drain (
 
     // Head slots of each queue, counted here as in the queue so that the
     // choice and its count stay together
-    // The added count comes from across the die, so the new count is formed
-    // for each amount that a queue can add and the one-hot amount picks one.
+    // The slots that a queue adds come from across the die, so they are
+    // registered here first and join the count a cycle later. head_total
+    // leaves out the last addition, which added_held holds, and head_big
+    // tells whether head_total alone covers three slots, so that the choice
+    // only adds two small numbers.
+    reg [2:0] added_held [0:3];
     reg [3:0] head_total [0:3];
-    reg [3:0] total_after;
+    reg       head_big [0:3];
+    reg       head_big_copy [0:3];
+    reg [3:0] total_added;
     reg [3:0] total_by [0:3][0:3];
-    reg [1:0] available_by [0:3][0:3];
+    reg       big_by [0:3][0:3];
+
+    function [1:0] available_of;
+        input       big;
+        input [1:0] low;
+        input [2:0] added;
+        reg   [3:0] sum;
+        begin
+            sum = {2'd0, low} + {1'b0, added};
+            available_of = (big || (sum > 4'd3)) ? 2'd3 : sum[1:0];
+        end
+    endfunction
+
+    genvar class_index;
+    generate
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_available
+            assign queue_available[class_index] = available_of(head_big[class_index], head_total[class_index][1:0],
+                                                               added_held[class_index]);
+            assign available_copy[class_index] = available_of(head_big_copy[class_index],
+                                                              head_total[class_index][1:0], added_held[class_index]);
+        end
+    endgenerate
 
     integer option;
-    integer amount;
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
@@ -241,16 +267,9 @@ module rx_drain (
                 limit_by[class_number][option] = (credit_high || (credit_low > 4'd3)) ? 2'd3 : credit_low[1:0];
                 credit_by[class_number][option] = credit_add(credit[class_number],
                                                               {2'd0, credit_return[class_number]} - option[3:0]);
-                total_by[class_number][option] = 4'd0;
-                available_by[class_number][option] = 2'd0;
-                for (amount = 0; amount < 5; amount = amount + 1) begin
-                    total_after = head_total[class_number] - option[3:0] + amount[3:0];
-                    if ((amount == 0) ? (queue_added[class_number] == 4'd0) : queue_added[class_number][amount - 1]) begin
-                        total_by[class_number][option] = total_by[class_number][option] | total_after;
-                        available_by[class_number][option] = available_by[class_number][option] |
-                                                             ((total_after > 4'd3) ? 2'd3 : total_after[1:0]);
-                    end
-                end
+                total_added = head_total[class_number] + {1'b0, added_held[class_number]};
+                total_by[class_number][option] = total_added - option[3:0];
+                big_by[class_number][option] = total_by[class_number][option] > 4'd2;
             end
         end
     end
@@ -264,9 +283,10 @@ module rx_drain (
                 credit[class_number] <= 10'd0;
                 credit_limit[class_number] <= 2'd0;
                 credit_limit_copy[class_number] <= 2'd0;
-                available_copy[class_number] <= 2'd0;
+                added_held[class_number] <= 3'd0;
                 head_total[class_number] <= 4'd0;
-                queue_available[class_number] <= 2'd0;
+                head_big[class_number] <= 1'b0;
+                head_big_copy[class_number] <= 1'b0;
             end
         end else begin
             if (choose && choice_valid[0]) begin
@@ -278,9 +298,10 @@ module rx_drain (
                 credit[class_number] <= credit_by[class_number][chosen_take[class_number]];
                 credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
                 credit_limit_copy[class_number] <= limit_by[class_number][chosen_take[class_number]];
+                added_held[class_number] <= queue_added[class_number];
                 head_total[class_number] <= total_by[class_number][chosen_take[class_number]];
-                queue_available[class_number] <= available_by[class_number][chosen_take[class_number]];
-                available_copy[class_number] <= available_by[class_number][chosen_take[class_number]];
+                head_big[class_number] <= big_by[class_number][chosen_take[class_number]];
+                head_big_copy[class_number] <= big_by[class_number][chosen_take[class_number]];
             end
         end
     end

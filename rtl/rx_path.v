@@ -258,10 +258,10 @@ module rx_path (
     wire [1:0]    probe_take;
     wire [1:0]    response_take;
     wire [1:0]    data_take;
-    wire [3:0]    request_added;
-    wire [3:0]    probe_added;
-    wire [3:0]    response_added;
-    wire [3:0]    data_added;
+    wire [2:0]    request_added;
+    wire [2:0]    probe_added;
+    wire [2:0]    response_added;
+    wire [2:0]    data_added;
     wire [1:0]    request_start;
     wire [1:0]    probe_start;
     wire [1:0]    response_start;

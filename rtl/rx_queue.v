@@ -20,7 +20,7 @@ module rx_queue #(
     input  wire [1:0]               take,
     input  wire [1:0]               take_start,
     input  wire                     read_enable,
-    output reg  [3:0]               head_added,
+    output wire [2:0]               head_added,
     output wire [3*SLOT_BITS-1:0]   read_words,
     output wire [2:0]               read_valid
 );
@@ -135,6 +135,8 @@ module rx_queue #(
     wire       load_valid = read_data_valid || bypass_pending;
     wire [2:0] load_count = read_data_valid ? 3'd4 : out_count;
     wire [3:0] load_slots = load_valid ? {1'b0, load_count} : 4'd0;
+
+    assign head_added = load_slots[2:0];
 
     // Head update and staging route for each take value
     // The head is kept as the slots left in logical entry 0, the slots up to
@@ -267,21 +269,6 @@ module rx_queue #(
             end
             fill_count <= flush ? 2'd0 : total[1:0];
             staging_start <= {fill_half ^ (becomes_full || flush), flush ? 2'd0 : total[1:0]};
-        end
-    end
-
-    // Slots loaded into the head next cycle, one-hot over one to four
-    // The drain counts the head slots in its one-cycle loop from across the
-    // die, so the count is formed here from the next state and leaves from a
-    // register.
-    wire       bypass_next = (becomes_full || flush) && !write_now;
-    wire [2:0] count_next = (read_command || becomes_full) ? 3'd4 : total;
-
-    always @(posedge core_clk) begin
-        if (!reset_n) begin
-            head_added <= 4'd0;
-        end else begin
-            head_added <= (read_command || bypass_next) ? 4'd1 << (count_next - 3'd1) : 4'd0;
         end
     end
 
