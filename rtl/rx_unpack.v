@@ -323,14 +323,15 @@ module rx_unpack (
 
     // Buffer pointers count slots modulo 16 over eight entries
     // data_room is the data free count less the uncommitted slots, kept as
-    // its own register so that the overrun check needs no subtraction.
+    // its own register so that the overrun check needs no subtraction. The
+    // committed and occupied slot counts are registers as well, so the check
+    // does not start with the pointer differences.
     reg [3:0] write_pointer;
-    reg [3:0] commit_pointer;
     reg [3:0] read_pointer;
+    reg [3:0] committed;
+    reg [3:0] occupied;
     reg [8:0] data_room;
 
-    wire [3:0] committed = commit_pointer - read_pointer;
-    wire [3:0] occupied = write_pointer - read_pointer;
     wire [2:0] data_out = (committed > 4'd4) ? 3'd4 : committed[2:0];
     wire [3:0] buffer_room = 4'd8 - occupied + {1'b0, data_out};
 
@@ -339,8 +340,14 @@ module rx_unpack (
     wire       data_write = (kept != 3'd0) && !data_overrun;
     wire       commit_taken = commit_seen && !data_overrun;
     wire       drop = restart_seen || data_overrun;
-    wire [3:0] commit_next = commit_taken ? write_pointer + {1'b0, commit_rank} : commit_pointer;
+    wire [3:0] read_next = read_pointer + {1'b0, data_out};
+    wire [3:0] commit_pointer = read_pointer + committed;
+    wire [3:0] commit_position = write_pointer + {1'b0, commit_rank};
+    wire [3:0] commit_next = commit_taken ? commit_position : commit_pointer;
     wire [3:0] write_next = drop ? commit_next : write_pointer + {1'b0, kept};
+    wire [3:0] committed_next = commit_taken ? occupied + {1'b0, commit_rank} - {1'b0, data_out} :
+                                               committed - {1'b0, data_out};
+    wire [3:0] occupied_next = drop ? committed_next : occupied + {1'b0, kept} - {1'b0, data_out};
 
     // Free slot counts
     // Slots freed by the drain are taken a cycle late through a register
@@ -388,8 +395,9 @@ module rx_unpack (
     always @(posedge core_clk) begin
         if (!reset_n) begin
             write_pointer <= 4'd0;
-            commit_pointer <= 4'd0;
             read_pointer <= 4'd0;
+            committed <= 4'd0;
+            occupied <= 4'd0;
             discard <= 1'b0;
             data_room <= 9'd256;
             rx_free_slots <= {4{9'd256}};
@@ -399,8 +407,9 @@ module rx_unpack (
             protocol_error <= 1'b0;
         end else begin
             write_pointer <= write_next;
-            commit_pointer <= commit_next;
-            read_pointer <= read_pointer + {1'b0, data_out};
+            read_pointer <= read_next;
+            committed <= committed_next;
+            occupied <= occupied_next;
             if (restart_seen) begin
                 discard <= 1'b0;
             end else if (data_overrun) begin
