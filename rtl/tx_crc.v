@@ -403,25 +403,34 @@ module tx_crc (
         endcase
     end
 
+    // The state of the frame held is kept as three flags beside it, because
+    // the issue decision feeds the advance of T0 to T3 and the replay read
+    // pointer and must come from registers with few gates between.
+    // held_open: no frame, or an idle x16 frame that may still be replaced.
+    // held_last: the frame is at its last column.
+    // held_first: a sequenced frame at its first column, dropped on a nak.
+    reg  held_open;
+    reg  held_last;
+    reg  held_first;
+
     // A nak drops a sequenced frame here unless one of its columns has moved
     // on, so frame boundaries on the lanes stay where they are.
-    wire sequenced_held = (frame_kind == KIND_NEW) || (frame_kind == KIND_REPLAY);
-    wire drop = replay_restart && t4_valid && sequenced_held && (frame_column == 2'd0);
+    wire drop = replay_restart && held_first;
 
     // Free for a new frame only when the frame held will surely have left;
     // at x16 an idle frame not yet moved may also be replaced.
-    wire loadable = !t4_valid || ((frame_column == last_column) && accept_sure) || drop;
-    wire replaceable = t4_valid && (frame_kind == KIND_IDLE) && (frame_width == 2'd0);
+    wire loadable = !t4_valid || (held_last && accept_sure) || drop;
+    wire free_for_sequenced = held_open || (held_last && accept_sure) || drop;
 
     // Sequenced frames wait while the lane FIFOs are held in reset.
     wire pick_training = send_training;
     wire pick_replay = !send_training && lanes_ready && read_valid;
     wire pick_new = !send_training && lanes_ready && !read_valid && !replay_mode && p3_valid;
 
-    wire load = loadable || ((pick_replay || pick_new) && replaceable);
+    wire load = loadable || ((pick_replay || pick_new) && held_open);
 
-    assign read_taken = pick_replay && (loadable || replaceable);
-    assign issue_new = pick_new && (loadable || replaceable);
+    assign read_taken = pick_replay && free_for_sequenced;
+    assign issue_new = pick_new && free_for_sequenced;
 
     assign frame_valid = t4_valid && !drop;
 
@@ -448,23 +457,39 @@ module tx_crc (
         end
     end
 
+    wire load_idle = !pick_training && !pick_replay && !pick_new;
+    wire load_sequenced = !pick_training && (pick_replay || pick_new);
+
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             t4_valid <= 1'b0;
             frame_column <= 2'd0;
             frame_count <= 4'd0;
+            held_open <= 1'b1;
+            held_last <= 1'b0;
+            held_first <= 1'b0;
         end else if (load) begin
             t4_valid <= 1'b1;
             frame_column <= 2'd0;
             if (pick_training) begin
                 frame_count <= frame_count + 4'd1;
             end
+            held_open <= load_idle && (tx_width == 2'd0);
+            held_last <= (tx_width == 2'd0) || (tx_width == 2'd3);
+            held_first <= load_sequenced;
         end else if (drop) begin
             t4_valid <= 1'b0;
+            held_open <= 1'b1;
+            held_last <= 1'b0;
+            held_first <= 1'b0;
         end else if (column_taken) begin
             frame_column <= frame_column + 2'd1;
+            held_last <= (frame_column + 2'd1 == last_column);
+            held_first <= 1'b0;
             if (frame_column == last_column) begin
                 t4_valid <= 1'b0;
+                held_open <= 1'b1;
+                held_last <= 1'b0;
             end
         end
     end

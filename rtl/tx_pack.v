@@ -88,13 +88,6 @@ module tx_pack (
         end
     end
 
-    genvar advance_index;
-    generate
-        for (advance_index = 0; advance_index < 4; advance_index = advance_index + 1) begin : window
-            assign window_advance[advance_index] = grant_free && position[advance_index][2] && next_entry_ready[advance_index];
-        end
-    endgenerate
-
     // A new data message needs its five slots and credits on top of the
     // continuation placed in this frame. It also waits until the data queue
     // has the entry after the window at hand: its rest may need the window
@@ -173,18 +166,26 @@ module tx_pack (
     endfunction
 
     // Slots of a data message cut off by a restart are dropped from the queue.
-    wire       discard = (discard_left != 3'd0) && (!position[DATA][2] || window_advance[DATA]);
+    // The grant register is freed late in the cycle by the advance of T1 to
+    // T3, so every next value below is formed for all cases first, and
+    // grant_free, pop and discard only pick among them at the end.
+    wire [3:0] advance_ready = {position[3][2] && next_entry_ready[3], position[2][2] && next_entry_ready[2],
+                                position[1][2] && next_entry_ready[1], position[0][2] && next_entry_ready[0]};
 
+    assign window_advance = {4{grant_free}} & advance_ready;
+
+    wire       discard_pending = (discard_left != 3'd0);
+    wire       discard = discard_pending && (!position[DATA][2] || (grant_free && next_entry_ready[DATA]));
+
+    // slot counts of the grant
     reg  [2:0] taken [0:3];
+    wire [2:0] data_taken = count_of(claim[DATA] | continuation);
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             taken[class_index] = count_of(claim[class_index]);
         end
-        taken[DATA] = count_of(claim[DATA] | continuation);
-        if (discard) begin
-            taken[DATA] = discard_left;
-        end
+        taken[DATA] = data_taken;
     end
 
     // The same counts one-hot, straight from the thermometers, for the
@@ -206,10 +207,9 @@ module tx_pack (
             end
         end
         taken_is[DATA] = {data_level[3], data_level[2:0] & ~data_level[3:1], !data_level[0]};
-        if (discard) begin
-            taken_is[DATA] = 5'b00001 << discard_left;
-        end
     end
+
+    wire [4:0] discard_is = 5'b00001 << discard_left;
 
     function [8:0] pick_count;
         input [4:0] is;
@@ -235,6 +235,27 @@ module tx_pack (
         end
     endfunction
 
+    // Flags of a count after the slots taken: bit k set when the count is
+    // at least k + low, low being 1 for the class limits and 5 for a data
+    // start.
+    function [3:0] above_after;
+        input [4:0]   is;
+        input [12:1]  at_least;
+        input integer low;
+        integer       flag;
+        integer       gone;
+        begin
+            above_after = 4'd0;
+            for (flag = 0; flag < 4; flag = flag + 1) begin
+                for (gone = 0; gone < 5; gone = gone + 1) begin
+                    if (is[gone] && at_least[flag + gone + low]) begin
+                        above_after[flag] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
     // Waiting credits go out in a frame of their own only when T1 to T3 are
     // empty. While frames are still ahead the link is busy, and a partial
     // frame would only take the place of a full one.
@@ -242,8 +263,13 @@ module tx_pack (
     // While frames are ahead in T1 to T3 the link stays busy, so a grant
     // waits for four slots instead of sending a part frame in their place.
     wire       part_frame = filled && !frames_ahead;
-    wire       commit = grant_free && enable && (full || part_frame || credit_frame);
-    wire       pop = (grant_free && enable && (full || !frames_ahead)) || discard;
+    wire       commit_ready = enable && (full || part_frame || credit_frame);
+    wire       commit = grant_free && commit_ready;
+
+    // Slots leave the queues on a grant, or on a discard. The enable holds
+    // off grants while a discard is pending, so the two never meet.
+    wire       send = grant_free && enable && (full || !frames_ahead);
+    wire       pop = send || discard;
 
     // ----------------------------------------------------------------
     // loop update: the counts after 0 to 4 slots are formed in parallel
@@ -269,16 +295,44 @@ module tx_pack (
         end
     end
 
+    // next counts and positions for a grant, and for data also for a discard
+    reg  [8:0] credit_sent [0:3];
+    reg  [8:0] queued_sent [0:3];
+    reg  [2:0] position_sent [0:3];
+    reg  [2:0] position_sent_moved [0:3];
+    reg  [8:0] data_queued_discarded;
+    reg  [2:0] data_position_discarded;
+    reg  [2:0] data_position_discarded_moved;
+
+    always @(*) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            credit_sent[class_index] = pick_count(taken_is[class_index], credit_after[class_index][0], credit_after[class_index][1],
+                                                  credit_after[class_index][2], credit_after[class_index][3], credit_after[class_index][4]);
+            queued_sent[class_index] = pick_count(taken_is[class_index], queued_after[class_index][0], queued_after[class_index][1],
+                                                  queued_after[class_index][2], queued_after[class_index][3], queued_after[class_index][4]);
+            position_sent[class_index] = pick_place(taken_is[class_index], position_after[class_index][0], position_after[class_index][1],
+                                                    position_after[class_index][2], position_after[class_index][3], position_after[class_index][4]);
+            position_sent_moved[class_index] = pick_place(taken_is[class_index], position_moved[class_index][0], position_moved[class_index][1],
+                                                          position_moved[class_index][2], position_moved[class_index][3], position_moved[class_index][4]);
+        end
+        data_queued_discarded = pick_count(discard_is, queued_after[DATA][0], queued_after[DATA][1],
+                                           queued_after[DATA][2], queued_after[DATA][3], queued_after[DATA][4]);
+        data_position_discarded = pick_place(discard_is, position_after[DATA][0], position_after[DATA][1],
+                                             position_after[DATA][2], position_after[DATA][3], position_after[DATA][4]);
+        data_position_discarded_moved = pick_place(discard_is, position_moved[DATA][0], position_moved[DATA][1],
+                                                   position_moved[DATA][2], position_moved[DATA][3], position_moved[DATA][4]);
+    end
+
     // flags of the new counts: the base counts against every threshold, then
     // the threshold shifted by the slots taken
     reg  [12:1] queued_base_at_least [0:3];
     reg  [12:1] credit_base_at_least [0:3];
-    reg  [3:0]  queued_above_next [0:3];
-    reg  [3:0]  credit_above_next [0:3];
-    reg  [3:0]  data_queued_ok_next;
-    reg  [3:0]  data_credit_ok_next;
-    reg  [4:0]  queued_taken [0:3];
-    reg  [4:0]  credit_taken [0:3];
+    reg  [3:0]  queued_above_sent [0:3];
+    reg  [3:0]  credit_above_sent [0:3];
+    reg  [3:0]  queued_above_discarded;
+    reg  [3:0]  data_queued_ok_sent;
+    reg  [3:0]  data_credit_ok_sent;
+    reg  [3:0]  data_queued_ok_discarded;
     integer     level;
 
     always @(*) begin
@@ -287,52 +341,31 @@ module tx_pack (
                 queued_base_at_least[class_index][level] = (queued_base[class_index] >= level);
                 credit_base_at_least[class_index][level] = (credit_base[class_index] >= level);
             end
-            queued_taken[class_index] = pop ? taken_is[class_index] : 5'b00001;
-            credit_taken[class_index] = (pop && !discard) ? taken_is[class_index] : 5'b00001;
-            for (step = 0; step < 4; step = step + 1) begin
-                queued_above_next[class_index][step] = 1'b0;
-                credit_above_next[class_index][step] = 1'b0;
-                for (count = 0; count < 5; count = count + 1) begin
-                    if (queued_taken[class_index][count] && queued_base_at_least[class_index][step + 1 + count]) begin
-                        queued_above_next[class_index][step] = 1'b1;
-                    end
-                    if (credit_taken[class_index][count] && credit_base_at_least[class_index][step + 1 + count] && !link_restart) begin
-                        credit_above_next[class_index][step] = 1'b1;
-                    end
-                end
-            end
+            queued_above_sent[class_index] = above_after(taken_is[class_index], queued_base_at_least[class_index], 1);
+            credit_above_sent[class_index] = above_after(taken_is[class_index], credit_base_at_least[class_index], 1);
         end
-        for (step = 0; step < 4; step = step + 1) begin
-            data_queued_ok_next[step] = 1'b0;
-            data_credit_ok_next[step] = 1'b0;
-            for (count = 0; count < 5; count = count + 1) begin
-                if (queued_taken[DATA][count] && queued_base_at_least[DATA][step + 5 + count]) begin
-                    data_queued_ok_next[step] = 1'b1;
-                end
-                if (credit_taken[DATA][count] && credit_base_at_least[DATA][step + 5 + count] && !link_restart) begin
-                    data_credit_ok_next[step] = 1'b1;
-                end
-            end
-        end
+        queued_above_discarded = above_after(discard_is, queued_base_at_least[DATA], 1);
+        data_queued_ok_sent = above_after(taken_is[DATA], queued_base_at_least[DATA], 5);
+        data_credit_ok_sent = above_after(taken_is[DATA], credit_base_at_least[DATA], 5);
+        data_queued_ok_discarded = above_after(discard_is, queued_base_at_least[DATA], 5);
     end
 
     // A data message started in this frame always runs to its end, so the
     // rest left is 5 less the slots it took.
     wire [4:0] new_message_is = {taken_level[DATA][3], taken_level[DATA][2:0] & ~taken_level[DATA][3:1], !taken_level[DATA][0]};
-    reg  [2:0] data_left_next;
+    reg  [2:0] data_left_sent;
     integer    started;
 
     always @(*) begin
-        data_left_next = data_left;
-        if (commit) begin
-            data_left_next = 3'd0;
-            for (started = 1; started < 5; started = started + 1) begin
-                if (new_message_is[started]) begin
-                    data_left_next = 5 - started;
-                end
+        data_left_sent = 3'd0;
+        for (started = 1; started < 5; started = started + 1) begin
+            if (new_message_is[started]) begin
+                data_left_sent = 5 - started;
             end
         end
     end
+
+    wire [2:0] data_left_next = commit ? data_left_sent : data_left;
 
     integer update_index;
 
@@ -357,40 +390,56 @@ module tx_pack (
             return_valid <= 1'b0;
             return_slots <= 12'd0;
         end else begin
-            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
-                queued_above[update_index] <= queued_above_next[update_index];
-                credit_above[update_index] <= credit_above_next[update_index];
-            end
-            data_queued_ok <= data_queued_ok_next;
-            data_credit_ok <= data_credit_ok_next;
             return_valid <= rx_credit_valid && !link_restart;
             return_slots <= rx_credit_return;
+
+            // credits
             for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
                 if (link_restart) begin
                     credit[update_index] <= 9'd0;
-                end else if (pop && !discard) begin
-                    credit[update_index] <= pick_count(taken_is[update_index], credit_after[update_index][0], credit_after[update_index][1],
-                                                       credit_after[update_index][2], credit_after[update_index][3], credit_after[update_index][4]);
+                    credit_above[update_index] <= 4'd0;
+                end else if (send) begin
+                    credit[update_index] <= credit_sent[update_index];
+                    credit_above[update_index] <= credit_above_sent[update_index];
                 end else begin
                     credit[update_index] <= credit_base[update_index];
+                    credit_above[update_index] <= credit_base_at_least[update_index][4:1];
                 end
+            end
+            if (link_restart) begin
+                data_credit_ok <= 4'd0;
+            end else if (send) begin
+                data_credit_ok <= data_credit_ok_sent;
+            end else begin
+                data_credit_ok <= credit_base_at_least[DATA][8:5];
+            end
+
+            // queued slots and window positions
+            for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
                 if (pop) begin
-                    queued[update_index] <= pick_count(taken_is[update_index], queued_after[update_index][0], queued_after[update_index][1],
-                                                       queued_after[update_index][2], queued_after[update_index][3], queued_after[update_index][4]);
+                    queued[update_index] <= queued_sent[update_index];
+                    queued_above[update_index] <= queued_above_sent[update_index];
                 end else begin
                     queued[update_index] <= queued_base[update_index];
+                    queued_above[update_index] <= queued_base_at_least[update_index][4:1];
                 end
 
                 // The window advance comes late, so it selects last.
                 if (window_advance[update_index]) begin
-                    position[update_index] <= pop ? pick_place(taken_is[update_index], position_moved[update_index][0], position_moved[update_index][1],
-                                                               position_moved[update_index][2], position_moved[update_index][3],
-                                                               position_moved[update_index][4]) : position_moved[update_index][0];
+                    position[update_index] <= pop ? position_sent_moved[update_index] : position_moved[update_index][0];
                 end else begin
-                    position[update_index] <= pop ? pick_place(taken_is[update_index], position_after[update_index][0], position_after[update_index][1],
-                                                               position_after[update_index][2], position_after[update_index][3],
-                                                               position_after[update_index][4]) : position[update_index];
+                    position[update_index] <= pop ? position_sent[update_index] : position[update_index];
                 end
+            end
+            if (discard) begin
+                queued[DATA] <= data_queued_discarded;
+                queued_above[DATA] <= queued_above_discarded;
+                data_queued_ok <= data_queued_ok_discarded;
+                position[DATA] <= window_advance[DATA] ? data_position_discarded_moved : data_position_discarded;
+            end else if (send) begin
+                data_queued_ok <= data_queued_ok_sent;
+            end else begin
+                data_queued_ok <= queued_base_at_least[DATA][8:5];
             end
 
             // A restart drops the grant of its own cycle, so the rest of a data
@@ -418,7 +467,6 @@ module tx_pack (
             end
         end
     end
-
     // ----------------------------------------------------------------
     // grant register: positions of each run and its window offset, the
     // window slot of position p being p + offset
@@ -508,6 +556,9 @@ module tx_pack (
         end else begin
             for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
                 slots_freed[3*update_index +: 3] <= pop ? taken[update_index] : 3'd0;
+            end
+            if (discard) begin
+                slots_freed[3*DATA +: 3] <= discard_left;
             end
         end
     end
