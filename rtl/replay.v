@@ -107,9 +107,14 @@ module replay (
     // An ack that frees the frame at the read pointer or beyond moves the
     // pointer to the oldest outstanding frame, and ends the replay when it
     // frees every issued frame. A read already fired still goes out.
+    // The offsets are compared with the read pointer as it stands, and a
+    // read fired in this cycle only picks the strict compare at the end.
+    // An offset of 255 wraps to 0 with the read, which every ack passes.
     wire [7:0]  ack_offset = rx_ack_seq - oldest_seq;
-    wire [7:0]  read_offset = read_seq_on - oldest_seq;
-    wire        ack_passes_read = replay_mode && (ack_offset >= read_offset);
+    wire [7:0]  read_offset = read_seq - oldest_seq;
+    wire        ack_at_read = (ack_offset >= read_offset);
+    wire        ack_past_read = (ack_offset > read_offset) || (read_offset == 8'hFF);
+    wire        ack_passes_read = replay_mode && (read_fire ? ack_past_read : ack_at_read);
     wire [7:0]  read_seq_ack = ack_passes_read ? after_ack : read_seq_on;
     wire        replay_mode_ack = ack_passes_read ? (replay_mode_on && (rx_ack_seq != issue_last)) : replay_mode_on;
 
