@@ -213,11 +213,9 @@ credits on ``fab_tx_credit_*`` (see Queues). A frame is then built in seven stag
    * - T1
      - payload select from the head entries
    * - T2
-     - header fields, CRC partial remainders of the seq field and of each
-       56-bit half slot
+     - header fields, CRC partial remainders of each 56-bit half slot
    * - T3
-     - CRC complete with the rest of the header, replay SRAM write at address
-       seq
+     - CRC complete with the header, replay SRAM write at address seq
    * - T4
      - TX frame select (new, replayed or idle), current ack fields inserted with
        the CRC correction
@@ -234,10 +232,10 @@ specification* (The link frame). The four replay SRAMs hold one frame an address
 
 A CRC-32 over 480 bits takes about eight XOR levels, more than one stage
 holds beside the wires of a 448-bit bus. We therefore split it at the T2
-register. Each half slot and the seq field reduce to their own 32-bit
-remainders, and T3 adds these nine, the share of the credit return and the
-initial value's share. The credit return is added in T3 because its count is
-chosen late in T2.
+register. Each half slot reduces to its own 32-bit remainder, and T3 adds
+these eight, the header's share (seq field and credit return) and the initial
+value's share. The header is added in T3 because its credit return is chosen
+late in T2. The constant header fields are not stored in T2 and T3.
 
 Each lane FIFO has four entries. On the ``tx_clk`` side all 16 lane FIFOs
 start reading on one strobe and then read every cycle, at every width. Only the
@@ -333,7 +331,12 @@ at the north end of the centre, beside the TX bank. Beside each count
 than 0 to 3 slots, and for data at least five more than the rest of a message
 in progress). They are formed from the new count for every number of slots the
 grant may take, and the grant only picks one, so the check starts from
-registers. The 448-bit payload follows
+registers. Whether the grant register is free depends on the frame select and
+is known only late in the cycle. Every next count, flag and window position is
+therefore formed for a grant, for a discard and for neither, and the advance
+only selects one. The frame select keeps flags of the frame it holds (free, at
+its last column, sequenced at its first column), so the advance itself comes
+from registers through a few gates. The 448-bit payload follows
 a cycle later through the payload select (T1), outside the loop. A data message
 is granted only when all five of its slots are in the queue, five data
 credits are held and the entry after the head is at hand, so it never stops

@@ -1,10 +1,9 @@
 // New-frame stages T1 to T3 and the TX frame select T4
 //
 // The grant moves through three stages in lockstep: T1 selects the granted
-// slots from the head windows, T2 adds the header and reduces the seq field
-// and each half slot to a CRC partial remainder, and T3 adds the rest of the
-// header to complete the CRC and holds the frame until it is in the replay
-// buffer. Frames are built and stored with zero ack fields;
+// slots from the head windows, T2 adds the header and reduces each half slot
+// to a CRC partial remainder, and T3 adds the header's share to complete the
+// CRC and holds the frame until it is in the replay buffer. Frames are built and stored with zero ack fields;
 // the frame select inserts the current ones into every sequenced and idle
 // frame and corrects the CRC by the zero-initial CRC of those ten bits. It
 // takes a training frame while training, else a replayed, a new or an idle
@@ -161,8 +160,8 @@ module tx_crc (
     localparam SLICES = 8;
 
     reg          p2_valid;
-    reg  [31:0]  p2_header;
-    reg  [31:0]  p2_seq_crc;
+    reg  [11:0]  p2_credit_return;
+    reg  [7:0]   p2_seq;
     reg  [447:0] p2_payload;
     reg  [32*SLICES-1:0] p2_partial;
 
@@ -207,10 +206,8 @@ module tx_crc (
     end
 
     wire         header_taken = pipeline_advance && p1_valid;
-    wire [31:0]  header = {HEADER_SEQUENCED, credit_return, 10'd0, p1_seq};
 
     wire [32*SLICES-1:0] partial;
-    wire [31:0]          seq_crc;
 
     genvar slice;
     genvar crc_bit;
@@ -220,11 +217,6 @@ module tx_crc (
                 localparam [111:0] MASK = crc_mask(crc_bit, 32 + 56 * slice);
                 assign partial[32*slice + crc_bit] = ^(p1_payload[56*slice +: 56] & MASK[55:0]);
             end
-        end
-
-        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : seq_crc_parity
-            localparam [111:0] MASK = crc_mask(crc_bit, 0);
-            assign seq_crc[crc_bit] = ^(p1_seq & MASK[7:0]);
         end
     endgenerate
 
@@ -283,20 +275,25 @@ module tx_crc (
 
     reg          p3_valid;
     reg          p3_written;
+    reg  [31:0]  p3_crc;
+    reg  [447:0] p3_payload;
+    reg  [11:0]  p3_credit_return;
     reg  [7:0]   p3_seq;
-    reg  [511:0] p3_frame;
+
+    // The constant header fields are not stored.
+    wire [511:0] p3_frame = {p3_crc, p3_payload, HEADER_SEQUENCED, p3_credit_return, 10'd0, p3_seq};
 
     wire [31:0]  crc;
 
-    // The credit return comes from a late register choice in T2, so its
-    // share of the CRC is added here.
-    wire [31:0]  header_high = {HEADER_SEQUENCED, p2_header[29:18], 18'd0};
-    wire [31:0]  header_high_crc;
+    // The credit return comes from a late register choice in T2, so the
+    // header's share of the CRC is added here.
+    wire [31:0]  header = {HEADER_SEQUENCED, p2_credit_return, 10'd0, p2_seq};
+    wire [31:0]  header_crc;
 
     generate
-        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_high_parity
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_parity
             localparam [111:0] MASK = crc_mask(crc_bit, 0);
-            assign header_high_crc[crc_bit] = ^(header_high & MASK[31:0]);
+            assign header_crc[crc_bit] = ^(header & MASK[31:0]);
         end
     endgenerate
 
@@ -304,7 +301,7 @@ module tx_crc (
     integer      sum_slice;
 
     always @(*) begin
-        crc_sum = p2_seq_crc ^ header_high_crc ^ CRC_INIT;
+        crc_sum = header_crc ^ CRC_INIT;
         for (sum_slice = 0; sum_slice < SLICES; sum_slice = sum_slice + 1) begin
             crc_sum = crc_sum ^ p2_partial[32*sum_slice +: 32];
         end
@@ -348,12 +345,14 @@ module tx_crc (
     always @(posedge stage_clk) begin
         p1_seq <= grant_seq;
         p1_payload <= selected;
-        p2_header <= header;
-        p2_seq_crc <= seq_crc;
+        p2_credit_return <= credit_return;
+        p2_seq <= p1_seq;
         p2_payload <= p1_payload;
         p2_partial <= partial;
-        p3_seq <= p2_header[7:0];
-        p3_frame <= {crc, p2_payload, p2_header};
+        p3_crc <= crc;
+        p3_payload <= p2_payload;
+        p3_credit_return <= p2_credit_return;
+        p3_seq <= p2_seq;
     end
 
     always @(posedge clk) begin

@@ -34,7 +34,7 @@ module tx_pack (
     // slot and queue, bit 4 * (7 * position + slot) + class
     output reg         grant_valid,
     output reg  [7:0]  grant_seq,
-    output reg  [111:0] grant_select,
+    output wire [111:0] grant_select,
 
     // slots that left each queue, 3 bits a class
     output reg  [11:0] slots_freed,
@@ -95,18 +95,18 @@ module tx_pack (
     wire       data_start_ok = next_entry_ready[DATA] && (data_left != 3'd4) && data_queued_ok[data_left[1:0]] && data_credit_ok[data_left[1:0]];
     wire       continuation_ok = (data_left == 3'd0) || window_ok[DATA];
 
-    // At most 255 frames may be numbered and not acknowledged. The
-    // allocation runs without this enable, which only gates the commit.
-    wire [7:0] numbered = next_seq - oldest_seq;
-    wire       enable = link_up && !send_training && !replay_freeze && (numbered != 8'd255) && continuation_ok && (discard_left == 3'd0);
+    // At most 255 frames may be numbered and not acknowledged, which is
+    // tested as next_seq + 1 against oldest_seq to keep a subtraction out of
+    // the loop. The allocation runs without this enable, which only gates
+    // the commit.
+    wire [7:0] seq_after = next_seq + 8'd1;
+    wire       enable = link_up && !send_training && !replay_freeze && (seq_after != oldest_seq) && continuation_ok && (discard_left == 3'd0);
 
     // ----------------------------------------------------------------
     // allocation, one chain for each rotation of the class order
 
     reg  [3:0] claim_of [0:3][0:3];
     reg  [3:0] taken_of [0:3][0:3];
-    reg        filled_of [0:3];
-    reg        full_of [0:3];
     reg  [3:0] occupied;
     reg  [3:0] reach;
     reg  [3:0] want;
@@ -139,24 +139,45 @@ module tx_pack (
                 end
                 occupied = reach;
             end
-            filled_of[rotation] = occupied[0];
-            full_of[rotation] = occupied[3];
         end
     end
 
     reg  [3:0] claim [0:3];
     reg  [3:0] taken_level [0:3];
-    reg        filled;
-    reg        full;
 
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             claim[class_index] = claim_of[order][class_index];
             taken_level[class_index] = taken_of[order][class_index];
         end
-        filled = filled_of[order];
-        full = full_of[order];
     end
+
+    // How many positions are taken does not depend on the order, so the
+    // frame is full when the continuation and the limits add up to four,
+    // which a tree of thermometer sums finds in fewer levels than the chain.
+    function [3:0] sum_of;
+        input [3:0] left;
+        input [3:0] right;
+        integer     above;
+        integer     split;
+        begin
+            sum_of = left | right;
+            for (above = 1; above < 4; above = above + 1) begin
+                for (split = 0; split < above; split = split + 1) begin
+                    if (left[split] && right[above - 1 - split]) begin
+                        sum_of[above] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    wire [3:0] data_want = {4{data_start_ok}};
+    wire [3:0] first_pair = sum_of(limit[0], limit[1]);
+    wire [3:0] second_pair = sum_of(limit[2], data_want);
+    wire [3:0] occupied_total = sum_of(sum_of(continuation, first_pair), second_pair);
+    wire       filled = occupied_total[0];
+    wire       full = occupied_total[3];
 
     function [2:0] count_of;
         input [3:0] run;
@@ -448,7 +469,13 @@ module tx_pack (
             if (link_restart) begin
                 data_left <= 3'd0;
                 continuation <= 4'd0;
-                discard_left <= discard ? data_left_next : discard_left + data_left_next;
+                // A grant is never made while slots are left to discard, so
+                // the sum is only needed without one.
+                if (commit) begin
+                    discard_left <= data_left_sent;
+                end else begin
+                    discard_left <= discard ? data_left : discard_left + data_left;
+                end
             end else begin
                 data_left <= data_left_next;
                 for (update_index = 0; update_index < 4; update_index = update_index + 1) begin
@@ -462,7 +489,7 @@ module tx_pack (
             if (link_restart) begin
                 next_seq <= 8'd0;
             end else if (commit) begin
-                next_seq <= next_seq + 8'd1;
+                next_seq <= seq_after;
                 order <= order + 2'd1;
             end
         end
@@ -532,12 +559,38 @@ module tx_pack (
         end
     end
 
+    // The grant register loads whenever it is free, so the late commit
+    // stays off the enables of its 120 flops. What it holds without
+    // grant_valid is never used, because T1 to T3 carry their own valid.
     always @(posedge clk) begin
-        if (commit) begin
+        if (grant_free) begin
             grant_seq <= next_seq;
-            grant_select <= select_word;
         end
     end
+
+    // Position p can only take window slots 0 to p + 3, so the selects of
+    // the higher slots are constant and get no flop.
+    genvar select_position;
+    genvar select_slot;
+    generate
+        for (select_position = 0; select_position < 4; select_position = select_position + 1) begin : select_held
+            for (select_slot = 0; select_slot < 7; select_slot = select_slot + 1) begin : slot
+                if (select_slot <= select_position + 3) begin : used
+                    reg  [3:0] held;
+
+                    always @(posedge clk) begin
+                        if (grant_free) begin
+                            held <= select_word[4*(7*select_position + select_slot) +: 4];
+                        end
+                    end
+
+                    assign grant_select[4*(7*select_position + select_slot) +: 4] = held;
+                end else begin : unused
+                    assign grant_select[4*(7*select_position + select_slot) +: 4] = 4'd0;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
