@@ -22,7 +22,8 @@ module tx_crc (
     // grant from tx_pack
     input  wire         grant_valid,
     input  wire [7:0]   grant_seq,
-    input  wire [111:0] grant_select,
+    input  wire [111:0] grant_select_low,
+    input  wire [111:0] grant_select_high,
     output wire         pipeline_advance,
     output wire         frames_ahead,
 
@@ -135,7 +136,9 @@ module tx_crc (
 
     reg  [447:0] selected;
     reg  [111:0] source;
-    reg  [3:0]   hit;
+    reg  [3:0]   hit_low;
+    reg  [3:0]   hit_high;
+    reg  [111:0] hit_word;
     integer      position;
     integer      index;
 
@@ -144,11 +147,16 @@ module tx_crc (
         for (position = 0; position < 4; position = position + 1) begin
             source = 112'd0;
             for (index = 0; index <= position + 3; index = index + 1) begin
-                hit = grant_select[4*(7*position + index) +: 4];
-                source = source | ({112{hit[0]}} & window_request[112*index +: 112]);
-                source = source | ({112{hit[1]}} & window_probe[112*index +: 112]);
-                source = source | ({112{hit[2]}} & window_response[112*index +: 112]);
-                source = source | ({112{hit[3]}} & window_data[112*index +: 112]);
+                hit_low = grant_select_low[4*(7*position + index) +: 4];
+                hit_high = grant_select_high[4*(7*position + index) +: 4];
+                hit_word = {{56{hit_high[0]}}, {56{hit_low[0]}}};
+                source = source | (hit_word & window_request[112*index +: 112]);
+                hit_word = {{56{hit_high[1]}}, {56{hit_low[1]}}};
+                source = source | (hit_word & window_probe[112*index +: 112]);
+                hit_word = {{56{hit_high[2]}}, {56{hit_low[2]}}};
+                source = source | (hit_word & window_response[112*index +: 112]);
+                hit_word = {{56{hit_high[3]}}, {56{hit_low[3]}}};
+                source = source | (hit_word & window_data[112*index +: 112]);
             end
             selected[112*position +: 112] = source;
         end

@@ -31,10 +31,12 @@ module tx_pack (
     output wire [3:0]  window_advance,
 
     // grant for the payload select: one bit for each frame position, window
-    // slot and queue, bit 4 * (7 * position + slot) + class
+    // slot and queue, bit 4 * (7 * position + slot) + class, in two equal
+    // copies for the low and high half of each slot
     output reg         grant_valid,
     output reg  [7:0]  grant_seq,
-    output wire [111:0] grant_select,
+    output wire [111:0] grant_select_low,
+    output wire [111:0] grant_select_high,
 
     // slots that left each queue, 3 bits a class
     output reg  [11:0] slots_freed,
@@ -569,24 +571,30 @@ module tx_pack (
     end
 
     // Position p can only take window slots 0 to p + 3, so the selects of
-    // the higher slots are constant and get no flop.
+    // the higher slots are constant and get no flop. Each select drives 112
+    // AND terms in T1, spread over the payload bus, so it is held twice and
+    // each copy serves the half slots of one side.
     genvar select_position;
     genvar select_slot;
     generate
         for (select_position = 0; select_position < 4; select_position = select_position + 1) begin : select_held
             for (select_slot = 0; select_slot < 7; select_slot = select_slot + 1) begin : slot
                 if (select_slot <= select_position + 3) begin : used
-                    reg  [3:0] held;
+                    reg  [3:0] held_low;
+                    reg  [3:0] held_high;
 
                     always @(posedge clk) begin
                         if (grant_free) begin
-                            held <= select_word[4*(7*select_position + select_slot) +: 4];
+                            held_low <= select_word[4*(7*select_position + select_slot) +: 4];
+                            held_high <= select_word[4*(7*select_position + select_slot) +: 4];
                         end
                     end
 
-                    assign grant_select[4*(7*select_position + select_slot) +: 4] = held;
+                    assign grant_select_low[4*(7*select_position + select_slot) +: 4] = held_low;
+                    assign grant_select_high[4*(7*select_position + select_slot) +: 4] = held_high;
                 end else begin : unused
-                    assign grant_select[4*(7*select_position + select_slot) +: 4] = 4'd0;
+                    assign grant_select_low[4*(7*select_position + select_slot) +: 4] = 4'd0;
+                    assign grant_select_high[4*(7*select_position + select_slot) +: 4] = 4'd0;
                 end
             end
         end

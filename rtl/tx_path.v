@@ -227,7 +227,8 @@ module tx_path (
 
     wire          grant_valid;
     wire [7:0]    grant_seq;
-    wire [111:0]  grant_select;
+    wire [111:0]  grant_select_low;
+    wire [111:0]  grant_select_high;
 
     tx_pack u_tx_pack (
         .clk              (core_clk),
@@ -247,7 +248,8 @@ module tx_path (
         .window_advance   (window_advance),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
-        .grant_select     (grant_select),
+        .grant_select_low  (grant_select_low),
+        .grant_select_high (grant_select_high),
         .slots_freed      (slots_freed),
         .class_sending    (class_sending)
     );
@@ -291,7 +293,8 @@ module tx_path (
         .train_aligned    (train_aligned),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
-        .grant_select     (grant_select),
+        .grant_select_low  (grant_select_low),
+        .grant_select_high (grant_select_high),
         .pipeline_advance (pipeline_advance),
         .frames_ahead     (frames_ahead),
         .window_request   (window_request),
