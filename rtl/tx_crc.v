@@ -1,10 +1,9 @@
 // New-frame stages T1 to T3 and the TX frame select T4
 //
 // The grant moves through three stages in lockstep: T1 selects the granted
-// slots from the head windows, T2 adds the header and reduces the seq field
-// and each half slot to a CRC partial remainder, and T3 adds the rest of the
-// header to complete the CRC and holds the frame until it is in the replay
-// buffer. Frames are built and stored with zero ack fields;
+// slots from the head windows, T2 adds the header and reduces each half slot
+// to a CRC partial remainder, and T3 adds the header's share to complete the
+// CRC and holds the frame until it is in the replay buffer. Frames are built and stored with zero ack fields;
 // the frame select inserts the current ones into every sequenced and idle
 // frame and corrects the CRC by the zero-initial CRC of those ten bits. It
 // takes a training frame while training, else a replayed, a new or an idle
@@ -23,7 +22,8 @@ module tx_crc (
     // grant from tx_pack
     input  wire         grant_valid,
     input  wire [7:0]   grant_seq,
-    input  wire [111:0] grant_select,
+    input  wire [111:0] grant_select_low,
+    input  wire [111:0] grant_select_high,
     output wire         pipeline_advance,
     output wire         frames_ahead,
 
@@ -136,7 +136,9 @@ module tx_crc (
 
     reg  [447:0] selected;
     reg  [111:0] source;
-    reg  [3:0]   hit;
+    reg  [3:0]   hit_low;
+    reg  [3:0]   hit_high;
+    reg  [111:0] hit_word;
     integer      position;
     integer      index;
 
@@ -145,11 +147,16 @@ module tx_crc (
         for (position = 0; position < 4; position = position + 1) begin
             source = 112'd0;
             for (index = 0; index <= position + 3; index = index + 1) begin
-                hit = grant_select[4*(7*position + index) +: 4];
-                source = source | ({112{hit[0]}} & window_request[112*index +: 112]);
-                source = source | ({112{hit[1]}} & window_probe[112*index +: 112]);
-                source = source | ({112{hit[2]}} & window_response[112*index +: 112]);
-                source = source | ({112{hit[3]}} & window_data[112*index +: 112]);
+                hit_low = grant_select_low[4*(7*position + index) +: 4];
+                hit_high = grant_select_high[4*(7*position + index) +: 4];
+                hit_word = {{56{hit_high[0]}}, {56{hit_low[0]}}};
+                source = source | (hit_word & window_request[112*index +: 112]);
+                hit_word = {{56{hit_high[1]}}, {56{hit_low[1]}}};
+                source = source | (hit_word & window_probe[112*index +: 112]);
+                hit_word = {{56{hit_high[2]}}, {56{hit_low[2]}}};
+                source = source | (hit_word & window_response[112*index +: 112]);
+                hit_word = {{56{hit_high[3]}}, {56{hit_low[3]}}};
+                source = source | (hit_word & window_data[112*index +: 112]);
             end
             selected[112*position +: 112] = source;
         end
@@ -161,8 +168,8 @@ module tx_crc (
     localparam SLICES = 8;
 
     reg          p2_valid;
-    reg  [31:0]  p2_header;
-    reg  [31:0]  p2_seq_crc;
+    reg  [11:0]  p2_credit_return;
+    reg  [7:0]   p2_seq;
     reg  [447:0] p2_payload;
     reg  [32*SLICES-1:0] p2_partial;
 
@@ -207,10 +214,8 @@ module tx_crc (
     end
 
     wire         header_taken = pipeline_advance && p1_valid;
-    wire [31:0]  header = {HEADER_SEQUENCED, credit_return, 10'd0, p1_seq};
 
     wire [32*SLICES-1:0] partial;
-    wire [31:0]          seq_crc;
 
     genvar slice;
     genvar crc_bit;
@@ -220,11 +225,6 @@ module tx_crc (
                 localparam [111:0] MASK = crc_mask(crc_bit, 32 + 56 * slice);
                 assign partial[32*slice + crc_bit] = ^(p1_payload[56*slice +: 56] & MASK[55:0]);
             end
-        end
-
-        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : seq_crc_parity
-            localparam [111:0] MASK = crc_mask(crc_bit, 0);
-            assign seq_crc[crc_bit] = ^(p1_seq & MASK[7:0]);
         end
     endgenerate
 
@@ -283,20 +283,25 @@ module tx_crc (
 
     reg          p3_valid;
     reg          p3_written;
+    reg  [31:0]  p3_crc;
+    reg  [447:0] p3_payload;
+    reg  [11:0]  p3_credit_return;
     reg  [7:0]   p3_seq;
-    reg  [511:0] p3_frame;
+
+    // The constant header fields are not stored.
+    wire [511:0] p3_frame = {p3_crc, p3_payload, HEADER_SEQUENCED, p3_credit_return, 10'd0, p3_seq};
 
     wire [31:0]  crc;
 
-    // The credit return comes from a late register choice in T2, so its
-    // share of the CRC is added here.
-    wire [31:0]  header_high = {HEADER_SEQUENCED, p2_header[29:18], 18'd0};
-    wire [31:0]  header_high_crc;
+    // The credit return comes from a late register choice in T2, so the
+    // header's share of the CRC is added here.
+    wire [31:0]  header = {HEADER_SEQUENCED, p2_credit_return, 10'd0, p2_seq};
+    wire [31:0]  header_crc;
 
     generate
-        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_high_parity
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : header_parity
             localparam [111:0] MASK = crc_mask(crc_bit, 0);
-            assign header_high_crc[crc_bit] = ^(header_high & MASK[31:0]);
+            assign header_crc[crc_bit] = ^(header & MASK[31:0]);
         end
     endgenerate
 
@@ -304,7 +309,7 @@ module tx_crc (
     integer      sum_slice;
 
     always @(*) begin
-        crc_sum = p2_seq_crc ^ header_high_crc ^ CRC_INIT;
+        crc_sum = header_crc ^ CRC_INIT;
         for (sum_slice = 0; sum_slice < SLICES; sum_slice = sum_slice + 1) begin
             crc_sum = crc_sum ^ p2_partial[32*sum_slice +: 32];
         end
@@ -348,12 +353,14 @@ module tx_crc (
     always @(posedge stage_clk) begin
         p1_seq <= grant_seq;
         p1_payload <= selected;
-        p2_header <= header;
-        p2_seq_crc <= seq_crc;
+        p2_credit_return <= credit_return;
+        p2_seq <= p1_seq;
         p2_payload <= p1_payload;
         p2_partial <= partial;
-        p3_seq <= p2_header[7:0];
-        p3_frame <= {crc, p2_payload, p2_header};
+        p3_crc <= crc;
+        p3_payload <= p2_payload;
+        p3_credit_return <= p2_credit_return;
+        p3_seq <= p2_seq;
     end
 
     always @(posedge clk) begin
@@ -403,25 +410,34 @@ module tx_crc (
         endcase
     end
 
+    // The state of the frame held is kept as three flags beside it, because
+    // the issue decision feeds the advance of T0 to T3 and the replay read
+    // pointer and must come from registers with few gates between.
+    // held_open: no frame, or an idle x16 frame that may still be replaced.
+    // held_last: the frame is at its last column.
+    // held_first: a sequenced frame at its first column, dropped on a nak.
+    reg  held_open;
+    reg  held_last;
+    reg  held_first;
+
     // A nak drops a sequenced frame here unless one of its columns has moved
     // on, so frame boundaries on the lanes stay where they are.
-    wire sequenced_held = (frame_kind == KIND_NEW) || (frame_kind == KIND_REPLAY);
-    wire drop = replay_restart && t4_valid && sequenced_held && (frame_column == 2'd0);
+    wire drop = replay_restart && held_first;
 
     // Free for a new frame only when the frame held will surely have left;
     // at x16 an idle frame not yet moved may also be replaced.
-    wire loadable = !t4_valid || ((frame_column == last_column) && accept_sure) || drop;
-    wire replaceable = t4_valid && (frame_kind == KIND_IDLE) && (frame_width == 2'd0);
+    wire loadable = !t4_valid || (held_last && accept_sure) || drop;
+    wire free_for_sequenced = held_open || (held_last && accept_sure) || drop;
 
     // Sequenced frames wait while the lane FIFOs are held in reset.
     wire pick_training = send_training;
     wire pick_replay = !send_training && lanes_ready && read_valid;
     wire pick_new = !send_training && lanes_ready && !read_valid && !replay_mode && p3_valid;
 
-    wire load = loadable || ((pick_replay || pick_new) && replaceable);
+    wire load = loadable || ((pick_replay || pick_new) && held_open);
 
-    assign read_taken = pick_replay && (loadable || replaceable);
-    assign issue_new = pick_new && (loadable || replaceable);
+    assign read_taken = pick_replay && free_for_sequenced;
+    assign issue_new = pick_new && free_for_sequenced;
 
     assign frame_valid = t4_valid && !drop;
 
@@ -448,23 +464,39 @@ module tx_crc (
         end
     end
 
+    wire load_idle = !pick_training && !pick_replay && !pick_new;
+    wire load_sequenced = !pick_training && (pick_replay || pick_new);
+
     always @(posedge clk) begin
         if (!unit_rst_n) begin
             t4_valid <= 1'b0;
             frame_column <= 2'd0;
             frame_count <= 4'd0;
+            held_open <= 1'b1;
+            held_last <= 1'b0;
+            held_first <= 1'b0;
         end else if (load) begin
             t4_valid <= 1'b1;
             frame_column <= 2'd0;
             if (pick_training) begin
                 frame_count <= frame_count + 4'd1;
             end
+            held_open <= load_idle && (tx_width == 2'd0);
+            held_last <= (tx_width == 2'd0) || (tx_width == 2'd3);
+            held_first <= load_sequenced;
         end else if (drop) begin
             t4_valid <= 1'b0;
+            held_open <= 1'b1;
+            held_last <= 1'b0;
+            held_first <= 1'b0;
         end else if (column_taken) begin
             frame_column <= frame_column + 2'd1;
+            held_last <= (frame_column + 2'd1 == last_column);
+            held_first <= 1'b0;
             if (frame_column == last_column) begin
                 t4_valid <= 1'b0;
+                held_open <= 1'b1;
+                held_last <= 1'b0;
             end
         end
     end
