@@ -60,7 +60,7 @@ Units
      - ``rx_queue``, ``rx_drain``
      - ``core_clk``
      - 4 + 1
-     - south row, fabric channel
+     - RX bank, fabric channel
      - 7,000
    * - ``fab_tx`` into per-class staging, queue credits to the fabric
      - ``tx_ingress``
@@ -72,7 +72,7 @@ Units
      - ``tx_queue``
      - ``core_clk``
      - 4
-     - TX bank
+     - south row, either side of the centre
      - 5,000
    * - Credit-checked slot grant, payload select, header fields
      - ``tx_pack``
@@ -339,7 +339,7 @@ A frame that is not full therefore leaves only when the link would otherwise
 run out of frames.
 
 To keep T0 short, the arbiter, the counts and the head descriptors sit together
-at the north end of the centre, beside the TX bank. Beside each count
+in the centre, between the west and east TX queue units. Beside each count
 ``tx_pack`` also keeps the results of the compares that the grant needs (more
 than 0 to 3 slots, and for data at least five more than the rest of a message
 in progress). They are formed from the new count for every number of slots the
@@ -680,23 +680,23 @@ from every edge of the outline, the notch edges included.
      - 48 to 196
      - fabric port registers, ``tx_ingress`` (north half), ``rx_drain`` (south
        half)
-   * - RX queues, west
+   * - TX queues, west
      - 13 to 174
      - 50 to 97
-     - request and probe queue units
+     - request and probe TX queue units
    * - Centre
      - 174 to 238
      - 48 to 100
      - ``tx_pack`` (arbiter at the north end), ``rx_unpack``, ``tx_crc``, replay
        control, ``link_ctrl``, ``csr``
-   * - RX queues, east
+   * - TX queues, east
      - 238 to 399
      - 50 to 97
-     - response and data queue units, flush with the core's east edge
-   * - TX bank
+     - response and data TX queue units, flush with the core's east edge
+   * - RX bank
      - 13 to 174
      - 101 to 196
-     - four TX queue units, 2 x 2
+     - four RX queue units, 2 x 2
    * - Replay group
      - 174 to 266
      - 106 to 190
@@ -705,6 +705,17 @@ from every edge of the outline, the notch edges included.
      - 0 to 266
      - 196 to 200
      - ``reg_port``, scan ports
+
+The queues sit where their one-cycle loops close. The receive drain takes
+slots from the heads of all four RX queues in the cycle that it chooses them,
+and it meets ``fab_rx`` at the west edge, so the four RX queues stand together
+in the RX bank next to the fabric channel. The transmit packer grants slots
+from the head windows of all four TX queues in one cycle, so the TX queues
+stand in the south row on either side of the centre, where ``tx_pack`` sits.
+Their writes from ``tx_ingress`` and ``rx_unpack`` are pipelined and can cross
+the distance. With the RX queues spread along the south row instead, the takes
+to the data and response queues crossed about 400 um and missed setup by up to
+140 ps at placement.
 
 A queue unit is two ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one long edge
 on M4) facing each other across a 14 um channel that holds the unit's write
@@ -725,8 +736,8 @@ The groups fit at 400 x 200 um (est.):
   margin. The fabric channel and four units take 13 + 4 x 80.5 = 335 um, which
   leaves 63.9 um for the centre. The units are 46.8 um tall.
 - The north arm is 96 um tall under the register strip and
-  2W/3 - 1.08 = 265.59 um wide. The fabric channel, TX bank and replay group
-  take 13 + 2 x 80.5 + 91 = 265 um. The TX bank is 2 x 46.8 = 93.6 um tall.
+  2W/3 - 1.08 = 265.59 um wide. The fabric channel, RX bank and replay group
+  take 13 + 2 x 80.5 + 91 = 265 um. The RX bank is 2 x 46.8 = 93.6 um tall.
 
 The north arm is the binding row. It needs 2W/3 >= 265 + 1.08 um, so
 W >= 399.1 um.

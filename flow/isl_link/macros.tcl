@@ -58,11 +58,11 @@ set replay_width [microns [$replay_master_db getWidth]]
 lassign [region_box north_arm_east] region_x0 region_y0 region_x1 region_y1
 lassign [notch_row_corner] notch_x0 notch_y0
 
-# The channels narrow where the TX bank and the notch leave less than the
+# The channels narrow where the RX bank and the notch leave less than the
 # planned group width, as snapping to the site grid can at the reference
 # outline. They hold no rows either way.
 set bank_east 0.0
-foreach inst [find_macros $queue_master {*tx_queue*}] {
+foreach inst [find_macros $queue_master {*rx_queue*}] {
   set bank_east [expr {max($bank_east, [lindex [inst_box $inst] 2])}]
 }
 set room [expr {$notch_x0 - $bank_east - 2 * $site_width}]

@@ -65,9 +65,9 @@ set macro_pdn_halo 1.0
 
 # Queue units in each region, west to east, then south to north
 set queue_units {
-  south_row_west {rx request  rx probe}
-  south_row_east {rx response rx data}
-  north_arm_west {tx request  tx probe  tx response tx data}
+  south_row_west {tx request  tx probe}
+  south_row_east {tx response tx data}
+  north_arm_west {rx request  rx probe  rx response rx data}
 }
 
 # Pins
