@@ -156,6 +156,7 @@ foreach {name box} $clock_branches {
 }
 foreach net_name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net_name
+  set_net_routing -layers $clock_layers [get_nets $net_name]
 }
 
 # tx_clk spine
@@ -186,6 +187,7 @@ foreach side {west east} first [list 0 $half_lanes] {
   feed_from $spine $spine_root
   drive_net $spine $spine_net
   assign_ndr -ndr clock_trunk -net [$spine_net getName]
+  set_net_routing -layers $clock_layers [get_nets [$spine_net getName]]
   for {set lane $first} {$lane < $first + $half_lanes} {incr lane} {
     set tap [new_clock_buffer $tap_master tx_clk_lane_$lane [expr {($lane + 0.5) * $slice}] $clock_tap_height]
     set lane_net [odb::dbNet_create $block tx_clk_lane_${lane}_out]
@@ -195,6 +197,7 @@ foreach side {west east} first [list 0 $half_lanes] {
   }
 }
 assign_ndr -ndr clock_trunk -net [$spine_root getName]
+set_net_routing -layers $clock_layers [get_nets [$spine_root getName]]
 foreach iterm $tx_sinks {
   lassign [iterm_centre $iterm] x y
   set lane [expr {min($lane_count - 1, max(0, int(floor($x / $slice))))}]
@@ -220,37 +223,41 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 
 # Clock gates
-# The placer puts a gate near the logic of its enable, which can be far from
-# the registers it clocks (up to 200 um here), and the gated tree then spans
-# that distance below the gate. Each gate is moved to the centre of its loads,
-# so that the enable path takes the long wire instead. Inner gates move first,
-# so that a gate ahead of them follows them.
-set gates [insts_of_masters ICG*]
+# A gate whose registers spread widely needs a deep tree below it, and every
+# other branch is padded to match (the transmit CRC stage gate clocked 1,744
+# registers over 284 x 170 um). Such a gate is copied, one copy for each
+# compact group of its registers, each at its group's centre with the same
+# enable. Inner gates go first, so that an outer gate groups their copies.
+set gate_master [find_master $clock_gate_cell]
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set sinks_before [lmap name $clock_names {llength [clock_sinks_below [clock_port_net $name]]}]
 foreach pass {inner outer} {
-  set moved 0
-  foreach inst $gates {
-    set gated_net [[$inst findITerm GCLK] getNet]
-    if {$gated_net eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+  set copies 0
+  set split 0
+  foreach inst [insts_of_masters ICG*] {
+    set nested 0
+    foreach iterm [gated_loads $inst] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set nested 1
       }
     }
-    if {[llength $loads] == 0} {
+    if {($pass eq "inner") == $nested} {
       continue
     }
-    lassign [iterm_centroid $loads] x y
-    lassign [inst_centre $inst] gate_x gate_y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > $clock_gate_reach} {
-      $inst setLocation [dbu $x] [dbu $y]
-      $inst setPlacementStatus PLACED
-      incr moved
+    $inst swapMaster $gate_master
+    set made [split_clock_gate $inst $clock_gate_span $clock_gate_loads $clock_cluster_size]
+    if {$made > 0} {
+      incr split
+      incr copies $made
     }
   }
-  puts "clock: $moved clock gates moved to their loads ($pass pass)"
+  puts "clock: $split clock gates split into $copies more copies ($pass pass)"
+}
+foreach name $clock_names before $sinks_before {
+  set after [llength [clock_sinks_below [clock_port_net $name]]]
+  if {$after != $before} {
+    error "$name reaches $after sinks after the gates were split, $before before"
+  }
 }
 
 detailed_placement
@@ -275,6 +282,15 @@ if {[llength $gated_nets] > 0} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -clone_clock_gates
 set_propagated_clock [all_clocks]
+
+# The upper levels of the core_clk tree keep to M6 and M7, and the estimates
+# follow them there. The tree was sized on M5 wires, so that its levels now
+# come out earlier than built, by about the same time in each branch.
+set upper_nets [clock_upper_nets $root_net]
+foreach net $upper_nets {
+  set_net_routing -layers $clock_layers [get_nets [$net getName]]
+}
+puts "clock: [llength $upper_nets] upper core_clk nets on $clock_layers"
 estimate_parasitics -placement
 
 # Branch balance

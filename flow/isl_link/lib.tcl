@@ -765,3 +765,129 @@ proc report_clock_arrivals {stage} {
   }
   close $out
 }
+
+# Clock gate copies
+
+# Splits sinks into groups by halving along the longer side until every group
+# fits within the span (width plus height) and holds at most the count. A
+# group of at most the least count is not split further.
+proc split_by_span {iterms span count least} {
+  if {[llength $iterms] <= $least} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    lappend keyed [list $x $y $iterm]
+  }
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $count && $width + $height <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap item [lsort -real -index $axis $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span $count $least] \
+            [split_by_span [lrange $sorted $half end] $span $count $least]]
+}
+
+# A copy takes the clock and every enable of the gate, so it opens on the
+# same cycles. The clock pin has the signal type CLOCK, not SIGNAL.
+proc copy_clock_gate {inst name} {
+  set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
+  if {$copy eq "NULL"} {
+    error "clock gate copy $name could not be made"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  foreach pin {CLK ENA SE} {
+    if {[[$copy findITerm $pin] getNet] eq "NULL"} {
+      error "clock gate copy $name has no net on $pin"
+    }
+  }
+  return $copy
+}
+
+proc gated_loads {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Each gate whose registers spread beyond the span, or number more than the
+# count, gets one copy for each group of them, placed at the group's centre.
+# Groups within one leaf cluster (the least count) are not split.
+# Returns the number of copies made.
+proc split_clock_gate {inst span count least} {
+  set loads [gated_loads $inst]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set groups [split_by_span $loads $span $count $least]
+  set copies 0
+  foreach group $groups {
+    if {$copies == 0} {
+      set gate $inst
+    } else {
+      set name "[$inst getName]_copy_$copies"
+      set gate [copy_clock_gate $inst $name]
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy_$copies"]
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lassign [iterm_centroid $group] x y
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
+    incr copies
+  }
+  return [expr {$copies - 1}]
+}
+
+# Nets below a clock net that drive only buffers, inverters and clock gates,
+# the upper levels of its tree.
+proc clock_upper_nets {net} {
+  set upper {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach current $frontier {
+      set only_stages 1
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set output [clock_stage_output [$iterm getInst]]
+        if {$output eq ""} {
+          set only_stages 0
+        } elseif {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+      if {$only_stages} {
+        lappend upper $current
+      }
+    }
+    set frontier $next
+  }
+  return $upper
+}

@@ -130,11 +130,15 @@ set timing_derate_early 0.95
 set timing_derate_late 1.05
 
 # Clock tree
-# core_clk runs on a trunk from its pin to a root buffer in the centre, which
-# drives one buffer for each branch. Branches are given at the reference
-# outline. tx_clk runs from its pin to two spine buffers at W/4 and 3W/4,
-# which drive one tap buffer in the middle of each lane slice.
-set clock_root_point {208 74}
+# core_clk runs on a trunk from its pin to a root buffer, which drives one
+# buffer for each branch. Branches are given at the reference outline. tx_clk
+# runs from its pin to two spine buffers at W/4 and 3W/4, which drive one tap
+# buffer in the middle of each lane slice.
+# The root stands level with the pin at x = 0.45 W. From any root on that line
+# with x <= W/2 the longest way from the pin to a sink is the same (W + H/2,
+# to the south-east corner of the leg), while a root below it, as at
+# (0.52 W, 0.37 H) before, adds the way back to the north-west corner.
+set clock_root_point {180 100}
 set clock_branches {
   north_west {0   100 176 200}
   north_east {176 100 400 200}
@@ -151,8 +155,11 @@ set clock_tap_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
-# A clock gate further than this from the centre of its loads is moved there.
-set clock_gate_reach 10.0
+# Clock gates are LVT. A gate whose loads span more than the span (width
+# plus height) or number more than the count is split into copies.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_span 60.0
+set clock_gate_loads 192
 set clock_balance_step 8.0
 set clock_balance_limit 12
 set clock_wire_layer M5
