@@ -245,7 +245,7 @@ foreach pass {inner outer} {
       continue
     }
     $inst swapMaster $gate_master
-    set made [split_clock_gate $inst $clock_gate_span $clock_gate_loads $clock_cluster_size]
+    set made [split_clock_gate $inst $clock_gate_span $clock_gate_loads $clock_gate_least]
     if {$made > 0} {
       incr split
       incr copies $made

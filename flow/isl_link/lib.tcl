@@ -831,7 +831,7 @@ proc gated_loads {inst} {
 
 # Each gate whose registers spread beyond the span, or number more than the
 # count, gets one copy for each group of them, placed at the group's centre.
-# Groups within one leaf cluster (the least count) are not split.
+# Groups of at most the least count are not split.
 # Returns the number of copies made.
 proc split_clock_gate {inst span count least} {
   set loads [gated_loads $inst]

@@ -156,10 +156,13 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
 # Clock gates are LVT. A gate whose loads span more than the span (width
-# plus height) or number more than the count is split into copies.
+# plus height) or number more than the count is split into copies, down to
+# groups of the least count. Groups of 14 registers left spread over more
+# than the span still put 100 to 140 ps of tree below their gate.
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_gate_span 60.0
 set clock_gate_loads 192
+set clock_gate_least 2
 set clock_balance_step 8.0
 set clock_balance_limit 12
 set clock_wire_layer M5
