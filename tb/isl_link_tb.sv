@@ -1736,6 +1736,19 @@ module isl_link_tb;
     expect_status(0, 0, "back at x16");
     expect_clean_receiver("steady x16 after the upshift");
 
+    // The far end alone goes from x16 to x4 while the link is up, so the
+    // block's lanes 4 to 15 last carried ordinary frames, not markers
+    phase("far end alone to x4 and back");
+    far_set_width(2);
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(0, 2, "x4 receive after the far end's own downshift");
+    expect_clean_receiver("steady x4 receive with x16 transmit");
+    far_set_width(0);
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(0, 0, "x16 after the far end's own upshift");
+
     // Core reset at x8 with lanes 8 to 15 stopped, then upshift
     phase("core reset at x8 with lanes 8 to 15 stopped");
     far_set_width(1);
@@ -1999,6 +2012,8 @@ module isl_link_tb;
 
   task automatic run_credits();
     int blocked;
+    real tx_gbps;
+    real rx_gbps;
     longint start_slots;
 
     // A burst of requests while the far end keeps the block in training
@@ -2100,6 +2115,27 @@ module isl_link_tb;
     stalled_data_message(20, 1'b1);
     gen_dut_left = 0;
     gen_far_left = 0;
+    drain(3000);
+
+    // Data messages alone: every frame full, so a message starts in the frame
+    // that ends the one before it
+    set_mix(0, 0, 0, 100);
+    traffic(500, 500);
+    wait_ns(120);
+    open_windows();
+    blocked = far.credit_blocked_frames;
+    wait_ns(250);
+    close_windows(tx_gbps, rx_gbps);
+    blocked = far.credit_blocked_frames - blocked;
+    $display("%t data alone: %0d of %0d frames to the far end full (%0.1f Gb/s), %0.1f Gb/s on fab_rx, far end short of credit in %0d frames, fabric short of credit in %0d cycles",
+             $realtime, tx_window_frames_full, tx_window_frames, tx_gbps, rx_gbps, blocked,
+             fab_window_no_credit[CLASS_DAT]);
+    if (tx_window_frames_full != tx_window_frames || tx_window_frames < 200 || tx_gbps < 447.95) begin
+      fail($sformatf("a stream of data messages alone does not fill four slots a frame: %0.1f Gb/s", tx_gbps));
+    end
+    if (blocked != 0) begin
+      fail("data messages alone to the block ran out of credit at the bench's round trip");
+    end
     drain(3000);
   endtask
 
@@ -2584,12 +2620,78 @@ module isl_link_tb;
     reg_expect(ADDR_FIFO_ERROR, 32'hFFFF, 32'hFFFF, "FIFO_ERROR after tx_clk ran fast");
     reg_write_word(ADDR_FIFO_ERROR, 32'h00FF);
     reg_expect(ADDR_FIFO_ERROR, 32'hFF00, 32'hFFFF, "FIFO_ERROR after clearing lanes 0 to 7");
+
+    // Overflow on a lane that has not been stressed before
+    phase("elastic buffer overflow on lane 8");
+    traffic(300, 300);
+    wait_ns(40);
+    lane_fast[8] = 1'b1;
+    wait_ns(60);
+    lane_fast[8] = 1'b0;
+    wait_ns(100);
+    reg_expect(ADDR_EB_OVERFLOW, 32'h0100, 32'hFFFF, "EB_OVERFLOW after lane 8 ran fast");
+    wait_link_up(2000);
+
+    // A replay timeout and a reserved type code, so that no counter is 0
+    // for the write check
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'd64);
+    traffic(200, 200);
+    wait_ns(60);
+    far.held_ack_kind = far.ack_state;
+    far.held_ack_seq = far.last_accepted;
+    far.hold_acks = 1'b1;
+    wait_ns(120);
+    far.hold_acks = 1'b0;
+    far.raw_slots.push_back({96'h5A5A_0F0F_C3C3_9696_A5A5_F0F0, 13'h0, 3'd5});
+    drain(3000);
+    wait_ns(200);
+    cross_write_check();
+    reg_write_word(ADDR_REPLAY_TIMEOUT, 32'd1024);
+    reg_write_word(ADDR_EB_OVERFLOW, 32'hFFFF);
     reg_write_word(ADDR_FIFO_ERROR, 32'hFFFF);
     traffic(200, 200);
     drain(3000);
     far.allow_bad_rx = 1'b0;
     far.allow_gaps = 1'b0;
     reg_expect(ADDR_FIFO_ERROR, 32'h0000, 32'hFFFF, "FIFO_ERROR cleared");
+    reg_expect(ADDR_EB_OVERFLOW, 32'h0000, 32'hFFFF, "EB_OVERFLOW cleared");
+  endtask
+
+  // A write reaches its own register alone. With every counter and sticky
+  // bit nonzero, a write to REPLAY_TIMEOUT must leave every other register
+  // as it was, and so must a write to CRC_ERRORS. The data written would set
+  // WIDTH and RETRAIN and clear every sticky bit if it reached the wrong
+  // register.
+  task automatic cross_write_check();
+    logic [31:0] kept [17];
+    logic [31:0] value;
+    logic [15:0] address;
+    for (int k = 0; k < 17; k++) begin
+      reg_read(16'(4 * k), kept[k]);
+    end
+    for (int k = 5; k < 17; k++) begin
+      if (kept[k] == 32'd0) begin
+        fail($sformatf("register %h is 0 before the write check", 16'(4 * k)));
+      end
+    end
+    for (int step = 0; step < 2; step++) begin
+      if (step == 0) begin
+        address = ADDR_REPLAY_TIMEOUT;
+        reg_write_word(address, 32'h0000_FFFD);
+        kept[4] = 32'h0000_FFFD;
+      end else begin
+        address = ADDR_CRC_ERRORS;
+        reg_write_word(address, 32'h0000_0003);
+        kept[5] = 32'd0;
+      end
+      for (int k = 0; k < 17; k++) begin
+        reg_read(16'(4 * k), value);
+        if (value !== kept[k]) begin
+          fail($sformatf("register %h reads %h after a write to %h, %h before it", 16'(4 * k), value, address,
+                         kept[k]));
+        end
+      end
+    end
   endtask
 
   task automatic run_classes();
