@@ -147,10 +147,13 @@ Runs
      - Credits, *Design review* 1 and 2
    * - ``+test=widths``
      - Downshift to x8 and x4 and upshift to x16 in mid-traffic, each
-       direction on its own. A core reset at x8 with far-end lanes 8 to 15
+       direction on its own. The far end alone from x16 to x4 and back while
+       the block stays at x16, so the block's lanes 4 to 15 last carried
+       ordinary frames. A core reset at x8 with far-end lanes 8 to 15
        stopped, then an upshift.
      - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
-       reset). Lanes in step after the upshift. No frame discarded in a steady
+       reset). The link comes up at x4 receive and x16 transmit. Lanes in
+       step after the upshift. No frame discarded in a steady
        stream after each change. No elastic buffer or lane FIFO error.
      - Training, width and restart, *Design review* 8 and 9
    * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
@@ -183,7 +186,7 @@ Runs
        80-cycle gap after two slots, and holes in the channel pattern. One
        data message stalled for 20 cycles after two slots while the other
        three classes stream past, then the whole fabric stalled for 20 cycles
-       inside a data message.
+       inside a data message. Last, data messages alone each way for 250 ns.
      - Exactly 256 credits of every class granted in training, and 256
        requests taken. While the far end's fabric is stalled, each class that
        its credits have stopped has been granted exactly 256 credits beyond
@@ -192,7 +195,8 @@ Runs
        credit. No slot beyond credit, order kept, nothing lost, no data
        message split. During a data message stall, at most two frames in a
        row without payload (other classes waiting) and credits still
-       returned.
+       returned. Data alone fills every frame at 448 Gb/s and the far end
+       never waits for data credit.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
@@ -241,12 +245,16 @@ Runs
      - Clocks and resets, *Design review* 7
    * - ``+test=registers``
      - Every register through the register port, corrupted and lost frames,
-       one lane's clock at 0.5 ns for 60 ns, and ``tx_clk`` at 0.5 ns for
-       40 ns.
+       the clock of lane 6 and later of lane 8 at 0.5 ns for 60 ns, and
+       ``tx_clk`` at 0.5 ns for 40 ns. Acks held with ``REPLAY_TIMEOUT`` at 64
+       and one reserved type code, so that every counter and sticky bit is
+       nonzero. Then a write to ``REPLAY_TIMEOUT`` (0xFFFD) and one to
+       ``CRC_ERRORS``, each followed by a read of all 17 registers.
      - Reset values and read-write fields. ``reg_error`` on read-only writes,
        bad and unaligned addresses and a reserved ``WIDTH``. Counters against
        the far end, clear by write, W1C, the nak state in ``STATUS``,
-       ``EB_OVERFLOW``, ``FIFO_ERROR`` and ``RETRAIN``.
+       ``EB_OVERFLOW`` (exactly the lane that ran fast), ``FIFO_ERROR`` and
+       ``RETRAIN``. A write changes its own register and no other.
      - Register port and Errors
    * - ``+test=classes``
      - A request and a response with equal bodies each way. Empty slots with
@@ -399,6 +407,70 @@ with the fault put in by hand. The copies are not kept.
        also sends the frame held in T3
      - ``frame sent twice other than as a replay: 38 steps back in the
        sequence, 30 naks and timeouts taken (width 0)``, and the same at x8
+
+Checks added for the mutant survivors
+------------------------------------
+
+Each check below was seen to fail on a mutant of the sign-off mutant draw,
+built from the mutated RTL of that draw with the bench as committed. The
+mutant is named by its place in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Fault
+     - Failing line
+   * - A write changes its own register and no other (``registers``)
+     - ``csr.v``, the register index compare of one write enable stuck at 1,
+       so every write also clears ``REPLAYED_FRAMES``
+     - ``register 0028 reads 00000000 after a write to 0010, 00000042 before
+       it``
+   * - ``EB_OVERFLOW`` shows exactly the lane that ran fast, here lane 8
+       (``registers``)
+     - ``rx_lane.v``, ``word_valid`` inverted in the overflow condition of
+       lane 8
+     - ``EB_OVERFLOW after lane 8 ran fast: register 0030 reads 00000000,
+       expected 00000100``
+   * - The link comes up at x4 receive after the far end alone downshifts
+       from x16 (``widths``)
+     - ``rx_align.v``, bit 5 of ``check_active`` inverted in the marker check,
+       so lane 5 needs a marker at x4
+     - ``link not up within 2000.000 ns``, then ``x4 receive after the far
+       end's own downshift: register 0008 reads 00000028``
+   * - Data messages alone fill every frame to the far end at 448 Gb/s
+       (``credits``)
+     - ``tx_pack.v``, the credit term of ``data_credit_ok_next`` stuck at 0
+       for a message that starts after a grant of four data slots with one
+       slot of the last message left
+     - ``a stream of data messages alone does not fill four slots a frame:
+       430.1 Gb/s``
+   * - Every counter is nonzero before the write check (``registers``)
+     - bench without the held acks, so no replay timeout
+     - ``register 002c is 0 before the write check``
+
+Known misses
+------------
+
+The data-alone step of ``credits`` fails on the block as committed. It runs
+last in the run, so every earlier step of ``credits`` still judges the block.
+After the stalled data messages, 500 data messages each way for 250 ns leave
+the transmit side at the full rate, but the block delivers data to
+``fab_rx`` at about 315 Gb/s while its fabric takes every slot at once, and
+the far end waits for data credit in 110 of 250 frames:
+
+.. code-block:: text
+
+   7514.762 ns data alone: 250 of 250 frames to the far end full (448.0 Gb/s), 315.1 Gb/s on fab_rx, far end short of credit in 110 frames, fabric short of credit in 0 cycles
+   7514.762 ns ERROR data messages alone to the block ran out of credit at the bench's round trip
+
+The *Interface specification* (Credits) asks that one class run at the full
+link rate while its credit round trip stays under 64 frame times, and the
+bench's fabric gives three credits a class a cycle from a 48-slot buffer. In
+a scratch run with the same step placed right after the requests-alone step,
+the transmit side fell short instead (198 of 207 frames full, with the
+bench's fabric waiting for data credits from the block in 93 cycles).
 
 Measurements
 ------------
