@@ -2286,6 +2286,37 @@ module isl_link_tb;
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(4000);
+
+    // Core reset of the far end while the block streams data messages and
+    // the far end has received part of one, so that the block's restart cuts
+    // a data message that it has started to send
+    phase("far-end core reset inside a data message from the block");
+    set_mix(0, 0, 0, 100);
+    traffic(400, 0);
+    wait_ns(60);
+    start = $realtime;
+    while (far.receiving_left == 0 && $realtime - start < 200.0) begin
+      @(posedge core_clk);
+    end
+    if (far.receiving_left == 0) begin
+      fail("the far end never held part of a data message from the block");
+    end
+    to_dut.allow_loss();
+    echoes_before = far_rx_restart_frames;
+    echo_watch = 1'b1;
+    far.core_reset($realtime);
+    start = $realtime;
+    while (far_rx_restart_frames == echoes_before && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    if (far_rx_restart_frames == echoes_before) begin
+      fail("no training frame with restart = 1 from the block within 1000 ns of the far end's core reset");
+    end
+    to_far.allow_loss();
+    wait_link_up(3000);
+    wait_ns(200);
+    gen_dut_left = 0;
+    drain(4000);
   endtask
 
   // A core reset of the block while both ends train after a lane reset, once
