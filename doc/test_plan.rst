@@ -203,7 +203,9 @@ Runs
        ``tx_rst_n``, ``reg_rst_n`` during an access, and ``core_rst_n`` while the
        far end holds queued slots and frames in flight. Then a core reset of
        the far end alone, while the bench's fabric holds back slots in the
-       block's receive queues and the far end is inside a data message.
+       block's receive queues and the far end is inside a data message. Last,
+       a core reset of the far end while the block streams data messages and
+       the far end holds part of one from the block.
      - Nothing lost except at the restarts. An access in the first cycle
        after each reset. Registers kept over ``reg_rst_n``. An error response
        during the core reset. After the far end's restart the block echoes
@@ -471,6 +473,25 @@ bench's fabric gives three credits a class a cycle from a 48-slot buffer. In
 a scratch run with the same step placed right after the requests-alone step,
 the transmit side fell short instead (198 of 207 frames full, with the
 bench's fabric waiting for data credits from the block in 93 cycles).
+
+Coverage
+--------
+
+The sign-off coverage check runs every run with line and branch coverage of
+the RTL. On the bench of ``4e87abd`` it gave 99.27% of lines (1762 of 1775)
+and 98.01% of branches (738 of 753), against 90% for both, with no exclusion.
+What is left is mostly the cut of a data message at a restart, on both sides:
+
+- ``tx_pack`` and ``tx_crc``: a data message of the block cut by its restart,
+  whose rest is discarded from the transmit queue.
+- ``rx_unpack`` and ``rx_queue``: a data message from the far end that
+  overruns the receive space, and the drop of its staged slots.
+- ``reg_port``: the wait for the acknowledge to fall after a transfer.
+
+``resets`` therefore ends with a core reset of the far end while the block
+streams data messages and the far end holds part of one from the block. An
+overrun of the receive space needs a far end that sends beyond its credit,
+which the bench's far end never does.
 
 Measurements
 ------------
