@@ -451,6 +451,10 @@ mutant is named by its place in the RTL.
    * - Every counter is nonzero before the write check (``registers``)
      - bench without the held acks, so no replay timeout
      - ``register 002c is 0 before the write check``
+   * - The far end holds part of a data message from the block before its
+       core reset (``resets``)
+     - bench with requests in place of data messages in that step
+     - ``the far end never held part of a data message from the block``
 
 Known misses
 ------------
@@ -492,6 +496,11 @@ What is left is mostly the cut of a data message at a restart, on both sides:
 streams data messages and the far end holds part of one from the block. An
 overrun of the receive space needs a far end that sends beyond its credit,
 which the bench's far end never does.
+
+The check was run again on the bench of ``e5e2a07``, but it stops before it
+reports a figure, because it needs every run to pass and ``credits`` fails at
+its known miss. The effect of the new step on coverage is therefore not
+measured yet.
 
 Measurements
 ------------
