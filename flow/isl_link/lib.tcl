@@ -765,3 +765,122 @@ proc report_clock_arrivals {stage} {
   }
   close $out
 }
+
+# Units of the design
+# Registers and macros keep their unit in their names (the leading two u_ or
+# lane levels, with indices folded). Other cells take the unit that most of
+# their neighbours on small nets have, over a few rounds.
+
+proc unit_from_name {name} {
+  set unit {}
+  foreach part [split [string map {\\ {}} $name] .] {
+    if {[llength $unit] == 2 || ![regexp {^(u_|lane\[)} $part]} {
+      break
+    }
+    lappend unit [regsub -all {\[[0-9]+\]} $part {[*]}]
+  }
+  return [join $unit .]
+}
+
+proc unit_of {inst} {
+  if {[info exists ::unit_label($inst)]} {
+    return $::unit_label($inst)
+  }
+  return other
+}
+
+proc label_units {{rounds 4} {largest_net 16}} {
+  array unset ::unit_label
+  set unlabelled {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" && ![$master isBlock]} {
+      continue
+    }
+    set unit [unit_from_name [$inst getName]]
+    if {$unit ne ""} {
+      set ::unit_label($inst) $unit
+    } else {
+      lappend unlabelled $inst
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set found {}
+    set left {}
+    foreach inst $unlabelled {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set others [$net getITerms]
+        if {[llength $others] > $largest_net} {
+          continue
+        }
+        foreach other $others {
+          set neighbour [$other getInst]
+          if {[info exists ::unit_label($neighbour)]} {
+            dict incr votes $::unit_label($neighbour)
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend left $inst
+        continue
+      }
+      set best ""
+      set best_count 0
+      dict for {unit count} $votes {
+        if {$count > $best_count} {
+          set best $unit
+          set best_count $count
+        }
+      }
+      lappend found $inst $best
+    }
+    foreach {inst unit} $found {
+      set ::unit_label($inst) $unit
+    }
+    set unlabelled $left
+  }
+  set ::unit_members [dict create]
+  foreach {inst unit} [array get ::unit_label] {
+    dict lappend ::unit_members $unit $inst
+  }
+  return [llength $unlabelled]
+}
+
+# Layer names of a range such as M2-M7
+proc split_layer_range {range} {
+  lassign [split $range -] bottom top
+  set tech [ord::get_db_tech]
+  set names {}
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getName] eq $bottom} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend names [$layer getName]
+    }
+    if {[$layer getName] eq $top} {
+      break
+    }
+  }
+  return $names
+}
+
+# Capacity adjustments of global routing, by layer
+proc apply_global_route_settings {} {
+  foreach name [split_layer_range $::signal_layers] {
+    set adjustment $::global_route_adjustment
+    if {[dict exists $::global_route_layer_adjustments $name]} {
+      set adjustment [dict get $::global_route_layer_adjustments $name]
+    }
+    set_global_routing_layer_adjustment $name $adjustment
+  }
+}

@@ -166,3 +166,4 @@ set hold_margin 10.0
 
 # Routing
 set global_route_adjustment 0.25
+set global_route_layer_adjustments {}
