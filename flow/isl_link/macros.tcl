@@ -9,8 +9,8 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 # A unit is two SRAMs facing each other across the channel that holds the
 # unit's staging and read registers: the low half on the west with its pins
 # turned east (MY), the high half on the east with its pins west (R0).
-# Units of a row stand flush, and the east row is flush with the core's edge
-# so that no short row is left there.
+# The east row ends flush with the core's edge so that no short row is left
+# there.
 proc place_queue_unit {direction class x y} {
   set low [find_one_macro $::queue_master [format $::queue_name_pattern $direction $class low]]
   set high [find_one_macro $::queue_master [format $::queue_name_pattern $direction $class high]]
@@ -22,25 +22,41 @@ proc place_queue_unit {direction class x y} {
   return [expr {$high_x + $::ram_width}]
 }
 
+# Units of a region are spread over its width and height. Their logic does
+# not fit in the 14 um channels, and flush units left a wall of macros that
+# blocks M1 to M4, so that wires across the bank had only M6. The gaps take
+# the overflow logic and the wires between the units.
+proc spread_gap {room count least} {
+  if {$count < 2} {
+    return 0.0
+  }
+  set gap [expr {$room / ($count - 1)}]
+  return [expr {$gap >= $least ? $gap : 0.0}]
+}
+
 set unit_width [expr {2 * $ram_width + $queue_channel}]
+set columns 2
 foreach {region units} $queue_units {
   lassign [region_box $region] region_x0 region_y0 region_x1 region_y1
-  set columns 2
   if {$region eq "south_row_east"} {
-    set start_x [snap_down [expr {$core_x1 - $columns * $unit_width - 0.2}] $site_width $core_margin]
-  } else {
-    set start_x $region_x0
+    set region_x1 [expr {$core_x1 - 0.2}]
   }
+  set rows [expr {([llength $units] / 2 + $columns - 1) / $columns}]
+  set column_gap [spread_gap [expr {$region_x1 - $region_x0 - $columns * $unit_width}] $columns $macro_min_gap]
+  # A row can move up by eight rows to put its pins on the tracks.
+  set row_room [expr {$region_y1 - $region_y0 - $rows * $ram_height - 8 * $row_height}]
+  set row_gap [spread_gap $row_room $rows $row_height]
+  if {$column_gap == 0.0 && $region eq "south_row_east"} {
+    set region_x0 [expr {$region_x1 - $columns * $unit_width}]
+  }
+  set start_x [snap_down $region_x0 $site_width $core_margin]
   set index 0
-  set next_x $start_x
   foreach {direction class} $units {
     set column [expr {$index % $columns}]
     set row [expr {$index / $columns}]
-    if {$column == 0} {
-      set next_x $start_x
-    }
-    set y [expr {[macro_row_y $queue_master_db $region_y0] + $row * $ram_height}]
-    set next_x [place_queue_unit $direction $class $next_x $y]
+    set x [expr {$start_x + $column * ($unit_width + $column_gap)}]
+    set y [macro_row_y $queue_master_db [expr {$region_y0 + $row * ($ram_height + $row_gap)}]]
+    place_queue_unit $direction $class $x $y
     incr index
   }
 }
