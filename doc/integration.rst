@@ -19,25 +19,25 @@ origin at the south-west corner:
 
    * - Corner
      - Coordinates
-     - At 453.6 x 226.8 um
+     - At 479.52 x 239.76 um
    * - south-west
      - (0, 0)
      - (0, 0)
    * - south-east
      - (W, 0)
-     - (453.6, 0)
+     - (479.52, 0)
    * - leg, north-east
      - (W, H/2)
-     - (453.6, 113.4)
+     - (479.52, 119.88)
    * - notch corner
      - (2W/3, H/2)
-     - (302.4, 113.4)
+     - (319.68, 119.88)
    * - arm, north-east
      - (2W/3, H)
-     - (302.4, 226.8)
+     - (319.68, 239.76)
    * - north-west
      - (0, H)
-     - (0, 226.8)
+     - (0, 239.76)
 
 The first estimate was 400 x 200 um. W was set after the first synthesis
 (*Design plan*, Floorplan). The block

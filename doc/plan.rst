@@ -726,10 +726,13 @@ with W rounded up to a multiple of 12.96 um (so that W/16 and 2W/3 fall on the
 0.054 um site grid and H/2 on the 0.27 um row grid) and never below 399.1 um.
 At 400 x 200, 62% is reached when the placed cells take
 0.62 x 66,667 - 30,516 = 10,818 um^2, about 0.127 um^2 a cell at 85,000 cells.
-The first synthesis gave 109,553 cells, and cells and macros take
-52,352 um^2 at the floorplan, which needs W = 450.2 um for 62%. W is therefore
-453.6 um (35 x 12.96 um) and H = 226.8 um, and the regions of the table scale
-with W and H. The run records give the utilization at each stage.
+The first synthesis gave 109,553 cells, and cells and macros took
+52,352 um^2 at the floorplan, which needed W = 450.2 um for 62%, so W was
+set to 453.6 um. The pipelined RTL synthesizes to 136,022 cells, and cells,
+taps and macros take 57,144 um^2 at the floorplan, which needs W = 470.3 um.
+W is therefore 479.52 um (37 x 12.96 um) and H = 239.76 um, with the notch
+corner at (319.68, 119.88) um, and the regions of the table scale with W and
+H. The run records give the utilization at each stage.
 
 The fabric channel is the densest region. Inside the core margin its north
 half is about 12 x 96 um (1,150 um^2) and holds ``tx_ingress`` and the
