@@ -9,56 +9,56 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 # A unit is two SRAMs facing each other across the channel that holds the
 # unit's staging and read registers: the low half on the west with its pins
 # turned east (MY), the high half on the east with its pins west (R0).
-# The east row ends flush with the core's edge so that no short row is left
-# there.
-proc place_queue_unit {direction class x y} {
+proc place_queue_unit {direction class x y channel} {
   set low [find_one_macro $::queue_master [format $::queue_name_pattern $direction $class low]]
   set high [find_one_macro $::queue_master [format $::queue_name_pattern $direction $class high]]
   set low_x [snap_site_x $x]
-  set high_x [snap_site_x [expr {$low_x + $::ram_width + $::queue_channel}]]
+  set high_x [snap_site_x [expr {$low_x + $::ram_width + $channel}]]
   set y [macro_row_y [$low getMaster] $y]
   place_macro_at $low $low_x $y MY
   place_macro_at $high $high_x $y R0
   return [expr {$high_x + $::ram_width}]
 }
 
-# Units of a region are spread over its width and height. Their logic does
-# not fit in the 14 um channels, and flush units left a wall of macros that
-# blocks M1 to M4, so that wires across the bank had only M6. The gaps take
-# the overflow logic and the wires between the units.
-proc spread_gap {room count least} {
-  if {$count < 2} {
-    return 0.0
-  }
-  set gap [expr {$room / ($count - 1)}]
-  return [expr {$gap >= $least ? $gap : 0.0}]
-}
-
-set unit_width [expr {2 * $ram_width + $queue_channel}]
+# The units of a row stand flush, and the width that the region leaves goes
+# into their channels. A unit's logic is two to three times the area of a
+# 14 um channel. With gaps between the units, the rest was placed in the gaps
+# behind the SRAMs and wired to the channel over them on M6 alone, which
+# made the worst global-route congestion of the die.
+# The east row ends flush with the core's edge so that no short row is left
+# there.
 set columns 2
 foreach {region units} $queue_units {
   lassign [region_box $region] region_x0 region_y0 region_x1 region_y1
   if {$region eq "south_row_east"} {
     set region_x1 [expr {$core_x1 - 0.2}]
   }
+  set room [expr {$region_x1 - $region_x0 - 2 * $columns * $ram_width}]
+  set channel [snap_down [expr {$room / $columns - 2 * $site_width}] $site_width]
+  if {$channel < $queue_channel} {
+    error "region $region leaves $channel um for each queue channel, $queue_channel um needed"
+  }
+  set unit_width [expr {2 * $ram_width + $channel}]
+  if {$region eq "south_row_east"} {
+    set region_x0 [expr {$region_x1 - $columns * ($unit_width + $site_width)}]
+  }
   set rows [expr {([llength $units] / 2 + $columns - 1) / $columns}]
-  set column_gap [spread_gap [expr {$region_x1 - $region_x0 - $columns * $unit_width}] $columns $macro_min_gap]
   # A row can move up by eight rows to put its pins on the tracks.
   set row_room [expr {$region_y1 - $region_y0 - $rows * $ram_height - 8 * $row_height}]
-  set row_gap [spread_gap $row_room $rows $row_height]
-  if {$column_gap == 0.0 && $region eq "south_row_east"} {
-    set region_x0 [expr {$region_x1 - $columns * $unit_width}]
-  }
+  set row_gap [expr {$rows > 1 ? max(0.0, $row_room / ($rows - 1)) : 0.0}]
   set start_x [snap_down $region_x0 $site_width $core_margin]
   set index 0
   foreach {direction class} $units {
     set column [expr {$index % $columns}]
     set row [expr {$index / $columns}]
-    set x [expr {$start_x + $column * ($unit_width + $column_gap)}]
+    if {$column == 0} {
+      set x $start_x
+    }
     set y [macro_row_y $queue_master_db [expr {$region_y0 + $row * ($ram_height + $row_gap)}]]
-    place_queue_unit $direction $class $x $y
+    set x [place_queue_unit $direction $class $x $y $channel]
     incr index
   }
+  puts "macros: $region queue channels [format %.3f $channel] um"
 }
 
 # Replay buffer
