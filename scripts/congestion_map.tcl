@@ -1,7 +1,8 @@
 # Global route of a placed or clock-tree stage without repair, for judging
 # floorplan and placement changes. Writes the router's congestion report, a
-# gcell map, the nets across the given cuts grouped by unit and the spread of
-# each unit's cells, under reports/trial/<ISL_TRIAL_NAME>/.
+# gcell map, the nets across the given cuts and through the congested gcells
+# grouped by unit, and the spread of each unit's cells, under
+# reports/trial/<ISL_TRIAL_NAME>/.
 #
 #   make layout-script SCRIPT=scripts/congestion_map.tcl ISL_TRIAL_NAME=base
 
@@ -11,8 +12,9 @@ source [file join $flow_dir lib.tcl]
 
 set stage [setting_from_env ISL_TRIAL_STAGE 2_place]
 set trial [setting_from_env ISL_TRIAL_NAME]
-set cuts_x [setting_from_env ISL_TRIAL_CUTS_X {122.5 200.0}]
-set cuts_y [setting_from_env ISL_TRIAL_CUTS_Y {113.4}]
+set cuts_x [setting_from_env ISL_TRIAL_CUTS_X [list [expr {$die_width / 4.0}] [expr {5.0 * $die_width / 12.0}]]]
+set cuts_y [setting_from_env ISL_TRIAL_CUTS_Y [expr {$die_height / 2.0}]]
+set hot_box [setting_from_env ISL_TRIAL_HOT_BOX [list 0 0 $die_width $die_height]]
 set bin [setting_from_env ISL_TRIAL_BIN 4.0]
 set dir [file join $report_dir trial $trial]
 file mkdir $dir
@@ -70,6 +72,7 @@ proc net_points {net} {
 
 set crossings [dict create]
 set totals [dict create]
+set net_keys [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
     continue
@@ -90,6 +93,7 @@ foreach net [$block getNets] {
     }
   }
   set key "$driver > [join [lsort -unique $loads] { }]"
+  dict set net_keys [$net getName] $key
   foreach cut $cuts_x {
     if {[tcl::mathfunc::min {*}$xs] < $cut && [tcl::mathfunc::max {*}$xs] > $cut} {
       dict incr crossings "x=$cut\t$key"
@@ -124,6 +128,61 @@ close $handle
 apply_global_route_settings
 set report [file join $dir congestion.rpt]
 global_route -allow_congestion -congestion_report_file $report
+
+# Congested gcells
+# Each entry of the report is a gcell over its adjusted capacity, with the
+# nets that pass it. Nets are counted once for every such gcell inside the
+# hot box, by the units of their driver and loads.
+lassign $hot_box hot_x0 hot_y0 hot_x1 hot_y1
+set congested 0
+set over_115 0
+set excess 0
+set worst 0.0
+set hot_keys [dict create]
+set sources {}
+set handle [open $report]
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {[string match "srcs:*" $line]} {
+    set sources [regsub -all {net:} [string range $line 5 end] {}]
+  } elseif {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage over]} {
+    incr congested
+    incr excess $over
+    set load [expr {$capacity > 0 ? double($usage) / $capacity : 4.0}]
+    set worst [expr {max($worst, $load)}]
+    if {$load > 1.15} {
+      incr over_115
+    }
+  } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\)} $line -> x y]} {
+    if {$x >= $hot_x0 && $x < $hot_x1 && $y >= $hot_y0 && $y < $hot_y1} {
+      foreach name $sources {
+        if {[dict exists $net_keys $name]} {
+          dict incr hot_keys [dict get $net_keys $name]
+        }
+      }
+    }
+  }
+}
+close $handle
+
+set handle [open [file join $dir summary.txt] w]
+foreach {name value} [list congested_gcells $congested over_115_gcells $over_115 excess_tracks $excess \
+                        worst_pct [format %.0f [expr {100.0 * $worst}]]] {
+  puts $handle "$name $value"
+  puts "figure trial_$trial $name $value"
+}
+close $handle
+
+set rows {}
+dict for {key count} $hot_keys {
+  lappend rows [list $count $key]
+}
+set handle [open [file join $dir hot_nets.txt] w]
+puts $handle "box $hot_box"
+foreach row [lrange [lsort -integer -decreasing -index 0 $rows] 0 39] {
+  puts $handle [join $row \t]
+}
+close $handle
 
 # Gcell map in bins of the given size, as used and free tracks by direction
 set grid [$block getGCellGrid]
