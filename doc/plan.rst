@@ -691,8 +691,15 @@ from every edge of the outline, the notch edges included.
      - ``reg_port``, scan ports
 
 A queue unit is two ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one long edge
-on M4) facing each other across a 14 um channel that holds the unit's write
-staging, read register and pointers. The replay group is two facing pairs of
+on M4) facing each other across a channel that holds the unit's write
+staging, read register and pointers. The channel is at least 14 um wide. The
+two units of a row stand flush, and the width that their region leaves goes
+into their channels (29.9 um in the TX bank at W = 479.52 um). A unit's logic
+is about 1,500 to 1,800 um^2, so it fills the channel and spills into the
+gaps north and south of the row, where its wires to the SRAM pins run
+vertically. A gap between the units drew that logic behind the SRAMs, and its
+wires to the channel then crossed the SRAMs on M6, the one horizontal layer
+there. The replay group is two facing pairs of
 ``fakeram_256x128`` (16.72 x 84 um) set back to back. Its two channels are
 narrower than 14 um, so they carry routing only under a placement blockage, and
 the replay SRAM registers sit in the strips north and south of the group and in
