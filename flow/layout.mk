@@ -97,6 +97,9 @@ $(LAYOUT_BUILD)/5_final.odb: $(LAYOUT_BUILD)/5_final.key | layout-inputs
 $(LAYOUT_BUILD)/%.def: $(LAYOUT_BUILD)/%.odb
 	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
 
+$(LAYOUT_BUILD)/4_route.v: $(LAYOUT_BUILD)/4_route.odb
+	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
+
 # GDS
 # The cells' layouts are merged under the final DEF by the layout viewer. Its
 # technology file names the LEFs relative to the DEF, so a run-time copy names

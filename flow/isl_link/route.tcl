@@ -69,7 +69,7 @@ file delete [file join $dir summary.txt]
 
 # Global routing
 # An overflow stops the stage here, with its count in the summary.
-set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+apply_global_route_settings
 set congestion_report [file join $dir congestion.rpt]
 global_route_or_stop 4_route $congestion_report
 estimate_parasitics -global_routing
@@ -92,7 +92,9 @@ report_stage 4_global_route_repaired
 # Detailed routing
 set drc_report [file join $dir drc.rpt]
 lassign [split $signal_layers -] bottom_layer top_layer
+set route_start [clock seconds]
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set route_seconds [expr {[clock seconds] - $route_start}]
 set drc_count [drc_report_count $drc_report]
 set unrouted [unrouted_nets]
 foreach name [lrange $unrouted 0 19] {
@@ -111,5 +113,18 @@ add_to_summary 4_route [dict create \
   global_route_overflow 0 \
   drc_count $drc_count \
   unrouted_nets [llength $unrouted] \
-  wiring_faults $wiring_faults]
+  wiring_faults $wiring_faults \
+  detailed_route_s $route_seconds]
+
+# Netlist for the equivalence check, without the taps, which have no function
+set taps {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match $tap_master_pattern [$master getName]]} {
+      lappend taps [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $taps [file join $out_dir 4_route.v]
+
 write_stage 4_route
