@@ -695,7 +695,7 @@ on M4) facing each other across a channel that holds the unit's write
 staging, read register and pointers. The channel is at least 14 um wide. The
 two units of a row stand flush, and the width that their region leaves goes
 into their channels (29.9 um in the TX bank at W = 479.52 um). A unit's logic
-is about 1,500 to 1,800 um^2, so it fills the channel and spills into the
+is about 1,450 to 1,800 um^2, so it fills the channel and spills into the
 gaps north and south of the row, where its wires to the SRAM pins run
 vertically. A gap between the units drew that logic behind the SRAMs, and its
 wires to the channel then crossed the SRAMs on M6, the one horizontal layer
