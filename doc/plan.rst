@@ -706,10 +706,10 @@ the replay SRAM registers sit in the strips north and south of the group and in
 the centre. Macros keep their pins on a vertical edge (R0 or MY only), because
 the pins are on horizontal M4. Macros side by side are flush or at least 14 um
 apart, or the gap is covered by a placement blockage, so that no short row is
-left without taps. SRAMs set back to back are one site further apart than
-the site grid puts them (0.068 um for the queue SRAMs). Their obstructions
-reach their edges on M1 to M4, and the 14 to 20 nm that the grid leaves
-between them would break the metal spacing rule. Each lane's capture flops sit at its pins.
+left without taps. SRAMs set back to back keep at least 0.072 um between
+them, the M4 spacing of wide metal, on the site grid (0.122 um for the queue
+SRAMs). Their obstructions reach their edges on M1 to M4, and the 14 to 20 nm
+that the grid leaves between flush SRAMs breaks that rule. Each lane's capture flops sit at its pins.
 
 The groups fit at 400 x 200 um (est.):
 

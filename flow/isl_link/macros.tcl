@@ -34,13 +34,13 @@ foreach {region units} $queue_units {
     set region_x1 [expr {$core_x1 - 0.2}]
   }
   set room [expr {$region_x1 - $region_x0 - 2 * $columns * $ram_width}]
-  set channel [snap_down [expr {($room - $columns * $macro_back_gap) / $columns - 2 * $site_width}] $site_width]
+  set channel [snap_down [expr {($room - $columns * $macro_back_space) / $columns - 3 * $site_width}] $site_width]
   if {$channel < $queue_channel} {
     error "region $region leaves $channel um for each queue channel, $queue_channel um needed"
   }
   set unit_width [expr {2 * $ram_width + $channel}]
   if {$region eq "south_row_east"} {
-    set region_x0 [expr {$region_x1 - $columns * ($unit_width + $site_width + $macro_back_gap)}]
+    set region_x0 [expr {$region_x1 - $columns * ($unit_width + 2 * $site_width + $macro_back_space)}]
   }
   set rows [expr {([llength $units] / 2 + $columns - 1) / $columns}]
   # A row can move up by eight rows to put its pins on the tracks.
@@ -55,7 +55,7 @@ foreach {region units} $queue_units {
       set x $start_x
     }
     set y [macro_row_y $queue_master_db [expr {$region_y0 + $row * ($ram_height + $row_gap)}]]
-    set x [expr {[place_queue_unit $direction $class $x $y $channel] + $macro_back_gap}]
+    set x [expr {[place_queue_unit $direction $class $x $y $channel] + $macro_back_space}]
     incr index
   }
   puts "macros: $region queue channels [format %.3f $channel] um"
@@ -91,7 +91,7 @@ set x_east [snap_down [expr {$notch_x0 - $replay_width}] $site_width $core_margi
 set replay_places {}
 foreach {orient next} {R0 channel MY flush R0 channel MY none} {
   lappend replay_places [list $x_east $orient]
-  set step [expr {$next eq "channel" ? $replay_width + $replay_channel : $replay_width + $macro_back_gap}]
+  set step [expr {$next eq "channel" ? $replay_width + $replay_channel : $replay_width + $macro_back_space}]
   set x_east [snap_down [expr {$x_east - $step}] $site_width $core_margin]
 }
 foreach inst $replay_macros place [lreverse $replay_places] {

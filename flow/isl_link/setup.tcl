@@ -60,10 +60,10 @@ set replay_name_pattern {*replay[./]*}
 set replay_group_width 91.0
 set replay_least_channel 8.0
 set macro_min_gap 14.0
-# SRAMs set back to back stand one site further apart than the grid puts
-# them. Their obstructions reach their edges on M1 to M4, and the 14 to 20 nm
-# that snapping leaves between them is under the metal spacing rule.
-set macro_back_gap 0.054
+# SRAMs set back to back keep the M4 spacing of wide metal between them, on
+# the site grid. Their obstructions reach their edges on M1 to M4, and the
+# 14 to 20 nm that the grid leaves between flush SRAMs breaks it.
+set macro_back_space 0.072
 set macro_row_halo 2.0
 set macro_pdn_halo 1.0
 
