@@ -718,15 +718,25 @@ to the data and response queues crossed about 400 um and missed setup by up to
 140 ps at placement.
 
 A queue unit is two ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one long edge
-on M4) facing each other across a 14 um channel that holds the unit's write
-staging, read register and pointers. The replay group is two facing pairs of
+on M4) facing each other across a channel that holds the unit's write
+staging, read register and pointers. The channel is at least 14 um wide. The
+two units of a row stand flush, and the width that their region leaves goes
+into their channels (29.9 um in the TX bank at W = 479.52 um). A unit's logic
+is about 1,450 to 1,800 um^2, so it fills the channel and spills into the
+gaps north and south of the row, where its wires to the SRAM pins run
+vertically. A gap between the units drew that logic behind the SRAMs, and its
+wires to the channel then crossed the SRAMs on M6, the one horizontal layer
+there. The replay group is two facing pairs of
 ``fakeram_256x128`` (16.72 x 84 um) set back to back. Its two channels are
 narrower than 14 um, so they carry routing only under a placement blockage, and
 the replay SRAM registers sit in the strips north and south of the group and in
 the centre. Macros keep their pins on a vertical edge (R0 or MY only), because
 the pins are on horizontal M4. Macros side by side are flush or at least 14 um
 apart, or the gap is covered by a placement blockage, so that no short row is
-left without taps. Each lane's capture flops sit at its pins.
+left without taps. SRAMs set back to back keep at least 0.072 um between
+them, the M4 spacing of wide metal, on the site grid (0.122 um for the queue
+SRAMs). Their obstructions reach their edges on M1 to M4, and the 14 to 20 nm
+that the grid leaves between flush SRAMs breaks that rule. Each lane's capture flops sit at its pins.
 
 The groups fit at 400 x 200 um (est.):
 
@@ -753,10 +763,13 @@ with W rounded up to a multiple of 12.96 um (so that W/16 and 2W/3 fall on the
 0.054 um site grid and H/2 on the 0.27 um row grid) and never below 399.1 um.
 At 400 x 200, 62% is reached when the placed cells take
 0.62 x 66,667 - 30,516 = 10,818 um^2, about 0.127 um^2 a cell at 85,000 cells.
-The first synthesis gave 109,553 cells, and cells and macros take
-52,352 um^2 at the floorplan, which needs W = 450.2 um for 62%. W is therefore
-453.6 um (35 x 12.96 um) and H = 226.8 um, and the regions of the table scale
-with W and H. The run records give the utilization at each stage.
+The first synthesis gave 109,553 cells, and cells and macros took
+52,352 um^2 at the floorplan, which needed W = 450.2 um for 62%, so W was
+set to 453.6 um. The pipelined RTL synthesizes to 136,022 cells, and cells,
+taps and macros take 57,144 um^2 at the floorplan, which needs W = 470.3 um.
+W is therefore 479.52 um (37 x 12.96 um) and H = 239.76 um, with the notch
+corner at (319.68, 119.88) um, and the regions of the table scale with W and
+H. The run records give the utilization at each stage.
 
 The fabric channel is the densest region. Inside the core margin its north
 half is about 12 x 96 um (1,150 um^2) and holds ``tx_ingress`` and the

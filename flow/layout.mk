@@ -5,7 +5,7 @@
 
 LAYOUT_BUILD ?= build/isl_link
 LAYOUT_FLOW := flow/isl_link
-DIE_WIDTH ?= 453.6
+DIE_WIDTH ?= 479.52
 THREADS ?= 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -97,6 +97,9 @@ $(LAYOUT_BUILD)/5_final.odb: $(LAYOUT_BUILD)/5_final.key | layout-inputs
 	$(call run_layout_stage,final,5_final)
 
 $(LAYOUT_BUILD)/%.def: $(LAYOUT_BUILD)/%.odb
+	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
+
+$(LAYOUT_BUILD)/4_route.v: $(LAYOUT_BUILD)/4_route.odb
 	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
 
 # GDS

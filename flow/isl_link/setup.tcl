@@ -60,6 +60,10 @@ set replay_name_pattern {*replay[./]*}
 set replay_group_width 91.0
 set replay_least_channel 8.0
 set macro_min_gap 14.0
+# SRAMs set back to back keep the M4 spacing of wide metal between them, on
+# the site grid. Their obstructions reach their edges on M1 to M4, and the
+# 14 to 20 nm that the grid leaves between flush SRAMs breaks it.
+set macro_back_space 0.072
 set macro_row_halo 2.0
 set macro_pdn_halo 1.0
 
@@ -176,3 +180,4 @@ set hold_margin 10.0
 
 # Routing
 set global_route_adjustment 0.25
+set global_route_layer_adjustments {}
