@@ -730,15 +730,16 @@ and fails on:
   that has no effect is found even where the timer only warns;
 - an unconstrained endpoint;
 - a supply pin of any cell or macro that is not on a supply net of its type;
-- a signal net without wire, from the routing stage on;
+- a signal net without wire, or a router DRC violation that the list does not
+  name (``route_drc``), from the routing stage on;
 - negative setup slack at SS, or hold slack at FF from the clock tree stage
   on, unless the open-item list names it (``place_setup_wns``,
   ``cts_setup_wns``, ``cts_hold_wns`` and so on, with ``_shift`` after the
   stage for the scan shift mode).
 
 Hold at placement is reported and not judged, because clocks are ideal there
-and hold is repaired after the clock tree. Router DRC violations are not
-judged by this gate yet, since the routing stage has not run in CI.
+and hold is repaired after the clock tree. The router's DRC count is read from
+the routing stage's summary, and a missing count fails the gate.
 
 ``make stage-check-cases`` runs the gate on the placed design with the bad
 inputs in ``tests/cases/stage_*``: a multicycle path to a unit that does not

@@ -302,7 +302,7 @@ define stage_check
 	  log=$(LAYOUT_BUILD)/logs/$(1)_check_$$mode.log; \
 	  ISL_SDC=constraints/$(DESIGN).$$mode.sdc ISL_CHECK_STAGE=$(1) ISL_CHECK_MODE=$$mode ISL_PENDING=$(CHECK_PENDING) \
 	    $(PNR) scripts/check_stage.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(FAIL|MISS|constraints:|endpoints:|supplies:|routing:|slack:|stage check)' $$log || status=1; \
+	  grep -E '^(FAIL|MISS|constraints:|endpoints:|supplies:|routing:|router drc:|slack:|stage check)' $$log || status=1; \
 	done; \
 	exit $$status
 endef

@@ -143,6 +143,25 @@ if {$stage in {4_route 5_final}} {
     }
   }
   puts "routing: $unrouted nets without wire"
+
+  # Router DRC count from the routing stage's summary
+  set summary_file [file join $report_dir 4_route summary.txt]
+  if {![file readable $summary_file]} {
+    error "cannot read $summary_file"
+  }
+  set drc_count ""
+  set handle [open $summary_file]
+  while {[gets $handle line] >= 0} {
+    regexp {^drc_count ([0-9]+)$} $line -> drc_count
+  }
+  close $handle
+  if {$drc_count eq ""} {
+    error "no drc_count line in $summary_file"
+  }
+  puts "router drc: $drc_count violations"
+  if {$drc_count > 0} {
+    miss route_drc "$drc_count router DRC violations"
+  }
 }
 
 # Slack
