@@ -890,6 +890,7 @@ proc clock_upper_nets {net} {
     set frontier $next
   }
   return $upper
+}
 
 # Units of the design
 # Registers and macros keep their unit in their names (the leading two u_ or
