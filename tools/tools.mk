@@ -4,6 +4,8 @@ THREADS ?= 8
 
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+# Commands of the place-and-route tool that the layout scripts call by neutral names
+export ISL_PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 EQUIV = eqcheck
 SIM = poppy
 
