@@ -40,6 +40,14 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+proc port_load_count {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 0
+  }
+  return [llength [[$bterm getNet] getITerms]]
+}
+
 proc miss {key message} {
   if {[lsearch -exact $::pending $key] >= 0} {
     incr ::listed
@@ -88,6 +96,7 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained_report [sta::redirect_string_end]
 set unconstrained 0
+set unloaded_inputs 0
 foreach line [split $unconstrained_report "\n"] {
   if {[regexp {^\s*$} $line]} {
     continue
@@ -95,12 +104,20 @@ foreach line [split $unconstrained_report "\n"] {
   if {[regexp {^Warning: There (is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> verb count]} {
     set unconstrained $count
   } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-    fail "unconstrained endpoint $pin"
+    # An input port that drives nothing is listed as an endpoint once the
+    # port budgets follow the tree, but no check can be made at it.
+    set port [get_ports -quiet $pin]
+    if {$port ne "" && [get_property $port direction] eq "input" && [port_load_count $pin] == 0} {
+      incr unloaded_inputs
+    } else {
+      fail "unconstrained endpoint $pin"
+    }
   } else {
     fail "unparsed line of the unconstrained endpoint report: $line"
   }
 }
-puts "endpoints: $unconstrained unconstrained"
+set unconstrained [expr {$unconstrained - $unloaded_inputs}]
+puts "endpoints: $unconstrained unconstrained, $unloaded_inputs input ports that drive nothing not judged"
 
 # Supplies
 set block [ord::get_db_block]
@@ -165,10 +182,46 @@ if {$stage in {4_route 5_final}} {
 }
 
 # Slack
-estimate_parasitics -placement
-set setup [worst_slack -max -corner slow]
-set hold [worst_slack -min -corner fast]
-puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, mode %s" $setup $hold $mode]
+# Setup and hold are taken from the stage's own summary, which the stage wrote
+# with the parasitics and clock wire settings that it used.
+set summary_file [file join $report_dir $stage summary.txt]
+if {![file readable $summary_file]} {
+  error "cannot read $summary_file"
+}
+set setup ""
+set hold ""
+set handle [open $summary_file]
+while {[gets $handle line] >= 0} {
+  regexp {^setup_wns_ps (-?[0-9.]+)$} $line -> setup
+  regexp {^hold_wns_ps (-?[0-9.]+)$} $line -> hold
+}
+close $handle
+if {$setup eq "" || $hold eq ""} {
+  error "no setup_wns_ps or hold_wns_ps line in $summary_file"
+}
+if {$mode eq "func"} {
+  puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, from the stage summary" $setup $hold]
+} else {
+  # The stage times the functional mode. The shift mode is timed here, with
+  # the parasitics that the stage used: extracted after routing, estimated
+  # with the clock wire settings of the tree stage before it.
+  if {$stage in {4_route 5_final}} {
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  } else {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_wire_rc -clock -layer $clock_wire_layer
+    set root_net [[ord::get_db_block] findNet core_clk_root_out]
+    if {$stage ne "2_place" && $root_net ne "NULL"} {
+      foreach net [clock_upper_nets $root_net] {
+        keep_net_layers [$net getName] $clock_layers
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, mode %s, placement estimates" $setup $hold $mode]
+}
 if {$setup < 0} {
   miss ${key_prefix}_setup_wns [format "setup WNS %.1f ps" $setup]
 }

@@ -156,7 +156,7 @@ foreach {name box} $clock_branches {
 }
 foreach net_name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net_name
-  set_net_routing -layers $clock_layers [get_nets $net_name]
+  keep_net_layers $net_name $clock_layers
 }
 
 # tx_clk spine
@@ -187,7 +187,7 @@ foreach side {west east} first [list 0 $half_lanes] {
   feed_from $spine $spine_root
   drive_net $spine $spine_net
   assign_ndr -ndr clock_trunk -net [$spine_net getName]
-  set_net_routing -layers $clock_layers [get_nets [$spine_net getName]]
+  keep_net_layers [$spine_net getName] $clock_layers
   for {set lane $first} {$lane < $first + $half_lanes} {incr lane} {
     set tap [new_clock_buffer $tap_master tx_clk_lane_$lane [expr {($lane + 0.5) * $slice}] $clock_tap_height]
     set lane_net [odb::dbNet_create $block tx_clk_lane_${lane}_out]
@@ -197,7 +197,7 @@ foreach side {west east} first [list 0 $half_lanes] {
   }
 }
 assign_ndr -ndr clock_trunk -net [$spine_root getName]
-set_net_routing -layers $clock_layers [get_nets [$spine_root getName]]
+keep_net_layers [$spine_root getName] $clock_layers
 foreach iterm $tx_sinks {
   lassign [iterm_centre $iterm] x y
   set lane [expr {min($lane_count - 1, max(0, int(floor($x / $slice))))}]
@@ -288,7 +288,7 @@ set_propagated_clock [all_clocks]
 # come out earlier than built, by about the same time in each branch.
 set upper_nets [clock_upper_nets $root_net]
 foreach net $upper_nets {
-  set_net_routing -layers $clock_layers [get_nets [$net getName]]
+  keep_net_layers [$net getName] $clock_layers
 }
 puts "clock: [llength $upper_nets] upper core_clk nets on $clock_layers"
 estimate_parasitics -placement

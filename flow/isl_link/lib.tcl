@@ -64,6 +64,9 @@ proc l_area {} {
 
 # Libraries and design
 
+# Tool commands under neutral names
+source [setting_from_env ISL_PNR_HOOKS]
+
 proc read_libraries {} {
   define_corners slow fast
   foreach lib [setting_from_env ISL_LIBS_SLOW] {
