@@ -27,3 +27,71 @@ reports it, and CI stops after the clock tree stage until global routing
 passes. Spreading the queue units over their regions, a wider outline and a
 region for the transmit CRC are the next steps; none of them has been run on
 main yet.
+
+Routing without overflow
+------------------------
+
+A trial global route on the placed design (``scripts/congestion_map.tcl``,
+M2 to M7, adjustment 0.25, no repair) maps the congestion and counts the nets
+of the congested gcells by unit. With the queue units spread 32 um apart, the
+nets inside the probe and data units alone filled about 43% of the congested
+entries in the x = 126 to 166 um strip of the queue bank: each unit's
+overflow logic was placed behind its low SRAM and wired back to the channel
+across the SRAM on M6, the only horizontal layer there. The units now stand
+flush and the width that the region leaves goes into their channels, which
+grew from 14 to 29.8 um. The outline also moved to 479.52 x 239.76 um, the
+plan's rule for 62% at 136,022 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gcell edges over adjusted capacity
+     - Tracks over
+     - Gcells over 115%
+   * - units 32 um apart
+     - 15,144
+     - 15,482
+     - over 5,383
+   * - flush units, wide channels
+     - 4,453
+     - 4,506
+     - 1,508
+
+None of the trials was over the raw capacity. The full route stage then ran
+through detailed routing (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Detailed route
+     - Violations
+     - Stage time
+     - Setup / hold WNS
+     - Cells, utilization
+   * - route-479-dc75709
+     - 236 s
+     - 17, all spacing between SRAMs set back to back
+     - 1,117 s
+     - -227.2 / (not read) ps
+     - 215,271, 66.8%
+   * - route-479-fb83a4b
+     - 307 s
+     - 4, M4 spacing at the one-site gaps
+     - 1,172 s
+     - -216.2 / +0.8 ps
+     - 211,740, 66.4%
+   * - route-479-fecd196
+     - 377 s
+     - 0
+     - 2,471 s for place, clock trees and route
+     - -180.3 / -0.3 ps
+     - 214,956, 66.7%
+
+The SRAMs block M1 to M4 up to their edges, and snapping to the site grid
+left 14 to 20 nm between SRAMs set back to back, which breaks the spacing
+rule. One site (68 nm) left four violations on M4, which needs 72 nm beside
+wide metal. The gap is now at least 72 nm. All three runs ended with no
+unrouted net. These runs were on the queue arrangement before the RX and TX
+queues changed sides (``queue_sides.rst``).
