@@ -737,15 +737,24 @@ and fails on:
   ``cts_setup_wns``, ``cts_hold_wns`` and so on, with ``_shift`` after the
   stage for the scan shift mode).
 
+Functional setup and hold are read from the stage's own summary, which the
+stage wrote with its clock wire settings and, after routing, with extracted
+parasitics. The scan shift mode is timed by the gate with the same settings.
 Hold at placement is reported and not judged, because clocks are ideal there
 and hold is repaired after the clock tree. The router's DRC count is read from
-the routing stage's summary, and a missing count fails the gate.
+the routing stage's summary, and a missing count fails the gate. An input port
+that drives nothing (the unused bits of the 128-bit fabric channels and of
+``reg_wdata``) is listed as an endpoint once the port budgets follow the tree,
+and is counted but not judged.
 
 ``make stage-check-cases`` runs the gate on the placed design with the bad
 inputs in ``tests/cases/stage_*``: a multicycle path to a unit that does not
 exist, the core reset pin without its input delay, and a setup uncertainty of
-a whole period against a list without the slack rows. Each must fail with the
-line that its ``.expect`` file holds.
+a whole period against a list without the slack rows. The cases are timed by
+the gate itself, under the mode name ``case``. Each must fail with the line
+that its ``.expect`` file holds. The router DRC count was seen to fail the gate
+once, on a routed database with a summary of four violations and a list
+without the ``route_drc`` row.
 
 Checks of the layout
 --------------------

@@ -323,7 +323,7 @@ stage-check-cases: $(LAYOUT_BUILD)/2_place.odb
 	@for case in tests/cases/stage_*.sdc; do \
 	  name=$$(basename $$case .sdc); \
 	  log=$(LAYOUT_BUILD)/logs/$$name.log; \
-	  if ISL_SDC=$$case ISL_CHECK_STAGE=2_place ISL_CHECK_MODE=func ISL_PENDING=tests/cases/$$name.pending \
+	  if ISL_SDC=$$case ISL_CHECK_STAGE=2_place ISL_CHECK_MODE=case ISL_PENDING=tests/cases/$$name.pending \
 	    $(PNR) scripts/check_stage.tcl > $$log 2>&1; then \
 	    echo "$$case: the gate passed a bad case"; exit 1; \
 	  fi; \

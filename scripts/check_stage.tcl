@@ -202,7 +202,8 @@ if {$setup eq "" || $hold eq ""} {
 if {$mode eq "func"} {
   puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, from the stage summary" $setup $hold]
 } else {
-  # The stage times the functional mode. The shift mode is timed here, with
+  # The stage times the functional mode. The shift mode, and the bad cases
+  # with constraints of their own, are timed here, with
   # the parasitics that the stage used: extracted after routing, estimated
   # with the clock wire settings of the tree stage before it.
   if {$stage in {4_route 5_final}} {
