@@ -2,8 +2,9 @@
 //
 // Incoming slots are packed in order into two staging halves of four slots.
 // A half leaves staging the cycle after it fills: while the SRAM part is
-// empty it goes straight to the three head entries, otherwise into the SRAM,
-// and the head is then refilled from there. A partial half goes to the head
+// empty and the head has room after that cycle's take, it goes straight to
+// the three head entries, otherwise into the SRAM, and the head is then
+// refilled from there. A partial half goes to the head
 // only when the head runs empty. The drain's take is registered here and
 // consumed a cycle later, and in that cycle the queue reads the taken slots
 // from its oldest head positions into one word register per fabric channel.
@@ -60,7 +61,6 @@ module rx_queue #(
     reg [2:0]  staging_start;
     reg        out_valid;
     reg        out_half;
-    reg        out_to_sram;
     reg [2:0]  out_count;
     reg [6:0]  sram_count;
     reg        sram_empty;
@@ -127,12 +127,18 @@ module rx_queue #(
         end
     endfunction
 
-    // Loads and reads already on their way to the head
-    wire       bypass_pending = out_valid && !out_to_sram;
+    // Route of the half that left staging
+    // We decide it in the cycle it leaves, with the take that the head
+    // consumes in that cycle. Decided a cycle earlier, without that take, a
+    // class drained at full rate finds the head full now and then, and once
+    // an entry is in the SRAM the class stays there at the SRAM rate. A full
+    // head frees an entry only when the take covers the first entry's slots.
     wire       reads_in_flight = read_command || read_data_valid;
-    wire [1:0] pending = {1'b0, bypass_pending} + {1'b0, read_command} + {1'b0, read_data_valid};
+    wire       room_now = (head_used != 2'd3) || ({1'b0, take_held} >= head_left);
+    wire       bypass_now = out_valid && sram_empty && !reads_in_flight && room_now;
+    wire       write_command = out_valid && !bypass_now;
 
-    wire       load_valid = read_data_valid || bypass_pending;
+    wire       load_valid = read_data_valid || bypass_now;
     wire [2:0] load_count = read_data_valid ? 3'd4 : out_count;
     wire [3:0] load_slots = load_valid ? {1'b0, load_count} : 4'd0;
 
@@ -175,9 +181,10 @@ module rx_queue #(
     reg [2:0] left_0;
     reg [3:0] left_2;
     reg [3:0] left_total;
-    reg       head_room;
     reg       head_draining;
-    reg       bypass_ok;
+    reg       bypass_option;
+    reg       load_option;
+    reg [3:0] load_option_slots;
 
     always @(*) begin
         for (option = 0; option < 4; option = option + 1) begin
@@ -189,13 +196,17 @@ module rx_queue #(
             left_0 = head_left - option_wide[2:0];
             left_2 = head_sum_2 - option_wide;
             left_total = head_total - option_wide;
+            bypass_option = out_valid && sram_empty && !reads_in_flight &&
+                            ((head_used != 2'd3) || (option_wide >= {1'b0, head_left}));
+            load_option = read_data_valid || bypass_option;
+            load_option_slots = load_option ? {1'b0, load_count} : 4'd0;
 
             // Head state
             // With one entry left all slots are in it, and with none the
             // loaded entry is the whole head.
             front_by[option] = ring(head_front, consumed);
-            used_by[option] = entries_after + {1'b0, load_valid};
-            total_by[option] = left_total + load_slots;
+            used_by[option] = entries_after + {1'b0, load_option};
+            total_by[option] = left_total + load_option_slots;
             case (consumed)
                 2'd0: offset_by[option] = head_offset + option_wide[1:0];
                 2'd1: offset_by[option] = option_wide[1:0] - head_left[1:0];
@@ -205,8 +216,8 @@ module rx_queue #(
             case (entries_after)
                 2'd0: begin
                     offset_by[option] = 2'd0;
-                    left_0_by[option] = load_slots[2:0];
-                    sum_2_by[option] = load_slots;
+                    left_0_by[option] = load_option_slots[2:0];
+                    sum_2_by[option] = load_option_slots;
                 end
                 2'd1: begin
                     left_0_by[option] = left_total[2:0];
@@ -219,36 +230,46 @@ module rx_queue #(
             endcase
             count_1_by[option] = (consumed == 2'd0) ? count_1 : (consumed == 2'd1) ? count_2 : 3'd0;
             count_2_by[option] = (consumed == 2'd0) ? count_2 : 3'd0;
-            if (load_valid && (entries_after == 2'd1)) begin
+            if (load_option && (entries_after == 2'd1)) begin
                 count_1_by[option] = load_count;
             end
-            if (load_valid && (entries_after == 2'd2)) begin
+            if (load_option && (entries_after == 2'd2)) begin
                 count_2_by[option] = load_count;
             end
 
-            // Route of the half that leaves staging next cycle
-            // Head room counts the entries that this take empties, so a class
-            // drained at full rate never spills into the SRAM. A half may pass
-            // the SRAM only when nothing is stored or being read, so that
-            // entries keep their order. A partial half is flushed while the
-            // last head entry still holds up to three slots, because the
-            // take that may empty it is not seen here until a cycle later.
-            reserved = {1'b0, entries_after} + {1'b0, pending};
-            head_room = reserved < 3'd3;
-            bypass_ok = sram_empty && !reads_in_flight && head_room;
-            head_draining = (reserved == 3'd0) || ((pending == 2'd0) && (entries_after == 2'd1) && (left_total < 4'd4));
-            flush_by[option] = !becomes_full && bypass_ok && head_draining && has_slots;
-            write_by[option] = becomes_full && !bypass_ok;
-            read_by[option] = !write_by[option] && !sram_empty && head_room;
-            sram_count_by[option] = write_by[option] ? sram_count_up : read_by[option] ? sram_count_down : sram_count;
-            sram_empty_by[option] = write_by[option] ? 1'b0 : read_by[option] ? sram_one : sram_empty;
+            // Flush of a partial half and the SRAM read
+            // A half may pass the SRAM only when nothing is stored or being
+            // read, so that entries keep their order. A partial half is
+            // flushed while no other half is out and the last head entry
+            // still holds up to three slots, because the take that may empty
+            // it is not seen here until a cycle later. A read waits while a
+            // half fills, so that the half's SRAM write next cycle finds the
+            // port free.
+            head_draining = (entries_after == 2'd0) || ((entries_after == 2'd1) && (left_total < 4'd4));
+            flush_by[option] = !becomes_full && has_slots && sram_empty && !reads_in_flight && !out_valid &&
+                               head_draining;
+            write_by[option] = out_valid && !bypass_option;
+            reserved = {1'b0, entries_after} + {2'd0, read_command} + {2'd0, read_data_valid};
+            read_by[option] = !becomes_full && !sram_empty && (reserved < 3'd3);
+            case ({write_by[option], read_by[option]})
+                2'b10: begin
+                    sram_count_by[option] = sram_count_up;
+                    sram_empty_by[option] = 1'b0;
+                end
+                2'b01: begin
+                    sram_count_by[option] = sram_count_down;
+                    sram_empty_by[option] = sram_one;
+                end
+                default: begin
+                    sram_count_by[option] = sram_count;
+                    sram_empty_by[option] = sram_empty;
+                end
+            endcase
         end
     end
 
     wire flush = flush_by[take_held];
-    wire write_now = write_by[take_held];
     wire read_now = read_by[take_held];
-    wire write_command = out_valid && out_to_sram;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -257,12 +278,10 @@ module rx_queue #(
             staging_start <= 3'd0;
             out_valid <= 1'b0;
             out_half <= 1'b0;
-            out_to_sram <= 1'b0;
             out_count <= 3'd0;
         end else begin
             out_valid <= becomes_full || flush;
             out_half <= fill_half;
-            out_to_sram <= write_now;
             out_count <= becomes_full ? 3'd4 : total;
             if (becomes_full || flush) begin
                 fill_half <= !fill_half;
