@@ -450,28 +450,6 @@ mutant is named by its place in the RTL.
      - bench without the held acks, so no replay timeout
      - ``register 002c is 0 before the write check``
 
-Known misses
-------------
-
-The data-alone step of ``credits`` fails on the block as committed. It runs
-last in the run, so every earlier step of ``credits`` still judges the block.
-After the stalled data messages, 500 data messages each way for 250 ns leave
-the transmit side at the full rate, but the block delivers data to
-``fab_rx`` at about 315 Gb/s while its fabric takes every slot at once, and
-the far end waits for data credit in 110 of 250 frames:
-
-.. code-block:: text
-
-   7514.762 ns data alone: 250 of 250 frames to the far end full (448.0 Gb/s), 315.1 Gb/s on fab_rx, far end short of credit in 110 frames, fabric short of credit in 0 cycles
-   7514.762 ns ERROR data messages alone to the block ran out of credit at the bench's round trip
-
-The *Interface specification* (Credits) asks that one class run at the full
-link rate while its credit round trip stays under 64 frame times, and the
-bench's fabric gives three credits a class a cycle from a 48-slot buffer. In
-a scratch run with the same step placed right after the requests-alone step,
-the transmit side fell short instead (198 of 207 frames full, with the
-bench's fabric waiting for data credits from the block in 93 cycles).
-
 Measurements
 ------------
 
