@@ -405,12 +405,12 @@ rate through the SRAMs alone.
 An RX queue has three head registers. A full entry leaves staging in the
 cycle after it fills, and in that cycle it goes to the head if the head has
 room after the take that the queue consumes then, or to the SRAMs otherwise.
-The choice is left to that cycle because a class drained at full rate often
-shows three head entries a cycle earlier, when the take that frees one is not
-yet registered in the queue. An entry sent to the SRAMs then would keep the
-class in its SRAMs, at 2.95 slots/ns, for as long as it streams. A data stream
-reaches the queue in bursts of up to four slots a cycle, as whole messages
-leave the ``rx_unpack`` buffer, so the head is full in some cycles.
+The choice is left to that cycle because a class drained at full rate can
+show three head entries a cycle earlier, when the take that frees one is not
+yet registered in the queue. This happens with data, which reaches the queue
+in bursts of up to four slots a cycle as whole messages leave the
+``rx_unpack`` buffer. An entry sent to the SRAMs then would keep the class in
+its SRAMs, at 2.95 slots/ns, for as long as it streams.
 
 An RX queue moves a partly filled entry to its head only when the head is
 about to run dry, that is once it holds a single entry of at most three slots
