@@ -274,6 +274,14 @@ module rx_drain (
         end
     end
 
+    // The added slots cross the die and have no reset, to keep the reset off
+    // that wire. A queue adds none from the second cycle of a reset on.
+    always @(posedge core_clk) begin
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            added_held[class_number] <= queue_added[class_number];
+        end
+    end
+
     always @(posedge core_clk) begin
         if (!reset_n) begin
             round_robin <= 2'd0;
@@ -283,7 +291,6 @@ module rx_drain (
                 credit[class_number] <= 10'd0;
                 credit_limit[class_number] <= 2'd0;
                 credit_limit_copy[class_number] <= 2'd0;
-                added_held[class_number] <= 3'd0;
                 head_total[class_number] <= 4'd0;
                 head_big[class_number] <= 1'b0;
                 head_big_copy[class_number] <= 1'b0;
@@ -298,7 +305,6 @@ module rx_drain (
                 credit[class_number] <= credit_by[class_number][chosen_take[class_number]];
                 credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
                 credit_limit_copy[class_number] <= limit_by[class_number][chosen_take[class_number]];
-                added_held[class_number] <= queue_added[class_number];
                 head_total[class_number] <= total_by[class_number][chosen_take[class_number]];
                 head_big[class_number] <= big_by[class_number][chosen_take[class_number]];
                 head_big_copy[class_number] <= big_by[class_number][chosen_take[class_number]];

@@ -38,21 +38,18 @@ module rx_queue #(
 
     // Take of the last cycle, its first channel and the read enable
     // The drain sits across the die, so its take is registered beside the
-    // queue before any state here depends on it.
+    // queue before any state here depends on it. These registers have no
+    // reset of their own, to keep the reset off that wire. The drain sends
+    // no take from the second cycle of a reset on, so they are clear long
+    // before the reset ends.
     reg [1:0] take_held;
     reg [1:0] start_held;
     reg       read_held;
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
-            take_held <= 2'd0;
-            start_held <= 2'd0;
-            read_held <= 1'b0;
-        end else begin
-            take_held <= take;
-            start_held <= take_start;
-            read_held <= read_enable;
-        end
+        take_held <= take;
+        start_held <= take_start;
+        read_held <= read_enable;
     end
 
     // State
