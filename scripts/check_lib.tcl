@@ -105,9 +105,26 @@ proc load_for_timing {database} {
   set spef [optional_env ISL_CHECK_SPEF ""]
   if {$spef ne ""} {
     read_spef $spef
-  } else {
-    estimate_parasitics -placement
+    return
   }
+
+  if {[regexp {(4_route|5_final)\.odb$} $database]} {
+    extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    return
+  }
+
+  # Without a SPEF or wires, the wires are estimated as the clock tree stage estimated
+  # them: clock wires by M5, and the upper core_clk levels on the clock layers.
+  # Other estimates gave up to 70 ps more insertion than the stage measured.
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set root_net [[ord::get_db_block] findNet core_clk_root_out]
+  if {$root_net ne "NULL"} {
+    foreach net [clock_upper_nets $root_net] {
+      keep_net_layers [$net getName] $::clock_layers
+    }
+  }
+  estimate_parasitics -placement
 }
 
 # Utilization over the L
