@@ -106,9 +106,76 @@ only), so every timing figure here is an estimate.
      - 62,920 (73.4%)
      - `clock_trees.rst`_
 
+   * - place-453-3762433
+     - placement, 453.6 x 226.8
+     - -141.7
+     - -11,316
+     - -8.3
+     - 
+     - 
+     - 168,960
+     - 58,902 (68.7%)
+     - `queue_sides.rst`_
+
+   * - place-453-328f7f8
+     - placement, queue sides swapped
+     - -58.7
+     - -4,648
+     - -8.3
+     - 
+     - 
+     - 170,919
+     - 59,004 (68.8%)
+     - `queue_sides.rst`_
+
+   * - route-479-fecd196
+     - detailed route, earlier queue sides
+     - -180.3
+     - -174,403
+     - -0.3
+     - 0
+     - 0
+     - 214,956
+     - 63,915 (66.7%)
+     - `routing.rst`_
+
+   * - route-479-2885c83
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 8,489 places
+     - 
+     - 
+     - 
+     - `routing.rst`_
+
+   * - place-479-7139a10
+     - placement, 479.52 x 239.76
+     - -71.9
+     - -4,626
+     - 
+     - 
+     - 
+     - 172,150
+     - (61.8%)
+     - `queue_sides.rst`_
+
+   * - cts-479-7139a10
+     - clock trees
+     - -156.8
+     - -55,282
+     - +3.4
+     - 
+     - 
+     - 194,513
+     - (65.1%)
+     - `clock_trees.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _mutants.rst: mutants.rst
 .. _clock_trees.rst: clock_trees.rst
 .. _pipelining.rst: pipelining.rst
 .. _first_placement.rst: first_placement.rst
+.. _queue_sides.rst: queue_sides.rst

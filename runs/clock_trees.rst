@@ -65,3 +65,25 @@ and 17.7 ps, the receive lane clocks 155.1 to 189.1 ps with at most 9.5 ps of
 skew, and reg_clk 169.9 ps and 0.6 ps. Setup WNS is -274.8 ps, worst in the
 transmit queues, and hold WNS at FF is +1.1 ps, with 205,013 cells at 73.4%
 of the L.
+
+Gate copies and a level root
+----------------------------
+
+In run ``cts-453-1baf226`` the clock left the root buffer at 238 ps, the
+transmit CRC stage gate (1,744 registers over 284 x 172 um) had 244 to 254 ps
+of tree below it, and every branch was padded to match such gated trees, so
+sinks ended 12 to 19 levels below the pin. Every clock gate whose registers
+span more than 60 um or number more than 192 is now copied once per compact
+group of its registers, each copy at its group's centre with the same enable.
+The root moved level with the pin at (0.45 W, H/2), and the trunk and the
+upper tree levels keep to M6 and M7. No gated tree is now deeper than two
+levels or later than 85 ps below its gate.
+
+On the 453.6 um outline this gave core_clk insertion 468.9 ps and skew
+69.3 ps, and tx_clk 317.5 ps, with hold at FF +2.0 ps. On the current inputs,
+run ``cts-479-7139a10`` (479.52 um, queue sides swapped), the stage reads
+core_clk 430.7 to 505.9 ps, and the clock check, with the same wire
+estimates, reads 447.9 to 523.7 ps (skew 75.8 ps) and tx_clk 416.6 ps. Setup
+WNS after repair is -156.8 ps, partly at the enables of the gate copies, which
+are clocked ahead of their registers. A balanced tree of large buffers from the
+root to the gate copies is the next step.

@@ -20,53 +20,55 @@ lane pins on the south edge and the fabric pins on the west edge.
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and flow are at full size;
-the layout reaches the clock tree stage. Each figure below names the run
-that made it, by stage, outline width and commit (records in `runs/`); the
-latest build inputs are those of commit `1baf226`. Figures that rest on
-the abstract SRAM models (timing, area, power of the macros) are estimates.
+Not signed off. The RTL, testbench, constraints and flow are at full size.
+The layout reaches the clock tree stage in CI; detailed routing has run on an
+earlier floorplan, but global routing overflows on the current one. Each
+figure below names the run that made it, by stage, outline width and commit
+(records in `runs/`); the latest build inputs are those of commit `7139a10`.
+Figures that rest on the abstract SRAM models (timing, area, power of the
+macros) are estimates.
 
 Closed:
 - Specification, design plan, integration notes and design review table
   (`doc/`), with the Murphi models of the link protocol and the transmit
   pipeline (`doc/model_check.rst`, `make model`).
 - Full-size RTL of every unit, and the self-checking testbench with its
-  reference model; all 12 bench runs pass. The bench catches 23 of 30 drawn
-  mutants, under the bar of 26 (`runs/mutants.rst`).
+  reference model; all 12 bench runs pass, one class alone included.
+  Coverage is above 90% of lines and branches.
 - Constraints for the functional and scan shift modes; the early sign-off run
-  on the placed design passes.
+  passes on the placed design.
 - The L floorplan with macros, pins, power grid to M9, lane regions and 96 scan
   chains stitched by location; the floorplan and scan check passes.
+- Project checks in CI: the stage gate after placement and the clock tree
+  (unmatched constraints, unconstrained endpoints, supplies, listed slack),
+  the four-state reset simulation, the scan shift simulation through every
+  chain, the clock insertion and skew check, the Gray pointer report and the
+  SLVT share. Each has bad cases that must fail (`doc/test_plan.rst`).
 - The synthesized netlist is proved equal to the RTL.
 
-Open (each stands in `signoff/pending` where sign-off judges it):
-- Timing. core_clk setup at placement (ideal clocks) misses by about 180 ps,
-  against the 5% of the period (-34 ps) that placement must reach. The worst
-  paths are the receive drain's one-cycle take loop, the transmit packer's
-  grant and the transmit CRC's payload select (`runs/pipelining.rst`).
-- Clock trees. core_clk insertion is 620 ps and skew 73 ps (limits 380 ps and
-  60 ps); tx_clk, the receive lane clocks and reg_clk meet theirs
-  (`runs/clock_trees.rst`). Setup after the tree is -275 ps.
-- Routing. Global routing overflows in the band from x = 100 to 200 um, so
-  CI stops after the clock tree stage, and detailed routing, GDS and the whole
-  sign-off run have not run. For the same reason the Gray pointer report, the
-  static IR drop, hold at FF after routing, DRC and LVS have no figures yet.
-- Size. Synthesis gives 136,022 cells, above the 110,000 that one sign-off
-  run of this kit fits on this machine, and cells and macros fill 66.6% of the
-  L at the floorplan against the 62% start.
-- Known weaknesses of the verification: seven mutant survivors
-  (`runs/mutants.rst`); the bench cannot lose a training frame, so the
-  1024-cycle link-up timer that recovers a lost last training frame is not
-  driven; the bench cannot see a frame waiting in T3 and relies on a slow
-  `tx_clk` to cause it; the rule that nothing taken after a restart's clear is
-  lost has not been seen to fail on a bad design. In the protocol, a duplicate
-  frame after a timeout replay is answered with a nak rather than dropped,
-  which costs one more replay.
-- Placed slack of a single unit moves by 20 to 100 ps between placements of
-  nearly the same RTL, so unit figures were judged over two runs.
-- Not built yet: the scan shift simulation through every chain, the
-  four-state reset simulation, the clock insertion and skew check of the
-  project's own and the SLVT share check (the flow uses LVT and RVT only).
+Open (each stands in `signoff/pending`):
+- Timing. Placed setup WNS is -71.9 ps against -34 ps, in the receive drain's
+  take loop and the receive queue heads (`runs/queue_sides.rst`); after the
+  clock tree it is -156.8 ps.
+- Clock trees. core_clk insertion 523.7 ps and skew 75.8 ps, tx_clk insertion
+  416.6 ps, against 380 ps and 60 ps (`runs/clock_trees.rst`).
+- Gray pointers. The receive write pointer bus of lane 10 has 180.8 ps of skew
+  against 100 ps; the other 63 buses meet both bounds.
+- Routing. With the RX queues beside the fabric edge, global routing overflows
+  at 8,489 places. With the earlier queue sides the design routed with no
+  DRC violation and no unrouted net (`runs/routing.rst`), so routing left CI
+  again. GDS, the whole sign-off run, static IR drop and hold after routing
+  have no figures on the current floorplan.
+- Size. Synthesis gives 136,797 cells, above the 110,000 that one
+  sign-off run of this kit fits on this machine.
+- Mutants: 25 of 30 caught against a bar of 26.
+- Known weaknesses of the verification: with the data-alone step placed right
+  after the requests-alone step, a scratch bench saw the transmit side fill
+  only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
+  cannot lose a training frame, so the 1024-cycle link-up timer is not
+  driven; the clock and Gray figures before routing rest on estimated wires;
+  per-unit slack moves by 20 to 100 ps between placements.
+- Not done: RTL freeze, GDS, the whole sign-off run.
 
 ## Targets and measured figures
 
@@ -80,19 +82,20 @@ is an estimate.
 | Payload at x16, transmit | at least 448 Gb/s | 448 | bench `workload` |
 | Nak to first replayed frame | at most 12 core cycles | 10 | bench `replay` |
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -176.1 ps | place-453-1baf226 |
-| Hold WNS at FF at placement | | -8.3 ps | place-453-1baf226 |
-| Setup WNS after the clock tree | at least 0 | -274.8 ps | cts-453-1baf226 |
-| Hold WNS at FF after the clock tree | at least 0 | +1.1 ps | cts-453-1baf226 |
-| core_clk insertion / skew | 380 / 60 ps | 620.2 / 73.1 ps | cts-453-1baf226 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 189.1 / 9.5 ps | cts-453-1baf226 |
-| tx_clk insertion / skew | 380 / 60 ps | 368.7 / 17.7 ps | cts-453-1baf226 |
-| reg_clk insertion / skew | 380 / 60 ps | 169.9 / 0.6 ps | cts-453-1baf226 |
-| SLVT share of cells | at most 25% | 0% (LVT 7.0%, RVT 93.0% at synthesis) | place-453-1baf226 |
-| Utilization over the L at the floorplan | 62% | 66.6% | place-453-1baf226 |
-| Cells at synthesis / after placement | about 80,000 placed | 136,022 / 170,337 | place-453-1baf226 |
-| Global routing overflow | none | 35% of the die over capacity | route-450-0f6cdd2 |
-| Gray pointer skew / delay (64 buses) | 100 / 500 ps | not run | |
+| Coverage, lines / branches | 90% | 99.3% / 98.0% (bench of 4e87abd); passes on 7139a10 | sign-off coverage |
+| Mutants caught | 26 of 30 | 25 | sign-off mutants on 7139a10 |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -71.9 ps | place-479-7139a10 |
+| Setup WNS after the clock tree | at least 0 | -156.8 ps | cts-479-7139a10 |
+| Hold WNS at FF after the clock tree | at least 0 | +3.4 ps | cts-479-7139a10 |
+| core_clk insertion / skew | 380 / 60 ps | 523.7 / 75.8 ps | clock check, cts-479-7139a10 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 167.2 / 7.2 ps | clock check, cts-479-7139a10 |
+| tx_clk insertion / skew | 380 / 60 ps | 416.6 / 35.4 ps | clock check, cts-479-7139a10 |
+| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 180.8 (lane 10 rx write) / under 500 ps | Gray report, cts-479-7139a10 |
+| SLVT share of cells | at most 25% | 0% | place-479-7139a10 |
+| Utilization over the L at the floorplan | 62% | 59.5% (61.8% after placement) | place-479-7139a10 |
+| Cells at synthesis / after placement / after the clock tree | about 80,000 placed | 136,797 / 172,150 / 194,513 | place-479-7139a10, cts-479-7139a10 |
+| Global routing overflow | none | 8,489 places | route-479-2885c83 |
+| Router DRC violations | none | 0 (earlier queue sides) | route-479-fecd196 |
 | Static IR drop per rail | at most 3% | not run | |
 
 Run names give the stage, the outline width and the commit of the build's
@@ -123,12 +126,15 @@ and the sign-off command `signoff`, which judges the results. Results go to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, synthesis, layout as far as CI takes it, early sign-off, floorplan check, equivalence |
+| `make ci` | the test command: bench with mutants, reset simulation, synthesis, placement, clock trees, early sign-off, the project checks and equivalence, in parallel lanes |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make synth` | synthesis of the RTL at the real clock |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | layout stages, each from the saved database of the one before |
 | `make early` | `signoff run --early` on the placed layout |
 | `make floorplan-check` | the placed layout against the floorplan and scan targets |
+| `make place-check`, `make cts-check`, `make route-check` | the stage gate |
+| `make clock-check`, `make gray-report`, `make slvt-check` | clock trees, Gray pointer buses, threshold voltage share |
+| `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make equiv` | the synthesized netlist against the RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | everything to GDS, then the whole sign-off run |
