@@ -125,6 +125,11 @@ foreach row [lsort -integer -decreasing -index 0 $rows] {
 close $handle
 
 # Global route
+# ISL_TRIAL_LAYER_ADJUSTMENTS (layer value ...) replaces the stage's
+# per-layer adjustments for this trial alone.
+if {[info exists ::env(ISL_TRIAL_LAYER_ADJUSTMENTS)]} {
+  set global_route_layer_adjustments $::env(ISL_TRIAL_LAYER_ADJUSTMENTS)
+}
 apply_global_route_settings
 set report [file join $dir congestion.rpt]
 global_route -allow_congestion -congestion_report_file $report

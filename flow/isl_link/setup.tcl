@@ -180,4 +180,6 @@ set hold_margin 10.0
 
 # Routing
 set global_route_adjustment 0.25
-set global_route_layer_adjustments {}
+# Over the SRAMs M6 is the only horizontal layer, and M5 to M7 hold few pins
+# anywhere, so they keep more of their tracks for global routing.
+set global_route_layer_adjustments {M5 0.1 M6 0.1 M7 0.1}
