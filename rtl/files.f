@@ -1,5 +1,6 @@
 rtl/sync_2ff.v
 rtl/reset_sync.v
+rtl/reset_sync_copies.v
 rtl/clock_gate.v
 rtl/sram_64x256.v
 rtl/sram_256x128.v

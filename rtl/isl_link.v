@@ -60,8 +60,9 @@ module isl_link #(
     output wire [SCAN_CHAINS-1:0] scan_out
 );
 
-    wire core_rst_n_sync;
-    wire reg_rst_n_sync;
+    wire       core_rst_n_sync;
+    wire [2:0] core_rst_n_port;
+    wire       reg_rst_n_sync;
 
     // rx_path to tx_path
     wire        rx_ack_valid;
@@ -125,10 +126,16 @@ module isl_link #(
     assign scan_out = {SCAN_CHAINS{1'b0}};
 
     // resets
-    reset_sync u_core_reset_sync (
-        .clk       (core_clk),
-        .rst_n_in  (core_rst_n),
-        .rst_n_out (core_rst_n_sync)
+    // The fabric port gating takes its own copies of the synchronized core
+    // reset (credits, transmit ready, receive valid), so that each can sit
+    // beside its pins on the west edge.
+    reset_sync_copies #(
+        .COPIES (3)
+    ) u_core_reset_sync (
+        .clk        (core_clk),
+        .rst_n_in   (core_rst_n),
+        .rst_n_out  (core_rst_n_sync),
+        .rst_n_copy (core_rst_n_port)
     );
 
     reset_sync u_reg_reset_sync (
@@ -141,6 +148,7 @@ module isl_link #(
     rx_path u_rx_path (
         .core_clk            (core_clk),
         .core_rst_n_sync     (core_rst_n_sync),
+        .core_rst_n_port     (core_rst_n_port[2]),
         .scan_en             (scan_en),
         .rx_clk              (rx_clk),
         .rx_rst_n            (rx_rst_n),
@@ -187,6 +195,8 @@ module isl_link #(
     tx_path u_tx_path (
         .core_clk             (core_clk),
         .core_rst_n_sync      (core_rst_n_sync),
+        .credit_rst_n_port    (core_rst_n_port[0]),
+        .ready_rst_n_port     (core_rst_n_port[1]),
         .scan_en              (scan_en),
         .tx_clk               (tx_clk),
         .tx_rst_n             (tx_rst_n),

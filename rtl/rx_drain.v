@@ -11,6 +11,7 @@
 module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
+    input  wire          core_rst_n_port,
     input  wire          scan_en,
     input  wire [2:0]    request_added,
     input  wire [2:0]    probe_added,
@@ -364,10 +365,11 @@ module rx_drain (
 
     integer channel;
 
-    assign fab_rx_valid = out_valid & {3{core_rst_n_sync}};
+    // The port gating and the handshake behind it take the reset copy at the pins.
+    assign fab_rx_valid = out_valid & {3{core_rst_n_port}};
 
     // Channels fill from channel 0, so out_valid[0] tells whether a set is held
-    wire out_free = !out_valid[0] || (core_rst_n_sync && ((fab_rx_ready | ~out_valid) == 3'b111));
+    wire out_free = !out_valid[0] || (core_rst_n_port && ((fab_rx_ready | ~out_valid) == 3'b111));
 
     wire skid_held = skid_valid[0];
     wire spare_held = spare_valid[0];

@@ -9,6 +9,8 @@
 module tx_path (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
+    input  wire          credit_rst_n_port,
+    input  wire          ready_rst_n_port,
     input  wire          scan_en,
 
     // PHY
@@ -61,7 +63,7 @@ module tx_path (
     // ----------------------------------------------------------------
     // Unit resets, one register stage from the synchronized reset each, so
     // that the core reset tree does not reach every flop of these units.
-    // The fabric ports still follow the synchronized reset directly.
+    // The fabric ports follow copies of the synchronizer's last stage.
 
     reg           ingress_rst_n;
     reg  [3:0]    queue_rst_n;
@@ -86,7 +88,7 @@ module tx_path (
     tx_ingress u_tx_ingress (
         .clk           (core_clk),
         .rst_n         (ingress_rst_n),
-        .port_rst_n    (core_rst_n_sync),
+        .port_rst_n    (ready_rst_n_port),
         .fab_tx_valid  (fab_tx_valid),
         .fab_tx_data   (fab_tx_data),
         .fab_tx_ready  (fab_tx_ready),
@@ -264,10 +266,10 @@ module tx_path (
     );
 
     // No credit is shown to the fabric in a cycle of reset.
-    assign fab_tx_credit_req = fabric_credit[2:0] & {3{core_rst_n_sync}};
-    assign fab_tx_credit_prb = fabric_credit[5:3] & {3{core_rst_n_sync}};
-    assign fab_tx_credit_rsp = fabric_credit[8:6] & {3{core_rst_n_sync}};
-    assign fab_tx_credit_dat = fabric_credit[11:9] & {3{core_rst_n_sync}};
+    assign fab_tx_credit_req = fabric_credit[2:0] & {3{credit_rst_n_port}};
+    assign fab_tx_credit_prb = fabric_credit[5:3] & {3{credit_rst_n_port}};
+    assign fab_tx_credit_rsp = fabric_credit[8:6] & {3{credit_rst_n_port}};
+    assign fab_tx_credit_dat = fabric_credit[11:9] & {3{credit_rst_n_port}};
 
     wire          write_request;
     wire [7:0]    write_seq;
