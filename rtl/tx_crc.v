@@ -36,7 +36,7 @@ module tx_crc (
     // credit return
     input  wire [7:0]   rx_slots_freed,
     input  wire [35:0]  rx_free_slots,
-    output reg          credits_waiting,
+    output wire         credits_waiting,
 
     // our receiver's ack state
     input  wire [1:0]   local_ack_kind,
@@ -247,6 +247,9 @@ module tx_crc (
     // The flag shows the count of the next cycle, after this cycle's return.
     // Taken from the count itself it would lag the return by two cycles, and
     // the grant would send a credit frame for credits already on their way.
+    // It is held for both outcomes of the header take, and returned picks
+    // one after the registers, because the pipeline advance comes too late
+    // in the cycle to pick before them.
     reg          kept_next_any;
     reg          sent_next_any;
     reg          reset_any;
@@ -268,15 +271,23 @@ module tx_crc (
         end
     end
 
+    reg          waiting_if_kept;
+    reg          waiting_if_sent;
+
     always @(posedge clk) begin
         if (!unit_rst_n) begin
-            credits_waiting <= 1'b0;
+            waiting_if_kept <= 1'b0;
+            waiting_if_sent <= 1'b0;
         end else if (link_restart) begin
-            credits_waiting <= reset_any;
+            waiting_if_kept <= reset_any;
+            waiting_if_sent <= reset_any;
         end else begin
-            credits_waiting <= header_taken ? sent_next_any : kept_next_any;
+            waiting_if_kept <= kept_next_any;
+            waiting_if_sent <= sent_next_any;
         end
     end
+
+    assign credits_waiting = returned ? waiting_if_sent : waiting_if_kept;
 
     // ----------------------------------------------------------------
     // T3: CRC complete; the frame waits here for the replay write
