@@ -105,13 +105,12 @@ module rx_drain (
     wire [1:0] available_copy [0:3];
     reg [1:0] credit_limit_copy [0:3];
     wire      choose;
+    reg [3:0] class_ready;
 
     reg [1:0] limit [0:3];
     reg [1:0] class_take [0:3];
     reg [1:0] class_start [0:3];
     reg [2:0] ahead;
-    reg       first [0:3];
-    reg [1:0] first_class;
 
     integer class_number;
     integer other;
@@ -121,26 +120,18 @@ module rx_drain (
             limit[class_number] = (available_copy[class_number] < credit_limit_copy[class_number]) ?
                                   available_copy[class_number] : credit_limit_copy[class_number];
         end
-        first_class = round_robin_copy;
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
             ahead = 3'd0;
-            first[class_number] = limit[class_number] != 2'd0;
             for (other = 0; other < 4; other = other + 1) begin
                 if ((other[1:0] - round_robin_copy) < (class_number[1:0] - round_robin_copy)) begin
                     ahead = ahead + {1'b0, limit[other]};
                     if (ahead > 3'd3) begin
                         ahead = 3'd3;
                     end
-                    if (limit[other] != 2'd0) begin
-                        first[class_number] = 1'b0;
-                    end
                 end
             end
             class_start[class_number] = ahead[1:0];
             class_take[class_number] = (limit[class_number] > 2'd3 - ahead[1:0]) ? 2'd3 - ahead[1:0] : limit[class_number];
-            if (first[class_number]) begin
-                first_class = class_number[1:0];
-            end
         end
     end
 
@@ -196,7 +187,7 @@ module rx_drain (
     wire [2:0] taken_total = {1'b0, class_take[0]} + {1'b0, class_take[1]} + {1'b0, class_take[2]} +
                              {1'b0, class_take[3]};
 
-    assign choice_valid = {taken_total > 3'd2, taken_total > 3'd1, taken_total > 3'd0};
+    assign choice_valid = {taken_total > 3'd2, taken_total > 3'd1, class_ready != 4'd0};
     assign read_enable = choose && choice_valid[0];
 
     // Credits and round robin
@@ -257,6 +248,28 @@ module rx_drain (
                                                               head_total[class_index][1:0], added_held[class_index]);
         end
     endgenerate
+
+    // First class with a take
+    // A class takes at least one slot exactly when it has a slot and a
+    // credit, so the round robin and the read enable are formed from those
+    // two flags alone and skip the limits and their sums.
+    reg [1:0] first_class;
+    reg [1:0] candidate;
+
+    always @(*) begin
+        for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
+            class_ready[class_number] = (head_big_copy[class_number] || (head_total[class_number][1:0] != 2'd0) ||
+                                         (added_held[class_number] != 3'd0)) &&
+                                        (credit_limit_copy[class_number] != 2'd0);
+        end
+        first_class = round_robin_copy;
+        for (other = 3; other >= 0; other = other - 1) begin
+            candidate = round_robin_copy + other[1:0];
+            if (class_ready[candidate]) begin
+                first_class = candidate;
+            end
+        end
+    end
 
     integer option;
 
