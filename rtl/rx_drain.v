@@ -184,10 +184,11 @@ module rx_drain (
     assign data_start = class_start[3];
 
     // Channels fill from channel 0 and end where the takes end
-    wire [2:0] taken_total = {1'b0, class_take[0]} + {1'b0, class_take[1]} + {1'b0, class_take[2]} +
-                             {1'b0, class_take[3]};
+    // The takes add up to the sum of the class limits, capped at three, in
+    // any round-robin order, so the valid bits skip the order.
+    wire [3:0] limit_total = {2'd0, limit[0]} + {2'd0, limit[1]} + {2'd0, limit[2]} + {2'd0, limit[3]};
 
-    assign choice_valid = {taken_total > 3'd2, taken_total > 3'd1, class_ready != 4'd0};
+    assign choice_valid = {limit_total > 4'd2, limit_total > 4'd1, class_ready != 4'd0};
     assign read_enable = choose && choice_valid[0];
 
     // Credits and round robin
