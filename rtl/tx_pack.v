@@ -358,10 +358,23 @@ module tx_pack (
     reg  [3:0]  data_queued_ok_discarded;
     integer     level;
 
+    // The queued flags compare the count before this cycle's arrivals and
+    // are then shifted by the arrival count, so the arrivals from the
+    // ingress registers skip the adder.
+    reg  [12:0] queued_at_least [0:3];
+
     always @(*) begin
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            for (level = 0; level < 13; level = level + 1) begin
+                queued_at_least[class_index][level] = (queued[class_index] >= level);
+            end
+            case (arrival_count[2*class_index +: 2])
+                2'd0: queued_base_at_least[class_index] = queued_at_least[class_index][12:1];
+                2'd1: queued_base_at_least[class_index] = queued_at_least[class_index][11:0];
+                2'd2: queued_base_at_least[class_index] = {queued_at_least[class_index][10:0], 1'b1};
+                default: queued_base_at_least[class_index] = {queued_at_least[class_index][9:0], 2'b11};
+            endcase
             for (level = 1; level < 13; level = level + 1) begin
-                queued_base_at_least[class_index][level] = (queued_base[class_index] >= level);
                 credit_base_at_least[class_index][level] = (credit_base[class_index] >= level);
             end
             queued_above_sent[class_index] = above_after(taken_is[class_index], queued_base_at_least[class_index], 1);
