@@ -113,7 +113,8 @@ Units
 
 The table sums to 76,000 synthesized cells. SRAMs, clock gates, synchronizers
 and reset synchronizers are used only through their wrappers (``sram_64x256``,
-``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``). ``rx_path``
+``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+``reset_sync_copies``). ``rx_path``
 holds the receive units and ``tx_path`` the transmit units. ``link_ctrl``,
 ``reg_port``, ``csr`` and the two top-level reset synchronizers sit beside them
 in ``isl_link``.
@@ -536,7 +537,7 @@ Clock-domain crossings
    * - pin
      - ``core_clk``, ``reg_clk``
      - ``core_rst_n``, ``reg_rst_n``
-     - ``reset_sync``
+     - ``reset_sync_copies``, ``reset_sync``
      - 2
    * - pin, ``core_clk``
      - ``rx_clk_i``
@@ -614,6 +615,14 @@ and release alike, takes effect two edges after the pin and needs its clock
 running. The port handshakes (``fab_tx_ready``, ``fab_rx_valid``, ``reg_ack``,
 ``tx_active``) are gated by the synchronized reset, so no port accepts a
 transfer while the logic behind it is in reset.
+
+The core synchronizer (``reset_sync_copies``) also drives three copies of its
+last stage, for the fabric credits, ``fab_tx_ready`` and ``fab_rx_valid``. Each
+copy is loaded from the first stage like the last stage, so it has the same
+value in every cycle, and the placer puts it near the west edge instead of at
+the centre of the last stage's wide tree. The gated outputs have 318 ps after
+the clock edge (340 ps of output delay and 20 ps of uncertainty), and through
+that tree the reset reached them only after about 320 ps.
 
 A clock-crossing FIFO is reset as a unit. Each side is held in reset while its
 own reset or the synchronized reset of the other side is asserted. A lane whose

@@ -172,6 +172,37 @@ only), so every timing figure here is an estimate.
      - (65.1%)
      - `clock_trees.rst`_
 
+   * - place-479-c0ebb06
+     - placement, 479.52 x 239.76
+     - -9.9
+     - -103
+     - -9.3
+     - 
+     - 
+     - 172,654
+     - 59,275 (61.9%)
+     - `placed_slack.rst`_
+   * - place-479-acbf9bb
+     - placement, 479.52 x 239.76
+     - -21.0
+     - -532
+     - -8.3
+     - 
+     - 
+     - 171,038
+     - 59,049 (61.6%)
+     - `placed_slack.rst`_
+   * - place-479-d3d436b
+     - placement, 479.52 x 239.76
+     - -20.3
+     - -360
+     - -8.3
+     - 
+     - 
+     - 172,595
+     - 59,212 (61.8%)
+     - `placed_slack.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _mutants.rst: mutants.rst
@@ -179,3 +210,4 @@ only), so every timing figure here is an estimate.
 .. _pipelining.rst: pipelining.rst
 .. _first_placement.rst: first_placement.rst
 .. _queue_sides.rst: queue_sides.rst
+.. _placed_slack.rst: placed_slack.rst

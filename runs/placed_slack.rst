@@ -1,0 +1,173 @@
+Placed slack
+============
+
+Placement of main, run ``place-479-7139a10``, missed core_clk by 71.9 ps
+(TNS -4.6 ns) against the -34 ps that placement must reach. We read the worst
+path of each failing unit and found four causes.
+
+Causes and fixes
+----------------
+
+Fabric port gating
+   The credit, ``fab_tx_ready`` and ``fab_rx_valid`` outputs are gated by the
+   synchronized core reset. The synchronizer's last stage drives the unit
+   reset registers all over the die, so the placer keeps it far from the west
+   edge, and the reset reached the pins through ten rebuffer inverters. The
+   outputs have only 318 ps after the edge (340 ps of output delay), and
+   missed by up to 72 ps:
+
+   .. code-block:: text
+
+      69.6   69.6 v u_core_reset_sync.stage_1$_DFF_P_/QN (DFFHQNx2_ASAP7_75t_L)
+      23.8   93.4 ^ rebuffer27734/Y (INVx4_ASAP7_75t_L)
+       ...   (nine more rebuffer stages)
+      46.1  387.3 ^ remap45660/Y (NOR2x1_ASAP7_75t_L)
+       2.5  389.8 ^ fab_tx_credit_prb[2] (out)
+                  -71.9   slack (VIOLATED)
+
+   The core synchronizer is now ``reset_sync_copies``, which loads three
+   copies of the last stage from the first stage, one each for the credits,
+   the transmit ready and the receive valid (with the drain's output
+   handshake). Each copy equals the last stage in every cycle. In run
+   ``place-479-d3d436b`` the copies sit within 10 um of the west edge, while
+   the last stage itself stands at (352, 36) um, and the ports have 52 ps of
+   slack or more.
+
+Transmit credit flag
+   ``credits_waiting`` was picked by the header take, which comes from the
+   pipeline advance, a net of wide fanout that settles at about 370 ps.
+   Synthesis moved that pick into the middle of the flag's sums, leaving
+   about 320 ps of gates behind it (-67.8 ps). The flag is now registered for
+   both outcomes, and the registered take (``returned``) picks one after the
+   registers. We proved the unit equal to the one on main with Yosys
+   (``equiv_make``, ``equiv_simple``, ``equiv_induct``), outside the
+   project's checks.
+
+Receive drain
+   The next round robin ran through the class limits, the sums of the
+   classes ahead and the first-class search (-66.8 ps), and the same chain
+   gave the read enable that each queue registers as ``read_held``
+   (-35.4 ps). A class takes a slot exactly when it has a slot and a credit,
+   so the first class and the first valid bit now come from those two flags.
+   The second and third valid bits are the sum of the four limits against 2
+   and 3, since the takes add up to that sum capped at three in any order.
+   Both drain changes were proved equal to the drain on main in the same way.
+
+Packer queued flags
+   The queued flags added the arrival count, which comes from the ingress
+   registers at the west edge, to the 9-bit count before the twelve level
+   compares (``data_queued_ok``, -40.6 ps). The flags now compare the count
+   alone and are shifted by the 2-bit arrival count. The same Yosys proof
+   did not finish on the packer within 15 minutes, so this change rests on
+   the equivalence of the netlist with the RTL and on the bench.
+
+No latency changed, and the bench gave the same figures after each change.
+
+Results
+-------
+
+Setup at SS with ideal clocks, 5% OCV and the uncertainty, on the
+479.52 x 239.76 um floorplan. A unit is shown by its worst endpoint in ps,
+and "met" means that it has no failing endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (worst ps)
+     - place-479-7139a10
+     - place-479-c0ebb06
+     - place-479-acbf9bb
+     - place-479-d3d436b
+   * - block WNS / TNS
+     - -71.9 / -4.6 ns
+     - -9.9 / -0.10 ns
+     - -21.0 / -0.53 ns
+     - -20.3 / -0.36 ns
+   * - fabric credit / ready / rx valid ports
+     - -71.9 / -70.8 / -61.5
+     - met
+     - met
+     - +51.9 / +94.8 / +137.7
+   * - tx_crc
+     - -67.8
+     - met
+     - met
+     - -2.1
+   * - rx_drain
+     - -66.8
+     - met
+     - -21.0
+     - +0.1
+   * - replay
+     - -47.1
+     - met
+     - -5.4
+     - +23.1
+   * - rx_queue data
+     - -45.2
+     - -8.2
+     - -10.3
+     - -20.3
+   * - tx_pack
+     - -40.6
+     - -2.7
+     - -20.6
+     - -2.3
+   * - rx_queue response / request / probe
+     - -35.4 / -35.4 / -35.3
+     - met / -6.7 / met
+     - -7.1 / -16.3 / -8.0
+     - -12.5 / +2.7 / -11.7
+   * - rx_unpack
+     - -23.4
+     - -9.8
+     - -6.3
+     - +2.2
+   * - tx_queue data
+     - -14.6
+     - -8.3
+     - met
+     - +27.4
+   * - failing endpoints
+     - 262
+     - 19
+     - 73
+     - 83
+
+Run ``place-479-c0ebb06`` holds the port copies, the credit flag and the
+round robin. ``place-479-acbf9bb`` adds the drain's valid bits, and
+``place-479-d3d436b`` the packer flags. Synthesis of the last gave 136,118
+cells (44,184 flops), against 136,797, and placement 172,595 cells at 61.8%
+of the L.
+
+Per-unit slack moves by 10 to 45 ps between placements of nearly equal
+netlists, and the replay unit shows it most clearly: its read pointer was
+not changed, yet it went from -47.1 to a met check. Two trials on top of
+``c0ebb06`` that were not kept show the same effect:
+
+- The receive queue read selects registered from the next head state, so
+  that the wide read mux starts from flops, gave -96.9 ps. The next-state
+  logic of the selects is longer than the decode that it replaced.
+- The replay read offset kept as a register (read_seq - oldest_seq) moved
+  the replay unit to -5.5 ps, but the placement left the drain's
+  ``select_valid[2]`` at -43.9 ps and the block at -43.9 ps. That path led
+  to the drain's valid-bit change above.
+
+The remaining misses are small. ``take_held`` of the data queue (-20.3 ps)
+is the drain's take after the limit and ahead logic, plus about 140 ps of
+buffered wire across to the queue in the north arm. The queues' ``channel_read``
+words (-12 to -20 ps) read the head positions through the wide select, and
+``staging_start`` (-12.5 ps) comes after the head total compares.
+
+Checks
+------
+
+After each kept change the bench passed all runs with the same figures
+(receive and transmit 448 Gb/s, ``nak_replay_cycles`` 10, credit round trip
+31.8 cycles), and the synthesized netlist was proved equal to the RTL. The
+four-state reset simulation passes on ``c0ebb06`` and ``d3d436b``, and the
+three copies stay out of the scan chains with the other 38 reset synchronizer
+flops. The stage gate after placement passes on ``d3d436b`` in both modes,
+with the functional setup miss listed as open. The clock tree stage, the
+early sign-off run, the floorplan and scan check, the scan shift simulation
+and the mutants were not run on these commits.
