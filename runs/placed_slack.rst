@@ -12,7 +12,7 @@ Fabric port gating
    The credit, ``fab_tx_ready`` and ``fab_rx_valid`` outputs are gated by the
    synchronized core reset. The synchronizer's last stage drives the unit
    reset registers all over the die, so the placer keeps it far from the west
-   edge, and the reset reached the pins through ten rebuffer inverters. The
+   edge, and the reset reached the pins through eleven rebuffer stages. The
    outputs have only 318 ps after the edge (340 ps of output delay), and
    missed by up to 72 ps:
 
@@ -20,7 +20,7 @@ Fabric port gating
 
       69.6   69.6 v u_core_reset_sync.stage_1$_DFF_P_/QN (DFFHQNx2_ASAP7_75t_L)
       23.8   93.4 ^ rebuffer27734/Y (INVx4_ASAP7_75t_L)
-       ...   (nine more rebuffer stages)
+       ...   (nine more inverters and a buffer)
       46.1  387.3 ^ remap45660/Y (NOR2x1_ASAP7_75t_L)
        2.5  389.8 ^ fab_tx_credit_prb[2] (out)
                   -71.9   slack (VIOLATED)
