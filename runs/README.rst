@@ -203,6 +203,27 @@ only), so every timing figure here is an estimate.
      - 59,212 (61.8%)
      - `placed_slack.rst`_
 
+   * - place-479-ac5ee1d
+     - placement, TX lane FIFO regions
+     - -63.1
+     - -3,697
+     - -8.3
+     - 
+     - 
+     - 173,646
+     - 59,208 (61.8%)
+     - `routing.rst`_
+   * - route-479-ac5ee1d
+     - detailed route
+     - -113.0
+     - -18,140
+     - +5.8
+     - 0
+     - 0
+     - 209,414
+     - 63,894 (66.7%)
+     - `routing.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _mutants.rst: mutants.rst

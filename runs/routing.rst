@@ -95,3 +95,79 @@ rule. One site (68 nm) left four violations on M4, which needs 72 nm beside
 wide metal. The gap is now at least 72 nm. All three runs ended with no
 unrouted net. These runs were on the queue arrangement before the RX and TX
 queues changed sides (``queue_sides.rst``).
+
+Routing with the TX queues in the south row
+-------------------------------------------
+
+With the RX queues in the north arm and the TX queues in the south row, run
+``route-479-2885c83`` stopped in global routing with 8,489 overflowing
+places. A trial global route of the placed design (commit ``7139a10``) put
+the hot spot in a column at x = 313 to 320 um, from the lane band up to the
+notch corner, all of it horizontal. The nets there were the transmit
+response and data queues' own, the transmit CRC pipeline's and the lane
+FIFOs':
+
+.. code-block:: text
+
+   14844  u_tx_path.u_tx_queue_response > u_tx_path.u_tx_queue_response
+   11913  u_tx_path.u_tx_queue_data > u_tx_path.u_tx_queue_data
+    9363  u_tx_path.u_tx_crc > u_tx_path.u_tx_crc
+    4131  u_tx_path.lane[*] > u_tx_path.lane[*]
+
+The sixteen transmit lane FIFOs had no region. The placer drew all of them
+to the stripe, which stood at the notch corner, so lane 0's FIFO sat at
+x = 206 to 429 um and y = 62 to 127 um, 60 to 170 um above its tx_data pins,
+and the stripe's 512 wires and the FIFOs' pins crowded the corner. Each lane
+FIFO now has an INCLUSIVE region in its own slice, just above the receive
+strip, made as tall as its cells need at the lane region density. What
+remained crowded was the way from the leg to the centre: over the SRAMs of
+the south-east units M6 is the only horizontal layer, and the strip between
+their tops and the notch is 12.6 um tall. M5 to M7 hold few pins, so their
+global-route adjustment went from 0.25 to 0.1; M2 to M4 keep 0.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on the placed design
+     - Congested gcells
+     - Tracks over
+     - Placed WNS (ps)
+   * - commit ``7139a10``
+     - 5,528
+     - 10,767
+     - -71.9
+   * - lane FIFO regions
+     - 4,154
+     - 6,440
+     - -63.1
+   * - and M5 to M7 at 0.1
+     - 133
+     - 201
+     - -63.1
+
+Three other trials did not help and were dropped: a soft blockage at 40%
+density over the strip under the notch (175 congested gcells, placed WNS
+-84.1 ps), a region for the packer and the CRC pipeline over the centre
+(13,185 gcells, -207.3 ps), and the south-east SRAM row moved 2.4 um down
+towards the frame band (239 gcells). Lower adjustments on every layer
+(0.2 on M2 to M4, 0.05 above) left 91 congested gcells, all at the notch
+corner, so the trials were not pushed further.
+
+The route stage then ran on the same netlist, run ``route-479-ac5ee1d``
+(8 threads). Global routing warned of crowding (up to 132% near
+(318.1, 103.7) um) but ended without overflow, and detailed routing took
+534 s:
+
+.. code-block:: text
+
+   figure 4_route global_route_overflow 0
+   figure 4_route drc_count 0
+   figure 4_route unrouted_nets 0
+   figure 4_route setup_wns_ps -113.0
+   figure 4_route hold_wns_ps 5.8
+   figure 4_route clock_tx_clk_insertion_ps 325.7
+
+With the lane FIFOs in the lane band, the tx_clk tree came down from 416.6 to
+325.7 ps of insertion. Setup at the routed stage is still 113 ps short; the
+worst paths of this run were not read, since the RTL timing changes of
+``placed_slack.rst`` were not yet in its netlist.
