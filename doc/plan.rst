@@ -755,7 +755,10 @@ apart, or the gap is covered by a placement blockage, so that no short row is
 left without taps. SRAMs set back to back keep at least 0.072 um between
 them, the M4 spacing of wide metal, on the site grid (0.122 um for the queue
 SRAMs). Their obstructions reach their edges on M1 to M4, and the 14 to 20 nm
-that the grid leaves between flush SRAMs breaks that rule. Each lane's capture flops sit at its pins.
+that the grid leaves between flush SRAMs breaks that rule. Each lane's capture flops sit at its pins. Each
+lane FIFO, both sides, stands in its own slice in a strip just above the
+receive strip, made as tall as its cells need at half density, because a
+free placer drew all sixteen to the stripe, far from their pins.
 
 The groups fit at 400 x 200 um (est.):
 
