@@ -1,5 +1,5 @@
 # Sign-off configuration of isl_link
-include = ["signoff/isl_link.limits.toml"]
+include = ["signoff/isl_link.limits.toml", "signoff/isl_link.bumps.toml"]
 design = "design.json"
 
 [files]
