@@ -18,9 +18,12 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 # Notch
 # Rows are cut back to the grid lines at or outside its edges, and it is
 # closed to placement and to routing on every layer, the grid's included.
+# Under the notch one more row goes: the top rail of a row that ends on the
+# notch's edge loses its grid connection to the blockage, and static IR drop
+# read 0.33 V on that VSS rail at the east end of the leg.
 set notch [notch_box]
 lassign [notch_row_corner] notch_x0 notch_y0
-cut_rows_in_box [list $notch_x0 $notch_y0 $die_width $die_height]
+cut_rows_in_box [list $notch_x0 [expr {$notch_y0 - $row_height}] $die_width $die_height]
 add_placement_blockage $notch
 add_routing_blockage $notch $routing_layers_all
 
