@@ -571,11 +571,11 @@ package isl_ref_pkg;
       slot_t slot;
       message = new(cls, next_id[cls]);
       next_id[cls]++;
+      // Every body bit is random, so that each slot bit of each class takes
+      // both values. The scoreboard matches whole slots and needs no tag.
       for (int k = 0; k < slots_of_class(cls); k++) begin
         slot = {$urandom(), $urandom(), $urandom(), 16'($urandom())};
         if (k == 0) begin
-          slot[111:96] = 16'(message.id);
-          slot[95:94] = 2'(cls);
           slot[2:0] = fabric_form ? 3'd0 : type_of_class(cls);
         end
         message.slots.push_back(slot);
