@@ -2443,6 +2443,9 @@ module isl_link_tb;
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(4000);
+
+    // Full lane FIFOs only hold the core back, so no lane reports an error
+    reg_expect(ADDR_FIFO_ERROR, 32'd0, 32'hFFFF, "no lane FIFO error after full lane FIFOs at a slow tx_clk");
   endtask
 
   task automatic run_reset_cycles();
