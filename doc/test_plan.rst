@@ -71,7 +71,9 @@ three credits a class a cycle, drives ``fab_rx_ready`` high, low or at random
 per channel, and returns a credit for each slot it takes.
 
 **Scoreboard.** Every message is expected once, in order within its class and
-with all its bits, in each direction. Only a restart may lose messages, and no
+with all its bits, in each direction. Message bodies are random in every bit
+apart from the type code, so each bit of a slot is seen at 0 and at 1 in every
+class and on every channel. Only a restart may lose messages, and no
 message may ever come twice or out of order. A restart may lose every message
 that an end took from its fabric before it cleared its link state, and every
 message that the far end had sent before it cleared. The bench marks messages
@@ -235,7 +237,8 @@ Runs
      - Every sequenced frame follows the one before it, except the first frame
        of a replay. The steps back in the sequence are at most the naks
        taken (``NAKS_RECEIVED``) and the timeouts, so no frame is sent twice
-       except as a replay.
+       except as a replay. ``FIFO_ERROR`` reads 0 at the end, because full
+       lane FIFOs only hold the core back.
      - Acknowledgement and replay
    * - ``+test=reset_cycles +verilator+rand+reset+2``
      - A start from random values. Every reset together at 64 ns in
@@ -411,7 +414,7 @@ with the fault put in by hand. The copies are not kept.
        sequence, 30 naks and timeouts taken (width 0)``, and the same at x8
 
 Checks added for the mutant survivors
-------------------------------------
+-------------------------------------
 
 Each check below was seen to fail on a mutant of the sign-off mutant draw,
 built from the mutated RTL of that draw with the bench as committed. The
@@ -455,6 +458,22 @@ mutant is named by its place in the RTL.
        core reset (``resets``)
      - bench with requests in place of data messages in that step
      - ``the far end never held part of a data message from the block``
+   * - Every bit of a request slot reaches ``fab_rx`` as sent (every run)
+     - ``rx_queue.v``, bit 109 of the request queue's channel 0 read word
+       stuck at 0. The bench's first slots then carried the message number
+       in bits 96 to 111, so bits 109 to 111 never rose.
+     - ``request message out of order, repeated or corrupt: got first slot
+       5a05cdeb254c8e2894999338b181, expected request message 5 with
+       7a05cdeb254c8e2894999338b181`` (``registers``, and the same in every
+       run)
+   * - No lane FIFO error after the lane FIFOs were held full by a slow
+       ``tx_clk`` (``replay_wait``)
+     - ``tx_lane_fifo.v``, bit 1 of lane 5's full pointer stuck at 0 on a
+       write, so lane 5 reports an error whenever the core sees its FIFO
+       full. The stripe takes its space flags from lane 8, so nothing else
+       shows it.
+     - ``no lane FIFO error after full lane FIFOs at a slow tx_clk: register
+       0034 reads 00000020, expected 00000000``
 
 Known misses
 ------------
@@ -465,6 +484,13 @@ bench with the same step placed right after the requests-alone step, the
 transmit side fell short (198 of 207 frames full, 358.4 Gb/s), with the
 bench's fabric waiting for data credits from the block in 93 cycles. The
 committed bench does not run that order, so this miss is not caught in CI.
+
+Nine mutants of the sign-off draw survive every run, three over all modules
+and six in control logic, against bars that allow four and six. For most of
+them we found no port-level effect, and the others need an event that the
+bench cannot aim at, such as a restart taken in the cycle in which the block
+leaves training. The run record *Mutants* gives each survivor and the steps
+that were tried.
 
 Coverage
 --------
