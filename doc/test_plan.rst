@@ -511,10 +511,9 @@ streams data messages and the far end holds part of one from the block. An
 overrun of the receive space needs a far end that sends beyond its credit,
 which the bench's far end never does.
 
-The check was run again on the bench of ``e5e2a07``, but it stops before it
-reports a figure, because it needs every run to pass and ``credits`` fails at
-its known miss. The effect of the new step on coverage is therefore not
-measured yet.
+On the bench of ``7c746ae`` and the RTL of ``7139a10`` the check passes with
+99.23% of lines (1798 of 1812) and 98.12% of branches (730 of 744). The
+points left are the same kinds as above.
 
 Measurements
 ------------

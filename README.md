@@ -83,7 +83,7 @@ is an estimate.
 | Payload at x16, transmit | at least 448 Gb/s | 448 | bench `workload` |
 | Nak to first replayed frame | at most 12 core cycles | 10 | bench `replay` |
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
-| Coverage, lines / branches | 90% | 99.3% / 98.0% (bench of 4e87abd); passes on 7139a10 | sign-off coverage |
+| Coverage, lines / branches | 90% | 99.2% / 98.1% | sign-off coverage, bench of 7c746ae |
 | Mutants caught | 26 of 30 | 27 | sign-off mutants, bench of 7c746ae |
 | core_clk setup WNS at placement | at least -34 ps (5%) | -71.9 ps | place-479-7139a10 |
 | Setup WNS after the clock tree | at least 0 | -156.8 ps | cts-479-7139a10 |
