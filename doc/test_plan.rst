@@ -469,8 +469,8 @@ mutant is named by its place in the RTL.
    * - No lane FIFO error after the lane FIFOs were held full by a slow
        ``tx_clk`` (``replay_wait``)
      - ``tx_lane_fifo.v``, bit 1 of lane 5's full pointer stuck at 0 on a
-       write, so lane 5 reports an error whenever the core sees its FIFO
-       full. The stripe takes its space flags from lane 8, so nothing else
+       write, so lane 5 reports an error when the core sees its FIFO full
+       at half of the pointer values. The stripe takes its space flags from lane 8, so nothing else
        shows it.
      - ``no lane FIFO error after full lane FIFOs at a slow tx_clk: register
        0034 reads 00000020, expected 00000000``

@@ -55,7 +55,8 @@ The two new catches:
    * - ``tx_lane_fifo.v``, bit 1 of lane 5's full pointer stuck at 0 on a
        write
      - ``replay_wait``, which now reads ``FIFO_ERROR`` at its end. Lane 5
-       reports an error whenever the core sees its FIFO full, and the slow
+       reports an error when the core sees its FIFO full at half of the
+       pointer values, and the slow
        ``tx_clk`` of that run keeps the FIFOs full. The stripe takes its space
        flags from lane 8, so the error bit is all that shows.
 
@@ -120,7 +121,7 @@ draw and are not kept in the bench.
    * - ``tx_queue.v`` hold (control)
      - ``hold_place == 3`` stuck at 1 in the probe queue's read-ahead
      - Not found. Probes alone read back from a full transmit queue did not
-       catch it.
+       catch it in an earlier draw.
 
 One more point came up while the fill mutant was tried. With lanes 8 to 15
 rejoining at delays from 5.2 words (lane 8) down to 0.2 words, and lane 0 at
