@@ -61,10 +61,8 @@ module rx_drain (
 
     // Fabric credits, returned through a port register
     // A second register carries the returns to the counts, so that the port
-    // register can stay at the pins. credit_limit holds min(credit, 3), so
-    // that the choice starts from a register.
+    // register can stay at the pins.
     reg [9:0] credit [0:3];
-    reg [1:0] credit_limit [0:3];
     reg [1:0] credit_port [0:3];
     reg [1:0] credit_return [0:3];
 
@@ -99,11 +97,14 @@ module rx_drain (
     // own copy of the class limits and round robin, and the takes sent to the
     // queues from another, so the long wires to the queues do not load the
     // loop.
+    // A class limit, min(head slots, credit, 3), is held in a register, so
+    // that both choices start from it. The sum behind it is formed a cycle
+    // early, and the queue's added slots, which arrive last over their long
+    // wire, only pick one of its values.
     reg [1:0] round_robin;
     reg [1:0] round_robin_copy;
-    wire [1:0] queue_available [0:3];
-    wire [1:0] available_copy [0:3];
-    reg [1:0] credit_limit_copy [0:3];
+    reg [1:0] take_limit [0:3];
+    reg [1:0] take_limit_copy [0:3];
     wire      choose;
     reg [3:0] class_ready;
 
@@ -117,8 +118,7 @@ module rx_drain (
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            limit[class_number] = (available_copy[class_number] < credit_limit_copy[class_number]) ?
-                                  available_copy[class_number] : credit_limit_copy[class_number];
+            limit[class_number] = take_limit_copy[class_number];
         end
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
             ahead = 3'd0;
@@ -142,8 +142,7 @@ module rx_drain (
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            loop_limit[class_number] = (queue_available[class_number] < credit_limit[class_number]) ?
-                                       queue_available[class_number] : credit_limit[class_number];
+            loop_limit[class_number] = take_limit[class_number];
         end
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
             loop_ahead = 3'd0;
@@ -218,50 +217,39 @@ module rx_drain (
     // choice and its count stay together
     // The slots that a queue adds come from across the die, so they are
     // registered here first and join the count a cycle later. head_total
-    // leaves out the last addition, which added_held holds, and head_big
-    // tells whether head_total alone covers three slots, so that the choice
-    // only adds two small numbers.
+    // leaves out the last addition, which added_held holds.
     reg [2:0] added_held [0:3];
     reg [3:0] head_total [0:3];
-    reg       head_big [0:3];
-    reg       head_big_copy [0:3];
     reg [3:0] total_added;
     reg [3:0] total_by [0:3][0:3];
     reg       big_by [0:3][0:3];
 
-    function [1:0] available_of;
+    // Next class limit for each count of added slots, the last entry for
+    // three or more
+    function [1:0] limit_of;
         input       big;
         input [1:0] low;
-        input [2:0] added;
-        reg   [3:0] sum;
+        input [1:0] credit_cap;
+        input [1:0] added;
+        reg   [2:0] sum;
         begin
-            sum = {2'd0, low} + {1'b0, added};
-            available_of = (big || (sum > 4'd3)) ? 2'd3 : sum[1:0];
+            sum = {1'b0, low} + {1'b0, added};
+            limit_of = (big || (sum > 3'd3) || (sum[1:0] > credit_cap)) ? credit_cap : sum[1:0];
         end
     endfunction
 
-    genvar class_index;
-    generate
-        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_available
-            assign queue_available[class_index] = available_of(head_big[class_index], head_total[class_index][1:0],
-                                                               added_held[class_index]);
-            assign available_copy[class_index] = available_of(head_big_copy[class_index],
-                                                              head_total[class_index][1:0], added_held[class_index]);
-        end
-    endgenerate
+    reg [1:0] limit_after [0:3][0:3];
 
     // First class with a take
     // A class takes at least one slot exactly when it has a slot and a
-    // credit, so the round robin and the read enable are formed from those
-    // two flags alone and skip the limits and their sums.
+    // credit, so the round robin and the read enable are formed from the
+    // limit's zero test alone and skip the sums.
     reg [1:0] first_class;
     reg [1:0] candidate;
 
     always @(*) begin
         for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
-            class_ready[class_number] = (head_big_copy[class_number] || (head_total[class_number][1:0] != 2'd0) ||
-                                         (added_held[class_number] != 3'd0)) &&
-                                        (credit_limit_copy[class_number] != 2'd0);
+            class_ready[class_number] = take_limit_copy[class_number] != 2'd0;
         end
         first_class = round_robin_copy;
         for (other = 3; other >= 0; other = other - 1) begin
@@ -286,6 +274,12 @@ module rx_drain (
                 total_by[class_number][option] = total_added - option[3:0];
                 big_by[class_number][option] = total_by[class_number][option] > 4'd2;
             end
+            for (option = 0; option < 4; option = option + 1) begin
+                limit_after[class_number][option] = limit_of(big_by[class_number][chosen_take[class_number]],
+                                                             total_by[class_number][chosen_take[class_number]][1:0],
+                                                             limit_by[class_number][chosen_take[class_number]],
+                                                             option[1:0]);
+            end
         end
     end
 
@@ -304,11 +298,9 @@ module rx_drain (
             rx_slots_freed <= 8'd0;
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 credit[class_number] <= 10'd0;
-                credit_limit[class_number] <= 2'd0;
-                credit_limit_copy[class_number] <= 2'd0;
+                take_limit[class_number] <= 2'd0;
+                take_limit_copy[class_number] <= 2'd0;
                 head_total[class_number] <= 4'd0;
-                head_big[class_number] <= 1'b0;
-                head_big_copy[class_number] <= 1'b0;
             end
         end else begin
             if (choose && choice_valid[0]) begin
@@ -318,11 +310,14 @@ module rx_drain (
             rx_slots_freed <= {sent_take[3], sent_take[2], sent_take[1], sent_take[0]};
             for (class_number = 0; class_number < 4; class_number = class_number + 1) begin
                 credit[class_number] <= credit_by[class_number][chosen_take[class_number]];
-                credit_limit[class_number] <= limit_by[class_number][chosen_take[class_number]];
-                credit_limit_copy[class_number] <= limit_by[class_number][chosen_take[class_number]];
                 head_total[class_number] <= total_by[class_number][chosen_take[class_number]];
-                head_big[class_number] <= big_by[class_number][chosen_take[class_number]];
-                head_big_copy[class_number] <= big_by[class_number][chosen_take[class_number]];
+                if (queue_added[class_number] > 3'd2) begin
+                    take_limit[class_number] <= limit_after[class_number][3];
+                    take_limit_copy[class_number] <= limit_after[class_number][3];
+                end else begin
+                    take_limit[class_number] <= limit_after[class_number][queue_added[class_number][1:0]];
+                    take_limit_copy[class_number] <= limit_after[class_number][queue_added[class_number][1:0]];
+                end
             end
         end
     end
