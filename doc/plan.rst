@@ -186,8 +186,10 @@ queue's head slots beside the choice. The queues sit across the die from the
 drain, so each queue registers the take beside it and consumes it a cycle
 later. The count therefore runs one take ahead of the queue. The slots that a
 queue loads into its head are registered beside the choice as they arrive and
-join the count in the next cycle, where the choice adds them to the count
-kept without them, so the wire across the die ends at a flop.
+join the count in the next cycle. The class limits are registers too: the
+drain forms each next limit for every count of added slots (none to three or
+more), and the arriving count picks one, so the wire across the die ends one
+select before a flop and the choice starts from the limits.
 
 With each take the drain sends the channel of the class's first slot. In the
 next cycle the queue has consumed the take before, so the slots of this take
