@@ -223,6 +223,26 @@ only), so every timing figure here is an estimate.
      - 209,414
      - 63,894 (66.7%)
      - `routing.rst`_
+   * - place-479-e547b36
+     - placement, TX lane FIFO regions
+     - -47.8
+     - -1,460
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `placed_slack.rst`_
+   * - place-479-d793ec3
+     - placement
+     - -14.8
+     - -60
+     - -8.3
+     - 
+     - 
+     - 171,931
+     - 59,071 (61.7%)
+     - `placed_slack.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst

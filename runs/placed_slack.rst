@@ -171,3 +171,105 @@ flops. The stage gate after placement passes on ``d3d436b`` in both modes,
 with the functional setup miss listed as open. The clock tree stage, the
 early sign-off run, the floorplan and scan check, the scan shift simulation
 and the mutants were not run on these commits.
+
+Second round
+------------
+
+With each TX lane FIFO held in its slice, placement of main (run
+``place-479-e547b36``) missed core_clk by 47.8 ps (TNS -1.46 ns). The four
+worst endpoints are the drain's takes and first channels as the data and
+response queues register them (``take_held``, ``start_held``), the request
+queue's ``sram_count`` and the drain's ``rx_slots_freed``.
+
+The take paths all start at the drain's ``added_held``. The drain adds the
+slots that a queue added last cycle to its head count, takes the minimum with
+the credit limit, sums the limits of the classes ahead and forms the take,
+twelve cells in all, and the take then crosses about 180 ps of buffered wire
+to the queue in the north arm:
+
+.. code-block:: text
+
+    61.1   61.1 ^ u_rx_path.u_rx_drain.added_held[1][0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     ...   (twelve cells: head sum, class limit, sums ahead, take)
+    23.6  484.6 ^ rebuffer27975/Y (INVx4_ASAP7_75t_L)
+    58.6  543.2 ^ _223205_/Y (OA211x2_ASAP7_75t_L)
+    28.3  571.5 v _223206_/Y (INVx4_ASAP7_75t_L)
+    51.8  623.3 ^ rebuffer29777/Y (INVx3_ASAP7_75t_L)
+    20.8  644.1 ^ u_rx_path.u_rx_queue_data.take_held[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                -47.8   slack (VIOLATED)
+
+The added slots themselves reach the drain early (``added_held`` has 63 to
+171 ps of slack), so the sum can move ahead of the register. The drain now
+keeps the class limit, min(head slots, credit, 3), in a register of its own
+(``take_limit``, with ``take_limit_copy`` for the takes sent to the queues).
+Its next value is formed from the counts after the take for each count of
+added slots (none, one, two, three or more), and the queue's added slots pick
+one last. The credit limit and the big-head flag registers are no longer
+needed and were removed. The loop takes, the sent takes, the first class and
+the valid bits all start at the limit register, so the head sum and the
+limit, about 200 ps of main's path, are off each of them. We proved
+the new drain equal to the one on main with Yosys (``equiv_simple``,
+``equiv_induct``), outside the project's checks, with the clock gates taken
+as plain clocks in both.
+
+The request queue's ``sram_count`` miss (-42.9 ps) is the unpacker's count
+and drop flag, which cross 300 ps of buffered wire and then pass six cells of
+the staging and SRAM read decision. In ``place-479-d793ec3`` the path has
+4.2 ps of slack, and the trial below on this path was not kept.
+
+No latency changed, and the bench gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (worst ps)
+     - place-479-e547b36
+     - place-479-d793ec3
+   * - block WNS / TNS
+     - -47.8 / -1.46 ns
+     - -14.8 / -0.06 ns
+   * - rx_queue data / request / response / probe
+     - -47.8 / -42.9 / -42.3 / -18.2
+     - -4.2 / met / met / met
+   * - rx_drain
+     - -34.4
+     - -14.1
+   * - rx_unpack
+     - -25.3
+     - -4.0
+   * - replay
+     - -18.1
+     - met
+   * - tx_pack
+     - -17.1
+     - -14.8
+   * - tx_queue data / response
+     - -16.9 / -5.4
+     - met
+   * - failing core_clk endpoints
+     - 124
+     - 9
+
+Synthesis of ``d793ec3`` gives 136,099 cells (44,176 flops) and placement
+171,931 cells at 61.7% of the L. A second placement of the same commit gave
+the same figures. The rx_clk to core_clk deskew paths, which are a separate
+path group, moved from 7.4 ps of slack to -12.7 ps for lane 9.
+
+Three trials on top of ``d793ec3`` were not kept, because each placed worse:
+
+- The receive queue's SRAM count and flush picked by the unpacker's count
+  last, with both SRAM counts formed for every take (-89.7 ps, TNS -2.63 ns).
+  Synthesis added 740 cells, and the misses spread to the transmit side,
+  which the change does not touch.
+- The drain's next limit formed for every take before the take picks it
+  (-52.4 ps), and the same with the limit read off flags of the head and
+  credit sums (-45.2 ps). In both the longest path was the queue's added
+  slots or the head sum through the limit selects.
+
+The worst endpoints left are the packer's freed data count
+(``slots_freed[9]``, -14.8 ps, the allocation chain and then a long wire to
+the register) and the drain's ``take_limit_copy`` (-14.1 ps, from the credit
+return through the credit sum and the limit selects). The bench, equivalence
+of the synthesized netlist and the four-state reset simulation pass on
+``d793ec3``. The clock tree stage, the stage gate, the early sign-off run, the
+scan checks and the mutants were not run in this round.

@@ -48,10 +48,11 @@ Closed:
 - The synthesized netlist is proved equal to the RTL.
 
 Open (each stands in `signoff/pending`):
-- Timing. Placed setup WNS is -20.3 ps, within the -34 ps that placement
-  must reach, with the last misses at the receive queues' take and head reads
-  (`runs/placed_slack.rst`). After the clock tree it is -156.8 ps on the
-  earlier commit `7139a10`; the clock tree stage has not run since.
+- Timing. Placed setup WNS is -14.8 ps, within the -34 ps that placement
+  must reach, with the last misses at the transmit packer's freed data count
+  and the drain's class limit (`runs/placed_slack.rst`). After the clock tree
+  it is -156.8 ps on the earlier commit `7139a10`; the clock tree stage has
+  not run since.
 - Clock trees. core_clk insertion 523.7 ps and skew 75.8 ps, tx_clk insertion
   416.6 ps, against 380 ps and 60 ps (`runs/clock_trees.rst`).
 - Gray pointers. The receive write pointer bus of lane 10 has 180.8 ps of skew
@@ -61,7 +62,7 @@ Open (each stands in `signoff/pending`):
   DRC violation and no unrouted net (`runs/routing.rst`), so routing left CI
   again. GDS, the whole sign-off run, static IR drop and hold after routing
   have no figures on the current floorplan.
-- Size. Synthesis gives 136,118 cells, above the 110,000 that one
+- Size. Synthesis gives 136,099 cells, above the 110,000 that one
   sign-off run of this kit fits on this machine.
 - Mutants: 25 of 30 caught against a bar of 26.
 - Known weaknesses of the verification: with the data-alone step placed right
@@ -86,7 +87,7 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | Coverage, lines / branches | 90% | 99.3% / 98.0% (bench of 4e87abd); passes on 7139a10 | sign-off coverage |
 | Mutants caught | 26 of 30 | 25 | sign-off mutants on 7139a10 |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -20.3 ps | place-479-d3d436b |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -14.8 ps | place-479-d793ec3 |
 | Setup WNS after the clock tree | at least 0 | -156.8 ps | cts-479-7139a10 |
 | Hold WNS at FF after the clock tree | at least 0 | +3.4 ps | cts-479-7139a10 |
 | core_clk insertion / skew | 380 / 60 ps | 523.7 / 75.8 ps | clock check, cts-479-7139a10 |
@@ -94,8 +95,8 @@ is an estimate.
 | tx_clk insertion / skew | 380 / 60 ps | 416.6 / 35.4 ps | clock check, cts-479-7139a10 |
 | Gray pointer skew / delay (64 buses) | 100 / 500 ps | 180.8 (lane 10 rx write) / under 500 ps | Gray report, cts-479-7139a10 |
 | SLVT share of cells | at most 25% | 0% | place-479-7139a10 |
-| Utilization over the L at the floorplan | 62% | 59.5% (61.8% after placement) | place-479-d3d436b |
-| Cells at synthesis / after placement / after the clock tree | about 80,000 placed | 136,118 / 172,595 / 194,513 | place-479-d3d436b, cts-479-7139a10 |
+| Utilization over the L at the floorplan | 62% | 59.5% (61.7% after placement) | place-479-d793ec3 |
+| Cells at synthesis / after placement / after the clock tree | about 80,000 placed | 136,099 / 171,931 / 194,513 | place-479-d793ec3, cts-479-7139a10 |
 | Global routing overflow | none | 8,489 places | route-479-2885c83 |
 | Router DRC violations | none | 0 (earlier queue sides) | route-479-fecd196 |
 | Static IR drop per rail | at most 3% | not run | |
