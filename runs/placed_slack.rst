@@ -271,5 +271,8 @@ The worst endpoints left are the packer's freed data count
 the register) and the drain's ``take_limit_copy`` (-14.1 ps, from the credit
 return through the credit sum and the limit selects). The bench, equivalence
 of the synthesized netlist and the four-state reset simulation pass on
-``d793ec3``. The clock tree stage, the stage gate, the early sign-off run, the
-scan checks and the mutants were not run in this round.
+``d793ec3``. The stage gate after placement passes in the functional mode with
+``place_setup_wns`` listed. In the scan shift mode it failed on lane 9's
+deskew crossing (-12.6 ps), which is now listed as ``place_shift_setup_wns``.
+The clock tree stage, the early sign-off run, the scan checks and the mutants
+were not run in this round.

@@ -50,9 +50,10 @@ Closed:
 Open (each stands in `signoff/pending`):
 - Timing. Placed setup WNS is -14.8 ps, within the -34 ps that placement
   must reach, with the last misses at the transmit packer's freed data count
-  and the drain's class limit (`runs/placed_slack.rst`). After the clock tree
-  it is -156.8 ps on the earlier commit `7139a10`; the clock tree stage has
-  not run since.
+  and the drain's class limit (`runs/placed_slack.rst`). In the scan shift
+  mode the placed design misses by 12.6 ps on lane 9's rx_clk to core_clk
+  deskew crossing. After the clock tree it is -156.8 ps on the earlier commit
+  `7139a10`; the clock tree stage has not run since.
 - Clock trees. core_clk insertion 523.7 ps and skew 75.8 ps, tx_clk insertion
   416.6 ps, against 380 ps and 60 ps (`runs/clock_trees.rst`).
 - Gray pointers. The receive write pointer bus of lane 10 has 180.8 ps of skew
