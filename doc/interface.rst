@@ -230,6 +230,8 @@ first slot of every message are the type field on the link. The fabric leaves
 them zero on ``fab_tx``; the link writes the type code there (1 request, 2 probe,
 3 response, 4 data) and delivers them unchanged on ``fab_rx``.
 Continuation slots are carried as they are.
+The link takes message boundaries on ``fab_tx`` from the class alone, so it
+does not read the ``first`` and ``last`` bits there, nor bits ``[127:116]``.
 
 **Fabric to link (fab_tx).** A slot moves on channel c in a cycle with
 ``fab_tx_valid[c]`` and ``fab_tx_ready[c]`` high. The three ready bits are always

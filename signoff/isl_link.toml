@@ -98,3 +98,41 @@ reason = "register request fields, held stable from before the request level tog
 scheme = "qualified"
 from = ["u_csr.response_data", "u_csr.response_error"]
 reason = "register response fields, held stable from before the acknowledge level toggles until the next request"
+
+# Ports that the specification leaves unused
+[[allow]]
+what = "constant_output"
+names = [
+  "fab_rx_data[116]", "fab_rx_data[117]", "fab_rx_data[118]", "fab_rx_data[119]", "fab_rx_data[120]", "fab_rx_data[121]", "fab_rx_data[122]", "fab_rx_data[123]",
+  "fab_rx_data[124]", "fab_rx_data[125]", "fab_rx_data[126]", "fab_rx_data[127]", "fab_rx_data[244]", "fab_rx_data[245]", "fab_rx_data[246]", "fab_rx_data[247]",
+  "fab_rx_data[248]", "fab_rx_data[249]", "fab_rx_data[250]", "fab_rx_data[251]", "fab_rx_data[252]", "fab_rx_data[253]", "fab_rx_data[254]", "fab_rx_data[255]",
+  "fab_rx_data[372]", "fab_rx_data[373]", "fab_rx_data[374]", "fab_rx_data[375]", "fab_rx_data[376]", "fab_rx_data[377]", "fab_rx_data[378]", "fab_rx_data[379]",
+  "fab_rx_data[380]", "fab_rx_data[381]", "fab_rx_data[382]", "fab_rx_data[383]",
+]
+reason = "bits 127 to 116 of each fab_rx channel word are zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "fab_tx_data[116]", "fab_tx_data[117]", "fab_tx_data[118]", "fab_tx_data[119]", "fab_tx_data[120]", "fab_tx_data[121]", "fab_tx_data[122]", "fab_tx_data[123]",
+  "fab_tx_data[124]", "fab_tx_data[125]", "fab_tx_data[126]", "fab_tx_data[127]", "fab_tx_data[244]", "fab_tx_data[245]", "fab_tx_data[246]", "fab_tx_data[247]",
+  "fab_tx_data[248]", "fab_tx_data[249]", "fab_tx_data[250]", "fab_tx_data[251]", "fab_tx_data[252]", "fab_tx_data[253]", "fab_tx_data[254]", "fab_tx_data[255]",
+  "fab_tx_data[372]", "fab_tx_data[373]", "fab_tx_data[374]", "fab_tx_data[375]", "fab_tx_data[376]", "fab_tx_data[377]", "fab_tx_data[378]", "fab_tx_data[379]",
+  "fab_tx_data[380]", "fab_tx_data[381]", "fab_tx_data[382]", "fab_tx_data[383]",
+]
+reason = "bits 127 to 116 of each fab_tx channel word are zero by the interface specification and are not read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "fab_tx_data[114]", "fab_tx_data[115]", "fab_tx_data[242]", "fab_tx_data[243]", "fab_tx_data[370]", "fab_tx_data[371]",
+]
+reason = "the link takes message boundaries on fab_tx from the class (one slot, or five for data), so the first and last slot bits are not read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no register has a writable bit above bit 15; unused bits ignore writes"
