@@ -1,6 +1,8 @@
 # Sign-off configuration of isl_link
 include = ["signoff/isl_link.limits.toml", "signoff/isl_link.bumps.toml"]
 design = "design.json"
+# A whole run of this size outlasts the default time-outs of the larger checks.
+patience = 3
 
 [files]
 synth = "build/isl_link/synth/isl_link.v"
