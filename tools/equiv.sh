@@ -73,11 +73,8 @@ libs=$(printf "'%s', " $ISL_LIBS_SLOW)
 sed -e "s|@LIBS@|${libs%, }|" -e "s|@HINTS@|$hint_list|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@BUDGET@|$EQUIV_BUDGET_S|" -e "s|@THREADS@|$THREADS|" \
     "$EQUIV_TEMPLATE" > "$work/job.yaml"
-# A layout netlist has its chains stitched, and the clock tree stage gives
-# each compact group of a gate's registers a copy of that gate.
 if [[ $scan == 1 ]]; then
     echo "constants: {scan_en: 0}" >> "$work/job.yaml"
-    echo "cloned_gates: allow" >> "$work/job.yaml"
 fi
 if grep -q '@[A-Z]*@' "$work/job.yaml"; then
     echo "equiv: job template has unfilled fields" >&2

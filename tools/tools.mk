@@ -70,6 +70,17 @@ EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
 $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 30 $(5); exit 1; }
 endef
 
+# $(call run_equiv_netlists,GOLDEN,NETLIST,WORK,LOG) proves a layout netlist
+# equal to the synthesized one, which run_equiv proves equal to the RTL.
+EQUIV_NETLISTS_TEMPLATE = tools/equiv_netlists.yaml.in
+
+define run_equiv_netlists
+mkdir -p $(dir $(4))
+ISL_TOP=$(DESIGN) ISL_LIBS_SLOW="$(LIBS_SLOW)" EQUIV_NETLISTS_TEMPLATE=$(EQUIV_NETLISTS_TEMPLATE) \
+EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
+tools/equiv_netlists.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+endef
+
 # Simulation
 # $(call run_sim,SOURCES,TOP,LOG,SECONDS[,PLUSARGS]) compiles and runs in four
 # states, on one thread and with a fixed seed so that runs repeat. A SOURCES
