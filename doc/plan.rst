@@ -123,11 +123,12 @@ Receive path
 ------------
 
 Each lane registers ``rx_data`` and ``rx_valid`` at its pins on ``rx_clk_i``,
-looks for marker words, and writes every valid word with its marker flag into
-an 8-entry elastic buffer. The entry and the Gray-coded write pointer change on
-the same edge. The core reads a lane as soon as its synchronized write pointer
-shows data, so a buffer holds about three entries in normal running. Lane skew
-is removed in the deskew stage rather than in the elastic buffer, because 8
+looks for marker words, and writes every valid word with its marker flag and
+its alignment marker flag (frame count 0, word position 0) into an 8-entry
+elastic buffer. The entry and the Gray-coded write pointer change on the same
+edge. The core reads a lane as soon as its synchronized write pointer shows
+data, so a buffer holds about three entries in normal running. Lane skew is
+removed in the deskew stage rather than in the elastic buffer, because 8
 entries would not cover 5 words of skew on top of both synchronizers.
 
 Counted in core cycles from the edge that reads a frame's last word out of the
@@ -165,10 +166,12 @@ elastic buffers, at x16:
 The release of a column is a register. It is decided in the cycle after
 edge 0 from three flags that every lane registers a cycle ahead (one word
 held, two words held, the alignment marker held at the head), using the
-elastic buffer's flag for the word it delivers next. The gather of these
-flags spans the lane band, so it starts at flops and runs in groups of four
-neighbouring lanes. This costs one cycle, and the deskew holds seven words
-rather than six, so that 5 words of skew are still covered. The frame
+elastic buffer's flag for the word it delivers next. That flag is the
+alignment marker flag stored with the word, so the crossing path from the
+lane-side storage to the flag register is the read select and a few gates.
+The gather of these flags spans the lane band, so it starts at flops and runs
+in groups of four neighbouring lanes. This costs one cycle, and the deskew
+holds seven words rather than six, so that 5 words of skew are still covered. The frame
 register takes the deskew outputs without a transport register, because at
 x16 each word comes from the lane below it.
 

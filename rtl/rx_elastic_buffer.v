@@ -12,7 +12,7 @@ module rx_elastic_buffer (
     input  wire         lane_enable,
     input  wire         lane_rst_n,
     input  wire [3:0]   write_pointer_gray,
-    input  wire [263:0] storage_flat,
+    input  wire [271:0] storage_flat,
     input  wire         overflow_request,
     input  wire         overflow_clear,
     output reg          rx_release,
@@ -107,24 +107,12 @@ module rx_elastic_buffer (
     end
 
     // Storage is held stable by the write pointer crossing, so it is read here
-    // directly on the core clock.
-    wire [32:0] entry = storage_flat[33 * read_pointer[2:0] +: 33];
+    // directly on the core clock. The alignment marker flag was decoded on the
+    // lane side and comes with the word, which leaves only the read select on
+    // the crossing path into the deskew control.
+    wire [33:0] entry = storage_flat[34 * read_pointer[2:0] +: 34];
 
-    // The alignment marker (frame count 0, word position 0) is flagged here
-    // so that the deskew control works from a stored bit. The flag is decoded
-    // in every entry ahead of the read select, to keep the compare off the
-    // path through the select.
-    reg [7:0] entry_target;
-
-    assign word_coming_target = entry_target[read_pointer[2:0]];
-
-    integer entry_index;
-
-    always @(*) begin
-        for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin
-            entry_target[entry_index] = storage_flat[33 * entry_index + 32] && (storage_flat[33 * entry_index + 6 +: 6] == 6'd0);
-        end
-    end
+    assign word_coming_target = entry[33];
 
     wire word_clk;
 

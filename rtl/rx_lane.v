@@ -1,10 +1,11 @@
 // Receive lane front end on the recovered lane clock
 //
 // The input registers sit at the pins. Every valid word is tagged when it
-// carries the training marker pattern and written with its tag into an
-// eight-entry elastic buffer, whose Gray write pointer the core side
-// synchronizes and reads. A word that meets a full buffer is dropped, and the
-// overflow is passed to the core side by a request and acknowledge handshake.
+// carries the training marker pattern, and again when it is the alignment
+// marker, and written with both tags into an eight-entry elastic buffer,
+// whose Gray write pointer the core side synchronizes and reads. A word that
+// meets a full buffer is dropped, and the overflow is passed to the core side
+// by a request and acknowledge handshake.
 module rx_lane (
     input  wire         rx_clk,
     input  wire         rx_rst_n,
@@ -16,7 +17,7 @@ module rx_lane (
     input  wire         overflow_ack,
     output wire         lane_rst_n,
     output reg  [3:0]   write_pointer_gray,
-    output wire [263:0] storage_flat,
+    output wire [271:0] storage_flat,
     output reg          overflow_request
 );
 
@@ -44,6 +45,11 @@ module rx_lane (
     end
 
     wire marker = (word[31:30] == 2'b10) && (word[29:16] == 14'h2D4B);
+
+    // The alignment marker (frame count 0, word position 0) is decoded here
+    // and stored with the word, so that the core side reads a stored flag
+    // across the crossing instead of decoding the word behind the read select.
+    wire target = marker && (word[11:6] == 6'd0);
 
     // Read pointer from the core side
     wire [3:0] read_gray_sync;
@@ -90,7 +96,7 @@ module rx_lane (
     generate
         for (entry = 0; entry < 8; entry = entry + 1) begin : storage_entry
             wire       entry_clk;
-            reg [32:0] stored;
+            reg [33:0] stored;
 
             clock_gate u_entry_gate (
                 .clk         (rx_clk),
@@ -100,10 +106,10 @@ module rx_lane (
             );
 
             always @(posedge entry_clk) begin
-                stored <= {marker, word};
+                stored <= {target, marker, word};
             end
 
-            assign storage_flat[33 * entry + 32 : 33 * entry] = stored;
+            assign storage_flat[34 * entry + 33 : 34 * entry] = stored;
         end
     endgenerate
 

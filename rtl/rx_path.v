@@ -81,7 +81,7 @@ module rx_path (
             wire         rx_release;
             wire [3:0]   write_pointer_gray;
             wire [3:0]   read_pointer_gray;
-            wire [263:0] storage_flat;
+            wire [271:0] storage_flat;
             wire         overflow_request;
             wire         overflow_ack;
 
