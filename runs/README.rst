@@ -243,6 +243,16 @@ only), so every timing figure here is an estimate.
      - 171,931
      - 59,071 (61.7%)
      - `placed_slack.rst`_
+   * - place-479-b314230
+     - placement, alignment flag stored in the elastic buffer
+     - -23.3
+     - -220
+     - -8.3
+     - 
+     - 
+     - 172,077
+     - 59,135 (61.7%)
+     - `placed_slack.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst

@@ -276,3 +276,76 @@ of the synthesized netlist and the four-state reset simulation pass on
 deskew crossing (-12.6 ps), which is now listed as ``place_shift_setup_wns``.
 The clock tree stage, the early sign-off run, the scan checks and the mutants
 were not run in this round.
+
+Deskew crossing
+---------------
+
+Placement of main (run ``place-479-b7ec9e0``) missed the 500 ps bound on the
+rx_clk to core_clk crossing into the deskew control's ``ready_target`` by
+38.1 ps on lane 9 and 4.1 ps on lane 10. In ``place-479-e547b36`` the same
+paths had +7.4 and -12.7 ps, so the margin was small to begin with and moved
+with every placement:
+
+.. code-block:: text
+
+    u_rx_path.lane[9].u_rx_deskew.ready_target$_DFF_P_/D   457.91  496.05  -38.14 (VIOLATED)
+    u_rx_path.lane[10].u_rx_deskew.ready_target$_DFF_P_/D  457.40  461.48   -4.08 (VIOLATED)
+
+The path started at an elastic buffer entry and ran through the alignment
+marker decode (marker bit and a zero frame count and word position), the
+read select, the deskew's next-head choice and a long wire before the first
+core register, ten cells in all. The decode was done in every entry ahead of
+the select, but it still sat on the crossing.
+
+The lane side now decodes the alignment marker as it writes an entry and
+stores the flag as bit 33 of the entry, beside the marker bit. The core side
+takes the flag through the read select, so the crossing path is the select
+and the few gates of the next-head choice. No core-cycle latency changed,
+and the deskew and its flags are as before. The worst path in the group now
+reads:
+
+.. code-block:: text
+
+    94.8   94.8 v u_rx_path.lane[9].u_rx_lane.storage_entry[2].stored[33]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    63.2  158.0 v _159515_/Y (OA222x2_ASAP7_75t_R)
+    56.6  214.6 v _191025_/Y (AND3x1_ASAP7_75t_R)
+     ...  (two inverters, OA33, OAI21)
+     0.2  403.4 ^ u_rx_path.lane[9].u_rx_deskew.ready_target$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                 53.8   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-479-b7ec9e0
+     - place-479-b314230
+   * - block WNS / TNS
+     - -38.1 / -617.3 ps
+     - -23.3 / -219.7 ps
+   * - deskew crossing, lane 9 / lane 10
+     - -38.1 / -4.1 ps
+     - +53.8 ps or more on every lane
+   * - core_clk WNS
+     - -32.6 ps (rx_drain)
+     - -23.3 ps (rx_drain)
+   * - failing core_clk endpoints
+     - 52
+     - 34
+   * - cells after placement
+     - 172,857
+     - 172,077
+
+The change adds 128 flops (one per entry in each of 16 lanes) and touches no
+core_clk path, so the core_clk figures moved by placement noise alone. The
+transmit packer, stripe and the unpacker meet in this run, and the drain's
+``take_limit_copy`` is the worst endpoint. Synthesis gives 135,887 cells
+(44,304 flops).
+
+The bench passes with the same figures as before (``nak_replay_cycles`` 10,
+credit round trip 31.8 cycles, 448 Gb/s each way). The synthesized netlist is
+proved equal to the RTL, and the four-state reset simulation passes. The
+stage gate after placement passes in the functional mode with
+``place_setup_wns`` listed. In the scan shift mode the worst setup slack is
+now +53.8 ps, so ``place_shift_setup_wns`` was taken off the open-item list.
+The clock tree stage, the early sign-off run, the scan checks, the mutants
+and the stage gate's bad cases were not run on this commit.
