@@ -50,12 +50,13 @@ Closed:
   of 20 in control logic (run record *Mutants*).
 
 Open (each stands in `signoff/pending`):
-- Timing. Placed setup WNS is -14.8 ps, within the -34 ps that placement
-  must reach, with the last misses at the transmit packer's freed data count
-  and the drain's class limit (`runs/placed_slack.rst`). In the scan shift
-  mode the placed design misses by 12.6 ps on lane 9's rx_clk to core_clk
-  deskew crossing. After the clock tree it is -156.8 ps on the earlier commit
-  `7139a10`; the clock tree stage has not run since.
+- Timing. Placed setup WNS is -23.3 ps, within the -34 ps that placement
+  must reach, with the last misses at the drain's class limit and the
+  response queue's SRAM count (`runs/placed_slack.rst`). The rx_clk to
+  core_clk deskew crossings meet their 500 ps bound with 53.8 ps or more, and
+  the scan shift mode has no placed miss. After the clock tree it is
+  -156.8 ps on the earlier commit `7139a10`; the clock tree stage has not run
+  since.
 - Clock trees. core_clk insertion 523.7 ps and skew 75.8 ps, tx_clk insertion
   416.6 ps, against 380 ps and 60 ps (`runs/clock_trees.rst`).
 - Gray pointers. The receive write pointer bus of lane 10 has 180.8 ps of skew
@@ -89,7 +90,7 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | Coverage, lines / branches | 90% | 99.2% / 98.1% | sign-off coverage, bench of 7c746ae |
 | Mutants caught | 26 of 30 | 27 | sign-off mutants, bench of 7c746ae |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -14.8 ps | place-479-d793ec3 |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -23.3 ps | place-479-b314230 |
 | Setup WNS after the clock tree | at least 0 | -156.8 ps | cts-479-7139a10 |
 | Hold WNS at FF after the clock tree | at least 0 | +3.4 ps | cts-479-7139a10 |
 | core_clk insertion / skew | 380 / 60 ps | 523.7 / 75.8 ps | clock check, cts-479-7139a10 |
