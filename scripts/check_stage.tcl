@@ -167,17 +167,22 @@ if {$stage in {4_route 5_final}} {
     error "cannot read $summary_file"
   }
   set drc_count ""
+  set extracted ""
   set handle [open $summary_file]
   while {[gets $handle line] >= 0} {
     regexp {^drc_count ([0-9]+)$} $line -> drc_count
+    regexp {^extracted ([01])$} $line -> extracted
   }
   close $handle
-  if {$drc_count eq ""} {
-    error "no drc_count line in $summary_file"
+  if {$drc_count eq "" || $extracted eq ""} {
+    error "no drc_count or extracted line in $summary_file"
   }
   puts "router drc: $drc_count violations"
   if {$drc_count > 0} {
     miss route_drc "$drc_count router DRC violations"
+  }
+  if {!$extracted} {
+    miss route_extraction "the routing stage timed its layout on global-route estimates, as extraction refused it"
   }
 }
 

@@ -94,8 +94,18 @@ set drc_report [file join $dir drc.rpt]
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_start [clock seconds]
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set route_seconds [expr {[clock seconds] - $route_start}]
 set drc_count [drc_report_count $drc_report]
+
+# A call stops once its count no longer falls, and a further call goes on
+# from the wires that it left. The notch corner has ended the first call with
+# up to 82 violations.
+set route_calls 1
+while {$drc_count > 0 && $route_calls < 3} {
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  set drc_count [drc_report_count $drc_report]
+  incr route_calls
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
 set unrouted [unrouted_nets]
 foreach name [lrange $unrouted 0 19] {
   puts "unrouted: $name"
@@ -103,7 +113,15 @@ foreach name [lrange $unrouted 0 19] {
 set wiring_faults [check_wiring]
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# Extraction refuses a layout with shorts. The stage then reports timing on
+# global-route estimates, and says so in its summary, so that the routed
+# database and its violation count are still kept for the stage gate.
+set extracted 1
+if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+  puts "extraction: $message"
+  estimate_parasitics -global_routing
+  set extracted 0
+}
 report_stage 4_route
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > [file join $dir clock_skew_$corner.rpt]
@@ -112,6 +130,8 @@ report_clock_arrivals 4_route
 add_to_summary 4_route [dict create \
   global_route_overflow 0 \
   drc_count $drc_count \
+  detailed_route_calls $route_calls \
+  extracted $extracted \
   unrouted_nets [llength $unrouted] \
   wiring_faults $wiring_faults \
   detailed_route_s $route_seconds]
