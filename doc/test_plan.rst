@@ -744,7 +744,9 @@ and fails on:
 - an unconstrained endpoint;
 - a supply pin of any cell or macro that is not on a supply net of its type;
 - a signal net without wire, or a router DRC violation that the list does not
-  name (``route_drc``), from the routing stage on;
+  name (``route_drc``), from the routing stage on, and a routing stage that
+  timed its layout on global-route estimates because extraction refused
+  shorts (``route_extraction``);
 - negative setup slack at SS, or hold slack at FF from the clock tree stage
   on, unless the open-item list names it (``place_setup_wns``,
   ``cts_setup_wns``, ``cts_hold_wns`` and so on, with ``_shift`` after the
@@ -767,7 +769,8 @@ a whole period against a list without the slack rows. The cases are timed by
 the gate itself, under the mode name ``case``. Each must fail with the line
 that its ``.expect`` file holds. The router DRC count was seen to fail the gate
 once, on a routed database with a summary of four violations and a list
-without the ``route_drc`` row.
+without the ``route_drc`` row. The ``route_extraction`` miss has no bad case and has not been
+seen to fail.
 
 Checks of the layout
 --------------------
