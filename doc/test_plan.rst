@@ -769,8 +769,9 @@ a whole period against a list without the slack rows. The cases are timed by
 the gate itself, under the mode name ``case``. Each must fail with the line
 that its ``.expect`` file holds. The router DRC count was seen to fail the gate
 once, on a routed database with a summary of four violations and a list
-without the ``route_drc`` row. The ``route_extraction`` miss has no bad case and has not been
-seen to fail.
+without the ``route_drc`` row. The ``route_extraction`` miss was seen to fail it once by hand, on
+the routed database of run ``route-479-ac5ee1d`` with ``extracted 0``
+added to its summary; it has no case in ``tests/cases``.
 
 Checks of the layout
 --------------------
