@@ -15,12 +15,22 @@ global_connect
 check_placement -verbose
 
 # Extracted timing
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# As in the routing stage, a layout with shorts is timed on global-route
+# estimates, and the summary says so.
+set extracted 1
+if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+  puts "extraction: $message"
+  estimate_parasitics -global_routing
+  set extracted 0
+}
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > [file join $dir clock_skew_$corner.rpt]
   report_clock_latency -corner $corner -digits 1 > [file join $dir clock_latency_$corner.rpt]
 }
 report_stage 5_final
+set handle [open [file join $dir summary.txt] a]
+puts $handle "extracted $extracted"
+close $handle
 
 # Static IR drop
 # Each rail is fed at its bumps, at the feed points on the M9 straps that the
