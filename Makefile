@@ -59,8 +59,10 @@ $(EQUIV_WORK)/passed: $(EQUIV_WORK).key
 	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV_WORK),$(EQUIV_SCAN),$(BUILD)/logs/$(notdir $(EQUIV_WORK)).log)
 	touch $@
 
-equiv-route: $(ROUTED_NETLIST)
-	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1 EQUIV_WORK=$(BUILD)/equiv_route
+# The routed netlist against the synthesized one, which equiv proves equal to
+# the RTL, with scan_en held at 0
+equiv-route: $(EQUIV_WORK)/passed $(ROUTED_NETLIST)
+	$(call run_equiv_netlists,$(SYNTH_NETLIST),$(ROUTED_NETLIST),$(BUILD)/equiv_route,$(BUILD)/logs/equiv_route.log)
 
 # Testbench on the RTL
 bench:
@@ -105,18 +107,17 @@ early: $(PLACED_DEF)
 # What CI runs
 # Each step is a make target with its own log and thread count. The bench runs
 # beside the flow, and the early sign-off run beside the clock tree stage,
-# since each of them needs only the placed design. Routing stays out of CI
-# while global routing overflows with the RX queues in the north arm.
+# since each of them needs only the placed design.
 CI_BENCH_STEPS = bench reset-sim reset-sim-cases
 CI_FLOW_STEPS = synth place
 CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases slvt-check slvt-check-cases \
 	clock-check-cases gray-report-cases early
-CI_LAYOUT_STEPS ?= cts cts-check clock-check gray-report
+CI_LAYOUT_STEPS ?= cts cts-check clock-check gray-report route route-check equiv-route
 CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
-CI_THREADS_BENCH = 4
+CI_THREADS_BENCH = 3
 CI_THREADS_FLOW = 8
-CI_THREADS_EARLY = 6
-CI_THREADS_TREE = 5
+CI_THREADS_EARLY = 4
+CI_THREADS_TREE = 8
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
