@@ -70,6 +70,28 @@ file delete [file join $dir summary.txt]
 # Global routing
 # An overflow stops the stage here, with its count in the summary.
 apply_global_route_settings
+
+# Notch corner
+# Detailed routing ended with more nets than tracks in the mouth of the strip
+# between the south-east SRAMs and the notch, where global routing had filled
+# every track. There global routing leaves half of each layer free.
+set mouth_y0 $notch_y
+foreach inst [find_macros $queue_master {*}] {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if {$x0 < $notch_x && $x1 > $notch_x && $y1 < $notch_y} {
+    set mouth_y0 $y1
+  }
+}
+if {$mouth_y0 >= $notch_y} {
+  error "no SRAM stands under the notch's west edge"
+}
+set notch_mouth_half_width 8.0
+set notch_mouth_adjustment 0.5
+set mouth [list [expr {$notch_x - $notch_mouth_half_width}] $mouth_y0 \
+  [expr {$notch_x + $notch_mouth_half_width}] $notch_y]
+foreach layer [split_layer_range $signal_layers] {
+  set_global_routing_region_adjustment $mouth -layer $layer -adjustment $notch_mouth_adjustment
+}
 set congestion_report [file join $dir congestion.rpt]
 global_route_or_stop 4_route $congestion_report
 estimate_parasitics -global_routing
