@@ -35,7 +35,8 @@ reason = "scan flops are swapped in and stitched by the layout flow after placem
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx_path.lane[*].u_tx_lane_fifo.read_gray", "u_tx_path.lane[*].u_tx_lane_fifo.write_gray", "u_rx_path.lane[*].u_rx_eb.read_pointer_gray", "u_rx_path.lane[*].u_rx_lane.write_pointer_gray"]
-reason = "Gray pointers of the elastic buffers and lane FIFOs, registered in the launch domain, each bit through sync_2ff"
+gated_by = ["u_rx_path.lane[*].u_rx_lane.u_reset_sync.stage_1"]
+reason = "Gray pointers of the elastic buffers and lane FIFOs, registered in the launch domain, each bit through sync_2ff; the lane side's stages are cleared by the lane's synchronized receive reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -50,7 +51,8 @@ reason = "lane and transmit side out of reset and reading, levels that change on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_path.lane[*].u_rx_lane.overflow_request", "u_rx_path.lane[*].u_rx_eb.overflow_ack"]
-reason = "elastic buffer overflow request and acknowledge levels, through sync_2ff"
+gated_by = ["u_rx_path.lane[*].u_rx_lane.u_reset_sync.stage_1"]
+reason = "elastic buffer overflow request and acknowledge levels, through sync_2ff; the lane side's stages are cleared by the lane's synchronized receive reset"
 
 [[crossing]]
 scheme = "reset"
