@@ -254,6 +254,67 @@ only), so every timing figure here is an estimate.
      - 59,135 (61.7%)
      - `placed_slack.rst`_
 
+   * - route-479-b7ec9e0
+     - detailed route (stopped, 82 violations)
+     - 
+     - 
+     - 
+     - 0
+     - 82
+     - 
+     - 
+     - `routing.rst`_
+   * - place-479-626fdb0
+     - placement, RTL freeze
+     - -23.3
+     - -220
+     - -8.3
+     - 
+     - 
+     - 172,077
+     - 59,135 (61.7%)
+     - `placed_slack.rst`_
+   * - cts-479-626fdb0
+     - clock trees
+     - -173.4
+     - -7,637
+     - +2.7
+     - 
+     - 
+     - 196,850
+     - 62,599 (65.3%)
+     - `clock_trees.rst`_
+   * - route-479-626fdb0
+     - detailed route (stopped at 139 to 245 violations)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - `routing.rst`_
+   * - route-479-a4ff16f
+     - detailed route, notch corner adjusted
+     - -248.8
+     - -88,982
+     - +5.7
+     - 0
+     - 0
+     - 204,089
+     - 63,497 (66.3%)
+     - `routing.rst`_
+   * - final-479-a4ff16f
+     - fill, extraction, IR drop, GDS
+     - -3.8
+     - -8
+     - -40.8
+     - 
+     - 
+     - 204,089
+     - 63,497 (66.3%)
+     - `routing.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _mutants.rst: mutants.rst

@@ -87,3 +87,23 @@ estimates, reads 447.9 to 523.7 ps (skew 75.8 ps) and tx_clk 416.6 ps. Setup
 WNS after repair is -156.8 ps, partly at the enables of the gate copies, which
 are clocked ahead of their registers. A balanced tree of large buffers from the
 root to the gate copies is the next step.
+
+Lane FIFOs in their slices
+--------------------------
+
+Once each transmit lane FIFO stood in its own slice above the receive strip
+(``routing.rst``), the tx_clk sinks came back to the lane band. Run
+``cts-479-626fdb0`` gives, by the clock check:
+
+.. code-block:: text
+
+   clock        sinks  srams    min_ps    max_ps   skew_ps
+   core_clk     38208     20     439.2     516.7      77.4
+   tx_clk         806      0     277.7     292.5      14.8
+   rx_clk_10      327      0     132.6     143.9      11.3
+
+tx_clk now meets 380 ps and 60 ps. core_clk still misses both, and setup
+after the clock tree (-173.4 ps) is worst at the enables of the transmit CRC
+stage gate's copies (``u_stage_gate.u_icg_copy_44``, -173.4 ps), which take
+the clock ahead of their registers. The balanced tree to the gate copies was
+not built in this round.

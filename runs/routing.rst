@@ -171,3 +171,65 @@ With the lane FIFOs in the lane band, the tx_clk tree came down from 416.6 to
 325.7 ps of insertion. Setup at the routed stage is still 113 ps short; the
 worst paths of this run were not read, since the RTL timing changes of
 ``placed_slack.rst`` were not yet in its netlist.
+
+The notch corner
+----------------
+
+With the RTL timing rounds of ``placed_slack.rst`` and one row fewer under
+the notch (the final stage's IR drop had read 0.33 V on the VSS rail of a row
+that ended on the notch's edge), detailed routing no longer closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - route-479-b7ec9e0
+     - first call ended with 82 violations (16 shorts on M2, 12 on M6, 8 on
+       M4, end-of-line and spacing), the count no longer falling; extraction
+       then refused the shorts (RCX-0577) and the stage kept nothing
+   * - route-479-626fdb0
+     - still at 139 to 245 violations after 45 minutes of its first call;
+       stopped
+
+The router placed the violations at the notch corner, all of them "more
+nets than tracks":
+
+.. code-block:: text
+
+   15 at ( 319.81 118.27 ) - ( 320.51 119.46 ): more nets than tracks
+   10 at ( 319.38 118.22 ) - ( 319.67 119.46 ): more nets than tracks
+   10 at ( 319.54 112.77 ) - ( 320.61 113.76 ): more nets than tracks
+
+This is the mouth of the 12.6 um strip between the tops of the south-east
+queue SRAMs and the notch, through which the wires between the leg and the
+centre run on M2 and M4. Global routing had filled every track there
+(GRT-9012: up to 139% near (320.3, 119.7) um). The route stage now lowers
+global routing's capacity in that mouth, 8 um either side of the notch's west
+edge from the SRAM tops to the notch, to half on every layer, so that global
+routing leads part of those wires round it. It also goes on with up to two
+further detailed routing calls while violations remain, and keeps the
+database with a note in its summary if extraction refuses shorts.
+
+Run ``route-479-a4ff16f`` (8 threads) on the clock tree database of
+``626fdb0`` then closed in the first call, in 497 s:
+
+.. code-block:: text
+
+   figure 4_route global_route_overflow 0
+   figure 4_route drc_count 0
+   figure 4_route detailed_route_calls 1
+   figure 4_route unrouted_nets 0
+   figure 4_route setup_wns_ps -248.8
+   figure 4_route hold_wns_ps 5.7
+
+A placement-stage alternative, keeping rows out of the mouth (12 um wide),
+moved placed setup WNS from -23.3 to -61.7 ps and was stopped before routing.
+
+The routing stage's setup of -248.8 ps is worst in the transmit CRC pipeline
+(``p3_crc``, 383 endpoints), the receive frame words (-157.8 ps) and the
+transmit response queue (-133.6 ps). The final stage of the same layout,
+after fill and a second extraction, reads -3.8 ps of setup and -40.8 ps of
+hold, the hold misses on ``fab_tx_data`` inputs into the ingress port
+registers. The gap
+between the two stages' setup figures was not traced in this round.

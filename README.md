@@ -14,20 +14,26 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
-Placement density of run place-453-1baf226 (`make layout-picture`): the queue SRAMs in the west arm
-and the south row, the replay group beside the empty notch in the north-east, the
-lane pins on the south edge and the fabric pins on the west edge.
+Placement density of the final layout of run route-479-a4ff16f (`make layout-picture`):
+the RX queue bank in the north arm beside the fabric edge, the TX queue units in
+the south row on both sides of the centre, the replay group beside the empty
+notch, the lane slices along the south edge and the fabric pins on the west edge.
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and flow are at full size.
-The layout reaches the clock tree stage in CI; detailed routing has run on an
-earlier floorplan, but global routing overflows on the current one. Each
-figure below names the run that made it, by stage, outline width and commit
-(records in `runs/`). The latest placement is of commit `d3d436b`, and the
-clock tree, routing, mutant and coverage figures are of commit `7139a10`.
-Figures that rest on the abstract SRAM models (timing, area, power of the
-macros) are estimates.
+Not signed off. The RTL, testbench, constraints and flow are at full size, and
+the layout runs through detailed routing, the final stage and GDS. CI runs the
+flow through detailed routing with no overflow, no DRC violation and no
+unrouted net, gates every stage and proves the routed netlist. Each figure
+below names the run that made it, by stage, outline width and commit (records
+in `runs/`). Placement, clock trees and routing are of commit `a4ff16f`,
+whose RTL and layout inputs up to the clock tree stage are those of `626fdb0`.
+The whole sign-off run was made on the routed layout of commit `ac5ee1d`
+(run record *Sign-off run*). Figures that rest on the abstract SRAM models
+(timing, area, power of the macros) are estimates.
+
+RTL freeze: commit `626fdb0`. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 Closed:
 - Specification, design plan, integration notes and design review table
@@ -35,46 +41,49 @@ Closed:
   pipeline (`doc/model_check.rst`, `make model`).
 - Full-size RTL of every unit, and the self-checking testbench with its
   reference model; all 12 bench runs pass, one class alone included.
-  Coverage is above 90% of lines and branches.
+  Coverage is 99.2% of lines and 98.1% of branches, and the mutant check
+  catches 27 of 30 mutants over all modules and 14 of 20 in control logic.
 - Constraints for the functional and scan shift modes; the early sign-off run
   passes on the placed design.
-- The L floorplan with macros, pins, power grid to M9, lane regions and 96 scan
-  chains stitched by location; the floorplan and scan check passes.
-- Project checks in CI: the stage gate after placement and the clock tree
-  (unmatched constraints, unconstrained endpoints, supplies, listed slack),
-  the four-state reset simulation, the scan shift simulation through every
-  chain, the clock insertion and skew check, the Gray pointer report and the
-  SLVT share. Each has bad cases that must fail (`doc/test_plan.rst`).
-- The synthesized netlist is proved equal to the RTL.
-- The sign-off mutant check catches 27 of 30 mutants over all modules and 14
-  of 20 in control logic (run record *Mutants*).
+- The L floorplan with macros, pins, power grid to M9, lane regions for the
+  receive flops and the transmit lane FIFOs, and 96 scan chains stitched by
+  location; the floorplan and scan check passes.
+- Placement within 5% of the period: core_clk setup WNS -23.3 ps against
+  -34 ps (`runs/placed_slack.rst`).
+- Routing on M2 to M7: no global-route overflow, no router DRC violation and
+  no unrouted net (`runs/routing.rst`); final stage with fill, static IR drop
+  of 0.94% on VDD and 1.79% on VSS at the bump feed points, and GDS.
+- tx_clk, rx_clk_i and reg_clk trees within 380 ps and 60 ps, and the 64 Gray
+  pointer buses within 100 ps of skew and 500 ps of delay.
+- Project checks in CI: the stage gate after placement, the clock tree and
+  routing (unmatched constraints, unconstrained endpoints, supplies, unrouted
+  nets, router DRC, listed slack), the four-state reset simulation, the scan
+  shift simulation through every chain, the clock insertion and skew check,
+  the Gray pointer report and the SLVT share. Each has bad cases that must
+  fail (`doc/test_plan.rst`).
+- The synthesized netlist is proved equal to the RTL, and the routed netlist
+  equal to the synthesized one.
 
 Open (each stands in `signoff/pending`):
-- Timing. Placed setup WNS is -23.3 ps, within the -34 ps that placement
-  must reach, with the last misses at the drain's class limit and the
-  response queue's SRAM count (`runs/placed_slack.rst`). The rx_clk to
-  core_clk deskew crossings meet their 500 ps bound with 53.8 ps or more, and
-  the scan shift mode has no placed miss. After the clock tree it is
-  -156.8 ps on the earlier commit `7139a10`; the clock tree stage has not run
-  since.
-- Clock trees. core_clk insertion 523.7 ps and skew 75.8 ps, tx_clk insertion
-  416.6 ps, against 380 ps and 60 ps (`runs/clock_trees.rst`).
-- Gray pointers. The receive write pointer bus of lane 10 has 180.8 ps of skew
-  against 100 ps; the other 63 buses meet both bounds.
-- Routing. With the RX queues beside the fabric edge, global routing overflows
-  at 8,489 places. With the earlier queue sides the design routed with no
-  DRC violation and no unrouted net (`runs/routing.rst`), so routing left CI
-  again. GDS, the whole sign-off run, static IR drop and hold after routing
-  have no figures on the current floorplan.
-- Size. Synthesis gives 136,099 cells, above the 110,000 that one
-  sign-off run of this kit fits on this machine.
+- Timing after the clock tree. Setup WNS is -173.4 ps after the clock tree
+  and -248.8 ps at the routing stage, worst in the transmit CRC pipeline and
+  at the enables of its clock gate copies; the final stage of the same layout
+  reads -3.8 ps of setup and -40.8 ps of hold, a gap between the two stages'
+  timing that has not been explained. No ECO stage has run.
+- core_clk tree. Insertion 516.7 ps and skew 77.4 ps against 380 ps and
+  60 ps (`runs/clock_trees.rst`).
+- Size. Synthesis gives 135,887 cells, above the 110,000 that one sign-off
+  run of this kit fits on this machine; the whole run could not finish its
+  DRC windows (run record *Sign-off run*).
+- The whole sign-off run has not passed; its record lists each failed or
+  unfinished check.
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
   only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
   cannot lose a training frame, so the 1024-cycle link-up timer is not
-  driven; the clock and Gray figures before routing rest on estimated wires;
-  per-unit slack moves by 20 to 100 ps between placements.
-- Not done: RTL freeze, GDS, the whole sign-off run.
+  driven; a lane rejoining at upshift with just over 5 words of skew did not
+  come up in a scratch run; per-unit slack moves by 10 to 45 ps between
+  placements of nearly the same netlist.
 
 ## Targets and measured figures
 
@@ -90,19 +99,21 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | Coverage, lines / branches | 90% | 99.2% / 98.1% | sign-off coverage, bench of 7c746ae |
 | Mutants caught | 26 of 30 | 27 | sign-off mutants, bench of 7c746ae |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -23.3 ps | place-479-b314230 |
-| Setup WNS after the clock tree | at least 0 | -156.8 ps | cts-479-7139a10 |
-| Hold WNS at FF after the clock tree | at least 0 | +3.4 ps | cts-479-7139a10 |
-| core_clk insertion / skew | 380 / 60 ps | 523.7 / 75.8 ps | clock check, cts-479-7139a10 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 167.2 / 7.2 ps | clock check, cts-479-7139a10 |
-| tx_clk insertion / skew | 380 / 60 ps | 416.6 / 35.4 ps | clock check, cts-479-7139a10 |
-| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 180.8 (lane 10 rx write) / under 500 ps | Gray report, cts-479-7139a10 |
-| SLVT share of cells | at most 25% | 0% | place-479-7139a10 |
-| Utilization over the L at the floorplan | 62% | 59.5% (61.7% after placement) | place-479-d793ec3 |
-| Cells at synthesis / after placement / after the clock tree | about 80,000 placed | 136,099 / 171,931 / 194,513 | place-479-d793ec3, cts-479-7139a10 |
-| Global routing overflow | none | 8,489 places | route-479-2885c83 |
-| Router DRC violations | none | 0 (earlier queue sides) | route-479-fecd196 |
-| Static IR drop per rail | at most 3% | not run | |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -23.3 ps | place-479-626fdb0 |
+| Setup WNS after the clock tree | at least 0 | -173.4 ps | cts-479-626fdb0 |
+| Hold WNS at FF after the clock tree | at least 0 | +2.7 ps | cts-479-626fdb0 |
+| Setup / hold WNS at the routing stage | at least 0 | -248.8 / +5.7 ps | route-479-a4ff16f |
+| Setup / hold WNS at the final stage | at least 0 | -3.8 / -40.8 ps | final-479-a4ff16f |
+| core_clk insertion / skew | 380 / 60 ps | 516.7 / 77.4 ps | clock check, cts-479-626fdb0 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 166.5 / 11.3 ps | clock check, cts-479-626fdb0 |
+| tx_clk insertion / skew | 380 / 60 ps | 292.5 / 14.8 ps | clock check, cts-479-626fdb0 |
+| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 91.3 / 284.5 ps | Gray report, cts-479-626fdb0 |
+| SLVT share of cells | at most 25% | 0% | place-479-626fdb0 |
+| Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.3% / 66.3% at floorplan, placement, clock tree, routing | place, cts and route runs above |
+| Cells at synthesis / after placement / after routing | about 80,000 placed | 135,887 / 172,077 / 204,089 | synthesis and runs above |
+| Global routing overflow | none | 0 | route-479-a4ff16f |
+| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f |
+| Static IR drop, VDD / VSS | at most 3% | 0.94% / 1.79% (flow's own analysis at the bumps) | final-479-a4ff16f |
 
 Run names give the stage, the outline width and the commit of the build's
 inputs; `runs/README.rst` has the table of every run.
@@ -132,7 +143,7 @@ and the sign-off command `signoff`, which judges the results. Results go to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, reset simulation, synthesis, placement, clock trees, early sign-off, the project checks and equivalence, in parallel lanes |
+| `make ci` | the test command: bench with mutants, reset simulation, synthesis, placement, clock trees, detailed routing, early sign-off, the project checks and both equivalence proofs, in parallel lanes |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make synth` | synthesis of the RTL at the real clock |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | layout stages, each from the saved database of the one before |
@@ -141,7 +152,7 @@ and the sign-off command `signoff`, which judges the results. Results go to
 | `make place-check`, `make cts-check`, `make route-check` | the stage gate |
 | `make clock-check`, `make gray-report`, `make slvt-check` | clock trees, Gray pointer buses, threshold voltage share |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
-| `make equiv` | the synthesized netlist against the RTL |
+| `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the routed netlist against the synthesized one |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | everything to GDS, then the whole sign-off run |
 
