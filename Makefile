@@ -15,7 +15,7 @@ PLACED_DEF ?= $(BUILD)/2_place.def
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Project checks run after the sign-off command, on the final layout
 SIGNOFF_CHECKS = floorplan-check route-check reset-sim scan-sim clock-check gray-report slvt-check

@@ -32,8 +32,10 @@ The whole sign-off run was made on the routed layout of commit `ac5ee1d`
 (run record *Sign-off run*). Figures that rest on the abstract SRAM models
 (timing, area, power of the macros) are estimates.
 
-RTL freeze: commit `626fdb0`. Later RTL changes need a reason from a report,
-a review or a failing test.
+RTL freeze: commit `626fdb0`, with 99.23% of lines and 98.12% of branches
+covered by the bench (sign-off coverage). Later RTL changes need a reason
+from a report, a review or a failing test. Coverage runs in CI from the
+freeze on.
 
 Closed:
 - Specification, design plan, integration notes and design review table
@@ -97,7 +99,7 @@ is an estimate.
 | Payload at x16, transmit | at least 448 Gb/s | 448 | bench `workload` |
 | Nak to first replayed frame | at most 12 core cycles | 10 | bench `replay` |
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
-| Coverage, lines / branches | 90% | 99.2% / 98.1% | sign-off coverage, bench of 7c746ae |
+| Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage on the frozen RTL, commit 2a83120 |
 | Mutants caught | 26 of 30 | 27 | sign-off mutants, bench of 7c746ae |
 | core_clk setup WNS at placement | at least -34 ps (5%) | -23.3 ps | place-479-626fdb0 |
 | Setup WNS after the clock tree | at least 0 | -173.4 ps | cts-479-626fdb0 |
@@ -143,8 +145,8 @@ and the sign-off command `signoff`, which judges the results. Results go to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, reset simulation, synthesis, placement, clock trees, detailed routing, early sign-off, the project checks and both equivalence proofs, in parallel lanes |
-| `make bench` | `signoff run --only lock,design,bench` on the RTL |
+| `make ci` | the test command: bench with mutants and coverage, reset simulation, synthesis, placement, clock trees, detailed routing, early sign-off, the project checks and both equivalence proofs, in parallel lanes |
+| `make bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
 | `make synth` | synthesis of the RTL at the real clock |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | layout stages, each from the saved database of the one before |
 | `make early` | `signoff run --early` on the placed layout |
