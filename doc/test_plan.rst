@@ -515,6 +515,10 @@ On the bench of ``7c746ae`` and the RTL of ``7139a10`` the check passes with
 99.23% of lines (1798 of 1812) and 98.12% of branches (730 of 744). The
 points left are the same kinds as above.
 
+On the frozen RTL (commit ``626fdb0``, checked on ``2a83120``) it passes with
+99.23% of lines (1814 of 1828) and 98.12% of branches (730 of 744). From the
+freeze on, CI runs the coverage check with the bench and the mutants.
+
 Measurements
 ------------
 
