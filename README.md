@@ -87,6 +87,27 @@ Open (each stands in `signoff/pending`):
   come up in a scratch run; per-unit slack moves by 10 to 45 ps between
   placements of nearly the same netlist.
 
+## At the RTL freeze
+
+The outline is the L in a bounding box of 479.52 x 239.76 um
+(114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis of the frozen
+RTL gives 135,887 cells (44,304 registers, 513 clock gates, 20 SRAMs), and
+the routed layout of run route-479-a4ff16f holds 204,089 cells without fill
+(63,497 um^2, 66.3% of the L). Worst path of each clock on that layout, by
+the flow's final stage with extracted wires (setup at SS, hold at FF):
+
+| Clock | Setup slack, endpoint | Hold slack, endpoint |
+|---|---|---|
+| core_clk | -3.8 ps, `u_rx_drain.u_spare_gate.u_icg_copy_7/ENA` | -40.8 ps, `fab_tx_data[17]` to `u_tx_ingress.port_word[0][17]` |
+| tx_clk | +208.7 ps, `tx_active[15]` | -1.7 ps, `u_tx_path.tx_error[6]/SI` |
+| reg_clk | +2010.3 ps, `u_reg_port.request_address[7]` | -3.5 ps, `u_reg_port.request_data[2]` |
+| rx_clk_i (worst lane) | +380.5 ps, `lane[10].u_rx_lane.write_pointer[1]` | +2.7 ps (lane 0), `lane[0].u_rx_lane.word[1]/SI` |
+| crossings (0.5 ns bound) | +162.5 ps, `lane[15].u_rx_deskew.ready_target` | (cut) |
+
+These are the flow's figures. The routing stage read -248.8 ps of setup on
+the same layout, and the sign-off run's timing (of an earlier layout) read
+-77 ps, so the sign-off run on this layout decides.
+
 ## Targets and measured figures
 
 Setup and hold are at SS (0.63 V, 100 C) with 5% OCV and the specified
