@@ -315,6 +315,17 @@ only), so every timing figure here is an estimate.
      - 63,497 (66.3%)
      - `routing.rst`_
 
+   * - signoff-479-ac5ee1d
+     - whole sign-off run (ended for memory)
+     - -77.0
+     - -6,695
+     - -1.5
+     - 
+     - 
+     - 
+     - 
+     - `signoff_run.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _mutants.rst: mutants.rst
@@ -323,3 +334,4 @@ only), so every timing figure here is an estimate.
 .. _first_placement.rst: first_placement.rst
 .. _queue_sides.rst: queue_sides.rst
 .. _placed_slack.rst: placed_slack.rst
+.. _signoff_run.rst: signoff_run.rst
