@@ -75,10 +75,13 @@ Open (each stands in `signoff/pending`):
 - core_clk tree. Insertion 516.7 ps and skew 77.4 ps against 380 ps and
   60 ps (`runs/clock_trees.rst`).
 - Size. Synthesis gives 135,887 cells, above the 110,000 that one sign-off
-  run of this kit fits on this machine; the whole run could not finish its
-  DRC windows (run record *Sign-off run*).
-- The whole sign-off run has not passed; its record lists each failed or
-  unfinished check.
+  run of this kit fits on this machine.
+- The whole sign-off run, on the layout of route-479-ac5ee1d, was ended by
+  the kernel for memory after eight checks (seven passed, crossings failed,
+  since mended in the configuration). Its timing subset found setup -77.0 ps
+  at SS, hold -1.5 ps at FF and slew misses on the scan enable tree, and DRC
+  would need about 19 core-hours at this size. Each miss stands in
+  `signoff/pending`; the run record *Sign-off run* lists what was not judged.
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
   only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
@@ -136,6 +139,7 @@ is an estimate.
 | Cells at synthesis / after placement / after routing | about 80,000 placed | 135,887 / 172,077 / 204,089 | synthesis and runs above |
 | Global routing overflow | none | 0 | route-479-a4ff16f |
 | Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f |
+| Sign-off setup / hold WNS, all modes and corners | at least 0 | -77.0 / -1.5 ps | signoff-479-ac5ee1d (earlier layout) |
 | Static IR drop, VDD / VSS | at most 3% | 0.94% / 1.79% (flow's own analysis at the bumps) | final-479-a4ff16f |
 
 Run names give the stage, the outline width and the commit of the build's
