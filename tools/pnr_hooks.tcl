@@ -6,3 +6,16 @@ proc keep_net_layers {net_names layers} {
     set_net_routing -layers $layers [get_nets $name]
   }
 }
+
+# Repairs setup, hold, slew and capacitance on extracted wires of a routed
+# layout, routes and extracts again after each round, and takes back a round
+# that loses.
+proc repair_on_extracted_wires {args} {
+  repair_routed_timing {*}$args
+}
+
+# Extracts the routed wires with the given rules and hands the result to the
+# timer at once, so that reports after it read extracted parasitics.
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
