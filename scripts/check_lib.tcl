@@ -109,7 +109,7 @@ proc load_for_timing {database} {
   }
 
   if {[regexp {(4_route|5_final)\.odb$} $database]} {
-    extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    extract_wires
     return
   }
 

@@ -7,7 +7,7 @@ source [file join $flow_dir lib.tcl]
 set stage [setting_from_env ISL_CHECK_STAGE]
 set mode [setting_from_env ISL_CHECK_MODE]
 set pending_file [setting_from_env ISL_PENDING]
-set stage_name [dict get {2_place place 3_cts cts 4_route route 5_final final} $stage]
+set stage_name [dict get {2_place place 3_cts cts 4_route route 5_final final 6_eco eco} $stage]
 set key_prefix $stage_name
 if {$mode ne "func"} {
   set key_prefix ${stage_name}_$mode
@@ -143,7 +143,7 @@ if {$unpowered > 20} {
 puts "supplies: $unpowered pins unconnected"
 
 # Routing
-if {$stage in {4_route 5_final}} {
+if {$stage in {4_route 5_final 6_eco}} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -161,8 +161,10 @@ if {$stage in {4_route 5_final}} {
   }
   puts "routing: $unrouted nets without wire"
 
-  # Router DRC count from the routing stage's summary
-  set summary_file [file join $report_dir 4_route summary.txt]
+  # Router DRC count from the summary of the stage that last routed: the ECO
+  # stage's own, else the routing stage's
+  set routed_stage [expr {$stage eq "6_eco" ? "6_eco" : "4_route"}]
+  set summary_file [file join $report_dir $routed_stage summary.txt]
   if {![file readable $summary_file]} {
     error "cannot read $summary_file"
   }
@@ -179,10 +181,10 @@ if {$stage in {4_route 5_final}} {
   }
   puts "router drc: $drc_count violations"
   if {$drc_count > 0} {
-    miss route_drc "$drc_count router DRC violations"
+    miss ${stage_name}_drc "$drc_count router DRC violations"
   }
   if {!$extracted} {
-    miss route_extraction "the routing stage timed its layout on global-route estimates, as extraction refused it"
+    miss ${stage_name}_extraction "the [dict get {route routing final final eco ECO} $stage_name] stage timed its layout on global-route estimates, as extraction refused it"
   }
 }
 
@@ -211,8 +213,8 @@ if {$mode eq "func"} {
   # with constraints of their own, are timed here, with
   # the parasitics that the stage used: extracted after routing, estimated
   # with the clock wire settings of the tree stage before it.
-  if {$stage in {4_route 5_final}} {
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  if {$stage in {4_route 5_final 6_eco}} {
+    extract_wires
   } else {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -clock -layer $clock_wire_layer

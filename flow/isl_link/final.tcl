@@ -18,7 +18,7 @@ check_placement -verbose
 # As in the routing stage, a layout with shorts is timed on global-route
 # estimates, and the summary says so.
 set extracted 1
-if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+if {[catch {extract_wires} message]} {
   puts "extraction: $message"
   estimate_parasitics -global_routing
   set extracted 0

@@ -105,6 +105,37 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Extraction of routed wires
+# The technology LEF gives the cut layers no resistance, so extraction alone
+# would leave out the ohms of every via, which the platform's wire values give
+# the estimates before routing. Each cut layer takes the resistance that the
+# platform's setRC.tcl gives its via (in kilohms there, in ohms a cut here).
+proc set_cut_resistances {} {
+  set handle [open [file join $::platform_dir setRC.tcl]]
+  set found 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      set layer [[ord::get_db_tech] findLayer $via]
+      if {$layer eq "NULL"} {
+        close $handle
+        error "setRC.tcl names the via layer $via, which the technology lacks"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr found
+    }
+  }
+  close $handle
+  if {$found == 0} {
+    error "setRC.tcl gives no via resistance"
+  }
+}
+
+# Extracted parasitics replace the estimates in the timer at once.
+proc extract_wires {} {
+  set_cut_resistances
+  extract_for_timing [file join $::platform_dir rcx_patterns.rules]
+}
+
 # Behind the tree the SDC is read again with clock_tree_built set, so that
 # its port budgets follow the propagated clocks.
 proc read_constraints_behind_tree {} {
