@@ -10,7 +10,8 @@ SDC_FUNC = constraints/$(DESIGN).func.sdc
 SDC_SHIFT = constraints/$(DESIGN).shift.sdc
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
-ROUTED_NETLIST ?= $(BUILD)/4_route.v
+# The netlist of the layout that sign-off reads: the ECO stage's
+ROUTED_NETLIST ?= $(BUILD)/6_eco.v
 PLACED_DEF ?= $(BUILD)/2_place.def
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
@@ -18,8 +19,8 @@ SIGNOFF_OUT = build/signoff
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Project checks run after the sign-off command, on the final layout
-SIGNOFF_CHECKS = floorplan-check route-check reset-sim scan-sim clock-check gray-report slvt-check
-SIGNOFF_CHECK_DBS = TIMING_CHECK_DB=$(BUILD)/5_final.odb PLACED_CHECK_DB=$(BUILD)/5_final.odb
+SIGNOFF_CHECKS = floorplan-check route-check eco-check reset-sim scan-sim clock-check gray-report slvt-check
+SIGNOFF_CHECK_DBS = TIMING_CHECK_DB=$(BUILD)/6_eco.odb PLACED_CHECK_DB=$(BUILD)/6_eco.odb
 
 .PHONY: all synth equiv equiv-route bench reset-sim reset-sim-cases early ci signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -59,8 +60,8 @@ $(EQUIV_WORK)/passed: $(EQUIV_WORK).key
 	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV_WORK),$(EQUIV_SCAN),$(BUILD)/logs/$(notdir $(EQUIV_WORK)).log)
 	touch $@
 
-# The routed netlist against the synthesized one, which equiv proves equal to
-# the RTL, with scan_en held at 0
+# The netlist of the routed ECO layout against the synthesized one, which
+# equiv proves equal to the RTL, with scan_en held at 0
 equiv-route: $(EQUIV_WORK)/passed $(ROUTED_NETLIST)
 	$(call run_equiv_netlists,$(SYNTH_NETLIST),$(ROUTED_NETLIST),$(BUILD)/equiv_route,$(BUILD)/logs/equiv_route.log)
 
@@ -112,7 +113,7 @@ CI_BENCH_STEPS = bench reset-sim reset-sim-cases
 CI_FLOW_STEPS = synth place
 CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases slvt-check slvt-check-cases \
 	clock-check-cases gray-report-cases early
-CI_LAYOUT_STEPS ?= cts cts-check clock-check gray-report route route-check equiv-route
+CI_LAYOUT_STEPS ?= cts cts-check clock-check gray-report route route-check eco eco-check equiv-route
 CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 CI_THREADS_BENCH = 3
 CI_THREADS_FLOW = 8
@@ -151,7 +152,7 @@ ci:
 	test $$failed -eq 0 && test $$passed -eq $(words $(CI_BENCH_STEPS) $(CI_FLOW_STEPS) $(CI_EARLY_STEPS) $(CI_TREE_STEPS))
 
 # Whole sign-off, then the project's own checks
-signoff: final gds
+signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_DBS) || status=1;) \

@@ -32,15 +32,16 @@ LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
   scan-sim scan-sim-cases clock-check clock-check-cases gray-report gray-report-cases slvt-check \
   slvt-check-cases bump-map layout-picture layout-inputs layout-script place-check cts-check \
-  route-check stage-check-cases FORCE
+  route-check eco-check stage-check-cases FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 place: $(LAYOUT_BUILD)/2_place.odb
 cts: $(LAYOUT_BUILD)/3_cts.odb
 route: $(LAYOUT_BUILD)/4_route.odb
 final: $(LAYOUT_BUILD)/5_final.odb
-gds: $(LAYOUT_BUILD)/5_final.gds
-layout: final gds
+eco: $(LAYOUT_BUILD)/6_eco.odb
+gds: $(LAYOUT_BUILD)/6_eco.gds
+layout: eco gds
 
 layout-inputs:
 	@$(foreach name,$(LAYOUT_REQUIRED),test -n "$($(name))" || { echo "$(name) is not set" >&2; exit 1; };)
@@ -64,11 +65,15 @@ $(LAYOUT_BUILD)/3_cts.key: $(LAYOUT_BUILD)/2_place.odb FORCE
 
 $(LAYOUT_BUILD)/4_route.key: $(LAYOUT_BUILD)/3_cts.odb FORCE
 	@$(STAGE_KEY) $@ DIE_WIDTH=$(DIE_WIDTH) -- $(LAYOUT_BUILD)/3_cts.key $(ISL_SDC) $(LAYOUT_COMMON) \
-	  $(LAYOUT_FLOW)/route.tcl
+	  $(LAYOUT_FLOW)/route_lib.tcl $(LAYOUT_FLOW)/route.tcl
 
 $(LAYOUT_BUILD)/5_final.key: $(LAYOUT_BUILD)/4_route.odb FORCE
 	@$(STAGE_KEY) $@ DIE_WIDTH=$(DIE_WIDTH) -- $(LAYOUT_BUILD)/4_route.key $(ISL_SDC) $(LAYOUT_COMMON) \
 	  $(LAYOUT_FLOW)/final.tcl
+
+$(LAYOUT_BUILD)/6_eco.key: $(LAYOUT_BUILD)/5_final.odb FORCE
+	@$(STAGE_KEY) $@ DIE_WIDTH=$(DIE_WIDTH) -- $(LAYOUT_BUILD)/5_final.key $(ISL_SDC) $(LAYOUT_COMMON) \
+	  $(LAYOUT_FLOW)/route_lib.tcl $(LAYOUT_FLOW)/eco.tcl $(ISL_PNR_HOOKS)
 
 # Stages
 # Each runs one script in the place-and-route tool, with its log under logs/
@@ -96,6 +101,9 @@ $(LAYOUT_BUILD)/4_route.odb: $(LAYOUT_BUILD)/4_route.key | layout-inputs
 $(LAYOUT_BUILD)/5_final.odb: $(LAYOUT_BUILD)/5_final.key | layout-inputs
 	$(call run_layout_stage,final,5_final)
 
+$(LAYOUT_BUILD)/6_eco.odb: $(LAYOUT_BUILD)/6_eco.key | layout-inputs
+	$(call run_layout_stage,eco,6_eco)
+
 $(LAYOUT_BUILD)/%.def: $(LAYOUT_BUILD)/%.odb
 	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
 
@@ -108,20 +116,14 @@ $(LAYOUT_BUILD)/4_route.v: $(LAYOUT_BUILD)/4_route.odb
 # them by absolute path, or the merged GDS would lose its vias.
 LAYOUT_LEF_LIST = $(foreach lef,$(ISL_TECH_LEF) $(ISL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)
 
-$(LAYOUT_BUILD)/5_final.gds: $(LAYOUT_BUILD)/5_final.def
+$(LAYOUT_BUILD)/%.gds: $(LAYOUT_BUILD)/%.def
 	@test -n "$(ISL_GDS)" || { echo "ISL_GDS is not set" >&2; exit 1; }
 	sed -e 's|<lef-files>.*</lef-files>|$(LAYOUT_LEF_LIST)|' $(ISL_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  > $(LAYOUT_BUILD)/isl_link.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=isl_link -rd in_def=$< \
 	  -rd in_files="$(ISL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(LAYOUT_BUILD)/isl_link.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(LAYOUT_BUILD)/logs/5_final_gds.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/logs/5_final_gds.log; exit 1; }
-
-# ECO on the final layout, with the edits in ISL_ECO_EDITS
-eco: $(LAYOUT_BUILD)/5_final.odb | layout-inputs
-	@test -n "$(ISL_ECO_EDITS)" || { echo "ISL_ECO_EDITS is not set" >&2; exit 1; }
-	ISL_ECO_EDITS=$(abspath $(ISL_ECO_EDITS)) $(PNR) $(LAYOUT_FLOW)/eco.tcl > $(LAYOUT_BUILD)/logs/6_eco.log 2>&1 || \
-	  { tail -n 40 $(LAYOUT_BUILD)/logs/6_eco.log; exit 1; }
+	  > $(LAYOUT_BUILD)/logs/$*_gds.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/logs/$*_gds.log; exit 1; }
 
 # Floorplan and scan check of the placed layout against the flow's settings
 CHECK_DEF ?= $(LAYOUT_BUILD)/2_place.def
@@ -332,3 +334,6 @@ stage-check-cases: $(LAYOUT_BUILD)/2_place.odb
 	  done < tests/cases/$$name.expect; \
 	  echo "$$case: failed as expected"; \
 	done
+
+eco-check: $(LAYOUT_BUILD)/6_eco.odb
+	$(call stage_check,6_eco)

@@ -4,10 +4,15 @@ design = "design.json"
 # A whole run of this size outlasts the default time-outs of the larger checks.
 patience = 3
 
+[vars]
+# The layout that sign-off reads: the ECO stage's, or -D layout=5_final for
+# the final stage's before it
+layout = "6_eco"
+
 [files]
 synth = "build/isl_link/synth/isl_link.v"
-def = "build/isl_link/5_final.def"
-gds = "build/isl_link/5_final.gds"
+def = "build/isl_link/$layout.def"
+gds = "build/isl_link/$layout.gds"
 
 [[mode]]
 name = "func"

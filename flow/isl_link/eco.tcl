@@ -1,41 +1,167 @@
-# ECO on the final layout: the edits in the script named by ISL_ECO_EDITS
-# are made, then placement, routing and fill are mended around them
+# Stage 6: ECO on the final layout
+#
+# The routed and filled layout of stage 5 is mended where sign-off timing and
+# electrical checks read misses that the stages before it do not see:
+# - ports that meet logic with no buffer of their own get one;
+# - the scan enable tree, held constant by case analysis in the functional
+#   constraints, is buffered for slew like any other net;
+# - setup at SS, hold at FF, slew and capacitance are repaired on extracted
+#   wires, routed again and extracted again, round by round, and a round
+#   that loses is taken back.
+# Fill is laid again at the end, and the ECO database and DEF are what
+# sign-off reads.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir lib.tcl]
+source [file join $flow_dir route_lib.tcl]
 
-set edits [setting_from_env ISL_ECO_EDITS]
+# Settings of this stage
+# Each port's own buffer is the cell that the specification names as the
+# ports' outside driver. The repair makes up to this many rounds of routing.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set eco_rounds 4
+
 load_stage 5_final
 read_constraints_behind_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
 set dir [stage_report_dir 6_eco]
-
-# Unchanged cells are locked, so that only new and resized cells move.
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
 set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+
 remove_fillers
+extract_wires
+report_stage 6_eco_start
 
-global_route -start_incremental
-source $edits
-detailed_placement
-global_route -end_incremental
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+# Port buffers
+# A port's own buffer stands between it and the logic: an input port's net
+# must reach buffers or inverters only, and an output port's net must be
+# driven by one.
+proc is_buffer_master {master} {
+  set name [$master getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name]}]
 }
 
-detailed_route -output_drc [file join $dir drc.rpt]
+proc port_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc port_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set port_buffer_master [lib_cell_name $port_buffer_cell]
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set port [$bterm getName]
+  if {[llength [get_clocks -quiet $port]] > 0} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set logic {}
+    foreach iterm [port_net_loads $net] {
+      if {![is_buffer_master [[$iterm getInst] getMaster]]} {
+        lappend logic [iterm_pin $iterm]
+      }
+    }
+    if {[llength $logic] == 0} {
+      continue
+    }
+    set pins [get_pins $logic]
+  } else {
+    set driver [port_net_driver $net]
+    if {$driver ne "" && [is_buffer_master [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set pins {}
+  }
+  set name [string map {[ _ ] _} $port]
+  set location [list [microns [lindex [$bterm getFirstPinLocation] 1]] \
+                  [microns [lindex [$bterm getFirstPinLocation] 2]]]
+  if {[llength $pins] > 0} {
+    set buffer [insert_buffer -buffer_cell $port_buffer_master -load_pins $pins -load_pins_on_diff_nets \
+      -location $location -buffer_name port_buffer_$name -net_name port_net_$name]
+  } else {
+    # The new buffer takes every load of the driver's net; the cells among
+    # them go back to the driver, so that only the port is behind it.
+    set buffer [insert_buffer -buffer_cell $port_buffer_master -net [get_nets [$net getName]] \
+      -location $location -buffer_name port_buffer_$name -net_name port_net_$name]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set driver_net [[buffer_iterm $buffer_inst INPUT] getNet]
+    set port_net [[buffer_iterm $buffer_inst OUTPUT] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] ne $buffer_inst} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+  }
+  set_dont_touch $buffer
+  lappend buffered_ports $port
+}
+puts "eco: [llength $buffered_ports] ports buffered"
+foreach port [lrange $buffered_ports 0 19] {
+  puts "eco: port buffer on $port"
+}
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc [file join $dir drc_ports.rpt] \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# Repair on extracted wires
+# Nets of ports under case analysis, the scan enable among them, are buffered
+# for slew and load too.
+repair_on_extracted_wires \
+  -rounds $eco_rounds -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rcx_rules] \
+  -design_args {-case_ports} \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+# The router's last word on the ECO
+set drc_report [file join $dir drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set drc_count [drc_report_count $drc_report]
+set unrouted [unrouted_nets]
+foreach name [lrange $unrouted 0 19] {
+  puts "unrouted: $name"
+}
+set wiring_faults [check_wiring]
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+
+set extracted 1
+if {[catch {extract_wires} message]} {
+  puts "extraction: $message"
+  estimate_parasitics -global_routing
+  set extracted 0
+}
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner -digits 1 > [file join $dir clock_skew_$corner.rpt]
+}
 report_stage 6_eco
+add_to_summary 6_eco [dict create \
+  ports_buffered [llength $buffered_ports] \
+  drc_count $drc_count \
+  extracted $extracted \
+  unrouted_nets [llength $unrouted] \
+  wiring_faults $wiring_faults]
 write_stage 6_eco
