@@ -215,7 +215,9 @@ if {$mode eq "func"} {
   # with the clock wire settings of the tree stage before it.
   if {$stage in {4_route 5_final 6_eco}} {
     extract_wires
+    set parasitics "extracted wires"
   } else {
+    set parasitics "placement estimates"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -clock -layer $clock_wire_layer
     set root_net [[ord::get_db_block] findNet core_clk_root_out]
@@ -228,7 +230,7 @@ if {$mode eq "func"} {
   }
   set setup [worst_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, mode %s, placement estimates" $setup $hold $mode]
+  puts [format "slack: setup %.1f ps at slow, hold %.1f ps at fast, mode %s, %s" $setup $hold $mode $parasitics]
 }
 if {$setup < 0} {
   miss ${key_prefix}_setup_wns [format "setup WNS %.1f ps" $setup]
