@@ -1,0 +1,106 @@
+ECO stage and extracted timing
+==============================
+
+Two findings of this round changed what the flow's timing figures mean, and
+a scripted ECO stage (``make eco``, ``flow/isl_link/eco.tcl``) now takes the
+routed and filled layout to the one that sign-off reads.
+
+Extraction reached no timer
+---------------------------
+
+The place-and-route tool hands its extraction to the timer only through a
+SPEF file or its own option for that (``tools/README.rst``). The routing and
+final stages extracted without it, so their summaries said ``extracted 1``
+while the routing stage had timed on global-route estimates and the final
+stage on no wire parasitics at all. That was the unexplained gap between the
+routing stage (-248.8 ps) and the final stage (-3.8 ps) of run
+``route-479-a4ff16f``.
+
+The stages now pass the extraction to the timer, and the cut layers take the
+via resistance that the platform's ``setRC.tcl`` gives the estimates (the
+technology LEF gives them none). On the same layout, with fill taken off,
+the flow then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Setup WNS at SS
+     - Hold WNS at FF
+   * - final stage before (no wire parasitics)
+     - -3.8 ps
+     - -40.8 ps
+   * - ECO stage's start report (extracted, vias included)
+     - -144.6 ps
+     - +3.8 ps
+   * - sign-off timing, ``--only slack,electrical -D layout=5_final``
+       (func mode, SS; ended after SS and TT)
+     - -134.6 ps
+     - not reached
+
+The flow and sign-off now agree within 10 ps on setup, both worst at the
+enable of a clock gate in the transmit response queue
+(``u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA``).
+
+ECO stage
+---------
+
+On the final layout, with fill taken off, the stage
+
+1. gives each port that meets logic directly a buffer of its own: an input
+   whose net reaches anything but buffers and inverters, an output not
+   driven by one (65 ports: core_rst_n, tx_rst_n, the 16 rx_rst_n, 12
+   rx_valid, 11 tx_active, the fabric valid, ready and credit handshakes and
+   8 reg_addr bits); an output's buffer drives the port alone, and the
+   buffers are kept from later repair;
+2. routes them, then runs rounds of repair on extracted wires (setup at SS,
+   hold at FF with the flow's 10 ps margin, slew and capacitance, the nets of
+   ports under case analysis included, so the scan enable tree is buffered
+   too), each round routed and extracted again and taken back if it loses;
+3. routes once more, lays fill and reports.
+
+Run ``eco-479-9736c80`` (the flow of commit 9736c80 on the layout of the current
+RTL, 8 threads, 7 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (start report)
+     - After
+   * - setup WNS / TNS at SS
+     - -144.6 ps / -70.8 ns
+     - -144.7 ps / -71.8 ns
+   * - hold WNS at FF
+     - +3.8 ps
+     - +9.0 ps
+   * - pins over slew or capacitance limits (flow's reading)
+     - 2 after the port buffers
+     - 0
+   * - router DRC violations / unrouted nets / wiring faults
+     -
+     - 0 / 0 / 0
+   * - cells without fill, utilization over the L
+     - 204,089, 66.28%
+     - 204,172, 66.28%
+
+The repair rounds mended hold and the limits but did not move setup: the
+tool reported that the second round's repairs changed nothing. The worst
+units are the transmit response and data queues (321 and 663 endpoints),
+the transmit CRC stage gate copies and the receive frame, all between -100
+and -145 ps. These paths lost their slack at the clock tree stage (placement
+read -23.3 ps), so their cure lies in the clock tree, not in an ECO.
+
+A first try aimed the session's timing at the tool's own foretelling of
+sign-off and buffered every output not driven by a buffer (992 ports). Its
+reading of coupled neighbours put setup at -899 ps after the port buffers
+were routed, and no round recovered it; the stage now times as sign-off
+does, by tables on extracted wires, and buffers only the ports above.
+
+What follows
+------------
+
+- The core_clk tree: clock gate copies at the leaves take the clock ahead of
+  the registers that launch their enables. Setup can be met only once the
+  gates' clock arrives with their launching registers' (useful skew on the
+  gate branches) or the enables are registered a stage earlier.
