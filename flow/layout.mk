@@ -32,7 +32,7 @@ LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
   scan-sim scan-sim-cases clock-check clock-check-cases gray-report gray-report-cases slvt-check \
   slvt-check-cases bump-map layout-picture layout-inputs layout-script place-check cts-check \
-  route-check eco-check stage-check-cases FORCE
+  route-check eco-check worst-paths stage-check-cases FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 place: $(LAYOUT_BUILD)/2_place.odb
@@ -337,3 +337,9 @@ stage-check-cases: $(LAYOUT_BUILD)/2_place.odb
 
 eco-check: $(LAYOUT_BUILD)/6_eco.odb
 	$(call stage_check,6_eco)
+
+# Worst setup and hold path into each clock on the ECO layout's extracted wires
+WORST_PATHS_DB ?= $(LAYOUT_BUILD)/6_eco.odb
+
+worst-paths: $(WORST_PATHS_DB) | layout-inputs
+	$(call run_check,worst_paths,$<)
