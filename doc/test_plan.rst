@@ -739,7 +739,8 @@ Stage gate
 ----------
 
 Every layout stage that CI runs is gated by ``scripts/check_stage.tcl``
-(``make place-check``, ``make cts-check``, ``make route-check``). It loads the
+(``make place-check``, ``make cts-check``, ``make route-check``,
+``make eco-check``). It loads the
 stage's database with the constraints of each mode (functional and scan shift)
 and fails on:
 
@@ -748,9 +749,9 @@ and fails on:
 - an unconstrained endpoint;
 - a supply pin of any cell or macro that is not on a supply net of its type;
 - a signal net without wire, or a router DRC violation that the list does not
-  name (``route_drc``), from the routing stage on, and a routing stage that
-  timed its layout on global-route estimates because extraction refused
-  shorts (``route_extraction``);
+  name (``route_drc``, ``eco_drc``), from the routing stage on, and a routing
+  or ECO stage that timed its layout on global-route estimates because
+  extraction refused shorts (``route_extraction``, ``eco_extraction``);
 - negative setup slack at SS, or hold slack at FF from the clock tree stage
   on, unless the open-item list names it (``place_setup_wns``,
   ``cts_setup_wns``, ``cts_hold_wns`` and so on, with ``_shift`` after the
@@ -759,9 +760,14 @@ and fails on:
 Functional setup and hold are read from the stage's own summary, which the
 stage wrote with its clock wire settings and, after routing, with extracted
 parasitics. The scan shift mode is timed by the gate with the same settings.
+Before commit 8c61871 the routed stages' extraction did not reach the timer,
+so their figures, and the gate's shift-mode figures after routing, were read
+on global-route estimates or on no wire parasitics (run record *ECO stage and
+extracted timing*).
 Hold at placement is reported and not judged, because clocks are ideal there
 and hold is repaired after the clock tree. The router's DRC count is read from
-the routing stage's summary, and a missing count fails the gate. An input port
+the summary of the stage that last routed (the ECO stage's for the ECO
+database, else the routing stage's), and a missing count fails the gate. An input port
 that drives nothing (the unused bits of the 128-bit fabric channels and of
 ``reg_wdata``) is listed as an endpoint once the port budgets follow the tree,
 and is counted but not judged.
@@ -775,7 +781,10 @@ that its ``.expect`` file holds. The router DRC count was seen to fail the gate
 once, on a routed database with a summary of four violations and a list
 without the ``route_drc`` row. The ``route_extraction`` miss was seen to fail it once by hand, on
 the routed database of run ``route-479-ac5ee1d`` with ``extracted 0``
-added to its summary; it has no case in ``tests/cases``.
+added to its summary; it has no case in ``tests/cases``. The ECO stage's
+keys (``eco_drc``, ``eco_extraction``, ``eco_setup_wns``) take the same
+paths through the gate; of them only ``eco_setup_wns`` has been seen to fail
+it, on the ECO database of run ``eco-479-9736c80`` before its row was listed.
 
 Checks of the layout
 --------------------

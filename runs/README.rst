@@ -6,7 +6,10 @@ reached and the commit of its inputs. Times are setup at SS (slow corner, 5%
 OCV, uncertainty in) and hold at FF, in ps, with ideal clocks before the
 clock tree stage and propagated clocks after it. Area is standard-cell area without fill, in um^2, and utilization is
 taken over the L. Figures rest on the abstract SRAM views (typical corner
-only), so every timing figure here is an estimate.
+only), so every timing figure here is an estimate. Up to run
+eco-479-9736c80 the routing stages' timing was read on global-route
+estimates and the final stages' with no wire parasitics, though their
+summaries said extracted (`eco.rst`_).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +308,7 @@ only), so every timing figure here is an estimate.
      - 63,497 (66.3%)
      - `routing.rst`_
    * - final-479-a4ff16f
-     - fill, extraction, IR drop, GDS
+     - fill, IR drop, GDS; timing read with no wire parasitics (`eco.rst`_)
      - -3.8
      - -8
      - -40.8
@@ -314,6 +317,28 @@ only), so every timing figure here is an estimate.
      - 204,089
      - 63,497 (66.3%)
      - `routing.rst`_
+
+   * - route-479-104932d
+     - detailed route, extracted wires (CI rehearsal; the layout of route-479-a4ff16f)
+     - -144.6
+     - -70,790
+     - +3.8
+     - 0
+     - 0
+     - 204,089
+     - 63,497 (66.3%)
+     - `eco.rst`_
+
+   * - eco-479-9736c80
+     - ECO on the routed layout of the current RTL, extracted wires
+     - -144.7
+     - -71,805
+     - +9.0
+     - 
+     - 0
+     - 204,172
+     - 63,503 (66.3%)
+     - `eco.rst`_
 
    * - signoff-479-ac5ee1d
      - whole sign-off run (ended for memory)
@@ -328,6 +353,7 @@ only), so every timing figure here is an estimate.
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
+.. _eco.rst: eco.rst
 .. _mutants.rst: mutants.rst
 .. _clock_trees.rst: clock_trees.rst
 .. _pipelining.rst: pipelining.rst

@@ -104,3 +104,10 @@ What follows
   the registers that launch their enables. Setup can be met only once the
   gates' clock arrives with their launching registers' (useful skew on the
   gate branches) or the enables are registered a stage earlier.
+- The tx_active outputs: after the ECO the worst (tx_active[14]) misses by
+  103.7 ps at SS. The path starts at a leaf of the tx_clk tree 331 ps after
+  the clock pin, runs from the core alive synchronizer through an OR gate
+  and six inverters across the lane band to a NOR gate, and ends in the new
+  port buffer (BUFx2, 54.4 ps). Without the buffer it would miss by about
+  50 ps; a stronger port buffer and one synchronizer copy a lane group
+  would cut it.

@@ -18,19 +18,20 @@ Placement density of the final layout of run route-479-a4ff16f (`make layout-pic
 the RX queue bank in the north arm beside the fabric edge, the TX queue units in
 the south row on both sides of the centre, the replay group beside the empty
 notch, the lane slices along the south edge and the fabric pins on the west edge.
+The ECO stage after it adds 83 cells (run eco-479-9736c80).
 
 ## Status
 
 Not signed off. The RTL, testbench, constraints and flow are at full size, and
-the layout runs through detailed routing, the final stage and GDS. CI runs the
-flow through detailed routing with no overflow, no DRC violation and no
-unrouted net, gates every stage and proves the routed netlist. Each figure
-below names the run that made it, by stage, outline width and commit (records
-in `runs/`). Placement, clock trees and routing are of commit `a4ff16f`,
-whose RTL and layout inputs up to the clock tree stage are those of `626fdb0`.
-The whole sign-off run was made on the routed layout of commit `ac5ee1d`
-(run record *Sign-off run*). Figures that rest on the abstract SRAM models
-(timing, area, power of the macros) are estimates.
+the layout runs through detailed routing, the final stage, an ECO stage and
+GDS. CI runs the flow through the ECO stage with no overflow, no DRC violation
+and no unrouted net, gates every stage and proves the ECO layout's netlist.
+Each figure below names the run that made it, by stage, outline width and
+commit (records in `runs/`). Placement, clock trees and routing are of the
+layout inputs of commit `626fdb0` (the RTL freeze) and later flow commits
+that leave the layout as it was; the ECO stage is of commit `9736c80`.
+Figures that rest on the abstract SRAM models (timing, area, power of the
+macros) are estimates.
 
 RTL freeze: commit `626fdb0`, with 99.23% of lines and 98.12% of branches
 covered by the bench (sign-off coverage). Later RTL changes need a reason
@@ -55,6 +56,14 @@ Closed:
 - Routing on M2 to M7: no global-route overflow, no router DRC violation and
   no unrouted net (`runs/routing.rst`); final stage with fill, static IR drop
   of 0.94% on VDD and 1.79% on VSS at the bump feed points, and GDS.
+- ECO stage on the routed layout (`runs/eco.rst`): a buffer of its own for
+  each of the 65 ports that met logic directly, the scan enable tree
+  buffered for slew, and rounds of repair on extracted wires; hold at FF
+  +9.0 ps, no pin over a slew or capacitance limit by the flow's reading, no
+  router DRC violation. Sign-off reads this layout.
+- The flow's timing after routing agrees with sign-off's: the stages now time
+  on their own extraction with the vias' resistance, and read -144.6 ps of
+  setup where sign-off reads -134.6 ps on the same layout.
 - tx_clk, rx_clk_i and reg_clk trees within 380 ps and 60 ps, and the 64 Gray
   pointer buses within 100 ps of skew and 500 ps of delay.
 - Project checks in CI: the stage gate after placement, the clock tree and
@@ -63,15 +72,18 @@ Closed:
   shift simulation through every chain, the clock insertion and skew check,
   the Gray pointer report and the SLVT share. Each has bad cases that must
   fail (`doc/test_plan.rst`).
-- The synthesized netlist is proved equal to the RTL, and the routed netlist
-  equal to the synthesized one.
+- The synthesized netlist is proved equal to the RTL, and the ECO layout's
+  netlist equal to the synthesized one.
 
 Open (each stands in `signoff/pending`):
-- Timing after the clock tree. Setup WNS is -173.4 ps after the clock tree
-  and -248.8 ps at the routing stage, worst in the transmit CRC pipeline and
-  at the enables of its clock gate copies; the final stage of the same layout
-  reads -3.8 ps of setup and -40.8 ps of hold, a gap between the two stages'
-  timing that has not been explained. No ECO stage has run.
+- Setup after the clock tree. WNS is -173.4 ps after the clock tree and
+  -144.7 ps after the ECO stage (TNS -71.8 ns), worst at clock gate enables
+  in the transmit response queue and the transmit CRC stage, and in the
+  transmit data queue and the receive frame. Placement read -23.3 ps, so the
+  slack is lost in the core_clk tree, whose clock gate copies take the clock
+  ahead of the registers that launch their enables; the ECO's repair rounds
+  changed no setup path. The final stage's earlier -3.8 ps was read with no
+  wire parasitics (`runs/eco.rst`).
 - core_clk tree. Insertion 516.7 ps and skew 77.4 ps against 380 ps and
   60 ps (`runs/clock_trees.rst`).
 - Size. Synthesis gives 135,887 cells, above the 110,000 that one sign-off
@@ -96,20 +108,24 @@ The outline is the L in a bounding box of 479.52 x 239.76 um
 (114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis of the frozen
 RTL gives 135,887 cells (44,304 registers, 513 clock gates, 20 SRAMs), and
 the routed layout of run route-479-a4ff16f holds 204,089 cells without fill
-(63,497 um^2, 66.3% of the L). Worst path of each clock on that layout, by
-the flow's final stage with extracted wires (setup at SS, hold at FF):
+(63,497 um^2, 66.3% of the L), and after the ECO stage (run eco-479-9736c80)
+204,172. Worst path into each clock on the ECO layout, on extracted wires
+with the vias' resistance (`make worst-paths`; setup at SS, hold at FF,
+functional mode):
 
-| Clock | Setup slack, endpoint | Hold slack, endpoint |
+| Clock | Setup slack, path | Hold slack, path |
 |---|---|---|
-| core_clk | -3.8 ps, `u_rx_drain.u_spare_gate.u_icg_copy_7/ENA` | -40.8 ps, `fab_tx_data[17]` to `u_tx_ingress.port_word[0][17]` |
-| tx_clk | +208.7 ps, `tx_active[15]` | -1.7 ps, `u_tx_path.tx_error[6]/SI` |
-| reg_clk | +2010.3 ps, `u_reg_port.request_address[7]` | -3.5 ps, `u_reg_port.request_data[2]` |
-| rx_clk_i (worst lane) | +380.5 ps, `lane[10].u_rx_lane.write_pointer[1]` | +2.7 ps (lane 0), `lane[0].u_rx_lane.word[1]/SI` |
-| crossings (0.5 ns bound) | +162.5 ps, `lane[15].u_rx_deskew.ready_target` | (cut) |
+| core_clk | -144.7 ps, `u_tx_crc.frame_column[1]` to `u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA` | +9.0 ps, `lane[12].u_rx_deskew.out_word[29]` to `lane[12].u_rx_deskew.ready_target/SI` |
+| tx_clk | -103.7 ps, `u_core_alive_sync.stage_1` to `tx_active[14]` | +11.1 ps, `lane[7].u_tx_lane_fifo.tx_data[30]` to `lane[8]...write_pointer_sync[3].u_sync.stage_0/SI` |
+| reg_clk | +95.7 ps, `u_core_reset_sync.stage_1` to `u_reg_port.u_core_ready_sync.stage_0` | +16.9 ps, `u_reg_port.state[1]` to `u_reg_port.ack_q/SI` |
+| rx_clk_i (all lanes) | +72.9 ps, `lane[14].u_rx_lane.word[4]` to `scan_out[14]` | +13.7 ps, `lane[3]...storage_entry[2].stored[33]` to `storage_entry[1].stored[33]/SI` |
 
-These are the flow's figures. The routing stage read -248.8 ps of setup on
-the same layout, and the sign-off run's timing (of an earlier layout) read
--77 ps, so the sign-off run on this layout decides.
+The core_clk figure includes the crossings into it, bounded at 0.5 ns. The
+tx_active path starts 331 ps late, at a leaf of the tx_clk tree, runs from
+one synchronizer through six inverters across the lane band and ends in the
+port buffer that the ECO stage added (54 ps, `runs/eco.rst`). The final
+stage's figures of the earlier table were read with no wire parasitics and
+no longer stand.
 
 ## Targets and measured figures
 
@@ -128,8 +144,8 @@ is an estimate.
 | core_clk setup WNS at placement | at least -34 ps (5%) | -23.3 ps | place-479-626fdb0 |
 | Setup WNS after the clock tree | at least 0 | -173.4 ps | cts-479-626fdb0 |
 | Hold WNS at FF after the clock tree | at least 0 | +2.7 ps | cts-479-626fdb0 |
-| Setup / hold WNS at the routing stage | at least 0 | -248.8 / +5.7 ps | route-479-a4ff16f |
-| Setup / hold WNS at the final stage | at least 0 | -3.8 / -40.8 ps | final-479-a4ff16f |
+| Setup / hold WNS at the routing stage, extracted | at least 0 | -144.6 / +3.8 ps | route-479-104932d (CI rehearsal; same layout as route-479-a4ff16f) |
+| Setup / hold WNS after the ECO stage, extracted | at least 0 | -144.7 / +9.0 ps | eco-479-9736c80 |
 | core_clk insertion / skew | 380 / 60 ps | 516.7 / 77.4 ps | clock check, cts-479-626fdb0 |
 | rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 166.5 / 11.3 ps | clock check, cts-479-626fdb0 |
 | tx_clk insertion / skew | 380 / 60 ps | 292.5 / 14.8 ps | clock check, cts-479-626fdb0 |
@@ -138,7 +154,8 @@ is an estimate.
 | Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.3% / 66.3% at floorplan, placement, clock tree, routing | place, cts and route runs above |
 | Cells at synthesis / after placement / after routing | about 80,000 placed | 135,887 / 172,077 / 204,089 | synthesis and runs above |
 | Global routing overflow | none | 0 | route-479-a4ff16f |
-| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f |
+| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f, eco-479-9736c80 |
+| Ports with a buffer of their own | every digital port | 65 added by the ECO stage | eco-479-9736c80 |
 | Sign-off setup / hold WNS, all modes and corners | at least 0 | -77.0 / -1.5 ps | signoff-479-ac5ee1d (earlier layout) |
 | Static IR drop, VDD / VSS | at most 3% | 0.94% / 1.79% (flow's own analysis at the bumps) | final-479-a4ff16f |
 
@@ -170,16 +187,17 @@ and the sign-off command `signoff`, which judges the results. Results go to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, reset simulation, synthesis, placement, clock trees, detailed routing, early sign-off, the project checks and both equivalence proofs, in parallel lanes |
+| `make ci` | the test command: bench with mutants and coverage, reset simulation, synthesis, placement, clock trees, detailed routing, the final and ECO stages, early sign-off, the project checks and both equivalence proofs, in parallel lanes |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
 | `make synth` | synthesis of the RTL at the real clock |
-| `make place`, `make cts`, `make route`, `make final`, `make gds` | layout stages, each from the saved database of the one before |
+| `make place`, `make cts`, `make route`, `make final`, `make eco`, `make gds` | layout stages, each from the saved database of the one before; the GDS is the ECO layout's |
 | `make early` | `signoff run --early` on the placed layout |
 | `make floorplan-check` | the placed layout against the floorplan and scan targets |
-| `make place-check`, `make cts-check`, `make route-check` | the stage gate |
+| `make place-check`, `make cts-check`, `make route-check`, `make eco-check` | the stage gate |
+| `make worst-paths` | worst setup and hold path into each clock on the ECO layout's extracted wires |
 | `make clock-check`, `make gray-report`, `make slvt-check` | clock trees, Gray pointer buses, threshold voltage share |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
-| `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the routed netlist against the synthesized one |
+| `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the ECO layout's netlist against the synthesized one |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | everything to GDS, then the whole sign-off run |
 
