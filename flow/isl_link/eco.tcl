@@ -4,7 +4,7 @@
 # electrical checks read misses that the stages before it do not see:
 # - ports that meet logic with no buffer of their own get one;
 # - the scan enable tree, held constant by case analysis in the functional
-#   constraints, is buffered for slew like any other net;
+#   constraints, is repaired for slew with the case analysis lifted;
 # - setup at SS, hold at FF, slew and capacitance are repaired on extracted
 #   wires, routed again and extracted again, round by round, and a round
 #   that loses is taken back.
@@ -17,10 +17,12 @@ source [file join $flow_dir lib.tcl]
 source [file join $flow_dir route_lib.tcl]
 
 # Settings of this stage
-# Each port's own buffer is the cell that the specification names as the
-# ports' outside driver. The repair makes up to this many rounds of routing.
-set port_buffer_cell BUFx2_ASAP7_75t_R
+# Each port's own buffer is a strong low-threshold one, since its stage adds
+# to the port's budget: a BUFx2 of the regular threshold cost the tx_active
+# outputs 54 ps. The repair makes up to this many rounds of routing.
+set port_buffer_cell BUFx4f_ASAP7_75t_L
 set eco_rounds 4
+set scan_enable_slew_margin 10
 
 load_stage 5_final
 read_constraints_behind_tree
@@ -119,6 +121,18 @@ puts "eco: [llength $buffered_ports] ports buffered"
 foreach port [lrange $buffered_ports 0 19] {
   puts "eco: port buffer on $port"
 }
+
+# The scan enable tree
+# The functional constraints hold scan_en at 0, so the timer gives its tree no
+# slew and the repair saw no violation there, where sign-off read up to 0.337
+# ns against 0.32 ns at 21 pins of the tree. With the case analysis lifted, the
+# tree is repaired for slew like any other net, and the constant is set again.
+# Lifted, the flow read only 7 pins over the limit, so the repair keeps a
+# margin of a tenth of the limit.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
