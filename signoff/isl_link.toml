@@ -40,8 +40,8 @@ reason = "scan flops are swapped in and stitched by the layout flow after placem
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx_path.lane[*].u_tx_lane_fifo.read_gray", "u_tx_path.lane[*].u_tx_lane_fifo.write_gray", "u_rx_path.lane[*].u_rx_eb.read_pointer_gray", "u_rx_path.lane[*].u_rx_lane.write_pointer_gray"]
-gated_by = ["u_rx_path.lane[*].u_rx_lane.u_reset_sync.stage_1"]
-reason = "Gray pointers of the elastic buffers and lane FIFOs, registered in the launch domain, each bit through sync_2ff; the lane side's stages are cleared by the lane's synchronized receive reset"
+gated_by = ["u_rx_path.lane[*].u_rx_lane.u_reset_sync.stage_1", "u_rx_path.lane[*].u_rx_eb.lane_ready"]
+reason = "Gray pointers of the elastic buffers and lane FIFOs, registered in the launch domain, each bit through sync_2ff; the lane side's stages are cleared by the lane's synchronized receive reset, and the core side's write pointer stages by the lane's ready flag, a core_clk register"
 
 [[crossing]]
 scheme = "synchroniser"
