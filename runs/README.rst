@@ -340,6 +340,39 @@ summaries said extracted (`eco.rst`_).
      - 63,503 (66.3%)
      - `eco.rst`_
 
+   * - eco-479-7f2b403
+     - ECO with the scan enable tree repaired for slew, stronger port buffers
+     - -145.2
+     - -70,583
+     - +9.0
+     - 
+     - 0
+     - 204,194
+     - 63,508 (66.3%)
+     - `eco.rst`_
+
+   * - signoff-479-9736c80
+     - whole sign-off run of eco-479-9736c80, in two parts (all but DRC; DRC)
+     - -134.5
+     - -45,440
+     - -5.3
+     - 
+     - 0 (deck)
+     - 
+     - 
+     - `signoff_run.rst`_
+
+   * - signoff-479-7f2b403
+     - sign-off slack, electrical and layout checks of eco-479-7f2b403
+     - -135.0
+     - -44,340
+     - -5.1
+     - 
+     - not judged
+     - 
+     - 
+     - `signoff_run.rst`_
+
    * - signoff-479-ac5ee1d
      - whole sign-off run (ended for memory)
      - -77.0

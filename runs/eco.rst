@@ -97,6 +97,45 @@ reading of coupled neighbours put setup at -899 ps after the port buffers
 were routed, and no round recovered it; the stage now times as sign-off
 does, by tables on extracted wires, and buffers only the ports above.
 
+Scan enable tree and port buffers (eco-479-7f2b403)
+---------------------------------------------------
+
+The sign-off run of eco-479-9736c80 (*Sign-off run*) still read slew up to
+0.337 ns against 0.32 ns at 21 pins of the scan enable tree, and 103.1 ps
+of output setup at tx_active. The functional constraints hold scan_en at 0,
+so the flow's timer gave that tree no slew and the repair saw nothing to
+mend. The stage now lifts the case analysis on scan_en for one slew repair,
+with a tenth of the limit kept in hand, and sets it again; lifted without the
+margin (a try of the same stage), the flow read only 7 pins over the limit,
+so the margin stays. Port buffers are now BUFx4f of the low threshold in place
+of BUFx2 of the regular one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-479-9736c80
+     - eco-479-7f2b403
+   * - scan enable pins repaired for slew (flow's reading, lifted)
+     - none seen
+     - 28
+   * - sign-off slew at SS, both modes
+     - 21 pins over, worst 0.337 ns
+     - pass
+   * - sign-off port buffers
+     - pass
+     - pass
+   * - sign-off setup at SS / output setup / hold at FF
+     - -134.5 / -103.1 / -5.3 ps
+     - -135.0 / -82.4 / -5.1 ps
+   * - flow: setup / hold, cells, router DRC
+     - -144.7 / +9.0 ps, 204,172, 0
+     - -145.2 / +9.0 ps, 204,194, 0
+
+The sign-off figures of eco-479-7f2b403 come from ``signoff run --only
+slack,electrical -D layout=...`` on that layout; its layout checks are in
+*Sign-off run*.
+
 What follows
 ------------
 

@@ -1,6 +1,157 @@
 Sign-off run
 ============
 
+Second run: the ECO layout (signoff-479-9736c80)
+-------------------------------------------------
+
+The layout of run ``eco-479-9736c80`` (the ECO stage of commit ``9736c80``
+on the routed layout of the frozen RTL) was judged by every check of
+``signoff/isl_link.toml``, in the functional and scan shift modes at every
+corner, with the bump map as the power sources. The run was made in two
+parts, each with its own output folder, because the DRC deck's windows
+would otherwise have waited behind the timing checks for job slots:
+
+- every check but ``drc``:
+  ``signoff run signoff/isl_link.toml --only <all but drc> --record -j 6``,
+  which had not finished after 4 hours;
+- ``drc`` alone: ``signoff run signoff/isl_link.toml --only drc -j 8``,
+  28 minutes for the 231 windows of 10 um that the deck draws (a fifth of
+  the die's 1152), about one minute a window.
+
+The main process of the first part held 14 GB; nothing else of that size
+ran beside it, and nothing was ended for memory. A first try of the whole
+run in one piece was ended by hand after 25 minutes, when its DRC windows
+took seven minutes each beside a layout run; its eleven checks up to
+coverage gave the same verdicts as the runs above.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, equiv, rtl, grid, placement, macros,
+       lvs, corners, parasitics, power, ir
+     - pass
+   * - bench (33 items), coverage, mutants, gatesim (24 items)
+     - pass
+   * - drc
+     - no marker in the 231 windows (``drc_violations`` 0; 493,260 markers
+       in the 16 rules that stock blocks break too, not judged); the check
+       itself failed only on the open-item row ``isl_link:drc``, which
+       nothing failed under and which is now removed
+   * - crossings
+     - 13 of 15 items: two misses (below); after the first was mended in the
+       configuration, ``--only crossings`` passed 14 of 15
+   * - slack
+     - 32 of 36 items: setup at SS, output setup, hold at FF in both modes
+   * - electrical
+     - 11 of 13 items: slew at SS in both modes; the port buffers pass
+   * - routing, clocks, sdc, constrained, exceptions, goals, record
+     - no verdict: still running when this record was written, after
+       4 hours (the constraint audits of func and shift at SS had run for
+       over an hour each on one core, and the routing check had found
+       spacing markers in two strips of tiles and was checking them tile by
+       tile); ``runs/signoff.csv`` was therefore not written
+   * - antenna, frozen, rebuilt, levels, faults
+     - N/A: the kit has no antenna rules, and the configuration freezes,
+       rebuilds, nests and plants nothing
+
+Timing
+~~~~~~
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.13454 ns, u_tx_path.u_tx_crc.frame_column[1]$_DFFE_PP_/QN to
+        u_tx_path.u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA;
+        1701 of 94354 endpoints miss, by 45.44 ns in all
+   fail output_setup/func/SS: -0.10307 ns, u_tx_path.u_core_alive_sync.stage_1$_DFF_P_/QN
+        to tx_active[14]; 14 of 1024 endpoints miss, by 0.6187 ns in all
+   fail hold/func/FF: -0.005315 ns, fab_tx_data[327] to
+        u_tx_path.u_tx_ingress.port_word[2][71]$_DFF_P_/D; 17 of 94319 endpoints miss
+   fail hold/shift/FF: the same 17 endpoints
+
+Setup at SS misses by 134.5 ps, 10.2 ps less than the flow's own reading of
+the same layout (-144.7 ps), at the same endpoint: the enable of a clock gate
+in the transmit response queue. The slack was lost in the core_clk tree
+(``eco.rst``). The tx_active outputs miss by 103 ps: a path from one
+synchronizer across the lane band, now with the port buffer of the ECO
+stage at its end.
+
+Hold at FF misses by 5.3 ps at 17 fabric inputs, where the flow read +9.0 ps.
+The flow times both corners in one session, in which the port budgets follow
+the slow corner's clock latency; at the fast corner that makes the input
+paths' hold look some 14 ps better than sign-off, which times one corner a
+session. Hold repair of the input paths needs a session with the fast corner
+alone, or that much margin on them.
+
+Electrical and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   fail slew/func/SS: 21 pins over; worst scan_en_buffer_0_1180/A 0.3372 ns (at most 0.32)
+   fail reset/core_rst_n: core_rst_n to u_core_reset_sync.stage_0: stage 1 of 2
+        (u_core_reset_sync.stage_0) must feed one flip-flop of its own clock and nothing else,
+        and feeds u_core_reset_sync.stage_1, u_core_reset_sync.stage_1_copy[0], ...
+   fail synchroniser/u_tx_path.lane[*].u_tx_lane_fifo.read_gray: ... logic between stage 1
+        (u_rx_path.lane[0].u_rx_eb.write_sync[0].u_sync.stage_0) and ...stage_1 takes
+        u_rx_path.lane[0].u_rx_eb.lane_ready (a clear or an enable goes under gated_by)
+
+The ECO stage's port buffers cleared the port check (66 ports on the first
+run's layout). The scan enable tree still breaks the slew limit at the inputs
+of its first-level buffers and at four receive frame clock gates: the
+functional constraints hold scan_en constant, so the flow's repair saw no
+slew on it. The core side's write pointer synchronizers are cleared by the
+lane's ready flag; their entry now names it under ``gated_by``, and the
+crossing check passed that item when run again. The core reset synchronizer
+loads the copies of its last stage from its first stage; the reset scheme
+allows that stage one flip-flop, so ``reset_sync_copies`` needs an RTL
+change, for which this report is the reason.
+
+What follows
+~~~~~~~~~~~~
+
+- The scan enable tree repaired with its case analysis lifted (ECO stage),
+  judged by sign-off's slack and electrical checks (``eco.rst``).
+- Hold repair of the fabric inputs at the fast corner alone.
+- The reset synchronizer with copies: each copy's first stage of its own,
+  or the copies loaded from the last stage.
+- The core_clk tree at the clock gates, for setup.
+
+Current layout: eco-479-7f2b403 (signoff-479-7f2b403)
+-----------------------------------------------------
+
+The ECO stage of commit ``7f2b403`` repairs the scan enable tree for slew
+and uses stronger port buffers (``eco.rst``). Its layout was judged by
+``--only slack,electrical`` and by
+``--only drc,lvs,routing,equiv,placement,grid,macros,structure,ir,parasitics``,
+each with ``-D layout=`` naming that layout and its own output folder; the
+function checks (bench, coverage, mutants, gatesim, rtl), power, crossings
+and the constraint audits were not run on it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - electrical
+     - pass: no slew, capacitance or port buffer miss; the run failed only
+       on the open-item row ``isl_link:electrical``, now removed
+   * - slack
+     - 32 of 36 items: setup at SS -135.0 ps (1695 endpoints, 44.34 ns in
+       all), output setup -82.4 ps at tx_active[14], hold at FF -5.1 ps at
+       16 fabric inputs in both modes
+   * - structure, placement, equiv, grid, macros
+     - pass
+   * - drc, lvs, routing, ir, parasitics
+     - no verdict: still running when this record was written
+
+First run: route-479-ac5ee1d
+----------------------------
+
 The first whole sign-off run, ``signoff run signoff/isl_link.toml --record``,
 was started on the routed and final layout of run ``route-479-ac5ee1d``
 (the TX lane FIFO regions, before the RTL timing rounds of
@@ -21,8 +172,8 @@ judged on this layout are bench, coverage, mutants, gatesim, rtl, power, ir,
 drc, clocks, record and goals; bench, coverage and mutants pass on the RTL
 in CI.
 
-Results
--------
+Results of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +204,7 @@ Results
      - not judged: the run was ended before them
 
 Crossings
----------
+~~~~~~~~~
 
 The Gray pointer and overflow acknowledge synchronizers in the lane slices
 are cleared by the lane's synchronized receive reset, which their entries did
@@ -70,7 +221,7 @@ Both entries now name that reset under ``gated_by``. The crossing check has
 not run again since.
 
 Timing
-------
+~~~~~~
 
 .. code-block:: text
 
@@ -92,7 +243,7 @@ than the final stage's -36.9 ps. tx_active[15] misses its output budget by
 17 ps from the tx_clk reset synchronizer of the core alive flag.
 
 Electrical
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -105,7 +256,7 @@ The scan enable tree is too weak at the receive frame word gates, and the
 reset pins and the fabric handshake ports have no buffer of their own.
 
 What follows
-------------
+~~~~~~~~~~~~
 
 - A hold and slew ECO on the routed database (scan enable buffers, port
   buffers, the two fabric inputs), as a scripted stage.

@@ -18,7 +18,7 @@ Placement density of the final layout of run route-479-a4ff16f (`make layout-pic
 the RX queue bank in the north arm beside the fabric edge, the TX queue units in
 the south row on both sides of the centre, the replay group beside the empty
 notch, the lane slices along the south edge and the fabric pins on the west edge.
-The ECO stage after it adds 83 cells (run eco-479-9736c80).
+The ECO stage after it adds 105 cells (run eco-479-7f2b403).
 
 ## Status
 
@@ -29,7 +29,7 @@ and no unrouted net, gates every stage and proves the ECO layout's netlist.
 Each figure below names the run that made it, by stage, outline width and
 commit (records in `runs/`). Placement, clock trees and routing are of the
 layout inputs of commit `626fdb0` (the RTL freeze) and later flow commits
-that leave the layout as it was; the ECO stage is of commit `9736c80`.
+that leave the layout as it was; the ECO stage is of commit `7f2b403`.
 Figures that rest on the abstract SRAM models (timing, area, power of the
 macros) are estimates.
 
@@ -58,9 +58,10 @@ Closed:
   of 0.94% on VDD and 1.79% on VSS at the bump feed points, and GDS.
 - ECO stage on the routed layout (`runs/eco.rst`): a buffer of its own for
   each of the 65 ports that met logic directly, the scan enable tree
-  buffered for slew, and rounds of repair on extracted wires; hold at FF
-  +9.0 ps, no pin over a slew or capacitance limit by the flow's reading, no
-  router DRC violation. Sign-off reads this layout.
+  repaired for slew with its case analysis lifted, and rounds of repair on
+  extracted wires; hold at FF +9.0 ps by the flow's reading, no router DRC
+  violation, and sign-off's slew, capacitance and port buffer checks pass
+  (signoff-479-7f2b403). Sign-off reads this layout.
 - The flow's timing after routing agrees with sign-off's: the stages now time
   on their own extraction with the vias' resistance, and read -144.6 ps of
   setup where sign-off reads -134.6 ps on the same layout.
@@ -86,14 +87,21 @@ Open (each stands in `signoff/pending`):
   wire parasitics (`runs/eco.rst`).
 - core_clk tree. Insertion 516.7 ps and skew 77.4 ps against 380 ps and
   60 ps (`runs/clock_trees.rst`).
-- Size. Synthesis gives 135,887 cells, above the 110,000 that one sign-off
-  run of this kit fits on this machine.
-- The whole sign-off run, on the layout of route-479-ac5ee1d, was ended by
-  the kernel for memory after eight checks (seven passed, crossings failed,
-  since mended in the configuration). Its timing subset found setup -77.0 ps
-  at SS, hold -1.5 ps at FF and slew misses on the scan enable tree, and DRC
-  would need about 19 core-hours at this size. Each miss stands in
-  `signoff/pending`; the run record *Sign-off run* lists what was not judged.
+- Size. Synthesis gives 135,887 cells and the ECO layout 204,194, against
+  about 80,000 placed cells in the design plan.
+- Sign-off. The whole run (run record *Sign-off run*, signoff-479-9736c80)
+  judged the first ECO layout with every check, in both modes at every
+  corner, in two parts (every check but DRC, and DRC alone). DRC, LVS,
+  equivalence, the netlist against the RTL, gate-level simulation, bench,
+  coverage, mutants, power, IR drop, grid, placement and macros pass;
+  routing, clocks and the constraint audits had no verdict after 4 hours. The
+  ECO stage's scan enable repair then cleared the slew misses that run
+  found, and the current layout (signoff-479-7f2b403) was judged by slack,
+  electrical and the layout checks. Open: setup at SS -135.0 ps, output
+  setup -82.4 ps at tx_active, hold at FF -5.1 ps at 16 fabric inputs in
+  both modes; and the core reset synchronizer, whose first stage also loads
+  the copies of its last stage (an RTL change). Each stands in
+  `signoff/pending`.
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
   only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
@@ -108,22 +116,22 @@ The outline is the L in a bounding box of 479.52 x 239.76 um
 (114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis of the frozen
 RTL gives 135,887 cells (44,304 registers, 513 clock gates, 20 SRAMs), and
 the routed layout of run route-479-a4ff16f holds 204,089 cells without fill
-(63,497 um^2, 66.3% of the L), and after the ECO stage (run eco-479-9736c80)
-204,172. Worst path into each clock on the ECO layout, on extracted wires
+(63,497 um^2, 66.3% of the L), and after the ECO stage (run eco-479-7f2b403)
+204,194. Worst path into each clock on the ECO layout, on extracted wires
 with the vias' resistance (`make worst-paths`; setup at SS, hold at FF,
 functional mode):
 
 | Clock | Setup slack, path | Hold slack, path |
 |---|---|---|
-| core_clk | -144.7 ps, `u_tx_crc.frame_column[1]` to `u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA` | +9.0 ps, `lane[12].u_rx_deskew.out_word[29]` to `lane[12].u_rx_deskew.ready_target/SI` |
-| tx_clk | -103.7 ps, `u_core_alive_sync.stage_1` to `tx_active[14]` | +11.1 ps, `lane[7].u_tx_lane_fifo.tx_data[30]` to `lane[8]...write_pointer_sync[3].u_sync.stage_0/SI` |
+| core_clk | -145.2 ps, `u_tx_crc.frame_column[1]` to `u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA` | +9.0 ps, `lane[12].u_rx_deskew.out_word[29]` to `lane[12].u_rx_deskew.ready_target/SI` |
+| tx_clk | -83.1 ps, `u_core_alive_sync.stage_1` to `tx_active[14]` | +11.2 ps, `lane[7].u_tx_lane_fifo.tx_data[30]` to `lane[8]...write_pointer_sync[3].u_sync.stage_0/SI` |
 | reg_clk | +95.7 ps, `u_core_reset_sync.stage_1` to `u_reg_port.u_core_ready_sync.stage_0` | +16.9 ps, `u_reg_port.state[1]` to `u_reg_port.ack_q/SI` |
-| rx_clk_i (all lanes) | +72.9 ps, `lane[14].u_rx_lane.word[4]` to `scan_out[14]` | +13.7 ps, `lane[3]...storage_entry[2].stored[33]` to `storage_entry[1].stored[33]/SI` |
+| rx_clk_i (all lanes) | +74.0 ps, `lane[14].u_rx_lane.word[4]` to `scan_out[14]` | +13.8 ps, `lane[3]...storage_entry[2].stored[33]` to `storage_entry[1].stored[33]/SI` |
 
 The core_clk figure includes the crossings into it, bounded at 0.5 ns. The
 tx_active path starts 331 ps late, at a leaf of the tx_clk tree, runs from
 one synchronizer through six inverters across the lane band and ends in the
-port buffer that the ECO stage added (54 ps, `runs/eco.rst`). The final
+port buffer that the ECO stage added (`runs/eco.rst`). The final
 stage's figures of the earlier table were read with no wire parasitics and
 no longer stand.
 
@@ -145,7 +153,7 @@ is an estimate.
 | Setup WNS after the clock tree | at least 0 | -173.4 ps | cts-479-626fdb0 |
 | Hold WNS at FF after the clock tree | at least 0 | +2.7 ps | cts-479-626fdb0 |
 | Setup / hold WNS at the routing stage, extracted | at least 0 | -144.6 / +3.8 ps | route-479-104932d (CI rehearsal; same layout as route-479-a4ff16f) |
-| Setup / hold WNS after the ECO stage, extracted | at least 0 | -144.7 / +9.0 ps | eco-479-9736c80 |
+| Setup / hold WNS after the ECO stage, extracted | at least 0 | -145.2 / +9.0 ps | eco-479-7f2b403 |
 | core_clk insertion / skew | 380 / 60 ps | 516.7 / 77.4 ps | clock check, cts-479-626fdb0 |
 | rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 166.5 / 11.3 ps | clock check, cts-479-626fdb0 |
 | tx_clk insertion / skew | 380 / 60 ps | 292.5 / 14.8 ps | clock check, cts-479-626fdb0 |
@@ -154,9 +162,12 @@ is an estimate.
 | Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.3% / 66.3% at floorplan, placement, clock tree, routing | place, cts and route runs above |
 | Cells at synthesis / after placement / after routing | about 80,000 placed | 135,887 / 172,077 / 204,089 | synthesis and runs above |
 | Global routing overflow | none | 0 | route-479-a4ff16f |
-| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f, eco-479-9736c80 |
-| Ports with a buffer of their own | every digital port | 65 added by the ECO stage | eco-479-9736c80 |
-| Sign-off setup / hold WNS, all modes and corners | at least 0 | -77.0 / -1.5 ps | signoff-479-ac5ee1d (earlier layout) |
+| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f, eco-479-7f2b403 |
+| Ports with a buffer of their own | every digital port | 65 added by the ECO stage; sign-off port check passes | eco-479-7f2b403, signoff-479-7f2b403 |
+| Sign-off setup / hold WNS, all modes and corners | at least 0 | -135.0 / -5.1 ps | signoff-479-7f2b403 (-134.5 / -5.3 on signoff-479-9736c80) |
+| Sign-off output setup at tx_active | at least 0 | -82.4 ps | signoff-479-7f2b403 |
+| Sign-off slew at SS | at most 0.32 ns | pass (21 pins up to 0.337 ns on signoff-479-9736c80) | signoff-479-7f2b403 |
+| Sign-off DRC markers, 231 windows of 10 um | none | 0 | signoff-479-9736c80 (DRC part) |
 | Static IR drop, VDD / VSS | at most 3% | 0.94% / 1.79% (flow's own analysis at the bumps) | final-479-a4ff16f |
 
 Run names give the stage, the outline width and the commit of the build's
