@@ -37,7 +37,10 @@ Each clock domain has its own active-low reset (``core_rst_n``,
 ``rx_rst_n[i]``, ``tx_rst_n``, ``reg_rst_n``). A reset may be asserted and
 released at any time. Both edges are synchronized inside the block, so a reset
 takes effect on the second rising edge of its own clock and ends on the second
-or third edge after release.
+or third edge after release. The core reset (``core_rst_n``) has one edge
+more, because its synchronizer has an output register and copies of it for the
+fabric port gating. It takes effect on the third edge and ends on the third or
+fourth.
 
 **Minimum reset length.** Every reset must stay low for at least 64 ns while
 its clock runs. That is twelve ``reg_clk`` cycles, so a register access in

@@ -616,18 +616,23 @@ Each domain has its own reset, and what a reset of one domain alone does is
 given in the *Interface specification* (Clocks and resets). The registers reset
 synchronously because the ASAP7 scan flops have no asynchronous reset. Every
 reset therefore passes through a ``reset_sync`` in its own domain for assertion
-and release alike, takes effect two edges after the pin and needs its clock
-running. The port handshakes (``fab_tx_ready``, ``fab_rx_valid``, ``reg_ack``,
+and release alike, takes effect two edges after the pin (three for the core
+reset) and needs its clock running. The port handshakes (``fab_tx_ready``, ``fab_rx_valid``, ``reg_ack``,
 ``tx_active``) are gated by the synchronized reset, so no port accepts a
 transfer while the logic behind it is in reset.
 
-The core synchronizer (``reset_sync_copies``) also drives three copies of its
-last stage, for the fabric credits, ``fab_tx_ready`` and ``fab_rx_valid``. Each
-copy is loaded from the first stage like the last stage, so it has the same
-value in every cycle, and the placer puts it near the west edge instead of at
-the centre of the last stage's wide tree. The gated outputs have 318 ps after
-the clock edge (340 ps of output delay and 20 ps of uncertainty), and through
-that tree the reset reached them only after about 320 ps.
+The core synchronizer (``reset_sync_copies``) is a two-flop synchronizer whose
+settled second stage loads an output register and three copies of it, for the
+fabric credits, ``fab_tx_ready`` and ``fab_rx_valid``. All four are loaded from
+the second stage, so each copy has the output's value in every cycle, and the
+first stage feeds the second alone: copies loaded from the first stage, as in
+an earlier version, could settle differently from the output after a release
+that meets the clock edge, and a credit returned in that cycle would be lost.
+The core reset therefore takes effect three edges after the pin. The placer
+puts the copies near the west edge instead of at the centre of the output's
+wide tree. The gated outputs have 318 ps after the clock edge (340 ps of output
+delay and 20 ps of uncertainty), and through that tree the reset reached them
+only after about 320 ps.
 
 A clock-crossing FIFO is reset as a unit. Each side is held in reset while its
 own reset or the synchronized reset of the other side is asserted. A lane whose
@@ -644,8 +649,8 @@ That is a register access in flight when ``core_rst_n`` is asserted:
 
    * - Step
      - Time
-   * - The core reset takes effect (2 ``core_clk`` edges)
-     - 1.4 ns
+   * - The core reset takes effect (3 ``core_clk`` edges)
+     - 2.0 ns
    * - The register side sees the core in reset (3 ``reg_clk`` edges)
      - 15 ns
    * - It answers with ``reg_error`` and drops its request (1 ``reg_clk``
@@ -655,13 +660,13 @@ That is a register access in flight when ``core_rst_n`` is asserted:
        happen before the core leaves reset
      - 2 ns
    * - Total
-     - 23.4 ns
+     - 24.0 ns
 
 A ``reg_rst_n`` alone needs less (2 ``reg_clk`` edges for the reset, then the
-request low to the core and its acknowledge low, about 13 ns). We set the
-minimum at 64 ns, more than twice the worst chain. That is 12 whole ``reg_clk``
+request low to the core and its acknowledge low, about 13 ns). The minimum is
+set at 64 ns, more than twice the worst chain. That is 12 whole ``reg_clk``
 cycles, 64 cycles of ``rx_clk`` or ``tx_clk`` and 94 of ``core_clk``, each well
-beyond the 2 edges of a reset synchronizer plus 3 for the other side of each
+beyond the 2 or 3 edges of a reset synchronizer plus 3 for the other side of each
 crossing to follow. Reset ports carry no port delay and are bounded by
 ``set_max_delay`` like the other crossings.
 

@@ -124,11 +124,13 @@ Checks in every run
 - Register port: an ack lasts one cycle, comes within 16 ``reg_clk`` cycles,
   never comes unasked, and ``reg_rdata`` is 0 on a write.
 - Resets: from the third edge of a domain's clock after its reset is asserted,
-  ``fab_tx_ready`` and ``fab_rx_valid`` are low and ``fab_tx_credit_*`` is 0
-  (core), ``reg_ack`` is low (register port) and ``tx_active`` is low
-  (transmit side, or from the seventh ``tx_clk`` edge of a core reset). From
-  the fifth edge after ``core_rst_n`` is released, ``fab_tx_ready`` is high on
-  all channels.
+  ``reg_ack`` is low (register port) and ``tx_active`` is low (transmit side,
+  or from the eighth ``tx_clk`` edge of a core reset). The core reset acts on
+  its third edge, so from the fourth edge after ``core_rst_n`` is asserted to
+  the third edge after its release ``fab_tx_ready`` and ``fab_rx_valid`` are
+  low and ``fab_tx_credit_*`` is 0. ``fab_tx_ready`` is high on all channels
+  on the second and third edges of a core reset and from the fifth edge after
+  release. A port gating that acts one edge early or late fails every run.
 
 Runs
 ----
@@ -484,6 +486,12 @@ bench with the same step placed right after the requests-alone step, the
 transmit side fell short (198 of 207 frames full, 358.4 Gb/s), with the
 bench's fabric waiting for data credits from the block in 93 cycles. The
 committed bench does not run that order, so this miss is not caught in CI.
+
+The core reset's own output (``u_core_reset_sync.rst_n_out``) is not seen at
+the pins. With it taken one edge early, from the synchronizer's second stage,
+while its copies still gate the fabric ports, the bench passed every run. The
+port gating with both the output and the copies one edge early failed every
+run.
 
 Nine mutants of the sign-off draw survive every run, three over all modules
 and six in control logic, against bars that allow four and six. For most of

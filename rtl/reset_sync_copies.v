@@ -1,9 +1,13 @@
-// Reset synchronizer with copies of its last stage for far loads
+// Reset synchronizer with copies of its output for far loads
 //
-// Works as reset_sync, and every copy is loaded from the first stage like
-// the last stage itself, so each copy equals rst_n_out in every cycle. The
-// copies serve the port gating, which must reach the pins within the output
-// budget and cannot wait on the wire from the synchronizer's own tree.
+// A two-flop synchronizer (stage_0, stage_1) whose settled output is taken
+// once more by an output register and by each copy, all loaded from stage_1,
+// so that every copy equals rst_n_out in every cycle. The first stage feeds
+// the second alone: loaded from the first stage, the copies could settle
+// differently from the output after a release that meets the clock edge. The
+// reset takes effect three edges after the pin. The copies serve the port
+// gating, which must reach the pins within the output budget and cannot wait
+// on the wire from the synchronizer's own tree.
 module reset_sync_copies #(
     parameter COPIES = 1
 ) (
@@ -15,15 +19,17 @@ module reset_sync_copies #(
 
     reg              stage_0;
     reg              stage_1;
-    reg [COPIES-1:0] stage_1_copy;
+    reg              stage_2;
+    reg [COPIES-1:0] stage_2_copy;
 
     always @(posedge clk) begin
         stage_0 <= rst_n_in;
         stage_1 <= stage_0;
-        stage_1_copy <= {COPIES{stage_0}};
+        stage_2 <= stage_1;
+        stage_2_copy <= {COPIES{stage_1}};
     end
 
-    assign rst_n_out = stage_1;
-    assign rst_n_copy = stage_1_copy;
+    assign rst_n_out = stage_2;
+    assign rst_n_copy = stage_2_copy;
 
 endmodule

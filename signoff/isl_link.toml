@@ -85,7 +85,7 @@ reason = "transmit reset pin, through the transmit reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage_1", "u_tx_path.tx_alive"]
+from = ["u_core_reset_sync.stage_2", "u_tx_path.tx_alive"]
 reason = "a core reset or a stopped lane holds the far side of each clock-crossing FIFO in reset, through that side's reset synchronizer"
 
 [[crossing]]

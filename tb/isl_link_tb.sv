@@ -756,7 +756,10 @@ module isl_link_tb;
   endfunction
 
   // Reset state seen from each clock. A reset acts on the second edge of its
-  // clock, so ports are judged from the third edge on.
+  // clock, so ports are judged from the third edge on. The core reset acts on
+  // its third edge and ends on the third or fourth after release, so the
+  // fabric ports are judged closed from the fourth edge of a reset to the third
+  // after it, and open from the fifth after it to the third of the next reset.
 
   int core_reset_edges;
   int tx_reset_edges;
@@ -765,18 +768,35 @@ module isl_link_tb;
   int reg_reset_edges;
   int core_release_edges;
   int reg_release_edges;
+  int core_reset_length;
+  int core_run_length;
 
   always @(posedge core_clk) begin
     core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
     core_release_edges <= core_rst_n ? core_release_edges + 1 : 0;
+    if (core_rst_n && core_reset_edges > 0) begin
+      core_reset_length <= core_reset_edges;
+    end
+    if (!core_rst_n && core_release_edges > 0) begin
+      core_run_length <= core_release_edges;
+    end
   end
 
+  function automatic bit core_ports_closed();
+    return core_reset_edges >= 3 || (core_release_edges inside {[1:2]} && core_reset_length >= 3);
+  endfunction
+
+  function automatic bit core_ports_open();
+    return core_release_edges >= 4 || (core_reset_edges inside {[1:2]} && core_run_length >= 4);
+  endfunction
+
   // A core reset reaches the transmit side through the core's own synchronizer
+  // (three core edges) and then the transmit side's
   always @(posedge tx_clk) begin
     tx_reset_edges <= tx_rst_n ? 0 : tx_reset_edges + 1;
     tx_core_reset_edges <= core_rst_n ? 0 : tx_core_reset_edges + 1;
     tx_release_edges <= (tx_rst_n && core_rst_n) ? tx_release_edges + 1 : 0;
-    if ((tx_reset_edges >= 2 || tx_core_reset_edges >= 6) && tx_active !== '0) begin
+    if ((tx_reset_edges >= 2 || tx_core_reset_edges >= 7) && tx_active !== '0) begin
       fail($sformatf("tx_active %h while the transmit side is in reset", tx_active));
     end
   end
@@ -870,7 +890,7 @@ module isl_link_tb;
     logic [2:0] valid_next;
     logic [383:0] data_next;
 
-    in_reset = core_reset_edges >= 2;
+    in_reset = core_ports_closed();
     if (in_reset) begin
       if (fab_tx_ready !== 3'b000) begin
         fail($sformatf("fab_tx_ready %b while the core is in reset", fab_tx_ready));
@@ -878,7 +898,7 @@ module isl_link_tb;
       if ({fab_tx_credit_req, fab_tx_credit_prb, fab_tx_credit_rsp, fab_tx_credit_dat} !== '0) begin
         fail("fab_tx_credit_* not 0 while the core is in reset");
       end
-    end else if (core_release_edges >= 4 && fab_tx_ready !== 3'b111) begin
+    end else if (core_ports_open() && fab_tx_ready !== 3'b111) begin
       fail($sformatf("fab_tx_ready %b with the core out of reset", fab_tx_ready));
     end
 
@@ -926,7 +946,7 @@ module isl_link_tb;
     // Core reset: the fabric drops its credits and a message of which only a
     // part was sent. It offers nothing until the reset has acted, so that
     // every slot offered later is judged.
-    if (!core_rst_n && core_reset_edges < 2) begin
+    if (!core_rst_n && core_reset_edges < 3) begin
       if (core_reset_edges == 0) begin
         fab_tx_reset();
       end
@@ -1056,7 +1076,7 @@ module isl_link_tb;
     real t;
 
     valid = fab_rx_valid;
-    if (core_reset_edges >= 2) begin
+    if (core_ports_closed()) begin
       if (valid !== 3'b000) begin
         fail($sformatf("fab_rx_valid %b while the core is in reset", valid));
       end
@@ -1070,7 +1090,7 @@ module isl_link_tb;
       fab_rx_ready <= #0.05 3'b111;
       return;
     end
-    if (core_release_edges < 2) begin
+    if (core_release_edges < 3) begin
       return;
     end
     if ($isunknown(valid)) begin
@@ -2996,6 +3016,8 @@ module isl_link_tb;
     reg_reset_edges = 0;
     core_release_edges = 0;
     reg_release_edges = 0;
+    core_reset_length = 0;
+    core_run_length = 0;
     gaps_until_restart = 1'b0;
     gaps_restart_mark = 0;
     fab_holes = 1'b0;

@@ -364,8 +364,10 @@ module reset_x_tb;
     end
   endfunction
 
-  // A reset acts on the second edge, so ports are judged from the third edge
-  // after the power-on reset is asserted.
+  // A reset acts on the second edge of its clock and the core reset on the
+  // third, so ports are judged from the third edge after the power-on reset is
+  // asserted. The fabric ports are thus judged from the first falling edge
+  // after the core reset has acted, with no edge to spare.
   int core_edges;
   int tx_edges;
   int reg_edges;
