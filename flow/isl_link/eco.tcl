@@ -7,7 +7,7 @@
 #   constraints, is repaired for slew with the case analysis lifted;
 # - setup at SS, hold at FF, slew and capacitance are repaired on extracted
 #   wires, routed again and extracted again, round by round, and a round
-#   that loses is taken back.
+#   that loses is taken back, with a hold margin on the fabric inputs.
 # Fill is laid again at the end, and the ECO database and DEF are what
 # sign-off reads.
 
@@ -139,6 +139,17 @@ global_route -end_incremental
 detailed_route -output_drc [file join $dir drc_ports.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
+# Fabric input hold
+# With both corners in one session, the fabric input budgets follow the slow
+# corner's clock latency, and the fabric inputs read some 14 ps more hold slack
+# at FF than sign-off reads with the fast corner alone (-5.1 ps at 16 inputs of
+# a layout that this stage read at +9.0 ps). Their minimum input delay is
+# lowered by this margin for the repair and set back after it.
+set fabric_input_hold_margin 20
+set fabric_inputs [get_ports -filter "direction == input" fab_*]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -min [expr {-$fabric_input_hold_margin}] $fabric_inputs
+
 # Repair on extracted wires
 # Nets of ports under case analysis, the scan enable among them, are buffered
 # for slew and load too.
@@ -147,6 +158,7 @@ repair_on_extracted_wires \
   -extract_args [list -ext_model_file $rcx_rules] \
   -design_args {-case_ports} \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+set_input_delay {*}$core_outside -min 0 $fabric_inputs
 
 # The router's last word on the ECO
 set drc_report [file join $dir drc.rpt]
