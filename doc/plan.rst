@@ -869,6 +869,9 @@ specification's ceiling is twice the 80,000 estimate, because synthesis
 settings alone move the count by half.
 
 **Threshold voltage.** SLVT stays at 25% of cells or less. LVT is free.
+Synthesis maps to LVT and RVT, and the layout's repair steps may size logic on
+critical paths into SLVT, clock tree buffers among them. Flops and clock gates
+stay LVT or RVT.
 
 **Trial target.** Placed slow-corner timing within 5% of the period (worst
 slack no worse than -34 ps), with scan, clock gates, OCV and uncertainty in.

@@ -15,11 +15,22 @@ ISL_NETLIST ?= $(LAYOUT_BUILD)/synth/isl_link.v
 ISL_SDC ?= constraints/isl_link.func.sdc
 ISL_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# SLVT logic cells
+# Synthesis maps to LVT and RVT only. The repair steps of the layout may also
+# size logic on critical paths into SLVT, which the plan allows on up to a
+# quarter of the cells. Only the combinational SLVT libraries are read, so the
+# flops, clock gates and their scan twins stay as synthesis and the scan swap
+# give them.
+slvt_logic_libs = $(foreach name,AO_SLVT_$(1)_nldm_211120 INVBUF_SLVT_$(1)_nldm_220122 \
+  OA_SLVT_$(1)_nldm_211120 SIMPLE_SLVT_$(1)_nldm_211120,$(ISL_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(name).lib.gz)
+SLVT_LEF = $(ISL_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS = $(ISL_PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 ISL_TECH_LEF ?= $(TECH_LEF)
-ISL_LEFS ?= $(CELL_LEFS) $(MACRO_LEFS)
-ISL_LIBS_SLOW ?= $(LIBS_SLOW)
-ISL_LIBS_FAST ?= $(LIBS_FAST)
-ISL_GDS ?= $(CELL_GDS)
+ISL_LEFS ?= $(CELL_LEFS) $(MACRO_LEFS) $(SLVT_LEF)
+ISL_LIBS_SLOW ?= $(LIBS_SLOW) $(call slvt_logic_libs,SS)
+ISL_LIBS_FAST ?= $(LIBS_FAST) $(call slvt_logic_libs,FF)
+ISL_GDS ?= $(CELL_GDS) $(SLVT_GDS)
 
 export ISL_NETLIST ISL_SDC ISL_PLATFORM_DIR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST ISL_GDS
 export ISL_OUT := $(LAYOUT_BUILD)
@@ -155,8 +166,8 @@ $(LAYOUT_BUILD)/%.v: $(LAYOUT_BUILD)/%.odb | layout-inputs
 	  { tail -n 20 $(LAYOUT_BUILD)/logs/$*_netlist.log; exit 1; }
 
 # Cell models for netlist simulation
-# The kit has models of its RVT cells only. The LVT copies are the same
-# modules under the LVT names. Every model file repeats the same primitives,
+# The kit has models of its RVT cells only. The LVT and SLVT copies are the
+# same modules under their own names. Every model file repeats the same primitives,
 # so they are taken out and read once, ahead of the cells.
 CELL_MODEL_DIR ?= $(ISL_PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(LAYOUT_BUILD)/cell_models
@@ -172,6 +183,8 @@ $(CELL_MODELS)/cells.f: $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 	  sed '/^primitive/,/^endprimitive/d' $$model > $(@D)/$$name; \
 	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model \
 	    > $(@D)/$$(echo $$name | sed 's/_RVT_/_LVT_/'); \
+	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model \
+	    > $(@D)/$$(echo $$name | sed 's/_RVT_/_SLVT_/'); \
 	done
 	ls $(@D)/primitives.v > $@.tmp
 	ls $(@D)/asap7sc7p5t_*.v >> $@.tmp
@@ -239,7 +252,6 @@ slvt-check: $(PLACED_CHECK_DB) | layout-inputs
 # Each bad input tests/cases/<prefix>_*.def, with the constraints of its own
 # .sdc where it has one and an empty pending file, must fail the check with
 # every line of its .expect file.
-SLVT_LEF = $(ISL_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 define run_check_cases
 	@mkdir -p $(LAYOUT_BUILD)/logs
@@ -247,7 +259,7 @@ define run_check_cases
 	@for case in tests/cases/$(2)_*.def; do \
 	  log=$(LAYOUT_BUILD)/logs/$$(basename $$case .def).log; \
 	  sdc=$${case%.def}.sdc; test -f $$sdc || sdc=$(ISL_SDC); \
-	  if ISL_CHECK_DB=$$case ISL_SDC=$$sdc ISL_PENDING=/dev/null ISL_LEFS="$(ISL_LEFS) $(SLVT_LEF)" \
+	  if ISL_CHECK_DB=$$case ISL_SDC=$$sdc ISL_PENDING=/dev/null ISL_LEFS="$(ISL_LEFS)" \
 	    $(PNR) scripts/$(1).tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a bad input"; exit 1; \
 	  fi; \
