@@ -71,12 +71,14 @@ $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 30 $(5); exit 1; }
 endef
 
 # $(call run_equiv_netlists,GOLDEN,NETLIST,WORK,LOG) proves a layout netlist
-# equal to the synthesized one, which run_equiv proves equal to the RTL.
+# equal to the synthesized one, which run_equiv proves equal to the RTL. The
+# layout's own library list is read where the layout include sets one, since
+# its repair steps add SLVT cells.
 EQUIV_NETLISTS_TEMPLATE = tools/equiv_netlists.yaml.in
 
 define run_equiv_netlists
 mkdir -p $(dir $(4))
-ISL_TOP=$(DESIGN) ISL_LIBS_SLOW="$(LIBS_SLOW)" EQUIV_NETLISTS_TEMPLATE=$(EQUIV_NETLISTS_TEMPLATE) \
+ISL_TOP=$(DESIGN) ISL_LIBS_SLOW="$(or $(ISL_LIBS_SLOW),$(LIBS_SLOW))" EQUIV_NETLISTS_TEMPLATE=$(EQUIV_NETLISTS_TEMPLATE) \
 EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
 tools/equiv_netlists.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
 endef
