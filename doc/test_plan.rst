@@ -525,7 +525,10 @@ points left are the same kinds as above.
 
 On the frozen RTL (commit ``626fdb0``, checked on ``2a83120``) it passes with
 99.23% of lines (1814 of 1828) and 98.12% of branches (730 of 744). From the
-freeze on, CI runs the coverage check with the bench and the mutants.
+freeze on, CI runs the coverage check with the bench and the mutants. On the
+RTL and bench of ``4a13d43``, after the change to the core reset
+synchronizer, it gave 99.23% of lines and 98.12% of branches, and the mutant
+check caught 27 of 30 and 14 of 20.
 
 Measurements
 ------------

@@ -11,6 +11,11 @@ eco-479-9736c80 the routing stages' timing was read on global-route
 estimates and the final stages' with no wire parasitics, though their
 summaries said extracted (`eco.rst`_).
 
+``signoff.csv`` holds the main figures of the last whole sign-off run,
+written by that run itself (``signoff run signoff/isl_link.toml --record``,
+run signoff-479-37fd078); the record check of a later whole run compares
+its figures with them.
+
 .. list-table::
    :header-rows: 1
 
@@ -351,6 +356,127 @@ summaries said extracted (`eco.rst`_).
      - 63,508 (66.3%)
      - `eco.rst`_
 
+   * - synth-453c693
+     - synthesis of the reset synchronizer change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 135,456
+     - 
+     - `reset_and_slvt.rst`_
+
+   * - place-479-453c693
+     - placement, LVT and RVT
+     - -40.2
+     - -1,029
+     - -8.3
+     - 
+     - 
+     - 173,630
+     - 59,257 (61.9%)
+     - `reset_and_slvt.rst`_
+
+   * - cts-479-453c693
+     - clock trees
+     - -62.5
+     - -3,766
+     - +2.2
+     - 
+     - 
+     - 198,986
+     - 62,690 (65.4%)
+     - `reset_and_slvt.rst`_
+
+   * - route-479-453c693
+     - detailed route, extracted
+     - -115.3
+     - -49,101
+     - -1.0
+     - 0
+     - 0
+     - 208,580
+     - 63,795 (66.6%)
+     - `reset_and_slvt.rst`_
+
+   * - eco-479-86e03ec
+     - ECO with the fabric input hold margin
+     - -117.6
+     - -50,289
+     - +10.0
+     - 
+     - 0
+     - 209,094
+     - 63,837 (66.6%)
+     - `reset_and_slvt.rst`_
+
+   * - place-479-4a13d43
+     - placement, SLVT in the repair
+     - -30.0
+     - -241
+     - -8.3
+     - 
+     - 
+     - 174,625
+     - 59,577 (62.2%)
+     - `reset_and_slvt.rst`_
+
+   * - cts-479-4a13d43
+     - clock trees
+     - -57.3
+     - -2,660
+     - +5.5
+     - 
+     - 
+     - 196,828
+     - 62,175 (64.9%)
+     - `reset_and_slvt.rst`_
+
+   * - route-479-4a13d43
+     - detailed route, extracted
+     - -49.6
+     - -2,144
+     - -2.2
+     - 0
+     - 0
+     - 205,684
+     - 63,238 (66.0%)
+     - `reset_and_slvt.rst`_
+
+   * - eco-479-4a13d43
+     - ECO
+     - -65.6
+     - -2,770
+     - +10.2
+     - 
+     - 0
+     - 206,013
+     - 63,267 (66.0%)
+     - `reset_and_slvt.rst`_
+
+   * - signoff-479-4a13d43
+     - sign-off slack and electrical of eco-479-4a13d43
+     - -62.3
+     - -1,702
+     - +9.0
+     - 
+     - not judged
+     - 
+     - 
+     - `signoff_run.rst`_
+
+   * - signoff-479-37fd078
+     - whole sign-off run of eco-479-7f2b403, with --record
+     - -135.0
+     - -44,340
+     - -5.1
+     - 
+     - 0 (deck)
+     - 
+     - 
+     - `signoff_run.rst`_
+
    * - signoff-479-9736c80
      - whole sign-off run of eco-479-9736c80, in two parts (all but DRC; DRC)
      - -134.5
@@ -394,3 +520,4 @@ summaries said extracted (`eco.rst`_).
 .. _queue_sides.rst: queue_sides.rst
 .. _placed_slack.rst: placed_slack.rst
 .. _signoff_run.rst: signoff_run.rst
+.. _reset_and_slvt.rst: reset_and_slvt.rst

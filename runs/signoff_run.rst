@@ -1,6 +1,119 @@
 Sign-off run
 ============
 
+Third run: the whole run of eco-479-7f2b403 (signoff-479-37fd078)
+-----------------------------------------------------------------
+
+The layout of run ``eco-479-7f2b403``, which ``make layout`` builds from
+commit ``37fd078``, was judged by the whole configuration in one run, in the
+functional and scan shift modes at every corner, with the bump map as the
+power sources:
+``signoff run signoff/isl_link.toml -D layout=... --record -j 10``, with
+``layout`` naming that run's ECO files. It took 4 hours (240 minutes), with
+layout runs of the next round beside it for most of that time, and wrote
+``runs/signoff.csv`` (its ``--record``). Its verdict was
+``SIGNOFF FAIL isl_link (not signed off): 25 passed; failed: clocks; open:
+crossings, slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, equiv, rtl, grid, placement, macros,
+       corners, parasitics, lvs, routing, power, ir, sdc, constrained,
+       exceptions, goals
+     - pass
+   * - bench (33 items), coverage, mutants, gatesim (24 items)
+     - pass
+   * - drc
+     - pass: no marker in the 231 windows of 10 um that the deck draws
+       (493,066 markers in the 16 rules that stock blocks break too, not
+       judged)
+   * - electrical
+     - pass (13 of 13 items)
+   * - crossings
+     - open, 14 of 15 items: the core reset synchronizer
+   * - slack
+     - open, 32 of 36 items: setup at SS, output setup, hold at FF in both
+       modes
+   * - clocks
+     - fail, 117 of 118 items: port skew of core_clk, which no row listed
+   * - antenna, frozen, rebuilt, levels, faults
+     - N/A: the kit has no antenna rules, and the configuration freezes,
+       rebuilds, nests and plants nothing
+   * - record
+     - N/A: the figures were written, not compared
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.13501 ns (at least 0), u_tx_path.u_tx_crc.frame_column[1]$_DFFE_PP_/QN
+        to u_tx_path.u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA;
+        1695 of 94354 endpoints miss, by 44.34 ns in all
+   fail output_setup/func/SS: -0.082434 ns (at least 0), u_tx_path.u_core_alive_sync.stage_1$_DFF_P_/QN
+        to tx_active[14]; 14 of 1024 endpoints miss, by 0.4573 ns in all
+   fail hold/func/FF: -0.005107 ns (at least 0), fab_tx_data[327] to
+        u_tx_path.u_tx_ingress.port_word[2][71]$_DFF_P_/D; 16 of 94319 endpoints miss
+   fail reset/core_rst_n: core_rst_n to u_core_reset_sync.stage_0: stage 1 of 2
+        (u_core_reset_sync.stage_0) must feed one flip-flop of its own clock and nothing else
+   fail port_skew/func/SS/core_clk: 0.041599 ns (at most 0.033895),
+        u_tx_path.u_tx_ingress.port_word[2][101]$_DFF_P_/CLK at 0.5435, mean 0.5019;
+        25 of 877 port registers over
+   figures: ... power_mw=284.64 period_ns=0.6779 setup_slack_ns=-0.13501
+        hold_slack_ns=-0.005107 timed_endpoints=1.9075e+05 exceptions=29
+
+Other figures of the run: static IR drop 1.11% (7.8 mV), power 284.6 mW on
+the bench's workload (142.1 mW of it the SRAMs' Liberty figures, leakage
+2.7 mW at TT), wire length 3.16 m, core_clk skew 66.6 ps over every sink.
+Power and IR drop rest on the abstract SRAM views, so they are estimates.
+
+Setup, output setup and hold were read as on the earlier runs of this
+layout. The core reset synchronizer failed the crossing check as before. The
+clock check found one miss that no earlier run had judged: the fabric port
+registers of core_clk must take the clock within a twentieth of the period
+(33.9 ps) of the mean arrival, and 25 of the 877 did not, the latest the
+transmit ingress port word at 543.5 ps against a mean of 501.9 ps. The flow
+builds the core_clk tree for skew over all sinks (60 ps) and does not hold
+the port registers nearer the mean. The constraint audits (sdc, constrained,
+exceptions), which had no verdict after 4 hours on the earlier layout, passed.
+
+Each miss is the layout's of commit ``37fd078``. The reset synchronizer,
+setup, output setup and hold were taken up in the next round
+(``reset_and_slvt.rst``); the port skew has not been judged on a later
+layout.
+
+The current layout: eco-479-4a13d43
+-----------------------------------
+
+The layout of the changed RTL and of the SLVT repair (``reset_and_slvt.rst``)
+was judged by parts of the configuration only, each with its own output
+folder: ``--only crossings`` on ``eco-479-86e03ec`` (the same RTL and
+netlist structure without SLVT), and ``--only slack,electrical`` on
+``eco-479-4a13d43``. The crossing check passed every entry, and
+failed only on the open-item row for the core reset synchronizer, which is
+now removed. Electrical passed 13 of 13 items, and slack 34 of 36:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.06233 ns (at least 0), fab_rx_ready[1] to
+        u_rx_path.u_rx_drain.u_spare_gate.u_icg_copy_1/ENA;
+        92 of 94117 endpoints miss, by 1.702 ns in all
+   fail output_setup/func/SS: -0.006992 ns (at least 0),
+        u_tx_path.u_core_alive_sync.stage_1$_DFF_P_/QN to tx_active[0];
+        1 of 1024 endpoints miss, by 0.006992 ns in all
+   figures: period_ns=0.6779 setup_slack_ns=-0.06233 hold_slack_ns=0.009015
+
+Against the previous layout (signoff-479-7f2b403), setup at SS went from
+-135.0 to -62.3 ps and from 1695 to 92 failing endpoints, output setup at
+``tx_active`` from -82.4 to -7.0 ps, and hold at FF from -5.1 to +9.0 ps.
+The flow's ECO stage read -65.6 ps at the same endpoint. Hold passes in the
+shift mode too, where setup has no miss. The checks of the function (bench,
+coverage, mutants) ran on this RTL with ``--only design,bench,mutants,coverage``
+and passed. Every other check (gatesim, rtl, equiv, drc, lvs, power, ir,
+routing, the constraint audits and the rest) has not run on this layout;
+the netlist proof of the flow (``make equiv-route``) passes on it.
+
+
 Second run: the ECO layout (signoff-479-9736c80)
 -------------------------------------------------
 

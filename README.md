@@ -14,11 +14,11 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
-Placement density of the final layout of run route-479-a4ff16f (`make layout-picture`):
-the RX queue bank in the north arm beside the fabric edge, the TX queue units in
-the south row on both sides of the centre, the replay group beside the empty
-notch, the lane slices along the south edge and the fabric pins on the west edge.
-The ECO stage after it adds 105 cells (run eco-479-7f2b403).
+Placement density of the ECO layout of run eco-479-4a13d43
+(`make layout-picture PICTURE_DEF=build/isl_link/6_eco.def`): the RX queue bank
+in the north arm beside the fabric edge, the TX queue units in the south row on
+both sides of the centre, the replay group beside the empty notch, the lane
+slices along the south edge and the fabric pins on the west edge.
 
 ## Status
 
@@ -27,16 +27,19 @@ the layout runs through detailed routing, the final stage, an ECO stage and
 GDS. CI runs the flow through the ECO stage with no overflow, no DRC violation
 and no unrouted net, gates every stage and proves the ECO layout's netlist.
 Each figure below names the run that made it, by stage, outline width and
-commit (records in `runs/`). Placement, clock trees and routing are of the
-layout inputs of commit `626fdb0` (the RTL freeze) and later flow commits
-that leave the layout as it was; the ECO stage is of commit `7f2b403`.
-Figures that rest on the abstract SRAM models (timing, area, power of the
-macros) are estimates.
+commit (records in `runs/`). The layout figures are of commit `4a13d43`
+(runs place-, cts-, route- and eco-479-4a13d43), where the repair steps
+first used SLVT cells. Figures that rest on the abstract SRAM models (timing,
+area, power of the macros) are estimates.
 
-RTL freeze: commit `626fdb0`, with 99.23% of lines and 98.12% of branches
-covered by the bench (sign-off coverage). Later RTL changes need a reason
-from a report, a review or a failing test. Coverage runs in CI from the
-freeze on.
+RTL freeze: commit `626fdb0`. The RTL has changed once since, at commit
+`453c693`, for the sign-off crossing report: the copies of the core reset
+synchronizer that gate the fabric ports were loaded from its first stage,
+and are now loaded, like its output, from the settled second stage, so the
+core reset acts on its third edge (`runs/reset_and_slvt.rst`). On that RTL
+the bench covers 99.23% of lines and 98.12% of branches, and the mutant check
+catches 27 of 30 mutants over all modules and 14 of 20 in control logic.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 - Specification, design plan, integration notes and design review table
@@ -44,29 +47,34 @@ Closed:
   pipeline (`doc/model_check.rst`, `make model`).
 - Full-size RTL of every unit, and the self-checking testbench with its
   reference model; all 12 bench runs pass, one class alone included.
-  Coverage is 99.2% of lines and 98.1% of branches, and the mutant check
-  catches 27 of 30 mutants over all modules and 14 of 20 in control logic.
 - Constraints for the functional and scan shift modes; the early sign-off run
   passes on the placed design.
 - The L floorplan with macros, pins, power grid to M9, lane regions for the
   receive flops and the transmit lane FIFOs, and 96 scan chains stitched by
   location; the floorplan and scan check passes.
-- Placement within 5% of the period: core_clk setup WNS -23.3 ps against
-  -34 ps (`runs/placed_slack.rst`).
+- Placement within 5% of the period: core_clk setup WNS -30.0 ps against
+  -34 ps (place-479-4a13d43). The same RTL placed at -40.2 ps with LVT and RVT
+  alone.
 - Routing on M2 to M7: no global-route overflow, no router DRC violation and
-  no unrouted net (`runs/routing.rst`); final stage with fill, static IR drop
-  of 0.94% on VDD and 1.79% on VSS at the bump feed points, and GDS.
+  no unrouted net (route-479-4a13d43). Final stage with fill and GDS.
 - ECO stage on the routed layout (`runs/eco.rst`): a buffer of its own for
-  each of the 65 ports that met logic directly, the scan enable tree
-  repaired for slew with its case analysis lifted, and rounds of repair on
-  extracted wires; hold at FF +9.0 ps by the flow's reading, no router DRC
-  violation, and sign-off's slew, capacitance and port buffer checks pass
-  (signoff-479-7f2b403). Sign-off reads this layout.
-- The flow's timing after routing agrees with sign-off's: the stages now time
-  on their own extraction with the vias' resistance, and read -144.6 ps of
-  setup where sign-off reads -134.6 ps on the same layout.
-- tx_clk, rx_clk_i and reg_clk trees within 380 ps and 60 ps, and the 64 Gray
-  pointer buses within 100 ps of skew and 500 ps of delay.
+  each port that meets logic directly, the scan enable tree repaired for slew
+  with its case analysis lifted, and rounds of repair on extracted wires with
+  a hold margin of 20 ps on the fabric inputs; hold at FF +10.2 ps, no router
+  DRC violation (eco-479-4a13d43). Sign-off reads this layout.
+- The flow's timing after routing agrees with sign-off's within about 10 ps
+  (`runs/eco.rst`).
+- Clock trees: tx_clk, every rx_clk_i and reg_clk within 380 ps and 60 ps;
+  core_clk skew 56.5 ps, within 60 ps (clock check, cts-479-4a13d43).
+- SLVT share 7.9% of the cells at placement and 14.4% after the ECO stage,
+  against at most 25%.
+- Crossings: every crossing of the configuration passes the sign-off check
+  on the layout of the changed RTL (eco-479-86e03ec).
+- A whole sign-off run, every check in both modes at every corner with the
+  bump map as the power sources, of the ECO layout of commit `37fd078`
+  (signoff-479-37fd078, 4 hours, `runs/signoff_run.rst`): 25 checks pass,
+  DRC, LVS, routing, gate-level simulation, power and IR drop (1.11%) and
+  the constraint audits among them. Its figures are in `runs/signoff.csv`.
 - Project checks in CI: the stage gate after placement, the clock tree and
   routing (unmatched constraints, unconstrained endpoints, supplies, unrouted
   nets, router DRC, listed slack), the four-state reset simulation, the scan
@@ -77,63 +85,62 @@ Closed:
   netlist equal to the synthesized one.
 
 Open (each stands in `signoff/pending`):
-- Setup after the clock tree. WNS is -173.4 ps after the clock tree and
-  -144.7 ps after the ECO stage (TNS -71.8 ns), worst at clock gate enables
-  in the transmit response queue and the transmit CRC stage, and in the
-  transmit data queue and the receive frame. Placement read -23.3 ps, so the
-  slack is lost in the core_clk tree, whose clock gate copies take the clock
-  ahead of the registers that launch their enables; the ECO's repair rounds
-  changed no setup path. The final stage's earlier -3.8 ps was read with no
-  wire parasitics (`runs/eco.rst`).
-- core_clk tree. Insertion 516.7 ps and skew 77.4 ps against 380 ps and
-  60 ps (`runs/clock_trees.rst`).
-- Size. Synthesis gives 135,887 cells and the ECO layout 204,194, against
+- Setup. WNS is -57.3 ps after the clock tree, -49.6 ps at the routing stage
+  (TNS -2.1 ns) and -65.6 ps after the ECO stage (TNS -2.8 ns), worst at the
+  enables of the receive drain's clock gates, from `fab_rx_ready`: the gates
+  take the clock about 140 ps ahead of the registers' mean arrival, from which
+  the fabric input budget counts. The transmit data queue and CRC stage follow
+  within 20 ps. Sign-off timing of the ECO layout
+  reads setup at SS -62.3 ps at 92 endpoints (TNS 1.70 ns) and output setup
+  -7.0 ps at `tx_active[0]`, and passes hold at FF (+9.0 ps), in the
+  functional mode (signoff-479-4a13d43, `runs/signoff_run.rst`).
+- core_clk insertion 493.8 ps against 380 ps (clock check, cts-479-4a13d43).
+- Gray pointer skew. The elastic buffer write pointer of lane 12 has 169.3 ps
+  of bit-to-bit skew against 100 ps (Gray report, cts-479-4a13d43). The same
+  RTL without SLVT had two such lanes, and the layouts of the RTL before it
+  none: the flow bounds each bit's delay but not the spread.
+- Stage hold on estimates: -3.5 ps in the shift mode after the clock tree and
+  -2.2 ps in both modes at the routing stage, which the ECO stage mends
+  (+10.2 ps).
+- Size. Synthesis gives 135,456 cells and the ECO layout 206,013, against
   about 80,000 placed cells in the design plan.
-- Sign-off. The whole run (run record *Sign-off run*, signoff-479-9736c80)
-  judged the first ECO layout with every check, in both modes at every
-  corner, in two parts (every check but DRC, and DRC alone). DRC, LVS,
-  equivalence, the netlist against the RTL, gate-level simulation, bench,
-  coverage, mutants, power, IR drop, grid, placement and macros pass;
-  routing, clocks and the constraint audits had no verdict after 4 hours. The
-  ECO stage's scan enable repair then cleared the slew misses that run
-  found, and the current layout (signoff-479-7f2b403) was judged by slack,
-  electrical and the layout checks. Open: setup at SS -135.0 ps, output
-  setup -82.4 ps at tx_active, hold at FF -5.1 ps at 16 fabric inputs in
-  both modes; and the core reset synchronizer, whose first stage also loads
-  the copies of its last stage (an RTL change). Each stands in
-  `signoff/pending`.
+- Sign-off. The whole run of the layout of `37fd078` failed the clock
+  check on core_clk's port registers: 25 of 877 take the clock more than
+  33.9 ps (5% of the period) from the mean arrival, at most 41.6 ps. The
+  other misses of that run (setup, output setup, hold and the core reset
+  synchronizer) were taken up in the next round. The current layout has been
+  judged by crossings, slack and electrical only, and a whole run of it is
+  still to be made.
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
   only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
   cannot lose a training frame, so the 1024-cycle link-up timer is not
   driven; a lane rejoining at upshift with just over 5 words of skew did not
-  come up in a scratch run; per-unit slack moves by 10 to 45 ps between
-  placements of nearly the same netlist.
+  come up in a scratch run; the core reset's own output taken one edge early
+  shows at no pin; per-unit slack moves by 10 to 45 ps between placements of
+  nearly the same netlist.
 
 ## At the RTL freeze
 
 The outline is the L in a bounding box of 479.52 x 239.76 um
-(114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis of the frozen
-RTL gives 135,887 cells (44,304 registers, 513 clock gates, 20 SRAMs), and
-the routed layout of run route-479-a4ff16f holds 204,089 cells without fill
-(63,497 um^2, 66.3% of the L), and after the ECO stage (run eco-479-7f2b403)
-204,194. Worst path into each clock on the ECO layout, on extracted wires
-with the vias' resistance (`make worst-paths`; setup at SS, hold at FF,
-functional mode):
+(114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis of the RTL of
+commit `453c693` gives 135,456 cells (44,305 registers, 513 clock gates, 20
+SRAMs), and the routed layout of run route-479-4a13d43 holds 205,684 cells
+without fill (63,238 um^2, 66.0% of the L), and after the ECO stage (run
+eco-479-4a13d43) 206,013. Worst path into each clock on the ECO layout, by
+sign-off timing in the functional mode (signoff-479-4a13d43, setup at SS and
+hold at FF):
 
-| Clock | Setup slack, path | Hold slack, path |
+| Clock | Setup slack at SS, path | Hold slack at FF, path |
 |---|---|---|
-| core_clk | -145.2 ps, `u_tx_crc.frame_column[1]` to `u_tx_queue_response.slot_register[3].u_staging_gate.u_icg/ENA` | +9.0 ps, `lane[12].u_rx_deskew.out_word[29]` to `lane[12].u_rx_deskew.ready_target/SI` |
-| tx_clk | -83.1 ps, `u_core_alive_sync.stage_1` to `tx_active[14]` | +11.2 ps, `lane[7].u_tx_lane_fifo.tx_data[30]` to `lane[8]...write_pointer_sync[3].u_sync.stage_0/SI` |
-| reg_clk | +95.7 ps, `u_core_reset_sync.stage_1` to `u_reg_port.u_core_ready_sync.stage_0` | +16.9 ps, `u_reg_port.state[1]` to `u_reg_port.ack_q/SI` |
-| rx_clk_i (all lanes) | +74.0 ps, `lane[14].u_rx_lane.word[4]` to `scan_out[14]` | +13.8 ps, `lane[3]...storage_entry[2].stored[33]` to `storage_entry[1].stored[33]/SI` |
+| core_clk | -62.3 ps, `fab_rx_ready[1]` to `u_rx_drain.u_spare_gate.u_icg_copy_1/ENA` | +9.0 ps, `u_tx_crc.frame[66]` to `u_tx_crc.p3_payload[88]/SI` |
+| tx_clk | -7.0 ps, `u_core_alive_sync.stage_1` to `tx_active[0]` | +10.6 ps, `lane[5].u_tx_lane_fifo.tx_data[31]` to `lane[6]...write_pointer_sync[2].u_sync.stage_0/SI` |
+| reg_clk | +1375.8 ps, `reg_req` to `u_reg_port.request_data[7]` | +19.1 ps, `u_reg_port.u_core_ready_sync.stage_0` to `stage_1` |
+| rx_clk_i (all lanes) | +151.8 ps, `lane[12].u_rx_lane.storage_entry[3].stored[5]` to `scan_out[12]` | +12.3 ps, `lane[7]...storage_entry[5].stored[25]` to `storage_entry[3].stored[25]/SI` |
+| Crossings, at most 0.5 ns | +38.3 ps, `lane[9].u_rx_lane.storage_entry[3].stored[1]` to `lane[9].u_rx_eb.word[1]` | hold cut |
 
-The core_clk figure includes the crossings into it, bounded at 0.5 ns. The
-tx_active path starts 331 ps late, at a leaf of the tx_clk tree, runs from
-one synchronizer through six inverters across the lane band and ends in the
-port buffer that the ECO stage added (`runs/eco.rst`). The final
-stage's figures of the earlier table were read with no wire parasitics and
-no longer stand.
+The reg_clk figure leaves out the crossings into it, which the last row
+holds with the others. The fabric ports are timed against core_clk.
 
 ## Targets and measured figures
 
@@ -147,28 +154,30 @@ is an estimate.
 | Payload at x16, transmit | at least 448 Gb/s | 448 | bench `workload` |
 | Nak to first replayed frame | at most 12 core cycles | 10 | bench `replay` |
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
-| Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage on the frozen RTL, commit 2a83120 |
-| Mutants caught | 26 of 30 | 27 | sign-off mutants, bench of 7c746ae |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -23.3 ps | place-479-626fdb0 |
-| Setup WNS after the clock tree | at least 0 | -173.4 ps | cts-479-626fdb0 |
-| Hold WNS at FF after the clock tree | at least 0 | +2.7 ps | cts-479-626fdb0 |
-| Setup / hold WNS at the routing stage, extracted | at least 0 | -144.6 / +3.8 ps | route-479-104932d (CI rehearsal; same layout as route-479-a4ff16f) |
-| Setup / hold WNS after the ECO stage, extracted | at least 0 | -145.2 / +9.0 ps | eco-479-7f2b403 |
-| core_clk insertion / skew | 380 / 60 ps | 516.7 / 77.4 ps | clock check, cts-479-626fdb0 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 166.5 / 11.3 ps | clock check, cts-479-626fdb0 |
-| tx_clk insertion / skew | 380 / 60 ps | 292.5 / 14.8 ps | clock check, cts-479-626fdb0 |
-| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 91.3 / 284.5 ps | Gray report, cts-479-626fdb0 |
-| SLVT share of cells | at most 25% | 0% | place-479-626fdb0 |
-| Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.3% / 66.3% at floorplan, placement, clock tree, routing | place, cts and route runs above |
-| Cells at synthesis / after placement / after routing | about 80,000 placed | 135,887 / 172,077 / 204,089 | synthesis and runs above |
-| Global routing overflow | none | 0 | route-479-a4ff16f |
-| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-a4ff16f, eco-479-7f2b403 |
-| Ports with a buffer of their own | every digital port | 65 added by the ECO stage; sign-off port check passes | eco-479-7f2b403, signoff-479-7f2b403 |
-| Sign-off setup / hold WNS, all modes and corners | at least 0 | -135.0 / -5.1 ps | signoff-479-7f2b403 (-134.5 / -5.3 on signoff-479-9736c80) |
-| Sign-off output setup at tx_active | at least 0 | -82.4 ps | signoff-479-7f2b403 |
-| Sign-off slew at SS | at most 0.32 ns | pass (21 pins up to 0.337 ns on signoff-479-9736c80) | signoff-479-7f2b403 |
-| Sign-off DRC markers, 231 windows of 10 um | none | 0 | signoff-479-9736c80 (DRC part) |
-| Static IR drop, VDD / VSS | at most 3% | 0.94% / 1.79% (flow's own analysis at the bumps) | final-479-a4ff16f |
+| Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage, RTL and bench of 4a13d43 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 14 | sign-off mutants, RTL and bench of 4a13d43 |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -30.0 ps | place-479-4a13d43 |
+| Setup WNS after the clock tree | at least 0 | -57.3 ps | cts-479-4a13d43 |
+| Hold WNS at FF after the clock tree, func / shift | at least 0 | +5.5 / -3.5 ps | cts-479-4a13d43 |
+| Setup / hold WNS at the routing stage, extracted | at least 0 | -49.6 / -2.2 ps | route-479-4a13d43 |
+| Setup / hold WNS after the ECO stage, extracted | at least 0 | -65.6 / +10.2 ps | eco-479-4a13d43 |
+| core_clk insertion / skew | 380 / 60 ps | 493.8 / 56.5 ps | clock check, cts-479-4a13d43 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 178.4 / 10.0 ps | clock check, cts-479-4a13d43 |
+| tx_clk insertion / skew | 380 / 60 ps | 307.2 / 16.5 ps | clock check, cts-479-4a13d43 |
+| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 169.3 / 255.6 ps (one bus over) | Gray report, cts-479-4a13d43 |
+| SLVT share of cells | at most 25% | 7.9% / 14.4% at placement / after the ECO stage | place-479-4a13d43, eco-479-4a13d43 |
+| Utilization over the L | 62% at the floorplan | 59.5% / 62.2% / 64.9% / 66.0% at floorplan, placement, clock tree, routing | runs of 4a13d43 |
+| Cells at synthesis / after placement / after routing | about 80,000 placed | 135,456 / 174,625 / 205,684 | runs of 4a13d43 |
+| Global routing overflow | none | 0 | route-479-4a13d43 |
+| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-4a13d43, eco-479-4a13d43 |
+| Ports with a buffer of their own | every digital port | 61 added by the ECO stage; sign-off port check passes | eco-479-4a13d43, signoff-479-4a13d43 |
+| Sign-off setup / hold WNS, all modes and corners | at least 0 | -62.3 / +9.0 ps | signoff-479-4a13d43 |
+| Sign-off output setup at tx_active | at least 0 | -7.0 ps | signoff-479-4a13d43 |
+| Sign-off slew, capacitance and port buffers | Liberty and SDC limits | pass | signoff-479-4a13d43 |
+| Sign-off DRC markers, 231 windows of 10 um | none | 0 | signoff-479-37fd078 |
+| Static IR drop, worst supply (est.) | at most 3% | 1.11% | signoff-479-37fd078 |
+| Power on the bench workload (est.) | the power check's limits | 284.6 mW, pass | signoff-479-37fd078 |
+| core_clk port register skew from the mean | at most 33.9 ps (5%) | 41.6 ps, 25 of 877 over | signoff-479-37fd078 |
 
 Run names give the stage, the outline width and the commit of the build's
 inputs; `runs/README.rst` has the table of every run.
