@@ -1,5 +1,9 @@
 # Procedures shared by the project's checks on a stage database
 
+# The checks time the committed constraints alone, without the flow's own
+# bounds (read_constraints)
+set ::flow_bounds 0
+
 proc required_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "environment variable $name is not set"

@@ -1,6 +1,11 @@
 # Stage gate: constraints, supplies, routing and slack of one stage's database
 
 set flow_dir [file join [file dirname [info script]] .. flow isl_link]
+
+# Timing that this check computes reads the committed constraints alone,
+# without the flow's own bounds (read_constraints); the slack that it takes
+# from a stage's summary includes them.
+set ::flow_bounds 0
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir lib.tcl]
 

@@ -4,6 +4,10 @@
 # line a clock and check, and writes them to ISL_CHECK_REPORT.
 
 set flow_dir [file join [file dirname [info script]] .. flow isl_link]
+
+# The committed constraints alone, without the flow's own bounds
+# (read_constraints)
+set ::flow_bounds 0
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir lib.tcl]
 

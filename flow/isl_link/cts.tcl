@@ -14,6 +14,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
+# Enable slack of each clock gate at SS with ideal clocks, before the trees
+estimate_parasitics -placement
+set fast_gates {}
+foreach inst [insts_of_masters ICG*] {
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack ne "" && $slack ne "INF" && $slack < $clock_gate_critical_slack
+      && [llength [gated_loads $inst]] > $clock_gate_fast_loads} {
+    lappend fast_gates [$inst getName]
+  }
+}
+puts "clock: [llength $fast_gates] clock gates with less than $clock_gate_critical_slack ps of enable slack"
+
 proc new_clock_buffer {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation [dbu $x] [dbu $y]
@@ -229,6 +241,7 @@ lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 # compact group of its registers, each at its group's centre with the same
 # enable. Inner gates go first, so that an outer gate groups their copies.
 set gate_master [find_master $clock_gate_cell]
+set fast_gate_master [find_master $clock_gate_fast_cell]
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 set sinks_before [lmap name $clock_names {llength [clock_sinks_below [clock_port_net $name]]}]
 foreach pass {inner outer} {
@@ -244,8 +257,13 @@ foreach pass {inner outer} {
     if {($pass eq "inner") == $nested} {
       continue
     }
-    $inst swapMaster $gate_master
-    set made [split_clock_gate $inst $clock_gate_span $clock_gate_loads $clock_gate_least]
+    if {[$inst getName] in $fast_gates} {
+      $inst swapMaster $fast_gate_master
+      set made [split_clock_gate $inst $clock_gate_fast_span $clock_gate_fast_loads $clock_gate_least]
+    } else {
+      $inst swapMaster $gate_master
+      set made [split_clock_gate $inst $clock_gate_span $clock_gate_loads $clock_gate_least]
+    }
     if {$made > 0} {
       incr split
       incr copies $made
@@ -266,14 +284,22 @@ detailed_placement
 # The trees below the clock gates come first, so that the trees above them
 # count the time behind each gate when they are balanced. A gate that drives
 # a wide spread of registers may be copied, so that no gated tree runs deeper
-# than those beside it.
+# than those beside it. The copies of gates with critical enables drive
+# their registers directly.
 set gated_nets {}
+set direct_gates 0
 foreach inst [insts_of_masters ICG*] {
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
-    lappend gated_nets [$gated getName]
+  if {$gated eq "NULL" || [llength [$gated getITerms]] < 2} {
+    continue
   }
+  if {[$inst getMaster] eq $fast_gate_master && [llength [gated_loads $inst]] <= $clock_gate_fast_loads} {
+    incr direct_gates
+    continue
+  }
+  lappend gated_nets [$gated getName]
 }
+puts "clock: $direct_gates clock gates drive their registers with no tree"
 set tree_buffers [lmap pattern $clock_tree_buffers {lib_cell_name $pattern}]
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -max_skew $clock_max_skew \
@@ -429,30 +455,43 @@ detailed_placement
 estimate_parasitics -placement
 
 # A level of the tree is worth about 40 ps, more than the window, so each tap
-# tries the lowest few levels and keeps the one closest to the advance.
-set register_mean [mean_register_arrival [clock_sink_arrivals core_clk]]
-foreach tap $sram_taps {
-  lassign $tap inst buffer above
-  set pin [get_pins [$inst getName]/clk]
-  set input [buffer_iterm $buffer INPUT]
-  set best_level 0
-  set best_miss 1e9
-  for {set level 0} {$level < min($clock_sram_levels, [llength $above])} {incr level} {
-    $input disconnect
-    $input connect [lindex $above $level]
-    estimate_parasitics -placement
-    set miss [expr {abs($register_mean - [get_property $pin arrival_max_rise] - $clock_sram_advance)}]
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set best_level $level
+# tries the lowest few levels and keeps the one closest to the advance, but
+# none further ahead than the limit while a level within it exists, since
+# the SRAM pins count in the tree's skew. The choice is made again after
+# setup repair, which moves the registers' mean.
+proc choose_sram_levels {sram_taps} {
+  set register_mean [mean_register_arrival [clock_sink_arrivals core_clk]]
+  foreach tap $sram_taps {
+    lassign $tap inst buffer above
+    set pin [get_pins [$inst getName]/clk]
+    set input [buffer_iterm $buffer INPUT]
+    set cell [get_cells [$buffer getName]]
+    unset_dont_touch $cell
+    set best_level 0
+    set best_miss 1e9
+    for {set level 0} {$level < min($::clock_sram_levels, [llength $above])} {incr level} {
+      $input disconnect
+      $input connect [lindex $above $level]
+      estimate_parasitics -placement
+      set advance [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+      set miss [expr {abs($advance - $::clock_sram_advance)}]
+      if {$advance > $::clock_sram_advance_limit} {
+        set miss [expr {$miss + 1000.0}]
+      }
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best_level $level
+      }
     }
+    $input disconnect
+    $input connect [lindex $above $best_level]
+    set_dont_touch $cell
+    estimate_parasitics -placement
+    set advance [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+    puts "clock: SRAM [$inst getName] [format %.1f $advance] ps ahead, [expr {$best_level + 1}] levels above the leaf"
   }
-  $input disconnect
-  $input connect [lindex $above $best_level]
-  estimate_parasitics -placement
-  set advance [expr {$register_mean - [get_property $pin arrival_max_rise]}]
-  puts "clock: SRAM [$inst getName] [format %.1f $advance] ps ahead, [expr {$best_level + 1}] levels above the leaf"
 }
+choose_sram_levels $sram_taps
 
 # The hand-built parts of the trees stay as they are through repair.
 foreach inst [$block getInsts] {
@@ -465,8 +504,14 @@ foreach inst [$block getInsts] {
 read_constraints_behind_tree
 estimate_parasitics -placement
 
-# Repair at SS for setup and at FF for hold
+# Repair at SS for setup
 repair_timing -setup
+
+choose_sram_levels $sram_taps
+detailed_placement
+estimate_parasitics -placement
+
+# Repair at FF for hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

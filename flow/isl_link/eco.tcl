@@ -183,6 +183,7 @@ if {[catch {extract_wires} message]} {
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > [file join $dir clock_skew_$corner.rpt]
 }
+report_clock_arrivals 6_eco
 report_stage 6_eco
 add_to_summary 6_eco [dict create \
   ports_buffered [llength $buffered_ports] \

@@ -103,6 +103,31 @@ proc read_constraints {} {
   set_timing_derate -early $::timing_derate_early
   set_timing_derate -late $::timing_derate_late
   set_dont_use $::dont_use_cells
+  if {![info exists ::flow_bounds] || $::flow_bounds} {
+    bound_gray_buses
+  }
+}
+
+# Gray pointer buses
+# The constraints bound each crossing path at 500 ps, while the bits of a Gray
+# pointer must also reach their synchronizers within 100 ps of each other (the
+# Gray pointer report). The flow alone holds each bit's path from its pointer
+# register to its synchronizer's first stage to the tighter bound of the
+# setting, so that no bit is left far longer than the others; sign-off reads
+# the constraints as committed, and the project's checks time them alone
+# (they set ::flow_bounds to 0). The flow's stage figures include these paths.
+proc bound_gray_buses {} {
+  set paths 0
+  foreach {launch capture} $::gray_buses {
+    set from [get_cells -quiet $launch]
+    set to [get_cells -quiet $capture]
+    if {[llength $from] == 0 || [llength $to] == 0} {
+      error "Gray bus $launch to $capture matches no register"
+    }
+    set_max_delay $::gray_bus_max_delay -ignore_clock_latency -from $from -to $to
+    incr paths [llength $to]
+  }
+  puts "timing: $paths Gray pointer bits bounded at $::gray_bus_max_delay ps"
 }
 
 # Extraction of routed wires
@@ -763,6 +788,67 @@ proc mean_register_arrival {items} {
   return [expr {$sum / $count}]
 }
 
+# Registers on port paths
+# The clock sinks of a clock that its data input ports reach, or from which
+# its data output ports are reached. Returns {iterm ...}.
+proc port_register_iterms {clock} {
+  set sinks [dict create]
+  foreach iterm [clock_sinks_below [clock_port_net $clock]] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set sinks [string map {\\ ""} [[$iterm getInst] getName]] $iterm
+    }
+  }
+  set clock_ports {}
+  foreach each [all_clocks] {
+    foreach source [get_property $each sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    switch [get_property $port direction] {
+      input {lappend inputs $port}
+      output {lappend outputs $port}
+    }
+  }
+  set found [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $sinks $name]} {
+      dict set found $name [dict get $sinks $name]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $sinks $name]} {
+      dict set found $name [dict get $sinks $name]
+    }
+  }
+  return [dict values $found]
+}
+
+# Offset of each port register's clock arrival at SS from the mean of its
+# clock's registers, as {name offset} items.
+proc port_register_offsets {clock {iterms {}}} {
+  if {[llength $iterms] == 0} {
+    set iterms [port_register_iterms $clock]
+  }
+  set mean [mean_register_arrival [clock_sink_arrivals $clock]]
+  set items {}
+  foreach iterm $iterms {
+    set pin [iterm_pin $iterm]
+    lappend items [list [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  }
+  return $items
+}
+
 # Insertion and skew of each clock at its sinks, and the advance of each SRAM
 # clock pin on the mean of its clock's registers. Lines of the form
 # "figure STAGE clock_NAME_insertion_ps" and "..._skew_ps" go to the log.
@@ -771,6 +857,7 @@ proc report_clock_arrivals {stage} {
   set out [open [file join $dir clock_arrivals.txt] w]
   puts $out [format "%-12s %7s %9s %9s %9s %9s %9s" clock sinks min_ps max_ps skew_ps mean_ps srams]
   set advances {}
+  set port_rows {}
   foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
     set items [clock_sink_arrivals $clock]
     set arrivals [lmap item $items {lindex $item 1}]
@@ -789,6 +876,25 @@ proc report_clock_arrivals {stage} {
                  [expr {$high - $low}] $mean $srams]
     puts "figure $stage clock_${clock}_insertion_ps [format %.1f $high]"
     puts "figure $stage clock_${clock}_skew_ps [format %.1f [expr {$high - $low}]]"
+    set offsets [lmap item [port_register_offsets $clock] {lindex $item 1}]
+    if {[llength $offsets] > 0} {
+      set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+      set over 0
+      foreach offset $offsets {
+        if {abs($offset) > $limit} {
+          incr over
+        }
+      }
+      lappend port_rows [format "%-12s %7d %9.1f %9.1f %9.1f %9d" $clock [llength $offsets] \
+                           [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $limit $over]
+      puts "figure $stage port_registers_${clock}_over $over"
+    }
+  }
+  puts $out ""
+  puts $out "Port registers: clock arrival at SS against the mean of the clock's registers"
+  puts $out [format "%-12s %7s %9s %9s %9s %9s" clock count early_ps late_ps limit_ps over]
+  foreach row $port_rows {
+    puts $out $row
   }
   if {[llength $advances] > 0} {
     puts $out ""
