@@ -112,7 +112,8 @@ proc load_for_timing {database} {
     return
   }
 
-  if {[regexp {(4_route|5_final)\.odb$} $database]} {
+  # Routed stages, the ECO stage among them, are timed on extracted wires
+  if {[regexp {(4_route|5_final|6_eco)\.odb$} $database]} {
     extract_wires
     return
   }
