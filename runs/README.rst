@@ -13,7 +13,7 @@ summaries said extracted (`eco.rst`_).
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by that run itself (``signoff run signoff/isl_link.toml --record``,
-run signoff-479-37fd078); the record check of a later whole run compares
+run signoff-479-d66669b); the record check of a later whole run compares
 its figures with them.
 
 .. list-table::
@@ -454,6 +454,17 @@ its figures with them.
      - 206,013
      - 63,267 (66.0%)
      - `reset_and_slvt.rst`_
+
+   * - signoff-479-d66669b
+     - whole sign-off run of eco-479-4a13d43, with --record
+     - -62.3
+     - -1,702
+     - +9.0
+     - 
+     - 0 (deck)
+     - 
+     - 
+     - `signoff_run.rst`_
 
    * - signoff-479-4a13d43
      - sign-off slack and electrical of eco-479-4a13d43

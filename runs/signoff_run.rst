@@ -1,6 +1,84 @@
 Sign-off run
 ============
 
+Fourth run: the whole run of eco-479-4a13d43 (signoff-479-d66669b)
+-------------------------------------------------------------------
+
+The ECO layout that ``make layout`` builds from commit ``d66669b`` (the same
+layout inputs as ``4a13d43``; its stages' figures equal those of the runs
+``*-479-4a13d43``) was judged by the whole configuration in one run, in the
+functional and scan shift modes at every corner, with the bump map as the
+power sources: ``signoff run signoff/isl_link.toml --record -j 10`` with its
+own output folder. It took 2 hours 57 minutes, with layout runs of the next
+round beside it, and wrote ``runs/signoff.csv``. Its verdict was
+``SIGNOFF FAIL isl_link (not signed off): 26 passed; failed: clocks; open:
+slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, placement, grid, equiv, crossings,
+       macros, parasitics, corners, rtl, lvs, routing, sdc, constrained,
+       exceptions, goals
+     - pass (crossings 15 of 15 items, with the changed core reset
+       synchronizer)
+   * - bench (33 items), coverage (99.235% of lines), mutants (27 of 30, 14
+       of 20 in control logic), gatesim (24 items)
+     - pass
+   * - drc
+     - pass: no marker in the 231 windows of 10 um that the deck draws
+       (475,477 markers in the 16 rules that stock blocks break too, not
+       judged)
+   * - electrical
+     - pass (13 of 13 items; worst slew 0.280 ns against 0.32 ns)
+   * - power, ir
+     - pass: 285.7 mW on the bench workload at TT (142.1 mW of it the SRAMs'
+       Liberty figures, leakage 3.2 mW), static drop 1.25% (8.8 mV on VSS)
+       and 0.72% on VDD; both rest on the abstract SRAM views and are
+       estimates
+   * - slack
+     - open, 34 of 36 items: setup at SS and output setup in the
+       functional mode; hold passes at +9.0 ps in both modes
+   * - clocks
+     - fail, 118 of 119 items: every clock item passed, port skew
+       included, and the open-item row for port skew therefore failed
+       ("nothing fails under the pending row isl_link:clocks: remove the
+       row"); the row is now removed
+   * - antenna, frozen, rebuilt, levels, faults
+     - N/A: the kit has no antenna rules, and the configuration freezes,
+       rebuilds, nests and plants nothing
+   * - record
+     - N/A: the figures were written, not compared
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.06233 ns (at least 0), fab_rx_ready[1] to
+        u_rx_path.u_rx_drain.u_spare_gate.u_icg_copy_1/ENA;
+        92 of 94117 endpoints miss, by 1.702 ns in all
+   fail output_setup/func/SS: -0.006992 ns (at least 0),
+        u_tx_path.u_core_alive_sync.stage_1$_DFF_P_/QN to tx_active[0];
+        1 of 1024 endpoints miss
+   pass port_skew/func/SS/core_clk: 0.025073 ns (at most 0.033895),
+        u_tx_path.u_tx_ingress.port_word[0][106]$_DFF_P_/CLK at 0.5028,
+        mean 0.4777; 0 of 875 port registers over
+   fail pending/*: nothing fails under the pending row isl_link:clocks: remove the row
+   figures: ... power_mw=285.75 period_ns=0.6779 setup_slack_ns=-0.06233
+        hold_slack_ns=0.009015 timed_endpoints=1.9028e+05 exceptions=29
+
+Other figures of the run: core_clk latency 477.7 ps at SS (mean over its
+registers) with 57.4 ps of skew, clock-pin slew at most 32.3 ps at TT
+against 60 ps, wire length 3.10 m. Setup and output setup read exactly as
+the earlier subset run on this layout (below). Against the third run, the
+core reset synchronizer now passes the crossing check, hold passes, and the
+core_clk port registers lie within 25.1 ps of the mean at SS, 20.5 ps at TT
+and 17.8 ps at FF, where 25 of 877 had been over 33.9 ps. Each remaining
+miss is this layout's: the receive drain's inputs from ``fab_rx_ready``
+(92 endpoints, the worst at the enables of its clock gate copies, whose
+clock comes about 140 ps ahead of the registers' mean) and ``tx_active[0]``
+from the tx_clk alive synchronizer, 7.0 ps over its output budget.
+
 Third run: the whole run of eco-479-7f2b403 (signoff-479-37fd078)
 -----------------------------------------------------------------
 
@@ -82,8 +160,8 @@ setup, output setup and hold were taken up in the next round
 (``reset_and_slvt.rst``); the port skew has not been judged on a later
 layout.
 
-The current layout: eco-479-4a13d43
------------------------------------
+The layout of eco-479-4a13d43 before its whole run
+--------------------------------------------------
 
 The layout of the changed RTL and of the SLVT repair (``reset_and_slvt.rst``)
 was judged by parts of the configuration only, each with its own output

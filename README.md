@@ -65,16 +65,21 @@ Closed:
 - The flow's timing after routing agrees with sign-off's within about 10 ps
   (`runs/eco.rst`).
 - Clock trees: tx_clk, every rx_clk_i and reg_clk within 380 ps and 60 ps;
-  core_clk skew 56.5 ps, within 60 ps (clock check, cts-479-4a13d43).
+  core_clk skew 56.5 ps, within 60 ps (clock check, cts-479-4a13d43). The
+  sign-off clock check passes every item on the ECO layout, the core_clk
+  port registers within 25.1 ps of the mean arrival against 33.9 ps
+  (signoff-479-d66669b).
 - SLVT share 7.9% of the cells at placement and 14.4% after the ECO stage,
   against at most 25%.
 - Crossings: every crossing of the configuration passes the sign-off check
-  on the layout of the changed RTL (eco-479-86e03ec).
+  on the ECO layout of the changed RTL (signoff-479-d66669b).
 - A whole sign-off run, every check in both modes at every corner with the
-  bump map as the power sources, of the ECO layout of commit `37fd078`
-  (signoff-479-37fd078, 4 hours, `runs/signoff_run.rst`): 25 checks pass,
-  DRC, LVS, routing, gate-level simulation, power and IR drop (1.11%) and
-  the constraint audits among them. Its figures are in `runs/signoff.csv`.
+  bump map as the power sources, of the ECO layout of eco-479-4a13d43
+  (signoff-479-d66669b, 3 hours, `runs/signoff_run.rst`): 26 checks pass,
+  DRC, LVS, routing, crossings, gate-level simulation, power and IR drop
+  (1.25%) and the constraint audits among them; slack is open. The clock
+  check passed every item and failed only on its open-item row for port
+  skew, which is now removed. Its figures are in `runs/signoff.csv`.
 - Project checks in CI: the stage gate after placement, the clock tree and
   routing (unmatched constraints, unconstrained endpoints, supplies, unrouted
   nets, router DRC, listed slack), the four-state reset simulation, the scan
@@ -93,7 +98,7 @@ Open (each stands in `signoff/pending`):
   within 20 ps. Sign-off timing of the ECO layout
   reads setup at SS -62.3 ps at 92 endpoints (TNS 1.70 ns) and output setup
   -7.0 ps at `tx_active[0]`, and passes hold at FF (+9.0 ps), in the
-  functional mode (signoff-479-4a13d43, `runs/signoff_run.rst`).
+  functional mode (signoff-479-d66669b, `runs/signoff_run.rst`).
 - core_clk insertion 493.8 ps against 380 ps (clock check, cts-479-4a13d43).
 - Gray pointer skew. The elastic buffer write pointer of lane 12 has 169.3 ps
   of bit-to-bit skew against 100 ps (Gray report, cts-479-4a13d43). The same
@@ -104,13 +109,6 @@ Open (each stands in `signoff/pending`):
   (+10.2 ps).
 - Size. Synthesis gives 135,456 cells and the ECO layout 206,013, against
   about 80,000 placed cells in the design plan.
-- Sign-off. The whole run of the layout of `37fd078` failed the clock
-  check on core_clk's port registers: 25 of 877 take the clock more than
-  33.9 ps (5% of the period) from the mean arrival, at most 41.6 ps. The
-  other misses of that run (setup, output setup, hold and the core reset
-  synchronizer) were taken up in the next round. The current layout has been
-  judged by crossings, slack and electrical only, and a whole run of it is
-  still to be made.
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
   only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
@@ -128,7 +126,8 @@ commit `453c693` gives 135,456 cells (44,305 registers, 513 clock gates, 20
 SRAMs), and the routed layout of run route-479-4a13d43 holds 205,684 cells
 without fill (63,238 um^2, 66.0% of the L), and after the ECO stage (run
 eco-479-4a13d43) 206,013. Worst path into each clock on the ECO layout, by
-sign-off timing in the functional mode (signoff-479-4a13d43, setup at SS and
+sign-off timing in the functional mode (signoff-479-4a13d43, read alike by the
+whole run signoff-479-d66669b; setup at SS and
 hold at FF):
 
 | Clock | Setup slack at SS, path | Hold slack at FF, path |
@@ -171,13 +170,13 @@ is an estimate.
 | Global routing overflow | none | 0 | route-479-4a13d43 |
 | Router DRC violations / unrouted nets | none | 0 / 0 | route-479-4a13d43, eco-479-4a13d43 |
 | Ports with a buffer of their own | every digital port | 61 added by the ECO stage; sign-off port check passes | eco-479-4a13d43, signoff-479-4a13d43 |
-| Sign-off setup / hold WNS, all modes and corners | at least 0 | -62.3 / +9.0 ps | signoff-479-4a13d43 |
-| Sign-off output setup at tx_active | at least 0 | -7.0 ps | signoff-479-4a13d43 |
-| Sign-off slew, capacitance and port buffers | Liberty and SDC limits | pass | signoff-479-4a13d43 |
-| Sign-off DRC markers, 231 windows of 10 um | none | 0 | signoff-479-37fd078 |
-| Static IR drop, worst supply (est.) | at most 3% | 1.11% | signoff-479-37fd078 |
-| Power on the bench workload (est.) | the power check's limits | 284.6 mW, pass | signoff-479-37fd078 |
-| core_clk port register skew from the mean | at most 33.9 ps (5%) | 41.6 ps, 25 of 877 over | signoff-479-37fd078 |
+| Sign-off setup / hold WNS, all modes and corners | at least 0 | -62.3 / +9.0 ps | signoff-479-d66669b |
+| Sign-off output setup at tx_active | at least 0 | -7.0 ps | signoff-479-d66669b |
+| Sign-off slew, capacitance and port buffers | Liberty and SDC limits | pass | signoff-479-d66669b |
+| Sign-off DRC markers, 231 windows of 10 um | none | 0 | signoff-479-d66669b |
+| Static IR drop, worst supply (est.) | at most 3% | 1.25% | signoff-479-d66669b |
+| Power on the bench workload (est.) | the power check's limits | 285.7 mW, pass | signoff-479-d66669b |
+| core_clk port register skew from the mean | at most 33.9 ps (5%) | 25.1 ps, 0 of 875 over | signoff-479-d66669b |
 
 Run names give the stage, the outline width and the commit of the build's
 inputs; `runs/README.rst` has the table of every run.
