@@ -812,8 +812,12 @@ clock tree and placement databases, and ``make signoff`` runs them on the
 final layout.
 
 The timing figures are late arrivals at SS with the 5% derate and propagated
-clocks. The parasitics are estimated from the placement unless a SPEF is given
-in ``ISL_CHECK_SPEF``. Note that the database is read back as a later stage
+clocks, under the committed constraints alone: the checks leave out the
+flow's own bound on the Gray pointer bits (``::flow_bounds``). The
+parasitics are extracted from the wires of the routing, final and ECO
+stages, and estimated from the placement for earlier stages, unless a SPEF
+is given in ``ISL_CHECK_SPEF``. Up to commit ``834e520`` the ECO stage's
+database was read on estimates too. Note that the database is read back as a later stage
 reads it, so the figures can differ from those that the clock tree stage
 reports before it writes the database (620.2 ps there against 687.1 ps here
 for ``core_clk`` insertion in the same run).

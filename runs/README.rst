@@ -455,6 +455,61 @@ its figures with them.
      - 63,267 (66.0%)
      - `reset_and_slvt.rst`_
 
+   * - place-479-834e520
+     - placement, tree-free clock gate copies and Gray pointer bound
+     - -14.5
+     - -66
+     - -8.3
+     - 
+     - 
+     - 173,622
+     - 59,105 (61.7%)
+     - `clock_gates.rst`_
+
+   * - cts-479-834e520
+     - clock trees
+     - -13.6
+     - -427
+     - +10.0
+     - 
+     - 
+     - 198,544
+     - 62,312 (65.0%)
+     - `clock_gates.rst`_
+
+   * - route-479-834e520
+     - detailed routing, extracted
+     - -58.5
+     - -2,848
+     - -6.9
+     - 0
+     - 0
+     - 208,507
+     - 63,440 (66.2%)
+     - `clock_gates.rst`_
+
+   * - eco-479-834e520
+     - ECO
+     - -48.4
+     - -4,198
+     - +10.1
+     - 
+     - 0
+     - 208,821
+     - 63,468 (66.2%)
+     - `clock_gates.rst`_
+
+   * - signoff-479-834e520
+     - sign-off slack, clocks and electrical of eco-479-834e520
+     - -49.8
+     - -3,308
+     - +8.8
+     - 
+     - not judged
+     - 
+     - 
+     - `signoff_run.rst`_
+
    * - signoff-479-d66669b
      - whole sign-off run of eco-479-4a13d43, with --record
      - -62.3
@@ -532,3 +587,4 @@ its figures with them.
 .. _placed_slack.rst: placed_slack.rst
 .. _signoff_run.rst: signoff_run.rst
 .. _reset_and_slvt.rst: reset_and_slvt.rst
+.. _clock_gates.rst: clock_gates.rst

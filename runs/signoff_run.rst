@@ -1,6 +1,29 @@
 Sign-off run
 ============
 
+The current layout: eco-479-834e520 (signoff-479-834e520)
+---------------------------------------------------------
+
+The layout of commit ``834e520`` (``clock_gates.rst``) was judged by
+``--only slack,clocks,electrical`` with its own output folder, the
+whole run having been made on the layout before (below). Electrical passed
+13 of 13 items and slack 34 of 36:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.049771 ns (at least 0), fab_rx_ready[1] to
+        u_rx_path.u_rx_drain.read_valid[1]$_DFFE_PP_/D;
+        253 of 94677 endpoints miss, by 3.308 ns in all
+   fail output_setup/func/SS: -0.012855 ns (at least 0),
+        u_tx_path.u_core_alive_sync.stage_1$_DFF_P_/QN to tx_active[10];
+        2 of 1024 endpoints miss, by 0.01869 ns in all
+
+Hold passes at every corner in both modes (+8.8 ps at FF), and setup in the
+scan shift mode. The flow's ECO stage read -48.4 ps. The clock check had not
+finished when this record was written; the flow's own report of the ECO
+stage finds 17 of the 876 core_clk port registers more than 33.9 ps from the
+mean, where sign-off passed all of them on the layout before.
+
 Fourth run: the whole run of eco-479-4a13d43 (signoff-479-d66669b)
 -------------------------------------------------------------------
 

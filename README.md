@@ -14,7 +14,7 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
-Placement density of the ECO layout of run eco-479-4a13d43
+Placement density of the ECO layout of run eco-479-834e520
 (`make layout-picture PICTURE_DEF=build/isl_link/6_eco.def`): the RX queue bank
 in the north arm beside the fabric edge, the TX queue units in the south row on
 both sides of the centre, the replay group beside the empty notch, the lane
@@ -27,9 +27,15 @@ the layout runs through detailed routing, the final stage, an ECO stage and
 GDS. CI runs the flow through the ECO stage with no overflow, no DRC violation
 and no unrouted net, gates every stage and proves the ECO layout's netlist.
 Each figure below names the run that made it, by stage, outline width and
-commit (records in `runs/`). The layout figures are of commit `4a13d43`
-(runs place-, cts-, route- and eco-479-4a13d43), where the repair steps
-first used SLVT cells. Figures that rest on the abstract SRAM models (timing,
+commit (records in `runs/`). The layout figures are of commit `834e520`
+(runs place-, cts-, route- and eco-479-834e520), where clock gates with
+critical enables drive their registers through copies with no tree below
+and the flow bounds the Gray pointer bits (`runs/clock_gates.rst`). The
+whole sign-off run was made on the layout of the commit before
+(eco-479-4a13d43, signoff-479-d66669b); the current layout has been judged
+by the sign-off slack and electrical checks (signoff-479-834e520), and its
+clock check had not finished when these records were written. Figures that
+rest on the abstract SRAM models (timing,
 area, power of the macros) are estimates.
 
 RTL freeze: commit `626fdb0`. The RTL has changed once since, at commit
@@ -52,25 +58,29 @@ Closed:
 - The L floorplan with macros, pins, power grid to M9, lane regions for the
   receive flops and the transmit lane FIFOs, and 96 scan chains stitched by
   location; the floorplan and scan check passes.
-- Placement within 5% of the period: core_clk setup WNS -30.0 ps against
-  -34 ps (place-479-4a13d43). The same RTL placed at -40.2 ps with LVT and RVT
-  alone.
+- Placement within 5% of the period: core_clk setup WNS -14.5 ps against
+  -34 ps (place-479-834e520; -6.6 ps without the flow's own bound on the Gray
+  pointer bits). The same RTL placed at -30.0 ps without that bound
+  (place-479-4a13d43) and at -40.2 ps with LVT and RVT alone.
 - Routing on M2 to M7: no global-route overflow, no router DRC violation and
-  no unrouted net (route-479-4a13d43). Final stage with fill and GDS.
+  no unrouted net (route-479-834e520). Final stage with fill and GDS.
 - ECO stage on the routed layout (`runs/eco.rst`): a buffer of its own for
   each port that meets logic directly, the scan enable tree repaired for slew
   with its case analysis lifted, and rounds of repair on extracted wires with
-  a hold margin of 20 ps on the fabric inputs; hold at FF +10.2 ps, no router
-  DRC violation (eco-479-4a13d43). Sign-off reads this layout.
+  a hold margin of 20 ps on the fabric inputs; hold at FF +10.1 ps, no router
+  DRC violation (eco-479-834e520). Sign-off reads this layout.
 - The flow's timing after routing agrees with sign-off's within about 10 ps
   (`runs/eco.rst`).
-- Clock trees: tx_clk, every rx_clk_i and reg_clk within 380 ps and 60 ps;
-  core_clk skew 56.5 ps, within 60 ps (clock check, cts-479-4a13d43). The
-  sign-off clock check passes every item on the ECO layout, the core_clk
-  port registers within 25.1 ps of the mean arrival against 33.9 ps
-  (signoff-479-d66669b).
-- SLVT share 7.9% of the cells at placement and 14.4% after the ECO stage,
-  against at most 25%.
+- Clock trees: tx_clk, every rx_clk_i and reg_clk within 380 ps and 60 ps
+  (clock check, cts-479-834e520). The sign-off clock check passed every item
+  on the layout before, the core_clk port registers within 25.1 ps of the mean
+  arrival against 33.9 ps (signoff-479-d66669b); on the current layout it had
+  not finished when these records were written.
+- SLVT share 9.7% of the cells at placement and 13.2% after the ECO stage,
+  against at most 25% (runs of 834e520).
+- Gray pointer buses: at most 25.9 ps of bit-to-bit skew and 146.9 ps of
+  delay after the clock tree, against 100 ps and 500 ps (Gray report,
+  cts-479-834e520; 25.8 and 152.8 ps on the ECO layout).
 - Crossings: every crossing of the configuration passes the sign-off check
   on the ECO layout of the changed RTL (signoff-479-d66669b).
 - A whole sign-off run, every check in both modes at every corner with the
@@ -90,24 +100,32 @@ Closed:
   netlist equal to the synthesized one.
 
 Open (each stands in `signoff/pending`):
-- Setup. WNS is -57.3 ps after the clock tree, -49.6 ps at the routing stage
-  (TNS -2.1 ns) and -65.6 ps after the ECO stage (TNS -2.8 ns), worst at the
-  enables of the receive drain's clock gates, from `fab_rx_ready`: the gates
-  take the clock about 140 ps ahead of the registers' mean arrival, from which
-  the fabric input budget counts. The transmit data queue and CRC stage follow
-  within 20 ps. Sign-off timing of the ECO layout
-  reads setup at SS -62.3 ps at 92 endpoints (TNS 1.70 ns) and output setup
-  -7.0 ps at `tx_active[0]`, and passes hold at FF (+9.0 ps), in the
-  functional mode (signoff-479-d66669b, `runs/signoff_run.rst`).
-- core_clk insertion 493.8 ps against 380 ps (clock check, cts-479-4a13d43).
-- Gray pointer skew. The elastic buffer write pointer of lane 12 has 169.3 ps
-  of bit-to-bit skew against 100 ps (Gray report, cts-479-4a13d43). The same
-  RTL without SLVT had two such lanes, and the layouts of the RTL before it
-  none: the flow bounds each bit's delay but not the spread.
-- Stage hold on estimates: -3.5 ps in the shift mode after the clock tree and
-  -2.2 ps in both modes at the routing stage, which the ECO stage mends
-  (+10.2 ps).
-- Size. Synthesis gives 135,456 cells and the ECO layout 206,013, against
+- Setup. WNS is -13.6 ps after the clock tree (TNS -0.43 ns), -58.5 ps at
+  the routing stage (TNS -2.8 ns), where the transmit CRC stage and data
+  queue lose some 50 ps to their wires, and -48.4 ps after the ECO stage (TNS
+  -4.2 ns), worst from `fab_rx_ready` to the receive drain's valid registers,
+  behind hold buffers that the short paths from the other ready bits need,
+  and then at the copies of its spare word gate (runs of 834e520). Sign-off
+  timing of the ECO layout reads setup at SS -49.8 ps at 253 endpoints (TNS
+  3.31 ns), worst from `fab_rx_ready[1]` to the receive drain's read valid
+  register, with 84 transmit ingress port registers from `fab_tx_data` at up
+  to -25.5 ps; output setup -12.9 ps at `tx_active[10]`; hold passes in both
+  modes (signoff-479-834e520, `runs/signoff_run.rst`).
+  On the layout before (eco-479-4a13d43) the whole run read -62.3 ps at 92
+  endpoints and -7.0 ps at `tx_active[0]` (signoff-479-d66669b).
+- core_clk insertion 508.5 ps against 380 ps and skew 81.4 ps against 60 ps
+  (clock check, cts-479-834e520; 544.8 and 90.9 ps on the ECO layout), from
+  SRAM pins some 42 ps ahead of the registers' mean to transmit ingress port
+  registers on six leaf buffers of the north-west branch some 38 ps after it.
+  The layout before had 493.8 and 56.5 ps (cts-479-4a13d43). Two ways of
+  moving the late port registers made the tree worse (`runs/clock_gates.rst`).
+- core_clk port registers: the flow's ECO stage reports 17 of 876 more than
+  33.9 ps from the mean arrival (-24.4 to +35.7 ps, eco-479-834e520), where
+  sign-off passed all of them on the layout before; the sign-off clock check
+  of the current layout had not finished when these records were written.
+- Stage hold on extracted wires: -6.9 ps in both modes at the routing stage,
+  which the ECO stage mends (+10.1 ps).
+- Size. Synthesis gives 135,456 cells and the ECO layout 208,821, against
   about 80,000 placed cells in the design plan.
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
@@ -116,7 +134,11 @@ Open (each stands in `signoff/pending`):
   driven; a lane rejoining at upshift with just over 5 words of skew did not
   come up in a scratch run; the core reset's own output taken one edge early
   shows at no pin; per-unit slack moves by 10 to 45 ps between placements of
-  nearly the same netlist.
+  nearly the same netlist; up to commit `834e520` the project's clock check,
+  Gray report and SLVT count read the ECO stage's database on placement
+  estimates, not extracted wires, where `make signoff` runs them; the flow's
+  stage figures include its own bound on the Gray pointer bits, which the
+  constraints do not hold.
 
 ## At the RTL freeze
 
@@ -155,28 +177,28 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage, RTL and bench of 4a13d43 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 14 | sign-off mutants, RTL and bench of 4a13d43 |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -30.0 ps | place-479-4a13d43 |
-| Setup WNS after the clock tree | at least 0 | -57.3 ps | cts-479-4a13d43 |
-| Hold WNS at FF after the clock tree, func / shift | at least 0 | +5.5 / -3.5 ps | cts-479-4a13d43 |
-| Setup / hold WNS at the routing stage, extracted | at least 0 | -49.6 / -2.2 ps | route-479-4a13d43 |
-| Setup / hold WNS after the ECO stage, extracted | at least 0 | -65.6 / +10.2 ps | eco-479-4a13d43 |
-| core_clk insertion / skew | 380 / 60 ps | 493.8 / 56.5 ps | clock check, cts-479-4a13d43 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 178.4 / 10.0 ps | clock check, cts-479-4a13d43 |
-| tx_clk insertion / skew | 380 / 60 ps | 307.2 / 16.5 ps | clock check, cts-479-4a13d43 |
-| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 169.3 / 255.6 ps (one bus over) | Gray report, cts-479-4a13d43 |
-| SLVT share of cells | at most 25% | 7.9% / 14.4% at placement / after the ECO stage | place-479-4a13d43, eco-479-4a13d43 |
-| Utilization over the L | 62% at the floorplan | 59.5% / 62.2% / 64.9% / 66.0% at floorplan, placement, clock tree, routing | runs of 4a13d43 |
-| Cells at synthesis / after placement / after routing | about 80,000 placed | 135,456 / 174,625 / 205,684 | runs of 4a13d43 |
-| Global routing overflow | none | 0 | route-479-4a13d43 |
-| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-4a13d43, eco-479-4a13d43 |
-| Ports with a buffer of their own | every digital port | 61 added by the ECO stage; sign-off port check passes | eco-479-4a13d43, signoff-479-4a13d43 |
-| Sign-off setup / hold WNS, all modes and corners | at least 0 | -62.3 / +9.0 ps | signoff-479-d66669b |
-| Sign-off output setup at tx_active | at least 0 | -7.0 ps | signoff-479-d66669b |
-| Sign-off slew, capacitance and port buffers | Liberty and SDC limits | pass | signoff-479-d66669b |
-| Sign-off DRC markers, 231 windows of 10 um | none | 0 | signoff-479-d66669b |
-| Static IR drop, worst supply (est.) | at most 3% | 1.25% | signoff-479-d66669b |
-| Power on the bench workload (est.) | the power check's limits | 285.7 mW, pass | signoff-479-d66669b |
-| core_clk port register skew from the mean | at most 33.9 ps (5%) | 25.1 ps, 0 of 875 over | signoff-479-d66669b |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -14.5 ps | place-479-834e520 |
+| Setup WNS after the clock tree | at least 0 | -13.6 ps | cts-479-834e520 |
+| Hold WNS at FF after the clock tree, func / shift | at least 0 | +10.0 / pass | cts-479-834e520 |
+| Setup / hold WNS at the routing stage, extracted | at least 0 | -58.5 / -6.9 ps | route-479-834e520 |
+| Setup / hold WNS after the ECO stage, extracted | at least 0 | -48.4 / +10.1 ps | eco-479-834e520 |
+| core_clk insertion / skew | 380 / 60 ps | 508.5 / 81.4 ps | clock check, cts-479-834e520 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 170.1 / 9.7 ps | clock check, cts-479-834e520 |
+| tx_clk insertion / skew | 380 / 60 ps | 307.6 / 16.9 ps | clock check, cts-479-834e520 |
+| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 25.9 / 146.9 ps | Gray report, cts-479-834e520 |
+| SLVT share of cells | at most 25% | 9.7% / 13.2% at placement / after the ECO stage | place-479-834e520, eco-479-834e520 |
+| Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.0% / 66.2% at floorplan, placement, clock tree, routing | runs of 834e520 |
+| Cells at synthesis / after placement / after routing | about 80,000 placed | 135,456 / 173,622 / 208,507 | runs of 834e520 |
+| Global routing overflow | none | 0 | route-479-834e520 |
+| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-834e520, eco-479-834e520 |
+| Ports with a buffer of their own | every digital port | 64 added by the ECO stage; sign-off port check passes | eco-479-834e520, signoff-479-834e520 |
+| Sign-off setup / hold WNS, all modes and corners | at least 0 | -49.8 / +8.8 ps (-62.3 / +9.0 on the layout before) | signoff-479-834e520 (signoff-479-d66669b) |
+| Sign-off output setup at tx_active | at least 0 | -12.9 ps (-7.0 on the layout before) | signoff-479-834e520 (signoff-479-d66669b) |
+| Sign-off slew, capacitance and port buffers | Liberty and SDC limits | pass | signoff-479-834e520 |
+| Sign-off DRC markers, 231 windows of 10 um | none | 0, on the layout before | signoff-479-d66669b |
+| Static IR drop, worst supply (est.) | at most 3% | 1.25%, on the layout before | signoff-479-d66669b |
+| Power on the bench workload (est.) | the power check's limits | 285.7 mW, pass, on the layout before | signoff-479-d66669b |
+| core_clk port register skew from the mean | at most 33.9 ps (5%) | 25.1 ps, 0 of 875 over, on the layout before; the flow reads 17 of 876 over on the current layout | signoff-479-d66669b, eco-479-834e520 |
 
 Run names give the stage, the outline width and the commit of the build's
 inputs; `runs/README.rst` has the table of every run.
