@@ -259,11 +259,36 @@ fabric, which is 0 after ``core_rst_n``. After reset the fabric returns its
 free space through ``fab_rx_credit_*``, up to three slots a class a cycle, and
 returns a credit for each slot it frees later. The link sends a slot only while
 it holds a credit of that class. In each cycle it offers up to three slots, on
-channels 0, 1 and 2 in order, channel 0 holding the oldest. The cycle's slots
-move together: the transfer takes place in a cycle in which ``fab_rx_ready`` is
-high on every channel whose ``fab_rx_valid`` is high, and until then valid and
-data are held. Slots of one class leave in the order in which the far end sent
+channels 0, 1 and 2 in order, channel 0 holding the oldest, so the channels
+with ``fab_rx_valid`` high are always 0 to k-1.
+
+``fab_rx_ready`` is a ready with a latency of two cycles (the ready-to-valid
+rule). The link drives ``fab_rx_valid[c]`` high in cycle t only if
+``fab_rx_ready[c]`` was high in cycle t-2, and every cycle in which
+``fab_rx_valid[c]`` is high moves the slot on channel c: the fabric takes it
+whatever ``fab_rx_ready`` is in that cycle, and the link never holds or repeats
+a slot. A fabric that takes ``fab_rx_ready[c]`` low in cycle t therefore
+receives slots on channel c in cycles t and t+1 at most, and must have room
+for them; from cycle t+2 on, channel c stays idle until two cycles after ready
+is high again. Each ready bit lands in a port register of the link with no
+logic before it, and each ``fab_rx_valid`` and ``fab_rx_data`` bit leaves a
+register with no logic after it (see *Port registers*). Slots of one class leave in the order in which the far end sent
 them. Slots of different classes are not ordered against each other.
+
+Port registers
+--------------
+
+Every fabric input (``fab_tx_valid``, ``fab_tx_data``, ``fab_rx_ready`` and
+``fab_rx_credit_*``) lands in a ``core_clk`` register with no logic before it,
+and every fabric output (``fab_tx_ready``, ``fab_tx_credit_*``,
+``fab_rx_valid`` and ``fab_rx_data``) leaves a ``core_clk`` register with no
+logic after it. The registers that drive ``fab_tx_ready``, ``fab_rx_valid``
+and ``fab_tx_credit_*`` are cleared asynchronously by ``core_rst_n``, so that
+these outputs are low during the reset without a gate at the pins.
+
+Every transmit output leaves a ``tx_clk`` register in its own lane slice:
+``tx_data[32i+31:32i]`` and ``tx_active[i]`` come from registers of lane i,
+which are cleared by ``tx_rst_n``.
 
 Register port
 -------------

@@ -111,3 +111,9 @@ min = 448.0
 [[goal]]
 figure = "bench_max_nak_replay_cycles"
 max = 12
+
+# Outline at the RTL freeze: the bounding box of the L whose area the
+# frozen netlist's cells, taps and macros fill to 62% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 110600
