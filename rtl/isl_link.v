@@ -61,7 +61,8 @@ module isl_link #(
 );
 
     wire       core_rst_n_sync;
-    wire [2:0] core_rst_n_port;
+    wire       core_rst_n_next;
+    wire       core_rst_n_ready;
     wire       reg_rst_n_sync;
 
     // rx_path to tx_path
@@ -126,16 +127,17 @@ module isl_link #(
     assign scan_out = {SCAN_CHAINS{1'b0}};
 
     // resets
-    // The fabric port gating takes its own copies of the synchronized core
-    // reset (credits, transmit ready, receive valid), so that each can sit
-    // beside its pins on the west edge.
+    // fab_tx_ready is a copy of the synchronized core reset of its own, and
+    // the fabric's valid and credit registers clear on the same edge from the
+    // synchronizer's second stage.
     reset_sync_copies #(
-        .COPIES (3)
+        .COPIES (1)
     ) u_core_reset_sync (
         .clk        (core_clk),
         .rst_n_in   (core_rst_n),
         .rst_n_out  (core_rst_n_sync),
-        .rst_n_copy (core_rst_n_port)
+        .rst_n_next (core_rst_n_next),
+        .rst_n_copy (core_rst_n_ready)
     );
 
     reset_sync u_reg_reset_sync (
@@ -148,7 +150,7 @@ module isl_link #(
     rx_path u_rx_path (
         .core_clk            (core_clk),
         .core_rst_n_sync     (core_rst_n_sync),
-        .core_rst_n_port     (core_rst_n_port[2]),
+        .core_rst_n_next     (core_rst_n_next),
         .scan_en             (scan_en),
         .rx_clk              (rx_clk),
         .rx_rst_n            (rx_rst_n),
@@ -195,8 +197,8 @@ module isl_link #(
     tx_path u_tx_path (
         .core_clk             (core_clk),
         .core_rst_n_sync      (core_rst_n_sync),
-        .credit_rst_n_port    (core_rst_n_port[0]),
-        .ready_rst_n_port     (core_rst_n_port[1]),
+        .core_rst_n_next      (core_rst_n_next),
+        .ready_rst_n_port     (core_rst_n_ready),
         .scan_en              (scan_en),
         .tx_clk               (tx_clk),
         .tx_rst_n             (tx_rst_n),

@@ -5,15 +5,15 @@
 // so that every copy equals rst_n_out in every cycle. The first stage feeds
 // the second alone: loaded from the first stage, the copies could settle
 // differently from the output after a release that meets the clock edge. The
-// reset takes effect three edges after the pin. The copies serve the port
-// gating, which must reach the pins within the output budget and cannot wait
-// on the wire from the synchronizer's own tree.
+// reset takes effect three edges after the pin. rst_n_next is stage_1 itself,
+// for port registers that must clear on the same edge as the output.
 module reset_sync_copies #(
     parameter COPIES = 1
 ) (
     input  wire              clk,
     input  wire              rst_n_in,
     output wire              rst_n_out,
+    output wire              rst_n_next,
     output wire [COPIES-1:0] rst_n_copy
 );
 
@@ -30,6 +30,7 @@ module reset_sync_copies #(
     end
 
     assign rst_n_out = stage_2;
+    assign rst_n_next = stage_1;
     assign rst_n_copy = stage_2_copy;
 
 endmodule

@@ -1,17 +1,16 @@
 // Drain of the four receive queues onto the three fabric channels
 //
-// Each cycle up to three slots are chosen from the queue heads, class by class
-// in round-robin order, filling channels 0 upwards, and a class gives only
-// slots for which it holds a fabric credit. The queues consume a take a cycle
-// after it is made, so the choice counts each head past the last take. Each
-// queue gets its take and first channel, reads those slots a cycle later into
-// word registers of its own, and the class words meet at the channel registers
-// a cycle after that. Two skid registers take what is read while the fabric
-// stalls, so the choice never waits on fab_rx_ready.
+// Each cycle up to three slots are chosen from the queue heads in round-robin
+// order of class, filling channels 0 upwards, and only against fabric credits.
+// Each queue consumes its take a cycle later and reads the slots into word
+// registers of its own, and the class words meet at the channel registers a
+// cycle after that. A set leaves only on channels whose ready, taken in a port
+// register, was high two cycles before the set shows, and two skid registers
+// hold what is read meanwhile, so the choice never waits on the fabric.
 module rx_drain (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
-    input  wire          core_rst_n_port,
+    input  wire          core_rst_n_next,
     input  wire          scan_en,
     input  wire [2:0]    request_added,
     input  wire [2:0]    probe_added,
@@ -362,8 +361,10 @@ module rx_drain (
     endgenerate
 
     // Channel register, two skid registers and the class words, oldest first
-    // The class words move on whenever a skid register is free, and they hold
-    // only while both skid registers are full, when no select is on its way.
+    // The channel register is loaded only with a set that moves, and is empty
+    // otherwise. The class words move on whenever a skid register is free,
+    // and they hold only while both skid registers are full, when no select
+    // is on its way.
     reg [2:0]   out_valid;
     reg [2:0]   skid_valid;
     reg [2:0]   spare_valid;
@@ -371,44 +372,59 @@ module rx_drain (
     reg [115:0] out_word [0:2];
     reg [115:0] skid_word [0:2];
     reg [115:0] spare_word [0:2];
+    reg [2:0]   ready_port;
 
     integer channel;
 
-    // The port gating and the handshake behind it take the reset copy at the pins.
-    assign fab_rx_valid = out_valid & {3{core_rst_n_port}};
+    assign fab_rx_valid = out_valid;
 
-    // Channels fill from channel 0, so out_valid[0] tells whether a set is held
-    wire out_free = !out_valid[0] || (core_rst_n_port && ((fab_rx_ready | ~out_valid) == 3'b111));
+    // ready port register
+    always @(posedge core_clk) begin
+        ready_port <= fab_rx_ready;
+    end
 
     wire skid_held = skid_valid[0];
     wire spare_held = spare_valid[0];
     wire word_held = read_valid[0];
 
+    // The oldest set moves when every channel it needs was ready in the
+    // cycle before, so its valid bits show two cycles after that ready.
+    wire [2:0] head_valid = skid_held ? skid_valid : read_valid;
+    wire       send = head_valid[0] && ((ready_port | ~head_valid) == 3'b111);
+
     // A new choice is made only where the registers behind the channel
-    // register can take it even if the fabric stalls from now on.
+    // register can take it even if no set moves from now on.
     wire [2:0] sets_held = {2'd0, skid_held} + {2'd0, spare_held} + {2'd0, word_held} + {2'd0, read_held};
 
     assign choose = sets_held < 3'd3;
 
-    // Next valid bits with the channel register freed and held, picked last
-    wire [2:0] out_valid_freed = skid_held ? skid_valid : read_valid;
-    wire [2:0] skid_valid_freed = spare_held ? spare_valid : skid_held ? read_valid : 3'd0;
-    wire [2:0] spare_valid_freed = spare_held ? read_valid : 3'd0;
+    // Next valid bits with a set sent and held, picked last
+    wire [2:0] skid_valid_sent = spare_held ? spare_valid : skid_held ? read_valid : 3'd0;
+    wire [2:0] spare_valid_sent = spare_held ? read_valid : 3'd0;
     wire [2:0] skid_valid_held = skid_held ? skid_valid : read_valid;
     wire [2:0] spare_valid_held = (skid_held && !spare_held) ? read_valid : spare_valid;
     wire [2:0] read_valid_held = (spare_held && word_held) ? read_valid : select_valid;
 
+    // The channel valid register drives its pins, so it clears on the edge
+    // at which the synchronized core reset falls, two cycles ahead of the
+    // rest of the drain.
+    always @(posedge core_clk) begin
+        if (!reset_n || !core_rst_n_next) begin
+            out_valid <= 3'd0;
+        end else begin
+            out_valid <= send ? head_valid : 3'd0;
+        end
+    end
+
     always @(posedge core_clk) begin
         if (!reset_n) begin
-            out_valid <= 3'd0;
             skid_valid <= 3'd0;
             spare_valid <= 3'd0;
             read_valid <= 3'd0;
         end else begin
-            out_valid <= out_free ? out_valid_freed : out_valid;
-            skid_valid <= out_free ? skid_valid_freed : skid_valid_held;
-            spare_valid <= out_free ? spare_valid_freed : spare_valid_held;
-            read_valid <= out_free ? select_valid : read_valid_held;
+            skid_valid <= send ? skid_valid_sent : skid_valid_held;
+            spare_valid <= send ? spare_valid_sent : spare_valid_held;
+            read_valid <= send ? select_valid : read_valid_held;
         end
     end
 
@@ -418,21 +434,21 @@ module rx_drain (
 
     clock_gate u_out_gate (
         .clk         (core_clk),
-        .enable      (out_free),
+        .enable      (send),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     clock_gate u_skid_gate (
         .clk         (core_clk),
-        .enable      (out_free ? skid_held : (!skid_held && word_held)),
+        .enable      (send ? skid_held : (!skid_held && word_held)),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
 
     clock_gate u_spare_gate (
         .clk         (core_clk),
-        .enable      (word_held && (out_free ? spare_held : (skid_held && !spare_held))),
+        .enable      (word_held && (send ? spare_held : (skid_held && !spare_held))),
         .test_enable (scan_en),
         .gated_clk   (spare_clk)
     );

@@ -2,7 +2,7 @@
 module rx_path (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
-    input  wire         core_rst_n_port,
+    input  wire         core_rst_n_next,
     input  wire         scan_en,
 
     // PHY lanes
@@ -345,7 +345,7 @@ module rx_path (
     rx_drain u_rx_drain (
         .core_clk           (core_clk),
         .core_rst_n_sync    (core_rst_n_sync),
-        .core_rst_n_port    (core_rst_n_port),
+        .core_rst_n_next    (core_rst_n_next),
         .scan_en            (scan_en),
         .request_added      (request_added),
         .probe_added        (probe_added),

@@ -28,9 +28,16 @@ module tx_ingress (
 
     localparam [2:0] TYPE_DATA = 3'd4;
 
-    // The port follows the synchronized reset itself, and the rest of the
-    // unit a registered copy one cycle later.
+    // fab_tx_ready is the port copy of the synchronized core reset, itself a
+    // register. ready_sampled is that copy a cycle later, so a slot counts
+    // only if ready was high in the cycle that the port registers took it.
     assign fab_tx_ready = {3{port_rst_n}};
+
+    reg          ready_sampled;
+
+    always @(posedge clk) begin
+        ready_sampled <= port_rst_n;
+    end
 
     // port registers
     reg  [2:0]   port_valid;
@@ -38,18 +45,13 @@ module tx_ingress (
     integer      channel;
 
     always @(posedge clk) begin
-        if (!port_rst_n) begin
-            port_valid <= 3'd0;
-        end else begin
-            port_valid <= fab_tx_valid;
-        end
-    end
-
-    always @(posedge clk) begin
+        port_valid <= fab_tx_valid;
         for (channel = 0; channel < 3; channel = channel + 1) begin
             port_word[channel] <= fab_tx_data[128*channel +: 114];
         end
     end
+
+    wire [2:0]   offered = port_valid & {3{ready_sampled}};
 
     // fill position of each class and place in the current data message
     reg  [3:0]   fill_at [0:3];
@@ -84,18 +86,18 @@ module tx_ingress (
     always @(*) begin
         for (channel = 0; channel < 3; channel = channel + 1) begin
             for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-                class_is[channel][class_index] = port_valid[channel] && (port_word[channel][113:112] == class_index);
+                class_is[channel][class_index] = offered[channel] && (port_word[channel][113:112] == class_index);
             end
         end
 
         // rank one-hot: number of earlier slots of the same class
         rank_is[0] = 3'b001;
-        rank_is[1] = ((port_word[0][113:112] == port_word[1][113:112]) && port_valid[0]) ? 3'b010 : 3'b001;
+        rank_is[1] = ((port_word[0][113:112] == port_word[1][113:112]) && offered[0]) ? 3'b010 : 3'b001;
         earlier = 0;
-        if ((port_word[0][113:112] == port_word[2][113:112]) && port_valid[0]) begin
+        if ((port_word[0][113:112] == port_word[2][113:112]) && offered[0]) begin
             earlier = earlier + 1;
         end
-        if ((port_word[1][113:112] == port_word[2][113:112]) && port_valid[1]) begin
+        if ((port_word[1][113:112] == port_word[2][113:112]) && offered[1]) begin
             earlier = earlier + 1;
         end
         rank_is[2] = 3'b001 << earlier;

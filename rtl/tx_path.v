@@ -9,7 +9,7 @@
 module tx_path (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
-    input  wire          credit_rst_n_port,
+    input  wire          core_rst_n_next,
     input  wire          ready_rst_n_port,
     input  wire          scan_en,
 
@@ -63,7 +63,7 @@ module tx_path (
     // ----------------------------------------------------------------
     // Unit resets, one register stage from the synchronized reset each, so
     // that the core reset tree does not reach every flop of these units.
-    // The fabric ports follow copies of the synchronizer's last stage.
+    // The fabric port registers clear from the synchronizer's own stages.
 
     reg           ingress_rst_n;
     reg  [3:0]    queue_rst_n;
@@ -111,6 +111,7 @@ module tx_path (
     tx_queue u_tx_queue_request (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[0]),
+        .port_rst_n_next  (core_rst_n_next),
         .scan_en          (scan_en),
         .in_write         (queue_write[3:0]),
         .in_next          (queue_next[3:0]),
@@ -126,6 +127,7 @@ module tx_path (
     tx_queue u_tx_queue_probe (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[1]),
+        .port_rst_n_next  (core_rst_n_next),
         .scan_en          (scan_en),
         .in_write         (queue_write[7:4]),
         .in_next          (queue_next[7:4]),
@@ -141,6 +143,7 @@ module tx_path (
     tx_queue u_tx_queue_response (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[2]),
+        .port_rst_n_next  (core_rst_n_next),
         .scan_en          (scan_en),
         .in_write         (queue_write[11:8]),
         .in_next          (queue_next[11:8]),
@@ -156,6 +159,7 @@ module tx_path (
     tx_queue u_tx_queue_data (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[3]),
+        .port_rst_n_next  (core_rst_n_next),
         .scan_en          (scan_en),
         .in_write         (queue_write[15:12]),
         .in_next          (queue_next[15:12]),
@@ -265,11 +269,10 @@ module tx_path (
         .class_sending    (class_sending)
     );
 
-    // No credit is shown to the fabric in a cycle of reset.
-    assign fab_tx_credit_req = fabric_credit[2:0] & {3{credit_rst_n_port}};
-    assign fab_tx_credit_prb = fabric_credit[5:3] & {3{credit_rst_n_port}};
-    assign fab_tx_credit_rsp = fabric_credit[8:6] & {3{credit_rst_n_port}};
-    assign fab_tx_credit_dat = fabric_credit[11:9] & {3{credit_rst_n_port}};
+    assign fab_tx_credit_req = fabric_credit[2:0];
+    assign fab_tx_credit_prb = fabric_credit[5:3];
+    assign fab_tx_credit_rsp = fabric_credit[8:6];
+    assign fab_tx_credit_dat = fabric_credit[11:9];
 
     wire          write_request;
     wire [7:0]    write_seq;
