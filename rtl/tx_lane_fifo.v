@@ -25,6 +25,7 @@ module tx_lane_fifo (
     // tx side
     input  wire        tx_clk,
     input  wire        tx_rst_n,
+    input  wire        tx_side_rst_n,
     input  wire        reading,
     output wire [3:0]  tx_used,
     output reg  [31:0] tx_data,
@@ -191,11 +192,13 @@ module tx_lane_fifo (
         end
     end
 
+    // tx_active leaves this register for its pin. It takes the unregistered
+    // tx side reset as well, so it falls a cycle before the read side clears.
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin
             tx_active <= 1'b0;
         end else begin
-            tx_active <= reading && lane_active;
+            tx_active <= reading && lane_active && tx_side_rst_n;
         end
     end
 

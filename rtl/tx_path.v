@@ -421,7 +421,6 @@ module tx_path (
     wire [15:0]   core_error;
     reg  [15:0]   tx_error;
     wire [15:0]   tx_error_core;
-    wire [15:0]   active_register;
 
     // one read strobe for every lane, once lane 0 holds two words
     always @(posedge tx_clk) begin
@@ -446,28 +445,27 @@ module tx_path (
         end
     end
 
-    assign tx_active = active_register & {16{tx_side_rst_n}};
-
     genvar lane_index;
     generate
         for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin : lane
             tx_lane_fifo u_tx_lane_fifo (
-                .core_clk     (core_clk),
-                .core_rst_n   (fifo_rst_n),
-                .scan_en      (scan_en),
-                .write        (fifo_write),
-                .write_active (fifo_lane_active[lane_index]),
-                .write_data   (fifo_data[32*lane_index +: 32]),
-                .space_one    (space_one[lane_index]),
-                .space_two    (space_two[lane_index]),
-                .space_three  (space_three[lane_index]),
-                .core_error   (core_error[lane_index]),
-                .tx_clk       (tx_clk),
-                .tx_rst_n     (tx_alive),
-                .reading      (reading),
-                .tx_used      (tx_used[4*lane_index +: 4]),
-                .tx_data      (tx_data[32*lane_index +: 32]),
-                .tx_active    (active_register[lane_index])
+                .core_clk      (core_clk),
+                .core_rst_n    (fifo_rst_n),
+                .scan_en       (scan_en),
+                .write         (fifo_write),
+                .write_active  (fifo_lane_active[lane_index]),
+                .write_data    (fifo_data[32*lane_index +: 32]),
+                .space_one     (space_one[lane_index]),
+                .space_two     (space_two[lane_index]),
+                .space_three   (space_three[lane_index]),
+                .core_error    (core_error[lane_index]),
+                .tx_clk        (tx_clk),
+                .tx_rst_n      (tx_alive),
+                .tx_side_rst_n (tx_side_rst_n),
+                .reading       (reading),
+                .tx_used       (tx_used[4*lane_index +: 4]),
+                .tx_data       (tx_data[32*lane_index +: 32]),
+                .tx_active     (tx_active[lane_index])
             );
 
             sync_2ff u_error_sync (
