@@ -51,10 +51,12 @@ module csr #(
     input  wire [LANES-1:0] eb_overflow,
     output reg  [LANES-1:0] eb_overflow_clear,
     input  wire [LANES-1:0] fifo_error,
-    output reg  [LANES-1:0] fifo_error_clear
+    output reg  [LANES-1:0] fifo_error_clear,
+    input  wire             deskew_failed,
+    input  wire [LANES-1:0] deskew_late
 );
 
-    localparam COUNTERS = 10;
+    localparam COUNTERS = 11;
 
     // register index = address[6:2]
     localparam INDEX_ID             = 0;
@@ -64,7 +66,8 @@ module csr #(
     localparam INDEX_REPLAY_TIMEOUT = 4;
     localparam INDEX_EB_OVERFLOW    = 12;
     localparam INDEX_FIFO_ERROR     = 13;
-    localparam REGISTERS            = 17;
+    localparam INDEX_DESKEW_LATE    = 18;
+    localparam REGISTERS            = 19;
 
     localparam [7:0]  LANE_COUNT = LANES;
     localparam [31:0] ID_VALUE   = {24'h151100, LANE_COUNT};
@@ -89,6 +92,7 @@ module csr #(
     reg  [COUNTERS-1:0] event_q;
     reg  [LANES-1:0]    eb_overflow_q;
     reg  [LANES-1:0]    fifo_error_q;
+    reg  [LANES-1:0]    deskew_late_q;
     reg  [7:0]          status_q;
     reg  [31:0]         lane_status_q;
     reg  [15:0]         replay_timeout_value;
@@ -276,7 +280,7 @@ module csr #(
             status_q      <= 8'd0;
             lane_status_q <= 32'd0;
         end else begin
-            event_q       <= {rx_frame_accepted, tx_frame_sent, protocol_error, replay_timeout_event, frame_replayed, nak_ignored, nak_accepted, nak_entered, seq_error, crc_error};
+            event_q       <= {deskew_failed, rx_frame_accepted, tx_frame_sent, protocol_error, replay_timeout_event, frame_replayed, nak_ignored, nak_accepted, nak_entered, seq_error, crc_error};
             eb_overflow_q <= eb_overflow;
             fifo_error_q  <= fifo_error;
             status_q      <= {nak_state, restart_pending, training, link_up, rx_width, tx_width};
@@ -295,8 +299,18 @@ module csr #(
         end
     end
 
-    // counters: CRC_ERRORS to TIMEOUTS at indices 5..11, the rest at 14..16
-    assign counter_clear = {write_enable[16:14], write_enable[11:5]};
+    // DESKEW_LATE, sticky here; a new late lane wins over a clear
+    always @(posedge core_clk) begin
+        if (!unit_rst_n) begin
+            deskew_late_q <= {LANES{1'b0}};
+        end else begin
+            deskew_late_q <= (deskew_late_q & ~(write_enable[INDEX_DESKEW_LATE] ? access_data[LANES-1:0] : {LANES{1'b0}}))
+                             | deskew_late;
+        end
+    end
+
+    // counters: CRC_ERRORS to TIMEOUTS at indices 5..11, the rest at 14..17
+    assign counter_clear = {write_enable[17:14], write_enable[11:5]};
 
     genvar counter_index;
     generate
@@ -328,6 +342,7 @@ module csr #(
     assign read_values[32*5 +: 32*7]                  = counter_values[0 +: 32*7];
     assign read_values[32*INDEX_EB_OVERFLOW +: 32]    = {{(32-LANES){1'b0}}, eb_overflow_q};
     assign read_values[32*INDEX_FIFO_ERROR +: 32]     = {{(32-LANES){1'b0}}, fifo_error_q};
-    assign read_values[32*14 +: 32*3]                 = counter_values[32*7 +: 32*3];
+    assign read_values[32*14 +: 32*4]                 = counter_values[32*7 +: 32*4];
+    assign read_values[32*INDEX_DESKEW_LATE +: 32]    = {{(32-LANES){1'b0}}, deskew_late_q};
 
 endmodule

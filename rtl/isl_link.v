@@ -116,6 +116,8 @@ module isl_link #(
     wire             nak_state;
     wire [LANES-1:0] eb_overflow;
     wire [LANES-1:0] eb_overflow_clear;
+    wire             deskew_failed;
+    wire [LANES-1:0] deskew_late;
     wire             nak_accepted;
     wire             nak_ignored;
     wire             frame_replayed;
@@ -190,7 +192,9 @@ module isl_link #(
         .rx_frame_accepted   (rx_frame_accepted),
         .nak_state           (nak_state),
         .eb_overflow         (eb_overflow),
-        .eb_overflow_clear   (eb_overflow_clear)
+        .eb_overflow_clear   (eb_overflow_clear),
+        .deskew_failed       (deskew_failed),
+        .deskew_late         (deskew_late)
     );
 
     // transmit
@@ -323,7 +327,9 @@ module isl_link #(
         .eb_overflow          (eb_overflow),
         .eb_overflow_clear    (eb_overflow_clear),
         .fifo_error           (fifo_error),
-        .fifo_error_clear     (fifo_error_clear)
+        .fifo_error_clear     (fifo_error_clear),
+        .deskew_failed        (deskew_failed),
+        .deskew_late          (deskew_late)
     );
 
 endmodule

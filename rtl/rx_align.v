@@ -15,6 +15,8 @@ module rx_align (
     input  wire [15:0]  ready_two,
     input  wire [15:0]  ready_target,
     input  wire [15:0]  deskew_overflow,
+    input  wire [15:0]  marker_dropped,
+    input  wire [15:0]  few_held,
     input  wire [15:0]  eb_overflow_event,
     input  wire         lane0_valid,
     input  wire         lane0_marker,
@@ -28,7 +30,9 @@ module rx_align (
     output reg  [1:0]   column_position,
     output reg  [15:0]  lane_aligned,
     output reg          rx_aligned,
-    output reg  [1:0]   rx_width
+    output reg  [1:0]   rx_width,
+    output reg          deskew_failed,
+    output reg  [15:0]  deskew_late
 );
 
     localparam WIDTH_X16 = 2'd0;
@@ -294,6 +298,74 @@ module rx_align (
         end else begin
             column_valid <= released && !lose;
             column_position <= position_now;
+        end
+    end
+
+    // Failed alignment attempts
+    // An attempt lasts while any lane holds its alignment marker, and it
+    // fails when a lane drops its marker for lack of room. From the second
+    // failed attempt in a row, the lanes that hold fewer than four words at
+    // the first drop are reported late. The first failure is not reported,
+    // because lanes that wake at an upshift often miss the first markers.
+    // Drops and held markers are gathered like the lane faults, lane, group
+    // and band, and the word counts are delayed to match. A lane's flag
+    // falls a cycle before its own drop, so an attempt ends only after four
+    // cycles without a held marker, when no drop of it can still be on its
+    // way.
+    reg [15:0] drop_lanes;
+    reg [3:0]  drop_groups;
+    reg        drop_band;
+    reg [3:0]  holding_groups;
+    reg [3:0]  holding_band;
+    reg [15:0] few_delayed [0:2];
+    reg        attempt_failed;
+    reg        failed_before;
+
+    wire first_drop = drop_band && !attempt_failed;
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            drop_lanes <= 16'd0;
+            drop_groups <= 4'd0;
+            drop_band <= 1'b0;
+            holding_groups <= 4'd0;
+            holding_band <= 4'd0;
+        end else begin
+            drop_lanes <= marker_dropped & lane_active;
+            for (group_index = 0; group_index < 4; group_index = group_index + 1) begin
+                drop_groups[group_index] <= |drop_lanes[4 * group_index +: 4];
+                holding_groups[group_index] <= |(ready_target[4 * group_index +: 4] & lane_active[4 * group_index +: 4]);
+            end
+            drop_band <= |drop_groups;
+            holding_band <= {holding_band[2:0], |holding_groups};
+        end
+    end
+
+    always @(posedge core_clk) begin
+        few_delayed[0] <= few_held;
+        few_delayed[1] <= few_delayed[0];
+        few_delayed[2] <= few_delayed[1];
+    end
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            attempt_failed <= 1'b0;
+            failed_before <= 1'b0;
+            deskew_failed <= 1'b0;
+            deskew_late <= 16'd0;
+        end else begin
+            if (drop_band) begin
+                attempt_failed <= 1'b1;
+            end else if (holding_band == 4'd0) begin
+                attempt_failed <= 1'b0;
+            end
+            if (rx_aligned) begin
+                failed_before <= 1'b0;
+            end else if (first_drop) begin
+                failed_before <= 1'b1;
+            end
+            deskew_failed <= first_drop && failed_before;
+            deskew_late <= (first_drop && failed_before) ? (few_delayed[2] & lane_active) : 16'd0;
         end
     end
 

@@ -26,7 +26,9 @@ module rx_deskew (
     output reg         ready_target,
     output reg  [31:0] out_word,
     output reg         out_marker,
-    output reg         overflow
+    output reg         overflow,
+    output reg         marker_dropped,
+    output reg         few_held
 );
 
     // Seven entries cover five words of skew, the cycle that the registered
@@ -134,6 +136,7 @@ module rx_deskew (
             second_index <= 3'd1;
             write_index <= 3'd0;
             overflow <= 1'b0;
+            marker_dropped <= 1'b0;
         end else begin
             fill <= fill_next;
             head_stored <= fill_next[0];
@@ -146,7 +149,15 @@ module rx_deskew (
                 write_index <= write_index_next;
             end
             overflow <= in_valid && full && !pop;
+            marker_dropped <= searching && lane_active && head_target && full && in_valid;
         end
+    end
+
+    // Deskew report: the marker held at a full head is given up when the
+    // next word arrives, and a lane that then holds fewer than four words
+    // is at least four words behind.
+    always @(posedge core_clk) begin
+        few_held <= !fill[3];
     end
 
     // Flags for the next cycle

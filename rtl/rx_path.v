@@ -52,7 +52,9 @@ module rx_path (
     output wire         rx_frame_accepted,
     output wire         nak_state,
     output wire [15:0]  eb_overflow,
-    input  wire [15:0]  eb_overflow_clear
+    input  wire [15:0]  eb_overflow_clear,
+    output wire         deskew_failed,
+    output wire [15:0]  deskew_late
 );
 
     // Lanes
@@ -67,6 +69,8 @@ module rx_path (
     wire [15:0]  ready_two;
     wire [15:0]  ready_target;
     wire [15:0]  deskew_overflow;
+    wire [15:0]  marker_dropped;
+    wire [15:0]  few_held;
     wire [15:0]  lane_active;
     wire [511:0] column_words;
     wire [15:0]  column_markers;
@@ -142,7 +146,9 @@ module rx_path (
                 .ready_target   (ready_target[lane_index]),
                 .out_word       (column_words[32 * lane_index +: 32]),
                 .out_marker     (column_markers[lane_index]),
-                .overflow       (deskew_overflow[lane_index])
+                .overflow       (deskew_overflow[lane_index]),
+                .marker_dropped (marker_dropped[lane_index]),
+                .few_held       (few_held[lane_index])
             );
 
             // Frame count and word position of the column word
@@ -162,6 +168,8 @@ module rx_path (
         .ready_two         (ready_two),
         .ready_target      (ready_target),
         .deskew_overflow   (deskew_overflow),
+        .marker_dropped    (marker_dropped),
+        .few_held          (few_held),
         .eb_overflow_event (eb_overflow_event),
         .lane0_valid       (lane_eb_valid[0]),
         .lane0_marker      (lane_eb_marker[0]),
@@ -175,7 +183,9 @@ module rx_path (
         .column_position   (column_position),
         .lane_aligned      (lane_aligned),
         .rx_aligned        (rx_aligned),
-        .rx_width          (rx_width)
+        .rx_width          (rx_width),
+        .deskew_failed     (deskew_failed),
+        .deskew_late       (deskew_late)
     );
 
     // Frame check
