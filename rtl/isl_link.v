@@ -62,7 +62,7 @@ module isl_link #(
 
     wire       core_rst_n_sync;
     wire       core_rst_n_next;
-    wire       core_rst_n_ready;
+    wire [2:0] core_rst_n_ready;
     wire       reg_rst_n_sync;
 
     // rx_path to tx_path
@@ -129,11 +129,11 @@ module isl_link #(
     assign scan_out = {SCAN_CHAINS{1'b0}};
 
     // resets
-    // fab_tx_ready is a copy of the synchronized core reset of its own, and
-    // the fabric's valid and credit registers clear on the same edge from the
-    // synchronizer's second stage.
+    // Each fab_tx_ready bit is a copy of the synchronized core reset of its
+    // own, and the fabric's valid and credit registers clear on the same edge
+    // from the synchronizer's second stage.
     reset_sync_copies #(
-        .COPIES (1)
+        .COPIES (3)
     ) u_core_reset_sync (
         .clk        (core_clk),
         .rst_n_in   (core_rst_n),

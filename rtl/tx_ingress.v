@@ -13,7 +13,7 @@
 module tx_ingress (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          port_rst_n,
+    input  wire [2:0]    port_rst_n,
 
     input  wire [2:0]    fab_tx_valid,
     input  wire [383:0]  fab_tx_data,
@@ -28,15 +28,15 @@ module tx_ingress (
 
     localparam [2:0] TYPE_DATA = 3'd4;
 
-    // fab_tx_ready is the port copy of the synchronized core reset, itself a
-    // register. ready_sampled is that copy a cycle later, so a slot counts
+    // fab_tx_ready comes from copies of the synchronized core reset, one
+    // register a bit. ready_sampled is a copy a cycle later, so a slot counts
     // only if ready was high in the cycle that the port registers took it.
-    assign fab_tx_ready = {3{port_rst_n}};
+    assign fab_tx_ready = port_rst_n;
 
     reg          ready_sampled;
 
     always @(posedge clk) begin
-        ready_sampled <= port_rst_n;
+        ready_sampled <= port_rst_n[0];
     end
 
     // port registers

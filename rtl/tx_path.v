@@ -10,7 +10,7 @@ module tx_path (
     input  wire          core_clk,
     input  wire          core_rst_n_sync,
     input  wire          core_rst_n_next,
-    input  wire          ready_rst_n_port,
+    input  wire [2:0]    ready_rst_n_port,
     input  wire          scan_en,
 
     // PHY
