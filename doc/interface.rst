@@ -71,9 +71,12 @@ What a reset of one domain alone does:
        retrains without restart. Frames lost on the way are replayed.
    * - ``tx_rst_n``
      - Clears the transmit side (lane FIFO read side and ``tx_data``
-       registers) and empties the lane FIFOs. ``tx_active`` is low during the
-       reset. The link retrains without restart after release. Frames lost in
-       the FIFOs are replayed.
+       registers) and empties the lane FIFOs. ``tx_active`` is low from the
+       third ``tx_clk`` edge after ``tx_rst_n`` falls, one edge after the
+       rest of the transmit side because it leaves a register (see *Port
+       registers*), and stays low after release until the lane FIFOs are
+       read again. The link retrains without restart after release. Frames
+       lost in the FIFOs are replayed.
    * - ``reg_rst_n``
      - Clears the register port only. An access in flight is dropped without
        ``reg_ack``. Register contents, which live in the core domain, are kept.
@@ -82,6 +85,33 @@ No port accepts a transfer while the logic behind it is in reset:
 ``fab_tx_ready`` and ``fab_rx_valid`` are low, every ``fab_tx_credit_*`` is 0,
 and ``reg_ack`` stays low during ``reg_rst_n``. While the core alone is in reset,
 every register access is answered with ``reg_error`` high and ``reg_rdata`` 0.
+
+**Fabric ports at a core reset.** Count the rising ``core_clk`` edges after a
+change of ``core_rst_n``, the first edge after the change being edge 1. The
+change must not fall within the setup and hold window of an edge, or every
+edge number below may be one higher. The fabric outputs change as follows,
+each right after the edge given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - After ``core_rst_n`` falls
+     - After ``core_rst_n`` rises
+   * - ``fab_tx_ready`` (all three bits)
+     - low after edge 3
+     - high after edge 3, the first fabric output to change, so the fabric
+       first samples it high at edge 4
+   * - ``fab_tx_credit_*``
+     - 0 after edge 3
+     - 0 up to edge 6; the first credits can show right after edge 6
+   * - ``fab_rx_valid``
+     - low after edge 3
+     - low until the link is up
+
+The link takes a slot on ``fab_tx`` only in a cycle in which ``fab_tx_ready``
+is high, so after release the earliest slot it can take is one offered in the
+cycle that follows edge 3.
 
 Ports
 -----
@@ -272,8 +302,16 @@ receives slots on channel c in cycles t and t+1 at most, and must have room
 for them; from cycle t+2 on, channel c stays idle until two cycles after ready
 is high again. Each ready bit lands in a port register of the link with no
 logic before it, and each ``fab_rx_valid`` and ``fab_rx_data`` bit leaves a
-register with no logic after it (see *Port registers*). Slots of one class leave in the order in which the far end sent
-them. Slots of different classes are not ordered against each other.
+register with no logic after it (see *Port registers*).
+
+The slots that the link takes from its queues for one cycle leave together on
+channels 0 to k-1, once all k of those ready bits were high two cycles
+before. For example, a group of two slots waits while ``fab_rx_ready`` is
+``3'b001`` and leaves two cycles after ready shows ``3'b011`` or ``3'b111``.
+A fabric that keeps some ready bits low therefore also holds back slots that
+the channels with ready high could carry. Slots of one class leave in the
+order in which the far end sent them. Slots of different classes are not
+ordered against each other.
 
 Port registers
 --------------
@@ -282,13 +320,44 @@ Every fabric input (``fab_tx_valid``, ``fab_tx_data``, ``fab_rx_ready`` and
 ``fab_rx_credit_*``) lands in a ``core_clk`` register with no logic before it,
 and every fabric output (``fab_tx_ready``, ``fab_tx_credit_*``,
 ``fab_rx_valid`` and ``fab_rx_data``) leaves a ``core_clk`` register with no
-logic after it. The registers that drive ``fab_tx_ready``, ``fab_rx_valid``
-and ``fab_tx_credit_*`` are cleared asynchronously by ``core_rst_n``, so that
-these outputs are low during the reset without a gate at the pins.
+logic after it. No enable, reset or clock gate acts on an input port
+register.
+
+The registers that drive ``fab_tx_ready``, ``fab_rx_valid`` and
+``fab_tx_credit_*`` are cleared by the core reset synchronously, on the same
+edge as the rest of the core reset takes effect (see *Fabric ports at a core
+reset*), so these outputs are low during the reset without a gate at the
+pins. They cannot be cleared asynchronously, because the library's scan flops
+have no asynchronous clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Cleared by the core reset
+   * - ``fab_tx_valid``, ``fab_tx_data``
+     - ``tx_ingress`` port registers
+     - no (a slot counts only if ``fab_tx_ready`` was high when it was taken)
+   * - ``fab_rx_ready``
+     - ``rx_drain`` ready register
+     - no
+   * - ``fab_rx_credit_*``
+     - ``rx_drain`` credit port registers
+     - no (the returns are cleared one register later)
+   * - ``fab_tx_ready[c]``
+     - a copy of the synchronized core reset, one for each bit
+     - it is the reset
+   * - ``fab_tx_credit_*``
+     - the credit register of each class's transmit queue
+     - yes
+   * - ``fab_rx_valid``, ``fab_rx_data``
+     - ``rx_drain`` channel registers
+     - ``fab_rx_valid`` only
 
 Every transmit output leaves a ``tx_clk`` register in its own lane slice:
 ``tx_data[32i+31:32i]`` and ``tx_active[i]`` come from registers of lane i,
-which are cleared by ``tx_rst_n``.
+inside lane i's transmit lane FIFO, which are cleared by ``tx_rst_n``.
 
 Register port
 -------------
@@ -405,6 +474,18 @@ Registers are 32 bits; unused bits read 0 and ignore writes. Counters are
      - counter
      - 0
      - sequenced frames accepted
+   * - 0x044
+     - ``DESKEW_ERRORS``
+     - counter
+     - 0
+     - failed lane alignment attempts, from the second failure in a row (see
+       *Lanes that cannot be aligned*)
+   * - 0x048
+     - ``DESKEW_LATE``
+     - W1C
+     - 0
+     - ``[15:0]`` sticky: lane i was found late at a counted failure of the
+       lane alignment
 
 A register read and a hardware update of the same counter in one cycle: the
 read returns the value before the update. A counter write and a hardware
@@ -561,7 +642,7 @@ position. Their seq, ack and CRC fields do not exist: every word is a marker.
 
 The receiver aligns its lanes on the markers: words with the same frame count
 and word position leave the deskew stage together. It tolerates up to 5 words
-of skew between lanes. It takes the width of its direction from the markers of
+of skew between lanes (see *Lanes that cannot be aligned* below). It takes the width of its direction from the markers of
 lane 0. Each direction runs at the width its transmitter chose.
 
 An end enters training:
@@ -608,6 +689,52 @@ been reset or has cleared for the far end's restart.
 A restart may lose every message that an end took from its fabric before it
 cleared its link state, and every message that the far end had sent before
 it cleared. Messages taken after the clear are delivered exactly once.
+
+**Lanes that cannot be aligned.** The skew of a lane is the number of its
+words by which its alignment marker (frame count 0, word position 0) arrives
+after the earliest lane's marker of the same training frame. Up to 5 words are
+always absorbed. A lane 6 words late is absorbed or not, depending on the
+phases of the lane clocks. From 7 words on the alignment fails every time:
+the early lanes hold their markers until their deskew stages are full, drop
+them, and the search starts again at the next markers of frame count 0, 16
+training frames later.
+
+The link then stays in training (``STATUS`` training 1, link up 0) and keeps
+searching at every marker of frame count 0, so it comes up by itself once the
+skew is 5 words or less. Its training frames carry aligned = 0, so the far end
+stays in training as well. The receiver cannot choose the width of its
+direction, so the link does not come up at a lower width by itself. Software
+must lower the far end's transmit width (its ``CONTROL.WIDTH``), and the link
+then trains at that width without the late lane.
+
+An alignment attempt lasts while any active lane holds its marker, and it
+fails when a lane drops its marker for lack of room. The first failure after
+the search starts, or after the lanes were last aligned, is not reported,
+because lanes that wake at an upshift often miss the first markers. Every
+later failure adds 1 to ``DESKEW_ERRORS``, and sets the ``DESKEW_LATE`` bit
+of every active lane that holds fewer than four words at the first drop of
+the attempt, that is, every lane at least four words behind the lane that
+dropped. For example, when the far end upshifts from x8 to x16 and lane 12
+rejoins 7 or 8 words behind the other lanes, which are within one word of
+each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+   * - ``STATUS``
+     - training 1, link up 0, receive width x16, until the skew goes or the
+       far end changes its width
+   * - ``DESKEW_ERRORS``
+     - first increment at most 64 training frames after the far end's first
+       training frame at x16, then one every 16 training frames
+   * - ``DESKEW_LATE``
+     - ``0x0000_1000`` (lane 12 alone)
+
+At x16 a lane 9 or more words late is nearer to the next round of markers
+than to its own, so ``DESKEW_LATE`` can then name the other active lanes
+instead.
 
 Errors
 ------
