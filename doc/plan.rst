@@ -202,9 +202,22 @@ starting at channel 1 puts positions 0 and 1 on channels 1 and 2. In the cycle
 after that the class words meet in the ``fab_rx`` channel registers, so a slot
 is offered on ``fab_rx`` three edges after its take. The late read always
 finds the slot, because an entry emptied by a take is refilled one cycle later
-at the earliest. Two skid registers take what is read while the fabric stalls,
-and a new choice is made only while the skid registers, the class words and
-the choice on its way to the queues have room for it.
+at the earliest.
+
+``fab_rx_ready`` lands in a port register at the pins, and the oldest set
+goes to the channel registers only when that register shows every channel
+of the set ready. The set then shows on ``fab_rx_valid`` two cycles after the
+ready that let it go, which is the ready-to-valid rule of the *Interface
+specification*, and the fabric takes it whatever its ready is by then. The
+channel registers therefore never hold a set, and a set that cannot go waits
+in one of two skid registers or stays in the class word registers. A new
+choice is made only while the skid registers, the class words and the choice
+on its way to the queues hold fewer than three sets. If no set moves from
+then on, the choice on its way lands in the class words and the older sets
+fill the two skid registers, so nothing is overwritten. The cycle that the
+ready register adds falls on the fabric, which must take two more cycles of
+slots after it lowers ready, so the drain needs no third skid register. With
+ready high, a set still goes out every cycle, as before.
 
 Transmit path
 -------------
@@ -325,6 +338,103 @@ A nak that repeats the ack_seq of a replay already under way is ignored (see
 every frame until the lost frame arrives, about once every 1.5 core cycles at
 x16, and acting on each nak would drop every replayed frame at edge 9 or 10.
 
+Port registers
+--------------
+
+Every fabric port meets a ``core_clk`` register with no logic between, and
+every ``tx_`` output leaves a ``tx_clk`` register in its lane's transmit
+lane FIFO, which the lane region of the floorplan holds (*Interface
+specification*, Port registers). Before this, sign-off timing of the ECO
+layout missed setup at 253 endpoints, worst by 49.8 ps from
+``fab_rx_ready[1]`` through the drain's move logic to its read valid
+register, and the 16 ``tx_active`` bits came from one synchronizer stage
+through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
+(signoff-479-834e520). The changes, port by port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Before
+     - Now
+   * - ``fab_rx_ready``
+     - straight into the drain's move logic, valid registers and clock gate
+       enables
+     - a port register; the drain moves a set on its value, and
+       ``fab_rx_valid`` follows the ready-to-valid rule
+   * - ``fab_rx_valid``
+     - channel valid register ANDed with a reset copy
+     - the channel valid register, cleared from the synchronizer's second
+       stage; a set is shown for one cycle only
+   * - ``fab_rx_data``
+     - channel word register, held while the fabric stalled
+     - channel word register, loaded only with a set that moves
+   * - ``fab_rx_credit_*``
+     - port register
+     - unchanged
+   * - ``fab_tx_valid``
+     - port register with a synchronous reset
+     - port register with no reset; the routing ignores a slot taken while
+       ``fab_tx_ready`` was low
+   * - ``fab_tx_data``
+     - port register
+     - unchanged
+   * - ``fab_tx_ready``
+     - one reset copy for all three bits
+     - one reset copy for each bit
+   * - ``fab_tx_credit_*``
+     - queue credit register ANDed with a reset copy
+     - the queue credit register, cleared from the synchronizer's second
+       stage
+   * - ``tx_active``
+     - lane register ANDed with the shared transmit side reset
+     - the lane register, which takes that reset at its D input
+   * - ``tx_data``
+     - lane register
+     - unchanged
+
+Synthesis keeps every register as the RTL writes it (``tools/README.rst``),
+so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-6df3375
+has one in each lane FIFO, and each drives its pin through the inverter that
+every port needs, because the flops that synthesis uses have only an
+inverted output. The registers that drive ``fab_tx_ready``, ``fab_rx_valid`` and
+``fab_tx_credit_*`` clear synchronously. An asynchronous clear would need the
+library's set/reset flop, which has no scan twin and which synthesis leaves
+out. The pins therefore keep their reset timing of before at the core reset,
+and ``tx_active`` falls one ``tx_clk`` edge later than before at a transmit
+reset (*Interface specification*, Clocks and resets).
+
+The port changes add 4 flops to the synthesized netlist: the three
+``fab_rx_ready`` port registers and the copy of ``fab_tx_ready`` that tells
+the ingress routing whether a slot was taken while ready was high. The two
+reset copies that gated the credits and ``fab_rx_valid`` became the second
+and third ``fab_tx_ready`` copies. The deskew report (*Interface
+specification*, Lanes that cannot be aligned) adds 181 more: 32 in the lanes,
+96 in ``rx_align`` (48 of them delay the lanes' word counts to the gathered
+drops) and 53 in ``csr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Registers
+     - Clock gates
+     - Clock missed by, synthesis estimate of the layout
+   * - synth-453c693, before
+     - 135,456
+     - 44,305
+     - 513
+     - 86 ps
+   * - synth-6df3375, port registers and deskew report
+     - 136,629
+     - 44,490
+     - 513
+     - 0 ps
+
+The estimate's latest path of synth-6df3375 runs from a channel word
+register of the drain to ``fab_rx_data``, an output path with no logic.
+
 Credit loop
 -----------
 
@@ -378,7 +488,7 @@ written to the lane FIFOs, with the fabric taking slots at once:
      - 6
    * - ``rx_unpack``, queue staging, bypass to the head registers
      - 3
-   * - ``rx_drain``, transport, ``fab_rx`` output register
+   * - ``rx_drain`` choice, class word read, ``fab_rx`` channel register
      - 3
    * - Slot freed to credit waiting in ``tx_pack``, through a register in
        ``rx_unpack``
@@ -393,6 +503,15 @@ written to the lane FIFOs, with the fabric taking slots at once:
 The *Interface specification* (Credits) bounds this share at 40 cycles, which
 leaves 8 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
+
+The port registers leave this total at 32. The ``fab_rx_ready`` register
+works beside the drain's path rather than in it: with the fabric taking slots
+at once its ready stays high, and a set goes from its take to the channel
+register in the same three edges as before. A slot's credit still leaves the
+drain in the cycle of its take, and ``fab_rx_credit_*`` had its port register
+already. The bench measures 31.8 cycles, as before (bench ``workload`` on
+the RTL of 6df3375). A fabric that lowers its ready stops the slots two
+cycles later, where before it stopped them in the same cycle.
 
 Queues
 ------
@@ -617,22 +736,23 @@ given in the *Interface specification* (Clocks and resets). The registers reset
 synchronously because the ASAP7 scan flops have no asynchronous reset. Every
 reset therefore passes through a ``reset_sync`` in its own domain for assertion
 and release alike, takes effect two edges after the pin (three for the core
-reset) and needs its clock running. The port handshakes (``fab_tx_ready``, ``fab_rx_valid``, ``reg_ack``,
-``tx_active``) are gated by the synchronized reset, so no port accepts a
-transfer while the logic behind it is in reset.
+reset) and needs its clock running. No port accepts a transfer while the
+logic behind it is in reset. ``reg_ack`` is gated by the synchronized reset,
+and the fabric ports and ``tx_active`` leave registers that the reset clears
+(see *Port registers*).
 
 The core synchronizer (``reset_sync_copies``) is a two-flop synchronizer whose
-settled second stage loads an output register and three copies of it, for the
-fabric credits, ``fab_tx_ready`` and ``fab_rx_valid``. All four are loaded from
-the second stage, so each copy has the output's value in every cycle, and the
-first stage feeds the second alone: copies loaded from the first stage, as in
-an earlier version, could settle differently from the output after a release
-that meets the clock edge, and a credit returned in that cycle would be lost.
-The core reset therefore takes effect three edges after the pin. The placer
-puts the copies near the west edge instead of at the centre of the output's
-wide tree. The gated outputs have 318 ps after the clock edge (340 ps of output
-delay and 20 ps of uncertainty), and through that tree the reset reached them
-only after about 320 ps.
+settled second stage loads an output register and three copies of it, one
+for each ``fab_tx_ready`` bit. All four are loaded from the second stage, so
+each copy has the output's value in every cycle, and the first stage feeds
+the second alone: copies loaded from the first stage, as in an earlier
+version, could settle differently from the output after a release that meets
+the clock edge, and a credit returned in that cycle would be lost. The core
+reset therefore takes effect three edges after the pin. The registers that
+drive ``fab_rx_valid`` and ``fab_tx_credit_*`` are cleared from the second
+stage as well, so they clear on the same edge as the output register and the
+copies. The other registers of the drain and the queues clear two edges
+later, through their units' own reset registers.
 
 A clock-crossing FIFO is reset as a unit. Each side is held in reset while its
 own reset or the synchronized reset of the other side is asserted. A lane whose
