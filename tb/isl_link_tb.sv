@@ -809,6 +809,26 @@ module isl_link_tb;
     end
   end
 
+  // Fabric outputs leave core_clk registers, so they change only at a rising
+  // core_clk edge. The fabric inputs change 50 ps after the edge, and a path
+  // from them to an output would show there.
+  realtime core_edge_at;
+  int      port_edge_errors;
+
+  always @(posedge core_clk) begin
+    core_edge_at = $realtime;
+  end
+
+  always @(fab_tx_ready or fab_tx_credit_req or fab_tx_credit_prb or fab_tx_credit_rsp or fab_tx_credit_dat or
+           fab_rx_valid or fab_rx_data) begin
+    if ($realtime > 0.002 && $realtime != core_edge_at) begin
+      port_edge_errors++;
+      if (port_edge_errors <= 5) begin
+        fail($sformatf("fabric output changed %0.3f ns after the last core_clk edge", $realtime - core_edge_at));
+      end
+    end
+  end
+
   // Fabric to link (fab_tx)
 
   isl_message fab_pending [CLASSES][$];
@@ -928,6 +948,11 @@ module isl_link_tb;
     end
 
     // Credits granted by the block
+    if (core_release_edges >= 1 && $isunknown({fab_tx_ready, fab_tx_credit_req, fab_tx_credit_prb, fab_tx_credit_rsp,
+                                                fab_tx_credit_dat})) begin
+      fail($sformatf("fab_tx_ready or fab_tx_credit_* unknown after the core reset: %b %h %h %h %h", fab_tx_ready,
+                     fab_tx_credit_req, fab_tx_credit_prb, fab_tx_credit_rsp, fab_tx_credit_dat));
+    end
     if (core_release_edges >= 1 && core_reset_edges == 0) begin
       for (int c = 0; c < CLASSES; c++) begin
         returned = fab_credit_returned(c);
@@ -1031,15 +1056,35 @@ module isl_link_tb;
   bit         fab_rx_hold;
   int         fab_rx_held [CLASSES];
   int         fab_rx_ready_mode;
-  logic [2:0] fab_rx_valid_last;
-  logic [383:0] fab_rx_data_last;
-  bit         fab_rx_pending_last;
   slot_t      fab_rx_assembly [CLASSES][$];
   longint     fab_rx_slots;
 
   localparam int READY_ALL    = 0;
-  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 1;
   localparam int READY_LOW    = 2;
+
+  // Ready-to-valid. A slot may arrive on channel c in cycle t only if ready
+  // was high in cycle t-2, and the fabric takes every slot that arrives. Each
+  // channel lands its slots in a buffer of its own, which drains one slot a
+  // cycle unless the fabric downstream stalls, and a slot frees its class
+  // credit when it drains. Ready is high only while the buffer has room for
+  // every slot that the ready bits already given can still bring.
+  localparam int FAB_RX_BUFFER = 4;
+
+  logic [2:0] ready_before_1;
+  logic [2:0] ready_before_2;
+  // Each buffer is a ring of class codes. Verilator 5.046 pushes to the wrong
+  // queue of an array of queues inside an unrolled loop, so no queue is used.
+  int         landing_class [3][8];
+  int         landing_head [3];
+  int         landing_count [3];
+  int         drain_stall [3];
+  int         ready_stall [3];
+  int         ready_low_run [3];
+  int         ready_short_stalls [3];
+  int         ready_long_stalls [3];
+  int         landing_full_cycles [3];
+  int         ready_rule_errors;
 
   // Receive payload over a window, from a least-squares fit of bits against time
   bit    rx_window_open;
@@ -1059,8 +1104,44 @@ module isl_link_tb;
       fab_rx_held[c] = 0;
       fab_rx_assembly[c].delete();
     end
+    for (int k = 0; k < 3; k++) begin
+      landing_head[k] = 0;
+      landing_count[k] = 0;
+      drain_stall[k] = 0;
+      ready_stall[k] = 0;
+    end
     fab_rx_credit_enable = 1'b0;
-    fab_rx_pending_last = 1'b0;
+  endfunction
+
+  function automatic void clear_stall_counts();
+    for (int k = 0; k < 3; k++) begin
+      ready_low_run[k] = 0;
+      ready_short_stalls[k] = 0;
+      ready_long_stalls[k] = 0;
+      landing_full_cycles[k] = 0;
+    end
+  endfunction
+
+  // Stall lengths: mostly one cycle, some a few cycles, a few long
+  function automatic int stall_draw();
+    int draw;
+    draw = $urandom_range(0, 999);
+    if (draw < 80) begin
+      return 1;
+    end else if (draw < 110) begin
+      return $urandom_range(2, 6);
+    end else if (draw < 116) begin
+      return $urandom_range(20, 150);
+    end
+    return 0;
+  endfunction
+
+  function automatic void free_fabric_slot(int cls);
+    if (fab_rx_hold) begin
+      fab_rx_held[cls]++;
+    end else begin
+      credit_to_give[cls]++;
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -1069,18 +1150,45 @@ module isl_link_tb;
 
   task automatic fab_rx_edge();
     logic [2:0] valid;
-    bit moved;
+    logic [2:0] ready_now;
+    logic [2:0] ready_next;
     logic [127:0] word;
     int cls;
     int give [CLASSES];
+    int promised;
     real t;
 
     valid = fab_rx_valid;
+    ready_now = fab_rx_ready;
     if (core_ports_closed()) begin
       if (valid !== 3'b000) begin
         fail($sformatf("fab_rx_valid %b while the core is in reset", valid));
       end
     end
+
+    // Ready of two cycles ago allows this cycle's slots
+    for (int k = 0; k < 3; k++) begin
+      if (valid[k] === 1'b1 && ready_before_2[k] !== 1'b1) begin
+        ready_rule_errors++;
+        if (ready_rule_errors <= 10) begin
+          fail($sformatf("fab_rx_valid[%0d] high, but fab_rx_ready[%0d] was low two cycles before (ready %b, %b, %b)",
+                         k, k, ready_before_2, ready_before_1, ready_now));
+        end
+      end
+      if (ready_now[k] === 1'b0) begin
+        ready_low_run[k]++;
+      end else if (ready_low_run[k] > 0) begin
+        if (ready_low_run[k] == 1) begin
+          ready_short_stalls[k]++;
+        end else if (ready_low_run[k] >= 20) begin
+          ready_long_stalls[k]++;
+        end
+        ready_low_run[k] = 0;
+      end
+    end
+    ready_before_2 = ready_before_1;
+    ready_before_1 = ready_now;
+
     if (!core_rst_n) begin
       fab_rx_reset();
       fab_rx_credit_req <= #0.05 2'd0;
@@ -1097,69 +1205,86 @@ module isl_link_tb;
       fail($sformatf("fab_rx_valid unknown: %b", valid));
       return;
     end
-
-    // Offer rules: channel 0 first, and held until it moves
     if (valid != 3'b000 && valid != 3'b001 && valid != 3'b011 && valid != 3'b111) begin
       fail($sformatf("fab_rx_valid %b does not fill the channels from channel 0", valid));
     end
-    if (fab_rx_pending_last) begin
-      if (valid != fab_rx_valid_last) begin
-        fail($sformatf("fab_rx_valid changed from %b to %b before the slots moved", fab_rx_valid_last, valid));
+
+    // Every valid slot moves, whatever ready is now
+    for (int k = 0; k < 3; k++) begin
+      if (!valid[k]) begin
+        continue;
       end
-      for (int k = 0; k < 3; k++) begin
-        if (fab_rx_valid_last[k] && fab_rx_data[128 * k +: 128] !== fab_rx_data_last[128 * k +: 128]) begin
-          fail($sformatf("fab_rx_data of channel %0d changed before it moved", k));
-        end
+      word = fab_rx_data[128 * k +: 128];
+      if ($isunknown(word)) begin
+        fail($sformatf("fab_rx_data of channel %0d unknown with its valid high: %h", k, word));
+        continue;
+      end
+      cls = int'(word[113:112]);
+      fab_rx_slots++;
+      if (landing_count[k] >= FAB_RX_BUFFER) begin
+        fail($sformatf("fab_rx channel %0d overruns the fabric's %0d-slot buffer", k, FAB_RX_BUFFER));
+      end else begin
+        landing_class[k][(landing_head[k] + landing_count[k]) % 8] = cls;
+        landing_count[k]++;
+      end
+      if (word[127:116] != 0) begin
+        fail($sformatf("fab_rx channel %0d bits [127:116] not zero: %h", k, word));
+      end
+      if (dut_credit[cls] <= 0) begin
+        fail($sformatf("%s slot sent to the fabric without a credit", class_name(cls)));
+      end
+      dut_credit[cls]--;
+      if (word[114] != (fab_rx_assembly[cls].size() == 0)) begin
+        fail($sformatf("%s slot with first = %0d after %0d slots of its message", class_name(cls), word[114],
+                       fab_rx_assembly[cls].size()));
+        fab_rx_assembly[cls].delete();
+      end
+      fab_rx_assembly[cls].push_back(word[111:0]);
+      if (word[115] != (fab_rx_assembly[cls].size() == slots_of_class(cls))) begin
+        fail($sformatf("%s slot with last = %0d as slot %0d of its message", class_name(cls), word[115],
+                       fab_rx_assembly[cls].size()));
+      end
+      if (fab_rx_assembly[cls].size() == slots_of_class(cls)) begin
+        to_dut.check(cls, fab_rx_assembly[cls]);
+        fab_rx_assembly[cls].delete();
+      end
+      if (rx_window_open) begin
+        t = real'($realtime) - rx_window_start;
+        fit_bits += 112.0;
+        fit_count += 1.0;
+        fit_sum_t += t;
+        fit_sum_y += fit_bits;
+        fit_sum_tt += t * t;
+        fit_sum_ty += t * fit_bits;
       end
     end
-    moved = (valid != 3'b000) && ((valid & fab_rx_ready) == valid);
-    fab_rx_pending_last = (valid != 3'b000) && !moved;
-    fab_rx_valid_last = valid;
-    fab_rx_data_last = fab_rx_data;
 
-    if (moved) begin
-      for (int k = 0; k < 3; k++) begin
-        if (!valid[k]) begin
-          continue;
-        end
-        word = fab_rx_data[128 * k +: 128];
-        cls = int'(word[113:112]);
-        fab_rx_slots++;
-        if (word[127:116] != 0) begin
-          fail($sformatf("fab_rx channel %0d bits [127:116] not zero: %h", k, word));
-        end
-        if (dut_credit[cls] <= 0) begin
-          fail($sformatf("%s slot sent to the fabric without a credit", class_name(cls)));
-        end
-        dut_credit[cls]--;
-        if (word[114] != (fab_rx_assembly[cls].size() == 0)) begin
-          fail($sformatf("%s slot with first = %0d after %0d slots of its message", class_name(cls), word[114],
-                         fab_rx_assembly[cls].size()));
-          fab_rx_assembly[cls].delete();
-        end
-        fab_rx_assembly[cls].push_back(word[111:0]);
-        if (word[115] != (fab_rx_assembly[cls].size() == slots_of_class(cls))) begin
-          fail($sformatf("%s slot with last = %0d as slot %0d of its message", class_name(cls), word[115],
-                         fab_rx_assembly[cls].size()));
-        end
-        if (fab_rx_assembly[cls].size() == slots_of_class(cls)) begin
-          to_dut.check(cls, fab_rx_assembly[cls]);
-          fab_rx_assembly[cls].delete();
-        end
-        if (fab_rx_hold) begin
-          fab_rx_held[cls]++;
-        end else begin
-          credit_to_give[cls]++;
-        end
-        if (rx_window_open) begin
-          t = real'($realtime) - rx_window_start;
-          fit_bits += 112.0;
-          fit_count += 1.0;
-          fit_sum_t += t;
-          fit_sum_y += fit_bits;
-          fit_sum_tt += t * t;
-          fit_sum_ty += t * fit_bits;
-        end
+    // Drain the buffers and choose the next ready
+    for (int k = 0; k < 3; k++) begin
+      if (landing_count[k] >= FAB_RX_BUFFER) begin
+        landing_full_cycles[k]++;
+      end
+      if (drain_stall[k] > 0) begin
+        drain_stall[k]--;
+      end else if (landing_count[k] > 0) begin
+        free_fabric_slot(landing_class[k][landing_head[k]]);
+        landing_head[k] = (landing_head[k] + 1) % 8;
+        landing_count[k]--;
+      end
+      if (fab_rx_ready_mode == READY_STALLS && drain_stall[k] == 0) begin
+        drain_stall[k] = stall_draw();
+      end
+      promised = landing_count[k] + int'(ready_before_1[k]) + int'(ready_before_2[k]) + 1;
+      if (fab_rx_ready_mode == READY_STALLS && ready_stall[k] == 0) begin
+        ready_stall[k] = stall_draw();
+      end
+      case (fab_rx_ready_mode)
+        READY_LOW:    ready_next[k] = 1'b0;
+        READY_STALLS: ready_next[k] = ready_stall[k] == 0 && promised <= FAB_RX_BUFFER;
+        default:      ready_next[k] = promised <= FAB_RX_BUFFER;
+      endcase
+      if (ready_stall[k] > 0) begin
+        ready_stall[k]--;
       end
     end
 
@@ -1180,12 +1305,7 @@ module isl_link_tb;
     fab_rx_credit_prb <= #0.05 2'(give[CLASS_PRB]);
     fab_rx_credit_rsp <= #0.05 2'(give[CLASS_RSP]);
     fab_rx_credit_dat <= #0.05 2'(give[CLASS_DAT]);
-
-    case (fab_rx_ready_mode)
-      READY_RANDOM: fab_rx_ready <= #0.05 3'($urandom());
-      READY_LOW:    fab_rx_ready <= #0.05 3'b000;
-      default:      fab_rx_ready <= #0.05 3'b111;
-    endcase
+    fab_rx_ready <= #0.05 ready_next;
   endtask
 
   function automatic void fab_rx_release();
@@ -1195,6 +1315,20 @@ module isl_link_tb;
       fab_rx_held[c] = 0;
     end
   endfunction
+
+  // Stalls seen on fab_rx_ready during a step: every channel must have had
+  // one-cycle and long ones
+  task automatic expect_ready_stalls(string what);
+    $display("%t %s: one-cycle ready stalls %0d %0d %0d, long ones %0d %0d %0d, cycles with a full buffer %0d %0d %0d",
+             $realtime, what, ready_short_stalls[0], ready_short_stalls[1], ready_short_stalls[2],
+             ready_long_stalls[0], ready_long_stalls[1], ready_long_stalls[2], landing_full_cycles[0],
+             landing_full_cycles[1], landing_full_cycles[2]);
+    for (int k = 0; k < 3; k++) begin
+      if (ready_short_stalls[k] == 0 || ready_long_stalls[k] == 0) begin
+        fail($sformatf("%s: channel %0d saw no one-cycle or no long ready stall", what, k));
+      end
+    end
+  endtask
 
   // Register port
 
@@ -2032,8 +2166,6 @@ module isl_link_tb;
 
   task automatic run_credits();
     int blocked;
-    real tx_gbps;
-    real rx_gbps;
     longint start_slots;
 
     // A burst of requests while the far end keeps the block in training
@@ -2062,25 +2194,7 @@ module isl_link_tb;
     drain(3000);
 
     // One class alone at full rate in each direction
-    set_mix(100, 0, 0, 0);
-    gen_level = 96;
-    traffic(1600, 1600);
-    wait_ns(120);
-    open_windows();
-    blocked = far.credit_blocked_frames;
-    wait_ns(250);
-    tx_window_open = 1'b0;
-    rx_window_open = 1'b0;
-    blocked = far.credit_blocked_frames - blocked;
-    $display("%t requests alone: %0d of %0d frames to the far end full, far end short of credit in %0d frames",
-             $realtime, tx_window_frames_full, tx_window_frames, blocked);
-    if (tx_window_frames_full != tx_window_frames || tx_window_frames < 200) begin
-      fail("a stream of requests alone does not fill four slots a frame");
-    end
-    if (blocked != 0) begin
-      fail("requests alone to the block ran out of credit at the bench's round trip");
-    end
-    drain(3000);
+    requests_alone();
 
     // Starvation: the far end's fabric stops taking slots, then the bench's
     set_mix(30, 20, 25, 25);
@@ -2102,13 +2216,16 @@ module isl_link_tb;
     fab_rx_release();
     drain(4000);
 
-    // fab_rx_ready low for a while, then random per channel
+    // fab_rx_ready low for a while, then stalls of every length per channel
+    phase("fab_rx_ready stalls");
     set_mix(25, 25, 25, 25);
-    traffic(400, 400);
+    traffic(400, 1600);
     fab_rx_ready_mode = READY_LOW;
     wait_ns(200);
-    fab_rx_ready_mode = READY_RANDOM;
-    wait_ns(200);
+    clear_stall_counts();
+    fab_rx_ready_mode = READY_STALLS;
+    wait_ns(1000);
+    expect_ready_stalls("fab_rx stalls");
     drain(3000);
     fab_rx_ready_mode = READY_ALL;
 
@@ -2137,9 +2254,45 @@ module isl_link_tb;
     gen_far_left = 0;
     drain(3000);
 
-    // Data messages alone: every frame full, so a message starts in the frame
-    // that ends the one before it
+    data_alone("data alone");
+
+    // The same step right after requests alone
+    requests_alone();
+    data_alone("data alone after requests alone");
+  endtask
+
+  task automatic requests_alone();
+    int blocked;
+    set_mix(100, 0, 0, 0);
+    gen_level = 96;
+    traffic(1600, 1600);
+    wait_ns(120);
+    open_windows();
+    blocked = far.credit_blocked_frames;
+    wait_ns(250);
+    tx_window_open = 1'b0;
+    rx_window_open = 1'b0;
+    blocked = far.credit_blocked_frames - blocked;
+    $display("%t requests alone: %0d of %0d frames to the far end full, far end short of credit in %0d frames",
+             $realtime, tx_window_frames_full, tx_window_frames, blocked);
+    if (tx_window_frames_full != tx_window_frames || tx_window_frames < 200) begin
+      fail("a stream of requests alone does not fill four slots a frame");
+    end
+    if (blocked != 0) begin
+      fail("requests alone to the block ran out of credit at the bench's round trip");
+    end
+    drain(3000);
+  endtask
+
+  // Data messages alone: every frame full, so a message starts in the frame
+  // that ends the one before it
+  task automatic data_alone(string what);
+    int blocked;
+    real tx_gbps;
+    real rx_gbps;
+    phase(what);
     set_mix(0, 0, 0, 100);
+    gen_level = 96;
     traffic(500, 500);
     wait_ns(120);
     open_windows();
@@ -2147,14 +2300,15 @@ module isl_link_tb;
     wait_ns(250);
     close_windows(tx_gbps, rx_gbps);
     blocked = far.credit_blocked_frames - blocked;
-    $display("%t data alone: %0d of %0d frames to the far end full (%0.1f Gb/s), %0.1f Gb/s on fab_rx, far end short of credit in %0d frames, fabric short of credit in %0d cycles",
-             $realtime, tx_window_frames_full, tx_window_frames, tx_gbps, rx_gbps, blocked,
+    $display("%t %s: %0d of %0d frames to the far end full (%0.1f Gb/s), %0.1f Gb/s on fab_rx, far end short of credit in %0d frames, fabric short of credit in %0d cycles",
+             $realtime, what, tx_window_frames_full, tx_window_frames, tx_gbps, rx_gbps, blocked,
              fab_window_no_credit[CLASS_DAT]);
     if (tx_window_frames_full != tx_window_frames || tx_window_frames < 200 || tx_gbps < 447.95) begin
-      fail($sformatf("a stream of data messages alone does not fill four slots a frame: %0.1f Gb/s", tx_gbps));
+      fail($sformatf("%s: a stream of data messages alone does not fill four slots a frame: %0.1f Gb/s", what,
+                     tx_gbps));
     end
     if (blocked != 0) begin
-      fail("data messages alone to the block ran out of credit at the bench's round trip");
+      fail($sformatf("%s: data messages alone to the block ran out of credit at the bench's round trip", what));
     end
     drain(3000);
   endtask
@@ -3034,8 +3188,12 @@ module isl_link_tb;
     fab_rx_space = 48;
     fab_rx_hold = 1'b0;
     fab_rx_ready_mode = READY_ALL;
-    fab_rx_valid_last = 3'b000;
-    fab_rx_data_last = '0;
+    ready_before_1 = 3'b111;
+    ready_before_2 = 3'b111;
+    ready_rule_errors = 0;
+    clear_stall_counts();
+    core_edge_at = 0;
+    port_edge_errors = 0;
     fab_tx_reset();
     fab_rx_reset();
     reg_busy = 1'b0;
