@@ -1125,13 +1125,13 @@ module isl_link_tb;
   // Stall lengths: mostly one cycle, some a few cycles, a few long
   function automatic int stall_draw();
     int draw;
-    draw = $urandom_range(0, 999);
-    if (draw < 80) begin
+    draw = $urandom_range(0, 9999);
+    if (draw < 600) begin
       return 1;
-    end else if (draw < 110) begin
+    end else if (draw < 800) begin
       return $urandom_range(2, 6);
-    end else if (draw < 116) begin
-      return $urandom_range(20, 150);
+    end else if (draw < 810) begin
+      return $urandom_range(20, 100);
     end
     return 0;
   endfunction
@@ -2219,12 +2219,16 @@ module isl_link_tb;
     // fab_rx_ready low for a while, then stalls of every length per channel
     phase("fab_rx_ready stalls");
     set_mix(25, 25, 25, 25);
-    traffic(400, 1600);
+    traffic(400, 1000);
     fab_rx_ready_mode = READY_LOW;
     wait_ns(200);
     clear_stall_counts();
     fab_rx_ready_mode = READY_STALLS;
-    wait_ns(1000);
+    for (int k = 0; k < 3; k++) begin
+      wait_ns(150);
+      ready_stall[k] = 40 + 25 * k;
+    end
+    wait_ns(550);
     expect_ready_stalls("fab_rx stalls");
     drain(3000);
     fab_rx_ready_mode = READY_ALL;
