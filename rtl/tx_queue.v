@@ -412,18 +412,13 @@ module tx_queue (
     always @(posedge clk) begin
         if (!rst_n) begin
             outstanding <= 9'd0;
-        end else begin
-            outstanding <= kept + {6'd0, grant_count};
-        end
-    end
-
-    // The credit register drives its pins, so it clears on the edge at which
-    // the synchronized core reset falls, two cycles ahead of the queue.
-    always @(posedge clk) begin
-        if (!rst_n || !port_rst_n_next) begin
             fabric_credit <= 3'd0;
         end else begin
-            fabric_credit <= grant_count;
+            outstanding <= kept + {6'd0, grant_count};
+            // The credit register drives its pins, so it clears on the edge
+            // at which the synchronized core reset falls, two cycles ahead
+            // of the queue.
+            fabric_credit <= port_rst_n_next ? grant_count : 3'd0;
         end
     end
 
