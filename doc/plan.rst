@@ -394,7 +394,7 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
      - unchanged
 
 Synthesis keeps every register as the RTL writes it (``tools/README.rst``),
-so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-6df3375
+so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-75b3d7e
 has one in each lane FIFO, and each drives its pin through the inverter that
 every port needs, because the flops that synthesis uses have only an
 inverted output. The registers that drive ``fab_tx_ready``, ``fab_rx_valid`` and
@@ -426,14 +426,18 @@ drops) and 53 in ``csr``.
      - 44,305
      - 513
      - 86 ps
-   * - synth-6df3375, port registers and deskew report
-     - 136,629
+   * - synth-75b3d7e, port registers and deskew report
+     - 136,810
      - 44,490
      - 513
-     - 0 ps
+     - 43 ps with ideal clocks, 0 ps with the clock trees
 
-The estimate's latest path of synth-6df3375 runs from a channel word
-register of the drain to ``fab_rx_data``, an output path with no logic.
+The ready ports are no longer on the estimate's latest paths. That of
+synth-75b3d7e runs from the ingress routing register ``queue_write`` to a
+read entry register of the probe queue. The estimate moves by tens of ps
+between nearly equal netlists: the RTL of 6df3375, which differs only in how
+the credit register's clear is written, gave 136,629 cells and a miss of
+0 ps.
 
 Credit loop
 -----------
@@ -510,7 +514,7 @@ at once its ready stays high, and a set goes from its take to the channel
 register in the same three edges as before. A slot's credit still leaves the
 drain in the cycle of its take, and ``fab_rx_credit_*`` had its port register
 already. The bench measures 31.8 cycles, as before (bench ``workload`` on
-the RTL of 6df3375). A fabric that lowers its ready stops the slots two
+the RTL of 6df3375, the same logic as 75b3d7e). A fabric that lowers its ready stops the slots two
 cycles later, where before it stopped them in the same cycle.
 
 Queues
