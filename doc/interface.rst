@@ -104,7 +104,7 @@ each right after the edge given:
        first samples it high at edge 4
    * - ``fab_tx_credit_*``
      - 0 after edge 3
-     - 0 up to edge 6; the first credits can show right after edge 6
+     - 0 up to edge 6, and the first credits can show right after edge 6
    * - ``fab_rx_valid``
      - low after edge 3
      - low until the link is up
@@ -728,7 +728,8 @@ each other:
        far end changes its width
    * - ``DESKEW_ERRORS``
      - first increment at most 64 training frames after the far end's first
-       training frame at x16, then one every 16 training frames
+       training frame at x16, then one every 16 training frames, each within
+       one core cycle
    * - ``DESKEW_LATE``
      - ``0x0000_1000`` (lane 12 alone)
 

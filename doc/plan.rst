@@ -360,12 +360,12 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
    * - ``fab_rx_ready``
      - straight into the drain's move logic, valid registers and clock gate
        enables
-     - a port register; the drain moves a set on its value, and
+     - a port register, on whose value the drain moves a set, so
        ``fab_rx_valid`` follows the ready-to-valid rule
    * - ``fab_rx_valid``
      - channel valid register ANDed with a reset copy
      - the channel valid register, cleared from the synchronizer's second
-       stage; a set is shown for one cycle only
+       stage, which shows each set for one cycle only
    * - ``fab_rx_data``
      - channel word register, held while the fabric stalled
      - channel word register, loaded only with a set that moves
@@ -374,8 +374,8 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
      - unchanged
    * - ``fab_tx_valid``
      - port register with a synchronous reset
-     - port register with no reset; the routing ignores a slot taken while
-       ``fab_tx_ready`` was low
+     - port register with no reset, and the routing ignores a slot taken
+       while ``fab_tx_ready`` was low
    * - ``fab_tx_data``
      - port register
      - unchanged
@@ -432,12 +432,11 @@ drops) and 53 in ``csr``.
      - 513
      - 43 ps with ideal clocks, 0 ps with the clock trees
 
-The ready ports are no longer on the estimate's latest paths. That of
-synth-75b3d7e runs from the ingress routing register ``queue_write`` to a
-read entry register of the probe queue. The estimate moves by tens of ps
-between nearly equal netlists: the RTL of 6df3375, which differs only in how
-the credit register's clear is written, gave 136,629 cells and a miss of
-0 ps.
+The estimate's latest path in synth-75b3d7e runs from the ingress routing
+register ``queue_write`` to a read entry register of the probe queue. The
+estimate moves by tens of ps between nearly equal netlists. The RTL of
+6df3375, which differs only in how the credit register's clear is written,
+gave 136,629 cells and a miss of 0 ps.
 
 Credit loop
 -----------
@@ -509,7 +508,7 @@ leaves 8 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
 
 The port registers leave this total at 32. The ``fab_rx_ready`` register
-works beside the drain's path rather than in it: with the fabric taking slots
+works beside the drain's path rather than in it. With the fabric taking slots
 at once its ready stays high, and a set goes from its take to the channel
 register in the same three edges as before. A slot's credit still leaves the
 drain in the cycle of its take, and ``fab_rx_credit_*`` had its port register
