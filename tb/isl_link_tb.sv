@@ -102,7 +102,11 @@ module isl_link_tb;
   localparam logic [15:0] ADDR_PROTOCOL_ERRORS = 16'h038;
   localparam logic [15:0] ADDR_TX_FRAMES       = 16'h03C;
   localparam logic [15:0] ADDR_RX_FRAMES       = 16'h040;
+  localparam logic [15:0] ADDR_DESKEW_ERRORS   = 16'h044;
+  localparam logic [15:0] ADDR_DESKEW_LATE     = 16'h048;
+  localparam int          REGISTERS            = 19;
   localparam logic [31:0] ID_VALUE             = 32'h1511_0010;
+  localparam int          UP_GUARD_CYCLES      = 1024;
 
   // Run set-up
   string   test_name;
@@ -533,6 +537,24 @@ module isl_link_tb;
       end
     end
 
+    // First training frame from the block after the loss
+    if (training_lost_at > 0 && training_back_at == 0) begin
+      training_back_at = $realtime;
+    end
+
+    // While a loss is armed, each training frame waits one frame time, so
+    // that the last one before the block's first ordinary frame can be lost
+    if (lose_last_training) begin
+      if (training_held) begin
+        far.receive_training(held_restart, held_aligned, held_width, 1'b1, $realtime);
+      end
+      training_held = 1'b1;
+      held_restart = first[15];
+      held_aligned = first[14];
+      held_width = far_rx_frame_width;
+      return;
+    end
+
     // Messages that the far end sent before it cleared may be lost
     restarts_before = far.restart_events;
     far.receive_training(first[15], first[14], far_rx_frame_width, consistent, $realtime);
@@ -541,6 +563,16 @@ module isl_link_tb;
       lost_copy_valid = 1'b0;
     end
   endtask
+
+  // The block's last training frame lost on the way to the far end, whose
+  // receiver then loses its alignment and starts its aligned count again
+  bit      lose_last_training;
+  bit      training_held;
+  bit      held_restart;
+  bit      held_aligned;
+  int      held_width;
+  realtime training_lost_at;
+  realtime training_back_at;
 
   // Restart watches: training frames from the block with restart = 1, the
   // echo held until the block leaves training, and the far end's clear
@@ -569,6 +601,15 @@ module isl_link_tb;
     if (echo_seen) begin
       echo_seen = 1'b0;
       echo_watch = 1'b0;
+    end
+    if (lose_last_training && training_held) begin
+      lose_last_training = 1'b0;
+      training_held = 1'b0;
+      training_lost_at = $realtime;
+      far.note("the block's last training frame lost on the way");
+      far.receive_training(held_restart, held_aligned, held_width, 1'b0, $realtime);
+      far.got_aligned = 1'b0;
+      far.aligned_sent = 0;
     end
     if (clear_watch) begin
       clear_watch = 1'b0;
@@ -755,11 +796,13 @@ module isl_link_tb;
     end
   endfunction
 
-  // Reset state seen from each clock. A reset acts on the second edge of its
-  // clock, so ports are judged from the third edge on. The core reset acts on
-  // its third edge and ends on the third or fourth after release, so the
-  // fabric ports are judged closed from the fourth edge of a reset to the third
-  // after it, and open from the fifth after it to the third of the next reset.
+  // Reset state seen from each clock, in edges counted from the change of the
+  // reset pin, the first edge after it being edge 1. A sample taken at edge k
+  // sees what edge k-1 left. A reset acts on the second edge of its clock, so
+  // ports are judged from the third edge on. The fabric ports change right
+  // after edge 3 of a core reset and of its release, and fab_tx_credit_* stays
+  // 0 up to edge 6 after the release. A core_rst_n change that meets a core_clk
+  // edge may move every edge by one, so such a change is judged one edge later.
 
   int core_reset_edges;
   int tx_reset_edges;
@@ -770,8 +813,15 @@ module isl_link_tb;
   int reg_release_edges;
   int core_reset_length;
   int core_run_length;
+  realtime core_edge_at;
+  realtime core_change_at;
+  bit      core_change_on_edge;
 
   always @(posedge core_clk) begin
+    core_edge_at = $realtime;
+    if ($realtime - core_change_at < 0.001) begin
+      core_change_on_edge = 1'b1;
+    end
     core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
     core_release_edges <= core_rst_n ? core_release_edges + 1 : 0;
     if (core_rst_n && core_reset_edges > 0) begin
@@ -782,21 +832,34 @@ module isl_link_tb;
     end
   end
 
+  always @(core_rst_n) begin
+    core_change_at = $realtime;
+    core_change_on_edge = $realtime - core_edge_at < 0.001;
+  end
+
+  function automatic int core_slip();
+    return core_change_on_edge ? 1 : 0;
+  endfunction
+
   function automatic bit core_ports_closed();
-    return core_reset_edges >= 3 || (core_release_edges inside {[1:2]} && core_reset_length >= 3);
+    return core_reset_edges >= 3 + core_slip() ||
+           (core_release_edges inside {[1:2 + core_slip()]} && core_reset_length >= 3);
   endfunction
 
   function automatic bit core_ports_open();
-    return core_release_edges >= 4 || (core_reset_edges inside {[1:2]} && core_run_length >= 4);
+    return core_release_edges >= 3 + core_slip() ||
+           (core_reset_edges inside {[1:2 + core_slip()]} && core_run_length >= 3);
   endfunction
 
-  // A core reset reaches the transmit side through the core's own synchronizer
-  // (three core edges) and then the transmit side's
+  // tx_active leaves a register of its lane, one tx_clk edge after the rest
+  // of the transmit side clears, so it is low from the third edge of a
+  // transmit reset. A core reset reaches the transmit side through the core's
+  // own synchronizer (three core edges) and then the transmit side's.
   always @(posedge tx_clk) begin
     tx_reset_edges <= tx_rst_n ? 0 : tx_reset_edges + 1;
     tx_core_reset_edges <= core_rst_n ? 0 : tx_core_reset_edges + 1;
     tx_release_edges <= (tx_rst_n && core_rst_n) ? tx_release_edges + 1 : 0;
-    if ((tx_reset_edges >= 2 || tx_core_reset_edges >= 7) && tx_active !== '0) begin
+    if ((tx_reset_edges >= 3 || tx_core_reset_edges >= 8) && tx_active !== '0) begin
       fail($sformatf("tx_active %h while the transmit side is in reset", tx_active));
     end
   end
@@ -812,12 +875,7 @@ module isl_link_tb;
   // Fabric outputs leave core_clk registers, so they change only at a rising
   // core_clk edge. The fabric inputs change 50 ps after the edge, and a path
   // from them to an output would show there.
-  realtime core_edge_at;
   int      port_edge_errors;
-
-  always @(posedge core_clk) begin
-    core_edge_at = $realtime;
-  end
 
   always @(fab_tx_ready or fab_tx_credit_req or fab_tx_credit_prb or fab_tx_credit_rsp or fab_tx_credit_dat or
            fab_rx_valid or fab_rx_data) begin
@@ -899,7 +957,10 @@ module isl_link_tb;
     fab_tx_edge();
   end
 
+  int first_grant_edge;
+
   task automatic fab_tx_edge();
+    bit granted;
     bit taken;
     bit in_reset;
     int returned;
@@ -952,6 +1013,18 @@ module isl_link_tb;
                                                 fab_tx_credit_dat})) begin
       fail($sformatf("fab_tx_ready or fab_tx_credit_* unknown after the core reset: %b %h %h %h %h", fab_tx_ready,
                      fab_tx_credit_req, fab_tx_credit_prb, fab_tx_credit_rsp, fab_tx_credit_dat));
+    end
+    // The first grant after a release comes right after edge 6, because every
+    // class of a link in training is granted its whole queue
+    granted = {fab_tx_credit_req, fab_tx_credit_prb, fab_tx_credit_rsp, fab_tx_credit_dat} != '0;
+    if (!core_rst_n) begin
+      first_grant_edge = -1;
+    end else if (granted && first_grant_edge < 0 && core_reset_length >= 3) begin
+      first_grant_edge = core_release_edges;
+      if (first_grant_edge != 6 + core_slip()) begin
+        fail($sformatf("first fab_tx_credit grant after the core reset right after edge %0d of its release, not edge %0d",
+                       first_grant_edge, 6 + core_slip()));
+      end
     end
     if (core_release_edges >= 1 && core_reset_edges == 0) begin
       for (int c = 0; c < CLASSES; c++) begin
@@ -1634,8 +1707,8 @@ module isl_link_tb;
   endtask
 
   task automatic clear_counters();
-    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_RX_FRAMES; address += 4) begin
-      if (address == ADDR_EB_OVERFLOW || address == ADDR_FIFO_ERROR) begin
+    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_DESKEW_LATE; address += 4) begin
+      if (address == ADDR_EB_OVERFLOW || address == ADDR_FIFO_ERROR || address == ADDR_DESKEW_LATE) begin
         reg_write_word(address, 32'hFFFF);
       end else begin
         reg_write_word(address, 32'hFFFF_FFFF);
@@ -2567,6 +2640,52 @@ module isl_link_tb;
                        class_name(c), far.remote_credit[c], QUEUE_SLOTS));
       end
     end
+    lost_training_frame();
+  endtask
+
+  // A retrain in which the block's last training frame is lost on the way.
+  // The far end holds its exit until the block has left, and then cannot
+  // align again on ordinary frames, so it sends training frames for ever.
+  // The block hears no ordinary frame, and only the rule of 1024 core cycles
+  // up takes it back into training, where both ends come up.
+  task automatic lost_training_frame();
+    realtime start;
+    real up_cycles;
+    phase("last training frame of the block lost");
+    traffic(300, 300);
+    wait_ns(100);
+    far.hold_exit = 1'b1;
+    lose_last_training = 1'b1;
+    training_lost_at = 0;
+    training_back_at = 0;
+    reg_write_word(ADDR_CONTROL, 32'h10);
+    start = $realtime;
+    while (training_lost_at == 0 && $realtime - start < 2000.0) begin
+      @(posedge core_clk);
+    end
+    far.hold_exit = 1'b0;
+    if (training_lost_at == 0) begin
+      fail("the block never left training after a retrain");
+      lose_last_training = 1'b0;
+      return;
+    end
+    reg_expect(ADDR_STATUS, 32'h10, 32'h30, "STATUS while the far end trains without the block's frames");
+    while (training_back_at == 0 && $realtime - start < 4000.0) begin
+      @(posedge core_clk);
+    end
+    if (training_back_at == 0) begin
+      fail("the block stayed up for ever on the far end's training frames");
+      return;
+    end
+    up_cycles = (training_back_at - training_lost_at) / core_period;
+    $display("%t the block went back into training %0.1f core cycles after its first ordinary frame", $realtime,
+             up_cycles);
+    if (up_cycles < real'(UP_GUARD_CYCLES) - 2.0 || up_cycles > real'(UP_GUARD_CYCLES) + 16.0) begin
+      fail($sformatf("the block acted on training frames %0.1f core cycles after it came up, not %0d", up_cycles,
+                     UP_GUARD_CYCLES));
+    end
+    wait_link_up(2000);
+    drain(4000);
   endtask
 
   // Naks while a frame waits in T3 behind full lane FIFOs, at x16 and x8. A
@@ -2730,6 +2849,8 @@ module isl_link_tb;
     for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_PROTOCOL_ERRORS; address += 4) begin
       reg_expect(address, 32'd0, '1, "error counter after reset");
     end
+    reg_expect(ADDR_DESKEW_ERRORS, 32'd0, '1, "DESKEW_ERRORS after reset");
+    reg_expect(ADDR_DESKEW_LATE, 32'd0, '1, "DESKEW_LATE after reset");
     expect_status(0, 0, "STATUS with the link up");
     reg_expect(ADDR_LANE_STATUS, 32'hFFFF_FFFF, '1, "LANE_STATUS at x16");
 
@@ -2738,8 +2859,8 @@ module isl_link_tb;
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
     reg_expect_error(1'b1, ADDR_STATUS, 32'hFF, "write to STATUS");
     reg_expect_error(1'b1, ADDR_LANE_STATUS, 32'h0, "write to LANE_STATUS");
-    reg_expect_error(1'b0, 16'h044, 32'h0, "read of 0x044");
-    reg_expect_error(1'b1, 16'h048, 32'h0, "write to 0x048");
+    reg_expect_error(1'b0, 16'h04C, 32'h0, "read of 0x04C");
+    reg_expect_error(1'b1, 16'h050, 32'h0, "write to 0x050");
     reg_expect_error(1'b0, 16'h100, 32'h0, "read of 0x100");
     reg_expect_error(1'b0, 16'hFFFC, 32'h0, "read of 0xFFFC");
     reg_expect_error(1'b0, 16'h005, 32'h0, "read of 0x005");
@@ -2779,7 +2900,7 @@ module isl_link_tb;
     if (value == 0) begin
       fail("REPLAYED_FRAMES still 0 after a nak");
     end
-    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_RX_FRAMES; address += 4) begin
+    for (logic [15:0] address = ADDR_CRC_ERRORS; address <= ADDR_DESKEW_ERRORS; address += 4) begin
       if (address == ADDR_EB_OVERFLOW || address == ADDR_FIFO_ERROR) begin
         continue;
       end
@@ -2875,10 +2996,10 @@ module isl_link_tb;
   // WIDTH and RETRAIN and clear every sticky bit if it reached the wrong
   // register.
   task automatic cross_write_check();
-    logic [31:0] kept [17];
+    logic [31:0] kept [REGISTERS];
     logic [31:0] value;
     logic [15:0] address;
-    for (int k = 0; k < 17; k++) begin
+    for (int k = 0; k < REGISTERS; k++) begin
       reg_read(16'(4 * k), kept[k]);
     end
     for (int k = 5; k < 17; k++) begin
@@ -2896,7 +3017,7 @@ module isl_link_tb;
         reg_write_word(address, 32'h0000_0003);
         kept[5] = 32'd0;
       end
-      for (int k = 0; k < 17; k++) begin
+      for (int k = 0; k < REGISTERS; k++) begin
         reg_read(16'(4 * k), value);
         if (value !== kept[k]) begin
           fail($sformatf("register %h reads %h after a write to %h, %h before it", 16'(4 * k), value, address,
@@ -3195,8 +3316,15 @@ module isl_link_tb;
     ready_before_1 = 3'b111;
     ready_before_2 = 3'b111;
     ready_rule_errors = 0;
+    lose_last_training = 1'b0;
+    training_held = 1'b0;
+    training_lost_at = 0;
+    training_back_at = 0;
     clear_stall_counts();
     core_edge_at = 0;
+    core_change_at = -1.0;
+    core_change_on_edge = 1'b0;
+    first_grant_edge = -1;
     port_edge_errors = 0;
     fab_tx_reset();
     fab_rx_reset();
