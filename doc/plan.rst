@@ -513,7 +513,7 @@ at once its ready stays high, and a set goes from its take to the channel
 register in the same three edges as before. A slot's credit still leaves the
 drain in the cycle of its take, and ``fab_rx_credit_*`` had its port register
 already. The bench measures 31.8 cycles, as before (bench ``workload`` on
-the RTL of 6df3375, the same logic as 75b3d7e). A fabric that lowers its ready stops the slots two
+the RTL of 75b3d7e). A fabric that lowers its ready stops the slots two
 cycles later, where before it stopped them in the same cycle.
 
 Queues
