@@ -153,9 +153,8 @@ module rx_deskew (
         end
     end
 
-    // Deskew report: the marker held at a full head is given up when the
-    // next word arrives, and a lane that then holds fewer than four words
-    // is at least four words behind.
+    // A lane that holds fewer than four words when another lane drops its
+    // marker for lack of room is at least four words behind that lane.
     always @(posedge core_clk) begin
         few_held <= !fill[3];
     end

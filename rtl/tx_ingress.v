@@ -29,7 +29,7 @@ module tx_ingress (
     localparam [2:0] TYPE_DATA = 3'd4;
 
     // fab_tx_ready comes from copies of the synchronized core reset, one
-    // register a bit. ready_sampled is a copy a cycle later, so a slot counts
+    // register for each bit. ready_sampled is a copy a cycle later, so a slot counts
     // only if ready was high in the cycle that the port registers took it.
     assign fab_tx_ready = port_rst_n;
 
