@@ -5,7 +5,7 @@
 
 LAYOUT_BUILD ?= build/isl_link
 LAYOUT_FLOW := flow/isl_link
-DIE_WIDTH ?= 479.52
+DIE_WIDTH ?= 468.72
 THREADS ?= 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -14,6 +14,7 @@ STAGE_KEY ?= scripts/stage_key.sh
 ISL_NETLIST ?= $(LAYOUT_BUILD)/synth/isl_link.v
 ISL_SDC ?= constraints/isl_link.func.sdc
 ISL_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ISL_LIMITS ?= signoff/isl_link.limits.toml
 
 # SLVT logic cells
 # Synthesis maps to LVT and RVT only. The repair steps of the layout may also
@@ -32,7 +33,7 @@ ISL_LIBS_SLOW ?= $(LIBS_SLOW) $(call slvt_logic_libs,SS)
 ISL_LIBS_FAST ?= $(LIBS_FAST) $(call slvt_logic_libs,FF)
 ISL_GDS ?= $(CELL_GDS) $(SLVT_GDS)
 
-export ISL_NETLIST ISL_SDC ISL_PLATFORM_DIR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST ISL_GDS
+export ISL_NETLIST ISL_SDC ISL_PLATFORM_DIR ISL_LIMITS ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST ISL_GDS
 export ISL_OUT := $(LAYOUT_BUILD)
 export ISL_DIE_WIDTH := $(DIE_WIDTH)
 export ISL_FLOW_DIR := $(LAYOUT_FLOW)

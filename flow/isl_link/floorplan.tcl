@@ -49,11 +49,13 @@ set dir [stage_report_dir 1_floorplan]
 lassign [cell_area_without_fill] cells area
 set utilization [expr {100.0 * $area / [l_area]}]
 set suggested_width [expr {sqrt($area / $target_utilization * 12.0 / 5.0)}]
+set rule_width [outline_width $area [die_area_goal]]
 set handle [open [file join $dir summary.txt] w]
 foreach {name value} [list die_width_um $die_width die_height_um $die_height cells $cells \
                         cell_area_um2 [format %.1f $area] l_area_um2 [format %.1f [l_area]] \
                         utilization_pct [format %.2f $utilization] \
-                        width_for_target_um [format %.1f $suggested_width]] {
+                        width_for_target_um [format %.2f $suggested_width] \
+                        rule_width_um [format %.2f $rule_width]] {
   puts $handle "$name $value"
   puts "figure 1_floorplan $name $value"
 }

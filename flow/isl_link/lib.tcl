@@ -62,6 +62,37 @@ proc l_area {} {
   return [expr {$::die_width * $::die_height - ($::die_width - $::notch_x) * ($::die_height - $::notch_y)}]
 }
 
+# Outline rule
+# The die is the widest step of the outline grid at which the floorplan's
+# cells, taps and macros still fill the target share of the L, and whose
+# W x H stays within the die area goal.
+proc outline_width {area goal} {
+  set width [expr {min(sqrt(12.0 * $area / (5.0 * $::target_utilization)), sqrt(2.0 * $goal))}]
+  return [snap_down $width $::outline_step]
+}
+
+# The die area goal of the limits file
+proc die_area_goal {} {
+  set path [setting_from_env ISL_LIMITS]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $text -> goal]} {
+    error "$path holds no die_area_um2 goal"
+  }
+  return [expr {double($goal)}]
+}
+
+# Lane slices
+# W/16 falls between sites, so each slice edge goes to the nearest site line
+# and neighbouring slices differ by one site at most.
+proc lane_slice {lane} {
+  set sites [expr {round($::die_width / $::site_width)}]
+  set x0 [expr {round(double($lane) * $sites / $::lane_count) * $::site_width}]
+  set x1 [expr {round(double($lane + 1) * $sites / $::lane_count) * $::site_width}]
+  return [list $x0 $x1]
+}
+
 # Libraries and design
 
 # Tool commands under neutral names

@@ -73,7 +73,6 @@ proc spread_pins {names edge from to} {
 # South edge
 # Each lane slice holds its lane's pins with rx_clk in the middle, and the
 # tx_clk pair stands on the line between lanes 7 and 8.
-set slice [expr {$die_width / $lane_count}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set names {}
   for {set bit 0} {$bit < 32} {incr bit} {
@@ -84,8 +83,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend names [take_port "tx_data\[[expr {32 * $lane + $bit}]\]"]
   }
-  set from [expr {$lane * $slice + $pin_edge_margin}]
-  set to [expr {($lane + 1) * $slice - $pin_edge_margin}]
+  lassign [lane_slice $lane] slice_x0 slice_x1
+  set from [expr {$slice_x0 + $pin_edge_margin}]
+  set to [expr {$slice_x1 - $pin_edge_margin}]
   spread_pins $names south $from $to
 }
 set middle [expr {$die_width / 2.0}]

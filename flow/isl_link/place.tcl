@@ -16,7 +16,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # at the region density. The tx_clk flops follow their output ports.
 set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set slice [expr {$die_width / $lane_count}]
 set lane_strip_top {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set flops [lmap register [all_registers -clock rx_clk_$lane -edge_triggered] {sta::sta_to_db_inst $register}]
@@ -28,8 +27,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set x0 [expr {max($core_x0, $lane * $slice)}]
-  set x1 [expr {min($core_x1, ($lane + 1) * $slice)}]
+  lassign [lane_slice $lane] x0 x1
+  set x0 [expr {max($core_x0, $x0)}]
+  set x1 [expr {min($core_x1, $x1)}]
   set height [expr {max($lane_region_least_height, $area / ($x1 - $x0) / $lane_region_density)}]
   set y1 [snap_row_y [expr {$core_y0 + $height}]]
   lappend lane_strip_top $y1
@@ -61,8 +61,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   if {[llength $cells] == 0} {
     error "transmit lane $lane has no cells"
   }
-  set x0 [expr {max($core_x0, $lane * $slice)}]
-  set x1 [expr {min($core_x1, ($lane + 1) * $slice)}]
+  lassign [lane_slice $lane] x0 x1
+  set x0 [expr {max($core_x0, $x0)}]
+  set x1 [expr {min($core_x1, $x1)}]
   set height [expr {max($lane_region_least_height, $area / ($x1 - $x0) / $lane_region_density)}]
   set y1 [snap_row_y [expr {$tx_strip_bottom + $height}]]
   set region [odb::dbRegion_create $block tx_lane_$lane]

@@ -30,6 +30,9 @@ set row_height 0.27
 set notch_x [expr {2.0 * $die_width / 3.0}]
 set notch_y [expr {$die_height / 2.0}]
 set target_utilization 0.62
+# W moves in steps of 1.08 um, which keeps H/2 and H on the row grid. The
+# notch's west edge and the lane slice edges go to their own site lines.
+set outline_step 1.08
 
 # Utilization over the L that the floorplan check accepts, in percent: the
 # start at 62% and the growth through repair, clock tree and hold cells.
