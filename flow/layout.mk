@@ -137,21 +137,28 @@ $(LAYOUT_BUILD)/%.gds: $(LAYOUT_BUILD)/%.def
 	  -rd tech_file=$(LAYOUT_BUILD)/isl_link.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(LAYOUT_BUILD)/logs/$*_gds.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/logs/$*_gds.log; exit 1; }
 
-# Floorplan and scan check of the placed layout against the flow's settings
+# Floorplan and scan check of the placed layout against the flow's settings,
+# with the floorplan stage's figures for the outline rule
 CHECK_DEF ?= $(LAYOUT_BUILD)/2_place.def
+START_FIGURES ?= $(LAYOUT_BUILD)/reports/1_floorplan/summary.txt
 
-floorplan-check: $(CHECK_DEF)
-	ISL_CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+$(LAYOUT_BUILD)/reports/1_floorplan/summary.txt: $(LAYOUT_BUILD)/1_floorplan.odb
+	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
+
+floorplan-check: $(CHECK_DEF) $(START_FIGURES)
+	ISL_CHECK_DEF=$(CHECK_DEF) ISL_START_FIGURES=$(START_FIGURES) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(LAYOUT_BUILD)/logs/floorplan_check.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO' $(LAYOUT_BUILD)/logs/floorplan_check.log; exit $$status
 
-# Each bad layout in tests/cases must fail the check with the lines that its
-# .expect file holds.
+# Each bad layout in tests/cases, with the floorplan figures of its .figures
+# file, must fail the check with the lines that its .expect file holds.
 floorplan-check-cases:
 	@mkdir -p $(LAYOUT_BUILD)/logs
 	@for case in tests/cases/floorplan_*.def; do \
 	  log=$(LAYOUT_BUILD)/logs/$$(basename $$case .def).log; \
-	  if ISL_CHECK_DEF=$$case $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  if ISL_CHECK_DEF=$$case ISL_START_FIGURES=$${case%.def}.figures \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a bad layout"; exit 1; \
 	  fi; \
 	  while IFS= read -r line; do \

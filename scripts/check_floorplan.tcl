@@ -25,6 +25,7 @@ foreach name {ISL_FLOW_DIR ISL_TECH_LEF ISL_LEFS ISL_CHECK_DEF} {
   }
 }
 source [file join $::env(ISL_FLOW_DIR) setup.tcl]
+source [file join $::env(ISL_FLOW_DIR) lib.tcl]
 source [file join [file dirname [info script]] check_lib.tcl]
 
 read_lef $::env(ISL_TECH_LEF)
@@ -84,6 +85,60 @@ if {abs($width - $die_width) > 0.01 || abs($height - $die_height) > 0.01} {
   pass "die $width x $height um, 2:1"
 }
 set notch [list [expr {2.0 * $width / 3.0}] [expr {$height / 2.0}] $width $height]
+
+# Outline rule
+# Repair adds cells after the floorplan, so the area that sets the outline
+# comes from the floorplan stage's figures. The die must be the rule's width
+# for that area.
+set goal [die_area_goal]
+set die_area [expr {$width * $height}]
+figure die_area_um2 [format %.1f $die_area]
+if {$die_area > $goal + 1e-6} {
+  fail "die area [format %.1f $die_area] um^2 is over the goal of [format %.0f $goal] um^2"
+} else {
+  pass "die area [format %.1f $die_area] um^2 within the goal of [format %.0f $goal] um^2"
+}
+
+set start_area ""
+set figures_path [optional_env ISL_START_FIGURES ""]
+if {$figures_path eq "" || ![file readable $figures_path]} {
+  fail "cannot read the floorplan figures '$figures_path'"
+} else {
+  set start_figures [dict create]
+  set handle [open $figures_path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name value]} {
+      dict set start_figures $name $value
+    }
+  }
+  close $handle
+  if {![dict exists $start_figures die_width_um] || ![dict exists $start_figures cell_area_um2]} {
+    fail "the floorplan figures in $figures_path give no die_width_um or cell_area_um2"
+  } elseif {abs([dict get $start_figures die_width_um] - $width) > 0.01} {
+    fail "the floorplan figures are of a die [dict get $start_figures die_width_um] um wide, not $width um"
+  } else {
+    set start_area [dict get $start_figures cell_area_um2]
+  }
+}
+if {$start_area ne ""} {
+  set target_pct [format %g [expr {100.0 * $target_utilization}]]
+  set start_utilization [expr {100.0 * $start_area / ($width * $height - ($width / 3.0) * ($height / 2.0))}]
+  set rule_width [outline_width $start_area $goal]
+  figure start_utilization_pct [format %.2f $start_utilization]
+  figure rule_width_um [format %.2f $rule_width]
+  set rule_misses 0
+  if {$start_utilization < $target_pct - 1e-9} {
+    fail "utilization at the floorplan [format %.2f $start_utilization]% is under $target_pct%"
+    incr rule_misses
+  }
+  if {abs($width - $rule_width) > 0.001} {
+    fail "die width $width um is not the rule's [format %.2f $rule_width] um for $start_area um^2 at the floorplan"
+    incr rule_misses
+  }
+  if {$rule_misses == 0} {
+    pass "utilization at the floorplan [format %.2f $start_utilization]%, die width $width um as the rule gives"
+  }
+}
 
 # Utilization over the L
 set insts [$block getInsts]
