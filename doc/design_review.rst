@@ -104,7 +104,7 @@ runs those of *Model check*.
        With a 13 um fabric channel and routing-only replay channels both rows
        fit at 400 um, as the *Design plan* (Floorplan) shows.
      - floorplan run and CI floorplan check (the outline is now
-       479.52 x 239.76 um)
+       468.72 x 234.36 um)
    * - 11
      - ``rx_data`` is timed at the ``rx_clk`` pin. 40 ps of input hold against
        a 60 to 80 ps slice tree failed by 30 to 55 ps on all 528 inputs.

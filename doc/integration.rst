@@ -19,28 +19,29 @@ origin at the south-west corner:
 
    * - Corner
      - Coordinates
-     - At 479.52 x 239.76 um
+     - At 468.72 x 234.36 um
    * - south-west
      - (0, 0)
      - (0, 0)
    * - south-east
      - (W, 0)
-     - (479.52, 0)
+     - (468.72, 0)
    * - leg, north-east
      - (W, H/2)
-     - (479.52, 119.88)
+     - (468.72, 117.18)
    * - notch corner
      - (2W/3, H/2)
-     - (319.68, 119.88)
+     - (312.48, 117.18)
    * - arm, north-east
      - (2W/3, H)
-     - (319.68, 239.76)
+     - (312.48, 234.36)
    * - north-west
      - (0, H)
-     - (0, 239.76)
+     - (0, 234.36)
 
-The first estimate was 400 x 200 um. W was set after the first synthesis
-(*Design plan*, Floorplan). The block
+The first estimate was 400 x 200 um. W is set after synthesis by the outline
+rule (*Design plan*, Floorplan), which keeps the die within 110,600 um^2. The
+block
 puts no rows, cells, pins, wires or straps in the notch, which is free for the
 PHY common block.
 
@@ -54,7 +55,8 @@ Pins
      - Position
      - Pins
    * - South
-     - lane i's slice, x from i W/16 to (i + 1) W/16, lane 0 at the west end
+     - lane i's slice, x from i W/16 to (i + 1) W/16, each edge on the
+       nearest 0.054 um site line, lane 0 at the west end
      - ``rx_clk[i]``, ``rx_rst_n[i]``, ``rx_valid[i]``,
        ``rx_data[32i+31:32i]``, ``tx_data[32i+31:32i]``, ``tx_active[i]``
    * - South

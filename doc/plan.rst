@@ -750,7 +750,7 @@ A queue unit is two ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one long edge
 on M4) facing each other across a channel that holds the unit's write
 staging, read register and pointers. The channel is at least 14 um wide. The
 two units of a row stand flush, and the width that their region leaves goes
-into their channels (29.9 um in the TX bank at W = 479.52 um). A unit's logic
+into their channels (27.61 um in the west TX bank at W = 468.72 um). A unit's logic
 is about 1,450 to 1,800 um^2, so it fills the channel and spills into the
 gaps north and south of the row, where its wires to the SRAM pins run
 vertically. A gap between the units drew that logic behind the SRAMs, and its
@@ -786,27 +786,115 @@ W >= 399.1 um.
 
 The L's area is A = W H - (W/3)(H/2) = 5 W H / 6 = 5 W^2 / 12, which is
 66,667 um^2 at 400 x 200. The macros take 16 x 33.25 x 46.8 + 4 x 16.72 x 84 =
-30,516 um^2 (est.), 45.8% of it. The final W and H are set after the first
-synthesis so that cells and macros fill 62% of the L:
+30,516 um^2 (est.), 45.8% of it. At 400 x 200, 62% is reached when the placed
+cells take 0.62 x 66,667 - 30,516 = 10,818 um^2, about 0.127 um^2 a cell at
+85,000 cells.
 
-    W = sqrt(12 (A_cells + A_macros) / (5 x 0.62)), H = W / 2
+Outline rule
+~~~~~~~~~~~~
 
-with W rounded up to a multiple of 12.96 um (so that W/16 and 2W/3 fall on the
-0.054 um site grid and H/2 on the 0.27 um row grid) and never below 399.1 um.
-At 400 x 200, 62% is reached when the placed cells take
-0.62 x 66,667 - 30,516 = 10,818 um^2, about 0.127 um^2 a cell at 85,000 cells.
-The first synthesis gave 109,553 cells, and cells and macros took
-52,352 um^2 at the floorplan, which needed W = 450.2 um for 62%, so W was
-set to 453.6 um. The pipelined RTL synthesizes to 136,022 cells, and cells,
-taps and macros take 57,144 um^2 at the floorplan, which needs W = 470.3 um.
-W is therefore 479.52 um (37 x 12.96 um) and H = 239.76 um, with the notch
-corner at (319.68, 119.88) um, and the regions of the table scale with W and
-H. The run records give the utilization at each stage.
+W and H are set after synthesis from the area of cells, taps and macros at the
+floorplan (A_fp), which the floorplan stage reports before placement adds any
+cell. The start must be 62% of the L or just above, and the die must stay
+within the limits' die area goal (W x H = W^2 / 2 at most 110,600 um^2):
+
+    W = 1.08 x floor(min(sqrt(12 A_fp / (5 x 0.62)), sqrt(2 x 110,600)) / 1.08),
+    H = W / 2
+
+so W is the widest step of 1.08 um at which the start is not under 62%. One
+step changes the L by about 5 W x 1.08 / 6 = 420 um^2, 0.46% of it, so the
+start lies between 62% and about 62.3%. The floorplan stage reports this width
+(``rule_width_um``) next to the start, and the floorplan check fails a die
+whose width differs from it, whose start is under 62%, or whose area is over
+the goal.
+
+The step comes from the grids that W must keep:
+
+- H and H/2 stay on the 0.27 um row grid, so that the core's north edge and
+  the notch's south edge fall between rows. With H = W/2 that needs W to be
+  a multiple of 4 x 0.27 = 1.08 um. It also puts W on the site grid
+  (20 sites), so the core's east margin stays 1.08 um, and every corner of
+  the L on the 1 nm manufacturing grid.
+- The notch's west edge 2W/3 need not fall on the 0.054 um site grid. The rows
+  of the north arm stop at the site line at or west of it, which loses less
+  than a site along the notch's 117 um edge. The replay group ends on the
+  site grid 0.02 um short of that line.
+- W/16 need not either. Each lane slice runs from the site line nearest to
+  i W/16 to the one nearest to (i + 1) W/16, for its pins and for its
+  placement regions. At W = 468.72 um the slices are 542 or 543 sites
+  (29.268 or 29.322 um) wide.
+- The power straps keep their pitches from the core's corner and stop at the
+  notch, the bumps stand on their own 40 um grid wherever their pads lie
+  inside the L, pins go to the nearest track of their layer, and the macros
+  are snapped to the site and row grids from the scaled region corners. None
+  of them asks anything of W.
+
+The earlier rule rounded W up to a multiple of 12.96 um, so that W/16 fell on
+the site grid too. The first synthesis gave 109,553 cells, and cells and
+macros took 52,352 um^2 at the floorplan, which needed W = 450.2 um, so W was
+set to 453.6 um. The pipelined RTL needed W = 470.3 um, which that rule made
+479.52 um, a start of 59.5%. The netlist of the RTL freeze (135,456 cells)
+takes 56,944.8 um^2 at the floorplan of run place-468-2e3be6d (56,971.4 um^2
+at 479.52 um, where the rows hold more taps), which gives
+sqrt(12 x 56,944.8 / 3.1) = 469.50 um. W is therefore 468.72 um
+(434 x 1.08 um) and H = 234.36 um, with the notch corner at
+(312.48, 117.18) um. The die is 109,849.2 um^2, the L 91,541.0 um^2, and the
+start 62.21% (est.). The next step, 469.80 um, would start at 61.92%. The run
+records give the utilization at each stage.
+
+Regions at 468.72 x 234.36 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's regions scale by W / 400 = 1.1718 from the settings at the
+reference outline, whose fabric channel is 15 um wide (the table above gives
+the first plan's 13 um). The floorplan of run place-468-2e3be6d places the
+groups as follows, against the floorplan of the same netlist at 479.52 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - At 468.72 x 234.36 um
+     - At 479.52 x 239.76 um
+   * - Fabric channel, inside the core
+     - x 1.08 to 17.55 (16.47 um wide)
+     - x 1.08 to 17.98 (16.90 um)
+   * - TX queues, west, and their channels
+     - x 17.55 to 205.89, channels 27.61 um
+     - x 17.98 to 210.64, channels 29.77 um
+   * - Centre, between the TX rows
+     - 75.45 um wide
+     - 77.18 um
+   * - TX queues, east, and their channels
+     - x 281.34 to 467.19, channels 26.37 um
+     - x 287.82 to 477.99, channels 28.53 um
+   * - TX row
+     - y 60.48 to 107.28
+     - y 60.48 to 107.28
+   * - RX bank, two rows of two units
+     - x 17.55 to 205.89, y 120.96 to 167.76 and 181.44 to 228.24, channels
+       27.61 um
+     - x 17.98 to 210.64, y 123.12 to 169.92 and 187.92 to 234.72, channels
+       29.77 um
+   * - Gap from the RX bank to the replay group
+     - 15.46 um, rows with taps
+     - 17.94 um
+   * - Replay group
+     - x 221.35 to 312.42, y 125.28 to 209.28, channels 12.06 um under
+       blockages
+     - x 228.58 to 319.66, channels 12.06 um
+
+Every queue channel keeps more than the least 14 um. The north arm binds. Of
+its 311.36 um between the core's west edge and the notch, the fabric channel,
+the RX bank and the replay group take 16.47 + 188.34 + 91.08 = 295.89 um, which
+leaves 15.46 um between the bank and the group, still wide enough for rows
+with taps. The gaps above and below a row of units, where the units' logic
+spills, shrink from 15.84 and 18.00 um to 13.68 um.
 
 The fabric channel is the densest region. Inside the core margin its north
-half is about 12 x 96 um (1,150 um^2) and holds ``tx_ingress`` and the
-``fab_tx`` registers, about 700 um^2 of cells at the average above. The first
-placement must confirm that density.
+half is about 12 x 96 um (1,150 um^2) at the reference and 16.5 x 112 um
+(1,850 um^2) at 468.72 um, and holds ``tx_ingress`` and the ``fab_tx``
+registers, about 700 um^2 of cells at the average above.
 
 Power grid
 ----------

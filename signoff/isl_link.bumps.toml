@@ -1,6 +1,6 @@
 # Bump feed points of isl_link on the M9 straps, written by scripts/bump_map.tcl.
 # Bumps stand at a 40.0 um pitch for each rail, VSS offset by 20.0 um in x and y,
-# each over a 10.0 um square. Outline 479.5 x 239.8 um.
+# each over a 10.0 um square. Outline 468.7 x 234.4 um.
 [power]
 sources.VDD = [
   ["M9", 22.500, 16.000],
