@@ -43,9 +43,9 @@ set regions {
   lane_band        {0   0   400 20}
   frame_band       {0   20  400 48}
   fabric_channel   {0   48  15  196}
-  south_row_west   {15  50  176 97}
+  south_row_west   {15  49  176 97}
   centre           {176 48  240 100}
-  south_row_east   {240 50  400 97}
+  south_row_east   {240 49  400 97}
   north_arm_west   {15  102 176 196}
   north_arm_east   {176 106 267 190}
   register_strip   {0   196 267 200}
