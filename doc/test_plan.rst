@@ -865,3 +865,24 @@ synchronizer. It only measures the paths from the pointer registers, and the
 synchronous reset of the first stage (an AND gate in front of D) is on those
 paths. The utilization band is the flow's own setting, because the
 specification gives only the 62% start.
+
+Floorplan check
+---------------
+
+``make floorplan-check`` holds the placed layout to the floorplan: the die
+against the flow's width and W = 2H, the die area goal of the limits, the
+outline rule, the notch, pin edges and lane slices, macro regions,
+orientations and gaps, scan chains and routing layers. The outline rule is
+judged on the floorplan stage's figures (``reports/1_floorplan/summary.txt``),
+because repair adds cells after that stage. The check computes the start as
+the cells, taps and macros of the floorplan over the L of the checked die,
+and fails a start under 62% or a die whose width is not the rule's for that
+area (*Design plan*, Floorplan). A missing figures file fails the check too.
+
+Each DEF ``tests/cases/floorplan_*.def``, with the figures of its
+``.figures`` file, must fail with the lines of its ``.expect`` file
+(``make floorplan-check-cases``). ``floorplan_old_outline`` is the
+479.52 x 239.76 um outline with the floorplan area that the netlist of the
+RTL freeze had there (56,971.4 um^2, run place-479-2e3be6d). It fails on the die area
+(114,969.7 um^2 against 110,600), on the start (59.46%) and on the width
+(the rule gives 468.72 um).

@@ -130,7 +130,10 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_*
 set scan_output_buffer BUFx2_ASAP7_75t_*
 
 # Placement
-set place_density 0.60
+# The cells take about 50% of the free rows at 468.72 um. With a target of
+# 0.60 a global route of the placement found 1,540 and 2,257 congested gcells
+# in two draws, with 0.55 it found 1,001 and 909.
+set place_density 0.55
 set lane_region_density 0.5
 set lane_region_least_height 4.0
 set timing_derate_early 0.95
