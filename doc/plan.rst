@@ -834,8 +834,8 @@ the site grid too. The first synthesis gave 109,553 cells, and cells and
 macros took 52,352 um^2 at the floorplan, which needed W = 450.2 um, so W was
 set to 453.6 um. The pipelined RTL needed W = 470.3 um, which that rule made
 479.52 um, a start of 59.5%. The netlist of the RTL freeze (135,456 cells)
-takes 56,944.8 um^2 at the floorplan of run place-468-2e3be6d (56,971.4 um^2
-at 479.52 um, where the rows hold more taps), which gives
+takes 56,944.8 um^2 at the floorplan of run place-468-72b8199 (56,971.4 um^2
+at 479.52 um in run place-479-2e3be6d, where the rows hold more taps), which gives
 sqrt(12 x 56,944.8 / 3.1) = 469.50 um. W is therefore 468.72 um
 (434 x 1.08 um) and H = 234.36 um, with the notch corner at
 (312.48, 117.18) um. The die is 109,849.2 um^2, the L 91,541.0 um^2, and the
@@ -847,8 +847,14 @@ Regions at 468.72 x 234.36 um
 
 The flow's regions scale by W / 400 = 1.1718 from the settings at the
 reference outline, whose fabric channel is 15 um wide (the table above gives
-the first plan's 13 um). The floorplan of run place-468-2e3be6d places the
-groups as follows, against the floorplan of the same netlist at 479.52 um:
+the first plan's 13 um) and whose TX rows start at y = 49 um. The TX units
+stand on the first row at or above that edge that puts their pins on the M4
+tracks, and such rows come every 2.16 um. At 468.72 um an edge at 50 um still
+led to the row at 60.48 um, as at 479.52 um, while the notch came 2.7 um
+lower, and the strip between the east units and the notch shrank from 12.6
+to 9.9 um. The floorplan of run place-468-72b8199 places the groups as
+follows, against the floorplan of the same netlist at 479.52 um (run
+place-479-2e3be6d):
 
 .. list-table::
    :header-rows: 1
@@ -869,8 +875,8 @@ groups as follows, against the floorplan of the same netlist at 479.52 um:
      - x 281.34 to 467.19, channels 26.37 um
      - x 287.82 to 477.99, channels 28.53 um
    * - TX row
-     - y 60.48 to 107.28
-     - y 60.48 to 107.28
+     - y 58.32 to 105.12, 12.06 um below the notch
+     - y 60.48 to 107.28, 12.60 um below the notch
    * - RX bank, two rows of two units
      - x 17.55 to 205.89, y 120.96 to 167.76 and 181.44 to 228.24, channels
        27.61 um
@@ -888,8 +894,9 @@ Every queue channel keeps more than the least 14 um. The north arm binds. Of
 its 311.36 um between the core's west edge and the notch, the fabric channel,
 the RX bank and the replay group take 16.47 + 188.34 + 91.08 = 295.89 um, which
 leaves 15.46 um between the bank and the group, still wide enough for rows
-with taps. The gaps above and below a row of units, where the units' logic
-spills, shrink from 15.84 and 18.00 um to 13.68 um.
+with taps. The gap between the TX row and the RX bank stays 15.84 um, and
+the gap between the two RX rows, where their units' logic spills, shrinks
+from 18.00 to 13.68 um.
 
 The fabric channel is the densest region. Inside the core margin its north
 half is about 12 x 96 um (1,150 um^2) at the reference and 16.5 x 112 um

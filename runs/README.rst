@@ -499,6 +499,47 @@ its figures with them.
      - 63,468 (66.2%)
      - `clock_gates.rst`_
 
+   * - place-479-2e3be6d
+     - placement, 479.52 x 239.76, the outline rule's flow at the old width
+     - -14.5
+     - -66
+     - -8.3
+     - 
+     - 
+     - 173,622
+     - 59,105 (61.7%)
+     - `outline_goal.rst`_
+   * - place-468-2e3be6d
+     - placement, 468.72 x 234.36, 62.2% at the floorplan
+     - -28.2
+     - -673
+     - -8.3
+     - 
+     - 
+     - 173,276
+     - 59,053 (64.5%)
+     - `outline_goal.rst`_
+   * - place-468-2e177ba
+     - placement, TX queue row one pin step lower
+     - -41.3
+     - -548
+     - -8.3
+     - 
+     - 
+     - 173,403
+     - 59,070 (64.5%)
+     - `outline_goal.rst`_
+   * - place-468-72b8199
+     - placement, target density 0.55
+     - -22.7
+     - -115
+     - -8.3
+     - 
+     - 
+     - 174,991
+     - 59,278 (64.8%)
+     - `outline_goal.rst`_
+
    * - signoff-479-834e520
      - sign-off slack, clocks and electrical of eco-479-834e520
      - -49.8
@@ -588,3 +629,4 @@ its figures with them.
 .. _signoff_run.rst: signoff_run.rst
 .. _reset_and_slvt.rst: reset_and_slvt.rst
 .. _clock_gates.rst: clock_gates.rst
+.. _outline_goal.rst: outline_goal.rst

@@ -142,8 +142,12 @@ Open (each stands in `signoff/pending`):
 
 ## At the RTL freeze
 
-The outline is the L in a bounding box of 479.52 x 239.76 um
-(114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis of the RTL of
+The outline is the L in a bounding box of 468.72 x 234.36 um
+(109,849.2 um^2 against the goal of 110,600, of which the L is
+91,541.0 um^2), where the cells, taps and macros of the floorplan start at
+62.21% (run place-468-72b8199). The layout has been placed on it, not yet
+routed, so the routed and sign-off figures below are those of the earlier
+outline of 479.52 x 239.76 um (114,969.7 um^2, L 95,808.1 um^2). Synthesis of the RTL of
 commit `453c693` gives 135,456 cells (44,305 registers, 513 clock gates, 20
 SRAMs), and the routed layout of run route-479-4a13d43 holds 205,684 cells
 without fill (63,238 um^2, 66.0% of the L), and after the ECO stage (run
@@ -177,7 +181,8 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage, RTL and bench of 4a13d43 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 14 | sign-off mutants, RTL and bench of 4a13d43 |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -14.5 ps | place-479-834e520 |
+| Die area | at most 110,600 um^2 | 109,849.2 um^2 | place-468-72b8199 |
+| Setup WNS at placement | at least -34 ps (5%) | -22.7 ps (-14.5 at 479.52 um) | place-468-72b8199 (place-479-834e520) |
 | Setup WNS after the clock tree | at least 0 | -13.6 ps | cts-479-834e520 |
 | Hold WNS at FF after the clock tree, func / shift | at least 0 | +10.0 / pass | cts-479-834e520 |
 | Setup / hold WNS at the routing stage, extracted | at least 0 | -58.5 / -6.9 ps | route-479-834e520 |
@@ -187,7 +192,7 @@ is an estimate.
 | tx_clk insertion / skew | 380 / 60 ps | 307.6 / 16.9 ps | clock check, cts-479-834e520 |
 | Gray pointer skew / delay (64 buses) | 100 / 500 ps | 25.9 / 146.9 ps | Gray report, cts-479-834e520 |
 | SLVT share of cells | at most 25% | 9.7% / 13.2% at placement / after the ECO stage | place-479-834e520, eco-479-834e520 |
-| Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.0% / 66.2% at floorplan, placement, clock tree, routing | runs of 834e520 |
+| Utilization over the L | 62% at the floorplan | 62.2% / 64.8% at floorplan, placement; 59.5% / 61.7% / 65.0% / 66.2% at floorplan, placement, clock tree, routing at 479.52 um | place-468-72b8199; runs of 834e520 |
 | Cells at synthesis / after placement / after routing | about 80,000 placed | 135,456 / 173,622 / 208,507 | runs of 834e520 |
 | Global routing overflow | none | 0 | route-479-834e520 |
 | Router DRC violations / unrouted nets | none | 0 / 0 | route-479-834e520, eco-479-834e520 |
