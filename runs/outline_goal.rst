@@ -209,7 +209,9 @@ The floorplan, core_clk and trial route figures of the first column are
 those of ``place-479-2e3be6d``, whose placement equals it. ``make floorplan-check`` passes on the placed layout
 (9 passed), the new bad case fails on the die area, the start and the width,
 ``make place-check`` passes with the placed setup miss listed as before, and
-``make slvt-check`` passes.
+``make slvt-check`` passes. The early sign-off run on the placed layout
+(``make early``, 4 threads) passes its five checks (lock, placement,
+exceptions, constrained, sdc); it does not judge the goals.
 
 Not run
 -------
