@@ -5,7 +5,7 @@
 
 LAYOUT_BUILD ?= build/isl_link
 LAYOUT_FLOW := flow/isl_link
-DIE_WIDTH ?= 479.52
+DIE_WIDTH ?= 468.72
 THREADS ?= 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -14,6 +14,7 @@ STAGE_KEY ?= scripts/stage_key.sh
 ISL_NETLIST ?= $(LAYOUT_BUILD)/synth/isl_link.v
 ISL_SDC ?= constraints/isl_link.func.sdc
 ISL_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ISL_LIMITS ?= signoff/isl_link.limits.toml
 
 # SLVT logic cells
 # Synthesis maps to LVT and RVT only. The repair steps of the layout may also
@@ -32,7 +33,7 @@ ISL_LIBS_SLOW ?= $(LIBS_SLOW) $(call slvt_logic_libs,SS)
 ISL_LIBS_FAST ?= $(LIBS_FAST) $(call slvt_logic_libs,FF)
 ISL_GDS ?= $(CELL_GDS) $(SLVT_GDS)
 
-export ISL_NETLIST ISL_SDC ISL_PLATFORM_DIR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST ISL_GDS
+export ISL_NETLIST ISL_SDC ISL_PLATFORM_DIR ISL_LIMITS ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST ISL_GDS
 export ISL_OUT := $(LAYOUT_BUILD)
 export ISL_DIE_WIDTH := $(DIE_WIDTH)
 export ISL_FLOW_DIR := $(LAYOUT_FLOW)
@@ -136,21 +137,28 @@ $(LAYOUT_BUILD)/%.gds: $(LAYOUT_BUILD)/%.def
 	  -rd tech_file=$(LAYOUT_BUILD)/isl_link.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(LAYOUT_BUILD)/logs/$*_gds.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/logs/$*_gds.log; exit 1; }
 
-# Floorplan and scan check of the placed layout against the flow's settings
+# Floorplan and scan check of the placed layout against the flow's settings,
+# with the floorplan stage's figures for the outline rule
 CHECK_DEF ?= $(LAYOUT_BUILD)/2_place.def
+START_FIGURES ?= $(LAYOUT_BUILD)/reports/1_floorplan/summary.txt
 
-floorplan-check: $(CHECK_DEF)
-	ISL_CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+$(LAYOUT_BUILD)/reports/1_floorplan/summary.txt: $(LAYOUT_BUILD)/1_floorplan.odb
+	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
+
+floorplan-check: $(CHECK_DEF) $(START_FIGURES)
+	ISL_CHECK_DEF=$(CHECK_DEF) ISL_START_FIGURES=$(START_FIGURES) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(LAYOUT_BUILD)/logs/floorplan_check.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO' $(LAYOUT_BUILD)/logs/floorplan_check.log; exit $$status
 
-# Each bad layout in tests/cases must fail the check with the lines that its
-# .expect file holds.
+# Each bad layout in tests/cases, with the floorplan figures of its .figures
+# file, must fail the check with the lines that its .expect file holds.
 floorplan-check-cases:
 	@mkdir -p $(LAYOUT_BUILD)/logs
 	@for case in tests/cases/floorplan_*.def; do \
 	  log=$(LAYOUT_BUILD)/logs/$$(basename $$case .def).log; \
-	  if ISL_CHECK_DEF=$$case $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  if ISL_CHECK_DEF=$$case ISL_START_FIGURES=$${case%.def}.figures \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a bad layout"; exit 1; \
 	  fi; \
 	  while IFS= read -r line; do \

@@ -30,6 +30,9 @@ set row_height 0.27
 set notch_x [expr {2.0 * $die_width / 3.0}]
 set notch_y [expr {$die_height / 2.0}]
 set target_utilization 0.62
+# W moves in steps of 1.08 um, which keeps H/2 and H on the row grid. The
+# notch's west edge and the lane slice edges go to their own site lines.
+set outline_step 1.08
 
 # Utilization over the L that the floorplan check accepts, in percent: the
 # start at 62% and the growth through repair, clock tree and hold cells.
@@ -40,9 +43,9 @@ set regions {
   lane_band        {0   0   400 20}
   frame_band       {0   20  400 48}
   fabric_channel   {0   48  15  196}
-  south_row_west   {15  50  176 97}
+  south_row_west   {15  49  176 97}
   centre           {176 48  240 100}
-  south_row_east   {240 50  400 97}
+  south_row_east   {240 49  400 97}
   north_arm_west   {15  102 176 196}
   north_arm_east   {176 106 267 190}
   register_strip   {0   196 267 200}
@@ -127,7 +130,10 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_*
 set scan_output_buffer BUFx2_ASAP7_75t_*
 
 # Placement
-set place_density 0.60
+# The cells take about 50% of the free rows at 468.72 um. With a target of
+# 0.60 a global route of the placement found 1,540 and 2,257 congested gcells
+# in two draws, with 0.55 it found 1,001 and 909.
+set place_density 0.55
 set lane_region_density 0.5
 set lane_region_least_height 4.0
 set timing_derate_early 0.95
