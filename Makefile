@@ -22,7 +22,7 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CHECKS = floorplan-check route-check eco-check reset-sim scan-sim clock-check gray-report slvt-check
 SIGNOFF_CHECK_DBS = TIMING_CHECK_DB=$(BUILD)/6_eco.odb PLACED_CHECK_DB=$(BUILD)/6_eco.odb
 
-.PHONY: all synth equiv equiv-route bench reset-sim reset-sim-cases early ci signoff clean FORCE
+.PHONY: all synth unit-cells equiv equiv-route bench reset-sim reset-sim-cases early ci signoff clean FORCE
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -42,6 +42,12 @@ $(SYNTH_NETLIST): $(BUILD)/synth.key
 	rm -rf $(BUILD)/synth
 	$(call run_synth,$(BUILD)/synth,$(BUILD)/logs/synth.log)
 	@cat $(BUILD)/synth/report.txt
+
+# Cells, registers, clock gates and area of each RTL unit in the synthesized netlist
+UNIT_CELLS_NETLIST ?= $(SYNTH_NETLIST)
+
+unit-cells: $(UNIT_CELLS_NETLIST)
+	python3 scripts/unit_cells.py --netlist $< --liberty $(LIBS_SLOW)
 
 # Equivalence of a netlist with the RTL
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
