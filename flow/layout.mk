@@ -43,7 +43,7 @@ LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
   scan-sim scan-sim-cases clock-check clock-check-cases gray-report gray-report-cases slvt-check \
   slvt-check-cases bump-map layout-picture layout-inputs layout-script place-check cts-check \
-  route-check eco-check worst-paths stage-check-cases FORCE
+  route-check eco-check worst-paths stage-check-cases added-cells FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 place: $(LAYOUT_BUILD)/2_place.odb
@@ -355,3 +355,21 @@ WORST_PATHS_DB ?= $(LAYOUT_BUILD)/6_eco.odb
 
 worst-paths: $(WORST_PATHS_DB) | layout-inputs
 	$(call run_check,worst_paths,$<)
+
+# Cells that each layout stage adds, by purpose, from the stage databases in
+# ADDED_CELLS_DB_DIR, with the scan links of the clock tree stage's hold
+# buffers timed at FF
+ADDED_CELLS_DB_DIR ?= $(LAYOUT_BUILD)
+ADDED_CELLS_STAGES ?= 1_floorplan 2_place 3_cts 4_route 6_eco
+ADDED_CELLS_OUT = $(LAYOUT_BUILD)/reports/added_cells
+
+added-cells: | layout-inputs
+	@mkdir -p $(ADDED_CELLS_OUT) $(LAYOUT_BUILD)/logs
+	@for stage in $(ADDED_CELLS_STAGES); do \
+	  links=none; test $$stage = 3_cts && links=$(ADDED_CELLS_OUT)/scan_links.tsv; \
+	  ISL_CHECK_DB=$(ADDED_CELLS_DB_DIR)/$$stage.odb ISL_ORIGINS=$(ADDED_CELLS_OUT)/$$stage.tsv ISL_SCAN_LINKS=$$links \
+	    $(PNR) scripts/cell_origins.tcl > $(LAYOUT_BUILD)/logs/cell_origins_$$stage.log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_BUILD)/logs/cell_origins_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/added_cells.py --netlist $(ISL_NETLIST) --scan-links $(ADDED_CELLS_OUT)/scan_links.tsv \
+	  $(foreach stage,$(ADDED_CELLS_STAGES),$(stage)=$(ADDED_CELLS_OUT)/$(stage).tsv)
