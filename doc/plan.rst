@@ -31,18 +31,21 @@ Units
      - Copies
      - Region
      - Cells (est.)
+     - Cells (synth-453c693)
    * - Input registers, marker detection, elastic buffer write side
      - ``rx_lane``, ``rx_eb``
      - ``rx_clk_i``
      - 16
      - lane band
      - 12,000
+     - 11,244 (both sides of ``rx_eb``)
    * - Elastic buffer read side, deskew (7-word delay per lane)
      - ``rx_eb``, ``rx_deskew``
      - ``core_clk``
      - 16
      - lane band
      - 10,000
+     - 9,759
    * - Frame assembly by width, CRC check in fifteen partial remainders,
        header and sequence check
      - ``rx_frame``
@@ -50,68 +53,83 @@ Units
      - 1
      - frame band
      - 8,000
+     - 10,261 (736 of them in ``rx_align``)
    * - Slots to the class queues
      - ``rx_unpack``
      - ``core_clk``
      - 1
      - centre
      - 5,000
+     - 3,890
    * - RX queues (two ``sram_64x256`` each) and the drain to ``fab_rx``
      - ``rx_queue``, ``rx_drain``
      - ``core_clk``
      - 4 + 1
      - RX bank, fabric channel
      - 7,000
+     - 36,641
    * - ``fab_tx`` into per-class staging, queue credits to the fabric
      - ``tx_ingress``
      - ``core_clk``
      - 1
      - fabric channel, north half
      - 5,000
+     - 1,430
    * - TX queues (two ``sram_64x256`` each, head entry registers)
      - ``tx_queue``
      - ``core_clk``
      - 4
      - south row, either side of the centre
      - 5,000
+     - 31,839
    * - Credit-checked slot grant, payload select, header fields
      - ``tx_pack``
      - ``core_clk``
      - 1
      - centre, arbiter at its north end
      - 5,000
+     - 2,773
    * - CRC and TX frame select (new, replayed or idle)
      - ``tx_crc``
      - ``core_clk``
      - 1
      - centre
      - 5,000
+     - 12,323
    * - Replay buffer (four ``sram_256x128``), ack, nak and timeout
      - ``replay``
      - ``core_clk``
      - 1
      - replay group, control in the centre
      - 3,000
+     - 1,107
    * - Stripe and lane FIFO write side
      - ``tx_stripe``, ``tx_lane_fifo``
      - ``core_clk``
      - 1 + 16
      - frame band, lane band
      - 6,000
+     - 1,569
    * - Lane FIFO read side and ``tx_data`` registers
      - ``tx_lane_fifo``
      - ``tx_clk``
      - 16
      - lane band
      - 2,000
+     - 8,580 (both sides)
    * - Training, width and restart control, register port, registers
      - ``link_ctrl``, ``reg_port``, ``csr``
      - ``core_clk``, ``reg_clk``
      - 1
      - centre, register strip
      - 3,000
+     - 3,685
 
-The table sums to 76,000 synthesized cells. SRAMs, clock gates, synchronizers
+The estimates sum to 76,000 synthesized cells. Synthesis of the RTL of
+commit ``453c693`` gives 135,456 (run ``synth-453c693``, ``make unit-cells``),
+of which 355 in the transmit path's own synchronizers and registers and the
+reset synchronizers, outside the rows. Budgets (Cells) gives the reason for
+the difference. SRAMs, clock gates, synchronizers
 and reset synchronizers are used only through their wrappers (``sram_64x256``,
 ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
 ``reset_sync_copies``). ``rx_path``
@@ -863,10 +881,36 @@ delay cells, so about 1,500 cells in all.
 **Hold at the SRAM inputs.** The 20 SRAMs have 16 x 264 + 4 x 138 = 4,776 data,
 address and control pins. Each may need one hold cell at FF (est.).
 
-**Cells.** With 76,000 synthesized cells, about 1,500 and at most 4,776 hold
-cells, and the clock trees and repair, we expect about 85,000 placed cells. The
-specification's ceiling is twice the 80,000 estimate, because synthesis
-settings alone move the count by half.
+**Cells.** The first estimate was 76,000 synthesized cells and, with about
+1,500 and at most 4,776 hold cells, the clock trees and repair, about 85,000
+placed cells. The block is much larger. Synthesis of the RTL of commit
+``453c693`` gives 135,456 cells (``synth-453c693``), and the layout of commit
+``834e520`` holds 173,622 cells after placement and 208,821 after the ECO
+stage (``place-479-834e520``, ``eco-479-834e520``). The specification's
+limit of 160,000 cells, twice the first estimate, is above the synthesized
+count and below the placed one.
+
+The queues make almost all of the difference. The estimate counted a queue
+as its two SRAMs and a little control, 7,000 cells for the four RX queues and
+the drain and 5,000 for the four TX queues. But a queue also keeps entries in
+registers and picks slots out of them for four channels: a TX queue has five
+448-bit slot words (two head entries, staging and two spares), and an RX
+queue three head entries, two staging slots and its channel read words.
+Each queue synthesizes to 7,500 to 9,450 cells with 2,300 to 2,700
+registers, and the queues and drain together to 68,480 cells, 56,480 more
+than estimated, of the 59,456 by which synthesis exceeds the 76,000. The
+transmit CRC stage is 7,323 over its 5,000, because it carries the 448-bit
+payload through three stages beside the frame and the partial remainders.
+The lane units, the frame and the lane FIFOs come within 30% of their
+estimates, and ingress, unpacking, packing and replay are below theirs (the table in
+Units, and *First synthesis*, Cells by unit).
+
+The layout stages add 84,197 cells and remove 10,832 (*Cells added by the
+layout stages*): 9,688 taps and end caps, 38,159 buffers and rebuilt logic of
+setup and electrical repair, 24,940 hold buffers (11,686 of them on scan
+links and 4,805 at the SRAM inputs after the clock tree), 7,242 clock tree
+buffers and gate copies, 3,558 in the scan enable tree and scan outputs, 546
+tie cells and 64 port buffers.
 
 **Threshold voltage.** SLVT stays at 25% of cells or less. LVT is free.
 Synthesis maps to LVT and RVT, and the layout's repair steps may size logic on

@@ -126,7 +126,10 @@ Open (each stands in `signoff/pending`):
 - Stage hold on extracted wires: -6.9 ps in both modes at the routing stage,
   which the ECO stage mends (+10.1 ps).
 - Size. Synthesis gives 135,456 cells and the ECO layout 208,821, against
-  about 80,000 placed cells in the design plan.
+  the design plan's first estimate of about 85,000 placed cells. The queues'
+  entry registers and slot selection make almost all of the difference at
+  synthesis (`runs/first_synthesis.rst`), and repair, hold buffers, taps and
+  the clock trees the growth in the layout (`runs/added_cells.rst`).
 - Known weaknesses of the verification: with the data-alone step placed right
   after the requests-alone step, a scratch bench saw the transmit side fill
   only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
@@ -188,7 +191,7 @@ is an estimate.
 | Gray pointer skew / delay (64 buses) | 100 / 500 ps | 25.9 / 146.9 ps | Gray report, cts-479-834e520 |
 | SLVT share of cells | at most 25% | 9.7% / 13.2% at placement / after the ECO stage | place-479-834e520, eco-479-834e520 |
 | Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.0% / 66.2% at floorplan, placement, clock tree, routing | runs of 834e520 |
-| Cells at synthesis / after placement / after routing | about 80,000 placed | 135,456 / 173,622 / 208,507 | runs of 834e520 |
+| Cells at synthesis / after placement / after routing | 160,000 (specification) | 135,456 / 173,622 / 208,507 | runs of 834e520 |
 | Global routing overflow | none | 0 | route-479-834e520 |
 | Router DRC violations / unrouted nets | none | 0 / 0 | route-479-834e520, eco-479-834e520 |
 | Ports with a buffer of their own | every digital port | 64 added by the ECO stage; sign-off port check passes | eco-479-834e520, signoff-479-834e520 |
@@ -211,7 +214,7 @@ inputs; `runs/README.rst` has the table of every run.
 | `tb/` | top-level testbench, frame-level reference model, SRAM and clock-gate models |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout flow: `layout.mk` and the stage scripts in `flow/isl_link/` |
-| `scripts/` | floorplan and scan check, bump map, layout picture, stage keys |
+| `scripts/` | floorplan and scan check, bump map, layout picture, stage keys, cells by unit and by purpose, wire calibration |
 | `models/` | Murphi models of the link protocol and the transmit pipeline (`make model`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification (`interface.rst`), design plan, integration notes, design review, test plan |
@@ -236,6 +239,9 @@ and the sign-off command `signoff`, which judges the results. Results go to
 | `make floorplan-check` | the placed layout against the floorplan and scan targets |
 | `make place-check`, `make cts-check`, `make route-check`, `make eco-check` | the stage gate |
 | `make worst-paths` | worst setup and hold path into each clock on the ECO layout's extracted wires |
+| `make unit-cells` | cells, registers, clock gates and area of each RTL unit in the synthesized netlist |
+| `make added-cells` | cells that each layout stage adds, by purpose, and the scan links' hold need |
+| `make wire-calibration` | estimated against extracted wires of the transmit CRC stage and queues on the routed layout |
 | `make clock-check`, `make gray-report`, `make slvt-check` | clock trees, Gray pointer buses, threshold voltage share |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the ECO layout's netlist against the synthesized one |
