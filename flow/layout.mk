@@ -43,7 +43,7 @@ LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \
   scan-sim scan-sim-cases clock-check clock-check-cases gray-report gray-report-cases slvt-check \
   slvt-check-cases bump-map layout-picture layout-inputs layout-script place-check cts-check \
-  route-check eco-check worst-paths stage-check-cases added-cells FORCE
+  route-check eco-check worst-paths stage-check-cases added-cells wire-calibration FORCE
 
 floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 place: $(LAYOUT_BUILD)/2_place.odb
@@ -373,3 +373,17 @@ added-cells: | layout-inputs
 	done
 	python3 scripts/added_cells.py --netlist $(ISL_NETLIST) --scan-links $(ADDED_CELLS_OUT)/scan_links.tsv \
 	  $(foreach stage,$(ADDED_CELLS_STAGES),$(stage)=$(ADDED_CELLS_OUT)/$(stage).tsv)
+
+# Estimated against extracted wires for the nets of the transmit CRC stage and
+# queues on a routed database, with the endpoint slack of trial signal values
+# (pairs of kohm and fF per um)
+CALIBRATION_DB ?= $(LAYOUT_BUILD)/4_route.odb
+CALIBRATION_TRIALS ?= 3.913e-2 2.653e-1 3.251e-2 2.204e-1
+CALIBRATION_OUT = $(LAYOUT_BUILD)/reports/wire_calibration
+
+wire-calibration: | layout-inputs
+	@mkdir -p $(CALIBRATION_OUT) $(LAYOUT_BUILD)/logs
+	@ISL_CHECK_DB=$(CALIBRATION_DB) ISL_CALIBRATION_DIR=$(CALIBRATION_OUT) ISL_TRIAL_WIRE_RC="$(CALIBRATION_TRIALS)" \
+	  $(PNR) scripts/wire_calibration.tcl > $(LAYOUT_BUILD)/logs/wire_calibration.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT_BUILD)/logs/wire_calibration.log; exit 1; }
+	python3 scripts/wire_calibration.py $(CALIBRATION_OUT) --set-rc $(ISL_PLATFORM_DIR)/setRC.tcl
