@@ -9,12 +9,6 @@ load_stage 1_floorplan
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Signal wires take the resistance and capacitance per estimated um that the
-# routed extraction of the transmit CRC stage and queues gave (route-479-834e520),
-# about 1.2 and 1.5 times the platform's values, which read those units some
-# 96 ps optimistic.
-set_wire_rc -signal -resistance 3.91e-2 -capacitance 2.65e-1
-
 # Lane regions
 # The flops of rx_clk_<i> stay in a strip along the south edge of lane slice
 # i, at their pins and under their slice tree. The placer keeps other cells
