@@ -890,9 +890,9 @@ stage (``place-479-834e520``, ``eco-479-834e520``). The specification's
 limit of 160,000 cells, twice the first estimate, is above the synthesized
 count and below the placed one.
 
-The queues make almost all of the difference. The estimate counted a queue
-as its two SRAMs and a little control, 7,000 cells for the four RX queues and
-the drain and 5,000 for the four TX queues. But a queue also keeps entries in
+The queues make almost all of the difference. The estimates of 7,000 cells
+for the four RX queues and the drain and 5,000 for the four TX queues left
+room for little more than their control. But a queue also keeps entries in
 registers and picks slots out of them for four channels: a TX queue has five
 448-bit slot words (two head entries, staging and two spares), and an RX
 queue three head entries, two staging slots and its channel read words.
@@ -902,8 +902,8 @@ than estimated, of the 59,456 by which synthesis exceeds the 76,000. The
 transmit CRC stage is 7,323 over its 5,000, because it carries the 448-bit
 payload through three stages beside the frame and the partial remainders.
 The lane units, the frame and the lane FIFOs come within 30% of their
-estimates, and ingress, unpacking, packing and replay are below theirs (the table in
-Units, and *First synthesis*, Cells by unit).
+estimates, and ingress, unpacking, packing and replay are below theirs (the
+table in Units, and *First synthesis*, Cells by unit).
 
 The layout stages add 84,197 cells and remove 10,832 (*Cells added by the
 layout stages*): 9,688 taps and end caps, 38,159 buffers and rebuilt logic of

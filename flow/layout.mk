@@ -378,12 +378,14 @@ added-cells: | layout-inputs
 # queues on a routed database, with the endpoint slack of trial signal values
 # (pairs of kohm and fF per um)
 CALIBRATION_DB ?= $(LAYOUT_BUILD)/4_route.odb
+CALIBRATION_UNITS ?= u_tx_path.u_tx_crc u_tx_path.u_tx_queue_*
 CALIBRATION_TRIALS ?= 3.913e-2 2.653e-1 3.251e-2 2.204e-1
-CALIBRATION_OUT = $(LAYOUT_BUILD)/reports/wire_calibration
+CALIBRATION_OUT ?= $(LAYOUT_BUILD)/reports/wire_calibration
 
 wire-calibration: | layout-inputs
 	@mkdir -p $(CALIBRATION_OUT) $(LAYOUT_BUILD)/logs
-	@ISL_CHECK_DB=$(CALIBRATION_DB) ISL_CALIBRATION_DIR=$(CALIBRATION_OUT) ISL_TRIAL_WIRE_RC="$(CALIBRATION_TRIALS)" \
-	  $(PNR) scripts/wire_calibration.tcl > $(LAYOUT_BUILD)/logs/wire_calibration.log 2>&1 || \
-	  { tail -n 20 $(LAYOUT_BUILD)/logs/wire_calibration.log; exit 1; }
+	@ISL_CHECK_DB=$(CALIBRATION_DB) ISL_CALIBRATION_DIR=$(CALIBRATION_OUT) ISL_CALIBRATION_UNITS="$(CALIBRATION_UNITS)" \
+	  ISL_TRIAL_WIRE_RC="$(CALIBRATION_TRIALS)" \
+	  $(PNR) scripts/wire_calibration.tcl > $(CALIBRATION_OUT)/run.log 2>&1 || \
+	  { tail -n 20 $(CALIBRATION_OUT)/run.log; exit 1; }
 	python3 scripts/wire_calibration.py $(CALIBRATION_OUT) --set-rc $(ISL_PLATFORM_DIR)/setRC.tcl
