@@ -365,7 +365,7 @@ its figures with them.
      - 
      - 135,456
      - 
-     - `reset_and_slvt.rst`_
+     - `reset_and_slvt.rst`_, `first_synthesis.rst`_ (cells by unit)
 
    * - place-479-453c693
      - placement, LVT and RVT
@@ -466,6 +466,17 @@ its figures with them.
      - 59,105 (61.7%)
      - `clock_gates.rst`_
 
+   * - place-479-d80a6cb
+     - placement trial, signal wires at the values fitted to the routed extraction
+     - -86.4
+     - -9,736
+     - -8.0
+     - 
+     - 
+     - 185,664
+     - 60,100 (62.7%)
+     - `wire_estimates.rst`_
+
    * - cts-479-834e520
      - clock trees
      - -13.6
@@ -486,7 +497,7 @@ its figures with them.
      - 0
      - 208,507
      - 63,440 (66.2%)
-     - `clock_gates.rst`_
+     - `clock_gates.rst`_, `wire_estimates.rst`_ (estimates against extraction)
 
    * - eco-479-834e520
      - ECO
@@ -497,7 +508,7 @@ its figures with them.
      - 0
      - 208,821
      - 63,468 (66.2%)
-     - `clock_gates.rst`_
+     - `clock_gates.rst`_, `added_cells.rst`_ (cells by purpose, all stages)
 
    * - signoff-479-834e520
      - sign-off slack, clocks and electrical of eco-479-834e520
@@ -588,3 +599,5 @@ its figures with them.
 .. _signoff_run.rst: signoff_run.rst
 .. _reset_and_slvt.rst: reset_and_slvt.rst
 .. _clock_gates.rst: clock_gates.rst
+.. _added_cells.rst: added_cells.rst
+.. _wire_estimates.rst: wire_estimates.rst

@@ -102,7 +102,9 @@ Closed:
 Open (each stands in `signoff/pending`):
 - Setup. WNS is -13.6 ps after the clock tree (TNS -0.43 ns), -58.5 ps at
   the routing stage (TNS -2.8 ns), where the transmit CRC stage and data
-  queue lose some 50 ps to their wires, and -48.4 ps after the ECO stage (TNS
+  queue lose some 50 ps to their wires (on the routed layout the stages'
+  wire estimates read them 96 ps better than the extraction,
+  `runs/wire_estimates.rst`), and -48.4 ps after the ECO stage (TNS
   -4.2 ns), worst from `fab_rx_ready` to the receive drain's valid registers,
   behind hold buffers that the short paths from the other ready bits need,
   and then at the copies of its spare word gate (runs of 834e520). Sign-off
