@@ -32,7 +32,7 @@ there. The rules, in the order they are tried:
        source port through buffers, inverters and clock gate ``CLK`` pins
    * - scan enable tree and scan outputs
      - connectivity: reached from ``scan_en`` through buffers, or the driving
-       buffer of a ``scan_out`` port; by name, ``scan_en_buffer_*`` and
+       buffer of a ``scan_out`` port, and by name ``scan_en_buffer_*`` and
        ``scan_out_buffer_*``
    * - hold buffers on scan links
      - name ``hold*`` (the hold repair's), and by connectivity every pin at
@@ -47,7 +47,7 @@ there. The rules, in the order they are tried:
      - name ``remap*``, cones that the repair rebuilt in place of synthesized
        gates
    * - other
-     - anything else; none was left
+     - anything else (none was left)
 
 Resizing does not add cells, so repair that only sized cells does not show
 here.

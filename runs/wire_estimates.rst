@@ -162,9 +162,10 @@ the extraction:
      - +7.8 / +5.2
 
 The endpoints are 75 of the CRC stage and 125 of the queues (59 of them in
-the data queue). The gap on one layout is larger than the 45 ps that the stages
-lost, which suggests that the routing stage's repair on global routes wins
-part of it back before detailed routing; that was not checked. The values per routed um close only 40% of the gap, because they leave out the
+the data queue). The gap on one layout is larger than the 45 ps that the
+stages lost, which suggests that the routing stage's repair on global routes
+wins part of it back before detailed routing. That was not checked. The
+values per routed um close only 40% of the gap, because they leave out the
 detour. With the values per estimated um the mean is within 8 ps, though
 single endpoints still differ by -70 to +84 ps, as the estimate does not
 know each net's route.
