@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Cells that each layout stage adds, by purpose.
-
-Reads the synthesized netlist and, for each stage in order, the purpose list
-that scripts/cell_origins.tcl writes from the stage's database. A cell counts
-in the stage where its name first appears, under the purpose found there.
-"""
+"""Cells that each layout stage adds, by purpose, from cell_origins.tcl's lists."""
 
 import argparse
 import collections

@@ -1,8 +1,4 @@
-# Purpose of every cell of a stage database (ISL_CHECK_DB), one line a cell
-# in ISL_ORIGINS: name, master, purpose, and for a hold buffer on a scan link
-# the flops that launch and capture through it. With ISL_SCAN_LINKS set, the
-# scan links with hold buffers are timed at FF on the stage's estimates and
-# written there.
+# Purpose of every cell of a stage database, and the timing of its scan links
 
 set flow_dir [file join [file dirname [info script]] .. flow isl_link]
 source [file join $flow_dir setup.tcl]
@@ -117,9 +113,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# A hold buffer's link: back through buffers to the pin that launches it, and
-# on through buffers to the pins that it feeds. The link is a scan link when
-# every pin at its end is a scan input (SI).
+# Hold buffer links
 proc link_start {inst} {
   set seen 0
   while {[is_buffer $inst] && $seen < 64} {
@@ -194,11 +188,7 @@ proc is_port_buffer {inst} {
 }
 
 # Purposes
-# Name patterns tell which step made a cell (hold, rebuffer, load_slew, wire,
-# remap, port_buffer, the clock builders' own names), and connectivity tells
-# what it serves: clock and scan enable trees from their ports, scan links
-# from the pins at the end of a hold buffer's chain, port buffers from the
-# nets they share with a port.
+# The name tells which step made a cell, and connectivity what it serves.
 set out [open $origins_file w]
 set scan_links {}
 foreach inst [$block getInsts] {
@@ -257,12 +247,7 @@ if {$links_file eq "none"} {
   exit 0
 }
 
-# Scan links at FF
-# Each link's need is the delay it must add beyond a bare wire to meet the
-# flow's hold margin: the delay of its buffer chain less the slack above the
-# margin. A link whose capturing flop is clocked later than its launching one
-# by at least that need would meet hold with no buffers if it joined two
-# flops of the same clock arrival.
+# Scan links at FF, on the clock tree stage's estimates
 read_constraints_behind_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer

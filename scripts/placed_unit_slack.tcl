@@ -1,7 +1,4 @@
-# Setup WNS and TNS at SS of a placed database (ISL_CHECK_DB) on placement
-# estimates, and the worst slack into each of the units ISL_SLACK_UNITS, with
-# signal wires at ISL_SIGNAL_WIRE_RC (resistance and capacitance per um, as
-# set_wire_rc takes them) or at the platform's values when it is unset.
+# Setup slack by unit of a placed database on chosen signal wire values
 
 set flow_dir [file join [file dirname [info script]] .. flow isl_link]
 source [file join $flow_dir setup.tcl]

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Cells, registers, clock gates and area of each RTL unit in a flat netlist.
-
-Registers, clock gates and macros keep their hierarchy path in their names.
-Synthesis gives most logic cells bare names, so each of those takes the unit
-of the cells that its output feeds, or failing that of the cells that drive
-it, by majority over repeated passes.
-"""
+"""Cells, registers, clock gates and area of each RTL unit in a flat netlist."""
 
 import argparse
 import collections
@@ -121,7 +115,7 @@ def main():
             unit[name] = found
             rule[name] = "name"
 
-    # Logic takes the unit of what it feeds, then of what drives it.
+    # Bare logic names: the unit of what a cell feeds, else of its drivers
     for direction in ("loads", "drivers"):
         for _ in range(args.rounds):
             changes = {}

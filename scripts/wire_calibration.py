@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Wire resistance and capacitance per um from the routed nets of some units.
-
-Reads what scripts/wire_calibration.tcl writes: the nets with their routed
-length by layer, the routing stage's extraction and the clock tree stage's
-estimates of the same nets, and the worst endpoints' slack both ways. Prints
-the layers the nets use, per net estimated against extracted R and C, a fit
-of R and C per um on each layer, the set_wire_rc values that would make the
-estimates match, and the endpoint slack estimated against extracted.
-"""
+"""Wire R and C per um, estimated against extracted, from wire_calibration.tcl."""
 
 import argparse
 import collections
@@ -133,8 +125,7 @@ def main():
             print(f"extracted per estimated um: R {r_ext / estimated_length:.2f} ohm, "
                   f"C {1e3 * c_ext / estimated_length:.4f} fF")
 
-        # Fit of R and C per um on each layer that carries at least 1% of the
-        # length, with one term for each via
+        # Fit by layer, with a term for each via
         fit_layers = [layer for layer in layers if length[layer] > 0.01 * routed]
         fit_cuts = [cut for cut in cuts if vias[cut] > 0]
         long_nets = [row for row in chosen

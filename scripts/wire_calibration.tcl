@@ -1,15 +1,4 @@
-# Estimated against extracted wires for the nets of chosen units on a routed
-# stage database (ISL_CHECK_DB). Writes to ISL_CALIBRATION_DIR:
-#   nets.tsv       each net driven from the units: kind, fanout, routed
-#                  length by layer and vias by cut layer
-#   extracted.spef the routing stage's extraction of those nets
-#   estimated_slow.spef, estimated_fast.spef
-#                  the clock tree stage's placement estimates of every net
-#   endpoints.tsv  setup slack at SS of the worst endpoints of the units,
-#                  extracted, estimated, and estimated with trial values
-# ISL_CALIBRATION_UNITS lists unit patterns (as label_units names them),
-# ISL_CALIBRATION_PATHS the endpoint count, and ISL_TRIAL_WIRE_RC pairs of
-# trial signal resistance and capacitance per um, as set_wire_rc takes them.
+# Estimated against extracted wires of the nets of some units on a routed layout
 
 set flow_dir [file join [file dirname [info script]] .. flow isl_link]
 source [file join $flow_dir setup.tcl]
@@ -28,8 +17,7 @@ read_constraints_behind_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Nets of the units
-# A net belongs to the unit of its driver, as label_units finds it.
+# Nets driven from the units
 proc in_units {unit} {
   foreach pattern $::unit_patterns {
     if {[string match $pattern $unit]} {
