@@ -46,7 +46,7 @@ clock gates and macros carry their hierarchy path in their names, but
 synthesis gives the logic bare names such as ``_134551_``, so only 44,838
 cells are found by name. Each of the others takes the unit of the cells that
 its output feeds, by majority and over repeated passes (89,547 cells), and
-the few that feed only ports take the unit of their drivers (1,071). No cell
+the 1,071 whose loads never get a unit take the unit of their drivers. No cell
 is left without a unit. Lane units are summed over the 16 lanes, and the
 area is the Liberty area of the logic, without the SRAMs.
 
