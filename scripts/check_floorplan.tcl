@@ -231,9 +231,9 @@ foreach bterm [$block getBTerms] {
     set lane [expr {$index / 32}]
   } elseif {$name in {tx_clk tx_rst_n}} {
     set want south
-  } elseif {[string match fab_tx_* $name] || [string match fab_rx_* $name] || $name in {core_clk core_rst_n}} {
+  } elseif {[string match fab_tx_* $name] || [string match fab_rx_* $name] || $name eq "core_rst_n"} {
     set want west
-  } elseif {[string match reg_* $name] || [string match scan_* $name]} {
+  } elseif {[string match reg_* $name] || [string match scan_* $name] || $name eq "core_clk"} {
     set want north
   } else {
     fail "pin $name has no place in the edge table"
@@ -257,7 +257,12 @@ foreach bterm [$block getBTerms] {
       fail "pin $name at x = $x is not between lanes 7 and 8"
       incr pin_misses
     }
-  } elseif {$name in {core_clk core_rst_n}} {
+  } elseif {$name eq "core_clk"} {
+    if {abs($x - $width / 2.0) > $width / 80.0} {
+      fail "pin $name at x = $x is not at W/2"
+      incr pin_misses
+    }
+  } elseif {$name eq "core_rst_n"} {
     if {abs($y - $height / 2.0) > $height / 40.0} {
       fail "pin $name at y = $y is not at H/2"
       incr pin_misses

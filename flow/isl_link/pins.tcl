@@ -93,9 +93,9 @@ spread_pins [list [take_port tx_rst_n] [take_port tx_clk]] south \
   [expr {$middle - $pin_edge_margin}] [expr {$middle + $pin_edge_margin}]
 
 # West edge
-# core_clk and core_rst_n at H/2, fabric TX above and fabric RX below.
+# core_rst_n at H/2, fabric TX above and fabric RX below.
 set half [expr {$die_height / 2.0}]
-spread_pins [list [take_port core_rst_n] [take_port core_clk]] west \
+spread_pins [list [take_port core_rst_n]] west \
   [expr {$half - $pin_edge_margin}] [expr {$half + $pin_edge_margin}]
 spread_pins [take_ports fab_tx_*] west [expr {$half + 2 * $pin_edge_margin}] \
   [expr {$die_height - $core_margin}]
@@ -119,7 +119,16 @@ for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
     lappend north_names $name
   }
 }
-spread_pins $north_names north $core_margin [expr {$notch_x - 2 * $pin_edge_margin}]
+
+# core_clk enters at x = W/2, right above the root of its tree at the centre
+# of the bounding box, and the north pins are shared out on both sides of it.
+set clock_x [expr {$die_width / 2.0}]
+set north_end [expr {$notch_x - 2 * $pin_edge_margin}]
+set west_share [expr {($clock_x - $pin_edge_margin - $core_margin) / ($north_end - $core_margin - 2 * $pin_edge_margin)}]
+set west_count [expr {int(round([llength $north_names] * $west_share))}]
+spread_pins [lrange $north_names 0 [expr {$west_count - 1}]] north $core_margin [expr {$clock_x - $pin_edge_margin}]
+spread_pins [list [take_port core_clk]] north [expr {$clock_x - $pin_edge_margin}] [expr {$clock_x + $pin_edge_margin}]
+spread_pins [lrange $north_names $west_count end] north [expr {$clock_x + $pin_edge_margin}] $north_end
 
 if {[dict size $unplaced_ports] > 0} {
   error "ports without a place: [lrange [dict keys $unplaced_ports] 0 9]"
