@@ -119,18 +119,13 @@ proc load_for_timing {database} {
   }
 
   # Without a SPEF or wires, the wires are estimated as the clock tree stage estimated
-  # them: clock wires by M5, and the upper core_clk levels on the clock layers.
+  # them: clock wires by M5, and the trunks and upper levels on the clock layers.
   # Other estimates gave up to 70 ps more insertion than the stage measured.
   # A DEF without tracks, such as a bad case, keeps the plain estimate.
   if {[file extension $database] eq ".odb"} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_wire_rc -clock -layer $::clock_wire_layer
-    set root_net [[ord::get_db_block] findNet core_clk_root_out]
-    if {$root_net ne "NULL"} {
-      foreach net [clock_upper_nets $root_net] {
-        keep_net_layers [$net getName] $::clock_layers
-      }
-    }
+    keep_clock_trunks
   }
   estimate_parasitics -placement
 }

@@ -225,11 +225,8 @@ if {$mode eq "func"} {
     set parasitics "placement estimates"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -clock -layer $clock_wire_layer
-    set root_net [[ord::get_db_block] findNet core_clk_root_out]
-    if {$stage ne "2_place" && $root_net ne "NULL"} {
-      foreach net [clock_upper_nets $root_net] {
-        keep_net_layers [$net getName] $clock_layers
-      }
+    if {$stage ne "2_place"} {
+      keep_clock_trunks
     }
     estimate_parasitics -placement
   }

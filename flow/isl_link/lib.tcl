@@ -790,8 +790,9 @@ proc mean_register_arrival {items} {
 
 # Registers on port paths
 # The clock sinks of a clock that its data input ports reach, or from which
-# its data output ports are reached. Returns {iterm ...}.
-proc port_register_iterms {clock} {
+# its data output ports are reached, of the ports whose names match the
+# pattern. Returns {iterm ...}.
+proc port_register_iterms {clock {pattern *}} {
   set sinks [dict create]
   foreach iterm [clock_sinks_below [clock_port_net $clock]] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -807,7 +808,7 @@ proc port_register_iterms {clock} {
   set inputs {}
   set outputs {}
   foreach port [get_ports *] {
-    if {[get_full_name $port] in $clock_ports} {
+    if {[get_full_name $port] in $clock_ports || ![string match $pattern [get_full_name $port]]} {
       continue
     }
     switch [get_property $port direction] {
@@ -1030,6 +1031,21 @@ proc clock_upper_nets {net} {
     set frontier $next
   }
   return $upper
+}
+
+# The trunks and upper levels of the core_clk and tx_clk trees run on the
+# clock layers, and every estimate after the tree stage, the checks' too,
+# must keep them there.
+proc keep_clock_trunks {} {
+  foreach port {core_clk tx_clk} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach net [clock_upper_nets [$bterm getNet]] {
+      keep_net_layers [$net getName] $::clock_layers
+    }
+  }
 }
 
 # Units of the design

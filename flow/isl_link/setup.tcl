@@ -134,55 +134,48 @@ set timing_derate_early 0.95
 set timing_derate_late 1.05
 
 # Clock tree
-# core_clk runs on a trunk from its pin to a root buffer, which drives one
-# buffer for each branch. Branches are given at the reference outline. tx_clk
-# runs from its pin to two spine buffers at W/4 and 3W/4, which drive one tap
-# buffer in the middle of each lane slice.
-# The root stands level with the pin at x = 0.45 W. From any root on that line
-# with x <= W/2 the longest way from the pin to a sink is the same (W + H/2,
-# to the south-east corner of the leg), while a root below it, as at
-# (0.52 W, 0.37 H) before, adds the way back to the north-west corner.
-set clock_root_point {180 100}
-set clock_branches {
-  north_west {0   100 176 200}
-  north_east {176 100 400 200}
-  south_west {0   0   208 100}
-  south_east {208 0   400 100}
-}
-set clock_branch_reach 40.0
+# core_clk runs from its pin on the north edge to a root buffer at the centre
+# of the bounding box, and from there through a tree of its own to a tap in
+# each tile of W/6 x H/4, every tap four buffers below the root (cts.tcl
+# derives the points from the outline and the notch). Below each tap, cluster
+# buffers drive the gate copies and the leaf buffers. tx_clk runs from its
+# pin to two spine buffers at W/4 and 3W/4, which drive one tap buffer in the
+# middle of each lane slice.
 set clock_trunk_repeat 140.0
 set clock_tap_height 10.0
-# Every clock cell is LVT, for the shorter insertion delay.
-set clock_trunk_buffer BUFx24_ASAP7_75t_L
-set clock_branch_buffer BUFx16f_ASAP7_75t_L
+# The core_clk distribution and cluster buffers and the tx_clk root are SLVT,
+# about 7 ps faster a stage at SS than LVT, which the plan allows for clock
+# buffers. Every other clock cell is LVT.
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_spine_buffer BUFx16f_ASAP7_75t_L
 set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_buffer BUFx16f_ASAP7_75t_SL
+set clock_cluster_loads 24
+set clock_cluster_span 40.0
+# A leaf buffer drives the registers that no gate drives, in groups like the
+# gate copies', and matches the gate's delay within a few ps at SS.
+set clock_leaf_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
-# Clock gates are LVT. A gate whose loads span more than the span (width
-# plus height) or number more than the count is split into copies, down to
-# groups of the least count. Groups of 14 registers left spread over more
-# than the span still put 100 to 140 ps of tree below their gate.
-set clock_gate_cell ICGx2_ASAP7_75t_L
-set clock_gate_span 60.0
-set clock_gate_loads 192
-set clock_gate_least 2
-# A gate's clock comes ahead of its registers by the tree below it, up to
-# 140 ps at 348 registers, and its enable must settle that much earlier. A
-# gate whose enable has less than the critical slack at placement (ideal
-# clocks) is split into copies of at most the fast count within the fast
-# span, each a stronger gate that drives its registers with no tree below.
-set clock_gate_critical_slack 200.0
-set clock_gate_fast_cell ICGx4_ASAP7_75t_L
-set clock_gate_fast_span 25.0
-set clock_gate_fast_loads 16
+# Clock gates are LVT. Every gate is split into copies of at most the count
+# of registers within the span (width plus height), down to groups of the
+# least count, and each copy drives its registers with no tree below. A tree
+# below a gate (up to 85 ps with copies of 192 registers within 60 um) set
+# the depth of every tap's tree, which is padded to the deepest gate.
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_span 25.0
+set clock_gate_loads 16
+set clock_gate_least 1
 set clock_balance_step 8.0
 set clock_balance_limit 12
+set clock_balance_rounds 4
+set clock_delay_buffer_ps 20.0
 set clock_wire_layer M5
 set clock_max_skew 45.0
 # SRAM clock pins run ahead of the registers by the advance, each behind a
 # buffer of its own that is fed from one of the lowest levels above a leaf.
-set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_sram_buffer BUFx4f_ASAP7_75t_L
 set clock_sram_advance 30.0
 set clock_sram_advance_limit 45.0
 set clock_sram_levels 4
