@@ -31,9 +31,11 @@ module rx_deskew (
     output reg         few_held
 );
 
-    // Seven entries cover five words of skew, the cycle that the registered
-    // release adds, and a word of synchronizer jitter.
-    localparam DEPTH = 7;
+    // Eight entries cover five words of skew, a word of synchronizer jitter,
+    // the cycle that the registered release adds and the cycle by which a
+    // full lane's marker flag falls ahead of its drop. With seven, a lane
+    // five words late at the pins was seen to miss the release.
+    localparam DEPTH = 8;
 
     // fill[k] is set while more than k words are stored. head_stored is a
     // copy of fill[0] that drives only the head select, which fans out to
@@ -48,8 +50,9 @@ module rx_deskew (
     reg  [2:0]       write_index;
     wire [34 * DEPTH - 1:0] storage;
 
-    wire [2:0] second_index_next = (second_index == DEPTH - 1) ? 3'd0 : second_index + 3'd1;
-    wire [2:0] write_index_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+    // The three-bit indices wrap at the eighth entry by themselves.
+    wire [2:0] second_index_next = second_index + 3'd1;
+    wire [2:0] write_index_next = write_index + 3'd1;
 
     // Head word
     reg  [33:0] stored_head;
@@ -115,9 +118,13 @@ module rx_deskew (
     wire next_stored_target = (pop && stored) ? (fill[1] ? second_target : in_target) : head_is_target;
 
     // Words held when alignment is lost may have gaps from an overflow, so
-    // the queue is emptied as the search starts.
+    // the queue is emptied as the search starts. A lane that gives up its
+    // marker for lack of room is emptied as well, because the words behind
+    // the marker would otherwise still be in front of the next one and take
+    // room from the next attempt.
     reg  searching_last;
-    wire flush = searching && !searching_last;
+    wire give_up = searching && lane_active && head_target && full && in_valid;
+    wire flush = (searching && !searching_last) || give_up;
 
     always @(posedge core_clk) begin
         if (!lane_ready) begin
@@ -136,7 +143,6 @@ module rx_deskew (
             second_index <= 3'd1;
             write_index <= 3'd0;
             overflow <= 1'b0;
-            marker_dropped <= 1'b0;
         end else begin
             fill <= fill_next;
             head_stored <= fill_next[0];
@@ -149,13 +155,17 @@ module rx_deskew (
                 write_index <= write_index_next;
             end
             overflow <= in_valid && full && !pop;
-            marker_dropped <= searching && lane_active && head_target && full && in_valid;
         end
     end
 
-    // A lane that holds fewer than four words when another lane drops its
-    // marker for lack of room is at least four words behind that lane.
+    // A lane that holds fewer than four words when another lane gives up
+    // its marker is at least five words behind that lane.
     always @(posedge core_clk) begin
+        if (!lane_ready) begin
+            marker_dropped <= 1'b0;
+        end else begin
+            marker_dropped <= give_up;
+        end
         few_held <= !fill[3];
     end
 
