@@ -302,62 +302,47 @@ module rx_align (
     end
 
     // Failed alignment attempts
-    // An attempt lasts while any lane holds its alignment marker, and it
-    // fails when a lane drops its marker for lack of room. From the second
-    // failed attempt in a row, the lanes that hold fewer than four words at
-    // the first drop are reported late. The first failure is not reported,
-    // because lanes that wake at an upshift often miss the first markers.
-    // Drops and held markers are gathered like the lane faults, lane, group
-    // and band, and the word counts are delayed to match. A lane's flag
-    // falls a cycle before its own drop, so an attempt ends only after four
-    // cycles without a held marker, when no drop of it can still be on its
-    // way.
+    // An attempt fails when a lane gives up its alignment marker for lack of
+    // room. The lanes that give up after it within half a marker period
+    // belong to the same attempt: markers of frame count 0 come every 16
+    // training frames, 16 words a lane at x16, so a lane that gives up less
+    // than 8 words later at x16 is the late one of the same frame, not an
+    // early one of the next. From the second failed attempt in a row, the
+    // lanes that hold fewer than four words at the first give-up are
+    // reported late. The first failure is not reported, because lanes that
+    // wake at an upshift often miss the first markers.
     reg [15:0] drop_lanes;
-    reg [3:0]  drop_groups;
-    reg        drop_band;
-    reg [3:0]  holding_groups;
-    reg [3:0]  holding_band;
-    reg [15:0] few_delayed [0:2];
-    reg        attempt_failed;
+    reg [15:0] few_delayed;
+    reg [5:0]  attempt_left;
     reg        failed_before;
 
-    wire first_drop = drop_band && !attempt_failed;
+    // half a marker period in core cycles, about 1.475 a lane word
+    wire [5:0] half_period = (rx_width == WIDTH_X16) ? 6'd12 : (rx_width == WIDTH_X8) ? 6'd24 : 6'd47;
+    wire       first_drop = (drop_lanes != 16'd0) && (attempt_left == 6'd0);
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
             drop_lanes <= 16'd0;
-            drop_groups <= 4'd0;
-            drop_band <= 1'b0;
-            holding_groups <= 4'd0;
-            holding_band <= 4'd0;
         end else begin
             drop_lanes <= marker_dropped & lane_active;
-            for (group_index = 0; group_index < 4; group_index = group_index + 1) begin
-                drop_groups[group_index] <= |drop_lanes[4 * group_index +: 4];
-                holding_groups[group_index] <= |(ready_target[4 * group_index +: 4] & lane_active[4 * group_index +: 4]);
-            end
-            drop_band <= |drop_groups;
-            holding_band <= {holding_band[2:0], |holding_groups};
         end
     end
 
     always @(posedge core_clk) begin
-        few_delayed[0] <= few_held;
-        few_delayed[1] <= few_delayed[0];
-        few_delayed[2] <= few_delayed[1];
+        few_delayed <= few_held;
     end
 
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
-            attempt_failed <= 1'b0;
+            attempt_left <= 6'd0;
             failed_before <= 1'b0;
             deskew_failed <= 1'b0;
             deskew_late <= 16'd0;
         end else begin
-            if (drop_band) begin
-                attempt_failed <= 1'b1;
-            end else if (holding_band == 4'd0) begin
-                attempt_failed <= 1'b0;
+            if (first_drop) begin
+                attempt_left <= half_period;
+            end else if (attempt_left != 6'd0) begin
+                attempt_left <= attempt_left - 6'd1;
             end
             if (rx_aligned) begin
                 failed_before <= 1'b0;
@@ -365,7 +350,7 @@ module rx_align (
                 failed_before <= 1'b1;
             end
             deskew_failed <= first_drop && failed_before;
-            deskew_late <= (first_drop && failed_before) ? (few_delayed[2] & lane_active) : 16'd0;
+            deskew_late <= (first_drop && failed_before) ? (few_delayed & lane_active) : 16'd0;
         end
     end
 
