@@ -66,9 +66,17 @@ not echo a restart of the far end therefore never sees the link come up.
 adds every grant on ``fab_tx_credit_*`` to its count and sends a slot only
 against a credit of its class. It offers up to three slots a cycle in channel
 order, mixes classes across channels and spreads data messages over several
-cycles. On ``fab_rx`` it returns the free space of a 48-slot buffer per class,
-three credits a class a cycle, drives ``fab_rx_ready`` high, low or at random
-per channel, and returns a credit for each slot it takes.
+cycles. On ``fab_rx`` it returns the free space of 48 slots per class, three
+credits a class a cycle. It takes every slot whose ``fab_rx_valid`` is high,
+whatever ``fab_rx_ready`` is in that cycle, and lands it in a buffer of four
+slots for its channel. Each buffer drains one slot a cycle, and a slot returns
+its class credit when it drains. ``fab_rx_ready[c]`` is high only while buffer
+c has room for the slots that the ready bits of the two cycles before may
+still bring and for one more, so a block that keeps the ready-to-valid rule
+never overruns it. In the stall mode each channel's ready and each drain stall
+at random on their own (one cycle on about 6% of cycles, two to six cycles on
+2%, and 20 to 100 cycles on 0.1%), and each channel gets one long ready stall
+of its own as well.
 
 **Scoreboard.** Every message is expected once, in order within its class and
 with all its bits, in each direction. Message bodies are random in every bit
@@ -119,18 +127,28 @@ Checks in every run
   with the lane number, word position and one frame count, counts step by one,
   ``tx_active`` matches the width of every frame, no marker appears inside an
   ordinary frame, and idle lanes hold ``tx_data``.
-- ``fab_rx``: valid fills channels from channel 0, and valid and data are held
-  until every valid channel is ready.
+- ``fab_rx``: valid fills channels from channel 0, ``fab_rx_valid[c]`` is high
+  in cycle t only if ``fab_rx_ready[c]`` was high in cycle t-2, and no channel
+  buffer of the fabric is overrun. Data is never unknown on a valid channel.
+- Port registers: every fabric output (``fab_tx_ready``, ``fab_tx_credit_*``,
+  ``fab_rx_valid`` and ``fab_rx_data``) changes only at a rising ``core_clk``
+  edge. The fabric inputs change 50 ps after the edge, so a path from an input
+  to an output shows as a change 50 ps late. ``fab_tx_ready`` and
+  ``fab_tx_credit_*`` are never unknown after the core reset has acted.
 - Register port: an ack lasts one cycle, comes within 16 ``reg_clk`` cycles,
   never comes unasked, and ``reg_rdata`` is 0 on a write.
 - Resets: from the third edge of a domain's clock after its reset is asserted,
-  ``reg_ack`` is low (register port) and ``tx_active`` is low (transmit side,
-  or from the eighth ``tx_clk`` edge of a core reset). The core reset acts on
-  its third edge, so from the fourth edge after ``core_rst_n`` is asserted to
-  the third edge after its release ``fab_tx_ready`` and ``fab_rx_valid`` are
-  low and ``fab_tx_credit_*`` is 0. ``fab_tx_ready`` is high on all channels
-  on the second and third edges of a core reset and from the fifth edge after
-  release. A port gating that acts one edge early or late fails every run.
+  ``reg_ack`` is low. ``tx_active`` leaves a register of its lane and is low
+  from the third ``tx_clk`` edge of a transmit reset, or from the ninth of a
+  core reset. Edges of a core reset are counted from the change of
+  ``core_rst_n``, the first edge after it being edge 1. ``fab_tx_ready``,
+  ``fab_rx_valid`` and ``fab_tx_credit_*`` fall to 0 right after edge 3 of the
+  reset, and ``fab_tx_ready`` rises right after edge 3 of the release, so the
+  fabric samples it low at edges 1 to 3 and high at edge 4. The first
+  ``fab_tx_credit`` grant after a release comes exactly right after edge 6,
+  because a link in training is granted every class's whole queue. This is
+  where the core reset's own output shows at a pin. A ``core_rst_n`` change
+  that meets a ``core_clk`` edge is judged one edge later.
 
 Runs
 ----
@@ -154,12 +172,22 @@ Runs
        direction on its own. The far end alone from x16 to x4 and back while
        the block stays at x16, so the block's lanes 4 to 15 last carried
        ordinary frames. A core reset at x8 with far-end lanes 8 to 15
-       stopped, then an upshift.
+       stopped, then an upshift. Last, upshifts from x8 in which lane 12
+       rejoins 7.0, 8.4, 5.45, 6.0 and 5.0 words behind lane 0 (the earliest
+       lane, the others within one word of it), each followed by the far end
+       going back to x8 where the link stays down.
      - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
        reset). The link comes up at x4 receive and x16 transmit. Lanes in
        step after the upshift. No frame discarded in a steady
        stream after each change. No elastic buffer or lane FIFO error.
-     - Training, width and restart, *Design review* 8 and 9
+       With lane 12 at 7 words or more, the block stays in training at x16
+       receive, sends aligned = 0, counts ``DESKEW_ERRORS`` from at most the
+       far end's 64th x16 training frame and then once every 16, and sets
+       ``DESKEW_LATE`` to lane 12 alone, which stays set when the link comes
+       up at x8 and clears by a write. At 5.45 and 6 words either outcome is
+       allowed. At 5.0 words the link comes up with nothing counted.
+     - Training, width and restart, *Lanes that cannot be aligned*,
+       *Design review* 8 and 9
    * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
      - Lane skew of 0 to 5 words at random (at least one lane at 0 and one at
        5), random lane phases, the far end 300 ppm fast or slow, and a far-end
@@ -186,11 +214,13 @@ Runs
      - A burst of 300 requests while the far end keeps the block in training.
        Traffic one way only, each way in turn. Requests alone at full rate,
        each way. The far end's fabric stalled, then the bench's.
-       ``fab_rx_ready`` low for 200 ns, then random. Data messages with an
+       ``fab_rx_ready`` low for 200 ns, then 1000 ns of stalls of every length
+       on each channel. Data messages with an
        80-cycle gap after two slots, and holes in the channel pattern. One
        data message stalled for 20 cycles after two slots while the other
        three classes stream past, then the whole fabric stalled for 20 cycles
-       inside a data message. Last, data messages alone each way for 250 ns.
+       inside a data message. Data messages alone each way for 250 ns. Last,
+       requests alone again and data messages alone right after them.
      - Exactly 256 credits of every class granted in training, and 256
        requests taken. While the far end's fabric is stalled, each class that
        its credits have stopped has been granted exactly 256 credits beyond
@@ -199,8 +229,9 @@ Runs
        credit. No slot beyond credit, order kept, nothing lost, no data
        message split. During a data message stall, at most two frames in a
        row without payload (other classes waiting) and credits still
-       returned. Data alone fills every frame at 448 Gb/s and the far end
-       never waits for data credit.
+       returned. Every channel sees one-cycle and long ready stalls, and the
+       ready rule holds. Data alone fills every frame at 448 Gb/s and the far
+       end never waits for data credit, in both places.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
@@ -226,11 +257,17 @@ Runs
        restart before its own restart frames reach the far end. The far end
        leaves training just before the first of them arrives and takes them
        for the block's training tail, as in the model's trace.
+       Last, a retrain in which the far end holds its exit until the block
+       has left training and loses the block's last training frame, so its
+       receiver cannot align again on ordinary frames.
      - Both ends clear: the far end must have cleared when the first ordinary
        frame from the block arrives. The link comes up, no queue is overrun,
        and nothing is delivered twice or wrongly. Every message taken after
-       the clear arrives.
-     - Training, width and restart
+       the clear arrives. After the lost training frame the block stays up on
+       the far end's training frames and goes back into training 1022 to
+       1040 core cycles after its first ordinary frame (1024 within the
+       1.5-cycle grain of the frames on the lanes), and the link comes up.
+     - Training, width and restart, 1024-cycle rule
    * - ``+test=replay_wait``
      - ``tx_clk`` at 3 ns, so the lane FIFOs drain at a third of the core's
        rate and stay full while the fabric offers slots at full rate. Six
@@ -256,12 +293,14 @@ Runs
        ``tx_clk`` at 0.5 ns for 40 ns. Acks held with ``REPLAY_TIMEOUT`` at 64
        and one reserved type code, so that every counter and sticky bit is
        nonzero. Then a write to ``REPLAY_TIMEOUT`` (0xFFFD) and one to
-       ``CRC_ERRORS``, each followed by a read of all 17 registers.
+       ``CRC_ERRORS``, each followed by a read of all 19 registers.
      - Reset values and read-write fields. ``reg_error`` on read-only writes,
        bad and unaligned addresses and a reserved ``WIDTH``. Counters against
        the far end, clear by write, W1C, the nak state in ``STATUS``,
        ``EB_OVERFLOW`` (exactly the lane that ran fast), ``FIFO_ERROR`` and
        ``RETRAIN``. A write changes its own register and no other.
+       ``DESKEW_ERRORS`` and ``DESKEW_LATE`` read 0 here, and ``widths``
+       drives them.
      - Register port and Errors
    * - ``+test=classes``
      - A request and a response with equal bodies each way. Empty slots with
