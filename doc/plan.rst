@@ -360,12 +360,12 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
    * - ``fab_rx_ready``
      - straight into the drain's move logic, valid registers and clock gate
        enables
-     - a port register; the drain moves a set on its value, and
+     - a port register, on whose value the drain moves a set, so
        ``fab_rx_valid`` follows the ready-to-valid rule
    * - ``fab_rx_valid``
      - channel valid register ANDed with a reset copy
      - the channel valid register, cleared from the synchronizer's second
-       stage; a set is shown for one cycle only
+       stage, which shows each set for one cycle only
    * - ``fab_rx_data``
      - channel word register, held while the fabric stalled
      - channel word register, loaded only with a set that moves
@@ -374,8 +374,8 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
      - unchanged
    * - ``fab_tx_valid``
      - port register with a synchronous reset
-     - port register with no reset; the routing ignores a slot taken while
-       ``fab_tx_ready`` was low
+     - port register with no reset, and the routing ignores a slot taken
+       while ``fab_tx_ready`` was low
    * - ``fab_tx_data``
      - port register
      - unchanged
@@ -394,7 +394,7 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
      - unchanged
 
 Synthesis keeps every register as the RTL writes it (``tools/README.rst``),
-so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-6df3375
+so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-75b3d7e
 has one in each lane FIFO, and each drives its pin through the inverter that
 every port needs, because the flops that synthesis uses have only an
 inverted output. The registers that drive ``fab_tx_ready``, ``fab_rx_valid`` and
@@ -426,14 +426,17 @@ drops) and 53 in ``csr``.
      - 44,305
      - 513
      - 86 ps
-   * - synth-6df3375, port registers and deskew report
-     - 136,629
+   * - synth-75b3d7e, port registers and deskew report
+     - 136,810
      - 44,490
      - 513
-     - 0 ps
+     - 43 ps with ideal clocks, 0 ps with the clock trees
 
-The estimate's latest path of synth-6df3375 runs from a channel word
-register of the drain to ``fab_rx_data``, an output path with no logic.
+The estimate's latest path in synth-75b3d7e runs from the ingress routing
+register ``queue_write`` to a read entry register of the probe queue. The
+estimate moves by tens of ps between nearly equal netlists. The RTL of
+6df3375, which differs only in how the credit register's clear is written,
+gave 136,629 cells and a miss of 0 ps.
 
 Credit loop
 -----------
@@ -505,12 +508,12 @@ leaves 8 cycles for transport registers and arbitration. The far end's share
 is given in the *Integration notes*.
 
 The port registers leave this total at 32. The ``fab_rx_ready`` register
-works beside the drain's path rather than in it: with the fabric taking slots
+works beside the drain's path rather than in it. With the fabric taking slots
 at once its ready stays high, and a set goes from its take to the channel
 register in the same three edges as before. A slot's credit still leaves the
 drain in the cycle of its take, and ``fab_rx_credit_*`` had its port register
 already. The bench measures 31.8 cycles, as before (bench ``workload`` on
-the RTL of 6df3375). A fabric that lowers its ready stops the slots two
+the RTL of 75b3d7e). A fabric that lowers its ready stops the slots two
 cycles later, where before it stopped them in the same cycle.
 
 Queues
