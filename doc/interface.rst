@@ -642,8 +642,8 @@ position. Their seq, ack and CRC fields do not exist: every word is a marker.
 
 The receiver aligns its lanes on the markers: words with the same frame count
 and word position leave the deskew stage together. It tolerates up to 5 words
-of skew between lanes (see *Lanes that cannot be aligned* below). It takes the width of its direction from the markers of
-lane 0. Each direction runs at the width its transmitter chose.
+of skew between lanes (see *Lanes that cannot be aligned* below). It takes
+the width of its direction from the markers of lane 0. Each direction runs at the width its transmitter chose.
 
 An end enters training:
 
@@ -692,31 +692,55 @@ it cleared. Messages taken after the clear are delivered exactly once.
 
 **Lanes that cannot be aligned.** The skew of a lane is the number of its
 words by which its alignment marker (frame count 0, word position 0) arrives
-after the earliest lane's marker of the same training frame. Up to 5 words are
-always absorbed. A lane 6 words late is absorbed or not, depending on the
-phases of the lane clocks. From 7 words on the alignment fails every time:
-the early lanes hold their markers until their deskew stages are full, drop
-them, and the search starts again at the next markers of frame count 0, 16
-training frames later.
+after the earliest lane's marker of the same training frame. Up to 5 words
+are always absorbed. Between 6 words and half a marker period the outcome
+depends on the phases of the lane clocks, and beyond that the alignment
+fails every time. The markers of frame count 0 come every 16 training
+frames, so the marker period is 16 words a lane at x16, 32 at x8 and 64 at
+x4:
 
-The link then stays in training (``STATUS`` training 1, link up 0) and keeps
-searching at every marker of frame count 0, so it comes up by itself once the
-skew is 5 words or less. Its training frames carry aligned = 0, so the far end
-stays in training as well. The receiver cannot choose the width of its
-direction, so the link does not come up at a lower width by itself. Software
-must lower the far end's transmit width (its ``CONTROL.WIDTH``), and the link
-then trains at that width without the late lane.
+.. list-table::
+   :header-rows: 1
 
-An alignment attempt lasts while any active lane holds its marker, and it
-fails when a lane drops its marker for lack of room. The first failure after
-the search starts, or after the lanes were last aligned, is not reported,
-because lanes that wake at an upshift often miss the first markers. Every
-later failure adds 1 to ``DESKEW_ERRORS``, and sets the ``DESKEW_LATE`` bit
-of every active lane that holds fewer than four words at the first drop of
-the attempt, that is, every lane at least four words behind the lane that
-dropped. For example, when the far end upshifts from x8 to x16 and lane 12
-rejoins 7 or 8 words behind the other lanes, which are within one word of
-each other:
+   * - Receive width
+     - Always absorbed
+     - Absorbed or not
+     - Always fails
+   * - x16
+     - up to 5 words
+     - 6 to 9 words
+     - none, see below
+   * - x8
+     - up to 5 words
+     - 6 to 8 words
+     - 9 to 15 words
+   * - x4
+     - up to 5 words
+     - 6 to 8 words
+     - 9 to 31 words
+
+When an attempt fails, the early lanes hold their markers until their deskew
+stages are full, give them up and drop the words behind them, and the
+search starts again at the next markers of frame count 0. The link stays in
+training (``STATUS`` training 1, link up 0) and keeps searching, so it comes
+up by itself once the skew is absorbed. Its training frames carry aligned = 0,
+so the far end stays in training as well. The receiver cannot choose the
+width of its direction, so the link does not come up at a lower width by
+itself. Software must lower the far end's transmit width (its
+``CONTROL.WIDTH``), and the link then trains at that width without the late
+lane.
+
+An attempt fails when a lane gives up its marker for lack of room, and the
+lanes that give up their markers within half a marker period after it belong
+to the same attempt. The first failure after the search starts, or after the
+lanes were last aligned, is not reported, because lanes that wake at an
+upshift often miss the first markers. Every later failure adds 1 to
+``DESKEW_ERRORS``, and sets the ``DESKEW_LATE`` bit of every active lane that
+holds fewer than four words at the first give-up of the attempt, that is,
+every lane at least five words behind the lane that gave up first. A lane
+held in reset, or one that shows no markers, counts as late. For example,
+when the far end upshifts from x4 to x8 and lane 5 rejoins 9 to 15 words
+behind the other lanes, which are within one word of each other:
 
 .. list-table::
    :header-rows: 1
@@ -724,18 +748,21 @@ each other:
    * - Register
      - Value
    * - ``STATUS``
-     - training 1, link up 0, receive width x16, until the skew goes or the
+     - training 1, link up 0, receive width x8, until the skew goes or the
        far end changes its width
    * - ``DESKEW_ERRORS``
-     - first increment at most 64 training frames after the far end's first
-       training frame at x16, then one every 16 training frames, each within
+     - first increment at most 48 training frames after the far end's first
+       training frame at x8, then one every 16 training frames, each within
        one core cycle
    * - ``DESKEW_LATE``
-     - ``0x0000_1000`` (lane 12 alone)
+     - ``0x0000_0020`` (lane 5 alone)
 
-At x16 a lane 9 or more words late is nearer to the next round of markers
-than to its own, so ``DESKEW_LATE`` can then name the other active lanes
-instead.
+At x16 no skew fails every time. A lane more than half a marker period (8
+words) late is nearer to the next markers of the other lanes than to its own,
+so it is taken as early by 16 words less. From 10 words on it can then be
+aligned one marker period off, and the link comes up while every frame fails
+its CRC. When a lane 8 or 9 words late fails to align at x16,
+``DESKEW_LATE`` names that lane or the other active lanes.
 
 Errors
 ------
