@@ -37,7 +37,7 @@ Units
      - 16
      - lane band
      - 12,000
-   * - Elastic buffer read side, deskew (7-word delay per lane)
+   * - Elastic buffer read side, deskew (8-word delay per lane)
      - ``rx_eb``, ``rx_deskew``
      - ``core_clk``
      - 16
@@ -170,8 +170,14 @@ elastic buffer's flag for the word it delivers next. That flag is the
 alignment marker flag stored with the word, so the crossing path from the
 lane-side storage to the flag register is the read select and a few gates.
 The gather of these flags spans the lane band, so it starts at flops and runs
-in groups of four neighbouring lanes. This costs one cycle, and the deskew
-holds seven words rather than six, so that 5 words of skew are still covered. The frame
+in groups of four neighbouring lanes. This costs one cycle. A lane whose
+deskew is full also drops its marker flag a cycle before it must give the
+marker up, so that no column is released with a marker that is gone. The
+deskew therefore holds eight words: five of skew, one of synchronizer
+jitter, and one for each of these two cycles with some margin. With seven, a
+lane five words late at the pins missed the release (bench ``widths`` on
+the RTL of 0527a65). A lane that gives up its marker drops the words behind it as
+well, so the next attempt starts with room for the whole skew. The frame
 register takes the deskew outputs without a transport register, because at
 x16 each word comes from the lane below it.
 
@@ -394,7 +400,7 @@ through a gate each, with -12.9 ps of output setup at ``tx_active[10]``
      - unchanged
 
 Synthesis keeps every register as the RTL writes it (``tools/README.rst``),
-so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-75b3d7e
+so the 16 ``tx_active`` registers, equal at x16, stay apart: synth-a38f69a
 has one in each lane FIFO, and each drives its pin through the inverter that
 every port needs, because the flops that synthesis uses have only an
 inverted output. The registers that drive ``fab_tx_ready``, ``fab_rx_valid`` and
@@ -409,9 +415,9 @@ The port changes add 4 flops to the synthesized netlist: the three
 the ingress routing whether a slot was taken while ready was high. The two
 reset copies that gated the credits and ``fab_rx_valid`` became the second
 and third ``fab_tx_ready`` copies. The deskew report (*Interface
-specification*, Lanes that cannot be aligned) adds 181 more: 32 in the lanes,
-96 in ``rx_align`` (48 of them delay the lanes' word counts to the gathered
-drops) and 53 in ``csr``.
+specification*, Lanes that cannot be aligned) adds 141 more: 32 in the
+lanes, 56 in ``rx_align`` and 53 in ``csr``. The eighth deskew word adds 560
+flops (34 and a fill bit in each lane) and 16 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +432,19 @@ drops) and 53 in ``csr``.
      - 44,305
      - 513
      - 86 ps
-   * - synth-75b3d7e, port registers and deskew report
-     - 136,810
-     - 44,490
-     - 513
-     - 43 ps with ideal clocks, 0 ps with the clock trees
+   * - synth-a38f69a, port registers, deskew report, eight deskew words
+     - 136,769
+     - 45,010
+     - 529
+     - 4 ps
 
-The estimate's latest path in synth-75b3d7e runs from the ingress routing
-register ``queue_write`` to a read entry register of the probe queue. The
-estimate moves by tens of ps between nearly equal netlists. The RTL of
-6df3375, which differs only in how the credit register's clear is written,
-gave 136,629 cells and a miss of 0 ps.
+The estimate's latest path in synth-a38f69a runs inside the drain's choice,
+from its round-robin register to a class limit register. The estimate moves
+by tens of ps between nearly equal netlists. The RTL of 75b3d7e, with the
+port registers and a first deskew report but seven deskew words, gave
+136,810 cells and a miss of 43 ps with ideal clocks (0 ps with the clock
+trees), and that of 6df3375, which differs from it only in how the credit
+register's clear is written, 136,629 cells and 0 ps.
 
 Credit loop
 -----------
@@ -513,7 +521,7 @@ at once its ready stays high, and a set goes from its take to the channel
 register in the same three edges as before. A slot's credit still leaves the
 drain in the cycle of its take, and ``fab_rx_credit_*`` had its port register
 already. The bench measures 31.8 cycles, as before (bench ``workload`` on
-the RTL of 75b3d7e). A fabric that lowers its ready stops the slots two
+the RTL of a38f69a). A fabric that lowers its ready stops the slots two
 cycles later, where before it stopped them in the same cycle.
 
 Queues
