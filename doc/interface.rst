@@ -693,11 +693,11 @@ it cleared. Messages taken after the clear are delivered exactly once.
 **Lanes that cannot be aligned.** The skew of a lane is the number of its
 words by which its alignment marker (frame count 0, word position 0) arrives
 after the earliest lane's marker of the same training frame. Up to 5 words
-are always absorbed. Between 6 words and half a marker period the outcome
-depends on the phases of the lane clocks, and beyond that the alignment
-fails every time. The markers of frame count 0 come every 16 training
-frames, so the marker period is 16 words a lane at x16, 32 at x8 and 64 at
-x4:
+are always absorbed, and 6 to 8 words are absorbed or not depending on the
+phases of the lane clocks. From 9 words up to half a marker period the
+alignment fails every time. The markers of frame count 0 come every 16
+training frames, so the marker period is 16 words a lane at x16, 32 at x8
+and 64 at x4:
 
 .. list-table::
    :header-rows: 1
