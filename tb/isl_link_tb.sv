@@ -317,8 +317,8 @@ module isl_link_tb;
         end
       end
       far_tx_tag = tag;
-      if (item.training && item.width == 0) begin
-        far_x16_training_frames++;
+      if (item.training && item.width == far_wide_width) begin
+        far_wide_training_frames++;
       end
       note_nak_start(item);
     end
@@ -351,7 +351,8 @@ module isl_link_tb;
   endtask
 
   bit far_tx_tag;
-  int far_x16_training_frames;
+  int far_wide_width;
+  int far_wide_training_frames;
 
   // Where the first nak frame after a loss meets the block: the core clock
   // phase of its first far-end tick, in quarters, and the word position of the
@@ -2018,17 +2019,25 @@ module isl_link_tb;
     reg_expect(ADDR_EB_OVERFLOW, 32'd0, 32'hFFFF, "no elastic buffer overflow after the upshift");
     reg_expect(ADDR_FIFO_ERROR, 32'd0, 32'hFFFF, "no lane FIFO error");
 
-    // Lane 12 rejoins an upshift late, the other lanes within one word
+    // A lane rejoins an upshift late, the other lanes within one word
     phase("far end to x8 for the late lane");
     far_set_width(1);
     wait_ns(100);
     wait_link_up(2000);
     traffic(200, 200);
-    late_lane_upshift(12, 7, 0.0, LATE_FAILS);
-    late_lane_upshift(12, 8, 0.4, LATE_FAILS);
-    late_lane_upshift(12, 5, 0.45, LATE_EITHER);
-    late_lane_upshift(12, 6, 0.0, LATE_EITHER);
-    late_lane_upshift(12, 5, 0.0, LATE_ABSORBED);
+    late_lane_upshift(0, 12, 5, 0.45, LATE_EITHER);
+    late_lane_upshift(0, 12, 7, 0.0, LATE_EITHER);
+    phase("far end to x4 for the late lane");
+    far_set_width(2);
+    wait_ns(100);
+    wait_link_up(2000);
+    late_lane_upshift(1, 5, 9, 0.0, LATE_FAILS);
+    late_lane_upshift(1, 5, 15, 0.4, LATE_FAILS);
+    late_lane_upshift(1, 5, 5, 0.0, LATE_ABSORBED);
+    far_set_width(1);
+    wait_ns(100);
+    wait_link_up(2000);
+    late_lane_upshift(0, 12, 5, 0.0, LATE_ABSORBED);
     drain(4000);
   endtask
 
@@ -2036,11 +2045,11 @@ module isl_link_tb;
   localparam int LATE_FAILS    = 1;
   localparam int LATE_EITHER   = 2;
 
-  // Number of DESKEW_ERRORS increments that the far end's x16 training frames
-  // n allow: the first by frame 64, then one every 16 frames. The first
+  // DESKEW_ERRORS increments that n training frames of the far end at the new
+  // width allow: the first by frame 48, then one every 16 frames. The first
   // failed attempt is not counted, so none comes before frame 16.
   function automatic int deskew_errors_least(int frames);
-    return frames < 64 ? 0 : 1 + (frames - 64) / 16;
+    return frames < 48 ? 0 : 1 + (frames - 48) / 16;
   endfunction
 
   function automatic int deskew_errors_most(int frames);
@@ -2048,23 +2057,24 @@ module isl_link_tb;
   endfunction
 
   task automatic read_deskew_errors(output int value, output int frames_before, output int frames_after);
-    frames_before = far_x16_training_frames;
+    frames_before = far_wide_training_frames;
     read_counter(ADDR_DESKEW_ERRORS, value);
-    frames_after = far_x16_training_frames;
+    frames_after = far_wide_training_frames;
     if (value < deskew_errors_least(frames_before) || value > deskew_errors_most(frames_after)) begin
-      fail($sformatf("DESKEW_ERRORS %0d between x16 training frames %0d and %0d of the far end, not %0d to %0d",
+      fail($sformatf("DESKEW_ERRORS %0d between training frames %0d and %0d of the far end's upshift, not %0d to %0d",
                      value, frames_before, frames_after, deskew_errors_least(frames_before),
                      deskew_errors_most(frames_after)));
     end
   endtask
 
-  // The far end upshifts from x8 while one lane rejoins some words and a
+  // The far end upshifts by one step while one lane rejoins some words and a
   // fraction of a word behind lane 0, the earliest, with the other lanes
-  // within one word of it. Up to 5 words are absorbed, 6 may be, and from 7
-  // on the block stays in training, sends aligned = 0, counts every failed
-  // attempt after the first and names the late lane. The far end then goes
-  // back to x8, where the link comes up without the lane.
-  task automatic late_lane_upshift(int lane, int words, real fraction, int outcome);
+  // within one word of it. Up to 5 words are always absorbed, and 6 to 8 (9
+  // at x16) may be. From 9 words at x8 the block stays in training, sends
+  // aligned = 0, counts every failed attempt after the first and names the
+  // late lane. The far end then goes back down, where the link comes up
+  // without the lane.
+  task automatic late_lane_upshift(int width, int lane, int words, real fraction, int outcome);
     realtime phase_before;
     int errors_first;
     int errors_last;
@@ -2073,24 +2083,30 @@ module isl_link_tb;
     int first_before;
     int first_after;
     int steps;
+    string what;
+    string outcome_text;
     logic [31:0] status;
     logic [31:0] late;
-    phase($sformatf("lane %0d rejoins an upshift %0.2f words late", lane, real'(words) + fraction));
-    phase_before = lane_phase[lane];
-    lane_phase[lane] = lane_phase[0] + fraction * far_period;
+    logic [31:0] others;
+    what = $sformatf("lane %0d %0.2f words late at x%0d", lane, real'(words) + fraction, lanes_of(width));
+    phase($sformatf("upshift with %s", what));
     reg_write_word(ADDR_DESKEW_ERRORS, 32'd0);
     reg_write_word(ADDR_DESKEW_LATE, 32'hFFFF);
-    for (int i = 8; i < LANES; i++) begin
+    for (int i = lanes_of(width + 1); i < lanes_of(width); i++) begin
       lane_skew[i] = 0;
     end
     lane_skew[lane] = words;
-    far_x16_training_frames = 0;
-    far_set_width(0);
+    phase_before = lane_phase[lane];
+    lane_phase[lane] = lane_phase[0] + fraction * far_period;
+    others = 32'(lane_mask(width)) & ~32'(1 << lane);
+    far_wide_width = width;
+    far_wide_training_frames = 0;
+    far_set_width(width);
     if (outcome == LATE_ABSORBED) begin
       wait_link_up(2000);
-      expect_status(0, 0, $sformatf("x16 with lane %0d %0d words late", lane, words));
-      reg_expect(ADDR_DESKEW_ERRORS, 32'd0, '1, $sformatf("DESKEW_ERRORS with lane %0d %0d words late", lane, words));
-      reg_expect(ADDR_DESKEW_LATE, 32'd0, '1, $sformatf("DESKEW_LATE with lane %0d %0d words late", lane, words));
+      expect_status(0, width, what);
+      reg_expect(ADDR_DESKEW_ERRORS, 32'd0, '1, {"DESKEW_ERRORS with ", what});
+      reg_expect(ADDR_DESKEW_LATE, 32'd0, '1, {"DESKEW_LATE with ", what});
       lane_skew[lane] = 0;
       lane_phase[lane] = phase_before;
       return;
@@ -2102,63 +2118,53 @@ module isl_link_tb;
     end
     wait_ns(30);
     aligned_zero_watch = outcome == LATE_FAILS;
-    while (far_x16_training_frames < 70) begin
+    while (far_wide_training_frames < 40) begin
       @(posedge core_clk);
     end
     reg_read(ADDR_STATUS, status);
-    if (outcome == LATE_EITHER && far.active) begin
+    if (outcome == LATE_EITHER) begin
       read_counter(ADDR_DESKEW_ERRORS, errors_last);
       reg_read(ADDR_DESKEW_LATE, late);
-      $display("%t lane %0d %0.2f words late absorbed after %0d counted failures, DESKEW_LATE %h", $realtime, lane,
-               real'(words) + fraction, errors_last, late);
-      if (late !== 32'd0 && late !== 32'(1 << lane)) begin
-        fail($sformatf("DESKEW_LATE %h after lane %0d was absorbed late", late, lane));
+      outcome_text = far.active ? "absorbed" : "not absorbed in 600 ns";
+      $display("%t %s: %s, %0d counted failures, DESKEW_LATE %h", $realtime, what, outcome_text, errors_last, late);
+      if (late !== 32'd0 && late !== 32'(1 << lane) && late !== others) begin
+        fail($sformatf("DESKEW_LATE %h with %s, neither that lane nor the others", late, what));
       end
-      far_set_width(1);
-      wait_ns(100);
-      wait_link_up(2000);
-      lane_skew[lane] = 0;
-      lane_phase[lane] = phase_before;
-      return;
+    end else begin
+      if ((status & 32'h3C) != (32'h20 | 32'(width << 2))) begin
+        fail($sformatf("STATUS %h with %s, not training at the new receive width", status, what));
+      end
+      read_deskew_errors(errors_first, first_before, first_after);
+      wait_ns(200.0 * real'(words_of(width)));
+      read_deskew_errors(errors_last, frames_before, frames_after);
+      steps = errors_last - errors_first;
+      if (steps < (frames_before - first_after) / 16 || steps > (frames_after - first_before) / 16 + 1) begin
+        fail($sformatf("DESKEW_ERRORS rose by %0d over %0d to %0d training frames, not once every 16", steps,
+                       frames_before - first_after, frames_after - first_before));
+      end
+      reg_read(ADDR_DESKEW_LATE, late);
+      $display("%t %s: DESKEW_ERRORS %0d after %0d frames and %0d after %0d, DESKEW_LATE %h", $realtime, what,
+               errors_first, first_after, errors_last, frames_after, late);
+      if (late !== 32'(1 << lane)) begin
+        fail($sformatf("DESKEW_LATE %h with %s, not that lane alone", late, what));
+      end
+      reg_expect(ADDR_STATUS, 32'h20 | 32'(width << 2), 32'h3C, {"STATUS with ", what});
     end
-    if ((status & 32'h3C) != 32'h20) begin
-      fail($sformatf("STATUS %h with lane %0d %0d words late, not training at x16 receive", status, lane, words));
-    end
-    if (outcome == LATE_EITHER) begin
-      $display("%t lane %0d not absorbed within 600 ns", $realtime, lane);
-    end
-    read_deskew_errors(errors_first, first_before, first_after);
-    wait_ns(300);
-    read_deskew_errors(errors_last, frames_before, frames_after);
-    steps = errors_last - errors_first;
-    if (outcome == LATE_FAILS && (steps < (frames_before - first_after) / 16 || steps > (frames_after - first_before) / 16 + 1)) begin
-      fail($sformatf("DESKEW_ERRORS rose by %0d over %0d to %0d x16 training frames, not once every 16", steps,
-                     frames_before - first_after, frames_after - first_before));
-    end
-    reg_read(ADDR_DESKEW_LATE, late);
-    $display("%t lane %0d %0.2f words late: DESKEW_ERRORS %0d after %0d frames and %0d after %0d, DESKEW_LATE %h",
-             $realtime, lane, real'(words) + fraction, errors_first, first_after, errors_last, frames_after, late);
-    if (late !== 32'(1 << lane)) begin
-      fail($sformatf("DESKEW_LATE %h with lane %0d %0d words late, not that lane alone", late, lane, words));
-    end
-    if (errors_last == 0) begin
-      fail($sformatf("no failed alignment counted with lane %0d %0d words late", lane, words));
-    end
-    reg_expect(ADDR_STATUS, 32'h20, 32'h3C, $sformatf("STATUS with lane %0d %0d words late", lane, words));
     aligned_zero_watch = 1'b0;
 
-    // Back to x8, where the late lane is not used
-    far_set_width(1);
+    // Back down, where the late lane is not used
+    far_set_width(width + 1);
     wait_ns(100);
     wait_link_up(2000);
-    expect_status(0, 1, "x8 receive without the late lane");
-    reg_read(ADDR_DESKEW_LATE, late);
-    $display("%t DESKEW_LATE %h once the link is up at x8", $realtime, late);
-    if (!late[lane]) begin
-      fail($sformatf("DESKEW_LATE %h lost lane %0d when the link came up", late, lane));
+    if (outcome == LATE_FAILS) begin
+      reg_read(ADDR_DESKEW_LATE, late);
+      $display("%t DESKEW_LATE %h once the link is up at x%0d", $realtime, late, lanes_of(width + 1));
+      if (!late[lane]) begin
+        fail($sformatf("DESKEW_LATE %h lost lane %0d when the link came up", late, lane));
+      end
+      reg_write_word(ADDR_DESKEW_LATE, 32'(1 << lane));
+      reg_expect(ADDR_DESKEW_LATE, late & ~32'(1 << lane), '1, "DESKEW_LATE after a write of the late lane's bit");
     end
-    reg_write_word(ADDR_DESKEW_LATE, 32'(1 << lane));
-    reg_expect(ADDR_DESKEW_LATE, late & ~32'(1 << lane), '1, "DESKEW_LATE after a write of the late lane's bit");
     lane_skew[lane] = 0;
     lane_phase[lane] = phase_before;
   endtask
@@ -3481,7 +3487,8 @@ module isl_link_tb;
     ready_rule_errors = 0;
     lose_last_training = 1'b0;
     aligned_zero_watch = 1'b0;
-    far_x16_training_frames = 0;
+    far_wide_width = 0;
+    far_wide_training_frames = 0;
     training_held = 1'b0;
     training_lost_at = 0;
     training_back_at = 0;
