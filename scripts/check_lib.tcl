@@ -126,6 +126,7 @@ proc load_for_timing {database} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_wire_rc -clock -layer $::clock_wire_layer
     keep_clock_trunks
+    renew_net_rules
   }
   estimate_parasitics -placement
 }

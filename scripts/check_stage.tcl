@@ -227,6 +227,7 @@ if {$mode eq "func"} {
     set_wire_rc -clock -layer $clock_wire_layer
     if {$stage ne "2_place"} {
       keep_clock_trunks
+      renew_net_rules
     }
     estimate_parasitics -placement
   }

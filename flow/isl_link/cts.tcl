@@ -571,6 +571,10 @@ proc balance_clock_nets {nets prefix} {
     if {[dict size $round_added] == 0} {
       break
     }
+
+    # The new buffers are legalized before they are timed, since a chain
+    # pushed aside by the legalizer ran up to 40 ps a buffer.
+    detailed_placement
     estimate_parasitics -placement
     set gained 0.0
     set buffers 0
@@ -743,7 +747,19 @@ estimate_parasitics -placement
 
 # Repair at SS for setup
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
 
+# Setup repair and the legalizer move registers and clock cells, so the
+# clusters and lane taps are balanced again ahead of hold repair, and the
+# SRAM levels chosen again.
+balance_clock_nets $cluster_nets core_clk_repair
+balance_clock_nets $lane_nets tx_clk_repair
+foreach inst [$block getInsts] {
+  if {[string match *_repair_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 choose_sram_levels $sram_taps
 detailed_placement
 estimate_parasitics -placement

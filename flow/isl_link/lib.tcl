@@ -1048,6 +1048,37 @@ proc keep_clock_trunks {} {
   }
 }
 
+# Estimates take a net's non-default rule into account only where the rule
+# was made in the same session, and a rule read with the database counts as
+# none: the double-width trunks then came out 34 ps slower at the latest
+# core_clk register than in the stage that built them. Each stored rule is
+# therefore made again under a name of its own and given to its nets.
+proc renew_net_rules {} {
+  set block [ord::get_db_block]
+  set copies [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    set name [$rule getName]
+    if {![dict exists $copies $name]} {
+      set widths {}
+      set spacings {}
+      foreach layer_rule [$rule getLayerRules] {
+        set layer [[$layer_rule getLayer] getName]
+        lappend widths $layer [microns [$layer_rule getWidth]]
+        if {[$layer_rule getSpacing] > 0} {
+          lappend spacings $layer [microns [$layer_rule getSpacing]]
+        }
+      }
+      create_ndr -name ${name}_estimate -width $widths -spacing $spacings
+      dict set copies $name ${name}_estimate
+    }
+    assign_ndr -ndr [dict get $copies $name] -net [$net getName]
+  }
+}
+
 # Units of the design
 # Registers and macros keep their unit in their names (the leading two u_ or
 # lane levels, with indices folded). Other cells take the unit that most of
