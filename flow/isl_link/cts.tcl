@@ -747,17 +747,7 @@ estimate_parasitics -placement
 
 # Repair at SS for setup
 repair_timing -setup
-detailed_placement
-estimate_parasitics -placement
 
-# Setup repair and the legalizer move registers and clock cells, so the
-# clusters and lane taps are balanced again ahead of hold repair, and the
-# SRAM levels chosen again.
-set clock_cells [get_cells -quiet {core_clk_* tx_clk_*}]
-unset_dont_touch $clock_cells
-balance_clock_nets $cluster_nets core_clk_repair
-balance_clock_nets $lane_nets tx_clk_repair
-set_dont_touch [get_cells -quiet {core_clk_* tx_clk_*}]
 choose_sram_levels $sram_taps
 detailed_placement
 estimate_parasitics -placement
