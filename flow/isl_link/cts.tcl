@@ -519,9 +519,9 @@ proc branch_latency {net} {
 
 # Delay buffers go in front of the driver of each early net until the middle
 # of its latency range comes within a step of the latest middle before any
-# were added. Each round gives every early net at once the buffers that its
-# lag takes at the delay of one buffer, measured in the round before, and the
-# estimates are redone once a round. The aim stays fixed, so that a buffer
+# were added. Each round gives every net that is still early one buffer, and
+# the estimates are redone once a round for all nets, which keeps the stage's
+# time down with some 300 clusters. The aim stays fixed, so that a buffer
 # that overshoots does not draw the other nets after it.
 proc balance_clock_nets {nets prefix} {
   set block [ord::get_db_block]
@@ -541,32 +541,26 @@ proc balance_clock_nets {nets prefix} {
     dict set middles $name $middle
     set target [expr {max($target, $middle)}]
   }
-  set per_buffer $::clock_delay_buffer_ps
-  for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
+  for {set round 0} {$round < $::clock_balance_limit} {incr round} {
     set round_added [dict create]
     dict for {name net} $nets {
-      set early [expr {$target - [dict get $middles $name]}]
-      set room [expr {$::clock_balance_limit - [dict get $added $name]}]
-      if {$early < max($::clock_balance_step, $per_buffer / 2.0) || $room <= 0} {
+      if {$target - [dict get $middles $name] < $::clock_balance_step} {
         continue
       }
-      set count [expr {min($room, max(1, int(round($early / $per_buffer))))}]
-      for {set step 0} {$step < $count} {incr step} {
-        set driver [dict get $drivers $name]
-        set input [buffer_iterm $driver INPUT]
-        set feed [$input getNet]
-        lassign [inst_centre $driver] x y
-        dict incr added $name
-        set number [dict get $added $name]
-        set delay [new_clock_buffer $delay_master ${prefix}_delay_${name}_$number $x $y]
-        set delay_net [odb::dbNet_create $block ${prefix}_delay_${name}_${number}_out]
-        $input disconnect
-        feed_from $delay $feed
-        drive_net $delay $delay_net
-        $input connect $delay_net
-        dict set drivers $name $delay
-      }
-      dict set round_added $name $count
+      set driver [dict get $drivers $name]
+      set input [buffer_iterm $driver INPUT]
+      set feed [$input getNet]
+      lassign [inst_centre $driver] x y
+      dict incr added $name
+      set number [dict get $added $name]
+      set delay [new_clock_buffer $delay_master ${prefix}_delay_${name}_$number $x $y]
+      set delay_net [odb::dbNet_create $block ${prefix}_delay_${name}_${number}_out]
+      $input disconnect
+      feed_from $delay $feed
+      drive_net $delay $delay_net
+      $input connect $delay_net
+      dict set drivers $name $delay
+      dict set round_added $name 1
     }
     if {[dict size $round_added] == 0} {
       break
@@ -577,15 +571,15 @@ proc balance_clock_nets {nets prefix} {
     detailed_placement
     estimate_parasitics -placement
     set gained 0.0
-    set buffers 0
-    dict for {name count} $round_added {
-      lassign [branch_latency [dict get $nets $name]] low high middle
-      set gained [expr {$gained + $middle - [dict get $middles $name]}]
-      incr buffers $count
+    dict for {name net} $nets {
+      lassign [branch_latency $net] low high middle
+      if {[dict exists $round_added $name]} {
+        set gained [expr {$gained + $middle - [dict get $middles $name]}]
+      }
       dict set middles $name $middle
     }
-    set per_buffer [expr {max(1.0, $gained / $buffers)}]
-    puts "clock: $prefix balance round [expr {$round + 1}], $buffers delay buffers, [format %.1f $per_buffer] ps each"
+    set buffers [dict size $round_added]
+    puts "clock: $prefix balance round [expr {$round + 1}], $buffers delay buffers, [format %.1f [expr {$gained / $buffers}]] ps each"
   }
   dict for {name net} $nets {
     lassign [branch_latency $net] low high middle

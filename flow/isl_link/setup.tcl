@@ -169,8 +169,6 @@ set clock_gate_loads 16
 set clock_gate_least 1
 set clock_balance_step 8.0
 set clock_balance_limit 12
-set clock_balance_rounds 4
-set clock_delay_buffer_ps 20.0
 set clock_wire_layer M5
 set clock_max_skew 45.0
 # SRAM clock pins run ahead of the registers by the advance, each behind a
