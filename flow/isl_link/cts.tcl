@@ -522,8 +522,9 @@ proc branch_latency {net} {
 # were added. Each round gives every net that is still early one buffer, and
 # the estimates are redone once a round for all nets, which keeps the stage's
 # time down with some 300 clusters. The aim stays fixed, so that a buffer
-# that overshoots does not draw the other nets after it.
-proc balance_clock_nets {nets prefix} {
+# that overshoots does not draw the other nets after it. An aim can be given,
+# and the one used is returned.
+proc balance_clock_nets {nets prefix {aim ""}} {
   set block [ord::get_db_block]
   set delay_master [find_master $::clock_delay_buffer]
   set added [dict create]
@@ -540,6 +541,9 @@ proc balance_clock_nets {nets prefix} {
     lassign [branch_latency $net] low high middle
     dict set middles $name $middle
     set target [expr {max($target, $middle)}]
+  }
+  if {$aim ne ""} {
+    set target $aim
   }
   for {set round 0} {$round < $::clock_balance_limit} {incr round} {
     set round_added [dict create]
@@ -585,6 +589,7 @@ proc balance_clock_nets {nets prefix} {
     lassign [branch_latency $net] low high middle
     puts "clock: $prefix $name, latency [format %.1f $low] to [format %.1f $high] ps, [dict get $added $name] delay buffers"
   }
+  return $target
 }
 
 # Arrival at SS at the input of each buffer of the core_clk distribution and
@@ -613,7 +618,7 @@ proc report_distribution {file taps} {
 
 set dir [stage_report_dir 3_cts]
 report_distribution [file join $dir clock_distribution_built.txt] $tap_nets
-balance_clock_nets $cluster_nets core_clk
+set core_aim [balance_clock_nets $cluster_nets core_clk]
 balance_clock_nets $lane_nets tx_clk
 report_distribution [file join $dir clock_distribution.txt] $tap_nets
 
@@ -741,6 +746,17 @@ estimate_parasitics -placement
 
 # Repair at SS for setup
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair resizes and moves registers, which spread the clusters' middles
+# over 38 ps where the balance had left them within a step. The clusters that
+# came out early are held back again to the aim of the first balance, not to
+# the latest cluster after repair, so that the insertion does not grow.
+set clock_cells [get_cells -quiet core_clk_*]
+unset_dont_touch $clock_cells
+balance_clock_nets $cluster_nets core_clk_repair $core_aim
+set_dont_touch [get_cells -quiet core_clk_*]
 
 choose_sram_levels $sram_taps
 detailed_placement
