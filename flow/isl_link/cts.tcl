@@ -519,11 +519,12 @@ proc branch_latency {net} {
 
 # Delay buffers go in front of the driver of each early net until the middle
 # of its latency range comes within a step of the latest middle before any
-# were added. Each round gives every early net at once the buffers that its
-# lag takes at the delay of one buffer, measured in the round before, and the
-# estimates are redone once a round. The aim stays fixed, so that a buffer
-# that overshoots does not draw the other nets after it.
-proc balance_clock_nets {nets prefix} {
+# were added. Each round gives every net that is still early one buffer, and
+# the estimates are redone once a round for all nets, which keeps the stage's
+# time down with some 300 clusters. The aim stays fixed, so that a buffer
+# that overshoots does not draw the other nets after it. An aim can be given,
+# and the one used is returned.
+proc balance_clock_nets {nets prefix {aim ""}} {
   set block [ord::get_db_block]
   set delay_master [find_master $::clock_delay_buffer]
   set added [dict create]
@@ -541,52 +542,54 @@ proc balance_clock_nets {nets prefix} {
     dict set middles $name $middle
     set target [expr {max($target, $middle)}]
   }
-  set per_buffer $::clock_delay_buffer_ps
-  for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
+  if {$aim ne ""} {
+    set target $aim
+  }
+  for {set round 0} {$round < $::clock_balance_limit} {incr round} {
     set round_added [dict create]
     dict for {name net} $nets {
-      set early [expr {$target - [dict get $middles $name]}]
-      set room [expr {$::clock_balance_limit - [dict get $added $name]}]
-      if {$early < max($::clock_balance_step, $per_buffer / 2.0) || $room <= 0} {
+      if {$target - [dict get $middles $name] < $::clock_balance_step} {
         continue
       }
-      set count [expr {min($room, max(1, int(round($early / $per_buffer))))}]
-      for {set step 0} {$step < $count} {incr step} {
-        set driver [dict get $drivers $name]
-        set input [buffer_iterm $driver INPUT]
-        set feed [$input getNet]
-        lassign [inst_centre $driver] x y
-        dict incr added $name
-        set number [dict get $added $name]
-        set delay [new_clock_buffer $delay_master ${prefix}_delay_${name}_$number $x $y]
-        set delay_net [odb::dbNet_create $block ${prefix}_delay_${name}_${number}_out]
-        $input disconnect
-        feed_from $delay $feed
-        drive_net $delay $delay_net
-        $input connect $delay_net
-        dict set drivers $name $delay
-      }
-      dict set round_added $name $count
+      set driver [dict get $drivers $name]
+      set input [buffer_iterm $driver INPUT]
+      set feed [$input getNet]
+      lassign [inst_centre $driver] x y
+      dict incr added $name
+      set number [dict get $added $name]
+      set delay [new_clock_buffer $delay_master ${prefix}_delay_${name}_$number $x $y]
+      set delay_net [odb::dbNet_create $block ${prefix}_delay_${name}_${number}_out]
+      $input disconnect
+      feed_from $delay $feed
+      drive_net $delay $delay_net
+      $input connect $delay_net
+      dict set drivers $name $delay
+      dict set round_added $name 1
     }
     if {[dict size $round_added] == 0} {
       break
     }
+
+    # The new buffers are legalized before they are timed, since a chain
+    # pushed aside by the legalizer ran up to 40 ps a buffer.
+    detailed_placement
     estimate_parasitics -placement
     set gained 0.0
-    set buffers 0
-    dict for {name count} $round_added {
-      lassign [branch_latency [dict get $nets $name]] low high middle
-      set gained [expr {$gained + $middle - [dict get $middles $name]}]
-      incr buffers $count
+    dict for {name net} $nets {
+      lassign [branch_latency $net] low high middle
+      if {[dict exists $round_added $name]} {
+        set gained [expr {$gained + $middle - [dict get $middles $name]}]
+      }
       dict set middles $name $middle
     }
-    set per_buffer [expr {max(1.0, $gained / $buffers)}]
-    puts "clock: $prefix balance round [expr {$round + 1}], $buffers delay buffers, [format %.1f $per_buffer] ps each"
+    set buffers [dict size $round_added]
+    puts "clock: $prefix balance round [expr {$round + 1}], $buffers delay buffers, [format %.1f [expr {$gained / $buffers}]] ps each"
   }
   dict for {name net} $nets {
     lassign [branch_latency $net] low high middle
     puts "clock: $prefix $name, latency [format %.1f $low] to [format %.1f $high] ps, [dict get $added $name] delay buffers"
   }
+  return $target
 }
 
 # Arrival at SS at the input of each buffer of the core_clk distribution and
@@ -615,7 +618,7 @@ proc report_distribution {file taps} {
 
 set dir [stage_report_dir 3_cts]
 report_distribution [file join $dir clock_distribution_built.txt] $tap_nets
-balance_clock_nets $cluster_nets core_clk
+set core_aim [balance_clock_nets $cluster_nets core_clk]
 balance_clock_nets $lane_nets tx_clk
 report_distribution [file join $dir clock_distribution.txt] $tap_nets
 
@@ -743,6 +746,17 @@ estimate_parasitics -placement
 
 # Repair at SS for setup
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair resizes and moves registers, which spread the clusters' middles
+# over 38 ps where the balance had left them within a step. The clusters that
+# came out early are held back again to the aim of the first balance, not to
+# the latest cluster after repair, so that the insertion does not grow.
+set clock_cells [get_cells -quiet core_clk_*]
+unset_dont_touch $clock_cells
+balance_clock_nets $cluster_nets core_clk_repair $core_aim
+set_dont_touch [get_cells -quiet core_clk_*]
 
 choose_sram_levels $sram_taps
 detailed_placement
