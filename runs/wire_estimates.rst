@@ -257,11 +257,14 @@ in ``read_constraints`` (``lib.tcl``) right after it sources ``setRC.tcl``.
 In ``place.tcl`` such a line holds through the stage, as in the trial below,
 but the clock tree stage reads the constraints again behind the tree, and
 with them ``setRC.tcl``, so a line at the top of ``cts.tcl`` would not last
-into its repair. The same second read puts the tree stage's own
-``set_wire_rc -clock -layer M5`` back to the platform's clock values before
-its setup and hold repair. That was read from the scripts and not measured.
-In ``read_constraints`` the values also reach the project's checks that
-time placed databases on estimates.
+into its repair. On the clock tree database, three signal nets estimated at
+0.143, 0.053 and 0.196 fF took 0.203, 0.075 and 0.279 fF on the proposed
+values and went back to the first figures when the constraints were read
+again behind the tree. The tree stage's ``set_wire_rc -clock -layer M5`` is
+undone the same way, but five clock nets checked had the same estimated
+capacitance on either clock values, so that does not move them. In
+``read_constraints`` the values also reach the project's checks that time
+placed databases on estimates.
 
 The resistance is what both groups give per estimated um, and the
 capacitance is the two groups' extraction over their estimated length
