@@ -126,9 +126,9 @@ The estimate is short of the routing as well as of the values per um:
      -
      - 1.25, 1.39
 
-Routes are longer than the estimate by 21 to 27% on the nets from 20 to
-200 um, which carry most of the delay, and by 3% less than it on the nets
-under 5 um, 61% of the nets but 6% of the length. Per um of the estimated
+Routes are longer than the estimate by 19 to 27% on the nets from 20 to
+200 um, which hold 83% of the estimated length, and 3% shorter than it on
+the nets under 5 um, 61% of the nets but 6% of the length. Per um of the estimated
 length, the extraction comes to 39.1 ohm and 0.265 fF.
 
 Slack of the worst endpoints
