@@ -126,9 +126,9 @@ The estimate is short of the routing as well as of the values per um:
      -
      - 1.25, 1.39
 
-Routes are longer than the estimate by 21 to 27% on the nets from 20 to
-200 um, which carry most of the delay, and by 3% less than it on the nets
-under 5 um, 61% of the nets but 6% of the length. Per um of the estimated
+Routes are longer than the estimate by 19 to 27% on the nets from 20 to
+200 um, which hold 83% of the estimated length, and 3% shorter than it on
+the nets under 5 um, 61% of the nets but 6% of the length. Per um of the estimated
 length, the extraction comes to 39.1 ohm and 0.265 fF.
 
 Slack of the worst endpoints
@@ -257,11 +257,14 @@ in ``read_constraints`` (``lib.tcl``) right after it sources ``setRC.tcl``.
 In ``place.tcl`` such a line holds through the stage, as in the trial below,
 but the clock tree stage reads the constraints again behind the tree, and
 with them ``setRC.tcl``, so a line at the top of ``cts.tcl`` would not last
-into its repair. The same second read puts the tree stage's own
-``set_wire_rc -clock -layer M5`` back to the platform's clock values before
-its setup and hold repair. That was read from the scripts and not measured.
-In ``read_constraints`` the values also reach the project's checks that
-time placed databases on estimates.
+into its repair. On the clock tree database, three signal nets estimated at
+0.143, 0.053 and 0.196 fF took 0.203, 0.075 and 0.279 fF on the proposed
+values and went back to the first figures when the constraints were read
+again behind the tree. The tree stage's ``set_wire_rc -clock -layer M5`` is
+undone the same way, but five clock nets checked had the same estimated
+capacitance on either clock values, so that does not move them. In
+``read_constraints`` the values also reach the project's checks that time
+placed databases on estimates.
 
 The resistance is what both groups give per estimated um, and the
 capacitance is the two groups' extraction over their estimated length
