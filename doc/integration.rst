@@ -167,6 +167,13 @@ What the fabric must do
   unchanged. Messages therefore have 109 free bits in their first slot, and the
   class travels in the channel word's bits ``[113:112]``.
 - Send the five slots of a data message in order.
+- Take every slot that ``fab_rx_valid`` offers. ``fab_rx_ready`` acts two
+  cycles late (*Interface specification*, Link to fabric), so after the fabric
+  lowers it, slots can still arrive in that cycle and the next, up to six
+  slots, and the fabric must keep room for them.
+- Drive every ``fab_`` input from a register and take every ``fab_`` output
+  into one. The link's port registers sit at the pins, and the port budgets
+  leave no room for logic on the fabric's side of them.
 - Share ``core_rst_n`` with the link, so that both sides' credit counts start
   together. The fabric's own protocol recovers messages lost in a restart.
 
