@@ -171,9 +171,9 @@ What the fabric must do
   cycles late (*Interface specification*, Link to fabric), so after the fabric
   lowers it, slots can still arrive in that cycle and the next, up to six
   slots, and the fabric must keep room for them.
-- Drive every ``fab_`` input from a register and take every ``fab_`` output
-  into one. The link's port registers sit at the pins, and the port budgets
-  leave no room for logic on the fabric's side of them.
+- Meet the 340 ps of each ``fab_`` port's external budget (*Port timing*).
+  On the link's side every ``fab_`` port is a register at the pins, so the
+  budget is the fabric's alone.
 - Share ``core_rst_n`` with the link, so that both sides' credit counts start
   together. The fabric's own protocol recovers messages lost in a restart.
 
