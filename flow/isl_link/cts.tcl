@@ -96,11 +96,11 @@ foreach name $clock_names before $sinks_before {
 
 # core_clk port registers
 # Every register on a fabric port path within the first column of tiles hangs
-# on a port tap of its own near the west edge, so that its clock can be set to
-# the mean arrival. A gate whose loads include port registers gets a copy for
-# them. The few port registers that placement put further east stay on their
-# own tiles, since a port tap's wire out to them made them the latest sinks
-# of the tree.
+# on a port tap of its own near the west edge, whose clusters are balanced
+# like the others, so that the port registers stay near the mean arrival. A
+# gate whose loads include port registers gets a copy for them. The few port
+# registers that placement put further east stay on their own tiles, since a
+# port tap's wire out to them made them the latest sinks of the tree.
 set core_net [[$block findBTerm core_clk] getNet]
 set port_registers [port_register_iterms core_clk fab_*]
 set port_reach [expr {$notch_x / 4.0}]
