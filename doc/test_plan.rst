@@ -150,6 +150,36 @@ Checks in every run
   where the core reset's own output shows at a pin. A ``core_rst_n`` change
   that meets a ``core_clk`` edge is judged one edge later.
 
+Each check added for the port registers, the reset edges, the 1024-cycle
+rule and the deskew report was seen to fail once on a bad input, a scratch
+copy of the RTL that is not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Run and first failure
+   * - ``fab_rx_valid`` after ready two cycles before
+     - RTL of ``main``, which holds valid until ready
+     - ``credits``, 4539.550 ns, valid on all three channels with ready low
+   * - Fabric outputs change only at a ``core_clk`` edge
+     - ``fab_rx_valid`` ANDed with ``fab_rx_ready`` after its register
+     - ``credits``, 4726.050 ns, a change 0.050 ns after the edge
+   * - ``fab_tx_ready`` high right after edge 3 of a release
+     - the ready copies loaded from the synchronizer's third stage
+     - ``workload``, 92.548 ns, ready still low when sampled at edge 4
+   * - First credit grant right after edge 6 of a release
+     - the core reset synchronizer's output taken from its second stage
+     - ``workload``, 93.904 ns, first grant right after edge 5
+   * - Back into training 1024 core cycles after coming up
+     - the up counter cut to 9 bits
+     - ``restart_in_training``, 1921.792 ns, 511.9 core cycles
+   * - ``DESKEW_ERRORS`` count and rate, ``DESKEW_LATE``
+     - RTL of ``main``, which has neither register
+     - ``widths``, 5087.501 ns, 0 counted by frame 138 of an x16 upshift
+       against 3 to 8 (the step of ``b461988``)
+
 Runs
 ----
 
@@ -172,20 +202,22 @@ Runs
        direction on its own. The far end alone from x16 to x4 and back while
        the block stays at x16, so the block's lanes 4 to 15 last carried
        ordinary frames. A core reset at x8 with far-end lanes 8 to 15
-       stopped, then an upshift. Last, upshifts from x8 in which lane 12
-       rejoins 7.0, 8.4, 5.45, 6.0 and 5.0 words behind lane 0 (the earliest
-       lane, the others within one word of it), each followed by the far end
-       going back to x8 where the link stays down.
+       stopped, then an upshift. Last, upshifts in which one lane rejoins
+       late, behind lane 0 (the earliest lane, the others within one word of
+       it): lane 12 at 5.45 and 7.0 words from x8 to x16, lane 5 at 9.0 and
+       15.4 words from x4 to x8, each followed by the far end going back
+       down, and lane 5 at 5.0 words to x8 and lane 12 at 5.0 words to x16.
      - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
        reset). The link comes up at x4 receive and x16 transmit. Lanes in
        step after the upshift. No frame discarded in a steady
        stream after each change. No elastic buffer or lane FIFO error.
-       With lane 12 at 7 words or more, the block stays in training at x16
-       receive, sends aligned = 0, counts ``DESKEW_ERRORS`` from at most the
-       far end's 64th x16 training frame and then once every 16, and sets
-       ``DESKEW_LATE`` to lane 12 alone, which stays set when the link comes
-       up at x8 and clears by a write. At 5.45 and 6 words either outcome is
-       allowed. At 5.0 words the link comes up with nothing counted.
+       With lane 5 at 9 words or more at x8, the block stays in training at
+       x8 receive, sends aligned = 0, counts ``DESKEW_ERRORS`` from at most
+       the far end's 48th x8 training frame and then once every 16, and sets
+       ``DESKEW_LATE`` to lane 5 alone, which stays set when the link comes
+       up at x4 and clears by a write. At x16, 6 to 9 words may be absorbed
+       or not, and ``DESKEW_LATE`` may then name the late lane or the other
+       active lanes. At 5.0 words the link comes up with nothing counted.
      - Training, width and restart, *Lanes that cannot be aligned*,
        *Design review* 8 and 9
    * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
@@ -519,25 +551,50 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-The data-alone step of ``credits`` passes in the run as committed: 250 of 250
-frames full each way and 448.0 Gb/s on ``fab_rx``. In a scratch copy of the
-bench with the same step placed right after the requests-alone step, the
-transmit side fell short (198 of 207 frames full, 358.4 Gb/s), with the
-bench's fabric waiting for data credits from the block in 93 cycles. The
-committed bench does not run that order, so this miss is not caught in CI.
+One run fails on the RTL of ``d863b4e`` (``rtl12`` merged), at its last
+step, so every check before that step is still made. Because a run fails
+with no mutant, the sign-off coverage and mutant checks cannot judge the
+committed bench. Their figures below come from a copy of the bench without
+that step.
 
-The core reset's own output (``u_core_reset_sync.rst_n_out``) is not seen at
-the pins. With it taken one edge early, from the synchronizer's second stage,
-while its copies still gate the fabric ports, the bench passed every run. The
-port gating with both the output and the copies one edge early failed every
-run.
+**Data alone right after requests alone** (``credits``). The bench's fabric
+uses every data credit in the cycle after the grant, offers up to three
+slots a cycle and always has data waiting, so the link should stay busy, as
+*Fabric to link (fab_tx)* says of the credit pacing. The block of ``main``
+never fills the link, and the block of ``d863b4e`` fills it only after a
+ramp of some 300 ns:
 
-Nine mutants of the sign-off draw survive every run, three over all modules
-and six in control logic, against bars that allow four and six. For most of
-them we found no port-level effect, and the others need an event that the
-bench cannot aim at, such as a restart taken in the cycle in which the block
-leaves training. The run record *Mutants* gives each survivor and the steps
-that were tried.
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - First window of 250 ns, from 120 ns after the data starts
+     - Next windows of 250 ns
+   * - ``main``
+     - 358.4 Gb/s, fabric short of data credit in 93 cycles
+     - 407.2 and 419.3 Gb/s, never 448
+   * - ``d863b4e`` (transmit side as at ``0cc22b9``)
+     - 444.4 Gb/s (248 frames in 250 ns), short in 5 cycles
+     - 448.0 Gb/s in the next three, with 2,500 messages in place of 500
+       (438.1 Gb/s in the first window of that longer step)
+
+The ``main`` row was measured with the step right after the first
+requests-alone step, as a scratch copy of the bench placed it. The committed
+bench runs it at the end of ``credits``, where ``main`` gives 367.4 Gb/s.
+The same shortfall follows any start of the data class while it already
+holds far-end credit, for example right after a core reset (361.5 Gb/s on
+``main``). The earlier data-alone step of ``credits`` passes, because the
+fabric enters it holding more data credit.
+
+On the RTL of ``0cc22b9`` a lane 5.0 words late at an x16 upshift never
+came up (126 failed attempts in 2 us, and the same at 4.9 words). The RTL of
+``d863b4e`` absorbs it, and ``widths`` passes.
+
+The ready-to-valid rule groups the slots of one cycle, so a set of three
+slots leaves only when all three ready bits were high. With one-cycle stalls
+on 8% of cycles and long ones on a third of them, independently on each
+channel, the data class took several microseconds to drain 2,000 slots. The
+specification allows this, and the stall step uses sparser stalls.
 
 Coverage
 --------
@@ -561,6 +618,14 @@ which the bench's far end never does.
 On the bench of ``7c746ae`` and the RTL of ``7139a10`` the check passes with
 99.23% of lines (1798 of 1812) and 98.12% of branches (730 of 744). The
 points left are the same kinds as above.
+
+The committed bench of ``74a3782`` on the RTL of ``d863b4e`` cannot be judged,
+because ``credits`` fails (Known misses). A copy of it without that run's
+last step passes the check with 99.25% of lines (1853 of 1867) and 98.29% of
+branches (749 of 762), and its mutant check catches 27 of 30 mutants over
+all modules and 15 of 20 in control logic (run record *Mutants*). The points
+left are the same kinds as above. The nine survivors of the earlier draws
+and what was tried on each are in the run record.
 
 On the frozen RTL (commit ``626fdb0``, checked on ``2a83120``) it passes with
 99.23% of lines (1814 of 1828) and 98.12% of branches (730 of 744). From the

@@ -52,7 +52,8 @@ Closed:
   (`doc/`), with the Murphi models of the link protocol and the transmit
   pipeline (`doc/model_check.rst`, `make model`).
 - Full-size RTL of every unit, and the self-checking testbench with its
-  reference model; all 12 bench runs pass, one class alone included.
+  reference model; 11 of the 12 bench runs pass on the RTL of `d863b4e`,
+  and `credits` fails at its last step (see Open).
 - Constraints for the functional and scan shift modes; the early sign-off run
   passes on the placed design.
 - The L floorplan with macros, pins, power grid to M9, lane regions for the
@@ -127,13 +128,13 @@ Open (each stands in `signoff/pending`):
   which the ECO stage mends (+10.1 ps).
 - Size. Synthesis gives 135,456 cells and the ECO layout 208,821, against
   about 80,000 placed cells in the design plan.
-- Known weaknesses of the verification: with the data-alone step placed right
-  after the requests-alone step, a scratch bench saw the transmit side fill
-  only 198 of 207 frames (`doc/test_plan.rst`, Known misses); the bench
-  cannot lose a training frame, so the 1024-cycle link-up timer is not
-  driven; a lane rejoining at upshift with just over 5 words of skew did not
-  come up in a scratch run; the core reset's own output taken one edge early
-  shows at no pin; per-unit slack moves by 10 to 45 ps between placements of
+- Bench miss on the RTL of `d863b4e` (`doc/test_plan.rst`, Known misses).
+  In `credits`, data alone right after requests alone reaches 444.4 Gb/s in
+  its window, and 448 only after a ramp of some 300 ns (367.4 Gb/s on the
+  RTL of `main`). With that run failing, the sign-off coverage and mutant
+  checks cannot judge the committed bench, and their figures come from a copy
+  without the step.
+- Other weaknesses: per-unit slack moves by 10 to 45 ps between placements of
   nearly the same netlist; up to commit `834e520` the project's clock check,
   Gray report and SLVT count read the ECO stage's database on placement
   estimates, not extracted wires, where `make signoff` runs them; the flow's
@@ -173,10 +174,10 @@ is an estimate.
 |---|---|---|---|
 | Payload at x16, receive | at least 448 Gb/s | 448 | bench `workload` |
 | Payload at x16, transmit | at least 448 Gb/s | 448 | bench `workload` |
-| Nak to first replayed frame | at most 12 core cycles | 10 | bench `replay` |
+| Nak to first replayed frame | at most 12 core cycles | 12 | bench `replay`, bench of `74a3782` |
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
-| Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage, RTL and bench of 4a13d43 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 14 | sign-off mutants, RTL and bench of 4a13d43 |
+| Coverage, lines / branches | 90% | 99.25% / 98.29% | sign-off coverage, copy of the bench of `74a3782` without the failing step of `credits` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 15 | sign-off mutants, copy of the bench of `74a3782` without the failing step of `credits` |
 | core_clk setup WNS at placement | at least -34 ps (5%) | -14.5 ps | place-479-834e520 |
 | Setup WNS after the clock tree | at least 0 | -13.6 ps | cts-479-834e520 |
 | Hold WNS at FF after the clock tree, func / shift | at least 0 | +10.0 / pass | cts-479-834e520 |
