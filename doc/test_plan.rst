@@ -581,6 +581,10 @@ ramp of some 300 ns:
 The ``main`` row was measured with the step right after the first
 requests-alone step, as a scratch copy of the bench placed it. The committed
 bench runs it at the end of ``credits``, where ``main`` gives 367.4 Gb/s.
+Run in the project's own four-state simulator (``run_sim`` of the tool
+include) in place of the sign-off check's Verilator, the same step gives
+367.4 Gb/s on ``d863b4e`` as well, so the ramp depends on the order of events
+and not on the RTL change alone.
 The same shortfall follows any start of the data class while it already
 holds far-end credit, for example right after a core reset (361.5 Gb/s on
 ``main``). The earlier data-alone step of ``credits`` passes, because the
@@ -589,6 +593,13 @@ fabric enters it holding more data credit.
 On the RTL of ``0cc22b9`` a lane 5.0 words late at an x16 upshift never
 came up (126 failed attempts in 2 us, and the same at 4.9 words). The RTL of
 ``d863b4e`` absorbs it, and ``widths`` passes.
+
+In that simulator ``workload`` also fails. Its transmit window holds one idle
+frame among 3,000 (447.85 Gb/s against 447.95) while the fabric waits for
+credit, which is the same shortfall of the credit pacing. The bench of
+``5dc5751`` fails there earlier on the same RTL, on an unknown ``tx_active``
+at 2.5 ns, one edge before the register of ``tx_active`` clears, which the
+check from the third edge now allows.
 
 The ready-to-valid rule groups the slots of one cycle, so a set of three
 slots leaves only when all three ready bits were high. With one-cycle stalls

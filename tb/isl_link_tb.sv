@@ -108,6 +108,11 @@ module isl_link_tb;
   localparam logic [31:0] ID_VALUE             = 32'h1511_0010;
   localparam int          UP_GUARD_CYCLES      = 1024;
 
+  // Outcomes of a late lane at an upshift
+  localparam int LATE_ABSORBED = 0;
+  localparam int LATE_FAILS    = 1;
+  localparam int LATE_EITHER   = 2;
+
   // Run set-up
   string   test_name;
   int      seed;
@@ -2040,10 +2045,6 @@ module isl_link_tb;
     late_lane_upshift(0, 12, 5, 0.0, LATE_ABSORBED);
     drain(4000);
   endtask
-
-  localparam int LATE_ABSORBED = 0;
-  localparam int LATE_FAILS    = 1;
-  localparam int LATE_EITHER   = 2;
 
   // DESKEW_ERRORS increments that n training frames of the far end at the new
   // width allow: the first by frame 48, then one every 16 frames. The first
