@@ -50,7 +50,10 @@ de-stripes by width and runs the same receiver. On command it corrupts or
 drops a frame on the way to the block, takes a frame from the block as lost,
 holds its ack fields, stops taking slots into its fabric, ignores naks, sends
 reserved type codes, changes width, retrains or keeps the block in training by
-never reporting its lanes aligned. It can also stay in training after its exit
+never reporting its lanes aligned. It can also lose the block's last training
+frame before the block's first ordinary frame. Its receiver then loses its
+alignment and starts its count of aligned frames again, as after any loss of
+alignment, and it cannot align on ordinary frames. It can also stay in training after its exit
 conditions are met, which the specification allows because it asks for at least
 8 aligned frames, and leave at a moment the run picks.
 
