@@ -761,6 +761,11 @@ unset_dont_touch $clock_cells
 balance_clock_nets $cluster_nets core_clk_repair $core_aim
 set_dont_touch [get_cells -quiet core_clk_*]
 
+# The delay moves the early registers' clocks after their paths were
+# repaired, which left setup at -46.5 ps (cts-479-2cc748e), so setup is
+# repaired once more.
+repair_timing -setup
+
 choose_sram_levels $sram_taps
 detailed_placement
 estimate_parasitics -placement
