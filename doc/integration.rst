@@ -66,13 +66,16 @@ Pins
        ``fab_tx_credit_*``
    * - West
      - y = H/2
-     - ``core_clk``, ``core_rst_n``
+     - ``core_rst_n``
    * - West
      - y from 0 to H/2
      - ``fab_rx_valid``, ``fab_rx_ready``, ``fab_rx_data``,
        ``fab_rx_credit_*``
    * - North
-     - x from 0 to 2W/3
+     - x = W/2
+     - ``core_clk``
+   * - North
+     - x from 0 to 2W/3, on both sides of ``core_clk``
      - ``reg_*``, ``scan_en``, ``scan_in``, ``scan_out``
    * - East and notch edges
      -
@@ -129,7 +132,7 @@ Clocks
    * - Clock
      - Entry point
    * - ``core_clk``
-     - west edge at y = H/2
+     - north edge at x = W/2
    * - ``rx_clk[i]``
      - south edge, inside lane i's slice
    * - ``tx_clk``
@@ -140,6 +143,32 @@ Clocks
 Each tree is built to at most 380 ps of insertion at SS. The Liberty view
 carries the measured insertion of each clock, for balancing against the fabric
 and the PHY.
+
+``core_clk`` enters above the centre of the block's bounding box, where the
+root of its tree stands, so the chip's clock must reach the north edge of the
+west arm at x = W/2 (239.76 um at W = 479.52 um). The fabric ports are timed
+from the mean arrival at the block's ``core_clk`` registers, so the chip must
+balance its fabric clock against that mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean at the registers
+     - Earliest sink
+     - Latest sink
+   * - SS
+     - 361.4 ps
+     - 325.9 ps
+     - 377.4 ps
+   * - FF
+     - 231.5 ps
+     - 205.1 ps
+     - 245.6 ps
+
+These are the clock tree stage's figures on estimated wires, from the pin
+(run cts-479-ef64a19). The routed figures will replace them in the Liberty
+view.
 
 Power
 -----

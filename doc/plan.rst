@@ -463,11 +463,10 @@ Clocks
      - Enters at
      - Tree
    * - ``core_clk``
-     - west edge, y = H/2
-     - trunk on M6 and M7 at double width and double spacing to a root buffer
-       in the centre, then four branches: north arm west, north arm east,
-       south-west, and (turning the L's corner) the east half of the south
-       strip with the leg
+     - north edge, x = W/2
+     - trunk to a root buffer at the centre of the bounding box, then a tree of
+       equal ways to a tap in each tile of the L and to four port taps, then
+       cluster buffers, gate copies and leaf buffers (see below)
    * - ``rx_clk_i``
      - lane i's slice, south edge
      - small tree inside the slice
@@ -480,19 +479,120 @@ Clocks
      - small tree in the register strip
 
 The specification's limits at SS are 380 ps insertion and 60 ps skew for every
-clock. For ``core_clk`` we plan 340 ps and 45 ps. The trunk runs about 230 um
-from the pin to the root and the longest branch about 250 um to the far end of
-the leg, which at 45 ps per 100 um is about 215 ps. The root, the clock gates
-and two leaf levels add about 125 ps.
+clock. ``core_clk`` has 38,189 registers and 20 SRAM pins spread over
+the whole L. At SS a large buffer costs 35 to 55 ps a stage with its wire, so
+its insertion is set by the number of cells between the pin and a register,
+and the flow builds the tree itself to keep that number at seven, besides the
+delay buffers that balance it.
 
-The SRAM clock pins are tapped about 30 ps (est.) ahead of the flops that drive
-them. That moves setup time from the short input paths to the read paths, whose
-access time is 218 ps (est.). It also helps hold at the SRAM inputs. The flop
-sinks are balanced to about 15 ps, so with the advance the skew over every
-``core_clk`` sink is 45 ps. At FF the advance alone does not cover the models'
-50 ps hold time (est.), so the RTL puts one logic level (the write select)
-between each SRAM input register and its pin, and the rest is left to hold cells
-(see Budgets).
+**Distribution.** The pin is on the north edge at x = W/2, right above the
+centre of the bounding box (W/2, H/2), where the root buffer stands. From
+there every tap lies 5W/12 + 3H/8 along the tree's wires (290 um at
+W = 479.52 um), whether through the west block or through the leg, so that
+the tree is balanced by its wires:
+
+- the west block (x < 2W/3) is reached through a buffer at its centre
+  (W/3, H/2) and four quadrant buffers, one in the middle of each quarter;
+- the leg is reached through a repeater half way and a buffer at its centre
+  (5W/6, H/4);
+- the L is cut into tiles of W/6 x H/4, 4 x 4 in the west block and 2 x 2 in
+  the leg, and each tile has a tap, fed by its quadrant or the leg buffer;
+- four port taps, one for each row of west tiles, carry the registers on the
+  fabric ports within the first column of tiles (x < W/6). They are fed beside
+  the first tile's tap, so their registers are clocked like any other and lie
+  near the mean.
+
+The distribution buffers are BUFx24 in SLVT, on M6 and M7 at double width and
+double spacing. Every point derives from W, H and the notch, so the tree
+follows the outline when W changes.
+
+**Local trees.** Every clock gate is copied down to groups of at most 16
+registers within 25 um (width plus height) and each copy drives its registers
+with no tree below. Registers that no gate drives are grouped the same way,
+each group behind a leaf buffer (BUFx4f, within a few ps of the gate's delay).
+Below each tap, cluster buffers (BUFx16f in SLVT) drive at most 24 gates and
+leaves within 40 um, and the tap moves to the centre of its clusters. The
+clusters are then balanced with delay buffers in front of them, to within
+8 ps of the latest. Setup repair resizes and moves registers, which spreads
+the clusters again, so the early ones are held back once more after it, to
+the latest cluster that the first balance left, and setup is repaired once
+more.
+
+**Budget.** The budget is that of the way to the latest register. The
+balance's delay buffers fill up the time that the way to each other cluster
+leaves below it. Each segment was measured at SS on the tree stage's wire
+estimates (run cts-479-ef64a19, read as the clock check reads it), from the
+arrival at the input of one cell to the arrival at the input of the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cells and wire
+     - Budget (ps)
+     - Latest register's way (ps)
+     - Mean over the registers (ps)
+   * - port to the entry buffer
+     - the port's driver, 2 um
+     - 10
+     - 11.1
+     - 11.1
+   * - entry buffer to root
+     - BUFx24, 120 um
+     - 40
+     - 37.5
+     - 37.5
+   * - root to the west centre or the leg repeater
+     - BUFx24, 80 or 110 um
+     - 40
+     - 38.6
+     - 39.4
+   * - to a quadrant or the leg centre
+     - BUFx24, 140 or 110 um
+     - 55
+     - 56.1
+     - 51.5
+   * - to a tap
+     - BUFx24, 70 um
+     - 50
+     - 51.5
+     - 47.1
+   * - tap to the first delay buffer or cluster
+     - BUFx24, up to 50 um
+     - 50
+     - 49.8
+     - 44.1
+   * - balance delays
+     - 1 to 5 BUFx4f
+     - 65
+     - 66.8
+     - 61.5
+   * - cluster to a gate copy or leaf
+     - BUFx16f, up to 40 um
+     - 30
+     - 25.7
+     - 31.6
+   * - gate copy or leaf to the register
+     - ICGx4 or BUFx4f, up to 25 um
+     - 40
+     - 40.3
+     - 37.6
+   * - at the registers
+     -
+     - 380
+     - 377.4
+     - 361.4
+
+The SRAM clock pins are tapped about 30 ps ahead of the flops that drive
+them (8.3 to 34.0 ps in run cts-479-ef64a19). That moves setup time from the short input paths to the read paths, whose
+access time is 218 ps (est.). It also helps hold at the SRAM inputs. Each SRAM
+pin has a buffer of its own, fed from the one of the four nets above its
+nearest leaf buffer that gives the advance nearest to 30 ps. The flow keeps
+the advance within 35 ps, below the 45 ps that the SRAM timing allows, since
+an SRAM pin is the earliest ``core_clk`` sink and counts in the skew. At FF
+the advance alone does not cover the models' 50 ps hold time (est.), so the
+RTL puts one logic level (the write select) between each SRAM input register
+and its pin, and the rest is left to hold cells (see Budgets).
 
 Clock gates (``clock_gate``, an ICGx1 with ``scan_en`` as test enable) stop the
 core side and the ``tx_clk`` storage of idle lanes, and idle queue staging.

@@ -820,7 +820,12 @@ is given in ``ISL_CHECK_SPEF``. Up to commit ``834e520`` the ECO stage's
 database was read on estimates too. Note that the database is read back as a later stage
 reads it, so the figures can differ from those that the clock tree stage
 reports before it writes the database (620.2 ps there against 687.1 ps here
-for ``core_clk`` insertion in the same run).
+for ``core_clk`` insertion in the same run). The estimates count a net's
+non-default rule only where the rule was made in the same session, so the
+checks make every rule stored in the database again before they estimate.
+Without that the double-width clock trunks were priced at single width, and
+the clock check read 414.2 ps of ``core_clk`` insertion where the stage read
+380.4 ps (run cts-479-31a5946).
 
 .. list-table::
    :header-rows: 1

@@ -477,6 +477,40 @@ its figures with them.
      - 62,312 (65.0%)
      - `clock_gates.rst`_
 
+   * - cts-479-31a5946-west
+     - clock trees, the flow's own core_clk tree, pin on the west edge
+       (placement of 834e520)
+     - -8.3
+     - -78
+     - +10.0
+     - 
+     - 
+     - 187,779
+     - 61,312 (64.0%)
+     - `clock_distribution.rst`_
+
+   * - place-479-c4a30bc
+     - placement, core_clk on the north edge
+     - -73.8
+     - -602
+     - -8.3
+     - 
+     - 
+     - 173,571
+     - 59,142 (61.7%)
+     - `clock_distribution.rst`_
+
+   * - cts-479-ef64a19
+     - clock trees, the flow's own core_clk tree
+     - -8.0
+     - -21
+     - +10.0
+     - 
+     - 
+     - 188,243
+     - 61,280 (64.0%)
+     - `clock_distribution.rst`_
+
    * - route-479-834e520
      - detailed routing, extracted
      - -58.5
@@ -588,3 +622,4 @@ its figures with them.
 .. _signoff_run.rst: signoff_run.rst
 .. _reset_and_slvt.rst: reset_and_slvt.rst
 .. _clock_gates.rst: clock_gates.rst
+.. _clock_distribution.rst: clock_distribution.rst

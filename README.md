@@ -61,7 +61,10 @@ Closed:
 - Placement within 5% of the period: core_clk setup WNS -14.5 ps against
   -34 ps (place-479-834e520; -6.6 ps without the flow's own bound on the Gray
   pointer bits). The same RTL placed at -30.0 ps without that bound
-  (place-479-4a13d43) and at -40.2 ps with LVT and RVT alone.
+  (place-479-4a13d43) and at -40.2 ps with LVT and RVT alone. With core_clk
+  moved to the north edge the placement reads -73.8 ps (place-479-c4a30bc),
+  worst at the receive drain and aligner, which the clock tree stage repairs
+  to -8.0 ps.
 - Routing on M2 to M7: no global-route overflow, no router DRC violation and
   no unrouted net (route-479-834e520). Final stage with fill and GDS.
 - ECO stage on the routed layout (`runs/eco.rst`): a buffer of its own for
@@ -71,8 +74,12 @@ Closed:
   DRC violation (eco-479-834e520). Sign-off reads this layout.
 - The flow's timing after routing agrees with sign-off's within about 10 ps
   (`runs/eco.rst`).
-- Clock trees: tx_clk, every rx_clk_i and reg_clk within 380 ps and 60 ps
-  (clock check, cts-479-834e520). The sign-off clock check passed every item
+- Clock trees: core_clk reaches its registers through a tree that the flow
+  builds itself, from a pin on the north edge at W/2 to 24 taps and their
+  clusters, at 377.4 ps of insertion and 51.5 ps of skew at SS, every port
+  register within 20.8 ps of the mean at SS and FF (clock check,
+  cts-479-ef64a19, `runs/clock_distribution.rst`). tx_clk, every rx_clk_i and reg_clk stay
+  within 380 ps and 60 ps (same run). The sign-off clock check passed every item
   on the layout before, the core_clk port registers within 25.1 ps of the mean
   arrival against 33.9 ps (signoff-479-d66669b); on the current layout it had
   not finished when these records were written.
@@ -100,7 +107,9 @@ Closed:
   netlist equal to the synthesized one.
 
 Open (each stands in `signoff/pending`):
-- Setup. WNS is -13.6 ps after the clock tree (TNS -0.43 ns), -58.5 ps at
+- Setup. WNS is -8.0 ps after the clock tree (TNS -0.02 ns,
+  cts-479-ef64a19, on the placement with core_clk on the north edge, which
+  reads -73.8 ps at placement), and on the layouts of 834e520 -58.5 ps at
   the routing stage (TNS -2.8 ns), where the transmit CRC stage and data
   queue lose some 50 ps to their wires, and -48.4 ps after the ECO stage (TNS
   -4.2 ns), worst from `fab_rx_ready` to the receive drain's valid registers,
@@ -113,12 +122,11 @@ Open (each stands in `signoff/pending`):
   modes (signoff-479-834e520, `runs/signoff_run.rst`).
   On the layout before (eco-479-4a13d43) the whole run read -62.3 ps at 92
   endpoints and -7.0 ps at `tx_active[0]` (signoff-479-d66669b).
-- core_clk insertion 508.5 ps against 380 ps and skew 81.4 ps against 60 ps
-  (clock check, cts-479-834e520; 544.8 and 90.9 ps on the ECO layout), from
-  SRAM pins some 42 ps ahead of the registers' mean to transmit ingress port
-  registers on six leaf buffers of the north-west branch some 38 ps after it.
-  The layout before had 493.8 and 56.5 ps (cts-479-4a13d43). Two ways of
-  moving the late port registers made the tree worse (`runs/clock_gates.rst`).
+- core_clk after routing: the clock tree stage meets both limits (377.4 ps
+  and 51.5 ps, cts-479-ef64a19, against 491.7 and 81.5 ps with the same
+  check on cts-479-834e520), but the routed and ECO layouts of this tree were
+  not made yet, and the ECO layout of 834e520 read 544.8 and 90.9 ps
+  (`runs/clock_distribution.rst`). tx_clk skew rose from 10.4 to 20.0 ps.
 - core_clk port registers: the flow's ECO stage reports 17 of 876 more than
   33.9 ps from the mean arrival (-24.4 to +35.7 ps, eco-479-834e520), where
   sign-off passed all of them on the layout before; the sign-off clock check
@@ -177,14 +185,14 @@ is an estimate.
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
 | Coverage, lines / branches | 90% | 99.23% / 98.12% | sign-off coverage, RTL and bench of 4a13d43 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 14 | sign-off mutants, RTL and bench of 4a13d43 |
-| core_clk setup WNS at placement | at least -34 ps (5%) | -14.5 ps | place-479-834e520 |
-| Setup WNS after the clock tree | at least 0 | -13.6 ps | cts-479-834e520 |
-| Hold WNS at FF after the clock tree, func / shift | at least 0 | +10.0 / pass | cts-479-834e520 |
+| core_clk setup WNS at placement | at least -34 ps (5%) | -73.8 ps (-14.5 ps with the pin on the west edge) | place-479-c4a30bc (place-479-834e520) |
+| Setup WNS after the clock tree | at least 0 | -8.0 ps | cts-479-ef64a19 |
+| Hold WNS at FF after the clock tree | at least 0 | +10.0 ps | cts-479-ef64a19 |
 | Setup / hold WNS at the routing stage, extracted | at least 0 | -58.5 / -6.9 ps | route-479-834e520 |
 | Setup / hold WNS after the ECO stage, extracted | at least 0 | -48.4 / +10.1 ps | eco-479-834e520 |
-| core_clk insertion / skew | 380 / 60 ps | 508.5 / 81.4 ps | clock check, cts-479-834e520 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 170.1 / 9.7 ps | clock check, cts-479-834e520 |
-| tx_clk insertion / skew | 380 / 60 ps | 307.6 / 16.9 ps | clock check, cts-479-834e520 |
+| core_clk insertion / skew | 380 / 60 ps | 377.4 / 51.5 ps | clock check, cts-479-ef64a19 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 132.0 / 7.6 ps | clock check, cts-479-ef64a19 |
+| tx_clk insertion / skew | 380 / 60 ps | 256.8 / 20.0 ps | clock check, cts-479-ef64a19 |
 | Gray pointer skew / delay (64 buses) | 100 / 500 ps | 25.9 / 146.9 ps | Gray report, cts-479-834e520 |
 | SLVT share of cells | at most 25% | 9.7% / 13.2% at placement / after the ECO stage | place-479-834e520, eco-479-834e520 |
 | Utilization over the L | 62% at the floorplan | 59.5% / 61.7% / 65.0% / 66.2% at floorplan, placement, clock tree, routing | runs of 834e520 |
