@@ -762,8 +762,7 @@ balance_clock_nets $cluster_nets core_clk_repair $core_aim
 set_dont_touch [get_cells -quiet core_clk_*]
 
 # The delay moves the early registers' clocks after their paths were
-# repaired, which left setup at -46.5 ps (cts-479-2cc748e), so setup is
-# repaired once more.
+# repaired, so setup is repaired once more.
 repair_timing -setup
 
 choose_sram_levels $sram_taps
