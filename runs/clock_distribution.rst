@@ -214,6 +214,11 @@ placement (cts-479-31a5946-west) the stage ends at -8.3 ps and -78 ps of
 TNS, since every gate copy now takes its clock one gate delay ahead of its
 registers instead of up to 140 ps.
 
+On cts-479-ef64a19 the stage gate passes in both modes (functional with
+the open setup item, shift at +62.7 ps setup and +9.3 ps hold), and the
+Gray pointer report passes with at most 27.6 ps of skew and 153.3 ps of
+delay on a bus (25.9 and 146.9 ps on cts-479-834e520).
+
 Estimates of the non-default rules
 ----------------------------------
 
