@@ -522,8 +522,8 @@ proc branch_latency {net} {
 # were added. Each round gives every net that is still early one buffer, and
 # the estimates are redone once a round for all nets, which keeps the stage's
 # time down with some 300 clusters. The aim stays fixed, so that a buffer
-# that overshoots does not draw the other nets after it. An aim can be given.
-# The latest middle at the end is returned.
+# that overshoots does not draw the other nets after it. An aim can be given,
+# and the one used is returned.
 proc balance_clock_nets {nets prefix {aim ""}} {
   set block [ord::get_db_block]
   set delay_master [find_master $::clock_delay_buffer]
@@ -585,13 +585,11 @@ proc balance_clock_nets {nets prefix {aim ""}} {
     set buffers [dict size $round_added]
     puts "clock: $prefix balance round [expr {$round + 1}], $buffers delay buffers, [format %.1f [expr {$gained / $buffers}]] ps each"
   }
-  set latest 0.0
   dict for {name net} $nets {
     lassign [branch_latency $net] low high middle
-    set latest [expr {max($latest, $middle)}]
     puts "clock: $prefix $name, latency [format %.1f $low] to [format %.1f $high] ps, [dict get $added $name] delay buffers"
   }
-  return $latest
+  return $target
 }
 
 # Arrival at SS at the input of each buffer of the core_clk distribution and
@@ -753,17 +751,12 @@ estimate_parasitics -placement
 
 # Setup repair resizes and moves registers, which spread the clusters' middles
 # over 38 ps where the balance had left them within a step. The clusters that
-# came out early are held back again to the latest middle that the first
-# balance left, not to the latest after repair, so that the insertion does
-# not grow.
+# came out early are held back again to the aim of the first balance, not to
+# the latest cluster after repair, so that the insertion does not grow.
 set clock_cells [get_cells -quiet core_clk_*]
 unset_dont_touch $clock_cells
 balance_clock_nets $cluster_nets core_clk_repair $core_aim
 set_dont_touch [get_cells -quiet core_clk_*]
-
-# The delay moves the early registers' clocks after their paths were
-# repaired, so setup is repaired once more.
-repair_timing -setup
 
 choose_sram_levels $sram_taps
 detailed_placement

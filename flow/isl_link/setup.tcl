@@ -180,10 +180,10 @@ set clock_max_skew 45.0
 # SRAM clock pins run ahead of the registers by the advance, each behind a
 # buffer of its own that is fed from one of the lowest levels above a leaf.
 # The plan allows up to 45 ps, but an SRAM pin is the earliest core_clk sink
-# and counts in the skew, so the flow keeps to 35 ps.
+# and counts in the skew, so the flow keeps to 30 ps.
 set clock_sram_buffer BUFx4f_ASAP7_75t_L
 set clock_sram_advance 30.0
-set clock_sram_advance_limit 35.0
+set clock_sram_advance_limit 30.0
 set clock_sram_levels 4
 set hold_margin 10.0
 # Gray pointer buses: launch and synchronizer patterns, and the flow's bound
