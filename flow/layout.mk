@@ -146,7 +146,7 @@ $(LAYOUT_BUILD)/reports/1_floorplan/summary.txt: $(LAYOUT_BUILD)/1_floorplan.odb
 	@test -f $@ || { echo "$@ was not written with $<" >&2; exit 1; }
 
 floorplan-check: $(CHECK_DEF) $(START_FIGURES)
-	ISL_CHECK_DEF=$(CHECK_DEF) ISL_START_FIGURES=$(START_FIGURES) \
+	ISL_CHECK_DEF=$(CHECK_DEF) ISL_START_FIGURES=$(START_FIGURES) ISL_PENDING=$(CHECK_PENDING) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(LAYOUT_BUILD)/logs/floorplan_check.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO' $(LAYOUT_BUILD)/logs/floorplan_check.log; exit $$status

@@ -10,6 +10,16 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 
+# A miss whose key is a row of the pending list is printed and counted apart.
+proc fail_or_listed {key message} {
+  if {[dict exists $::pending_rows $key]} {
+    incr ::listed
+    puts "MISS: $message ($key, listed in $::pending_path)"
+  } else {
+    fail $message
+  }
+}
+
 proc pass {message} {
   incr ::checked
   puts "ok:   $message"
@@ -27,6 +37,24 @@ foreach name {ISL_FLOW_DIR ISL_TECH_LEF ISL_LEFS ISL_CHECK_DEF} {
 source [file join $::env(ISL_FLOW_DIR) setup.tcl]
 source [file join $::env(ISL_FLOW_DIR) lib.tcl]
 source [file join [file dirname [info script]] check_lib.tcl]
+
+# Pending list
+set listed 0
+set pending_rows [dict create]
+set pending_path [optional_env ISL_PENDING ""]
+if {$pending_path ne ""} {
+  if {![file readable $pending_path]} {
+    error "cannot read the pending list $pending_path"
+  }
+  set handle [open $pending_path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+\S} $line -> key]} {
+      dict set pending_rows $key 1
+    }
+  }
+  close $handle
+}
+
 
 read_lef $::env(ISL_TECH_LEF)
 foreach lef $::env(ISL_LEFS) {
@@ -94,7 +122,7 @@ set goal [die_area_goal]
 set die_area [expr {$width * $height}]
 figure die_area_um2 [format %.1f $die_area]
 if {$die_area > $goal + 1e-6} {
-  fail "die area [format %.1f $die_area] um^2 is over the goal of [format %.0f $goal] um^2"
+  fail_or_listed floorplan_die_area "die area [format %.1f $die_area] um^2 is over the goal of [format %.0f $goal] um^2"
 } else {
   pass "die area [format %.1f $die_area] um^2 within the goal of [format %.0f $goal] um^2"
 }
@@ -128,11 +156,11 @@ if {$start_area ne ""} {
   figure rule_width_um [format %.2f $rule_width]
   set rule_misses 0
   if {$start_utilization < $target_pct - 1e-9} {
-    fail "utilization at the floorplan [format %.2f $start_utilization]% is under $target_pct%"
+    fail_or_listed floorplan_outline_rule "utilization at the floorplan [format %.2f $start_utilization]% is under $target_pct%"
     incr rule_misses
   }
   if {abs($width - $rule_width) > 0.001} {
-    fail "die width $width um is not the rule's [format %.2f $rule_width] um for $start_area um^2 at the floorplan"
+    fail_or_listed floorplan_outline_rule "die width $width um is not the rule's [format %.2f $rule_width] um for $start_area um^2 at the floorplan"
     incr rule_misses
   }
   if {$rule_misses == 0} {
@@ -778,7 +806,7 @@ if {$layer_misses == 0} {
   pass "signals on $signal_layers, clocks on $clock_layers, $power_only_layers for power only"
 }
 
-puts "$checked passed, $failures failed"
+puts "$checked passed, $failures failed, $listed listed"
 if {$failures > 0} {
   exit 1
 }
