@@ -19,25 +19,25 @@ origin at the south-west corner:
 
    * - Corner
      - Coordinates
-     - At 468.72 x 234.36 um
+     - At 469.80 x 234.90 um
    * - south-west
      - (0, 0)
      - (0, 0)
    * - south-east
      - (W, 0)
-     - (468.72, 0)
+     - (469.80, 0)
    * - leg, north-east
      - (W, H/2)
-     - (468.72, 117.18)
+     - (469.80, 117.45)
    * - notch corner
      - (2W/3, H/2)
-     - (312.48, 117.18)
+     - (313.20, 117.45)
    * - arm, north-east
      - (2W/3, H)
-     - (312.48, 234.36)
+     - (313.20, 234.90)
    * - north-west
      - (0, H)
-     - (0, 234.36)
+     - (0, 234.90)
 
 The first estimate was 400 x 200 um. W is set after synthesis by the outline
 rule (*Design plan*, Floorplan), which keeps the die within 110,600 um^2. The

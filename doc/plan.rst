@@ -1070,8 +1070,8 @@ The step comes from the grids that W must keep:
   site grid 0.02 um short of that line.
 - W/16 need not either. Each lane slice runs from the site line nearest to
   i W/16 to the one nearest to (i + 1) W/16, for its pins and for its
-  placement regions. At W = 468.72 um the slices are 542 or 543 sites
-  (29.268 or 29.322 um) wide.
+  placement regions. At W = 469.80 um the slices are 543 or 544 sites
+  (29.322 or 29.376 um) wide.
 - The power straps keep their pitches from the core's corner and stop at the
   notch, the bumps stand on their own 40 um grid wherever their pads lie
   inside the L, pins go to the nearest track of their layer, and the macros
@@ -1083,13 +1083,14 @@ the site grid too. The first synthesis gave 109,553 cells, and cells and
 macros took 52,352 um^2 at the floorplan, which needed W = 450.2 um, so W was
 set to 453.6 um. The pipelined RTL needed W = 470.3 um, which that rule made
 479.52 um, a start of 59.5%. The netlist of the RTL freeze (135,456 cells)
-takes 56,944.8 um^2 at the floorplan of run place-468-72b8199 (56,971.4 um^2
-at 479.52 um in run place-479-2e3be6d, where the rows hold more taps), which gives
-sqrt(12 x 56,944.8 / 3.1) = 469.50 um. W is therefore 468.72 um
-(434 x 1.08 um) and H = 234.36 um, with the notch corner at
-(312.48, 117.18) um. The die is 109,849.2 um^2, the L 91,541.0 um^2, and the
-start 62.21% (est.). The next step, 469.80 um, would start at 61.92%. The run
-records give the utilization at each stage.
+took 56,944.8 um^2 at the floorplan of run place-468-72b8199, which gave
+W = 468.72 um. The port register RTL of ``a38f69a`` (136,769 cells, with the
+eighth deskew word) takes 57,290.9 um^2 at the floorplan, and
+sqrt(12 x 57,290.9 / 3.1) = 470.93 um is above the goal's 470.32 um, so the
+goal binds. W is therefore 469.80 um (435 x 1.08 um) and H = 234.90 um, with
+the notch corner at (313.20, 117.45) um. The die is 110,356.0 um^2, the L
+91,963.4 um^2, and the start 62.30% (est.). The run records give the
+utilization at each stage.
 
 Regions at 468.72 x 234.36 um
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1146,6 +1147,10 @@ leaves 15.46 um between the bank and the group, still wide enough for rows
 with taps. The gap between the TX row and the RX bank stays 15.84 um, and
 the gap between the two RX rows, where their units' logic spills, shrinks
 from 18.00 to 13.68 um.
+
+At 469.80 um the groups scale by a further 0.23%, the TX row stays at
+y = 58.32 um, and the strip between the east units and the notch is
+12.33 um high.
 
 The fabric channel is the densest region. Inside the core margin its north
 half is about 12 x 96 um (1,150 um^2) at the reference and 16.5 x 112 um
