@@ -5,7 +5,7 @@
 
 LAYOUT_BUILD ?= build/isl_link
 LAYOUT_FLOW := flow/isl_link
-DIE_WIDTH ?= 469.80
+DIE_WIDTH ?= 479.52
 THREADS ?= 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
