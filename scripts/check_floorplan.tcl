@@ -12,7 +12,7 @@ proc fail {message} {
 
 # A miss whose key is a row of the pending list is printed and counted apart.
 proc fail_or_listed {key message} {
-  if {[dict exists $::pending_rows $key]} {
+  if {[dict exists $::pending_keys $key]} {
     incr ::listed
     puts "MISS: $message ($key, listed in $::pending_path)"
   } else {
@@ -39,22 +39,13 @@ source [file join $::env(ISL_FLOW_DIR) lib.tcl]
 source [file join [file dirname [info script]] check_lib.tcl]
 
 # Pending list
+# With none named, as in the bad cases, every outline miss fails.
 set listed 0
-set pending_rows [dict create]
+set pending_keys [dict create]
 set pending_path [optional_env ISL_PENDING ""]
 if {$pending_path ne ""} {
-  if {![file readable $pending_path]} {
-    error "cannot read the pending list $pending_path"
-  }
-  set handle [open $pending_path]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s+\S} $line -> key]} {
-      dict set pending_rows $key 1
-    }
-  }
-  close $handle
+  read_pending $pending_path
 }
-
 
 read_lef $::env(ISL_TECH_LEF)
 foreach lef $::env(ISL_LEFS) {
