@@ -119,7 +119,7 @@ CI_BENCH_STEPS = bench reset-sim reset-sim-cases
 CI_FLOW_STEPS = synth place
 CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases slvt-check slvt-check-cases \
 	clock-check-cases gray-report-cases early
-CI_LAYOUT_STEPS ?= cts cts-check clock-check gray-report route route-check eco eco-check equiv-route
+CI_LAYOUT_STEPS ?= cts cts-check route route-check eco eco-check clock-check gray-report equiv-route
 CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
 CI_THREADS_BENCH = 3
 CI_THREADS_FLOW = 8

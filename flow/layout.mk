@@ -233,9 +233,10 @@ scan-sim-cases: $(CELL_MODELS)/cells.f
 
 # Checks on a stage database
 # Clock insertion and skew, the Gray pointer buses and the timing they need
-# run on the clock tree stage, the threshold voltage share and utilization on
-# the placement. A miss listed in the pending file is reported and passes.
-TIMING_CHECK_DB ?= $(LAYOUT_BUILD)/3_cts.odb
+# run on the ECO layout's extracted wires, the threshold voltage share and
+# utilization on the placement. A miss listed in the pending file is reported
+# and passes.
+TIMING_CHECK_DB ?= $(LAYOUT_BUILD)/6_eco.odb
 PLACED_CHECK_DB ?= $(LAYOUT_BUILD)/2_place.odb
 CHECK_REPORTS := $(LAYOUT_BUILD)/reports/checks
 
