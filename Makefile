@@ -113,14 +113,15 @@ early: $(PLACED_DEF)
 
 # What CI runs
 # Each step is a make target with its own log and thread count. The bench runs
-# beside the flow, and the early sign-off run beside the clock tree stage,
+# beside the flow, and the placement's checks, the early sign-off run and the
+# proof of the synthesized netlist beside the clock tree stage and routing,
 # since each of them needs only the placed design.
 CI_BENCH_STEPS = bench reset-sim reset-sim-cases
 CI_FLOW_STEPS = synth place
 CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases slvt-check slvt-check-cases \
-	clock-check-cases gray-report-cases early
+	clock-check-cases gray-report-cases floorplan-check floorplan-check-cases equiv early
 CI_LAYOUT_STEPS ?= cts cts-check route route-check eco eco-check clock-check gray-report equiv-route
-CI_TREE_STEPS = floorplan-check floorplan-check-cases $(CI_LAYOUT_STEPS) equiv
+CI_TREE_STEPS = $(CI_LAYOUT_STEPS)
 CI_THREADS_BENCH = 3
 CI_THREADS_FLOW = 8
 CI_THREADS_EARLY = 4
