@@ -169,8 +169,10 @@ balance its fabric clock against that mean:
      - 245.6 ps
 
 These are the clock tree stage's figures on estimated wires, from the pin
-(run cts-479-ef64a19). The routed figures will replace them in the Liberty
-view.
+(run cts-479-ef64a19). On the routed and extracted wires of the current
+layout the registers' mean at SS is 413.4 ps, from 379.8 to 446.5 ps
+(route-479-bc6b058), and the routed figures will replace these in the
+Liberty view.
 
 Power
 -----

@@ -663,14 +663,19 @@ leaves within 40 um, and the tap moves to the centre of its clusters. The
 clusters are then balanced with delay buffers in front of them, to within
 8 ps of the latest. Setup repair resizes and moves registers, which spreads
 the clusters again, so the early ones are held back once more after it, to
-the latest cluster that the first balance left, and setup is repaired once
-more.
+the aim of the first balance. SRAM clock pins are taken at most 30 ps ahead
+of the registers' mean.
 
 **Budget.** The budget is that of the way to the latest register. The
 balance's delay buffers fill up the time that the way to each other cluster
 leaves below it. Each segment was measured at SS on the tree stage's wire
 estimates (run cts-479-ef64a19, read as the clock check reads it), from the
-arrival at the input of one cell to the arrival at the input of the next:
+arrival at the input of one cell to the arrival at the input of the next.
+That run held the clusters back to the latest one after setup repair,
+repaired setup once more and took SRAM pins up to 35 ps ahead. The flow
+keeps the settings above, which read 376.9 ps and 56.0 ps at the tree stage
+of the port register RTL (cts-479-bc6b058) and 446.5 ps and 66.6 ps on its
+routed and extracted wires (route-479-bc6b058):
 
 .. list-table::
    :header-rows: 1

@@ -925,9 +925,12 @@ stands in the pending list of open items. It also fails when it cannot read
 its input or finds less of the design than it expects, and no pending row
 excuses that. Each has a bad input in ``tests/cases`` that must make it fail
 with the lines of the matching ``.expect`` file (``make clock-check-cases``,
-``gray-report-cases`` and ``slvt-check-cases``). CI runs the checks on the
-clock tree and placement databases, and ``make signoff`` runs them on the
-final layout.
+``gray-report-cases`` and ``slvt-check-cases``). CI runs the clock check and the Gray
+report on the routing stage's extracted wires and the SLVT count on the
+placement, and ``make signoff`` runs all three on the ECO layout. Up to
+commit ``bc6b058`` CI ran the first two on the clock tree stage's estimates,
+which read ``core_clk`` at 376.9 ps where the routing stage's extraction
+reads 446.5 ps (runs of ``bc6b058``).
 
 The timing figures are late arrivals at SS with the 5% derate and propagated
 clocks, under the committed constraints alone: the checks leave out the

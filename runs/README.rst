@@ -585,6 +585,66 @@ its figures with them.
      - 59,278 (64.8%)
      - `outline_goal.rst`_
 
+   * - place-469-026e82d
+     - placement, 469.80 x 234.90, RTL of a38f69a, 62.30% at the floorplan
+     - -13.0
+     - -105
+     - -8.3
+     - 
+     - 
+     - 174,948
+     - 59,484 (64.7%)
+     - `port_register_layout.rst`_
+   * - cts-469-026e82d
+     - clock trees, designed core_clk distribution
+     - +3.1
+     - 0
+     - +10.0
+     - 
+     - 
+     - 190,737
+     - 62,014 (67.4%)
+     - `port_register_layout.rst`_
+   * - route-469-026e82d
+     - detailed routing, stopped in its third call
+     - 
+     - 
+     - 
+     - 0
+     - 142, 123
+     - 
+     - 
+     - `port_register_layout.rst`_
+   * - place-479-bc6b058
+     - placement, 479.52 x 239.76, RTL of a38f69a, 59.82% at the floorplan
+     - -19.0
+     - -53
+     - -8.3
+     - 
+     - 
+     - 177,327
+     - 59,696 (62.3%)
+     - `port_register_layout.rst`_
+   * - cts-479-bc6b058
+     - clock trees, designed core_clk distribution
+     - +0.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 192,328
+     - 62,076 (64.8%)
+     - `port_register_layout.rst`_
+   * - route-479-bc6b058
+     - detailed routing, extracted
+     - -230.0
+     - -28,960
+     - +3.1
+     - 0
+     - 27
+     - 199,137
+     - 62,919 (65.7%)
+     - `port_register_layout.rst`_
    * - signoff-479-834e520
      - sign-off slack, clocks and electrical of eco-479-834e520
      - -49.8
@@ -678,3 +738,4 @@ its figures with them.
 .. _added_cells.rst: added_cells.rst
 .. _wire_estimates.rst: wire_estimates.rst
 .. _clock_distribution.rst: clock_distribution.rst
+.. _port_register_layout.rst: port_register_layout.rst

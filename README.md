@@ -14,8 +14,8 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
-Placement density of the ECO layout of run eco-479-834e520
-(`make layout-picture PICTURE_DEF=build/isl_link/6_eco.def`): the RX queue bank
+Placement density of the routed layout of run route-479-bc6b058
+(`make layout-picture PICTURE_DEF=build/isl_link/4_route.def`): the RX queue bank
 in the north arm beside the fabric edge, the TX queue units in the south row on
 both sides of the centre, the replay group beside the empty notch, the lane
 slices along the south edge and the fabric pins on the west edge.
@@ -23,155 +23,163 @@ slices along the south edge and the fabric pins on the west edge.
 ## Status
 
 Not signed off. The RTL, testbench, constraints and flow are at full size, and
-the layout runs through detailed routing, the final stage, an ECO stage and
-GDS. CI runs the flow through the ECO stage with no overflow, no DRC violation
-and no unrouted net, gates every stage and proves the ECO layout's netlist.
-Each figure below names the run that made it, by stage, outline width and
-commit (records in `runs/`). The layout figures are of commit `834e520`
-(runs place-, cts-, route- and eco-479-834e520), where clock gates with
-critical enables drive their registers through copies with no tree below
-and the flow bounds the Gray pointer bits (`runs/clock_gates.rst`). The
-whole sign-off run was made on the layout of the commit before
-(eco-479-4a13d43, signoff-479-d66669b); the current layout has been judged
-by the sign-off slack and electrical checks (signoff-479-834e520), and its
-clock check had not finished when these records were written. Figures that
-rest on the abstract SRAM models (timing,
-area, power of the macros) are estimates.
+the flow runs through detailed routing, the final stage, an ECO stage and
+GDS (to GDS on the layout before). CI runs the bench and the flow through detailed routing, gates every
+stage it runs, checks the clock trees and the Gray pointer buses on the routed
+layout's extracted wires and proves the routed netlist. The ECO stage is left
+out of CI on the current layout, where it takes over an hour (see Open). Each
+figure below names the run that made it, by stage, outline width and commit
+(records in `runs/`). The layout figures are of commit `bc6b058` (runs place-,
+cts- and route-479-bc6b058), which has the RTL with fabric port registers and the
+designed core_clk distribution (`runs/port_register_layout.rst`,
+`runs/clock_distribution.rst`). Its ECO stage had not finished when these
+records were written, and no sign-off run has been made on it. The last whole sign-off run
+was made on the layout of eco-479-4a13d43 (signoff-479-d66669b,
+`runs/signoff_run.rst`). Figures that rest on the abstract SRAM models
+(timing, area, power of the macros) are estimates.
 
-RTL freeze: commit `626fdb0`. The RTL has changed once since, at commit
-`453c693`, for the sign-off crossing report: the copies of the core reset
-synchronizer that gate the fabric ports were loaded from its first stage,
-and are now loaded, like its output, from the settled second stage, so the
-core reset acts on its third edge (`runs/reset_and_slvt.rst`). On that RTL
-the bench covers 99.23% of lines and 98.12% of branches, and the mutant check
-catches 27 of 30 mutants over all modules and 14 of 20 in control logic.
+The block is larger than the design plan's first estimate of about 80,000
+placed cells: synthesis gives 136,769 cells and the routed layout 199,137.
+The eight queues keep their head and staging entries in registers (five
+448-bit words a transmit queue, three 456-bit entries and staging a receive
+queue), and with the receive drain they make 68,480 of the 135,456 cells of
+the frozen RTL, against 12,000 planned (`runs/first_synthesis.rst`). Repair,
+hold buffers, taps and the clock trees add the rest in the layout
+(`runs/added_cells.rst`). The specification's ceiling of 160,000 cells is
+above the synthesized count and below the placed one.
+
+RTL freeze: commit `a38f69a`. After the first freeze at `626fdb0` and the
+reset change of `453c693`, the RTL changed once more, for reasons from the
+sign-off timing report and from the bench, and is frozen again:
+
+- Every fabric input lands in a register with no logic before it and every
+  fabric output leaves one. `fab_rx_ready` is a ready with a latency of two
+  cycles (*Interface specification*, Link to fabric), so the receive drain
+  acts on the registered ready, where five logic levels from the pin had
+  failed 140 of 253 endpoints. The port-by-port changes and their cost (705
+  registers, no change to the credit round trip of 31.8 cycles) are in the
+  *Design plan* (Port registers).
+- `tx_active[i]` leaves a register of lane i's transmit lane FIFO, in place
+  of one synchronizer shared by all 16 lanes.
+- A lane rejoining at an upshift with more than 5 words of skew kept the link
+  in training with nothing reported. The deskew stage now holds 8 words a
+  lane, and the new `DESKEW_ERRORS` and `DESKEW_LATE` registers count failed
+  alignment attempts and name the late lanes (*Interface specification*,
+  Lanes that cannot be aligned).
+
+On that RTL the synthesized netlist is proved equal to the RTL, and 11 of the
+12 bench runs pass (see Open). The core reset's action on its third edge is
+checked at the pins: `fab_tx_ready` rises right after the third `core_clk`
+edge after release and the first credit grant comes after the sixth.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 - Specification, design plan, integration notes and design review table
   (`doc/`), with the Murphi models of the link protocol and the transmit
   pipeline (`doc/model_check.rst`, `make model`).
-- Full-size RTL of every unit, and the self-checking testbench with its
-  reference model; 11 of the 12 bench runs pass on the RTL of `d863b4e`,
-  and `credits` fails at its last step (see Open).
+- Full-size RTL of every unit with a register at every fabric port, and the
+  self-checking testbench with its reference model, which checks the
+  ready-to-valid rule, the port edges at a core reset, the 1024-cycle
+  link-up timer with a lost training frame and a late lane at an upshift.
 - Constraints for the functional and scan shift modes; the early sign-off run
   passes on the placed design.
 - The L floorplan with macros, pins, power grid to M9, lane regions for the
   receive flops and the transmit lane FIFOs, and 96 scan chains stitched by
-  location; the floorplan and scan check passes.
-- Placement within 5% of the period: core_clk setup WNS -14.5 ps against
-  -34 ps (place-479-834e520; -6.6 ps without the flow's own bound on the Gray
-  pointer bits). The same RTL placed at -30.0 ps without that bound
-  (place-479-4a13d43) and at -40.2 ps with LVT and RVT alone.
-- Routing on M2 to M7: no global-route overflow, no router DRC violation and
-  no unrouted net (route-479-834e520). Final stage with fill and GDS.
+  location, with the outline rule at 62% (*Design plan*, Outline rule); the
+  floorplan and scan check passes with the outline listed as open.
+- Placement within 5% of the period: setup WNS -19.0 ps against -34 ps,
+  all of it on the flow's own bound on the Gray pointer bits
+  (place-479-bc6b058).
+- A designed core_clk distribution (`runs/clock_distribution.rst`): the pin
+  on the north edge above the root, a trunk and H-tree of BUFx24 on M6 and
+  M7 at double width and spacing to 24 taps over the L, clusters, gate
+  copies and leaves below them. At the clock tree stage it reads 376.9 ps of
+  insertion and 56.0 ps of skew against 380 ps and 60 ps, with every core_clk
+  port register within 33.9 ps of the mean and setup at +0.8 ps
+  (cts-479-bc6b058); the segment budget is in the *Design plan*.
+- Routing on M2 to M7 with no global-route overflow and no unrouted net
+  (route-479-bc6b058). Final stage with fill.
 - ECO stage on the routed layout (`runs/eco.rst`): a buffer of its own for
-  each port that meets logic directly, the scan enable tree repaired for slew
-  with its case analysis lifted, and rounds of repair on extracted wires with
-  a hold margin of 20 ps on the fabric inputs; hold at FF +10.1 ps, no router
-  DRC violation (eco-479-834e520). Sign-off reads this layout.
-- The flow's timing after routing agrees with sign-off's within about 10 ps
-  (`runs/eco.rst`).
-- Clock trees: tx_clk, every rx_clk_i and reg_clk within 380 ps and 60 ps
-  (clock check, cts-479-834e520). The sign-off clock check passed every item
-  on the layout before, the core_clk port registers within 25.1 ps of the mean
-  arrival against 33.9 ps (signoff-479-d66669b); on the current layout it had
-  not finished when these records were written.
-- SLVT share 9.7% of the cells at placement and 13.2% after the ECO stage,
-  against at most 25% (runs of 834e520).
-- Gray pointer buses: at most 25.9 ps of bit-to-bit skew and 146.9 ps of
-  delay after the clock tree, against 100 ps and 500 ps (Gray report,
-  cts-479-834e520; 25.8 and 152.8 ps on the ECO layout).
-- Crossings: every crossing of the configuration passes the sign-off check
-  on the ECO layout of the changed RTL (signoff-479-d66669b).
-- A whole sign-off run, every check in both modes at every corner with the
-  bump map as the power sources, of the ECO layout of eco-479-4a13d43
-  (signoff-479-d66669b, 3 hours, `runs/signoff_run.rst`): 26 checks pass,
-  DRC, LVS, routing, crossings, gate-level simulation, power and IR drop
-  (1.25%) and the constraint audits among them; slack is open. The clock
-  check passed every item and failed only on its open-item row for port
-  skew, which is now removed. Its figures are in `runs/signoff.csv`.
-- Project checks in CI: the stage gate after placement, the clock tree and
-  routing (unmatched constraints, unconstrained endpoints, supplies, unrouted
-  nets, router DRC, listed slack), the four-state reset simulation, the scan
-  shift simulation through every chain, the clock insertion and skew check,
-  the Gray pointer report and the SLVT share. Each has bad cases that must
-  fail (`doc/test_plan.rst`).
-- The synthesized netlist is proved equal to the RTL, and the ECO layout's
-  netlist equal to the synthesized one.
+  each port that meets logic directly, the scan enable tree repaired for slew,
+  and rounds of repair on extracted wires with a hold margin of 20 ps on the
+  fabric inputs. On the layout before it ended at hold +10.1 ps with no
+  router DRC violation (eco-479-834e520).
+- Clock trees: tx_clk (295.7 ps, 31.4 ps), every rx_clk_i (at most 134.8 ps
+  and 8.8 ps) and reg_clk within 380 ps and 60 ps, and every core_clk port
+  register within 33.9 ps of the mean (-27.5 to +29.2 ps), on the routing
+  stage's extracted wires (route-479-bc6b058).
+- Gray pointer buses: at most 31.9 ps of bit-to-bit skew and 148.2 ps of
+  delay against 100 ps and 500 ps (Gray report, route-479-bc6b058).
+- Crossings: every crossing of the configuration passed the sign-off check
+  on the layout of eco-479-4a13d43 (signoff-479-d66669b).
+- A whole sign-off run of the layout of eco-479-4a13d43 (signoff-479-d66669b,
+  3 hours, `runs/signoff_run.rst`): 26 checks passed, DRC, LVS, routing,
+  crossings, gate-level simulation, power and IR drop (1.25%) and the
+  constraint audits among them; slack was open.
+- Project checks in CI: the floorplan and scan check, the stage gate after
+  placement, the clock tree and routing (and the ECO stage in `make
+  signoff`), the four-state reset
+  simulation, the scan shift simulation through every chain, the clock
+  insertion and skew check and the Gray pointer report on the routed layout's
+  extracted wires, and the SLVT share. Each has bad cases that must fail
+  (`doc/test_plan.rst`).
+- The synthesized netlist is proved equal to the RTL, and the routed
+  netlist equal to the synthesized one (route-479-bc6b058).
+- Records of size: cells, registers, clock gates and area by RTL unit
+  (`runs/first_synthesis.rst`, `make unit-cells`), the cells that each
+  layout stage adds by purpose (`runs/added_cells.rst`, `make added-cells`),
+  and the stages' wire estimates against the routed extraction
+  (`runs/wire_estimates.rst`, `make wire-calibration`).
 
 Open (each stands in `signoff/pending`):
-- Setup. WNS is -13.6 ps after the clock tree (TNS -0.43 ns), -58.5 ps at
-  the routing stage (TNS -2.8 ns), where the transmit CRC stage and data
-  queue lose some 50 ps to their wires (on the routed layout the stages'
-  wire estimates read them 96 ps better than the extraction,
-  `runs/wire_estimates.rst`), and -48.4 ps after the ECO stage (TNS
-  -4.2 ns), worst from `fab_rx_ready` to the receive drain's valid registers,
-  behind hold buffers that the short paths from the other ready bits need,
-  and then at the copies of its spare word gate (runs of 834e520). Sign-off
-  timing of the ECO layout reads setup at SS -49.8 ps at 253 endpoints (TNS
-  3.31 ns), worst from `fab_rx_ready[1]` to the receive drain's read valid
-  register, with 84 transmit ingress port registers from `fab_tx_data` at up
-  to -25.5 ps; output setup -12.9 ps at `tx_active[10]`; hold passes in both
-  modes (signoff-479-834e520, `runs/signoff_run.rst`).
-  On the layout before (eco-479-4a13d43) the whole run read -62.3 ps at 92
-  endpoints and -7.0 ps at `tx_active[0]` (signoff-479-d66669b).
-- core_clk insertion 508.5 ps against 380 ps and skew 81.4 ps against 60 ps
-  (clock check, cts-479-834e520; 544.8 and 90.9 ps on the ECO layout), from
-  SRAM pins some 42 ps ahead of the registers' mean to transmit ingress port
-  registers on six leaf buffers of the north-west branch some 38 ps after it.
-  The layout before had 493.8 and 56.5 ps (cts-479-4a13d43). Two ways of
-  moving the late port registers made the tree worse (`runs/clock_gates.rst`).
-- core_clk port registers: the flow's ECO stage reports 17 of 876 more than
-  33.9 ps from the mean arrival (-24.4 to +35.7 ps, eco-479-834e520), where
-  sign-off passed all of them on the layout before; the sign-off clock check
-  of the current layout had not finished when these records were written.
-- Stage hold on extracted wires: -6.9 ps in both modes at the routing stage,
-  which the ECO stage mends (+10.1 ps).
-- Size. Synthesis gives 135,456 cells and the ECO layout 208,821, against
-  the design plan's first estimate of about 85,000 placed cells. The queues'
-  entry registers and slot selection make almost all of the difference at
-  synthesis (`runs/first_synthesis.rst`), and repair, hold buffers, taps and
-  the clock trees the growth in the layout (`runs/added_cells.rst`).
-- Bench miss on the RTL of `d863b4e` (`doc/test_plan.rst`, Known misses).
+- Outline. The outline rule gives 469.80 x 234.90 um (110,356.0 um^2, a
+  start of 62.30%) for the netlist of `a38f69a`, within the goal of
+  110,600 um^2. There the router left 142 and then 123 violations at the
+  notch corner's mouth and did not close (route-469-026e82d,
+  `runs/port_register_layout.rst`). The layout stays on 479.52 x 239.76 um
+  (114,969.7 um^2, a start of 59.82%) until that corner routes.
+- Setup. WNS is +0.8 ps after the clock tree but -230.0 ps at the routing
+  stage on extracted wires (TNS -29.0 ns, route-479-bc6b058), worst at the
+  transmit CRC stage's payload registers in the leg, from a head register of
+  the west request queue that drives 45.5 fF of wire at 739 ps of slew, and
+  with 67 ps of clock skew between the launch and capture taps
+  (`runs/port_register_layout.rst`). On the layout before, sign-off read
+  -49.8 ps after the ECO stage (signoff-479-834e520).
+- core_clk on extracted wires: 446.5 ps of insertion and 66.6 ps of skew at
+  the routing stage against 380 ps and 60 ps (clock check, route-479-bc6b058),
+  where the clock tree stage's estimates read 376.9 ps and 56.0 ps.
+- Router DRC: 27 same-net spacing markers at the notch corner after the
+  routing stage's three calls (route-479-bc6b058). The ECO stage routes the
+  layout again, and on this layout its first call of the router took over
+  20 minutes at the same corner.
+- Bench miss on the RTL of `a38f69a` (`doc/test_plan.rst`, Known misses).
   In `credits`, data alone right after requests alone reaches 444.4 Gb/s in
-  its window, and 448 only after a ramp of some 300 ns (367.4 Gb/s on the
-  RTL of `main`). With that run failing, the sign-off coverage and mutant
-  checks cannot judge the committed bench, and their figures come from a copy
-  without the step.
+  its first window, and 448 only after a ramp of some 300 ns, because the
+  transmit credit pacing gives too few credits while the data class starts
+  with credit from the far end already in hand. With that run failing, the
+  sign-off coverage and mutant checks cannot judge the committed bench. On a
+  copy of the bench without that step they gave 99.25% of lines and 98.29%
+  of branches, and caught 27 of 30 mutants over all modules and 15 of 20 in
+  control logic.
+- No sign-off run has been made on the current layout.
 - Other weaknesses: per-unit slack moves by 10 to 45 ps between placements of
-  nearly the same netlist; up to commit `834e520` the project's clock check,
-  Gray report and SLVT count read the ECO stage's database on placement
-  estimates, not extracted wires, where `make signoff` runs them; the flow's
-  stage figures include its own bound on the Gray pointer bits, which the
-  constraints do not hold.
+  nearly the same netlist; the flow's stage figures include its own bound on
+  the Gray pointer bits, which the constraints do not hold; the stages' wire
+  estimates read the transmit CRC stage and queues 96 ps better than the
+  routed extraction (`runs/wire_estimates.rst`), and no one value fits both
+  them and the receive units; hold at FF is repaired in a session with both
+  corners loaded and a 20 ps margin on the fabric inputs, not in a session
+  with the fast corner alone; the tx_clk skew at the clock tree stage is
+  17.8 ps, above the 16.9 ps of the layout before.
 
-## At the RTL freeze
 
-The outline is the L in a bounding box of 468.72 x 234.36 um
-(109,849.2 um^2 against the goal of 110,600, of which the L is
-91,541.0 um^2), where the cells, taps and macros of the floorplan start at
-62.21% (run place-468-72b8199). The layout has been placed on it, not yet
-routed, so the routed and sign-off figures below are those of the earlier
-outline of 479.52 x 239.76 um (114,969.7 um^2, L 95,808.1 um^2). Synthesis of the RTL of
-commit `453c693` gives 135,456 cells (44,305 registers, 513 clock gates, 20
-SRAMs), and the routed layout of run route-479-4a13d43 holds 205,684 cells
-without fill (63,238 um^2, 66.0% of the L), and after the ECO stage (run
-eco-479-4a13d43) 206,013. Worst path into each clock on the ECO layout, by
-sign-off timing in the functional mode (signoff-479-4a13d43, read alike by the
-whole run signoff-479-d66669b; setup at SS and
-hold at FF):
+## At the RTL of a38f69a
 
-| Clock | Setup slack at SS, path | Hold slack at FF, path |
-|---|---|---|
-| core_clk | -62.3 ps, `fab_rx_ready[1]` to `u_rx_drain.u_spare_gate.u_icg_copy_1/ENA` | +9.0 ps, `u_tx_crc.frame[66]` to `u_tx_crc.p3_payload[88]/SI` |
-| tx_clk | -7.0 ps, `u_core_alive_sync.stage_1` to `tx_active[0]` | +10.6 ps, `lane[5].u_tx_lane_fifo.tx_data[31]` to `lane[6]...write_pointer_sync[2].u_sync.stage_0/SI` |
-| reg_clk | +1375.8 ps, `reg_req` to `u_reg_port.request_data[7]` | +19.1 ps, `u_reg_port.u_core_ready_sync.stage_0` to `stage_1` |
-| rx_clk_i (all lanes) | +151.8 ps, `lane[12].u_rx_lane.storage_entry[3].stored[5]` to `scan_out[12]` | +12.3 ps, `lane[7]...storage_entry[5].stored[25]` to `storage_entry[3].stored[25]/SI` |
-| Crossings, at most 0.5 ns | +38.3 ps, `lane[9].u_rx_lane.storage_entry[3].stored[1]` to `lane[9].u_rx_eb.word[1]` | hold cut |
-
-The reg_clk figure leaves out the crossings into it, which the last row
-holds with the others. The fabric ports are timed against core_clk.
+The layout stands on the L in a bounding box of 479.52 x 239.76 um
+(114,969.7 um^2, of which the L is 95,808.1 um^2). Synthesis gives 136,769
+cells (45,010 registers, 529 clock gates, 20 SRAMs), the floorplan starts at
+59.82% of the L, and the routed layout holds 199,137 cells without fill
+(62,919 um^2, 65.7% of the L) (runs of `bc6b058`).
 
 ## Targets and measured figures
 
@@ -181,35 +189,32 @@ is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload at x16, receive | at least 448 Gb/s | 448 | bench `workload` |
-| Payload at x16, transmit | at least 448 Gb/s | 448 | bench `workload` |
+| Payload at x16, receive | at least 448 Gb/s | 448 | bench `workload`, RTL of `a38f69a` |
+| Payload at x16, transmit | at least 448 Gb/s | 448 in `workload`; 444.4 in the first window of data alone after requests alone | bench `workload` and `credits`, RTL of `a38f69a` |
 | Nak to first replayed frame | at most 12 core cycles | 12 | bench `replay`, bench of `74a3782` |
-| Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
+| Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload`, RTL of `a38f69a` |
 | Coverage, lines / branches | 90% | 99.25% / 98.29% | sign-off coverage, copy of the bench of `74a3782` without the failing step of `credits` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 15 | sign-off mutants, copy of the bench of `74a3782` without the failing step of `credits` |
-| Die area | at most 110,600 um^2 | 109,849.2 um^2 | place-468-72b8199 |
-| Setup WNS at placement | at least -34 ps (5%) | -22.7 ps (-14.5 at 479.52 um) | place-468-72b8199 (place-479-834e520) |
-| Setup WNS after the clock tree | at least 0 | -13.6 ps | cts-479-834e520 |
-| Hold WNS at FF after the clock tree, func / shift | at least 0 | +10.0 / pass | cts-479-834e520 |
-| Setup / hold WNS at the routing stage, extracted | at least 0 | -58.5 / -6.9 ps | route-479-834e520 |
-| Setup / hold WNS after the ECO stage, extracted | at least 0 | -48.4 / +10.1 ps | eco-479-834e520 |
-| core_clk insertion / skew | 380 / 60 ps | 508.5 / 81.4 ps | clock check, cts-479-834e520 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 170.1 / 9.7 ps | clock check, cts-479-834e520 |
-| tx_clk insertion / skew | 380 / 60 ps | 307.6 / 16.9 ps | clock check, cts-479-834e520 |
-| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 25.9 / 146.9 ps | Gray report, cts-479-834e520 |
-| SLVT share of cells | at most 25% | 9.7% / 13.2% at placement / after the ECO stage | place-479-834e520, eco-479-834e520 |
-| Utilization over the L | 62% at the floorplan | 62.2% / 64.8% at floorplan, placement; 59.5% / 61.7% / 65.0% / 66.2% at floorplan, placement, clock tree, routing at 479.52 um | place-468-72b8199; runs of 834e520 |
-| Cells at synthesis / after placement / after routing | 160,000 (specification) | 135,456 / 173,622 / 208,507 | runs of 834e520 |
-| Global routing overflow | none | 0 | route-479-834e520 |
-| Router DRC violations / unrouted nets | none | 0 / 0 | route-479-834e520, eco-479-834e520 |
-| Ports with a buffer of their own | every digital port | 64 added by the ECO stage; sign-off port check passes | eco-479-834e520, signoff-479-834e520 |
-| Sign-off setup / hold WNS, all modes and corners | at least 0 | -49.8 / +8.8 ps (-62.3 / +9.0 on the layout before) | signoff-479-834e520 (signoff-479-d66669b) |
-| Sign-off output setup at tx_active | at least 0 | -12.9 ps (-7.0 on the layout before) | signoff-479-834e520 (signoff-479-d66669b) |
-| Sign-off slew, capacitance and port buffers | Liberty and SDC limits | pass | signoff-479-834e520 |
-| Sign-off DRC markers, 231 windows of 10 um | none | 0, on the layout before | signoff-479-d66669b |
-| Static IR drop, worst supply (est.) | at most 3% | 1.25%, on the layout before | signoff-479-d66669b |
-| Power on the bench workload (est.) | the power check's limits | 285.7 mW, pass, on the layout before | signoff-479-d66669b |
-| core_clk port register skew from the mean | at most 33.9 ps (5%) | 25.1 ps, 0 of 875 over, on the layout before; the flow reads 17 of 876 over on the current layout | signoff-479-d66669b, eco-479-834e520 |
+| Die area | at most 110,600 um^2 | 114,969.7 um^2 (110,356.0 at the rule's outline, which did not route) | place-479-bc6b058 (route-469-026e82d) |
+| Utilization over the L at the floorplan | 62% or just above | 59.82% (62.30% at 469.80 um) | place-479-bc6b058 (place-469-026e82d) |
+| Setup WNS at placement | at least -34 ps (5%) | -19.0 ps | place-479-bc6b058 |
+| Setup / hold WNS after the clock tree | at least 0 | +0.8 / +10.0 ps | cts-479-bc6b058 |
+| Setup / hold WNS at the routing stage, extracted | at least 0 | -230.0 / +3.1 ps | route-479-bc6b058 |
+| Setup / hold WNS after the ECO stage, extracted | at least 0 | not finished on this layout; -48.4 / +10.1 ps on the layout before | eco-479-834e520 |
+| core_clk insertion / skew at the clock tree stage | 380 / 60 ps | 376.9 / 56.0 ps | cts-479-bc6b058 |
+| core_clk insertion / skew at the routing stage, extracted | 380 / 60 ps | 446.5 / 66.6 ps | clock check, route-479-bc6b058 |
+| core_clk port registers off the mean by more than 33.9 ps | none | 0 of 871 (-27.5 to +29.2 ps) | routing stage, route-479-bc6b058 |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 134.8 / 8.8 ps | clock check, route-479-bc6b058 |
+| tx_clk insertion / skew | 380 / 60 ps | 295.7 / 31.4 ps | clock check, route-479-bc6b058 |
+| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 31.9 / 148.2 ps | Gray report, route-479-bc6b058 |
+| SLVT share of cells | at most 25% | 14.7% at placement | slvt check, place-479-bc6b058 |
+| Cells at synthesis / after routing | 160,000 (specification) | 136,769 / 199,137 | runs of `bc6b058` |
+| Global routing overflow | none | 0 | route-479-bc6b058 |
+| Router DRC violations / unrouted nets | none | 27 / 0 after routing | route-479-bc6b058 |
+| Sign-off setup / hold WNS, all modes and corners | at least 0 | not run on this layout; -49.8 / +8.8 ps on eco-479-834e520 | signoff-479-834e520 |
+| Sign-off DRC markers, 231 windows of 10 um | none | 0, on eco-479-4a13d43 | signoff-479-d66669b |
+| Static IR drop, worst supply (est.) | at most 3% | 1.25%, on eco-479-4a13d43 | signoff-479-d66669b |
+| Power on the bench workload (est.) | the power check's limits | 285.7 mW, pass, on eco-479-4a13d43 | signoff-479-d66669b |
 
 Run names give the stage, the outline width and the commit of the build's
 inputs; `runs/README.rst` has the table of every run.
@@ -239,7 +244,7 @@ and the sign-off command `signoff`, which judges the results. Results go to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, reset simulation, synthesis, placement, clock trees, detailed routing, the final and ECO stages, early sign-off, the project checks and both equivalence proofs, in parallel lanes |
+| `make ci` | the test command: bench with mutants and coverage, reset simulation, synthesis, placement, clock trees and detailed routing, early sign-off, the project checks on the routed layout and both equivalence proofs, in parallel lanes |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
 | `make synth` | synthesis of the RTL at the real clock |
 | `make place`, `make cts`, `make route`, `make final`, `make eco`, `make gds` | layout stages, each from the saved database of the one before; the GDS is the ECO layout's |
@@ -250,7 +255,7 @@ and the sign-off command `signoff`, which judges the results. Results go to
 | `make unit-cells` | cells, registers, clock gates and area of each RTL unit in the synthesized netlist |
 | `make added-cells` | cells that each layout stage adds, by purpose, and the scan links' hold need |
 | `make wire-calibration` | estimated against extracted wires of the transmit CRC stage and queues on the routed layout |
-| `make clock-check`, `make gray-report`, `make slvt-check` | clock trees, Gray pointer buses, threshold voltage share |
+| `make clock-check`, `make gray-report`, `make slvt-check` | clock trees and Gray pointer buses on the ECO layout's extracted wires (`TIMING_CHECK_DB` names another stage's database), threshold voltage share |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the ECO layout's netlist against the synthesized one |
 | `make model` | the Murphi models (outside CI) |
