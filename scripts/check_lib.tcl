@@ -85,14 +85,15 @@ proc finish_check {} {
 }
 
 # Design for timing
-# The stage database is read with the slow libraries and the functional
-# constraints, with every clock propagated. Parasitics come from a SPEF where
-# one is given, otherwise from the placement.
-proc load_for_timing {database} {
+# The stage database is read with one corner's libraries (the slow ones
+# unless the caller names the fast list) and the functional constraints,
+# with every clock propagated. Parasitics come from a SPEF where one is
+# given, otherwise from the placement.
+proc load_for_timing {database {libraries ISL_LIBS_SLOW}} {
   if {![file readable $database]} {
     error "cannot read $database"
   }
-  foreach lib [required_env ISL_LIBS_SLOW] {
+  foreach lib [required_env $libraries] {
     read_liberty $lib
   }
   if {[file extension $database] eq ".odb"} {
