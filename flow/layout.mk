@@ -252,8 +252,30 @@ endef
 clock-check: $(TIMING_CHECK_DB) | layout-inputs
 	$(call run_check,check_clocks,$<)
 
+# Gray pointer buses
+# Each corner is timed in a session of its own, with that corner's libraries
+# alone. The report reads arrivals and paths without naming a corner, and in a
+# session with both corners loaded they would give the worse of the two. The
+# judge then reads both tables, so a session that stops early leaves buses
+# missing and fails the check.
+# $(call gray_tables,DATABASE,SDC,TABLE,LOG) leaves TABLE_<corner>.txt and
+# LOG_<corner>.log.
+gray_tables = for corner in SS FF; do \
+	  rm -f $(3)_$$corner.txt; \
+	  ISL_CHECK_DB=$(1) ISL_SDC=$(2) ISL_CHECK_CORNER=$$corner ISL_CHECK_REPORT=$(3)_$$corner.txt \
+	    ISL_LEFS="$(ISL_LEFS)" $(PNR) scripts/gray_report.tcl > $(4)_$$corner.log 2>&1 || \
+	    { status=1; tail -n 5 $(4)_$$corner.log; }; \
+	done
+
 gray-report: $(TIMING_CHECK_DB) | layout-inputs
-	$(call run_check,gray_report,$<)
+	@mkdir -p $(LAYOUT_BUILD)/logs $(CHECK_REPORTS)
+	@status=0; \
+	$(call gray_tables,$<,$(ISL_SDC),$(CHECK_REPORTS)/gray_report,$(LAYOUT_BUILD)/logs/gray_report); \
+	python3 scripts/check_gray_buses.py --pending $(CHECK_PENDING) \
+	  $(CHECK_REPORTS)/gray_report_SS.txt $(CHECK_REPORTS)/gray_report_FF.txt \
+	  > $(CHECK_REPORTS)/gray_buses.txt || status=1; \
+	cat $(CHECK_REPORTS)/gray_buses.txt; \
+	exit $$status
 
 slvt-check: $(PLACED_CHECK_DB) | layout-inputs
 	$(call run_check,check_slvt,$<)
@@ -282,8 +304,29 @@ endef
 clock-check-cases: | layout-inputs
 	$(call run_check_cases,check_clocks,clock)
 
+# The Gray report's bad layouts run through both corners and the judge, and
+# its bad tables tests/cases/gray_*.txt through the judge alone.
 gray-report-cases: | layout-inputs
-	$(call run_check_cases,gray_report,gray)
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	@ls tests/cases/gray_*.def tests/cases/gray_*.txt > /dev/null || exit 1
+	@for case in tests/cases/gray_*.def tests/cases/gray_*.txt; do \
+	  name=$$(basename $${case%.*}); \
+	  prefix=$(LAYOUT_BUILD)/logs/$$name; \
+	  if [ $${case##*.} = def ]; then \
+	    sdc=$${case%.def}.sdc; test -f $$sdc || sdc=$(ISL_SDC); \
+	    $(call gray_tables,$$case,$$sdc,$${prefix},$${prefix}); \
+	    tables="$${prefix}_SS.txt $${prefix}_FF.txt"; \
+	  else \
+	    tables=$$case; \
+	  fi; \
+	  if python3 scripts/check_gray_buses.py --pending /dev/null $$tables > $$prefix.log 2>&1; then \
+	    echo "$$case: the check passed a bad input"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$prefix.log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < $${case%.*}.expect; \
+	  echo "$$case: failed as expected"; \
+	done
 
 slvt-check-cases: | layout-inputs
 	$(call run_check_cases,check_slvt,slvt)

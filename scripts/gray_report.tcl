@@ -1,38 +1,38 @@
-# Skew and delay of the Gray pointer buses between clocks, bus by bus
+# Skew and delay of the Gray pointer buses between clocks, bus by bus, at one corner
 
 source [file join [file dirname [info script]] check_lib.tcl]
 set flow_dir [required_env ISL_FLOW_DIR]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir lib.tcl]
 
-read_pending [optional_env ISL_PENDING signoff/pending]
-load_for_timing [required_env ISL_CHECK_DB]
+# One corner a session, so that every arrival below is that corner's
+set corner [optional_env ISL_CHECK_CORNER SS]
+set corner_libraries [dict create SS ISL_LIBS_SLOW FF ISL_LIBS_FAST]
+if {![dict exists $corner_libraries $corner]} {
+  error "unknown corner $corner, SS or FF expected"
+}
+load_for_timing [required_env ISL_CHECK_DB] [dict get $corner_libraries $corner]
+set ::faults 0
 
-set skew_limit 100.0
-set delay_limit 500.0
 set bits_per_bus 4
 set lane_total 16
 
-# Bus kinds: launch clock, capture clock, launch register, synchronizer first
-# stage. The lane and the bit are the two groups of each pattern.
+# Bus kinds: launch register and synchronizer first stage. The lane and the
+# bit are the two groups of each pattern.
 set bus_kinds {
   rx_write {
-    rx_clk_%d core_clk
     {\.lane\[([0-9]+)\]\.u_rx_lane\.write_pointer_gray\[([0-9]+)\]}
     {\.lane\[([0-9]+)\]\.u_rx_eb\.write_sync\[([0-9]+)\]\.u_sync\.stage_0}
   }
   rx_read {
-    core_clk rx_clk_%d
     {\.lane\[([0-9]+)\]\.u_rx_eb\.read_pointer_gray\[([0-9]+)\]}
     {\.lane\[([0-9]+)\]\.u_rx_lane\.read_sync\[([0-9]+)\]\.u_sync\.stage_0}
   }
   tx_write {
-    core_clk tx_clk
     {\.lane\[([0-9]+)\]\.u_tx_lane_fifo\.write_gray\[([0-9]+)\]}
     {\.lane\[([0-9]+)\]\.u_tx_lane_fifo\.write_pointer_sync\[([0-9]+)\]\.u_sync\.stage_0}
   }
   tx_read {
-    tx_clk core_clk
     {\.lane\[([0-9]+)\]\.u_tx_lane_fifo\.read_gray\[([0-9]+)\]}
     {\.lane\[([0-9]+)\]\.u_tx_lane_fifo\.read_pointer_sync\[([0-9]+)\]\.u_sync\.stage_0}
   }
@@ -46,7 +46,7 @@ set captures [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   dict for {kind setting} $bus_kinds {
-    lassign $setting launch_clock capture_clock launch_pattern capture_pattern
+    lassign $setting launch_pattern capture_pattern
     foreach role {launch capture} pattern [list $launch_pattern $capture_pattern] {
       if {[regexp "${pattern}(\\\$|\$)" $name -> lane bit]} {
         set key [list $kind $lane $bit]
@@ -98,72 +98,55 @@ proc bit_arrivals {launch capture} {
 }
 
 # Bus table
-say [format "%-10s %4s %-10s %-10s %4s %8s %8s %8s %8s" bus lane from to bits skew_ps delay_ps early_ps late_ps]
-set found 0
-set worst [dict create]
+# One row a bus with the bits that could be timed and the clocks they carry.
+# The limits, the bit count and the clocks are judged from these rows by
+# check_gray_buses.py, together with the other corner's.
+say [format "%-6s %-8s %4s %-9s %-9s %4s %8s %8s %8s %8s" \
+       corner bus lane from to bits skew_ps delay_ps early_ps late_ps]
 dict for {kind setting} $bus_kinds {
-  lassign $setting launch_clock capture_clock
   for {set lane 0} {$lane < $lane_total} {incr lane} {
-    set from [format $launch_clock $lane]
-    set to [format $capture_clock $lane]
     set early {}
     set late {}
     set delays {}
-    set bits 0
-    set missing {}
+    set from {}
+    set to {}
     for {set bit 0} {$bit < $bits_per_bus} {incr bit} {
       set key [list $kind $lane $bit]
       if {![dict exists $launches $key] || ![dict exists $captures $key]} {
-        lappend missing $bit
         continue
       }
       set launch [dict get $launches $key]
       set capture [dict get $captures $key]
-      set launch_clocks [clock_names [get_pins [$launch getName]/CLK]]
-      set capture_clocks [clock_names [get_pins [$capture getName]/CLK]]
-      if {$launch_clocks ne [list $from] || $capture_clocks ne [list $to]} {
-        fault "$kind lane $lane bit $bit runs from {$launch_clocks} to {$capture_clocks}, not $from to $to"
+      if {[catch {bit_arrivals $launch $capture} arrivals]} {
+        fault "$kind lane $lane bit $bit: $arrivals"
         continue
       }
-      lassign [bit_arrivals $launch $capture] delay bit_early bit_late
+      lassign $arrivals delay bit_early bit_late
+      foreach side {from to} register [list $launch $capture] {
+        set clocks [clock_names [get_pins [$register getName]/CLK]]
+        if {[llength $clocks] == 0} {
+          set clocks none
+        }
+        lappend $side {*}$clocks
+      }
       lappend delays $delay
       lappend early $bit_early
       lappend late $bit_late
-      incr bits
     }
-    if {[llength $missing] > 0} {
-      fault "$kind lane $lane: no launch register or synchronizer for bits $missing"
-    }
-    if {$bits == 0} {
+    if {[llength $delays] == 0} {
       continue
     }
+
+    # Clocks of all bits, joined with commas where the bits disagree
+    set from [join [lsort -unique $from] ,]
+    set to [join [lsort -unique $to] ,]
     set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
     set delay [tcl::mathfunc::max {*}$delays]
-    say [format "%-10s %4d %-10s %-10s %4d %8.1f %8.1f %8.1f %8.1f" $kind $lane $from $to $bits $skew $delay \
-            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-    if {$bits == $bits_per_bus} {
-      incr found
-    }
-    foreach figure {skew delay} limit [list $skew_limit $delay_limit] {
-      set value [set $figure]
-      if {![dict exists $worst $kind $figure] || $value > [dict get $worst $kind $figure]} {
-        dict set worst $kind $figure $value
-      }
-      if {$value > $limit} {
-        miss gray_${kind}_$figure "lane $lane $figure [format %.1f $value] ps over $limit ps"
-      }
-    }
+    say [format "%-6s %-8s %4d %-9s %-9s %4d %8.1f %8.1f %8.1f %8.1f" $corner $kind $lane $from $to \
+           [llength $delays] $skew $delay [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
   }
 }
 
-say ""
-say [format "%-10s %8s %8s" bus skew_ps delay_ps]
-dict for {kind figures} $worst {
-  say [format "%-10s %8.1f %8.1f" $kind [dict get $figures skew] [dict get $figures delay]]
+if {$::faults > 0} {
+  exit 1
 }
-set expected [expr {[dict size $bus_kinds] * $lane_total}]
-say "buses with all $bits_per_bus bits: $found of $expected"
-if {$found != $expected} {
-  fault "$found complete Gray buses found, $expected expected"
-}
-finish_check
