@@ -933,7 +933,7 @@ which read ``core_clk`` at 376.9 ps where the routing stage's extraction
 reads 446.5 ps (runs of ``bc6b058``).
 
 The timing figures are late arrivals at SS with the 5% derate and propagated
-clocks, under the committed constraints alone: the checks leave out the
+clocks (the Gray report also at FF), under the committed constraints alone: the checks leave out the
 flow's own bound on the Gray pointer bits (``::flow_bounds``). The
 parasitics are extracted from the wires of the routing, final and ECO
 stages, and estimated from the placement for earlier stages, unless a SPEF
@@ -966,15 +966,19 @@ the clock check read 414.2 ps of ``core_clk`` insertion where the stage read
    * - ``gray-report``
      - for each of the 64 Gray pointer buses (elastic buffer write and read
        pointers, lane FIFO write and read pointers, 16 lanes each), the
-       bit-to-bit skew and the delay. The skew is the latest less the earliest
-       data arrival at the synchronizer first stages, rising and falling,
-       with the launch clock latency included. The delay runs from the launch
-       register's clock pin to the first stage's D, as the crossing's max
-       delay constraint counts it. The buses are found by register name, and
-       the launch and capture clocks of every bit are checked.
+       bit-to-bit skew and the delay, at SS and at FF. The skew is the latest
+       less the earliest data arrival at the synchronizer first stages,
+       rising and falling, with the launch clock latency included. The delay
+       runs from the launch register's clock pin to the first stage's D, as
+       the crossing's max delay constraint counts it. The buses are found by
+       register name. Each corner is timed in a session of its own and
+       writes one row a bus, and ``scripts/check_gray_buses.py`` judges the
+       rows of both corners. A bus that is missing at either corner, has
+       fewer than 4 bits or runs between other clocks than its own, and a
+       row that cannot be parsed, fail the check.
      - 100 ps skew, 500 ps delay
      - ``gray_<bus>_skew``, ``gray_<bus>_delay`` (bus ``rx_write``,
-       ``rx_read``, ``tx_write`` or ``tx_read``)
+       ``rx_read``, ``tx_write`` or ``tx_read``, either corner)
    * - ``slvt-check``
      - standard cells by threshold voltage, from the suffix of the cell name
        (``_SL``, ``_L``, ``_R``), with taps, fill and decaps counted apart,
@@ -984,10 +988,25 @@ the clock check read 414.2 ps of ``core_clk`` insertion where the stage read
        77%
      - ``slvt_share``, ``utilization``
 
+The Gray report has two bad inputs. ``gray_skew.def`` holds the lane 0
+elastic buffer write pointer alone, with bit 3 behind a chain of buffers. It
+runs through both corners and must fail on its skew at SS and at FF, on its
+delay at SS and on the buses that it lacks. ``gray_broken_table.txt`` is a
+table as the timing sessions write it, with a row cut short, a skew of
+``nan``, a bus of 3 bits, a bus on the wrong clocks and most buses missing,
+and it goes to the judge alone.
+
+We time each corner in a session of its own because the report asks for
+arrivals and paths without naming a corner, and with both corners loaded the
+timer would answer with the worse of the two. The platform's extraction
+rules hold one RC model, so both corners time the same extracted wires and
+differ in their cells alone.
+
 The checks do not cover the following. The clock check takes the rising edge
 at SS only, with no FF figures and no skew between clocks. The Gray report
-does not prove that the pointers are Gray coded or that no logic sits before a
-synchronizer. It only measures the paths from the pointer registers, and the
+takes its skew from late arrivals alone, so the earliest bit is not timed
+with the early derate. It does not prove that the pointers are Gray coded or
+that no logic sits before a synchronizer. It only measures the paths from the pointer registers, and the
 synchronous reset of the first stage (an AND gate in front of D) is on those
 paths. The utilization band is the flow's own setting, because the
 specification gives only the 62% start.

@@ -255,7 +255,7 @@ and the sign-off command `signoff`, which judges the results. Results go to
 | `make unit-cells` | cells, registers, clock gates and area of each RTL unit in the synthesized netlist |
 | `make added-cells` | cells that each layout stage adds, by purpose, and the scan links' hold need |
 | `make wire-calibration` | estimated against extracted wires of the transmit CRC stage and queues on the routed layout |
-| `make clock-check`, `make gray-report`, `make slvt-check` | clock trees and Gray pointer buses on the ECO layout's extracted wires (`TIMING_CHECK_DB` names another stage's database), threshold voltage share |
+| `make clock-check`, `make gray-report`, `make slvt-check` | clock trees, and the Gray pointer buses at SS and FF, on the ECO layout's extracted wires (`TIMING_CHECK_DB` names another stage's database), threshold voltage share |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the ECO layout's netlist against the synthesized one |
 | `make model` | the Murphi models (outside CI) |
