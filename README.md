@@ -109,7 +109,8 @@ Closed:
   register within 33.9 ps of the mean (-27.5 to +29.2 ps), on the routing
   stage's extracted wires (route-479-bc6b058).
 - Gray pointer buses: at most 31.9 ps of bit-to-bit skew and 148.2 ps of
-  delay against 100 ps and 500 ps (Gray report, route-479-bc6b058).
+  delay at SS, and 18.6 ps and 74.4 ps at FF, against 100 ps and 500 ps
+  (Gray report, route-479-bc6b058, `runs/gray_buses.rst`).
 - Crossings: every crossing of the configuration passed the sign-off check
   on the layout of eco-479-4a13d43 (signoff-479-d66669b).
 - A whole sign-off run of the layout of eco-479-4a13d43 (signoff-479-d66669b,
@@ -206,7 +207,7 @@ is an estimate.
 | core_clk port registers off the mean by more than 33.9 ps | none | 0 of 871 (-27.5 to +29.2 ps) | routing stage, route-479-bc6b058 |
 | rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 134.8 / 8.8 ps | clock check, route-479-bc6b058 |
 | tx_clk insertion / skew | 380 / 60 ps | 295.7 / 31.4 ps | clock check, route-479-bc6b058 |
-| Gray pointer skew / delay (64 buses) | 100 / 500 ps | 31.9 / 148.2 ps | Gray report, route-479-bc6b058 |
+| Gray pointer skew / delay (64 buses), SS / FF | 100 / 500 ps | 31.9 / 148.2 ps; 18.6 / 74.4 ps | Gray report, route-479-bc6b058 |
 | SLVT share of cells | at most 25% | 14.7% at placement | slvt check, place-479-bc6b058 |
 | Cells at synthesis / after routing | 160,000 (specification) | 136,769 / 199,137 | runs of `bc6b058` |
 | Global routing overflow | none | 0 | route-479-bc6b058 |
