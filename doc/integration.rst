@@ -207,6 +207,13 @@ What the fabric must do
   budget is the fabric's alone.
 - Share ``core_rst_n`` with the link, so that both sides' credit counts start
   together. The fabric's own protocol recovers messages lost in a restart.
+- After a core reset, return free space on ``fab_rx_credit_*`` and offer slots
+  on ``fab_tx`` only from the first cycle in which ``fab_tx_ready`` is high
+  (the cycle after edge 3 of the release, *Interface specification*, Fabric
+  ports at a core reset). The link counts no credit returned before that
+  cycle, and it takes no slot offered before it. A class whose whole space
+  was returned early holds no credit at the link and is never sent to the
+  fabric.
 
 What the PHY must do
 --------------------

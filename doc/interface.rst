@@ -89,13 +89,14 @@ every register access is answered with ``reg_error`` high and ``reg_rdata`` 0.
 **Fabric ports at a core reset.** Count the rising ``core_clk`` edges after a
 change of ``core_rst_n``, the first edge after the change being edge 1. The
 change must not fall within the setup and hold window of an edge, or every
-edge number below may be one higher. The fabric outputs change as follows,
-each right after the edge given:
+edge number below may be one higher. Each output changes right after the edge
+given. Every input is sampled at every edge, and the cycle after edge n is the
+one between edges n and n+1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Output
+   * - Port
      - After ``core_rst_n`` falls
      - After ``core_rst_n`` rises
    * - ``fab_tx_ready`` (all three bits)
@@ -108,10 +109,30 @@ each right after the edge given:
    * - ``fab_rx_valid``
      - low after edge 3
      - low until the link is up
+   * - ``fab_tx_valid``, ``fab_tx_data``
+     - the last slot taken is one offered in the cycle after edge 2, and it
+       is lost with the transmit queues
+     - the first slot taken is one offered in the cycle after edge 3
+       (sampled at edge 4), and none offered earlier is taken
+   * - ``fab_rx_ready``
+     - sampled at every edge. The last slot can show in the cycle after
+       edge 2, against ready sampled at edge 1, so ready sampled at edge 2
+       or later moves nothing
+     - sampled at every edge. It first acts on the first slot after the link
+       is up, two cycles ahead as usual
+   * - ``fab_rx_credit_*``
+     - not counted. The credit counts are 0 after edge 5 whatever was
+       returned, and stay 0 to the release
+     - the first return counted is the one in the cycle after edge 3
+       (sampled at edge 4), and every earlier return is lost
 
-The link takes a slot on ``fab_tx`` only in a cycle in which ``fab_tx_ready``
-is high, so after release the earliest slot it can take is one offered in the
-cycle that follows edge 3.
+In both fabric directions, therefore, the first cycle that counts after
+release is the first cycle in which ``fab_tx_ready`` is high, and the link
+takes a slot on ``fab_tx`` only in such a cycle. The fabric must not return
+credits on ``fab_rx_credit_*`` before that cycle, because the link never
+counts them. A fabric that returns the whole space of a class in one early
+cycle (3 slots or fewer) leaves that class with no credit at the link, and
+the link then never sends that class to the fabric.
 
 Ports
 -----
@@ -285,12 +306,13 @@ other channels. The link takes the class from ``[113:112]`` and counts data
 slots in fives. ``first`` and ``last`` are not checked on this side.
 
 **Link to fabric (fab_rx).** The link keeps one credit count a class for the
-fabric, which is 0 after ``core_rst_n``. After reset the fabric returns its
-free space through ``fab_rx_credit_*``, up to three slots a class a cycle, and
-returns a credit for each slot it frees later. The link sends a slot only while
-it holds a credit of that class. In each cycle it offers up to three slots, on
-channels 0, 1 and 2 in order, channel 0 holding the oldest, so the channels
-with ``fab_rx_valid`` high are always 0 to k-1.
+fabric, which is 0 after ``core_rst_n``. After reset, from the first cycle in
+which ``fab_tx_ready`` is high (*Fabric ports at a core reset*), the fabric
+returns its free space through ``fab_rx_credit_*``, up to three slots a class
+a cycle, and returns a credit for each slot it frees later. The link sends a
+slot only while it holds a credit of that class. In each cycle it offers up to
+three slots, on channels 0, 1 and 2 in order, channel 0 holding the oldest, so
+the channels with ``fab_rx_valid`` high are always 0 to k-1.
 
 ``fab_rx_ready`` is a ready with a latency of two cycles (the ready-to-valid
 rule). The link drives ``fab_rx_valid[c]`` high in cycle t only if
@@ -344,7 +366,7 @@ have no asynchronous clear.
      - no
    * - ``fab_rx_credit_*``
      - ``rx_drain`` credit port registers
-     - no (the returns are cleared one register later)
+     - no (the register behind them is, up to edge 4 of a release)
    * - ``fab_tx_ready[c]``
      - a copy of the synchronized core reset, one for each bit
      - it is the reset
