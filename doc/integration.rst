@@ -228,7 +228,8 @@ What the PHY must do
 - Take a ``tx_data`` word every ``tx_clk`` cycle on every lane whose
   ``tx_active`` is high, and ignore lanes whose ``tx_active`` is low.
 - Keep ``tx_clk`` running while the link is in use. ``tx_active`` is low while
-  the transmit side is in reset.
+  the transmit side is in reset, and falls one edge before ``tx_data`` clears
+  (*Interface specification*, Transmit lanes at a transmit reset).
 
 Round trips
 -----------

@@ -40,7 +40,9 @@ takes effect on the second rising edge of its own clock and ends on the second
 or third edge after release. The core reset (``core_rst_n``) has one edge
 more, because its synchronizer has an output register and copies of it for the
 fabric port gating. It takes effect on the third edge and ends on the third or
-fourth.
+fourth. The transmit reset (``tx_rst_n``) reaches ``tx_active`` on the third
+edge, and the lane FIFOs' read side and ``tx_data`` on the fourth (see
+*Transmit lanes at a transmit reset*).
 
 **Minimum reset length.** Every reset must stay low for at least 64 ns while
 its clock runs. That is twelve ``reg_clk`` cycles, so a register access in
@@ -63,7 +65,13 @@ What a reset of one domain alone does:
        resets its own credit counts with the same signal. After release the
        link trains with the restart flag set (see *Restart*), which also clears
        the sequence and credit state of the far end. Messages in flight are
-       lost, never duplicated or reordered.
+       lost, never duplicated or reordered. The transmit side sees the core
+       reset through a ``tx_clk`` synchronizer. ``tx_active`` falls on the
+       third ``tx_clk`` edge after the core reset takes effect (or the fourth,
+       as the synchronizer settles), and ``tx_data`` is 0 one edge later. The
+       lane FIFOs' core side is in reset from the third ``core_clk`` edge, so
+       up to three words shown before ``tx_active`` falls may not be the ones
+       the link wrote.
    * - ``rx_rst_n[i]``
      - Clears lane i's receive side (input registers, marker detection and
        elastic buffer write side) and holds the core side of that lane in
@@ -71,12 +79,11 @@ What a reset of one domain alone does:
        retrains without restart. Frames lost on the way are replayed.
    * - ``tx_rst_n``
      - Clears the transmit side (lane FIFO read side and ``tx_data``
-       registers) and empties the lane FIFOs. ``tx_active`` is low from the
-       third ``tx_clk`` edge after ``tx_rst_n`` falls, one edge after the
-       rest of the transmit side because it leaves a register (see *Port
-       registers*), and stays low after release until the lane FIFOs are
-       read again. The link retrains without restart after release. Frames
-       lost in the FIFOs are replayed.
+       registers) and empties the lane FIFOs. ``tx_active`` falls one edge
+       before the rest of the transmit side clears and rises again only with
+       the first word read after release (see *Transmit lanes at a transmit
+       reset*). The link retrains without restart after release. Frames lost
+       in the FIFOs are replayed.
    * - ``reg_rst_n``
      - Clears the register port only. An access in flight is dropped without
        ``reg_ack``. Register contents, which live in the core domain, are kept.
@@ -133,6 +140,32 @@ credits on ``fab_rx_credit_*`` before that cycle, because the link never
 counts them. A fabric that returns the whole space of a class in one early
 cycle (3 slots or fewer) leaves that class with no credit at the link, and
 the link then never sends that class to the fabric.
+
+**Transmit lanes at a transmit reset.** Count the rising ``tx_clk`` edges
+after a change of ``tx_rst_n`` in the same way, the first edge after the
+change being edge 1. ``tx_active[i]`` and ``tx_data[32i+31:32i]`` change
+right after the edge given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - After ``tx_rst_n`` falls
+     - After ``tx_rst_n`` rises
+   * - ``tx_active[i]``
+     - low after edge 3
+     - low through edge 8 at least, and high from the edge at which lane i
+       shows its first word read from its lane FIFO
+   * - ``tx_data[32i+31:32i]``
+     - the words after edges 1 to 3 are read as usual, and the word is 0
+       after edge 4
+     - 0 until ``tx_active[i]`` rises, and from that edge on a new word
+       after every edge while ``tx_active[i]`` is high
+
+The words after edges 1 and 2, with ``tx_active`` still high, are frame words
+in their usual order. The word after edge 3 is one as well, but it shows with
+``tx_active`` low and is not sent. A lane that is not in use at the transmit
+width keeps ``tx_active[i]`` low and ``tx_data`` 0 after release.
 
 Ports
 -----
