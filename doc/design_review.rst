@@ -4,7 +4,9 @@ Design review
 The plan was worked through concrete cases chosen to break it: ordinary
 traffic, limits, errors and mode changes, and the budgets. Every case below
 failed on the plan as it then stood. Rows 1 to 14 come from the first round,
-before any design work, and rows 15 to 20 from a second round. Each fix is now part of the
+before any design work, rows 15 to 20 from a second round, and rows 21 to 28
+from a review of the port registers, the designed core_clk distribution and
+the outline rule against the requirements. Each fix is now part of the
 *Design plan* or the *Interface specification*. A check marked planned has not
 run yet. Bench runs are those of the *Test plan*, and model
 runs those of *Model check*.
@@ -194,3 +196,86 @@ runs those of *Model check*.
        frames follow the replay in order.
      - TX pipeline cycle model (nak in each cycle of T0 to T3), bench
        ``replay``
+   * - 21
+     - The designed core_clk tree met 376.9 ps and 56.0 ps on the clock tree
+       stage's wire estimates and read 446.5 ps and 66.6 ps once routed and
+       extracted (route-479-bc6b058). The segment budget added up to exactly
+       380 ps, and delay cells in the clusters made up the leg's lead on
+       estimated wire.
+     - serious
+     - Every stage's estimates now follow the extraction rules that the
+       routing stage extracts with, so the tree is built and balanced on
+       figures that hold once routed (*Design plan*, Clock distribution).
+       Open while the routed figures miss.
+     - clock check on the routed layout (``make clock-check``), every layout
+       run in ``runs/``
+   * - 22
+     - Setup fell from +0.8 ps after the clock tree to -230.0 ps once routed.
+       Head registers of the west transmit queues drove the transmit CRC
+       stage's payload registers over long unbuffered wire, and the centre
+       region is too small for the units that the plan puts there.
+     - serious
+     - Estimates that follow the extraction rules from placement on, so that
+       repair buffers long nets while cells can still move, and a wider
+       spacing for long late nets on global routes (``runs/notch_corner.rst``).
+       Open: the transmit queue heads and the CRC stage's inputs cross the
+       notch corner, where global routing is crowded.
+     - routing stage and ECO stage runs in ``runs/``
+   * - 23
+     - With ``fab_rx_ready`` registered at the pin, the link keeps offering
+       slots for two cycles after the fabric lowers ready. A fabric built to
+       the ordinary valid/ready handshake would drop them.
+     - serious
+     - Kept. Every fabric input lands in a register with no logic before it
+       (*Interface specification*, Port registers), so ready reaches the
+       drain a cycle late and valid leaves a register a cycle later. The
+       fabric grants a credit for every slot, so it holds room for each
+       offered slot, and the *Integration notes* ask it to take every slot
+       that ``fab_rx_valid`` offers. The chip team must accept this rule.
+     - bench ready-to-valid checks on every run
+   * - 24
+     - At the outline rule's 469.80 um the router left 142 and then 123
+       violations at the notch corner (route-469-026e82d), and at 479.52 um
+       27 markers stayed there. Global routing asks up to 136% of the tracks
+       at the pin edge of the transmit response queue's SRAM below the notch.
+     - serious
+     - Tried: a soft blockage over the mouth below the notch, a lower east
+       transmit row, and the response queue's channel moved west of the
+       notch (``runs/notch_corner.rst``). None removed the crowding, which
+       moves with the SRAM pin edge at the notch's west line. Open.
+     - global-route probes and routing runs in ``runs/``
+   * - 25
+     - Where the die area goal binds, the outline rule starts above 62%, and
+       the floorplan check fails only below it.
+     - moderate
+     - The rule takes the widest step within the goal, so a start above 62%
+       means the goal binds. The *Design plan* (Outline rule) says so.
+     - floorplan check (``make floorplan-check``)
+   * - 26
+     - The integration notes gave the 469.80 um corners while the layout
+       stands at 479.52 um, and a core_clk mean from the clock tree stage
+       52 ps earlier than the routed one.
+     - moderate
+     - The *Integration notes* give the delivered layout's outline and the
+       routed layout's clock arrivals.
+     - hand-off views (``make handoff``), whose LEF carries the outline
+   * - 27
+     - Credits returned on ``fab_rx_credit_*`` before the link's drain left
+       reset were lost for good. A fabric with three slots or fewer in a
+       class would never be sent that class.
+     - moderate
+     - The *Interface specification* (Fabric ports at a core reset) gives the
+       first cycle in which each fabric input counts, and the *Integration
+       notes* ask the fabric to return credits only from the first cycle with
+       ``fab_tx_ready`` high.
+     - bench reset-edge checks
+   * - 28
+     - ``tx_active`` was said to stay high for a cycle after a transmit reset
+       cleared ``tx_data``.
+     - minor
+     - None needed. A scratch run showed ``tx_active`` falling one edge before
+       ``tx_data`` clears, and the *Interface specification* now gives both
+       edge by edge. At a core reset alone, ``tx_active`` stays high for up
+       to three ``tx_clk`` edges while the lane FIFO's core side is in reset
+       (listed in the README as a weakness).
+     - bench transmit reset checks

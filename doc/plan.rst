@@ -941,6 +941,10 @@ pins, wires or straps. The first estimate is W = 400 um, H = 200 um, and the
 regions below are given at that size. The core is inset 1.08 um (four rows)
 from every edge of the outline, the notch edges included.
 
+The block is built flat, as one netlist and one layout with no partition, so
+timing has no hierarchy to cross inside it. Every path is timed end to end in
+one session, and only the block's own ports carry budgets.
+
 .. list-table::
    :header-rows: 1
 
@@ -1057,7 +1061,11 @@ within the limits' die area goal (W x H = W^2 / 2 at most 110,600 um^2):
 
 so W is the widest step of 1.08 um at which the start is not under 62%. One
 step changes the L by about 5 W x 1.08 / 6 = 420 um^2, 0.46% of it, so the
-start lies between 62% and about 62.3%. The floorplan stage reports this width
+start lies between 62% and about 62.3% while the goal does not bind. Where it
+binds (A_fp above 0.62 x 91,963 um^2, the L at 469.80 um), the rule takes the
+widest step within the goal and the start is above 62% by however much the
+netlist has grown. Such a start is a finding for the limits, not a floorplan
+to tune. The floorplan stage reports this width
 (``rule_width_um``) next to the start, and the floorplan check fails a die
 whose width differs from it, whose start is under 62%, or whose area is over
 the goal.
