@@ -19,3 +19,11 @@ proc repair_on_extracted_wires {args} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Lines of a file that the tool wrote, without the banner line that names it
+proc lines_without_banner {path} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  return [lsearch -all -inline -not -glob $lines "*generated-by: *"]
+}
