@@ -398,3 +398,67 @@ wire-calibration: | layout-inputs
 	  $(PNR) scripts/wire_calibration.tcl > $(CALIBRATION_OUT)/run.log 2>&1 || \
 	  { tail -n 20 $(CALIBRATION_OUT)/run.log; exit 1; }
 	python3 scripts/wire_calibration.py $(CALIBRATION_OUT) --set-rc $(ISL_PLATFORM_DIR)/setRC.tcl
+
+# Hand-off views
+# Built from the layout that sign-off reads, the ECO stage's. HANDOFF_STAGE
+# names another stage, such as 5_final while the ECO stage is not run.
+HANDOFF_STAGE ?= 6_eco
+HANDOFF_DIR ?= $(LAYOUT_BUILD)/handoff
+HANDOFF_DB = $(LAYOUT_BUILD)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF = $(LAYOUT_BUILD)/$(HANDOFF_STAGE).def
+HANDOFF_SCRIPTS = $(LAYOUT_COMMON) $(ISL_PNR_HOOKS)
+VIEWS_DIR = views
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lef-cases
+
+handoff: handoff-gds handoff-lef
+
+# GDS of the stage, as make gds writes it
+handoff-gds: $(HANDOFF_DIR)/isl_link.gds
+
+$(HANDOFF_DIR)/isl_link.gds: $(LAYOUT_BUILD)/$(HANDOFF_STAGE).gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+# LEF abstract, read back by OpenROAD and KLayout and held against the DEF
+handoff-lef: $(HANDOFF_DIR)/isl_link.lef.checked
+
+$(HANDOFF_DIR)/isl_link.lef: $(HANDOFF_DB) $(LAYOUT_FLOW)/handoff_lef.tcl $(HANDOFF_SCRIPTS) | layout-inputs
+	@mkdir -p $(@D) $(LAYOUT_BUILD)/logs
+	@ISL_HANDOFF_STAGE=$(HANDOFF_STAGE) ISL_HANDOFF_LEF=$@ ISL_HANDOFF_HEADER="Written by make handoff-lef" \
+	  $(PNR) $(LAYOUT_FLOW)/handoff_lef.tcl > $(LAYOUT_BUILD)/logs/handoff_lef.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(LAYOUT_BUILD)/logs/handoff_lef.log; exit 1; }
+	@grep '^lef:' $(LAYOUT_BUILD)/logs/handoff_lef.log
+
+# $(call check_lef,LEF,DEF,LOG) leaves the check's status in $$?.
+define check_lef
+ISL_CHECK_LEF=$(1) ISL_CHECK_DEF=$(2) ISL_LEF_PINS=$(3).pins \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_lef.tcl > $(3) 2>&1 && \
+  $(KLAYOUT) -zz -rd tech_lef=$(ISL_TECH_LEF) -rd lef=$(1) -rd pins=$(3).pins -r scripts/check_lef_layout.py >> $(3) 2>&1
+endef
+
+$(HANDOFF_DIR)/isl_link.lef.checked: $(HANDOFF_DIR)/isl_link.lef $(HANDOFF_DEF) scripts/check_lef.tcl scripts/check_lef_layout.py
+	@rm -f $@
+	@$(call check_lef,$<,$(HANDOFF_DEF),$(LAYOUT_BUILD)/logs/handoff_lef_check.log); status=$$?; \
+	  grep -E '^(FAIL|lef check|lef layout check)' $(LAYOUT_BUILD)/logs/handoff_lef_check.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(LAYOUT_BUILD)/logs/handoff_lef_check.log; exit 1; fi
+	@touch $@
+
+# Each patch in tests/cases spoils a copy of the committed LEF, and the check
+# must fail on it against the stage's DEF with the lines of its .expect file.
+handoff-lef-cases: $(HANDOFF_DEF)
+	@ls tests/cases/lef_*.patch > /dev/null || { echo "no cases tests/cases/lef_*.patch"; exit 1; }
+	@for case in tests/cases/lef_*.patch; do \
+	  dir=$(HANDOFF_DIR)/cases/$$(basename $$case .patch); \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir/$(VIEWS_DIR); \
+	  cp $(VIEWS_DIR)/isl_link.lef $$dir/$(VIEWS_DIR)/; \
+	  patch -s -d $$dir -p1 < $$case || { echo "$$case: the patch does not apply"; exit 1; }; \
+	  if $(call check_lef,$$dir/$(VIEWS_DIR)/isl_link.lef,$(HANDOFF_DEF),$$dir/check.log); then \
+	    echo "$$case: the check passed a bad LEF"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$dir/check.log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < $${case%.patch}.expect; \
+	  echo "$$case: failed as expected"; \
+	done
