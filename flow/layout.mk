@@ -406,12 +406,22 @@ HANDOFF_STAGE ?= 6_eco
 HANDOFF_DIR ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_DB = $(LAYOUT_BUILD)/$(HANDOFF_STAGE).odb
 HANDOFF_DEF = $(LAYOUT_BUILD)/$(HANDOFF_STAGE).def
+HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
 HANDOFF_SCRIPTS = $(LAYOUT_COMMON) $(ISL_PNR_HOOKS)
 VIEWS_DIR = views
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lef-cases
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isl_link_%.lib)
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isl_link_%.spef)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isl_link.$(mode).%.sdc))
+HANDOFF_INSERTIONS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/insertion_%.txt)
 
-handoff: handoff-gds handoff-lef
+.SECONDARY: $(HANDOFF_INSERTIONS)
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lef-cases handoff-liberty handoff-spef handoff-netlist \
+  handoff-sdc handoff-views
+
+handoff: handoff-gds handoff-lef handoff-liberty handoff-spef handoff-netlist handoff-sdc
 
 # GDS of the stage, as make gds writes it
 handoff-gds: $(HANDOFF_DIR)/isl_link.gds
@@ -462,3 +472,54 @@ handoff-lef-cases: $(HANDOFF_DEF)
 	  done < $${case%.patch}.expect; \
 	  echo "$$case: failed as expected"; \
 	done
+
+# Timing model, extracted wires and clock insertion, one session a corner
+# The model's constraints are the functional ones without their driving
+# cells, which the model writer would add to every arc of a clock port.
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model.func.sdc
+
+$(HANDOFF_MODEL_SDC): $(ISL_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/isl_link_%.lib $(HANDOFF_DIR)/isl_link_%.spef $(HANDOFF_DIR)/insertion_%.txt: \
+  $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(LAYOUT_FLOW)/handoff_timing.tcl $(HANDOFF_SCRIPTS) | layout-inputs
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	@echo "handoff: timing at $*"
+	@ISL_SDC=$(HANDOFF_MODEL_SDC) ISL_HANDOFF_STAGE=$(HANDOFF_STAGE) ISL_HANDOFF_CORNER=$* ISL_HANDOFF_DIR=$(HANDOFF_DIR) \
+	  ISL_HANDOFF_HEADER="Written by make handoff-liberty" \
+	  $(PNR) $(LAYOUT_FLOW)/handoff_timing.tcl > $(LAYOUT_BUILD)/logs/handoff_timing_$*.log 2>&1 || \
+	  { rm -f $(HANDOFF_DIR)/isl_link_$*.lib; tail -n 20 $(LAYOUT_BUILD)/logs/handoff_timing_$*.log; exit 1; }
+	@grep '^insertion:' $(LAYOUT_BUILD)/logs/handoff_timing_$*.log
+
+handoff-liberty: $(HANDOFF_LIBS)
+	python3 scripts/liberty_arcs.py $^
+
+handoff-spef: $(HANDOFF_SPEFS)
+
+# Netlists with and without supply pins
+handoff-netlist: $(HANDOFF_DIR)/isl_link.v $(HANDOFF_DIR)/isl_link.power.v
+
+$(HANDOFF_DIR)/isl_link.v $(HANDOFF_DIR)/isl_link.power.v &: $(HANDOFF_DB) $(LAYOUT_FLOW)/handoff_netlist.tcl \
+  $(HANDOFF_SCRIPTS) | layout-inputs
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_BUILD)/logs
+	@ISL_HANDOFF_STAGE=$(HANDOFF_STAGE) ISL_HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR) $(LAYOUT_FLOW)/handoff_netlist.tcl > $(LAYOUT_BUILD)/logs/handoff_netlist.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT_BUILD)/logs/handoff_netlist.log; exit 1; }
+
+# Constraints of each mode at the block's pins, with each corner's insertion
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_DIR)/isl_link.func.%.sdc: constraints/isl_link.func.sdc $(HANDOFF_DIR)/insertion_%.txt scripts/boundary_sdc.py
+	python3 scripts/boundary_sdc.py --sdc $< --corner $* --stage $(HANDOFF_STAGE) \
+	  --insertion $(HANDOFF_DIR)/insertion_$*.txt --out $@
+
+$(HANDOFF_DIR)/isl_link.shift.%.sdc: constraints/isl_link.shift.sdc $(HANDOFF_DIR)/insertion_%.txt scripts/boundary_sdc.py
+	python3 scripts/boundary_sdc.py --sdc $< --corner $* --stage $(HANDOFF_STAGE) \
+	  --insertion $(HANDOFF_DIR)/insertion_$*.txt --out $@
+
+# Committed copies of the LEF and Liberty views, which sign-off holds equal to
+# the ones just built
+handoff-views: handoff-lef $(HANDOFF_LIBS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_DIR)/isl_link.lef $(HANDOFF_LIBS) $(VIEWS_DIR)/
