@@ -164,7 +164,7 @@ ci:
 	test $$failed -eq 0 && test $$passed -eq $(words $(CI_BENCH_STEPS) $(CI_FLOW_STEPS) $(CI_EARLY_STEPS) $(CI_TREE_STEPS))
 
 # Whole sign-off, then the project's own checks
-signoff: layout
+signoff: layout handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_DBS) || status=1;) \

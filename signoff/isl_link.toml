@@ -22,6 +22,15 @@ sdc = ["constraints/isl_link.func.sdc"]
 name = "shift"
 sdc = ["constraints/isl_link.shift.sdc"]
 
+# Hand-off views, committed and written again by make handoff
+[[rebuilt]]
+committed = "views/isl_link.lef"
+built = "build/isl_link/handoff/isl_link.lef"
+
+[[rebuilt]]
+committed = "views/isl_link_*.lib"
+built = "build/isl_link/handoff/isl_link_*.lib"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
