@@ -84,7 +84,7 @@ Pins
      - none
 
 The lane slices follow the PHY's lane order, so each lane's wires run straight
-north from the PHY. The exact pin positions are in the LEF view.
+north from the PHY. The exact pin positions are in the LEF view (``views/isl_link.lef``).
 
 Port timing
 -----------
@@ -171,8 +171,10 @@ balance its fabric clock against that mean:
 These are the clock tree stage's figures on estimated wires, from the pin
 (run cts-479-ef64a19). On the routed and extracted wires of the current
 layout the registers' mean at SS is 413.4 ps, from 379.8 to 446.5 ps
-(route-479-bc6b058), and the routed figures will replace these in the
-Liberty view.
+(route-479-bc6b058). The hand-off views of the final stage, which put no
+driver on the clock pin and take each register's arrival midway between its
+early and late arrival, give a mean of 370.0 ps at SS and 260.4 ps at FF
+(run handoff-479-bc6b058, ``runs/handoff_views.rst``).
 
 Power
 -----
@@ -180,9 +182,11 @@ Power
 The supply enters through micro-bumps at a 40 um pitch for each rail, over
 10 um squares of the block's M9 straps. In block coordinates VDD bumps are at
 (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j) um, wherever the
-square lies inside the L (41 VDD and 30 VSS sites at 400 x 200). The chip must
-place the block so that these sites fall on its own micro-bump array. M8 and M9
-inside the outline belong to the block's grid.
+square lies inside the L (41 VDD and 30 VSS sites at 400 x 200, and 60 and 43
+at 479.52 x 239.76 um in run handoff-479-bc6b058). The LEF view gives each
+bump as a supply pin on M9. The chip must place the block so that these sites
+fall on its own micro-bump array. M8 and M9 inside the outline belong to the
+block's grid.
 
 The block's static drop limit of 3% on each rail is counted from the bump
 squares down. The chip's drop above the bumps is its own and adds to it.
@@ -257,8 +261,10 @@ floorplan. The Liberty view's arcs through the SRAMs inherit this.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database and places
-them in ``build/isl_link/handoff/``.
+``make handoff`` builds the views from the layout that sign-off reads, the ECO
+stage's, and places them in ``build/isl_link/handoff/``. The LEF and Liberty
+views are also committed in ``views/``, and sign-off holds them equal to the
+ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -268,19 +274,37 @@ them in ``build/isl_link/handoff/``.
      - Contents
    * - GDS
      - ``isl_link.gds``
-     - merged layout with cell and SRAM views
+     - merged layout with the cell views, in which the SRAMs are empty
+       cells (the kit has no layout of them)
    * - LEF
      - ``isl_link.lef``
-     - outline with the notch, pins, obstructions on M1 to M9
+     - bounding box, signal pins, supply pins on M9 at the bumps, every
+       layer blocked over the whole bounding box
    * - Liberty
      - ``isl_link_slow.lib``, ``isl_link_fast.lib``
-     - timing model at the slow and fast corners
+     - timing model at SS and at FF, with each port's setup, hold and
+       clock-to-output against its clock and each clock's insertion
    * - Netlist
-     - ``isl_link.v``
-     - final routed netlist
+     - ``isl_link.v``, ``isl_link.power.v``
+     - routed netlist without taps and fill, and with every cell and its
+       supply pins
    * - SPEF
-     - ``isl_link.spef``
-     - extracted parasitics
+     - ``isl_link_slow.spef``, ``isl_link_fast.spef``
+     - extracted parasitics, from the kit's one set of extraction rules
    * - SDC
-     - ``isl_link.func.sdc``, ``isl_link.shift.sdc``
-     - constraints for the ``func`` and ``shift`` modes
+     - ``isl_link.func.slow.sdc``, ``isl_link.func.fast.sdc``,
+       ``isl_link.shift.slow.sdc``, ``isl_link.shift.fast.sdc``
+     - each mode's constraints at the block's pins, with the block's clock
+       insertion at that corner as ideal latency
+
+LEF has no L-shaped macro. A macro has a rectangular size, and an outline
+polygon needs an overlap layer, which the kit's technology LEF does not
+define. The LEF therefore gives the whole bounding box and blocks every layer
+over the notch as well. The chip must let the PHY common block overlap the
+block's bounding box in the notch, where the block holds no rows, cells,
+pins, wires or straps.
+
+The Liberty arcs count from each clock pin. The SDC views hold the same port
+budgets as the block's own constraints, which count from the mean clock
+arrival at the registers, so each clock there carries that mean as its
+latency. The chip's fabric registers must be balanced against it.

@@ -645,6 +645,16 @@ its figures with them.
      - 199,137
      - 62,919 (65.7%)
      - `port_register_layout.rst`_
+   * - handoff-479-bc6b058
+     - hand-off views of the final stage (``make handoff HANDOFF_STAGE=5_final``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `handoff_views.rst`_
    * - signoff-479-834e520
      - sign-off slack, clocks and electrical of eco-479-834e520
      - -49.8
@@ -739,3 +749,4 @@ its figures with them.
 .. _wire_estimates.rst: wire_estimates.rst
 .. _clock_distribution.rst: clock_distribution.rst
 .. _port_register_layout.rst: port_register_layout.rst
+.. _handoff_views.rst: handoff_views.rst

@@ -125,6 +125,12 @@ Closed:
   (`doc/test_plan.rst`).
 - The synthesized netlist is proved equal to the RTL, and the routed
   netlist equal to the synthesized one (route-479-bc6b058).
+- Hand-off views (`make handoff`, `runs/handoff_views.rst`): the LEF, the
+  Liberty models at SS and FF, SPEF, netlists and each mode's constraints at
+  the block's pins. The LEF check passes on all 2,173 pins. The committed
+  LEF and Liberty views are of the final stage (handoff-479-bc6b058), since
+  the ECO stage has not run on this layout, and `make handoff-views` must
+  write them again from the ECO layout before a whole sign-off run.
 - Records of size: cells, registers, clock gates and area by RTL unit
   (`runs/first_synthesis.rst`, `make unit-cells`), the cells that each
   layout stage adds by purpose (`runs/added_cells.rst`, `make added-cells`),
@@ -232,6 +238,7 @@ inputs; `runs/README.rst` has the table of every run.
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification (`interface.rst`), design plan, integration notes, design review, test plan |
 | `runs/` | run table and records |
+| `views/` | committed LEF and Liberty views of the block, written by `make handoff-views` |
 | `tools/` | tool include, synthesis script and equivalence job; versions in `tools/README.rst` |
 
 ## Building
@@ -259,7 +266,10 @@ and the sign-off command `signoff`, which judges the results. Results go to
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make equiv`, `make equiv-route` | the synthesized netlist against the RTL, the ECO layout's netlist against the synthesized one |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | everything to GDS, then the whole sign-off run |
+| `make handoff` | the hand-off views of the ECO layout (`HANDOFF_STAGE` names another stage): GDS, LEF with its check, Liberty and SPEF at SS and FF, netlists, and each mode's constraints at the block's pins (`doc/integration.rst`, Hand-off views) |
+| `make handoff-lef-cases` | the LEF check on a committed LEF with one pin moved, which must fail |
+| `make handoff-views` | copies the built LEF and Liberty views to `views/` |
+| `make signoff` | everything to GDS and the hand-off views, then the whole sign-off run |
 
 A stage is redone only when the content of its inputs or its settings change.
 `THREADS` (8 by default) sets the thread count of every tool.
