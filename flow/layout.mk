@@ -441,3 +441,128 @@ wire-calibration: | layout-inputs
 	  $(PNR) scripts/wire_calibration.tcl > $(CALIBRATION_OUT)/run.log 2>&1 || \
 	  { tail -n 20 $(CALIBRATION_OUT)/run.log; exit 1; }
 	python3 scripts/wire_calibration.py $(CALIBRATION_OUT) --set-rc $(ISL_PLATFORM_DIR)/setRC.tcl
+
+# Hand-off views
+# Built from the layout that sign-off reads, the ECO stage's. HANDOFF_STAGE
+# names another stage, such as 5_final while the ECO stage is not run.
+HANDOFF_STAGE ?= 6_eco
+HANDOFF_DIR ?= $(LAYOUT_BUILD)/handoff
+HANDOFF_DB = $(LAYOUT_BUILD)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF = $(LAYOUT_BUILD)/$(HANDOFF_STAGE).def
+HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
+HANDOFF_SCRIPTS = $(LAYOUT_COMMON) $(ISL_PNR_HOOKS)
+VIEWS_DIR = views
+
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isl_link_%.lib)
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isl_link_%.spef)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isl_link.$(mode).%.sdc))
+HANDOFF_INSERTIONS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/insertion_%.txt)
+
+.SECONDARY: $(HANDOFF_INSERTIONS)
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lef-cases handoff-liberty handoff-spef handoff-netlist \
+  handoff-sdc handoff-views
+
+handoff: handoff-gds handoff-lef handoff-liberty handoff-spef handoff-netlist handoff-sdc
+
+# GDS of the stage, as make gds writes it
+handoff-gds: $(HANDOFF_DIR)/isl_link.gds
+
+$(HANDOFF_DIR)/isl_link.gds: $(LAYOUT_BUILD)/$(HANDOFF_STAGE).gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+# LEF abstract, read back by OpenROAD and KLayout and held against the DEF
+handoff-lef: $(HANDOFF_DIR)/isl_link.lef.checked
+
+$(HANDOFF_DIR)/isl_link.lef: $(HANDOFF_DB) $(LAYOUT_FLOW)/handoff_lef.tcl $(HANDOFF_SCRIPTS) | layout-inputs
+	@mkdir -p $(@D) $(LAYOUT_BUILD)/logs
+	@ISL_HANDOFF_STAGE=$(HANDOFF_STAGE) ISL_HANDOFF_LEF=$@ ISL_HANDOFF_HEADER="Written by make handoff-lef" \
+	  $(PNR) $(LAYOUT_FLOW)/handoff_lef.tcl > $(LAYOUT_BUILD)/logs/handoff_lef.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(LAYOUT_BUILD)/logs/handoff_lef.log; exit 1; }
+	@grep '^lef:' $(LAYOUT_BUILD)/logs/handoff_lef.log
+
+# $(call check_lef,LEF,DEF,LOG) leaves the check's status in $$?.
+define check_lef
+ISL_CHECK_LEF=$(1) ISL_CHECK_DEF=$(2) ISL_LEF_PINS=$(3).pins \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_lef.tcl > $(3) 2>&1 && \
+  $(KLAYOUT) -zz -rd tech_lef=$(ISL_TECH_LEF) -rd lef=$(1) -rd pins=$(3).pins -r scripts/check_lef_layout.py >> $(3) 2>&1
+endef
+
+$(HANDOFF_DIR)/isl_link.lef.checked: $(HANDOFF_DIR)/isl_link.lef $(HANDOFF_DEF) scripts/check_lef.tcl scripts/check_lef_layout.py
+	@rm -f $@
+	@$(call check_lef,$<,$(HANDOFF_DEF),$(LAYOUT_BUILD)/logs/handoff_lef_check.log); status=$$?; \
+	  grep -E '^(FAIL|lef check|lef layout check)' $(LAYOUT_BUILD)/logs/handoff_lef_check.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(LAYOUT_BUILD)/logs/handoff_lef_check.log; exit 1; fi
+	@touch $@
+
+# Each patch in tests/cases spoils a copy of the committed LEF, and the check
+# must fail on it against the stage's DEF with the lines of its .expect file.
+handoff-lef-cases: $(HANDOFF_DEF)
+	@ls tests/cases/lef_*.patch > /dev/null || { echo "no cases tests/cases/lef_*.patch"; exit 1; }
+	@for case in tests/cases/lef_*.patch; do \
+	  dir=$(HANDOFF_DIR)/cases/$$(basename $$case .patch); \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir/$(VIEWS_DIR); \
+	  cp $(VIEWS_DIR)/isl_link.lef $$dir/$(VIEWS_DIR)/; \
+	  patch -s -d $$dir -p1 < $$case || { echo "$$case: the patch does not apply"; exit 1; }; \
+	  if $(call check_lef,$$dir/$(VIEWS_DIR)/isl_link.lef,$(HANDOFF_DEF),$$dir/check.log); then \
+	    echo "$$case: the check passed a bad LEF"; exit 1; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$dir/check.log || { echo "$$case: missing '$$line'"; exit 1; }; \
+	  done < $${case%.patch}.expect; \
+	  echo "$$case: failed as expected"; \
+	done
+
+# Timing model, extracted wires and clock insertion, one session a corner
+# The model's constraints are the functional ones without their driving
+# cells, which the model writer would add to every arc of a clock port.
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model.func.sdc
+
+$(HANDOFF_MODEL_SDC): $(ISL_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/isl_link_%.lib $(HANDOFF_DIR)/isl_link_%.spef $(HANDOFF_DIR)/insertion_%.txt: \
+  $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(LAYOUT_FLOW)/handoff_timing.tcl $(HANDOFF_SCRIPTS) | layout-inputs
+	@mkdir -p $(LAYOUT_BUILD)/logs
+	@echo "handoff: timing at $*"
+	@ISL_SDC=$(HANDOFF_MODEL_SDC) ISL_HANDOFF_STAGE=$(HANDOFF_STAGE) ISL_HANDOFF_CORNER=$* ISL_HANDOFF_DIR=$(HANDOFF_DIR) \
+	  ISL_HANDOFF_HEADER="Written by make handoff-liberty" \
+	  $(PNR) $(LAYOUT_FLOW)/handoff_timing.tcl > $(LAYOUT_BUILD)/logs/handoff_timing_$*.log 2>&1 || \
+	  { rm -f $(HANDOFF_DIR)/isl_link_$*.lib; tail -n 20 $(LAYOUT_BUILD)/logs/handoff_timing_$*.log; exit 1; }
+	@grep '^insertion:' $(LAYOUT_BUILD)/logs/handoff_timing_$*.log
+
+handoff-liberty: $(HANDOFF_LIBS)
+	python3 scripts/liberty_arcs.py $^
+
+handoff-spef: $(HANDOFF_SPEFS)
+
+# Netlists with and without supply pins
+handoff-netlist: $(HANDOFF_DIR)/isl_link.v $(HANDOFF_DIR)/isl_link.power.v
+
+$(HANDOFF_DIR)/isl_link.v $(HANDOFF_DIR)/isl_link.power.v &: $(HANDOFF_DB) $(LAYOUT_FLOW)/handoff_netlist.tcl \
+  $(HANDOFF_SCRIPTS) | layout-inputs
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_BUILD)/logs
+	@ISL_HANDOFF_STAGE=$(HANDOFF_STAGE) ISL_HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR) $(LAYOUT_FLOW)/handoff_netlist.tcl > $(LAYOUT_BUILD)/logs/handoff_netlist.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT_BUILD)/logs/handoff_netlist.log; exit 1; }
+
+# Constraints of each mode at the block's pins, with each corner's insertion
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_DIR)/isl_link.func.%.sdc: constraints/isl_link.func.sdc $(HANDOFF_DIR)/insertion_%.txt scripts/boundary_sdc.py
+	python3 scripts/boundary_sdc.py --sdc $< --corner $* --stage $(HANDOFF_STAGE) \
+	  --insertion $(HANDOFF_DIR)/insertion_$*.txt --out $@
+
+$(HANDOFF_DIR)/isl_link.shift.%.sdc: constraints/isl_link.shift.sdc $(HANDOFF_DIR)/insertion_%.txt scripts/boundary_sdc.py
+	python3 scripts/boundary_sdc.py --sdc $< --corner $* --stage $(HANDOFF_STAGE) \
+	  --insertion $(HANDOFF_DIR)/insertion_$*.txt --out $@
+
+# Committed copies of the LEF and Liberty views, which sign-off holds equal to
+# the ones just built
+handoff-views: handoff-lef $(HANDOFF_LIBS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_DIR)/isl_link.lef $(HANDOFF_LIBS) $(VIEWS_DIR)/

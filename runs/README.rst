@@ -655,6 +655,16 @@ its figures with them.
      - 199,137
      - 62,919 (65.7%)
      - `gray_buses.rst`_
+   * - handoff-479-bc6b058
+     - hand-off views of the final stage (``make handoff HANDOFF_STAGE=5_final``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `handoff_views.rst`_
    * - signoff-479-834e520
      - sign-off slack, clocks and electrical of eco-479-834e520
      - -49.8
@@ -750,3 +760,4 @@ its figures with them.
 .. _clock_distribution.rst: clock_distribution.rst
 .. _port_register_layout.rst: port_register_layout.rst
 .. _gray_buses.rst: gray_buses.rst
+.. _handoff_views.rst: handoff_views.rst
