@@ -19,3 +19,15 @@ proc repair_on_extracted_wires {args} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Has the estimates of every stage foretell the extraction of the given rules,
+# in place of the values per micron of set_wire_rc.
+proc forecast_extraction {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Lets setup repair on global routes give long late nets a wider spacing
+# where tracks are left, with up to the given multiple of the least width.
+proc give_late_nets_room {widths} {
+  set_opt_config -wide_late_nets $widths
+}
