@@ -38,7 +38,7 @@ export ISL_OUT := $(LAYOUT_BUILD)
 export ISL_DIE_WIDTH := $(DIE_WIDTH)
 export ISL_FLOW_DIR := $(LAYOUT_FLOW)
 
-LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/lib.tcl
+LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/lib.tcl $(ISL_PNR_HOOKS)
 LAYOUT_REQUIRED := PNR ISL_TECH_LEF ISL_LEFS ISL_LIBS_SLOW ISL_LIBS_FAST
 
 .PHONY: floorplan place cts route final gds layout eco floorplan-check floorplan-check-cases \

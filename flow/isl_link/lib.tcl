@@ -131,6 +131,11 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+  # Estimates follow the extraction rules that the routing stage extracts
+  # with. On set_wire_rc alone the clock tree stage read setup 71 ps better
+  # than the same placement timed with these rules.
+  forecast_extraction [file join $::platform_dir rcx_patterns.rules]
+
   set_timing_derate -early $::timing_derate_early
   set_timing_derate -late $::timing_derate_late
   set_dont_use $::dont_use_cells

@@ -45,6 +45,8 @@ report_stage 4_global_route
 add_to_summary 4_global_route [dict create congested_gcells [drc_report_count $congestion_report]]
 
 # Repair on global routes
+# Long late nets may take a wider spacing where tracks are left.
+give_late_nets_room 1
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
