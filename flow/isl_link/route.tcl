@@ -50,6 +50,12 @@ give_late_nets_room 1
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Port buffers and the scan enable tree
+# Both come ahead of detailed routing, so that the ECO stage does not route
+# the whole layout again for them.
+set buffered_ports [buffer_ports $port_buffer_cell]
+repair_scan_enable_slew $scan_enable_slew_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -102,7 +108,8 @@ add_to_summary 4_route [dict create \
   extracted $extracted \
   unrouted_nets [llength $unrouted] \
   wiring_faults $wiring_faults \
-  detailed_route_s $route_seconds]
+  detailed_route_s $route_seconds \
+  ports_buffered [llength $buffered_ports]]
 
 # Netlist for the equivalence check, without the taps, which have no function
 set taps {}

@@ -203,3 +203,10 @@ set global_route_adjustment 0.25
 # Over the SRAMs M6 is the only horizontal layer, and M5 to M7 hold few pins
 # anywhere, so they keep more of their tracks for global routing.
 set global_route_layer_adjustments {M5 0.1 M6 0.1 M7 0.1}
+
+# Port buffers and the scan enable tree
+# Each port's own buffer is a strong low-threshold one, since its stage adds
+# to the port's budget: a BUFx2 of the regular threshold cost the tx_active
+# outputs 54 ps. The scan enable tree keeps a tenth of the slew limit in hand.
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+set scan_enable_slew_margin 10
