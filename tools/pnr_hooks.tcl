@@ -9,9 +9,10 @@ proc keep_net_layers {net_names layers} {
 
 # Repairs setup, hold, slew and capacitance on extracted wires of a routed
 # layout, routes and extracts again after each round, and takes back a round
-# that loses.
+# that loses. Every round that gains is routed, and rounds that are made
+# again do not count against the given number.
 proc repair_on_extracted_wires {args} {
-  repair_routed_timing {*}$args
+  repair_routed_timing -more_rounds -all_gains {*}$args
 }
 
 # Extracts the routed wires with the given rules and hands the result to the
