@@ -67,6 +67,9 @@ set_input_delay {*}$core_outside -min [expr {-$fabric_input_hold_margin}] $fabri
 # Repair on extracted wires
 # Nets of ports under case analysis, the scan enable among them, are buffered
 # for slew and load too.
+# Every round that gains is routed. Where each had to close timing or gain
+# 0.2% of period and area, rounds 2 and 3 were taken back on the layout of
+# 5ab045d and setup stayed at -69.0 ps.
 repair_on_extracted_wires \
   -rounds $eco_rounds -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
