@@ -19,28 +19,32 @@ origin at the south-west corner:
 
    * - Corner
      - Coordinates
-     - At 469.80 x 234.90 um
+     - Delivered, 479.52 x 239.76 um
    * - south-west
      - (0, 0)
      - (0, 0)
    * - south-east
      - (W, 0)
-     - (469.80, 0)
+     - (479.52, 0)
    * - leg, north-east
      - (W, H/2)
-     - (469.80, 117.45)
+     - (479.52, 119.88)
    * - notch corner
      - (2W/3, H/2)
-     - (313.20, 117.45)
+     - (319.68, 119.88)
    * - arm, north-east
      - (2W/3, H)
-     - (313.20, 234.90)
+     - (319.68, 239.76)
    * - north-west
      - (0, H)
-     - (0, 234.90)
+     - (0, 239.76)
 
 The first estimate was 400 x 200 um. W is set after synthesis by the outline
-rule (*Design plan*, Floorplan), which keeps the die within 110,600 um^2. The
+rule (*Design plan*, Floorplan), which keeps the die within 110,600 um^2 and
+gives 469.80 x 234.90 um for the present netlist. The delivered layout stands
+on 479.52 x 239.76 um until the notch corner routes at the rule's width, and
+its LEF view (``make handoff-lef``) carries the outline that the chip must
+reserve. The
 block
 puts no rows, cells, pins, wires or straps in the notch, which is free for the
 PHY common block.

@@ -741,6 +741,86 @@ its figures with them.
      - 
      - 
      - `signoff_run.rst`_
+   * - route-479-99fe91b
+     - routing, estimates that follow extraction
+     - -88.4
+     - -7,624
+     - +4.0
+     - 0
+     - 0
+     - 201,059
+     - 62,784 (65.5%)
+     - `forecast_estimates.rst`_
+   * - place-479-99fe91b-east
+     - placement, response unit's channel west of the notch (trial)
+     - -36.9
+     - -962
+     - -8.3
+     - 
+     - 
+     - 
+     - 
+     - `notch_corner.rst`_
+   * - route-469-5ab045d
+     - routing at 469.80 um, stopped in the router's first call
+     - 
+     - 
+     - 
+     - 0
+     - 335
+     - 
+     - 
+     - `notch_corner.rst`_
+   * - place-479-5ab045d
+     - placement
+     - -33.1
+     - -1,220
+     - -8.3
+     - 
+     - 
+     - 177,176
+     - 59,486 (62.1%)
+     - `forecast_estimates.rst`_
+   * - cts-479-5ab045d
+     - clock trees
+     - +1.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 195,058
+     - 62,278 (65.0%)
+     - `forecast_estimates.rst`_
+   * - route-479-5ab045d
+     - routing, ports buffered before it
+     - -69.0
+     - -8,130
+     - +4.4
+     - 0
+     - 0
+     - 201,123
+     - 62,790 (65.5%)
+     - `forecast_estimates.rst`_
+   * - eco-479-5ab045d
+     - ECO stage, rounds that must close or gain 0.2%
+     - -71.6
+     - -8,212
+     - +10.0
+     - 
+     - 0
+     - 201,232
+     - 62,799 (65.6%)
+     - `eco.rst`_
+   * - eco-479-0befdcd
+     - ECO stage routing every round that gains, on final-479-5ab045d
+     - -1.0
+     - -1
+     - +10.0
+     - 
+     - 0
+     - 201,719
+     - 62,866 (65.6%)
+     - `eco.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
@@ -761,3 +841,5 @@ its figures with them.
 .. _port_register_layout.rst: port_register_layout.rst
 .. _gray_buses.rst: gray_buses.rst
 .. _handoff_views.rst: handoff_views.rst
+.. _forecast_estimates.rst: forecast_estimates.rst
+.. _notch_corner.rst: notch_corner.rst

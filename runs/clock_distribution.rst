@@ -361,6 +361,66 @@ after they were placed on top of their cluster pushed some chains aside, at
 up to 40 ps a buffer (cts-479-31a5946), so each balance round now legalizes
 before it times.
 
+Trunk on extracted wires
+------------------------
+
+With estimates that follow the extraction rules (`forecast_estimates.rst`_)
+the clock tree stage read 395.1 ps of insertion and 52.7 ps of skew, and
+the routed layout 447.8 ps and 80.7 ps (runs of ``5ab045d``). The arrival at
+the input of each distribution buffer at SS, on the tree stage's estimates
+and on the routed layout's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer input
+     - Tree stage (ps)
+     - Routed (ps)
+     - Added (ps)
+   * - ``core_clk_root``
+     - 47.9
+     - 52.9
+     - 5.0
+   * - ``core_clk_west``
+     - 86.6
+     - 98.1
+     - 11.5
+   * - ``core_clk_quadrant_*`` (four)
+     - 140.4 to 142.9
+     - 167.7 to 170.4
+     - 27 to 28
+   * - ``core_clk_leg_repeater``
+     - 89.8
+     - 106.5
+     - 16.7
+   * - ``core_clk_leg``
+     - 128.5
+     - 170.0
+     - 41.5
+   * - west taps (16)
+     - 187.2 to 200.1
+     - 224.9 to 240.6
+     - 35 to 42
+   * - leg taps (4)
+     - 167.9 to 170.7
+     - 224.6 to 230.2
+     - 57 to 60
+
+The long trunk segments gain the most once routed: 25 ps from the leg
+repeater to the leg buffer (114 um) and 15 ps from the west buffer to the
+quadrants (about 140 um). On the estimates the leg's taps came 20 ps ahead
+of the west taps, and the balance held the leg's clusters back by that much
+with delay buffers. Routed, the leg's taps arrive with the west taps, so the
+leg's clusters end up some 20 ps late and set the skew. The 38 to 60 ps that
+every tap gains also set the insertion.
+
+Two fixes follow from this and were not made: estimate the trunk nets from
+their global routes before the balance, and balance the clusters again on
+the routed layout's extraction, taking delay buffers out of clusters that
+came out late.
+
+.. _forecast_estimates.rst: forecast_estimates.rst
+
 Open
 ----
 

@@ -150,3 +150,56 @@ What follows
   port buffer (BUFx2, 54.4 ps). Without the buffer it would miss by about
   50 ps; a stronger port buffer and one synchronizer copy a lane group
   would cut it.
+
+Every gaining round routed
+--------------------------
+
+With the estimates that follow extraction, the routing stage of ``5ab045d``
+buffers the ports and repairs the scan enable tree ahead of detailed
+routing, so the ECO stage no longer routes the whole layout for them, and its
+router calls are bounded (30 minutes for the rounds, 10 for the last call).
+On final-479-5ab045d the repair kept its first round (hold and 26 pins at
+their limits) and took back the second and third:
+
+.. code-block:: text
+
+   Round 1 kept: setup slack -69.057, total -9013.879, hold slack 4.378, pins at or over limits 0.
+   Round 2 undone: what it won weighs less than what it lost in total slack, hold or limits
+   The rounds end short of the target (setup, hold), since round 3 was undone.
+
+A round had to close timing, mend hold or limits, or gain over 0.2% in
+period and area. The repair now routes every round that gains and adds its
+extra rounds (``repair_on_extracted_wires`` in ``tools/``). On the same
+final stage (run eco-479-0befdcd):
+
+.. code-block:: text
+
+   Round 1 kept: setup slack -56.870, total -8608.846, hold slack 4.380
+   Round 2 kept: setup slack -26.019, total -2401.598, hold slack 4.381
+   Round 8 kept: setup slack -1.310, total -2.350, hold slack 4.382
+   Round 9 kept: setup slack -1.040, total -1.040, hold slack 4.382
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-479-5ab045d
+     - eco-479-0befdcd
+   * - setup WNS / TNS at SS (ps)
+     - -71.6 / -8,212
+     - -1.0 / -1.0
+   * - hold WNS at FF (ps)
+     - +10.0
+     - +10.0
+   * - cells, router violations
+     - 201,232, 0
+     - 201,719, 0
+   * - time of the stage
+     - 6 minutes
+     - 17 minutes
+
+The one end left is a Gray pointer bit under the flow's own 180 ps bound
+(``u_rx_path.lane[11].u_rx_eb.write_sync[2].u_sync.stage_0``), which the
+constraints do not hold. Every path of the constraints meets at SS in the
+flow's reading. The clock figures did not change (core_clk 448.5 ps and
+81.4 ps), and sign-off timing of this layout was not run to its end.
