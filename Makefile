@@ -122,9 +122,9 @@ CI_EARLY_STEPS = place-check stage-check-cases scan-sim scan-sim-cases slvt-chec
 	clock-check-cases gray-report-cases floorplan-check floorplan-check-cases equiv early
 CI_LAYOUT_STEPS ?= cts cts-check route route-check clock-check gray-report equiv-route
 
-# CI judges the routing stage's layout. The ECO stage takes over an hour on
-# the current layout, which with routing would outlast CI's time, so it runs
-# in `make layout` and `make signoff` only.
+# CI judges the routing stage's layout, as far as the requirements ask. The
+# final and ECO stages add some 20 minutes and run in `make layout` and
+# `make signoff`.
 CI_VARS = TIMING_CHECK_DB=$(BUILD)/4_route.odb ROUTED_NETLIST=$(BUILD)/4_route.v
 CI_TREE_STEPS = $(CI_LAYOUT_STEPS)
 CI_THREADS_BENCH = 3
