@@ -748,6 +748,16 @@ routed and extracted wires (route-479-bc6b058):
      - 377.4
      - 361.4
 
+The budget does not hold on routed wires. From the pin to the taps' inputs
+it gives 195 ps, and the extraction of the routed layout reads 224.6 to
+240.6 ps there (route-479-5ab045d), where the tree stage's estimates, even
+those that follow the extraction rules, read 167.9 to 200.1 ps. The long
+trunk segments gain most, and the leg's taps, which the estimates put 20 ps
+ahead of the west taps and the balance held back, arrive with the west taps
+once routed, so the leg's clusters come out late. That layout reads 447.8 ps
+of insertion and 80.7 ps of skew against 380 ps and 60 ps (run record
+*Clock distribution*, Trunk on extracted wires).
+
 The SRAM clock pins are tapped about 30 ps ahead of the flops that drive
 them (8.3 to 34.0 ps in run cts-479-ef64a19). That moves setup time from the short input paths to the read paths, whose
 access time is 218 ps (est.). It also helps hold at the SRAM inputs. Each SRAM
