@@ -43,12 +43,14 @@ report_stage 6_eco_start
 # Port buffers and the scan enable tree
 # The routing stage adds both ahead of detailed routing. Layouts routed
 # before that get them here, with a round of routing of their own.
+global_route -start_incremental
 set buffered_ports [buffer_ports $port_buffer_cell]
 if {[llength $buffered_ports] > 0} {
   repair_scan_enable_slew $scan_enable_slew_margin
   detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
+}
+global_route -end_incremental
+if {[llength $buffered_ports] > 0} {
   detailed_route -output_drc [file join $dir drc_ports.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_time_limit $eco_route_seconds
 }

@@ -45,8 +45,11 @@ report_stage 4_global_route
 add_to_summary 4_global_route [dict create congested_gcells [drc_report_count $congestion_report]]
 
 # Repair on global routes
-# Long late nets may take a wider spacing where tracks are left.
+# Long late nets may take a wider spacing where tracks are left. The session
+# of edits begins ahead of the repairs, so that global routing at its end
+# routes again every net that they changed.
 give_late_nets_room 1
+global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -58,7 +61,6 @@ set buffered_ports [buffer_ports $port_buffer_cell]
 repair_scan_enable_slew $scan_enable_slew_margin
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage 4_global_route_repaired
