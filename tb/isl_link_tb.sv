@@ -1148,6 +1148,15 @@ module isl_link_tb;
   int         fab_rx_ready_mode;
   slot_t      fab_rx_assembly [CLASSES][$];
   longint     fab_rx_slots;
+  longint     fab_rx_class_slots [CLASSES];
+
+  // Request credit returns at the release of a core reset. The first return
+  // counted is the one in the cycle after edge 3, and every earlier one is lost.
+  localparam int CREDIT_FIRST_CYCLE  = 3;
+  localparam int CREDIT_EARLY_RETURN = 1;
+  localparam int CREDIT_FIRST_RETURN = 2;
+
+  bit         credit_edge_armed;
 
   localparam int READY_ALL    = 0;
   localparam int READY_STALLS = 1;
@@ -1288,6 +1297,9 @@ module isl_link_tb;
       fab_rx_ready <= #0.05 3'b111;
       return;
     end
+    if (credit_edge_armed) begin
+      credit_edge_drive();
+    end
     if (core_release_edges < 3) begin
       return;
     end
@@ -1311,6 +1323,7 @@ module isl_link_tb;
       end
       cls = int'(word[113:112]);
       fab_rx_slots++;
+      fab_rx_class_slots[cls]++;
       if (landing_count[k] >= FAB_RX_BUFFER) begin
         fail($sformatf("fab_rx channel %0d overruns the fabric's %0d-slot buffer", k, FAB_RX_BUFFER));
       end else begin
@@ -1383,19 +1396,41 @@ module isl_link_tb;
       fab_rx_credit_enable = 1'b1;
     end
     for (int c = 0; c < CLASSES; c++) begin
-      dut_credit[c] += credit_given_last[c];
       give[c] = 0;
+      if (credit_edge_armed && c == CLASS_REQ) begin
+        continue;
+      end
+      dut_credit[c] += credit_given_last[c];
       if (fab_rx_credit_enable) begin
         give[c] = credit_to_give[c] > 3 ? 3 : credit_to_give[c];
       end
       credit_to_give[c] -= give[c];
       credit_given_last[c] = give[c];
     end
-    fab_rx_credit_req <= #0.05 2'(give[CLASS_REQ]);
+    if (!credit_edge_armed) begin
+      fab_rx_credit_req <= #0.05 2'(give[CLASS_REQ]);
+    end
     fab_rx_credit_prb <= #0.05 2'(give[CLASS_PRB]);
     fab_rx_credit_rsp <= #0.05 2'(give[CLASS_RSP]);
     fab_rx_credit_dat <= #0.05 2'(give[CLASS_DAT]);
     fab_rx_ready <= #0.05 ready_next;
+  endtask
+
+  // A return driven now is in the cycle after edge core_release_edges + 1.
+  // The early one is lost, so the fabric still owes that space.
+  task automatic credit_edge_drive();
+    int cycle;
+    int count;
+    cycle = core_release_edges + 1;
+    count = 0;
+    if (cycle == CREDIT_FIRST_CYCLE - 1) begin
+      count = CREDIT_EARLY_RETURN;
+    end else if (cycle == CREDIT_FIRST_CYCLE) begin
+      count = CREDIT_FIRST_RETURN;
+      dut_credit[CLASS_REQ] += count;
+      credit_to_give[CLASS_REQ] -= count;
+    end
+    fab_rx_credit_req <= #0.05 2'(count);
   endtask
 
   function automatic void fab_rx_release();
@@ -3006,6 +3041,52 @@ module isl_link_tb;
     far.allow_gaps = 1'b0;
     traffic(400, 400);
     drain(4000);
+    credit_edge_step();
+  endtask
+
+  // A core reset of a quiet link, released half a cycle from an edge, with
+  // one request credit returned in the cycle after edge 2 of the release, two
+  // in the cycle after edge 3 and none later. The block may then pass exactly
+  // two of the far end's requests to the fabric.
+  task automatic credit_edge_step();
+    longint first;
+    int received;
+    realtime start;
+    phase("request credit returned in the cycles after edges 2 and 3 of a core release");
+    to_far.allow_loss();
+    allow_gaps_until_restart();
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    core_rst_n = 1'b0;
+    wait_ns(64);
+    credit_edge_armed = 1'b1;
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    core_rst_n = 1'b1;
+    start = $realtime;
+    while (gaps_until_restart && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    wait_link_up(3000);
+
+    first = fab_rx_class_slots[CLASS_REQ];
+    for (int n = 0; n < 8; n++) begin
+      far.queue_message(far.new_message(CLASS_REQ, 1'b0));
+    end
+    wait_ns(300);
+    received = int'(fab_rx_class_slots[CLASS_REQ] - first);
+    $display("%t %0d requests on fab_rx after returns of %0d and %0d in the cycles after edges %0d and %0d of the release",
+             $realtime, received, CREDIT_EARLY_RETURN, CREDIT_FIRST_RETURN, CREDIT_FIRST_CYCLE - 1, CREDIT_FIRST_CYCLE);
+    if (far.pending_slots() != 0) begin
+      fail($sformatf("the far end still holds %0d slots for the block", far.pending_slots()));
+    end
+    if (received != CREDIT_FIRST_RETURN) begin
+      fail($sformatf("%0d requests on fab_rx with credit returned in the cycles after edges %0d and %0d of the release, expected %0d",
+                     received, CREDIT_FIRST_CYCLE - 1, CREDIT_FIRST_CYCLE, CREDIT_FIRST_RETURN));
+    end
+
+    credit_edge_armed = 1'b0;
+    drain(3000);
   endtask
 
   task automatic run_registers();
@@ -3480,6 +3561,10 @@ module isl_link_tb;
     fab_gap_armed = 0;
     fab_tx_slots = 0;
     fab_rx_slots = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      fab_rx_class_slots[c] = 0;
+    end
+    credit_edge_armed = 1'b0;
     fab_rx_space = 48;
     fab_rx_hold = 1'b0;
     fab_rx_ready_mode = READY_ALL;
