@@ -868,15 +868,118 @@ module isl_link_tb;
            (core_reset_edges inside {[1:2 + core_slip()]} && core_run_length >= 3);
   endfunction
 
-  // tx_active leaves a register of its lane, one tx_clk edge after the rest
-  // of the transmit side clears, so it is low from the third edge of a
-  // transmit reset. A core reset reaches the transmit side through the core's
-  // own synchronizer (three core edges) and then the transmit side's.
+  // Transmit lanes at a transmit reset, in tx_clk edges from the change of
+  // tx_rst_n. tx_active is low after edge 3 and tx_data is 0 after edge 4,
+  // so a lane never shows the 0 of logic in reset with tx_active high. After
+  // release tx_data stays 0 until tx_active rises, which is after edge 8 at
+  // the earliest. A change that meets an edge is judged one edge later.
+  localparam int TX_ACTIVE_LOW_EDGE = 3;
+  localparam int TX_DATA_ZERO_EDGE  = 4;
+  localparam int TX_ACTIVE_LOW_HELD = 8;
+
+  int               tx_rise_edges;
+  realtime          tx_edge_at;
+  realtime          tx_change_at;
+  bit               tx_change_on_edge;
+  bit               tx_reset_judged;
+  logic [LANES-1:0] tx_active_at_reset;
+  logic [LANES-1:0] tx_lane_waking;
+  int               tx_lane_errors;
+
+  always @(tx_rst_n) begin
+    tx_change_at = $realtime;
+    tx_change_on_edge = $realtime - tx_edge_at < 0.001;
+    if (!tx_rst_n) begin
+      tx_reset_judged = tx_release_edges > 16 && !$isunknown(tx_active);
+      tx_active_at_reset = tx_active;
+      tx_lane_waking = '0;
+    end else if (tx_reset_judged) begin
+      tx_lane_waking = '1;
+    end
+  end
+
+  function automatic void tx_lane_fail(string text);
+    tx_lane_errors++;
+    if (tx_lane_errors <= 8) begin
+      fail(text);
+    end
+  endfunction
+
+  always @(posedge tx_clk) begin
+    int after;
+    logic [31:0] word;
+    logic [LANES-1:0] data_set;
+    logic [LANES-1:0] overlap;
+    logic [LANES-1:0] active;
+    logic [LANES-1:0] moved;
+    logic [LANES-1:0] early;
+    tx_edge_at = $realtime;
+    if ($realtime - tx_change_at < 0.001) begin
+      tx_change_on_edge = 1'b1;
+    end
+    tx_rise_edges <= tx_rst_n ? tx_rise_edges + 1 : 0;
+
+    // Reset
+    after = tx_reset_edges - (tx_change_on_edge ? 1 : 0);
+    if (!tx_rst_n && tx_reset_judged && after >= 1) begin
+      data_set = '0;
+      overlap = '0;
+      active = '0;
+      moved = '0;
+      for (int i = 0; i < LANES; i++) begin
+        word = tx_data[32 * i +: 32];
+        data_set[i] = after >= TX_DATA_ZERO_EDGE && word !== 32'd0;
+        overlap[i] = after >= TX_DATA_ZERO_EDGE && word === 32'd0 && tx_active[i] !== 1'b0;
+        active[i] = after >= TX_ACTIVE_LOW_EDGE && tx_active[i] !== 1'b0;
+        moved[i] = after < TX_ACTIVE_LOW_EDGE && !tx_change_on_edge && tx_active[i] !== tx_active_at_reset[i];
+      end
+      if (data_set != '0) begin
+        tx_lane_fail($sformatf("tx_data not 0 on lanes %h right after edge %0d of a transmit reset", data_set, after));
+      end
+      if (overlap != '0) begin
+        tx_lane_fail($sformatf("tx_active high with tx_data 0 from reset on lanes %h, right after edge %0d of a transmit reset",
+                               overlap, after));
+      end
+      if ((active & ~overlap) != '0) begin
+        tx_lane_fail($sformatf("tx_active %h right after edge %0d of a transmit reset", tx_active, after));
+      end
+      if (moved != '0) begin
+        tx_lane_fail($sformatf("tx_active %h right after edge %0d of a transmit reset, %h before it", tx_active, after,
+                               tx_active_at_reset));
+      end
+    end
+
+    // Release, until each lane's tx_active rises
+    after = tx_rise_edges - (tx_change_on_edge ? 1 : 0);
+    if (tx_rst_n && after >= 1 && tx_lane_waking != '0) begin
+      early = '0;
+      data_set = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (tx_lane_waking[i] && tx_active[i] === 1'b1) begin
+          early[i] = after <= TX_ACTIVE_LOW_HELD;
+          tx_lane_waking[i] = 1'b0;
+        end else if (tx_lane_waking[i] && tx_data[32 * i +: 32] !== 32'd0) begin
+          data_set[i] = 1'b1;
+        end
+      end
+      if (early != '0) begin
+        tx_lane_fail($sformatf("tx_active rises on lanes %h right after edge %0d of a transmit release", early, after));
+      end
+      if (data_set != '0) begin
+        tx_lane_fail($sformatf("tx_data not 0 on lanes %h with tx_active %h, right after edge %0d of a transmit release",
+                               data_set, tx_active, after));
+      end
+    end
+  end
+
+  // tx_active is low from the third edge of a transmit reset. A core reset
+  // reaches the transmit side through the core's own synchronizer (three core
+  // edges) and then the transmit side's.
   always @(posedge tx_clk) begin
     tx_reset_edges <= tx_rst_n ? 0 : tx_reset_edges + 1;
     tx_core_reset_edges <= core_rst_n ? 0 : tx_core_reset_edges + 1;
     tx_release_edges <= (tx_rst_n && core_rst_n) ? tx_release_edges + 1 : 0;
-    if ((tx_reset_edges >= 3 || tx_core_reset_edges >= 8) && tx_active !== '0) begin
+    if (((tx_reset_edges >= 3 && !tx_reset_judged) || tx_core_reset_edges >= 8) && tx_active !== '0) begin
       fail($sformatf("tx_active %h while the transmit side is in reset", tx_active));
     end
   end
@@ -3543,6 +3646,14 @@ module isl_link_tb;
     tx_reset_edges = 0;
     tx_core_reset_edges = 0;
     tx_release_edges = 0;
+    tx_rise_edges = 0;
+    tx_edge_at = 0;
+    tx_change_at = -1.0;
+    tx_change_on_edge = 1'b0;
+    tx_reset_judged = 1'b0;
+    tx_active_at_reset = '0;
+    tx_lane_waking = '0;
+    tx_lane_errors = 0;
     reg_reset_edges = 0;
     core_release_edges = 0;
     reg_release_edges = 0;
