@@ -141,10 +141,16 @@ Checks in every run
 - Register port: an ack lasts one cycle, comes within 16 ``reg_clk`` cycles,
   never comes unasked, and ``reg_rdata`` is 0 on a write.
 - Resets: from the third edge of a domain's clock after its reset is asserted,
-  ``reg_ack`` is low. ``tx_active`` leaves a register of its lane and is low
-  from the third ``tx_clk`` edge of a transmit reset, or from the ninth of a
-  core reset. Edges of a core reset are counted from the change of
-  ``core_rst_n``, the first edge after it being edge 1. ``fab_tx_ready``,
+  ``reg_ack`` is low. ``tx_active`` is low from the ninth ``tx_clk`` edge of
+  a core reset. Edges of a reset are counted from the change of its pin, the
+  first edge after it being edge 1. At a transmit reset every lane's
+  ``tx_active`` keeps its value after edges 1 and 2 and is low after edge 3,
+  and ``tx_data`` is 0 after edge 4, so no lane ever shows the 0 of logic in
+  reset with ``tx_active`` high. After the release ``tx_active`` stays low
+  through edge 8, and each lane's ``tx_data`` stays 0 until its ``tx_active``
+  rises. This is judged in every ``tx_clk`` cycle of a transmit reset that
+  finds the link running, and a ``tx_rst_n`` change that meets a ``tx_clk``
+  edge is judged one edge later. ``fab_tx_ready``,
   ``fab_rx_valid`` and ``fab_tx_credit_*`` fall to 0 right after edge 3 of the
   reset, and ``fab_tx_ready`` rises right after edge 3 of the release, so the
   fabric samples it low at edges 1 to 3 and high at edge 4. The first
@@ -155,7 +161,7 @@ Checks in every run
 
 Each check added for the port registers, the reset edges, the 1024-cycle
 rule and the deskew report was seen to fail once on a bad input, a scratch
-copy of the RTL that is not kept:
+copy of the RTL or of the bench that is not kept:
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +188,19 @@ copy of the RTL that is not kept:
      - RTL of ``main``, which has neither register
      - ``widths``, 5087.501 ns, 0 counted by frame 138 of an x16 upshift
        against 3 to 8 (the step of ``b461988``)
+   * - First credit return counted in the cycle after edge 3 of a core
+       release
+     - the bench expecting the return in the cycle after edge 2 to count as
+       well, so 3 requests
+     - ``reset_cycles``, 3919.504 ns, ``2 requests on fab_rx with credit
+       returned in the cycles after edges 2 and 3 of the release, expected 3``
+   * - ``tx_active`` low after edge 3 and ``tx_data`` 0 after edge 4 of a
+       transmit reset
+     - ``tx_active`` cleared by a register of ``tx_rst_n`` and held while the
+       read side is in reset, so it falls after edge 5
+     - ``resets``, 712.501 ns, ``tx_active ffff right after edge 3 of a
+       transmit reset``, then at 713.501 ns ``tx_active high with tx_data 0
+       from reset on lanes ffff, right after edge 4``
 
 Runs
 ----
@@ -317,10 +336,16 @@ Runs
    * - ``+test=reset_cycles +verilator+rand+reset+2``
      - A start from random values. Every reset together at 64 ns in
        mid-traffic. ``core_rst_n``, then ``reg_rst_n``, asserted in each cycle
-       of a register write.
+       of a register write. Last, a core reset of a quiet link, released half
+       a cycle from an edge, with one request credit returned in the cycle
+       after edge 2 of the release, two in the cycle after edge 3 and no more
+       for 300 ns after the link is up, while the far end sends eight
+       requests.
      - No transfer in reset, and the first access after the release.
        ``REPLAY_TIMEOUT`` holds its reset value after a core reset, and the old
-       or the new value after a register port reset.
+       or the new value after a register port reset. Exactly two of the eight
+       requests reach ``fab_rx``, so the return after edge 3 counts and the
+       one after edge 2 does not.
      - Clocks and resets, *Design review* 7
    * - ``+test=registers``
      - Every register through the register port, corrupted and lost frames,
@@ -350,6 +375,13 @@ Runs
 
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
+
+Of the fabric inputs at a core release, only the credit returns are driven
+on both sides of their first counted cycle. The bench's fabric holds no
+``fab_tx`` credit before the first grant, so it never offers a slot before
+edge 3. After a transmit release a ``tx_active`` that rose one edge before
+the first word would show a 0 that the pins cannot tell from a first word of
+0, so that case is not judged.
 
 Design review cases 15 to 20
 ----------------------------
