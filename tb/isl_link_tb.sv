@@ -868,15 +868,118 @@ module isl_link_tb;
            (core_reset_edges inside {[1:2 + core_slip()]} && core_run_length >= 3);
   endfunction
 
-  // tx_active leaves a register of its lane, one tx_clk edge after the rest
-  // of the transmit side clears, so it is low from the third edge of a
-  // transmit reset. A core reset reaches the transmit side through the core's
-  // own synchronizer (three core edges) and then the transmit side's.
+  // Transmit lanes at a transmit reset, in tx_clk edges from the change of
+  // tx_rst_n. tx_active is low after edge 3 and tx_data is 0 after edge 4,
+  // so a lane never shows the 0 of logic in reset with tx_active high. After
+  // release tx_data stays 0 until tx_active rises, which is after edge 8 at
+  // the earliest. A change that meets an edge is judged one edge later.
+  localparam int TX_ACTIVE_LOW_EDGE = 3;
+  localparam int TX_DATA_ZERO_EDGE  = 4;
+  localparam int TX_ACTIVE_LOW_HELD = 8;
+
+  int               tx_rise_edges;
+  realtime          tx_edge_at;
+  realtime          tx_change_at;
+  bit               tx_change_on_edge;
+  bit               tx_reset_judged;
+  logic [LANES-1:0] tx_active_at_reset;
+  logic [LANES-1:0] tx_lane_waking;
+  int               tx_lane_errors;
+
+  always @(tx_rst_n) begin
+    tx_change_at = $realtime;
+    tx_change_on_edge = $realtime - tx_edge_at < 0.001;
+    if (!tx_rst_n) begin
+      tx_reset_judged = tx_release_edges > 16 && !$isunknown(tx_active);
+      tx_active_at_reset = tx_active;
+      tx_lane_waking = '0;
+    end else if (tx_reset_judged) begin
+      tx_lane_waking = '1;
+    end
+  end
+
+  function automatic void tx_lane_fail(string text);
+    tx_lane_errors++;
+    if (tx_lane_errors <= 8) begin
+      fail(text);
+    end
+  endfunction
+
+  always @(posedge tx_clk) begin
+    int after;
+    logic [31:0] word;
+    logic [LANES-1:0] data_set;
+    logic [LANES-1:0] overlap;
+    logic [LANES-1:0] active;
+    logic [LANES-1:0] moved;
+    logic [LANES-1:0] early;
+    tx_edge_at = $realtime;
+    if ($realtime - tx_change_at < 0.001) begin
+      tx_change_on_edge = 1'b1;
+    end
+    tx_rise_edges <= tx_rst_n ? tx_rise_edges + 1 : 0;
+
+    // Reset
+    after = tx_reset_edges - (tx_change_on_edge ? 1 : 0);
+    if (!tx_rst_n && tx_reset_judged && after >= 1) begin
+      data_set = '0;
+      overlap = '0;
+      active = '0;
+      moved = '0;
+      for (int i = 0; i < LANES; i++) begin
+        word = tx_data[32 * i +: 32];
+        data_set[i] = after >= TX_DATA_ZERO_EDGE && word !== 32'd0;
+        overlap[i] = after >= TX_DATA_ZERO_EDGE && word === 32'd0 && tx_active[i] !== 1'b0;
+        active[i] = after >= TX_ACTIVE_LOW_EDGE && tx_active[i] !== 1'b0;
+        moved[i] = after < TX_ACTIVE_LOW_EDGE && !tx_change_on_edge && tx_active[i] !== tx_active_at_reset[i];
+      end
+      if (data_set != '0) begin
+        tx_lane_fail($sformatf("tx_data not 0 on lanes %h right after edge %0d of a transmit reset", data_set, after));
+      end
+      if (overlap != '0) begin
+        tx_lane_fail($sformatf("tx_active high with tx_data 0 from reset on lanes %h, right after edge %0d of a transmit reset",
+                               overlap, after));
+      end
+      if ((active & ~overlap) != '0) begin
+        tx_lane_fail($sformatf("tx_active %h right after edge %0d of a transmit reset", tx_active, after));
+      end
+      if (moved != '0) begin
+        tx_lane_fail($sformatf("tx_active %h right after edge %0d of a transmit reset, %h before it", tx_active, after,
+                               tx_active_at_reset));
+      end
+    end
+
+    // Release, until each lane's tx_active rises
+    after = tx_rise_edges - (tx_change_on_edge ? 1 : 0);
+    if (tx_rst_n && after >= 1 && tx_lane_waking != '0) begin
+      early = '0;
+      data_set = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (tx_lane_waking[i] && tx_active[i] === 1'b1) begin
+          early[i] = after <= TX_ACTIVE_LOW_HELD;
+          tx_lane_waking[i] = 1'b0;
+        end else if (tx_lane_waking[i] && tx_data[32 * i +: 32] !== 32'd0) begin
+          data_set[i] = 1'b1;
+        end
+      end
+      if (early != '0) begin
+        tx_lane_fail($sformatf("tx_active rises on lanes %h right after edge %0d of a transmit release", early, after));
+      end
+      if (data_set != '0) begin
+        tx_lane_fail($sformatf("tx_data not 0 on lanes %h with tx_active %h, right after edge %0d of a transmit release",
+                               data_set, tx_active, after));
+      end
+    end
+  end
+
+  // tx_active is low from the third edge of a transmit reset. A core reset
+  // reaches the transmit side through the core's own synchronizer (three core
+  // edges) and then the transmit side's.
   always @(posedge tx_clk) begin
     tx_reset_edges <= tx_rst_n ? 0 : tx_reset_edges + 1;
     tx_core_reset_edges <= core_rst_n ? 0 : tx_core_reset_edges + 1;
     tx_release_edges <= (tx_rst_n && core_rst_n) ? tx_release_edges + 1 : 0;
-    if ((tx_reset_edges >= 3 || tx_core_reset_edges >= 8) && tx_active !== '0) begin
+    if (((tx_reset_edges >= 3 && !tx_reset_judged) || tx_core_reset_edges >= 8) && tx_active !== '0) begin
       fail($sformatf("tx_active %h while the transmit side is in reset", tx_active));
     end
   end
@@ -1148,6 +1251,15 @@ module isl_link_tb;
   int         fab_rx_ready_mode;
   slot_t      fab_rx_assembly [CLASSES][$];
   longint     fab_rx_slots;
+  longint     fab_rx_class_slots [CLASSES];
+
+  // Request credit returns at the release of a core reset. The first return
+  // counted is the one in the cycle after edge 3, and every earlier one is lost.
+  localparam int CREDIT_FIRST_CYCLE  = 3;
+  localparam int CREDIT_EARLY_RETURN = 1;
+  localparam int CREDIT_FIRST_RETURN = 2;
+
+  bit         credit_edge_armed;
 
   localparam int READY_ALL    = 0;
   localparam int READY_STALLS = 1;
@@ -1288,6 +1400,9 @@ module isl_link_tb;
       fab_rx_ready <= #0.05 3'b111;
       return;
     end
+    if (credit_edge_armed) begin
+      credit_edge_drive();
+    end
     if (core_release_edges < 3) begin
       return;
     end
@@ -1311,6 +1426,7 @@ module isl_link_tb;
       end
       cls = int'(word[113:112]);
       fab_rx_slots++;
+      fab_rx_class_slots[cls]++;
       if (landing_count[k] >= FAB_RX_BUFFER) begin
         fail($sformatf("fab_rx channel %0d overruns the fabric's %0d-slot buffer", k, FAB_RX_BUFFER));
       end else begin
@@ -1383,19 +1499,41 @@ module isl_link_tb;
       fab_rx_credit_enable = 1'b1;
     end
     for (int c = 0; c < CLASSES; c++) begin
-      dut_credit[c] += credit_given_last[c];
       give[c] = 0;
+      if (credit_edge_armed && c == CLASS_REQ) begin
+        continue;
+      end
+      dut_credit[c] += credit_given_last[c];
       if (fab_rx_credit_enable) begin
         give[c] = credit_to_give[c] > 3 ? 3 : credit_to_give[c];
       end
       credit_to_give[c] -= give[c];
       credit_given_last[c] = give[c];
     end
-    fab_rx_credit_req <= #0.05 2'(give[CLASS_REQ]);
+    if (!credit_edge_armed) begin
+      fab_rx_credit_req <= #0.05 2'(give[CLASS_REQ]);
+    end
     fab_rx_credit_prb <= #0.05 2'(give[CLASS_PRB]);
     fab_rx_credit_rsp <= #0.05 2'(give[CLASS_RSP]);
     fab_rx_credit_dat <= #0.05 2'(give[CLASS_DAT]);
     fab_rx_ready <= #0.05 ready_next;
+  endtask
+
+  // A return driven now is in the cycle after edge core_release_edges + 1.
+  // The early one is lost, so the fabric still owes that space.
+  task automatic credit_edge_drive();
+    int cycle;
+    int count;
+    cycle = core_release_edges + 1;
+    count = 0;
+    if (cycle == CREDIT_FIRST_CYCLE - 1) begin
+      count = CREDIT_EARLY_RETURN;
+    end else if (cycle == CREDIT_FIRST_CYCLE) begin
+      count = CREDIT_FIRST_RETURN;
+      dut_credit[CLASS_REQ] += count;
+      credit_to_give[CLASS_REQ] -= count;
+    end
+    fab_rx_credit_req <= #0.05 2'(count);
   endtask
 
   function automatic void fab_rx_release();
@@ -3006,6 +3144,52 @@ module isl_link_tb;
     far.allow_gaps = 1'b0;
     traffic(400, 400);
     drain(4000);
+    credit_edge_step();
+  endtask
+
+  // A core reset of a quiet link, released half a cycle from an edge, with
+  // one request credit returned in the cycle after edge 2 of the release, two
+  // in the cycle after edge 3 and none later. The block may then pass exactly
+  // two of the far end's requests to the fabric.
+  task automatic credit_edge_step();
+    longint first;
+    int received;
+    realtime start;
+    phase("request credit returned in the cycles after edges 2 and 3 of a core release");
+    to_far.allow_loss();
+    allow_gaps_until_restart();
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    core_rst_n = 1'b0;
+    wait_ns(64);
+    credit_edge_armed = 1'b1;
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    core_rst_n = 1'b1;
+    start = $realtime;
+    while (gaps_until_restart && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    wait_link_up(3000);
+
+    first = fab_rx_class_slots[CLASS_REQ];
+    for (int n = 0; n < 8; n++) begin
+      far.queue_message(far.new_message(CLASS_REQ, 1'b0));
+    end
+    wait_ns(300);
+    received = int'(fab_rx_class_slots[CLASS_REQ] - first);
+    $display("%t %0d requests on fab_rx after returns of %0d and %0d in the cycles after edges %0d and %0d of the release",
+             $realtime, received, CREDIT_EARLY_RETURN, CREDIT_FIRST_RETURN, CREDIT_FIRST_CYCLE - 1, CREDIT_FIRST_CYCLE);
+    if (far.pending_slots() != 0) begin
+      fail($sformatf("the far end still holds %0d slots for the block", far.pending_slots()));
+    end
+    if (received != CREDIT_FIRST_RETURN) begin
+      fail($sformatf("%0d requests on fab_rx with credit returned in the cycles after edges %0d and %0d of the release, expected %0d",
+                     received, CREDIT_FIRST_CYCLE - 1, CREDIT_FIRST_CYCLE, CREDIT_FIRST_RETURN));
+    end
+
+    credit_edge_armed = 1'b0;
+    drain(3000);
   endtask
 
   task automatic run_registers();
@@ -3462,6 +3646,14 @@ module isl_link_tb;
     tx_reset_edges = 0;
     tx_core_reset_edges = 0;
     tx_release_edges = 0;
+    tx_rise_edges = 0;
+    tx_edge_at = 0;
+    tx_change_at = -1.0;
+    tx_change_on_edge = 1'b0;
+    tx_reset_judged = 1'b0;
+    tx_active_at_reset = '0;
+    tx_lane_waking = '0;
+    tx_lane_errors = 0;
     reg_reset_edges = 0;
     core_release_edges = 0;
     reg_release_edges = 0;
@@ -3480,6 +3672,10 @@ module isl_link_tb;
     fab_gap_armed = 0;
     fab_tx_slots = 0;
     fab_rx_slots = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      fab_rx_class_slots[c] = 0;
+    end
+    credit_edge_armed = 1'b0;
     fab_rx_space = 48;
     fab_rx_hold = 1'b0;
     fab_rx_ready_mode = READY_ALL;
