@@ -11,8 +11,28 @@ proc keep_net_layers {net_names layers} {
 # layout, routes and extracts again after each round, and takes back a round
 # that loses. Every round that gains is routed, and rounds that are made
 # again do not count against the given number.
+# A -route_seconds N pair bounds the router's calls of all rounds together.
 proc repair_on_extracted_wires {args} {
+  set index [lsearch -exact $args -route_seconds]
+  if {$index >= 0} {
+    set seconds [lindex $args [expr {$index + 1}]]
+    set args [lreplace $args $index [expr {$index + 1}]]
+    set route_index [lsearch -exact $args -route_args]
+    if {$route_index < 0} {
+      lappend args -route_args [list -droute_time_limit $seconds]
+    } else {
+      set route_args [lindex $args [expr {$route_index + 1}]]
+      lappend route_args -droute_time_limit $seconds
+      lset args [expr {$route_index + 1}] $route_args
+    }
+  }
   repair_routed_timing -more_rounds -all_gains {*}$args
+}
+
+# Detailed routing that ends after the given seconds of wall time, with the
+# violations left
+proc route_in_detail {seconds args} {
+  detailed_route -droute_time_limit $seconds {*}$args
 }
 
 # Extracts the routed wires with the given rules and hands the result to the
