@@ -51,8 +51,8 @@ if {[llength $buffered_ports] > 0} {
 }
 global_route -end_incremental
 if {[llength $buffered_ports] > 0} {
-  detailed_route -output_drc [file join $dir drc_ports.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_time_limit $eco_route_seconds
+  route_in_detail $eco_route_seconds -output_drc [file join $dir drc_ports.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 }
 
 # Fabric input hold
@@ -76,14 +76,14 @@ repair_on_extracted_wires \
   -rounds $eco_rounds -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
   -design_args {-case_ports} \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_time_limit $eco_route_seconds]
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
+  -route_seconds $eco_route_seconds
 set_input_delay {*}$core_outside -min 0 $fabric_inputs
 
 # The router's last word on the ECO
 set drc_report [file join $dir drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $last_route_seconds
+route_in_detail $last_route_seconds -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer
 set drc_count [drc_report_count $drc_report]
 set unrouted [unrouted_nets]
 foreach name [lrange $unrouted 0 19] {

@@ -69,15 +69,22 @@ report_stage 4_global_route_repaired
 set drc_report [file join $dir drc.rpt]
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_start [clock seconds]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set drc_count [drc_report_count $drc_report]
 
 # A call stops once its count no longer falls, and a further call goes on
-# from the wires that it left. The notch corner has ended the first call with
-# up to 82 violations.
-set route_calls 1
-while {$drc_count > 0 && $route_calls < 3} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+# from the wires that it left. The calls share a limit of time, after which
+# the stage ends with the violations left, for the stage gate to judge. The
+# notch corner has ended the first call with up to 82 violations, and on the
+# netlist of b6fa9d6 the first call still had 1,500 after 25 minutes.
+set route_time_limit 2700
+set route_calls 0
+set drc_count -1
+while {$drc_count != 0 && $route_calls < 3} {
+  set time_left [expr {$route_time_limit - ([clock seconds] - $route_start)}]
+  if {$time_left < 60} {
+    break
+  }
+  route_in_detail $time_left -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
   set drc_count [drc_report_count $drc_report]
   incr route_calls
 }
