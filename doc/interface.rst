@@ -330,11 +330,9 @@ class a cycle, and never more than the free space of that class's transmit
 queue (256 slots). It paces them. While a class is being sent, the link keeps
 the credits the fabric holds plus the slots in the queue near the few needed to
 keep the link busy, so the class stays in the queue's register stages and
-never waits for its SRAMs. That number follows the share of the link that the
-other classes leave to the class, not the class's own recent traffic, so a
-class that starts after an idle spell is granted enough for the full rate.
-While a class cannot be sent (no credit from the far end, or the link in
-training), the link grants up to the whole queue, so that a burst is absorbed. A fabric that offers one class faster than the link sends
+never waits for its SRAMs. While a class cannot be sent (no credit from the far
+end, or the link in training), the link grants up to the whole queue, so that a
+burst is absorbed. A fabric that offers one class faster than the link sends
 it is therefore held to the link's rate by its credits. The slots of one data message are sent in order, but may be
 spread over several cycles and interleaved with slots of other classes on
 other channels. The link takes the class from ``[113:112]`` and counts data

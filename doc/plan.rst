@@ -590,28 +590,16 @@ from its SRAMs alone so moves its head every other cycle, 2.95 slots/ns.
 Each TX queue grants the fabric its credits and counts them until their slots
 leave the queue. While its class cannot be sent it grants up to the queue's
 free space, so a burst is absorbed. While the class is sent it holds the
-outstanding credits to 14 slots (12 for data) more than the link could have
-carried of the class over the last 6 cycles, and grants none while the entry
-being filled is beyond staging. That share is the link's 16 slots in 6 cycles
-at x16 (8 at x8, 4 at x4) less the slots that the other classes took in those
-cycles. Credits go out four at a time, so the grant is a single compare
-against a registered ceiling. While the class is stopped, the last one to
-three free slots are granted as they are, so the fabric can always hold the
-whole queue.
-
-For one class alone at x16 the ceiling is therefore 26 slots (24 for data),
-and for a class that has a quarter of the link while the other three take the
-rest it is 14.
-
-The share is measured from the other classes rather than from the class's own
-recent traffic, because the class's own rate fed back on itself. A class that
-paused for want of slots, for example at its start after an idle spell, lowered
-its own ceiling, received fewer credits and paused again one credit round trip
-later. In the bench run ``credits`` on the RTL of ``1f7af13``, data alone right
-after requests alone reached 444.4 Gb/s in its first window, with the fabric
-short of data credit in 5 cycles. The data queue keeps two slots fewer
-because a data message starts only with the entry after the window at hand,
-so a data stream sits deeper in its queue, nearer to the SRAMs.
+outstanding credits to 14 slots more than the queue gave up over the last 6
+cycles, and grants none while the entry being filled is beyond staging.
+Credits go out four at a time, so the grant is a single compare against a
+registered ceiling. While the class is stopped, the last one to three free
+slots are granted as they are, so the fabric can always hold the whole queue.
+A slot stays counted for about 6 cycles from its grant, and longer while the
+grant waits for a whole frame, so at the full rate of one class (2.7 slots a
+cycle) the limit settles near 30 slots, and for a class with a quarter of the
+link near 18. With 10 slots the bench still saw a class alone run dry between
+frames. Either way the class keeps to its registers.
 
 Clocks
 ------

@@ -586,47 +586,52 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-Every run passes on the RTL of ``b6fa9d6``. Up to ``1f7af13`` one run failed
-at its last step, **data alone right after requests alone** (``credits``).
-The bench's fabric uses every data credit in the cycle after the grant,
-offers up to three slots a cycle and always has data waiting, so the link
-should stay busy, as *Fabric to link (fab_tx)* says of the credit pacing.
-Each transmit queue paced its credits by its own recent traffic, so the data
-class, starting after an idle spell, held itself back:
+One run fails on the RTL of ``d863b4e`` (``rtl12`` merged), at its last
+step, so every check before that step is still made. Because a run fails
+with no mutant, the sign-off coverage and mutant checks cannot judge the
+committed bench. Their figures below come from a copy of the bench without
+that step.
+
+**Data alone right after requests alone** (``credits``). The bench's fabric
+uses every data credit in the cycle after the grant, offers up to three
+slots a cycle and always has data waiting, so the link should stay busy, as
+*Fabric to link (fab_tx)* says of the credit pacing. The block of ``main``
+never fills the link, and the block of ``d863b4e`` fills it only after a
+ramp of some 300 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
      - First window of 250 ns, from 120 ns after the data starts
+     - Next windows of 250 ns
    * - ``main``
-     - 358.4 Gb/s, fabric short of data credit in 93 cycles (step placed
-       right after the first requests-alone step)
-   * - ``d863b4e`` and ``1f7af13``
+     - 358.4 Gb/s, fabric short of data credit in 93 cycles
+     - 407.2 and 419.3 Gb/s, never 448
+   * - ``d863b4e`` (transmit side as at ``0cc22b9``)
      - 444.4 Gb/s (248 frames in 250 ns), short in 5 cycles
-   * - ``b6fa9d6``
-     - 448.0 Gb/s (250 frames), short in 0 cycles
+     - 448.0 Gb/s in the next three, with 2,500 messages in place of 500
+       (438.1 Gb/s in the first window of that longer step)
 
-Since ``b6fa9d6`` the pacing follows the share of the link that the other
-classes leave (*Design plan*, Queues). The step still depends on the order of
-events. Run with other seeds, ``credits`` fails on ``b6fa9d6`` with 442.6 Gb/s
-in the first data-alone window for seeds 2, 5 and 8, and passes for seeds 1
-(the bench's own), 3, 4, 6 and 7. On ``1f7af13`` it passed for seeds 3 and 7
-only, with 365.6 to 444.4 Gb/s in the failing windows.
-
+The ``main`` row was measured with the step right after the first
+requests-alone step, as a scratch copy of the bench placed it. The committed
+bench runs it at the end of ``credits``, where ``main`` gives 367.4 Gb/s.
 Run in the project's own four-state simulator (``run_sim`` of the tool
-include) in place of the sign-off check's Verilator, the same step gave
-367.4 Gb/s on ``d863b4e``, and on ``b6fa9d6`` it gives 448.0 Gb/s in both
-data-alone windows, and ``credits`` passes there.
+include) in place of the sign-off check's Verilator, the same step gives
+367.4 Gb/s on ``d863b4e`` as well, so the ramp depends on the order of events
+and not on the RTL change alone.
+The same shortfall follows any start of the data class while it already
+holds far-end credit, for example right after a core reset (361.5 Gb/s on
+``main``). The earlier data-alone step of ``credits`` passes, because the
+fabric enters it holding more data credit.
 
 On the RTL of ``0cc22b9`` a lane 5.0 words late at an x16 upshift never
 came up (126 failed attempts in 2 us, and the same at 4.9 words). The RTL of
 ``d863b4e`` absorbs it, and ``widths`` passes.
 
-In that simulator ``workload`` still fails. On ``d863b4e`` its transmit
-window held one idle frame among 3,000 (447.85 Gb/s against 447.95) while the
-fabric waited for credit. On ``b6fa9d6`` it holds one idle frame among 2,999
-(447.81 Gb/s), so the change of pacing did not remove it. The bench of
+In that simulator ``workload`` also fails. Its transmit window holds one idle
+frame among 3,000 (447.85 Gb/s against 447.95) while the fabric waits for
+credit, which is the same shortfall of the credit pacing. The bench of
 ``5dc5751`` fails there earlier on the same RTL, on an unknown ``tx_active``
 at 2.5 ns, one edge before the register of ``tx_active`` clears, which the
 check from the third edge now allows.
@@ -660,17 +665,13 @@ On the bench of ``7c746ae`` and the RTL of ``7139a10`` the check passes with
 99.23% of lines (1798 of 1812) and 98.12% of branches (730 of 744). The
 points left are the same kinds as above.
 
-The committed bench of ``74a3782`` on the RTL of ``d863b4e`` could not be
-judged, because ``credits`` failed (Known misses). A copy of it without that
-run's last step passed the check with 99.25% of lines (1853 of 1867) and
-98.29% of branches (749 of 762), and its mutant check caught 27 of 30 mutants
-over all modules and 15 of 20 in control logic (run record *Mutants*).
-
-On the RTL of ``b6fa9d6`` every run passes, and the committed bench of
-``74a3782`` is judged again. It passes the check with 99.25% of lines (1854
-of 1868) and 98.30% of branches (751 of 764), and the mutant check catches
-27 of 30 and 15 of 20. The points left are the same kinds as above, and the
-eight survivors are those of the earlier draws, listed in the run record.
+The committed bench of ``74a3782`` on the RTL of ``d863b4e`` cannot be judged,
+because ``credits`` fails (Known misses). A copy of it without that run's
+last step passes the check with 99.25% of lines (1853 of 1867) and 98.29% of
+branches (749 of 762), and its mutant check catches 27 of 30 mutants over
+all modules and 15 of 20 in control logic (run record *Mutants*). The points
+left are the same kinds as above. The nine survivors of the earlier draws
+and what was tried on each are in the run record.
 
 On the frozen RTL (commit ``626fdb0``, checked on ``2a83120``) it passes with
 99.23% of lines (1814 of 1828) and 98.12% of branches (730 of 744). From the

@@ -108,9 +108,6 @@ module tx_path (
     wire [3:0]    class_sending;
     wire [11:0]   fabric_credit;
 
-    // slots that left all four queues, for the credit pacing
-    wire [4:0]    link_slots = {2'd0, slots_freed[2:0]} + {2'd0, slots_freed[5:3]} + {2'd0, slots_freed[8:6]} + {2'd0, slots_freed[11:9]};
-
     tx_queue u_tx_queue_request (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[0]),
@@ -123,8 +120,6 @@ module tx_path (
         .next_entry_ready (next_entry_ready[0]),
         .window           (window_request),
         .slots_freed      (slots_freed[2:0]),
-        .link_slots       (link_slots),
-        .link_width       (tx_width),
         .class_sending    (class_sending[0]),
         .fabric_credit    (fabric_credit[2:0])
     );
@@ -141,8 +136,6 @@ module tx_path (
         .next_entry_ready (next_entry_ready[1]),
         .window           (window_probe),
         .slots_freed      (slots_freed[5:3]),
-        .link_slots       (link_slots),
-        .link_width       (tx_width),
         .class_sending    (class_sending[1]),
         .fabric_credit    (fabric_credit[5:3])
     );
@@ -159,18 +152,11 @@ module tx_path (
         .next_entry_ready (next_entry_ready[2]),
         .window           (window_response),
         .slots_freed      (slots_freed[8:6]),
-        .link_slots       (link_slots),
-        .link_width       (tx_width),
         .class_sending    (class_sending[2]),
         .fabric_credit    (fabric_credit[8:6])
     );
 
-    // The data queue paces two slots lower. A data message starts only with
-    // the entry after the window at hand, so a data stream sits deeper in its
-    // queue and would otherwise reach the SRAMs.
-    tx_queue #(
-        .PACING_BASE (12)
-    ) u_tx_queue_data (
+    tx_queue u_tx_queue_data (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[3]),
         .port_rst_n_next  (core_rst_n_next),
@@ -182,8 +168,6 @@ module tx_path (
         .next_entry_ready (next_entry_ready[3]),
         .window           (window_data),
         .slots_freed      (slots_freed[11:9]),
-        .link_slots       (link_slots),
-        .link_width       (tx_width),
         .class_sending    (class_sending[3]),
         .fabric_credit    (fabric_credit[11:9])
     );

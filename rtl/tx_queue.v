@@ -25,16 +25,12 @@ module tx_queue (
 
     // fabric credits
     input  wire [2:0]   slots_freed,
-    input  wire [4:0]   link_slots,
-    input  wire [1:0]   link_width,
     input  wire         class_sending,
     output reg  [2:0]   fabric_credit
 );
 
     parameter PACING_BASE = 14;
     parameter PACING_CYCLES = 6;
-    // slots the link carries at x16 in PACING_CYCLES cycles
-    parameter PACING_LINK = 16;
 
     reg  [6:0]   fill_entry;
     reg  [6:0]   base_entry;
@@ -356,38 +352,29 @@ module tx_queue (
     // ----------------------------------------------------------------
     // Fabric credits. Granted credits count until their slots leave the
     // queue. While the class is being sent they are held to a few slots more
-    // than the link can carry of it over the last cycles, which is what the
-    // credit loop holds at that rate, and none are granted while entries
-    // wait in the SRAMs. The class so stays in the registers whether it has
-    // the whole link or a share of it. Otherwise the whole queue may be
-    // granted.
-    //
-    // The rate is the link's less what the other classes took, not what this
-    // class took. A class that paused for want of slots, as at its start from
-    // idle, would otherwise lower its own ceiling, and the pause came back one
-    // credit round trip later.
+    // than the queue gave up over the last cycles, which is what the credit
+    // loop holds at the class's present rate, and none are granted while
+    // entries wait in the SRAMs. The class so stays in the registers whether
+    // it has the whole link or a share of it. Otherwise the whole queue may
+    // be granted.
 
     reg  [8:0]   outstanding;
-    reg  [4:0]   taken_history [0:PACING_CYCLES-1];
-    reg  [6:0]   taken_recent;
+    reg  [2:0]   freed_history [0:PACING_CYCLES-1];
+    reg  [5:0]   freed_recent;
     integer      age;
-
-    wire [4:0]   taken_now = link_slots - {2'd0, slots_freed};
-    wire [6:0]   link_recent = PACING_LINK >> link_width;
-    wire [6:0]   left_recent = (taken_recent < link_recent) ? link_recent - taken_recent : 7'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             for (age = 0; age < PACING_CYCLES; age = age + 1) begin
-                taken_history[age] <= 5'd0;
+                freed_history[age] <= 3'd0;
             end
-            taken_recent <= 7'd0;
+            freed_recent <= 6'd0;
         end else begin
-            taken_history[0] <= taken_now;
+            freed_history[0] <= slots_freed;
             for (age = 1; age < PACING_CYCLES; age = age + 1) begin
-                taken_history[age] <= taken_history[age-1];
+                freed_history[age] <= freed_history[age-1];
             end
-            taken_recent <= taken_recent + {2'd0, taken_now} - {2'd0, taken_history[PACING_CYCLES-1]};
+            freed_recent <= freed_recent + {3'd0, slots_freed} - {3'd0, freed_history[PACING_CYCLES-1]};
         end
     end
 
@@ -407,7 +394,7 @@ module tx_queue (
             granting <= 1'b1;
             whole_queue <= 1'b1;
         end else begin
-            ceiling <= PACING_BASE - 4 + {2'd0, left_recent};
+            ceiling <= PACING_BASE - 4 + {3'd0, freed_recent};
             granting <= fill_near;
             whole_queue <= 1'b0;
         end

@@ -1,57 +1,11 @@
 Mutants
 =======
 
-The sign-off mutant check draws its mutants from the RTL as it stands. On the
-RTL of ``b6fa9d6``, whose transmit queues pace their credits by the share of
-the link that the other classes leave, every run of the committed bench of
-``74a3782`` passes with no mutant on, and the check judges that bench again
-(``make bench``, ``-j 3``):
-
-.. code-block:: text
-
-   b6fa9d6  PASS  bench     33 of 33 items passed, 473 s
-            PASS  coverage  3 of 3 items passed, 526 s
-            PASS  mutants   2 of 2 items passed, 1424 s
-            all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
-            control: 75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
-
-Mutant 22, a write data pin of a receive queue SRAM, was set aside by the
-check's rule for idle SRAM pins and drawn again. The eight survivors are the eight of the earlier draws that are still
-open (Survivors, below):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Survivor
-   * - all, 3
-     - ``tx_path.v``, ``error_sync_rst_n`` inverted
-   * - all, 18
-     - ``replay.v``, the unit reset of ``replay_timeout_event`` stuck inactive
-   * - all, 19
-     - ``sync_2ff.v``, the reset value of stage 1 of lane 3's overflow
-       acknowledge synchronizer inverted
-   * - control, 93
-     - ``rx_deskew.v``, ``searching`` stuck at 0 in lane 9's flush
-   * - control, 99
-     - ``replay.v``, the unit reset stuck inactive in ``armed``
-   * - control, 102 and 105
-     - ``tx_crc.v``, the free-slot test of one class at a restart stuck at 0,
-       and stuck at 1
-   * - control, 107
-     - ``tx_queue.v``, ``hold_place == 3`` stuck at 1 in the probe queue's
-       read-ahead
-
-No mutant of the new pacing logic was drawn, so the draw says nothing about
-it beyond the bench runs.
-
-Before the pacing change
-------------------------
-
-The RTL of ``rtl12`` (merged at ``d863b4e``) moved the fabric ports to port
+The sign-off mutant check draws its mutants from the RTL as it stands. The
+RTL of ``rtl12`` (merged at ``d863b4e``) moved the fabric ports to port
 registers and added the deskew report, and the bench of ``74a3782`` follows
-it. That bench could not be judged by the check on that RTL, because one run
-failed with no mutant on:
+it. The committed bench cannot be judged by the check, because one run fails
+with no mutant on:
 
 .. code-block:: text
 
@@ -61,7 +15,7 @@ failed with no mutant on:
    74a3782  ERROR  mutants   0 of 1 items passed, 393 s
             error run: with no mutant on, run test=credits of isl_link_tb does not pass
 
-That step was a known miss of the RTL (*Test plan*, Known misses). The
+That step is a known miss of the RTL (*Test plan*, Known misses). The
 figures below therefore come from scratch copies of the project in which the
 failing steps alone were taken out, which are not committed:
 

@@ -68,21 +68,10 @@ sign-off timing report and from the bench, and is frozen again:
   Lanes that cannot be aligned).
 
 On that RTL the synthesized netlist is proved equal to the RTL, and 11 of the
-12 bench runs passed. The core reset's action on its third edge is
+12 bench runs pass (see Open). The core reset's action on its third edge is
 checked at the pins: `fab_tx_ready` rises right after the third `core_clk`
 edge after release and the first credit grant comes after the sixth.
 Later RTL changes need a reason from a report, a review or a failing test.
-
-The failing run gave one. In `credits`, data alone right after requests
-alone reached 444.4 Gb/s in its first window against 448, because each
-transmit queue paced its fabric credits by its own recent traffic, so a class
-that paused for want of slots, as at its start from idle, held itself back.
-Since `b6fa9d6` the pacing follows the share of the link that the other
-classes leave (*Design plan*, Queues). On that RTL all 12 bench runs pass
-(448.0 Gb/s in both data-alone windows of `credits`), the coverage and
-mutant checks judge the committed bench again, synthesis gives 136,598 cells
-(45,062 registers, 529 clock gates) and the netlist is proved equal to the
-RTL. The layout figures below are still of the RTL of `bc6b058`.
 
 Closed:
 - Specification, design plan, integration notes and design review table
@@ -170,6 +159,15 @@ Open (each stands in `signoff/pending`):
   routing stage's three calls (route-479-bc6b058). The ECO stage routes the
   layout again, and on this layout its first call of the router took over
   20 minutes at the same corner.
+- Bench miss on the RTL of `a38f69a` (`doc/test_plan.rst`, Known misses).
+  In `credits`, data alone right after requests alone reaches 444.4 Gb/s in
+  its first window, and 448 only after a ramp of some 300 ns, because the
+  transmit credit pacing gives too few credits while the data class starts
+  with credit from the far end already in hand. With that run failing, the
+  sign-off coverage and mutant checks cannot judge the committed bench. On a
+  copy of the bench without that step they gave 99.25% of lines and 98.29%
+  of branches, and caught 27 of 30 mutants over all modules and 15 of 20 in
+  control logic.
 - No sign-off run has been made on the current layout.
 - Other weaknesses: per-unit slack moves by 10 to 45 ps between placements of
   nearly the same netlist; the flow's stage figures include its own bound on
@@ -179,10 +177,7 @@ Open (each stands in `signoff/pending`):
   them and the receive units; hold at FF is repaired in a session with both
   corners loaded and a 20 ps margin on the fabric inputs, not in a session
   with the fast corner alone; the tx_clk skew at the clock tree stage is
-  17.8 ps, above the 16.9 ps of the layout before; the data-alone steps of
-  `credits` pass with the bench's own seed, but with seeds 2, 5 and 8 the
-  first one gives 442.6 Gb/s (RTL of `b6fa9d6`, `doc/test_plan.rst`, Known
-  misses).
+  17.8 ps, above the 16.9 ps of the layout before.
 
 
 ## At the RTL of a38f69a
@@ -201,12 +196,12 @@ is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload at x16, receive | at least 448 Gb/s | 448 | bench `workload`, RTL of `b6fa9d6` |
-| Payload at x16, transmit | at least 448 Gb/s | 448 in `workload` and in both data-alone windows of `credits` | bench `workload` and `credits`, RTL of `b6fa9d6` |
+| Payload at x16, receive | at least 448 Gb/s | 448 | bench `workload`, RTL of `a38f69a` |
+| Payload at x16, transmit | at least 448 Gb/s | 448 in `workload`; 444.4 in the first window of data alone after requests alone | bench `workload` and `credits`, RTL of `a38f69a` |
 | Nak to first replayed frame | at most 12 core cycles | 12 | bench `replay`, bench of `74a3782` |
-| Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload`, RTL of `b6fa9d6` |
-| Coverage, lines / branches | 90% | 99.25% / 98.30% | sign-off coverage, bench of `74a3782`, RTL of `b6fa9d6` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 15 | sign-off mutants, bench of `74a3782`, RTL of `b6fa9d6` |
+| Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload`, RTL of `a38f69a` |
+| Coverage, lines / branches | 90% | 99.25% / 98.29% | sign-off coverage, copy of the bench of `74a3782` without the failing step of `credits` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 15 | sign-off mutants, copy of the bench of `74a3782` without the failing step of `credits` |
 | Die area | at most 110,600 um^2 | 114,969.7 um^2 (110,356.0 at the rule's outline, which did not route) | place-479-bc6b058 (route-469-026e82d) |
 | Utilization over the L at the floorplan | 62% or just above | 59.82% (62.30% at 469.80 um) | place-479-bc6b058 (place-469-026e82d) |
 | Setup WNS at placement | at least -34 ps (5%) | -19.0 ps | place-479-bc6b058 |
