@@ -171,3 +171,23 @@ The ECO layout, which sign-off reads, does not exist for this commit, and
 the sign-off crossing check has not run on this layout. The skew is taken
 from late arrivals alone, so the earliest bit is not timed with the early
 derate.
+
+A fault of the report
+---------------------
+
+On route-479-a52be82 the report read 123.4 ps of skew on lane 13's receive
+write pointer, whose four bits run 130.7 to 142.3 ps from the launch clock
+pin to their synchronizers. A path under the crossing's max delay starts
+without the clock latency, and the report told such paths from those timed
+with the latency by comparing the register output's arrival with the
+latency. There the clock-to-output of one bit's rising edge (113.8 ps) was
+above the latency (113.6 ps), so the latency was taken off once more and the
+bit read 18.9 ps. The report now compares the path's output arrival with
+the output pin's own arrival, which carries the latency, and reads 11.5 ps
+on that bus. The bad layout in ``tests/cases`` still fails, with its figures
+0.3 to 1.8 ps higher than before.
+
+On route-479-a52be82 every bus passes at both corners: the worst skew is
+50.4 ps (transmit write pointer, lane 10) and the worst delay 166.1 ps at
+SS, 37.7 ps and 82.4 ps at FF. eco-479-a52be82 reads the same within 1 ps.
+

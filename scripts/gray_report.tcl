@@ -82,12 +82,19 @@ proc bit_arrivals {launch capture} {
       error "no path from [$launch getName] to [$capture getName]"
     }
     set points [get_property [lindex $ends 0] points]
-    set output [get_property [lindex $points 0] arrival]
+    # Paths under the crossing's max delay start without the clock latency,
+    # so their arrivals already are delays. A path timed with the latency
+    # reaches the register output as late as the output's own arrival. Its
+    # output alone cannot tell them apart: on lane 13 of eco-479-a52be82 a
+    # clock-to-output of 113.8 ps passed the latency of 113.6 ps, and the bit
+    # read 18.9 ps where it ran 132.5 ps.
+    set output_point [lindex $points 0]
+    set output [get_property $output_point arrival]
+    set output_pin [get_property $output_point pin]
+    set timed_output [tcl::mathfunc::max [get_property $output_pin arrival_max_rise] \
+                        [get_property $output_pin arrival_max_fall]]
     set arrival [get_property [lindex $points end] arrival]
-    # Paths under the crossing's max delay start at the clock pin without the
-    # latency, so their arrivals already are delays. A path that ends up timed
-    # with the latency shows it at the register output.
-    if {$output >= $latency} {
+    if {$output > $timed_output - $latency / 2.0} {
       set arrival [expr {$arrival - $latency}]
     }
     lappend delays $arrival
