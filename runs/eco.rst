@@ -202,4 +202,42 @@ The one end left is a Gray pointer bit under the flow's own 180 ps bound
 (``u_rx_path.lane[11].u_rx_eb.write_sync[2].u_sync.stage_0``), which the
 constraints do not hold. Every path of the constraints meets at SS in the
 flow's reading. The clock figures did not change (core_clk 448.5 ps and
-81.4 ps), and sign-off timing of this layout was not run to its end.
+81.4 ps).
+
+Sign-off read the same layout with ``--only slack,electrical,clocks`` (run
+signoff-479-0befdcd; the clock check was stopped after 100 minutes):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 3177 s
+           fail setup/func/SS: -0.003222 ns (at least 0), fab_tx_data[70] to u_tx_path.u_tx_ingress.port_word[0][70]$_DFF_P_/D; 5 of 99483 endpoints miss, by 0.007165 ns in all
+   FAIL  electrical   11 of 13 items passed, 3173 s
+           fail slew/func/SS: 1 pins over; worst load_slew80235/A 0.3209 ns (at most 0.32)
+
+Hold passed at every corner, the worst at FF in the functional mode by
+6.5 ps. The last kept rounds had gained 1 ps on one Gray pointer bit under
+the flow's own 180 ps bound, which the constraints do not hold, so the ECO
+stage now leaves that bound out (``e7820f8``). The Gray report's reading of
+123.4 ps on lane 13 of this layout was a fault of the report
+(`gray_buses.rst`_).
+
+Without the flow's Gray bound
+-----------------------------
+
+The same netlist and flow, with the ECO stage leaving out the flow's own
+bound on the Gray pointer bits (runs of ``a52be82``, whose placement, clock
+tree and routing stages read as those of ``5ab045d``). Seven rounds were
+kept and one taken back, and the stage took about 9 minutes:
+
+.. code-block:: text
+
+   Round 1 kept: setup slack -57.430, total -8715.713, hold slack 4.380
+   Round 4 kept: setup slack -5.763, total -16.851, hold slack 4.424
+   Round 7 kept: setup slack 0.632, total 0.000, hold slack 4.423
+
+After the last call of the router, fill and extraction, the stage reads
+setup at -1.2 ps (TNS -2.4 ps) at three endpoints in the transmit CRC stage
+and the probe queue, hold at +10.0 ps, 201,419 cells and no router
+violation (eco-479-a52be82). core_clk reads 447.8 ps and 81.1 ps.
+
+.. _gray_buses.rst: gray_buses.rst
