@@ -821,6 +821,96 @@ its figures with them.
      - 201,719
      - 62,866 (65.6%)
      - `eco.rst`_
+   * - signoff-479-0befdcd
+     - sign-off slack, electrical and clocks of eco-479-0befdcd
+     - -3.2
+     - -7
+     - +6.5
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - place-479-5a6ee37
+     - placement, netlist of b6fa9d6
+     - -59.5
+     - -995
+     - -8.3
+     - 
+     - 
+     - 179,903
+     - 
+     - `pacing_layout.rst`_
+   * - cts-479-5a6ee37
+     - clock trees, netlist of b6fa9d6
+     - -29.3
+     - -2,348
+     - +8.3
+     - 
+     - 
+     - 197,421
+     - 
+     - `pacing_layout.rst`_
+   * - route-479-5a6ee37
+     - routing, netlist of b6fa9d6, three router calls
+     - 
+     - 
+     - 
+     - 0
+     - 831
+     - 203,699
+     - 
+     - `pacing_layout.rst`_
+   * - place-479-a52be82
+     - placement, RTL of a38f69a
+     - -33.1
+     - -1,220
+     - -8.3
+     - 
+     - 
+     - 177,176
+     - 59,486 (62.1%)
+     - `forecast_estimates.rst`_
+   * - cts-479-a52be82
+     - clock trees
+     - +1.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 195,058
+     - 62,278 (65.0%)
+     - `forecast_estimates.rst`_
+   * - route-479-a52be82
+     - routing, one call of 268 s
+     - -69.0
+     - -8,130
+     - +4.4
+     - 0
+     - 0
+     - 201,123
+     - 62,790 (65.5%)
+     - `pacing_layout.rst`_
+   * - final-479-a52be82
+     - fill, extracted
+     - -71.6
+     - -8,289
+     - +4.4
+     - 
+     - 
+     - 201,123
+     - 62,790 (65.5%)
+     - `eco.rst`_
+   * - eco-479-a52be82
+     - ECO stage without the flow's Gray bound
+     - -1.2
+     - -2
+     - +10.0
+     - 
+     - 0
+     - 201,419
+     - 62,826 (65.6%)
+     - `eco.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
@@ -843,3 +933,4 @@ its figures with them.
 .. _handoff_views.rst: handoff_views.rst
 .. _forecast_estimates.rst: forecast_estimates.rst
 .. _notch_corner.rst: notch_corner.rst
+.. _pacing_layout.rst: pacing_layout.rst

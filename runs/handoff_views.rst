@@ -10,6 +10,17 @@ exists, ``make handoff-views`` must write them again from it before a whole
 sign-off run, whose rebuilt check would otherwise compare the final stage's
 views with the ECO stage's.
 
+The committed views were written again with ``make handoff handoff-views``
+from the ECO layout eco-479-a52be82 (run handoff-479-a52be82). The LEF came
+out the same, since pins and outline did not move, and the Liberty files
+changed with the layout. On that run the LEF check read 2,173 pins with
+none off, and the mean arrival at the registers, which the views and the
+boundary constraints carry, is 360.6 ps for core_clk, 234.0 ps for tx_clk and
+84.4 to 90.9 ps for the rx_clk_i at SS, and 253.1 ps for core_clk at FF. The
+ECO stage's own report reads the same registers at a mean of 402.9 ps for
+core_clk and 275.5 ps for tx_clk at SS (eco-479-a52be82), some 40 ps later;
+the cause of the difference was not found.
+
 Every figure below is of run handoff-479-bc6b058. Timing rests on the
 abstract SRAM views, so every Liberty figure through an SRAM is an estimate,
 and both Liberty files say so in their header.
