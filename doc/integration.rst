@@ -146,39 +146,43 @@ Clocks
    * - ``reg_clk``
      - north edge of the west arm
 
-Each tree is built to at most 380 ps of insertion at SS. The Liberty view
-carries the measured insertion of each clock, for balancing against the fabric
-and the PHY.
+Each tree is built for at most 380 ps of insertion and 60 ps of skew at SS.
+The Liberty view carries the measured insertion of each clock, for balancing
+against the fabric and the PHY.
 
 ``core_clk`` enters above the centre of the block's bounding box, where the
 root of its tree stands, so the chip's clock must reach the north edge of the
 west arm at x = W/2 (239.76 um at W = 479.52 um). The fabric ports are timed
 from the mean arrival at the block's ``core_clk`` registers, so the chip must
-balance its fabric clock against that mean:
+balance its fabric clock against that mean. The hand-off views and the
+boundary constraints (``make handoff``) carry these means, taking each
+register midway between its early and late arrival, from the ECO layout
+(run handoff-479-a52be82):
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Mean at the registers
-     - Earliest sink
-     - Latest sink
-   * - SS
-     - 361.4 ps
-     - 325.9 ps
-     - 377.4 ps
-   * - FF
-     - 231.5 ps
-     - 205.1 ps
-     - 245.6 ps
+   * - Clock
+     - Mean at the registers, SS
+     - Mean at the registers, FF
+   * - ``core_clk``
+     - 360.6 ps
+     - 253.1 ps
+   * - ``tx_clk``
+     - 234.0 ps
+     - 153.6 ps
+   * - ``rx_clk[i]``
+     - 84.4 to 90.9 ps
+     - 52.5 to 56.7 ps
+   * - ``reg_clk``
+     - 133.5 ps
+     - 85.4 ps
 
-These are the clock tree stage's figures on estimated wires, from the pin
-(run cts-479-ef64a19). On the routed and extracted wires of the current
-layout the registers' mean at SS is 413.4 ps, from 379.8 to 446.5 ps
-(route-479-bc6b058). The hand-off views of the final stage, which put no
-driver on the clock pin and take each register's arrival midway between its
-early and late arrival, give a mean of 370.0 ps at SS and 260.4 ps at FF
-(run handoff-479-bc6b058, ``runs/handoff_views.rst``).
+The ECO stage's own report, on late arrivals at SS, reads ``core_clk`` from
+366.6 to 447.8 ps with a mean of 402.9 ps, and ``tx_clk`` from 260.3 to
+290.7 ps (eco-479-a52be82). ``core_clk`` misses the 380 ps and 60 ps that the
+design plan allows (*Design plan*, Clock distribution), and the chip must
+allow for the whole spread.
 
 Power
 -----

@@ -18,8 +18,10 @@ none off, and the mean arrival at the registers, which the views and the
 boundary constraints carry, is 360.6 ps for core_clk, 234.0 ps for tx_clk and
 84.4 to 90.9 ps for the rx_clk_i at SS, and 253.1 ps for core_clk at FF. The
 ECO stage's own report reads the same registers at a mean of 402.9 ps for
-core_clk and 275.5 ps for tx_clk at SS (eco-479-a52be82), some 40 ps later;
-the cause of the difference was not found.
+core_clk and 275.5 ps for tx_clk at SS (eco-479-a52be82), some 40 ps later.
+The hand-off takes each register's arrival midway between its early and late
+arrival, and the report the late one, which under the 5% derates accounts
+for about 19 ps of it; the rest was not traced.
 
 Every figure below is of run handoff-479-bc6b058. Timing rests on the
 abstract SRAM views, so every Liberty figure through an SRAM is an estimate,
