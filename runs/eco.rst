@@ -159,25 +159,15 @@ buffers the ports and repairs the scan enable tree ahead of detailed
 routing, so the ECO stage no longer routes the whole layout for them, and its
 router calls are bounded (30 minutes for the rounds, 10 for the last call).
 On final-479-5ab045d the repair kept its first round (hold and 26 pins at
-their limits) and took back the second and third:
-
-.. code-block:: text
-
-   Round 1 kept: setup slack -69.057, total -9013.879, hold slack 4.378, pins at or over limits 0.
-   Round 2 undone: what it won weighs less than what it lost in total slack, hold or limits
-   The rounds end short of the target (setup, hold), since round 3 was undone.
+their limits, setup still at -69.1 ps and TNS -9.0 ns) and took back the
+second and third, which had gained too little.
 
 A round had to close timing, mend hold or limits, or gain over 0.2% in
 period and area. The repair now routes every round that gains and adds its
 extra rounds (``repair_on_extracted_wires`` in ``tools/``). On the same
-final stage (run eco-479-0befdcd):
-
-.. code-block:: text
-
-   Round 1 kept: setup slack -56.870, total -8608.846, hold slack 4.380
-   Round 2 kept: setup slack -26.019, total -2401.598, hold slack 4.381
-   Round 8 kept: setup slack -1.310, total -2.350, hold slack 4.382
-   Round 9 kept: setup slack -1.040, total -1.040, hold slack 4.382
+final stage (run eco-479-0befdcd), setup after the kept rounds 1, 2, 8 and 9
+read -56.9, -26.0, -1.3 and -1.0 ps (TNS -8.6 ns, -2.4 ns, -2.4 ps and
+-1.0 ps), with hold at +4.4 ps throughout.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +217,9 @@ Without the flow's Gray bound
 The same netlist and flow, with the ECO stage leaving out the flow's own
 bound on the Gray pointer bits (runs of ``a52be82``, whose placement, clock
 tree and routing stages read as those of ``5ab045d``). Seven rounds were
-kept and one taken back, and the stage took about 9 minutes:
-
-.. code-block:: text
-
-   Round 1 kept: setup slack -57.430, total -8715.713, hold slack 4.380
-   Round 4 kept: setup slack -5.763, total -16.851, hold slack 4.424
-   Round 7 kept: setup slack 0.632, total 0.000, hold slack 4.423
+kept and one taken back, and the stage took about 9 minutes. Setup after
+rounds 1, 4 and 7 read -57.4, -5.8 and +0.6 ps (TNS -8.7 ns, -16.9 ps and 0),
+with hold at +4.4 ps.
 
 After the last call of the router, fill and extraction, the stage reads
 setup at -1.2 ps (TNS -2.4 ps) at three endpoints in the transmit CRC stage
