@@ -44,10 +44,8 @@ rule (*Design plan*, Floorplan), which keeps the die within 110,600 um^2 and
 gives 469.80 x 234.90 um for the present netlist. The delivered layout stands
 on 479.52 x 239.76 um until the notch corner routes at the rule's width, and
 its LEF view (``make handoff-lef``) carries the outline that the chip must
-reserve. The
-block
-puts no rows, cells, pins, wires or straps in the notch, which is free for the
-PHY common block.
+reserve. The block puts no rows, cells, pins, wires or straps in the notch,
+which is free for the PHY common block.
 
 Pins
 ----
