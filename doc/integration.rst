@@ -231,8 +231,9 @@ What the PHY must do
 - Raise ``rx_valid[i]`` with every word it delivers on lane i, in the order
   the words were sent. The far end's lanes must come from one transmit PLL, so
   the recovered clocks share one mean frequency, and their skew must stay
-  within what the *Interface specification* (Training, width and restart)
-  allows.
+  within 5 words, which the *Interface specification* (Training, width and
+  restart) gives as always absorbed. Larger skews are outside what the block
+  promises.
 - Stop the ``rx_clk`` of a lane above the receive width if it wishes. Such a
   lane is held in reset and starts clean when its clock returns.
 - Take a ``tx_data`` word every ``tx_clk`` cycle on every lane whose

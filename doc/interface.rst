@@ -76,21 +76,29 @@ What a reset of one domain alone does:
      - Clears lane i's receive side (input registers, marker detection and
        elastic buffer write side) and holds the core side of that lane in
        reset until the lane side has left reset. If lane i is active, the link
-       retrains without restart. Frames lost on the way are replayed.
+       retrains without restart. Frames lost in that training, in either
+       direction, come back by the receiving end's nak or by the sending
+       end's replay timeout. The link does not replay by itself when it
+       comes up.
    * - ``tx_rst_n``
      - Clears the transmit side (lane FIFO read side and ``tx_data``
        registers) and empties the lane FIFOs. ``tx_active`` falls one edge
        before the rest of the transmit side clears and rises again only with
        the first word read after release (see *Transmit lanes at a transmit
        reset*). The link retrains without restart after release. Frames lost
-       in the FIFOs are replayed.
+       in the FIFOs come back by the far end's nak, or by the replay timeout
+       when the reset cut a replay that a nak had already started, because
+       the far end's repeated naks are then ignored.
    * - ``reg_rst_n``
-     - Clears the register port only. An access in flight is dropped without
-       ``reg_ack``. Register contents, which live in the core domain, are kept.
+     - Clears the register port only. ``reg_ack`` can still rise after the
+       first ``reg_clk`` edge after ``reg_rst_n`` falls, and stays low from
+       the second edge to the release. An access dropped by the reset gets no
+       ``reg_ack``, and a dropped write may or may not have taken effect.
+       Register contents, which live in the core domain, are kept.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``fab_tx_ready`` and ``fab_rx_valid`` are low, every ``fab_tx_credit_*`` is 0,
-and ``reg_ack`` stays low during ``reg_rst_n``. While the core alone is in reset,
+and ``reg_ack`` stays low from the second ``reg_clk`` edge of ``reg_rst_n``. While the core alone is in reset,
 every register access is answered with ``reg_error`` high and ``reg_rdata`` 0.
 
 **Fabric ports at a core reset.** Count the rising ``core_clk`` edges after a
@@ -421,8 +429,8 @@ A transfer starts on a rising ``reg_clk`` edge at which ``reg_req`` is high and
 the port is idle. The requester keeps ``reg_req``, ``reg_write``, ``reg_addr``
 and ``reg_wdata`` stable until the cycle in which ``reg_ack`` is high, which
 lasts exactly one cycle, and then takes ``reg_req`` low for at least one cycle
-before the next transfer. ``reg_rdata`` is valid with ``reg_ack`` and is 0 on a
-write. ``reg_error`` is high with ``reg_ack`` when the address is not in the
+before the next transfer. ``reg_rdata`` is valid with ``reg_ack``. It is 0 on a
+write and on every access answered with ``reg_error``. ``reg_error`` is high with ``reg_ack`` when the address is not in the
 table below, when ``reg_addr[1:0]`` is not 0, when a read-only register is
 written, when a reserved ``WIDTH`` value is written (the write is then ignored)
 or while the core is in reset. An access takes at most 16 ``reg_clk`` cycles
@@ -455,13 +463,17 @@ Registers are 32 bits; unused bits read 0 and ignore writes. Counters are
      - RO
      - 0
      - ``[1:0]`` transmit width in use, ``[3:2]`` receive width in use,
-       ``[4]`` link up, ``[5]`` training, ``[6]`` restart pending,
+       ``[4]`` link up, ``[5]`` training, ``[6]`` restart pending (the link sends restart = 1 in its training
+       frames),
        ``[7]`` receiver in the nak state
    * - 0x00C
      - ``LANE_STATUS``
      - RO
      - 0
-     - ``[15:0]`` lane aligned, ``[31:16]`` lane receive side out of reset
+     - ``[15:0]`` lane aligned, ``[31:16]`` lane receive side out of reset.
+       The aligned bits follow a change of a lane's out-of-reset bit up to 8
+       core cycles later, so a read in that window can show a lane aligned
+       and in reset.
    * - 0x010
      - ``REPLAY_TIMEOUT``
      - RW
@@ -487,7 +499,9 @@ Registers are 32 bits; unused bits read 0 and ignore writes. Counters are
      - ``NAKS_RECEIVED``
      - counter
      - 0
-     - naks that started a replay
+     - naks that started a replay. A nak that finds no frame to replay
+       counts here too, or in ``NAKS_IGNORED`` when it repeats a replay
+       already under way.
    * - 0x024
      - ``NAKS_IGNORED``
      - counter
@@ -636,7 +650,10 @@ bad CRC and a sequenced frame with any other seq, and enters the nak state.
 Every frame it sends then carries ack_kind = nak and ack_seq = the last
 accepted seq, until a good in-sequence frame arrives. From then on it sends
 ack_kind = ack with the last accepted seq. Before it has accepted any sequenced
-frame after a restart it sends ack_kind = none.
+frame after a restart it sends ack_kind = none. If it discards a frame in that
+time, it sends ack_kind = nak with ack_seq = 255, and the transmitter replays
+from seq 0. An end in training discards ordinary frames, without counting
+them and without entering the nak state.
 
 The transmitter handles the ack fields of every accepted frame (idle frames
 included):
@@ -648,10 +665,12 @@ included):
   since. That nak is ignored and counted in ``NAKS_IGNORED``. The far end
   repeats the nak in every frame until the lost frame arrives, so acting on
   each one would drop every replay before it left;
-- when frames are outstanding and no ack has advanced for ``REPLAY_TIMEOUT``
-  core cycles, every outstanding frame is replayed from the oldest, and the
-  timer starts again. The timeout therefore also covers a second loss of the
-  same frame.
+- when the replay timer reaches ``REPLAY_TIMEOUT``, every outstanding frame
+  is replayed from the oldest. The timer counts core cycles while frames are
+  outstanding and the link is up, and holds while the link trains. It starts
+  from 0 when a frame becomes outstanding with none before it, at every ack or
+  nak that frees frames and at every replay start, so the timeout also covers
+  a second loss of the same frame.
 
 A replayed frame is sent as it was stored (seq, slots, credit return) but with
 the current ack_seq and ack_kind, and its CRC corrected for that change. A stale
@@ -713,6 +732,9 @@ An end enters training:
 - when its receiver loses the alignment of an active lane (an upshift by the
   far end changes the width that lane 0's markers give);
 - after ``tx_rst_n`` or the ``rx_rst_n`` of an active lane, with restart = 0.
+  A transmit reset during a training keeps that training and its restart
+  bit. Only one that comes after the link has left training starts a new
+  training.
 
 It sends training frames at its transmit width until its receiver is aligned,
 it has received a training frame with aligned = 1, and it has sent at least 8
@@ -739,7 +761,10 @@ towards leaving training, so it comes up only after the far end has cleared.
 Without these two rules a core reset during a training without restart can
 go unseen by the far end, which leaves training on aligned frames sent before
 the reset. The restart bit of the marker therefore means that the sender has
-been reset or has cleared for the far end's restart.
+been reset or has cleared for the far end's restart. An end keeps an aligned
+training frame that it has received for the rest of that training, so a far
+end that sends restart = 1 can still leave training after a transmit reset of
+this end.
 
 A restart may lose every message that an end took from its fabric before it
 cleared its link state, and every message that the far end had sent before
@@ -763,7 +788,7 @@ and 64 at x4:
      - Always fails
    * - x16
      - up to 5 words
-     - 6 to 9 words
+     - 6 to 9 words, see below
      - none, see below
    * - x8
      - up to 5 words
@@ -814,10 +839,13 @@ behind the other lanes, which are within one word of each other:
 
 At x16 no skew fails every time. A lane more than half a marker period (8
 words) late is nearer to the next markers of the other lanes than to its own,
-so it is taken as early by 16 words less. From 10 words on it can then be
+so it is taken as early by 16 words less. From 9 words on it can then be
 aligned one marker period off, and the link comes up while every frame fails
-its CRC. When a lane 8 or 9 words late fails to align at x16,
-``DESKEW_LATE`` names that lane or the other active lanes.
+its CRC. A lane 6 to 9 words late can also be aligned and lost again in turn:
+its deskew stage overflows after the alignment, and the search starts again.
+Because the lanes were aligned, the next failure is again the first and is
+not reported, so the link then stays in training with ``DESKEW_ERRORS`` and
+``DESKEW_LATE`` at 0 for as long as the skew lasts.
 
 Errors
 ------
@@ -832,7 +860,8 @@ Errors
    * - sequenced frame with an unexpected seq
      - discard, nak state, ``SEQ_ERRORS`` + 1
    * - reserved type code in an accepted frame
-     - drop the slot, ``PROTOCOL_ERRORS`` + 1
+     - drop the slot, ``PROTOCOL_ERRORS`` + 1 a frame, however many of its
+       slots are dropped
    * - elastic buffer overflow on lane i
      - ``EB_OVERFLOW[i]`` set; the frames affected fail their CRC
    * - transmit FIFO underflow or overflow on lane i
