@@ -74,7 +74,7 @@ module isl_link #(
     wire [1:0]  local_ack_kind;
     wire [7:0]  local_ack_seq;
     wire [7:0]  rx_slots_freed;
-    wire [35:0] rx_free_slots;
+    wire [11:0] rx_slots_filled;
 
     // training
     wire [LANES-1:0] lane_rx_ready;
@@ -173,7 +173,7 @@ module isl_link #(
         .local_ack_kind      (local_ack_kind),
         .local_ack_seq       (local_ack_seq),
         .rx_slots_freed      (rx_slots_freed),
-        .rx_free_slots       (rx_free_slots),
+        .rx_slots_filled     (rx_slots_filled),
         .lane_rx_ready       (lane_rx_ready),
         .lane_aligned        (lane_aligned),
         .rx_aligned          (rx_aligned),
@@ -223,7 +223,7 @@ module isl_link #(
         .local_ack_kind       (local_ack_kind),
         .local_ack_seq        (local_ack_seq),
         .rx_slots_freed       (rx_slots_freed),
-        .rx_free_slots        (rx_free_slots),
+        .rx_slots_filled      (rx_slots_filled),
         .tx_ready             (tx_ready),
         .train_frame_sent     (train_frame_sent),
         .tx_width             (tx_width),

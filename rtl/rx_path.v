@@ -29,7 +29,7 @@ module rx_path (
     output wire [1:0]   local_ack_kind,
     output wire [7:0]   local_ack_seq,
     output wire [7:0]   rx_slots_freed,
-    output wire [35:0]  rx_free_slots,
+    output wire [11:0]  rx_slots_filled,
 
     // Link control
     output wire [15:0]  lane_rx_ready,
@@ -259,7 +259,7 @@ module rx_path (
         .response_source (response_source),
         .data_slots      (data_slots),
         .data_count      (data_count),
-        .rx_free_slots   (rx_free_slots),
+        .rx_slots_filled (rx_slots_filled),
         .protocol_error  (protocol_error)
     );
 

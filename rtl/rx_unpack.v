@@ -28,7 +28,7 @@ module rx_unpack (
     output wire [7:0]   response_source,
     output wire [455:0] data_slots,
     output wire [2:0]   data_count,
-    output reg  [35:0]  rx_free_slots,
+    output reg  [11:0]  rx_slots_filled,
     output reg          protocol_error
 );
 
@@ -277,10 +277,11 @@ module rx_unpack (
     // Free slots of each class
     // They cover the queue and the complete messages in the data buffer. A
     // partial message is left out because a restart drops it.
-    wire [8:0] free_request = rx_free_slots[8:0];
-    wire [8:0] free_probe = rx_free_slots[17:9];
-    wire [8:0] free_response = rx_free_slots[26:18];
-    wire [8:0] free_data = rx_free_slots[35:27];
+    reg  [35:0] free_slots;
+    wire [8:0]  free_request = free_slots[8:0];
+    wire [8:0]  free_probe = free_slots[17:9];
+    wire [8:0]  free_response = free_slots[26:18];
+    wire [8:0]  free_data = free_slots[35:27];
 
     // Single-slot classes
     // A class that gets more slots than it has free space loses all of them.
@@ -400,7 +401,7 @@ module rx_unpack (
             occupied <= 4'd0;
             discard <= 1'b0;
             data_room <= 9'd256;
-            rx_free_slots <= {4{9'd256}};
+            free_slots <= {4{9'd256}};
             request_few <= 1'b0;
             probe_few <= 1'b0;
             response_few <= 1'b0;
@@ -418,7 +419,7 @@ module rx_unpack (
                 discard <= discard_after;
             end
             data_room <= room_next;
-            rx_free_slots <= {data_free_next, response_free_next, probe_free_next, request_free_next};
+            free_slots <= {data_free_next, response_free_next, probe_free_next, request_free_next};
             request_few <= (unpack_valid && !request_overrun) ? (request_free_taken[8:3] == 6'd0) :
                                                                 (request_free_kept[8:3] == 6'd0);
             probe_few <= (unpack_valid && !probe_overrun) ? (probe_free_taken[8:3] == 6'd0) :
@@ -427,6 +428,18 @@ module rx_unpack (
                                                                   (response_free_kept[8:3] == 6'd0);
             protocol_error <= (unpack_valid && reserved_seen) || request_overrun || probe_overrun ||
                               response_overrun || data_overrun;
+        end
+    end
+
+    // Slots taken from each free count, for the transmit side's own count
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            rx_slots_filled <= 12'd0;
+        end else begin
+            rx_slots_filled <= {commit_taken ? 3'd5 : 3'd0,
+                                response_overrun ? 3'd0 : response_in,
+                                probe_overrun ? 3'd0 : probe_in,
+                                request_overrun ? 3'd0 : request_in};
         end
     end
 

@@ -35,7 +35,7 @@ module tx_crc (
 
     // credit return
     input  wire [7:0]   rx_slots_freed,
-    input  wire [35:0]  rx_free_slots,
+    input  wire [11:0]  rx_slots_filled,
     output wire         credits_waiting,
 
     // our receiver's ack state
@@ -184,6 +184,18 @@ module tx_crc (
     reg  [11:0]  credit_return;
     integer      class_index;
 
+    // Free slots of each receive queue, as a restart loads them
+    // The drain's freed slots join this count in the cycle in which they
+    // reach the waiting count, whereas rx_unpack's own free count takes them
+    // two cycles later. A restart loads the next value, so a slot freed before
+    // the restart is in the loaded count and one freed after it joins the
+    // waiting count, each once. The slots that rx_unpack takes up arrive a
+    // cycle late. That is early enough, because a restart comes two cycles
+    // after the training frame that asks for it, and no frame after that one
+    // is accepted.
+    reg  [8:0]   free_slots [0:3];
+    reg  [8:0]   free_next [0:3];
+
     // Both registers are brought up to date from each other's sums, so the
     // choice comes after the adders.
     reg  [8:0]   kept_freed [0:3];
@@ -196,6 +208,7 @@ module tx_crc (
         for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
             waiting[class_index] = returned ? waiting_sent[class_index] : waiting_kept[class_index];
             freed = {7'd0, rx_slots_freed[2*class_index +: 2]};
+            free_next[class_index] = free_slots[class_index] + freed - {6'd0, rx_slots_filled[3*class_index +: 3]};
             kept_freed[class_index] = waiting_kept[class_index] + freed;
             sent_freed[class_index] = waiting_sent[class_index] + freed;
             kept_over[class_index] = (waiting_kept[class_index] > 9'd7) ? waiting_kept[class_index] - 9'd7 + freed : freed;
@@ -229,11 +242,27 @@ module tx_crc (
     endgenerate
 
     always @(posedge clk) begin
-        if (!unit_rst_n || link_restart) begin
+        for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+            if (!unit_rst_n) begin
+                free_slots[class_index] <= 9'd256;
+            end else begin
+                free_slots[class_index] <= free_next[class_index];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!unit_rst_n) begin
             returned <= 1'b0;
             for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
-                waiting_kept[class_index] <= rx_free_slots[9*class_index +: 9];
-                waiting_sent[class_index] <= rx_free_slots[9*class_index +: 9];
+                waiting_kept[class_index] <= 9'd256;
+                waiting_sent[class_index] <= 9'd256;
+            end
+        end else if (link_restart) begin
+            returned <= 1'b0;
+            for (class_index = 0; class_index < 4; class_index = class_index + 1) begin
+                waiting_kept[class_index] <= free_next[class_index];
+                waiting_sent[class_index] <= free_next[class_index];
             end
         end else begin
             returned <= header_taken;
@@ -265,7 +294,7 @@ module tx_crc (
             if ((returned ? sent_over[class_index] : kept_over[class_index]) != 9'd0) begin
                 sent_next_any = 1'b1;
             end
-            if (rx_free_slots[9*class_index +: 9] != 9'd0) begin
+            if (free_next[class_index] != 9'd0) begin
                 reset_any = 1'b1;
             end
         end

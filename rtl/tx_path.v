@@ -37,7 +37,7 @@ module tx_path (
     input  wire [1:0]    local_ack_kind,
     input  wire [7:0]    local_ack_seq,
     input  wire [7:0]    rx_slots_freed,
-    input  wire [35:0]   rx_free_slots,
+    input  wire [11:0]   rx_slots_filled,
 
     // link control
     output wire          tx_ready,
@@ -316,7 +316,7 @@ module tx_path (
         .window_response  (window_response),
         .window_data      (window_data),
         .rx_slots_freed   (rx_slots_freed),
-        .rx_free_slots    (rx_free_slots),
+        .rx_slots_filled  (rx_slots_filled),
         .credits_waiting  (credits_waiting),
         .local_ack_kind   (local_ack_kind),
         .local_ack_seq    (local_ack_seq),
