@@ -243,6 +243,35 @@ ready register adds falls on the fabric, which must take two more cycles of
 slots after it lowers ready, so the drain needs no third skid register. With
 ready high, a set still goes out every cycle, as before.
 
+At a restart the credits waiting to be returned become the free slots of
+each receive queue (*Interface specification*, Restart). The drain's
+``rx_slots_freed`` register carries each take to ``tx_crc``, where it joins
+the waiting counts in the next cycle. ``rx_unpack`` also keeps a free count of
+each class for its overrun check, but it takes the freed slots through one
+more register, because the drain sits at the far side of the queues, and so
+counts a slot two cycles after ``tx_crc`` does. Loaded at the restart, that
+count would miss the slots taken in the two cycles before it, and their
+credits would never come back. ``tx_crc`` therefore keeps its own free count
+of each class. It adds ``rx_slots_freed`` in the same cycle as the waiting
+counts and subtracts the slots that ``rx_unpack`` takes up (its
+``rx_slots_filled`` register, three bits a class, 5 for a committed data
+message) a cycle later. The restart loads the count's next value into the
+waiting counts. A slot taken before the restart's cycle is then part of the
+loaded value, and one taken from that cycle on joins the waiting counts
+afterwards, so each credit comes back once. The late subtraction is safe
+because a restart follows the training frame that asks for it by two cycles
+and no frame after that one is accepted.
+
+The slots still held at the restart are those in the queues, their staging
+and head registers, and the complete data messages in the ``rx_unpack``
+buffer. Slots already taken and waiting in the drain's class words or skid
+registers are no longer held, because their credits were freed at the take.
+A partial data message is dropped at the restart and was never taken from
+the count. For example, with 40 responses in the queue and the drain taking
+three a cycle, a restart in cycle c after five takes loads 256 - 40 + 15 =
+231 response credits, and the 25 responses taken from cycle c on return
+theirs afterwards.
+
 Transmit path
 -------------
 
