@@ -249,9 +249,10 @@ each receive queue (*Interface specification*, Restart). The drain's
 the waiting counts in the next cycle. ``rx_unpack`` also keeps a free count of
 each class for its overrun check, but it takes the freed slots through one
 more register, because the drain sits at the far side of the queues, and so
-counts a slot two cycles after ``tx_crc`` does. Loaded at the restart, that
-count would miss the slots taken in the two cycles before it, and their
-credits would never come back. ``tx_crc`` therefore keeps its own free count
+counts a slot a cycle after ``tx_crc`` does. Loaded at the restart, that
+count would miss the last two takes before it, one still in that register
+and one reaching ``tx_crc`` in the restart's own cycle, and their credits
+would never come back. ``tx_crc`` therefore keeps its own free count
 of each class. It adds ``rx_slots_freed`` in the same cycle as the waiting
 counts and subtracts the slots that ``rx_unpack`` takes up (its
 ``rx_slots_filled`` register, three bits a class, 5 for a committed data
