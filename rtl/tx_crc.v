@@ -185,14 +185,13 @@ module tx_crc (
     integer      class_index;
 
     // Free slots of each receive queue, as a restart loads them
-    // The drain's freed slots join this count in the cycle in which they
-    // reach the waiting count, whereas rx_unpack's own free count takes them
-    // two cycles later. A restart loads the next value, so a slot freed before
-    // the restart is in the loaded count and one freed after it joins the
-    // waiting count, each once. The slots that rx_unpack takes up arrive a
-    // cycle late. That is early enough, because a restart comes two cycles
-    // after the training frame that asks for it, and no frame after that one
-    // is accepted.
+    // The drain's freed slots join this count in the same cycle as the
+    // waiting count, a cycle before rx_unpack's own free count takes them. A
+    // restart loads the next value, so a slot freed up to the restart's cycle
+    // is in the loaded count and one freed after it joins the waiting count,
+    // each once. The slots that rx_unpack takes up arrive a cycle late. That
+    // is early enough, because a restart comes two cycles after the training
+    // frame that asks for it, and no frame after that one is accepted.
     reg  [8:0]   free_slots [0:3];
     reg  [8:0]   free_next [0:3];
 
