@@ -389,6 +389,7 @@ module tx_path (
         .clk              (core_clk),
         .rst_n            (core_rst_n_sync),
         .scan_en          (scan_en),
+        .link_restart     (link_restart),
         .replay_restart   (replay_restart),
         .frame_valid      (frame_valid),
         .frame            (frame),

@@ -7,12 +7,14 @@
 // FIFO space one synchronizer sample old, which is held in registers. On a
 // nak a sequenced x16 frame held here goes out as an idle frame or is
 // dropped, and an idle frame ahead of a replayed one is written only while
-// the FIFOs have room for both.
+// the FIFOs have room for both. A sequenced frame counts as sent for the
+// first time until it has been written to the lane FIFOs, whatever its kind.
 module tx_stripe (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
 
+    input  wire         link_restart,
     input  wire         replay_restart,
 
     // frame select
@@ -54,6 +56,7 @@ module tx_stripe (
     reg  [511:0] column_words;
     reg  [1:0]   column_kind;
     reg  [1:0]   column_width;
+    reg  [7:0]   column_seq;
     reg          column_last;
     reg          column_idle_single;
     reg          column_sequenced_single;
@@ -157,6 +160,7 @@ module tx_stripe (
         if (column_taken) begin
             column_kind <= frame_kind;
             column_width <= frame_width;
+            column_seq <= frame[7:0];
             column_last <= (frame_column == last_column);
             column_idle_single <= frame_single && (frame_kind == KIND_IDLE);
             column_sequenced_single <= frame_single && ((frame_kind == KIND_NEW) || (frame_kind == KIND_REPLAY));
@@ -182,6 +186,26 @@ module tx_stripe (
 
     // frames completed on the lanes
     wire frame_done = fifo_write && column_last && !drop;
+    wire sequenced_done = frame_done && ((column_kind == KIND_NEW) || (column_kind == KIND_REPLAY));
+
+    // Sequenced frames reach the lane FIFOs in seq order from the oldest
+    // frame never written, because a nak drops nothing past a frame it lets
+    // through and the replay reads up to the last frame issued. So one
+    // register for the next seq never written tells a first sending from a
+    // repeat. A new frame from T3 is always a first sending, and it is taken
+    // by its kind because frames from before a restart may still leave the
+    // stripe stage after the register has returned to 0.
+    reg  [7:0]   unsent_seq;
+    wire         reaches_unsent = (column_seq == unsent_seq);
+    wire         first_sending = (column_kind == KIND_NEW) || reaches_unsent;
+
+    always @(posedge clk) begin
+        if (!rst_n || link_restart) begin
+            unsent_seq <= 8'd0;
+        end else if (sequenced_done && reaches_unsent) begin
+            unsent_seq <= unsent_seq + 8'd1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -189,8 +213,8 @@ module tx_stripe (
             frame_replayed <= 1'b0;
             train_frame_sent <= 1'b0;
         end else begin
-            tx_frame_sent <= frame_done && (column_kind == KIND_NEW);
-            frame_replayed <= frame_done && (column_kind == KIND_REPLAY);
+            tx_frame_sent <= sequenced_done && first_sending;
+            frame_replayed <= sequenced_done && !first_sending;
             train_frame_sent <= frame_done && (column_kind == KIND_TRAINING);
         end
     end
