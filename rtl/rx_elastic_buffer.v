@@ -4,7 +4,8 @@
 // pointer shows data, straight from the lane side's storage. A lane leaves
 // reset lane side first: the core side asks for the lane reset, waits until it
 // sees the lane side in reset, releases it, and starts reading only after the
-// lane side shows that it has left reset. The overflow sticky bit lives here.
+// lane side shows that it has left reset. A disabled lane keeps its core side
+// in reset whether or not its clock runs. The overflow sticky bit lives here.
 module rx_elastic_buffer (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
@@ -57,8 +58,11 @@ module rx_elastic_buffer (
         end
     end
 
+    // The core side is cleared as soon as the lane is disabled. The PHY may
+    // already have stopped the lane's clock, and then the lane side never
+    // shows its reset here.
     always @(posedge core_clk) begin
-        if (!local_rst_n) begin
+        if (!local_rst_n || !lane_enable) begin
             lane_ready <= 1'b0;
         end else if (!lane_running) begin
             lane_ready <= 1'b0;
