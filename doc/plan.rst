@@ -362,6 +362,22 @@ A nak that repeats the ack_seq of a replay already under way is ignored (see
 every frame until the lost frame arrives, about once every 1.5 core cycles at
 x16, and acting on each nak would drop every replayed frame at edge 9 or 10.
 
+A sequenced frame that the select or stripe stage drops on a nak has never
+been on the lanes, so its copy from the replay is its first sending and must
+count in ``TX_FRAMES``. The stripe stage therefore does not count by where a
+frame comes from. Frames reach the lane FIFOs in seq order from the oldest one
+never written, because a nak drops nothing behind a frame it lets through and
+the replay reads up to the last frame issued. One register holds the seq of
+that oldest unwritten frame. A sequenced frame whose last column is written
+counts as new when it comes from T3 or carries that seq, and as replayed
+otherwise. The register returns to 0 at a restart with the sequence numbers.
+For example, if the far end naks frame 37 when frames up to 52 have been
+written to the lane FIFOs and frame 53 is dropped in the select stage, the
+replay sends 37 to 53, and 16 frames count as replayed and one as new. A frame
+counts as sent once it is written to the lane FIFOs, so a frame that
+``tx_rst_n`` empties from them stays counted and its replay counts as
+replayed.
+
 Port registers
 --------------
 
@@ -899,11 +915,16 @@ copies. The other registers of the drain and the queues clear two edges
 later, through their units' own reset registers.
 
 A clock-crossing FIFO is reset as a unit. Each side is held in reset while its
-own reset or the synchronized reset of the other side is asserted. A lane whose
-``rx_clk`` is stopped holds both sides of its crossings in reset for as long as
-it is idle. When it wakes, the receive side leaves reset first on its own clock
-and the core side follows only after it has seen that release, so words written
-before the receive side was cleared are never read.
+own reset or the synchronized reset of the other side is asserted. A lane above
+the receive width is held in reset while the link is up. Its core side clears
+in the cycle after ``lane_enable`` falls, without waiting for the receive side,
+because the PHY may already have stopped that lane's ``rx_clk`` and the receive
+side then cannot show its reset. The receive side clears on the second edge of
+its clock. When the lane wakes, the core side releases the receive side only
+after it has seen it in reset, the receive side leaves reset on its own clock,
+and the core side follows only after it has seen that release. A word that the
+PHY delivers on the first edges of a returning clock can still be written
+before the receive side clears, but it is never read.
 
 The minimum reset length is set by the slowest handshake that a reset can cut.
 That is a register access in flight when ``core_rst_n`` is asserted:
