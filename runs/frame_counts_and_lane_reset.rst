@@ -82,6 +82,19 @@ From the bench's ``lane_clocks`` run, before:
      - the same, every log equal but for the replayed frames that ``replay``
        prints (382 before, 342 after)
 
+The sign-off command's bench, mutants and coverage in Verilator
+(``make bench THREADS=2``) gave the same result as ``main`` has in the README.
+Verilator took the RTL, 32 of the bench's 33 items passed, and ``credits``
+failed at its last step, while mutants and coverage could not judge the bench
+because of it:
+
+.. code-block:: text
+
+   OPEN  bench        32 of 33 items passed, 1568 s
+           fail run/test=credits: BENCH FAIL (1 errors), after: 8380.568 ns ERROR data alone after requests alone: a stream of data messages alone does not fill four slots a frame: 444.4 Gb/s
+   OPEN  mutants      0 of 1 items passed, 1609 s
+   OPEN  coverage     1 of 2 items passed, 1611 s
+
 The bench's ``rate`` and ``restart_credits`` runs fail on this RTL too. They
 belong to the transmit payload rate and the receive credits at a restart,
 which this change does not touch.
