@@ -357,11 +357,6 @@ Three rules keep the path this short:
   to the oldest outstanding frame. A read already on its way goes out, and the
   far end discards it as a duplicate.
 
-A nak that repeats the ack_seq of a replay already under way is ignored (see
-*Interface specification*, Acknowledgement and replay). The far end naks in
-every frame until the lost frame arrives, about once every 1.5 core cycles at
-x16, and acting on each nak would drop every replayed frame at edge 9 or 10.
-
 A sequenced frame that the select or stripe stage drops on a nak has never
 been on the lanes, so its copy from the replay is its first sending and must
 count in ``TX_FRAMES``. The stripe stage therefore does not count by where a
@@ -377,6 +372,11 @@ replay sends 37 to 53, and 16 frames count as replayed and one as new. A frame
 counts as sent once it is written to the lane FIFOs, so a frame that
 ``tx_rst_n`` empties from them stays counted and its replay counts as
 replayed.
+
+A nak that repeats the ack_seq of a replay already under way is ignored (see
+*Interface specification*, Acknowledgement and replay). The far end naks in
+every frame until the lost frame arrives, about once every 1.5 core cycles at
+x16, and acting on each nak would drop every replayed frame at edge 9 or 10.
 
 Port registers
 --------------
