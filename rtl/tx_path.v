@@ -108,6 +108,30 @@ module tx_path (
     wire [3:0]    class_sending;
     wire [11:0]   fabric_credit;
 
+    // Slots that left all four queues over the last cycles, for the credit
+    // pacing. A grant takes at most one frame of four slots.
+    localparam PACING_CYCLES = 6;
+
+    reg  [2:0]    sent_history [0:PACING_CYCLES-1];
+    reg  [4:0]    sent_recent;
+    wire [2:0]    sent_now = slots_freed[2:0] + slots_freed[5:3] + slots_freed[8:6] + slots_freed[11:9];
+    integer       age;
+
+    always @(posedge core_clk) begin
+        if (!pack_rst_n) begin
+            for (age = 0; age < PACING_CYCLES; age = age + 1) begin
+                sent_history[age] <= 3'd0;
+            end
+            sent_recent <= 5'd0;
+        end else begin
+            sent_history[0] <= sent_now;
+            for (age = 1; age < PACING_CYCLES; age = age + 1) begin
+                sent_history[age] <= sent_history[age-1];
+            end
+            sent_recent <= sent_recent + {2'd0, sent_now} - {2'd0, sent_history[PACING_CYCLES-1]};
+        end
+    end
+
     tx_queue u_tx_queue_request (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[0]),
@@ -120,6 +144,8 @@ module tx_path (
         .next_entry_ready (next_entry_ready[0]),
         .window           (window_request),
         .slots_freed      (slots_freed[2:0]),
+        .sent_recent      (sent_recent),
+        .link_width       (tx_width),
         .class_sending    (class_sending[0]),
         .fabric_credit    (fabric_credit[2:0])
     );
@@ -136,6 +162,8 @@ module tx_path (
         .next_entry_ready (next_entry_ready[1]),
         .window           (window_probe),
         .slots_freed      (slots_freed[5:3]),
+        .sent_recent      (sent_recent),
+        .link_width       (tx_width),
         .class_sending    (class_sending[1]),
         .fabric_credit    (fabric_credit[5:3])
     );
@@ -152,6 +180,8 @@ module tx_path (
         .next_entry_ready (next_entry_ready[2]),
         .window           (window_response),
         .slots_freed      (slots_freed[8:6]),
+        .sent_recent      (sent_recent),
+        .link_width       (tx_width),
         .class_sending    (class_sending[2]),
         .fabric_credit    (fabric_credit[8:6])
     );
@@ -168,6 +198,8 @@ module tx_path (
         .next_entry_ready (next_entry_ready[3]),
         .window           (window_data),
         .slots_freed      (slots_freed[11:9]),
+        .sent_recent      (sent_recent),
+        .link_width       (tx_width),
         .class_sending    (class_sending[3]),
         .fabric_credit    (fabric_credit[11:9])
     );

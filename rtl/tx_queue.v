@@ -25,12 +25,17 @@ module tx_queue (
 
     // fabric credits
     input  wire [2:0]   slots_freed,
+    input  wire [4:0]   sent_recent,
+    input  wire [1:0]   link_width,
     input  wire         class_sending,
     output reg  [2:0]   fabric_credit
 );
 
-    parameter PACING_BASE = 14;
+    parameter PACING_BASE = 12;
+    parameter PACING_DEEP = 16;
     parameter PACING_CYCLES = 6;
+    // slots the link carries at x16 in PACING_CYCLES cycles
+    parameter PACING_LINK = 16;
 
     reg  [6:0]   fill_entry;
     reg  [6:0]   base_entry;
@@ -260,8 +265,9 @@ module tx_queue (
         end
     end
 
-    // entries all in registers, the fill entry in staging at the latest
-    wire         fill_near = fill_at[0] || fill_at[1] || fill_at[2] || (fill_at[3] && (spare_at_2 != 2'd0));
+    // every entry in registers, the fill entry in staging at the latest
+    wire         fill_near = fill_at[0] || fill_at[1] || fill_at[2] || (fill_at[3] && (spare_at_2 != 2'd0)) ||
+                             (fill_at[4] && (spare_at_2 != 2'd0) && (spare_at_3 != 2'd0));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -352,11 +358,15 @@ module tx_queue (
     // ----------------------------------------------------------------
     // Fabric credits. Granted credits count until their slots leave the
     // queue. While the class is being sent they are held to a few slots more
-    // than the queue gave up over the last cycles, which is what the credit
-    // loop holds at the class's present rate, and none are granted while
-    // entries wait in the SRAMs. The class so stays in the registers whether
-    // it has the whole link or a share of it. Otherwise the whole queue may
-    // be granted.
+    // than the link could have carried of it over the last cycles, that is
+    // the link's slots less those the other classes took, which is what the
+    // credit loop holds at that rate. The class so stays in the registers
+    // whether it has the whole link or a share of it. Otherwise the whole
+    // queue may be granted.
+    //
+    // The class's own sent slots are not the measure: a class that paused
+    // for want of slots would lower its own ceiling, and the pause came back
+    // one credit round trip later.
 
     reg  [8:0]   outstanding;
     reg  [2:0]   freed_history [0:PACING_CYCLES-1];
@@ -378,12 +388,20 @@ module tx_queue (
         end
     end
 
+    wire [5:0]   others_recent = {1'b0, sent_recent} - freed_recent;
+    wire [5:0]   link_recent = PACING_LINK >> link_width;
+    wire [5:0]   left_recent = (others_recent < link_recent) ? link_recent - others_recent : 6'd0;
+
     // Credits go out four at a time, whenever four more stay within the
     // limit, so the grant is one compare against a registered ceiling.
     reg  [8:0]   ceiling;
     reg          granting;
     reg          whole_queue;
 
+    // An entry waits in the SRAMs once the fill entry has gone past the
+    // registers. Grants then go on against a low ceiling rather than stop,
+    // so that the queue drains back into its registers without running dry
+    // one credit round trip later.
     always @(posedge clk) begin
         if (!rst_n) begin
             ceiling <= 9'd0;
@@ -394,8 +412,8 @@ module tx_queue (
             granting <= 1'b1;
             whole_queue <= 1'b1;
         end else begin
-            ceiling <= PACING_BASE - 4 + {3'd0, freed_recent};
-            granting <= fill_near;
+            ceiling <= fill_near ? PACING_BASE - 4 + {3'd0, left_recent} : PACING_DEEP - 4;
+            granting <= 1'b1;
             whole_queue <= 1'b0;
         end
     end
