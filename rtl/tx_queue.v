@@ -33,6 +33,7 @@ module tx_queue (
 
     parameter PACING_BASE = 12;
     parameter PACING_DEEP = 16;
+    parameter PACING_SRAM_SHARE = 13;
     parameter PACING_CYCLES = 6;
     // slots the link carries at x16 in PACING_CYCLES cycles
     parameter PACING_LINK = 16;
@@ -401,7 +402,8 @@ module tx_queue (
     // An entry waits in the SRAMs once the fill entry has gone past the
     // registers. Grants then go on against a low ceiling rather than stop,
     // so that the queue drains back into its registers without running dry
-    // one credit round trip later.
+    // one credit round trip later. A class whose share the SRAMs can stream
+    // (about 12 slots in 6 cycles) keeps its usual ceiling.
     always @(posedge clk) begin
         if (!rst_n) begin
             ceiling <= 9'd0;
@@ -412,7 +414,7 @@ module tx_queue (
             granting <= 1'b1;
             whole_queue <= 1'b1;
         end else begin
-            ceiling <= fill_near ? PACING_BASE - 4 + {3'd0, left_recent} : PACING_DEEP - 4;
+            ceiling <= (fill_near || (left_recent <= PACING_SRAM_SHARE)) ? PACING_BASE - 4 + {3'd0, left_recent} : PACING_DEEP - 4;
             granting <= 1'b1;
             whole_queue <= 1'b0;
         end
