@@ -174,7 +174,8 @@
       "+test=replay_wait",
       "+test=reset_cycles +verilator+rand+reset+2",
       "+test=registers",
-      "+test=classes"
+      "+test=classes",
+      "+test=rate"
     ],
     "timescale": "1ns/1ps"
   },

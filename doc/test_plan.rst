@@ -373,6 +373,22 @@ Runs
        ``PROTOCOL_ERRORS`` is 3 and the slots are dropped.
      - Messages in frames, *Design review* 19
 
+   * - ``+test=rate``
+     - x16 both ways, each step a ramp of 300 ns and a window of 1 us.
+       Requests alone. Data messages alone after requests alone, in two
+       windows. The four classes mixed, a quarter of the slots each and
+       then a quarter of the messages each. The fabric uses a credit shown
+       after edge n for a slot sampled at edge n+2, the fastest answer
+       within its budget, and offers a slot on each channel whenever it
+       holds a credit of a class with messages waiting. The far end
+       returns credits and acks in its next frame and its fabric takes
+       every slot as it arrives.
+     - At least 0.995 of the window's frame times carry four slots
+       (448 Gb/s) in every window. Each window prints its payload, the
+       share of cycles in which the fabric holds messages without credit
+       and the credits it holds on average.
+     - Credits, Fabric channels
+
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
 

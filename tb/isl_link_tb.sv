@@ -3478,6 +3478,104 @@ module isl_link_tb;
     end
   endtask
 
+  // Transmit payload at x16 in windows of 1 us. The bench's fabric uses a
+  // credit shown after edge n for a slot that the block samples at edge n+2,
+  // and offers a slot on each channel whenever it holds a credit of a class
+  // with messages waiting. The far end returns credits and acks in its next
+  // frame and its fabric takes every slot as it arrives.
+  localparam real RATE_FULL_SHARE = 0.995;
+
+  bit     rate_window_open;
+  longint rate_credit_sum [CLASSES];
+  longint rate_cycles;
+
+  always @(posedge core_clk) begin
+    if (rate_window_open) begin
+      rate_cycles++;
+      for (int c = 0; c < CLASSES; c++) begin
+        rate_credit_sum[c] += longint'(fab_credit[c]);
+      end
+    end
+  end
+
+  task automatic rate_window(string what, realtime ramp, int cls);
+    real    tx_gbps;
+    real    rx_gbps;
+    real    full;
+    real    credit_mean;
+    string  no_credit;
+    int     low_credit;
+    longint edges;
+    wait_ns(ramp);
+    open_windows();
+    rate_cycles = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      rate_credit_sum[c] = 0;
+    end
+    rate_window_open = 1'b1;
+    wait_ns(1000);
+    rate_window_open = 1'b0;
+    edges = tx_edges - tx_window_edges_start;
+    close_windows(tx_gbps, rx_gbps);
+    full = real'(tx_window_frames_full) / real'(edges);
+    credit_mean = 0;
+    no_credit = "";
+    low_credit = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (cls == CLASSES || cls == c) begin
+        credit_mean += real'(rate_credit_sum[c]) / real'(rate_cycles);
+        no_credit = $sformatf("%s %0.1f%%", no_credit, 100.0 * real'(fab_window_no_credit[c]) / real'(rate_cycles));
+        low_credit += tx_window_low_credit[c];
+      end
+    end
+    $display("%t %s: transmit %0.1f Gb/s, %0d of %0d frame times full (%0.4f), receive %0.1f Gb/s", $realtime, what,
+             tx_gbps, tx_window_frames_full, edges, full, rx_gbps);
+    $display("%t %s: fabric holding messages without credit in%s of cycles, %0.1f credits held on average, block under 8 far-end credits in %0d frames",
+             $realtime, what, no_credit, credit_mean, low_credit);
+    if (full < RATE_FULL_SHARE) begin
+      fail($sformatf("%s: transmit payload %0.1f Gb/s, %0.4f of frame times full, below 448 Gb/s", what, tx_gbps,
+                     full));
+    end
+  endtask
+
+  task automatic run_rate();
+    start_link();
+    wait_ns(100);
+    gen_level = 96;
+
+    phase("requests alone");
+    set_mix(100, 0, 0, 0);
+    traffic(100000, 100000);
+    rate_window("requests alone", 300, CLASS_REQ);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+
+    phase("data alone after requests alone");
+    set_mix(0, 0, 0, 100);
+    traffic(100000, 100000);
+    rate_window("data alone after requests alone", 300, CLASS_DAT);
+    rate_window("data alone, second window", 0, CLASS_DAT);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+
+    // Each class a quarter of the slots, then a quarter of the messages
+    phase("four classes mixed");
+    set_mix(5, 5, 5, 1);
+    traffic(100000, 100000);
+    rate_window("classes mixed by slots", 300, CLASSES);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+    set_mix(25, 25, 25, 25);
+    traffic(100000, 100000);
+    rate_window("classes mixed by messages", 300, CLASSES);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+  endtask
+
   // Watchdog and end of run. A run that has failed stops 1 us after its first
   // error, so that a broken block does not run every step to its time-out.
   // +keep_going runs every step all the same.
@@ -3642,6 +3740,7 @@ module isl_link_tb;
     nak_pin_cycles_worst = 0;
     tx_window_open = 1'b0;
     rx_window_open = 1'b0;
+    rate_window_open = 1'b0;
     core_reset_edges = 0;
     tx_reset_edges = 0;
     tx_core_reset_edges = 0;
@@ -3723,6 +3822,7 @@ module isl_link_tb;
       "reset_cycles": run_reset_cycles();
       "registers":   run_registers();
       "classes":     run_classes();
+      "rate":        run_rate();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
