@@ -333,7 +333,18 @@ keep the link busy, so the class stays in the queue's register stages and
 never waits for its SRAMs. While a class cannot be sent (no credit from the far
 end, or the link in training), the link grants up to the whole queue, so that a
 burst is absorbed. A fabric that offers one class faster than the link sends
-it is therefore held to the link's rate by its credits. The slots of one data message are sent in order, but may be
+it is therefore held to the link's rate by its credits.
+
+The pacing keeps the link busy for a fabric that answers a credit within
+two cycles: a credit shown on ``fab_tx_credit_*`` after edge n is used for a
+slot that the link samples at edge n+2. This is the fastest turnaround that
+the 340 ps budgets on each side of the fabric pins allow (*Integration
+notes*, Port timing), because the fabric registers the credit at edge n+1
+and drives the slot from a register after that edge. A fabric that takes
+longer keeps more of the granted credits on its side, so the queue holds
+fewer slots and a class alone may then leave some frames part full.
+
+The slots of one data message are sent in order, but may be
 spread over several cycles and interleaved with slots of other classes on
 other channels. The link takes the class from ``[113:112]`` and counts data
 slots in fives. ``first`` and ``last`` are not checked on this side.
