@@ -589,17 +589,36 @@ from its SRAMs alone so moves its head every other cycle, 2.95 slots/ns.
 
 Each TX queue grants the fabric its credits and counts them until their slots
 leave the queue. While its class cannot be sent it grants up to the queue's
-free space, so a burst is absorbed. While the class is sent it holds the
-outstanding credits to 14 slots more than the queue gave up over the last 6
-cycles, and grants none while the entry being filled is beyond staging.
-Credits go out four at a time, so the grant is a single compare against a
-registered ceiling. While the class is stopped, the last one to three free
-slots are granted as they are, so the fabric can always hold the whole queue.
-A slot stays counted for about 6 cycles from its grant, and longer while the
-grant waits for a whole frame, so at the full rate of one class (2.7 slots a
-cycle) the limit settles near 30 slots, and for a class with a quarter of the
-link near 18. With 10 slots the bench still saw a class alone run dry between
-frames. Either way the class keeps to its registers.
+free space, so a burst is absorbed. Credits go out four at a time, so the
+grant is a single compare against a registered ceiling. While the class is
+stopped, the last one to three free slots are granted as they are, so the
+fabric can always hold the whole queue.
+
+While the class is sent, the queue holds its outstanding credits to 12 slots
+more than the link could have carried of the class over the last 6 cycles.
+That share is the link's 16 slots in 6 cycles at x16 (8 at x8, 4 at x4) less
+the slots that the other classes took in those cycles. ``tx_path`` counts the
+slots that left all four queues over the 6 cycles once, and each queue
+subtracts its own. For one class alone at x16 the outstanding credits are
+therefore held to 28 slots, and for a class with a quarter of the link near
+16.
+
+A credit stays outstanding for at least 6 cycles with a fabric that answers
+at edge n+2 (*Interface specification*, Fabric to link): two until the port
+register takes the slot, one each in the port register, the routing register
+and the queue, and one in the freed count. At 2.71 slots a cycle that is 16
+slots, so 28 leave some 8 to 12 slots queued, which fills every frame and
+keeps the fill entry in the registers. The class's own recent traffic is not the measure, because
+it fed back on itself: a class that paused for want of slots lowered its own
+ceiling and paused again one credit round trip later.
+
+The registers hold the head pair, two spares and staging, so the fill entry
+may be four entries ahead as long as both spares hold completed entries. Once
+an entry waits in the SRAMs, the ceiling drops to 12 (16 outstanding slots)
+until the fill entry is back in the registers. The grants go on rather than
+stop, because a stop leaves the fabric without credit for several cycles and
+the queue runs dry a round trip later. A class whose share is 13 slots in 6
+cycles or less keeps its usual ceiling, because its SRAMs can stream it.
 
 Clocks
 ------
