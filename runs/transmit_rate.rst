@@ -51,10 +51,9 @@ or layout has been run on this RTL.
 Results
 -------
 
-Bench run ``rate`` in the simulator, default seed, RTL of ``main`` against
-the RTL of this change (``poppy sim -f rtl/files.f -f tb/tb_files.f --top
-isl_link_tb --timescale 1ns/1ps +test=rate +keep_going``, with the RTL list
-pointed at a copy of ``main`` for the first column):
+Bench run ``rate`` in the simulator (``rtl/files.f`` and ``tb/tb_files.f``,
+top ``isl_link_tb``, ``+test=rate +keep_going``, default seed), with the RTL
+list pointed at a copy of ``main`` for the first column:
 
 .. list-table::
    :header-rows: 1
