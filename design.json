@@ -175,7 +175,8 @@
       "+test=reset_cycles +verilator+rand+reset+2",
       "+test=registers",
       "+test=classes",
-      "+test=rate"
+      "+test=rate",
+      "+test=restart_credits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -389,6 +389,19 @@ Runs
        and the credits it holds on average.
      - Credits, Fabric channels
 
+   * - ``+test=restart_credits``
+     - Core resets of the far end at x16. First, 40 responses wait in the
+       block's receive queue with ``fab_rx_ready`` low, and ready rises at
+       twelve offsets from 9 ns before to 7 ns after the reset, so that the
+       queue drains in the cycles around the block's clear. Then 200
+       messages each way with the reset at three moments, and twice once
+       the block holds part of a data message, twice with ``fab_rx`` stalls.
+       Last, three resets in a row, each soon after the link is up again.
+     - After every case and its drain, the far end holds 256 credits of
+       every class on the quiet link, so the block returned exactly the free
+       slots of each queue at the clear and every credit after it.
+     - Restart, Credits
+
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
 

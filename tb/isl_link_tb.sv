@@ -3576,6 +3576,136 @@ module isl_link_tb;
     drain(3000);
   endtask
 
+  // Core resets of the far end with slots in the block's receive path. At
+  // the clear the block must return exactly the free slots of each queue,
+  // so on a quiet link after the drain the far end holds 256 of each class.
+  int far_restart_echoes;
+
+  task automatic far_restart();
+    to_dut.allow_loss();
+    far_restart_echoes = far_rx_restart_frames;
+    far.core_reset($realtime);
+  endtask
+
+  // The block clears when it takes the far end's restart, seen here only by
+  // its echo, so what it took from the fabric up to the echo may be lost
+  task automatic far_restart_echo();
+    realtime start;
+    start = $realtime;
+    while (far_rx_restart_frames == far_restart_echoes && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    if (far_rx_restart_frames == far_restart_echoes) begin
+      fail("no training frame with restart = 1 from the block within 1000 ns of the far end's core reset");
+    end
+    to_far.allow_loss();
+    wait_link_up(3000);
+  endtask
+
+  task automatic expect_far_credits(string what);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+    wait_ns(200);
+    $display("%t %s: the far end holds %0d %0d %0d %0d credits", $realtime, what, far.remote_credit[CLASS_REQ],
+             far.remote_credit[CLASS_PRB], far.remote_credit[CLASS_RSP], far.remote_credit[CLASS_DAT]);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (far.remote_credit[c] != QUEUE_SLOTS) begin
+        fail($sformatf("%s: the far end holds %0d %s credits on a quiet link, not %0d", what, far.remote_credit[c],
+                       class_name(c), QUEUE_SLOTS));
+      end
+    end
+  endtask
+
+  // Forty responses wait in the block's receive queue with fab_rx_ready low,
+  // and ready rises at an offset from the far end's core reset, so that the
+  // queue drains in the cycles around the block's clear
+  task automatic held_responses_restart(realtime ready_offset);
+    realtime start;
+    fab_rx_ready_mode = READY_LOW;
+    wait_ns(10);
+    set_mix(0, 0, 100, 0);
+    traffic(0, 40);
+    start = $realtime;
+    while ((gen_far_left > 0 || far.pending_slots() > 0 || far.outstanding_count() > 0) && $realtime - start < 500.0) begin
+      @(posedge core_clk);
+    end
+    wait_ns(20);
+    if (ready_offset < 0) begin
+      fab_rx_ready_mode = READY_ALL;
+      wait_ns(-ready_offset);
+      far_restart();
+    end else begin
+      far_restart();
+      wait_ns(ready_offset);
+      fab_rx_ready_mode = READY_ALL;
+    end
+    far_restart_echo();
+    expect_far_credits($sformatf("40 responses held, fab_rx_ready %0.1f ns from the far end's reset", ready_offset));
+  endtask
+
+  // Traffic both ways and a far-end reset at a given moment, or once the
+  // block holds part of a data message
+  task automatic traffic_restart(realtime delay, bit inside_data, bit stalls);
+    realtime start;
+    string what;
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    if (stalls) begin
+      clear_stall_counts();
+      fab_rx_ready_mode = READY_STALLS;
+    end
+    traffic(200, 200);
+    start = $realtime;
+    wait_ns(delay);
+    if (inside_data) begin
+      while (!(far.sending != null && far.sending.cls == CLASS_DAT && far.sending_next > 0) &&
+             $realtime - start < 300.0) begin
+        @(posedge core_clk);
+      end
+      if (far.sending == null || far.sending.cls != CLASS_DAT) begin
+        fail("the far end was never inside a data message");
+      end
+    end
+    what = $sformatf("200 messages each way, far end reset after %0.1f ns%s%s", $realtime - start,
+                     inside_data ? " inside a data message" : "", stalls ? " with fab_rx stalls" : "");
+    far_restart();
+    far_restart_echo();
+    fab_rx_ready_mode = READY_ALL;
+    expect_far_credits(what);
+  endtask
+
+  task automatic run_restart_credits();
+    realtime offsets [12] = '{-9.0, -7.6, -6.1, -4.7, -3.2, -1.8, -0.3, 1.1, 2.6, 4.0, 5.5, 7.0};
+    start_link();
+    wait_ns(100);
+    expect_far_credits("after start");
+
+    phase("responses held in the receive queue at the far end's reset");
+    foreach (offsets[k]) begin
+      held_responses_restart(offsets[k]);
+    end
+
+    phase("far end reset in traffic");
+    traffic_restart(25.0, 1'b0, 1'b0);
+    traffic_restart(52.3, 1'b0, 1'b1);
+    traffic_restart(81.6, 1'b0, 1'b0);
+    traffic_restart(10.0, 1'b1, 1'b0);
+    traffic_restart(33.0, 1'b1, 1'b1);
+
+    // Restarts in a row, each soon after the link comes up again
+    phase("far end resets in a row");
+    set_mix(25, 25, 25, 25);
+    traffic(100000, 100000);
+    wait_ns(60);
+    for (int n = 0; n < 3; n++) begin
+      far_restart();
+      far_restart_echo();
+      wait_ns(40.0 + 17.3 * n);
+    end
+    expect_far_credits("three far-end resets in a row");
+  endtask
+
   // Watchdog and end of run. A run that has failed stops 1 us after its first
   // error, so that a broken block does not run every step to its time-out.
   // +keep_going runs every step all the same.
@@ -3823,6 +3953,7 @@ module isl_link_tb;
       "registers":   run_registers();
       "classes":     run_classes();
       "rate":        run_rate();
+      "restart_credits": run_restart_credits();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
