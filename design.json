@@ -176,7 +176,8 @@
       "+test=registers",
       "+test=classes",
       "+test=rate",
-      "+test=restart_credits"
+      "+test=restart_credits",
+      "+test=replay_counts"
     ],
     "timescale": "1ns/1ps"
   },

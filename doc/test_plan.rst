@@ -402,6 +402,16 @@ Runs
        slots of each queue at the clear and every credit after it.
      - Restart, Credits
 
+   * - ``+test=replay_counts``
+     - x16 on a quiet link, 30 messages from the fabric, and the far end
+       takes one new frame of the burst as bad and naks it: the first
+       frame, the second to fifth and the ninth, each at two moments.
+     - ``TX_FRAMES`` rises by exactly the frames that went on the lanes
+       under a seq not seen before, and ``REPLAYED_FRAMES`` by exactly those
+       sent again. A frame that the block dropped before the lanes at the
+       nak counts as new when the replay sends it.
+     - Acknowledgement and replay, Register port
+
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
 

@@ -601,6 +601,27 @@ module isl_link_tb;
   bit  clear_watch;
   int  clear_mark;
 
+  // Sequenced frames on the lanes while counted: new under their seq, or sent
+  // again. The seq half a wrap ahead is forgotten, so that numbers reused
+  // after a wrap count as new.
+  bit wire_count_open;
+  bit wire_seen [256];
+  int wire_new;
+  int wire_again;
+
+  function automatic void wire_count(logic [7:0] seq);
+    if (!wire_count_open) begin
+      return;
+    end
+    if (wire_seen[seq]) begin
+      wire_again++;
+    end else begin
+      wire_seen[seq] = 1'b1;
+      wire_seen[8'(seq + 8'd128)] = 1'b0;
+      wire_new++;
+    end
+  endfunction
+
   // Sequence of the block's frames on the wire. Every step back is the
   // start of a replay, which needs a nak or a timeout of its own.
   bit          jump_watch;
@@ -695,6 +716,7 @@ module isl_link_tb;
       wire_sequenced++;
     end
     if (frame_kind(frame) == KIND_SEQ && (crc_good(frame) || injected)) begin
+      wire_count(frame_seq(frame));
       if (jump_watch && wire_seq_valid && frame_seq(frame) != 8'(wire_seq_last + 8'd1)) begin
         seq_jumps++;
       end
@@ -3706,6 +3728,54 @@ module isl_link_tb;
     expect_far_credits("three far-end resets in a row");
   endtask
 
+  // A nak of a new frame of a burst from the fabric. Frames that the block
+  // dropped before the lanes and then sends by the replay count as new, so
+  // TX_FRAMES and REPLAYED_FRAMES must match the lanes exactly.
+  task automatic nak_count_case(int position, realtime delay);
+    int sent_before;
+    int replayed_before;
+    int sent;
+    int replayed;
+    drain(2000);
+    read_counter(ADDR_TX_FRAMES, sent_before);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed_before);
+    for (int s = 0; s < 256; s++) begin
+      wire_seen[s] = 1'b0;
+    end
+    wire_new = 0;
+    wire_again = 0;
+    wire_count_open = 1'b1;
+    far_rx_corrupt = 1;
+    far_rx_corrupt_seq = int'(8'(far.expected_seq + 8'(position)));
+    wait_ns(delay);
+    traffic(30, 0);
+    wait_injected();
+    drain(2000);
+    wire_count_open = 1'b0;
+    read_counter(ADDR_TX_FRAMES, sent);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed);
+    sent -= sent_before;
+    replayed -= replayed_before;
+    $display("%t nak of new frame %0d of 30 messages: TX_FRAMES +%0d, REPLAYED_FRAMES +%0d; on the lanes %0d new, %0d again",
+             $realtime, position, sent, replayed, wire_new, wire_again);
+    if (sent != wire_new || replayed != wire_again) begin
+      fail($sformatf("nak of new frame %0d: TX_FRAMES +%0d and REPLAYED_FRAMES +%0d, but %0d frames went on the lanes for the first time and %0d again",
+                     position, sent, replayed, wire_new, wire_again));
+    end
+  endtask
+
+  task automatic run_replay_counts();
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    wait_ns(100);
+    for (int position = 0; position < 5; position++) begin
+      nak_count_case(position, 0.3 + 0.29 * position);
+      nak_count_case(position, 0.9 + 0.23 * position);
+    end
+    nak_count_case(8, 0.5);
+  endtask
+
   // Watchdog and end of run. A run that has failed stops 1 us after its first
   // error, so that a broken block does not run every step to its time-out.
   // +keep_going runs every step all the same.
@@ -3871,6 +3941,7 @@ module isl_link_tb;
     tx_window_open = 1'b0;
     rx_window_open = 1'b0;
     rate_window_open = 1'b0;
+    wire_count_open = 1'b0;
     core_reset_edges = 0;
     tx_reset_edges = 0;
     tx_core_reset_edges = 0;
@@ -3954,6 +4025,7 @@ module isl_link_tb;
       "classes":     run_classes();
       "rate":        run_rate();
       "restart_credits": run_restart_credits();
+      "replay_counts": run_replay_counts();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
