@@ -177,7 +177,8 @@
       "+test=classes",
       "+test=rate",
       "+test=restart_credits",
-      "+test=replay_counts"
+      "+test=replay_counts",
+      "+test=lane_clocks"
     ],
     "timescale": "1ns/1ps"
   },

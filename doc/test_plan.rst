@@ -412,6 +412,19 @@ Runs
        nak counts as new when the replay sends it.
      - Acknowledgement and replay, Register port
 
+   * - ``+test=lane_clocks``
+     - x16 in traffic both ways. The far end drops to x8, x4 and x8 again,
+       and the clocks of the lanes above its width stop 2, 5 and 9 ns
+       after it leaves them, before the link is up at the new width. After
+       each, an upshift to x16 in which every returning lane shows its last
+       word as valid on the first edge of its clock.
+     - ``LANE_STATUS`` reads ``00FF_00FF`` at x8 and ``000F_000F`` at x4 once
+       the link is up, so lanes with stopped clocks are held in reset. After
+       each upshift the link comes up at x16 with ``LANE_STATUS``
+       ``FFFF_FFFF`` and takes a steady stream without a discarded frame.
+       Nothing is lost, and no elastic buffer or lane FIFO error is set.
+     - Clocks and resets, Training, width and restart
+
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
 

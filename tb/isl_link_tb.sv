@@ -235,9 +235,17 @@ module isl_link_tb;
     end
   end
 
-  // A lane that wakes starts with invalid words for a few cycles and its skew
+  // A lane that wakes starts with invalid words for a few cycles and its skew.
+  // With lane_wake_word set, the PHY shows its last word as valid on the
+  // first edge, before the block can have reset the lane.
+  int lane_stop_ticks;
+  bit lane_wake_word;
+
   task automatic lane_wake(int lane);
     lane_queue[lane].delete();
+    if (lane_wake_word) begin
+      lane_queue[lane].push_back({1'b0, 1'b1, lane_last[lane]});
+    end
     for (int k = 0; k < lane_skew[lane] + 1; k++) begin
       lane_queue[lane].push_back({1'b0, 1'b0, lane_last[lane]});
     end
@@ -344,7 +352,7 @@ module isl_link_tb;
         lane_idle_ticks[i] = 0;
       end else if (lane_run[i]) begin
         lane_idle_ticks[i]++;
-        if (lane_auto_stop && lane_idle_ticks[i] > 8 && !lane_fast[i]) begin
+        if (lane_auto_stop && lane_idle_ticks[i] > lane_stop_ticks && !lane_fast[i]) begin
           lane_run[i] = 1'b0;
           lane_queue[i].delete();
         end else begin
@@ -3776,6 +3784,68 @@ module isl_link_tb;
     nak_count_case(8, 0.5);
   endtask
 
+  // The far end drops to a lower width and the PHY stops the clocks of the
+  // lanes above it some ns after their last word, before the link is up at
+  // the new width. Those lanes must read as held in reset once it is up.
+  task automatic stopped_lanes_case(int width, int stop_ticks);
+    realtime start;
+    realtime stopped;
+    logic [31:0] expected;
+    lane_stop_ticks = stop_ticks;
+    far.request_width(width);
+    start = $realtime;
+    while (far_tx_width != width && $realtime - start < 100.0) begin
+      #0.1;
+    end
+    start = $realtime;
+    while (lane_run[LANES - 1] && $realtime - start < 100.0) begin
+      #0.1;
+    end
+    stopped = $realtime - start;
+    wait_link_up(2000);
+    $display("%t far end at %0d lanes, clocks of lanes %0d to 15 stopped %0.1f ns after the far end left them", $realtime,
+             lanes_of(width), lanes_of(width), stopped);
+    if (lane_run[LANES - 1] || stopped > 11.0) begin
+      fail($sformatf("clocks of lanes above %0d not stopped within 11 ns", lanes_of(width)));
+    end
+    expect_status(0, width, $sformatf("far end at %0d lanes", lanes_of(width)));
+    expected = {lane_mask(width), lane_mask(width)};
+    reg_expect(ADDR_LANE_STATUS, expected, '1, $sformatf("lanes above %0d stopped before the link was up",
+                                                         lanes_of(width)));
+    expect_clean_receiver($sformatf("steady at %0d lanes", lanes_of(width)));
+
+    // Upshift: the clocks return and each lane shows a word on its first edge
+    phase("upshift with a word on the first edge");
+    lane_wake_word = 1'b1;
+    far_set_width(0);
+    lane_wake_word = 1'b0;
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(0, 0, "x16 after the stopped lanes returned");
+    reg_expect(ADDR_LANE_STATUS, 32'hFFFF_FFFF, '1, "every lane aligned and out of reset at x16");
+    expect_clean_receiver("steady x16 after the stopped lanes returned");
+    lane_stop_ticks = 8;
+  endtask
+
+  task automatic run_lane_clocks();
+    start_link();
+    set_mix(25, 25, 25, 25);
+    gen_level = 48;
+    traffic(100000, 100000);
+    wait_ns(150);
+    phase("far end to x8, clocks stopped early");
+    stopped_lanes_case(1, 2);
+    phase("far end to x4, clocks stopped early");
+    stopped_lanes_case(2, 5);
+    phase("far end to x8, clocks stopped late");
+    stopped_lanes_case(1, 9);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+    reg_expect(ADDR_EB_OVERFLOW, 32'd0, 32'hFFFF, "no elastic buffer overflow");
+    reg_expect(ADDR_FIFO_ERROR, 32'd0, 32'hFFFF, "no lane FIFO error");
+  endtask
+
   // Watchdog and end of run. A run that has failed stops 1 us after its first
   // error, so that a broken block does not run every step to its time-out.
   // +keep_going runs every step all the same.
@@ -3890,6 +3960,8 @@ module isl_link_tb;
       lane_run[i] = 1'b0;
     end
     lane_auto_stop = 1'b1;
+    lane_stop_ticks = 8;
+    lane_wake_word = 1'b0;
     far_tick_count = 0;
     far_tx_phase = 0;
     far_tx_width = 0;
@@ -4026,6 +4098,7 @@ module isl_link_tb;
       "rate":        run_rate();
       "restart_credits": run_restart_credits();
       "replay_counts": run_replay_counts();
+      "lane_clocks": run_lane_clocks();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
