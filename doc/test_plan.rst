@@ -638,6 +638,15 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
+**Classes mixed by messages** (``rate``). With request, probe, response and
+data messages in equal numbers, data carries five eighths of the slots. On
+the RTL of ``dfd1800`` (the pacing of ``d3fae38``) the fabric holds data
+without data credit in some 10.6% of cycles while the other classes never
+wait, and the link falls short of 448 Gb/s. In Verilator the window gives
+444.4 Gb/s (992 of 1000 frame times full), below the run's bar of 0.995, and
+in the project's simulator 446.2 Gb/s (996 of 1000), just above it. The other
+four windows of the run give 448.0 Gb/s in both.
+
 One run fails on the RTL of ``d863b4e`` (``rtl12`` merged), at its last
 step, so every check before that step is still made. Because a run fails
 with no mutant, the sign-off coverage and mutant checks cannot judge the

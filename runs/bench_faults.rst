@@ -1,0 +1,100 @@
+Bench runs for the rate, restart credit, replay count and lane clock faults
+==========================================================================
+
+Four runs were added to the bench, one for each fault, and each was run on
+the RTL of ``main`` before any repair and then on the RTL of each repair
+branch alone, with the bench of ``9841bb5``, in the project's simulator.
+
+``rate`` measures the transmit payload at x16 in windows of 1 us after a
+ramp of 300 ns. The bench's fabric already answered credits at n+2 (a credit
+shown after edge n is offered for the edge n+2 sample), so the run shares the
+fabric of ``credits`` and ``credits`` is unchanged. On ``main`` the fabric
+holds requests without credit in 11.5% of cycles:
+
+.. code-block:: text
+
+   1521.702 ns requests alone: transmit 417.5 Gb/s, 932 of 1000 frame times full (0.9320), receive 448.0 Gb/s
+   1521.702 ns requests alone: fabric holding messages without credit in 11.5% of cycles, 2.5 credits held on average, ...
+   6777.560 ns classes mixed by messages: transmit 427.1 Gb/s, 948 of 1000 frame times full (0.9480), receive 448.0 Gb/s
+
+With the classes mixed by slots (a quarter each) ``main`` already reaches
+448.0 Gb/s. Mixed by messages, data carries five eighths of the slots and
+``main`` falls to 427.1 Gb/s, so that window was kept as well. The first
+pacing commit of ``w20c`` (``d2abd48``) left it at 444.6 Gb/s (0.992 of frame
+times full), and ``d3fae38`` brings it to 446.2 Gb/s (0.996), above the
+run's bar of 0.995 but below 448.0.
+
+``restart_credits`` holds 40 responses in the block's receive queue and
+raises ``fab_rx_ready`` at twelve offsets around the far end's core reset.
+On ``main`` the far end ends with 250 or 251 response credits from 0.3 ns
+before the reset on, and with 255 of every class, 250 data credits or
+255 of three classes after resets in traffic:
+
+.. code-block:: text
+
+   3655.086 ns 40 responses held, fab_rx_ready 1.1 ns from the far end's reset: the far end holds 256 256 250 256 credits
+   7930.554 ns three far-end resets in a row: the far end holds 255 255 255 254 credits
+
+``replay_counts`` naks one new frame of a burst of 30 messages and counts the
+frames on the lanes. On ``main`` 5 of 11 naks miss, each by 1 or 2 frames,
+with the sum exact:
+
+.. code-block:: text
+
+    532.501 ns nak of new frame 0 of 30 messages: TX_FRAMES +15, REPLAYED_FRAMES +16; on the lanes 17 new, 14 again
+
+``lane_clocks`` stops the clocks of the idle lanes 2, 5 and 9 ns after the
+far end leaves them. On ``main`` ``LANE_STATUS`` reads ``ffff00ff`` at x8 and
+``ffff000f`` at x4. The upshifts, with a valid word on each returning lane's
+first edge, came up clean on every RTL, so that part of the run has not been
+seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``main``
+     - ``w20b`` (``353728f``)
+     - ``w20c`` (``d3fae38``)
+     - ``w20d`` (``5608055``)
+     - All three merged (``dfd1800``)
+   * - ``rate``
+     - fail, 4 of 5 windows
+     - fail
+     - pass
+     - fail
+     - pass
+   * - ``restart_credits``
+     - fail, 12 of 18 cases
+     - pass
+     - fail
+     - fail
+     - pass
+   * - ``replay_counts``
+     - fail, 5 of 11 naks
+     - fail
+     - fail
+     - pass
+     - pass
+   * - ``lane_clocks``
+     - fail, 3 of 3 downshifts
+     - fail
+     - fail
+     - pass
+     - pass
+
+On the merged tree every run of the bench passes in the simulator, ``credits``
+included. Built with Verilator, the four runs and ``credits`` take 2.0 to
+4.8 s each, and ``rate`` fails there in its last window, the classes mixed
+by messages:
+
+.. code-block:: text
+
+   6774.170 ns classes mixed by messages: transmit 444.4 Gb/s, 992 of 1000 frame times full (0.9920), receive 448.0 Gb/s
+   6774.170 ns classes mixed by messages: fabric holding messages without credit in 0.0% 0.0% 0.0% 10.6% of cycles, ...
+
+The same window reads 446.2 Gb/s (0.996) in the project's simulator, so the
+pacing of ``d3fae38`` still leaves the data class short of credit when data
+carries most of the slots. This is a miss of the RTL, listed in the *Test
+plan* (Known misses). The runs were not repeated with other seeds, because the bench's
+traffic gave the same figures for seeds 1, 2, 3 and 5 in ``rate``.
