@@ -174,11 +174,7 @@
       "+test=replay_wait",
       "+test=reset_cycles +verilator+rand+reset+2",
       "+test=registers",
-      "+test=classes",
-      "+test=rate",
-      "+test=restart_credits",
-      "+test=replay_counts",
-      "+test=lane_clocks"
+      "+test=classes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -229,6 +229,11 @@ Runs
        it): lane 12 at 5.45 and 7.0 words from x8 to x16, lane 5 at 9.0 and
        15.4 words from x4 to x8, each followed by the far end going back
        down, and lane 5 at 5.0 words to x8 and lane 12 at 5.0 words to x16.
+       Then, from x16, the far end drops to x8, x4 and x8 again, and the
+       clocks of the lanes above its width stop 2, 5 and 9 ns after it
+       leaves them, before the link is up at the new width. Each is followed
+       by an upshift to x16 in which every returning lane shows its last
+       word as valid on the first edge of its clock.
      - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
        reset). The link comes up at x4 receive and x16 transmit. Lanes in
        step after the upshift. No frame discarded in a steady
@@ -240,6 +245,9 @@ Runs
        up at x4 and clears by a write. At x16, 6 to 9 words may be absorbed
        or not, and ``DESKEW_LATE`` may then name the late lane or the other
        active lanes. At 5.0 words the link comes up with nothing counted.
+       With the clocks stopped early, ``LANE_STATUS`` reads ``00FF_00FF`` at
+       x8 and ``000F_000F`` at x4 once the link is up, and after each upshift
+       ``FFFF_FFFF``, with no frame discarded.
      - Training, width and restart, *Lanes that cannot be aligned*,
        *Design review* 8 and 9
    * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
@@ -256,13 +264,20 @@ Runs
        ways at once. Acks held with ``REPLAY_TIMEOUT`` at 40, and the replayed
        copy of a frame lost again. A nak, advancing acks and a second nak. At
        x8 and x4 the far end holds its nak back by 0 to 3 frames, so that naks
-       meet every word position of the block's frame.
+       meet every word position of the block's frame. Last, at x16 on a quiet
+       link, eleven bursts of 30 messages from the fabric, in each of which
+       the far end naks one new frame (the first, the second to fifth, or
+       the ninth).
      - The nak to replay estimate (``nak_replay_cycles``) is at most 12. The
        block's receiver counters match the far end's copy, and
        ``NAKS_RECEIVED`` plus ``NAKS_IGNORED`` equals the frames carrying a
        nak. The repeated nak starts exactly one replay, and the lost frame
        arrives while the nak lasts. Every quarter of the core cycle and every
-       word position is hit. Replay timeouts come only when acks stop.
+       word position is hit. Replay timeouts come only when acks stop. In
+       each burst ``TX_FRAMES`` rises by exactly the frames that went on the
+       lanes under a seq not seen before, and ``REPLAYED_FRAMES`` by exactly
+       those sent again, so a frame dropped before the lanes at the nak
+       counts as new when the replay sends it.
      - Acknowledgement and replay, *Design review* 5, 6, 15, 18 and 20
    * - ``+test=credits``
      - A burst of 300 requests while the far end keeps the block in training.
@@ -273,8 +288,14 @@ Runs
        80-cycle gap after two slots, and holes in the channel pattern. One
        data message stalled for 20 cycles after two slots while the other
        three classes stream past, then the whole fabric stalled for 20 cycles
-       inside a data message. Data messages alone each way for 250 ns. Last,
-       requests alone again and data messages alone right after them.
+       inside a data message. Data messages alone each way for 250 ns. Then
+       requests alone again and data messages alone right after them. Last,
+       windows of 1 us after a ramp of 300 ns each: requests alone, data
+       alone after requests alone (two windows), and the four classes mixed,
+       a quarter of the slots each and then a quarter of the messages each.
+       The fabric uses a credit shown after edge n for a slot sampled at edge
+       n+2, the fastest answer within its budget, and offers a slot on each
+       channel whenever it holds a credit of a class with messages waiting.
      - Exactly 256 credits of every class granted in training, and 256
        requests taken. While the far end's fabric is stalled, each class that
        its credits have stopped has been granted exactly 256 credits beyond
@@ -285,7 +306,11 @@ Runs
        row without payload (other classes waiting) and credits still
        returned. Every channel sees one-cycle and long ready stalls, and the
        ready rule holds. Data alone fills every frame at 448 Gb/s and the far
-       end never waits for data credit, in both places.
+       end never waits for data credit, in both places. In every 1 us window
+       at least 0.995 of the frame times carry four slots (448 Gb/s), and
+       each window prints its payload, the share of cycles in which the
+       fabric holds messages without credit and the credits it holds on
+       average.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
@@ -294,14 +319,22 @@ Runs
        the far end alone, while the bench's fabric holds back slots in the
        block's receive queues and the far end is inside a data message. Last,
        a core reset of the far end while the block streams data messages and
-       the far end holds part of one from the block.
+       the far end holds part of one from the block. Then more core resets
+       of the far end: 40 responses held in the block's receive queue with
+       ``fab_rx_ready`` low, and ready raised at twelve offsets from 9 ns
+       before to 7 ns after the reset, so that the queue drains in the
+       cycles around the block's clear. 200 messages each way with the reset
+       at three moments, and twice once the block holds part of a data
+       message, twice with ``fab_rx`` stalls. Last, three resets in a row.
      - Nothing lost except at the restarts. An access in the first cycle
        after each reset. Registers kept over ``reg_rst_n``. An error response
        during the core reset. After the far end's restart the block echoes
        it within 1000 ns and keeps restart = 1 in every training frame until
        it leaves training. It numbers from 0, drops the part of the data
        message and returns only its free space, so the far end's new messages
-       all arrive once the fabric takes slots again.
+       all arrive once the fabric takes slots again. After each of the later
+       resets and its drain, the far end holds 256 credits of every class on
+       the quiet link.
      - Clocks and resets, *Design review* 7 and 17
    * - ``+test=restart_in_training``
      - A lane reset in mid-traffic, so both ends train without restart. Once
@@ -372,58 +405,6 @@ Runs
        whole, with ``PROTOCOL_ERRORS`` still 0. After the reserved codes
        ``PROTOCOL_ERRORS`` is 3 and the slots are dropped.
      - Messages in frames, *Design review* 19
-
-   * - ``+test=rate``
-     - x16 both ways, each step a ramp of 300 ns and a window of 1 us.
-       Requests alone. Data messages alone after requests alone, in two
-       windows. The four classes mixed, a quarter of the slots each and
-       then a quarter of the messages each. The fabric uses a credit shown
-       after edge n for a slot sampled at edge n+2, the fastest answer
-       within its budget, and offers a slot on each channel whenever it
-       holds a credit of a class with messages waiting. The far end
-       returns credits and acks in its next frame and its fabric takes
-       every slot as it arrives.
-     - At least 0.995 of the window's frame times carry four slots
-       (448 Gb/s) in every window. Each window prints its payload, the
-       share of cycles in which the fabric holds messages without credit
-       and the credits it holds on average.
-     - Credits, Fabric channels
-
-   * - ``+test=restart_credits``
-     - Core resets of the far end at x16. First, 40 responses wait in the
-       block's receive queue with ``fab_rx_ready`` low, and ready rises at
-       twelve offsets from 9 ns before to 7 ns after the reset, so that the
-       queue drains in the cycles around the block's clear. Then 200
-       messages each way with the reset at three moments, and twice once
-       the block holds part of a data message, twice with ``fab_rx`` stalls.
-       Last, three resets in a row, each soon after the link is up again.
-     - After every case and its drain, the far end holds 256 credits of
-       every class on the quiet link, so the block returned exactly the free
-       slots of each queue at the clear and every credit after it.
-     - Restart, Credits
-
-   * - ``+test=replay_counts``
-     - x16 on a quiet link, 30 messages from the fabric, and the far end
-       takes one new frame of the burst as bad and naks it: the first
-       frame, the second to fifth and the ninth, each at two moments.
-     - ``TX_FRAMES`` rises by exactly the frames that went on the lanes
-       under a seq not seen before, and ``REPLAYED_FRAMES`` by exactly those
-       sent again. A frame that the block dropped before the lanes at the
-       nak counts as new when the replay sends it.
-     - Acknowledgement and replay, Register port
-
-   * - ``+test=lane_clocks``
-     - x16 in traffic both ways. The far end drops to x8, x4 and x8 again,
-       and the clocks of the lanes above its width stop 2, 5 and 9 ns
-       after it leaves them, before the link is up at the new width. After
-       each, an upshift to x16 in which every returning lane shows its last
-       word as valid on the first edge of its clock.
-     - ``LANE_STATUS`` reads ``00FF_00FF`` at x8 and ``000F_000F`` at x4 once
-       the link is up, so lanes with stopped clocks are held in reset. After
-       each upshift the link comes up at x16 with ``LANE_STATUS``
-       ``FFFF_FFFF`` and takes a steady stream without a discarded frame.
-       Nothing is lost, and no elastic buffer or lane FIFO error is set.
-     - Clocks and resets, Training, width and restart
 
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
@@ -638,14 +619,15 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-**Classes mixed by messages** (``rate``). With request, probe, response and
+**Classes mixed by messages** (``credits``, last window). With request, probe, response and
 data messages in equal numbers, data carries five eighths of the slots. On
 the RTL of ``dfd1800`` (the pacing of ``d3fae38``) the fabric holds data
 without data credit in some 10.6% of cycles while the other classes never
-wait, and the link falls short of 448 Gb/s. In Verilator the window gives
-444.4 Gb/s (992 of 1000 frame times full), below the run's bar of 0.995, and
-in the project's simulator 446.2 Gb/s (996 of 1000), just above it. The other
-four windows of the run give 448.0 Gb/s in both.
+wait, and the link falls short of 448 Gb/s. As its own run the window
+gave 444.4 Gb/s in Verilator (992 of 1000 frame times full), below the bar of
+0.995, and 446.2 Gb/s (996 of 1000) in the project's simulator. At the end of
+``credits`` the simulator gives 447.6 Gb/s (999 of 1000). The other four
+windows give 448.0 Gb/s in both.
 
 One run fails on the RTL of ``d863b4e`` (``rtl12`` merged), at its last
 step, so every check before that step is still made. Because a run fails

@@ -2212,6 +2212,7 @@ module isl_link_tb;
     wait_link_up(2000);
     late_lane_upshift(0, 12, 5, 0.0, LATE_ABSORBED);
     drain(4000);
+    lane_clock_steps();
   endtask
 
   // DESKEW_ERRORS increments that n training frames of the far end at the new
@@ -2573,6 +2574,7 @@ module isl_link_tb;
     dut_set_width(0);
     wait_ns(100);
     wait_link_up(2000);
+    replay_count_steps();
   endtask
 
   task automatic run_credits();
@@ -2674,6 +2676,7 @@ module isl_link_tb;
     // The same step right after requests alone
     requests_alone();
     data_alone("data alone after requests alone");
+    rate_steps();
   endtask
 
   task automatic requests_alone();
@@ -2906,6 +2909,7 @@ module isl_link_tb;
     wait_ns(200);
     gen_dut_left = 0;
     drain(4000);
+    restart_credit_steps();
   endtask
 
   // A core reset of the block while both ends train after a lane reset, once
@@ -3568,8 +3572,7 @@ module isl_link_tb;
     end
   endtask
 
-  task automatic run_rate();
-    start_link();
+  task automatic rate_steps();
     wait_ns(100);
     gen_level = 96;
 
@@ -3705,11 +3708,10 @@ module isl_link_tb;
     expect_far_credits(what);
   endtask
 
-  task automatic run_restart_credits();
+  task automatic restart_credit_steps();
     realtime offsets [12] = '{-9.0, -7.6, -6.1, -4.7, -3.2, -1.8, -0.3, 1.1, 2.6, 4.0, 5.5, 7.0};
-    start_link();
-    wait_ns(100);
-    expect_far_credits("after start");
+    fab_rx_ready_mode = READY_ALL;
+    expect_far_credits("before the restart credit steps");
 
     phase("responses held in the receive queue at the far end's reset");
     foreach (offsets[k]) begin
@@ -3772,8 +3774,8 @@ module isl_link_tb;
     end
   endtask
 
-  task automatic run_replay_counts();
-    start_link();
+  task automatic replay_count_steps();
+    phase("naks of new frames, frames counted on the lanes");
     set_mix(25, 25, 25, 25);
     gen_level = 64;
     wait_ns(100);
@@ -3827,8 +3829,10 @@ module isl_link_tb;
     lane_stop_ticks = 8;
   endtask
 
-  task automatic run_lane_clocks();
-    start_link();
+  task automatic lane_clock_steps();
+    far_set_width(0);
+    wait_ns(100);
+    wait_link_up(2000);
     set_mix(25, 25, 25, 25);
     gen_level = 48;
     traffic(100000, 100000);
@@ -4095,10 +4099,6 @@ module isl_link_tb;
       "reset_cycles": run_reset_cycles();
       "registers":   run_registers();
       "classes":     run_classes();
-      "rate":        run_rate();
-      "restart_credits": run_restart_credits();
-      "replay_counts": run_replay_counts();
-      "lane_clocks": run_lane_clocks();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
