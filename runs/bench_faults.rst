@@ -1,9 +1,22 @@
-Bench runs for the rate, restart credit, replay count and lane clock faults
-==========================================================================
+Bench steps for the rate, restart credit, replay count and lane clock faults
+===========================================================================
 
-Four runs were added to the bench, one for each fault, and each was run on
-the RTL of ``main`` before any repair and then on the RTL of each repair
-branch alone, with the bench of ``9841bb5``, in the project's simulator.
+Four groups of bench steps were written, one for each fault. They were
+first run as runs of their own (``rate``, ``restart_credits``,
+``replay_counts`` and ``lane_clocks``, bench of ``9841bb5``) on the RTL of
+``main`` and of each repair branch alone, in the project's simulator. The
+design check of the sign-off run allows at most 12 bench runs, and those
+four made 16:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 22 s
+           fail bench/runs: 16 runs (at most 12)
+
+So the groups now end existing runs (bench of ``ddf3859``): the rate
+windows end ``credits``, the restart credit cases ``resets``, the nak
+counting ``replay`` and the stopped lane clocks ``widths``. The figures
+below are from the runs of their own unless a line says otherwise.
 
 ``rate`` measures the transmit payload at x16 in windows of 1 us after a
 ramp of 300 ns. The bench's fabric already answered credits at n+2 (a credit
@@ -52,7 +65,7 @@ seen to fail.
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Steps
      - ``main``
      - ``w20b`` (``353728f``)
      - ``w20c`` (``d3fae38``)
@@ -83,9 +96,17 @@ seen to fail.
      - pass
      - pass
 
-On the merged tree every run of the bench passes in the simulator, ``credits``
-included. Built with Verilator, the four runs and ``credits`` take 2.0 to
-4.8 s each, and ``rate`` fails there in its last window, the classes mixed
+The same holds for the steps at the end of the four existing runs (bench
+of ``ddf3859``, ``+keep_going``). On ``main`` ``credits`` gives 419.3, 367.4,
+366.9 and 437.6 Gb/s in four of its five new windows, ``resets`` ends with
+250 to 253 response credits, ``replay`` misses 7 of 11 naks and ``widths``
+reads ``ffff00ff`` and ``ffff000f``. ``w20b`` passes ``resets`` alone,
+``w20c`` ``credits`` alone and ``w20d`` ``replay`` and ``widths`` alone.
+
+On the merged tree every run of the bench passes in the simulator, and the
+last window of ``credits`` gives 447.6 Gb/s (999 of 1000 frame times full).
+Built with Verilator, the four runs of their own and ``credits`` took 2.0 to
+4.8 s each, and ``rate`` failed there in its last window, the classes mixed
 by messages:
 
 .. code-block:: text
@@ -96,5 +117,7 @@ by messages:
 The same window reads 446.2 Gb/s (0.996) in the project's simulator, so the
 pacing of ``d3fae38`` still leaves the data class short of credit when data
 carries most of the slots. This is a miss of the RTL, listed in the *Test
-plan* (Known misses). The runs were not repeated with other seeds, because the bench's
-traffic gave the same figures for seeds 1, 2, 3 and 5 in ``rate``.
+plan* (Known misses).
+
+The runs were not repeated with other seeds, because the bench's traffic
+gave the same figures for seeds 1, 2, 3 and 5 in ``rate``.
