@@ -619,15 +619,16 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-**Classes mixed by messages** (``credits``, last window). With request, probe, response and
-data messages in equal numbers, data carries five eighths of the slots. On
-the RTL of ``dfd1800`` (the pacing of ``d3fae38``) the fabric holds data
-without data credit in some 10.6% of cycles while the other classes never
-wait, and the link falls short of 448 Gb/s. As its own run the window
-gave 444.4 Gb/s in Verilator (992 of 1000 frame times full), below the bar of
-0.995, and 446.2 Gb/s (996 of 1000) in the project's simulator. At the end of
-``credits`` the simulator gives 447.6 Gb/s (999 of 1000). The other four
-windows give 448.0 Gb/s in both.
+**Classes mixed by messages** (``credits``, last window). With request,
+probe, response and data messages in equal numbers, data carries five eighths
+of the slots. On the RTL of ``dfd1800`` (the pacing of ``d3fae38``) the
+fabric holds data without data credit in 9.8% of cycles while the other
+classes never wait, and the link falls short of 448 Gb/s. In the sign-off
+bench check (Verilator) the window gives 445.3 Gb/s (994 of 1000 frame times
+full), below the bar of 0.995, so ``credits`` fails there. The project's
+simulator gives 447.6 Gb/s (999 of 1000) in the same place. The other four
+windows give 448.0 Gb/s in both. Because ``credits`` fails, the sign-off
+coverage and mutant checks cannot judge the bench on this RTL.
 
 One run fails on the RTL of ``d863b4e`` (``rtl12`` merged), at its last
 step, so every check before that step is still made. Because a run fails

@@ -119,5 +119,22 @@ pacing of ``d3fae38`` still leaves the data class short of credit when data
 carries most of the slots. This is a miss of the RTL, listed in the *Test
 plan* (Known misses).
 
+The sign-off bench check on the merged tree (``make bench THREADS=2``, bench
+of ``1bca6d1``, 24 minutes) passes the lock and design checks and 32 of the
+bench's 33 items, each run within 6.6 s. ``credits`` fails in its last window,
+so coverage and mutants cannot judge the bench:
+
+.. code-block:: text
+
+   OPEN  bench        32 of 33 items passed, 1348 s
+           fail run/test=credits: BENCH FAIL (1 errors), after: 15310.868 ns ERROR classes mixed by
+           messages: transmit payload 445.3 Gb/s, 0.9940 of frame times full, below 448 Gb/s
+   OPEN  coverage     1 of 2 items passed, 1406 s
+   OPEN  mutants      0 of 1 items passed, 1411 s
+
+The open-item text that the check prints for the bench still describes the
+earlier miss of ``credits`` (data alone after requests alone at 444.4 Gb/s),
+which the merged RTL no longer shows.
+
 The runs were not repeated with other seeds, because the bench's traffic
 gave the same figures for seeds 1, 2, 3 and 5 in ``rate``.
