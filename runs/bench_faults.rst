@@ -120,7 +120,7 @@ carries most of the slots. This is a miss of the RTL, listed in the *Test
 plan* (Known misses).
 
 The sign-off bench check on the merged tree (``make bench THREADS=2``, bench
-of ``1bca6d1``, 24 minutes) passes the lock and design checks and 32 of the
+and RTL of ``ddf3859``, 24 minutes) passes the lock and design checks and 32 of the
 bench's 33 items, each run within 6.6 s. ``credits`` fails in its last window,
 so coverage and mutants cannot judge the bench:
 
