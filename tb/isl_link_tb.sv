@@ -235,9 +235,17 @@ module isl_link_tb;
     end
   end
 
-  // A lane that wakes starts with invalid words for a few cycles and its skew
+  // A lane that wakes starts with invalid words for a few cycles and its skew.
+  // With lane_wake_word set, the PHY shows its last word as valid on the
+  // first edge, before the block can have reset the lane.
+  int lane_stop_ticks;
+  bit lane_wake_word;
+
   task automatic lane_wake(int lane);
     lane_queue[lane].delete();
+    if (lane_wake_word) begin
+      lane_queue[lane].push_back({1'b0, 1'b1, lane_last[lane]});
+    end
     for (int k = 0; k < lane_skew[lane] + 1; k++) begin
       lane_queue[lane].push_back({1'b0, 1'b0, lane_last[lane]});
     end
@@ -344,7 +352,7 @@ module isl_link_tb;
         lane_idle_ticks[i] = 0;
       end else if (lane_run[i]) begin
         lane_idle_ticks[i]++;
-        if (lane_auto_stop && lane_idle_ticks[i] > 8 && !lane_fast[i]) begin
+        if (lane_auto_stop && lane_idle_ticks[i] > lane_stop_ticks && !lane_fast[i]) begin
           lane_run[i] = 1'b0;
           lane_queue[i].delete();
         end else begin
@@ -601,6 +609,27 @@ module isl_link_tb;
   bit  clear_watch;
   int  clear_mark;
 
+  // Sequenced frames on the lanes while counted: new under their seq, or sent
+  // again. The seq half a wrap ahead is forgotten, so that numbers reused
+  // after a wrap count as new.
+  bit wire_count_open;
+  bit wire_seen [256];
+  int wire_new;
+  int wire_again;
+
+  function automatic void wire_count(logic [7:0] seq);
+    if (!wire_count_open) begin
+      return;
+    end
+    if (wire_seen[seq]) begin
+      wire_again++;
+    end else begin
+      wire_seen[seq] = 1'b1;
+      wire_seen[8'(seq + 8'd128)] = 1'b0;
+      wire_new++;
+    end
+  endfunction
+
   // Sequence of the block's frames on the wire. Every step back is the
   // start of a replay, which needs a nak or a timeout of its own.
   bit          jump_watch;
@@ -695,6 +724,7 @@ module isl_link_tb;
       wire_sequenced++;
     end
     if (frame_kind(frame) == KIND_SEQ && (crc_good(frame) || injected)) begin
+      wire_count(frame_seq(frame));
       if (jump_watch && wire_seq_valid && frame_seq(frame) != 8'(wire_seq_last + 8'd1)) begin
         seq_jumps++;
       end
@@ -2182,6 +2212,7 @@ module isl_link_tb;
     wait_link_up(2000);
     late_lane_upshift(0, 12, 5, 0.0, LATE_ABSORBED);
     drain(4000);
+    lane_clock_steps();
   endtask
 
   // DESKEW_ERRORS increments that n training frames of the far end at the new
@@ -2543,6 +2574,7 @@ module isl_link_tb;
     dut_set_width(0);
     wait_ns(100);
     wait_link_up(2000);
+    replay_count_steps();
   endtask
 
   task automatic run_credits();
@@ -2644,6 +2676,7 @@ module isl_link_tb;
     // The same step right after requests alone
     requests_alone();
     data_alone("data alone after requests alone");
+    rate_steps();
   endtask
 
   task automatic requests_alone();
@@ -2876,6 +2909,7 @@ module isl_link_tb;
     wait_ns(200);
     gen_dut_left = 0;
     drain(4000);
+    restart_credit_steps();
   endtask
 
   // A core reset of the block while both ends train after a lane reset, once
@@ -3538,8 +3572,7 @@ module isl_link_tb;
     end
   endtask
 
-  task automatic run_rate();
-    start_link();
+  task automatic rate_steps();
     wait_ns(100);
     gen_level = 96;
 
@@ -3574,6 +3607,247 @@ module isl_link_tb;
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(3000);
+  endtask
+
+  // Core resets of the far end with slots in the block's receive path. At
+  // the clear the block must return exactly the free slots of each queue,
+  // so on a quiet link after the drain the far end holds 256 of each class.
+  int far_restart_echoes;
+
+  task automatic far_restart();
+    to_dut.allow_loss();
+    far_restart_echoes = far_rx_restart_frames;
+    far.core_reset($realtime);
+  endtask
+
+  // The block clears when it takes the far end's restart, seen here only by
+  // its echo, so what it took from the fabric up to the echo may be lost
+  task automatic far_restart_echo();
+    realtime start;
+    start = $realtime;
+    while (far_rx_restart_frames == far_restart_echoes && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    if (far_rx_restart_frames == far_restart_echoes) begin
+      fail("no training frame with restart = 1 from the block within 1000 ns of the far end's core reset");
+    end
+    to_far.allow_loss();
+    wait_link_up(3000);
+  endtask
+
+  task automatic expect_far_credits(string what);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+    wait_ns(200);
+    $display("%t %s: the far end holds %0d %0d %0d %0d credits", $realtime, what, far.remote_credit[CLASS_REQ],
+             far.remote_credit[CLASS_PRB], far.remote_credit[CLASS_RSP], far.remote_credit[CLASS_DAT]);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (far.remote_credit[c] != QUEUE_SLOTS) begin
+        fail($sformatf("%s: the far end holds %0d %s credits on a quiet link, not %0d", what, far.remote_credit[c],
+                       class_name(c), QUEUE_SLOTS));
+      end
+    end
+  endtask
+
+  // Forty responses wait in the block's receive queue with fab_rx_ready low,
+  // and ready rises at an offset from the far end's core reset, so that the
+  // queue drains in the cycles around the block's clear
+  task automatic held_responses_restart(realtime ready_offset);
+    realtime start;
+    fab_rx_ready_mode = READY_LOW;
+    wait_ns(10);
+    set_mix(0, 0, 100, 0);
+    traffic(0, 40);
+    start = $realtime;
+    while ((gen_far_left > 0 || far.pending_slots() > 0 || far.outstanding_count() > 0) && $realtime - start < 500.0) begin
+      @(posedge core_clk);
+    end
+    wait_ns(20);
+    if (ready_offset < 0) begin
+      fab_rx_ready_mode = READY_ALL;
+      wait_ns(-ready_offset);
+      far_restart();
+    end else begin
+      far_restart();
+      wait_ns(ready_offset);
+      fab_rx_ready_mode = READY_ALL;
+    end
+    far_restart_echo();
+    expect_far_credits($sformatf("40 responses held, fab_rx_ready %0.1f ns from the far end's reset", ready_offset));
+  endtask
+
+  // Traffic both ways and a far-end reset at a given moment, or once the
+  // block holds part of a data message
+  task automatic traffic_restart(realtime delay, bit inside_data, bit stalls);
+    realtime start;
+    string what;
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    if (stalls) begin
+      clear_stall_counts();
+      fab_rx_ready_mode = READY_STALLS;
+    end
+    traffic(200, 200);
+    start = $realtime;
+    wait_ns(delay);
+    if (inside_data) begin
+      while (!(far.sending != null && far.sending.cls == CLASS_DAT && far.sending_next > 0) &&
+             $realtime - start < 300.0) begin
+        @(posedge core_clk);
+      end
+      if (far.sending == null || far.sending.cls != CLASS_DAT) begin
+        fail("the far end was never inside a data message");
+      end
+    end
+    what = $sformatf("200 messages each way, far end reset after %0.1f ns%s%s", $realtime - start,
+                     inside_data ? " inside a data message" : "", stalls ? " with fab_rx stalls" : "");
+    far_restart();
+    far_restart_echo();
+    fab_rx_ready_mode = READY_ALL;
+    expect_far_credits(what);
+  endtask
+
+  task automatic restart_credit_steps();
+    realtime offsets [12] = '{-9.0, -7.6, -6.1, -4.7, -3.2, -1.8, -0.3, 1.1, 2.6, 4.0, 5.5, 7.0};
+    fab_rx_ready_mode = READY_ALL;
+    expect_far_credits("before the restart credit steps");
+
+    phase("responses held in the receive queue at the far end's reset");
+    foreach (offsets[k]) begin
+      held_responses_restart(offsets[k]);
+    end
+
+    phase("far end reset in traffic");
+    traffic_restart(25.0, 1'b0, 1'b0);
+    traffic_restart(52.3, 1'b0, 1'b1);
+    traffic_restart(81.6, 1'b0, 1'b0);
+    traffic_restart(10.0, 1'b1, 1'b0);
+    traffic_restart(33.0, 1'b1, 1'b1);
+
+    // Restarts in a row, each soon after the link comes up again
+    phase("far end resets in a row");
+    set_mix(25, 25, 25, 25);
+    traffic(100000, 100000);
+    wait_ns(60);
+    for (int n = 0; n < 3; n++) begin
+      far_restart();
+      far_restart_echo();
+      wait_ns(40.0 + 17.3 * n);
+    end
+    expect_far_credits("three far-end resets in a row");
+  endtask
+
+  // A nak of a new frame of a burst from the fabric. Frames that the block
+  // dropped before the lanes and then sends by the replay count as new, so
+  // TX_FRAMES and REPLAYED_FRAMES must match the lanes exactly.
+  task automatic nak_count_case(int position, realtime delay);
+    int sent_before;
+    int replayed_before;
+    int sent;
+    int replayed;
+    drain(2000);
+    read_counter(ADDR_TX_FRAMES, sent_before);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed_before);
+    for (int s = 0; s < 256; s++) begin
+      wire_seen[s] = 1'b0;
+    end
+    wire_new = 0;
+    wire_again = 0;
+    wire_count_open = 1'b1;
+    far_rx_corrupt = 1;
+    far_rx_corrupt_seq = int'(8'(far.expected_seq + 8'(position)));
+    wait_ns(delay);
+    traffic(30, 0);
+    wait_injected();
+    drain(2000);
+    wire_count_open = 1'b0;
+    read_counter(ADDR_TX_FRAMES, sent);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed);
+    sent -= sent_before;
+    replayed -= replayed_before;
+    $display("%t nak of new frame %0d of 30 messages: TX_FRAMES +%0d, REPLAYED_FRAMES +%0d; on the lanes %0d new, %0d again",
+             $realtime, position, sent, replayed, wire_new, wire_again);
+    if (sent != wire_new || replayed != wire_again) begin
+      fail($sformatf("nak of new frame %0d: TX_FRAMES +%0d and REPLAYED_FRAMES +%0d, but %0d frames went on the lanes for the first time and %0d again",
+                     position, sent, replayed, wire_new, wire_again));
+    end
+  endtask
+
+  task automatic replay_count_steps();
+    phase("naks of new frames, frames counted on the lanes");
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    wait_ns(100);
+    for (int position = 0; position < 5; position++) begin
+      nak_count_case(position, 0.3 + 0.29 * position);
+      nak_count_case(position, 0.9 + 0.23 * position);
+    end
+    nak_count_case(8, 0.5);
+  endtask
+
+  // The far end drops to a lower width and the PHY stops the clocks of the
+  // lanes above it some ns after their last word, before the link is up at
+  // the new width. Those lanes must read as held in reset once it is up.
+  task automatic stopped_lanes_case(int width, int stop_ticks);
+    realtime start;
+    realtime stopped;
+    logic [31:0] expected;
+    lane_stop_ticks = stop_ticks;
+    far.request_width(width);
+    start = $realtime;
+    while (far_tx_width != width && $realtime - start < 100.0) begin
+      #0.1;
+    end
+    start = $realtime;
+    while (lane_run[LANES - 1] && $realtime - start < 100.0) begin
+      #0.1;
+    end
+    stopped = $realtime - start;
+    wait_link_up(2000);
+    $display("%t far end at %0d lanes, clocks of lanes %0d to 15 stopped %0.1f ns after the far end left them", $realtime,
+             lanes_of(width), lanes_of(width), stopped);
+    if (lane_run[LANES - 1] || stopped > 11.0) begin
+      fail($sformatf("clocks of lanes above %0d not stopped within 11 ns", lanes_of(width)));
+    end
+    expect_status(0, width, $sformatf("far end at %0d lanes", lanes_of(width)));
+    expected = {lane_mask(width), lane_mask(width)};
+    reg_expect(ADDR_LANE_STATUS, expected, '1, $sformatf("lanes above %0d stopped before the link was up",
+                                                         lanes_of(width)));
+    expect_clean_receiver($sformatf("steady at %0d lanes", lanes_of(width)));
+
+    // Upshift: the clocks return and each lane shows a word on its first edge
+    phase("upshift with a word on the first edge");
+    lane_wake_word = 1'b1;
+    far_set_width(0);
+    lane_wake_word = 1'b0;
+    wait_ns(100);
+    wait_link_up(2000);
+    expect_status(0, 0, "x16 after the stopped lanes returned");
+    reg_expect(ADDR_LANE_STATUS, 32'hFFFF_FFFF, '1, "every lane aligned and out of reset at x16");
+    expect_clean_receiver("steady x16 after the stopped lanes returned");
+    lane_stop_ticks = 8;
+  endtask
+
+  task automatic lane_clock_steps();
+    far_set_width(0);
+    wait_ns(100);
+    wait_link_up(2000);
+    set_mix(25, 25, 25, 25);
+    gen_level = 48;
+    traffic(100000, 100000);
+    wait_ns(150);
+    phase("far end to x8, clocks stopped early");
+    stopped_lanes_case(1, 2);
+    phase("far end to x4, clocks stopped early");
+    stopped_lanes_case(2, 5);
+    phase("far end to x8, clocks stopped late");
+    stopped_lanes_case(1, 9);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(4000);
+    reg_expect(ADDR_EB_OVERFLOW, 32'd0, 32'hFFFF, "no elastic buffer overflow");
+    reg_expect(ADDR_FIFO_ERROR, 32'd0, 32'hFFFF, "no lane FIFO error");
   endtask
 
   // Watchdog and end of run. A run that has failed stops 1 us after its first
@@ -3690,6 +3964,8 @@ module isl_link_tb;
       lane_run[i] = 1'b0;
     end
     lane_auto_stop = 1'b1;
+    lane_stop_ticks = 8;
+    lane_wake_word = 1'b0;
     far_tick_count = 0;
     far_tx_phase = 0;
     far_tx_width = 0;
@@ -3741,6 +4017,7 @@ module isl_link_tb;
     tx_window_open = 1'b0;
     rx_window_open = 1'b0;
     rate_window_open = 1'b0;
+    wire_count_open = 1'b0;
     core_reset_edges = 0;
     tx_reset_edges = 0;
     tx_core_reset_edges = 0;
@@ -3822,7 +4099,6 @@ module isl_link_tb;
       "reset_cycles": run_reset_cycles();
       "registers":   run_registers();
       "classes":     run_classes();
-      "rate":        run_rate();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
