@@ -174,7 +174,10 @@
       "+test=replay_wait",
       "+test=reset_cycles +verilator+rand+reset+2",
       "+test=registers",
-      "+test=classes"
+      "+test=classes",
+      "+test=retrain_race",
+      "+test=marker_error",
+      "+test=width_at_exit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,7 +55,10 @@ frame before the block's first ordinary frame. Its receiver then loses its
 alignment and starts its count of aligned frames again, as after any loss of
 alignment, and it cannot align on ordinary frames. It can also stay in training after its exit
 conditions are met, which the specification allows because it asks for at least
-8 aligned frames, and leave at a moment the run picks.
+8 aligned frames, and leave at a moment the run picks. It can flip bits of
+lane 0's marker in one of its training frames, restart its training frame
+count at 0, and read ``tx_data`` a set number of ``tx_clk`` cycles late, as a
+far end with a receive path of its own would.
 
 The far end keeps the restart rules of the *Interface specification*. It
 clears its link state once per restart and ignores further restart frames until
@@ -372,6 +375,40 @@ Runs
        whole, with ``PROTOCOL_ERRORS`` still 0. After the reserved codes
        ``PROTOCOL_ERRORS`` is 3 and the slots are dropped.
      - Messages in frames, *Design review* 19
+   * - ``+test=retrain_race``
+     - Lane skews of 4 4 4 0 0 2 2 0 2 3 3 4 3 2 2 1 words on lanes 0 to 15,
+       and the far end reading ``tx_data`` 8 cycles late. On an idle link,
+       nine times: ``rx_rst_n[3]`` low for 77 to 195 ns, the far end held
+       in training until the block's first ordinary frame reaches it, and
+       RETRAIN written so that it lands 4 to 13 frames after the block came
+       up, a little later each time. Then 300 messages each way.
+     - One training of the block for each RETRAIN, then no training of
+       either end for 1 us, and none in the last 5 us. At least five
+       RETRAIN writes land 4 to 13 ordinary frames after the block came up,
+       counted on ``tx_data``. The block never sends restart = 1, and every
+       message arrives once.
+     - Training, width and restart
+   * - ``+test=marker_error``
+     - 150 messages each way in flight, then a far-end retrain without
+       restart in which one training frame carries lane 0's marker with the
+       restart bit flipped, three times (early in the training and after the
+       block's first aligned frame). Then a retrain in which the far end
+       reports its receiver not aligned and one marker of lane 0 carries
+       aligned = 1.
+     - The block never sends restart = 1, and no message is lost or comes
+       twice. The block stays in training for 150 ns after the flipped
+       aligned bit.
+     - Training, width and restart
+   * - ``+test=width_at_exit``
+     - Twelve core resets of 64 ns in traffic, each released with the far
+       end's marker count at 0 and followed by ``CONTROL.WIDTH`` = 1 (x8),
+       written 0.5 ns later after the release at each step. A first release
+       measures when the block comes up, and the steps run from 3 ns before
+       that exit to 2.5 ns after it.
+     - Every ordinary frame that ends a training follows at least 8
+       aligned training frames at its own width (``tx_active``), and the
+       link comes up at x8 transmit. Nothing is lost after the restart.
+     - Training, width and restart
 
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.

@@ -322,6 +322,17 @@ module isl_link_tb;
         end
       end
       far_tx_tag = tag;
+      far_tx_flip = '0;
+      if (flip_armed && item.training) begin
+        if (flip_skip > 0) begin
+          flip_skip--;
+        end else begin
+          flip_armed = 1'b0;
+          far_tx_flip = flip_bits;
+          flip_sent_at = $realtime;
+          far.note($sformatf("marker of lane %0d sent with bits %h flipped", flip_lane, flip_bits));
+        end
+      end
       if (item.training && item.width == far_wide_width) begin
         far_wide_training_frames++;
       end
@@ -337,6 +348,9 @@ module isl_link_tb;
         if (far_tx_item.training) begin
           word = marker_word(far_tx_item.restart, far_tx_item.aligned, far_tx_width, far_tx_item.count,
                              far_tx_phase, i);
+          if (i == flip_lane && far_tx_phase == 0) begin
+            word = word ^ far_tx_flip;
+          end
         end else begin
           word = stripe_word(far_tx_item.frame, far_tx_width, i, far_tx_phase);
         end
@@ -356,6 +370,15 @@ module isl_link_tb;
   endtask
 
   bit far_tx_tag;
+
+  // Bit errors in one marker of one training frame of the far end
+  bit      flip_armed;
+  int      flip_skip;
+  int      flip_lane;
+  word_t   flip_bits;
+  word_t   far_tx_flip;
+  realtime flip_sent_at;
+
   int far_wide_width;
   int far_wide_training_frames;
 
@@ -420,6 +443,11 @@ module isl_link_tb;
   bit          tx_hold_check;
   bit          tx_rx_started;
 
+  int          far_rx_delay;
+  logic [33*LANES-1:0] rx_side_queue [$];
+  logic [LANES-1:0]    rx_side_active;
+  logic [32*LANES-1:0] rx_side_data;
+
   frame_t      lost_first_copy;
   bit          lost_copy_valid;
   int          seq_zero_mark;
@@ -451,14 +479,25 @@ module isl_link_tb;
     if (!far_rx_enable) begin
       return;
     end
+
+    // Lanes from the block to the far end's receiver, with a delay of whole
+    // tx_clk cycles when one is set
+    rx_side_queue.push_back({tx_active, tx_data});
+    while (rx_side_queue.size() > far_rx_delay + 1) begin
+      void'(rx_side_queue.pop_front());
+    end
+    if (rx_side_queue.size() <= far_rx_delay) begin
+      return;
+    end
+    {rx_side_active, rx_side_data} = rx_side_queue[0];
     tx_rx_started = 1'b1;
-    if ($isunknown(tx_active) || !tx_active[0]) begin
+    if ($isunknown(rx_side_active) || !rx_side_active[0]) begin
       far_rx_sync = 1'b0;
       far_rx_counting = 1'b0;
       far_rx_phase = 0;
       return;
     end
-    lane0 = tx_data[31:0];
+    lane0 = rx_side_data[31:0];
     if (far_rx_phase == 0) begin
       if (is_marker(lane0)) begin
         if (!far_rx_sync && lane0[7:6] != 2'd0) begin
@@ -478,21 +517,25 @@ module isl_link_tb;
         end
         far_rx_training = 1'b0;
         far_rx_frame_width = far_rx_width;
+        if (exit_watch && block_in_training) begin
+          exit_check();
+        end
       end
       mask = lane_mask(far_rx_frame_width);
-      if (tx_active !== mask) begin
-        fail($sformatf("tx_active %h does not match the width of the frame (%0d lanes)", tx_active,
+      if (rx_side_active !== mask) begin
+        fail($sformatf("tx_active %h does not match the width of the frame (%0d lanes)", rx_side_active,
                        lanes_of(far_rx_frame_width)));
       end
     end else if (is_marker(lane0) && !far_rx_training) begin
       fail($sformatf("marker in word %0d of an ordinary frame: frame boundary moved", far_rx_phase));
     end
     for (int i = 0; i < lanes_of(far_rx_frame_width); i++) begin
-      far_rx_words[far_rx_phase][i] = tx_data[32 * i +: 32];
+      far_rx_words[far_rx_phase][i] = rx_side_data[32 * i +: 32];
     end
     far_rx_phase++;
     if (far_rx_phase == words_of(far_rx_frame_width)) begin
       far_rx_phase = 0;
+      block_frame_seen();
       if (far_rx_training) begin
         far_rx_training_frame();
       end else begin
@@ -500,6 +543,76 @@ module isl_link_tb;
       end
     end
   endtask
+
+  // The first ordinary frame after a training must follow at least 8
+  // aligned training frames at its own width, which tx_active gives
+  bit exit_watch;
+  int exit_checked;
+
+  function automatic void exit_check();
+    int width;
+    width = -1;
+    for (int w = 0; w < 3; w++) begin
+      if (rx_side_active === lane_mask(w)) begin
+        width = w;
+      end
+    end
+    exit_checked++;
+    if (width < 0 || block_aligned_width != width || block_aligned_run < ALIGNED_FRAMES) begin
+      fail($sformatf("first ordinary frame from the block with tx_active %h after %0d aligned training frames at width %0d",
+                     rx_side_active, block_aligned_run, block_aligned_width));
+    end
+  endfunction
+
+  // Trainings of the block as seen on tx_data: each step from ordinary to
+  // training frames is one training, and the ordinary frames before it are
+  // the up window that it ended
+  int      block_trainings;
+  bit      block_in_training;
+  realtime block_train_at;
+  realtime block_up_at;
+  int      block_up_frames;
+  int      block_last_window;
+  int      block_aligned_run;
+  int      block_aligned_width;
+  bit      block_restart_watch;
+  bit      exit_on_block_up;
+
+  function automatic void block_frame_seen();
+    word_t first;
+    first = far_rx_words[0][0];
+    if (far_rx_training) begin
+      if (!block_in_training) begin
+        block_trainings++;
+        block_train_at = $realtime;
+        block_last_window = block_up_frames;
+        block_aligned_run = 0;
+      end
+      block_in_training = 1'b1;
+      if (block_aligned_width != far_rx_frame_width) begin
+        block_aligned_run = 0;
+      end
+      block_aligned_width = far_rx_frame_width;
+      if (first[14]) begin
+        block_aligned_run++;
+      end
+      if (block_restart_watch && first[15]) begin
+        fail("training frame from the block with restart = 1, with no reset anywhere");
+        block_restart_watch = 1'b0;
+      end
+    end else begin
+      if (block_in_training) begin
+        block_up_at = $realtime;
+        block_up_frames = 0;
+        if (exit_on_block_up) begin
+          exit_on_block_up = 1'b0;
+          far.hold_exit = 1'b0;
+        end
+      end
+      block_in_training = 1'b0;
+      block_up_frames++;
+    end
+  endfunction
 
   task automatic far_rx_training_frame();
     word_t first;
@@ -1561,6 +1674,7 @@ module isl_link_tb;
   // Register port
 
   bit      reg_busy;
+  realtime reg_issue_at;
   int      reg_limit;
   logic    reg_ack_last;
 
@@ -1584,6 +1698,7 @@ module isl_link_tb;
     // an initial block in which the simulator makes every assignment blocking
     @(posedge reg_clk);
     #0.2;
+    reg_issue_at = $realtime;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
@@ -3478,6 +3593,308 @@ module isl_link_tb;
     end
   endtask
 
+  // RETRAIN just after the link comes up from a lane reset, with lane skews
+  // of up to 4 words. The far end stays in training until the block's first
+  // ordinary frame reaches it, so that its last aligned training frames are
+  // still on the way when the RETRAIN lands. Each step releases rx_rst_n[3]
+  // on a fixed phase of the far end's frames and marker count, and writes
+  // RETRAIN a little later than the step before. Where the write landed is
+  // read on tx_data as the number of ordinary frames that the block sent
+  // before its next training frame.
+  task automatic run_retrain_race();
+    int skews [LANES] = '{4, 4, 4, 0, 0, 2, 2, 0, 2, 3, 3, 4, 3, 2, 2, 1};
+    int trainings;
+    int far_trainings;
+    int landed;
+    realtime released;
+    realtime write_latency;
+    realtime up_after;
+    realtime target;
+    realtime pulse;
+    for (int i = 0; i < LANES; i++) begin
+      lane_skew[i] = skews[i];
+    end
+    // The far end reads tx_data 8 cycles late, as a receive path of its own
+    // would, so that its reactions mirror the block's
+    far_rx_delay = 8;
+    start_link();
+    exit_watch = 1'b1;
+    block_restart_watch = 1'b1;
+    wait_ns(300);
+
+    // Latency from a RETRAIN write to the block's first training frame
+    trainings = block_trainings;
+    reg_write_word(ADDR_CONTROL, 32'h10);
+    wait_block_up(trainings, 2000.0);
+    write_latency = block_train_at - reg_issue_at;
+    wait_link_up(2000);
+    wait_ns(300);
+
+    landed = 0;
+    for (int k = -1; k < 10; k++) begin
+      trainings = block_trainings;
+      far_trainings = far.trainings;
+      pulse = 64.0 + 13.1 * real'(k + 1);
+      far.hold_exit = 1'b1;
+      exit_on_block_up = 1'b1;
+      rx_rst_n[3] = 1'b0;
+      wait_ns(pulse);
+      wait_ns($ceil($realtime) + 0.3 - $realtime);
+      far.train_count = 0;
+      rx_rst_n[3] = 1'b1;
+      released = $realtime;
+
+      // The first pulse measures when the block comes up
+      if (k < 0) begin
+        wait_block_up(trainings, 2000.0);
+        up_after = block_up_at - released;
+        $display("%t RETRAIN write to training frame %0.1f ns, first ordinary frame %0.1f ns after the lane release",
+                 $realtime, write_latency, up_after);
+        wait_link_up(2000);
+        wait_ns(300);
+        continue;
+      end
+      phase($sformatf("lane 3 reset, then RETRAIN about %0d ns after the block comes up", 4 + k));
+
+      // The access starts 0.2 ns after the first reg_clk edge from here
+      target = released + up_after - write_latency + real'(4 + k) - reg_period;
+      if (target > $realtime) begin
+        wait_ns(target - $realtime);
+      end
+      reg_write_word(ADDR_CONTROL, 32'h10);
+      wait_block_up(trainings + 1, 1000.0);
+      if (block_trainings - trainings < 2) begin
+        $display("%t rx_rst_n[3] low %0.1f ns: RETRAIN landed while the block trained", $realtime, pulse);
+      end else begin
+        $display("%t rx_rst_n[3] low %0.1f ns: RETRAIN after %0d ordinary frames", $realtime, pulse,
+                 block_last_window);
+        if (block_last_window >= 4 && block_last_window <= 13) begin
+          landed++;
+        end
+      end
+      trainings = block_trainings;
+      wait_link_up(2000);
+      wait_ns(1000);
+      $display("%t far end trained %0d times since the lane reset", $realtime, far.trainings - far_trainings);
+
+      // Only a core reset ends a training loop, so the next step starts clean
+      if (block_trainings != trainings) begin
+        fail($sformatf("the block trained %0d more times in 1 us after it came up from a RETRAIN",
+                       block_trainings - trainings));
+        block_restart_watch = 1'b0;
+        core_reset_pulse(64.0);
+        wait_link_up(3000);
+        wait_ns(300);
+        block_restart_watch = 1'b1;
+      end
+    end
+    if (landed < 5) begin
+      fail($sformatf("only %0d RETRAIN writes landed 4 to 13 frames after the block came up", landed));
+    end
+
+    // The last training holds for 5 us, and traffic arrives exactly once
+    phase("traffic after the last RETRAIN");
+    trainings = block_trainings;
+    far_trainings = far.trainings;
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    traffic(300, 300);
+    wait_ns(5000);
+    drain(3000);
+    expect_status(0, 0, "link up after the RETRAIN steps");
+    if (block_trainings != trainings || far.trainings != far_trainings) begin
+      fail($sformatf("%0d trainings of the block and %0d of the far end in the last 5 us", block_trainings - trainings,
+                     far.trainings - far_trainings));
+    end
+  endtask
+
+  // Wait until the block has entered a new training and left it
+  task automatic wait_block_up(int trainings, realtime limit);
+    realtime start;
+    start = $realtime;
+    while ((block_trainings == trainings || block_in_training) && $realtime - start < limit) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // One bit error in one marker of a far-end training frame, on a link in
+  // traffic with no reset anywhere. A flipped restart bit must not restart
+  // the block, and a flipped aligned bit must not take it out of training.
+  task automatic run_marker_error();
+    realtime start;
+    int trainings;
+    start_link();
+    exit_watch = 1'b1;
+    block_restart_watch = 1'b1;
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+
+    // Restart bit of lane 0, early in the far end's training and once the
+    // block's receiver is aligned
+    for (int step = 0; step < 3; step++) begin
+      phase($sformatf("far-end retrain with the restart bit of one marker flipped (%0d)", step));
+      traffic(150, 150);
+      wait_ns(60);
+      retrain_with_flip(32'h0000_8000, step == 0 ? 1 : 2 * step, step > 0);
+      wait_ns(200);
+    end
+
+    // Aligned bit of lane 0 while the far end reports its receiver not
+    // aligned: the block must stay in training
+    phase("aligned bit of one marker flipped while the far end is not aligned");
+    traffic(150, 150);
+    wait_ns(60);
+    far.hold_training = 1'b1;
+    trainings = block_trainings;
+    far.retrain_request = 1'b1;
+    start = $realtime;
+    while (!(block_trainings != trainings && block_aligned_run >= 1) && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    if (block_aligned_run < 1) begin
+      fail("the block never reported its receiver aligned in the far end's training");
+    end
+    flip_lane = 0;
+    flip_bits = 32'h0000_4000;
+    flip_skip = 0;
+    flip_armed = 1'b1;
+    start = $realtime;
+    while ($realtime - start < 150.0) begin
+      @(posedge core_clk);
+      if (!block_in_training) begin
+        fail("the block left training on one marker with aligned = 1 while the far end was not aligned");
+        break;
+      end
+    end
+    if (flip_armed) begin
+      fail("no far-end training frame took the flipped aligned bit");
+      flip_armed = 1'b0;
+    end
+    far.hold_training = 1'b0;
+    wait_link_up(2000);
+    gen_dut_left = 0;
+    gen_far_left = 0;
+    drain(3000);
+  endtask
+
+  // The far end retrains without restart and flips bits of lane 0's marker
+  // in one of its training frames, after skip frames, or after skip frames
+  // counted from the block's first aligned training frame
+  task automatic retrain_with_flip(word_t bits, int skip, bit when_aligned);
+    realtime start;
+    int trainings;
+    trainings = block_trainings;
+    far.hold_exit = 1'b1;
+    far.retrain_request = 1'b1;
+    start = $realtime;
+    if (when_aligned) begin
+      while (!(block_trainings != trainings && block_aligned_run >= 1) && $realtime - start < 1000.0) begin
+        @(posedge core_clk);
+      end
+    end
+    flip_lane = 0;
+    flip_bits = bits;
+    flip_skip = skip;
+    flip_armed = 1'b1;
+    start = $realtime;
+    while (flip_armed && $realtime - start < 500.0) begin
+      @(posedge core_clk);
+    end
+    if (flip_armed) begin
+      fail("no far-end training frame took the flipped marker bits");
+      flip_armed = 1'b0;
+    end
+    wait_ns(20);
+    far.hold_exit = 1'b0;
+    wait_link_up(2000);
+  endtask
+
+  // A width written so that it lands as the block leaves its restart
+  // training. The far end's marker count starts at 0 at each release, so the
+  // block comes up at nearly the same time after each one. A first release
+  // measures that time, and each step then issues its write 0.5 ns later
+  // after the release, from 3 ns before the exit to 2.5 ns after it. The
+  // release is placed against reg_clk so that the write starts on time.
+  task automatic run_width_at_exit();
+    realtime released;
+    realtime write_latency;
+    realtime up_after;
+    realtime delay;
+    realtime write_edge;
+    int trainings;
+    start_link();
+    exit_watch = 1'b1;
+    set_mix(25, 25, 25, 25);
+    gen_level = 64;
+    wait_ns(200);
+
+    // Latency from a width write to the block's first training frame
+    trainings = block_trainings;
+    dut_set_width(1);
+    wait_block_up(trainings, 1000.0);
+    write_latency = block_train_at - reg_issue_at;
+    wait_link_up(2000);
+    dut_set_width(0);
+    wait_block_up(trainings + 1, 1000.0);
+    wait_link_up(2000);
+    wait_ns(200);
+
+    for (int k = -1; k < 12; k++) begin
+      traffic(100, 100);
+      wait_ns(80);
+      trainings = block_trainings;
+      core_reset_start();
+      wait_ns(64);
+      if (k < 0) begin
+        far.train_count = 0;
+        core_rst_n = 1'b1;
+        released = $realtime;
+        wait_block_up(trainings, 1000.0);
+        up_after = block_up_at - released;
+        $display("%t width write to training frame %0.1f ns, first ordinary frame %0.1f ns after the core release",
+                 $realtime, write_latency, up_after);
+        wait_link_up(2000);
+        drain(3000);
+        continue;
+      end
+
+      // The write starts 0.2 ns after a reg_clk edge, delay after the release
+      delay = up_after - write_latency - 3.0 + 0.5 * real'(k);
+      @(posedge reg_clk);
+      write_edge = $realtime + 10.0 * reg_period;
+      wait_ns(write_edge + 0.2 - delay - $realtime);
+      far.train_count = 0;
+      core_rst_n = 1'b1;
+      released = $realtime;
+      wait_ns(write_edge - reg_period + 0.1 - $realtime);
+      trainings = block_trainings;
+      dut_set_width(1);
+      wait_ns(100);
+      if (block_trainings == trainings) begin
+        $display("%t x8 written %0.1f ns after the core release: no x16 ordinary frame before it took effect",
+                 $realtime, reg_issue_at - released);
+      end else begin
+        $display("%t x8 written %0.1f ns after the core release: x8 training after %0d ordinary x16 frames",
+                 $realtime, reg_issue_at - released, block_last_window);
+      end
+      wait_link_up(2000);
+      reg_expect(ADDR_STATUS, 32'h11, 32'h33, "x8 transmit after a width written at the exit");
+      drain(3000);
+      dut_set_width(0);
+      wait_ns(200);
+      wait_link_up(2000);
+    end
+    $display("%t %0d exits from training checked", $realtime, exit_checked);
+  endtask
+
+  // Core reset of the block in the middle of traffic, with the register
+  // checks of core_reset_pulse left out so that the release can be timed
+  task automatic core_reset_start();
+    to_far.allow_loss();
+    allow_gaps_until_restart();
+    core_rst_n = 1'b0;
+  endtask
+
   // Watchdog and end of run. A run that has failed stops 1 us after its first
   // error, so that a broken block does not run every step to its time-out.
   // +keep_going runs every step all the same.
@@ -3603,6 +4020,7 @@ module isl_link_tb;
     tag_next_nak = 1'b0;
     tagged_sent_at = 0;
     far_rx_enable = 1'b0;
+    far_rx_delay = 0;
     far_rx_sync = 1'b0;
     far_rx_phase = 0;
     far_rx_width = 0;
@@ -3684,6 +4102,25 @@ module isl_link_tb;
     ready_rule_errors = 0;
     lose_last_training = 1'b0;
     aligned_zero_watch = 1'b0;
+    exit_watch = 1'b0;
+    exit_checked = 0;
+    block_trainings = 0;
+    block_in_training = 1'b1;
+    block_train_at = 0;
+    block_up_at = 0;
+    block_up_frames = 0;
+    block_last_window = 0;
+    block_aligned_run = 0;
+    block_aligned_width = 0;
+    block_restart_watch = 1'b0;
+    exit_on_block_up = 1'b0;
+    flip_armed = 1'b0;
+    flip_skip = 0;
+    flip_lane = 0;
+    flip_bits = '0;
+    far_tx_flip = '0;
+    flip_sent_at = 0;
+    reg_issue_at = 0;
     far_wide_width = 0;
     far_wide_training_frames = 0;
     training_held = 1'b0;
@@ -3723,6 +4160,9 @@ module isl_link_tb;
       "reset_cycles": run_reset_cycles();
       "registers":   run_registers();
       "classes":     run_classes();
+      "retrain_race": run_retrain_race();
+      "marker_error": run_marker_error();
+      "width_at_exit": run_width_at_exit();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
