@@ -68,6 +68,15 @@ until it leaves training. While it sends restart = 1, it counts only aligned
 frames that also carry restart = 1 towards leaving training. A block that does
 not echo a restart of the far end therefore never sees the link come up.
 
+The far end follows the epoch and echo rule of its markers. It toggles its
+epoch bit each time it enters training (0 in the training after its own core
+reset), and its echo bit takes the epoch of every training frame from the
+block whose 16 markers agree on epoch and echo. It leaves training only after
+an aligned training frame from the block that echoes its own epoch (with
+restart = 1 while it sends restart = 1), and after 8 aligned frames sent since
+it entered training and since its echo last changed. The restart and aligned
+bits of a frame count only when all 16 markers carry them.
+
 **Fabric.** On ``fab_tx`` the bench holds no credits after ``core_rst_n``. It
 adds every grant on ``fab_tx_credit_*`` to its count and sends a slot only
 against a credit of its class. It offers up to three slots a cycle in channel
@@ -130,7 +139,11 @@ Checks in every run
   256 credits of a class, and every slot on ``fab_tx`` was granted since the
   last core reset.
 - Lanes: every training frame from the block has a marker on each active lane
-  with the lane number, word position and one frame count, counts step by one,
+  with the lane number, word position and one frame count, and the same
+  restart, aligned, width, epoch and echo bits in all 16 markers. The epoch
+  differs from that of the block's training before, and is 0 in the training
+  after a core reset. In a frame with aligned = 1 the echo equals the epoch
+  that the far end has sent for at least 80 ns. Counts step by one,
   ``tx_active`` matches the width of every frame, no marker appears inside an
   ordinary frame, and idle lanes hold ``tx_data``.
 - ``fab_rx``: valid fills channels from channel 0, ``fab_rx_valid[c]`` is high

@@ -322,6 +322,11 @@ module isl_link_tb;
         end
       end
       far_tx_tag = tag;
+      if (item.training && (!far_epoch_valid || item.epoch != far_epoch_sent)) begin
+        far_epoch_valid = 1'b1;
+        far_epoch_sent = item.epoch;
+        far_epoch_sent_at = $realtime;
+      end
       far_tx_flip = '0;
       if (flip_armed && item.training) begin
         if (flip_skip > 0) begin
@@ -347,7 +352,7 @@ module isl_link_tb;
         end
         if (far_tx_item.training) begin
           word = marker_word(far_tx_item.restart, far_tx_item.aligned, far_tx_width, far_tx_item.count,
-                             far_tx_phase, i);
+                             far_tx_phase, i, far_tx_item.epoch, far_tx_item.echo);
           if (i == flip_lane && far_tx_phase == 0) begin
             word = word ^ far_tx_flip;
           end
@@ -370,6 +375,11 @@ module isl_link_tb;
   endtask
 
   bit far_tx_tag;
+
+  // Epoch of the far end's training frames and when it last changed
+  bit      far_epoch_valid;
+  bit      far_epoch_sent;
+  realtime far_epoch_sent_at;
 
   // Bit errors in one marker of one training frame of the far end
   bit      flip_armed;
@@ -577,11 +587,46 @@ module isl_link_tb;
   int      block_aligned_width;
   bit      block_restart_watch;
   bit      exit_on_block_up;
+  bit      block_entry;
+  bit      block_epoch;
+  bit      block_epoch_valid;
+  bit      block_epoch_reset;
+
+  // Epoch and echo of the block's markers. The epoch toggles at every entry
+  // into training and is 0 in the training after a core reset. Once the
+  // block reports aligned, its echo is the epoch that the far end has sent
+  // for the last 80 ns.
+  function automatic void epoch_check(word_t first);
+    if (block_epoch_reset) begin
+      if (first[5] != 1'b0) begin
+        fail("training frame from the block with epoch 1 after its core reset");
+      end
+    end else if (block_entry && block_epoch_valid && first[5] == block_epoch) begin
+      fail($sformatf("the block entered training with epoch %0d, as in its training before", first[5]));
+    end
+    block_epoch_reset = 1'b0;
+    block_epoch_valid = 1'b1;
+    block_epoch = first[5];
+    if (first[14] && far_epoch_valid && $realtime - far_epoch_sent_at > 80.0 && first[4] != far_epoch_sent) begin
+      echo_errors++;
+      if (echo_errors <= 5) begin
+        fail($sformatf("aligned training frame from the block with echo %0d, the far end's epoch is %0d since %0t",
+                       first[4], far_epoch_sent, far_epoch_sent_at));
+      end
+    end
+  endfunction
+
+  int echo_errors;
+
+  always @(negedge core_rst_n) begin
+    block_epoch_reset = 1'b1;
+  end
 
   function automatic void block_frame_seen();
     word_t first;
     first = far_rx_words[0][0];
     if (far_rx_training) begin
+      block_entry = !block_in_training;
       if (!block_in_training) begin
         block_trainings++;
         block_train_at = $realtime;
@@ -627,7 +672,7 @@ module isl_link_tb;
       for (int i = 0; i < lanes; i++) begin
         word = far_rx_words[k][i];
         if (!is_marker(word) || word[3:0] != 4'(i) || word[7:6] != 2'(k) || word[11:8] != first[11:8] ||
-            word[15:12] != first[15:12]) begin
+            word[15:12] != first[15:12] || word[5:4] != first[5:4]) begin
           if (consistent) begin
             fail($sformatf("training frame not aligned: lane %0d word %0d is %h, lane 0 word 0 is %h", i, k,
                            word, first));
@@ -641,6 +686,9 @@ module isl_link_tb;
     end
     far_rx_last_count = int'(first[11:8]);
     far_rx_counting = consistent;
+    if (consistent) begin
+      epoch_check(first);
+    end
     far_rx_width = far_rx_frame_width;
     if (consistent && first[15]) begin
       far_rx_restart_frames++;
@@ -674,18 +722,21 @@ module isl_link_tb;
     // that the last one before the block's first ordinary frame can be lost
     if (lose_last_training) begin
       if (training_held) begin
-        far.receive_training(held_restart, held_aligned, held_width, 1'b1, $realtime);
+        far.receive_training(held_restart, held_aligned, held_width, 1'b1, $realtime, held_epoch, held_echo, 1'b1);
       end
       training_held = 1'b1;
       held_restart = first[15];
       held_aligned = first[14];
+      held_epoch = first[5];
+      held_echo = first[4];
       held_width = far_rx_frame_width;
       return;
     end
 
     // Messages that the far end sent before it cleared may be lost
     restarts_before = far.restart_events;
-    far.receive_training(first[15], first[14], far_rx_frame_width, consistent, $realtime);
+    far.receive_training(first[15], first[14], far_rx_frame_width, consistent, $realtime, first[5], first[4],
+                         consistent);
     if (far.restart_events != restarts_before) begin
       to_dut.allow_loss();
       lost_copy_valid = 1'b0;
@@ -700,6 +751,8 @@ module isl_link_tb;
   bit      training_held;
   bit      held_restart;
   bit      held_aligned;
+  bit      held_epoch;
+  bit      held_echo;
   int      held_width;
   realtime training_lost_at;
   realtime training_back_at;
@@ -737,7 +790,7 @@ module isl_link_tb;
       training_held = 1'b0;
       training_lost_at = $realtime;
       far.note("the block's last training frame lost on the way");
-      far.receive_training(held_restart, held_aligned, held_width, 1'b0, $realtime);
+      far.receive_training(held_restart, held_aligned, held_width, 1'b0, $realtime, held_epoch, held_echo, 1'b0);
       far.got_aligned = 1'b0;
       far.aligned_sent = 0;
     end
@@ -4114,6 +4167,14 @@ module isl_link_tb;
     block_aligned_width = 0;
     block_restart_watch = 1'b0;
     exit_on_block_up = 1'b0;
+    block_entry = 1'b0;
+    block_epoch = 1'b0;
+    block_epoch_valid = 1'b0;
+    block_epoch_reset = 1'b0;
+    echo_errors = 0;
+    far_epoch_valid = 1'b0;
+    far_epoch_sent = 1'b0;
+    far_epoch_sent_at = 0;
     flip_armed = 1'b0;
     flip_skip = 0;
     flip_lane = 0;

@@ -130,12 +130,13 @@ package isl_ref_pkg;
 
   // Training markers
 
-  function automatic word_t marker_word(bit restart, bit aligned, int width, int count, int position, int lane);
-    return {KIND_TRAIN, MARKER_PATTERN, restart, aligned, 2'(width), 4'(count), 2'(position), 2'b00, 4'(lane)};
+  function automatic word_t marker_word(bit restart, bit aligned, int width, int count, int position, int lane,
+                                       bit epoch, bit echo);
+    return {KIND_TRAIN, MARKER_PATTERN, restart, aligned, 2'(width), 4'(count), 2'(position), epoch, echo, 4'(lane)};
   endfunction
 
   function automatic bit is_marker(word_t word);
-    return word[31:30] == KIND_TRAIN && word[29:16] == MARKER_PATTERN && word[5:4] == 2'b00;
+    return word[31:30] == KIND_TRAIN && word[29:16] == MARKER_PATTERN;
   endfunction
 
   // Lane striping: word of lane i in cycle k of a frame at a width
@@ -281,6 +282,8 @@ package isl_ref_pkg;
     bit      training;
     bit      restart;
     bit      aligned;
+    bit      epoch;
+    bit      echo;
     int      width;
     int      count;
     frame_t  frame;
@@ -319,6 +322,8 @@ package isl_ref_pkg;
     bit      rx_aligned;
     bit      got_aligned;
     int      aligned_sent;
+    bit      epoch;
+    bit      echo;
     bit      seen_ordinary;
     realtime active_since;
     int      tx_width;
@@ -456,6 +461,8 @@ package isl_ref_pkg;
       rx_aligned = 1'b0;
       got_aligned = 1'b0;
       aligned_sent = 0;
+      epoch = 1'b0;
+      echo = 1'b0;
       seen_ordinary = 1'b0;
       active_since = 0;
       discard_ordinary = 1'b1;
@@ -537,6 +544,8 @@ package isl_ref_pkg;
       restart_done_at = now;
       discard_ordinary = 1'b1;
       enter_training(1'b1, now);
+      epoch = 1'b0;
+      echo = 1'b0;
     endfunction
 
     // Core reset of this end: its receive queues empty as well
@@ -553,6 +562,7 @@ package isl_ref_pkg;
         note($sformatf("enters training (restart %0d)", restart));
       end
       active = 1'b0;
+      epoch = ~epoch;
       // Frames in flight when training starts may be lost, and come again by replay
       discard_since_accept = 1'b1;
       if (restart) begin
@@ -746,6 +756,8 @@ package isl_ref_pkg;
       item.training = 1'b0;
       item.restart = 1'b0;
       item.aligned = 1'b0;
+      item.epoch = epoch;
+      item.echo = echo;
       item.width = tx_width;
       item.count = 0;
       item.frame = '0;
@@ -901,13 +913,23 @@ package isl_ref_pkg;
       discard_since_accept = 1'b1;
     endfunction
 
-    // Training frame seen on the lanes
-    function void receive_training(bit restart, bit aligned, int width, bit consistent, realtime now);
+    // Training frame seen on the lanes. Restart and aligned are 1 only when
+    // every marker of the frame carries 1. A frame whose markers disagree on
+    // epoch or echo (agree = 0) gives no echo and does not count towards
+    // leaving training.
+    function void receive_training(bit restart, bit aligned, int width, bit consistent, realtime now,
+                                   bit partner_epoch, bit partner_echo, bit agree);
       // Frames in flight around the partner's training may be lost
       discard_since_accept = 1'b1;
       if (!consistent) begin
         rx_aligned = 1'b0;
         return;
+      end
+      // The echo follows every training frame that agrees, and the count of
+      // aligned frames sent starts again when it changes
+      if (agree && partner_epoch != echo) begin
+        echo = partner_epoch;
+        aligned_sent = 0;
       end
       // Training frames that the partner sent before it left training arrive
       // after this end has left. They are ignored until an ordinary frame has
@@ -932,7 +954,10 @@ package isl_ref_pkg;
         restart_tx = 1'b1;
         got_aligned = 1'b0;
       end
-      if (aligned && (restart || !restart_tx)) begin
+
+      // Only a frame sent after the partner saw this end's current training
+      // echoes its epoch, so stale aligned frames count for nothing
+      if (agree && aligned && partner_echo == epoch && (restart || !restart_tx)) begin
         got_aligned = 1'b1;
       end
     endfunction

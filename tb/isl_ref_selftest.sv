@@ -75,7 +75,8 @@ module isl_ref_selftest;
 
   function automatic void receive(isl_link_end receiver, flight_t flight);
     if (flight.item.training) begin
-      receiver.receive_training(flight.item.restart, flight.item.aligned, flight.item.width, 1'b1, now);
+      receiver.receive_training(flight.item.restart, flight.item.aligned, flight.item.width, 1'b1, now,
+                                flight.item.epoch, flight.item.echo, 1'b1);
     end else begin
       receiver.receive_frame(flight.item.frame, flight.corrupted, now);
     end
