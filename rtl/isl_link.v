@@ -84,6 +84,9 @@ module isl_link #(
     wire             train_frame_valid;
     wire             train_frame_restart;
     wire             train_frame_aligned;
+    wire             train_frame_agree;
+    wire             train_frame_epoch;
+    wire             train_frame_echo;
     wire [LANES-1:0] lane_enable;
     wire             rx_align_enable;
     wire             link_up;
@@ -94,6 +97,8 @@ module isl_link #(
     wire             send_training;
     wire             train_restart;
     wire             train_aligned;
+    wire             train_epoch;
+    wire             train_echo;
 
     // registers
     wire [1:0]       control_width;
@@ -181,6 +186,9 @@ module isl_link #(
         .train_frame_valid   (train_frame_valid),
         .train_frame_restart (train_frame_restart),
         .train_frame_aligned (train_frame_aligned),
+        .train_frame_agree   (train_frame_agree),
+        .train_frame_epoch   (train_frame_epoch),
+        .train_frame_echo    (train_frame_echo),
         .lane_enable         (lane_enable),
         .rx_align_enable     (rx_align_enable),
         .link_up             (link_up),
@@ -230,6 +238,8 @@ module isl_link #(
         .send_training        (send_training),
         .train_restart        (train_restart),
         .train_aligned        (train_aligned),
+        .train_epoch          (train_epoch),
+        .train_echo           (train_echo),
         .link_up              (link_up),
         .link_restart         (link_restart),
         .replay_timeout       (replay_timeout),
@@ -254,6 +264,9 @@ module isl_link #(
         .train_frame_valid   (train_frame_valid),
         .train_frame_restart (train_frame_restart),
         .train_frame_aligned (train_frame_aligned),
+        .train_frame_agree   (train_frame_agree),
+        .train_frame_epoch   (train_frame_epoch),
+        .train_frame_echo    (train_frame_echo),
         .rx_ack_valid        (rx_ack_valid),
         .rx_credit_valid     (rx_credit_valid),
         .lane_enable         (lane_enable),
@@ -264,6 +277,8 @@ module isl_link #(
         .send_training       (send_training),
         .train_restart       (train_restart),
         .train_aligned       (train_aligned),
+        .train_epoch         (train_epoch),
+        .train_echo          (train_echo),
         .link_up             (link_up),
         .link_restart        (link_restart),
         .control_width       (control_width),

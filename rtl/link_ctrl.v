@@ -4,12 +4,15 @@
 // or up. Training starts after the core reset with the restart flag set, and
 // later on a width write or RETRAIN, on a training frame received while up,
 // when the transmit side or an active lane has been reset, or when the
-// receiver has lost its alignment. It ends once the receiver is aligned, a
-// training frame with aligned = 1 has been received and enough training frames
-// with aligned = 1 have been sent. A received restart flag clears the link
-// state once and is echoed until training ends, and while the restart flag is
-// sent only aligned frames that carry it count. Training frames that the far
-// end sent before it came up are not taken as a new training request.
+// receiver has lost its alignment. Each entry toggles the epoch bit of our
+// markers, and the echo bit returns the epoch of the far end's last training
+// frame whose markers agree. Training ends once the receiver is aligned, an
+// aligned frame echoing our epoch has arrived (with restart = 1 while we send
+// it) and enough aligned frames have been sent since our echo last changed,
+// so aligned frames that the far end sent before it saw this training count
+// for nothing. A received restart flag clears the link state once and is
+// echoed until training ends. Training frames that the far end sent before it
+// came up are not taken as a new training request.
 module link_ctrl #(
     parameter LANES = 16
 ) (
@@ -23,6 +26,9 @@ module link_ctrl #(
     input  wire             train_frame_valid,
     input  wire             train_frame_restart,
     input  wire             train_frame_aligned,
+    input  wire             train_frame_agree,
+    input  wire             train_frame_epoch,
+    input  wire             train_frame_echo,
     input  wire             rx_ack_valid,
     input  wire             rx_credit_valid,
     output reg  [LANES-1:0] lane_enable,
@@ -35,6 +41,8 @@ module link_ctrl #(
     output wire             send_training,
     output reg              train_restart,
     output reg              train_aligned,
+    output reg              train_epoch,
+    output reg              train_echo,
 
     // both sides
     output wire             link_up,
@@ -46,7 +54,8 @@ module link_ctrl #(
 );
 
     // Four frames above the eight that the protocol asks for cover training
-    // frames already in the transmit pipeline when train_aligned rose.
+    // frames already in the transmit pipeline when train_aligned rose or the
+    // echo changed.
     localparam [3:0] EXIT_FRAMES = 4'd12;
 
     // Trailing training frames of the far end arrive within a round trip and
@@ -78,6 +87,8 @@ module link_ctrl #(
     wire                  training_next;
     wire                  restart_frame;
     wire                  take_restart;
+    wire                  echo_change;
+    wire                  echo_match;
 
     // Local copy of the core reset, so that the reset tree ends at one flop
     // for this unit
@@ -182,6 +193,24 @@ module link_ctrl #(
         end
     end
 
+    // epoch of our training and echo of the far end's
+    assign echo_change = train_frame_valid && train_frame_agree && (train_frame_epoch != train_echo);
+    assign echo_match  = train_frame_agree && (train_frame_echo == train_epoch);
+
+    always @(posedge core_clk) begin
+        if (!local_rst_n) begin
+            train_epoch <= 1'b0;
+            train_echo  <= 1'b0;
+        end else begin
+            if (enter) begin
+                train_epoch <= !train_epoch;
+            end
+            if (train_frame_valid && train_frame_agree) begin
+                train_echo <= train_frame_epoch;
+            end
+        end
+    end
+
     // The width changes only in cycles in which send_training is already up.
     always @(posedge core_clk) begin
         if (!local_rst_n) begin
@@ -201,7 +230,7 @@ module link_ctrl #(
     end
 
     always @(posedge core_clk) begin
-        if (!local_rst_n || !training || !train_aligned || !tx_ready || !width_settled) begin
+        if (!local_rst_n || !training || !train_aligned || !tx_ready || !width_settled || echo_change) begin
             sent_count <= 4'd0;
         end else if (train_frame_sent && (sent_count != EXIT_FRAMES)) begin
             sent_count <= sent_count + 4'd1;
@@ -213,7 +242,7 @@ module link_ctrl #(
     always @(posedge core_clk) begin
         if (!local_rst_n || !training_next || (training && !width_settled)) begin
             received_aligned <= 1'b0;
-        end else if (train_frame_valid && train_frame_aligned && (!train_restart || train_frame_restart) && (training || frame_request)) begin
+        end else if (training && train_frame_valid && train_frame_aligned && echo_match && (!train_restart || train_frame_restart)) begin
             received_aligned <= 1'b1;
         end
     end

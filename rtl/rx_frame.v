@@ -4,9 +4,11 @@
 // a frame at x16, two at x8 and four at x4. The CRC takes two stages: fifteen
 // partial remainders are formed beside their lanes, then XORed and tested for
 // zero while the header moves along, and the stage after that decides.
-// Training frames go to link control; while the link is up a good idle frame
-// or a good sequenced frame with the expected seq is accepted, and any other
-// frame is discarded and puts the receiver into the nak state.
+// Training frames go to link control with their restart, aligned, epoch and
+// echo bits, each taken only when all 16 markers agree on it. While the link
+// is up a good idle frame or a good sequenced frame with the expected seq is
+// accepted, and any other frame is discarded and puts the receiver into the
+// nak state.
 module rx_frame (
     input  wire         core_clk,
     input  wire         core_rst_n_sync,
@@ -31,6 +33,9 @@ module rx_frame (
     output reg          train_frame_valid,
     output reg          train_frame_restart,
     output reg          train_frame_aligned,
+    output reg          train_frame_agree,
+    output reg          train_frame_epoch,
+    output reg          train_frame_echo,
     output reg          crc_error,
     output reg          seq_error,
     output reg          nak_entered,
@@ -141,8 +146,45 @@ module rx_frame (
         end
     end
 
+    // Marker flags of each group of four neighbouring words: restart and
+    // aligned all set, epoch and echo all set or all clear
+    reg  [3:0]  group_restart;
+    reg  [3:0]  group_aligned;
+    reg  [3:0]  group_epoch_set;
+    reg  [3:0]  group_epoch_clear;
+    reg  [3:0]  group_echo_set;
+    reg  [3:0]  group_echo_clear;
+
+    integer group;
+    integer member;
+
+    always @(*) begin
+        for (group = 0; group < 4; group = group + 1) begin
+            group_restart[group] = 1'b1;
+            group_aligned[group] = 1'b1;
+            group_epoch_set[group] = 1'b1;
+            group_epoch_clear[group] = 1'b1;
+            group_echo_set[group] = 1'b1;
+            group_echo_clear[group] = 1'b1;
+            for (member = 0; member < 4; member = member + 1) begin
+                group_restart[group] = group_restart[group] & frame_words[128 * group + 32 * member + 15];
+                group_aligned[group] = group_aligned[group] & frame_words[128 * group + 32 * member + 14];
+                group_epoch_set[group] = group_epoch_set[group] & frame_words[128 * group + 32 * member + 5];
+                group_epoch_clear[group] = group_epoch_clear[group] & !frame_words[128 * group + 32 * member + 5];
+                group_echo_set[group] = group_echo_set[group] & frame_words[128 * group + 32 * member + 4];
+                group_echo_clear[group] = group_echo_clear[group] & !frame_words[128 * group + 32 * member + 4];
+            end
+        end
+    end
+
     reg         partial_valid;
     reg  [15:0] partial_training;
+    reg  [3:0]  partial_restart;
+    reg  [3:0]  partial_aligned;
+    reg  [3:0]  partial_epoch_set;
+    reg  [3:0]  partial_epoch_clear;
+    reg  [3:0]  partial_echo_set;
+    reg  [3:0]  partial_echo_clear;
     reg         partial_marker;
     reg [31:0]  partial_header;
     reg [447:0] partial_slots;
@@ -167,6 +209,12 @@ module rx_frame (
 
     always @(posedge partial_clk) begin
         partial_training <= frame_markers & count_equal;
+        partial_restart <= group_restart;
+        partial_aligned <= group_aligned;
+        partial_epoch_set <= group_epoch_set;
+        partial_epoch_clear <= group_epoch_clear;
+        partial_echo_set <= group_echo_set;
+        partial_echo_clear <= group_echo_clear;
         partial_marker <= frame_markers[0];
         partial_header <= frame_words[31:0];
         partial_slots <= frame_words[479:32];
@@ -176,6 +224,11 @@ module rx_frame (
     // CRC test and header
     reg        decode_valid;
     reg        decode_training;
+    reg        decode_restart;
+    reg        decode_aligned;
+    reg        decode_agree;
+    reg        decode_epoch;
+    reg        decode_echo;
     reg        decode_marker;
     reg [31:0] header;
     reg [7:0]  crc_zero;
@@ -228,6 +281,11 @@ module rx_frame (
 
     always @(posedge decode_clk) begin
         decode_training <= &partial_training;
+        decode_restart <= &partial_restart;
+        decode_aligned <= &partial_aligned;
+        decode_agree <= (&partial_epoch_set || &partial_epoch_clear) && (&partial_echo_set || &partial_echo_clear);
+        decode_epoch <= partial_epoch_set[0];
+        decode_echo <= partial_echo_set[0];
         decode_marker <= partial_marker;
         header <= partial_header;
         frame_slots <= partial_slots;
@@ -312,8 +370,11 @@ module rx_frame (
             rx_ack_kind <= header[17:16];
             rx_ack_seq <= header[15:8];
             rx_credit_return <= header[29:18];
-            train_frame_restart <= header[15];
-            train_frame_aligned <= header[14];
+            train_frame_restart <= decode_restart;
+            train_frame_aligned <= decode_aligned;
+            train_frame_agree <= decode_agree;
+            train_frame_epoch <= decode_epoch;
+            train_frame_echo <= decode_echo;
         end
     end
 

@@ -18,6 +18,8 @@ module tx_crc (
     input  wire [1:0]   tx_width,
     input  wire         train_restart,
     input  wire         train_aligned,
+    input  wire         train_epoch,
+    input  wire         train_echo,
 
     // grant from tx_pack
     input  wire         grant_valid,
@@ -63,6 +65,8 @@ module tx_crc (
     output reg  [1:0]   frame_column,
     output reg          frame_restart,
     output reg          frame_aligned,
+    output reg          frame_epoch,
+    output reg          frame_echo,
     output reg  [3:0]   frame_count,
     output wire [31:0]  idle_header,
     output wire [31:0]  idle_crc,
@@ -530,6 +534,8 @@ module tx_crc (
             frame_width <= tx_width;
             frame_restart <= train_restart;
             frame_aligned <= train_aligned;
+            frame_epoch <= train_epoch;
+            frame_echo <= train_echo;
             if (pick_training) begin
                 frame_kind <= KIND_TRAINING;
             end else if (pick_replay) begin

@@ -46,6 +46,8 @@ module tx_path (
     input  wire          send_training,
     input  wire          train_restart,
     input  wire          train_aligned,
+    input  wire          train_epoch,
+    input  wire          train_echo,
     input  wire          link_up,
     input  wire          link_restart,
 
@@ -290,6 +292,8 @@ module tx_path (
     wire [1:0]    frame_column;
     wire          frame_restart;
     wire          frame_aligned;
+    wire          frame_epoch;
+    wire          frame_echo;
     wire [3:0]    frame_count;
     wire [31:0]   idle_header;
     wire [31:0]   idle_crc;
@@ -305,6 +309,8 @@ module tx_path (
         .tx_width         (tx_width),
         .train_restart    (train_restart),
         .train_aligned    (train_aligned),
+        .train_epoch      (train_epoch),
+        .train_echo       (train_echo),
         .grant_valid      (grant_valid),
         .grant_seq        (grant_seq),
         .grant_select_low  (grant_select_low),
@@ -338,6 +344,8 @@ module tx_path (
         .frame_column     (frame_column),
         .frame_restart    (frame_restart),
         .frame_aligned    (frame_aligned),
+        .frame_epoch      (frame_epoch),
+        .frame_echo       (frame_echo),
         .frame_count      (frame_count),
         .idle_header      (idle_header),
         .idle_crc         (idle_crc),
@@ -397,6 +405,8 @@ module tx_path (
         .frame_column     (frame_column),
         .frame_restart    (frame_restart),
         .frame_aligned    (frame_aligned),
+        .frame_epoch      (frame_epoch),
+        .frame_echo       (frame_echo),
         .frame_count      (frame_count),
         .idle_header      (idle_header),
         .idle_crc         (idle_crc),

@@ -23,6 +23,8 @@ module tx_stripe (
     input  wire [1:0]   frame_column,
     input  wire         frame_restart,
     input  wire         frame_aligned,
+    input  wire         frame_epoch,
+    input  wire         frame_echo,
     input  wire [3:0]   frame_count,
     input  wire [31:0]  idle_header,
     input  wire [31:0]  idle_crc,
@@ -121,7 +123,7 @@ module tx_stripe (
                 word = lane[3:0] + {frame_column, 2'd0};
             end
             if (frame_kind == KIND_TRAINING) begin
-                striped[32*lane +: 32] = {2'b10, MARKER_PATTERN, frame_restart, frame_aligned, frame_width, frame_count, frame_column, 2'b00, lane[3:0]};
+                striped[32*lane +: 32] = {2'b10, MARKER_PATTERN, frame_restart, frame_aligned, frame_width, frame_count, frame_column, frame_epoch, frame_echo, lane[3:0]};
             end else begin
                 striped[32*lane +: 32] = frame[32*word +: 32];
             end
