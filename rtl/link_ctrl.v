@@ -144,7 +144,10 @@ module link_ctrl #(
     assign enter = !training && (train_request || !tx_ready || lane_dropped || !rx_aligned || frame_request);
 
     // exit from training
-    assign leave = training && rx_aligned && received_aligned && (sent_count == EXIT_FRAMES) && tx_ready && width_settled;
+    // A width write in the cycle that would end training holds the link in
+    // training, because tx_width takes the new width on that edge and
+    // width_settled sees the change only a cycle later.
+    assign leave = training && rx_aligned && received_aligned && (sent_count == EXIT_FRAMES) && tx_ready && width_settled && !train_request;
 
     assign training_next = training ? !leave : enter;
 
