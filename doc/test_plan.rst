@@ -391,10 +391,12 @@ Runs
    * - ``+test=retrain_race``
      - Lane skews of 4 4 4 0 0 2 2 0 2 3 3 4 3 2 2 1 words on lanes 0 to 15,
        and the far end reading ``tx_data`` 8 cycles late. On an idle link,
-       nine times: ``rx_rst_n[3]`` low for 77 to 195 ns, the far end held
+       ten times: ``rx_rst_n[3]`` low for 77 to 200 ns, the far end held
        in training until the block's first ordinary frame reaches it, and
        RETRAIN written so that it lands 4 to 13 frames after the block came
-       up, a little later each time. Then 300 messages each way.
+       up, 1 ns later each time. The block comes up one marker period late
+       after some lane resets, and a step whose RETRAIN lands in training
+       is tried again, up to three times. Then 300 messages each way.
      - One training of the block for each RETRAIN, then no training of
        either end for 1 us, and none in the last 5 us. At least five
        RETRAIN writes land 4 to 13 ordinary frames after the block came up,

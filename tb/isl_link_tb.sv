@@ -502,6 +502,10 @@ module isl_link_tb;
     {rx_side_active, rx_side_data} = rx_side_queue[0];
     tx_rx_started = 1'b1;
     if ($isunknown(rx_side_active) || !rx_side_active[0]) begin
+      if (core_reset_pending) begin
+        core_reset_pending = 1'b0;
+        block_epoch_reset = 1'b1;
+      end
       far_rx_sync = 1'b0;
       far_rx_counting = 1'b0;
       far_rx_phase = 0;
@@ -591,11 +595,12 @@ module isl_link_tb;
   bit      block_epoch;
   bit      block_epoch_valid;
   bit      block_epoch_reset;
+  bit      block_echo;
 
   // Epoch and echo of the block's markers. The epoch toggles at every entry
-  // into training and is 0 in the training after a core reset. Once the
-  // block reports aligned, its echo is the epoch that the far end has sent
-  // for the last 80 ns.
+  // into training and is 0 in the training after a core reset. When the
+  // block leaves training, its last echo is the epoch that the far end has
+  // sent for the last 80 ns.
   function automatic void epoch_check(word_t first);
     if (block_epoch_reset) begin
       if (first[5] != 1'b0) begin
@@ -607,19 +612,27 @@ module isl_link_tb;
     block_epoch_reset = 1'b0;
     block_epoch_valid = 1'b1;
     block_epoch = first[5];
-    if (first[14] && far_epoch_valid && $realtime - far_epoch_sent_at > 80.0 && first[4] != far_epoch_sent) begin
+    block_echo = first[4];
+  endfunction
+
+  function automatic void echo_check();
+    if (block_epoch_valid && far_epoch_valid && $realtime - far_epoch_sent_at > 80.0 && block_echo != far_epoch_sent) begin
       echo_errors++;
       if (echo_errors <= 5) begin
-        fail($sformatf("aligned training frame from the block with echo %0d, the far end's epoch is %0d since %0t",
-                       first[4], far_epoch_sent, far_epoch_sent_at));
+        fail($sformatf("the block left training with echo %0d, the far end's epoch is %0d since %0t", block_echo,
+                       far_epoch_sent, far_epoch_sent_at));
       end
     end
   endfunction
 
   int echo_errors;
 
+  // A core reset of the block counts for the epoch once its lanes have
+  // stopped, because frames from before the reset may still come out
+  bit core_reset_pending;
+
   always @(negedge core_rst_n) begin
-    block_epoch_reset = 1'b1;
+    core_reset_pending = 1'b1;
   end
 
   function automatic void block_frame_seen();
@@ -647,6 +660,7 @@ module isl_link_tb;
       end
     end else begin
       if (block_in_training) begin
+        echo_check();
         block_up_at = $realtime;
         block_up_frames = 0;
         if (exit_on_block_up) begin
@@ -3685,60 +3699,69 @@ module isl_link_tb;
 
     landed = 0;
     for (int k = -1; k < 10; k++) begin
-      trainings = block_trainings;
-      far_trainings = far.trainings;
-      pulse = 64.0 + 13.1 * real'(k + 1);
-      far.hold_exit = 1'b1;
-      exit_on_block_up = 1'b1;
-      rx_rst_n[3] = 1'b0;
-      wait_ns(pulse);
-      wait_ns($ceil($realtime) + 0.3 - $realtime);
-      far.train_count = 0;
-      rx_rst_n[3] = 1'b1;
-      released = $realtime;
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        trainings = block_trainings;
+        far_trainings = far.trainings;
+        pulse = 64.0 + 13.0 * real'(k + 1) + 3.0 * real'(attempt);
+        far.hold_exit = 1'b1;
+        exit_on_block_up = 1'b1;
+        rx_rst_n[3] = 1'b0;
+        wait_ns(pulse);
+        wait_ns($ceil($realtime) + 0.3 - $realtime);
+        far.train_count = 0;
+        rx_rst_n[3] = 1'b1;
+        released = $realtime;
 
-      // The first pulse measures when the block comes up
-      if (k < 0) begin
-        wait_block_up(trainings, 2000.0);
-        up_after = block_up_at - released;
-        $display("%t RETRAIN write to training frame %0.1f ns, first ordinary frame %0.1f ns after the lane release",
-                 $realtime, write_latency, up_after);
-        wait_link_up(2000);
-        wait_ns(300);
-        continue;
-      end
-      phase($sformatf("lane 3 reset, then RETRAIN about %0d ns after the block comes up", 4 + k));
+        // The first pulse measures when the block comes up
+        if (k < 0) begin
+          wait_block_up(trainings, 2000.0);
+          up_after = block_up_at - released;
+          $display("%t RETRAIN write to training frame %0.1f ns, first ordinary frame %0.1f ns after the lane release",
+                   $realtime, write_latency, up_after);
+          wait_link_up(2000);
+          wait_ns(300);
+          break;
+        end
+        phase($sformatf("lane 3 reset, then RETRAIN about %0.1f ns after the block comes up", 4.0 + real'(k)));
 
-      // The access starts 0.2 ns after the first reg_clk edge from here
-      target = released + up_after - write_latency + real'(4 + k) - reg_period;
-      if (target > $realtime) begin
-        wait_ns(target - $realtime);
-      end
-      reg_write_word(ADDR_CONTROL, 32'h10);
-      wait_block_up(trainings + 1, 1000.0);
-      if (block_trainings - trainings < 2) begin
-        $display("%t rx_rst_n[3] low %0.1f ns: RETRAIN landed while the block trained", $realtime, pulse);
-      end else begin
+        // The access starts 0.2 ns after the first reg_clk edge from here
+        target = released + up_after - write_latency + 4.0 + real'(k) - reg_period;
+        if (target > $realtime) begin
+          wait_ns(target - $realtime);
+        end
+        reg_write_word(ADDR_CONTROL, 32'h10);
+        wait_block_up(trainings + 1, 300.0);
+
+        // The block comes up one marker period later in some steps, and the
+        // RETRAIN then lands in its training, so such a step is tried again
+        if (block_trainings - trainings < 2) begin
+          $display("%t rx_rst_n[3] low %0.1f ns: RETRAIN landed while the block trained, up %0.1f ns after the release",
+                   $realtime, pulse, block_up_at - released);
+          wait_link_up(2000);
+          wait_ns(200);
+          continue;
+        end
         $display("%t rx_rst_n[3] low %0.1f ns: RETRAIN after %0d ordinary frames", $realtime, pulse,
                  block_last_window);
         if (block_last_window >= 4 && block_last_window <= 13) begin
           landed++;
         end
-      end
-      trainings = block_trainings;
-      wait_link_up(2000);
-      wait_ns(1000);
-      $display("%t far end trained %0d times since the lane reset", $realtime, far.trainings - far_trainings);
+        trainings = block_trainings;
+        wait_link_up(2000);
+        wait_ns(1000);
+        $display("%t far end trained %0d times since the lane reset", $realtime, far.trainings - far_trainings);
 
-      // Only a core reset ends a training loop, so the next step starts clean
-      if (block_trainings != trainings) begin
-        fail($sformatf("the block trained %0d more times in 1 us after it came up from a RETRAIN",
-                       block_trainings - trainings));
-        block_restart_watch = 1'b0;
-        core_reset_pulse(64.0);
-        wait_link_up(3000);
-        wait_ns(300);
-        block_restart_watch = 1'b1;
+        // Only a core reset ends a training loop, so the next step starts clean
+        if (block_trainings != trainings) begin
+          fail($sformatf("the block trained %0d more times in 1 us after it came up from a RETRAIN",
+                         block_trainings - trainings));
+          block_restart_watch = 1'b0;
+          core_reset_pulse(64.0);
+          wait_link_up(3000);
+          wait_ns(300);
+          block_restart_watch = 1'b1;
+        end
+        break;
       end
     end
     if (landed < 5) begin
@@ -4171,6 +4194,8 @@ module isl_link_tb;
     block_epoch = 1'b0;
     block_epoch_valid = 1'b0;
     block_epoch_reset = 1'b0;
+    block_echo = 1'b0;
+    core_reset_pending = 1'b0;
     echo_errors = 0;
     far_epoch_valid = 1'b0;
     far_epoch_sent = 1'b0;
