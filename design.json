@@ -174,10 +174,7 @@
       "+test=replay_wait",
       "+test=reset_cycles +verilator+rand+reset+2",
       "+test=registers",
-      "+test=classes",
-      "+test=retrain_race",
-      "+test=marker_error",
-      "+test=width_at_exit"
+      "+test=classes"
     ],
     "timescale": "1ns/1ps"
   },

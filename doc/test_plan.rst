@@ -245,6 +245,12 @@ Runs
        it): lane 12 at 5.45 and 7.0 words from x8 to x16, lane 5 at 9.0 and
        15.4 words from x4 to x8, each followed by the far end going back
        down, and lane 5 at 5.0 words to x8 and lane 12 at 5.0 words to x16.
+       Last, twelve core resets of 64 ns in traffic, each released with the
+       far end's marker count at 0 and followed by ``CONTROL.WIDTH`` = 1
+       (x8). A first release measures when the block comes up. Each write
+       then starts later after one that took effect in training and 0.5 ns
+       earlier after one that came after the exit, so the writes gather in
+       the core cycle in which the restart training ends.
      - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
        reset). The link comes up at x4 receive and x16 transmit. Lanes in
        step after the upshift. No frame discarded in a steady
@@ -256,6 +262,10 @@ Runs
        up at x4 and clears by a write. At x16, 6 to 9 words may be absorbed
        or not, and ``DESKEW_LATE`` may then name the late lane or the other
        active lanes. At 5.0 words the link comes up with nothing counted.
+       After the width writes, every ordinary frame that ends a training
+       follows at least 8 aligned training frames at its own width
+       (``tx_active``), the link comes up at x8 transmit, and the writes
+       land both before and after the exit.
      - Training, width and restart, *Lanes that cannot be aligned*,
        *Design review* 8 and 9
    * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
@@ -329,7 +339,12 @@ Runs
        for the block's training tail, as in the model's trace.
        Last, a retrain in which the far end holds its exit until the block
        has left training and loses the block's last training frame, so its
-       receiver cannot align again on ordinary frames.
+       receiver cannot align again on ordinary frames. Last, with 150
+       messages each way in flight, three far-end retrains without restart
+       in which one training frame carries lane 0's marker with the restart
+       bit flipped (early in the training and after the block's first
+       aligned frame), and a retrain in which the far end reports its
+       receiver not aligned and one marker of lane 0 carries aligned = 1.
      - Both ends clear: the far end must have cleared when the first ordinary
        frame from the block arrives. The link comes up, no queue is overrun,
        and nothing is delivered twice or wrongly. Every message taken after
@@ -337,6 +352,9 @@ Runs
        the far end's training frames and goes back into training 1022 to
        1040 core cycles after its first ordinary frame (1024 within the
        1.5-cycle grain of the frames on the lanes), and the link comes up.
+       After the flipped bits the block never sends restart = 1, nothing is
+       lost or comes twice, and it stays in training for 150 ns after the
+       flipped aligned bit.
      - Training, width and restart, 1024-cycle rule
    * - ``+test=replay_wait``
      - ``tx_clk`` at 3 ns, so the lane FIFOs drain at a third of the core's
@@ -383,47 +401,22 @@ Runs
        nonzero bodies between messages, and a data message whose continuation
        slots end in the codes 0, 1, 3 and 5. All classes mixed, with ``first``
        and ``last`` at random on ``fab_tx``. Type codes 5, 6 and 7, one a
-       frame.
+       frame. The run starts with lane skews of 4 4 4 0 0 2 2 0 2 3 3 4 3 2
+       2 1 words on lanes 0 to 15 and the far end reading ``tx_data`` 8
+       cycles late. Last, on the idle link, ten times: ``rx_rst_n[3]`` low
+       for 77 to 200 ns, the far end held in training until the block's
+       first ordinary frame reaches it, and RETRAIN written so that it lands
+       4 to 13 frames after the block came up, 1 ns later each time. The
+       block comes up one marker period late after some lane resets, and a
+       step whose RETRAIN lands in training is tried again, up to three
+       times. Then 300 messages each way.
      - Each message arrives in its own class and the data message arrives
        whole, with ``PROTOCOL_ERRORS`` still 0. After the reserved codes
-       ``PROTOCOL_ERRORS`` is 3 and the slots are dropped.
-     - Messages in frames, *Design review* 19
-   * - ``+test=retrain_race``
-     - Lane skews of 4 4 4 0 0 2 2 0 2 3 3 4 3 2 2 1 words on lanes 0 to 15,
-       and the far end reading ``tx_data`` 8 cycles late. On an idle link,
-       ten times: ``rx_rst_n[3]`` low for 77 to 200 ns, the far end held
-       in training until the block's first ordinary frame reaches it, and
-       RETRAIN written so that it lands 4 to 13 frames after the block came
-       up, 1 ns later each time. The block comes up one marker period late
-       after some lane resets, and a step whose RETRAIN lands in training
-       is tried again, up to three times. Then 300 messages each way.
-     - One training of the block for each RETRAIN, then no training of
-       either end for 1 us, and none in the last 5 us. At least five
-       RETRAIN writes land 4 to 13 ordinary frames after the block came up,
-       counted on ``tx_data``. The block never sends restart = 1, and every
-       message arrives once.
-     - Training, width and restart
-   * - ``+test=marker_error``
-     - 150 messages each way in flight, then a far-end retrain without
-       restart in which one training frame carries lane 0's marker with the
-       restart bit flipped, three times (early in the training and after the
-       block's first aligned frame). Then a retrain in which the far end
-       reports its receiver not aligned and one marker of lane 0 carries
-       aligned = 1.
-     - The block never sends restart = 1, and no message is lost or comes
-       twice. The block stays in training for 150 ns after the flipped
-       aligned bit.
-     - Training, width and restart
-   * - ``+test=width_at_exit``
-     - Twelve core resets of 64 ns in traffic, each released with the far
-       end's marker count at 0 and followed by ``CONTROL.WIDTH`` = 1 (x8),
-       written 0.5 ns later after the release at each step. A first release
-       measures when the block comes up, and the steps run from 3 ns before
-       that exit to 2.5 ns after it.
-     - Every ordinary frame that ends a training follows at least 8
-       aligned training frames at its own width (``tx_active``), and the
-       link comes up at x8 transmit. Nothing is lost after the restart.
-     - Training, width and restart
+       ``PROTOCOL_ERRORS`` is 3 and the slots are dropped. One training of
+       the block for each RETRAIN, then no training of either end for 1 us,
+       and none in the last 5 us. At least five RETRAIN writes land 4 to 13
+       ordinary frames after the block came up, counted on ``tx_data``.
+     - Messages in frames, *Design review* 19, Training, width and restart
 
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.

@@ -2364,6 +2364,7 @@ module isl_link_tb;
     wait_link_up(2000);
     late_lane_upshift(0, 12, 5, 0.0, LATE_ABSORBED);
     drain(4000);
+    width_at_exit();
   endtask
 
   // DESKEW_ERRORS increments that n training frames of the far end at the new
@@ -3131,6 +3132,7 @@ module isl_link_tb;
       end
     end
     lost_training_frame();
+    marker_error();
   endtask
 
   // A retrain in which the block's last training frame is lost on the way.
@@ -3571,6 +3573,7 @@ module isl_link_tb;
     isl_raw_frame raw;
     slot_t body;
     int value;
+    race_setup();
     start_link();
     body = {$urandom(), $urandom(), $urandom(), 16'($urandom())};
 
@@ -3658,6 +3661,9 @@ module isl_link_tb;
     if (value != 3) begin
       fail($sformatf("PROTOCOL_ERRORS %0d after three slots with reserved type codes", value));
     end
+
+    // RETRAIN just after the link comes up, on the lane skews set above
+    retrain_race();
   endtask
 
   // RETRAIN just after the link comes up from a lane reset, with lane skews
@@ -3668,8 +3674,18 @@ module isl_link_tb;
   // RETRAIN a little later than the step before. Where the write landed is
   // read on tx_data as the number of ordinary frames that the block sent
   // before its next training frame.
-  task automatic run_retrain_race();
+  // Lane skews and the far end's receive delay, set before the link first
+  // comes up. The far end reads tx_data 8 cycles late, as a receive path of
+  // its own would, so that its reactions mirror the block's.
+  task automatic race_setup();
     int skews [LANES] = '{4, 4, 4, 0, 0, 2, 2, 0, 2, 3, 3, 4, 3, 2, 2, 1};
+    for (int i = 0; i < LANES; i++) begin
+      lane_skew[i] = skews[i];
+    end
+    far_rx_delay = 8;
+  endtask
+
+  task automatic retrain_race();
     int trainings;
     int far_trainings;
     int landed;
@@ -3678,13 +3694,6 @@ module isl_link_tb;
     realtime up_after;
     realtime target;
     realtime pulse;
-    for (int i = 0; i < LANES; i++) begin
-      lane_skew[i] = skews[i];
-    end
-    // The far end reads tx_data 8 cycles late, as a receive path of its own
-    // would, so that its reactions mirror the block's
-    far_rx_delay = 8;
-    start_link();
     exit_watch = 1'b1;
     block_restart_watch = 1'b1;
     wait_ns(300);
@@ -3796,10 +3805,9 @@ module isl_link_tb;
   // One bit error in one marker of a far-end training frame, on a link in
   // traffic with no reset anywhere. A flipped restart bit must not restart
   // the block, and a flipped aligned bit must not take it out of training.
-  task automatic run_marker_error();
+  task automatic marker_error();
     realtime start;
     int trainings;
-    start_link();
     exit_watch = 1'b1;
     block_restart_watch = 1'b1;
     set_mix(25, 25, 25, 25);
@@ -3886,19 +3894,25 @@ module isl_link_tb;
   endtask
 
   // A width written so that it lands as the block leaves its restart
-  // training. The far end's marker count starts at 0 at each release, so the
-  // block comes up at nearly the same time after each one. A first release
-  // measures that time, and each step then issues its write 0.5 ns later
-  // after the release, from 3 ns before the exit to 2.5 ns after it. The
-  // release is placed against reg_clk so that the write starts on time.
-  task automatic run_width_at_exit();
+  // training. The far end's marker count starts at 0 at each release. A
+  // first release measures when the block comes up, and each step then
+  // moves its write later after a write that took effect before any
+  // ordinary x16 frame (1 ns, or 0.4 ns once a write has come after the
+  // exit), or 0.5 ns earlier after one that came later, so that the writes
+  // gather at the exit. The release is placed against reg_clk so
+  // that the write starts on time.
+  task automatic width_at_exit();
     realtime released;
     realtime write_latency;
     realtime up_after;
     realtime delay;
     realtime write_edge;
     int trainings;
-    start_link();
+    int before_exit;
+    int after_exit;
+    phase("x8 written as the restart training ends");
+    before_exit = 0;
+    after_exit = 0;
     exit_watch = 1'b1;
     set_mix(25, 25, 25, 25);
     gen_level = 64;
@@ -3935,7 +3949,9 @@ module isl_link_tb;
       end
 
       // The write starts 0.2 ns after a reg_clk edge, delay after the release
-      delay = up_after - write_latency - 3.0 + 0.5 * real'(k);
+      if (k == 0) begin
+        delay = up_after - write_latency - 2.0;
+      end
       @(posedge reg_clk);
       write_edge = $realtime + 10.0 * reg_period;
       wait_ns(write_edge + 0.2 - delay - $realtime);
@@ -3949,9 +3965,13 @@ module isl_link_tb;
       if (block_trainings == trainings) begin
         $display("%t x8 written %0.1f ns after the core release: no x16 ordinary frame before it took effect",
                  $realtime, reg_issue_at - released);
+        delay += (after_exit == 0) ? 1.0 : 0.4;
+        before_exit++;
       end else begin
         $display("%t x8 written %0.1f ns after the core release: x8 training after %0d ordinary x16 frames",
                  $realtime, reg_issue_at - released, block_last_window);
+        delay -= 0.5;
+        after_exit++;
       end
       wait_link_up(2000);
       reg_expect(ADDR_STATUS, 32'h11, 32'h33, "x8 transmit after a width written at the exit");
@@ -3961,6 +3981,10 @@ module isl_link_tb;
       wait_link_up(2000);
     end
     $display("%t %0d exits from training checked", $realtime, exit_checked);
+    if (before_exit == 0 || after_exit == 0) begin
+      fail($sformatf("x8 writes did not reach the exit: %0d took effect in training, %0d after ordinary frames",
+                     before_exit, after_exit));
+    end
   endtask
 
   // Core reset of the block in the middle of traffic, with the register
@@ -4246,9 +4270,6 @@ module isl_link_tb;
       "reset_cycles": run_reset_cycles();
       "registers":   run_registers();
       "classes":     run_classes();
-      "retrain_race": run_retrain_race();
-      "marker_error": run_marker_error();
-      "width_at_exit": run_width_at_exit();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
