@@ -1,7 +1,8 @@
 -- Two link ends at frame level over lanes that drop and corrupt frames. In
 -- each frame time both ends take a frame off the lanes and send one, and the
 -- fabric, faults, timers and a core reset act in between. Once faults stop,
--- every state must still reach a quiet link with every message delivered.
+-- every state must still reach a quiet link with every message delivered,
+-- and no end may keep entering training without an outside cause.
 
 const
   SEQ_SPACE : 4;
@@ -13,6 +14,14 @@ const
   FAULTS : 2;
   RESETS : 1;
   ALIGNED_FRAMES : 1;
+  LOOP_BOUND : 3;
+
+  -- Frames on the lanes between the select and stripe stages and the far
+  -- end's receiver, and whether the ends offer messages. The link_training
+  -- run of models/model.mk sets a longer lane and no messages.
+  LANE_FRAMES : 1;
+  WIRE : LANE_FRAMES - 1;
+  TRAFFIC : true;
 
   -- rules switched off one at a time to show that the checks catch them
   STALE_ACK : false;
@@ -21,6 +30,8 @@ const
   NO_RESTART : false;
   NO_TRAINING_TAIL : false;
   NO_RESTART_ECHO : false;
+  NO_EPOCH : false;
+  LANE0_FLAGS : false;
 
 type
   end_t : scalarset(2);
@@ -30,6 +41,7 @@ type
   credit_t : 0..CREDITS;
   return_t : 0..RETURN_MAX;
   message_t : 0..MESSAGES-1;
+  lane_t : 0..LANE_FRAMES-1;
   total_t : 0..MESSAGES;
   last_t : -1..MESSAGES-1;
 
@@ -54,6 +66,9 @@ type
     slot : slot_t;
     restart : boolean;
     aligned : boolean;
+    epoch : boolean;
+    echo : boolean;
+    agree : boolean;
   end;
 
   stored_t : record
@@ -71,6 +86,8 @@ type
     rx_aligned : boolean;
     got_aligned : boolean;
     sent_aligned : 0..ALIGNED_FRAMES;
+    train_epoch : boolean;
+    echo : boolean;
 
     -- transmitter
     next_seq : seq_t;
@@ -84,7 +101,7 @@ type
     remote : array [class_t] of credit_t;
     returns : array [class_t] of credit_t;
     pipe : frame_t;
-    wire : frame_t;
+    lanes : array [lane_t] of frame_t;
 
     -- receiver
     expected : seq_t;
@@ -104,6 +121,7 @@ var
   faults : 0..FAULTS;
   resets : 0..RESETS;
   calm : boolean;
+  entries : 0..LOOP_BOUND+1;
 
 function far(e : end_t) : end_t;
 begin
@@ -287,7 +305,19 @@ begin
     s.rx_aligned := false;
     s.got_aligned := false;
     s.sent_aligned := 0;
+    s.train_epoch := !s.train_epoch;
     s.pipe := no_frame();
+  end;
+end;
+
+-- Entries on a received training frame are counted once faults have
+-- stopped, because only then is there no outside cause left.
+
+procedure enter_on_frame(e : end_t);
+begin
+  enter_training(e);
+  if calm & entries <= LOOP_BOUND then
+    entries := entries + 1;
   end;
 end;
 
@@ -297,15 +327,28 @@ end;
 -- end that sends restart = 1 leaves training only on aligned frames that
 -- carry it. Aligned frames sent before the far end cleared would otherwise
 -- let the restarting end come up too early.
+--
+-- The echo follows the epoch of every training frame whose markers agree,
+-- and each change of it starts the count of aligned frames sent again. Only
+-- a frame that echoes our own epoch counts towards leaving, and never the
+-- frame that sent us into training.
 
-procedure take_training(e : end_t; f : frame_t);
+procedure take_training(e : end_t; f : frame_t; entering : boolean);
 begin
   alias s : ends[e] do
     s.rx_aligned := true;
-    if f.aligned & (f.restart | !s.restart | NO_RESTART_ECHO) then
+    if f.agree & f.epoch != s.echo then
+      s.echo := f.epoch;
+      if !NO_EPOCH then
+        s.sent_aligned := 0;
+      end;
+    end;
+    if f.aligned & (f.restart | !s.restart | NO_RESTART_ECHO)
+       & (NO_EPOCH | !entering & f.agree & f.echo = s.train_epoch) then
       s.got_aligned := true;
     end;
     if f.restart & !s.cleared & !NO_RESTART then
+      assert resets > 0 "restart without a core reset";
       clear_link(e);
       s.epoch := ends[far(e)].epoch;
       if !NO_RESTART_ECHO then
@@ -322,7 +365,7 @@ begin
     case TRAIN:
       switch f.kind
       case TRAINING:
-        take_training(e, f);
+        take_training(e, f, false);
       case IDLE, SEQUENCED, CORRUPT:
         cover "sequenced frame lost to training" f.kind = SEQUENCED;
       case NO_FRAME:
@@ -335,8 +378,8 @@ begin
       case TRAINING:
         cover "training frame before the far end is heard" true;
         if NO_TRAINING_TAIL then
-          enter_training(e);
-          take_training(e, f);
+          enter_on_frame(e);
+          take_training(e, f, true);
         end;
       case IDLE, SEQUENCED:
         s.link := UP;
@@ -352,8 +395,8 @@ begin
     case UP:
       switch f.kind
       case TRAINING:
-        enter_training(e);
-        take_training(e, f);
+        enter_on_frame(e);
+        take_training(e, f, true);
       case IDLE, SEQUENCED, CORRUPT:
         receive_ordinary(e, f);
       case NO_FRAME:
@@ -401,6 +444,9 @@ begin
       f.kind := TRAINING;
       f.restart := s.restart;
       f.aligned := s.rx_aligned;
+      f.epoch := s.train_epoch;
+      f.echo := s.echo;
+      f.agree := true;
       if s.rx_aligned & s.sent_aligned < ALIGNED_FRAMES then
         s.sent_aligned := s.sent_aligned + 1;
       end;
@@ -491,15 +537,25 @@ end;
 function settled(e : end_t) : boolean;
 begin
   for x : end_t do
-    if ends[x].pipe.kind = SEQUENCED | ends[x].wire.kind = SEQUENCED then
+    if ends[x].pipe.kind = SEQUENCED then
       return false;
+    end;
+    for l : lane_t do
+      if ends[x].lanes[l].kind = SEQUENCED then
+        return false;
+      end;
     end;
   end;
   alias r : ends[far(e)] do
     if r.rx_ack != ACK_NONE & r.expected != ends[e].oldest then
       return false;
     end;
-    return !frees(e, r.pipe) & !frees(e, r.wire);
+    for l : lane_t do
+      if frees(e, r.lanes[l]) then
+        return false;
+      end;
+    end;
+    return !frees(e, r.pipe);
   end;
 end;
 
@@ -510,8 +566,13 @@ end;
 function far_waits(e : end_t) : boolean;
 begin
   alias r : ends[far(e)] do
+    for l : lane_t do
+      if ends[e].lanes[l].kind = TRAINING then
+        return false;
+      end;
+    end;
     return r.link = TRAIN & !r.got_aligned
-           & ends[e].pipe.kind != TRAINING & ends[e].wire.kind != TRAINING;
+           & ends[e].pipe.kind != TRAINING;
   end;
 end;
 
@@ -554,8 +615,13 @@ begin
         s.granted[c] := 0;
         s.delivered[c] := -1;
       end;
-      s.offered[0] := first;
-      s.offered[1] := MESSAGES - first;
+      if TRAFFIC then
+        s.offered[0] := first;
+        s.offered[1] := MESSAGES - first;
+      else
+        s.offered[0] := 0;
+        s.offered[1] := 0;
+      end;
       clear_link(e);
       s.cleared := false;
       for c : class_t do
@@ -563,13 +629,18 @@ begin
         s.returns[c] := 0;
       end;
       s.pipe := no_frame();
-      s.wire := no_frame();
+      for l : lane_t do
+        s.lanes[l] := no_frame();
+      end;
       s.epoch := 0;
+      s.train_epoch := false;
+      s.echo := false;
     end;
   end;
   faults := 0;
   resets := 0;
   calm := false;
+  entries := 0;
 end;
 end;
 
@@ -592,13 +663,18 @@ begin
   end;
 
   for e : end_t do
-    incoming[e] := ends[far(e)].wire;
+    incoming[e] := ends[far(e)].lanes[WIRE];
   end;
   for e : end_t do
     receive(e, incoming[e]);
   end;
   for e : end_t do
-    ends[e].wire := ends[e].pipe;
+    for l : lane_t do
+      if l > 0 then
+        ends[e].lanes[LANE_FRAMES-l] := ends[e].lanes[WIRE-l];
+      end;
+    end;
+    ends[e].lanes[0] := ends[e].pipe;
     ends[e].pipe := transmit(e);
   end;
 end;
@@ -645,20 +721,20 @@ end;
 
 ruleset e : end_t do
   rule "frame dropped"
-    !calm & faults < FAULTS & ends[e].wire.kind != NO_FRAME & ends[e].wire.kind != CORRUPT
+    !calm & faults < FAULTS & ends[e].lanes[WIRE].kind != NO_FRAME & ends[e].lanes[WIRE].kind != CORRUPT
   ==>
   begin
     faults := faults + 1;
-    ends[e].wire := no_frame();
+    ends[e].lanes[WIRE] := no_frame();
   end;
 
   rule "frame corrupted"
-    !calm & faults < FAULTS & (ends[e].wire.kind = IDLE | ends[e].wire.kind = SEQUENCED)
+    !calm & faults < FAULTS & (ends[e].lanes[WIRE].kind = IDLE | ends[e].lanes[WIRE].kind = SEQUENCED)
   ==>
   begin
     faults := faults + 1;
-    undefine ends[e].wire;
-    ends[e].wire.kind := CORRUPT;
+    undefine ends[e].lanes[WIRE];
+    ends[e].lanes[WIRE].kind := CORRUPT;
   end;
 
   rule "core reset"
@@ -677,6 +753,8 @@ ruleset e : end_t do
       end;
       clear_link(e);
       s.epoch := resets;
+      s.train_epoch := false;
+      s.echo := false;
     end;
   end;
 
@@ -688,7 +766,35 @@ ruleset e : end_t do
   begin
     faults := faults + 1;
     enter_training(e);
-    ends[e].wire := no_frame();
+    ends[e].lanes[WIRE] := no_frame();
+  end;
+end;
+
+-- One marker of a training frame with one bit flipped. With the flags of all
+-- markers a flipped restart or aligned bit reads 0 and a flipped epoch or
+-- echo bit makes the markers disagree. With lane 0's alone (LANE0_FLAGS) a
+-- flipped bit of lane 0 reads inverted.
+
+ruleset e : end_t; field : 0..2 do
+  rule "marker bit flipped"
+    !calm & faults < FAULTS & ends[e].lanes[WIRE].kind = TRAINING
+  ==>
+  begin
+    faults := faults + 1;
+    alias f : ends[e].lanes[WIRE] do
+      switch field
+      case 0:
+        f.restart := LANE0_FLAGS & !f.restart;
+      case 1:
+        f.aligned := LANE0_FLAGS & !f.aligned;
+      else
+        if LANE0_FLAGS then
+          f.echo := !f.echo;
+        else
+          f.agree := false;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -701,6 +807,9 @@ begin
 end;
 
 -- Properties
+
+invariant "no training loop without an outside cause"
+  entries <= LOOP_BOUND;
 
 invariant "remote credits within the far end's free slots"
   forall e : end_t do

@@ -1,7 +1,7 @@
 # Protocol model check, run by hand and kept out of CI
 
 MODEL_DIR = build/model
-MODELS ?= link_message tx_pipeline
+MODELS ?= link_message link_training tx_pipeline
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODEL_CFLAGS = -std=c11 -O2 -mcx16
@@ -11,6 +11,13 @@ RUMUR ?= rumur
 # taking a rule out, for example MODEL_BREAK=NO_NAK_IGNORE
 MODEL_BREAK ?=
 
+# link_training is the message model with no traffic and a lane of several
+# frame times, long enough for the training loop that stale aligned frames
+# can start
+TRAINING_LANE_FRAMES ?= 8
+model_source = models/$(if $(filter link_training,$(1)),link_message,$(1)).m
+model_settings = $(if $(filter link_training,$(1)),-e 's/^\(  LANE_FRAMES :\) [0-9]*;/\1 $(TRAINING_LANE_FRAMES);/' -e 's/^\(  TRAFFIC :\) true;/\1 false;/')
+
 # Every one of these must end in a counterexample
 MODEL_VARIANTS = \
 	link_message:STALE_ACK \
@@ -19,20 +26,22 @@ MODEL_VARIANTS = \
 	link_message:NO_RESTART \
 	link_message:NO_TRAINING_TAIL \
 	link_message:NO_RESTART_ECHO \
+	link_training:NO_EPOCH \
+	link_training:LANE0_FLAGS \
 	tx_pipeline:NO_FREEZE \
 	tx_pipeline:READ_UNWRITTEN \
 	tx_pipeline:READ_WAITING_T3 \
 	tx_pipeline:DROP_STARTED_FRAME
 
-model_switches = $(shell sed -n 's/^  \([A-Z0-9_]*\) : false;.*/\1/p' models/$(1).m)
+model_switches = $(shell sed -n 's/^  \([A-Z0-9_]*\) : false;.*/\1/p' $(call model_source,$(1)))
 model_breaks = $(filter $(call model_switches,$(1)),$(MODEL_BREAK))
 model_log = $(MODEL_DIR)/$(1)$(foreach b,$(call model_breaks,$(1)),.$(b)).log
 
 # Model source with its switches set, then rumur, the C compiler and the
 # verifier under the time limit
 define model_run
-if sed -e '' $(foreach b,$(call model_breaks,$(1)),-e 's/^\(  $(b) :\) false;/\1 true;/') \
-		models/$(1).m > $(MODEL_DIR)/$(1).m && \
+if sed -e '' $(call model_settings,$(1)) $(foreach b,$(call model_breaks,$(1)),-e 's/^\(  $(b) :\) false;/\1 true;/') \
+		$(call model_source,$(1)) > $(MODEL_DIR)/$(1).m && \
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck \
 		--output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m && \
 	$(CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread; then \
@@ -54,7 +63,7 @@ endef
 model:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
 	@for b in $(MODEL_BREAK); do \
-		grep -q "^  $$b : false;" $(MODELS:%=models/%.m) || { echo "model: no model has the switch $$b"; exit 1; }; \
+		grep -q "^  $$b : false;" $(foreach m,$(MODELS),$(call model_source,$(m))) || { echo "model: no model has the switch $$b"; exit 1; }; \
 	done
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
