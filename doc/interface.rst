@@ -690,8 +690,12 @@ position. Their seq, ack and CRC fields do not exist: every word is a marker.
      - training frame count, modulo 16
    * - ``[7:6]``
      - word position within the frame (0 at x16, 0 to 1 at x8, 0 to 3 at x4)
-   * - ``[5:4]``
-     - zero
+   * - ``[5]``
+     - epoch: toggled by the sender each time it enters training, 0 after
+       its core reset and during the training that follows it
+   * - ``[4]``
+     - echo: the epoch of the last training frame that the sender received
+       with agreeing markers, 0 after its core reset
    * - ``[3:0]``
      - lane number
 
@@ -699,6 +703,15 @@ The receiver aligns its lanes on the markers: words with the same frame count
 and word position leave the deskew stage together. It tolerates up to 5 words
 of skew between lanes (see *Lanes that cannot be aligned* below). It takes
 the width of its direction from the markers of lane 0. Each direction runs at the width its transmitter chose.
+
+A training frame holds 16 markers at every width (16 lanes of one word at
+x16, 8 of two at x8, 4 of four at x4). Its restart and aligned bits are taken
+as 1 only when all 16 markers carry 1. Its epoch and echo are taken only when
+all 16 markers carry the same epoch and the same echo. A frame whose markers
+disagree on either does not change the receiver's echo and does not count
+towards leaving training. A single bit error in a training frame can
+therefore only make the frame count for less, never forge restart = 1,
+aligned = 1 or an echo.
 
 An end enters training:
 
@@ -715,9 +728,15 @@ An end enters training:
 - after ``tx_rst_n`` or the ``rx_rst_n`` of an active lane, with restart = 0.
 
 It sends training frames at its transmit width until its receiver is aligned,
-it has received a training frame with aligned = 1, and it has sent at least 8
-training frames with aligned = 1. It then sends ordinary frames and reports
-link up. Lanes above the receive width are held in reset while the link is up
+it has received a training frame with aligned = 1 whose echo equals its own
+epoch, and it has sent at least 8 training frames with aligned = 1 since its
+echo last changed. It then sends ordinary frames and reports link up. Aligned
+frames that the far end sent before it saw this training echo the previous
+epoch and count for nothing, and each end keeps sending training frames until
+the far end has seen frames that echo its own epoch. A RETRAIN written while
+the link trains has no further effect. A new ``CONTROL.WIDTH`` written while
+it trains, up to and including the cycle in which it would leave, is trained
+at. Lanes above the receive width are held in reset while the link is up
 and released when training starts, so a lane that wakes at an upshift starts
 from an empty elastic buffer. The transmit lane FIFOs of all 16 lanes advance
 together at every width, so a lane that rejoins is aligned with the others.
