@@ -172,10 +172,12 @@ elastic buffers, at x16:
      - frame band
    * - 4
      - fifteen CRC partial remainders (one a frame word, beside its lane),
-       header, marker and frame count compares
+       header, marker and frame count compares, marker flags of each group
+       of four words
      - frame band
    * - 5
-     - CRC remainders XORed and tested for zero, training frame decoded
+     - CRC remainders XORed and tested for zero, training frame and its
+       marker flags decoded
      - centre
    * - 6
      - sequence check, frame accepted, ack fields and credit return decoded
@@ -361,6 +363,36 @@ A nak that repeats the ack_seq of a replay already under way is ignored (see
 *Interface specification*, Acknowledgement and replay). The far end naks in
 every frame until the lost frame arrives, about once every 1.5 core cycles at
 x16, and acting on each nak would drop every replayed frame at edge 9 or 10.
+
+Link control
+------------
+
+``link_ctrl`` holds the training state, the restart flag and the width. Its
+inputs from the receive path are registers at edge 6, and every output it
+sends across the block comes from a register.
+
+The training frame's flags are reduced from all 16 markers in two steps, so
+no gate spans the frame band. At edge 4 each group of four neighbouring words
+registers six flags: restart all set, aligned all set, and epoch and echo
+each all set or all clear. At edge 5 the four groups are combined in the
+centre, and a frame whose markers disagree on epoch or echo is marked as not
+agreeing. The flags reach link control at edge 6, as the restart and aligned
+bits of lane 0 did before, so no cycle is added.
+
+The epoch bit toggles on the edge at which training starts, and the echo bit
+takes the epoch of each agreeing training frame. Both go to the frame select
+with the restart and aligned flags. The exit counts 12 aligned training
+frames written to the lane FIFOs, 8 for the *Interface specification* and 4
+for frames already in the transmit pipeline when the aligned flag rose or the
+echo changed, and the count starts again at each change of the echo.
+
+The transmit width is compared with ``CONTROL.WIDTH`` in a register, because
+the two sit at opposite ends of the block, so the compare is a cycle late.
+The width request pulse from the register block, which is there in the cycle
+of the write, holds off the exit in that cycle. Without it a width written in
+the cycle of the exit would be taken by ``tx_width`` on the edge at which
+training ends, and the link would come up at that width untrained. A RETRAIN
+in that cycle delays the exit by one cycle and has no other effect.
 
 Port registers
 --------------
