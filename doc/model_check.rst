@@ -1,9 +1,9 @@
 Model check
 ===========
 
-The ordering, replay and credit rules of the link are checked with two small
-Murphi models before and beside the testbench. The message model runs two
-link ends at frame level over lanes that lose and corrupt frames. The TX
+The ordering, replay, credit and training rules of the link are checked with
+two small Murphi models before and beside the testbench. The message model
+runs two link ends at frame level over lanes that lose and corrupt frames. The TX
 pipeline model runs one end's transmit stages cycle by cycle, with the replay
 SRAM port and the nak-to-replay path of the *Design plan*. Both are checked
 by rumur (Debian package ``rumur``), whose generated C is compiled with
@@ -29,10 +29,13 @@ is not part of CI.
    * - Command
      - What it does
    * - ``make model``
-     - builds and runs both models in ``build/model/``. It fails on any
-       property, on a run past 300 s and when rumur is missing.
+     - builds and runs the models in ``build/model/`` (``link_message``,
+       ``link_training`` and ``tx_pipeline``). It fails on any property, on
+       a run past 300 s and when rumur is missing.
    * - ``make model MODELS=tx_pipeline``
      - runs one model
+   * - ``make model MODELS=link_training TRAINING_LANE_FRAMES=1``
+     - runs the training check with another lane length (8 by default)
    * - ``make model MODEL_BREAK=NO_NAK_IGNORE``
      - runs the models with one rule taken out (see *Rules taken out*)
    * - ``make model-variants``
@@ -41,7 +44,9 @@ is not part of CI.
 
 A rule is taken out by setting one of the boolean constants at the top of a
 model to true. The make include does that on a copy in ``build/model/``, so
-no variant of a model is kept as a file of its own.
+no variant of a model is kept as a file of its own. ``link_training`` is
+such a copy of the message model too, with no messages offered and a lane
+of ``TRAINING_LANE_FRAMES`` frame times.
 
 Message model
 -------------
@@ -50,26 +55,31 @@ Message model
 scalarset), so each state is counted once for both ways round. In every frame
 time each end takes the far end's frame off the lanes and sends one frame
 into its select and stripe stages, from which it reaches the lanes one frame
-time later. A frame is thus two frame times on the way, and a nak drops the
-one in the select and stripe stages as the *Design plan* states.
+time later. The lanes hold ``LANE_FRAMES`` frames (1 in ``link_message``, 8
+in ``link_training``), so a frame is two or nine frame times on the way. A
+nak drops the frame in the select and stripe stages as the *Design plan*
+states.
 
 Each end holds the transmit state (next seq, oldest outstanding frame, replay
 pointer, the nak-ignore state, the replay buffer with the slot and credit
 return of each frame, remote credit counts and credits waiting to be
 returned), the receive state (expected seq, ack state, RX queue fill) and the
-training state (link state, restart flag, alignment, and whether it has
-cleared for a restart since it last heard the far end). A frame carries
-seq, ack_seq, ack_kind, one slot with its class and message number, the
-credit return of both classes, and the restart and aligned flags of training
-frames.
+training state (link state, restart flag, alignment, epoch and echo bits,
+and whether it has cleared for a restart since it last heard the far end). A
+frame carries seq, ack_seq, ack_kind, one slot with its class and message
+number, the credit return of both classes, and for training frames the
+restart, aligned, epoch and echo bits and whether the markers agree.
 
 Between frame times the fabric takes slots out of the RX queues, a frame on
-the lanes may be dropped or corrupted, a replay timeout may expire, one end
-may take a core reset or retrain without restart (a lane or ``tx_rst_n``
-reset, which also empties its lane FIFOs), and an end that is up may see its
-link-up timer expire. Up to two faults (a drop, a corruption, a core reset, a
-retrain or a timeout that expires while an ack is still on its way) happen
-before the faults stop.
+the lanes may be dropped or corrupted, a training frame may have one marker
+bit flipped, a replay timeout may expire, one end may take a core reset or
+retrain without restart (a lane or ``tx_rst_n`` reset, which also empties
+its lane FIFOs, and stands for a RETRAIN as well), and an end that is up may see its link-up
+timer expire. A flipped restart or aligned bit makes the frame read 0 there,
+and a flipped epoch or echo bit makes its markers disagree, as the receiver
+takes these bits from all 16 markers. Up to two faults (a drop, a
+corruption, a flipped bit, a core reset, a retrain or a timeout that expires
+while an ack is still on its way) happen before the faults stop.
 After that the fabric takes every slot at once and the timeout expires only
 when nothing on the lanes can still free a frame, which stands for a
 ``REPLAY_TIMEOUT`` longer than the round trip.
@@ -101,6 +111,9 @@ when nothing on the lanes can still free a frame, which stands for a
    * - aligned training frames sent before leaving training
      - 1
      - 8
+   * - frame times from one end's select stage to the far end's receiver
+     - 2 (``link_message``), 9 (``link_training``)
+     - about 12 to 20 at x16
 
 The checks are these:
 
@@ -117,12 +130,21 @@ The checks are these:
   delivered, nothing outstanding, every credit back and both ends up. This
   liveness check is the deadlock check. rumur also reports any state with no
   rule that can fire.
+- Once faults stop, the ends enter training on a received training frame at
+  most three times in all. A training loop breaks this bound within a few
+  round trips, which the liveness check would find only after the whole
+  state space.
+- No end clears for a restart unless a core reset has happened.
 
 The model leaves out data messages of five slots and the rule that keeps
 them whole, the four slot positions of a frame, widths other than one and
-width changes, training frames with corrupted markers, the CRC itself (a
-corrupted frame is always recognised), reserved type codes, the registers
-and the exact timer values. The 1024-cycle link-up timer expires only while
+width changes, training frames with more than one bit in error, the CRC
+itself (a corrupted frame is always recognised), reserved type codes, the
+registers and the exact timer values. With messages and a lane of only
+three frame times the model no longer fits the time limit: a draft of it
+explored 25 million states in 175 s, and its liveness proof was far from
+done at 300 s. The long lane is therefore checked without messages, in
+``link_training``. The 1024-cycle link-up timer expires only while
 the far end waits in training for aligned frames that this end no longer
 sends. In every other case the far end's ordinary frames arrive long before
 the timer would expire, and they end the wait.
@@ -210,9 +232,14 @@ One run of ``make model`` on this machine, with two verifier threads:
      - Time
      - Result
    * - ``link_message``
-     - 2,272,493
-     - 5,181,680
-     - 82 s
+     - 3,387,124
+     - 7,365,204
+     - 134 s
+     - no error
+   * - ``link_training``
+     - 21,877
+     - 33,323
+     - 2 s
      - no error
    * - ``tx_pipeline``
      - 280,428
@@ -226,9 +253,12 @@ Rules taken out
 ---------------
 
 ``make model-variants`` takes out one rule at a time. Each run below ended in
-a counterexample, in the run of ``make model-variants`` that goes with the
-results above. With two verifier threads the first error found can differ
+a counterexample. With two verifier threads the first error found can differ
 from run to run. Where two runs stopped on different checks, both are named.
+``NO_EPOCH`` and ``LANE0_FLAGS`` were run alone on ``link_training``
+(``make model MODELS=link_training MODEL_BREAK=...``). The other rows come
+from the last whole run of ``make model-variants``, made before the epoch and
+echo rule was added to the message model, and have not been run again since.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +286,15 @@ from run to run. Where two runs stopped on different checks, both are named.
      - the restart echo (see *Findings*)
      - remote credits within the far end's free slots, or credit return
        beyond the queue size
+   * - ``NO_EPOCH``
+     - the exit waits for a frame that echoes our epoch, and the count of
+       aligned frames sent starts again when the echo changes
+       (``link_training``)
+     - no training loop without an outside cause
+   * - ``LANE0_FLAGS``
+     - restart, aligned, epoch and echo are taken from all 16 markers
+       (``link_training``)
+     - restart without a core reset
    * - ``NO_FREEZE``
      - T0 to T3 freeze during the replay
      - frame sent out of order other than as a replay
@@ -299,6 +338,19 @@ The traces, in short:
 
 ``NO_RESTART_ECHO``
   See *Findings*.
+
+``NO_EPOCH``
+  See *Findings*. B retrains, both ends train, and A retrains in the frame
+  time after it hears B's first ordinary frame. B's link-up timer expires,
+  B takes A's new training frames, leaves on A's aligned frames from the
+  training before, and so on. Once the faults stop, the ends enter training
+  four times in 23 frame times. With one frame on the lanes instead of
+  eight the same switch finds no loop.
+
+``LANE0_FLAGS``
+  B retrains, and nine frame times later one of A's training frames reaches
+  B with the restart bit of lane 0's marker flipped. B clears its link state
+  for a restart that no end has made.
 
 ``NO_FREEZE``
   A nak arrives with frame 0 written in T3 and frame 1 behind it. The replay
@@ -390,6 +442,30 @@ reset or has cleared for the far end's restart". The bench case is a core
 reset of the block while both ends train after a lane reset, at the moment
 when the far end has received the block's aligned frames.
 
+**Stale aligned frames could keep both ends in training (fault in the
+specification).** With a lane of several frame times, an end that enters
+training again just after coming up still receives the far end's aligned
+training frames from the training before. It leaves on them, comes up,
+hears the far end's few ordinary frames, and then takes the far end's next
+training frames, sent because the far end saw its own, as a new training.
+The far end does the same a few frames later, and without any further
+fault the ends keep entering training in turn. The message model had missed
+this because its frames were only two frame times on the way. We decided
+on the epoch and echo marker bits: each end toggles its epoch at every
+entry into training, echoes the far end's epoch, and leaves only on an
+aligned frame that echoes its own epoch, after sending aligned frames that
+carry the current echo. The bench case is a RETRAIN written just after the
+block comes up, with the lane skews and far-end receive delay that make the
+round trip long.
+
+**A single bit error forged a restart (fault in the specification).**
+Markers carry no CRC, and the restart bit was taken from lane 0's marker
+alone, so one flipped bit in one training frame cleared the link state of
+both ends and lost messages. Restart, aligned, epoch and echo are now taken
+from all 16 markers of a frame, so a single error can only make the frame
+count for less. The bench case is a far-end retrain in traffic in which one
+training frame carries lane 0's marker with the restart bit flipped.
+
 No other fault of the specification was found at these sizes.
 
 Bench cases
@@ -418,3 +494,7 @@ Each counterexample is a case for the testbench of the *Test plan*:
      - ``resets``
    * - nak with half an x8 frame in the lane FIFO
      - ``replay``
+   * - RETRAIN just after the block comes up, long round trip
+     - ``classes``
+   * - restart or aligned bit flipped in one marker of lane 0
+     - ``restart_in_training``
