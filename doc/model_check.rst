@@ -3,8 +3,8 @@ Model check
 
 The ordering, replay, credit and training rules of the link are checked with
 two small Murphi models before and beside the testbench. The message model
-runs two link ends at frame level over lanes that lose and corrupt frames. The TX
-pipeline model runs one end's transmit stages cycle by cycle, with the replay
+runs two link ends at frame level over lanes that lose and corrupt frames.
+The TX pipeline model runs one end's transmit stages cycle by cycle, with the replay
 SRAM port and the nak-to-replay path of the *Design plan*. Both are checked
 by rumur (Debian package ``rumur``), whose generated C is compiled with
 ``-O2 -mcx16``. Fields that hold no value (an empty stage, a freed replay
@@ -74,8 +74,8 @@ Between frame times the fabric takes slots out of the RX queues, a frame on
 the lanes may be dropped or corrupted, a training frame may have one marker
 bit flipped, a replay timeout may expire, one end may take a core reset or
 retrain without restart (a lane or ``tx_rst_n`` reset, which also empties
-its lane FIFOs, and stands for a RETRAIN as well), and an end that is up may see its link-up
-timer expire. A flipped restart or aligned bit makes the frame read 0 there,
+its lane FIFOs, and stands for a RETRAIN as well), and an end that is up
+may see its link-up timer expire. A flipped restart or aligned bit makes the frame read 0 there,
 and a flipped epoch or echo bit makes its markers disagree, as the receiver
 takes these bits from all 16 markers. Up to two faults (a drop, a
 corruption, a flipped bit, a core reset, a retrain or a timeout that expires
@@ -113,7 +113,7 @@ when nothing on the lanes can still free a frame, which stands for a
      - 8
    * - frame times from one end's select stage to the far end's receiver
      - 2 (``link_message``), 9 (``link_training``)
-     - about 12 to 20 at x16
+     - more than 12 at x16 with the lane skews of ``classes``
 
 The checks are these:
 
