@@ -912,6 +912,18 @@ its figures with them.
      - 62,826 (65.6%)
      - `eco.rst`_
 
+   * - bench-91471c4
+     - bench and message model on the epoch and echo training rule, RTL of
+       e916537
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `training_loop.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _routing.rst: routing.rst
 .. _eco.rst: eco.rst
@@ -934,3 +946,4 @@ its figures with them.
 .. _forecast_estimates.rst: forecast_estimates.rst
 .. _notch_corner.rst: notch_corner.rst
 .. _pacing_layout.rst: pacing_layout.rst
+.. _training_loop.rst: training_loop.rst
