@@ -2,17 +2,13 @@
 //
 // The link is either training (both paths send and look for training frames)
 // or up. Training starts after the core reset with the restart flag set, and
-// later on a width write or RETRAIN, on a training frame received while up,
-// when the transmit side or an active lane has been reset, or when the
-// receiver has lost its alignment. Each entry toggles the epoch bit of our
-// markers, and the echo bit returns the epoch of the far end's last training
-// frame whose markers agree. Training ends once the receiver is aligned, an
-// aligned frame echoing our epoch has arrived (with restart = 1 while we send
-// it) and enough aligned frames have been sent since our echo last changed,
-// so aligned frames that the far end sent before it saw this training count
-// for nothing. A received restart flag clears the link state once and is
-// echoed until training ends. Training frames that the far end sent before it
-// came up are not taken as a new training request.
+// later on a width write or RETRAIN, a training frame received while up, a
+// reset of the transmit side or an active lane, or a loss of receive
+// alignment. Each entry toggles our epoch marker bit, and training ends once
+// the receiver is aligned, an aligned frame echoing that epoch has arrived
+// and enough aligned frames have been sent since our echo last changed. A
+// received restart flag clears the link state once and is echoed until
+// training ends.
 module link_ctrl #(
     parameter LANES = 16
 ) (
