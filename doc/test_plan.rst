@@ -55,7 +55,10 @@ frame before the block's first ordinary frame. Its receiver then loses its
 alignment and starts its count of aligned frames again, as after any loss of
 alignment, and it cannot align on ordinary frames. It can also stay in training after its exit
 conditions are met, which the specification allows because it asks for at least
-8 aligned frames, and leave at a moment the run picks.
+8 aligned frames, and leave at a moment the run picks. It can flip bits of
+lane 0's marker in one of its training frames, restart its training frame
+count at 0, and read ``tx_data`` a set number of ``tx_clk`` cycles late, as a
+far end with a receive path of its own would.
 
 The far end keeps the restart rules of the *Interface specification*. It
 clears its link state once per restart and ignores further restart frames until
@@ -64,6 +67,15 @@ clears for the block's restart, it sends restart = 1 in its own training frames
 until it leaves training. While it sends restart = 1, it counts only aligned
 frames that also carry restart = 1 towards leaving training. A block that does
 not echo a restart of the far end therefore never sees the link come up.
+
+The far end follows the epoch and echo rule of its markers. It toggles its
+epoch bit each time it enters training (0 in the training after its own core
+reset), and its echo bit takes the epoch of every training frame from the
+block whose 16 markers agree on epoch and echo. It leaves training only after
+an aligned training frame from the block that echoes its own epoch (with
+restart = 1 while it sends restart = 1), and after 8 aligned frames sent since
+it entered training and since its echo last changed. The restart and aligned
+bits of a frame count only when all 16 markers carry them.
 
 **Fabric.** On ``fab_tx`` the bench holds no credits after ``core_rst_n``. It
 adds every grant on ``fab_tx_credit_*`` to its count and sends a slot only
@@ -127,7 +139,11 @@ Checks in every run
   256 credits of a class, and every slot on ``fab_tx`` was granted since the
   last core reset.
 - Lanes: every training frame from the block has a marker on each active lane
-  with the lane number, word position and one frame count, counts step by one,
+  with the lane number, word position and one frame count, and the same
+  restart, aligned, width, epoch and echo bits in all 16 markers. The epoch
+  differs from that of the block's training before, and is 0 in the training
+  after a core reset. In a frame with aligned = 1 the echo equals the epoch
+  that the far end has sent for at least 80 ns. Counts step by one,
   ``tx_active`` matches the width of every frame, no marker appears inside an
   ordinary frame, and idle lanes hold ``tx_data``.
 - ``fab_rx``: valid fills channels from channel 0, ``fab_rx_valid[c]`` is high
@@ -234,6 +250,12 @@ Runs
        leaves them, before the link is up at the new width. Each is followed
        by an upshift to x16 in which every returning lane shows its last
        word as valid on the first edge of its clock.
+       Last, twelve core resets of 64 ns in traffic, each released with the
+       far end's marker count at 0 and followed by ``CONTROL.WIDTH`` = 1
+       (x8). A first release measures when the block comes up. Each write
+       then starts later after one that took effect in training and 0.5 ns
+       earlier after one that came after the exit, so the writes gather in
+       the core cycle in which the restart training ends.
      - ``STATUS`` widths and ``LANE_STATUS`` (lanes above the width held in
        reset). The link comes up at x4 receive and x16 transmit. Lanes in
        step after the upshift. No frame discarded in a steady
@@ -248,6 +270,10 @@ Runs
        With the clocks stopped early, ``LANE_STATUS`` reads ``00FF_00FF`` at
        x8 and ``000F_000F`` at x4 once the link is up, and after each upshift
        ``FFFF_FFFF``, with no frame discarded.
+       After the width writes, every ordinary frame that ends a training
+       follows at least 8 aligned training frames at its own width
+       (``tx_active``), the link comes up at x8 transmit, and the writes
+       land both before and after the exit.
      - Training, width and restart, *Lanes that cannot be aligned*,
        *Design review* 8 and 9
    * - ``+test=skew +seed=3`` and ``+test=skew +seed=7 +ppm=-300``
@@ -346,7 +372,12 @@ Runs
        for the block's training tail, as in the model's trace.
        Last, a retrain in which the far end holds its exit until the block
        has left training and loses the block's last training frame, so its
-       receiver cannot align again on ordinary frames.
+       receiver cannot align again on ordinary frames. Last, with 150
+       messages each way in flight, three far-end retrains without restart
+       in which one training frame carries lane 0's marker with the restart
+       bit flipped (early in the training and after the block's first
+       aligned frame), and a retrain in which the far end reports its
+       receiver not aligned and one marker of lane 0 carries aligned = 1.
      - Both ends clear: the far end must have cleared when the first ordinary
        frame from the block arrives. The link comes up, no queue is overrun,
        and nothing is delivered twice or wrongly. Every message taken after
@@ -354,6 +385,9 @@ Runs
        the far end's training frames and goes back into training 1022 to
        1040 core cycles after its first ordinary frame (1024 within the
        1.5-cycle grain of the frames on the lanes), and the link comes up.
+       After the flipped bits the block never sends restart = 1, nothing is
+       lost or comes twice, and it stays in training for 150 ns after the
+       flipped aligned bit.
      - Training, width and restart, 1024-cycle rule
    * - ``+test=replay_wait``
      - ``tx_clk`` at 3 ns, so the lane FIFOs drain at a third of the core's
@@ -400,11 +434,22 @@ Runs
        nonzero bodies between messages, and a data message whose continuation
        slots end in the codes 0, 1, 3 and 5. All classes mixed, with ``first``
        and ``last`` at random on ``fab_tx``. Type codes 5, 6 and 7, one a
-       frame.
+       frame. The run starts with lane skews of 4 4 4 0 0 2 2 0 2 3 3 4 3 2
+       2 1 words on lanes 0 to 15 and the far end reading ``tx_data`` 8
+       cycles late. Last, on the idle link, ten times: ``rx_rst_n[3]`` low
+       for 77 to 200 ns, the far end held in training until the block's
+       first ordinary frame reaches it, and RETRAIN written so that it lands
+       4 to 13 frames after the block came up, 1 ns later each time. The
+       block comes up one marker period late after some lane resets, and a
+       step whose RETRAIN lands in training is tried again, up to three
+       times. Then 300 messages each way.
      - Each message arrives in its own class and the data message arrives
        whole, with ``PROTOCOL_ERRORS`` still 0. After the reserved codes
-       ``PROTOCOL_ERRORS`` is 3 and the slots are dropped.
-     - Messages in frames, *Design review* 19
+       ``PROTOCOL_ERRORS`` is 3 and the slots are dropped. One training of
+       the block for each RETRAIN, then no training of either end for 1 us,
+       and none in the last 5 us. At least five RETRAIN writes land 4 to 13
+       ordinary frames after the block came up, counted on ``tx_data``.
+     - Messages in frames, *Design review* 19, Training, width and restart
 
 Counters are not run to all ones, and the same-cycle cases of a read, write or
 W1C against a hardware update are not hit on purpose.
