@@ -49,7 +49,7 @@ simulators:
      - fail, restart = 1 sent and messages lost
      - pass
    * - Aligned bit flipped
-     - fail, left training 93 ns after the flip
+     - fail, left training 16.6 ns after the flipped frame was sent
      - pass, in training for 150 ns
    * - Width written at the exit
      - fail, first at a write 23.5 ns after the release
