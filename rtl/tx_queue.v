@@ -98,12 +98,19 @@ module tx_queue (
     // An entry that completes at distance 2 or more is copied to a spare
     // with the slots that complete it. The copy does not wait for the window:
     // at distance 2 with an advance the entry also goes into the head, and
-    // the spare copy and its SRAM write are simply not used. The copy goes to
-    // the spare that holds neither the next entry nor the one after, else to
-    // the one with the entry after.
+    // the spare copy and its SRAM write are simply not used. Without an
+    // advance the copy goes to the spare that holds neither the next entry
+    // nor the one after, else to the one with the entry after. With an
+    // advance the next entry moves into the head, so the copy goes to the
+    // spare that does not hold the entry after. The advance steers only the
+    // spare clock enables, as it does those of the head.
     wire         capture = complete && !fill_at[0] && !fill_at[1];
-    wire         capture_spare = spare_at_2[0] || (spare_at_3[0] && !spare_at_2[1]);
-    wire [1:0]   capture_to = {capture && capture_spare, capture && !capture_spare};
+    wire         capture_spare_hold = spare_at_2[0] || (spare_at_3[0] && !spare_at_2[1]);
+    wire         capture_spare_move = spare_at_3[0];
+    wire [1:0]   capture_hold = {capture && capture_spare_hold, capture && !capture_spare_hold};
+    wire [1:0]   capture_move = {capture && capture_spare_move, capture && !capture_spare_move};
+    wire         capture_spare = advance ? capture_spare_move : capture_spare_hold;
+    wire [1:0]   capture_to = advance ? capture_move : capture_hold;
     wire         from_staging = fill_at[2];
 
     reg  [447:0] merged;
@@ -231,10 +238,10 @@ module tx_queue (
 
     always @(*) begin
         for (copy = 0; copy < 2; copy = copy + 1) begin
-            hold_spare_2[copy] = capture_to[copy] ? fill_at[2] : spare_at_2[copy];
-            hold_spare_3[copy] = capture_to[copy] ? fill_at[3] : spare_at_3[copy];
-            move_spare_2[copy] = capture_to[copy] ? fill_at[3] : spare_at_3[copy];
-            move_spare_3[copy] = capture_to[copy] && fill_at[4];
+            hold_spare_2[copy] = capture_hold[copy] ? fill_at[2] : spare_at_2[copy];
+            hold_spare_3[copy] = capture_hold[copy] ? fill_at[3] : spare_at_3[copy];
+            move_spare_2[copy] = capture_move[copy] ? fill_at[3] : spare_at_3[copy];
+            move_spare_3[copy] = capture_move[copy] && fill_at[4];
         end
     end
 
