@@ -400,11 +400,11 @@ module tx_queue (
     wire [5:0]   link_recent = PACING_LINK >> link_width;
     wire [5:0]   left_recent = (others_recent < link_recent) ? link_recent - others_recent : 6'd0;
 
-    // Credits go out four at a time, whenever four more stay within the
-    // limit, so the grant is one compare against a registered ceiling.
+    // The ceiling is the limit on outstanding credits, and every cycle
+    // grants what is left below it, up to four. Granting right up to the
+    // limit keeps the outstanding count within a slot of it, instead of a
+    // sawtooth four slots deep below it.
     reg  [8:0]   ceiling;
-    reg          granting;
-    reg          whole_queue;
 
     // An entry waits in the SRAMs once the fill entry has gone past the
     // registers. Grants then go on against a low ceiling rather than stop,
@@ -414,26 +414,15 @@ module tx_queue (
     always @(posedge clk) begin
         if (!rst_n) begin
             ceiling <= 9'd0;
-            granting <= 1'b0;
-            whole_queue <= 1'b0;
         end else if (!class_sending) begin
-            ceiling <= 9'd252;
-            granting <= 1'b1;
-            whole_queue <= 1'b1;
+            ceiling <= 9'd256;
         end else begin
-            ceiling <= (fill_near || (left_recent <= PACING_SRAM_SHARE)) ? PACING_BASE - 4 + {3'd0, left_recent} : PACING_DEEP - 4;
-            granting <= 1'b1;
-            whole_queue <= 1'b0;
+            ceiling <= (fill_near || (left_recent <= PACING_SRAM_SHARE)) ? PACING_BASE + {3'd0, left_recent} : PACING_DEEP;
         end
     end
 
-    // While the whole queue may be granted, the last one to three free slots
-    // go out as they are, because four of them may never come free while the
-    // class is stopped.
-    wire         grant = granting && (outstanding <= ceiling);
-    wire         top_up = whole_queue && (outstanding > 9'd252) && !outstanding[8];
-    wire [2:0]   top_up_count = {1'b0, 2'd0 - outstanding[1:0]};
-    wire [2:0]   grant_count = grant ? 3'd4 : (top_up ? top_up_count : 3'd0);
+    wire [8:0]   room = (outstanding < ceiling) ? ceiling - outstanding : 9'd0;
+    wire [2:0]   grant_count = (room > 9'd4) ? 3'd4 : room[2:0];
     wire [8:0]   kept = outstanding - {6'd0, slots_freed};
 
     always @(posedge clk) begin
