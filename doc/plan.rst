@@ -581,18 +581,25 @@ for example). The SRAMs are never read in a write cycle.
 Behind its two head registers a TX queue has a staging register for the entry
 being filled and two spare registers. An entry that completes behind the head
 is copied to a spare and written to the SRAMs from there a cycle later, so the
-SRAM inputs come from registers. The head refills from staging or a spare
+SRAM inputs come from registers. The copy goes to a spare that holds neither
+the next entry nor the one after. When both are held, the copy overwrites the
+entry after the next one, which is then read back from the SRAMs, unless the
+window moves in that cycle. The next entry then goes into the head and its
+spare takes the copy, so the window advance steers the spare clock enables as
+it does those of the head. The head refills from staging or a spare
 when the entry is there, and from the SRAM read data otherwise. A read that
 would replace the next entry in the read data waits until the head has moved,
 which keeps the late head advance out of the SRAM enable. A class drained
 from its SRAMs alone so moves its head every other cycle, 2.95 slots/ns.
 
 Each TX queue grants the fabric its credits and counts them until their slots
-leave the queue. While its class cannot be sent it grants up to the queue's
-free space, so a burst is absorbed. Credits go out four at a time, so the
-grant is a single compare against a registered ceiling. While the class is
-stopped, the last one to three free slots are granted as they are, so the
-fabric can always hold the whole queue.
+leave the queue. The outstanding credits are held to a registered ceiling, and
+each cycle the queue grants what is left below it, up to four. While its class
+cannot be sent the ceiling is the whole queue, so a burst is absorbed and the
+fabric can always hold all 256 slots. Granting up to the ceiling rather than
+in fours keeps the outstanding count at the limit instead of up to four slots
+below it, which matters for data, whose messages start only with five slots
+queued.
 
 While the class is sent, the queue holds its outstanding credits to 12 slots
 more than the link could have carried of the class over the last 6 cycles.
@@ -607,14 +614,14 @@ A credit stays outstanding for at least 6 cycles with a fabric that answers
 at edge n+2 (*Interface specification*, Fabric to link): two until the port
 register takes the slot, one each in the port register, the routing register
 and the queue, and one in the freed count. At 2.71 slots a cycle that is 16
-slots, so 28 leave some 8 to 12 slots queued, which fills every frame and
+slots, so 28 leave about 12 slots queued, which fills every frame and
 keeps the fill entry in the registers. The class's own recent traffic is not the measure, because
 it fed back on itself: a class that paused for want of slots lowered its own
 ceiling and paused again one credit round trip later.
 
 The registers hold the head pair, two spares and staging, so the fill entry
 may be four entries ahead as long as both spares hold completed entries. Once
-an entry waits in the SRAMs, the ceiling drops to 12 (16 outstanding slots)
+an entry waits in the SRAMs, the outstanding credits are held to 16 slots
 until the fill entry is back in the registers. The grants go on rather than
 stop, because a stop leaves the fabric without credit for several cycles and
 the queue runs dry a round trip later. A class whose share is 13 slots in 6
