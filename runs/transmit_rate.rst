@@ -38,8 +38,8 @@ in 6 cycles less those the other classes took), as ``b6fa9d6`` did, with a
 base of 12 for every class. ``tx_path`` keeps the 6-cycle count of slots that
 left all four queues once, and each queue subtracts the count it already
 keeps of its own. A fill entry four ahead with both spares in use counts as
-held in registers. Once an entry waits in the SRAMs the ceiling drops to 12
-(16 outstanding slots) instead of stopping the grants, unless the class's
+held in registers. Once an entry waits in the SRAMs the outstanding credits
+are held to 16 slots instead of stopping the grants, unless the class's
 share is 13 slots in 6 cycles or less, which its SRAMs can stream.
 
 The change adds 23 registers in ``tx_path`` (six 3-bit counts and a 5-bit
@@ -48,19 +48,20 @@ against the link's count, a compare against 13 and a 2-way select on the
 ceiling's input. ``b6fa9d6`` added 13 registers in each queue. No synthesis
 or layout has been run on this RTL.
 
-Results
--------
+Results of the pacing
+---------------------
 
 Bench run ``rate`` in the simulator (``rtl/files.f`` and ``tb/tb_files.f``,
 top ``isl_link_tb``, ``+test=rate +keep_going``, default seed), with the RTL
-list pointed at a copy of ``main`` for the first column:
+list pointed at a copy of ``main`` for the first column and at ``8d027d0``
+for the second:
 
 .. list-table::
    :header-rows: 1
 
    * - Window
      - main, Gb/s (frame times full)
-     - this change
+     - ``8d027d0``
    * - requests alone
      - 417.5 (0.932)
      - 448.0 (1.000)
@@ -77,41 +78,108 @@ list pointed at a copy of ``main`` for the first column:
      - 427.1 (0.948)
      - 446.2 (0.996)
 
-Lines of the run after the change::
+The ``credits`` run, which failed on ``main`` in the simulator at data alone
+(367.4 Gb/s), gives 448.0 Gb/s in both data-alone steps.
 
-   requests alone: fabric holding messages without credit in 0.0% of cycles, 1.1 credits held on average
-   classes mixed by messages: transmit 446.2 Gb/s, 996 of 1000 frame times full (0.9960), receive 448.0 Gb/s
-   classes mixed by messages: fabric holding messages without credit in 5.1% 0.0% 0.0% 10.4% of cycles
+Classes mixed by messages
+-------------------------
 
-In Verilator (``make bench THREADS=2``, the sign-off command's bench) the
-same run gives 448.0 Gb/s (1.000) in the first four windows and 444.4 Gb/s
-(992 of 1000 frame times full, 0.992) with the classes mixed by messages, so
-the run fails there::
+With a quarter of the messages in each class, data has 5 of every 8 slots,
+about 10 of the link's 16 in 6 cycles. On ``8d027d0`` this window gave 446.2
+Gb/s (0.996) in the simulator and 444.4 Gb/s (0.992) in Verilator, so the
+run failed in the sign-off bench. A cycle trace of the data queue (a scratch
+monitor beside the bench) showed two ways to lose a frame time.
 
-   6774.170 ns ERROR classes mixed by messages: transmit payload 444.4 Gb/s, 0.9920 of frame times full, below 448 Gb/s
+The first was a spill that the registers had room for. When the fill entry
+completed four entries ahead with both spares in use, the copy went to the
+spare holding the entry after the next one, even in a cycle in which the
+window moved and the next entry's spare came free. The entry after then came
+back from the SRAMs, and because a frame cannot leave without the rest of a
+data message, the continuation stopped every grant for two cycles. It
+happened with as few as 13 slots queued::
 
-Before the rate run was merged, a scratch copy of the bench ran the same
-fabric with the start moved by 1.37 ns steps for eight runs. Requests alone,
-data alone right after requests alone, responses alone and the classes mixed
-by slots gave 448.0 Gb/s in every window. The classes mixed by messages gave
-442.2 to 448.0 Gb/s (427 to 438 on ``main``). That window is still a miss:
-it passes in the simulator with one frame to spare and fails in Verilator.
-With about 10 of the link's 16 slots in 6 cycles, the data class needs up to
-9 slots queued to start a message and overfills its registers at about 13,
-and no pacing base tried (10 to 16, with and without the share rule) kept it
-inside that band.
+   6006.064 data queued 13, spares at 2 and 3, fill 4 ahead, window moves, copy to the spare at 3
+   6006.742 next entry not ready, continuation of 4 waits                 no grant
+   6007.420 next entry not ready                                          no grant
+   6019.501 idle frame at the far end
 
-All 12 earlier bench runs pass in the simulator on this RTL. The ``credits``
-run, which failed on ``main`` in the simulator at data alone (367.4 Gb/s),
-gives 448.0 Gb/s in both data-alone steps.
+The second was a data queue of 1 to 4 slots, too few to start a message,
+while the other classes had nothing queued. The fabric then holds data alone,
+but the class's ceiling still follows the small share it had while the
+others were busy. Credits went out four at a time only while the outstanding
+count was at least four below the ceiling, so the count sat up to four
+slots below its limit.
+
+Two rules now hold in ``tx_queue``. A completed entry takes the spare that
+the window advance frees, so the advance steers the spare clock enables as it
+steers those of the head, and an entry spills only when all five entry
+registers are in use in a cycle without an advance. Each cycle the queue
+grants what is left below its ceiling, up to four, instead of four whenever
+four fit. The ceiling holds the limit itself (the base plus the share, 16 while
+an entry waits in the SRAMs, 256 while the class is stopped), so the last free slots of a
+stopped class need no rule of their own. No register is added. The spare
+select gains a 2-way select on the advance for each of the two spare enables
+and the SRAM write select, and the grant's compare becomes a 9-bit subtract
+with a clamp to four. The granting and whole-queue flags (2 registers a
+queue) are gone.
+
+Results
+-------
+
+The window with the classes mixed by messages, before (``8d027d0``) and
+after (the RTL of ``1d73e50``). The simulator's runs take ``+seed=N`` and the
+simulator's own seed N. Verilator's take ``+verilator+seed+N +seed=N`` (seed 1
+without ``+seed``) and ``+period_ns=0.6779``, with the bench built as the
+sign-off command builds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - 8d027d0, frame times full
+     - after
+   * - simulator, default seed
+     - 446.2 Gb/s (0.996)
+     - 447.1 Gb/s (0.998)
+   * - simulator, seeds 1 to 20
+     - 0.985 to 0.998, 11 of 20 below 0.995
+     - 0.993 to 1.000, 1 of 20 below 0.995
+   * - Verilator, seed 1
+     - 444.4 Gb/s (0.992)
+     - 447.6 Gb/s (0.999)
+   * - Verilator, seeds 1 to 8
+     - 0.984 to 0.996, 3 of 8 below 0.995
+     - 0.998 to 1.000
+   * - Verilator, seeds 9 to 20
+     - not run
+     - 0.996 to 1.000
+
+The other four windows give 448.0 Gb/s (1.000) in every one of these runs.
+The spare rule alone gave 0.994 to 0.997 over simulator seeds 1 to 6, against
+0.985 to 0.996 before. Lines of the default run after the change::
+
+   classes mixed by messages: transmit 447.1 Gb/s, 998 of 1000 frame times full (0.9980), receive 448.0 Gb/s
+   classes mixed by messages: fabric holding messages without credit in 1.4% 0.0% 0.0% 8.5% of cycles
+
+The SRAM-share threshold of 13 stays. Set to 12 or 14 on a scratch copy it
+still gave 1.000 in the other four windows, and 0.993 to 1.000 in the mixed
+window over simulator seeds 1, 4 and 17. Set to 0 it gave 0.993 in the
+mixed window in 2 of 4 seeds, and set to 16 it left a class alone streaming
+from its SRAMs at 0.655.
+
+All 13 bench runs of design.json pass in the simulator on this RTL, and
+``workload``, ``credits``, ``classes`` and ``rate`` pass in Verilator (seed 1).
 
 Not done
 --------
 
-``make bench THREADS=2`` ends in SIGNOFF FAIL. The design check fails
-because the bench now lists 13 runs against its limit of 12. The bench check
-passes 33 of its 34 items: every run but ``rate`` passes in Verilator,
-``credits`` included. Because ``rate`` fails, coverage and mutants cannot
-judge the bench and stay open. No synthesis, equivalence check or layout has
-been run on this RTL, so the added logic's cell count and timing in the
-crowded south row of transmit queue units are not known.
+Simulator seed 17 still misses with 0.993 (993 of 1000). Its trace shows both
+kinds of loss, a spill with 15 slots queued while the other classes had the
+link, and a data queue of 1 to 6 slots once they stopped. The band between
+the 9 slots a data message may need to start and the 14 to 18 at which it
+spilled in the traces is narrower than the swing of the 6-cycle share, so the pacing keeps
+the class inside it only most of the time. ``make bench`` has not been run on
+this RTL, so the design check's limit of 12 runs and the mutants and coverage
+steps are as before. No synthesis, equivalence check or layout has been run,
+so the cost of the advance on the spare enables in the crowded transmit queue
+row is not known.
