@@ -102,8 +102,8 @@ module tx_queue (
     // advance the copy goes to the spare that holds neither the next entry
     // nor the one after, else to the one with the entry after. With an
     // advance the next entry moves into the head, so the copy goes to the
-    // spare that does not hold the entry after. The advance steers only the
-    // spare clock enables, as it does those of the head.
+    // spare that does not hold the entry after. The late advance so reaches
+    // the spare clock enables, as it reaches those of the head.
     wire         capture = complete && !fill_at[0] && !fill_at[1];
     wire         capture_spare_hold = spare_at_2[0] || (spare_at_3[0] && !spare_at_2[1]);
     wire         capture_spare_move = spare_at_3[0];
@@ -401,9 +401,8 @@ module tx_queue (
     wire [5:0]   left_recent = (others_recent < link_recent) ? link_recent - others_recent : 6'd0;
 
     // The ceiling is the limit on outstanding credits, and every cycle
-    // grants what is left below it, up to four. Granting right up to the
-    // limit keeps the outstanding count within a slot of it, instead of a
-    // sawtooth four slots deep below it.
+    // grants what is left below it, up to four, so the outstanding count
+    // stays at the limit rather than up to four slots below it.
     reg  [8:0]   ceiling;
 
     // An entry waits in the SRAMs once the fill entry has gone past the
