@@ -98,12 +98,19 @@ module tx_queue (
     // An entry that completes at distance 2 or more is copied to a spare
     // with the slots that complete it. The copy does not wait for the window:
     // at distance 2 with an advance the entry also goes into the head, and
-    // the spare copy and its SRAM write are simply not used. The copy goes to
-    // the spare that holds neither the next entry nor the one after, else to
-    // the one with the entry after.
+    // the spare copy and its SRAM write are simply not used. Without an
+    // advance the copy goes to the spare that holds neither the next entry
+    // nor the one after, else to the one with the entry after. With an
+    // advance the next entry moves into the head, so the copy goes to the
+    // spare that does not hold the entry after. The late advance so reaches
+    // the spare clock enables, as it reaches those of the head.
     wire         capture = complete && !fill_at[0] && !fill_at[1];
-    wire         capture_spare = spare_at_2[0] || (spare_at_3[0] && !spare_at_2[1]);
-    wire [1:0]   capture_to = {capture && capture_spare, capture && !capture_spare};
+    wire         capture_spare_hold = spare_at_2[0] || (spare_at_3[0] && !spare_at_2[1]);
+    wire         capture_spare_move = spare_at_3[0];
+    wire [1:0]   capture_hold = {capture && capture_spare_hold, capture && !capture_spare_hold};
+    wire [1:0]   capture_move = {capture && capture_spare_move, capture && !capture_spare_move};
+    wire         capture_spare = advance ? capture_spare_move : capture_spare_hold;
+    wire [1:0]   capture_to = advance ? capture_move : capture_hold;
     wire         from_staging = fill_at[2];
 
     reg  [447:0] merged;
@@ -231,10 +238,10 @@ module tx_queue (
 
     always @(*) begin
         for (copy = 0; copy < 2; copy = copy + 1) begin
-            hold_spare_2[copy] = capture_to[copy] ? fill_at[2] : spare_at_2[copy];
-            hold_spare_3[copy] = capture_to[copy] ? fill_at[3] : spare_at_3[copy];
-            move_spare_2[copy] = capture_to[copy] ? fill_at[3] : spare_at_3[copy];
-            move_spare_3[copy] = capture_to[copy] && fill_at[4];
+            hold_spare_2[copy] = capture_hold[copy] ? fill_at[2] : spare_at_2[copy];
+            hold_spare_3[copy] = capture_hold[copy] ? fill_at[3] : spare_at_3[copy];
+            move_spare_2[copy] = capture_move[copy] ? fill_at[3] : spare_at_3[copy];
+            move_spare_3[copy] = capture_move[copy] && fill_at[4];
         end
     end
 
@@ -393,11 +400,10 @@ module tx_queue (
     wire [5:0]   link_recent = PACING_LINK >> link_width;
     wire [5:0]   left_recent = (others_recent < link_recent) ? link_recent - others_recent : 6'd0;
 
-    // Credits go out four at a time, whenever four more stay within the
-    // limit, so the grant is one compare against a registered ceiling.
+    // The ceiling is the limit on outstanding credits, and every cycle
+    // grants what is left below it, up to four, so the outstanding count
+    // stays at the limit rather than up to four slots below it.
     reg  [8:0]   ceiling;
-    reg          granting;
-    reg          whole_queue;
 
     // An entry waits in the SRAMs once the fill entry has gone past the
     // registers. Grants then go on against a low ceiling rather than stop,
@@ -407,26 +413,15 @@ module tx_queue (
     always @(posedge clk) begin
         if (!rst_n) begin
             ceiling <= 9'd0;
-            granting <= 1'b0;
-            whole_queue <= 1'b0;
         end else if (!class_sending) begin
-            ceiling <= 9'd252;
-            granting <= 1'b1;
-            whole_queue <= 1'b1;
+            ceiling <= 9'd256;
         end else begin
-            ceiling <= (fill_near || (left_recent <= PACING_SRAM_SHARE)) ? PACING_BASE - 4 + {3'd0, left_recent} : PACING_DEEP - 4;
-            granting <= 1'b1;
-            whole_queue <= 1'b0;
+            ceiling <= (fill_near || (left_recent <= PACING_SRAM_SHARE)) ? PACING_BASE + {3'd0, left_recent} : PACING_DEEP;
         end
     end
 
-    // While the whole queue may be granted, the last one to three free slots
-    // go out as they are, because four of them may never come free while the
-    // class is stopped.
-    wire         grant = granting && (outstanding <= ceiling);
-    wire         top_up = whole_queue && (outstanding > 9'd252) && !outstanding[8];
-    wire [2:0]   top_up_count = {1'b0, 2'd0 - outstanding[1:0]};
-    wire [2:0]   grant_count = grant ? 3'd4 : (top_up ? top_up_count : 3'd0);
+    wire [8:0]   room = (outstanding < ceiling) ? ceiling - outstanding : 9'd0;
+    wire [2:0]   grant_count = (room > 9'd4) ? 3'd4 : room[2:0];
     wire [8:0]   kept = outstanding - {6'd0, slots_freed};
 
     always @(posedge clk) begin
