@@ -115,8 +115,28 @@ one frame of the 3,000 in its window was idle:
    4051.730 ns ERROR payload below 448 Gb/s: receive 448.01, transmit 447.85
 
 The same RTL passes ``workload`` at 448.0 Gb/s both ways with the bench of
-``81de7f1``, whose far end still sends zero epoch and echo bits. The cause
-of the idle frame with the new bench was not traced.
+``81de7f1``, whose far end still sends zero epoch and echo bits, and passes
+it with the bench of ``91471c4`` in Verilator. The cause of the idle frame
+in the simulator was not traced.
+
+``make bench THREADS=2`` (sign-off bench, coverage and mutants in
+Verilator, 1,376 s for the bench) on the RTL of ``e916537`` and the bench of
+``91471c4`` passed 32 of its 33 items. Only a comment of ``link_ctrl.v``
+changed during the run (``9b7aecd``). Only ``credits`` fails, at its known
+step, so coverage and mutants were not judged:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 20 s
+   OPEN  bench        32 of 33 items passed, 1376 s
+           fail run/test=credits: BENCH FAIL (1 errors), after: 8380.568 ns ERROR data alone after requests alone: a stream of data messages alone does not fill four slots a frame: 444.4 Gb/s
+   OPEN  coverage     1 of 2 items passed, 1411 s
+   OPEN  mutants      0 of 1 items passed, 1427 s
+   figures: bench_credit_round_trip_cycles=31.8 bench_rx_payload_gbps=448 bench_tx_payload_gbps=448 bench_nak_replay_cycles=12 bench_nak_replay_pin_cycles=18.5
+
+In the simulator ``credits`` fails at an earlier step (data alone, 434.6
+Gb/s) than in Verilator.
 
 Not checked
 -----------
