@@ -255,10 +255,10 @@ Rules taken out
 ``make model-variants`` takes out one rule at a time. Each run below ended in
 a counterexample. With two verifier threads the first error found can differ
 from run to run. Where two runs stopped on different checks, both are named.
-``NO_EPOCH`` and ``LANE0_FLAGS`` were run alone on ``link_training``
-(``make model MODELS=link_training MODEL_BREAK=...``). The other rows come
-from the last whole run of ``make model-variants``, made before the epoch and
-echo rule was added to the message model, and have not been run again since.
+The ``link_message`` and ``link_training`` rows were run one at a time with
+``make model MODELS=... MODEL_BREAK=...`` on the model of ``4c9d74d``. The
+``tx_pipeline`` rows come from the last whole run of ``make model-variants``,
+and that model has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -277,15 +277,15 @@ echo rule was added to the message model, and have not been run again since.
      - liveness
    * - ``NO_RESTART``
      - a restart clears the link state of the far end
-     - liveness
+     - no training loop without an outside cause, or liveness
    * - ``NO_TRAINING_TAIL``
      - training frames are ignored until the far end is heard (run without
        retraining faults, to stay within the time limit)
      - liveness
    * - ``NO_RESTART_ECHO``
      - the restart echo (see *Findings*)
-     - remote credits within the far end's free slots, or credit return
-       beyond the queue size
+     - none since the epoch and echo rule (see below), so it is not in
+       ``make model-variants``
    * - ``NO_EPOCH``
      - the exit waits for a frame that echoes our epoch, and the count of
        aligned frames sent starts again when the echo changes
@@ -337,7 +337,15 @@ The traces, in short:
   into training, so the link bounces between up and training for ever.
 
 ``NO_RESTART_ECHO``
-  See *Findings*.
+  See *Findings*. Before the epoch and echo rule it failed the check of
+  remote credits within the far end's free slots, or of a credit return
+  beyond the queue size. With the rule it ran to its end with no error
+  (3,397,062 states, 133 s). We have not traced why. A likely reason is
+  that the restarting end's epoch is 0 after its reset while the far end's
+  older frames echo 1, so it cannot leave on them and stays in training
+  until the far end has taken its restart frames. The epoch is one bit, and
+  two trainings before the reset would let them match again, which takes
+  more faults than the model allows. The restart echo therefore stays.
 
 ``NO_EPOCH``
   See *Findings*. B retrains, both ends train, and A retrains in the frame

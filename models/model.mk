@@ -25,7 +25,6 @@ MODEL_VARIANTS = \
 	link_message:NO_CREDIT_ONLY \
 	link_message:NO_RESTART \
 	link_message:NO_TRAINING_TAIL \
-	link_message:NO_RESTART_ECHO \
 	link_training:NO_EPOCH \
 	link_training:LANE0_FLAGS \
 	tx_pipeline:NO_FREEZE \
