@@ -70,6 +70,17 @@ set fabric_inputs [get_ports -filter "direction == input" fab_*]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min [expr {-$fabric_input_hold_margin}] $fabric_inputs
 
+# Fabric input setup
+# Sign-off read -7.6 ps at eight transmit ingress port registers of a layout
+# that this stage left at -1.2 ps elsewhere (eco-479-a52be82), because its
+# mean clock arrival, from which the fabric budgets count, is not this
+# stage's. The fabric inputs' maximum input delay (the functional
+# constraints' 340 ps) is raised by this margin for the repair and set back
+# after it.
+set fabric_input_setup_margin 10
+set fabric_input_budget 340
+set_input_delay {*}$core_outside -max [expr {$fabric_input_budget + $fabric_input_setup_margin}] $fabric_inputs
+
 # Repair on extracted wires
 # Nets of ports under case analysis, the scan enable among them, are buffered
 # for slew and load too.
@@ -83,6 +94,7 @@ repair_on_extracted_wires \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
   -route_seconds $eco_route_seconds
 set_input_delay {*}$core_outside -min 0 $fabric_inputs
+set_input_delay {*}$core_outside -max $fabric_input_budget $fabric_inputs
 
 # The router's last word on the ECO
 set drc_report [file join $dir drc.rpt]
