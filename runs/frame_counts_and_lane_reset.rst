@@ -1,6 +1,13 @@
 Frame counts and lane reset
 ===========================
 
+The ``replay_counts`` and ``lane_clocks`` runs named here were folded into
+the ends of ``replay`` and ``widths``, and ``rate`` and ``restart_credits``
+into ``credits`` and ``resets``, once the bench reached its limit of 12 runs
+(`bench_faults.rst`_).
+
+.. _bench_faults.rst: bench_faults.rst
+
 Two small RTL faults, mended in ``tx_stripe.v`` and ``rx_elastic_buffer.v``.
 
 Frames counted as replayed

@@ -1,6 +1,11 @@
 Receive credits at a restart
 ============================
 
+The ``restart_credits`` run named here was folded into the end of ``resets``
+once the bench reached its limit of 12 runs (`bench_faults.rst`_).
+
+.. _bench_faults.rst: bench_faults.rst
+
 After a core reset of the far end, with slots waiting in the block's receive
 path, the far end ended up holding fewer than 256 credits of a class on a
 quiet link, and the lost credits never came back. With 40 responses held

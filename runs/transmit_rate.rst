@@ -1,6 +1,11 @@
 Transmit payload rate at x16
 ============================
 
+The ``rate`` run named here was folded into the end of ``credits`` once the
+bench reached its limit of 12 runs (`bench_faults.rst`_).
+
+.. _bench_faults.rst: bench_faults.rst
+
 With a fabric that uses a credit shown after edge n for a slot sampled at
 edge n+2, a class sent alone reached about 418 Gb/s instead of 448. The
 bench's ``rate`` run (merged from ``6a8be2b``) measures it in windows of
