@@ -316,8 +316,11 @@ module rx_align (
     reg [5:0]  attempt_left;
     reg        failed_before;
 
-    // half a marker period in core cycles, about 1.475 a lane word
-    wire [5:0] half_period = (rx_width == WIDTH_X16) ? 6'd12 : (rx_width == WIDTH_X8) ? 6'd24 : 6'd47;
+    // Half a marker period in whole core cycles, rounded down (8, 16 and 32
+    // lane words are 11.8, 23.6 and 47.2 cycles). Rounded up, a lane that
+    // gives up just after half a period joins the attempt before, and the
+    // next give-up then finds it empty and reports it late.
+    wire [5:0] half_period = (rx_width == WIDTH_X16) ? 6'd11 : (rx_width == WIDTH_X8) ? 6'd23 : 6'd47;
     wire       first_drop = (drop_lanes != 16'd0) && (attempt_left == 6'd0);
 
     always @(posedge core_clk) begin
