@@ -265,8 +265,11 @@ Runs
        the far end's 48th x8 training frame and then once every 16, and sets
        ``DESKEW_LATE`` to lane 5 alone, which stays set when the link comes
        up at x4 and clears by a write. At x16, 6 to 9 words may be absorbed
-       or not, and ``DESKEW_LATE`` may then name the late lane or the other
-       active lanes. At 5.0 words the link comes up with nothing counted.
+       or not. Read between two equal reads of ``DESKEW_ERRORS``,
+       ``DESKEW_LATE`` is 0 with nothing counted and otherwise names the late
+       lane, the other active lanes or both, since each counted failure flags
+       one of the two and the bits stick. At 5.0 words the link comes up with
+       nothing counted.
        With the clocks stopped early, ``LANE_STATUS`` reads ``00FF_00FF`` at
        x8 and ``000F_000F`` at x4 once the link is up, and after each upshift
        ``FFFF_FFFF``, with no frame discarded.

@@ -2476,12 +2476,26 @@ module isl_link_tb;
     end
     reg_read(ADDR_STATUS, status);
     if (outcome == LATE_EITHER) begin
-      read_counter(ADDR_DESKEW_ERRORS, errors_last);
-      reg_read(ADDR_DESKEW_LATE, late);
+      // A counted failure may fall between the two reads, so read again
+      // until DESKEW_ERRORS holds still around DESKEW_LATE.
+      steps = 0;
+      do begin
+        read_counter(ADDR_DESKEW_ERRORS, errors_first);
+        reg_read(ADDR_DESKEW_LATE, late);
+        read_counter(ADDR_DESKEW_ERRORS, errors_last);
+        steps++;
+      end while (errors_first != errors_last && steps < 8);
       outcome_text = far.active ? "absorbed" : "not absorbed in 600 ns";
       $display("%t %s: %s, %0d counted failures, DESKEW_LATE %h", $realtime, what, outcome_text, errors_last, late);
-      if (late !== 32'd0 && late !== 32'(1 << lane) && late !== others) begin
-        fail($sformatf("DESKEW_LATE %h with %s, neither that lane nor the others", late, what));
+      if (errors_first != errors_last) begin
+        fail($sformatf("DESKEW_ERRORS moved between every pair of reads with %s", what));
+      end else if (errors_last == 0 && late !== 32'd0) begin
+        fail($sformatf("DESKEW_LATE %h with %s and no counted failure", late, what));
+      end else if (errors_last != 0 && late !== 32'(1 << lane) && late !== others
+                   && late !== (others | 32'(1 << lane))) begin
+        // Each failure flags the late lane or the others, and the bits stick
+        fail($sformatf("DESKEW_LATE %h with %s after %0d counted failures, not that lane, the others or both",
+                       late, what, errors_last));
       end
     end else begin
       if ((status & 32'h3C) != (32'h20 | 32'(width << 2))) begin
