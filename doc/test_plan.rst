@@ -667,66 +667,22 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-**Classes mixed by messages** (``credits``, last window). With request,
-probe, response and data messages in equal numbers, data carries five eighths
-of the slots. On the RTL of ``dfd1800`` (the pacing of ``d3fae38``) the
-fabric holds data without data credit in 9.8% of cycles while the other
-classes never wait, and the link falls short of 448 Gb/s. In the sign-off
-bench check (Verilator) the window gives 445.3 Gb/s (994 of 1000 frame times
-full), below the bar of 0.995, so ``credits`` fails there. The project's
-simulator gives 447.6 Gb/s (999 of 1000) in the same place. The other four
-windows give 448.0 Gb/s in both. Because ``credits`` fails, the sign-off
-coverage and mutant checks cannot judge the bench on this RTL.
+Every run passes on the RTL of ``23b20e5`` with the bench of ``9ed13e2``, in
+Verilator (sign-off bench check) and in the project's simulator. Two steps
+pass with little to spare:
 
-One run fails on the RTL of ``d863b4e`` (``rtl12`` merged), at its last
-step, so every check before that step is still made. Because a run fails
-with no mutant, the sign-off coverage and mutant checks cannot judge the
-committed bench. Their figures below come from a copy of the bench without
-that step.
-
-**Data alone right after requests alone** (``credits``). The bench's fabric
-uses every data credit in the cycle after the grant, offers up to three
-slots a cycle and always has data waiting, so the link should stay busy, as
-*Fabric to link (fab_tx)* says of the credit pacing. The block of ``main``
-never fills the link, and the block of ``d863b4e`` fills it only after a
-ramp of some 300 ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - First window of 250 ns, from 120 ns after the data starts
-     - Next windows of 250 ns
-   * - ``main``
-     - 358.4 Gb/s, fabric short of data credit in 93 cycles
-     - 407.2 and 419.3 Gb/s, never 448
-   * - ``d863b4e`` (transmit side as at ``0cc22b9``)
-     - 444.4 Gb/s (248 frames in 250 ns), short in 5 cycles
-     - 448.0 Gb/s in the next three, with 2,500 messages in place of 500
-       (438.1 Gb/s in the first window of that longer step)
-
-The ``main`` row was measured with the step right after the first
-requests-alone step, as a scratch copy of the bench placed it. The committed
-bench runs it at the end of ``credits``, where ``main`` gives 367.4 Gb/s.
-Run in the project's own four-state simulator (``run_sim`` of the tool
-include) in place of the sign-off check's Verilator, the same step gives
-367.4 Gb/s on ``d863b4e`` as well, so the ramp depends on the order of events
-and not on the RTL change alone.
-The same shortfall follows any start of the data class while it already
-holds far-end credit, for example right after a core reset (361.5 Gb/s on
-``main``). The earlier data-alone step of ``credits`` passes, because the
-fabric enters it holding more data credit.
-
-On the RTL of ``0cc22b9`` a lane 5.0 words late at an x16 upshift never
-came up (126 failed attempts in 2 us, and the same at 4.9 words). The RTL of
-``d863b4e`` absorbs it, and ``widths`` passes.
-
-In that simulator ``workload`` also fails. Its transmit window holds one idle
-frame among 3,000 (447.85 Gb/s against 447.95) while the fabric waits for
-credit, which is the same shortfall of the credit pacing. The bench of
-``5dc5751`` fails there earlier on the same RTL, on an unknown ``tx_active``
-at 2.5 ns, one edge before the register of ``tx_active`` clears, which the
-check from the third edge now allows.
+- **Classes mixed by messages** (``credits``, last window) gives 447.6 Gb/s
+  (999 of 1000 frame times full) in Verilator and 447.1 Gb/s in the
+  project's simulator, against a bar of 0.995. Over 20 seeds of that
+  simulator one window (seed 17) gave 0.993. The data class needs up to nine
+  slots queued to start a message and spills to its SRAMs at 14 to 18, and
+  the 6-cycle share it is paced by swings wider than that band
+  (``runs/transmit_rate.rst``).
+- **The late lane at an x16 upshift** (``widths``, lane 12 seven words late)
+  depends on which lane gives up first in each attempt, which the lane
+  phases decide. Verilator and the project's simulator count two and four
+  failures and read ``0000_EFFF`` and ``0000_FFFF``
+  (``runs/alignment_window.rst``).
 
 The ready-to-valid rule groups the slots of one cycle, so a set of three
 slots leaves only when all three ready bits were high. With one-cycle stalls
@@ -757,13 +713,14 @@ On the bench of ``7c746ae`` and the RTL of ``7139a10`` the check passes with
 99.23% of lines (1798 of 1812) and 98.12% of branches (730 of 744). The
 points left are the same kinds as above.
 
-The committed bench of ``74a3782`` on the RTL of ``d863b4e`` cannot be judged,
-because ``credits`` fails (Known misses). A copy of it without that run's
-last step passes the check with 99.25% of lines (1853 of 1867) and 98.29% of
-branches (749 of 762), and its mutant check catches 27 of 30 mutants over
-all modules and 15 of 20 in control logic (run record *Mutants*). The points
-left are the same kinds as above. The nine survivors of the earlier draws
-and what was tried on each are in the run record.
+On the RTL of ``23b20e5`` and the bench of ``9ed13e2`` the check passes
+with 99.28% of lines (1927 of 1941) and 98.35% of branches (773 of 786), and
+the mutant check catches 26 of 30 mutants over all modules and 16 of 20 in
+control logic. Its survivors include an inverted reset of the transmit error
+synchronizer (``tx_path``) and the frame valid held at 1 in the echo update
+of ``link_ctrl``. Read from the logic, the second lets the echo follow the
+decoded bits of frames that are not training frames, which the far end's
+next training frame puts right, and no run of the bench tells it apart yet.
 
 On the frozen RTL (commit ``626fdb0``, checked on ``2a83120``) it passes with
 99.23% of lines (1814 of 1828) and 98.12% of branches (730 of 744). From the
