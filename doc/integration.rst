@@ -155,7 +155,7 @@ from the mean arrival at the block's ``core_clk`` registers, so the chip must
 balance its fabric clock against that mean. The hand-off views and the
 boundary constraints (``make handoff``) carry these means, taking each
 register midway between its early and late arrival, from the ECO layout
-(run handoff-479-a52be82):
+(run handoff-479-23b20e5):
 
 .. list-table::
    :header-rows: 1
@@ -165,20 +165,20 @@ register midway between its early and late arrival, from the ECO layout
      - Mean at the registers, FF
    * - ``core_clk``
      - 360.6 ps
-     - 253.1 ps
+     - 254.5 ps
    * - ``tx_clk``
-     - 234.0 ps
-     - 153.6 ps
+     - 233.3 ps
+     - 152.1 ps
    * - ``rx_clk[i]``
-     - 84.4 to 90.9 ps
-     - 52.5 to 56.7 ps
+     - 84.0 to 94.2 ps
+     - 52.2 to 58.5 ps
    * - ``reg_clk``
-     - 133.5 ps
-     - 85.4 ps
+     - 131.2 ps
+     - 87.0 ps
 
 The ECO stage's own report, on late arrivals at SS, reads ``core_clk`` from
-366.6 to 447.8 ps with a mean of 402.9 ps, and ``tx_clk`` from 260.3 to
-290.7 ps (eco-479-a52be82). ``core_clk`` misses the 380 ps and 60 ps that the
+361.8 to 447.8 ps with a mean of 403.4 ps, and ``tx_clk`` from 254.8 to
+300.7 ps (eco-479-23b20e5). ``core_clk`` misses the 380 ps and 60 ps that the
 design plan allows (*Design plan*, Clock distribution), and the chip must
 allow for the whole spread.
 
