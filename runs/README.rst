@@ -912,6 +912,96 @@ its figures with them.
      - 62,826 (65.6%)
      - `eco.rst`_
 
+   * - place-479-075f39f
+     - placement, RTL repairs without the alignment window
+     - -11.7
+     - -150
+     - -9.5
+     - 
+     - 
+     - 179,006
+     - 59,707 (62.3%)
+     - `repairs_layout.rst`_
+   * - cts-479-075f39f
+     - clock trees
+     - -15.7
+     - -251
+     - +8.4
+     - 
+     - 
+     - 196,329
+     - 62,280 (65.0%)
+     - `repairs_layout.rst`_
+   * - route-479-075f39f
+     - routing, one call of about 320 s
+     - -84.6
+     - -3,653
+     - +1.6
+     - 0
+     - 0
+     - 202,093
+     - 62,780 (65.5%)
+     - `repairs_layout.rst`_
+   * - eco-479-075f39f
+     - ECO stage with the fabric input setup margin
+     - +0.3
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 202,170
+     - 62,788 (65.5%)
+     - `repairs_layout.rst`_
+   * - place-479-23b20e5
+     - placement, RTL of the repairs
+     - -14.9
+     - -217
+     - -8.4
+     - 
+     - 
+     - 180,476
+     - 59,709 (62.3%)
+     - `repairs_layout.rst`_
+   * - cts-479-23b20e5
+     - clock trees
+     - -28.3
+     - -2,021
+     - +4.6
+     - 
+     - 
+     - 195,153
+     - 62,015 (64.7%)
+     - `repairs_layout.rst`_
+   * - route-479-23b20e5
+     - routing, one call of 351 s
+     - -52.2
+     - -967
+     - +7.9
+     - 0
+     - 0
+     - 200,736
+     - 62,589 (65.3%)
+     - `repairs_layout.rst`_
+   * - final-479-23b20e5
+     - fill, extracted
+     - -52.4
+     - -985
+     - +8.0
+     - 
+     - 
+     - 200,736
+     - 62,589 (65.3%)
+     - `repairs_layout.rst`_
+   * - eco-479-23b20e5
+     - ECO stage with the fabric input setup margin
+     - +0.4
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 200,909
+     - 62,605 (65.3%)
+     - `repairs_layout.rst`_
    * - bench-91471c4
      - bench and message model on the epoch and echo training rule, RTL of
        e916537
@@ -947,3 +1037,4 @@ its figures with them.
 .. _notch_corner.rst: notch_corner.rst
 .. _pacing_layout.rst: pacing_layout.rst
 .. _training_loop.rst: training_loop.rst
+.. _repairs_layout.rst: repairs_layout.rst

@@ -1,5 +1,5 @@
 Bench steps for the rate, restart credit, replay count and lane clock faults
-===========================================================================
+============================================================================
 
 Four groups of bench steps were written, one for each fault. They were
 first run as runs of their own (``rate``, ``restart_credits``,
