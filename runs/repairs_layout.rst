@@ -75,7 +75,22 @@ mean clock arrival. The ECO stage now raises the fabric inputs' maximum
 input delay by 10 ps for its repair (``8a26acd``), as it already lowers their
 minimum delay by 20 ps for hold, and sets both back afterwards.
 
-SIGNOFF_FIGURES
+Sign-off timing and electrical checks, run alone on eco-479-23b20e5 (run
+signoff-479-23b20e5, about 95 minutes with 8 jobs), pass every item. The
+worst setup is again a fabric input into a transmit ingress port register,
+now met:
+
+.. code-block:: text
+
+   setup/func/SS pass 0.003333 ns (at least 0), fab_tx_data[365] to u_tx_path.u_tx_ingress.port_word[2][109]$_DFF_P_/D
+   setup/func/FF pass 0.11764 ns (at least 0), ...
+   PASS  electrical   13 of 13 items passed
+   figures: period_ns=0.6779 setup_slack_ns=0.003333 hold_slack_ns=0.007253
+
+The only failed item of that run is the open-item row for slack, which no
+longer has a miss under it and is removed. No whole sign-off run was made
+on this layout, so DRC, LVS, IR drop, power and the sign-off clock check
+were not run on it.
 
 .. _alignment_window.rst: alignment_window.rst
 .. _notch_corner.rst: notch_corner.rst
