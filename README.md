@@ -55,12 +55,14 @@ record:
 
 All twelve bench runs pass, and so do the sign-off coverage and mutant
 checks (99.28% of lines, 98.35% of branches, 26 of 30 and 16 of 20
-mutants). The layout of this RTL (runs of `23b20e5`, `runs/repairs_layout.rst`)
-is laid out at 479.52 um (its GDS was not written for this record). The routing stage routes in one call of the router
-with no violation, and after the ECO stage setup reads +0.4 ps and hold
-+10.0 ps on extracted wires, with no router violation. Sign-off timing and electrical checks were run alone on it (run signoff-479-23b20e5): every setup, hold and electrical check passes, with setup at +3.3 ps (a fabric input into a
-transmit ingress port register, functional mode at SS) and hold at +7.3 ps
-at FF. The hand-off views in `views/` are those of this layout.
+mutants). This RTL is laid out at 479.52 um (runs of `23b20e5`,
+`runs/repairs_layout.rst`; no GDS was written for this record). The routing
+stage routes in one call of the router with no violation, and after the ECO
+stage setup reads +0.4 ps and hold +10.0 ps on extracted wires, with no
+router violation. Sign-off timing and electrical checks were run alone on
+it (run signoff-479-23b20e5): every setup, hold and electrical check
+passes, with setup at +3.3 ps (a fabric input into a transmit ingress port
+register, functional mode at SS) and hold at +7.3 ps at FF. The hand-off views in `views/` are those of this layout.
 
 Open, each with its record in `runs/`:
 - **Outline.** The die is 479.52 x 239.76 um (114,969.7 um^2) against the
