@@ -20,6 +20,7 @@ module tx_lane_fifo (
     output wire        space_one,
     output wire        space_two,
     output wire        space_three,
+    output wire        space_four,
     output reg         core_error,
 
     // tx side
@@ -99,6 +100,8 @@ module tx_lane_fifo (
     assign space_two = space_one && (read_gray_core != nearly_full_gray);
     assign space_three = space_two && (read_gray_core != half_full_gray);
 
+    assign space_four = (read_gray_core == write_gray);
+
     // The core may see 0 to 4 words in use, at these five read pointers
     // alone. A distance of 5 to 7 cannot arise from the pointers' own steps
     // and is only reported.
@@ -147,11 +150,14 @@ module tx_lane_fifo (
     // ----------------------------------------------------------------
     // tx side
 
+    // The pointer stops at the edge where tx_active falls, although tx_data
+    // still takes that word. The core side then finds exactly the words shown
+    // with tx_active high, which it needs to tell emptied frames from sent ones.
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin
             read_pointer <= 4'd0;
             read_gray <= 4'd0;
-        end else if (reading) begin
+        end else if (reading && tx_side_rst_n) begin
             read_pointer <= read_pointer + 4'd1;
             read_gray <= to_gray(read_pointer + 4'd1);
         end

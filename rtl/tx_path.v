@@ -416,6 +416,7 @@ module tx_path (
     wire [15:0]   space_one;
     wire [15:0]   space_two;
     wire [15:0]   space_three;
+    wire [15:0]   space_four;
 
     // The read pointers of all lanes move on one strobe from one reset, so
     // the stripe stage takes its space from lane 8 alone, beside the tx_clk
@@ -446,9 +447,11 @@ module tx_path (
         .column_taken     (column_taken),
         .accept_sure      (accept_sure),
         .fifo_rst_n       (fifo_rst_n),
+        .lanes_ready      (lanes_ready),
         .space_one        (space_one[SPACE_LANE]),
         .space_two        (space_two[SPACE_LANE]),
         .space_three      (space_three[SPACE_LANE]),
+        .space_four       (space_four[SPACE_LANE]),
         .fifo_write       (fifo_write),
         .fifo_data        (fifo_data),
         .fifo_lane_active (fifo_lane_active),
@@ -501,6 +504,7 @@ module tx_path (
                 .space_one     (space_one[lane_index]),
                 .space_two     (space_two[lane_index]),
                 .space_three   (space_three[lane_index]),
+                .space_four    (space_four[lane_index]),
                 .core_error    (core_error[lane_index]),
                 .tx_clk        (tx_clk),
                 .tx_rst_n      (tx_alive),

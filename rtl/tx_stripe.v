@@ -8,7 +8,9 @@
 // nak a sequenced x16 frame held here goes out as an idle frame or is
 // dropped, and an idle frame ahead of a replayed one is written only while
 // the FIFOs have room for both. A sequenced frame counts as sent for the
-// first time until it has been written to the lane FIFOs, whatever its kind.
+// first time until it has been written to the lane FIFOs, whatever its kind,
+// and each frame that a transmit reset keeps off the lanes leaves one later
+// replay uncounted.
 module tx_stripe (
     input  wire         clk,
     input  wire         rst_n,
@@ -35,9 +37,11 @@ module tx_stripe (
 
     // lane FIFOs
     input  wire         fifo_rst_n,
+    input  wire         lanes_ready,
     input  wire         space_one,
     input  wire         space_two,
     input  wire         space_three,
+    input  wire         space_four,
     output wire         fifo_write,
     output wire [511:0] fifo_data,
     output wire [15:0]  fifo_lane_active,
@@ -209,6 +213,56 @@ module tx_stripe (
         end
     end
 
+    // A sequenced frame that the transmit reset empties from the lane FIFOs,
+    // or that is written while they are in reset, never reaches tx_data. It
+    // was counted when written, and the replay will write it again, so one
+    // replay write is left uncounted for each such frame.
+    //
+    // The FIFO space seen in the first cycle of the reset gives exactly the
+    // words not shown with tx_active high, because the read pointer stops a
+    // tx_clk cycle before tx_alive falls. That is more than the 0.5 ns
+    // crossing bound, so the last pointer value has arrived by then.
+    reg  [3:0]   frames_written;
+    reg  [3:0]   replays_owed;
+    wire         reset_start = !fifo_rst_n && lanes_ready;
+    wire [3:0]   unread = {!space_one, !space_two, !space_three, !space_four};
+
+    // last four columns, newest first, marked where a sequenced frame ended
+    always @(posedge clk) begin
+        if (reset_start) begin
+            frames_written <= frames_written & unread;
+        end else if (!fifo_rst_n) begin
+            frames_written <= 4'd0;
+        end else if (fifo_write) begin
+            frames_written <= {frames_written[2:0], sequenced_done};
+        end
+    end
+
+    wire [2:0]   emptied = (fifo_rst_n || lanes_ready) ? 3'd0 :
+                           frames_written[0] + frames_written[1] + frames_written[2] + frames_written[3];
+    wire [4:0]   owed_now = replays_owed + emptied;
+    wire         replay_write = sequenced_done && !first_sending;
+    wire         skip = replay_write && (!fifo_rst_n || (replays_owed != 4'd0));
+    reg  [4:0]   owed_next;
+
+    always @(*) begin
+        if (!fifo_rst_n) begin
+            owed_next = owed_now + (sequenced_done && first_sending);
+        end else begin
+            owed_next = owed_now - skip;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || link_restart) begin
+            replays_owed <= 4'd0;
+        end else if (owed_next[4]) begin
+            replays_owed <= 4'hF;
+        end else begin
+            replays_owed <= owed_next[3:0];
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             tx_frame_sent <= 1'b0;
@@ -216,7 +270,7 @@ module tx_stripe (
             train_frame_sent <= 1'b0;
         end else begin
             tx_frame_sent <= sequenced_done && first_sending;
-            frame_replayed <= sequenced_done && !first_sending;
+            frame_replayed <= replay_write && !skip;
             train_frame_sent <= frame_done && (column_kind == KIND_TRAINING);
         end
     end
