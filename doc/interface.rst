@@ -88,7 +88,12 @@ What a reset of one domain alone does:
        reset*). The link retrains without restart after release. Frames lost
        in the FIFOs come back by the far end's nak, or by the replay timeout
        when the reset cut a replay that a nak had already started, because
-       the far end's repeated naks are then ignored.
+       the far end's repeated naks are then ignored. A lost frame is counted
+       in ``TX_FRAMES`` or ``REPLAYED_FRAMES`` as if it had been sent, and
+       one later replayed frame is left out of ``REPLAYED_FRAMES`` for it, so
+       both counters match the frames on ``tx_data`` once the replay has
+       sent them. A frame cut by the reset within its words may count either
+       way.
    * - ``reg_rst_n``
      - Clears the register port only. ``reg_ack`` can still rise after the
        first ``reg_clk`` edge after ``reg_rst_n`` falls, and stays low from

@@ -401,9 +401,26 @@ otherwise. The register returns to 0 at a restart with the sequence numbers.
 For example, if the far end naks frame 37 when frames up to 52 have been
 written to the lane FIFOs and frame 53 is dropped in the select stage, the
 replay sends 37 to 53, and 16 frames count as replayed and one as new. A frame
-counts as sent once it is written to the lane FIFOs, so a frame that
-``tx_rst_n`` empties from them stays counted and its replay counts as
-replayed.
+counts as sent once it is written to the lane FIFOs.
+
+A transmit reset can still keep a written frame off the lanes, by emptying the
+lane FIFOs or because the frame is written while their core side is in reset.
+The replay then writes that frame again as a repeat. The stripe stage keeps a
+count of such frames (``replays_owed``, four bits, held at 15 when full), and
+a replayed frame written while the count is above zero lowers it instead of
+counting. Frames written while the FIFOs' core side is in reset raise it
+directly. For the emptied frames the stage keeps one bit for each of the last
+four columns written, set where a sequenced frame ended. In the first cycle in
+which the FIFOs' core side is in reset (the synchronized ``tx_alive`` low) it
+keeps only the bits of the columns not yet read, which the space flags of lane
+8 give, and adds them to the count in the next cycle. The read pointer stops
+at the ``tx_clk`` edge at which ``tx_active`` falls, one cycle before
+``tx_alive`` falls. The last pointer value therefore crosses within the 0.5 ns
+bound before the reset does, and the flags show exactly the words not sent.
+For example, if a transmit reset empties frames 154 to 157 and the link sends
+158 to 168 as new frames after training, the replay of 154 to 168 that the
+far end's nak starts counts 4 frames in neither counter and 11 as replayed.
+A restart clears the count along with the sequence numbers.
 
 A nak that repeats the ack_seq of a replay already under way is ignored (see
 *Interface specification*, Acknowledgement and replay). The far end naks in
