@@ -239,17 +239,18 @@ module tx_stripe (
     end
 
     wire [2:0]   emptied = (fifo_rst_n || lanes_ready) ? 3'd0 :
-                           frames_written[0] + frames_written[1] + frames_written[2] + frames_written[3];
-    wire [4:0]   owed_now = replays_owed + emptied;
+                           {2'd0, frames_written[0]} + {2'd0, frames_written[1]} +
+                           {2'd0, frames_written[2]} + {2'd0, frames_written[3]};
+    wire [4:0]   owed_now = {1'b0, replays_owed} + {2'd0, emptied};
     wire         replay_write = sequenced_done && !first_sending;
     wire         skip = replay_write && (!fifo_rst_n || (replays_owed != 4'd0));
     reg  [4:0]   owed_next;
 
     always @(*) begin
         if (!fifo_rst_n) begin
-            owed_next = owed_now + (sequenced_done && first_sending);
+            owed_next = owed_now + {4'd0, sequenced_done && first_sending};
         end else begin
-            owed_next = owed_now - skip;
+            owed_next = owed_now - {4'd0, skip};
         end
     end
 
