@@ -413,10 +413,11 @@ directly. For the emptied frames the stage keeps one bit for each of the last
 four columns written, set where a sequenced frame ended. In the first cycle in
 which the FIFOs' core side is in reset (the synchronized ``tx_alive`` low) it
 keeps only the bits of the columns not yet read, which the space flags of lane
-8 give, and adds them to the count in the next cycle. The read pointer stops
-at the ``tx_clk`` edge at which ``tx_active`` falls, one cycle before
-``tx_alive`` falls. The last pointer value therefore crosses within the 0.5 ns
-bound before the reset does, and the flags show exactly the words not sent.
+8 give, and adds them to the count in the next cycle. The read pointer does
+not move at the ``tx_clk`` edge at which ``tx_active`` and ``tx_alive`` fall,
+so its last move comes a cycle before ``tx_alive`` falls. The last pointer
+value therefore crosses within the 0.5 ns bound before the reset does, and
+the flags show exactly the words not sent.
 For example, if a transmit reset empties frames 154 to 157 and the link sends
 158 to 168 as new frames after training, the replay of 154 to 168 that the
 far end's nak starts counts 4 frames in neither counter and 11 as replayed.

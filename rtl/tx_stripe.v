@@ -219,8 +219,8 @@ module tx_stripe (
     // replay write is left uncounted for each such frame.
     //
     // The FIFO space seen in the first cycle of the reset gives exactly the
-    // words not shown with tx_active high, because the read pointer stops a
-    // tx_clk cycle before tx_alive falls. That is more than the 0.5 ns
+    // words not shown with tx_active high, because the read pointer last
+    // moves a tx_clk cycle before tx_alive falls. That is more than the 0.5 ns
     // crossing bound, so the last pointer value has arrived by then.
     reg  [3:0]   frames_written;
     reg  [3:0]   replays_owed;
