@@ -480,6 +480,13 @@ module isl_link_tb;
   logic [7:0]  nak_seq;
   realtime     nak_result;
 
+  // Frames counted on the lanes
+  bit wire_count_open;
+  bit wire_seen [256];
+  int wire_new;
+  int wire_again;
+  int wire_cut;
+
   task automatic far_rx_edge();
     word_t lane0;
     logic [LANES-1:0] mask;
@@ -513,6 +520,9 @@ module isl_link_tb;
       if (core_reset_pending) begin
         core_reset_pending = 1'b0;
         block_epoch_reset = 1'b1;
+      end
+      if (wire_count_open && far_rx_phase != 0 && !far_rx_training) begin
+        wire_cut++;
       end
       far_rx_sync = 1'b0;
       far_rx_counting = 1'b0;
@@ -792,11 +802,6 @@ module isl_link_tb;
   // Sequenced frames on the lanes while counted: new under their seq, or sent
   // again. The seq half a wrap ahead is forgotten, so that numbers reused
   // after a wrap count as new.
-  bit wire_count_open;
-  bit wire_seen [256];
-  int wire_new;
-  int wire_again;
-
   function automatic void wire_count(logic [7:0] seq);
     if (!wire_count_open) begin
       return;
@@ -1420,7 +1425,7 @@ module isl_link_tb;
       if (choices.size() == 0) begin
         break;
       end
-      cls = choices[$urandom_range(0, choices.size() - 1)];
+      cls = choices[own_random ? own_draw(choices.size()) : $urandom_range(0, choices.size() - 1)];
       fab_offer_message[k] = fab_current[cls];
       fab_offer_slot[k] = fab_current_next[cls];
       word = '0;
@@ -1882,6 +1887,27 @@ module isl_link_tb;
   int  mix [CLASSES];
   int  gen_level;
 
+  // Random source of the bench's own, seeded from +seed, so that steps which
+  // need traffic to differ by seed do not depend on how a simulator seeds
+  // $urandom in each process
+  bit          own_random;
+  int unsigned own_state;
+
+  function automatic void own_seed(int round);
+    own_state = 32'h9E37_79B9 * (32'(seed) * 32'd16 + 32'(round) + 32'd1);
+    if (own_state == 0) begin
+      own_state = 32'h1234_5678;
+    end
+    repeat (8) void'(own_draw(2));
+  endfunction
+
+  function automatic int own_draw(int count);
+    own_state ^= own_state << 13;
+    own_state ^= own_state >> 17;
+    own_state ^= own_state << 5;
+    return int'(own_state % 32'(count));
+  endfunction
+
   function automatic int pick_class();
     int total;
     int draw;
@@ -1889,7 +1915,7 @@ module isl_link_tb;
     for (int c = 0; c < CLASSES; c++) begin
       total += mix[c];
     end
-    draw = $urandom_range(0, total - 1);
+    draw = own_random ? own_draw(total) : $urandom_range(0, total - 1);
     for (int c = 0; c < CLASSES; c++) begin
       if (draw < mix[c]) begin
         return c;
@@ -3107,6 +3133,7 @@ module isl_link_tb;
     gen_dut_left = 0;
     drain(4000);
     restart_credit_steps();
+    tx_reset_count_steps();
   endtask
 
   // A core reset of the block while both ends train after a lane reset, once
@@ -4049,6 +4076,7 @@ module isl_link_tb;
   // with messages waiting. The far end returns credits and acks in its next
   // frame and its fabric takes every slot as it arrives.
   localparam real RATE_FULL_SHARE = 0.995;
+  localparam int  RANDOM_MIX_ROUNDS = 5;
 
   bit     rate_window_open;
   longint rate_credit_sum [CLASSES];
@@ -4138,6 +4166,22 @@ module isl_link_tb;
     gen_dut_left = 0;
     gen_far_left = 0;
     drain(3000);
+
+    // A quarter of the messages each, and on every channel the class drawn
+    // at random among those with credit. A short window depends on the draw,
+    // so the step runs in rounds, each from an idle link with its own seed.
+    for (int round = 1; round <= RANDOM_MIX_ROUNDS; round++) begin
+      phase($sformatf("classes drawn at random, round %0d", round));
+      own_seed(round);
+      own_random = 1'b1;
+      traffic(100000, 100000);
+      rate_window($sformatf("classes at random, round %0d, first window", round), 600, CLASSES);
+      rate_window($sformatf("classes at random, round %0d, second window", round), 0, CLASSES);
+      gen_dut_left = 0;
+      gen_far_left = 0;
+      drain(3000);
+      own_random = 1'b0;
+    end
   endtask
 
   // Core resets of the far end with slots in the block's receive path. At
@@ -4305,6 +4349,68 @@ module isl_link_tb;
     end
   endtask
 
+  localparam int TX_RESET_CASES = 2;
+  localparam int TX_RESET_SEED_BASE = 8;
+
+  // A transmit reset while sequenced frames stream. Frames that the reset
+  // empties from the lane FIFOs never reached tx_data, so the replay that
+  // brings them is their first sending. A frame cut inside its words may count
+  // either way, and is seen on the lanes as an ordinary frame that
+  // tx_active ends early.
+  task automatic tx_reset_count_case(realtime delay, realtime length);
+    int sent_before;
+    int replayed_before;
+    int sent;
+    int replayed;
+    drain(3000);
+    read_counter(ADDR_TX_FRAMES, sent_before);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed_before);
+    for (int s = 0; s < 256; s++) begin
+      wire_seen[s] = 1'b0;
+    end
+    wire_new = 0;
+    wire_again = 0;
+    wire_cut = 0;
+    wire_count_open = 1'b1;
+    set_mix(25, 25, 25, 25);
+    traffic(400, 20);
+    wait_ns(delay);
+    if (to_far.pending() == 0) begin
+      fail($sformatf("traffic already over at a transmit reset %0.0f ns after the fabric started", delay));
+    end
+    far.allow_gaps = 1'b1;
+    tx_rst_n = 1'b0;
+    wait_ns(length);
+    tx_rst_n = 1'b1;
+    wait_ns(150);
+    wait_link_up(2000);
+    drain(4000);
+    far.allow_gaps = 1'b0;
+    wire_count_open = 1'b0;
+    read_counter(ADDR_TX_FRAMES, sent);
+    read_counter(ADDR_REPLAYED_FRAMES, replayed);
+    sent -= sent_before;
+    replayed -= replayed_before;
+    $display("%t transmit reset of %0.0f ns at %0.0f ns into traffic: TX_FRAMES +%0d, REPLAYED_FRAMES +%0d; on the lanes %0d new, %0d again, %0d cut",
+             $realtime, length, delay, sent, replayed, wire_new, wire_again, wire_cut);
+    if (sent != wire_new || replayed < wire_again || replayed > wire_again + wire_cut) begin
+      fail($sformatf("transmit reset in traffic: TX_FRAMES +%0d and REPLAYED_FRAMES +%0d, but %0d frames went on the lanes for the first time, %0d again and %0d were cut",
+                     sent, replayed, wire_new, wire_again, wire_cut));
+    end
+  endtask
+
+  task automatic tx_reset_count_steps();
+    realtime delay;
+    realtime length;
+    phase("transmit resets in traffic, frames counted on the lanes");
+    own_seed(TX_RESET_SEED_BASE);
+    for (int k = 0; k < TX_RESET_CASES; k++) begin
+      delay = real'(30 + own_draw(171));
+      length = real'(64 + own_draw(137));
+      tx_reset_count_case(delay, length);
+    end
+  endtask
+
   task automatic replay_count_steps();
     phase("naks of new frames, frames counted on the lanes");
     set_mix(25, 25, 25, 25);
@@ -4456,7 +4562,7 @@ module isl_link_tb;
     reg_period = 5.0;
     far_period = 1.0 / (1.0 + real'(ppm) * 1.0e-6);
     far_origin = 0.0;
-    time_limit = 30000.0;
+    time_limit = 40000.0;
     first_error_at = 0;
     keep_going = $test$plusargs("keep_going");
 
@@ -4641,6 +4747,8 @@ module isl_link_tb;
     gen_far_left = 0;
     gen_level = 64;
     set_mix(25, 25, 25, 25);
+    own_random = 1'b0;
+    own_seed(0);
     far.replay_timeout = 300.0;
     far.restart_guard = 1024.0 * core_period;
 
