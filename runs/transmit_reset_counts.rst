@@ -30,10 +30,11 @@ is in the *Design plan*, Nak to replay.
 Runs
 ----
 
-All runs were made in the simulator. The transmit reset step was run from a
-scratch copy of the bench, which is not committed. Like the bench's
-``replay_counts`` step, it counted the sequenced frames on the lanes as new or
-repeated. In each case the fabric offered 400 messages and the far end 20,
+All runs were made in the simulator. The bench's transmit reset step, at the
+end of ``resets``, judged the RTL before and after the fix. Wider cases were
+run from a scratch copy of the bench with a step of its own, which is not
+committed. Like the bench's nak count step, it counted the sequenced frames
+on the lanes as new or repeated. In each case the fabric offered 400 messages and the far end 20,
 ``tx_rst_n`` was held low for 64 to 200 ns from 30 to 300 ns after the
 fabric started, and both counters were read before and after everything had
 drained. Each run made 12 such cases. Variants added a nak 2 to 42 ns before
@@ -78,9 +79,29 @@ After, the same case:
    * - the fix without the read pointer stop, x16, seeds 1 to 5
      - not run
      - 36 of 60 cases fail, ``REPLAYED_FRAMES`` high by 1
-   * - the 12 bench runs
+   * - the 12 bench runs, before the transmit reset step
      - not run
-     - all 12 pass, 4 to 7 s each
+     - all 12 pass
+   * - bench ``resets``, with its transmit reset step
+     - fail, 2 errors (``REPLAYED_FRAMES`` +20 against 14 again, both resets)
+     - pass, and with seeds 2 to 6 (12 resets) as well
+   * - the 12 bench runs, with the transmit reset step
+     - not run
+     - all 12 pass
+
+From the bench's ``resets`` run on the RTL before the fix:
+
+.. code-block:: text
+
+   11347.501 ns transmit reset of 65 ns at 45 ns into traffic: TX_FRAMES +190, REPLAYED_FRAMES +20; on the lanes 190 new, 14 again, 0 cut
+   11347.501 ns ERROR transmit reset in traffic: TX_FRAMES +190 and REPLAYED_FRAMES +20, but 190 frames went on the lanes for the first time, 14 again and 0 were cut
+
+and after it:
+
+.. code-block:: text
+
+   11347.501 ns transmit reset of 65 ns at 45 ns into traffic: TX_FRAMES +190, REPLAYED_FRAMES +14; on the lanes 190 new, 14 again, 0 cut
+   12082.501 ns transmit reset of 162 ns at 165 ns into traffic: TX_FRAMES +217, REPLAYED_FRAMES +14; on the lanes 217 new, 14 again, 0 cut
 
 The one case that the scratch check flagged after the fix, at x4 with a nak
 before the reset, was a replay by timeout of 128 frames. The scratch count
@@ -91,8 +112,8 @@ the same case gave the same ``TX_FRAMES`` on the RTL before the fix.
 Not checked
 -----------
 
-The bench's own transmit reset step was not in the bench when these runs
-were made. The order of the read pointer and ``tx_alive`` across the crossing
+The bench's transmit reset step runs at x16 only, and the x8, x4, nak and
+double reset cases rest on the scratch runs. The order of the read pointer and ``tx_alive`` across the crossing
 rests on the 0.5 ns bound and the 1 ns ``tx_clk`` period, argued here and
 not simulated with crossing delays. A reset of the core while frames are
 lost, and a restart while the count is above zero, were not run. The count
