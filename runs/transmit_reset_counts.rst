@@ -109,6 +109,22 @@ forgets a seq half a wrap ahead, so it took two repeated frames for new ones.
 ``TX_FRAMES`` plus ``REPLAYED_FRAMES`` equalled the frames on the lanes, and
 the same case gave the same ``TX_FRAMES`` on the RTL before the fix.
 
+The sign-off command's bench, mutants and coverage in Verilator
+(``make bench THREADS=4``) were run once on this change with the transmit
+reset step merged. All five checks passed, but the runs took 69 s in all,
+above the bench's 40 s. This run alone cannot tell how much of that comes
+from the steps added to ``credits`` and ``resets`` and how much from the
+load on the machine:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  bench        33 of 33 items passed, 802 s
+           note: the runs took 69 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 992 s
+   PASS  mutants      2 of 2 items passed, 1863 s
+
 Not checked
 -----------
 
