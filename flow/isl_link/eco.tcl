@@ -2,6 +2,7 @@
 #
 # The routed and filled layout of stage 5 is mended where sign-off timing and
 # electrical checks read misses that the stages before it do not see:
+# - the core_clk clusters are balanced again on extracted wires;
 # - ports that meet logic with no buffer of their own get one;
 # - the scan enable tree, held constant by case analysis in the functional
 #   constraints, is repaired for slew with the case analysis lifted;
@@ -28,6 +29,14 @@ set eco_rounds 4
 set eco_route_seconds 1800
 set last_route_seconds 600
 
+# core_clk clusters are balanced again on extracted wires, to the middle that
+# this share of them reaches, with delay buffers of about this delay, and
+# trimmed in this many rounds of threshold swaps down to this lag.
+set clock_aim_share 0.35
+set clock_delay_step 24.0
+set clock_trim_rounds 4
+set clock_trim_lag 4.0
+
 # The flow's own bound on the Gray pointer bits stays out of this stage, which
 # repairs what the constraints hold. With it, the last rounds on
 # final-479-5ab045d were spent on 1 ps of one bit under that bound.
@@ -44,19 +53,199 @@ remove_fillers
 extract_wires
 report_stage 6_eco_start
 
+# core_clk clusters on extracted wires
+# The tree stage balances the clusters with delay buffers on estimated wires.
+# Routed, the leg's trunk and some tiles gain 10 to 30 ps more than the rest,
+# and those clusters set the skew (85.9 ps on eco-479-23b20e5). Here each
+# cluster's chain of delay buffers is cut or lengthened towards an aim low in
+# the clusters' spread, a buffer of about 24 ps at a time, and routed. The
+# chains are then trimmed by swapping their buffers to a faster or slower
+# threshold flavour, which keeps the wires.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Delay buffers above a cluster, nearest first
+proc cluster_chain {cluster} {
+  set chain {}
+  set inst $cluster
+  while {1} {
+    set driver [net_driver [[buffer_iterm $inst INPUT] getNet]]
+    if {$driver eq "" || ![string match core_clk_*delay_* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set inst $driver
+  }
+}
+
+proc cluster_middle {cluster} {
+  set arrivals {}
+  foreach iterm [clock_sinks_below [[buffer_iterm $cluster OUTPUT] getNet]] {
+    lappend arrivals [get_property [iterm_pin $iterm] arrival_max_rise]
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+proc core_clusters {} {
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match core_clk_cluster_* [$inst getName]]} {
+      lappend clusters $inst
+    }
+  }
+  return $clusters
+}
+
+proc quantile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int(floor($share * ([llength $sorted] - 1)))}]]
+}
+
+# The tree's cells and nets are dont_touch, which also bars connecting their
+# pins, so each edit lifts the flag and sets it again.
+proc move_load {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+proc reroute_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# A delay buffer leaves its chain: its loads go to its input net, whose wire is
+# routed again.
+proc remove_delay_buffer {inst} {
+  set input_net [[buffer_iterm $inst INPUT] getNet]
+  set output_net [[buffer_iterm $inst OUTPUT] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  $output_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    move_load $iterm $input_net
+  }
+  odb::dbNet_destroy $output_net
+  reroute_net $input_net
+  $input_net setDoNotTouch $held
+}
+
+# A new delay buffer goes in front of the cluster, beside it.
+proc add_delay_buffer {cluster name} {
+  set block [ord::get_db_block]
+  set input [buffer_iterm $cluster INPUT]
+  set feed [$input getNet]
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  lassign [inst_centre $cluster] x y
+  set delay [odb::dbInst_create $block [find_master $::clock_delay_buffer] $name]
+  $delay setLocation [dbu $x] [dbu $y]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [buffer_iterm $delay INPUT] connect $feed
+  [buffer_iterm $delay OUTPUT] connect $net
+  move_load $input $net
+  reroute_net $feed
+  $feed setDoNotTouch $held
+  $net setDoNotTouch $held
+  $delay setDoNotTouch 1
+}
+
+proc report_core_clusters {label} {
+  set middles [lmap cluster [core_clusters] {cluster_middle $cluster}]
+  set sinks [clock_sink_arrivals core_clk]
+  set arrivals [lmap item $sinks {lindex $item 1}]
+  puts [format "clock: %s, cluster middles %.1f to %.1f ps, core_clk sinks %.1f to %.1f ps" $label \
+          [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+report_core_clusters "routed"
+global_route -start_incremental
+set clusters [core_clusters]
+set middles [lmap cluster $clusters {cluster_middle $cluster}]
+set clock_aim [quantile $middles $clock_aim_share]
+set removed 0
+set added 0
+foreach cluster $clusters middle $middles {
+  set buffers [expr {int(round(($middle - $clock_aim) / $clock_delay_step))}]
+  set chain [cluster_chain $cluster]
+  if {$buffers > 0} {
+    foreach inst [lrange $chain 0 [expr {min($buffers, [llength $chain]) - 1}]] {
+      remove_delay_buffer $inst
+      incr removed
+    }
+  } else {
+    for {set count 0} {$count < -$buffers} {incr count} {
+      add_delay_buffer $cluster core_clk_eco_delay_[$cluster getName]_$count
+      incr added
+    }
+  }
+}
+puts "clock: aim [format %.1f $clock_aim] ps, $removed delay buffers removed, $added added"
+
 # Port buffers and the scan enable tree
 # The routing stage adds both ahead of detailed routing. Layouts routed
-# before that get them here, with a round of routing of their own.
-global_route -start_incremental
+# before that get them here, routed with the clusters' changes.
 set buffered_ports [buffer_ports $port_buffer_cell]
 if {[llength $buffered_ports] > 0} {
   repair_scan_enable_slew $scan_enable_slew_margin
   detailed_placement
 }
 global_route -end_incremental
-if {[llength $buffered_ports] > 0} {
+if {[llength $buffered_ports] > 0 || $removed + $added > 0} {
   route_in_detail $eco_route_seconds -output_drc [file join $dir drc_ports.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  extract_wires
+}
+report_core_clusters "rebalanced and routed"
+
+# Threshold trim
+# Each round swaps one buffer of every chain still off the aim by more than
+# the lag, to SLVT for a late cluster and to RVT for an early one.
+set faster [lib_cell_name [string map {_L _SL} $clock_delay_buffer]]
+set slower [lib_cell_name [string map {_L _R} $clock_delay_buffer]]
+set regular [find_master $clock_delay_buffer]
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+  set swaps 0
+  foreach cluster [core_clusters] {
+    set lag [expr {[cluster_middle $cluster] - $clock_aim}]
+    if {abs($lag) <= $clock_trim_lag} {
+      continue
+    }
+    foreach inst [cluster_chain $cluster] {
+      if {[$inst getMaster] eq $regular} {
+        $inst setDoNotTouch 0
+        replace_cell [get_cells [$inst getName]] [expr {$lag > 0 ? $faster : $slower}]
+        $inst setDoNotTouch 1
+        incr swaps
+        break
+      }
+    }
+  }
+  report_core_clusters "trim round $round, $swaps buffers swapped"
+  if {$swaps == 0} {
+    break
+  }
 }
 
 # Fabric input hold
