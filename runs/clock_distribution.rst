@@ -421,6 +421,75 @@ came out late.
 
 .. _forecast_estimates.rst: forecast_estimates.rst
 
+Balance on extracted wires
+--------------------------
+
+The ECO stage now balances the ``core_clk`` clusters a second time, on the
+routed layout's extraction (``eco.tcl``, from ``b656535``). It takes the
+middle of each cluster's register arrivals at SS, sets the aim at the middle
+that 35% of the clusters reach, and removes delay buffers from each chain,
+nearest the cluster first, or adds one in front of the cluster, for each
+24 ps that the cluster lies off the aim. The changed nets are routed in the
+same router call as the port buffers, and the chains are then trimmed without
+new wires: in each round one LVT buffer of every chain still more than 4 ps
+off the aim becomes SLVT (late) or RVT (early).
+
+On the routed layout of ``23b20e5`` every one of the 325 clusters had one to
+four delay buffers (81, 131, 97 and 16), each worth 24.3 ps on average once
+routed against 23.3 ps on the estimates, and the cluster middles lay from
+382.8 to 437.8 ps. Three aims were tried on final-479-23b20e5, each as a
+whole ECO stage with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim (share of clusters)
+     - 0.25
+     - 0.35 (committed)
+     - 0.50
+   * - aim (ps)
+     - 393.2
+     - 396.8
+     - 399.8
+   * - delay buffers removed, added, swapped
+     - 92, 0, 259
+     - 56, 5, 249
+     - 38, 28, 238
+   * - cluster middles after trim (ps)
+     - 384.9 to 410.8
+     - 386.2 to 409.1
+     - 385.5 to 409.3
+   * - ``core_clk`` insertion, skew at the end of the stage (ps)
+     - 420.2, 58.2 (after trim)
+     - 417.5, 55.9
+     - 419.4, 58.4
+   * - setup WNS, TNS at the end of the stage (ps)
+     - -19.9, -164
+     - +1.3, 0
+     - -4.5, -4.5
+   * - hold WNS (ps), router violations
+     - +10.0, 0
+     - +10.0, 0
+     - +10.0, 0
+
+The router call for the changed nets took 14.5 s. The earliest sink stays an
+SRAM clock pin (361.6 ps), so the skew is now the latest register against
+that pin. The lowest aim took the most delay out of the latest clusters,
+which lie over the transmit CRC stage and the leg, and the setup repair could
+not make it up there (``u_tx_path.u_tx_crc.p2_partial[248]`` at -19.9 ps).
+The project's clock check on the committed aim's layout (run
+eco-479-b656535) reads:
+
+.. code-block:: text
+
+   clock        sinks  srams    min_ps    max_ps   skew_ps
+   core_clk     39029     20     361.6     417.5      55.9
+   tx_clk         806      0     255.0     300.9      46.0
+   MISS clock_core_clk_insertion insertion 417.5 ps over 380.0 ps (listed in signoff/pending)
+
+The routing stage's own figures are unchanged by this, since the balance runs
+after it.
+
 Open
 ----
 
