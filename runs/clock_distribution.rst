@@ -460,7 +460,7 @@ whole ECO stage with 4 threads:
      - 386.2 to 409.1
      - 385.5 to 409.3
    * - ``core_clk`` insertion, skew at the end of the stage (ps)
-     - 420.2, 58.2 (after trim)
+     - 420.2, 58.2
      - 417.5, 55.9
      - 419.4, 58.4
    * - setup WNS, TNS at the end of the stage (ps)
