@@ -12,7 +12,7 @@ never looks inside it. The file list is ``tb/tb_files.f``, which follows
 Each run is selected with ``+test=NAME``. A run prints ``BENCH PASS`` as its
 last line, or ``BENCH FAIL`` after one ``ERROR`` line for each failed check. A
 failed run stops 1 us after its first error (``+keep_going`` runs every step
-all the same), and a watchdog ends any run after 30 us of simulated time.
+all the same), and a watchdog ends any run after 40 us of simulated time.
 
 The bench
 ---------
@@ -325,6 +325,13 @@ Runs
        The fabric uses a credit shown after edge n for a slot sampled at edge
        n+2, the fastest answer within its budget, and offers a slot on each
        channel whenever it holds a credit of a class with messages waiting.
+       Then five rounds with the classes drawn at random, each from an idle
+       link: a quarter of the messages in each class both ways, the class
+       of every slot on ``fab_tx`` drawn at random among those the fabric
+       holds credit for, a ramp of 600 ns and two windows of 1 us. These
+       draws come from a random source of the bench's own, seeded from
+       ``+seed`` and the round, so they change with ``+seed`` and do not
+       depend on how a simulator seeds ``$urandom``.
      - Exactly 256 credits of every class granted in training, and 256
        requests taken. While the far end's fabric is stalled, each class that
        its credits have stopped has been granted exactly 256 credits beyond
@@ -339,7 +346,8 @@ Runs
        at least 0.995 of the frame times carry four slots (448 Gb/s), and
        each window prints its payload, the share of cycles in which the
        fabric holds messages without credit and the credits it holds on
-       average.
+       average. Payload counts the slots of sequenced frames that the far
+       end accepts, so a frame is counted at its first arrival only.
      - Credits and Fabric channels, *Design review* 1, 3, 4 and 16
    * - ``+test=resets``
      - In mid-traffic, each alone at 64 ns: ``rx_rst_n`` of an active lane,
@@ -354,7 +362,13 @@ Runs
        before to 7 ns after the reset, so that the queue drains in the
        cycles around the block's clear. 200 messages each way with the reset
        at three moments, and twice once the block holds part of a data
-       message, twice with ``fab_rx`` stalls. Last, three resets in a row.
+       message, twice with ``fab_rx`` stalls. Then three resets in a row.
+       Last, twice on the idle link at x16, the fabric offers 400 messages
+       of all four classes as fast as its credits allow and the far end
+       sends 20. ``tx_rst_n`` falls 30 to 200 ns after the fabric starts and
+       stays low for 64 to 200 ns, both drawn from the bench's own random
+       source. The link retrains without restart, the far end naks the
+       first missing frame and everything drains.
      - Nothing lost except at the restarts. An access in the first cycle
        after each reset. Registers kept over ``reg_rst_n``. An error response
        during the core reset. After the far end's restart the block echoes
@@ -363,7 +377,13 @@ Runs
        message and returns only its free space, so the far end's new messages
        all arrive once the fabric takes slots again. After each of the later
        resets and its drain, the far end holds 256 credits of every class on
-       the quiet link.
+       the quiet link. Around each transmit reset in traffic, messages are
+       still in flight when ``tx_rst_n`` falls. ``TX_FRAMES`` rises by
+       exactly the sequenced frames that went on ``tx_data`` under a seq not
+       seen before, and ``REPLAYED_FRAMES`` by those sent again. A frame
+       that the reset cuts inside its words (an ordinary frame that
+       ``tx_active`` ends early) may count in either. So a frame emptied
+       from the lane FIFOs counts as new when the replay sends it.
      - Clocks and resets, *Design review* 7 and 17
    * - ``+test=restart_in_training``
      - A lane reset in mid-traffic, so both ends train without restart. Once
@@ -667,22 +687,68 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-Every run passes on the RTL of ``23b20e5`` with the bench of ``9ed13e2``, in
-Verilator (sign-off bench check) and in the project's simulator. Two steps
-pass with little to spare:
+On the RTL of ``fc427c9`` with the bench of ``d103a1c``, every run passes in
+Verilator (sign-off bench check) except ``resets``, which fails at its
+transmit resets in traffic. In the project's simulator only ``credits`` and
+``resets`` were run on this bench, with the same outcome.
 
-- **Classes mixed by messages** (``credits``, last window) gives 447.6 Gb/s
-  (999 of 1000 frame times full) in Verilator and 447.1 Gb/s in the
-  project's simulator, against a bar of 0.995. Over 20 seeds of that
-  simulator one window (seed 17) gave 0.993. The data class needs up to nine
-  slots queued to start a message and spills to its SRAMs at 14 to 18, and
-  the 6-cycle share it is paced by swings wider than that band
-  (``runs/transmit_rate.rst``).
+- **Transmit resets in traffic** (``resets``, last step) fail in both
+  simulators. ``REPLAYED_FRAMES`` rises by 6 more than the frames sent
+  again on ``tx_data`` in every reset, and ``TX_FRAMES`` matches the frames
+  sent for the first time. No frame was cut by a reset.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Simulator
+       - Reset (length, start)
+       - ``TX_FRAMES``
+       - ``REPLAYED_FRAMES``
+       - On the lanes (new, again)
+     * - Verilator
+       - 65 ns, 45 ns
+       - +199
+       - +21
+       - 199, 15
+     * - Verilator
+       - 162 ns, 165 ns
+       - +192
+       - +21
+       - 192, 15
+     * - project's simulator
+       - 65 ns, 45 ns
+       - +190
+       - +20
+       - 190, 14
+     * - project's simulator
+       - 162 ns, 165 ns
+       - +217
+       - +20
+       - 217, 14
+
+- **Classes drawn at random** (``credits``, last five rounds) passes on
+  ``fc427c9``, so it does not catch a transmit shortfall with the classes
+  mixed. Its lowest window gave 446.7 Gb/s (997 of 1000 frame times full)
+  in Verilator and 446.2 Gb/s (996) in the project's simulator, against the
+  bar of 0.995. A scratch copy of the bench that runs these rounds alone
+  gave one window of 36 below the bar in the project's simulator (0.9910,
+  ``+seed=2``), and none at ``+seed=1`` and ``+seed=3``.
+- **Classes mixed by messages** (``credits``) gives 448.0 Gb/s (1000 of
+  1000) in both simulators on ``fc427c9``. On ``23b20e5`` it gave 447.6 and
+  447.1 Gb/s, and one seed of 20 of the project's simulator gave 0.993. The
+  data class needs up to nine slots queued to start a message and spills to
+  its SRAMs at 14 to 18, and the 6-cycle share it is paced by swings wider
+  than that band (``runs/transmit_rate.rst``).
 - **The late lane at an x16 upshift** (``widths``, lane 12 seven words late)
   depends on which lane gives up first in each attempt, which the lane
-  phases decide. Verilator and the project's simulator count two and four
-  failures and read ``0000_EFFF`` and ``0000_FFFF``
+  phases decide. On ``23b20e5`` Verilator and the project's simulator
+  counted two and four failures and read ``0000_EFFF`` and ``0000_FFFF``
   (``runs/alignment_window.rst``).
+
+The bench is over its time budget of 40 s in Verilator. In the sign-off
+bench check the 12 runs took 79 s on the bench of ``d103a1c`` and 60 s on
+that of ``fc427c9``, measured on the same machine under different loads
+(``runs/bench_random_mix.rst``).
 
 The ready-to-valid rule groups the slots of one cycle, so a set of three
 slots leaves only when all three ready bits were high. With one-cycle stalls

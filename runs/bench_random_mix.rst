@@ -1,0 +1,121 @@
+Bench steps for the random class mix and transmit resets in traffic
+===================================================================
+
+Two steps were added to existing runs on the bench of ``d103a1c``, both run
+on the RTL of ``fc427c9``. The end of ``credits`` runs five rounds of the
+classes mixed by messages with the class of every ``fab_tx`` slot drawn at
+random, each from an idle link with a 600 ns ramp and two windows of 1 us.
+The end of ``resets`` runs two transmit resets while 400 messages stream and
+compares ``TX_FRAMES`` and ``REPLAYED_FRAMES`` with the frames seen on
+``tx_data``. The draws of both come from a random source of the bench's
+own, seeded from ``+seed``, because ``$urandom`` in the fabric's process did
+not follow ``+seed``.
+
+Transmit resets
+---------------
+
+The step fails on ``fc427c9`` as expected. ``REPLAYED_FRAMES`` counts the
+frames that the reset empties from the lane FIFOs, 6 in every reset seen.
+From the sign-off bench check (Verilator)::
+
+   11372.501 ns transmit reset of 65 ns at 45 ns into traffic: TX_FRAMES +199, REPLAYED_FRAMES +21; on the lanes 199 new, 15 again, 0 cut
+   12107.501 ns transmit reset of 162 ns at 165 ns into traffic: TX_FRAMES +192, REPLAYED_FRAMES +21; on the lanes 192 new, 15 again, 0 cut
+
+The project's simulator gives +190 and +20 against 190 and 14, and +217 and
++20 against 217 and 14. The reset start is drawn from 30 to 200 ns, because
+400 messages leave the fabric in some 200 ns at full rate. A first draw
+from 30 to 300 ns put one reset at 260 ns, after the traffic had ended, which
+the step now reports as a failure of its own.
+
+Random class mix
+----------------
+
+The step passes on ``fc427c9`` and so does not yet show a shortfall with the
+classes mixed. Frame times full per window, rounds 1 to 5, first and second
+window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator
+     - Windows
+     - Lowest
+   * - Verilator (sign-off bench check)
+     - 0.997 0.998, 1.000 0.998, 0.997 1.000, 0.998 0.999, 0.999 0.999
+     - 446.7 Gb/s
+   * - project's simulator
+     - 0.996 0.999, 0.999 0.998, 0.999 0.998, 1.000 1.000, 0.999 1.000
+     - 446.2 Gb/s
+
+A scratch copy of the bench that runs the rounds alone, six a run, was tried
+in the project's simulator with other supplies of messages. With the same
+supply (a 96-slot pool filled with a class drawn for each message), +seed 1
+to 3 gave one window of 36 below the bar (0.9910 at ``+seed=2``). Pools of
+32 to 192 slots gave none below 0.995 at +seed 1 and 2. A supply that keeps
+every class waiting, or refills it one message of each class at a time, gave
+windows of 0.997 to 1.000. A 16-slot pool gave 0.9940, but there the fabric
+runs short of messages of the classes it holds credit for, which the block
+cannot be blamed for. None of these variants was kept.
+
+Run times
+---------
+
+Sign-off bench check (``--only lock,design,bench -j 2``), Verilator, wall
+seconds per run. The machine was shared, and ``classes``, which did not
+change, took 10.1 s in the first measurement and 16.3 s in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench of ``fc427c9``
+     - Bench of ``d103a1c``
+   * - workload
+     - 3.1
+     - 3.2
+   * - widths
+     - 10.1
+     - 13.1
+   * - skew +seed=3
+     - 1.0
+     - 1.1
+   * - skew +seed=7 +ppm=-300
+     - 1.0
+     - 1.3
+   * - replay
+     - 5.6
+     - 6.9
+   * - credits
+     - 10.8
+     - 22.8
+   * - resets
+     - 6.5
+     - 8.9
+   * - restart_in_training
+     - 3.0
+     - 2.7
+   * - replay_wait
+     - 1.2
+     - 1.5
+   * - reset_cycles
+     - 2.6
+     - 2.7
+   * - registers
+     - 5.3
+     - 5.8
+   * - classes
+     - 10.1
+     - 16.3
+   * - total
+     - 60.4
+     - 79.0
+
+The check's own note reads ``the runs took 79 s in all; over 40 s makes
+gatesim and mutants slow``. ``credits`` now runs to 29 us of simulated time,
+so the watchdog moved from 30 to 40 us. The bench was not made faster. A
+profile of ``workload`` spends most of its time in the evaluation of the
+many clock edges (16 lane clocks at 8 phases, each with a data change 50 ps
+after its edge) and little in any one bench task.
+
+Not checked: the other ten runs in the project's simulator on this bench,
+and the mutant and coverage checks.
