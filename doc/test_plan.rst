@@ -730,9 +730,9 @@ transmit resets in traffic. In the project's simulator only ``credits`` and
   ``fc427c9``, so it does not catch a transmit shortfall with the classes
   mixed. Its lowest window gave 446.7 Gb/s (997 of 1000 frame times full)
   in Verilator and 446.2 Gb/s (996) in the project's simulator, against the
-  bar of 0.995. A scratch copy of the bench that runs these rounds alone
-  gave one window of 36 below the bar in the project's simulator (0.9910,
-  ``+seed=2``), and none at ``+seed=1`` and ``+seed=3``.
+  bar of 0.995. At ``+seed=2`` to ``6`` in the project's simulator the run
+  failed at ``+seed=2`` alone, with 445.3 Gb/s (0.9940) in the first window
+  of round 5, so the step catches the shortfall in about one run of six.
 - **Classes mixed by messages** (``credits``) gives 448.0 Gb/s (1000 of
   1000) in both simulators on ``fc427c9``. On ``23b20e5`` it gave 447.6 and
   447.1 Gb/s, and one seed of 20 of the project's simulator gave 0.993. The

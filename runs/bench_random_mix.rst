@@ -47,11 +47,23 @@ window:
      - 0.996 0.999, 0.999 0.998, 0.999 0.998, 1.000 1.000, 0.999 1.000
      - 446.2 Gb/s
 
+The committed step was also run in the project's simulator at ``+seed=2``
+to ``6``. It failed at ``+seed=2`` only, in the first window of round 5, and
+the lowest windows of the others were 0.997, 0.997, 0.996 and 0.995::
+
+   27825.716 ns classes at random, round 5, first window: transmit 445.3 Gb/s, 994 of 1000 frame times full (0.9940), receive 448.0 Gb/s
+   27825.716 ns classes at random, round 5, first window: fabric holding messages without credit in 0.0% 0.0% 0.0% 9.2% of cycles, 40.0 credits held on average, block under 8 far-end credits in 0 frames
+
+So one window in about 60 falls below the bar, and the step fails on
+``fc427c9`` in roughly one run of six at five rounds. Most of the low
+windows seen follow the ramp from the idle link.
+
 A scratch copy of the bench that runs the rounds alone, six a run, was tried
 in the project's simulator with other supplies of messages. With the same
 supply (a 96-slot pool filled with a class drawn for each message), +seed 1
 to 3 gave one window of 36 below the bar (0.9910 at ``+seed=2``). Pools of
-32 to 192 slots gave none below 0.995 at +seed 1 and 2. A supply that keeps
+32 slots (``+seed=1``) and of 64 to 192 slots (``+seed=1`` and ``2``) gave
+none below 0.995. A supply that keeps
 every class waiting, or refills it one message of each class at a time, gave
 windows of 0.997 to 1.000. A 16-slot pool gave 0.9940, but there the fabric
 runs short of messages of the classes it holds credit for, which the block
