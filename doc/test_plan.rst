@@ -746,8 +746,9 @@ transmit resets in traffic. In the project's simulator only ``credits`` and
   (``runs/alignment_window.rst``).
 
 The bench is over its time budget of 40 s in Verilator. In the sign-off
-bench check the 12 runs took 79 s on the bench of ``d103a1c`` and 60 s on
-that of ``fc427c9``, measured on the same machine under different loads
+bench check the 12 runs took 79 s and 81 s by the check's own count on the
+bench of ``d103a1c``, and 60 s on that of ``fc427c9``, measured on the same
+shared machine under different loads
 (``runs/bench_random_mix.rst``).
 
 The ready-to-valid rule groups the slots of one cycle, so a set of three

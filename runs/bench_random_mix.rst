@@ -73,8 +73,9 @@ Run times
 ---------
 
 Sign-off bench check (``--only lock,design,bench -j 2``), Verilator, wall
-seconds per run. The machine was shared, and ``classes``, which did not
-change, took 10.1 s in the first measurement and 16.3 s in the second.
+seconds per run. The machine was shared, with a load average of 4 to 9 on
+its 15 cores, and ``classes``, which did not change, took 10.1, 16.3 and
+12.8 s in the three measurements.
 
 .. list-table::
    :header-rows: 1
@@ -82,48 +83,68 @@ change, took 10.1 s in the first measurement and 16.3 s in the second.
    * - Run
      - Bench of ``fc427c9``
      - Bench of ``d103a1c``
+     - Same, again
    * - workload
      - 3.1
      - 3.2
+     - 2.9
    * - widths
      - 10.1
      - 13.1
+     - 14.0
    * - skew +seed=3
      - 1.0
      - 1.1
+     - 1.3
    * - skew +seed=7 +ppm=-300
      - 1.0
      - 1.3
+     - 1.5
    * - replay
      - 5.6
      - 6.9
+     - 8.0
    * - credits
      - 10.8
      - 22.8
+     - 21.3
    * - resets
      - 6.5
      - 8.9
+     - 8.2
    * - restart_in_training
      - 3.0
      - 2.7
+     - 2.4
    * - replay_wait
      - 1.2
      - 1.5
+     - 1.6
    * - reset_cycles
      - 2.6
      - 2.7
+     - 2.9
    * - registers
      - 5.3
+     - 5.8
      - 5.8
    * - classes
      - 10.1
      - 16.3
-   * - total
+     - 12.8
+   * - sum of the runs
      - 60.4
-     - 79.0
+     - 86.2
+     - 82.6
+   * - the check's total
+     - 60
+     - 79
+     - 81
 
-The check's own note reads ``the runs took 79 s in all; over 40 s makes
-gatesim and mutants slow``. ``credits`` now runs to 29 us of simulated time,
+The per-run figures are the Verilator wall times in each run's log, and the
+check's total is the one in its own note, ``the runs took 79 s in all; over
+40 s makes gatesim and mutants slow`` (81 s the second time), which is lower
+than their sum. ``credits`` now runs to 29 us of simulated time,
 so the watchdog moved from 30 to 40 us. The bench was not made faster. A
 profile of ``workload`` spends most of its time in the evaluation of the
 many clock edges (16 lane clocks at 8 phases, each with a data change 50 ps
