@@ -86,9 +86,10 @@ Open, each with its record in `runs/`:
   high for up to three `tx_clk` edges while the lane FIFO's core side is in
   reset; this floorplan routes with little room at the notch corner, so
   nearly equal netlists can differ by hundreds of router violations
-  (`runs/pacing_layout.rst`); the window of the classes mixed by messages
-  passes with one frame time to spare and missed the bar in one of 20 seeds
-  of the project's simulator (`doc/test_plan.rst`, Known misses); the flow's
+  (`runs/pacing_layout.rst`); the rounds of the classes drawn at random
+  in `credits` fall below 0.995 of the frame times full in about one run of
+  six of the project's simulator, so the transmit shortfall with the classes
+  mixed is caught only at some seeds (`doc/test_plan.rst`, Known misses); the flow's
   stage figures before the ECO stage include its own bound on the Gray
   pointer bits; hold at FF is repaired in a session with both corners
   loaded; the hand-off views' mean clock arrivals read some 40 ps below the
@@ -100,12 +101,14 @@ Open, each with its record in `runs/`:
   the link's training frames can carry aligned = 1 for a few cycles after
   the receive reset of an active lane starts (`runs/training_bench.rst`); a
   frame that a transmit reset empties from the lane FIFOs stays counted in
-  `TX_FRAMES`, and its replay counts as replayed (not simulated); the
+  `TX_FRAMES`, and its replay counts as replayed (the transmit resets in
+  traffic of `resets` fail on it, `doc/test_plan.rst`, Known misses); the
   restart credit count relies on no frame being accepted in the two cycles
   before a clear, which the restart's timing gives but no check holds
   (`runs/restart_credits.rst`); the stopped-lane step's check of a word on
   the first edge of a returning clock has not been seen to fail on any RTL,
-  and `+seed` does not change the bench's traffic (`runs/bench_faults.rst`).
+  and `+seed` changes only the draws of the random class mix in `credits`
+  and of the transmit resets in `resets` (`runs/bench_random_mix.rst`).
 
 ## Targets and measured results
 
