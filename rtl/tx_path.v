@@ -188,7 +188,9 @@ module tx_path (
         .fabric_credit    (fabric_credit[8:6])
     );
 
-    tx_queue u_tx_queue_data (
+    tx_queue #(
+        .PACING_SHARE_FLOOR (8)
+    ) u_tx_queue_data (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[3]),
         .port_rst_n_next  (core_rst_n_next),

@@ -34,6 +34,8 @@ module tx_queue (
     parameter PACING_BASE = 12;
     parameter PACING_DEEP = 16;
     parameter PACING_SRAM_SHARE = 13;
+    // least share at x16 that the ceiling assumes, 0 for none
+    parameter PACING_SHARE_FLOOR = 0;
     parameter PACING_CYCLES = 6;
     // slots the link carries at x16 in PACING_CYCLES cycles
     parameter PACING_LINK = 16;
@@ -398,7 +400,14 @@ module tx_queue (
 
     wire [5:0]   others_recent = {1'b0, sent_recent} - freed_recent;
     wire [5:0]   link_recent = PACING_LINK >> link_width;
-    wire [5:0]   left_recent = (others_recent < link_recent) ? link_recent - others_recent : 6'd0;
+    wire [5:0]   left_measured = (others_recent < link_recent) ? link_recent - others_recent : 6'd0;
+
+    // The data queue needs up to nine slots queued to start a message, and
+    // the other classes may hand it the whole link within a credit round
+    // trip. Its ceiling therefore assumes at least a floor share, half the
+    // link at x16, so that it still holds a message when the others stop.
+    wire [5:0]   share_floor = PACING_SHARE_FLOOR >> link_width;
+    wire [5:0]   left_recent = (left_measured < share_floor) ? share_floor : left_measured;
 
     // The ceiling is the limit on outstanding credits, and every cycle
     // grants what is left below it, up to four, so the outstanding count
