@@ -688,6 +688,16 @@ subtracts its own. For one class alone at x16 the outstanding credits are
 therefore held to 28 slots, and for a class with a quarter of the link near
 16.
 
+The data queue takes a share of at least 8 slots in 6 cycles at x16 (4 at
+x8, 2 at x4), so its ceiling never falls below 20 slots at x16. A data
+message can start only once its five slots are queued behind the rest of
+the message in progress, up to nine slots, and the other classes can leave
+the whole link to data within a credit round trip. For example, after 6
+cycles in which requests and responses took 13 of the 16 slots, the data
+ceiling is 20 instead of 15, and the data queue still holds a message when
+they stop. While the others have the link, the data queue may overfill into
+its SRAMs, which stream a share that small.
+
 A credit stays outstanding for at least 6 cycles with a fabric that answers
 at edge n+2 (*Interface specification*, Fabric to link): two until the port
 register takes the slot, one each in the port register, the routing register
