@@ -188,3 +188,109 @@ this RTL, so the design check's limit of 12 runs and the mutants and coverage
 steps are as before. No synthesis, equivalence check or layout has been run,
 so the cost of the advance on the spare enables in the crowded transmit queue
 row is not known.
+
+Classes drawn at random
+-----------------------
+
+The ``credits`` run now ends with five rounds in which the fabric draws the
+class of every slot at random among those it holds credit for
+(`bench_random_mix.rst`_). The supply is a pool of 96 slots refilled with a
+class drawn for each message, so data, which the pool keeps longest, often
+has messages waiting while the other classes have none.
+
+.. _bench_random_mix.rst: bench_random_mix.rst
+
+A scratch copy of the bench (a pool of 400 slots, a 600 ns ramp and two
+windows of 1 us, with a cycle monitor on ``tx_pack`` and the four queues)
+showed two ways in which a frame time was lost on the RTL of ``d4065c8``.
+Both start from the swing of the share that the data queue's ceiling follows.
+The other classes send in bursts whenever the pool gives them a message, so
+the slots they took in 6 cycles moved between 0 and 13 in the traces.
+
+When the others had taken most of the link, the data ceiling fell to 15 or
+16, and when they stopped a cycle later the data queue held fewer slots than
+a message needed to start. With nothing else queued, no grant could be made
+until new credits came round. A line of the trace (queued slots of the four
+classes, data slots left, ceilings, shares left, fabric credits, pending
+messages)::
+
+   2458.768 no grant  q 2 0 0 5  dl1  ce 13 12 17 22  lr 1 0 5 10  fc 17 17 17 1  pend 2 1 1 79
+
+When the others paused instead while the data ceiling was high, the data
+fill entry went past the registers with 13 or 14 slots queued, and the rest
+of a message came from the SRAMs every other cycle. The ceiling then fell to
+16 until the queue was back in its registers, which often starved it a round
+trip later. Over seeds 1 to 10 of the scratch bench, 14 of the 29 idle frames
+followed a short data queue alone, 6 a spill alone and 9 both.
+
+Fix
+---
+
+The data queue's ceiling now assumes a share of at least 8 slots in 6
+cycles at x16 (4 at x8, 2 at x4), so it does not fall below 20 at x16. The
+other queues are unchanged. The change adds no register. The data queue gains
+a 6-bit compare of the share with the floor and a 6-bit 2-way select, and the
+floor is a constant selected by the link width. In the other three queues the
+floor is 0 and the compare is constant. No synthesis or layout has been run on
+this RTL.
+
+On the scratch bench, floors of 6, 8 and 10 were tried with a constant floor
+at x16. Over seeds 1 to 10 they lost 20, 21 and 68 frame times in 20 windows,
+against 29 before. Over seeds 11 to 20 the floors of 6 and 8 lost 21 and 13,
+against 22 before. A base of 10 or 14 for every queue, a base of 11 or 13
+for data alone, a slew limit on the ceiling, and a share taken from the
+other queues' queued slots all lost as many frame times or more.
+
+Results of the floor
+--------------------
+
+The simulator's runs take ``+seed=N`` and the simulator's own seed N.
+Verilator's take ``+verilator+seed+N +seed=N`` (seed 1 without ``+seed``)
+and ``+period_ns=0.6779``, with the bench built as the sign-off command
+builds it. Both use the bench of ``d4065c8``. The RTL is that of
+``d4065c8`` before and of ``6be7532`` after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs of ``credits``
+     - Before
+     - After
+   * - simulator, seeds 1 to 20, random rounds (200 windows)
+     - lowest 0.995, none below 0.995, 290 frame times lost
+     - lowest 0.994, one below 0.995, 196 frame times lost
+   * - simulator, seeds 1 to 20, the other five windows (100)
+     - lowest 0.995
+     - lowest 0.997
+   * - Verilator, seeds 1 to 8, random rounds (80 windows)
+     - not run
+     - lowest 0.995, none below 0.995, 77 frame times lost
+   * - Verilator, seeds 1 to 8, the other five windows (40)
+     - not run
+     - lowest 0.999
+
+The one window below the bar after the change::
+
+   20847.690 ns classes at random, round 2, second window: transmit 445.3 Gb/s, 994 of 1000 frame times full (0.9940), receive 448.0 Gb/s
+   20847.690 ns classes at random, round 2, second window: fabric holding messages without credit in 6.0% 0.0% 0.2% 9.6% of cycles, 38.1 credits held on average, block under 8 far-end credits in 0 frames
+
+Not done
+--------
+
+The floor cuts the frame times lost with the classes drawn at random by about
+a third, but it does not close the fault. At simulator seed 14 ``credits``
+fails in one window of 200 with 0.994. The band between the slots a data
+message needs to start and the fill at which the queue spills stays narrower
+than the swing of the 6-cycle share. The random rounds did not fail on the
+RTL before the change over simulator seeds 1 to 20 either, so in these runs
+the step does not show the fault before the mend. The worst windows of the
+fault's own report (0.9886 to 0.9946) were not reproduced by any supply tried
+on the scratch bench. A supply that keeps every class waiting gave 1.000.
+
+Verilator was run on the RTL before the change only at seed 1, in the
+bench's own record. The widths run passes, but no window measures the rate
+at x8 or x4 with the floor. ``resets`` fails in the simulator with the same
+two errors before and after the change, in its transmit reset step, which
+tests the count of frames that a transmit reset empties from the lane FIFOs.
+No synthesis, equivalence check or layout has been run, so the cost of the
+compare and select on the data queue's ceiling is not known.
