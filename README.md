@@ -87,9 +87,11 @@ Open, each with its record in `runs/`:
   reset; this floorplan routes with little room at the notch corner, so
   nearly equal netlists can differ by hundreds of router violations
   (`runs/pacing_layout.rst`); the rounds of the classes drawn at random
-  in `credits` fall below 0.995 of the frame times full in about one run of
-  six of the project's simulator, so the transmit shortfall with the classes
-  mixed is caught only at some seeds (`doc/test_plan.rst`, Known misses); the flow's
+  in `credits` fell below 0.995 of the frame times full in one run of 20
+  seeds of the project's simulator on the RTL of `6be7532` (0.994 at
+  `+seed=14`) and in none on the RTL before it, so the transmit shortfall
+  with the classes mixed is not yet closed and the step catches it only at
+  some seeds (`runs/transmit_rate.rst`, and `doc/test_plan.rst`, Known misses); the flow's
   stage figures before the ECO stage include its own bound on the Gray
   pointer bits; hold at FF is repaired in a session with both corners
   loaded; the hand-off views' mean clock arrivals read some 40 ps below the
