@@ -294,3 +294,9 @@ two errors before and after the change, in its transmit reset step, which
 tests the count of frames that a transmit reset empties from the lane FIFOs.
 No synthesis, equivalence check or layout has been run, so the cost of the
 compare and select on the data queue's ceiling is not known.
+
+The sign-off bench check (``make bench``) on ``8c618d3`` passed 32 of 33
+runs in Verilator, ``credits`` among them (lowest window 0.997). It failed
+``resets`` in the same transmit reset step, and so the mutant and coverage
+checks stopped with an error, because both need every run to pass. It noted
+that the runs took 69 s in all, over the 40 s of design.json.
