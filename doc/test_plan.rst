@@ -687,20 +687,35 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-On the RTL of ``fc427c9`` with the bench of ``d103a1c``, every run passes in
-Verilator (sign-off bench check) except ``resets``, which fails at its
-transmit resets in traffic. In the project's simulator only ``credits`` and
-``resets`` were run on this bench, with the same outcome.
+Every run passes on the present RTL in Verilator (sign-off bench check) and
+in the project's simulator. The step that is meant to catch the transmit
+shortfall with the classes mixed does not do so reliably:
 
-- **Transmit resets in traffic** (``resets``, last step) fail in both
-  simulators. ``REPLAYED_FRAMES`` rises by 6 more than the frames sent
-  again on ``tx_data`` in every reset, and ``TX_FRAMES`` matches the frames
-  sent for the first time. No frame was cut by a reset.
+- **Classes drawn at random** (``credits``, last five rounds) passes at the
+  default seed on the RTL before the data queue's floor share (``fc427c9``)
+  and on the present RTL. On ``fc427c9`` its lowest window gave 446.7 Gb/s
+  (997 of 1000 frame times full) in Verilator and 446.2 Gb/s (996) in the
+  project's simulator. At ``+seed=2`` to ``6`` of that simulator the run
+  failed at ``+seed=2`` alone (445.3 Gb/s, 0.9940, first window of round 5);
+  with the simulator's own seed set to the same N as ``+seed``, seeds 1 to
+  20 gave none below the bar and lost 290 frame times in 200 windows. On the
+  present RTL the same 20 seeds lost 196 frame times, and one window fell
+  below the bar (0.994 at seed 14); Verilator seeds 1 to 8 gave none below
+  it (``runs/transmit_rate.rst``). The fault report's windows of 0.9886 to
+  0.9946 were not reproduced with any fabric supply tried, so the shortfall
+  is reduced but not shown closed, and the step fails on the RTL before the
+  mend only at some seeds.
+- **Transmit resets in traffic** (``resets``, last step) failed in both
+  simulators on ``fc427c9`` and pass on the present RTL.
+  ``REPLAYED_FRAMES`` rose by 6 more than the frames sent again on
+  ``tx_data`` in every reset, and ``TX_FRAMES`` matched the frames sent for
+  the first time. No frame was cut by a reset, so the rule that such a frame
+  may count either way has not been exercised.
 
   .. list-table::
      :header-rows: 1
 
-     * - Simulator
+     * - Simulator, RTL of ``fc427c9``
        - Reset (length, start)
        - ``TX_FRAMES``
        - ``REPLAYED_FRAMES``
@@ -726,13 +741,6 @@ transmit resets in traffic. In the project's simulator only ``credits`` and
        - +20
        - 217, 14
 
-- **Classes drawn at random** (``credits``, last five rounds) passes on
-  ``fc427c9``, so it does not catch a transmit shortfall with the classes
-  mixed. Its lowest window gave 446.7 Gb/s (997 of 1000 frame times full)
-  in Verilator and 446.2 Gb/s (996) in the project's simulator, against the
-  bar of 0.995. At ``+seed=2`` to ``6`` in the project's simulator the run
-  failed at ``+seed=2`` alone, with 445.3 Gb/s (0.9940) in the first window
-  of round 5, so the step catches the shortfall in about one run of six.
 - **Classes mixed by messages** (``credits``) gives 448.0 Gb/s (1000 of
   1000) in both simulators on ``fc427c9``. On ``23b20e5`` it gave 447.6 and
   447.1 Gb/s, and one seed of 20 of the project's simulator gave 0.993. The
