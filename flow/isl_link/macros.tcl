@@ -159,3 +159,26 @@ foreach a $all_macros {
   }
 }
 puts "macros: [llength $all_macros] placed, $narrow_gaps narrow gaps blocked"
+
+# Mouth below the notch
+# Every wire between the leg and the west arm that does not go below the
+# transmit queue row or over its SRAMs crosses x = notch_x in the strip
+# between the row and the notch. Cells placed at that crossing took its
+# lower tracks, and global routing asked up to 137% of them near
+# (318.1, 106.0) um, where the router stalled at some 1,200 violations. The
+# strip is kept free of cells for the mouth's width on both sides of the
+# crossing.
+set row_top 0.0
+foreach inst $all_macros {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if {$x0 < $notch_x && $notch_x < $x1 && $y1 <= $notch_y} {
+    set row_top [expr {max($row_top, $y1)}]
+  }
+}
+if {$row_top == 0.0} {
+  error "no macro row spans the notch's west edge below it"
+}
+set mouth [list [expr {$notch_x - $notch_mouth_width}] $row_top [expr {$notch_x + $notch_mouth_width}] $notch_y]
+add_placement_blockage $mouth
+cut_rows_in_box $mouth
+puts "macros: strip below the notch kept free from [format %.2f [expr {$notch_x - $notch_mouth_width}]] to [format %.2f [expr {$notch_x + $notch_mouth_width}]] um, [format %.2f $row_top] to [format %.2f $notch_y] um"

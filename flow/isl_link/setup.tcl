@@ -63,6 +63,9 @@ set replay_name_pattern {*replay[./]*}
 set replay_group_width 91.0
 set replay_least_channel 8.0
 set macro_min_gap 14.0
+# Cells stay out of the strip below the notch for this far on each side of
+# the notch's west edge (macros.tcl).
+set notch_mouth_width 16.0
 # SRAMs set back to back keep the M4 spacing of wide metal between them, on
 # the site grid. Their obstructions reach their edges on M1 to M4, and the
 # 14 to 20 nm that the grid leaves between flush SRAMs breaks it.
