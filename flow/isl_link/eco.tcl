@@ -201,6 +201,9 @@ foreach cluster $clusters middle $middles {
     }
   }
 }
+if {$added > 0} {
+  detailed_placement
+}
 puts "clock: aim [format %.1f $clock_aim] ps, $removed delay buffers removed, $added added"
 
 # Port buffers and the scan enable tree
