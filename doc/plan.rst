@@ -878,6 +878,16 @@ once routed, so the leg's clusters come out late. That layout reads 447.8 ps
 of insertion and 80.7 ps of skew against 380 ps and 60 ps (run record
 *Clock distribution*, Trunk on extracted wires).
 
+The ECO stage therefore balances the clusters a second time on the routed
+layout's extraction. Each cluster's delay chain loses or gains a buffer for
+every 24 ps that its middle lies off an aim, the middle that 35% of the
+clusters reach, and the chains are then trimmed by swapping their buffers
+between threshold flavours, which needs no new wires. A cluster whose chain
+is used up stays late. On the layout of the current RTL this takes the skew
+from 117.0 ps at the routing stage to 68.8 ps and the insertion from 478.2
+to 429.9 ps (run record *Layout of the transmit reset count and the data
+queue's floor share*).
+
 The SRAM clock pins are tapped about 30 ps ahead of the flops that drive
 them (8.3 to 34.0 ps in run cts-479-ef64a19). That moves setup time from the short input paths to the read paths, whose
 access time is 218 ps (est.). It also helps hold at the SRAM inputs. Each SRAM

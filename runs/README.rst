@@ -1002,6 +1002,56 @@ its figures with them.
      - 200,909
      - 62,605 (65.3%)
      - `repairs_layout.rst`_
+   * - route-479-ddf37a2
+     - routing, stopped at the stage's limit of 45 minutes
+     - -103.8
+     - -26,350
+     - +1.7
+     - 
+     - 1,148
+     - 199,967
+     - 
+     - `notch_mouth_layout.rst`_
+   * - place-479-d05da60
+     - placement, strip below the notch kept free
+     - -17.3
+     - -115
+     - -8.3
+     - 
+     - 
+     - 179,012
+     - 59,665 (62.3%)
+     - `notch_mouth_layout.rst`_
+   * - cts-479-d05da60
+     - clock trees
+     - -36.2
+     - -1,246
+     - +10.0
+     - 
+     - 
+     - 196,746
+     - 
+     - `notch_mouth_layout.rst`_
+   * - route-479-d05da60
+     - routing, one call of 486 s
+     - -109.3
+     - -19,171
+     - +6.1
+     - 0
+     - 0
+     - 203,832
+     - 
+     - `notch_mouth_layout.rst`_
+   * - eco-479-d05da60
+     - ECO stage with the cluster balance on extracted wires
+     - -49.0
+     - -30,307
+     - +8.9
+     - 
+     - 0
+     - 204,402
+     - 63,139 (65.9%)
+     - `notch_mouth_layout.rst`_
    * - bench-91471c4
      - bench and message model on the epoch and echo training rule, RTL of
        e916537
@@ -1038,3 +1088,4 @@ its figures with them.
 .. _pacing_layout.rst: pacing_layout.rst
 .. _training_loop.rst: training_loop.rst
 .. _repairs_layout.rst: repairs_layout.rst
+.. _notch_mouth_layout.rst: notch_mouth_layout.rst
