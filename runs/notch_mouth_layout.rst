@@ -27,7 +27,9 @@ strip free of cells for 16 um on each side of the crossing, from 303.68 to
 335.68 um and from 107.28 to 119.88 um (``macros.tcl``, Mouth below the
 notch). Its first global route had 4,545 tracks over 115% and its worst
 gcell back at the response SRAM's pin edge (137% near (318.1, 65.0) um),
-and the router closed in one call of 486 s.
+and the router closed in one call of 486 s. The stages up to routing were
+run again with 8 threads, as CI runs them, and gave the same figures at
+every stage (the router's call took 523 s).
 
 .. list-table::
    :header-rows: 1
