@@ -70,7 +70,9 @@ Setup after the ECO stage misses by 49.0 ps (TNS -30.3 ns), against +0.4 ps
 on the layout of `23b20e5`, because this placement reads 57 ps worse at
 the routing stage. Sign-off timing and electrical checks were started alone
 on it (run signoff-479-d05da60) and had not ended when these figures were
-written. The hand-off views in `views/`, their clock means in
+written. Its functional-mode reports, read then, give setup at -44.9 ps at
+SS, hold at +3.8 ps at FF, and slew and load within their limits; the
+shift mode and the run's verdict were not read. The hand-off views in `views/`, their clock means in
 `doc/integration.rst` and the sign-off timing of +3.3 ps
 (signoff-479-23b20e5) are those of the layout of `23b20e5`, whose RTL lacks
 the transmit reset count and the floor share.
@@ -157,8 +159,8 @@ inputs (`runs/README.rst`).
 | Setup / hold WNS after the clock tree | at least 0 | -36.2 / +10.0 ps | cts-479-d05da60 |
 | Setup / hold WNS at the routing stage, extracted | at least 0 | -109.3 / +6.1 ps | route-479-d05da60 |
 | Setup / hold WNS after the ECO stage, extracted | at least 0 | -49.0 / +8.9 ps | eco-479-d05da60 |
-| Sign-off setup / hold, all modes and corners | at least 0 | running on this layout; +3.3 / +7.3 ps on the layout of `23b20e5` | signoff-479-d05da60, signoff-479-23b20e5 |
-| Sign-off slew and load | the libraries' limits | running on this layout; 13 of 13 on the layout of `23b20e5` | same runs |
+| Sign-off setup / hold, all modes and corners | at least 0 | functional mode only, run not ended: -44.9 / +3.8 ps; +3.3 / +7.3 ps on the layout of `23b20e5` | signoff-479-d05da60, signoff-479-23b20e5 |
+| Sign-off slew and load | the libraries' limits | functional mode at SS and FF within the limits, run not ended; 13 of 13 on the layout of `23b20e5` | same runs |
 | core_clk insertion / skew, extracted | 380 / 60 ps | 429.9 / 68.8 ps (routing stage 478.2 / 117.0) | eco-479-d05da60 |
 | core_clk port registers off the mean by over 33.9 ps | none | none | eco-479-d05da60 |
 | rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 138.3 / 8.8 ps | eco-479-d05da60 |
