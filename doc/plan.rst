@@ -733,6 +733,15 @@ stop, because a stop leaves the fabric without credit for several cycles and
 the queue runs dry a round trip later. A class whose share is 13 slots in 6
 cycles or less keeps its usual ceiling, because its SRAMs can stream it.
 
+The data queue is the exception. With its floor share it often fills past its
+registers while the other classes send, and when they then stop, a drop to 16
+left it streaming alone from the SRAMs and a round trip later without the
+slots to start a message. Once an entry waits in its SRAMs, its ceiling is
+therefore the usual one but at most 23 slots, that is a share of at most 11
+slots in 6 cycles. For example, with the others idle and a share of 16, the
+data ceiling is 23 while the queue is spilled and 28 once the fill entry is
+back in the registers.
+
 Clocks
 ------
 

@@ -188,8 +188,14 @@ module tx_path (
         .fabric_credit    (fabric_credit[8:6])
     );
 
+    // With its floor share, data often fills past its registers while the
+    // other classes send. Once an entry waits in its SRAMs, its ceiling is
+    // the usual one but at most 23, rather than 16 above a share of 13,
+    // because the drop to 16 left it without a message a round trip later.
     tx_queue #(
-        .PACING_SHARE_FLOOR (8)
+        .PACING_SHARE_FLOOR (8),
+        .PACING_SRAM_SHARE  (11),
+        .PACING_DEEP        (23)
     ) u_tx_queue_data (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[3]),
