@@ -300,3 +300,120 @@ runs in Verilator, ``credits`` among them (lowest window 0.997). It failed
 ``resets`` in the same transmit reset step, and so the mutant and coverage
 checks stopped with an error, because both need every run to pass. It noted
 that the runs took 69 s in all, over the 40 s of design.json.
+
+Spilled data queue with the classes at random
+---------------------------------------------
+
+On the RTL of ``c9fe4a4`` the random rounds of ``credits`` failed in the
+simulator at ``+seed=17``, with 993 of 1000 frame times full in the second
+window of round 3. ``+seed=14`` no longer failed on this RTL (lowest window
+0.996). A cycle monitor beside the bench (a scratch top reading the data
+queue's fill, ceiling, share and spill state, the queued counts of
+``tx_pack`` and the fabric's credits and pending messages) showed that the
+seven frame times of that window were lost in one chain.
+
+The other classes had sent in a burst, so the data ceiling stood at 23 to 25
+and the data queue filled past its registers with 14 slots queued. Its share
+stayed at 13 or less, so the ceiling stayed up and the queue grew to 21 slots.
+Then the others ran out of messages, the share rose to 15 and the ceiling
+fell to 16. Data was the only class left and streamed from its SRAMs at two
+slots a cycle, which lost four frame times. Back in its registers a round
+trip later it held 1 to 5 slots, too few to start a message, and lost three
+more. Trace lines (queued slots of the four classes, then the data queue's
+outstanding credits, ceiling and share)::
+
+   22444.174 q 1 0 0 14  out 21 ce 23 lr 11  fill 5 ahead, in the SRAMs
+   22450.276 q 0 0 0 21  out 25 ce 24 lr 12  others hold no messages
+   22452.310 q 0 0 0 14  out 20 ce 16 lr 15  still in the SRAMs
+   22459.090 q 0 0 0 4   out 13 ce 28 lr 15  in the registers, no slot granted
+
+Most spills of the data queue cost nothing, because its share is small while
+they happen and the other classes fill the frames. The loss comes from the
+step down to 16 when the others stop.
+
+Fix
+---
+
+While an entry of the data queue waits in its SRAMs, its ceiling is now the
+base plus its share but at most 23 slots, instead of falling to 16 once the
+share passes 13. In ``tx_path`` the data instance takes
+``PACING_SRAM_SHARE`` 11 and ``PACING_DEEP`` 23, which gives exactly that
+form. No register and no gate is added. The compare of the share and the
+select of the ceiling stay as they were, with other constants. The other
+queues are unchanged. No synthesis or layout has been run on this RTL.
+
+Caps tried on copies of the RTL, with ``credits +keep_going`` in the
+simulator over ``+seed=1`` to 40 (400 random windows), against 396 frame times
+lost before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data queue in its SRAMs
+     - Frame times lost
+     - Lowest window
+   * - 12 plus the share up to 10, then 21
+     - 296
+     - 0.995
+   * - 12 plus the share, at most 22
+     - 273
+     - 0.995
+   * - 12 plus the share, at most 23 (kept)
+     - 280
+     - 0.996
+   * - 12 plus the share, at most 24
+     - 289
+     - 0.996
+
+Over ``+seed=1`` to 20 alone, a ceiling of 16 above a share of 10 lost 364,
+a step to 12 instead of 16 lost 215, steps to 20, 22 and 24 above a share of
+13 lost 167, 128 and 174, and a step to 16 at any share lost 856, against
+195 before. The cap of 24 failed ``registers`` (below), so 23 was kept.
+
+Results
+-------
+
+``credits`` in the simulator, ``+keep_going``, RTL of ``c9fe4a4`` before and
+of ``8e50c1f`` after, the same bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Before
+     - After
+   * - ``+seed=1`` to 20, random rounds (200 windows)
+     - lowest 0.993, one below 0.995, 195 frame times lost
+     - lowest 0.996, none below 0.995, 142 lost
+   * - ``+seed=21`` to 40, random rounds (200 windows)
+     - lowest 0.995, none below, 201 lost
+     - lowest 0.996, none below, 138 lost
+   * - ``+seed=1`` to 40, the other five windows (200)
+     - lowest 0.999, 40 lost
+     - lowest 0.999, 40 lost
+
+The four windows of one class alone and of the classes mixed by slots gave
+1.000 in every run before and after. The one frame time lost in the five
+windows is in the window of the classes mixed by messages, which does not
+follow ``+seed``. The window that failed before::
+
+   23386.800 ns classes at random, round 3, second window: transmit 444.9 Gb/s, 993 of 1000 frame times full (0.9930), receive 448.0 Gb/s
+   23349.510 ns classes at random, round 3, second window: transmit 448.0 Gb/s, 1000 of 1000 frame times full (1.0000), receive 448.0 Gb/s
+
+All 12 bench runs of design.json pass in the simulator on ``8e50c1f``.
+
+Not done
+--------
+
+With the cap at 24, ``registers`` failed in the simulator with two errors
+(``register 0024 reads 0000053a after a write to 0010, 0000027d before it``).
+``NAKS_IGNORED`` rose during the write check on a quiet link: the far end
+was left naking sequence 254 in every frame, the block's oldest frame was 255
+and no replay was under way, and each of those naks counted as ignored. The
+pacing only moves the timing of the traffic before the check, and caps of 22
+and 23 pass. The cause of the far end's state was not followed further, so
+the step can fail again on any change of timing.
+
+The lowest window is 0.996, so the margin to the bar is one frame time in a
+thousand. No window measures the rate at x8 or x4. No synthesis, equivalence
+check or layout has been run.
