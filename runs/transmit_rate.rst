@@ -391,6 +391,12 @@ of ``8e50c1f`` after, the same bench:
    * - ``+seed=1`` to 40, the other five windows (200)
      - lowest 0.999, 40 lost
      - lowest 0.999, 40 lost
+   * - Verilator, seeds 1 to 8, random rounds (80 windows)
+     - lowest 0.995, none below, 77 lost
+     - lowest 0.997, none below, 60 lost
+   * - Verilator, seeds 1 to 8, the other five windows (40)
+     - lowest 0.999, 2 lost
+     - lowest 0.999, 4 lost
 
 The four windows of one class alone and of the classes mixed by slots gave
 1.000 in every run before and after. The one frame time lost in the five
@@ -400,7 +406,14 @@ follow ``+seed``. The window that failed before::
    23386.800 ns classes at random, round 3, second window: transmit 444.9 Gb/s, 993 of 1000 frame times full (0.9930), receive 448.0 Gb/s
    23349.510 ns classes at random, round 3, second window: transmit 448.0 Gb/s, 1000 of 1000 frame times full (1.0000), receive 448.0 Gb/s
 
-All 12 bench runs of design.json pass in the simulator on ``8e50c1f``.
+Verilator's runs take ``+verilator+seed+N +seed=N`` (seed 1 without
+either) and ``+period_ns=0.6779``, with the bench built by Verilator 5.046
+with ``--binary --timing`` outside the sign-off command. The Verilator runs
+before used ``+keep_going`` and those after did not, and none of them failed.
+
+All 12 bench runs of design.json pass in the simulator on ``8e50c1f``, and
+``registers`` also passes in Verilator (seed 1). The other bench runs were
+not run in Verilator.
 
 Not done
 --------
