@@ -60,3 +60,9 @@ proc forecast_extraction {rules} {
 proc give_late_nets_room {widths} {
   set_opt_config -wide_late_nets $widths
 }
+
+# Lets setup repair spend up to the given percentage of cell area for each
+# 1 % of the period that it gains, far from the target.
+proc price_setup_repair {percent} {
+  set_opt_config -area_per_period $percent
+}
