@@ -763,7 +763,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair at FF for hold
+# The fabric inputs get the margin of the setup (setup.tcl): without it the
+# shift mode read -1.8 ps of hold at the transmit ingress registers' fabric
+# inputs on the tree stage of d05da60, where this repair had read +10.0 ps.
+set fabric_inputs [get_ports -filter "direction == input" fab_*]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -min [expr {-$fabric_input_hold_margin}] $fabric_inputs
 repair_timing -hold -hold_margin $hold_margin
+set_input_delay {*}$core_outside -min 0 $fabric_inputs
 detailed_placement
 check_placement -verbose
 

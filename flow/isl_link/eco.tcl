@@ -251,13 +251,7 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   }
 }
 
-# Fabric input hold
-# With both corners in one session, the fabric input budgets follow the slow
-# corner's clock latency, and the fabric inputs read some 14 ps more hold slack
-# at FF than sign-off reads with the fast corner alone (-5.1 ps at 16 inputs of
-# a layout that this stage read at +9.0 ps). Their minimum input delay is
-# lowered by this margin for the repair and set back after it.
-set fabric_input_hold_margin 20
+# Fabric input hold, with the margin of the setup (setup.tcl)
 set fabric_inputs [get_ports -filter "direction == input" fab_*]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min [expr {-$fabric_input_hold_margin}] $fabric_inputs

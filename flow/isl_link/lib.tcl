@@ -139,6 +139,7 @@ proc read_constraints {} {
   set_timing_derate -early $::timing_derate_early
   set_timing_derate -late $::timing_derate_late
   set_dont_use $::dont_use_cells
+  price_setup_repair $::repair_area_per_period
   if {![info exists ::flow_bounds] || $::flow_bounds} {
     bound_gray_buses
   }
