@@ -155,7 +155,7 @@ from the mean arrival at the block's ``core_clk`` registers, so the chip must
 balance its fabric clock against that mean. The hand-off views and the
 boundary constraints (``make handoff``) carry these means, taking each
 register midway between its early and late arrival, from the ECO layout
-(run handoff-479-23b20e5):
+(run handoff-479-492debd):
 
 .. list-table::
    :header-rows: 1
@@ -164,22 +164,22 @@ register midway between its early and late arrival, from the ECO layout
      - Mean at the registers, SS
      - Mean at the registers, FF
    * - ``core_clk``
-     - 360.6 ps
-     - 254.5 ps
+     - 369.3 ps
+     - 258.5 ps
    * - ``tx_clk``
-     - 233.3 ps
-     - 152.1 ps
+     - 238.6 ps
+     - 156.4 ps
    * - ``rx_clk[i]``
-     - 84.0 to 94.2 ps
-     - 52.2 to 58.5 ps
+     - 84.5 to 91.9 ps
+     - 52.7 to 57.0 ps
    * - ``reg_clk``
-     - 131.2 ps
-     - 87.0 ps
+     - 138.0 ps
+     - 89.8 ps
 
 The ECO stage's own report, on late arrivals at SS, reads ``core_clk`` from
-361.8 to 447.8 ps with a mean of 403.4 ps, and ``tx_clk`` from 254.8 to
-300.7 ps (eco-479-23b20e5). ``core_clk`` misses the 380 ps and 60 ps that the
-design plan allows (*Design plan*, Clock distribution), and the chip must
+372.7 to 428.9 ps with a mean of 412.7 ps, and ``tx_clk`` from 264.1 to
+297.1 ps (eco-479-492debd). ``core_clk`` misses the 380 ps of insertion that
+the design plan allows (*Design plan*, Clock distribution), and the chip must
 allow for the whole spread.
 
 Power
