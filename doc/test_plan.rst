@@ -692,19 +692,16 @@ in the project's simulator. The step that is meant to catch the transmit
 shortfall with the classes mixed does not do so reliably:
 
 - **Classes drawn at random** (``credits``, last five rounds) passes at the
-  default seed on the RTL before the data queue's floor share (``fc427c9``)
-  and on the present RTL. On ``fc427c9`` its lowest window gave 446.7 Gb/s
-  (997 of 1000 frame times full) in Verilator and 446.2 Gb/s (996) in the
-  project's simulator. At ``+seed=2`` to ``6`` of that simulator the run
-  failed at ``+seed=2`` alone (445.3 Gb/s, 0.9940, first window of round 5);
-  with the simulator's own seed set to the same N as ``+seed``, seeds 1 to
-  20 gave none below the bar and lost 290 frame times in 200 windows. On the
-  present RTL the same 20 seeds lost 196 frame times, and one window fell
-  below the bar (0.994 at seed 14); Verilator seeds 1 to 8 gave none below
-  it (``runs/transmit_rate.rst``). The fault report's windows of 0.9886 to
-  0.9946 were not reproduced with any fabric supply tried, so the shortfall
-  is reduced but not shown closed, and the step fails on the RTL before the
-  mend only at some seeds.
+  default seed on every RTL tried, so the committed run alone does not show
+  the shortfall. Over ``+seed=1`` to 40 of the project's simulator it failed
+  on the RTL before the spilled data queue's cap (``c9fe4a4``) at
+  ``+seed=17`` alone (0.993, second window of round 3), and on the RTL
+  before the floor share (``fc427c9``) at ``+seed=2`` of seeds 1 to 6
+  (0.994). The present RTL gives no window below the bar over the same 40
+  seeds (lowest 0.996) or over Verilator seeds 1 to 8 (lowest 0.997), one
+  frame time in a thousand above it (``runs/transmit_rate.rst``). The fault
+  report's windows of 0.9886 to 0.9946 were not reproduced with any fabric
+  supply tried.
 - **Transmit resets in traffic** (``resets``, last step) failed in both
   simulators on ``fc427c9`` and pass on the present RTL.
   ``REPLAYED_FRAMES`` rose by 6 more than the frames sent again on
@@ -743,7 +740,8 @@ shortfall with the classes mixed does not do so reliably:
 
 - **Classes mixed by messages** (``credits``) gives 448.0 Gb/s (1000 of
   1000) in both simulators on ``fc427c9``. On ``23b20e5`` it gave 447.6 and
-  447.1 Gb/s, and one seed of 20 of the project's simulator gave 0.993. The
+  447.1 Gb/s, and one seed of 20 of the project's simulator gave 0.993; on
+  the present RTL its lowest over 40 simulator seeds is 0.999. The
   data class needs up to nine slots queued to start a message and spills to
   its SRAMs at 14 to 18, and the 6-cycle share it is paced by swings wider
   than that band (``runs/transmit_rate.rst``).
@@ -752,6 +750,14 @@ shortfall with the classes mixed does not do so reliably:
   phases decide. On ``23b20e5`` Verilator and the project's simulator
   counted two and four failures and read ``0000_EFFF`` and ``0000_FFFF``
   (``runs/alignment_window.rst``).
+- **A far end left naking on a quiet link** (``registers``). With the data
+  queue's spilled ceiling capped at 24 instead of 23, the run failed in the
+  project's simulator because ``NAKS_IGNORED`` rose during its write check.
+  The far end kept naking sequence 254 in every frame while the block's
+  oldest frame was 255 and no replay was under way. The cap only moves the
+  timing of the traffic before the check, and the cause of the far end's
+  state was not followed, so the run can fail again on another change of
+  timing (``runs/transmit_rate.rst``).
 
 The bench is over its time budget of 40 s in Verilator. In the sign-off
 bench check the 12 runs took 79 s and 81 s by the check's own count on the

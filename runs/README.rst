@@ -1052,6 +1052,46 @@ its figures with them.
      - 204,402
      - 63,139 (65.9%)
      - `notch_mouth_layout.rst`_
+   * - place-479-492debd
+     - placement, repair price 10, RTL of 8e50c1f
+     - -32.5
+     - -718
+     - -8.2
+     - 
+     - 
+     - 181,711
+     - 59,787 (62.4%)
+     - `repair_price_layout.rst`_
+   * - cts-479-492debd
+     - clock trees, fabric hold margin
+     - -19.9
+     - -453
+     - +10.0
+     - 
+     - 
+     - 199,613
+     - 
+     - `repair_price_layout.rst`_
+   * - route-479-492debd
+     - routing, one call of 420 s
+     - -66.5
+     - -7,598
+     - +2.4
+     - 0
+     - 0
+     - 205,814
+     - 
+     - `repair_price_layout.rst`_
+   * - eco-479-492debd
+     - ECO stage
+     - -9.0
+     - -38
+     - +10.1
+     - 
+     - 0
+     - 206,613
+     - 63,380 (66.2%)
+     - `repair_price_layout.rst`_
    * - bench-91471c4
      - bench and message model on the epoch and echo training rule, RTL of
        e916537
@@ -1089,3 +1129,4 @@ its figures with them.
 .. _training_loop.rst: training_loop.rst
 .. _repairs_layout.rst: repairs_layout.rst
 .. _notch_mouth_layout.rst: notch_mouth_layout.rst
+.. _repair_price_layout.rst: repair_price_layout.rst
