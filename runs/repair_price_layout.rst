@@ -158,12 +158,26 @@ A rerun of the ECO stage on the same final layout, with its repair aiming at
 +10 ps of setup in place of 0, ended at -28.8 ps (TNS -7.8 ns) once its
 seventh round changed nothing, so the stage keeps its aim of 0.
 
-The ECO stage's own electrical report on eco-479-492debd shows two pins over
-the slew limit at SS, the inputs of two inverters on one 143 um net that an
-inverter of the regular threshold drives (354 ps against 320 ps), although
-the repair's last round had counted no pin over a limit. Why the repair's
-own reading missed them was not traced. No project check fails on this
-report.
+Sign-off timing and electrical checks were run alone on this layout
+(``signoff run signoff/isl_link.toml --only slack,electrical -j 8``, run
+signoff-479-492debd, 105 minutes). Setup and hold are met in both modes at
+every corner, and the slack check failed only on the open-item row for
+slack, which asks to be removed once nothing fails under it. Sign-off
+extracts the wires itself and reads the flow's worst path (-9.0 ps) at
++0.5 ps. Electrical failed on slew at SS::
+
+   pass setup/func/SS | 0.000483 ns (at least 0), u_tx_path.u_tx_queue_data.spare_at_2[1]$_DFFE_PP_/QN to u_tx_path.u_tx_queue_data.slot_register[0].second[100]$_DFF_P_/D
+   pass hold/func/FF | 0.007301 ns (at least 0), u_tx_path.u_tx_queue_data.slot_register[2].copy_0[81]$_DFF_P_/QN to u_tx_path.u_tx_queue_data.u_ram_high.u_macro/wd_in[81]
+   fail pending/* | nothing fails under the pending row isl_link:slack: remove the row
+   fail slew/func/SS | 9 pins over; worst rebuffer63631/A 0.3543 ns (at most 0.32), rebuffer63630/A 0.3543 ns (at most 0.32)
+   fail slew/shift/SS | 9 pins over; worst rebuffer63631/A 0.3543 ns (at most 0.32), rebuffer63630/A 0.3543 ns (at most 0.32)
+   SIGNOFF FAIL isl_link (not signed off): 0 passed; failed: slack, electrical
+
+The two worst pins are the inputs of two inverters on one 143 um net of an
+inverter chain, driven by an inverter of the regular threshold. The ECO
+stage's own electrical report shows them too, although its repair's last
+round had counted no pin over a limit. Why the repair's reading missed them
+was not traced, and no project check fails on that report.
 
 Checks run on this layout: the tree, routing and ECO stages' checks in both
 modes, the placement's checks, the project's clock check and Gray pointer

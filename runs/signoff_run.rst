@@ -1,8 +1,20 @@
 Sign-off run
 ============
 
-The current layout: eco-479-834e520 (signoff-479-834e520)
+The current layout: eco-479-492debd (signoff-479-492debd)
 ---------------------------------------------------------
+
+The ECO layout of the RTL of ``8e50c1f`` with the flow of ``492debd``
+(``repair_price_layout.rst``) was judged by ``--only slack,electrical``
+with its own output folder, in 105 minutes. Setup and hold are met in both
+modes at every corner, +0.5 ps of setup at SS and +7.3 ps of hold at FF.
+Slack failed only on the open-item row for slack, which is removed since.
+Electrical passed 11 of 13 items and failed slew at SS in both modes, with
+nine pins over 320 ps and the worst at 354.3 ps. DRC, LVS, IR drop, power
+and the clock check were not run on this layout.
+
+Run on eco-479-834e520 (signoff-479-834e520)
+--------------------------------------------
 
 The layout of commit ``834e520`` (``clock_gates.rst``) was judged by
 ``--only slack,clocks,electrical`` with its own output folder, the

@@ -14,7 +14,7 @@ SRAM macros, on an L-shaped outline whose notch holds the PHY common block.
 
 ![Layout](doc/layout.png)
 
-Placement density of the ECO layout eco-479-d05da60
+Placement density of the ECO layout eco-479-492debd
 (`make layout-picture PICTURE_DEF=build/isl_link/6_eco.def`): the RX queue bank
 in the north arm beside the fabric edge, the TX queue units in the south row on
 both sides of the centre, the replay group beside the empty notch, the lane
@@ -28,7 +28,7 @@ with its best figure and cause. `signoff` is the tool that signs the block
 off; only its SIGNOFF PASS counts. The other tools and their versions are
 in `tools/README.rst`.
 
-The RTL is that of `ddf37a2`, with these repairs since the freeze at
+The RTL is that of `8e50c1f`, with these repairs since the freeze at
 `a38f69a`, each with a bench step and a run record:
 
 - a restart of the far end in traffic no longer loses receive credits: the
@@ -42,8 +42,9 @@ The RTL is that of `ddf37a2`, with these repairs since the freeze at
   restart; message model in `doc/model_check.rst`;
   `runs/training_loop.rst`);
 - the transmit credit pacing follows the share of the link left to each
-  class and keeps granting while a queue reads from its SRAMs, and the data
-  queue's ceiling assumes at least half the link at x16
+  class and keeps granting while a queue reads from its SRAMs, the data
+  queue's ceiling assumes at least half the link at x16, and while the data
+  queue reads from its SRAMs its ceiling stays the usual one up to 23 slots
   (`runs/transmit_rate.rst`);
 - `TX_FRAMES` and `REPLAYED_FRAMES` count a frame as new until it has
   reached the lanes, and for each frame that a transmit reset keeps off the
@@ -56,62 +57,71 @@ The RTL is that of `ddf37a2`, with these repairs since the freeze at
 All twelve bench runs pass in Verilator and in the project's simulator,
 and so do the sign-off coverage and mutant checks (99.19% of lines, 98.25%
 of branches, 26 of 30 and 16 of 20 mutants). The transmit resets in traffic
-of `resets` fail on the RTL before the count's repair. The transmit rate
-with the classes drawn at random is not shown closed (below).
+of `resets` fail on the RTL before the count's repair. With the classes
+drawn at random, every window of `credits` reaches 0.995 of the frame times
+full over 40 seeds of the project's simulator and 8 of Verilator (lowest
+0.996), where the RTL before the data queue's cap fell to 0.993 at one seed
+of the 40.
 
 This RTL is laid out at 479.52 um with the strip below the notch kept free
-of cells (runs of `d05da60`, `runs/notch_mouth_layout.rst`; no GDS was
-written). Without that strip the router stalled at the notch corner with
-866 violations. The routing stage closes in one call of the router, and the
-ECO stage, which now also balances the `core_clk` clusters on extracted
-wires, leaves no router violation, hold at +8.9 ps and `core_clk` at 429.9
-ps of insertion and 68.8 ps of skew (85.9 ps on the layout of `23b20e5`).
-Setup after the ECO stage misses by 49.0 ps (TNS -30.3 ns), against +0.4 ps
-on the layout of `23b20e5`, because this placement reads 57 ps worse at
-the routing stage. Sign-off timing and electrical checks were started alone
-on it (run signoff-479-d05da60) and had not ended when these figures were
-written. Its functional-mode reports, read then, give setup at -44.9 ps at
-SS, hold at +3.8 ps at FF, and slew and load within their limits; the
-shift mode and the run's verdict were not read. The hand-off views in `views/`, their clock means in
-`doc/integration.rst` and the sign-off timing of +3.3 ps
-(signoff-479-23b20e5) are those of the layout of `23b20e5`, whose RTL lacks
-the transmit reset count and the floor share.
+of cells, and the flow's setup repairs may now spend up to 10% of cell area
+for 1% of the period (runs of `492debd`, `runs/repair_price_layout.rst`).
+The routing stage closes in one call of the router with no violation, and
+the ECO stage leaves setup at -9.0 ps (TNS -37.8 ps at 27 endpoints of the
+transmit queues and CRC stage), hold at +10.1 ps, no router violation and
+`core_clk` at 428.9 ps of insertion and 56.2 ps of skew.
+
+Sign-off timing and electrical checks were run alone on this layout (run
+signoff-479-492debd). Setup and hold are met in both modes at every corner
+(+0.5 ps of setup at SS, +7.3 ps of hold at FF), but nine pins exceed the
+slew limit at SS (354 ps against 320 ps at the worst), so the block is not
+signed off. DRC, LVS, IR drop, power and the clock check were not run on
+it. The GDS of this layout is written by `make gds` and `make handoff`; the
+hand-off views in `views/` and the clock means in `doc/integration.rst` are
+those of this layout (run handoff-479-492debd).
 
 Open, each with its record in `runs/`:
-- **Setup.** -49.0 ps after the ECO stage (eco-479-d05da60), worst at the
-  request queue's SRAM write data; the routing stage read -109.3 ps.
-- **Transmit rate with the classes drawn at random.** In the committed
-  bench every window of `credits` reaches the bar of 0.995 of the frame
-  times full, but the windows of the classes drawn at random carry 446.7 to
-  448.0 Gb/s in Verilator and 446.2 to 448.0 in the project's simulator, so
-  448 Gb/s itself is not reached in every window. Over 20 seeds of the
-  project's simulator one window of 200 fell to 0.994 (`+seed=14`), and the
-  step failed on the RTL before the floor share at one seed of six only,
-  while the fault's own report saw 0.9886 to 0.9946 in half its runs,
-  which no fabric supply tried here reproduced (`runs/transmit_rate.rst`,
-  `runs/bench_random_mix.rst`).
+- **Slew.** Nine pins over the 320 ps slew limit at SS in sign-off
+  (signoff-479-492debd), the worst two at 354 ps on one 143 um net of an
+  inverter chain. The ECO stage's repair had counted no pin over a limit,
+  and its own electrical report shows them (`runs/repair_price_layout.rst`).
+- **Setup in the flow's reading.** -9.0 ps after the ECO stage
+  (eco-479-492debd), TNS -37.8 ps at 27 endpoints, worst at a data queue
+  slot register behind its spare count, and -66.5 ps at the routing stage,
+  which CI judges. The stage's last repair rounds changed nothing. Sign-off,
+  which extracts the wires itself, reads +0.5 ps at SS on the same layout
+  (signoff-479-492debd).
+- **Transmit rate with the classes drawn at random.** Every window reaches
+  the bar of 0.995 of the frame times full in the seeds run (lowest 0.996,
+  one frame time above it), but 448.0 Gb/s itself is not carried in every
+  window: the committed run gives 447.1 to 448.0 Gb/s in Verilator. That
+  run at its default seed passes on the RTL before the repair too, where the
+  step failed only at `+seed=17` of 40 in the project's simulator, and the
+  fault report's windows of 0.9886 to 0.9946 were not reproduced with any
+  fabric supply tried (`runs/transmit_rate.rst`, `runs/bench_random_mix.rst`).
 - **Outline.** The die is 479.52 x 239.76 um (114,969.7 um^2) against the
   goal of 110,600 um^2 and starts at 59.94% of the L. At the outline rule's
   469.80 um the router did not close at the notch corner in three layouts,
   and three floorplan changes there did not remove the crowding
   (`runs/notch_corner.rst`).
-- **core_clk.** 429.9 ps of insertion and 68.8 ps of skew at SS on the ECO
-  layout's extracted wires, against 380 ps and 60 ps; the routing stage
-  reads 478.2 and 117.0 ps, since the tree stage balances on estimated
-  wires (`runs/clock_distribution.rst`).
+- **core_clk insertion.** 428.9 ps at SS on the ECO layout's extracted
+  wires, against 380 ps. Its skew, 56.2 ps there, meets the 60 ps, but the
+  routing stage, which CI judges, reads 468.8 and 96.1 ps, since the tree
+  stage balances on estimated wires (`runs/clock_distribution.rst`,
+  `runs/repair_price_layout.rst`).
 - **Whole sign-off run.** Not made on this layout (about three hours at
   this size). DRC, LVS, IR drop and power were last run on eco-479-4a13d43,
   and the sign-off clock check has not run to its end on a layout of the
   current flow.
-- **Size.** 138,183 cells at synthesis against the plan's first estimate of
+- **Size.** 138,612 cells at synthesis against the plan's first estimate of
   80,000 placed cells, because the eight queues keep their head and staging
-  entries in registers (`runs/first_synthesis.rst`); 204,402 after the
+  entries in registers (`runs/first_synthesis.rst`); 206,613 after the
   ECO stage.
-- **Bench time.** The twelve runs take 73 s together in Verilator (sign-off
-  bench check with 4 jobs, machine shared), against the 40 s that the
-  sign-off command asks for so that its gate and mutant simulations stay
-  short; the check notes it and passes. The random class mix and the
-  transmit resets added about a third.
+- **Bench time.** The twelve runs took 44 s together in Verilator in the
+  last sign-off bench check (4 jobs) and 73 s in the one before on a busier
+  machine, against the 40 s that the sign-off command asks for so that its
+  gate and mutant simulations stay short; the check notes it and passes.
+  The random class mix and the transmit resets added about a third.
 - Weaknesses found and not mended: at a core reset alone `tx_active` stays
   high for up to three `tx_clk` edges while the lane FIFO's core side is in
   reset; this floorplan routes with little room at the notch corner, so
@@ -123,7 +133,9 @@ Open, each with its record in `runs/`:
   ECO stage's report, of which the midpoint of early and late arrivals
   explains about 19 ps (`runs/handoff_views.rst`); with the epoch rule the
   message model no longer finds a counterexample when the restart echo rule
-  is taken out (`doc/model_check.rst`).
+  is taken out (`doc/model_check.rst`); no project check fails on the
+  slew misses that the ECO stage's own electrical report shows; a small change of the flow's settings moves this layout's setup
+  by tens of ps (`runs/repair_price_layout.rst`).
 - Weaknesses of the repairs, found by reading and in the bench, not mended:
   the link's training frames can carry aligned = 1 for a few cycles after
   the receive reset of an active lane starts (`runs/training_bench.rst`);
@@ -137,7 +149,11 @@ Open, each with its record in `runs/`:
   the stopped-lane step's check of a word on the first edge of a returning
   clock has not been seen to fail on any RTL, and `+seed` changes only the
   draws of the random class mix in `credits` and of the transmit resets in
-  `resets` (`runs/bench_random_mix.rst`).
+  `resets` (`runs/bench_random_mix.rst`); `registers` failed when the
+  data queue's spilled ceiling was capped at 24 rather than 23, because the
+  far end was left naking an acknowledged frame on a quiet link and
+  `NAKS_IGNORED` rose during its write check, whose cause was not followed
+  (`doc/test_plan.rst`, Known misses).
 
 ## Targets and measured results
 
@@ -148,26 +164,26 @@ inputs (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload at x16, receive / transmit | at least 448 Gb/s | 448 / 448 in `workload`; transmit 448.0 in the windows of one class, of data after requests and of the classes mixed by slots and by messages of `credits`, 446.7 to 448.0 in the ten windows of the classes drawn at random (0.997 to 1.000 of frame times full, bar 0.995) | bench `workload`, `credits` in Verilator, RTL of `ddf37a2` |
+| Payload at x16, receive / transmit | at least 448 Gb/s | 448 / 448 in `workload`; transmit 448.0 in the windows of one class, of data after requests and of the classes mixed by slots and by messages of `credits`, 447.1 to 448.0 in the ten windows of the classes drawn at random (0.998 to 1.000 of frame times full, bar 0.995), and 0.996 or more over 40 seeds of the project's simulator and 8 of Verilator | bench `workload`, `credits` in Verilator, RTL of `8e50c1f` (`runs/transmit_rate.rst`) |
 | Nak to first replayed frame | at most 12 core cycles | 12 | bench `replay` |
 | Block's share of the credit round trip | at most 40 core cycles | 31.8 | bench `workload` |
-| Coverage, lines / branches | 90% | 99.19% / 98.25% | sign-off coverage, RTL and bench of `ddf37a2` |
+| Coverage, lines / branches | 90% | 99.19% / 98.25% | sign-off coverage, RTL and bench of `8e50c1f` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 16 | sign-off mutants, same run |
-| Die area | at most 110,600 um^2 | 114,969.7 um^2 | floorplan of `d05da60` |
-| Start over the L | 62% or just above | 59.94% (62.30% at 469.80 um for the RTL of `a38f69a`, which did not route) | floorplan of `d05da60` |
-| Setup WNS at placement | at least -34 ps (5%) | -17.3 ps | place-479-d05da60 |
-| Setup / hold WNS after the clock tree | at least 0 | -36.2 / +10.0 ps | cts-479-d05da60 |
-| Setup / hold WNS at the routing stage, extracted | at least 0 | -109.3 / +6.1 ps | route-479-d05da60 |
-| Setup / hold WNS after the ECO stage, extracted | at least 0 | -49.0 / +8.9 ps | eco-479-d05da60 |
-| Sign-off setup / hold, all modes and corners | at least 0 | functional mode only, run not ended: -44.9 / +3.8 ps; +3.3 / +7.3 ps on the layout of `23b20e5` | signoff-479-d05da60, signoff-479-23b20e5 |
-| Sign-off slew and load | the libraries' limits | functional mode at SS and FF within the limits, run not ended; 13 of 13 on the layout of `23b20e5` | same runs |
-| core_clk insertion / skew, extracted | 380 / 60 ps | 429.9 / 68.8 ps (routing stage 478.2 / 117.0) | eco-479-d05da60 |
-| core_clk port registers off the mean by over 33.9 ps | none | none | eco-479-d05da60 |
-| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 138.3 / 8.8 ps | eco-479-d05da60 |
-| tx_clk insertion / skew | 380 / 60 ps | 300.6 / 23.2 ps | eco-479-d05da60 |
-| Gray pointer skew / delay (64 buses), SS / FF | 100 / 500 ps | 34.2 / 155.9 ps; 16.0 / 77.4 ps | Gray report, route-479-d05da60 |
-| Router DRC violations / unrouted nets | none | 0 / 0 | eco-479-d05da60 |
-| Cells at synthesis / after the ECO stage | 160,000 (specification) | 138,183 / 204,402 | synthesis of `ddf37a2`, eco-479-d05da60 |
+| Die area | at most 110,600 um^2 | 114,969.7 um^2 | floorplan of `492debd` |
+| Start over the L | 62% or just above | 59.94% (62.30% at 469.80 um for the RTL of `a38f69a`, which did not route) | floorplan of `492debd` |
+| Setup WNS at placement | at least -34 ps (5%) | -32.5 ps | place-479-492debd |
+| Setup / hold WNS after the clock tree | at least 0 | -19.9 / +10.0 ps | cts-479-492debd |
+| Setup / hold WNS at the routing stage, extracted | at least 0 | -66.5 / +2.4 ps | route-479-492debd |
+| Setup / hold WNS after the ECO stage, extracted | at least 0 | -9.0 / +10.1 ps | eco-479-492debd |
+| Sign-off setup / hold, all modes and corners | at least 0 | +0.5 / +7.3 ps (setup at SS and hold at FF, functional mode) | signoff-479-492debd |
+| Sign-off slew and load | the libraries' limits | 11 of 13 items: nine pins over the slew limit at SS in both modes (354 ps against 320 ps at the worst); load within the limits | signoff-479-492debd |
+| core_clk insertion / skew, extracted | 380 / 60 ps | 428.9 / 56.2 ps (routing stage 468.8 / 96.1) | eco-479-492debd |
+| core_clk port registers off the mean by over 33.9 ps | none | none | eco-479-492debd |
+| rx_clk_i insertion / skew, worst lane | 380 / 60 ps | 133.0 / 10.2 ps | eco-479-492debd |
+| tx_clk insertion / skew | 380 / 60 ps | 297.1 / 33.0 ps | eco-479-492debd |
+| Gray pointer skew / delay (64 buses), SS / FF | 100 / 500 ps | 25.1 / 156.4 ps; 15.5 / 78.7 ps | Gray report, route-479-492debd |
+| Router DRC violations / unrouted nets | none | 0 / 0 | eco-479-492debd |
+| Cells at synthesis / after the ECO stage | 160,000 (specification) | 138,612 / 206,613 | synthesis of `8e50c1f`, eco-479-492debd |
 | DRC, LVS, IR drop, power | sign-off limits | passed on eco-479-4a13d43, not run since | signoff-479-d66669b |
 
 ## Building
