@@ -893,9 +893,9 @@ every 24 ps that its middle lies off an aim, the middle that 35% of the
 clusters reach, and the chains are then trimmed by swapping their buffers
 between threshold flavours, which needs no new wires. A cluster whose chain
 is used up stays late. On the layout of the current RTL this takes the skew
-from 117.0 ps at the routing stage to 68.8 ps and the insertion from 478.2
-to 429.9 ps (run record *Layout of the transmit reset count and the data
-queue's floor share*).
+from 96.1 ps at the routing stage to 56.2 ps and the insertion from 468.8
+to 428.9 ps (run record *Repair price and the tree stage's fabric hold
+margin*, Layout of record).
 
 The SRAM clock pins are tapped about 30 ps ahead of the flops that drive
 them (8.3 to 34.0 ps in run cts-479-ef64a19). That moves setup time from the short input paths to the read paths, whose
