@@ -763,9 +763,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair at FF for hold
-# The fabric inputs get the margin of the setup (setup.tcl): without it the
-# shift mode read -1.8 ps of hold at the transmit ingress registers' fabric
-# inputs on the tree stage of d05da60, where this repair had read +10.0 ps.
+# The fabric inputs get the margin of setup.tcl, since this repair times
+# both corners in one session and reads their hold optimistically.
 set fabric_inputs [get_ports -filter "direction == input" fab_*]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min [expr {-$fabric_input_hold_margin}] $fabric_inputs

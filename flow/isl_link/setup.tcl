@@ -196,14 +196,10 @@ set hold_margin 10.0
 # tree and ECO stages lower their minimum input delay by this margin for hold
 # repair and set it back after it.
 set fabric_input_hold_margin 20
-# Setup repair weighs the area that it adds against the period that it gains,
-# and stops where a step costs more than this percentage of cell area for 1 %
-# of the period. At the default of 1.2 %, every repair of the layout of
-# d05da60 stopped with setup missed and over 70 % of the free area unused.
-# The outline sets this block's area, so the repairs may spend more of it.
-# A price of 10 took the same netlist to -68.9 ps at routing and -41.8 ps
-# after the ECO stage, against -109.3 and -49.0 ps, and a price of 20 to
-# -208.3 ps at routing (runs/repair_price_layout.rst).
+# Setup repair stops where a step costs more than this percentage of cell
+# area for 1 % of the period. The outline fixes this block's area, and at the
+# default of 1.2 % the repairs stopped with setup missed and most of the free
+# area unused (runs/repair_price_layout.rst).
 set repair_area_per_period 10
 # Gray pointer buses: launch and synchronizer patterns, and the flow's bound
 # on each bit's path. At placement the bits ran 125 to 134 ps, so a bound of
