@@ -688,6 +688,17 @@ would replace the next entry in the read data waits until the head has moved,
 which keeps the late head advance out of the SRAM enable. A class drained
 from its SRAMs alone so moves its head every other cycle, 2.95 slots/ns.
 
+The data queue has a keep register beside its SRAM read data. Its reads do not
+wait for the head: when the read data holds the next entry and the head does
+not move, the keep register takes that entry, and the head refills from it.
+The SRAM enable still comes from registers alone. Data drained from its SRAMs
+can so move its head every cycle in which no write is pending, which the link's
+0.67 entries a cycle need. Without it, data that had spilled while the other
+classes sent streamed at 12 slots in 6 cycles once they stopped, and because
+the fabric kept writing at the link's rate, the writes took read cycles and the
+queue stayed in its SRAMs. The register adds 448 flops and a clock gate to the
+data queue.
+
 Each TX queue grants the fabric its credits and counts them until their slots
 leave the queue. The outstanding credits are held to a registered ceiling, and
 each cycle the queue grants what is left below it, up to four. While its class
@@ -706,13 +717,14 @@ subtracts its own. For one class alone at x16 the outstanding credits are
 therefore held to 28 slots, and for a class with a quarter of the link near
 16.
 
-The data queue takes a share of at least 8 slots in 6 cycles at x16 (4 at
-x8, 2 at x4), so its ceiling never falls below 20 slots at x16. A data
+The data queue takes a share of at least 10 slots in 6 cycles at x16 (5 at
+x8, 2 at x4), the share that data has when the four classes send equal
+numbers of messages, so its ceiling never falls below 22 slots at x16. A data
 message can start only once its five slots are queued behind the rest of
 the message in progress, up to nine slots, and the other classes can leave
 the whole link to data within a credit round trip. For example, after 6
 cycles in which requests and responses took 13 of the 16 slots, the data
-ceiling is 20 instead of 15, and the data queue still holds a message when
+ceiling is 22 instead of 15, and the data queue still holds a message when
 they stop. While the others have the link, the data queue may overfill into
 its SRAMs, which stream a share that small.
 
@@ -735,12 +747,14 @@ cycles or less keeps its usual ceiling, because its SRAMs can stream it.
 
 The data queue is the exception. With its floor share it often fills past its
 registers while the other classes send, and when they then stop, a drop to 16
-left it streaming alone from the SRAMs and a round trip later without the
-slots to start a message. Once an entry waits in its SRAMs, its ceiling is
-therefore the usual one but at most 23 slots, that is a share of at most 11
-slots in 6 cycles. For example, with the others idle and a share of 16, the
-data ceiling is 23 while the queue is spilled and 28 once the fill entry is
-back in the registers.
+left it without the slots to start a message a round trip later. Once an entry
+waits in its SRAMs, its ceiling is therefore the usual one but at most 24
+slots, that is the 16 slots in flight at the link's rate less the few of them
+already queued, plus the 12 that the registers hold. The fabric then writes
+fewer slots than the link takes, and the SRAM pair has the cycles to read the
+queue back into its registers. For example, with the others idle and a share
+of 16, the data ceiling is 24 while the queue is spilled and 28 once the fill
+entry is back in the registers.
 
 Clocks
 ------

@@ -190,12 +190,14 @@ module tx_path (
 
     // With its floor share, data often fills past its registers while the
     // other classes send. Once an entry waits in its SRAMs, its ceiling is
-    // the usual one but at most 23, rather than 16 above a share of 13,
-    // because the drop to 16 left it without a message a round trip later.
+    // the usual one but at most 24, so that the fabric writes less than the
+    // link takes and the reads, which the keep register lets follow each
+    // other, bring the queue back into its registers.
     tx_queue #(
-        .PACING_SHARE_FLOOR (8),
+        .PACING_SHARE_FLOOR (10),
         .PACING_SRAM_SHARE  (11),
-        .PACING_DEEP        (23)
+        .PACING_DEEP        (24),
+        .READ_KEEP          (1)
     ) u_tx_queue_data (
         .clk              (core_clk),
         .rst_n            (queue_rst_n[3]),

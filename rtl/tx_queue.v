@@ -6,7 +6,9 @@
 // from which it is written to the SRAM pair in the next cycle. While the fill
 // entry is near the window, the window refills from staging or a spare, so a
 // class sent as fast as it arrives never waits for an SRAM read. Further back
-// the window refills from the SRAM read data, which runs one entry ahead.
+// the window refills from the SRAM read data, which runs one entry ahead, or
+// with READ_KEEP from a keep register that holds the next entry while the
+// read data takes the one after.
 module tx_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -39,6 +41,8 @@ module tx_queue (
     parameter PACING_CYCLES = 6;
     // slots the link carries at x16 in PACING_CYCLES cycles
     parameter PACING_LINK = 16;
+    // keep register for the next entry, so that SRAM reads can follow each other
+    parameter READ_KEEP = 0;
 
     reg  [6:0]   fill_entry;
     reg  [6:0]   base_entry;
@@ -65,6 +69,9 @@ module tx_queue (
     reg  [5:0]   read_entry;
     reg  [1:0]   read_out_place;
     wire [447:0] read_out;
+    reg          kept_valid;
+    wire [447:0] kept_entry;
+    wire [447:0] ram_side = kept_valid ? kept_entry : read_out;
 
     wire         advance = window_advance;
     wire         complete = in_write[3] && !in_next[3];
@@ -191,7 +198,7 @@ module tx_queue (
                 end else if (spare_at_2[1]) begin
                     second <= copy_1;
                 end else begin
-                    second <= read_out[112*position +: 112];
+                    second <= ram_side[112*position +: 112];
                 end
             end
 
@@ -222,9 +229,13 @@ module tx_queue (
     // next entry in the read data waits until the window has moved, so the
     // SRAM enable comes from registers alone and the window advance, which
     // arrives late in the cycle, only selects between the values formed for
-    // a cycle with and without it.
+    // a cycle with and without it. With the keep register such a read goes
+    // ahead, and the keep register takes the next entry unless the window
+    // moves.
 
-    wire         read_fire = read_request && !write_pending && (read_out_place != 2'd2);
+    wire         read_fire = read_request && !write_pending && (READ_KEEP ? !kept_valid : (read_out_place != 2'd2));
+    wire         read_past = read_fire && (read_out_place == 2'd2);
+    wire         hold_kept = kept_valid || read_past;
     wire [1:0]   request_place = read_far ? 2'd3 : 2'd2;
     wire [1:0]   hold_place = read_fire ? request_place : read_out_place;
     wire [1:0]   move_place = (hold_place == 2'd3) ? 2'd2 : 2'd0;
@@ -252,7 +263,7 @@ module tx_queue (
     wire         move_next_ram = (move_distance > 7'd2) && (move_spare_2 == 2'd0);
     wire         move_after_ram = (move_distance > 7'd3) && (move_spare_3 == 2'd0);
 
-    wire         hold_next_ready = !hold_next_ram || (hold_place == 2'd2);
+    wire         hold_next_ready = !hold_next_ram || (hold_place == 2'd2) || hold_kept;
     wire         hold_after_ready = !hold_after_ram || (hold_place == 2'd3);
     wire         move_next_ready = !move_next_ram || (move_place == 2'd2);
     wire         move_after_ready = !move_after_ram || (move_place == 2'd3);
@@ -292,7 +303,9 @@ module tx_queue (
             read_far <= 1'b0;
             read_out_place <= 2'd0;
             next_entry_ready <= 1'b1;
+            kept_valid <= 1'b0;
         end else begin
+            kept_valid <= !advance && hold_kept;
             fill_entry <= fill_entry + {6'd0, complete};
             base_entry <= base_entry + {6'd0, advance};
             write_pending <= capture;
@@ -363,6 +376,28 @@ module tx_queue (
     );
 
     assign read_out = {high_read[223:0], low_read[223:0]};
+
+    generate
+        if (READ_KEEP) begin : read_keep
+            wire        keep_clk;
+            reg [447:0] entry;
+
+            clock_gate u_keep_gate (
+                .clk         (clk),
+                .enable      ((read_past && !advance) || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (keep_clk)
+            );
+
+            always @(posedge keep_clk) begin
+                entry <= read_out;
+            end
+
+            assign kept_entry = entry;
+        end else begin : read_no_keep
+            assign kept_entry = 448'd0;
+        end
+    endgenerate
     assign window = {head_second, head_first};
 
     // ----------------------------------------------------------------
@@ -404,8 +439,9 @@ module tx_queue (
 
     // The data queue needs up to nine slots queued to start a message, and
     // the other classes may hand it the whole link within a credit round
-    // trip. Its ceiling therefore assumes at least a floor share, half the
-    // link at x16, so that it still holds a message when the others stop.
+    // trip. Its ceiling therefore assumes at least a floor share, the one
+    // data has with equal numbers of messages in each class, so that it
+    // still holds a message when the others stop.
     wire [5:0]   share_floor = PACING_SHARE_FLOOR >> link_width;
     wire [5:0]   left_recent = (left_measured < share_floor) ? share_floor : left_measured;
 
