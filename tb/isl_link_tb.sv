@@ -4182,6 +4182,56 @@ module isl_link_tb;
       drain(3000);
       own_random = 1'b0;
     end
+    burst_steps();
+  endtask
+
+  // Data messages always waiting, and every burst_period a burst of
+  // single-slot messages of the other three classes
+  localparam int BURST_ROUNDS = 3;
+  localparam int BURST_DATA_MESSAGES = 200;
+
+  bit      burst_on;
+  int      burst_size;
+  realtime burst_period;
+  realtime burst_next;
+
+  always @(posedge core_clk) begin
+    isl_message message;
+    if (burst_on) begin
+      while (fab_pending[CLASS_DAT].size() < BURST_DATA_MESSAGES) begin
+        fab_pending[CLASS_DAT].push_back(far.new_message(CLASS_DAT, 1'b1));
+      end
+      if ($realtime >= burst_next) begin
+        burst_next += burst_period;
+        repeat (burst_size) begin
+          message = far.new_message(own_draw(3), 1'b1);
+          fab_pending[message.cls].push_back(message);
+        end
+      end
+    end
+  end
+
+  task automatic burst_steps();
+    string what;
+    gen_level = 96;
+    set_mix(25, 25, 25, 25);
+    for (int round = 1; round <= BURST_ROUNDS; round++) begin
+      own_seed(RANDOM_MIX_ROUNDS + round);
+      burst_period = real'(15 + own_draw(26));
+      burst_size = 8 + own_draw(17);
+      what = $sformatf("bursts of %0d every %0.0f ns, round %0d", burst_size, burst_period, round);
+      phase(what);
+      own_random = 1'b1;
+      burst_next = $realtime;
+      burst_on = 1'b1;
+      traffic(0, 100000);
+      rate_window({what, ", first window"}, 600, CLASSES);
+      rate_window({what, ", second window"}, 0, CLASSES);
+      burst_on = 1'b0;
+      gen_far_left = 0;
+      drain(3000);
+      own_random = 1'b0;
+    end
   endtask
 
   // Core resets of the far end with slots in the block's receive path. At
@@ -4749,6 +4799,7 @@ module isl_link_tb;
     set_mix(25, 25, 25, 25);
     own_random = 1'b0;
     own_seed(0);
+    burst_on = 1'b0;
     far.replay_timeout = 300.0;
     far.restart_guard = 1024.0 * core_period;
 
