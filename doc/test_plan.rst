@@ -331,7 +331,14 @@ Runs
        holds credit for, a ramp of 600 ns and two windows of 1 us. These
        draws come from a random source of the bench's own, seeded from
        ``+seed`` and the round, so they change with ``+seed`` and do not
-       depend on how a simulator seeds ``$urandom``.
+       depend on how a simulator seeds ``$urandom``. Then three rounds of
+       bursts, each from an idle link with draws of its own, a ramp of 600
+       ns and two windows of 1 us. The fabric holds at least 200 data
+       messages at all times, and every P ns a burst of K single-slot
+       messages joins them, each a request, probe or response at random. P
+       (15 to 40 ns) and K (8 to 24) are drawn once a round. The far end
+       sends a quarter of the messages in each class, and the windows are
+       held to the same bar as the others.
      - Exactly 256 credits of every class granted in training, and 256
        requests taken. While the far end's fabric is stalled, each class that
        its credits have stopped has been granted exactly 256 credits beyond
@@ -687,21 +694,27 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-Every run passes on the present RTL in Verilator (sign-off bench check) and
-in the project's simulator. The step that is meant to catch the transmit
-shortfall with the classes mixed does not do so reliably:
+``credits`` fails on the present RTL in its burst rounds, which are kept as
+a listed miss until the transmit path is mended. Every other run passes in
+the project's simulator. The steps that are meant to catch the transmit
+shortfall with the classes mixed are:
 
-- **Classes drawn at random** (``credits``, last five rounds) passes at the
-  default seed on every RTL tried, so the committed run alone does not show
-  the shortfall. Over ``+seed=1`` to 40 of the project's simulator it failed
-  on the RTL before the spilled data queue's cap (``c9fe4a4``) at
-  ``+seed=17`` alone (0.993, second window of round 3), and on the RTL
-  before the floor share (``fc427c9``) at ``+seed=2`` of seeds 1 to 6
-  (0.994). The present RTL gives no window below the bar over the same 40
-  seeds (lowest 0.996) or over Verilator seeds 1 to 8 (lowest 0.997), one
-  frame time in a thousand above it (``runs/transmit_rate.rst``). The fault
-  report's windows of 0.9886 to 0.9946 were not reproduced with any fabric
-  supply tried.
+- **Bursts with data always waiting** (``credits``, last three rounds) fails
+  at the default seed in rounds 1 and 2, with lowest windows of 0.993 in the
+  project's simulator and 0.990 in Verilator (seed 1). Over ``+seed=2`` to 6
+  of the project's simulator it failed at 3, 5 and 6 and passed at 2 and 4
+  (``runs/transmit_rate.rst``).
+- **Classes drawn at random** (``credits``, the five rounds before the
+  bursts) passes at the default seed on every RTL tried, so these rounds
+  alone do not show the shortfall. Over ``+seed=1`` to 40 of the project's
+  simulator it failed on the RTL before the spilled data queue's cap
+  (``c9fe4a4``) at ``+seed=17`` alone (0.993, second window of round 3),
+  and on the RTL before the floor share (``fc427c9``) at ``+seed=2`` of
+  seeds 1 to 6 (0.994). The present RTL gives no window below the bar over
+  the same 40 seeds (lowest 0.996) or over Verilator seeds 1 to 8 (lowest
+  0.997), one frame time in a thousand above it
+  (``runs/transmit_rate.rst``). Windows as low as the fault report's (0.9886
+  to 0.9946) came only with the burst supply.
 - **Transmit resets in traffic** (``resets``, last step) failed in both
   simulators on ``fc427c9`` and pass on the present RTL.
   ``REPLAYED_FRAMES`` rose by 6 more than the frames sent again on

@@ -430,3 +430,69 @@ the step can fail again on any change of timing.
 The lowest window is 0.996, so the margin to the bar is one frame time in a
 thousand. No window measures the rate at x8 or x4. No synthesis, equivalence
 check or layout has been run.
+
+Bursts with data always waiting
+-------------------------------
+
+The ``credits`` run ends with three rounds of a supply that the fault report
+described. The fabric always holds at least 200 data messages, and every P ns
+a burst of K single-slot messages joins them, each a request, probe or
+response at random. P (15 to 40 ns) and K (8 to 24) are drawn once a round
+from the bench's own random source. Everything else is as in the rounds with
+the classes drawn at random. The far end's fabric takes every slot as it
+arrives, so at four slots a frame it is never the limit.
+
+On the RTL of ``6d9ebd9`` the rounds fail at the default seed in both
+simulators. The project's simulator ran ``+test=credits +keep_going``.
+Verilator 5.046 built the bench with ``--binary --timing`` outside the
+sign-off command and ran it with ``+test=credits +keep_going`` (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round (K every P ns)
+     - Project's simulator
+     - Verilator, seed 1
+   * - 1 (18 every 34)
+     - 0.9950, 0.9930
+     - 0.9900, 0.9940
+   * - 2 (11 every 15)
+     - 0.9940, 0.9930
+     - 0.9930, 0.9950
+   * - 3 (9 every 18)
+     - 0.9960, 1.0000
+     - 0.9980, 1.0000
+
+::
+
+   31503.138 ns ERROR bursts of 18 every 34 ns, round 1, second window: transmit payload 444.9 Gb/s, 0.9930 of frame times full, below 448 Gb/s
+   33443.624 ns ERROR bursts of 11 every 15 ns, round 2, first window: transmit payload 445.3 Gb/s, 0.9940 of frame times full, below 448 Gb/s
+
+A scratch copy with eight rounds gave windows below the bar in rounds 1, 2,
+4 and 6 in the project's simulator (lowest 0.9890, 9 every 37 ns), so three
+rounds are enough to fail at the default seed. Over ``+seed=2`` to 6 the
+three rounds failed at 3, 5 and 6 (lowest 0.976) and passed at 2 and 4
+(lowest 0.996 and 0.997).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``credits``
+     - Before
+     - After
+   * - simulated time
+     - 28.9 us
+     - 37.7 us
+   * - Verilator wall time, ``+keep_going``
+     - 21.8 and 22.8 s
+     - 24.1 and 27.8 s
+   * - project's simulator wall time
+     - 5.9 s
+     - 6.2 s
+
+The wall times were taken back to back on the shared machine at a load
+average of about 7. The run now ends 2.3 us before the bench's watchdog of
+40 us. The cause of the lost frame times was not traced, and no window at x8
+or x4 was run. All 12 bench runs of design.json were run once in the
+project's simulator on this bench, and only ``credits`` failed, in the burst
+rounds. The other runs were not run in Verilator.
