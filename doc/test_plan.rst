@@ -694,15 +694,18 @@ mutant is named by its place in the RTL.
 Known misses
 ------------
 
-``credits`` fails on the present RTL in its burst rounds, which are kept as
-a listed miss until the transmit path is mended. Every other run passes in
-the project's simulator. The steps that are meant to catch the transmit
-shortfall with the classes mixed are:
+Every run passes on the present RTL at its default seed in the project's
+simulator. The steps that are meant to catch the transmit shortfall with the
+classes mixed are:
 
-- **Bursts with data always waiting** (``credits``, last three rounds) fails
-  at the default seed in rounds 1 and 2, with lowest windows of 0.993 in the
-  project's simulator and 0.990 in Verilator (seed 1). Over ``+seed=2`` to 6
-  of the project's simulator it failed at 3, 5 and 6 and passed at 2 and 4
+- **Bursts with data always waiting** (``credits``, last three rounds) failed
+  at the default seed on the RTL before the data queue's keep register
+  (``6d9ebd9``), with lowest windows of 0.993 in the project's simulator and
+  0.990 in Verilator (seed 1), and over ``+seed=1`` to 40 of the project's
+  simulator at 34 seeds (lowest 0.970). On the present RTL it passes at the
+  default seed in both, but over the same 40 seeds it still fails at
+  ``+seed=5`` (0.994, round 2, 8 every 26 ns), one window in 240, with the
+  next lowest at the bar (0.995). The cause of that window was not traced
   (``runs/transmit_rate.rst``).
 - **Classes drawn at random** (``credits``, the five rounds before the
   bursts) passes at the default seed on every RTL tried, so these rounds
@@ -711,10 +714,10 @@ shortfall with the classes mixed are:
   (``c9fe4a4``) at ``+seed=17`` alone (0.993, second window of round 3),
   and on the RTL before the floor share (``fc427c9``) at ``+seed=2`` of
   seeds 1 to 6 (0.994). The present RTL gives no window below the bar over
-  the same 40 seeds (lowest 0.996) or over Verilator seeds 1 to 8 (lowest
-  0.997), one frame time in a thousand above it
-  (``runs/transmit_rate.rst``). Windows as low as the fault report's (0.9886
-  to 0.9946) came only with the burst supply.
+  the same 40 seeds (lowest 0.998). Verilator seeds 1 to 8 gave 0.997 or
+  more on the RTL before the keep register (``8e50c1f``) and were not run
+  on the present RTL (``runs/transmit_rate.rst``). Windows as low as the
+  fault report's (0.9886 to 0.9946) came only with the burst supply.
 - **Transmit resets in traffic** (``resets``, last step) failed in both
   simulators on ``fc427c9`` and pass on the present RTL.
   ``REPLAYED_FRAMES`` rose by 6 more than the frames sent again on
@@ -754,23 +757,33 @@ shortfall with the classes mixed are:
 - **Classes mixed by messages** (``credits``) gives 448.0 Gb/s (1000 of
   1000) in both simulators on ``fc427c9``. On ``23b20e5`` it gave 447.6 and
   447.1 Gb/s, and one seed of 20 of the project's simulator gave 0.993; on
-  the present RTL its lowest over 40 simulator seeds is 0.999. The
-  data class needs up to nine slots queued to start a message and spills to
-  its SRAMs at 14 to 18, and the 6-cycle share it is paced by swings wider
-  than that band (``runs/transmit_rate.rst``).
+  the present RTL it gives 1.000 over 40 simulator seeds. The data class
+  needs up to nine slots queued to start a message and spills to its SRAMs
+  at 14 to 18, and the 6-cycle share it is paced by swings wider than that
+  band (``runs/transmit_rate.rst``).
 - **The late lane at an x16 upshift** (``widths``, lane 12 seven words late)
   depends on which lane gives up first in each attempt, which the lane
   phases decide. On ``23b20e5`` Verilator and the project's simulator
   counted two and four failures and read ``0000_EFFF`` and ``0000_FFFF``
   (``runs/alignment_window.rst``).
-- **A far end left naking on a quiet link** (``registers``). With the data
-  queue's spilled ceiling capped at 24 instead of 23, the run failed in the
-  project's simulator because ``NAKS_IGNORED`` rose during its write check.
+- **A far end left naking on a quiet link** (``registers``). On the RTL of
+  ``8e50c1f`` with the data queue's spilled ceiling capped at 24 instead of
+  23, the run failed in the project's simulator because ``NAKS_IGNORED``
+  rose during its write check. It passes on the present RTL, whose cap is 24
+  with the keep register.
   The far end kept naking sequence 254 in every frame while the block's
-  oldest frame was 255 and no replay was under way. The cap only moves the
+  oldest frame was 255 and no replay was under way. The cap only moved the
   timing of the traffic before the check, and the cause of the far end's
   state was not followed, so the run can fail again on another change of
   timing (``runs/transmit_rate.rst``).
+- **A backlog of another class** is not in the bench. On a scratch copy with
+  the fabric holding 200 requests and bursts of the other three classes,
+  24 of 80 windows fell below 0.995 over ``+seed=1`` to 10 (lowest 0.985),
+  as many as before the keep register (21). The request queue stayed in its
+  registers, and its ceiling (no floor share) fell to 12 to 15 while the
+  bursts had the link, so the fabric held requests without credit when they
+  stopped. A backlog of responses gave no window below the bar
+  (``runs/transmit_rate.rst``).
 
 The bench is over its time budget of 40 s in Verilator. In the sign-off
 bench check the 12 runs took 79 s and 81 s by the check's own count on the

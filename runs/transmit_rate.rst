@@ -496,3 +496,84 @@ average of about 7. The run now ends 2.3 us before the bench's watchdog of
 or x4 was run. All 12 bench runs of design.json were run once in the
 project's simulator on this bench, and only ``credits`` failed, in the burst
 rounds. The other runs were not run in Verilator.
+
+Data queue streaming from its SRAMs after a burst
+-------------------------------------------------
+
+With the fabric holding a backlog of data messages and bursts of single-slot
+messages of the other classes joining it every 15 to 40 ns, the transmit side
+fell below 0.995 of the frame times full in most runs, while the receive side
+stayed at 448 Gb/s. A cycle monitor beside a scratch copy of the bench showed
+the data queue in its SRAMs with the whole link. While a burst takes the link,
+the data ceiling stays at its floor (12 plus 8), the fabric keeps writing data
+and the fill entry passes the registers. When the burst ends, data streams
+from its SRAMs. A read waited until the head had moved, so the pair gave at
+most one entry every other cycle, 12 slots in 6 cycles. The fabric still wrote
+at the link's rate, and because a pending write goes before a read, the writes
+took read cycles as well. The ceiling of 23 held the outstanding credits, so
+the fabric wrote as many slots as the link took and the queue stayed in its
+SRAMs. Lower caps drained it faster but left it without a message a round trip
+later (a cap of 16 lost 52 of 80 windows on the same supply).
+
+Fix
+---
+
+The data queue has a keep register beside its SRAM read data
+(``READ_KEEP``). A read no longer waits for the head: when the read data
+still holds the next entry and the head does not move, the keep register takes
+that entry and the head later refills from it. The SRAM enable still comes
+from registers, and the late head advance reaches only the keep register's
+clock gate, as it reaches those of the head. The reads can now follow each
+other, so the pair streams the link's rate whenever no write is pending. While
+spilled, the data ceiling is at most 24, which holds the fabric's writes below
+the link's rate, so the queue reads itself back into its registers. The floor
+share is now 10 slots in 6 cycles, the share of data with equal numbers of
+messages in each class. The queue gains 448 flops, a clock gate, one register
+for the keep flag and a 448-bit 2-way select ahead of the head's SRAM input.
+The other three queues are unchanged.
+
+Caps and floors tried with the keep register, scratch bench, seeds 1 to 10
+(80 windows): cap 23 and floor 8 left 5 windows below 0.995, caps 26 and 28
+left 3, cap 20 left 23, floor 12 with no cap left 44, floor 16 left all 80.
+Over seeds 1 to 24, floor 10 with caps 22, 23, 24, 26 and 27 left 38, 7, 0, 4
+and 15 windows below.
+
+Results
+-------
+
+``credits +keep_going`` of the committed bench in the project's simulator,
+RTL of ``6d9ebd9`` before and of ``2a02158`` after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Before
+     - After
+   * - ``+seed=1`` to 40, burst rounds (240 windows)
+     - 84 below 0.995 at 34 seeds, lowest 0.970, 1,237 frame times lost
+     - 1 below (``+seed=5``, 0.994), 220 lost
+   * - ``+seed=1`` to 40, random rounds (400 windows)
+     - lowest 0.996, 280 lost
+     - lowest 0.998, 52 lost
+   * - ``+seed=1`` to 40, the other five windows (200)
+     - lowest 0.999, 40 lost
+     - 1.000, none lost
+
+The scratch bench (four burst rounds a seed) gave 106 of 320 windows below
+the bar over seeds 1 to 40 before (lowest 0.967) and 1 after (0.993). In
+Verilator (seed 1) ``credits`` passes on ``2a02158`` with its lowest burst
+window at 0.997, in 27.7 s. All 12 bench runs of design.json pass in the
+project's simulator on this RTL.
+
+Not done
+--------
+
+The one window below the bar after the change (``+seed=5``, round 2, 8
+every 26 ns, 0.994) was not traced. Verilator was run at seed 1 only on this
+RTL. The other three queues keep one read register. A scratch supply with a
+backlog of requests instead of data and bursts of the other classes lost as
+much as before (24 of 80 windows below, lowest 0.985, against 21 before).
+The request queue stayed in its registers, and its ceiling, which has no
+floor share, fell to 12 to 15 while the bursts had the link. No window
+measures the rate at x8 or x4.
