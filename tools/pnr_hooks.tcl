@@ -12,7 +12,20 @@ proc keep_net_layers {net_names layers} {
 # that loses. Every round that gains is routed, and rounds that are made
 # again do not count against the given number.
 # A -route_seconds N pair bounds the router's calls of all rounds together.
+# The rounds extract every net exactly (-exact), as the stage's last
+# extraction does. By default they price exactly only the clocks, the nets
+# near the worst slack or a limit and a sample, and on eco-479-492debd they
+# counted no pin over a limit where the last extraction and sign-off read
+# nine over the slew limit.
 proc repair_on_extracted_wires {args} {
+  set extract_index [lsearch -exact $args -extract_args]
+  if {$extract_index < 0} {
+    lappend args -extract_args [list -exact]
+  } elseif {[lsearch -exact [lindex $args [expr {$extract_index + 1}]] -exact] < 0} {
+    set extract_args [lindex $args [expr {$extract_index + 1}]]
+    lappend extract_args -exact
+    lset args [expr {$extract_index + 1}] $extract_args
+  }
   set index [lsearch -exact $args -route_seconds]
   if {$index >= 0} {
     set seconds [lindex $args [expr {$index + 1}]]
