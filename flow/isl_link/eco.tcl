@@ -26,7 +26,10 @@ set eco_rounds 4
 # The router's calls in the repair rounds share this many seconds, and the
 # last call has a limit of its own. Without one, the first call on the
 # layout of bc6b058 had not ended after 20 minutes at the notch corner.
-set eco_route_seconds 1800
+# With every net priced exactly the rounds are more and smaller: on the
+# routing stage of eco-479-492debd round 16 of 16 found 1800 s spent and was
+# undone at -4.3 ps.
+set eco_route_seconds 2700
 set last_route_seconds 600
 
 # core_clk clusters are balanced again on extracted wires, to the middle that
