@@ -285,6 +285,59 @@ repair_on_extracted_wires \
 set_input_delay {*}$core_outside -min 0 $fabric_inputs
 set_input_delay {*}$core_outside -max $fabric_input_budget $fabric_inputs
 
+# Late output port registers
+# The repair buffers an output port's path but cannot shorten it. Where a
+# core_clk register launches a fabric output that still misses setup, and its
+# own D pin and output have slack to give, its clock pin moves from its leaf
+# buffer to the cluster net above, some 30 ps earlier at SS, inside the
+# clusters' spread. On eco-479-f9a10cb the response queue's credit register
+# missed fab_tx_credit_rsp[0] by 6.3 ps with 158 ps at its D pin and 30.8 ps
+# of hold at its output.
+set port_clock_d_slack 60.0
+set port_clock_hold_slack 20.0
+set early_registers {}
+global_route -start_incremental
+foreach port [get_ports -filter "direction == output" fab_*] {
+  if {[get_property $port slack_max] >= 0} {
+    continue
+  }
+  set path [find_timing_paths -to $port -path_delay max -corner slow]
+  set start [get_property $path startpoint]
+  set inst [[ord::get_db_block] findInst [get_name [get_property $start instance]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set data_iterm [$inst findITerm D]
+  if {$clock_iterm eq "NULL" || $data_iterm eq "NULL"} {
+    continue
+  }
+  set leaf_net [$clock_iterm getNet]
+  set leaf [net_driver $leaf_net]
+  if {$leaf eq "" || ![string match core_clk_leaf_* [$leaf getName]]} {
+    continue
+  }
+  set output_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells [$inst getName]] \
+    -filter "direction == output"] {get_property $pin slack_min}]]
+  if {[get_property [iterm_pin $data_iterm] slack_max] < $port_clock_d_slack || \
+      $output_slack < $port_clock_hold_slack} {
+    continue
+  }
+  set cluster_net [[buffer_iterm $leaf INPUT] getNet]
+  set cluster_held [$cluster_net isDoNotTouch]
+  set leaf_held [$leaf_net isDoNotTouch]
+  $cluster_net setDoNotTouch 0
+  $leaf_net setDoNotTouch 0
+  move_load $clock_iterm $cluster_net
+  reroute_net $cluster_net
+  reroute_net $leaf_net
+  $cluster_net setDoNotTouch $cluster_held
+  $leaf_net setDoNotTouch $leaf_held
+  lappend early_registers [$inst getName]
+}
+global_route -end_incremental
+puts "clock: [llength $early_registers] output port registers moved above their leaf buffers: $early_registers"
+
 # The router's last word on the ECO
 set drc_report [file join $dir drc.rpt]
 route_in_detail $last_route_seconds -output_drc $drc_report -bottom_routing_layer $bottom_layer \
@@ -313,6 +366,7 @@ report_clock_arrivals 6_eco
 report_stage 6_eco
 add_to_summary 6_eco [dict create \
   ports_buffered [llength $buffered_ports] \
+  early_port_registers [llength $early_registers] \
   drc_count $drc_count \
   extracted $extracted \
   unrouted_nets [llength $unrouted] \
