@@ -272,12 +272,15 @@ set_input_delay {*}$core_outside -max [expr {$fabric_input_budget + $fabric_inpu
 
 # Repair on extracted wires
 # Nets of ports under case analysis, the scan enable among them, are buffered
-# for slew and load too.
+# for slew and load too. The rounds aim 3 ps above 0: aiming at 0, the kept
+# round of the layout of 3ef9110 left a clock gate enable of the response
+# queue at +0.2 ps.
+set eco_setup_margin 3
 # Every round that gains is routed. Where each had to close timing or gain
 # 0.2% of period and area, rounds 2 and 3 were taken back on the layout of
 # 5ab045d and setup stayed at -69.0 ps.
 repair_on_extracted_wires \
-  -rounds $eco_rounds -hold_margin $hold_margin \
+  -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
   -design_args {-case_ports} \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
