@@ -155,7 +155,7 @@ from the mean arrival at the block's ``core_clk`` registers, so the chip must
 balance its fabric clock against that mean. The hand-off views and the
 boundary constraints (``make handoff``) carry these means, taking each
 register midway between its early and late arrival, from the ECO layout
-(run handoff-479-492debd):
+(run handoff-479-e88ca6d):
 
 .. list-table::
    :header-rows: 1
@@ -164,21 +164,21 @@ register midway between its early and late arrival, from the ECO layout
      - Mean at the registers, SS
      - Mean at the registers, FF
    * - ``core_clk``
-     - 369.3 ps
-     - 258.5 ps
+     - 363.8 ps
+     - 255.3 ps
    * - ``tx_clk``
-     - 238.6 ps
-     - 156.4 ps
+     - 237.7 ps
+     - 155.9 ps
    * - ``rx_clk[i]``
-     - 84.5 to 91.9 ps
-     - 52.7 to 57.0 ps
+     - 84.0 to 95.3 ps
+     - 52.4 to 59.2 ps
    * - ``reg_clk``
-     - 138.0 ps
-     - 89.8 ps
+     - 130.6 ps
+     - 86.6 ps
 
 The ECO stage's own report, on late arrivals at SS, reads ``core_clk`` from
-372.7 to 428.9 ps with a mean of 412.7 ps, and ``tx_clk`` from 264.1 to
-297.1 ps (eco-479-492debd). ``core_clk`` misses the 380 ps of insertion that
+369.6 to 422.2 ps with a mean of 406.5 ps, and ``tx_clk`` from 260.9 to
+300.1 ps (eco-479-e88ca6d). ``core_clk`` misses the 380 ps of insertion that
 the design plan allows (*Design plan*, Clock distribution), and the chip must
 allow for the whole spread.
 

@@ -907,9 +907,15 @@ every 24 ps that its middle lies off an aim, the middle that 35% of the
 clusters reach, and the chains are then trimmed by swapping their buffers
 between threshold flavours, which needs no new wires. A cluster whose chain
 is used up stays late. On the layout of the current RTL this takes the skew
-from 96.1 ps at the routing stage to 56.2 ps and the insertion from 468.8
-to 428.9 ps (run record *Repair price and the tree stage's fabric hold
-margin*, Layout of record).
+from 68.8 ps at the routing stage to 52.6 ps and the insertion from 444.8
+to 422.2 ps (run record *Keep register layout and exact extraction in the
+ECO repair*, Late output register and the repair's aim).
+
+After its repair rounds the ECO stage moves the clock pin of a register that
+still misses a fabric output to the cluster net above its leaf buffer, about
+30 ps earlier at SS, if its D pin has at least 60 ps and its outputs 20 ps of
+hold to give. The fabric credit registers sit some 200 um from their pins, and
+on the current layout this serves ``fab_tx_credit_rsp[0]``.
 
 The SRAM clock pins are tapped about 30 ps ahead of the flops that drive
 them (8.3 to 34.0 ps in run cts-479-ef64a19). That moves setup time from the short input paths to the read paths, whose
