@@ -829,6 +829,21 @@ of ``link_ctrl``. Read from the logic, the second lets the echo follow the
 decoded bits of frames that are not training frames, which the far end's
 next training frame puts right, and no run of the bench tells it apart yet.
 
+On the RTL of ``2a02158`` and the bench of ``797b56b`` the check passes with
+99.19% of lines (1953 of 1969) and 98.13% of branches (786 of 801), and the
+mutant check catches 26 of 30 mutants over all modules and 16 of 20 in
+control logic. The survivors over all modules are an inverted reset of the
+transmit error synchronizer (``tx_path``), the frame valid held at 1 in the
+echo update of ``link_ctrl``, the replay unit's reset held off in its timeout
+event, and an inverted reset value in a lane's acknowledge synchronizer.
+Those in control logic are the deskew search edge held at 0 in a lane's
+flush (``rx_deskew``), the replay unit's reset held off in its ``armed``
+register, the decoded-frame valid inverted in the training agreement
+(``rx_frame``), and the probe queue's test for the entry after the next held
+at 1 (``tx_queue``, ``hold_after_ready``). Read from the logic, the last
+only delays a read of the probe queue from its SRAMs, which no run streams
+at a rate the link would notice. None of these has a bench step of its own.
+
 On the frozen RTL (commit ``626fdb0``, checked on ``2a83120``) it passes with
 99.23% of lines (1814 of 1828) and 98.12% of branches (730 of 744). From the
 freeze on, CI runs the coverage check with the bench and the mutants. On the

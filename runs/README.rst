@@ -1092,6 +1092,78 @@ its figures with them.
      - 206,613
      - 63,380 (66.2%)
      - `repair_price_layout.rst`_
+   * - eco-479-07e845e
+     - ECO stage of 07e845e (exact extraction in the repair rounds) on
+       final-479-492debd
+     - -4.6
+     - -25
+     - +10.1
+     - 
+     - 0
+     - 206,439
+     - 63,365 (66.1%)
+     - `keep_register_layout.rst`_
+   * - place-479-f9a10cb
+     - placement, RTL of 2a02158 (keep register)
+     - -71.3
+     - -4,265
+     - -8.4
+     - 
+     - 
+     - 178,710
+     - 59,802 (62.4%)
+     - `keep_register_layout.rst`_
+   * - cts-479-f9a10cb
+     - clock trees
+     - -35.8
+     - -37
+     - +10.0
+     - 
+     - 
+     - 197,615
+     - 
+     - `keep_register_layout.rst`_
+   * - route-479-f9a10cb
+     - routing, one call of 370 s
+     - -150.2
+     - -566
+     - +7.9
+     - 0
+     - 0
+     - 203,001
+     - 
+     - `keep_register_layout.rst`_
+   * - eco-479-f9a10cb
+     - ECO stage, exact extraction in the repair rounds
+     - -6.3
+     - -6
+     - +10.1
+     - 
+     - 0
+     - 203,381
+     - 63,622 (66.4%)
+     - `keep_register_layout.rst`_
+   * - eco-479-3ef9110
+     - ECO stage with the late output register's clock move, on
+       final-479-f9a10cb
+     - +0.2
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 203,381
+     - 63,622 (66.4%)
+     - `keep_register_layout.rst`_
+   * - eco-479-e88ca6d
+     - ECO stage, repair aim +3 ps, on final-479-f9a10cb (layout of record)
+     - +3.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 203,388
+     - 63,624 (66.4%)
+     - `keep_register_layout.rst`_
    * - bench-91471c4
      - bench and message model on the epoch and echo training rule, RTL of
        e916537
@@ -1105,6 +1177,7 @@ its figures with them.
      - `training_loop.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
+.. _keep_register_layout.rst: keep_register_layout.rst
 .. _routing.rst: routing.rst
 .. _eco.rst: eco.rst
 .. _mutants.rst: mutants.rst

@@ -576,4 +576,6 @@ backlog of requests instead of data and bursts of the other classes lost as
 much as before (24 of 80 windows below, lowest 0.985, against 21 before).
 The request queue stayed in its registers, and its ceiling, which has no
 floor share, fell to 12 to 15 while the bursts had the link. No window
-measures the rate at x8 or x4.
+measures the rate at x8 or x4. The RTL was synthesized and laid out as
+eco-479-e88ca6d (``keep_register_layout.rst``), with 532 more cells at
+synthesis than the RTL before.
