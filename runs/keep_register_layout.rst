@@ -199,3 +199,31 @@ cells and the stage ended at +3.3 ps:
 The aim was first set by hand on a copy of the build and then run from the
 commit in the build itself, with the same figures. eco-479-e88ca6d is the
 layout of record.
+
+Sign-off
+--------
+
+Both ECO layouts were judged by sign-off's timing and electrical checks
+alone (``runs/signoff_run.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS / hold at FF (ps)
+     - ``fab_tx_credit_rsp[0]`` at SS (ps)
+     - Slew and load
+   * - signoff-479-492debd
+     - +0.5 / +7.3
+     - 
+     - nine pins over the slew limit at SS (354.3 ps)
+   * - signoff-479-f9a10cb
+     - +3.7 / +6.0
+     - +26.7
+     - pass, worst slew 292.4 ps
+   * - signoff-479-e88ca6d
+     - +3.6 / +6.2
+     - above +40.2 (not the worst output)
+     - pass, worst slew 293.9 ps
+
+DRC, LVS, IR drop, power and the clock check were not run on these layouts.

@@ -1,8 +1,56 @@
 Sign-off run
 ============
 
-The current layout: eco-479-492debd (signoff-479-492debd)
+The current layout: eco-479-e88ca6d (signoff-479-e88ca6d)
 ---------------------------------------------------------
+
+The layout of record, the ECO layout of the RTL of ``2a02158`` with the flow
+of ``e88ca6d`` (``keep_register_layout.rst``), was judged by ``--only
+slack,electrical`` with its own output folder, in 79 minutes at 8 jobs.
+Slack passed 36 of 36 items and electrical 13 of 13. Lines of its report:
+
+.. code-block:: text
+
+   setup/func/SS pass 0.003616 ns (at least 0),
+     u_rx_path.u_rx_drain.round_robin_copy[1]$_DFFE_PP_/QN to u_rx_path.u_rx_drain.rx_slots_freed[2]$_DFF_P_/D
+   output_setup/func/SS pass 0.040244 ns (at least 0),
+     u_rx_path.u_rx_drain.out_word[0][14]$_DFF_P_/QN to fab_rx_data[14]
+   hold/func/FF pass 0.006245 ns (at least 0),
+     u_rx_path.u_rx_queue_probe.head_entry[0].entry_slots[372]$_DFF_P_/QN to u_rx_path.u_rx_queue_probe.staging_slot[0].slot_word[69]$_DFF_P_/SI
+   slew/func/SS pass 0 pins over; worst rebuffer31574/A 0.2939 ns (at most 0.32)
+   capacitance/func/SS pass 0 pins over; worst remap59369/Y 10.83 fF (at most 23.04)
+   port_buffers pass 0 ports meet logic with no buffer or pad between
+
+The flow's ECO stage read +3.3 ps of setup and +10.1 ps of hold on the same
+layout. DRC, LVS, IR drop, power and the clock check were not run on it.
+
+Run on eco-479-f9a10cb (signoff-479-f9a10cb)
+--------------------------------------------
+
+The ECO layout of the RTL of ``2a02158`` with the flow of ``f9a10cb``
+(``keep_register_layout.rst``), before the late output register's clock
+move, was judged by ``--only slack,electrical`` with its own output folder,
+in 66 minutes at 8 jobs. Slack passed 36 of 36 items and electrical 13 of
+14, the fourteenth being the open-item row for electrical, under which
+nothing failed any more and which is removed since. Lines of its report:
+
+.. code-block:: text
+
+   setup/func/SS pass 0.003734 ns (at least 0),
+     u_rx_path.u_rx_drain.round_robin_copy[1]$_DFFE_PP_/QN to u_rx_path.u_rx_drain.rx_slots_freed[2]$_DFF_P_/D
+   output_setup/func/SS pass 0.026665 ns (at least 0),
+     u_tx_path.u_tx_queue_response.fabric_credit[0]$_DFF_P_/QN to fab_tx_credit_rsp[0]
+   hold/func/FF pass 0.006022 ns (at least 0),
+     u_tx_path.u_tx_queue_request.slot_register[3].second[80]$_DFF_P_/QN to u_tx_path.u_tx_queue_request.slot_register[3].copy_0[28]$_DFF_P_/SI
+   slew/func/SS pass 0 pins over; worst _154139_/A 0.2924 ns (at most 0.32)
+   capacitance/func/SS pass 0 pins over; worst remap59369/Y 10.83 fF (at most 23.04)
+
+The flow's ECO stage read -6.3 ps at ``fab_tx_credit_rsp[0]``, which
+sign-off reads at +26.7 ps. DRC, LVS, IR drop, power and the clock check
+were not run on this layout.
+
+Run on eco-479-492debd (signoff-479-492debd)
+--------------------------------------------
 
 The ECO layout of the RTL of ``8e50c1f`` with the flow of ``492debd``
 (``repair_price_layout.rst``) was judged by ``--only slack,electrical``
